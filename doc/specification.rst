@@ -1,0 +1,347 @@
+pdnaug specification
+====================
+
+``pdnaug`` adds supply metal to a block after detailed routing and extraction. It reads the routed block, finds where the static drop at the slow corner is worst, and draws straps and via stacks of the supply nets into space that signal routing left free. Every added shape is legal by the kit's rules, keeps clear of critical signals, and is checked for electromigration together with the rest of the grid. The additions are written as a change list of DEF special wires and vias, which you can replay onto the routed database and remove again. A report gives a reason for every hot spot and every over-limit grid segment that remains.
+
+The tool has two parts that talk through files only.
+
+========== ============================== ===============================================================
+Part       Runs in                        Owns
+========== ============================== ===============================================================
+engine     its own process, ``pdnaug``    geometry, occupancy, grid model and solver, current density,
+           (C++17, embedded Tcl 8.6)      rule checks, coupling, every decision
+Tcl layer  ``openroad``                   export of the database, timing budgets, power per instance,
+                                          replay of the change list, extraction and timing in verify
+========== ============================== ===============================================================
+
+The engine builds and tests without OpenROAD. OpenROAD serves as database, extractor and timer, and the engine decides.
+
+Bars
+----
+
+A run is judged on the whole block after extraction, in a fresh process, by tools other than ``pdnaug``.
+
+=== ================================================================= ===============================================
+Bar Requirement                                                       Judged by
+=== ================================================================= ===============================================
+1   Worst-instance static drop, VDD plus VSS, at the slow corner and  signoff's ``ir`` check with ``[power] corner``
+    the mode's operating activity, at least 25% below the start, in   set to the slow corner, once per mode. The sum
+    every mode                                                        per instance comes from its voltage files of
+                                                                      both nets (``scripts/worst_drop.tcl``)
+2   No grid segment or via over the kit's current-density limit,      signoff's per-segment currents against the
+    apart from a few listed cases shown to be unfixable               technology LEF's ``DCCURRENTDENSITY AVERAGE``
+                                                                      (``scripts/em_check.tcl``), at the slow and the
+                                                                      fast corner in every mode
+3   Setup WNS and TNS, hold, slew and capacitance at the slow and     signoff's timing group (5% derate), routing,
+    fast corners no worse than an unedited rerun, and no new DRC or   ``drc`` and ``lvs`` on both databases, compared
+    LVS error
+4   No signal wire moved by the edits, and connectivity unchanged     signoff's ``frozen`` check with VDD and VSS
+                                                                      excepted, ``lvs``, and ``scripts/supply_diff.tcl``
+=== ================================================================= ===============================================
+
+The start is the routed block exactly as the stock flow delivers it, with the flow's own repair steps on. The unedited rerun for bar 3 is the start taken through the same extraction and timing as the augmented block.
+
+Note that bar 4 cannot be judged by ``frozen`` alone. That check reads special nets together with signal nets, so it reports VDD and VSS as rerouted whenever metal is added. It therefore runs with VDD and VSS excepted, and ``supply_diff.tcl`` holds the final supply shapes to exactly the start's plus the change list, so that a deleted or moved stock strap still fails.
+
+Drop budget
+-----------
+
+The chip's static-drop limit is 5% of the 1.08 V slow-corner supply on each net, 54 mV. The block and the level above share it, since their drops add along the path from bump to cell. The block is fed at its supply pins on their highest layer (TopMetal2), held at the ideal supply, and the grid above those pins is the top level's share.
+
+================================ ============ =========
+Share                            Fraction     Per net
+================================ ============ =========
+Top level (bumps to block pins)  2% of 1.08 V 21.6 mV
+Block (pins to cell supply pins) 3% of 1.08 V 32.4 mV
+Chip                             5% of 1.08 V 54.0 mV
+================================ ============ =========
+
+The block's share is what its own ``ir`` check must meet on each net. The augmentation target (bar 1) is relative and applies in addition: the worst-instance sum of VDD drop and VSS bounce falls at least 25% below the start.
+
+Flow of one run
+---------------
+
+=========== ========================= ================================================= =======================================
+Step        Runs in                   Reads                                             Writes
+=========== ========================= ================================================= =======================================
+export      openroad                  routed ``.odb``, Liberty (slow, fast), the SDC of block DEF (written before any
+                                      each mode, the workload activity of each mode     extraction), SPEF per corner, net and
+                                                                                        path budgets, power per instance per
+                                                                                        mode and corner
+plan        ``pdnaug``                technology and cell LEF, block DEF, budgets,      change list, report
+                                      power, coupling table, kit rules
+apply       openroad                  routed ``.odb``, change list                      augmented ``.odb``, DEF, GDS
+verify      openroad, fresh sessions  augmented ``.odb``                                judged drop per mode, timing at both
+                                                                                        corners in every mode, nets to protect
+=========== ========================= ================================================= =======================================
+
+Export writes the DEF and a copy of the database before any extraction, because extraction drops the router's patches and a DEF written afterwards would hide them from the rule checks. Each corner is then extracted in a session of its own that writes nothing but SPEF.
+
+Verify compares exactly what bar 3 compares. Timing fails when setup WNS or TNS, worst hold, hold TNS, or the count of slew or capacitance violations is worse in any mode at either corner than in the unedited rerun, or when an endpoint falls below the guard, or, already below it at the start, gets worse. The drop fails when the judged cut is under 27% in any mode. On a failure the nets of every worsened path get a zero budget (``protect_nets``) and plan runs again, three rounds at most. If the last round still fails timing, every added shape next to a worsened path is withdrawn. After any withdrawal the engine solves the grid again and reruns ``check_changes`` (current density in every mode and corner, rules and connectivity), relieving or withdrawing dependent additions until it is clean, and then verify runs once more and the report is written afresh. A change list that failed verify is never written as final. A missed drop target is written in the report with its figure.
+
+Inputs and data formats
+-----------------------
+
+Every table is tab-separated text with one header line of the column names given here. A line that starts with ``#`` is a comment. A file with a missing column, an unknown column, a field that does not parse or a line with the wrong number of fields is rejected with its file name and line number, and nothing is loaded from it.
+
+Units are those in the column names. Coordinates in DEF are database units (1000 per um on SG13G2).
+
+Block DEF
+~~~~~~~~~
+
+DEF 5.8 as OpenROAD's ``write_def`` writes it: die area, rows, tracks, components, pins, special nets, routed nets (including the router's patches, ``RECT`` and ``VIRTUAL``), vias and blockages.
+
+Power
+~~~~~
+
+One file for each mode and corner. The columns are those of signoff's power table at that corner:
+
+=============== ============================================================
+Column          Content
+=============== ============================================================
+``instance``    instance name as in the DEF, with escapes removed
+``cell``        master name
+``internal_w``  internal power (W)
+``switching_w`` switching power (W)
+``leakage_w``   leakage power (W)
+``total_w``     total power (W)
+=============== ============================================================
+
+An instance draws ``total_w / V`` from each of its supply nets, where ``V`` is the corner's supply (1.08 V slow, 1.32 V fast, from the Liberty ``nom_voltage``). Drop (bar 1) uses the slow corner. Current density (bar 2) uses the largest current of each segment and via over every mode and both corners, because switching current rises with the supply at the fast corner.
+
+Budgets
+~~~~~~~
+
+Two files. The net table holds every signal net that has a driver:
+
+=================== =====================================================================
+Column              Content
+=================== =====================================================================
+``net``             net name as in the DEF
+``clock``           1 for a net of a clock tree, else 0
+``dont_touch``      1 for a dont-touch net, else 0
+``cap_margin_ff``   Liberty or SDC capacitance limit of the driver less the net's load,
+                    worst over modes and corners
+``slew_margin_ns``  slew limit less the worst slew on the net, worst over modes and corners
+``drive_kohm``      driver's output resistance, from the Liberty delay slope at the slow
+                    corner
+``setup_slack_ns``  worst setup slack of any path through the net, slow corner, any mode
+``hold_slack_ns``   worst hold slack of any path through the net, fast corner, any mode
+=================== =====================================================================
+
+The path table holds, for every endpoint, its worst paths (setup at the slow corner and hold at the fast corner, in every mode):
+
+=============== ==========================================================================
+Column          Content
+=============== ==========================================================================
+``endpoint``    endpoint pin or port
+``mode``        mode name
+``corner``      corner name
+``check``       ``setup`` or ``hold``
+``slack_ns``    slack of the path
+``nets``        the path's nets in order, separated by single spaces
+=============== ==========================================================================
+
+Coupling table
+~~~~~~~~~~~~~~
+
+Generated by ``tools/coupling_table.tcl`` from the platform's extraction rules and scaled to the slow corner's maximum RC. It says so in its first comment line.
+
+=============== ==========================================================================
+Column          Content
+=============== ==========================================================================
+``kind``        ``lateral`` or ``overlap``
+``layer``       layer of the added shape
+``other``       layer of the signal wire (the same layer for ``lateral``)
+``spacing_um``  edge-to-edge spacing for ``lateral``, 0 for ``overlap``
+``value``       ``lateral``: fF per um of parallel run at that spacing, interpolated
+                linearly and zero beyond the last row. ``overlap``: fF per um2 of
+                overlap area
+=============== ==========================================================================
+
+Kit rules
+~~~~~~~~~
+
+Rules that the technology LEF lacks are kept in one Tcl file of ``set_layer_rule`` commands (``kit/sg13g2_rules.tcl``), each with a comment citing the SG13G2 layout rules by section. Where the LEF gives a rule, the LEF's value is used.
+
+Change list
+~~~~~~~~~~~
+
+A DEF 5.8 fragment with a header of comments, a ``VIAS`` section for generated via arrays, and a ``SPECIALNETS`` section that holds only the added shapes:
+
+.. code-block:: text
+
+   # pdnaug change list
+   # version 0.1
+   # input block.def sha256 3b1f...
+   # input sg13g2_tech.lef sha256 91ac...
+   VERSION 5.8 ;
+   DIVIDERCHAR "/" ;
+   BUSBITCHARS "[]" ;
+   UNITS DISTANCE MICRONS 1000 ;
+   VIAS 1 ;
+   - pdnaug_TopVia2_2x2 + RECT TopMetal1 ( -1400 -1400 ) ( 1400 1400 )
+     + RECT TopVia2 ( -1150 -1150 ) ( -250 -250 ) ... ;
+   END VIAS
+   SPECIALNETS 1 ;
+   - VDD
+     + ROUTED TopMetal1 2200 + SHAPE STRIPE ( 89200 4500 ) ( 89200 900000 )
+     NEW TopMetal1 0 + SHAPE STRIPE ( 164800 301200 ) pdnaug_TopVia2_2x2
+   ;
+   END SPECIALNETS
+
+Generated vias are named ``pdnaug_`` followed by the cut layer and the array. Each routing statement is preceded by a comment line ``# pdnaug_N KIND``, which names the addition in the report. Every input's SHA-256 stands in the header, and ``read_changes`` refuses a list whose block DEF hash differs from the loaded one unless it is given ``-release``.
+
+Replay puts a net's added shapes into one ``dbSWire`` marked as the tool's (a ``pdnaug`` string property on the net naming that wire), so that the additions can be listed, checked or removed exactly. Removing them restores the start.
+
+Report
+~~~~~~
+
+``write_report DIR`` writes ``summary.txt`` and four tables.
+
+=================== ===========================================================================================
+File                Columns
+=================== ===========================================================================================
+``hotspots.tsv``    ``instance mode vdd_drop_mv vss_bounce_mv sum_mv target_mv reason``
+``em.tsv``          ``element layer mode corner current_ma limit_ma ratio reason``
+``additions.tsv``   ``addition kind net layer xlo_um ylo_um xhi_um yhi_um gain_mv neighbour_nets added_ff``
+``rejected.tsv``    ``candidate kind layer xlo_um ylo_um xhi_um yhi_um reason``
+=================== ===========================================================================================
+
+Every instance over its target and every element over its limit has a reason: ``occupied track``, ``blocked stack layer``, ``critical neighbour``, ``keep-out``, ``density``, ``spacing``, ``current density``, ``no candidate`` or ``unfixable`` (for a listed element, with the candidates that were tried).
+
+Commands
+--------
+
+The engine is a Tcl shell (``pdnaug script.tcl`` or interactive). Every command checks its arguments and inputs before it changes anything, and on an error leaves the loaded design and the change set as they were.
+
+=================================================================== =============================================================
+Command                                                             Effect
+=================================================================== =============================================================
+``read_lef FILE``                                                   technology LEF first, then cell and macro LEFs
+``read_def FILE``                                                   the routed block
+``read_power -mode M -corner C FILE``                               power per instance, one file for each mode and corner
+``read_budgets -nets FILE -paths FILE``                             timing budgets
+``read_coupling FILE``                                              coupling table
+``set_layer_rule -layer L -min_area UM2 -max_density PCT ...``      kit rules missing from the LEF
+``set_sources -net N -layer L``                                     where a net is fed (default: its block pins on their highest
+                                                                    layer)
+``set_keepout -box {XLO YLO XHI YHI} ?-layers LIST?``               a box where nothing may be added (um)
+``set_dont_touch_nets LIST``                                        nets that get no added capacitance and no neighbour
+``protect_nets LIST``                                               nets whose budget is zero from now on (verify's feedback)
+``analyze_grid ?-mode M? ?-corner C?``                              solve every net and report drop and current density
+``calibrate -net N -voltage_file F -mode M ?-tolerance PCT?``       compare the engine's voltages with the judge's, cells and
+                                                                    macros apart, worst 1% of each
+``plan_grid ?-target_pct 67? ?-layers LIST? ?-guard_ns 0.05?``      choose additions
+``check_changes ?FILE?``                                            rerun every rule and current-density check on the change set
+``withdraw -near_nets LIST``                                        remove every addition next to these nets, then relieve or
+                                                                    withdraw what that leaves over its limit
+``write_changes FILE``, ``write_report DIR``                        outputs
+``read_changes FILE ?-release?``                                    reload an earlier change list
+``release_shapes -def FILE``                                        drop the additions that conflict with the wires of a rerouted
+                                                                    block, and list them as given back
+=================================================================== =============================================================
+
+A few commands answer questions without changing anything, for scripts and tests.
+
+=================================================================== =============================================================
+Command                                                             Returns
+=================================================================== =============================================================
+``instance_drop INSTANCE ?-mode M? ?-corner C?``                    ``{vdd_mv V vss_mv V sum_mv V}`` from the last solve
+``element_currents ?-net N? ?-layer L? ?-over_limit?``              a list of ``{element layer xlo ylo xhi yhi current_ma
+                                                                    limit_ma ratio}``, worst over modes and corners, in um
+``check_shape -net N -layer L -box {XLO YLO XHI YHI}``              ``legal`` or the rule that the wire would break
+``check_via -net N -via NAME -at {X Y}``                            ``legal`` or the rule that the via would break
+``check_coupling -net N -layer L -box {XLO YLO XHI YHI}``           ``{verdict V added_ff {NET FF ...}}``, where the verdict is
+                                                                    ``ok`` or the budget that the wire would break
+``list_additions``                                                  a list of ``{addition kind net}``
+=================================================================== =============================================================
+
+Elements are named ``NET/LAYER/N`` for a wire piece and ``NET/LAYER/N`` of the cut layer for a via array, in the order of the engine's solve, and carry their box so that a script can match them with another tool's.
+
+Grid model
+----------
+
+Each supply net is a resistive network built from its special wires, via arrays and block pins. Wires are split at every via and every crossing, and each piece has the LEF sheet resistance times its length over its width. A via array has the LEF cut resistance over its cut count. These are the values that signoff's drop analysis uses. The platform's ``setRC.tcl`` sets other via and Metal1 values, so the engine and any calibration run read the LEF's.
+
+A standard cell draws its current from the Metal1 rail of its row, at the node nearest its supply pin. A macro is modelled as the judge models it: its current on a net is shared equally over its supply pins on that net (an SRAM's ``VDD!`` and ``VDDARRAY!`` each take half of its VDD current), all shapes of one pin are tied to one node through 1 mohm, and its drop is read at that node. A net is fed at its block pins on their highest layer, held at the ideal supply.
+
+The network is solved as a sparse symmetric positive-definite system (Eigen: Cholesky, or conjugate gradient with an incomplete Cholesky preconditioner above about 10^6 nodes). The result is each instance's VDD drop, VSS bounce and their sum, and the average current in every segment and via.
+
+Current-density limits are the LEF's ``DCCURRENTDENSITY AVERAGE``: mA per um of width for wires and mA per cut for vias. The worst 1% of cells and the worst 1% of macros must agree with the judge's voltages within 5%, on the start and on every augmented block (``calibrate``).
+
+Free space and rules
+--------------------
+
+Occupancy is kept per layer in an R-tree in database units. It holds every shape: routed wires, patches and vias of all nets, the grid, block pins, pins and obstructions of every placed cell and macro, and blockages.
+
+Nothing is added in a keep-out: macro obstructions, a corridor in front of each macro signal pin on its layer and the layer above, routing blockages, the tracks next to dont-touch nets, and boxes given by ``set_keepout``.
+
+An added shape is legal when:
+
+- its width, area and enclosures meet the LEF minimum, and a wire of 1.4 um or wider gets two cuts (``MINIMUMCUT``);
+- its spacing to every shape that it neither overlaps nor abuts, of its own net too, meets the spacing table for its width and parallel run;
+- cut spacing holds, including ``ADJACENTCUTS``;
+- space and notch rules hold on the layer's merged polygons after it is added;
+- every density window stays at or below the layer's maximum (``MAXIMUMDENSITY`` and ``DENSITYCHECKWINDOW``).
+
+Candidates
+----------
+
+The stock grid's resistance lies mostly in its vias. A Metal1 to TopMetal1 stack has four cuts on each of Via1 to Via4 and one TopVia1 cut (about 24 ohm), and each TopMetal1 and TopMetal2 crossing has one TopVia2 cut (2.2 ohm) that carries the current of about ten stacks. The drop along rails and straps is small, so it is nearly flat across each 75.6 um tile, and a 25% cut of the worst instance needs relief on nearly every rail span under the hot region.
+
+================== =============================================== ======================== ===============================================
+Kind               Shapes                                          Couples to signals       Notes
+================== =============================================== ======================== ===============================================
+crossing upgrade   TopMetal1 and TopMetal2 pads at a stock         overlap with Metal5      2 by 2 TopVia2 array (about 0.55 ohm)
+                   crossing                                        below
+top strap          TopMetal1, vertical, between stock straps       overlap with Metal5      TopVia2 at each crossing, stacks to the rails
+                                                                   below                    where they fit on Metal2 to Metal5
+signal-layer strap Metal5 horizontal or Metal4 vertical, in free   lateral and overlap      TopVia1 up, stacks down to the rails
+                   tracks
+macro strap        Metal5 across an SRAM's Metal4 supply pins      over the macro only      Via4 to the pins, TopVia1 up, never over a
+                                                                                            signal pin corridor
+via stack          Metal1 to TopMetal1 under a strap               through its landing pads room on every layer in between, sized by what
+                                                                                            fits (one cut a layer is about 84 ohm)
+================== =============================================== ======================== ===============================================
+
+A partial strap is allowed as long as it reaches a source-side shape of its net. Every candidate lists the signal nets it comes near: same-layer neighbours within three pitches, and wires that it crosses on any other layer.
+
+Coupling budget
+---------------
+
+The added capacitance of a candidate on each neighbour net comes from the coupling table. Slack belongs to a path, so the budget is kept per endpoint.
+
+============================================ ======================================================================
+Case                                         Rule
+============================================ ======================================================================
+clock or dont-touch net                      no added capacitance
+net whose ``setup_slack_ns`` or              no added capacitance, negative slack included, because WNS and TNS
+``hold_slack_ns`` is below the guard         may not grow
+endpoint with a listed path                  the sum of ``2 * drive_kohm * added_ff`` over the nets of each of its
+                                             paths stays below its slack less the guard
+net on no listed path                        the same sum, charged against its own ``setup_slack_ns`` less the guard
+every net                                    added capacitance within ``cap_margin_ff`` and within
+                                             ``slew_margin_ns / (2.2 * drive_kohm)``
+============================================ ======================================================================
+
+The guard is 50 ps unless ``-guard_ns`` says otherwise. The factor 2 allows for the slew passed on to the next stage. Verify is the backstop.
+
+Optimizer
+---------
+
+1. Solve every mode. Set the target in each mode at 67% of the engine's own start figure for the worst-instance sum. With up to 5% between engine and judge at both ends, 0.75 x 0.95 / 1.05 = 0.679 is the most that still gives a judged cut of 25%.
+2. Form the target set: every instance over its target in any mode, and every segment or via over its current-density limit in any mode and corner, stock or added.
+3. Collect the legal candidates that serve the target set and rank them by the adjoint sensitivity of the whole set.
+4. Add a batch, at most one addition for each rail span or crossing in a round. Solve again with a fresh factorization and check the current density of every segment and via, old and new, in every mode and corner. A new violation gets relief (more cuts, a parallel piece) or its cause is withdrawn.
+5. Repeat until the target holds in every mode with no violation, or no legal candidate is left. A rejected candidate near a remaining hot spot or violation keeps its reason for the report. An element is listed as unfixable only after every candidate that would reduce its current was rejected with a reason.
+
+Modes
+-----
+
+A block can have several modes, each with its own SDC and workload, so its own power. The drop target holds in each mode against that mode's start, current density is checked in each mode at both corners, and budgets take the worst slack over modes.
+
+ECO
+---
+
+After a netlist change the block is rerouted with every added shape removed, as the stock flow would route it, which also gives the unedited rerun for bar 3. The engine then plans from the bare rerouted block, with its drop and budgets as the start. The old change list is read with ``-release``, and its shapes become preferred candidates that must pass every current coupling, keep-out, rule and current-density check. Shapes that conflict with the new wires are listed as given back.
