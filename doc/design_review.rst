@@ -1,0 +1,112 @@
+Design review
+=============
+
+The plan of ``pdnaug`` was reviewed before design work by readers who had no part in it and had only the requirements and the plan. Each fault below was shown with a failing case. The table gives the fix now in the specification and the test or run that covers it. A row whose test or run does not exist yet says so, and stands in the known issues of the README until it does.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The engine stopped at 70% of its own start. Reading the start 5% high and the end 5% low, the judged end is 0.70 x 1.05 / 0.95 = 0.774 of the start, a 22.6% cut, while the engine reports 30%.
+     - high
+     - Engine target 67% of its start. Verify runs the judge's solver in every mode and demands a judged cut of 27%. Calibration runs on the start and on every augmented block, with the LEF's resistances.
+     - Calibration on the reduced block in CI, start and augmented, cells and macros apart: not built yet. Full-size run record with engine and judge side by side: not run yet.
+   * - R2
+     - SRAM current was shared over pin shapes by area. On RM_IHPSG13_1P_1024x64, VDD! (10,764 um2) would get 17% of the VDD current where the judge gives it 50%, at the instances most likely to decide bar 1.
+     - high
+     - A macro's current is shared equally over its supply pins on the net, each pin's shapes tied at 1 mohm, drop read at that node. Cells and macros are calibrated apart.
+     - Unit case of a macro with unequal pin areas (test suite, ``macro_pins``): see the test plan for its status. Macro calibration on the link controller: not run yet.
+   * - R3
+     - A path with 0.25 ns slack, a 50 ps guard and 2 kohm drivers gave each net 50 fF. Two Metal4 straps beside two of its nets for 400 um each pass, and the endpoint ends at -0.15 ns. TopMetal1 straps were called coupling-free, the slew margin went unused and the table was nominal.
+     - high
+     - Budgets per endpoint over the nets of its worst paths, nothing below the guard, overlap counted for every kind, slew margin bounded, table scaled to the slow corner's maximum RC.
+     - Unit case of a ten-net path that per-net budgets pass and the path budget rejects (``path_budget``): see the test plan. Full-size run showing no endpoint below the guard got worse: not run yet.
+   * - R4
+     - A stock stack is about 24 ohm and each crossing one 2.2 ohm TopVia2 cut that carries ten stacks. The drop is flat within about 6% over a tile, so local straps cannot give a 25% cut.
+     - high
+     - Crossing upgrade with a 2 by 2 TopVia2 array as a candidate kind, stacks sized by what fits, the optimizer serves the whole over-target set.
+     - Full-size run record giving the judged cut and each kind's share: not run yet.
+   * - R5
+     - After a netlist drop the incremental router bends the changed nets around the tool's straps. No guide overlaps a strap, so nothing is given back and bars 3 and 4 are judged against the wrong start.
+     - high
+     - The ECO is routed with every added shape removed, which also gives the unedited rerun. The old list is replayed without conflicting shapes, and plan runs again.
+     - Second-release run on the link controller after a netlist drop: not built yet.
+   * - R6
+     - Verify zeroed any worsened endpoint although the budget allowed the loss, top straps ignored budgets, and after three rounds the failing list was still written.
+     - medium
+     - Verify compares exactly what bar 3 compares, with a floor at the guard. The last round withdraws every shape next to a worsened path and verifies again.
+     - Reduced-block case with a strap forced beside a critical net that verify must withdraw: not built yet.
+   * - R7
+     - Spacing was checked only against other nets. A Metal5 strap 0.1 um short of a stack's pad, a stack 0.15 um beside a stock one on the same rail, or a parallel relief piece all break Mn.b, Mn.e or TM1.b.
+     - medium
+     - Own-net shapes are obstacles unless overlapped or abutted, and space and notch are checked on merged polygons.
+     - Unit cases of the three shapes (``rules_same_net``): see the test plan. The kit's DRC deck on the augmented link controller: not run yet.
+   * - R8
+     - signoff's frozen check reads special nets with signal nets, so it reports VDD and VSS as rerouted on every correct run, and with them excepted a deleted stock strap passes.
+     - medium
+     - ``frozen`` runs with VDD and VSS excepted, and ``supply_diff.tcl`` holds the final supply shapes to the start's plus the change list.
+     - ``supply_diff.tcl`` seen to fail on a list with one stock strap deleted (``tests/tcl``): see the test plan.
+   * - R9
+     - A DEF written after extraction has no router patches, so a stack pad placed at LEF spacing from a wire end breaks spacing to the patch in the real layout.
+     - medium
+     - Export writes the DEF before any extraction, and each corner is extracted in a session that writes only SPEF.
+     - Test that the exported DEF holds every patch of the database (``tests/tcl``): see the test plan.
+   * - R10
+     - About 3,000 rail spans need relief. One addition per solve at 50 to 100 ms a factorization takes 50 to 100 minutes against the 15-minute budget.
+     - medium
+     - Candidates are ranked by the adjoint of the whole over-target set and added in batches, one per rail span or crossing a round.
+     - Engine time and memory in the full-size run record: not run yet.
+   * - R11
+     - Twelve 512x64 SRAMs are 784 um wide each and take 1.8 mm2, which puts every deck run over the session and CI budgets.
+     - medium
+     - The link controller uses SRAMs of 16 or 32 bits width, about 1 mm2 in all, and the reduced block two of the smallest.
+     - CI time at each landing and the full-size flow time in the flow's run record.
+
+Second review
+-------------
+
+A second reading of the plan against the requirements gave five more cases. Nothing was run for it. Cases 1, 2, 3 and 5 held for the plan and are fixed in the specification. Case 4 concerns the ECO, which is not built yet, and its rule is in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Current density was checked only with slow-corner currents. A TopVia1 cut at 90% of its limit at 1.08 V carries 1.32 / 1.08 of that current at the fast corner, 110%, and neither engine nor judge sees it.
+     - high
+     - Power is exported per mode at the slow and the fast corner. The engine and the judge check current density with the largest current over every mode and corner. Drop stays at the slow corner.
+     - Unit case of a via at 90% at slow and 110% at fast (``em_fast_corner``): see the test plan. Judge runs at the fast corner in signoff's variants: not run yet.
+   * - S2
+     - The final withdrawal after three verify rounds took away a relief strap and left the crossing upgrade that needed it, so a via stack went back to 110% of its limit while verify checked only drop and timing.
+     - high
+     - After any withdrawal the engine solves again and reruns ``check_changes`` for current density, rules and connectivity in every mode and corner, relieves or withdraws dependents, then verify runs and the report is written afresh.
+     - Unit case of a withdrawal that strands a relief (``withdraw_recheck``): see the test plan.
+   * - S3
+     - A stock via at 120% of its limit fed instances already under their drop target. Candidates were collected only for instances over target, so nothing was tried for it.
+     - medium
+     - Every over-limit element, stock or added, is in the optimizer's target set. It is listed as unfixable only after every candidate that would reduce its current was rejected with a reason.
+     - Unit case of a stock over-limit via beside a cool region (``em_stock_relief``): see the test plan.
+   * - S4
+     - After an ECO, an old strap that does not conflict with a new wire beside a newly critical net is replayed, its coupling worsens WNS, and plan only adds elsewhere, so the final withdrawal loses the drop it relieved.
+     - medium
+     - The ECO plans from the bare rerouted block, with its own drop and budgets as the start, and old shapes are preferred candidates that pass every current check.
+     - Second-release ECO run: not built yet.
+   * - S5
+     - Only the worst paths of each endpoint were exported. A net on the eleventh path of an XOR tree had no delay budget, and a strap of 10 fF at 2 kohm moved that endpoint by 40 ps.
+     - medium
+     - The net table gives each net's worst setup and hold slack through any path. A net below the guard gets nothing, and a net on no listed path is charged against its own slack.
+     - Unit case of a net on no listed path (``path_budget``): see the test plan.
