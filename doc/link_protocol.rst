@@ -1,0 +1,393 @@
+Link protocol
+=============
+
+The ``linkctl`` block carries payload flits over a full-duplex link with a
+go-back-N retry scheme in the style of a PCIe data link layer. Every data
+frame holds a sequence number, one payload flit and a CRC-32. The
+transmitter keeps each frame that it has sent in a replay buffer until the
+far receiver acknowledges it. The receiver accepts frames strictly in
+order and answers with cumulative ACK and NAK frames, which also carry its
+credit limit. A frame that is lost or corrupted is recovered by a NAK or,
+failing that, by the transmitter's replay timer.
+
+This guide gives the rules that the RTL implements and that the testbench
+checks. The rules were model-checked in Murphi before the replay logic was
+written. The models and their results are described at the end.
+
+Frames
+------
+
+A frame is sent in one ``tx_clk`` cycle and received in one ``rx_clk``
+cycle. A cycle without a frame is idle. The CRC covers every field above
+it, taken as one word with ``kind`` at the most significant end and shifted
+in most significant bit first. It uses the IEEE 802.3 polynomial, starts
+from all ones and is inverted at the end.
+
+.. list-table:: Data frame
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Content
+   * - ``kind``
+     - 2
+     - ``2'b01`` (DATA)
+   * - ``seq``
+     - ``SEQ_BITS``
+     - sequence number of the frame
+   * - ``payload``
+     - ``FLIT_BITS``
+     - one payload flit
+   * - ``crc``
+     - 32
+     - CRC-32 of the fields above
+
+.. list-table:: ACK and NAK frame
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Content
+   * - ``kind``
+     - 2
+     - ``2'b10`` (ACK) or ``2'b11`` (NAK)
+   * - ``seq``
+     - ``SEQ_BITS``
+     - last sequence number received in order (``expected_seq - 1``)
+   * - ``credit_limit``
+     - ``CREDIT_BITS``
+     - receiver's credit limit
+   * - ``crc``
+     - 32
+     - CRC-32 of the fields above
+
+The ACK and NAK frame is padded with zeros to the width of a data frame
+before its CRC is computed. Kind ``2'b00`` is reserved. A frame of that
+kind is dropped and counted as a bad frame.
+
+Parameters
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Value
+     - Rule
+   * - ``SEQ_BITS``
+     - 12
+     - sequence numbers count modulo 4096
+   * - ``REPLAY_DEPTH``
+     - 512
+     - power of two, at most ``2**(SEQ_BITS-1)``
+   * - ``RX_DEPTH``
+     - 512
+     - receive buffer entries, below ``2**CREDIT_BITS``
+   * - ``CREDIT_BITS``
+     - 12
+     - credit counters count modulo 4096
+   * - ``ACK_BATCH``
+     - 16
+     - frames delivered before an ACK is due
+   * - ``ACK_LATENCY``
+     - 32
+     - ``rx_clk`` cycles that an ACK or credit update may be held
+   * - ``REPLAY_TIMEOUT``
+     - 256
+     - ``tx_clk`` cycles without ACK progress before a replay
+   * - ``FC_REFRESH``
+     - 1024
+     - ``rx_clk`` cycles without any ACK or NAK before the credit limit is
+       sent again
+
+The reduced configuration keeps ``SEQ_BITS`` and the timer values and may
+use a smaller ``REPLAY_DEPTH`` and ``RX_DEPTH``.
+
+``REPLAY_DEPTH`` must be at most half the sequence space. The receiver can
+see a frame up to ``REPLAY_DEPTH`` behind its expected number (a replay
+after every ACK was lost) and up to ``REPLAY_DEPTH - 1`` ahead of it (the
+frames after a lost one). It classifies the distance
+``d = (seq - expected_seq) mod 2**SEQ_BITS`` by halves, so both ranges fit
+only when ``REPLAY_DEPTH <= 2**(SEQ_BITS-1)``. With 512 entries the design
+uses a quarter of the space, and the 12-bit field matches the PCIe data
+link layer.
+
+``REPLAY_TIMEOUT`` must exceed the longest time from sending a frame to
+the ACK that covers it taking effect. That is three transmit stages, the
+link latency, the receive pipeline, ``ACK_LATENCY``, a clock crossing in
+each direction (at most six cycles each), three transmit stages again for
+the ACK and the link latency back. For a link latency of up to 64 cycles
+each way this is below 3 + 64 + 8 + 32 + 6 + 3 + 64 + 8 + 6 = 194 cycles,
+so 256 leaves margin. A timer that is too short only causes extra replays,
+which the receiver drops as duplicates.
+
+Receiver rules
+--------------
+
+The receiver runs on ``rx_clk`` and holds the state below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Reset
+     - Meaning
+   * - ``expected_seq``
+     - 0
+     - sequence number of the next frame to accept
+   * - ``nak_scheduled``
+     - 0
+     - a NAK was sent and no good frame has arrived since
+   * - ``ack_pending``
+     - 0
+     - frames were delivered since the last ACK or NAK was requested
+   * - ``ack_count``
+     - 0
+     - frames delivered since the last ACK or NAK was requested
+   * - ``ack_timer``
+     - 0
+     - cycles since ``ack_pending`` or ``credit_dirty`` was set
+   * - ``credit_limit``
+     - ``RX_DEPTH``
+     - ``RX_DEPTH`` plus the entries drained by the user, modulo
+       ``2**CREDIT_BITS``
+   * - ``credit_dirty``
+     - 1
+     - ``credit_limit`` changed since the last ACK or NAK was requested
+   * - ``refresh_timer``
+     - 0
+     - cycles since the last ACK or NAK was requested
+
+A data frame is handled as follows.
+
+1. A frame with a bad CRC is dropped. If ``nak_scheduled`` is clear, a NAK
+   is requested and ``nak_scheduled`` is set.
+2. A good frame with ``d = 0`` is written to the receive buffer and
+   delivered. ``expected_seq`` advances, ``nak_scheduled`` is cleared,
+   ``ack_pending`` is set and ``ack_count`` counts up.
+3. A good frame with ``1 <= d < 2**(SEQ_BITS-1)`` is ahead of a lost frame.
+   It is dropped and treated as in step 1.
+4. A good frame with ``d >= 2**(SEQ_BITS-1)`` is a duplicate. It is dropped
+   and an ACK is requested at once.
+
+The receive buffer never overflows, because every frame that can be
+accepted was sent against a credit. An accepted frame that finds the buffer
+full is a protocol error. It is dropped and counted, and the RTL asserts it
+in simulation.
+
+ACKs are coalesced. An ACK is requested when ``ack_pending`` is set and
+either ``ack_count`` reaches ``ACK_BATCH`` or ``ack_timer`` reaches
+``ACK_LATENCY``. A credit update is an ACK as well. It is requested when
+``credit_dirty`` is set and ``ack_timer`` reaches ``ACK_LATENCY``, and when
+``refresh_timer`` reaches ``FC_REFRESH``. The refresh is needed because a
+corrupted update could otherwise leave the transmitter with no credit and
+nothing outstanding, so that no timer would ever fire.
+
+Every ACK or NAK carries ``seq = expected_seq - 1`` and the current
+``credit_limit``, both taken when it is requested. A request of either kind
+clears ``ack_pending``, ``ack_count``, ``ack_timer``, ``credit_dirty`` and
+``refresh_timer``. A NAK wins over an ACK requested in the same cycle.
+
+Requests go to the transmitter through the request FIFO (see Clock
+crossings). When that FIFO is full, the request is not made, every flag
+stays set and the request is retried in the next cycle. A NAK that waits
+in this way keeps the ``seq`` and ``credit_limit`` of the cycle in which it
+is finally written.
+
+Transmitter rules
+-----------------
+
+The transmitter runs on ``tx_clk`` and holds the state below. All
+arithmetic on sequence numbers is modulo ``2**SEQ_BITS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Reset
+     - Meaning
+   * - ``next_seq``
+     - 0
+     - sequence number of the next new frame
+   * - ``acked_seq``
+     - ``2**SEQ_BITS - 1``
+     - last sequence number acknowledged
+   * - ``replay_active``
+     - 0
+     - a replay is in progress
+   * - ``replay_seq``
+     - 0
+     - next sequence number to replay
+   * - ``credits_used``
+     - 0
+     - new frames sent, modulo ``2**CREDIT_BITS``
+   * - ``credit_limit``
+     - 0
+     - last credit limit received
+   * - ``replay_timer``
+     - stopped
+     - cycles since the last ACK progress or replay start
+
+The number of frames outstanding is
+``outstanding = next_seq - acked_seq - 1``. Entry ``seq mod REPLAY_DEPTH``
+of the replay buffer holds the payload of frame ``seq``.
+
+New frames
+~~~~~~~~~~
+
+A new frame is sent only when no replay is in progress, ``outstanding``
+is below ``REPLAY_DEPTH`` and ``credit_limit - credits_used`` (modulo
+``2**CREDIT_BITS``) is above zero. It gets ``seq = next_seq``, its payload
+is written to the replay buffer, and ``next_seq`` and ``credits_used``
+count up. The transmitter starts with no credit and waits for the first
+update, which the receiver sends after reset because ``credit_dirty``
+resets to 1. Replayed frames take no credit, because each sequence number
+is accepted at most once and its credit was taken when it was first sent.
+
+ACK and NAK
+~~~~~~~~~~~
+
+An ACK or NAK with sequence number ``n`` is checked against the window
+first. With ``progress = n - acked_seq``, it is in the window when
+``progress <= outstanding``. An ACK or NAK outside the window cannot occur
+on a working link. It is dropped whole (its credit limit too) and counted
+in ``window_errors``, and the RTL asserts it in simulation.
+
+In the window, the frame does the following.
+
+1. ``acked_seq`` becomes ``n``, which frees ``progress`` entries (none when
+   ``progress`` is zero).
+2. ``credit_limit`` takes the frame's credit limit.
+3. A NAK starts a replay from ``n + 1`` if any frame is still outstanding.
+   A NAK that arrives during a replay restarts it from ``n + 1``.
+4. An ACK that arrives during a replay lets the replay go on. If it freed
+   frames that were not yet replayed, ``replay_seq`` moves up to ``n + 1``.
+   The replay ends when ``replay_seq`` reaches ``next_seq``.
+
+A replay sends every outstanding frame in order, from ``replay_seq`` up to
+``next_seq - 1``, and then ends. No new frame is sent until it ends.
+
+Replay timer
+~~~~~~~~~~~~
+
+The timer runs while ``outstanding`` is above zero and no replay is in
+progress.
+
+* It starts from zero when a frame is sent and it is stopped.
+* It restarts from zero when an ACK or NAK makes progress and frames are
+  still outstanding, and when a replay starts.
+* It holds its value during a replay, so it cannot expire in the middle of
+  one.
+* It stops when ``outstanding`` becomes zero.
+* When it reaches ``REPLAY_TIMEOUT``, a replay starts from
+  ``acked_seq + 1``. If an ACK or NAK with progress arrives in the same
+  cycle, that frame is handled and the timer restarts instead.
+
+Transmit pipeline
+-----------------
+
+The transmitter has three stages. Each stage takes one ``tx_clk`` cycle,
+and the pipeline never stalls once a frame has entered it, because the
+link accepts a frame in every cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Reads
+     - Does
+   * - T1 issue
+     - every register of the transmitter, the head of the event FIFO and of
+       the request FIFO, the head of the payload FIFO
+     - chooses one of ACK or NAK request, replay frame, new frame or idle,
+       in that order of priority, and applies the event at the head of the
+       event FIFO
+   * - T2 buffer
+     - the frame chosen in T1
+     - writes the payload of a new frame to the replay buffer, or reads the
+       entry of a replayed frame
+   * - T3 frame
+     - the frame from T2, the buffer's read data
+     - takes the payload from the buffer for a replayed frame or from the
+       T2 register for a new one, computes the CRC and drives the frame
+       onto the link
+
+In T1 every decision uses the registers as they were at the start of the
+cycle. The updates of the cycle are written at its end, in this order:
+
+1. The frame chosen in the cycle moves ``next_seq`` and ``credits_used``
+   (new frame) or ``replay_seq`` (replayed frame) on by one.
+2. The ACK or NAK at the head of the event FIFO, if any, is applied to the
+   result of step 1 as described under ACK and NAK. A NAK therefore
+   overrides the replay step of the same cycle, and a replay restarted by
+   it includes a new frame sent in the same cycle.
+3. A timer expiry, if no ACK or NAK made progress in the cycle, starts a
+   replay.
+4. ``replay_active`` is cleared when ``replay_seq`` equals ``next_seq``.
+
+The replay buffer is a single-port SRAM with a read latency of one cycle.
+Only T2 accesses it, and only for the one frame that it holds, so a write
+and a read never meet in one cycle.
+
+The design has exactly these stalls and bypasses.
+
+* An ACK or NAK applied in cycle c gives room and credit to T1 from cycle
+  c + 1. Nothing bypasses it into the decision of cycle c.
+* A new frame is written to the replay buffer in T2 and carried on to T3
+  in a register, so T3 never reads the buffer for a new frame.
+* An ACK or NAK request from the receiver takes T1 for one cycle and holds
+  back any data frame in that cycle.
+
+A frame in T2 or T3 can be freed by an ACK before it leaves. It is still
+sent and is dropped by the receiver as a duplicate. Its buffer entry cannot
+be overwritten first, because the next frame that uses the entry is
+``REPLAY_DEPTH`` numbers later and can only be chosen in T1 after the
+frame in flight has passed T2.
+
+Clock crossings
+---------------
+
+Three crossings carry the protocol between the domains. Each is an
+asynchronous FIFO of four entries with Gray-coded pointers and two-flop
+synchronizers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - FIFO
+     - From
+     - To
+     - Entry
+     - When full
+   * - event
+     - ``rx_clk``
+     - ``tx_clk``
+     - kind, ``seq``, ``credit_limit`` of each good ACK or NAK received
+     - the frame is dropped and counted, as if corrupted
+   * - request
+     - ``rx_clk``
+     - ``tx_clk``
+     - kind, ``seq``, ``credit_limit`` of each ACK or NAK to send
+     - the receiver keeps the request and retries
+   * - payload
+     - ``core_clk``
+     - ``tx_clk``
+     - one payload flit
+     - the user is held off
+
+Dropping an event is safe because ACK, NAK and credit limit are all
+cumulative, and a lost NAK is recovered by the replay timer. In loopback
+mode the receive domain runs on ``tx_clk`` and the FIFOs stay in place.
+
+Reset
+-----
+
+The link state is the registers in this guide on both sides of the link.
+A reset of ``tx_clk`` or of ``rx_clk`` alone resets the link state of both
+domains, because sequence numbers and credits on one side have no meaning
+without the other. The reset is carried into the other domain by a reset
+synchronizer, and the three crossing FIFOs are emptied. The far end must
+be reset at the same time. In loopback mode the far end is the block
+itself. A reset of ``core_clk`` alone holds off the payload FIFO and the
+receive buffer's user port until it ends and leaves the link state as it
+is.
