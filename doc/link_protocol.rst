@@ -137,7 +137,13 @@ The receiver runs on ``rx_clk`` and holds the state below.
      - sequence number of the next frame to accept
    * - ``nak_scheduled``
      - 0
-     - a NAK was sent and no good frame has arrived since
+     - a NAK was requested and no good frame has arrived since
+   * - ``nak_pending``
+     - 0
+     - a NAK is due and not yet written to the request FIFO
+   * - ``ack_now``
+     - 0
+     - an ACK is due at once (a duplicate arrived)
    * - ``ack_pending``
      - 0
      - frames were delivered since the last ACK or NAK was requested
@@ -160,23 +166,25 @@ The receiver runs on ``rx_clk`` and holds the state below.
 
 A data frame is handled as follows.
 
-1. A frame with a bad CRC is dropped. If ``nak_scheduled`` is clear, a NAK
-   is requested and ``nak_scheduled`` is set.
+1. A frame with a bad CRC is dropped, whatever its ``kind`` field says,
+   because that field may be the corrupted one. If ``nak_scheduled`` is
+   clear, ``nak_pending`` and ``nak_scheduled`` are set.
 2. A good frame with ``d = 0`` is written to the receive buffer and
    delivered. ``expected_seq`` advances, ``nak_scheduled`` is cleared,
    ``ack_pending`` is set and ``ack_count`` counts up.
 3. A good frame with ``1 <= d < 2**(SEQ_BITS-1)`` is ahead of a lost frame.
    It is dropped and treated as in step 1.
 4. A good frame with ``d >= 2**(SEQ_BITS-1)`` is a duplicate. It is dropped
-   and an ACK is requested at once.
+   and ``ack_now`` is set.
 
 The receive buffer never overflows, because every frame that can be
 accepted was sent against a credit. An accepted frame that finds the buffer
 full is a protocol error. It is dropped and counted, and the RTL asserts it
 in simulation.
 
-ACKs are coalesced. An ACK is requested when ``ack_pending`` is set and
-either ``ack_count`` reaches ``ACK_BATCH`` or ``ack_timer`` reaches
+A NAK is requested while ``nak_pending`` is set, and an ACK while
+``ack_now`` is set. Other ACKs are coalesced. An ACK is requested when
+``ack_pending`` is set and either ``ack_count`` reaches ``ACK_BATCH`` or ``ack_timer`` reaches
 ``ACK_LATENCY``. A credit update is an ACK as well. It is requested when
 ``credit_dirty`` is set and ``ack_timer`` reaches ``ACK_LATENCY``, and when
 ``refresh_timer`` reaches ``FC_REFRESH``. The refresh is needed because a
@@ -184,15 +192,19 @@ corrupted update could otherwise leave the transmitter with no credit and
 nothing outstanding, so that no timer would ever fire.
 
 Every ACK or NAK carries ``seq = expected_seq - 1`` and the current
-``credit_limit``, both taken when it is requested. A request of either kind
-clears ``ack_pending``, ``ack_count``, ``ack_timer``, ``credit_dirty`` and
-``refresh_timer``. A NAK wins over an ACK requested in the same cycle.
+``credit_limit``, both taken in the cycle in which it is written to the
+request FIFO. A request of either kind clears ``nak_pending``, ``ack_now``,
+``ack_pending``, ``ack_count``, ``ack_timer``, ``credit_dirty`` and
+``refresh_timer``, because a NAK acknowledges the same frames as an ACK.
+When both are due, a NAK is requested.
 
 Requests go to the transmitter through the request FIFO (see Clock
-crossings). When that FIFO is full, the request is not made, every flag
-stays set and the request is retried in the next cycle. A NAK that waits
-in this way keeps the ``seq`` and ``credit_limit`` of the cycle in which it
-is finally written.
+crossings). When that FIFO is full, every flag stays set and the request is
+retried in the next cycle.
+
+A bad frame of any kind can therefore cause a NAK that the far
+transmitter did not need. That costs one replay, which the receiver drops
+as duplicates, and it keeps the receiver simple.
 
 Transmitter rules
 -----------------
@@ -248,7 +260,8 @@ ACK and NAK
 ~~~~~~~~~~~
 
 An ACK or NAK with sequence number ``n`` is checked against the window
-first. With ``progress = n - acked_seq``, it is in the window when
+first, using the registers at the start of the cycle. With
+``progress = n - acked_seq``, it is in the window when
 ``progress <= outstanding``. An ACK or NAK outside the window cannot occur
 on a working link. It is dropped whole (its credit limit too) and counted
 in ``window_errors``, and the RTL asserts it in simulation.
@@ -262,6 +275,8 @@ In the window, the frame does the following.
    A NAK that arrives during a replay restarts it from ``n + 1``.
 4. An ACK that arrives during a replay lets the replay go on. If it freed
    frames that were not yet replayed, ``replay_seq`` moves up to ``n + 1``.
+   That is the case when ``replay_seq - n - 1 > next_seq - n - 1``, both
+   taken modulo ``2**SEQ_BITS``.
    The replay ends when ``replay_seq`` reaches ``next_seq``.
 
 A replay sends every outstanding frame in order, from ``replay_seq`` up to
@@ -388,6 +403,7 @@ domains, because sequence numbers and credits on one side have no meaning
 without the other. The reset is carried into the other domain by a reset
 synchronizer, and the three crossing FIFOs are emptied. The far end must
 be reset at the same time. In loopback mode the far end is the block
-itself. A reset of ``core_clk`` alone holds off the payload FIFO and the
-receive buffer's user port until it ends and leaves the link state as it
-is.
+itself. A reset of ``core_clk`` alone holds off the user's ports until it ends.
+The payload FIFO and the receive buffer are reset with the link state, not
+with ``core_clk``, so flits already written are still sent and frames
+already received can still be read.
