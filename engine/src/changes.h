@@ -1,0 +1,71 @@
+// Change set of added supply metal
+#pragma once
+
+#include <string>
+#include <vector>
+
+#include "db.h"
+
+namespace pdnaug {
+
+// Kinds as written in the change list comment line
+extern const char* const addition_kinds[];
+bool valid_addition_kind(const std::string& kind);
+
+struct AddedWire {
+  int layer = -1;
+  Coord width = 0;
+  Point from;
+  Point to;
+  WireShape shape = WireShape::Stripe;
+
+  // Flush ends, as OpenROAD reads a special wire
+  Rect box() const;
+};
+
+struct AddedVia {
+  // Index into ChangeSet::vias
+  int via = -1;
+  Point at;
+};
+
+struct Addition {
+  int id = 0;
+  std::string kind;
+  std::string net;
+  std::vector<AddedWire> wires;
+  std::vector<AddedVia> vias;
+
+  std::string name() const { return "pdnaug_" + std::to_string(id); }
+};
+
+struct InputFile {
+  std::string path;
+  std::string sha256;
+};
+
+struct ChangeSet {
+  // Generated via arrays, named pdnaug_CUT_RxC
+  std::vector<ViaDef> vias;
+  std::vector<Addition> additions;
+  int next_id = 1;
+
+  // Additions of an earlier list read with -release, offered to the planner first.
+  // Their vias share the table above.
+  std::vector<Addition> preferred;
+
+  // Additions dropped by release_shapes
+  std::vector<Addition> given_back;
+
+  // Header of the list this set was read from
+  std::vector<InputFile> source_inputs;
+
+  int find_via(const std::string& name) const;
+  int add_via(const ViaDef& via);
+  const Addition* find_addition(int id) const;
+
+  // Every placed shape of an addition, vias expanded
+  std::vector<LayerRect> shapes(const Addition& addition) const;
+};
+
+}  // namespace pdnaug

@@ -1,0 +1,62 @@
+// Rule checks of added shapes
+#pragma once
+
+#include <string>
+#include <vector>
+
+#include "changes.h"
+#include "db.h"
+
+namespace pdnaug {
+
+struct Session;
+
+// Rule names returned by the checks; "legal" when nothing is broken
+namespace rule {
+constexpr const char* legal = "legal";
+constexpr const char* keepout = "keep-out";
+constexpr const char* min_width = "min width";
+constexpr const char* max_width = "max width";
+constexpr const char* min_area = "min area";
+constexpr const char* enclosure = "enclosure";
+constexpr const char* minimum_cut = "minimum cut";
+constexpr const char* short_circuit = "short";
+constexpr const char* spacing = "spacing";
+constexpr const char* notch = "notch";
+constexpr const char* cut_spacing = "cut spacing";
+constexpr const char* adjacent_cuts = "adjacent cuts";
+constexpr const char* density = "density";
+constexpr const char* off_grid = "off grid";
+constexpr const char* outside_die = "outside die";
+}  // namespace rule
+
+struct RuleResult {
+  std::string rule = rule::legal;
+  int layer = -1;
+  std::string detail;
+
+  bool legal() const { return rule == rule::legal; }
+};
+
+// One wire or one via of a net, checked against the design and every addition in the change set
+RuleResult check_wire(Session& session, int net, int layer, const Rect& box);
+RuleResult check_via(Session& session, int net, const ViaDef& via, Point at);
+
+// All shapes of an addition at once, as if it were added; the addition itself must not be in the occupancy
+RuleResult check_addition(Session& session, const Addition& addition, const ChangeSet& changes);
+
+struct RuleViolation {
+  int addition = 0;
+  RuleResult result;
+};
+
+// Rule part of check_changes: every addition against the design and every other addition
+std::vector<RuleViolation> check_change_rules(Session& session, const ChangeSet& changes);
+
+// Cut array for a cut layer, sized by the LEF cut size, spacing and enclosures, named pdnaug_CUT_RxC
+ViaDef make_via_array(const Tech& tech, int cut_layer, int rows, int cols);
+
+// Largest array that fits on both metal layers inside the given boxes (0 rows when none fits)
+ViaDef fit_via_array(const Tech& tech, int cut_layer, const Rect& bottom, const Rect& top);
+
+}  // namespace pdnaug

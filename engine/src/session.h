@@ -1,0 +1,69 @@
+// Engine session
+#pragma once
+
+#include <functional>
+#include <memory>
+#include <set>
+#include <string>
+#include <vector>
+
+#include "changes.h"
+#include "db.h"
+
+struct Tcl_Interp;
+
+namespace pdnaug {
+
+class Occupancy;
+class KeepoutIndex;
+struct PlanState;
+
+// Box from set_keepout; no layers means every layer
+struct Keepout {
+  Rect box;
+  std::vector<int> layers;
+};
+
+struct Session {
+  Session();
+  ~Session();
+  Session(const Session&) = delete;
+  Session& operator=(const Session&) = delete;
+
+  Tech tech;
+  Library library;
+  Design design;
+  ChangeSet changes;
+
+  std::vector<Keepout> keepouts;
+  std::set<std::string> dont_touch_nets;
+
+  // Every file read, in order, for the change list header
+  std::vector<InputFile> inputs;
+
+  std::unique_ptr<PlanState> plan;
+
+  // Current-density part of check_changes; empty until the grid commands set it.
+  // Returns one message per element over its limit.
+  std::function<std::vector<std::string>(Session&, const ChangeSet&)> check_current_density;
+
+  // Shapes of the design and of the additions in the change set, built on first use
+  Occupancy& occupancy();
+  // Derived and given keep-outs, built on first use
+  const KeepoutIndex& keepout_index();
+
+  // Drop the cached indexes after the design, the change set or the keep-outs changed
+  void invalidate_occupancy();
+  void invalidate_keepouts();
+
+  void record_input(const std::string& path, const std::string& sha256);
+
+ private:
+  std::unique_ptr<Occupancy> occupancy_;
+  std::unique_ptr<KeepoutIndex> keepouts_;
+};
+
+void register_db_commands(Tcl_Interp* interp, Session& session);
+void register_grid_commands(Tcl_Interp* interp, Session& session);
+
+}  // namespace pdnaug
