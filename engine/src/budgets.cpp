@@ -1,0 +1,118 @@
+// Timing budgets of signal nets and paths
+#include "budgets.h"
+
+#include <sstream>
+
+#include "power.h"
+
+namespace pdnaug {
+
+namespace {
+
+bool number_field(const Table& table, std::size_t row, const char* name, double& value, std::string& error) {
+  const std::string& text = table.rows[row][table.column(name)];
+  if (parse_number(text, value)) return true;
+  error = table.where(row) + ": " + name + " '" + text + "' is not a number";
+  return false;
+}
+
+bool flag_field(const Table& table, std::size_t row, const char* name, bool& value, std::string& error) {
+  const std::string& text = table.rows[row][table.column(name)];
+  if (parse_flag(text, value)) return true;
+  error = table.where(row) + ": " + name + " '" + text + "' is neither 0 nor 1";
+  return false;
+}
+
+}  // namespace
+
+bool read_budgets(const std::string& nets_path, const std::string& paths_path, Budgets& budgets,
+                  std::string& error) {
+  Table nets;
+  if (!read_table(nets_path,
+                  {"net", "clock", "dont_touch", "cap_margin_ff", "slew_margin_ns", "drive_kohm", "setup_slack_ns",
+                   "hold_slack_ns"},
+                  nets, error))
+    return false;
+  Table paths;
+  if (!read_table(paths_path, {"endpoint", "mode", "corner", "check", "slack_ns", "nets"}, paths, error))
+    return false;
+
+  Budgets fresh;
+  fresh.nets_path = nets_path;
+  fresh.paths_path = paths_path;
+
+  // Net table
+  for (std::size_t row = 0; row < nets.rows.size(); ++row) {
+    NetBudget budget;
+    if (!flag_field(nets, row, "clock", budget.clock, error) ||
+        !flag_field(nets, row, "dont_touch", budget.dont_touch, error) ||
+        !number_field(nets, row, "cap_margin_ff", budget.cap_margin_ff, error) ||
+        !number_field(nets, row, "slew_margin_ns", budget.slew_margin_ns, error) ||
+        !number_field(nets, row, "drive_kohm", budget.drive_kohm, error) ||
+        !number_field(nets, row, "setup_slack_ns", budget.setup_slack_ns, error) ||
+        !number_field(nets, row, "hold_slack_ns", budget.hold_slack_ns, error))
+      return false;
+    if (budget.drive_kohm < 0.0) {
+      error = nets.where(row) + ": drive_kohm is negative";
+      return false;
+    }
+    std::string name = nets.rows[row][nets.column("net")];
+    if (name.empty()) {
+      error = nets.where(row) + ": empty net name";
+      return false;
+    }
+    if (!fresh.nets.emplace(name, budget).second) {
+      error = nets.where(row) + ": net '" + name + "' is listed twice";
+      return false;
+    }
+  }
+
+  // Path table
+  for (std::size_t row = 0; row < paths.rows.size(); ++row) {
+    const std::vector<std::string>& fields = paths.rows[row];
+    PathBudget path;
+    path.endpoint = fields[paths.column("endpoint")];
+    path.mode = fields[paths.column("mode")];
+    path.corner = fields[paths.column("corner")];
+    path.check = fields[paths.column("check")];
+    if (path.endpoint.empty() || path.mode.empty() || path.corner.empty()) {
+      error = paths.where(row) + ": endpoint, mode and corner must not be empty";
+      return false;
+    }
+    if (path.check != "setup" && path.check != "hold") {
+      error = paths.where(row) + ": check '" + path.check + "' is neither setup nor hold";
+      return false;
+    }
+    if (!number_field(paths, row, "slack_ns", path.slack_ns, error)) return false;
+
+    const std::string& list = fields[paths.column("nets")];
+    std::size_t start = 0;
+    while (start <= list.size()) {
+      std::size_t space = list.find(' ', start);
+      std::string net = list.substr(start, space == std::string::npos ? std::string::npos : space - start);
+      if (net.empty()) {
+        error = paths.where(row) + ": nets must be names separated by single spaces";
+        return false;
+      }
+      if (!fresh.nets.count(net)) {
+        error = paths.where(row) + ": net '" + net + "' is not in " + nets_path;
+        return false;
+      }
+      path.nets.push_back(net);
+      if (space == std::string::npos) break;
+      start = space + 1;
+    }
+
+    int index = static_cast<int>(fresh.paths.size());
+    for (const std::string& net : path.nets) {
+      std::vector<int>& list_of_net = fresh.paths_of_net[net];
+      if (list_of_net.empty() || list_of_net.back() != index) list_of_net.push_back(index);
+    }
+    fresh.paths.push_back(std::move(path));
+  }
+
+  budgets = std::move(fresh);
+  return true;
+}
+
+}  // namespace pdnaug

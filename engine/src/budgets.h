@@ -1,0 +1,44 @@
+// Timing budgets of signal nets and paths
+#pragma once
+
+#include <string>
+#include <unordered_map>
+#include <vector>
+
+namespace pdnaug {
+
+struct NetBudget {
+  bool clock = false;
+  bool dont_touch = false;
+  double cap_margin_ff = 0.0;
+  double slew_margin_ns = 0.0;
+  double drive_kohm = 0.0;
+  double setup_slack_ns = 0.0;
+  double hold_slack_ns = 0.0;
+};
+
+struct PathBudget {
+  std::string endpoint;
+  std::string mode;
+  std::string corner;
+  std::string check;
+  double slack_ns = 0.0;
+  std::vector<std::string> nets;
+};
+
+struct Budgets {
+  std::string nets_path;
+  std::string paths_path;
+  std::unordered_map<std::string, NetBudget> nets;
+  std::vector<PathBudget> paths;
+  // Paths through each net, by index into paths
+  std::unordered_map<std::string, std::vector<int>> paths_of_net;
+
+  bool loaded() const { return !nets_path.empty(); }
+};
+
+// Reads both tables; on any error nothing is returned
+bool read_budgets(const std::string& nets_path, const std::string& paths_path, Budgets& budgets,
+                  std::string& error);
+
+}  // namespace pdnaug

@@ -1,0 +1,214 @@
+// Power, budget and coupling tables
+#include <cmath>
+#include <cstdio>
+#include <fstream>
+#include <set>
+#include <string>
+#include <unistd.h>
+
+#include "budgets.h"
+#include "coupling.h"
+#include "power.h"
+
+using namespace pdnaug;
+
+namespace {
+
+int failures = 0;
+std::string folder;
+
+void expect(const std::string& what, bool ok) {
+  std::printf("  %-60s %s\n", what.c_str(), ok ? "ok" : "FAIL");
+  if (!ok) ++failures;
+}
+
+std::string write(const std::string& name, const std::string& text) {
+  std::string path = folder + "/" + name;
+  std::ofstream(path) << text;
+  return path;
+}
+
+bool mentions(const std::string& error, const std::string& part) {
+  return error.find(part) != std::string::npos;
+}
+
+void power() {
+  std::printf("power tables\n");
+  std::string error;
+  PowerMap map;
+
+  std::string good = write("good.tsv",
+                           "# slow corner\n"
+                           "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w\n"
+                           "u\\[1\\]\tsg13g2_inv_1\t1e-6\t2e-6\t1e-9\t3.001e-6\n"
+                           "mem0\tRM_IHPSG13_1P_1024x16_c2_bm_bist\t1e-3\t0\t1e-6\t1.001e-3\n");
+  expect("good table reads", read_power(good, "mission", "slow", map, error));
+  expect("escapes removed from names", map.instances.count("u[1]") == 1);
+  expect("total power summed", std::fabs(map.total_w - 1.004001e-3) < 1e-12);
+
+  // Each malformed table is refused with its file and line, and the old map stays
+  PowerMap kept = map;
+  struct Bad {
+    const char* name;
+    const char* text;
+    const char* where;
+  } bad[] = {
+      {"unknown_column.tsv", "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w\textra\n", ":1: unknown column"},
+      {"missing_column.tsv", "instance\tcell\tinternal_w\tswitching_w\ttotal_w\n", ":1: missing column 'leakage_w'"},
+      {"bad_number.tsv",
+       "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w\n"
+       "a\tx\t1\t1\t1\t2\nb\tx\t1\t1\t1\t2W\n",
+       ":3: total_w"},
+      {"short_line.tsv",
+       "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w\n"
+       "# note\n"
+       "a\tx\t1\t1\t2\n",
+       ":3: 5 fields"},
+      {"twice.tsv",
+       "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w\n"
+       "a\tx\t1\t1\t1\t3\na\tx\t1\t1\t1\t3\n",
+       ":3: instance 'a' is listed twice"},
+  };
+  for (const Bad& item : bad) {
+    std::string path = write(item.name, item.text);
+    bool refused = !read_power(path, "mission", "slow", map, error);
+    expect(std::string(item.name) + " refused at" + item.where, refused && mentions(error, path + item.where));
+    if (refused) std::printf("    %s\n", error.c_str());
+  }
+  expect("map unchanged after refusals", map.instances.size() == kept.instances.size());
+}
+
+Budgets ten_net_path() {
+  std::string nets = "net\tclock\tdont_touch\tcap_margin_ff\tslew_margin_ns\tdrive_kohm\tsetup_slack_ns\thold_slack_ns\n";
+  std::string path_nets;
+  for (int i = 0; i < 10; ++i) {
+    nets += "n" + std::to_string(i) + "\t0\t0\t500\t1.0\t2.0\t0.25\t0.3\n";
+    path_nets += (i ? " n" : "n") + std::to_string(i);
+  }
+  nets += "clk\t1\t0\t500\t1.0\t1.0\t1.0\t1.0\n";
+  nets += "keep\t0\t1\t500\t1.0\t1.0\t1.0\t1.0\n";
+  nets += "tight\t0\t0\t500\t1.0\t1.0\t0.04\t1.0\n";
+  nets += "alone\t0\t0\t20\t0.05\t1.0\t0.30\t1.0\n";
+  std::string paths = "endpoint\tmode\tcorner\tcheck\tslack_ns\tnets\n";
+  paths += "r0/D\tmission\tslow\tsetup\t0.25\t" + path_nets + "\n";
+
+  Budgets budgets;
+  std::string error;
+  bool ok = read_budgets(write("nets.tsv", nets), write("paths.tsv", paths), budgets, error);
+  expect("budget tables read", ok);
+  if (!ok) std::printf("    %s\n", error.c_str());
+  return budgets;
+}
+
+void coupling_budget() {
+  std::printf("coupling budget per endpoint\n");
+  Budgets budgets = ten_net_path();
+  std::set<std::string> none;
+  const double guard = 0.05;
+  CouplingLedger ledger;
+
+  // A 400 um Metal4 strap at minimum spacing beside one net of a 0.25 ns path, 2 kohm drivers:
+  // 45.6 fF is 182 ps with the slew factor, under the 200 ps left above the guard
+  NetCapacitance first{{"n1", 45.6}};
+  CouplingVerdict verdict = ledger.check(budgets, none, none, guard, first);
+  expect("first net of the path accepted", verdict.ok());
+  ledger.grant(first);
+
+  // Per-net budgets of 50 fF would pass the second net too; the path has only 18 ps left
+  NetCapacitance second{{"n2", 45.6}};
+  verdict = ledger.check(budgets, none, none, guard, second);
+  expect("second net of the same path refused on path slack", verdict.verdict == "path slack");
+
+  expect("clock net refused", ledger.check(budgets, none, none, guard, {{"clk", 0.1}}).verdict == "clock net");
+  expect("dont-touch net refused", ledger.check(budgets, none, none, guard, {{"keep", 0.1}}).verdict == "dont-touch net");
+  expect("net below the guard refused",
+         ledger.check(budgets, none, none, guard, {{"tight", 0.01}}).verdict == "slack below guard");
+  expect("protected net refused", ledger.check(budgets, {"n5"}, none, guard, {{"n5", 0.01}}).verdict == "protected net");
+  expect("net without a budget refused", ledger.check(budgets, none, none, guard, {{"ghost", 0.01}}).verdict == "no budget");
+  expect("dont-touch from set_dont_touch_nets refused",
+         ledger.check(budgets, none, {"n7"}, guard, {{"n7", 0.01}}).verdict == "dont-touch net");
+
+  // An unlisted net pays from its own slack, then its cap and slew margins
+  expect("unlisted net within its slack accepted", ledger.check(budgets, none, none, guard, {{"alone", 10.0}}).ok());
+  expect("unlisted net over its cap margin refused",
+         ledger.check(budgets, none, none, guard, {{"alone", 21.0}}).verdict == "cap margin");
+  // 0.05 ns / (2.2 * 1 kohm) = 22.7 fF, above the 20 fF cap margin, so move the cap margin out of the way
+  budgets.nets["alone"].cap_margin_ff = 1000.0;
+  expect("unlisted net over its slew margin refused",
+         ledger.check(budgets, none, none, guard, {{"alone", 23.0}}).verdict == "slew margin");
+  budgets.nets["alone"].slew_margin_ns = 1.0;
+  expect("unlisted net over its own slack refused",
+         ledger.check(budgets, none, none, guard, {{"alone", 130.0}}).verdict == "net slack");
+
+  // Withdrawing the first grant gives the path back
+  ledger.revoke(first);
+  expect("second net accepted once the first is withdrawn", ledger.check(budgets, none, none, guard, second).ok());
+}
+
+void budget_files() {
+  std::printf("budget tables\n");
+  Budgets budgets;
+  std::string error;
+  std::string nets = write("nets_bad.tsv",
+                           "net\tclock\tdont_touch\tcap_margin_ff\tslew_margin_ns\tdrive_kohm\tsetup_slack_ns\thold_slack_ns\n"
+                           "a\t2\t0\t1\t1\t1\t1\t1\n");
+  std::string paths = write("paths_ok.tsv", "endpoint\tmode\tcorner\tcheck\tslack_ns\tnets\n");
+  expect("clock flag other than 0 or 1 refused", !read_budgets(nets, paths, budgets, error) && mentions(error, ":2: clock"));
+  std::printf("    %s\n", error.c_str());
+
+  nets = write("nets_ok.tsv",
+               "net\tclock\tdont_touch\tcap_margin_ff\tslew_margin_ns\tdrive_kohm\tsetup_slack_ns\thold_slack_ns\n"
+               "a\t0\t0\t1\t1\t1\t1\t1\nb\t0\t0\t1\t1\t1\t1\t1\n");
+  paths = write("paths_space.tsv", "endpoint\tmode\tcorner\tcheck\tslack_ns\tnets\nr/D\tm\tslow\tsetup\t0.1\ta  b\n");
+  expect("double space in a net list refused", !read_budgets(nets, paths, budgets, error) && mentions(error, ":2:"));
+  paths = write("paths_unknown.tsv", "endpoint\tmode\tcorner\tcheck\tslack_ns\tnets\nr/D\tm\tslow\tsetup\t0.1\ta c\n");
+  expect("path through an unknown net refused", !read_budgets(nets, paths, budgets, error) && mentions(error, "'c'"));
+  paths = write("paths_check.tsv", "endpoint\tmode\tcorner\tcheck\tslack_ns\tnets\nr/D\tm\tslow\trecovery\t0.1\ta\n");
+  expect("unknown check refused", !read_budgets(nets, paths, budgets, error) && mentions(error, "recovery"));
+  expect("nothing loaded by the refusals", !budgets.loaded());
+}
+
+void coupling_table() {
+  std::printf("coupling table\n");
+  CouplingTable table;
+  std::string error;
+  std::string path = write("coupling.tsv",
+                           "# generated\n"
+                           "kind\tlayer\tother\tspacing_um\tvalue\n"
+                           "lateral\tMetal4\tMetal4\t0.21\t0.12\n"
+                           "lateral\tMetal4\tMetal4\t0.42\t0.02\n"
+                           "lateral\tMetal4\tMetal4\t2.52\t0\n"
+                           "overlap\tTopMetal1\tMetal5\t0\t0.067\n");
+  expect("table reads", read_coupling(path, table, error));
+  expect("value at a row", std::fabs(table.lateral_ff_per_um("Metal4", 0.21) - 0.12) < 1e-12);
+  expect("linear between rows", std::fabs(table.lateral_ff_per_um("Metal4", 0.315) - 0.07) < 1e-12);
+  expect("zero beyond the last row", table.lateral_ff_per_um("Metal4", 3.0) == 0.0);
+  expect("overlap by layer pair", std::fabs(table.overlap_ff_per_um2("TopMetal1", "Metal5") - 0.067) < 1e-12);
+  expect("reach is the last nonzero row", std::fabs(table.lateral_reach_um("Metal4") - 0.42) < 1e-12);
+
+  CouplingTable kept = table;
+  path = write("coupling_bad.tsv",
+               "kind\tlayer\tother\tspacing_um\tvalue\nlateral\tMetal4\tMetal4\t0.42\t0.1\nlateral\tMetal4\tMetal4\t0.21\t0.2\n");
+  expect("falling spacing refused at line 3", !read_coupling(path, table, error) && mentions(error, ":3:"));
+  path = write("coupling_kind.tsv", "kind\tlayer\tother\tspacing_um\tvalue\nside\tMetal4\tMetal4\t0.42\t0.1\n");
+  expect("unknown kind refused", !read_coupling(path, table, error) && mentions(error, "side"));
+  expect("table unchanged after refusals", table.path == kept.path);
+}
+
+}  // namespace
+
+int main() {
+  char pattern[] = "/tmp/grid_tables_XXXXXX";
+  if (!mkdtemp(pattern)) {
+    std::printf("FAIL: cannot make a scratch folder\n");
+    return 1;
+  }
+  folder = pattern;
+  std::printf("scratch folder %s\n", folder.c_str());
+  power();
+  budget_files();
+  coupling_budget();
+  coupling_table();
+  std::printf("%s: %d failures\n", failures ? "FAIL" : "PASS", failures);
+  return failures ? 1 : 0;
+}
