@@ -1,0 +1,132 @@
+#!/usr/bin/env tclsh
+# Worst static drop of a block
+# Usage: tclsh scripts/worst_drop.tcl ?-supply VOLTS? ?-bar PCT? ?-power NET? ?-ground NET? RUN ?AUGMENTED_RUN?
+# RUN is the output folder of a signoff run that holds ir/ and placement/survey.tsv.
+
+proc fail {message} {
+    puts "worst_drop: FAIL: $message"
+    exit 1
+}
+
+# Take the options
+set supply 1.08
+set bar 25.0
+set power VDD
+set ground VSS
+set runs {}
+for {set at 0} {$at < $argc} {incr at} {
+    set word [lindex $argv $at]
+    switch -- $word {
+        -supply - -bar - -power - -ground {
+            if {$at + 1 >= $argc} { fail "$word needs a value" }
+            set [string range $word 1 end] [lindex $argv [incr at]]
+        }
+        default {
+            if {[string index $word 0] eq "-"} { fail "unknown option $word" }
+            lappend runs $word
+        }
+    }
+}
+if {[llength $runs] < 1 || [llength $runs] > 2} { fail "give one run folder, or the start's and the augmented one's" }
+foreach value [list $supply $bar] name {-supply -bar} {
+    if {![string is double -strict $value] || $value <= 0} { fail "$name must be a number above zero" }
+}
+
+# Find the loads as signoff does: cells in rows and macros, with signal pins
+proc loads {run} {
+    set path [file join $run placement survey.tsv]
+    if {[catch {open $path r} stream]} { fail "cannot read $path" }
+    set kinds {}
+    set signals {}
+    set found {}
+    set master ""
+    while {[gets $stream line] >= 0} {
+        set fields [split $line \t]
+        switch -- [lindex $fields 0] {
+            master {
+                set master [lindex $fields 1]
+                dict set kinds $master [lindex $fields 2]
+                dict set signals $master 0
+            }
+            term {
+                if {[lindex $fields 2] ni {POWER GROUND}} { dict set signals $master 1 }
+            }
+            instance {
+                set name [string map {\\ {}} [lindex $fields 1]]
+                set cell [lindex $fields 2]
+                if {![dict exists $kinds $cell]} { fail "$path: instance $name of unknown master $cell" }
+                set kind [dict get $kinds $cell]
+                if {[dict get $signals $cell] && ([string match {CORE*} $kind] || [string match {BLOCK*} $kind])} {
+                    dict set found $name 1
+                }
+            }
+        }
+    }
+    close $stream
+    if {![dict size $found]} { fail "$path lists no cell or macro" }
+    return $found
+}
+
+# Read one voltage file into {instance worst}, where worst is the largest
+# distance from the net's ideal voltage over the instance's pins
+proc worst_by_instance {path ideal} {
+    if {[catch {open $path r} stream]} { fail "cannot read $path" }
+    gets $stream header
+    if {$header ne "Instance,Terminal,Layer,X location,Y location,Voltage"} {
+        fail "$path: unexpected header '$header'"
+    }
+    set worst {}
+    set number 1
+    while {[gets $stream line] >= 0} {
+        incr number
+        set fields [split $line ,]
+        # A name may hold commas, so the fixed fields are counted from the end
+        if {[llength $fields] < 6} { fail "$path line $number: too few fields" }
+        set name [string map {\\ {}} [join [lrange $fields 0 end-5] ,]]
+        set volts [lindex $fields end]
+        if {![string is double -strict $volts]} { fail "$path line $number: voltage '$volts'" }
+        set drop [expr {abs($volts - $ideal)}]
+        if {![dict exists $worst $name] || $drop > [dict get $worst $name]} { dict set worst $name $drop }
+    }
+    close $stream
+    if {![dict size $worst]} { fail "$path holds no instance" }
+    puts "worst_drop: read $path ([expr {$number - 1}] pins, [dict size $worst] instances)"
+    return $worst
+}
+
+# Sum VDD drop and VSS bounce per load and return the worst
+proc worst_of {run} {
+    global supply power ground
+    set loads [loads $run]
+    set vdd [worst_by_instance [file join $run ir $power.voltage.csv] $supply]
+    set vss [worst_by_instance [file join $run ir $ground.voltage.csv] 0.0]
+    set best {"" -1 0 0}
+    set counted 0
+    foreach name [dict keys $loads] {
+        if {![dict exists $vdd $name] || ![dict exists $vss $name]} {
+            fail "$run: load $name is missing from the voltage file of [expr {[dict exists $vdd $name] ? $ground : $power}]"
+        }
+        incr counted
+        set sum [expr {[dict get $vdd $name] + [dict get $vss $name]}]
+        if {$sum > [lindex $best 1]} { set best [list $name $sum [dict get $vdd $name] [dict get $vss $name]] }
+    }
+    lassign $best name sum drop bounce
+    puts [format "worst_drop: %s: %d loads, worst %s with %.3f mV (%s %.3f mV, %s %.3f mV)" \
+              $run $counted $name [expr {1e3 * $sum}] $power [expr {1e3 * $drop}] $ground [expr {1e3 * $bounce}]]
+    return $sum
+}
+
+set start [worst_of [lindex $runs 0]]
+if {[llength $runs] == 1} {
+    puts [format "worst_drop: PASS: worst sum %.3f mV" [expr {1e3 * $start}]]
+    exit 0
+}
+
+# Compare with the start
+set augmented [worst_of [lindex $runs 1]]
+if {$start <= 0} { fail "the start has no drop to cut" }
+set cut [expr {100.0 * (1 - $augmented / $start)}]
+set text [format "worst sum %.3f mV against %.3f mV at the start, a cut of %.2f%% (bar %g%%)" \
+              [expr {1e3 * $augmented}] [expr {1e3 * $start}] $cut $bar]
+if {$cut < $bar} { fail $text }
+puts "worst_drop: PASS: $text"

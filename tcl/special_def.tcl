@@ -1,0 +1,333 @@
+# Special nets and vias of a DEF
+
+namespace eval specialdef {}
+
+# Read the sections that carry supply metal. The result is a dict with
+#   units    database units per micron
+#   header   the comment lines ahead of VERSION, without their '#'
+#   vias     {name {cut LAYER cuts N boxes {{LAYER XLO YLO XHI YHI} ...}}}
+#   nets     {net {shape ...}}, each shape {wire LAYER XLO YLO XHI YHI SHAPE}
+#            or {via NAME X Y SHAPE}
+#   labels   {net {label ...}}, the comment ahead of each routing statement
+#            (or "") in the order of the net's statements
+#   counts   {net {statements ...}}, how many shapes each statement gave
+# Errors name the file and, where it helps, the net or via.
+proc specialdef::read {path {cut_layers {}}} {
+    if {![file readable $path]} { error "$path: cannot read the file" }
+    set stream [open $path r]
+    set text [::read $stream]
+    close $stream
+    set result [dict create units 0 header {} vias {} nets {} labels {} counts {}]
+
+    # Keep the header comments
+    foreach line [split [string range $text 0 20000] \n] {
+        set line [string trim $line]
+        if {$line eq ""} continue
+        if {[string index $line 0] ne "#"} break
+        dict lappend result header [string trim [string range $line 1 end]]
+    }
+
+    if {[regexp {UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;} [string range $text 0 100000] -> units]} {
+        dict set result units $units
+    } else {
+        error "$path: no UNITS DISTANCE MICRONS statement"
+    }
+
+    if {[specialdef::section $text VIAS count body]} {
+        set vias [specialdef::parse_vias $path [specialdef::uncomment $body] $cut_layers]
+        if {[dict size $vias] != $count} {
+            error "$path: VIAS says $count and holds [dict size $vias]"
+        }
+        dict set result vias $vias
+    }
+
+    if {![specialdef::section $text SPECIALNETS count body]} {
+        error "$path: no SPECIALNETS section"
+    }
+    specialdef::parse_nets $path [specialdef::uncomment $body] result
+    if {[dict size [dict get $result nets]] != $count} {
+        error "$path: SPECIALNETS says $count and holds [dict size [dict get $result nets]]"
+    }
+    return $result
+}
+
+# Find a section by plain search, because a regular expression over a whole
+# DEF is far too slow
+proc specialdef::section {text name countVar bodyVar} {
+    upvar 1 $countVar count $bodyVar body
+    set start [string first "\n$name " $text]
+    if {$start < 0} { return 0 }
+    set end [string first "\nEND $name" $text $start]
+    set semicolon [string first ";" $text $start]
+    if {$end < 0 || $semicolon < 0 || $semicolon > $end} { return 0 }
+    set count [string trim [string range $text [expr {$start + [string length $name] + 1}] [expr {$semicolon - 1}]]]
+    if {![string is integer -strict $count]} { return 0 }
+    set body [string range $text [expr {$semicolon + 1}] [expr {$end - 1}]]
+    return 1
+}
+
+# Mark the statement comments as one word each, and drop every other comment
+proc specialdef::uncomment {body} {
+    if {[string first "#" $body] < 0} { return $body }
+    set marked ""
+    foreach line [split $body \n] {
+        if {[regexp {^\s*#\s*(pdnaug_\S+.*?)\s*$} $line -> label]} {
+            append marked "@label [string map {" " \x01} $label]\n"
+        } else {
+            append marked [regsub {#.*$} $line ""] \n
+        }
+    }
+    return $marked
+}
+
+# Split a section into statements of words
+proc specialdef::statements {body} {
+    set found {}
+    foreach part [split $body ";"] {
+        set words [regexp -all -inline {\S+} $part]
+        if {[llength $words]} { lappend found $words }
+    }
+    return $found
+}
+
+proc specialdef::parse_vias {path body cut_layers} {
+    set vias [dict create]
+    foreach words [specialdef::statements $body] {
+        if {[lindex $words 0] ne "-" || [llength $words] < 2} {
+            error "$path: VIAS: cannot read '[join [lrange $words 0 5]]'"
+        }
+        set name [lindex $words 1]
+        set rule [dict create]
+        set boxes {}
+        set at 2
+        while {$at < [llength $words]} {
+            if {[lindex $words $at] ne "+"} {
+                error "$path: via $name: unexpected '[lindex $words $at]'"
+            }
+            set key [lindex $words [incr at]]
+            incr at
+            switch -- $key {
+                RECT {
+                    set layer [lindex $words $at]
+                    set points [lrange $words [expr {$at + 1}] [expr {$at + 8}]]
+                    if {![regexp {^\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)$} $points -> x1 y1 x2 y2]} {
+                        error "$path: via $name: cannot read RECT $layer $points"
+                    }
+                    lappend boxes [list $layer [expr {min($x1, $x2)}] [expr {min($y1, $y2)}] \
+                                       [expr {max($x1, $x2)}] [expr {max($y1, $y2)}]]
+                    incr at 9
+                }
+                VIARULE { dict set rule rule [lindex $words $at]; incr at }
+                CUTSIZE - CUTSPACING - ORIGIN - ROWCOL {
+                    dict set rule $key [lrange $words $at [expr {$at + 1}]]
+                    incr at 2
+                }
+                LAYERS {
+                    dict set rule $key [lrange $words $at [expr {$at + 2}]]
+                    incr at 3
+                }
+                ENCLOSURE - OFFSET {
+                    dict set rule $key [lrange $words $at [expr {$at + 3}]]
+                    incr at 4
+                }
+                default { error "$path: via $name: '+ $key' is not supported" }
+            }
+        }
+        if {[dict exists $rule rule]} {
+            set boxes [specialdef::rule_boxes $path $name $rule]
+        }
+        if {![llength $boxes]} { error "$path: via $name has no shapes" }
+        dict set vias $name [specialdef::describe_via $path $name $boxes $cut_layers]
+    }
+    return $vias
+}
+
+# Draw the cut array and the two enclosures of a generated via
+proc specialdef::rule_boxes {path name rule} {
+    foreach key {CUTSIZE LAYERS CUTSPACING ENCLOSURE} {
+        if {![dict exists $rule $key]} { error "$path: via $name: VIARULE form without $key" }
+    }
+    lassign [dict get $rule CUTSIZE] cut_x cut_y
+    lassign [dict get $rule LAYERS] bottom cut top
+    lassign [dict get $rule CUTSPACING] space_x space_y
+    lassign [dict get $rule ENCLOSURE] bottom_x bottom_y top_x top_y
+    lassign [expr {[dict exists $rule ROWCOL] ? [dict get $rule ROWCOL] : {1 1}}] rows columns
+    lassign [expr {[dict exists $rule ORIGIN] ? [dict get $rule ORIGIN] : {0 0}}] origin_x origin_y
+    lassign [expr {[dict exists $rule OFFSET] ? [dict get $rule OFFSET] : {0 0 0 0}}] \
+        offset_bottom_x offset_bottom_y offset_top_x offset_top_y
+    set width [expr {$columns * $cut_x + ($columns - 1) * $space_x}]
+    set height [expr {$rows * $cut_y + ($rows - 1) * $space_y}]
+    set left [expr {$origin_x - $width / 2}]
+    set low [expr {$origin_y - $height / 2}]
+
+    set boxes {}
+    for {set row 0} {$row < $rows} {incr row} {
+        for {set column 0} {$column < $columns} {incr column} {
+            set x [expr {$left + $column * ($cut_x + $space_x)}]
+            set y [expr {$low + $row * ($cut_y + $space_y)}]
+            lappend boxes [list $cut $x $y [expr {$x + $cut_x}] [expr {$y + $cut_y}]]
+        }
+    }
+    foreach layer [list $bottom $top] enclose_x [list $bottom_x $top_x] enclose_y [list $bottom_y $top_y] \
+            shift_x [list $offset_bottom_x $offset_top_x] shift_y [list $offset_bottom_y $offset_top_y] {
+        lappend boxes [list $layer [expr {$left - $enclose_x + $shift_x}] [expr {$low - $enclose_y + $shift_y}] \
+                           [expr {$left + $width + $enclose_x + $shift_x}] [expr {$low + $height + $enclose_y + $shift_y}]]
+    }
+    return $boxes
+}
+
+# Without the LEF's list of cut layers, a cut layer is known by its name
+# (Cont, Via1 or TopVia2 on SG13G2)
+proc specialdef::describe_via {path name boxes cut_layers} {
+    set layers {}
+    foreach box $boxes { dict incr layers [lindex $box 0] }
+    set cut ""
+    foreach layer [dict keys $layers] {
+        if {[llength $cut_layers] ? $layer in $cut_layers : [regexp -nocase {via|cont} $layer]} { set cut $layer }
+    }
+    if {$cut eq "" || [dict size $layers] != 3} {
+        error "$path: via $name does not have one cut layer between two metals"
+    }
+    return [dict create cut $cut cuts [dict get $layers $cut] boxes $boxes]
+}
+
+proc specialdef::parse_nets {path body resultVar} {
+    upvar 1 $resultVar result
+    foreach words [specialdef::statements $body] {
+        # Move a label that stands ahead of the net to its first statement
+        set start [lsearch -exact $words -]
+        set ahead [lrange $words 0 [expr {$start - 1}]]
+        if {$start < 0 || [llength $ahead] % 2 || [llength [lsearch -all -exact $ahead @label]] != [llength $ahead] / 2} {
+            error "$path: SPECIALNETS: cannot read '[join [lrange $words 0 5]]'"
+        }
+        set words [concat [lrange $words $start [expr {$start + 1}]] $ahead [lrange $words [expr {$start + 2}] end]]
+        set net [lindex $words 1]
+        if {[dict exists $result nets $net]} { error "$path: net $net is given twice" }
+        set shapes {}
+        set labels {}
+        set counts {}
+        set label ""
+        set at 2
+        set routing 0
+        set count [llength $words]
+        while {$at < $count} {
+            set word [lindex $words $at]
+            if {$word eq "@label"} {
+                set label [string map {\x01 " "} [lindex $words [incr at]]]
+                incr at
+                continue
+            }
+            if {$word eq "("} {
+                if {$routing} { error "$path: net $net: a point stands where a layer is expected" }
+                set close [lsearch -exact -start $at $words ")"]
+                if {$close < 0} { error "$path: net $net: unclosed connection" }
+                set at [expr {$close + 1}]
+                continue
+            }
+            if {$word eq "+"} {
+                set key [lindex $words [incr at]]
+                incr at
+                if {$key in {ROUTED FIXED COVER SHIELD}} {
+                    if {$key eq "SHIELD"} { incr at }
+                    set routing 1
+                } elseif {$key in {RECT POLYGON}} {
+                    error "$path: net $net: '+ $key' is not supported"
+                } else {
+                    # USE, SOURCE, WEIGHT and the like carry one value
+                    set routing 0
+                    incr at
+                }
+                continue
+            }
+            if {$word eq "NEW"} {
+                if {!$routing} { error "$path: net $net: NEW outside routing" }
+                incr at
+                continue
+            }
+            if {!$routing} { error "$path: net $net: unexpected '$word'" }
+            set before [llength $shapes]
+            set at [specialdef::parse_statement $path $net $words $at shapes]
+            lappend labels $label
+            lappend counts [expr {[llength $shapes] - $before}]
+            set label ""
+        }
+        dict set result nets $net $shapes
+        dict set result labels $net $labels
+        dict set result counts $net $counts
+    }
+}
+
+# Read one routing statement, from its layer up to NEW, '+' or the end, and
+# return the index after it
+proc specialdef::parse_statement {path net words at shapesVar} {
+    upvar 1 $shapesVar shapes
+    set layer [lindex $words $at]
+    set width [lindex $words [incr at]]
+    if {![string is integer -strict $width] || $width < 0} {
+        error "$path: net $net: width '$width' on $layer"
+    }
+    incr at
+    set shape ""
+    while {[lindex $words $at] eq "+"} {
+        set key [lindex $words [incr at]]
+        if {$key eq "SHAPE"} {
+            set shape [lindex $words [incr at]]
+            incr at
+        } elseif {$key in {STYLE MASK}} {
+            error "$path: net $net: '+ $key' is not supported"
+        } else {
+            # The statement ends here and the net goes on
+            incr at -1
+            return $at
+        }
+    }
+    set last {}
+    set count [llength $words]
+    while {$at < $count} {
+        set word [lindex $words $at]
+        if {$word eq "("} {
+            set x [lindex $words [incr at]]
+            set y [lindex $words [incr at]]
+            if {[lindex $words [incr at]] ne ")"} {
+                error "$path: net $net: point extensions are not supported"
+            }
+            incr at
+            if {$x eq "*"} { set x [lindex $last 0] }
+            if {$y eq "*"} { set y [lindex $last 1] }
+            if {![string is integer -strict $x] || ![string is integer -strict $y]} {
+                error "$path: net $net: cannot read the point ( $x $y ) on $layer"
+            }
+            if {[llength $last]} {
+                lappend shapes [specialdef::segment $path $net $layer $width $shape $last [list $x $y]]
+            }
+            set last [list $x $y]
+        } elseif {$word in {NEW + @label}} {
+            break
+        } else {
+            if {![llength $last]} { error "$path: net $net: via $word has no point" }
+            if {[lindex $words [expr {$at + 1}]] eq "DO"} {
+                error "$path: net $net: via arrays (DO ... BY) are not supported"
+            }
+            lappend shapes [list via $word {*}$last $shape]
+            incr at
+        }
+    }
+    if {![llength $last]} { error "$path: net $net: a statement on $layer has no point" }
+    return $at
+}
+
+proc specialdef::segment {path net layer width shape from to} {
+    lassign $from x1 y1
+    lassign $to x2 y2
+    if {$x1 != $x2 && $y1 != $y2} {
+        error "$path: net $net: diagonal wire on $layer from ( $x1 $y1 ) to ( $x2 $y2 )"
+    }
+    if {$width == 0} { error "$path: net $net: wire of width 0 on $layer at ( $x1 $y1 )" }
+    set half [expr {$width / 2}]
+    if {$y1 == $y2} {
+        return [list wire $layer [expr {min($x1, $x2)}] [expr {$y1 - $half}] \
+                    [expr {max($x1, $x2)}] [expr {$y1 - $half + $width}] $shape]
+    }
+    return [list wire $layer [expr {$x1 - $half}] [expr {min($y1, $y2)}] \
+                [expr {$x1 - $half + $width}] [expr {max($y1, $y2)}] $shape]
+}

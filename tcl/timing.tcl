@@ -1,0 +1,170 @@
+# Timing of one mode at one corner
+# Usage: PDNAUG_ODB=block.odb PDNAUG_LIBS="a.lib ..." PDNAUG_SPEF=slow.spef PDNAUG_SDC="a.sdc ..." PDNAUG_OUT=folder openroad -exit -no_init tcl/timing.tcl
+# Optional: PDNAUG_PATHS_PER_ENDPOINT (3), PDNAUG_DERATE_PCT (5).
+
+source [file join [file dirname [info script]] session.tcl]
+
+set out [pdnaug::setting OUT]
+file mkdir $out
+foreach lib [pdnaug::setting LIBS] { read_liberty [pdnaug::readable $lib Liberty] }
+read_db [pdnaug::readable [pdnaug::setting ODB] database]
+set block [ord::get_db_block]
+set_cmd_units -time ns -capacitance fF -resistance kOhm
+
+# Derate cells and nets, early and late, ahead of the SDC so that its own derate wins
+set derate [expr {[pdnaug::setting DERATE_PCT 5] / 100.0}]
+set_timing_derate -early -cell_delay [expr {1 - $derate}]
+set_timing_derate -early -net_delay [expr {1 - $derate}]
+set_timing_derate -late -cell_delay [expr {1 + $derate}]
+set_timing_derate -late -net_delay [expr {1 + $derate}]
+
+# A load on a supply port crashes the timer, and 'get_ports *' holds them
+foreach command {port_ext_pin_cap port_ext_wire_cap} {
+    rename ::sta::set_$command ::sta::real_$command
+    proc ::sta::set_$command {port args} [format {
+        if {[port_direction $port] ni {power ground}} { real_%s $port {*}$args }
+    } $command]
+}
+
+# Constrain as signoff does
+foreach sdc [pdnaug::setting SDC] { read_sdc [pdnaug::readable $sdc SDC] }
+foreach clock [all_clocks] {
+    if {![$clock is_virtual]} { set_propagated_clock $clock }
+}
+sta::set_analysis_type_cmd on_chip_variation
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
+
+# Read the parasitics after the SDC, so that no net keeps an estimated model
+set spef [pdnaug::readable [pdnaug::setting SPEF] SPEF]
+sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
+read_spef $spef
+sta::set_path_divider /
+pdnaug::say timing "loaded [llength [sta::endpoints]] endpoints"
+
+proc number {value} {
+    if {abs($value) > 1e20} { return [expr {$value > 0 ? "inf" : "-inf"}] }
+    return [format %.6f $value]
+}
+
+# Map pins to their nets in the database
+proc net_of {pin} {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} {
+        set port [sta::sta_to_db_port [$pin port]]
+        if {$port eq "NULL"} { return "" }
+        set net [$port getNet]
+    } else {
+        set net [$iterm getNet]
+    }
+    return [expr {$net eq "NULL" ? "" : [$net getName]}]
+}
+
+# Write the summary
+set stream [open [file join $out summary.tsv] w]
+puts $stream "item\tvalue"
+set setup [sta::worst_slack_cmd max]
+set hold [sta::worst_slack_cmd min]
+puts $stream "setup_wns_ns\t[number [expr {min(0.0, $setup * 1e9)}]]"
+puts $stream "setup_tns_ns\t[number [expr {[sta::total_negative_slack_cmd max] * 1e9}]]"
+puts $stream "hold_wns_ns\t[number [expr {min(0.0, $hold * 1e9)}]]"
+puts $stream "hold_tns_ns\t[number [expr {[sta::total_negative_slack_cmd min] * 1e9}]]"
+puts $stream "slew_violations\t[sta::max_slew_violation_count]"
+puts $stream "cap_violations\t[sta::max_capacitance_violation_count]"
+close $stream
+pdnaug::say timing [format "setup WNS %.4f ns, hold WNS %.4f ns" [expr {min(0.0, $setup * 1e9)}] [expr {min(0.0, $hold * 1e9)}]]
+
+# Write the worst paths to each endpoint, with their nets from start to end
+set count [pdnaug::setting PATHS_PER_ENDPOINT 3]
+set stream [open [file join $out paths.tsv] w]
+puts $stream "endpoint\tcheck\tslack_ns\tnets"
+foreach check {setup hold} delay {max min} {
+    set ends [find_timing_paths -path_delay $delay -group_path_count 100000000 \
+                  -endpoint_path_count $count -unique_paths_to_endpoint]
+    foreach end $ends {
+        set nets {}
+        foreach pin [lreverse [[$end path] pins]] {
+            set net [net_of $pin]
+            if {$net ne "" && $net ne [lindex $nets end]} { lappend nets $net }
+        }
+        puts $stream "[get_full_name [$end pin]]\t$check\t[number [expr {[$end slack] * 1e9}]]\t[join $nets " "]"
+    }
+    pdnaug::say timing "wrote [llength $ends] $check paths"
+}
+close $stream
+
+# Write the slack of every endpoint
+set stream [open [file join $out endpoints.tsv] w]
+puts $stream "endpoint\tsetup_slack_ns\thold_slack_ns"
+foreach pin [sta::endpoints] {
+    puts $stream "[get_full_name $pin]\t[number [get_property $pin slack_max]]\t[number [get_property $pin slack_min]]"
+}
+close $stream
+
+# Read the limit checks of every pin. The report is the only complete
+# source, and in ps it keeps enough digits.
+set_cmd_units -time ps -capacitance fF
+set report [file join $out checks.rpt]
+report_check_types -max_slew -max_capacitance -max_count 100000000 -no_line_splits > $report
+set_cmd_units -time ns
+set stream [open $report r]
+set slew_margin {}
+set cap_margin {}
+set table ""
+while {[gets $stream line] >= 0} {
+    if {$line eq "max slew"} { set table slew; continue }
+    if {$line eq "max capacitance"} { set table cap; continue }
+    if {[regexp {^(\S+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+\((MET|VIOLATED)\)$} $line -> pin limit value slack]} {
+        if {$table eq ""} { error "$report: a check row outside its table: $line" }
+        dict set ${table}_margin $pin $slack
+    }
+}
+close $stream
+
+# Write every driven signal net
+set drivers {}
+foreach pin [concat [get_pins *] [lmap port [get_ports *] { sta::get_port_pin_error pin $port }]] {
+    set net [net_of $pin]
+    if {$net eq "" || [[$block findNet $net] getSigType] in {POWER GROUND}} continue
+    set name [get_full_name $pin]
+    set is_port [sta::Pin_is_top_level_port $pin]
+    set direction [sta::pin_direction $pin]
+    foreach {kind margin} {slew slew_margin cap cap_margin} {
+        if {[dict exists [set $margin] $name]} {
+            set value [dict get [set $margin] $name]
+            if {![dict exists $drivers $net $kind] || $value < [dict get $drivers $net $kind]} {
+                dict set drivers $net $kind $value
+            }
+        }
+    }
+    if {$is_port ? $direction ne "input" : $direction ne "output"} continue
+    dict set drivers $net pin $pin
+}
+# Give a net driven by a block port the weakest drive of any cell in the
+# block, because the SDC's driving cell is not known here
+set weakest 0.0
+dict for {net values} $drivers {
+    if {![dict exists $values pin]} continue
+    set port [[dict get $values pin] liberty_port]
+    if {$port ne "NULL"} {
+        dict set drivers $net drive [get_property $port drive_resistance]
+        set weakest [expr {max($weakest, [dict get $drivers $net drive])}]
+    }
+}
+
+set stream [open [file join $out nets.tsv] w]
+puts $stream "net\tclock\tdont_touch\tcap_margin_ff\tslew_margin_ns\tdrive_kohm\tsetup_slack_ns\thold_slack_ns"
+set written 0
+dict for {net values} $drivers {
+    if {![dict exists $values pin]} continue
+    set pin [dict get $values pin]
+    set drive [number [expr {[dict exists $values drive] ? [dict get $values drive] : $weakest}]]
+    set cap [expr {[dict exists $values cap] ? [number [dict get $values cap]] : "inf"}]
+    set slew [expr {[dict exists $values slew] ? [number [expr {[dict get $values slew] / 1000.0}]] : "inf"}]
+    puts $stream [join [list $net [sta::is_clock $pin] [[$block findNet $net] isDoNotTouch] $cap $slew $drive \
+                            [number [get_property $pin slack_max]] [number [get_property $pin slack_min]]] \t]
+    incr written
+}
+close $stream
+pdnaug::say timing "wrote $written nets"
+puts "session finished"
