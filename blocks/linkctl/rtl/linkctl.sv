@@ -59,30 +59,31 @@ module linkctl import linkctl_pkg::*; #(
     .A0(rx_clk), .A1(tx_clk), .S(loopback), .X(rx_domain_clk)
   );
 
-  // Resets: a tx or rx reset clears the link in both domains, and every reset empties the user FIFOs
-  logic link_rst_n, any_rst_n;
-  logic core_rst_sync_n, core_port_rst_n;
-  logic tx_link_rst_n, tx_port_rst_n;
-  logic rx_link_rst_n, rx_port_rst_n;
+  // Resets: a tx or rx reset clears the link in every domain, a core reset only holds off the user ports
+  logic link_rst_n;
+  logic core_rst_sync_n, core_link_rst_n, tx_link_rst_n, rx_link_rst_n;
 
   assign link_rst_n = tx_rst_n & rx_rst_n;
-  assign any_rst_n  = core_rst_n & tx_rst_n & rx_rst_n;
 
   linkctl_reset_sync u_core_reset      (.clk(core_clk),      .async_rst_n(core_rst_n), .rst_n(core_rst_sync_n));
-  linkctl_reset_sync u_core_port_reset (.clk(core_clk),      .async_rst_n(any_rst_n),  .rst_n(core_port_rst_n));
+  linkctl_reset_sync u_core_link_reset (.clk(core_clk),      .async_rst_n(link_rst_n), .rst_n(core_link_rst_n));
   linkctl_reset_sync u_tx_link_reset   (.clk(tx_clk),        .async_rst_n(link_rst_n), .rst_n(tx_link_rst_n));
-  linkctl_reset_sync u_tx_port_reset   (.clk(tx_clk),        .async_rst_n(any_rst_n),  .rst_n(tx_port_rst_n));
   linkctl_reset_sync u_rx_link_reset   (.clk(rx_domain_clk), .async_rst_n(link_rst_n), .rst_n(rx_link_rst_n));
-  linkctl_reset_sync u_rx_port_reset   (.clk(rx_domain_clk), .async_rst_n(any_rst_n),  .rst_n(rx_port_rst_n));
+
+  // User ports
+  logic payload_ready, receive_valid;
+
+  assign tx_ready = core_rst_sync_n && payload_ready;
+  assign rx_valid = core_rst_sync_n && receive_valid;
 
   // Payload FIFO
   logic                 payload_valid, payload_pop;
   logic [FLIT_BITS-1:0] payload_data;
 
   linkctl_async_fifo #(.WIDTH(FLIT_BITS), .DEPTH(PAYLOAD_FIFO_DEPTH)) u_payload_fifo (
-    .wr_clk(core_clk), .wr_rst_n(core_port_rst_n),
-    .wr_valid(tx_valid), .wr_ready(tx_ready), .wr_data(tx_data),
-    .rd_clk(tx_clk), .rd_rst_n(tx_port_rst_n),
+    .wr_clk(core_clk), .wr_rst_n(core_link_rst_n),
+    .wr_valid(tx_valid && core_rst_sync_n), .wr_ready(payload_ready), .wr_data(tx_data),
+    .rd_clk(tx_clk), .rd_rst_n(tx_link_rst_n),
     .rd_valid(payload_valid), .rd_pop(payload_pop), .rd_data(payload_data), .rd_count()
   );
 
@@ -111,18 +112,18 @@ module linkctl import linkctl_pkg::*; #(
   logic [FLIT_BITS-1:0] deliver_data;
 
   linkctl_async_fifo #(.WIDTH(FLIT_BITS), .DEPTH(RECEIVE_FIFO_DEPTH)) u_receive_fifo (
-    .wr_clk(rx_domain_clk), .wr_rst_n(rx_port_rst_n),
+    .wr_clk(rx_domain_clk), .wr_rst_n(rx_link_rst_n),
     .wr_valid(deliver_valid), .wr_ready(deliver_ready), .wr_data(deliver_data),
-    .rd_clk(core_clk), .rd_rst_n(core_port_rst_n),
-    .rd_valid(rx_valid), .rd_pop(rx_ready), .rd_data(rx_data), .rd_count()
+    .rd_clk(core_clk), .rd_rst_n(core_link_rst_n),
+    .rd_valid(receive_valid), .rd_pop(rx_ready && core_rst_sync_n), .rd_data(rx_data), .rd_count()
   );
 
   // Configuration into the transmit domain
   logic [15:0] replay_timeout, replay_timeout_tx;
 
   linkctl_mailbox #(.WIDTH(16), .RESET_VALUE(16'(REPLAY_TIMEOUT))) u_config_mailbox (
-    .src_clk(core_clk), .src_rst_n(core_port_rst_n), .src_data(replay_timeout),
-    .dst_clk(tx_clk), .dst_rst_n(tx_port_rst_n), .dst_data(replay_timeout_tx)
+    .src_clk(core_clk), .src_rst_n(core_link_rst_n), .src_data(replay_timeout),
+    .dst_clk(tx_clk), .dst_rst_n(tx_link_rst_n), .dst_data(replay_timeout_tx)
   );
 
   // Transmitter
@@ -179,13 +180,13 @@ module linkctl import linkctl_pkg::*; #(
 
   // Status counters into the core domain
   linkctl_mailbox #(.WIDTH(TX_STATUS_BITS)) u_tx_status_mailbox (
-    .src_clk(tx_clk), .src_rst_n(tx_port_rst_n), .src_data(tx_status),
-    .dst_clk(core_clk), .dst_rst_n(core_port_rst_n), .dst_data(tx_status_core)
+    .src_clk(tx_clk), .src_rst_n(tx_link_rst_n), .src_data(tx_status),
+    .dst_clk(core_clk), .dst_rst_n(core_link_rst_n), .dst_data(tx_status_core)
   );
 
   linkctl_mailbox #(.WIDTH(RX_STATUS_BITS)) u_rx_status_mailbox (
-    .src_clk(rx_domain_clk), .src_rst_n(rx_port_rst_n), .src_data(rx_status),
-    .dst_clk(core_clk), .dst_rst_n(core_port_rst_n), .dst_data(rx_status_core)
+    .src_clk(rx_domain_clk), .src_rst_n(rx_link_rst_n), .src_data(rx_status),
+    .dst_clk(core_clk), .dst_rst_n(core_link_rst_n), .dst_data(rx_status_core)
   );
 
   // Registers

@@ -91,7 +91,7 @@ module linkctl_rx import linkctl_pkg::*; #(
 
   // R3: classify against the receiver state
   logic [SEQ_BITS-1:0]    expected_seq, distance;
-  logic                   nak_scheduled, nak_wanted, duplicate_ack_wanted;
+  logic                   nak_scheduled, nak_pending, ack_now;
   logic                   ack_pending;
   logic [ACK_COUNT_BITS-1:0] ack_count;
   logic [ACK_TIMER_BITS-1:0] ack_timer;
@@ -124,10 +124,10 @@ module linkctl_rx import linkctl_pkg::*; #(
   assign ack_due = (ack_pending && (ack_count >= ACK_COUNT_BITS'(ACK_BATCH) || ack_timer >= ACK_TIMER_BITS'(ACK_LATENCY)))
                    || (credit_dirty && ack_timer >= ACK_TIMER_BITS'(ACK_LATENCY))
                    || refresh_timer >= REFRESH_BITS'(FC_REFRESH)
-                   || duplicate_ack_wanted;
-  assign request      = nak_wanted || ack_due;
+                   || ack_now;
+  assign request      = nak_pending || ack_due;
   assign request_push = request;
-  assign request_data = {nak_wanted, expected_seq - 1'b1, credit_limit};
+  assign request_data = {nak_pending, expected_seq - 1'b1, credit_limit};
 
   logic requested;
   assign requested = request && request_ready;
@@ -136,8 +136,8 @@ module linkctl_rx import linkctl_pkg::*; #(
     if (!rst_n) begin
       expected_seq         <= '0;
       nak_scheduled        <= 1'b0;
-      nak_wanted           <= 1'b0;
-      duplicate_ack_wanted <= 1'b0;
+      nak_pending           <= 1'b0;
+      ack_now <= 1'b0;
       ack_pending          <= 1'b0;
       ack_count            <= '0;
       ack_timer            <= '0;
@@ -146,8 +146,8 @@ module linkctl_rx import linkctl_pkg::*; #(
     end else begin
       // Clear what the request carries, then add this cycle's frame
       if (requested) begin
-        nak_wanted           <= 1'b0;
-        duplicate_ack_wanted <= 1'b0;
+        nak_pending           <= 1'b0;
+        ack_now <= 1'b0;
         ack_pending          <= 1'b0;
         ack_count            <= '0;
         ack_timer            <= '0;
@@ -161,7 +161,7 @@ module linkctl_rx import linkctl_pkg::*; #(
       end
 
       if ((bad || ahead) && !nak_scheduled) begin
-        nak_wanted    <= 1'b1;
+        nak_pending    <= 1'b1;
         nak_scheduled <= 1'b1;
       end
 
@@ -176,7 +176,7 @@ module linkctl_rx import linkctl_pkg::*; #(
       end
 
       if (duplicate)
-        duplicate_ack_wanted <= 1'b1;
+        ack_now <= 1'b1;
 
       if (drain)
         credit_dirty <= 1'b1;
@@ -250,7 +250,7 @@ module linkctl_rx import linkctl_pkg::*; #(
       bad_frames       <= bad_frames + COUNTER_BITS'(bad);
       ahead_frames     <= ahead_frames + COUNTER_BITS'(ahead);
       duplicate_frames <= duplicate_frames + COUNTER_BITS'(duplicate);
-      nak_requests     <= nak_requests + COUNTER_BITS'(requested && nak_wanted);
+      nak_requests     <= nak_requests + COUNTER_BITS'(requested && nak_pending);
       event_drops      <= event_drops + COUNTER_BITS'(control && !event_ready);
       overflows        <= overflows + COUNTER_BITS'(overflow);
     end

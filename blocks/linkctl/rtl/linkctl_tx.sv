@@ -71,12 +71,11 @@ module linkctl_tx import linkctl_pkg::*; #(
   assign replay_seq_1 = replay_seq + SEQ_BITS'(send_replay);
 
   // Step 2: the ACK or NAK at the head of the event FIFO
-  logic [SEQ_BITS-1:0] progress, outstanding_1, outstanding_2, acked_seq_2, replay_seq_2;
+  logic [SEQ_BITS-1:0] progress, outstanding_2, acked_seq_2, replay_seq_2;
   logic                event_applied, event_progress, replay_active_2, nak_replay;
 
-  assign outstanding_1  = next_seq_1 - acked_seq - 1'b1;
   assign progress       = event_seq - acked_seq;
-  assign event_applied  = event_valid && progress <= outstanding_1;
+  assign event_applied  = event_valid && progress <= outstanding;
   assign event_progress = event_applied && progress != '0;
   assign acked_seq_2    = event_applied ? event_seq : acked_seq;
   assign outstanding_2  = next_seq_1 - acked_seq_2 - 1'b1;
@@ -89,7 +88,7 @@ module linkctl_tx import linkctl_pkg::*; #(
       replay_active_2 = 1'b1;
       replay_seq_2    = event_seq + 1'b1;
     end else if (event_applied && !event_nak && replay_active
-                 && progress >= SEQ_BITS'(replay_seq_1 - acked_seq)) begin
+                 && SEQ_BITS'(replay_seq_1 - event_seq - 1'b1) > SEQ_BITS'(next_seq_1 - event_seq - 1'b1)) begin
       replay_seq_2    = event_seq + 1'b1;
     end
   end
