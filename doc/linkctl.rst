@@ -1,0 +1,473 @@
+Link controller
+===============
+
+``linkctl`` carries a stream of payload flits from one core to another over
+a full-duplex lane, and recovers every frame that the lane corrupts or
+loses. You hand it flits on a valid/ready port in the ``core_clk`` domain.
+The transmitter, on ``tx_clk``, puts each flit into a frame of its own with
+a sequence number and a CRC-32, keeps it in a replay buffer until the far
+end acknowledges it, and sends only against credit from the far receiver.
+The receiver, on the receive clock, checks CRC and sequence, answers with
+ACK and NAK frames, and keeps good flits in a receive buffer until you take
+them on the receive port.
+
+The link rules (frame fields, the receiver's and transmitter's state, the
+replay timer, the three-stage transmit pipeline and the reset of the link
+state) are given in the *Link protocol* document. The RTL implements them
+as stated there. This guide covers what you see at the block's ports.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Use
+   * - ``core_clk``, ``core_rst_n``
+     - in
+     - 1
+     -
+     - user clock and its reset, active low
+   * - ``tx_clk``, ``tx_rst_n``
+     - in
+     - 1
+     -
+     - transmit clock and its reset, active low
+   * - ``rx_clk``, ``rx_rst_n``
+     - in
+     - 1
+     -
+     - clock recovered from the lane, and the receive reset, active low
+   * - ``loopback``
+     - in
+     - 1
+     - static
+     - selects loopback mode
+   * - ``tx_valid``, ``tx_ready``
+     - in, out
+     - 1
+     - ``core_clk``
+     - transmit handshake
+   * - ``tx_data``
+     - in
+     - ``FLIT_BITS``
+     - ``core_clk``
+     - flit to send
+   * - ``rx_valid``, ``rx_ready``
+     - out, in
+     - 1
+     - ``core_clk``
+     - receive handshake
+   * - ``rx_data``
+     - out
+     - ``FLIT_BITS``
+     - ``core_clk``
+     - flit received
+   * - ``lane_tx_data``
+     - out
+     - ``FLIT_BITS + 47``
+     - ``tx_clk``
+     - transmit lane, one frame a cycle
+   * - ``lane_rx_data``
+     - in
+     - ``FLIT_BITS + 47``
+     - ``rx_clk``
+     - receive lane
+   * - ``csr_addr``
+     - in
+     - 4
+     - ``core_clk``
+     - register address
+   * - ``csr_write``, ``csr_wdata``
+     - in
+     - 1, 16
+     - ``core_clk``
+     - register write
+   * - ``csr_rdata``
+     - out
+     - 32
+     - ``core_clk``
+     - register read data, one cycle after the address
+
+A flit moves on either user port in a cycle in which valid and ready are
+both high. Hold ``tx_data`` and ``tx_valid`` until the flit is taken.
+Flits arrive on ``rx_data`` in the order in which they were sent, each
+exactly once.
+
+A lane word is the frame of the *Link protocol* document with a valid bit
+on top (bit ``FLIT_BITS + 46``), followed by ``kind``, ``seq``, the payload
+or credit field and the CRC. A word with the valid bit low is an idle cycle.
+
+Parameters
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - ``linkctl``
+     - ``linkctl_lite``
+     - Meaning
+   * - ``FLIT_BITS``
+     - 128
+     - 16
+     - payload bits of a flit
+   * - ``SEQ_BITS``, ``CREDIT_BITS``
+     - 12, 12
+     - 12, 12
+     - sequence and credit counters
+   * - ``REPLAY_DEPTH``
+     - 512
+     - 32
+     - frames kept for replay
+   * - ``RX_DEPTH``
+     - 512
+     - 512
+     - receive buffer entries, which is the credit you grant the far end
+   * - ``ACK_BATCH``, ``ACK_LATENCY``
+     - 16, 32
+     - 16, 32
+     - ACK coalescing
+   * - ``REPLAY_TIMEOUT``
+     - 256
+     - 256
+     - reset value of the replay timeout register
+   * - ``FC_REFRESH``
+     - 1024
+     - 1024
+     - credit refresh interval
+   * - ``PAYLOAD_FIFO_DEPTH``
+     - 4
+     - 4
+     - payload FIFO entries
+   * - ``RECEIVE_FIFO_DEPTH``
+     - 8
+     - 8
+     - receive FIFO entries
+   * - ``COUNTER_BITS``
+     - 32
+     - 16
+     - status counter width
+
+``linkctl_lite`` is a thin top of its own that instantiates ``linkctl``
+with the second column. Its replay buffer is in flip-flops.
+
+Registers
+---------
+
+You write the control register with ``csr_write`` high for one cycle. Every
+counter counts from the last link reset and wraps at ``2**COUNTER_BITS``.
+The counters reach the ``core_clk`` domain as a snapshot that is refreshed
+every few cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Content
+   * - 0
+     - ``CONTROL``
+     - read, write
+     - replay timeout in ``tx_clk`` cycles, bits 15 to 0
+   * - 1
+     - ``NEW_FRAMES``
+     - read
+     - data frames sent for the first time
+   * - 2
+     - ``REPLAYED_FRAMES``
+     - read
+     - data frames sent again
+   * - 3
+     - ``TIMEOUTS``
+     - read
+     - replays started by the replay timer
+   * - 4
+     - ``NAKS_RECEIVED``
+     - read
+     - NAKs applied by the transmitter
+   * - 5
+     - ``WINDOW_ERRORS``
+     - read
+     - ACKs and NAKs dropped outside the window
+   * - 6
+     - ``ACCEPTED_FRAMES``
+     - read
+     - data frames written to the receive buffer
+   * - 7
+     - ``BAD_FRAMES``
+     - read
+     - frames with a bad CRC or the reserved kind
+   * - 8
+     - ``AHEAD_FRAMES``
+     - read
+     - good frames ahead of a lost one
+   * - 9
+     - ``DUPLICATE_FRAMES``
+     - read
+     - good frames already accepted
+   * - 10
+     - ``NAK_REQUESTS``
+     - read
+     - NAKs written to the request FIFO
+   * - 11
+     - ``EVENT_DROPS``
+     - read
+     - good ACKs and NAKs dropped because the event FIFO was full
+   * - 12
+     - ``OVERFLOWS``
+     - read
+     - in-order frames dropped because the receive buffer was full
+
+Addresses 13 to 15 read as zero. ``WINDOW_ERRORS`` and ``OVERFLOWS`` stay
+at zero on a working link, and the RTL asserts this in simulation.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Drives
+   * - ``core_clk``
+     - 6.0 ns
+     - user ports, registers, one side of the payload and receive FIFOs
+   * - ``tx_clk``
+     - 8.0 ns
+     - transmitter, replay buffer, transmit lane
+   * - receive clock
+     - 8.0 ns
+     - receiver, receive buffer, receive lane
+
+In mission mode (``loopback`` low) the receive domain runs on ``rx_clk``,
+which you derive from the far end's transmitter. Its frequency may differ
+from ``tx_clk`` by a few parts in a thousand. In loopback mode (``loopback``
+high) the clock mux ``u_rx_clk_mux`` (a ``sg13g2_mux2_2`` kit cell) puts the
+receive domain on ``tx_clk``, and ``lane_tx_data`` is fed back to the
+receiver in place of ``lane_rx_data``. Change ``loopback`` only while
+``tx_rst_n`` or ``rx_rst_n`` is asserted.
+
+Clock crossings
+---------------
+
+Every crossing is a FIFO with Gray-coded pointers and two-flop
+synchronizers, a toggle handshake that carries a held word, or a reset
+synchronizer. The data words of the FIFOs and handshakes are read only
+after the synchronized pointer or toggle says that they are stable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - From
+     - To
+     - Kind
+     - Carries
+   * - ``u_payload_fifo``
+     - ``core_clk``
+     - ``tx_clk``
+     - Gray FIFO, 4 entries
+     - flits from ``tx_data``
+   * - ``u_event_fifo``
+     - receive
+     - ``tx_clk``
+     - Gray FIFO, 4 entries
+     - ACKs and NAKs received from the far end
+   * - ``u_request_fifo``
+     - receive
+     - ``tx_clk``
+     - Gray FIFO, 4 entries
+     - ACKs and NAKs for the transmitter to send
+   * - ``u_receive_fifo``
+     - receive
+     - ``core_clk``
+     - Gray FIFO, 8 entries
+     - flits from the receive buffer to ``rx_data``
+   * - ``u_config_mailbox``
+     - ``core_clk``
+     - ``tx_clk``
+     - toggle handshake
+     - replay timeout
+   * - ``u_tx_status_mailbox``
+     - ``tx_clk``
+     - ``core_clk``
+     - toggle handshake
+     - transmit counters
+   * - ``u_rx_status_mailbox``
+     - receive
+     - ``core_clk``
+     - toggle handshake
+     - receive counters
+   * - ``u_core_reset``
+     - ``core_rst_n``
+     - ``core_clk``
+     - reset synchronizer
+     - user port hold-off and registers
+   * - ``u_core_link_reset``, ``u_tx_link_reset``, ``u_rx_link_reset``
+     - ``tx_rst_n`` and ``rx_rst_n``
+     - each domain
+     - reset synchronizer
+     - link reset
+   * - ``loopback``
+     - input
+     - receive
+     - static
+     - clock mux and lane mux select
+
+Each FIFO synchronizes its write pointer in ``u_wr_gray_sync`` and its read
+pointer in ``u_rd_gray_sync``. Each handshake synchronizes its toggles in
+``u_request_sync`` and ``u_acknowledge_sync``.
+
+Resets
+------
+
+Every reset is asserted asynchronously and released synchronously in each
+domain that it reaches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset asserted alone
+     - What it does
+   * - ``core_rst_n``
+     - Drops ``tx_ready`` and ``rx_valid`` and ignores ``tx_valid`` and
+       ``rx_ready`` until it ends. Sets the control register to its reset
+       value. The link, both FIFOs and both buffers keep their contents, so
+       no flit is lost.
+   * - ``tx_rst_n`` or ``rx_rst_n``
+     - Resets the link state in all three domains, as the *Link protocol*
+       document requires, and empties the payload, event, request and
+       receive FIFOs, the replay buffer and the receive buffer. Flits that
+       you handed over before the reset and that had not reached
+       ``rx_data`` are lost. Counters restart from zero. The control
+       register keeps its value.
+
+While any reset is asserted, ``tx_ready`` and ``rx_valid`` are low. A
+transfer offered in the first cycle after the reset ends is taken as soon
+as ``tx_ready`` rises, two or three ``core_clk`` cycles later. You must
+reset the far end together with ``tx_rst_n`` or ``rx_rst_n``, and you
+must discard frames that were on the lane when the reset began.
+
+Memories
+--------
+
+Each buffer is built from the kit's single-port SRAMs (``A_DLY`` tied
+high). The receive buffer is split into two banks by the lowest address
+bit, so that a write from the lane and a read toward ``rx_data`` can both
+happen in every cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Buffer
+     - Configuration
+     - Macros
+     - Area
+   * - replay buffer, 512 x 128
+     - ``linkctl``
+     - 4 x ``RM_IHPSG13_1P_512x32``
+     - 0.319 mm2
+   * - receive buffer, 2 banks of 256 x 128
+     - ``linkctl``
+     - 8 x ``RM_IHPSG13_1P_256x32``
+     - 0.396 mm2
+   * - receive buffer, 2 banks of 256 x 16
+     - ``linkctl_lite``
+     - 2 x ``RM_IHPSG13_1P_256x16``
+     - 0.056 mm2
+
+``linkctl`` holds twelve macros with 0.715 mm2 in all (416.64 um x
+191.34 um and 416.64 um x 118.78 um each). No metadata SRAM is needed,
+because a replay entry holds only the payload (its sequence number is its
+address and its CRC is computed again) and a receive entry only the flit.
+The twelve macros are therefore below the 1 mm2 that the plan allowed for.
+
+Size
+----
+
+A Yosys synthesis against the typical IHP standard-cell library gives
+15,835 cells for ``linkctl`` (4,028 of them flip-flops) and 7,235 cells for
+``linkctl_lite`` (2,060 flip-flops), macros aside. The plan estimated about
+32,000 cells for ``linkctl``. The difference is not filled, because the
+link rules fix one frame a cycle with no further datapath.
+
+Operating activity
+------------------
+
+The two workload runs of the testbench give the activity for power
+analysis of each mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Mode
+     - Activity
+   * - ``+test=workload``
+     - mission
+     - You offer a flit in every ``core_clk`` cycle and take every flit at
+       once. Payloads are random. The lane corrupts one frame in 1,000 and
+       loses none. About 0.79 data frames go out per ``tx_clk`` cycle,
+       the rest being ACKs and idle cycles.
+   * - ``+test=workload_loopback``
+     - loopback
+     - The same traffic looped back inside the block, with no errors.
+       About 0.80 data frames go out per ``tx_clk`` cycle.
+
+Each run lasts 20,000 ``tx_clk`` cycles of traffic and then drains. The
+rate is set by the four-entry payload FIFO, whose pointers take about six
+cycles to go round the two clock domains.
+
+Testbench
+---------
+
+The testbench (``blocks/linkctl/tb``) is the far end of the link. It
+returns the transmit lane to the receive lane through a channel model that
+delays frames by six ``tx_clk`` cycles, corrupts one random bit of a frame
+or drops a frame at a set rate, and drifts ``rx_clk`` between 7.94 ns and
+7.98 ns. Its reference model is the list of flits that you handed over,
+which must come back in order, each exactly once. Only flits handed over
+before a ``tx_rst_n`` or ``rx_rst_n`` reset may be missing. The testbench
+also checks that the user ports stay closed during every reset, and reads
+the counters through the registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it covers
+   * - ``+test=workload``
+     - mission traffic, ``BAD_FRAMES`` equal to the frames corrupted
+   * - ``+test=workload_loopback``
+     - loopback traffic, no replay
+   * - ``+test=errors +seed=1``
+     - 2% corrupted and 1% lost frames: NAKs, replays, frames ahead
+   * - ``+test=errors +seed=2``
+     - as above with a 400-cycle outage: replay timer expiry
+   * - ``+test=stalls +seed=3``
+     - stalls on both user ports, the receive buffer full and no credit
+   * - ``+test=reset_core +seed=4``
+     - three core resets in mid-traffic, no flit lost
+   * - ``+test=reset_tx +seed=5``
+     - three transmit resets in mid-traffic
+   * - ``+test=reset_rx +seed=6``
+     - three receive resets in mid-traffic
+   * - ``+test=protocol +seed=7``
+     - all ACKs lost (timer replays, duplicates), and credit updates lost
+       while the sender waits for credit (credit refresh)
+   * - ``+test=registers +seed=8``
+     - control register, counters against the flits sent
+
+To run every case of a configuration, use
+``blocks/linkctl/tb/run_bench.sh linkctl`` (or ``linkctl_lite``). It builds
+the testbench with Verilator and prints one line per run. The runs of
+``linkctl`` take about 1.5 s together. The counterexamples of the Murphi
+models in the *Link protocol* document have no run of their own yet, and
+line and branch coverage has not been measured.
