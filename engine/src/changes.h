@@ -61,11 +61,27 @@ struct ChangeSet {
   std::vector<InputFile> source_inputs;
 
   int find_via(const std::string& name) const;
+  // Index of the via of that name, added when it is new
   int add_via(const ViaDef& via);
   const Addition* find_addition(int id) const;
 
   // Every placed shape of an addition, vias expanded
   std::vector<LayerRect> shapes(const Addition& addition) const;
 };
+
+struct ChangeListHeader {
+  std::string version;
+  std::vector<InputFile> inputs;
+};
+
+// DEF fragment with a header of input hashes; vias named pdnaug_* are written in VIAS
+void write_change_list(const std::string& path, const ChangeSet& changes, const std::vector<InputFile>& inputs,
+                       const Tech& tech);
+
+// Read a change list into a fresh set; throws ParseError with file and line
+ChangeSet read_change_list(const std::string& path, const Tech& tech, ChangeListHeader& header);
+
+// Name of a file without its folders
+std::string base_name(const std::string& path);
 
 }  // namespace pdnaug

@@ -62,9 +62,11 @@ struct Layer {
   SpacingTable spacing_table;
   std::vector<MinimumCutRule> minimum_cuts;
 
-  // Kit rules not in the LEF, from set_layer_rule
+  // Kit rules not in the LEF, from set_layer_rule; wide spacing applies above wide_width
+  // when the parallel run exceeds wide_run
   Coord notch_spacing = 0;
   Coord wide_width = 0;
+  Coord wide_run = 0;
   Coord wide_spacing = 0;
 
   // Cut layer geometry
@@ -210,7 +212,7 @@ struct Component {
   std::vector<LayerRect> obstructions;
 };
 
-// Block pin, one entry per PORT
+// Block pin, shapes of every PORT placed
 struct BlockPin {
   std::string name;
   std::string net_name;
@@ -256,7 +258,7 @@ struct Patch {
 };
 
 struct Connection {
-  // -1 for a block pin
+  // -1 for a block pin, -2 for the DEF wildcard '*' (every component with that pin)
   int component = -1;
   std::string pin;
 };

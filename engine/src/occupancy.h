@@ -4,6 +4,7 @@
 #include <cstdint>
 #include <memory>
 #include <string>
+#include <unordered_map>
 #include <vector>
 
 #include "changes.h"
@@ -53,6 +54,7 @@ class Occupancy {
   struct Index;
   std::vector<ShapeInfo> shapes_;
   std::vector<bool> removed_;
+  std::unordered_map<int, std::vector<int>> added_shapes_;
   std::unique_ptr<Index> index_;
 };
 

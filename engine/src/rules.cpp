@@ -1,0 +1,644 @@
+// Rule checks of added shapes
+#include "rules.h"
+
+#include <algorithm>
+#include <cmath>
+#include <unordered_set>
+
+#include "occupancy.h"
+#include "session.h"
+
+namespace pdnaug {
+
+namespace {
+
+// Area covered by a set of boxes, by a sweep over x with a segment tree over y
+class CoverageTree {
+ public:
+  explicit CoverageTree(std::vector<Coord> ys) : ys_(std::move(ys)) {
+    std::size_t leaves = ys_.size() > 1 ? ys_.size() - 1 : 1;
+    count_.assign(4 * leaves, 0);
+    covered_.assign(4 * leaves, 0);
+  }
+  void update(Coord lo, Coord hi, int delta) {
+    std::size_t first = std::lower_bound(ys_.begin(), ys_.end(), lo) - ys_.begin();
+    std::size_t last = std::lower_bound(ys_.begin(), ys_.end(), hi) - ys_.begin();
+    if (first < last) update(1, 0, ys_.size() - 1, first, last, delta);
+  }
+  Coord covered() const { return covered_[1]; }
+
+ private:
+  void update(std::size_t node, std::size_t lo, std::size_t hi, std::size_t first, std::size_t last, int delta) {
+    if (last <= lo || hi <= first) return;
+    if (first <= lo && hi <= last) {
+      count_[node] += delta;
+    } else {
+      std::size_t mid = (lo + hi) / 2;
+      update(2 * node, lo, mid, first, last, delta);
+      update(2 * node + 1, mid, hi, first, last, delta);
+    }
+    if (count_[node] > 0) covered_[node] = ys_[hi] - ys_[lo];
+    else if (hi - lo == 1) covered_[node] = 0;
+    else covered_[node] = covered_[2 * node] + covered_[2 * node + 1];
+  }
+
+  std::vector<Coord> ys_;
+  std::vector<int> count_;
+  std::vector<Coord> covered_;
+};
+
+std::int64_t union_area(const std::vector<Rect>& rects) {
+  struct Event {
+    Coord x;
+    int delta;
+    Coord ylo;
+    Coord yhi;
+  };
+  std::vector<Event> events;
+  std::vector<Coord> ys;
+  for (const Rect& rect : rects) {
+    if (rect.empty()) continue;
+    events.push_back({rect.xlo, 1, rect.ylo, rect.yhi});
+    events.push_back({rect.xhi, -1, rect.ylo, rect.yhi});
+    ys.push_back(rect.ylo);
+    ys.push_back(rect.yhi);
+  }
+  if (events.empty()) return 0;
+  std::sort(ys.begin(), ys.end());
+  ys.erase(std::unique(ys.begin(), ys.end()), ys.end());
+  std::sort(events.begin(), events.end(), [](const Event& a, const Event& b) { return a.x < b.x; });
+
+  CoverageTree tree(ys);
+  std::int64_t area = 0;
+  Coord previous = events.front().x;
+  for (const Event& event : events) {
+    area += tree.covered() * (event.x - previous);
+    tree.update(event.ylo, event.yhi, event.delta);
+    previous = event.x;
+  }
+  return area;
+}
+
+// Remove the cutter from every piece
+void subtract(std::vector<Rect>& pieces, const Rect& cutter) {
+  std::vector<Rect> result;
+  for (const Rect& piece : pieces) {
+    if (!piece.overlaps(cutter)) {
+      result.push_back(piece);
+      continue;
+    }
+    Rect middle = piece;
+    if (cutter.ylo > piece.ylo) {
+      result.push_back(Rect{piece.xlo, piece.ylo, piece.xhi, cutter.ylo});
+      middle.ylo = cutter.ylo;
+    }
+    if (cutter.yhi < piece.yhi) {
+      result.push_back(Rect{piece.xlo, cutter.yhi, piece.xhi, piece.yhi});
+      middle.yhi = cutter.yhi;
+    }
+    if (cutter.xlo > piece.xlo) result.push_back(Rect{piece.xlo, middle.ylo, cutter.xlo, middle.yhi});
+    if (cutter.xhi < piece.xhi) result.push_back(Rect{cutter.xhi, middle.ylo, piece.xhi, middle.yhi});
+  }
+  pieces.swap(result);
+}
+
+bool covered_by(const Rect& target, const std::vector<Rect>& cover) {
+  if (target.empty()) return false;
+  std::vector<Rect> pieces{target};
+  for (const Rect& rect : cover) {
+    subtract(pieces, rect);
+    if (pieces.empty()) return true;
+  }
+  return pieces.empty();
+}
+
+// Region between two boxes that do not touch
+Rect gap_region(const Rect& a, const Rect& b) {
+  Coord xlo = std::min(a.xhi, b.xhi), xhi = std::max(a.xlo, b.xlo);
+  Coord ylo = std::min(a.yhi, b.yhi), yhi = std::max(a.ylo, b.ylo);
+  if (gap_x(a, b) == 0) {
+    xlo = std::max(a.xlo, b.xlo);
+    xhi = std::min(a.xhi, b.xhi);
+  }
+  if (gap_y(a, b) == 0) {
+    ylo = std::max(a.ylo, b.ylo);
+    yhi = std::min(a.yhi, b.yhi);
+  }
+  return Rect{xlo, ylo, xhi, yhi};
+}
+
+struct Piece {
+  LayerRect shape;
+  // Index into Candidate::vias, -1 for a wire
+  int via = -1;
+};
+
+struct ViaPlacement {
+  const ViaDef* def = nullptr;
+  Point at;
+};
+
+struct Candidate {
+  int net = no_net;
+  std::vector<Piece> pieces;
+  std::vector<ViaPlacement> vias;
+
+  void add_via(const ViaDef& def, Point at) {
+    int index = static_cast<int>(vias.size());
+    vias.push_back({&def, at});
+    for (const auto& shape : via_shapes(def, at)) pieces.push_back({shape, index});
+  }
+};
+
+class Checker {
+ public:
+  Checker(Session& session, const Candidate& candidate)
+      : session_(session), tech_(session.tech), occupancy_(session.occupancy()), keepouts_(session.keepout_index()),
+        candidate_(candidate) {}
+
+  RuleResult run();
+
+ private:
+  RuleResult fail(const char* name, int layer, const std::string& detail) const {
+    RuleResult result;
+    result.rule = name;
+    result.layer = layer;
+    result.detail = detail;
+    return result;
+  }
+  std::string um(Coord value) const {
+    char text[32];
+    std::snprintf(text, sizeof text, "%.3f", to_microns(value, tech_.dbu_per_micron));
+    return text;
+  }
+  std::string where(const Rect& box) const {
+    return "(" + um(box.xlo) + " " + um(box.ylo) + " " + um(box.xhi) + " " + um(box.yhi) + ")";
+  }
+
+  // Same-net metal on a layer near a box: the design's, the change set's and the candidate's own
+  std::vector<Rect> own_metal(int layer, const Rect& region) const;
+
+  RuleResult common(const Piece& piece) const;
+  RuleResult metal(const Piece& piece) const;
+  RuleResult cut(const Piece& piece) const;
+  RuleResult area(int layer) const;
+  RuleResult density(int layer) const;
+
+  Session& session_;
+  const Tech& tech_;
+  Occupancy& occupancy_;
+  const KeepoutIndex& keepouts_;
+  const Candidate& candidate_;
+};
+
+std::vector<Rect> Checker::own_metal(int layer, const Rect& region) const {
+  std::vector<Rect> result;
+  for (int id : occupancy_.query(layer, region)) {
+    const ShapeInfo& shape = occupancy_.shape(id);
+    if (shape.net == candidate_.net && candidate_.net != no_net) result.push_back(shape.box);
+  }
+  for (const Piece& piece : candidate_.pieces) {
+    if (piece.shape.layer == layer && piece.shape.rect.touches(region)) result.push_back(piece.shape.rect);
+  }
+  return result;
+}
+
+RuleResult Checker::common(const Piece& piece) const {
+  const Rect& box = piece.shape.rect;
+  int layer = piece.shape.layer;
+  const Design& design = session_.design;
+
+  if (!design.die.contains(box)) return fail(rule::outside_die, layer, where(box));
+
+  Coord grid = tech_.manufacturing_grid;
+  if (grid > 0 && (box.xlo % grid || box.ylo % grid || box.xhi % grid || box.yhi % grid)) {
+    return fail(rule::off_grid, layer, where(box));
+  }
+
+  if (const KeepoutShape* keepout = keepouts_.first_hit(layer, box)) {
+    return fail(rule::keepout, layer,
+                std::string(keepout_reason_name(keepout->reason)) + " of " + keepout->source + " at " + where(keepout->box));
+  }
+  return fail(rule::legal, layer, "");
+}
+
+RuleResult Checker::metal(const Piece& piece) const {
+  const Rect& box = piece.shape.rect;
+  int layer_index = piece.shape.layer;
+  const Layer& layer = tech_.layers[layer_index];
+  const Coord width = box.min_side();
+
+  if (piece.via < 0 && width < layer.min_width) return fail(rule::min_width, layer_index, where(box));
+  if (layer.max_width > 0 && width > layer.max_width) return fail(rule::max_width, layer_index, where(box));
+
+  Coord reach = std::max({layer.spacing, layer.spacing_table.largest(), layer.notch_spacing, layer.wide_spacing});
+  Rect search = box.bloated(reach);
+
+  std::vector<ShapeInfo> neighbours;
+  for (int id : occupancy_.query(layer_index, search)) neighbours.push_back(occupancy_.shape(id));
+  for (const Piece& other : candidate_.pieces) {
+    if (&other == &piece || other.shape.layer != layer_index || !other.shape.rect.touches(search)) continue;
+    neighbours.push_back({other.shape.rect, layer_index, candidate_.net, ShapeKind::Added, -1});
+  }
+
+  for (const ShapeInfo& other : neighbours) {
+    bool same_net = other.net == candidate_.net && candidate_.net != no_net;
+    if (other.box.touches(box)) {
+      if (same_net) continue;
+      return fail(rule::short_circuit, layer_index,
+                  std::string(shape_kind_name(other.kind)) +
+                      (other.net >= 0 ? " of net " + session_.design.nets[other.net].name : std::string()) + " at " +
+                      where(other.box));
+    }
+
+    Coord run = std::max<Coord>(0, parallel_run(box, other.box));
+    Coord required = layer.required_spacing(std::max(width, other.box.min_side()), run);
+    if (same_net) required = std::max(required, layer.notch_spacing);
+    double distance_between = distance(box, other.box);
+    if (distance_between >= static_cast<double>(required)) continue;
+
+    if (same_net) {
+      // Own-net metal that fills the gap merges the two shapes, so there is no space to check
+      Rect gap = gap_region(box, other.box);
+      if (covered_by(gap, own_metal(layer_index, gap))) continue;
+      bool joined = false;
+      for (const Rect& bridge : own_metal(layer_index, box.united(other.box))) {
+        if (bridge.touches(box) && bridge.touches(other.box)) joined = true;
+      }
+      return fail(joined ? rule::notch : rule::spacing, layer_index,
+                  um(static_cast<Coord>(distance_between)) + " um to own-net " + shape_kind_name(other.kind) + " at " +
+                      where(other.box) + ", needs " + um(required));
+    }
+    return fail(rule::spacing, layer_index,
+                um(static_cast<Coord>(distance_between)) + " um to " + shape_kind_name(other.kind) +
+                    (other.net >= 0 ? " of net " + session_.design.nets[other.net].name : std::string()) + " at " +
+                    where(other.box) + ", needs " + um(required));
+  }
+
+  // A wide wire must land on at least the minimum number of cuts
+  if (piece.via < 0) {
+    for (const MinimumCutRule& minimum : layer.minimum_cuts) {
+      if (width < minimum.width) continue;
+      for (int cut_layer : {tech_.cut_between(tech_.routing_below(layer_index), layer_index),
+                            tech_.cut_between(layer_index, tech_.routing_above(layer_index))}) {
+        if (cut_layer < 0) continue;
+        const Layer& cut_info = tech_.layers[cut_layer];
+        Coord cluster = 2 * cut_info.cut_size + std::max(cut_info.cut_spacing, Coord{1});
+        std::vector<Rect> cuts;
+        for (int id : occupancy_.query(cut_layer, box)) {
+          const ShapeInfo& shape = occupancy_.shape(id);
+          if (shape.net == candidate_.net && shape.box.overlaps(box)) cuts.push_back(shape.box);
+        }
+        for (const Rect& cut_box : cuts) {
+          int group = 0;
+          for (const Rect& other : cuts) {
+            if (distance(cut_box, other) <= static_cast<double>(cluster)) ++group;
+          }
+          if (group < minimum.cuts) {
+            return fail(rule::minimum_cut, layer_index,
+                        "cut at " + where(cut_box) + " is alone on a wire " + um(width) + " um wide");
+          }
+        }
+      }
+    }
+  }
+  return fail(rule::legal, layer_index, "");
+}
+
+RuleResult Checker::cut(const Piece& piece) const {
+  const Rect& box = piece.shape.rect;
+  int layer_index = piece.shape.layer;
+  const Layer& layer = tech_.layers[layer_index];
+  const ViaPlacement& via = candidate_.vias[piece.via];
+
+  // Cuts near this one, from the design, the change set and this candidate
+  Coord reach = layer.cut_spacing;
+  for (const auto& adjacent : layer.adjacent_cuts) reach = std::max({reach, adjacent.spacing, adjacent.within});
+  std::vector<ShapeInfo> near;
+  for (int id : occupancy_.query(layer_index, box.bloated(2 * reach + layer.cut_size))) near.push_back(occupancy_.shape(id));
+  for (const Piece& other : candidate_.pieces) {
+    if (&other == &piece || other.shape.layer != layer_index) continue;
+    near.push_back({other.shape.rect, layer_index, candidate_.net, ShapeKind::Added, -1});
+  }
+
+  for (const ShapeInfo& other : near) {
+    if (other.box.touches(box)) {
+      if (other.net != candidate_.net || other.net == no_net) {
+        return fail(rule::short_circuit, layer_index, std::string(shape_kind_name(other.kind)) + " at " + where(other.box));
+      }
+      return fail(rule::cut_spacing, layer_index, "cut lands on an existing cut at " + where(other.box));
+    }
+    double gap = distance(box, other.box);
+    if (gap < static_cast<double>(layer.cut_spacing)) {
+      return fail(rule::cut_spacing, layer_index,
+                  um(static_cast<Coord>(gap)) + " um to cut at " + where(other.box) + ", needs " + um(layer.cut_spacing));
+    }
+  }
+
+  // Cuts with many close neighbours need the wider spacing, on either side of a pair
+  for (const AdjacentCutRule& adjacent : layer.adjacent_cuts) {
+    auto neighbours_of = [&](const Rect& centre) {
+      int count = 0;
+      for (const ShapeInfo& other : near) {
+        if (other.box != centre && distance(centre, other.box) < static_cast<double>(adjacent.within)) ++count;
+      }
+      if (centre != box && distance(centre, box) < static_cast<double>(adjacent.within)) ++count;
+      return count;
+    };
+    int own = neighbours_of(box);
+    for (const ShapeInfo& other : near) {
+      double gap = distance(box, other.box);
+      if (gap >= static_cast<double>(adjacent.spacing)) continue;
+      if (own >= adjacent.cuts || neighbours_of(other.box) >= adjacent.cuts) {
+        return fail(rule::adjacent_cuts, layer_index,
+                    um(static_cast<Coord>(gap)) + " um to cut at " + where(other.box) + " with " +
+                        std::to_string(adjacent.cuts) + " or more cuts within " + um(adjacent.within));
+      }
+    }
+  }
+
+  // Enclosure by merged own-net metal below and above, in either orientation
+  const ViaDef& def = *via.def;
+  for (int metal_layer : {def.bottom_layer, def.top_layer}) {
+    const Enclosure& enclosure = metal_layer == def.bottom_layer
+                                     ? (layer.enclosure_below.given ? layer.enclosure_below : layer.enclosure)
+                                     : (layer.enclosure_above.given ? layer.enclosure_above : layer.enclosure);
+    if (!enclosure.given) continue;
+    Rect across{box.xlo - enclosure.first, box.ylo - enclosure.second, box.xhi + enclosure.first, box.yhi + enclosure.second};
+    Rect along{box.xlo - enclosure.second, box.ylo - enclosure.first, box.xhi + enclosure.second, box.yhi + enclosure.first};
+    auto metal = own_metal(metal_layer, across.united(along));
+    if (!covered_by(across, metal) && !covered_by(along, metal)) {
+      return fail(rule::enclosure, metal_layer,
+                  "cut at " + where(box) + " needs " + um(enclosure.first) + " and " + um(enclosure.second) + " um of " +
+                      tech_.layers[metal_layer].name);
+    }
+  }
+
+  // Enough cuts where the via lands on wide metal
+  for (int metal_layer : {def.bottom_layer, def.top_layer}) {
+    for (const MinimumCutRule& minimum : tech_.layers[metal_layer].minimum_cuts) {
+      if (def.cut_count >= minimum.cuts) continue;
+      for (const Rect& metal : own_metal(metal_layer, box)) {
+        if (metal.overlaps(box) && metal.min_side() >= minimum.width) {
+          return fail(rule::minimum_cut, metal_layer,
+                      std::to_string(def.cut_count) + " cut on " + um(metal.min_side()) + " um wide " +
+                          tech_.layers[metal_layer].name + " needs " + std::to_string(minimum.cuts));
+        }
+      }
+    }
+  }
+  return fail(rule::legal, layer_index, "");
+}
+
+RuleResult Checker::area(int layer_index) const {
+  const Layer& layer = tech_.layers[layer_index];
+  if (layer.min_area <= 0) return fail(rule::legal, layer_index, "");
+
+  // Grow each new piece by the own-net metal that touches it, a few steps out
+  for (const Piece& piece : candidate_.pieces) {
+    if (piece.shape.layer != layer_index) continue;
+    if (piece.shape.rect.area() >= layer.min_area) continue;
+    std::vector<Rect> merged{piece.shape.rect};
+    Rect reach = piece.shape.rect;
+    for (int step = 0; step < 3; ++step) {
+      std::size_t before = merged.size();
+      for (const Rect& rect : own_metal(layer_index, reach)) {
+        bool known = std::find(merged.begin(), merged.end(), rect) != merged.end();
+        bool touching = std::any_of(merged.begin(), merged.end(), [&](const Rect& m) { return m.touches(rect); });
+        if (!known && touching) {
+          merged.push_back(rect);
+          reach = reach.united(rect);
+        }
+      }
+      if (merged.size() == before || union_area(merged) >= layer.min_area) break;
+    }
+    if (union_area(merged) < layer.min_area) {
+      return fail(rule::min_area, layer_index,
+                  "merged area at " + where(piece.shape.rect) + " is below " +
+                      std::to_string(to_microns(layer.min_area, tech_.dbu_per_micron) / tech_.dbu_per_micron) + " um2");
+    }
+  }
+  return fail(rule::legal, layer_index, "");
+}
+
+RuleResult Checker::density(int layer_index) const {
+  const Layer& layer = tech_.layers[layer_index];
+  const Rect& die = session_.design.die;
+  if (layer.max_density <= 0 || layer.density_window_x <= 0 || layer.density_window_y <= 0) {
+    return fail(rule::legal, layer_index, "");
+  }
+  Coord step = layer.density_step > 0 ? layer.density_step : std::min(layer.density_window_x, layer.density_window_y);
+
+  std::vector<Rect> added;
+  Rect bounds;
+  for (const Piece& piece : candidate_.pieces) {
+    if (piece.shape.layer != layer_index) continue;
+    bounds = added.empty() ? piece.shape.rect : bounds.united(piece.shape.rect);
+    added.push_back(piece.shape.rect);
+  }
+  if (added.empty()) return fail(rule::legal, layer_index, "");
+
+  auto first_window = [&](Coord low, Coord origin, Coord window) {
+    Coord i = (low - window - origin) / step + 1;
+    return std::max<Coord>(0, i);
+  };
+  for (Coord i = first_window(bounds.xlo, die.xlo, layer.density_window_x); die.xlo + i * step < bounds.xhi; ++i) {
+    for (Coord j = first_window(bounds.ylo, die.ylo, layer.density_window_y); die.ylo + j * step < bounds.yhi; ++j) {
+      Rect window{die.xlo + i * step, die.ylo + j * step, die.xlo + i * step + layer.density_window_x,
+                  die.ylo + j * step + layer.density_window_y};
+      window = window.intersection(die);
+      if (window.empty()) continue;
+      std::int64_t limit = static_cast<std::int64_t>(std::floor(window.area() * layer.max_density / 100.0));
+
+      // Sum first, and take the exact union only when the sum is over the limit
+      std::vector<Rect> metal;
+      std::int64_t sum = 0;
+      for (int id : occupancy_.query(layer_index, window)) {
+        const ShapeInfo& shape = occupancy_.shape(id);
+        if (shape.kind == ShapeKind::Obstruction || shape.kind == ShapeKind::Blockage) continue;
+        Rect clipped = shape.box.intersection(window);
+        if (clipped.empty()) continue;
+        metal.push_back(clipped);
+        sum += clipped.area();
+      }
+      for (const Rect& rect : added) {
+        Rect clipped = rect.intersection(window);
+        if (clipped.empty()) continue;
+        metal.push_back(clipped);
+        sum += clipped.area();
+      }
+      if (sum <= limit) continue;
+      std::int64_t covered = union_area(metal);
+      if (covered > limit) {
+        char text[64];
+        std::snprintf(text, sizeof text, "%.1f%% over %.1f%%", 100.0 * covered / window.area(), layer.max_density);
+        return fail(rule::density, layer_index, std::string(text) + " in window " + where(window));
+      }
+    }
+  }
+  return fail(rule::legal, layer_index, "");
+}
+
+RuleResult Checker::run() {
+  for (const Piece& piece : candidate_.pieces) {
+    int layer = piece.shape.layer;
+    if (layer < 0 || layer >= static_cast<int>(tech_.layers.size())) return fail(rule::short_circuit, layer, "bad layer");
+    RuleResult result = common(piece);
+    if (!result.legal()) return result;
+    if (tech_.layers[layer].is_routing()) result = metal(piece);
+    else if (tech_.layers[layer].is_cut() && piece.via >= 0) result = cut(piece);
+    if (!result.legal()) return result;
+  }
+
+  std::vector<int> layers;
+  for (const Piece& piece : candidate_.pieces) {
+    if (tech_.layers[piece.shape.layer].is_routing() &&
+        std::find(layers.begin(), layers.end(), piece.shape.layer) == layers.end()) {
+      layers.push_back(piece.shape.layer);
+    }
+  }
+  for (int layer : layers) {
+    RuleResult result = area(layer);
+    if (!result.legal()) return result;
+  }
+  for (int layer : layers) {
+    RuleResult result = density(layer);
+    if (!result.legal()) return result;
+  }
+  return RuleResult{};
+}
+
+}  // namespace
+
+RuleResult check_wire(Session& session, int net, int layer, const Rect& box) {
+  Candidate candidate;
+  candidate.net = net;
+  candidate.pieces.push_back({{layer, box}, -1});
+  return Checker(session, candidate).run();
+}
+
+RuleResult check_via(Session& session, int net, const ViaDef& via, Point at) {
+  Candidate candidate;
+  candidate.net = net;
+  candidate.add_via(via, at);
+  return Checker(session, candidate).run();
+}
+
+RuleResult check_addition(Session& session, const Addition& addition, const ChangeSet& changes) {
+  Candidate candidate;
+  candidate.net = session.design.find_net(addition.net);
+  if (candidate.net < 0) {
+    RuleResult result;
+    result.rule = rule::short_circuit;
+    result.detail = "net " + addition.net + " is not in the design";
+    return result;
+  }
+  for (const auto& wire : addition.wires) candidate.pieces.push_back({{wire.layer, wire.box()}, -1});
+  for (const auto& via : addition.vias) candidate.add_via(changes.vias[via.via], via.at);
+  return Checker(session, candidate).run();
+}
+
+std::vector<RuleViolation> check_change_rules(Session& session, const ChangeSet& changes) {
+  // Check each addition against the design and every other addition of this set
+  Occupancy& occupancy = session.occupancy();
+  for (const auto& addition : session.changes.additions) occupancy.remove(addition.id);
+  for (const auto& addition : changes.additions) occupancy.add(addition, changes, session.design);
+
+  std::vector<RuleViolation> violations;
+  for (const auto& addition : changes.additions) {
+    occupancy.remove(addition.id);
+    RuleResult result = check_addition(session, addition, changes);
+    occupancy.add(addition, changes, session.design);
+    if (!result.legal()) violations.push_back({addition.id, result});
+  }
+
+  // Put the session's own additions back
+  for (const auto& addition : changes.additions) occupancy.remove(addition.id);
+  for (const auto& addition : session.changes.additions) occupancy.add(addition, session.changes, session.design);
+  return violations;
+}
+
+ViaDef make_via_array(const Tech& tech, int cut_layer, int rows, int cols) {
+  ViaDef via;
+  const Layer& cut = tech.layers.at(cut_layer);
+  int bottom = tech.routing_below(cut_layer);
+  int top = tech.routing_above(cut_layer);
+  if (!cut.is_cut() || bottom < 0 || top < 0 || rows < 1 || cols < 1) return via;
+
+  const ViaRule* rule = tech.find_via_rule(cut_layer);
+  Coord size = cut.cut_size;
+  Coord spacing = cut.cut_spacing;
+
+  // Take the via rule's step when it gives one, as it already allows for ADJACENTCUTS
+  Coord step = size + spacing;
+  if (rule && rule->step_x > 0) step = std::max(step, std::max(rule->step_x, rule->step_y));
+  for (const auto& adjacent : cut.adjacent_cuts) {
+    int most_neighbours = (rows > 1 ? 2 : 0) + (cols > 1 ? 2 : 0);
+    if (most_neighbours >= adjacent.cuts) step = std::max(step, size + adjacent.spacing);
+  }
+
+  via.name = "pdnaug_" + cut.name + "_" + std::to_string(rows) + "x" + std::to_string(cols);
+  via.bottom_layer = bottom;
+  via.cut_layer = cut_layer;
+  via.top_layer = top;
+  via.rows = rows;
+  via.cols = cols;
+  via.cut_count = rows * cols;
+  via.rule = rule ? rule->name : std::string();
+  via.resistance = cut.resistance / via.cut_count;
+
+  // Cuts centred on the origin, snapped to the manufacturing grid
+  Coord grid = std::max<Coord>(tech.manufacturing_grid, 1);
+  Coord span_x = (cols - 1) * step + size;
+  Coord span_y = (rows - 1) * step + size;
+  Coord left = -((span_x / 2) / grid) * grid;
+  Coord low = -((span_y / 2) / grid) * grid;
+  for (int r = 0; r < rows; ++r) {
+    for (int c = 0; c < cols; ++c) {
+      Coord x = left + c * step;
+      Coord y = low + r * step;
+      via.shapes.push_back({cut_layer, Rect{x, y, x + size, y + size}});
+    }
+  }
+  Rect array{left, low, left + span_x, low + span_y};
+
+  // Metal pads: the longer overhang along each layer's preferred direction
+  auto pad = [&](int metal, const Enclosure& layer_enclosure, const Enclosure* rule_enclosure) {
+    Coord small = std::min(layer_enclosure.first, layer_enclosure.second);
+    Coord large = std::max(layer_enclosure.first, layer_enclosure.second);
+    if (rule_enclosure && rule_enclosure->given) {
+      small = std::max(small, std::min(rule_enclosure->first, rule_enclosure->second));
+      large = std::max(large, std::max(rule_enclosure->first, rule_enclosure->second));
+    }
+    bool horizontal = tech.layers[metal].direction == Direction::Horizontal;
+    Coord along_x = horizontal ? large : small;
+    Coord along_y = horizontal ? small : large;
+    return Rect{array.xlo - along_x, array.ylo - along_y, array.xhi + along_x, array.yhi + along_y};
+  };
+  const Enclosure& below = cut.enclosure_below.given ? cut.enclosure_below : cut.enclosure;
+  const Enclosure& above = cut.enclosure_above.given ? cut.enclosure_above : cut.enclosure;
+  via.shapes.push_back({bottom, pad(bottom, below, rule ? &rule->bottom_enclosure : nullptr)});
+  via.shapes.push_back({top, pad(top, above, rule ? &rule->top_enclosure : nullptr)});
+  return via;
+}
+
+ViaDef fit_via_array(const Tech& tech, int cut_layer, const Rect& bottom, const Rect& top) {
+  ViaDef best;
+  for (int rows = 1; rows <= 64; ++rows) {
+    bool any = false;
+    for (int cols = 1; cols <= 64; ++cols) {
+      ViaDef via = make_via_array(tech, cut_layer, rows, cols);
+      if (via.shapes.empty()) return best;
+      Point centre = bottom.intersection(top).center();
+      Rect low_pad = via.layer_box(via.bottom_layer).moved(centre.x, centre.y);
+      Rect high_pad = via.layer_box(via.top_layer).moved(centre.x, centre.y);
+      if (!bottom.contains(low_pad) || !top.contains(high_pad)) break;
+      any = true;
+      if (via.cut_count > best.cut_count) best = via;
+    }
+    if (!any) break;
+  }
+  return best;
+}
+
+}  // namespace pdnaug
