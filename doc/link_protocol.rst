@@ -407,3 +407,237 @@ itself. A reset of ``core_clk`` alone holds off the user's ports until it ends.
 The payload FIFO and the receive buffer are reset with the link state, not
 with ``core_clk``, so flits already written are still sent and frames
 already received can still be read.
+
+Models
+------
+
+Two Murphi models check these rules at the smallest size at which frames,
+ACKs, NAKs and replays collide. ``make model`` runs them with Rumur. Both models use ``SEQ_BITS = 2`` and
+``REPLAY_DEPTH = 2``, so the replay depth is exactly half the sequence
+space, the largest that the window rule allows. The receive buffer holds
+two frames, credits count modulo 4, and each payload carries a tag that
+counts modulo 8 so that a wrong or repeated frame shows.
+
+The message model (``link_messages.m``) has the transmitter and receiver
+of one direction and a channel of two frames each way. It allows one fault
+in a run: a lost data frame, a corrupted data frame, a lost or corrupted
+ACK or NAK, or a NAK caused by a bad frame of the other direction. Timers
+are free, so the replay timer can expire in any state in which it runs,
+and the receiver can send an ACK, a NAK or a credit update at any time.
+This covers every timer value, too short ones included. A second run
+allows two faults and channels of three frames.
+
+The pipeline model (``tx_pipeline.m``) steps the transmitter one
+``tx_clk`` cycle at a time through T1 to T3, with the update order and the
+stalls and bypasses of Transmit pipeline and no others. An ideal receiver
+takes the frames from T3, and any frame can be dropped. In every cycle an
+ACK or NAK can arrive with any sequence number between ``acked_seq`` and
+the receiver's last frame in order, with the receiver's credit limit. The
+timer can expire, a request can take T1, a payload can wait and the user
+can drain one entry. Because events can come in any cycle, every latency
+of the clock crossings is covered.
+
+Both models check the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Property
+     - Check
+   * - ownership
+     - exactly the outstanding frames hold replay buffer entries, an entry
+       is freed once, no entry is freed before the receiver has its frame,
+       and T1 replays and T2 overwrites no entry that it does not own
+   * - data
+     - a delivered frame carries the payload sent with its sequence number
+   * - order
+     - the n-th frame delivered carries the n-th payload, so none is
+       delivered twice or out of order
+   * - window and credit
+     - at most ``REPLAY_DEPTH`` frames are outstanding, no ACK or NAK falls
+       outside the window, the receive buffer never overflows
+   * - deadlock
+     - Murphi's own check on the message model
+   * - progress
+     - from every state, a state with nothing outstanding can be reached
+       (a Rumur liveness property)
+
+The models leave out the CRC (a corrupted frame is always detected), the
+timer values and the timeout derivation, the depth of the crossing FIFOs
+(an event dropped at a full FIFO is a lost ACK or NAK, which the message
+model covers within its fault budget), the receive pipeline, the traffic
+of the other direction apart from its bad frames, and reset.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Size
+     - States
+     - Time
+     - Result
+   * - ``link_messages``
+     - one fault, channels of 2
+     - 146,848
+     - 2 s
+     - no error
+   * - ``link_messages_wide``
+     - two faults, channels of 3
+     - 1,833,496
+     - 33 s
+     - no error
+   * - ``tx_pipeline``
+     - unbounded drops
+     - 4,864
+     - 2 s
+     - no error
+
+The models found no fault in the rules as written above. The first run of
+the message model stopped on an unsigned underflow in the model's own
+modulo arithmetic, which was fixed in the model and not in the rules.
+
+Each check is also seen to fail. ``make model`` runs a variant of a model
+with one rule broken and passes only when the variant reports the expected
+error. Cover variants stop at a collision to show that the models reach
+it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Rule broken or point covered
+     - Error reported
+   * - ``link_no_refresh``
+     - credit limit sent only when it changes
+     - deadlock after 2 steps
+   * - ``link_no_trim``
+     - an ACK during a replay does not move ``replay_seq``
+     - replay of a frame that is not outstanding
+   * - ``link_accept_ahead``
+     - a frame ahead of ``expected_seq`` is delivered
+     - frame delivered out of order
+   * - ``pipeline_no_trim``
+     - as ``link_no_trim``, cycle by cycle
+     - T1 replays a frame that is not outstanding
+   * - ``pipeline_room_bypass``
+     - room check allows ``REPLAY_DEPTH`` outstanding plus one
+     - window invariant
+   * - ``pipeline_no_replay``
+     - neither a NAK nor the timer starts a replay
+     - progress property violated
+   * - ``cover_nak_in_replay``
+     - a NAK arrives during a replay
+     - reached
+   * - ``cover_ack_trims_replay``
+     - an ACK frees frames that the replay has not sent yet
+     - reached
+   * - ``cover_duplicate``
+     - a duplicate reaches the receiver after a fault
+     - reached
+   * - ``cover_nak_beside_new``
+     - a NAK is applied in the cycle in which T1 issues a new frame
+     - reached
+   * - ``cover_freed_in_flight``
+     - a replayed frame in T3 was freed by an ACK
+     - reached
+
+Decisions
+~~~~~~~~~
+
+The following choices were made while the rules and models were written.
+
+* A NAK during a replay restarts it. A variant of the message model that
+  ignores such a NAK also passed (143,824 states, run once by hand and not
+  part of ``make model``), so both are safe. Restarting sends the
+  lost frame again at once instead of after a timeout.
+* The replay timer holds during a replay, so that a replay of
+  ``REPLAY_DEPTH`` frames, which is longer than ``REPLAY_TIMEOUT``, is not
+  cut short by the timer.
+* The credit limit is cumulative and sent in every ACK and NAK, so that a
+  lost update is repaired by the next one. The refresh covers the case in
+  which no next one comes (``link_no_refresh``).
+* Replayed frames take no credit, because a sequence number is accepted
+  at most once.
+* An ACK or NAK outside the window is dropped whole. The models show that
+  it never occurs, so in the RTL it can only mean a fault that the CRC
+  missed.
+* A bad frame of any kind causes a NAK. The cost is one extra replay,
+  which the message model includes as a fault.
+* An event that finds the crossing FIFO full is dropped, because the
+  models show a lost ACK or NAK to be safe. A request from the receiver
+  is never dropped.
+* With ``REPLAY_DEPTH`` a power of two, the window rule is the same as
+  ``REPLAY_DEPTH < 2**SEQ_BITS``. The models therefore test the tightest
+  legal depth, and a larger one cannot be built.
+
+Testbench cases
+~~~~~~~~~~~~~~~
+
+Each counterexample and each covered collision above gives a case for the
+block's testbench. The RTL must pass each with the delivered stream equal
+to the stream sent.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Sequence of events
+     - What must happen
+   * - ``lost_first_credit_update``
+     - After reset, corrupt the first ACK that the receiver sends, then
+       offer payload.
+     - The credit limit arrives by refresh within ``FC_REFRESH`` cycles
+       plus the crossings, and the payload is delivered.
+   * - ``ack_during_replay``
+     - Deliver frame k and hold its ACK until the replay timer expires.
+       Apply ACK(k) while T1 is taken by an ACK or NAK request, before
+       frame k is issued again.
+     - ``replay_seq`` moves to ``next_seq`` and the replay ends. No freed
+       entry is read by a replay that T1 issues after the ACK.
+   * - ``replay_buffer_full``
+     - Fill the replay buffer with credits left and payload waiting, then
+       apply an ACK of the oldest frame.
+     - At most ``REPLAY_DEPTH`` frames are ever outstanding. The next new
+       frame is issued in the cycle after the ACK is applied, not in the
+       same cycle.
+   * - ``frame_after_lost``
+     - Drop frame k on the link and let frame k + 1 through.
+     - Frame k + 1 is not delivered. Exactly one NAK(k - 1) is sent, and
+       frames k and k + 1 are then delivered once, in order.
+   * - ``lost_last_frame``
+     - Drop the last frame of a burst and offer no more payload.
+     - The replay timer expires after ``REPLAY_TIMEOUT`` cycles and the
+       frame is delivered.
+   * - ``nak_during_replay``
+     - Start a replay with a NAK and corrupt the second replayed frame.
+     - The receiver sends its NAK once the first replayed frame is good.
+       The replay restarts from the frame after that NAK's sequence number
+       and every frame is delivered once, in order.
+   * - ``nak_beside_new``
+     - Apply a NAK in the cycle in which T1 issues a new frame.
+     - The replay includes the new frame. The receiver drops its second
+       copy as a duplicate.
+   * - ``duplicate_after_lost_ack``
+     - Corrupt an ACK and let the replay timer expire.
+     - The receiver drops the replayed frames and sends an ACK at once,
+       which frees them.
+   * - ``freed_in_flight``
+     - Apply an ACK that covers a replayed frame while it is in T2 or T3.
+     - The frame is still sent and is dropped as a duplicate. The replay
+       buffer entry is not overwritten before it is read.
+   * - ``event_fifo_full``
+     - Send ACKs from the far end faster than ``tx_clk`` takes them, with
+       ``tx_clk`` slowest.
+     - Dropped events are counted. Every frame is still delivered and
+       freed.
+   * - ``window_error``
+     - Inject an ACK with a good CRC and a sequence number outside the
+       window.
+     - It is dropped whole and counted in ``window_errors``. The credit
+       limit and ``acked_seq`` do not change.
+
+The last two cases are not counterexamples. They test the two error paths
+that the models show to be unreachable on a working link.
