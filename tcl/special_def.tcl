@@ -2,22 +2,15 @@
 
 namespace eval specialdef {}
 
-# Read the sections that carry supply metal. The result is a dict with
-#   units    database units per micron
-#   header   the comment lines ahead of VERSION, without their '#'
-#   vias     {name {cut LAYER cuts N boxes {{LAYER XLO YLO XHI YHI} ...}}}
-#   nets     {net {shape ...}}, each shape {wire LAYER XLO YLO XHI YHI SHAPE}
-#            or {via NAME X Y SHAPE}
-#   labels   {net {label ...}}, the comment ahead of each routing statement
-#            (or "") in the order of the net's statements
-#   counts   {net {statements ...}}, how many shapes each statement gave
-# Errors name the file and, where it helps, the net or via.
+# Read the VIAS and SPECIALNETS sections into a dict of units, header
+# (the leading comment lines), vias ({name {cut LAYER cuts N boxes {...}}}) and
+# nets ({net {{wire LAYER XLO YLO XHI YHI SHAPE} or {via NAME X Y SHAPE} ...}})
 proc specialdef::read {path {cut_layers {}}} {
     if {![file readable $path]} { error "$path: cannot read the file" }
     set stream [open $path r]
     set text [::read $stream]
     close $stream
-    set result [dict create units 0 header {} vias {} nets {} labels {} counts {}]
+    set result [dict create units 0 header {} vias {} nets {}]
 
     # Keep the header comments
     foreach line [split [string range $text 0 20000] \n] {
@@ -66,18 +59,9 @@ proc specialdef::section {text name countVar bodyVar} {
     return 1
 }
 
-# Mark the statement comments as one word each, and drop every other comment
 proc specialdef::uncomment {body} {
     if {[string first "#" $body] < 0} { return $body }
-    set marked ""
-    foreach line [split $body \n] {
-        if {[regexp {^\s*#\s*(pdnaug_\S+.*?)\s*$} $line -> label]} {
-            append marked "@label [string map {" " \x01} $label]\n"
-        } else {
-            append marked [regsub {#.*$} $line ""] \n
-        }
-    }
-    return $marked
+    return [join [lmap line [split $body \n] { regsub {#.*$} $line "" }] \n]
 }
 
 # Split a section into statements of words
@@ -194,29 +178,15 @@ proc specialdef::describe_via {path name boxes cut_layers} {
 proc specialdef::parse_nets {path body resultVar} {
     upvar 1 $resultVar result
     foreach words [specialdef::statements $body] {
-        # Move a label that stands ahead of the net to its first statement
-        set start [lsearch -exact $words -]
-        set ahead [lrange $words 0 [expr {$start - 1}]]
-        if {$start < 0 || [llength $ahead] % 2 || [llength [lsearch -all -exact $ahead @label]] != [llength $ahead] / 2} {
-            error "$path: SPECIALNETS: cannot read '[join [lrange $words 0 5]]'"
-        }
-        set words [concat [lrange $words $start [expr {$start + 1}]] $ahead [lrange $words [expr {$start + 2}] end]]
+        if {[lindex $words 0] ne "-"} { error "$path: SPECIALNETS: cannot read '[join [lrange $words 0 5]]'" }
         set net [lindex $words 1]
         if {[dict exists $result nets $net]} { error "$path: net $net is given twice" }
         set shapes {}
-        set labels {}
-        set counts {}
-        set label ""
         set at 2
         set routing 0
         set count [llength $words]
         while {$at < $count} {
             set word [lindex $words $at]
-            if {$word eq "@label"} {
-                set label [string map {\x01 " "} [lindex $words [incr at]]]
-                incr at
-                continue
-            }
             if {$word eq "("} {
                 if {$routing} { error "$path: net $net: a point stands where a layer is expected" }
                 set close [lsearch -exact -start $at $words ")"]
@@ -245,15 +215,9 @@ proc specialdef::parse_nets {path body resultVar} {
                 continue
             }
             if {!$routing} { error "$path: net $net: unexpected '$word'" }
-            set before [llength $shapes]
             set at [specialdef::parse_statement $path $net $words $at shapes]
-            lappend labels $label
-            lappend counts [expr {[llength $shapes] - $before}]
-            set label ""
         }
         dict set result nets $net $shapes
-        dict set result labels $net $labels
-        dict set result counts $net $counts
     }
 }
 
@@ -301,7 +265,7 @@ proc specialdef::parse_statement {path net words at shapesVar} {
                 lappend shapes [specialdef::segment $path $net $layer $width $shape $last [list $x $y]]
             }
             set last [list $x $y]
-        } elseif {$word in {NEW + @label}} {
+        } elseif {$word in {NEW +}} {
             break
         } else {
             if {![llength $last]} { error "$path: net $net: via $word has no point" }
