@@ -62,7 +62,8 @@ from all ones and is inverted at the end.
      - CRC-32 of the fields above
 
 The ACK and NAK frame is padded with zeros to the width of a data frame
-before its CRC is computed. Kind ``2'b00`` is reserved. A frame of that
+before its CRC is computed, so ``FLIT_BITS`` must be at least
+``CREDIT_BITS``. Kind ``2'b00`` is reserved. A frame of that
 kind is dropped and counted as a bad frame.
 
 Parameters
@@ -114,9 +115,11 @@ link layer.
 
 ``REPLAY_TIMEOUT`` must exceed the longest time from sending a frame to
 the ACK that covers it taking effect. That is three transmit stages, the
-link latency, the receive pipeline, ``ACK_LATENCY``, a clock crossing in
-each direction (at most six cycles each), three transmit stages again for
-the ACK and the link latency back. For a link latency of up to 64 cycles
+link latency, the far receive pipeline (taken as up to eight cycles),
+``ACK_LATENCY``, the far request crossing (up to six cycles), three
+transmit stages for the ACK, the link latency back, the near receive
+pipeline and the near event crossing. The two clocks are taken to run at
+about the same rate. For a link latency of up to 64 cycles
 each way this is below 3 + 64 + 8 + 32 + 6 + 3 + 64 + 8 + 6 = 194 cycles,
 so 256 leaves margin. A timer that is too short only causes extra replays,
 which the receiver drops as duplicates.
