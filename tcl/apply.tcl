@@ -145,6 +145,8 @@ if {[pdnaug::setting GDS 1]} {
             -rd tech_file=[file join $out klayout.lyt] -rd layer_map= \
             -r $::env(FLOW_HOME)/util/def2stream.py >& [file join $out stream.log]
     } message]} {
+        # Leave no half result behind
+        file delete [file join $out augmented.odb] [file join $out augmented.def] [file join $out augmented.gds]
         error "streaming failed, see [file join $out stream.log]"
     }
     pdnaug::say apply "wrote augmented.gds"
