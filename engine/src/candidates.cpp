@@ -1,0 +1,547 @@
+// Candidate additions of supply metal
+#include "candidates.h"
+
+#include <algorithm>
+#include <boost/geometry.hpp>
+#include <boost/geometry/index/rtree.hpp>
+#include <cmath>
+#include <map>
+#include <set>
+
+#include "occupancy.h"
+#include "plan_state.h"
+#include "rules.h"
+#include "session.h"
+
+namespace pdnaug {
+
+namespace {
+
+namespace bg = boost::geometry;
+namespace bgi = boost::geometry::index;
+using TreePoint = bg::model::point<long long, 2, bg::cs::cartesian>;
+using TreeValue = std::pair<TreePoint, int>;
+
+// Routing layers by role, bottom to top
+struct Roles {
+  std::vector<int> routing;
+  int rail = -1;
+  int upper = -1;
+  int top = -1;
+};
+
+Roles roles_of(const Tech& tech) {
+  Roles roles;
+  for (const Layer& layer : tech.layers) {
+    if (layer.is_routing()) roles.routing.push_back(layer.index);
+  }
+  if (roles.routing.size() >= 3) {
+    roles.rail = roles.routing.front();
+    roles.top = roles.routing.back();
+    roles.upper = roles.routing[roles.routing.size() - 2];
+  }
+  return roles;
+}
+
+// Nearest node of one net's grid on a layer
+class NodeFinder {
+ public:
+  explicit NodeFinder(const NetGrid& grid) {
+    std::map<int, std::vector<TreeValue>> values;
+    for (int node = 0; node < static_cast<int>(grid.nodes.size()); ++node) {
+      const GridNode& entry = grid.nodes[node];
+      if (entry.layer >= 0) values[entry.layer].push_back({TreePoint(entry.at.x, entry.at.y), node});
+    }
+    for (auto& [layer, list] : values) trees_.emplace(layer, bgi::rtree<TreeValue, bgi::quadratic<16>>(list));
+    grid_ = &grid;
+  }
+
+  int nearest(int layer, Point at, Coord within) const {
+    auto found = trees_.find(layer);
+    if (found == trees_.end()) return -1;
+    std::vector<TreeValue> result;
+    found->second.query(bgi::nearest(TreePoint(at.x, at.y), 1), std::back_inserter(result));
+    if (result.empty()) return -1;
+    const Point& node = grid_->nodes[result.front().second].at;
+    if (std::llabs(node.x - at.x) > within || std::llabs(node.y - at.y) > within) return -1;
+    return result.front().second;
+  }
+
+ private:
+  std::map<int, bgi::rtree<TreeValue, bgi::quadratic<16>>> trees_;
+  const NetGrid* grid_ = nullptr;
+};
+
+// Coarse map of where the target set lies
+class NearMap {
+ public:
+  NearMap(const std::vector<Rect>& boxes, Coord reach) : reach_(reach) {
+    for (const Rect& box : boxes) {
+      Rect grown = box.bloated(reach);
+      for (Coord x = grown.xlo / bin; x <= grown.xhi / bin; ++x) {
+        for (Coord y = grown.ylo / bin; y <= grown.yhi / bin; ++y) bins_.insert({x, y});
+      }
+    }
+  }
+  bool near(const Rect& box) const {
+    for (Coord x = box.xlo / bin; x <= box.xhi / bin; ++x) {
+      for (Coord y = box.ylo / bin; y <= box.yhi / bin; ++y) {
+        if (bins_.count({x, y})) return true;
+      }
+    }
+    return false;
+  }
+
+ private:
+  static constexpr Coord bin = 20000;
+  Coord reach_;
+  std::set<std::pair<Coord, Coord>> bins_;
+};
+
+Coord snap(const Tech& tech, Coord value) {
+  Coord grid = std::max<Coord>(1, tech.manufacturing_grid);
+  return (value / grid) * grid;
+}
+
+double via_ohms(const Tech& tech, const ViaDef& via) {
+  int cuts = std::max(1, via.cut_count);
+  return tech.layers[via.cut_layer].resistance / cuts;
+}
+
+struct Stripe {
+  Rect box;
+  Coord centre = 0;
+  Coord width = 0;
+};
+
+// Long straight special wires of a net on a layer, across its preferred direction
+std::vector<Stripe> stripes(const Net& net, int layer, bool vertical) {
+  std::vector<Stripe> result;
+  for (const Wire& wire : net.special_wires) {
+    if (wire.layer != layer) continue;
+    if (vertical && wire.box.height() > 4 * wire.box.width()) {
+      result.push_back({wire.box, wire.box.center().x, wire.box.width()});
+    } else if (!vertical && wire.box.width() > 4 * wire.box.height()) {
+      result.push_back({wire.box, wire.box.center().y, wire.box.height()});
+    }
+  }
+  std::sort(result.begin(), result.end(), [](const Stripe& a, const Stripe& b) { return a.centre < b.centre; });
+  return result;
+}
+
+struct Builder {
+  Session& session;
+  const Tech& tech;
+  const GridAnalysis& analysis;
+  const Roles roles;
+  const NearMap& near;
+  std::vector<Candidate>& candidates;
+  std::vector<CandidateRejection>& rejected;
+
+  void reject(const std::string& kind, int layer, const Rect& box, const std::string& reason) {
+    rejected.push_back({kind, layer, box, reason});
+  }
+
+  int via_index(const ViaDef& via) { return session.changes.add_via(via); }
+
+  // Rule check of the shapes alone, naming the reason in the report's words
+  bool legal(const Addition& addition, bool stack, std::string& reason, int& layer) {
+    RuleResult result = check_addition(session, addition, session.changes);
+    if (result.legal()) return true;
+    reason = rejection_reason(result.rule, stack);
+    layer = result.layer;
+    return false;
+  }
+
+  void couple(Candidate& candidate, int net) {
+    const CouplingTable& table = session.plan->coupling;
+    for (const LayerRect& shape : session.changes.shapes(candidate.addition)) {
+      if (shape.layer < 0 || !tech.layers[shape.layer].is_routing()) continue;
+      for (const auto& [name, ff] : neighbour_capacitance(session, table, net, shape.layer, shape.rect))
+        candidate.neighbours[name] += ff;
+    }
+  }
+
+  // Metal1 to the layer below `up_to`, stacked at a point, pads inside the given box
+  bool stack(const Rect& pad, int up_to, std::vector<AddedVia>& vias, double& ohms) {
+    vias.clear();
+    ohms = 0.0;
+    Point at = pad.center();
+    for (std::size_t i = 0; i + 1 < roles.routing.size() && roles.routing[i] < up_to; ++i) {
+      int cut = tech.cut_between(roles.routing[i], roles.routing[i + 1]);
+      if (cut < 0) return false;
+      ViaDef via = fit_via_array(tech, cut, pad, pad);
+      if (via.cut_count < 1) return false;
+      ohms += via_ohms(tech, via);
+      vias.push_back({via_index(via), at});
+    }
+    return !vias.empty();
+  }
+
+  void crossing_upgrades(int solution, const Net& net, int net_index, const NodeFinder& finder) {
+    int cut = tech.cut_between(roles.upper, roles.top);
+    if (cut < 0) return;
+    ViaDef array = make_via_array(tech, cut, 2, 2);
+    if (array.cut_count != 4) return;
+    int array_index = via_index(array);
+    Rect cut_span = array.layer_box(cut);
+    double siemens = 1.0 / via_ohms(tech, array);
+
+    for (const ViaInstance& stock : net.special_vias) {
+      const ViaDef& via = session.design.vias[stock.via];
+      if (via.bottom_layer != roles.upper || via.top_layer != roles.top) continue;
+      Rect at_box{stock.at.x, stock.at.y, stock.at.x, stock.at.y};
+      if (!near.near(at_box)) continue;
+
+      // Beside the stock cut, on either side along either strap
+      Rect stock_cut = via.layer_box(cut).moved(stock.at.x, stock.at.y);
+      Coord step = snap(tech, (cut_span.width() + stock_cut.width()) / 2 + tech.layers[cut].cut_spacing +
+                                  tech.manufacturing_grid);
+      std::string reason = "no candidate";
+      bool placed = false;
+      for (Point offset : {Point{0, step}, Point{0, -step}, Point{step, 0}, Point{-step, 0}, Point{step, step},
+                           Point{-step, -step}, Point{step, -step}, Point{-step, step}}) {
+        Candidate candidate;
+        candidate.kind = "crossing_upgrade";
+        candidate.net = net.name;
+        candidate.solution = solution;
+        candidate.addition.kind = candidate.kind;
+        candidate.addition.net = net.name;
+        Point at{stock.at.x + offset.x, stock.at.y + offset.y};
+        candidate.addition.vias.push_back({array_index, at});
+        candidate.layer = roles.upper;
+        candidate.box = array.layer_box(roles.upper).moved(at.x, at.y).united(array.layer_box(roles.top).moved(at.x, at.y));
+        int layer = -1;
+        if (!legal(candidate.addition, false, reason, layer)) continue;
+
+        int lower = finder.nearest(roles.upper, stock.at, 4 * step);
+        int upper = finder.nearest(roles.top, stock.at, 4 * step);
+        if (lower < 0 || upper < 0) {
+          reason = "no candidate";
+          break;
+        }
+        candidate.ties.push_back({lower, upper, siemens});
+        candidate.site = "crossing " + std::to_string(stock.at.x) + " " + std::to_string(stock.at.y);
+        couple(candidate, net_index);
+        candidates.push_back(std::move(candidate));
+        placed = true;
+        break;
+      }
+      if (!placed) reject("crossing_upgrade", roles.upper, at_box.bloated(step), reason);
+    }
+  }
+
+  void top_straps(int solution, const Net& net, int net_index, const NodeFinder& finder) {
+    std::vector<Stripe> columns = stripes(net, roles.upper, true);
+    std::vector<Stripe> rows = stripes(net, roles.top, false);
+    std::vector<Stripe> rails = stripes(net, roles.rail, false);
+    int cut = tech.cut_between(roles.upper, roles.top);
+    if (columns.size() < 2 || rows.size() < 2 || cut < 0) return;
+    Coord width = columns.front().width;
+
+    for (std::size_t c = 0; c + 1 < columns.size(); ++c) {
+      Coord gap = columns[c + 1].centre - columns[c].centre;
+      if (gap < 4 * width) continue;
+      Coord x = snap(tech, columns[c].centre + gap / 2);
+
+      for (std::size_t r = 0; r + 1 < rows.size(); ++r) {
+        const Stripe& low = rows[r];
+        const Stripe& high = rows[r + 1];
+        if (low.box.xlo > x || low.box.xhi < x || high.box.xlo > x || high.box.xhi < x) continue;
+        Rect span{x - width / 2, low.box.ylo, x + width / 2, high.box.yhi};
+        if (!near.near(span)) continue;
+
+        Candidate candidate;
+        candidate.kind = "top_strap";
+        candidate.net = net.name;
+        candidate.solution = solution;
+        candidate.addition.kind = candidate.kind;
+        candidate.addition.net = net.name;
+        candidate.layer = roles.upper;
+        candidate.box = span;
+        candidate.site = "tile " + std::to_string(x) + " " + std::to_string(low.centre);
+        AddedWire wire;
+        wire.layer = roles.upper;
+        wire.width = width;
+        wire.from = {x, low.box.ylo};
+        wire.to = {x, high.box.yhi};
+        candidate.addition.wires.push_back(wire);
+
+        // Join the top layer at both crossings
+        bool joined = true;
+        for (const Stripe* row : {&low, &high}) {
+          Rect crossing{x - width / 2, row->box.ylo, x + width / 2, row->box.yhi};
+          ViaDef via = fit_via_array(tech, cut, crossing, crossing);
+          int node = finder.nearest(roles.top, Point{x, row->centre}, minimum_node_pitch(tech, roles.top));
+          if (via.cut_count < 1 || node < 0) {
+            joined = false;
+            break;
+          }
+          candidate.addition.vias.push_back({via_index(via), Point{x, row->centre}});
+          candidate.ties.push_back({-1, node, 1.0 / via_ohms(tech, via)});
+        }
+        std::string reason = "no candidate";
+        int layer = -1;
+        if (!joined || !legal(candidate.addition, false, reason, layer)) {
+          reject(candidate.kind, roles.upper, span, reason);
+          continue;
+        }
+
+        // Stacks down to each rail under the strap, where they fit
+        for (const Stripe& rail : rails) {
+          if (rail.centre <= low.box.yhi || rail.centre >= high.box.ylo || rail.box.xlo > x || rail.box.xhi < x)
+            continue;
+          bool stacked = false;
+          std::string stack_reason = "blocked stack layer";
+          for (Coord pad_width : {width, width / 2, width / 4}) {
+            Rect pad{x - pad_width / 2, rail.box.ylo, x + pad_width / 2, rail.box.yhi};
+            Addition trial;
+            trial.kind = "via_stack";
+            trial.net = net.name;
+            double ohms = 0.0;
+            if (!stack(pad, roles.upper, trial.vias, ohms)) break;
+            int stack_layer = -1;
+            if (!legal(trial, true, stack_reason, stack_layer)) continue;
+            int node = finder.nearest(roles.rail, Point{x, rail.centre}, minimum_node_pitch(tech, roles.rail));
+            if (node < 0) break;
+            candidate.addition.vias.insert(candidate.addition.vias.end(), trial.vias.begin(), trial.vias.end());
+            candidate.ties.push_back({-1, node, 1.0 / ohms});
+            stacked = true;
+            break;
+          }
+          if (!stacked)
+            reject("via_stack", roles.rail, Rect{x - width / 2, rail.box.ylo, x + width / 2, rail.box.yhi}, stack_reason);
+        }
+        couple(candidate, net_index);
+        candidates.push_back(std::move(candidate));
+      }
+    }
+  }
+
+  // Horizontal strap on a signal layer over a rail, between two columns of the upper layer,
+  // with stacks down to the rail along it
+  void signal_straps(int solution, const Net& net, int net_index, const NodeFinder& finder, int layer) {
+    if (tech.layers[layer].direction != Direction::Horizontal) return;
+    std::vector<Stripe> columns = stripes(net, roles.upper, true);
+    std::vector<Stripe> rails = stripes(net, roles.rail, false);
+    Coord width = std::max(tech.layers[layer].width, tech.layers[layer].min_width) * 2;
+    if (columns.size() < 2 || width <= 0) return;
+
+    for (const Stripe& rail : rails) {
+      for (std::size_t c = 0; c + 1 < columns.size(); ++c) {
+        Coord x1 = columns[c].centre;
+        Coord x2 = columns[c + 1].centre;
+        if (rail.box.xlo > x1 || rail.box.xhi < x2) continue;
+        Rect span{x1, rail.centre - width / 2, x2, rail.centre + width / 2};
+        if (!near.near(span)) continue;
+
+        Candidate candidate;
+        candidate.kind = "signal_strap";
+        candidate.net = net.name;
+        candidate.solution = solution;
+        candidate.addition.kind = candidate.kind;
+        candidate.addition.net = net.name;
+        candidate.layer = layer;
+        candidate.box = span;
+        candidate.site = "span " + std::to_string(x1) + " " + std::to_string(rail.centre);
+        AddedWire wire;
+        wire.layer = layer;
+        wire.width = width;
+        wire.from = {x1, rail.centre};
+        wire.to = {x2, rail.centre};
+        candidate.addition.wires.push_back(wire);
+        std::string reason = "occupied track";
+        int broken = -1;
+        if (!legal(candidate.addition, false, reason, broken)) {
+          reject(candidate.kind, layer, span, reason);
+          continue;
+        }
+
+        // Ends land on the stock stacks' pads at both columns
+        double half_ohms = tech.layers[layer].resistance * static_cast<double>(x2 - x1) / 2.0 / width;
+        for (Coord x : {x1, x2}) {
+          int node = finder.nearest(layer, Point{x, rail.centre}, minimum_node_pitch(tech, layer));
+          if (node >= 0) candidate.ties.push_back({-1, node, 1.0 / half_ohms});
+        }
+        if (candidate.ties.empty()) {
+          reject(candidate.kind, layer, span, "no candidate");
+          continue;
+        }
+
+        // Stacks at the quarter points
+        Coord pad_width = 5 * tech.layers[layer].pitch;
+        for (int quarter = 1; quarter <= 3; ++quarter) {
+          Coord x = snap(tech, x1 + (x2 - x1) * quarter / 4);
+          Rect pad{x - pad_width / 2, rail.box.ylo, x + pad_width / 2, rail.box.yhi};
+          Addition trial;
+          trial.kind = "via_stack";
+          trial.net = net.name;
+          double ohms = 0.0;
+          if (!stack(pad, layer, trial.vias, ohms)) continue;
+          int stack_layer = -1;
+          std::string stack_reason;
+          if (!legal(trial, true, stack_reason, stack_layer)) {
+            reject("via_stack", roles.rail, pad, stack_reason);
+            continue;
+          }
+          int node = finder.nearest(roles.rail, Point{x, rail.centre}, minimum_node_pitch(tech, roles.rail));
+          if (node < 0) continue;
+          candidate.addition.vias.insert(candidate.addition.vias.end(), trial.vias.begin(), trial.vias.end());
+          candidate.ties.push_back({-1, node, 1.0 / ohms});
+        }
+        couple(candidate, net_index);
+        candidates.push_back(std::move(candidate));
+      }
+    }
+  }
+
+  // Strap on the layer above a macro's supply pins, across them, joined by one cut array each
+  void macro_straps(int solution, const Net& net, int net_index, const NodeFinder& finder) {
+    const Design& design = session.design;
+    const Library& library = session.library;
+    for (int index = 0; index < static_cast<int>(design.components.size()); ++index) {
+      const Component& component = design.components[index];
+      if (component.macro < 0 || !library.macros[component.macro].is_block()) continue;
+      if (!near.near(component.box)) continue;
+
+      // The macro's supply pin shapes on this net, grouped by layer
+      std::map<int, std::vector<Rect>> pins;
+      for (const InstancePin& pin : component.pins) {
+        if (pin.net != net_index) continue;
+        for (const LayerRect& shape : pin.shapes) {
+          if (shape.layer >= 0 && tech.layers[shape.layer].is_routing() &&
+              tech.layers[shape.layer].direction == Direction::Vertical)
+            pins[shape.layer].push_back(shape.rect);
+        }
+      }
+      for (const auto& [pin_layer, shapes] : pins) {
+        int layer = tech.routing_above(pin_layer);
+        int cut = tech.cut_between(pin_layer, layer);
+        if (layer < 0 || layer == roles.upper || layer == roles.top || cut < 0) continue;
+        Coord width = std::max<Coord>(tech.layers[layer].width, tech.layers[layer].min_width) * 4;
+        Coord left = component.box.xhi;
+        Coord right = component.box.xlo;
+        for (const Rect& shape : shapes) {
+          left = std::min(left, shape.xlo);
+          right = std::max(right, shape.xhi);
+        }
+        if (right <= left) continue;
+
+        // A few straps between the stock ones over the macro
+        for (int slot = 1; slot <= 3; ++slot) {
+          Coord y = snap(tech, component.box.ylo + component.box.height() * slot / 4);
+          Rect span{left, y - width / 2, right, y + width / 2};
+          Candidate candidate;
+          candidate.kind = "macro_strap";
+          candidate.net = net.name;
+          candidate.solution = solution;
+          candidate.addition.kind = candidate.kind;
+          candidate.addition.net = net.name;
+          candidate.layer = layer;
+          candidate.box = span;
+          candidate.site = "macro " + component.name + " " + std::to_string(slot);
+          AddedWire wire;
+          wire.layer = layer;
+          wire.width = width;
+          wire.from = {left, y};
+          wire.to = {right, y};
+          candidate.addition.wires.push_back(wire);
+          for (const Rect& shape : shapes) {
+            if (shape.ylo > span.ylo || shape.yhi < span.yhi) continue;
+            Rect crossing{shape.xlo, span.ylo, shape.xhi, span.yhi};
+            ViaDef via = fit_via_array(tech, cut, crossing, crossing);
+            int node = finder.nearest(pin_layer, crossing.center(), minimum_node_pitch(tech, pin_layer));
+            if (via.cut_count < 1 || node < 0) continue;
+            candidate.addition.vias.push_back({via_index(via), crossing.center()});
+            candidate.ties.push_back({-1, node, 1.0 / via_ohms(tech, via)});
+          }
+          std::string reason = "no candidate";
+          int broken = -1;
+          if (candidate.ties.size() < 2 || !legal(candidate.addition, false, reason, broken)) {
+            reject(candidate.kind, layer, span, reason);
+            continue;
+          }
+          couple(candidate, net_index);
+          candidates.push_back(std::move(candidate));
+        }
+      }
+    }
+  }
+};
+
+}  // namespace
+
+std::string rejection_reason(const std::string& rule, bool stack_layer) {
+  if (rule == rule::keepout) return "keep-out";
+  if (rule == rule::density) return "density";
+  if (stack_layer) return "blocked stack layer";
+  if (rule == rule::short_circuit) return "occupied track";
+  return "spacing";
+}
+
+NetCapacitance neighbour_capacitance(Session& session, const CouplingTable& table, int net, int layer, const Rect& box) {
+  NetCapacitance result;
+  const Tech& tech = session.tech;
+  const Design& design = session.design;
+  Occupancy& occupancy = session.occupancy();
+  const double dbu = tech.dbu_per_micron;
+  const std::string& name = tech.layers[layer].name;
+
+  auto signal = [&](const ShapeInfo& shape) {
+    if (shape.net == no_net || shape.net == net) return false;
+    if (shape.kind == ShapeKind::Added || shape.kind == ShapeKind::SpecialWire || shape.kind == ShapeKind::SpecialVia)
+      return false;
+    return !design.nets[shape.net].is_supply();
+  };
+
+  // Same-layer neighbours within three pitches
+  Coord reach = std::max<Coord>(3 * tech.layers[layer].pitch,
+                                static_cast<Coord>(table.lateral_reach_um(name) * dbu));
+  for (int id : occupancy.query(layer, box.bloated(reach))) {
+    const ShapeInfo& shape = occupancy.shape(id);
+    if (!signal(shape) || shape.box.overlaps(box)) continue;
+    Coord run = parallel_run(box, shape.box);
+    if (run <= 0) continue;
+    double spacing = distance(box, shape.box) / dbu;
+    double ff = table.lateral_ff_per_um(name, spacing) * run / dbu;
+    if (ff > 0.0) result[design.nets[shape.net].name] += ff;
+  }
+
+  // Wires crossing under or over it
+  for (const Layer& other : tech.layers) {
+    if (!other.is_routing() || other.index == layer) continue;
+    double per_um2 = table.overlap_ff_per_um2(name, other.name);
+    if (per_um2 <= 0.0) continue;
+    for (int id : occupancy.query(other.index, box)) {
+      const ShapeInfo& shape = occupancy.shape(id);
+      if (!signal(shape) || !shape.box.overlaps(box)) continue;
+      Rect common = shape.box.intersection(box);
+      double area = static_cast<double>(common.width()) * static_cast<double>(common.height()) / (dbu * dbu);
+      result[design.nets[shape.net].name] += per_um2 * area;
+    }
+  }
+  return result;
+}
+
+void generate_candidates(Session& session, const GridAnalysis& analysis, const std::vector<int>& signal_layers,
+                         const std::vector<Rect>& near_boxes, std::vector<Candidate>& candidates,
+                         std::vector<CandidateRejection>& rejected) {
+  const Tech& tech = session.tech;
+  Roles roles = roles_of(tech);
+  if (roles.top < 0) return;
+
+  // Two tiles of the stock grid reach about as far as a strap helps
+  NearMap near(near_boxes, static_cast<Coord>(150 * tech.dbu_per_micron));
+  Builder builder{session, tech, analysis, roles, near, candidates, rejected};
+  for (int solution = 0; solution < static_cast<int>(analysis.nets.size()); ++solution) {
+    const NetGrid& grid = analysis.nets[solution].grid;
+    const Net& net = session.design.nets[grid.net];
+    NodeFinder finder(grid);
+    builder.crossing_upgrades(solution, net, grid.net, finder);
+    builder.top_straps(solution, net, grid.net, finder);
+    for (int layer : signal_layers) builder.signal_straps(solution, net, grid.net, finder, layer);
+    builder.macro_straps(solution, net, grid.net, finder);
+  }
+}
+
+}  // namespace pdnaug

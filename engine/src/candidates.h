@@ -1,0 +1,58 @@
+// Candidate additions of supply metal
+#pragma once
+
+#include <string>
+#include <vector>
+
+#include "changes.h"
+#include "coupling.h"
+#include "em.h"
+
+namespace pdnaug {
+
+struct Session;
+
+// A conductance the addition puts between two grid nodes of its net; node -1 is the
+// addition's own metal, taken as one node (a hub) because it is far less resistive than its vias
+struct Tie {
+  int node_a = -1;
+  int node_b = -1;
+  double siemens = 0.0;
+};
+
+struct Candidate {
+  std::string kind;
+  std::string net;
+  // Index of the net in the analysis
+  int solution = -1;
+  Addition addition;
+  int layer = -1;
+  Rect box;
+  // Rail span or crossing that the candidate serves; a round adds one addition a site
+  std::string site;
+  std::vector<Tie> ties;
+  NetCapacitance neighbours;
+  double gain = 0.0;
+  double gain_mv = 0.0;
+};
+
+struct CandidateRejection {
+  std::string kind;
+  int layer = -1;
+  Rect box;
+  std::string reason;
+};
+
+// Signal nets beside and across a shape, with the capacitance the shape adds to each
+NetCapacitance neighbour_capacitance(Session& session, const CouplingTable& table, int net, int layer, const Rect& box);
+
+// Reason in the report's words for a broken rule on a layer
+std::string rejection_reason(const std::string& rule, bool stack_layer);
+
+// Legal candidates of every kind for every supply net, near the given boxes (um boxes of the
+// target set); rejected ones are returned with their reason
+void generate_candidates(Session& session, const GridAnalysis& analysis, const std::vector<int>& signal_layers,
+                         const std::vector<Rect>& near, std::vector<Candidate>& candidates,
+                         std::vector<CandidateRejection>& rejected);
+
+}  // namespace pdnaug

@@ -1,0 +1,150 @@
+// Drop and current density over modes and corners
+#include "em.h"
+
+#include <chrono>
+#include <cmath>
+#include <set>
+
+#include "plan_state.h"
+
+namespace pdnaug {
+
+std::vector<std::string> PlanState::modes() const {
+  std::set<std::string> names;
+  for (const auto& entry : power) names.insert(entry.first.first);
+  return {names.begin(), names.end()};
+}
+
+int GridAnalysis::net_index(const std::string& name) const {
+  for (std::size_t i = 0; i < nets.size(); ++i) {
+    if (nets[i].grid.name == name) return static_cast<int>(i);
+  }
+  return -1;
+}
+
+std::pair<double, int> GridAnalysis::worst(const ModeCorner& which) const {
+  auto found = instances.find(which);
+  if (found == instances.end()) return {0.0, -1};
+  std::pair<double, int> result{0.0, -1};
+  for (const auto& [component, drop] : found->second) {
+    if (result.second < 0 || drop.sum_mv() > result.first) result = {drop.sum_mv(), component};
+  }
+  return result;
+}
+
+double element_limit_ma(const Tech& tech, const GridElement& element) {
+  if (element.layer < 0) return 0.0;
+  const Layer& layer = tech.layers[element.layer];
+  if (element.kind == ElementKind::Wire)
+    return layer.current_density * static_cast<double>(element.width) / tech.dbu_per_micron;
+  if (element.kind == ElementKind::Via) return layer.current_density * element.cuts;
+  return 0.0;
+}
+
+bool has_signal_pins(const Library& library, const Design& design, int component) {
+  int macro = design.components[component].macro;
+  if (macro < 0) return false;
+  for (const MacroPin& pin : library.macros[macro].pins) {
+    if (pin.use != PinUse::Power && pin.use != PinUse::Ground) return true;
+  }
+  return false;
+}
+
+bool analyze_grids(const Tech& tech, const Library& library, const Design& design, const ChangeSet* changes,
+                   const PlanState& plan, GridAnalysis& analysis, std::string& error) {
+  auto started = std::chrono::steady_clock::now();
+  if (plan.power.empty()) {
+    error = "no power is loaded; use read_power";
+    return false;
+  }
+
+  GridAnalysis fresh;
+  for (const auto& entry : plan.power) {
+    const std::string& corner = entry.first.second;
+    if (!plan.corner_volts.count(corner)) {
+      error = "corner " + corner + " has no supply voltage; give read_power -volts";
+      return false;
+    }
+    fresh.cases.push_back(entry.first);
+  }
+
+  // Build and factor each supply net
+  std::vector<int> supplies = design.supply_nets();
+  if (supplies.empty()) {
+    error = "the design has no supply net";
+    return false;
+  }
+  for (int net : supplies) {
+    NetSolution solution;
+    GridOptions options;
+    options.changes = changes;
+    auto layer = plan.source_layers.find(design.nets[net].name);
+    if (layer != plan.source_layers.end()) options.source_layer = layer->second;
+    if (!build_net_grid(tech, library, design, net, options, solution.grid, error)) return false;
+    solution.solver = std::make_unique<Solver>();
+    if (!solution.solver->factor(solution.grid.network, error)) {
+      error = design.nets[net].name + ": " + error;
+      return false;
+    }
+    fresh.nets.push_back(std::move(solution));
+  }
+
+  // Solve every mode and corner
+  for (const ModeCorner& which : fresh.cases) {
+    const PowerMap& power = plan.power.at(which);
+    std::unordered_map<std::string, double> watts;
+    watts.reserve(power.instances.size());
+    for (const auto& [name, entry] : power.instances) watts[name] = entry.total_w;
+    double volts = plan.corner_volts.at(which.second);
+
+    std::map<int, InstanceDrop>& instances = fresh.instances[which];
+    for (NetSolution& solution : fresh.nets) {
+      std::vector<double> loads = load_currents(solution.grid, design, watts, volts);
+      std::vector<double>& drops = solution.drops[which];
+      if (!solution.solver->drops(loads, drops, error)) {
+        error = solution.grid.name + ": " + error;
+        return false;
+      }
+      solution.currents[which] = solution.solver->resistor_currents(drops);
+
+      for (const GridLoad& load : solution.grid.loads) {
+        if (!has_signal_pins(library, design, load.component)) continue;
+        InstanceDrop& drop = instances[load.component];
+        double mv = 1e3 * drops[load.node];
+        if (solution.grid.ground) {
+          drop.vss_mv = std::max(drop.vss_mv, mv);
+        } else {
+          drop.vdd_mv = std::max(drop.vdd_mv, mv);
+        }
+      }
+    }
+  }
+
+  // Worst current of each wire and via
+  for (std::size_t n = 0; n < fresh.nets.size(); ++n) {
+    const NetSolution& solution = fresh.nets[n];
+    for (std::size_t e = 0; e < solution.grid.elements.size(); ++e) {
+      const GridElement& element = solution.grid.elements[e];
+      if (element.kind == ElementKind::Tie) continue;
+      ElementCurrent worst;
+      worst.net = static_cast<int>(n);
+      worst.element = static_cast<int>(e);
+      worst.limit_ma = element_limit_ma(tech, element);
+      for (const auto& [which, currents] : solution.currents) {
+        double ma = 1e3 * std::fabs(currents[e]);
+        if (worst.mode.empty() || ma > worst.current_ma) {
+          worst.current_ma = ma;
+          worst.mode = which.first;
+          worst.corner = which.second;
+        }
+      }
+      fresh.elements.push_back(worst);
+    }
+  }
+
+  fresh.seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - started).count();
+  analysis = std::move(fresh);
+  return true;
+}
+
+}  // namespace pdnaug

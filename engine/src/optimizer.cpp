@@ -1,0 +1,368 @@
+// Choice of additions
+#include "optimizer.h"
+
+#include <algorithm>
+#include <chrono>
+#include <cmath>
+#include <cstdio>
+#include <map>
+#include <sstream>
+#include <tuple>
+
+#include "candidates.h"
+#include "occupancy.h"
+#include "plan_state.h"
+#include "rules.h"
+#include "session.h"
+
+namespace pdnaug {
+
+namespace {
+
+using ElementKey = std::tuple<std::string, int, Coord, Coord, Coord, Coord>;
+
+ElementKey key_of(const GridAnalysis& analysis, const ElementCurrent& current) {
+  const NetSolution& net = analysis.nets[current.net];
+  const GridElement& element = net.grid.elements[current.element];
+  return {net.grid.name, element.layer, element.box.xlo, element.box.ylo, element.box.xhi, element.box.yhi};
+}
+
+std::map<ElementKey, double> over_limit(const GridAnalysis& analysis) {
+  std::map<ElementKey, double> result;
+  for (const ElementCurrent& current : analysis.elements) {
+    if (current.ratio() > 1.0) result[key_of(analysis, current)] = current.ratio();
+  }
+  return result;
+}
+
+std::string fixed(double value, int digits) {
+  char text[64];
+  std::snprintf(text, sizeof text, "%.*f", digits, value);
+  return text;
+}
+
+bool analyze(Session& session, const ChangeSet& changes, GridAnalysis& analysis, std::string& error) {
+  return analyze_grids(session.tech, session.library, session.design, &changes, *session.plan, analysis, error);
+}
+
+// Take an addition out of the change set, the occupancy and the coupling ledger
+void take_back(Session& session, int id) {
+  PlanState& plan = *session.plan;
+  auto& additions = session.changes.additions;
+  auto found = std::find_if(additions.begin(), additions.end(), [id](const Addition& a) { return a.id == id; });
+  if (found == additions.end()) return;
+  session.occupancy().remove(id);
+  additions.erase(found);
+  auto record = std::find_if(plan.records.begin(), plan.records.end(),
+                             [id](const AdditionRecord& r) { return r.addition == id; });
+  if (record != plan.records.end()) {
+    plan.ledger.revoke(record->neighbours);
+    plan.records.erase(record);
+  }
+}
+
+// Withdraw additions near elements that went over their limit, until none is new.
+// Returns the number withdrawn.
+int relieve(Session& session, const std::map<ElementKey, double>& before, const std::set<int>& suspects,
+            GridAnalysis& analysis, std::string& error, bool& ok) {
+  PlanState& plan = *session.plan;
+  int withdrawn = 0;
+  ok = true;
+  for (int attempt = 0; attempt < 4; ++attempt) {
+    std::vector<Rect> hot;
+    for (const auto& [key, ratio] : over_limit(analysis)) {
+      auto old = before.find(key);
+      if (old != before.end() && ratio <= old->second * 1.001) continue;
+      hot.push_back(Rect{std::get<2>(key), std::get<3>(key), std::get<4>(key), std::get<5>(key)});
+    }
+    if (hot.empty()) return withdrawn;
+
+    // Withdraw the suspects nearest each new violation
+    std::set<int> out;
+    const Coord reach = 50 * session.tech.dbu_per_micron;
+    for (const Rect& box : hot) {
+      for (const AdditionRecord& record : plan.records) {
+        if (!suspects.empty() && !suspects.count(record.addition)) continue;
+        if (distance(record.box, box) <= reach) out.insert(record.addition);
+      }
+    }
+    if (out.empty()) return withdrawn;
+    for (int id : out) {
+      for (const AdditionRecord& record : plan.records) {
+        if (record.addition == id)
+          plan.rejections.push_back({"pdnaug_" + std::to_string(id), record.kind, record.layer, record.box,
+                                     "current density"});
+      }
+      take_back(session, id);
+      ++withdrawn;
+    }
+    if (!analyze(session, session.changes, analysis, error)) {
+      ok = false;
+      return withdrawn;
+    }
+  }
+  return withdrawn;
+}
+
+}  // namespace
+
+bool plan_grid(Session& session, const PlanOptions& options, std::string& summary, std::string& error) {
+  auto started = std::chrono::steady_clock::now();
+  PlanState& plan = *session.plan;
+  const Tech& tech = session.tech;
+  const Design& design = session.design;
+  plan.guard_ns = options.guard_ns;
+  plan.target_pct = options.target_pct;
+
+  // Start figures from the bare block
+  GridAnalysis analysis;
+  if (plan.start_mv.empty() || plan.start_mv.size() < plan.modes().size()) {
+    ChangeSet bare;
+    if (!analyze(session, bare, analysis, error)) return false;
+    for (const std::string& mode : plan.modes()) {
+      if (!analysis.instances.count({mode, plan.drop_corner})) {
+        error = "mode " + mode + " has no power at the " + plan.drop_corner + " corner";
+        return false;
+      }
+      plan.start_mv[mode] = analysis.worst({mode, plan.drop_corner}).first;
+    }
+  }
+  for (const std::string& mode : plan.modes()) plan.target_mv[mode] = plan.start_mv[mode] * options.target_pct / 100.0;
+  if (!analyze(session, session.changes, analysis, error)) return false;
+
+  // Signal layers: the two routing layers under the upper strap layer
+  std::vector<int> routing;
+  for (const Layer& layer : tech.layers) {
+    if (layer.is_routing()) routing.push_back(layer.index);
+  }
+  std::vector<int> signal_layers = options.layers;
+  if (signal_layers.empty() && routing.size() >= 4) {
+    signal_layers = {routing[routing.size() - 3], routing[routing.size() - 4]};
+  }
+
+  std::set<std::string> used_sites;
+  for (const AdditionRecord& record : plan.records) used_sites.insert(record.kind + " " + std::to_string(record.box.xlo) +
+                                                                      " " + std::to_string(record.box.ylo));
+  int rounds = 0;
+  int added_total = 0;
+  int withdrawn_total = 0;
+  std::string stop = "rounds exhausted";
+
+  for (int round = 1; round <= options.rounds; ++round) {
+    rounds = round;
+
+    // Target set: instances over target in any mode
+    std::map<int, double> over;
+    for (const std::string& mode : plan.modes()) {
+      for (const auto& [component, drop] : analysis.instances[{mode, plan.drop_corner}]) {
+        if (drop.sum_mv() > plan.target_mv[mode]) over[component] = std::max(over[component], drop.sum_mv());
+      }
+    }
+    std::map<ElementKey, double> violations = over_limit(analysis);
+    std::fprintf(stderr, "plan_grid: round %d, %zu instances over target, %zu elements over limit\n", round, over.size(),
+                 violations.size());
+    if (over.empty()) {
+      stop = violations.empty() ? "target met" : "target met, elements over limit remain";
+      break;
+    }
+
+    std::vector<Rect> near;
+    for (const auto& [component, mv] : over) near.push_back(design.components[component].box);
+    for (const auto& [key, ratio] : violations)
+      near.push_back(Rect{std::get<2>(key), std::get<3>(key), std::get<4>(key), std::get<5>(key)});
+
+    // Adjoints per net and mode: the whole over-target set, and the worst instance
+    std::map<std::pair<int, std::string>, std::vector<double>> adjoint, worst_adjoint;
+    for (std::size_t n = 0; n < analysis.nets.size(); ++n) {
+      NetSolution& net = analysis.nets[n];
+      for (const std::string& mode : plan.modes()) {
+        ModeCorner which{mode, plan.drop_corner};
+        std::vector<double> weights(net.grid.network.node_count, 0.0);
+        std::vector<double> worst(net.grid.network.node_count, 0.0);
+        int worst_component = analysis.worst(which).second;
+        for (const GridLoad& load : net.grid.loads) {
+          auto found = analysis.instances[which].find(load.component);
+          if (found == analysis.instances[which].end()) continue;
+          if (found->second.sum_mv() > plan.target_mv[mode]) weights[load.node] += 1.0;
+          if (load.component == worst_component) worst[load.node] += 1.0;
+        }
+        if (!net.solver->drops(weights, adjoint[{static_cast<int>(n), mode}], error)) return false;
+        if (!net.solver->drops(worst, worst_adjoint[{static_cast<int>(n), mode}], error)) return false;
+      }
+    }
+
+    // Candidates and their first-order gain
+    std::vector<Candidate> candidates;
+    std::vector<CandidateRejection> rejected;
+    generate_candidates(session, analysis, signal_layers, near, candidates, rejected);
+    for (const CandidateRejection& item : rejected)
+      plan.rejections.push_back({"", item.kind, item.layer, item.box, item.reason});
+
+    for (Candidate& candidate : candidates) {
+      const NetSolution& net = analysis.nets[candidate.solution];
+      for (const std::string& mode : plan.modes()) {
+        ModeCorner which{mode, plan.drop_corner};
+        const std::vector<double>& drop = net.drops.at(which);
+        const std::vector<double>& lambda = adjoint[{candidate.solution, mode}];
+        const std::vector<double>& mu = worst_adjoint[{candidate.solution, mode}];
+        double hub_g = 0.0, hub_d = 0.0, hub_l = 0.0, hub_m = 0.0;
+        for (const Tie& tie : candidate.ties) {
+          if (tie.node_a >= 0) {
+            double dd = drop[tie.node_a] - drop[tie.node_b];
+            candidate.gain += tie.siemens * dd * (lambda[tie.node_a] - lambda[tie.node_b]);
+            candidate.gain_mv = std::max(candidate.gain_mv, 1e3 * tie.siemens * dd * (mu[tie.node_a] - mu[tie.node_b]));
+            continue;
+          }
+          hub_g += tie.siemens;
+          hub_d += tie.siemens * drop[tie.node_b];
+          hub_l += tie.siemens * lambda[tie.node_b];
+          hub_m += tie.siemens * mu[tie.node_b];
+        }
+        if (hub_g > 0.0) {
+          hub_d /= hub_g;
+          hub_l /= hub_g;
+          hub_m /= hub_g;
+          double gain_mv = 0.0;
+          for (const Tie& tie : candidate.ties) {
+            if (tie.node_a >= 0) continue;
+            candidate.gain += tie.siemens * (drop[tie.node_b] - hub_d) * (lambda[tie.node_b] - hub_l);
+            gain_mv += 1e3 * tie.siemens * (drop[tie.node_b] - hub_d) * (mu[tie.node_b] - hub_m);
+          }
+          candidate.gain_mv = std::max(candidate.gain_mv, gain_mv);
+        }
+      }
+    }
+    std::sort(candidates.begin(), candidates.end(),
+              [](const Candidate& a, const Candidate& b) { return a.gain > b.gain; });
+
+    // Batch: one addition a site, within the coupling budget, legal beside the batch so far
+    std::set<int> batch;
+    std::map<ElementKey, double> before = violations;
+    for (Candidate& candidate : candidates) {
+      if (candidate.gain <= 0.0) break;
+      std::string site = candidate.kind + " " + std::to_string(candidate.box.xlo) + " " + std::to_string(candidate.box.ylo);
+      if (used_sites.count(site) || used_sites.count(candidate.site)) continue;
+      CouplingVerdict verdict =
+          plan.ledger.check(plan.budgets, plan.protected_nets, session.dont_touch_nets, plan.guard_ns, candidate.neighbours);
+      if (!verdict.ok()) {
+        plan.rejections.push_back({"", candidate.kind, candidate.layer, candidate.box, "critical neighbour"});
+        continue;
+      }
+      RuleResult rules = check_addition(session, candidate.addition, session.changes);
+      if (!rules.legal()) {
+        plan.rejections.push_back({"", candidate.kind, candidate.layer, candidate.box, rejection_reason(rules.rule, false)});
+        continue;
+      }
+
+      candidate.addition.id = session.changes.next_id++;
+      candidate.addition.kind = candidate.kind;
+      session.changes.additions.push_back(candidate.addition);
+      session.occupancy().add(candidate.addition, session.changes, design);
+      plan.ledger.grant(candidate.neighbours);
+      plan.records.push_back({candidate.addition.id, candidate.kind, candidate.net, candidate.layer, candidate.box,
+                              candidate.gain_mv, candidate.neighbours});
+      batch.insert(candidate.addition.id);
+      used_sites.insert(site);
+      used_sites.insert(candidate.site);
+    }
+    std::fprintf(stderr, "plan_grid: round %d, %zu candidates, %zu added\n", round, candidates.size(), batch.size());
+    if (batch.empty()) {
+      stop = "no legal candidate left";
+      break;
+    }
+    added_total += static_cast<int>(batch.size());
+
+    // Fresh solve, then relieve what went over its limit
+    if (!analyze(session, session.changes, analysis, error)) return false;
+    bool ok = true;
+    withdrawn_total += relieve(session, before, batch, analysis, error, ok);
+    if (!ok) return false;
+  }
+
+  plan.analysis = std::move(analysis);
+
+  // Summary per mode
+  std::ostringstream text;
+  for (const std::string& mode : plan.modes()) {
+    double now = plan.analysis.worst({mode, plan.drop_corner}).first;
+    double start = plan.start_mv[mode];
+    text << "mode " << mode << " start_mv " << fixed(start, 3) << " target_mv " << fixed(plan.target_mv[mode], 3)
+         << " end_mv " << fixed(now, 3) << " cut_pct " << fixed(start > 0 ? 100.0 * (1.0 - now / start) : 0.0, 1)
+         << "\n";
+  }
+  int over = 0;
+  for (const ElementCurrent& element : plan.analysis.elements) over += element.ratio() > 1.0;
+  double seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - started).count();
+  text << "additions " << session.changes.additions.size() << " added " << added_total << " withdrawn " << withdrawn_total
+       << " rounds " << rounds << " elements_over_limit " << over << " stop {" << stop << "} seconds "
+       << fixed(seconds, 1);
+  summary = text.str();
+  return true;
+}
+
+bool withdraw_near(Session& session, const std::set<std::string>& nets, std::string& summary, std::string& error) {
+  PlanState& plan = *session.plan;
+  GridAnalysis analysis;
+  if (!analyze(session, session.changes, analysis, error)) return false;
+  std::map<ElementKey, double> before = over_limit(analysis);
+
+  // Every addition with one of the nets among its neighbours
+  std::vector<int> out;
+  for (const Addition& addition : session.changes.additions) {
+    bool near = false;
+    for (const LayerRect& shape : session.changes.shapes(addition)) {
+      if (shape.layer < 0 || !session.tech.layers[shape.layer].is_routing()) continue;
+      for (const auto& [name, ff] : neighbour_capacitance(session, plan.coupling, session.design.find_net(addition.net),
+                                                          shape.layer, shape.rect)) {
+        near = near || nets.count(name) > 0;
+      }
+    }
+    if (near) out.push_back(addition.id);
+  }
+  for (int id : out) {
+    for (const AdditionRecord& record : plan.records) {
+      if (record.addition == id)
+        plan.rejections.push_back({"pdnaug_" + std::to_string(id), record.kind, record.layer, record.box, "critical neighbour"});
+    }
+    take_back(session, id);
+  }
+
+  // Re-solve, and withdraw what the loss pushed over its limit
+  if (!analyze(session, session.changes, analysis, error)) return false;
+  bool ok = true;
+  int dependent = relieve(session, before, {}, analysis, error, ok);
+  if (!ok) return false;
+  plan.analysis = std::move(analysis);
+  int over = 0;
+  for (const ElementCurrent& element : plan.analysis.elements) over += element.ratio() > 1.0;
+  summary = "withdrawn " + std::to_string(out.size()) + " dependent " + std::to_string(dependent) + " additions " +
+            std::to_string(session.changes.additions.size()) + " elements_over_limit " + std::to_string(over);
+  return true;
+}
+
+std::vector<std::string> current_density_violations(Session& session, const ChangeSet& changes) {
+  std::vector<std::string> messages;
+  if (!session.plan || session.plan->power.empty()) {
+    messages.push_back("current density not checked: no power is loaded");
+    return messages;
+  }
+  GridAnalysis analysis;
+  std::string error;
+  if (!analyze(session, changes, analysis, error)) {
+    messages.push_back("current density not checked: " + error);
+    return messages;
+  }
+  const double dbu = session.tech.dbu_per_micron;
+  for (const ElementCurrent& current : analysis.elements) {
+    if (current.ratio() <= 1.0) continue;
+    const GridElement& element = analysis.nets[current.net].grid.elements[current.element];
+    if (session.plan->unfixable.count(element.name)) continue;
+    messages.push_back(element.name + " " + session.tech.layers[element.layer].name + " at (" +
+                       fixed(element.box.xlo / dbu, 3) + " " + fixed(element.box.ylo / dbu, 3) + ") " +
+                       fixed(current.current_ma, 4) + " mA over " + fixed(current.limit_ma, 4) + " mA in " +
+                       current.mode + " " + current.corner);
+  }
+  return messages;
+}
+
+}  // namespace pdnaug

@@ -1,0 +1,30 @@
+// Choice of additions
+#pragma once
+
+#include <set>
+#include <string>
+#include <vector>
+
+#include "changes.h"
+
+namespace pdnaug {
+
+struct Session;
+
+struct PlanOptions {
+  double target_pct = 67.0;
+  // Signal layers for straps; empty means the two below the upper strap layer
+  std::vector<int> layers;
+  double guard_ns = 0.05;
+  int rounds = 12;
+};
+
+bool plan_grid(Session& session, const PlanOptions& options, std::string& summary, std::string& error);
+
+// Remove every addition next to the nets, then whatever that leaves over its limit
+bool withdraw_near(Session& session, const std::set<std::string>& nets, std::string& summary, std::string& error);
+
+// One message per element over its limit with the given change set, or why the check could not run
+std::vector<std::string> current_density_violations(Session& session, const ChangeSet& changes);
+
+}  // namespace pdnaug
