@@ -1,0 +1,22 @@
+# pdnaug tests
+
+# Test the engine built here, or the one given when it is not a target of this tree
+set(PDNAUG_EXECUTABLE "${PROJECT_BINARY_DIR}/pdnaug" CACHE FILEPATH "pdnaug to test")
+set(pdnaug_path "$<IF:$<TARGET_EXISTS:pdnaug>,$<TARGET_FILE:pdnaug>,${PDNAUG_EXECUTABLE}>")
+
+set(engine_tests
+  rail ladder mesh macro_pins
+  em_redirect em_redirect_plan em_stack em_stack_plan em_fast_corner em_stock_via
+  rules same_net coupling
+  change_list withdraw
+  bad_lef bad_def bad_power bad_budgets bad_coupling bad_changes)
+
+foreach(name IN LISTS engine_tests)
+  add_test(NAME engine_${name}
+    COMMAND ${CMAKE_COMMAND}
+      -DPDNAUG=${pdnaug_path}
+      -DSCRIPT=${CMAKE_CURRENT_SOURCE_DIR}/engine/${name}.tcl
+      -DWORK=${CMAKE_CURRENT_BINARY_DIR}/engine/${name}
+      -P ${CMAKE_CURRENT_SOURCE_DIR}/engine/run_test.cmake)
+  set_tests_properties(engine_${name} PROPERTIES LABELS engine TIMEOUT 700)
+endforeach()
