@@ -1,0 +1,45 @@
+# Link controller limits, from its specification
+
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 32000
+
+[timing]
+max_delay_ns = 8.0
+
+[[timing.clock]]
+name = "*"
+period_ns = 8.0
+uncertainty_ns = [0.05, 0.2]
+
+[[timing.clock]]
+name = "core_clk"
+period_ns = 6.0
+
+# Assumed budgets of the host and lane interfaces
+[[timing.port]]
+name = "*"
+input_ns = [0.1, 2.4]
+output_ns = [0.0, 2.4]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "tx_rst_n", "rx_rst_n"]
+reason = "asynchronous resets, each released through a reset synchronizer in every domain it clears"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*_fifo.wr_gray", "*_fifo.rd_gray"]
+reason = "Gray-coded FIFO pointers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*_mailbox.request", "*_mailbox.acknowledge"]
+reason = "mailbox request and acknowledge toggles"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*_fifo.storage", "*_mailbox.held"]
+reason = "FIFO words read behind the synchronized write pointer, and mailbox words held until the request is synchronized"

@@ -1,0 +1,37 @@
+# Link controller sign-off
+
+include = "signoff/linkctl.limits.toml"
+name = "linkctl-$mode-$corner"
+design = "blocks/linkctl/linkctl.json"
+
+# Drop and current density, once per mode and corner
+[vars]
+mode = "func"
+workload = "test=workload"
+corner = "slow_1p08V_125C"
+
+[files]
+synth = "build/linkctl/results/ihp-sg13g2/linkctl/base/1_2_yosys.v"
+odb = "build/linkctl/results/ihp-sg13g2/linkctl/base/6_final.odb"
+gds = "build/linkctl/results/ihp-sg13g2/linkctl/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["blocks/linkctl/flow/linkctl.sdc"]
+vars = { LINK_MODE = "func" }
+
+[[mode]]
+name = "loopback"
+sdc = ["blocks/linkctl/flow/linkctl.sdc"]
+vars = { LINK_MODE = "loopback" }
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[power]
+mode = "$mode"
+corner = "$corner"
+workload = "$workload"
