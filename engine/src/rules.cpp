@@ -485,8 +485,17 @@ RuleResult Checker::run() {
     if (layer < 0 || layer >= static_cast<int>(tech_.layers.size())) return fail(rule::short_circuit, layer, "bad layer");
     RuleResult result = common(piece);
     if (!result.legal()) return result;
-    if (tech_.layers[layer].is_routing()) result = metal(piece);
-    else if (tech_.layers[layer].is_cut() && piece.via >= 0) result = cut(piece);
+  }
+
+  // Metal first, so that a pad too close to its neighbour is named before the cut inside it
+  for (const Piece& piece : candidate_.pieces) {
+    if (!tech_.layers[piece.shape.layer].is_routing()) continue;
+    RuleResult result = metal(piece);
+    if (!result.legal()) return result;
+  }
+  for (const Piece& piece : candidate_.pieces) {
+    if (!tech_.layers[piece.shape.layer].is_cut() || piece.via < 0) continue;
+    RuleResult result = cut(piece);
     if (!result.legal()) return result;
   }
 
