@@ -364,6 +364,7 @@ ChangeSet ChangeListReader::run(ChangeListHeader& header) {
       if (net.empty()) fail("routing outside a net");
       if (addition_id == 0) fail("routing statement without a '# pdnaug_N KIND' line");
       routing_statement(words, changes, net, addition_id, kind, by_id);
+      addition_id = 0;
     } else {
       fail("text after END SPECIALNETS");
     }

@@ -478,11 +478,20 @@ void read_changes_command(Tcl_Interp*, Session& session, int objc, Tcl_Obj* cons
     return;
   }
 
-  // Offer the old additions to the planner under fresh numbers
+  // Offer the old additions to the planner, keeping their numbers where they are free
   ChangeSet updated = session.changes;
+  auto taken = [&](int id) {
+    for (const auto* list : {&updated.additions, &updated.preferred, &updated.given_back}) {
+      for (const auto& addition : *list) {
+        if (addition.id == id) return true;
+      }
+    }
+    return false;
+  };
+  for (const auto& addition : loaded.additions) updated.next_id = std::max(updated.next_id, addition.id + 1);
   for (Addition addition : loaded.additions) {
     for (auto& via : addition.vias) via.via = updated.add_via(loaded.vias[via.via]);
-    addition.id = updated.next_id++;
+    if (taken(addition.id)) addition.id = updated.next_id++;
     updated.preferred.push_back(std::move(addition));
   }
   std::size_t count = loaded.additions.size();
