@@ -185,6 +185,20 @@ void via_generation(Shell& shell) {
   check(fitted.cut_count == 1, "one TopVia2 cut fits a 2.2 um crossing");
 }
 
+void kit_rules(Shell& shell) {
+  step("kit rules");
+  const char* box = "check_shape -net VDD -layer TopMetal2 -box {30 179.9 100 185.9}";
+  expect(shell, box, "legal", "6 um TopMetal2 3 um from a strap, LEF rules only");
+  std::string result = shell.eval("source " + std::string(PDNAUG_KIT));
+  check(!starts_with(result, "ERROR"), "kit rules load: " + result);
+  expect(shell, box, "spacing", "the same piece under the wide TopMetal2 rule");
+  check(shell.session.tech.layers[shell.session.tech.find_layer("Metal3")].notch_spacing == 210, "Metal3 notch 0.21 um");
+  check(shell.eval("set_layer_rule -layer Metal2 -max_density 50") == "-max_density lef" &&
+            shell.session.tech.layers[shell.session.tech.find_layer("Metal2")].max_density == 60.0,
+        "the LEF's density limit stands");
+  check(starts_with(shell.eval("set_layer_rule -layer Metal2 -max_density 150"), "ERROR"), "a density over 100% refused");
+}
+
 void refusals(Shell& shell) {
   step("argument checks");
   check(starts_with(shell.eval("check_shape -net VDD -layer Metal9 -box {1 1 2 2}"), "ERROR"), "unknown layer refused");
@@ -209,6 +223,7 @@ int main() {
     via_cases(shell);
     via_generation(shell);
     keepout_cases(shell);
+    kit_rules(shell);
     refusals(shell);
   } catch (const std::exception& error) {
     check(false, std::string("unexpected error: ") + error.what());
