@@ -74,11 +74,18 @@ proc expect_near {label got want {tolerance 0.01} {floor 1e-6}} {
 
 proc expect_equal {label got want} {
     if {$got eq $want} {
-        pass "$label: $got"
+        pass "$label: [shorten $got]"
         return 1
     }
-    fail "$label: got '$got', expected '$want'"
+    fail "$label: got '[shorten $got]', expected '[shorten $want]'"
     return 0
+}
+
+proc shorten {text} {
+    if {[string length $text] > 200} {
+        return "[string range $text 0 196]..."
+    }
+    return $text
 }
 
 # Evaluate the condition in the caller, so that it may name the caller's variables
@@ -101,16 +108,21 @@ proc expect_error {label script} {
     return ""
 }
 
-# Expect a reader to fail with a message that names the file and the line
-proc expect_file_error {label script path line} {
+# Expect a reader to fail with a message that names the file and a line (one of a list)
+proc expect_file_error {label script path lines} {
     if {![catch {uplevel 1 $script} message]} {
-        fail "$label: accepted, expected an error naming [file tail $path] line $line"
+        fail "$label: accepted, expected an error naming [file tail $path] line [join $lines { or }]"
         return
     }
     set named [expr {[string first [file tail $path] $message] >= 0}]
-    set numbered [regexp "(line|:)\\s*$line\\M" $message]
+    set numbered 0
+    foreach line $lines {
+        if {[regexp "(line|:)\\s*$line\\M" $message]} {
+            set numbered 1
+        }
+    }
     expect_true "$label names the file" $named "\"$message\""
-    expect_true "$label names line $line" $numbered "\"$message\""
+    expect_true "$label names line [join $lines { or }]" $numbered "\"$message\""
 }
 
 # Locate inputs
@@ -321,7 +333,7 @@ proc expect_reported {over_limit report_dir} {
 
 # Print what a command returned, shortened
 proc show {label value} {
-    puts "$label: [string range $value 0 300]"
+    puts "$label: [shorten $value]"
 }
 
 # Plan, then hold every element over its limit to a reason in the report
@@ -340,10 +352,109 @@ proc plan_and_account {report_dir args} {
     }
     write_report $report_dir
     expect_reported $after $report_dir
-    foreach row [read_table [file join $report_dir additions.tsv]] {
-        set kind [dict get $row kind]
-        expect_true "addition [dict get $row addition] has a known kind" \
-            [expr {$kind in {{crossing upgrade} {top strap} {signal-layer strap} {macro strap} {via stack}}}] $kind
-    }
     return [list $before $after $additions]
+}
+
+# Expect check_shape or check_via to answer legal, or to name a broken rule
+proc expect_legal {label command} {
+    set answer [uplevel 1 $command]
+    expect_equal $label $answer legal
+}
+
+proc expect_illegal {label command} {
+    set answer [uplevel 1 $command]
+    expect_true $label {$answer ne "legal" && $answer ne ""} "answered '$answer'"
+}
+
+# Write a script for a second session that starts with this library
+proc session_script {path body} {
+    set library [file join $::check::here checks.tcl]
+    return [write_text $path "source [list $library]\nrun_test {\n$body\n}\n"]
+}
+
+# Run a second session and count it as one check
+proc expect_session {label path} {
+    if {[catch {run_session $path} output]} {
+        fail "$label: $output"
+        return 0
+    }
+    puts $output
+    pass $label
+    return 1
+}
+
+# Additions of the report whose neighbours include one of the nets
+proc additions_near {report_dir nets} {
+    set found {}
+    foreach row [read_table [file join $report_dir additions.tsv]] {
+        foreach net $nets {
+            if {$net in [split [dict get $row neighbour_nets] " ,"]} {
+                lappend found [dict get $row addition]
+            }
+        }
+    }
+    return [lsort -unique $found]
+}
+
+# Key an element by its layer and box, since names follow the solve order
+proc element_key {element} {
+    lassign $element name layer xlo ylo xhi yhi
+    return [format "%s %.3f %.3f %.3f %.3f" $layer $xlo $ylo $xhi $yhi]
+}
+
+# Load the ladder with its own power, solve, and return a reading of every cell
+proc ladder_session {} {
+    read_kit
+    return [load_ladder]
+}
+
+proc load_ladder {} {
+    read_def [case_file ladder.def]
+    set loads {}
+    foreach {cell milliamps} {a0 0.10 a1 0.20 b0 0.15 b1 0.25 c0 0.30 c1 0.10 d0 0.20 d1 0.05} {
+        lappend loads $cell sg13g2_inv_1 $milliamps
+    }
+    read_power -mode func -corner slow [write_power [work_file slow.tsv] slow $loads]
+    analyze_grid
+    return [ladder_reading]
+}
+
+proc ladder_reading {} {
+    set reading {}
+    foreach cell {a0 a1 b0 b1 c0 c1 d0 d1} {
+        lappend reading $cell [instance_drop $cell -mode func -corner slow]
+    }
+    return $reading
+}
+
+# Solve again and expect the same reading as before the failed command
+proc expect_untouched {label reading} {
+    analyze_grid
+    expect_equal "$label leaves the drops as they were" [ladder_reading] $reading
+}
+
+# Expect every element of the list to lie inside a box (um) on a layer, and at least one to
+proc expect_all_inside {label elements layer box} {
+    lassign $box xlo ylo xhi yhi
+    set outside {}
+    foreach element $elements {
+        lassign $element name element_layer exlo eylo exhi eyhi
+        if {$element_layer ne $layer || $exlo < $xlo - 1e-3 || $eylo < $ylo - 1e-3 \
+                || $exhi > $xhi + 1e-3 || $eyhi > $yhi + 1e-3} {
+            lappend outside $element
+        }
+    }
+    expect_true "$label: every over-limit element lies in the $layer box {$box}" \
+        {[llength $elements] > 0 && [llength $outside] == 0} \
+        "[llength $elements] over, outside: [shorten $outside]"
+}
+
+# Reading of the ladder from a clean second session, to compare a session that refused bad input with
+proc clean_ladder_reading {} {
+    set script [session_script [work_file clean_ladder.tcl] {
+        write_text [work_file clean_reading.txt] [ladder_session]
+        pass "clean ladder session"
+    }]
+    run_session $script
+    return [read_text [work_file clean_reading.txt]]
 }

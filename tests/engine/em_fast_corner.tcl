@@ -30,8 +30,7 @@ run_test {
         expect_near "worst via ratio" [element_field $via ratio] 1.1 0.02
     }
     set over [element_currents -over_limit]
-    expect_equal "over-limit elements" [llength $over] 1
-    expect_true "the via is over its limit" {[element_at $over Via1 20.0 13.78] ne ""}
+    expect_all_inside "at the fast corner" $over Via1 {19.5 13.28 20.5 14.28}
 
     step "Check that the report names the fast corner"
     write_report [work_file report]

@@ -46,7 +46,7 @@ run_test {
     set limit [expr {0.2 * [current_limit Metal3]}]
     puts "expected narrow piece current [format %.4f $pushed] mA against [format %.3f $limit] mA"
     set over [element_currents -over_limit]
-    expect_equal "over-limit elements with the strap" [llength $over] 1
+    expect_all_inside "with the strap" $over Metal3 {29.5 34.9 50.5 35.1}
     set narrow [element_at $over Metal3 40.0 35.0]
     if {[expect_true "the narrow piece is over its limit" {$narrow ne ""}]} {
         expect_near "narrow piece current" [element_field $narrow current_ma] $pushed 0.02

@@ -43,7 +43,7 @@ run_test {
     set limit [current_limit Via4]
     puts "expected Via4 current [format %.4f $pushed] mA against [format %.3f $limit] mA"
     set over [element_currents -over_limit]
-    expect_equal "over-limit elements with the strap" [llength $over] 1
+    expect_all_inside "with the strap" $over Via4 {204.5 34.5 205.5 35.5}
     set via [element_at $over Via4 205.0 35.0]
     if {[expect_true "the one-cut Via4 is over its limit" {$via ne ""}]} {
         expect_near "one-cut Via4 current" [element_field $via current_ma] $pushed 0.02

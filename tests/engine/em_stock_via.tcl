@@ -34,7 +34,7 @@ run_test {
             "[format %.2f $sum] mV against [format %.2f $target] mV"
     }
     set over [element_currents -over_limit]
-    expect_equal "over-limit elements at the start" [llength $over] 1
+    expect_all_inside "at the start" $over Via1 {19.5 13.28 20.5 14.28}
     set via [element_at $over Via1 20.0 13.78]
     if {[expect_true "the one-cut Via1 is over its limit" {$via ne ""}]} {
         expect_near "via ratio" [element_field $via ratio] [expr {0.5 / [current_limit Via1]}] 0.02

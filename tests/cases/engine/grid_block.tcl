@@ -3,7 +3,7 @@
 # Write a DEF of a reduced block with the platform's grid structure: Metal1
 # rails, TopMetal1 and TopMetal2 straps, a four-cut stack at every rail and
 # strap crossing of a net, one TopVia2 cut at each strap crossing, a hot
-# cluster of cells and a few signal wires beside it
+# cluster of cells and a few signal wires over and beside it
 proc write_grid_block {path} {
     set rail_count 22
     set rail_pitch 3780
@@ -94,11 +94,13 @@ proc write_grid_block {path} {
     lappend def "END SPECIALNETS"
 
     # Signal wires over the hot cluster
-    lappend def "NETS 4 ;"
+    lappend def "NETS 6 ;"
     lappend def "    - sa + ROUTED Metal4 ( 105120 30000 ) ( 105120 55000 ) ;"
     lappend def "    - sb + ROUTED Metal4 ( 112800 30000 ) ( 112800 55000 ) ;"
     lappend def "    - sc + ROUTED Metal5 ( 95000 40320 ) ( 125000 40320 ) ;"
     lappend def "    - sd + ROUTED Metal5 ( 95000 45360 ) ( 125000 45360 ) ;"
+    lappend def "    - se + ROUTED Metal4 ( 60000 30000 ) ( 60000 60000 ) ;"
+    lappend def "    - sf + ROUTED Metal4 ( 75360 30000 ) ( 75360 60000 ) ;"
     lappend def "END NETS" "END DESIGN"
 
     set stream [open $path w]
