@@ -352,6 +352,16 @@ proc plan_and_account {report_dir args} {
     }
     write_report $report_dir
     expect_reported $after $report_dir
+    foreach row [read_table [file join $report_dir hotspots.tsv]] {
+        set reason [dict get $row reason]
+        set allowed 0
+        foreach known $::reasons {
+            if {[string match "$known*" $reason]} {
+                set allowed 1
+            }
+        }
+        expect_true "hot spot [dict get $row instance] has a known reason" $allowed "reason '$reason'"
+    }
     return [list $before $after $additions]
 }
 
