@@ -190,7 +190,7 @@ A DEF 5.8 fragment with a header of comments, a ``VIAS`` section for generated v
    ;
    END SPECIALNETS
 
-Generated vias are named ``pdnaug_`` followed by the cut layer and the array. Each routing statement is preceded by a comment line ``# pdnaug_N KIND``, which names the addition in the report. Every input's SHA-256 stands in the header, and ``read_changes`` refuses a list whose block DEF hash differs from the loaded one unless it is given ``-release``.
+Generated vias are named ``pdnaug_`` followed by the cut layer and the array. Each routing statement is preceded by a comment line ``# pdnaug_N KIND``, which names the addition in the report. ``KIND`` is one word: ``crossing_upgrade``, ``top_strap``, ``signal_strap``, ``macro_strap`` or ``via_stack``. Every input's SHA-256 stands in the header, and ``read_changes`` refuses a list whose block DEF hash differs from the loaded one unless it is given ``-release``.
 
 Replay puts a net's added shapes into one ``dbSWire`` marked as the tool's (a ``pdnaug`` string property on the net naming that wire), so that the additions can be listed, checked or removed exactly. Removing them restores the start.
 
@@ -213,14 +213,16 @@ Every instance over its target and every element over its limit has a reason: ``
 Commands
 --------
 
-The engine is a Tcl shell (``pdnaug script.tcl`` or interactive). Every command checks its arguments and inputs before it changes anything, and on an error leaves the loaded design and the change set as they were.
+The engine is a Tcl shell (``pdnaug script.tcl`` or interactive). Every command checks its arguments and inputs before it changes anything, and on an error leaves the loaded design and the change set as they were. LEF files must be read before the DEF, and one DEF is read a session.
 
 =================================================================== =============================================================
 Command                                                             Effect
 =================================================================== =============================================================
 ``read_lef FILE``                                                   technology LEF first, then cell and macro LEFs
 ``read_def FILE``                                                   the routed block
-``read_power -mode M -corner C FILE``                               power per instance, one file for each mode and corner
+``read_power -mode M -corner C ?-voltage V? FILE``                  power per instance, one file for each mode and corner; the
+                                                                    supply is 1.08 V for a corner named ``slow`` and 1.32 V for
+                                                                    ``fast`` unless ``-voltage`` gives it
 ``read_budgets -nets FILE -paths FILE``                             timing budgets
 ``read_coupling FILE``                                              coupling table
 ``set_layer_rule -layer L -min_area UM2 -max_density PCT ...``      kit rules missing from the LEF
@@ -233,7 +235,9 @@ Command                                                             Effect
 ``calibrate -net N -voltage_file F -mode M ?-tolerance PCT?``       compare the engine's voltages with the judge's, cells and
                                                                     macros apart, worst 1% of each
 ``plan_grid ?-target_pct 67? ?-layers LIST? ?-guard_ns 0.05?``      choose additions
-``check_changes ?FILE?``                                            rerun every rule and current-density check on the change set
+``check_changes ?FILE?``                                            rerun every rule and current-density check on the change set;
+                                                                    returns a list of ``{addition check detail}``, empty when
+                                                                    clean
 ``withdraw -near_nets LIST``                                        remove every addition next to these nets, then relieve or
                                                                     withdraw what that leaves over its limit
 ``write_changes FILE``, ``write_report DIR``                        outputs
@@ -264,7 +268,7 @@ Grid model
 
 Each supply net is a resistive network built from its special wires, via arrays and block pins. Wires are split at every via and every crossing, and each piece has the LEF sheet resistance times its length over its width. A via array has the LEF cut resistance over its cut count. These are the values that signoff's drop analysis uses. The platform's ``setRC.tcl`` sets other via and Metal1 values, so the engine and any calibration run read the LEF's.
 
-A standard cell draws its current from the Metal1 rail of its row, at the node nearest its supply pin. A macro is modelled as the judge models it: its current on a net is shared equally over its supply pins on that net (an SRAM's ``VDD!`` and ``VDDARRAY!`` each take half of its VDD current), all shapes of one pin are tied to one node through 1 mohm, and its drop is read at that node. A net is fed at its block pins on their highest layer, held at the ideal supply.
+A standard cell draws its current from the Metal1 rail of its row, at the node nearest its supply pin. A macro is modelled as the judge models it: its current on a net is shared equally over its supply pins on that net (an SRAM's ``VDD!`` and ``VDDARRAY!`` each take half of its VDD current), all shapes of one pin are tied to one node through 1 mohm, and its drop is read at that node. The pin's own metal carries no other resistance, so a via that lands anywhere on a pin shape lands on that node. A net is fed at its block pins on their highest layer, held at the ideal supply.
 
 The network is solved as a sparse symmetric positive-definite system (Eigen: Cholesky, or conjugate gradient with an incomplete Cholesky preconditioner above about 10^6 nodes). The result is each instance's VDD drop, VSS bounce and their sum, and the average current in every segment and via.
 
