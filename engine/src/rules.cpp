@@ -3,6 +3,7 @@
 
 #include <algorithm>
 #include <cmath>
+#include <limits>
 #include <unordered_set>
 
 #include "occupancy.h"
@@ -176,7 +177,14 @@ class Checker {
   }
 
   // Same-net metal on a layer near a box: the design's, the change set's and the candidate's own
-  std::vector<Rect> own_metal(int layer, const Rect& region) const;
+  std::vector<Rect> own_metal(int layer, const Rect& region) const { return metal_of(candidate_.net, layer, region); }
+  std::vector<Rect> metal_of(int net, int layer, const Rect& region, bool with_candidate = true) const;
+
+  // Width of the merged polygon of the net where box faces other, as the spacing table counts it
+  Coord merged_width(int net, int layer, const Rect& box, const Rect& other, bool with_candidate = true) const;
+
+  // Spacing of own-net shapes that the candidate makes wider
+  RuleResult widened(const Piece& piece, const std::vector<ShapeInfo>& neighbours) const;
 
   RuleResult common(const Piece& piece) const;
   RuleResult metal(const Piece& piece) const;
@@ -191,16 +199,120 @@ class Checker {
   const Candidate& candidate_;
 };
 
-std::vector<Rect> Checker::own_metal(int layer, const Rect& region) const {
+std::vector<Rect> Checker::metal_of(int net, int layer, const Rect& region, bool with_candidate) const {
   std::vector<Rect> result;
+  if (net == no_net) return result;
   for (int id : occupancy_.query(layer, region)) {
     const ShapeInfo& shape = occupancy_.shape(id);
-    if (shape.net == candidate_.net && candidate_.net != no_net) result.push_back(shape.box);
+    if (shape.net == net) result.push_back(shape.box);
   }
-  for (const Piece& piece : candidate_.pieces) {
-    if (piece.shape.layer == layer && piece.shape.rect.touches(region)) result.push_back(piece.shape.rect);
+  if (net == candidate_.net && with_candidate) {
+    for (const Piece& piece : candidate_.pieces) {
+      if (piece.shape.layer == layer && piece.shape.rect.touches(region)) result.push_back(piece.shape.rect);
+    }
   }
   return result;
+}
+
+Coord Checker::merged_width(int net, int layer_index, const Rect& box, const Rect& other, bool with_candidate) const {
+  const Layer& layer = tech_.layers[layer_index];
+  Coord width = box.min_side();
+  if (net == no_net) return width;
+
+  std::vector<Coord> thresholds;
+  for (std::size_t i = 1; i < layer.spacing_table.widths.size(); ++i) thresholds.push_back(layer.spacing_table.widths[i]);
+  if (layer.wide_width > 0) thresholds.push_back(layer.wide_width);
+  std::sort(thresholds.begin(), thresholds.end());
+
+  // Only a shape that faces the other one side by side has a facing edge
+  bool facing_y = gap_y(box, other) > 0 && box.xlo < other.xhi && other.xlo < box.xhi;
+  bool facing_x = gap_x(box, other) > 0 && box.ylo < other.yhi && other.ylo < box.yhi;
+  if (!facing_x && !facing_y) return width;
+
+  // A square just over each threshold must fit in the net's metal against the facing edge
+  for (Coord threshold : thresholds) {
+    if (threshold < width) continue;
+    Coord side = threshold + 1;
+    Coord low = facing_y ? std::max(box.xlo, other.xlo) : std::max(box.ylo, other.ylo);
+    Coord high = facing_y ? std::min(box.xhi, other.xhi) : std::min(box.yhi, other.yhi);
+    Rect reach = facing_y ? Rect{low - side, box.ylo - side, high + side, box.yhi + side}
+                          : Rect{box.xlo - side, low - side, box.xhi + side, high + side};
+    std::vector<Rect> metal = metal_of(net, layer_index, reach, with_candidate);
+
+    std::vector<Coord> starts{low, high - side};
+    for (const Rect& rect : metal) starts.push_back(facing_y ? rect.xlo : rect.ylo);
+    bool fits = false;
+    for (Coord start : starts) {
+      if (start >= high || start + side <= low) continue;
+      Rect square;
+      if (facing_y) {
+        bool other_below = other.yhi <= box.ylo;
+        square = other_below ? Rect{start, box.ylo, start + side, box.ylo + side}
+                             : Rect{start, box.yhi - side, start + side, box.yhi};
+      } else {
+        bool other_left = other.xhi <= box.xlo;
+        square = other_left ? Rect{box.xlo, start, box.xlo + side, start + side}
+                            : Rect{box.xhi - side, start, box.xhi, start + side};
+      }
+      if (covered_by(square, metal)) {
+        fits = true;
+        break;
+      }
+    }
+    if (!fits) break;
+    width = side;
+  }
+  return width;
+}
+
+RuleResult Checker::widened(const Piece& piece, const std::vector<ShapeInfo>& neighbours) const {
+  const Rect& box = piece.shape.rect;
+  int layer_index = piece.shape.layer;
+  const Layer& layer = tech_.layers[layer_index];
+  Coord widest = std::max(layer.wide_width, layer.spacing_table.widths.empty() ? 0 : layer.spacing_table.widths.back());
+  Coord reach = std::max({layer.spacing, layer.spacing_table.largest(), layer.wide_spacing});
+  const Coord any_width = std::numeric_limits<Coord>::max() / 4;
+
+  for (const ShapeInfo& joined : neighbours) {
+    if (joined.net != candidate_.net || candidate_.net == no_net || !joined.box.touches(box)) continue;
+
+    // Only the part of the joined shape within reach of the widening can change
+    Rect part = joined.box.intersection(box.bloated(widest + 1));
+    if (part.empty()) continue;
+    for (int id : occupancy_.query(layer_index, part.bloated(reach))) {
+      const ShapeInfo& other = occupancy_.shape(id);
+      if (other.net == candidate_.net && other.net != no_net) continue;
+      if (other.box.touches(part)) continue;
+
+      // The wide part runs no further than the piece along the facing edge
+      Rect wide = part;
+      if (gap_y(part, other.box) > 0) {
+        wide.xlo = std::max(part.xlo, box.xlo);
+        wide.xhi = std::min(part.xhi, box.xhi);
+      } else {
+        wide.ylo = std::max(part.ylo, box.ylo);
+        wide.yhi = std::min(part.yhi, box.yhi);
+      }
+      if (wide.xhi <= wide.xlo || wide.yhi <= wide.ylo) continue;
+      Coord run = std::max<Coord>(0, parallel_run(wide, other.box));
+      double gap = distance(wide, other.box);
+      if (gap >= static_cast<double>(layer.required_spacing(any_width, run))) continue;
+
+      Coord before = merged_width(candidate_.net, layer_index, wide, other.box, false);
+      Coord after = merged_width(candidate_.net, layer_index, wide, other.box, true);
+      if (after <= before) continue;
+      Coord other_width = std::max(other.box.min_side(), merged_width(other.net, layer_index, other.box, wide));
+      Coord required = layer.required_spacing(std::max(after, other_width), run);
+      if (gap < static_cast<double>(required)) {
+        return fail(rule::spacing, layer_index,
+                    "widened own-net metal at " + where(wide) + " is " + um(static_cast<Coord>(gap)) + " um from " +
+                        shape_kind_name(other.kind) +
+                        (other.net >= 0 ? " of net " + session_.design.nets[other.net].name : std::string()) +
+                        ", needs " + um(required));
+      }
+    }
+  }
+  return fail(rule::legal, layer_index, "");
 }
 
 RuleResult Checker::common(const Piece& piece) const {
@@ -241,6 +353,7 @@ RuleResult Checker::metal(const Piece& piece) const {
     neighbours.push_back({other.shape.rect, layer_index, candidate_.net, ShapeKind::Added, -1});
   }
 
+  const Coord any_width = std::numeric_limits<Coord>::max() / 4;
   for (const ShapeInfo& other : neighbours) {
     bool same_net = other.net == candidate_.net && candidate_.net != no_net;
     if (other.box.touches(box)) {
@@ -252,9 +365,14 @@ RuleResult Checker::metal(const Piece& piece) const {
     }
 
     Coord run = std::max<Coord>(0, parallel_run(box, other.box));
-    Coord required = layer.required_spacing(std::max(width, other.box.min_side()), run);
-    if (same_net) required = std::max(required, layer.notch_spacing);
     double distance_between = distance(box, other.box);
+    Coord notch = same_net ? layer.notch_spacing : 0;
+    if (distance_between >= static_cast<double>(std::max(layer.required_spacing(any_width, run), notch))) continue;
+
+    // Widths of the merged polygons decide the row of the spacing table
+    Coord own_width = std::max(width, merged_width(candidate_.net, layer_index, box, other.box));
+    Coord other_width = std::max(other.box.min_side(), merged_width(other.net, layer_index, other.box, box));
+    Coord required = std::max(layer.required_spacing(std::max(own_width, other_width), run), notch);
     if (distance_between >= static_cast<double>(required)) continue;
 
     if (same_net) {
@@ -274,6 +392,9 @@ RuleResult Checker::metal(const Piece& piece) const {
                     (other.net >= 0 ? " of net " + session_.design.nets[other.net].name : std::string()) + " at " +
                     where(other.box) + ", needs " + um(required));
   }
+
+  RuleResult widening = widened(piece, neighbours);
+  if (!widening.legal()) return widening;
 
   // A wide wire must land on at least the minimum number of cuts
   if (piece.via < 0) {

@@ -100,6 +100,22 @@ void other_net_cases(Shell& shell) {
          "0.4 um wire 0.24 um from n1");
   expect(shell, "check_shape -net VDD -layer Metal2 -box {40.32 50.3 40.72 51.2}", "legal",
          "0.4 um wire 0.22 um from n1 diagonally past its end");
+
+  // A piece that widens an earlier addition to 0.4 um puts that addition under the wide row
+  const Tech& tech = shell.session.tech;
+  Addition narrow;
+  narrow.id = shell.session.changes.next_id++;
+  narrow.kind = "signal_strap";
+  narrow.net = "VDD";
+  narrow.wires.push_back(wire(tech, "Metal2", 200, {40410, 10000}, {40410, 20000}));
+  shell.session.changes.additions.push_back(narrow);
+  shell.session.occupancy().add(narrow, shell.session.changes, shell.session.design);
+  expect(shell, "check_shape -net VDD -layer Metal2 -box {40.51 10 40.71 20}", "spacing",
+         "piece that widens a 0.21 um neighbour of n1 to 0.4 um");
+  expect(shell, "check_shape -net VDD -layer Metal2 -box {40.51 10 40.71 10.9}", "legal",
+         "the same piece over less than 1 um of run");
+  shell.session.occupancy().remove(narrow.id);
+  shell.session.changes.additions.pop_back();
 }
 
 void geometry_cases(Shell& shell) {
