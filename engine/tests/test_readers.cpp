@@ -6,6 +6,7 @@
 
 #include "def.h"
 #include "lef.h"
+#include "occupancy.h"
 #include "test_support.h"
 #include "tokenizer.h"
 
@@ -254,6 +255,14 @@ void large_block() {
   char text[80];
   std::snprintf(text, sizeof text, "read in %.2f s, limit 5 s", seconds);
   check(seconds < 5.0, text);
+
+  start = std::chrono::steady_clock::now();
+  Occupancy occupancy(tech, design);
+  seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - start).count();
+  std::snprintf(text, sizeof text, "occupancy of %zu shapes built in %.2f s, limit 5 s", occupancy.size(), seconds);
+  check(seconds < 5.0 && occupancy.size() > 10L * count, text);
+  int metal2 = tech.find_layer("Metal2");
+  check(occupancy.query(metal2, Rect(10000, 10000, 12500, 13000)).size() >= 3, "query finds the first net's Metal2");
   std::remove(path.c_str());
 }
 
