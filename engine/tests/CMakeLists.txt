@@ -8,3 +8,14 @@ foreach(name readers rules changes)
   add_test(NAME unit_${name} COMMAND test_${name})
   set_tests_properties(unit_${name} PROPERTIES LABELS unit TIMEOUT 120)
 endforeach()
+
+# Every other NAME_test.cpp here is a test program of its own
+file(GLOB other_tests CONFIGURE_DEPENDS ${CMAKE_CURRENT_SOURCE_DIR}/*_test.cpp)
+foreach(source IN LISTS other_tests)
+  get_filename_component(name ${source} NAME_WE)
+  add_executable(unit_${name} ${source})
+  target_link_libraries(unit_${name} PRIVATE pdnaug_core)
+  target_compile_definitions(unit_${name} PRIVATE PDNAUG_CASES="${PROJECT_SOURCE_DIR}/tests/cases")
+  add_test(NAME unit_${name} COMMAND unit_${name})
+  set_tests_properties(unit_${name} PROPERTIES LABELS unit TIMEOUT 300)
+endforeach()
