@@ -189,7 +189,7 @@ proc check_early {tag} {
         return [dict create status norun detail "signoff ended in [dict get $report verdict], see $logs/$tag.early.log"]
     }
     set results {}
-    foreach {name check} [concat {*}[dict get $report checks]] {
+    dict for {name check} [dict get $report checks] {
         set status [string tolower [dict get $check status]]
         if {$status ni {pass fail error}} continue
         dict set results $name [expr {$status eq "pass" ? "pass" : "fail"}]
@@ -239,7 +239,9 @@ foreach check {tcl early ctest} {
 
     say "== $check: baseline on the unchanged copy"
     set start [clock seconds]
-    set baseline [check_$check baseline_$check]
+    if {[catch {check_$check baseline_$check} baseline]} {
+        set baseline [dict create status norun detail "the check stopped: $baseline"]
+    }
     if {[dict get $baseline status] ne "ok"} {
         say "   cannot run: [dict get $baseline detail]"
         foreach row $planted {
