@@ -74,11 +74,11 @@ struct ChangeListHeader {
   std::vector<InputFile> inputs;
 };
 
-// DEF fragment with a header of input hashes; vias named pdnaug_* are written in VIAS
+// Write a DEF fragment with a header of input hashes and the pdnaug_* vias in VIAS
 void write_change_list(const std::string& path, const ChangeSet& changes, const std::vector<InputFile>& inputs,
                        const Tech& tech);
 
-// Read a change list into a fresh set; throws ParseError with file and line
+// Read a change list into a fresh set, or throw ParseError with file and line
 ChangeSet read_change_list(const std::string& path, const Tech& tech, ChangeListHeader& header);
 
 // Name of a file without its folders

@@ -62,8 +62,8 @@ struct Layer {
   SpacingTable spacing_table;
   std::vector<MinimumCutRule> minimum_cuts;
 
-  // Kit rules not in the LEF, from set_layer_rule; wide spacing applies above wide_width
-  // when the parallel run exceeds wide_run
+  // Kit rules not in the LEF, from set_layer_rule. Wide spacing applies above wide_width
+  // when the parallel run exceeds wide_run.
   Coord notch_spacing = 0;
   Coord wide_width = 0;
   Coord wide_run = 0;
@@ -231,7 +231,7 @@ enum class WireShape {
 const char* wire_shape_name(WireShape shape);
 bool parse_wire_shape(const std::string& text, WireShape& shape);
 
-// Straight wire piece; box already holds width and end extensions
+// Straight wire piece whose box already holds its width and end extensions
 struct Wire {
   int layer = -1;
   Coord width = 0;
@@ -248,7 +248,7 @@ struct ViaInstance {
   WireShape shape = WireShape::None;
 };
 
-// Router patch: RECT on a routing layer at a point, or a VIRTUAL link with no metal
+// Router patch, a RECT at a point or a VIRTUAL link with no metal
 struct Patch {
   int layer = -1;
   Rect box;

@@ -26,7 +26,7 @@ namespace pdnaug {
 
 namespace {
 
-// Raised by argument checks; becomes the Tcl error
+// Raised by argument checks and turned into the Tcl error
 class CommandError : public std::runtime_error {
  public:
   using std::runtime_error::runtime_error;

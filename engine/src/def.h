@@ -19,7 +19,7 @@ struct DefSummary {
   std::string sha256;
 };
 
-// Read a whole block into design; throws ParseError with file and line
+// Read a whole block into design, or throw ParseError with file and line
 DefSummary read_def(const std::string& path, const Tech& tech, const Library& library, Design& design);
 
 }  // namespace pdnaug

@@ -338,7 +338,7 @@ void LefReader::via() {
     tokens_.fail("via '" + name + "' needs a cut layer between two routing layers");
   }
 
-  // LEF gives a via's resistance per cut; fall back on the cut layer's
+  // Take the via's resistance per cut, else the cut layer's
   double per_cut = resistance > 0 ? resistance : tech_.layers[via.cut_layer].resistance;
   via.resistance = per_cut / via.cut_count;
 

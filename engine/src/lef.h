@@ -15,8 +15,8 @@ struct LefSummary {
   std::string sha256;
 };
 
-// Read into the given tech and library; throws ParseError with file and line.
-// On an error the caller's copies are in an unknown state, so pass copies.
+// Read into the given tech and library, or throw ParseError with file and line.
+// The caller's objects are in an unknown state after an error, so pass copies.
 LefSummary read_lef(const std::string& path, Tech& tech, Library& library);
 
 }  // namespace pdnaug

@@ -87,7 +87,8 @@ class KeepoutIndex {
   std::unique_ptr<Index> index_;
 };
 
-// Depth of the corridor in front of a macro signal pin, in pitches of its layer
+// Depth of the corridor in front of a macro signal pin, in pitches of its layer. Eight
+// tracks leave the router room to reach the pin from outside the macro and turn.
 constexpr int pin_corridor_pitches = 8;
 
 }  // namespace pdnaug

@@ -11,7 +11,7 @@ namespace pdnaug {
 
 struct Session;
 
-// Rule names returned by the checks; "legal" when nothing is broken
+// Rule names returned by the checks, "legal" when nothing is broken
 namespace rule {
 constexpr const char* legal = "legal";
 constexpr const char* keepout = "keep-out";
@@ -42,7 +42,7 @@ struct RuleResult {
 RuleResult check_wire(Session& session, int net, int layer, const Rect& box);
 RuleResult check_via(Session& session, int net, const ViaDef& via, Point at);
 
-// All shapes of an addition at once, as if it were added; the addition itself must not be in the occupancy
+// Check all shapes of an addition at once. The addition itself must not be in the occupancy.
 RuleResult check_addition(Session& session, const Addition& addition, const ChangeSet& changes);
 
 struct RuleViolation {
@@ -50,7 +50,7 @@ struct RuleViolation {
   RuleResult result;
 };
 
-// Rule part of check_changes: every addition against the design and every other addition
+// Rule part of check_changes, every addition against the design and the other additions
 std::vector<RuleViolation> check_change_rules(Session& session, const ChangeSet& changes);
 
 // Cut array for a cut layer, sized by the LEF cut size, spacing and enclosures, named pdnaug_CUT_RxC

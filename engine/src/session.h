@@ -18,7 +18,7 @@ class Occupancy;
 class KeepoutIndex;
 struct PlanState;
 
-// Box from set_keepout; no layers means every layer
+// Box from set_keepout, on every layer when none are given
 struct Keepout {
   Rect box;
   std::vector<int> layers;
@@ -43,8 +43,8 @@ struct Session {
 
   std::unique_ptr<PlanState> plan;
 
-  // Current-density part of check_changes; empty until the grid commands set it.
-  // Returns one message per element over its limit.
+  // Current-density part of check_changes, set by the grid commands. It returns one
+  // message per element over its limit.
   std::function<std::vector<std::string>(Session&, const ChangeSet&)> check_current_density;
 
   // Shapes of the design and of the additions in the change set, built on first use
