@@ -1,6 +1,7 @@
 // DEF reader
 #include "def.h"
 
+#include <algorithm>
 #include <unordered_map>
 
 #include "sha256.h"
@@ -939,6 +940,40 @@ void DefReader::resolve_connections() {
     }
   }
   for (BlockPin& pin : design_.pins) pin.net = design_.find_net(pin.net_name);
+
+  // Filler and tap cells placed after the supply nets were connected have no net in the DEF,
+  // so their supply pins take the net of the special wire they sit on
+  std::vector<std::vector<std::pair<Rect, int>>> rails(tech_.layers.size());
+  for (int n : design_.supply_nets()) {
+    for (const Wire& wire : design_.nets[n].special_wires) rails[wire.layer].push_back({wire.box, n});
+  }
+  for (auto& layer_rails : rails) {
+    std::sort(layer_rails.begin(), layer_rails.end(),
+              [](const auto& a, const auto& b) { return a.first.ylo < b.first.ylo; });
+  }
+  Coord tallest = 0;
+  for (const auto& layer_rails : rails) {
+    for (const auto& rail : layer_rails) tallest = std::max(tallest, rail.first.height());
+  }
+  for (Component& component : design_.components) {
+    const Macro& macro = library_.macros[component.macro];
+    for (InstancePin& pin : component.pins) {
+      const MacroPin& master = macro.pins[pin.macro_pin];
+      if (pin.net >= 0 || (master.use != PinUse::Power && master.use != PinUse::Ground)) continue;
+      for (const LayerRect& shape : pin.shapes) {
+        const auto& layer_rails = rails[shape.layer];
+        auto first = std::lower_bound(layer_rails.begin(), layer_rails.end(), shape.rect.ylo - tallest,
+                                      [](const auto& rail, Coord y) { return rail.first.ylo < y; });
+        for (auto it = first; it != layer_rails.end() && it->first.ylo <= shape.rect.yhi; ++it) {
+          if (it->first.overlaps(shape.rect) && design_.nets[it->second].use == master.use) {
+            pin.net = it->second;
+            break;
+          }
+        }
+        if (pin.net >= 0) break;
+      }
+    }
+  }
 }
 
 }  // namespace

@@ -3,6 +3,7 @@
 
 #include <algorithm>
 #include <cmath>
+#include <functional>
 #include <limits>
 #include <unordered_set>
 
@@ -128,6 +129,65 @@ Rect gap_region(const Rect& a, const Rect& b) {
   return Rect{xlo, ylo, xhi, yhi};
 }
 
+// True when no open path through the gap joins the two boxes, because metal of
+// their own net fills or crosses it
+bool shielded(const Rect& a, const Rect& b, const std::vector<Rect>& metal) {
+  Rect gap = gap_region(a, b);
+
+  // Boxes that only see each other across a corner count when both corners are real
+  // corners of the merged metal, and not points along its edge or in a concave bend
+  if (gap_x(a, b) > 0 && gap_y(a, b) > 0) {
+    auto covered = [&](const Rect& cell) {
+      return std::any_of(metal.begin(), metal.end(), [&](const Rect& rect) { return rect.overlaps(cell); });
+    };
+    auto convex = [&](const Rect& box, Coord sx, Coord sy) {
+      Point corner{sx > 0 ? box.xhi : box.xlo, sy > 0 ? box.yhi : box.ylo};
+      Rect beside{corner.x, corner.y - sy, corner.x + sx, corner.y};
+      Rect over{corner.x - sx, corner.y, corner.x, corner.y + sy};
+      Rect across{corner.x, corner.y, corner.x + sx, corner.y + sy};
+      return !covered(beside) && !covered(over) && !covered(across);
+    };
+    Coord sx = b.xlo >= a.xhi ? 1 : -1;
+    Coord sy = b.ylo >= a.yhi ? 1 : -1;
+    if (!convex(a, sx, sy) || !convex(b, -sx, -sy)) return true;
+  }
+
+  std::vector<Rect> open{gap};
+  for (const Rect& rect : metal) {
+    if (&rect == &a || rect == a || rect == b) continue;
+    subtract(open, rect);
+  }
+  if (open.empty()) return true;
+
+  // Which open pieces touch each box, along an edge or at the facing corner
+  auto touches_side = [&](const Rect& piece, const Rect& side) {
+    Rect meet = piece.intersection(side);
+    bool corner = gap_x(a, b) > 0 && gap_y(a, b) > 0;
+    return corner ? piece.touches(side) && meet.xlo <= meet.xhi && meet.ylo <= meet.yhi
+                  : meet.xlo <= meet.xhi && meet.ylo <= meet.yhi && (meet.xhi > meet.xlo || meet.yhi > meet.ylo);
+  };
+
+  // Join pieces that share an edge, then look for one group touching both boxes
+  std::size_t count = open.size();
+  std::vector<std::size_t> group(count);
+  for (std::size_t i = 0; i < count; ++i) group[i] = i;
+  std::function<std::size_t(std::size_t)> root = [&](std::size_t i) { return group[i] == i ? i : group[i] = root(group[i]); };
+  for (std::size_t i = 0; i < count; ++i) {
+    for (std::size_t j = i + 1; j < count; ++j) {
+      Rect meet = open[i].intersection(open[j]);
+      bool edge = meet.xlo <= meet.xhi && meet.ylo <= meet.yhi && (meet.xhi > meet.xlo || meet.yhi > meet.ylo);
+      if (edge) group[root(i)] = root(j);
+    }
+  }
+  for (std::size_t i = 0; i < count; ++i) {
+    if (!touches_side(open[i], a)) continue;
+    for (std::size_t j = 0; j < count; ++j) {
+      if (root(i) == root(j) && touches_side(open[j], b)) return false;
+    }
+  }
+  return true;
+}
+
 struct Piece {
   LayerRect shape;
   // Index into Candidate::vias, -1 for a wire
@@ -182,6 +242,8 @@ class Checker {
 
   // Width of the merged polygon of the net where box faces other, as the spacing table counts it
   Coord merged_width(int net, int layer, const Rect& box, const Rect& other, bool with_candidate = true) const;
+
+  std::string describe(const ShapeInfo& shape) const;
 
   // Spacing of own-net shapes that the candidate makes wider
   RuleResult widened(const Piece& piece, const std::vector<ShapeInfo>& neighbours) const;
@@ -265,6 +327,15 @@ Coord Checker::merged_width(int net, int layer_index, const Rect& box, const Rec
   return width;
 }
 
+std::string Checker::describe(const ShapeInfo& shape) const {
+  std::string text = shape_kind_name(shape.kind);
+  if ((shape.kind == ShapeKind::InstancePin || shape.kind == ShapeKind::Obstruction) && shape.owner >= 0) {
+    text += " of " + session_.design.components[shape.owner].name;
+  }
+  if (shape.net >= 0) text += " on net " + session_.design.nets[shape.net].name;
+  return text + " at " + where(shape.box);
+}
+
 RuleResult Checker::widened(const Piece& piece, const std::vector<ShapeInfo>& neighbours) const {
   const Rect& box = piece.shape.rect;
   int layer_index = piece.shape.layer;
@@ -306,9 +377,7 @@ RuleResult Checker::widened(const Piece& piece, const std::vector<ShapeInfo>& ne
       if (gap < static_cast<double>(required)) {
         return fail(rule::spacing, layer_index,
                     "widened own-net metal at " + where(wide) + " is " + um(static_cast<Coord>(gap)) + " um from " +
-                        shape_kind_name(other.kind) +
-                        (other.net >= 0 ? " of net " + session_.design.nets[other.net].name : std::string()) +
-                        ", needs " + um(required));
+                        describe(other) + ", needs " + um(required));
       }
     }
   }
@@ -358,10 +427,7 @@ RuleResult Checker::metal(const Piece& piece) const {
     bool same_net = other.net == candidate_.net && candidate_.net != no_net;
     if (other.box.touches(box)) {
       if (same_net) continue;
-      return fail(rule::short_circuit, layer_index,
-                  std::string(shape_kind_name(other.kind)) +
-                      (other.net >= 0 ? " of net " + session_.design.nets[other.net].name : std::string()) + " at " +
-                      where(other.box));
+      return fail(rule::short_circuit, layer_index, describe(other));
     }
 
     Coord run = std::max<Coord>(0, parallel_run(box, other.box));
@@ -376,21 +442,18 @@ RuleResult Checker::metal(const Piece& piece) const {
     if (distance_between >= static_cast<double>(required)) continue;
 
     if (same_net) {
-      // Own-net metal that fills the gap merges the two shapes, so there is no space to check
-      Rect gap = gap_region(box, other.box);
-      if (covered_by(gap, own_metal(layer_index, gap))) continue;
+      // Own-net metal across the gap shields the two shapes from each other
+      if (shielded(box, other.box, own_metal(layer_index, gap_region(box, other.box).bloated(1)))) continue;
       bool joined = false;
       for (const Rect& bridge : own_metal(layer_index, box.united(other.box))) {
         if (bridge.touches(box) && bridge.touches(other.box)) joined = true;
       }
       return fail(joined ? rule::notch : rule::spacing, layer_index,
-                  um(static_cast<Coord>(distance_between)) + " um to own-net " + shape_kind_name(other.kind) + " at " +
-                      where(other.box) + ", needs " + um(required));
+                  um(static_cast<Coord>(distance_between)) + " um to own-net " + describe(other) + ", needs " +
+                      um(required));
     }
     return fail(rule::spacing, layer_index,
-                um(static_cast<Coord>(distance_between)) + " um to " + shape_kind_name(other.kind) +
-                    (other.net >= 0 ? " of net " + session_.design.nets[other.net].name : std::string()) + " at " +
-                    where(other.box) + ", needs " + um(required));
+                um(static_cast<Coord>(distance_between)) + " um to " + describe(other) + ", needs " + um(required));
   }
 
   RuleResult widening = widened(piece, neighbours);
@@ -445,7 +508,7 @@ RuleResult Checker::cut(const Piece& piece) const {
   for (const ShapeInfo& other : near) {
     if (other.box.touches(box)) {
       if (other.net != candidate_.net || other.net == no_net) {
-        return fail(rule::short_circuit, layer_index, std::string(shape_kind_name(other.kind)) + " at " + where(other.box));
+        return fail(rule::short_circuit, layer_index, describe(other));
       }
       return fail(rule::cut_spacing, layer_index, "cut lands on an existing cut at " + where(other.box));
     }

@@ -123,7 +123,7 @@ void block() {
   const Component& inverter = design.components[design.find_component("inv1")];
   const Macro& inverter_macro = library.macros[inverter.macro];
   check(inverter.orientation == Orientation::FS &&
-            inverter.box == Rect(60000, 3780, 60000 + inverter_macro.width, 3780 + inverter_macro.height),
+            inverter.box == Rect(60000, 7560, 60000 + inverter_macro.width, 7560 + inverter_macro.height),
         "inverter placed FS");
   int vdd_pin = inverter_macro.find_pin("VDD");
   int vdd = design.find_net("VDD");
@@ -132,7 +132,7 @@ void block() {
   // A flipped cell puts its VDD rail, drawn at the top of the master, at the bottom
   Rect master_rail = inverter_macro.pins[vdd_pin].shapes[0].rect;
   Rect placed_rail = inverter.pins[vdd_pin].shapes[0].rect;
-  check(placed_rail.ylo == 3780 + inverter_macro.height - master_rail.yhi && placed_rail.xlo == 60000 + master_rail.xlo,
+  check(placed_rail.ylo == 7560 + inverter_macro.height - master_rail.yhi && placed_rail.xlo == 60000 + master_rail.xlo,
         "FS orientation mirrors pin shapes in y");
 
   const Component& macro = design.components[design.find_component("blk")];

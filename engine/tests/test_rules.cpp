@@ -68,6 +68,23 @@ void same_net_cases(Shell& shell) {
   RuleResult result = check_addition(shell.session, relief, shell.session.changes);
   check(result.rule == rule::notch, "relief piece joined at one end: " + result.rule + " " + result.detail);
 
+  // A router-style jog: the last piece meets the bend, where the corners are not real ones
+  Addition jog;
+  jog.id = shell.session.changes.next_id++;
+  jog.kind = "relief";
+  jog.net = "VDD";
+  jog.wires.push_back(wire(tech, "Metal4", 200, {73080, 94460}, {73080, 95860}));
+  jog.wires.push_back(wire(tech, "Metal4", 200, {72980, 95760}, {73390, 95760}));
+  jog.wires.push_back(wire(tech, "Metal4", 200, {73290, 95660}, {73290, 96100}));
+  shell.session.changes.additions.push_back(jog);
+  shell.session.occupancy().add(jog, shell.session.changes, shell.session.design);
+  expect(shell, "check_shape -net VDD -layer Metal4 -box {73.19 95.9 73.515 96.1}", "legal",
+         "jog whose corner sits in a concave bend 0.041 um from another piece");
+  expect(shell, "check_shape -net VDD -layer Metal4 -box {72.5 94.0 72.9 94.38}", "spacing",
+         "separate piece 0.113 um from the jog's outer corner");
+  shell.session.occupancy().remove(jog.id);
+  shell.session.changes.additions.pop_back();
+
   // Two additions, each legal alone, too close to each other
   ChangeSet pair;
   Addition first;
@@ -215,6 +232,37 @@ void kit_rules(Shell& shell) {
   check(starts_with(shell.eval("set_layer_rule -layer Metal2 -max_density 150"), "ERROR"), "a density over 100% refused");
 }
 
+// Every stock supply wire and via, taken out and checked as if it were new, is legal
+void stock_cases() {
+  step("stock supply shapes checked as additions");
+  Shell base;
+  if (!base.load()) return;
+  const Design& full = base.session.design;
+  int checked = 0, legal = 0;
+  for (int n : full.supply_nets()) {
+    for (std::size_t i = 0; i < full.nets[n].special_wires.size() + full.nets[n].special_vias.size(); ++i) {
+      Shell shell;
+      shell.load();
+      Net& net = shell.session.design.nets[n];
+      RuleResult result;
+      if (i < net.special_wires.size()) {
+        Wire stock = net.special_wires[i];
+        net.special_wires.erase(net.special_wires.begin() + i);
+        result = check_wire(shell.session, n, stock.layer, stock.box);
+      } else {
+        std::size_t v = i - net.special_wires.size();
+        ViaInstance stock = net.special_vias[v];
+        net.special_vias.erase(net.special_vias.begin() + v);
+        result = check_via(shell.session, n, shell.session.design.vias[stock.via], stock.at);
+      }
+      ++checked;
+      if (result.legal()) ++legal;
+      else std::printf("  stock shape %zu of %s: %s %s\n", i, net.name.c_str(), result.rule.c_str(), result.detail.c_str());
+    }
+  }
+  check(checked == 12 && legal == checked, std::to_string(legal) + " of " + std::to_string(checked) + " legal");
+}
+
 void refusals(Shell& shell) {
   step("argument checks");
   check(starts_with(shell.eval("check_shape -net VDD -layer Metal9 -box {1 1 2 2}"), "ERROR"), "unknown layer refused");
@@ -241,6 +289,7 @@ int main() {
     keepout_cases(shell);
     kit_rules(shell);
     refusals(shell);
+    stock_cases();
   } catch (const std::exception& error) {
     check(false, std::string("unexpected error: ") + error.what());
   }

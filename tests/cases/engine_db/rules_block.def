@@ -4,7 +4,7 @@ BUSBITCHARS "[]" ;
 DESIGN rules_block ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 200000 200000 ) ;
-ROW ROW_0 CoreSite 1000 3780 FS DO 400 BY 1 STEP 480 0 ;
+ROW ROW_0 CoreSite 1000 7560 FS DO 400 BY 1 STEP 480 0 ;
 TRACKS X 240 DO 416 STEP 480 LAYER Metal2 ;
 TRACKS Y 210 DO 476 STEP 420 LAYER Metal3 ;
 GCELLGRID X 0 DO 20 STEP 10000 ;
@@ -24,7 +24,7 @@ VIAS 8 ;
 END VIAS
 COMPONENTS 2 ;
     - blk test_block + FIXED ( 160000 160000 ) N ;
-    - inv1 sg13g2_inv_1 + SOURCE DIST + PLACED ( 60000 3780 ) FS ;
+    - inv1 sg13g2_inv_1 + SOURCE DIST + PLACED ( 60000 7560 ) FS ;
 END COMPONENTS
 PINS 2 ;
     - VDD + NET VDD + SPECIAL + DIRECTION INOUT + USE POWER
