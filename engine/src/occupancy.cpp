@@ -1,6 +1,8 @@
 // Occupancy and keep-outs per layer
 #include "occupancy.h"
 
+#include <algorithm>
+
 #include <boost/geometry.hpp>
 #include <boost/geometry/geometries/box.hpp>
 #include <boost/geometry/geometries/point.hpp>
@@ -22,7 +24,74 @@ namespace {
 
 TreeBox tree_box(const Rect& rect) { return TreeBox(TreePoint(rect.xlo, rect.ylo), TreePoint(rect.xhi, rect.yhi)); }
 
+// Length covered over y while a sweep moves over x
+class CoverageTree {
+ public:
+  explicit CoverageTree(std::vector<Coord> ys) : ys_(std::move(ys)) {
+    std::size_t leaves = ys_.size() > 1 ? ys_.size() - 1 : 1;
+    count_.assign(4 * leaves, 0);
+    covered_.assign(4 * leaves, 0);
+  }
+  void update(Coord lo, Coord hi, int delta) {
+    std::size_t first = std::lower_bound(ys_.begin(), ys_.end(), lo) - ys_.begin();
+    std::size_t last = std::lower_bound(ys_.begin(), ys_.end(), hi) - ys_.begin();
+    if (first < last) update(1, 0, ys_.size() - 1, first, last, delta);
+  }
+  Coord covered() const { return covered_[1]; }
+
+ private:
+  void update(std::size_t node, std::size_t lo, std::size_t hi, std::size_t first, std::size_t last, int delta) {
+    if (last <= lo || hi <= first) return;
+    if (first <= lo && hi <= last) {
+      count_[node] += delta;
+    } else {
+      std::size_t mid = (lo + hi) / 2;
+      update(2 * node, lo, mid, first, last, delta);
+      update(2 * node + 1, mid, hi, first, last, delta);
+    }
+    if (count_[node] > 0) covered_[node] = ys_[hi] - ys_[lo];
+    else if (hi - lo == 1) covered_[node] = 0;
+    else covered_[node] = covered_[2 * node] + covered_[2 * node + 1];
+  }
+
+  std::vector<Coord> ys_;
+  std::vector<int> count_;
+  std::vector<Coord> covered_;
+};
+
 }  // namespace
+
+std::int64_t union_area(const std::vector<Rect>& rects) {
+  struct Event {
+    Coord x;
+    int delta;
+    Coord ylo;
+    Coord yhi;
+  };
+  std::vector<Event> events;
+  std::vector<Coord> ys;
+  for (const Rect& rect : rects) {
+    if (rect.empty()) continue;
+    events.push_back({rect.xlo, 1, rect.ylo, rect.yhi});
+    events.push_back({rect.xhi, -1, rect.ylo, rect.yhi});
+    ys.push_back(rect.ylo);
+    ys.push_back(rect.yhi);
+  }
+  if (events.empty()) return 0;
+  std::sort(ys.begin(), ys.end());
+  ys.erase(std::unique(ys.begin(), ys.end()), ys.end());
+  std::sort(events.begin(), events.end(), [](const Event& a, const Event& b) { return a.x < b.x; });
+
+  CoverageTree tree(ys);
+  std::int64_t area = 0;
+  Coord previous = events.front().x;
+  for (const Event& event : events) {
+    area += tree.covered() * (event.x - previous);
+    tree.update(event.ylo, event.yhi, event.delta);
+    previous = event.x;
+  }
+  return area;
+}
 
 const char* shape_kind_name(ShapeKind kind) {
   switch (kind) {
@@ -102,6 +171,7 @@ void Occupancy::add(const Addition& addition, const ChangeSet& changes, const De
     shapes_.push_back({shape.rect, shape.layer, net, ShapeKind::Added, addition.id});
     removed_.push_back(false);
     added_shapes_[addition.id].push_back(id);
+    forget_windows(shape.layer, shape.rect);
     index_->layers[shape.layer].insert(TreeValue(tree_box(shape.rect), id));
   }
 }
@@ -113,6 +183,7 @@ void Occupancy::remove(int addition_id) {
     if (removed_[id]) continue;
     index_->layers[shapes_[id].layer].remove(TreeValue(tree_box(shapes_[id].box), id));
     removed_[id] = true;
+    forget_windows(shapes_[id].layer, shapes_[id].box);
   }
   added_shapes_.erase(it);
 }
@@ -125,6 +196,30 @@ std::vector<int> Occupancy::query(int layer, const Rect& box) const {
   result.reserve(hits.size());
   for (const auto& hit : hits) result.push_back(hit.second);
   return result;
+}
+
+std::int64_t Occupancy::covered_area(int layer, const Rect& window) const {
+  for (const WindowArea& known : window_areas_) {
+    if (known.layer == layer && known.window == window) return known.area;
+  }
+  std::vector<Rect> metal;
+  for (int id : query(layer, window)) {
+    const ShapeInfo& shape = shapes_[id];
+    if (shape.kind == ShapeKind::Obstruction || shape.kind == ShapeKind::Blockage) continue;
+    Rect clipped = shape.box.intersection(window);
+    if (!clipped.empty()) metal.push_back(clipped);
+  }
+  std::int64_t area = union_area(metal);
+  window_areas_.push_back({layer, window, area});
+  return area;
+}
+
+void Occupancy::forget_windows(int layer, const Rect& box) {
+  window_areas_.erase(std::remove_if(window_areas_.begin(), window_areas_.end(),
+                                     [&](const WindowArea& known) {
+                                       return known.layer == layer && known.window.touches(box);
+                                     }),
+                      window_areas_.end());
 }
 
 std::size_t Occupancy::live_count(int layer) const {

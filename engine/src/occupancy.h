@@ -50,13 +50,28 @@ class Occupancy {
   // True when nothing but shapes of the given net overlaps the box on the layer
   bool free_for(int layer, const Rect& box, int net) const;
 
+  // Area of metal on a layer inside a density window, obstructions and blockages left out.
+  // It is kept until an addition that touches the window comes or goes.
+  std::int64_t covered_area(int layer, const Rect& window) const;
+
  private:
   struct Index;
   std::vector<ShapeInfo> shapes_;
   std::vector<bool> removed_;
   std::unordered_map<int, std::vector<int>> added_shapes_;
   std::unique_ptr<Index> index_;
+
+  struct WindowArea {
+    int layer;
+    Rect window;
+    std::int64_t area;
+  };
+  mutable std::vector<WindowArea> window_areas_;
+  void forget_windows(int layer, const Rect& box);
 };
+
+// Area covered by a set of boxes
+std::int64_t union_area(const std::vector<Rect>& rects);
 
 enum class KeepoutReason { MacroObstruction, PinCorridor, RoutingBlockage, DontTouchTrack, GivenBox };
 

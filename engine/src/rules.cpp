@@ -14,73 +14,6 @@ namespace pdnaug {
 
 namespace {
 
-// Area covered by a set of boxes, by a sweep over x with a segment tree over y
-class CoverageTree {
- public:
-  explicit CoverageTree(std::vector<Coord> ys) : ys_(std::move(ys)) {
-    std::size_t leaves = ys_.size() > 1 ? ys_.size() - 1 : 1;
-    count_.assign(4 * leaves, 0);
-    covered_.assign(4 * leaves, 0);
-  }
-  void update(Coord lo, Coord hi, int delta) {
-    std::size_t first = std::lower_bound(ys_.begin(), ys_.end(), lo) - ys_.begin();
-    std::size_t last = std::lower_bound(ys_.begin(), ys_.end(), hi) - ys_.begin();
-    if (first < last) update(1, 0, ys_.size() - 1, first, last, delta);
-  }
-  Coord covered() const { return covered_[1]; }
-
- private:
-  void update(std::size_t node, std::size_t lo, std::size_t hi, std::size_t first, std::size_t last, int delta) {
-    if (last <= lo || hi <= first) return;
-    if (first <= lo && hi <= last) {
-      count_[node] += delta;
-    } else {
-      std::size_t mid = (lo + hi) / 2;
-      update(2 * node, lo, mid, first, last, delta);
-      update(2 * node + 1, mid, hi, first, last, delta);
-    }
-    if (count_[node] > 0) covered_[node] = ys_[hi] - ys_[lo];
-    else if (hi - lo == 1) covered_[node] = 0;
-    else covered_[node] = covered_[2 * node] + covered_[2 * node + 1];
-  }
-
-  std::vector<Coord> ys_;
-  std::vector<int> count_;
-  std::vector<Coord> covered_;
-};
-
-std::int64_t union_area(const std::vector<Rect>& rects) {
-  struct Event {
-    Coord x;
-    int delta;
-    Coord ylo;
-    Coord yhi;
-  };
-  std::vector<Event> events;
-  std::vector<Coord> ys;
-  for (const Rect& rect : rects) {
-    if (rect.empty()) continue;
-    events.push_back({rect.xlo, 1, rect.ylo, rect.yhi});
-    events.push_back({rect.xhi, -1, rect.ylo, rect.yhi});
-    ys.push_back(rect.ylo);
-    ys.push_back(rect.yhi);
-  }
-  if (events.empty()) return 0;
-  std::sort(ys.begin(), ys.end());
-  ys.erase(std::unique(ys.begin(), ys.end()), ys.end());
-  std::sort(events.begin(), events.end(), [](const Event& a, const Event& b) { return a.x < b.x; });
-
-  CoverageTree tree(ys);
-  std::int64_t area = 0;
-  Coord previous = events.front().x;
-  for (const Event& event : events) {
-    area += tree.covered() * (event.x - previous);
-    tree.update(event.ylo, event.yhi, event.delta);
-    previous = event.x;
-  }
-  return area;
-}
-
 // Remove the cutter from every piece
 void subtract(std::vector<Rect>& pieces, const Rect& cutter) {
   std::vector<Rect> result;
@@ -106,12 +39,12 @@ void subtract(std::vector<Rect>& pieces, const Rect& cutter) {
 
 bool covered_by(const Rect& target, const std::vector<Rect>& cover) {
   if (target.empty()) return false;
-  std::vector<Rect> pieces{target};
+  std::vector<Rect> clipped;
   for (const Rect& rect : cover) {
-    subtract(pieces, rect);
-    if (pieces.empty()) return true;
+    Rect part = rect.intersection(target);
+    if (!part.empty()) clipped.push_back(part);
   }
-  return pieces.empty();
+  return union_area(clipped) == target.area();
 }
 
 // Region between two boxes that do not touch
@@ -303,6 +236,8 @@ Coord Checker::merged_width(int net, int layer_index, const Rect& box, const Rec
 
     std::vector<Coord> starts{low, high - side};
     for (const Rect& rect : metal) starts.push_back(facing_y ? rect.xlo : rect.ylo);
+    std::sort(starts.begin(), starts.end());
+    starts.erase(std::unique(starts.begin(), starts.end()), starts.end());
     bool fits = false;
     for (Coord start : starts) {
       if (start >= high || start + side <= low) continue;
@@ -316,7 +251,16 @@ Coord Checker::merged_width(int net, int layer_index, const Rect& box, const Rec
         square = other_left ? Rect{box.xlo, start, box.xlo + side, start + side}
                             : Rect{box.xhi - side, start, box.xhi, start + side};
       }
-      if (covered_by(square, metal)) {
+      // Clip first, as a square that the clipped areas cannot fill needs no exact test
+      std::vector<Rect> local;
+      std::int64_t sum = 0;
+      for (const Rect& rect : metal) {
+        Rect clipped = rect.intersection(square);
+        if (clipped.empty()) continue;
+        local.push_back(clipped);
+        sum += clipped.area();
+      }
+      if (sum >= square.area() && covered_by(square, local)) {
         fits = true;
         break;
       }
@@ -634,25 +578,26 @@ RuleResult Checker::density(int layer_index) const {
       if (window.empty()) continue;
       std::int64_t limit = static_cast<std::int64_t>(std::floor(window.area() * layer.max_density / 100.0));
 
-      // Sum first, and take the exact union only when the sum is over the limit
-      std::vector<Rect> metal;
-      std::int64_t sum = 0;
-      for (int id : occupancy_.query(layer_index, window)) {
-        const ShapeInfo& shape = occupancy_.shape(id);
-        if (shape.kind == ShapeKind::Obstruction || shape.kind == ShapeKind::Blockage) continue;
-        Rect clipped = shape.box.intersection(window);
-        if (clipped.empty()) continue;
-        metal.push_back(clipped);
-        sum += clipped.area();
-      }
+      // Add to the window's cached area only what the candidate covers that was empty
+      Rect reach;
+      std::vector<Rect> pieces;
       for (const Rect& rect : added) {
         Rect clipped = rect.intersection(window);
         if (clipped.empty()) continue;
-        metal.push_back(clipped);
-        sum += clipped.area();
+        reach = pieces.empty() ? clipped : reach.united(clipped);
+        pieces.push_back(clipped);
       }
-      if (sum <= limit) continue;
-      std::int64_t covered = union_area(metal);
+      if (pieces.empty()) continue;
+      std::vector<Rect> existing;
+      for (int id : occupancy_.query(layer_index, reach)) {
+        const ShapeInfo& shape = occupancy_.shape(id);
+        if (shape.kind == ShapeKind::Obstruction || shape.kind == ShapeKind::Blockage) continue;
+        Rect clipped = shape.box.intersection(reach);
+        if (!clipped.empty()) existing.push_back(clipped);
+      }
+      std::int64_t before = union_area(existing);
+      existing.insert(existing.end(), pieces.begin(), pieces.end());
+      std::int64_t covered = occupancy_.covered_area(layer_index, window) + union_area(existing) - before;
       if (covered > limit) {
         char text[64];
         std::snprintf(text, sizeof text, "%.1f%% over %.1f%%", 100.0 * covered / window.area(), layer.max_density);
