@@ -4,14 +4,14 @@
 set root [file dirname [file dirname [file dirname [file normalize [info script]]]]]
 cd $root
 
-# Source sets, their language and the check that must catch a fault in them
+# Name the source sets and their checks
 set source_sets {
     engine {globs {engine/src/*.cpp} language cpp check ctest}
     tcl {globs {scripts/*.tcl tcl/*.tcl} language tcl check tcl}
     sdc {globs {blocks/linkctl/flow/*.sdc} language sdc check early}
 }
 
-# Operators and the languages that they apply to
+# List the operators and their languages
 set operators {
     negate_comparison {cpp tcl}
     swap_boundary {cpp tcl}
@@ -39,7 +39,7 @@ proc normalize {line} {
 }
 
 # Hide string literals and trailing comments, keeping the length, so that operators
-# only see code
+# see only code
 proc mask {text language} {
     set result ""
     set quote ""
@@ -136,7 +136,7 @@ proc first_word {text} {
     return [lindex [split $text " "] 0]
 }
 
-# Operators, each returning every faulty version of a line that it can make
+# Make every faulty version of a line that an operator allows
 
 proc op_negate_comparison {language text masked previous} {
     set map {== != != == <= > >= < < >= > <= eq ne ne eq}
@@ -214,8 +214,8 @@ proc op_and_or {language text masked previous} {
     return [replace_sites $text $masked { (&&|\|\|) } {&& || || &&}]
 }
 
-# Constraint operators move each figure toward the easier side, because a tighter
-# constraint fails loudly in the flow's own timing
+# Move each constraint toward the easier side, because a tighter one fails loudly in the
+# flow's own timing
 
 proc op_scale_period {language text masked previous} {
     set result {}

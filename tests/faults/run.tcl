@@ -40,7 +40,7 @@ if {![string is integer -strict $jobs] || $jobs < 1} usage
 proc run_logged {folder log seconds args} {
     set here [pwd]
     cd $folder
-    set failed [catch {exec timeout $seconds {*}$args >& $log} message details]
+    set failed [catch {exec timeout -k 10 $seconds {*}$args >& $log} message details]
     cd $here
     if {!$failed} { return 0 }
     set code [dict get $details -errorcode]
@@ -97,8 +97,9 @@ if {!$seen_header} {
     exit 1
 }
 
-# Copy the project's files into the tree, rewriting only those that differ, so that
-# the engine's build there stays incremental from one run to the next
+# Copy the project into the tree
+# Only files that differ are rewritten, so that the engine's build there stays incremental.
+# Files that git would add are copied too, so that work not yet committed is judged as it is.
 say "== copying the project into $tree"
 file mkdir $tree $logs
 set listing [exec git -C $root ls-files -z --cached --others --exclude-standard]
@@ -120,8 +121,8 @@ foreach target [split [exec find $tree -path $tree/build -prune -o -type f -prin
 }
 say "   [dict size $wanted] files"
 
-# Engine unit and end-to-end tests, rebuilt in the copy's own build folder
-proc check_ctest {tag} {
+# Rebuild and test the engine in the copy's own build folder
+proc check_ctest {tag limit} {
     global tree build jobs logs
     set engine $build/engine
     if {![file exists $engine/CMakeCache.txt] &&
@@ -131,7 +132,10 @@ proc check_ctest {tag} {
     if {[run_logged $tree $logs/$tag.build.log 1800 cmake --build $engine -j $jobs]} {
         return [dict create status nobuild detail "engine does not build, see $logs/$tag.build.log"]
     }
-    run_logged $engine $logs/$tag.ctest.log 1800 ctest -j $jobs --timeout 600
+    set start [clock seconds]
+    if {[run_logged $engine $logs/$tag.ctest.log $limit ctest -j $jobs --timeout 600] == 124} {
+        return [dict create status timeout detail "ctest ran past $limit s"]
+    }
     set results {}
     foreach line [split [read_file $logs/$tag.ctest.log] \n] {
         if {[regexp {^\s*[0-9]+/[0-9]+ Test +#[0-9]+: (\S+) } $line -> name]} {
@@ -141,14 +145,17 @@ proc check_ctest {tag} {
     if {![dict size $results]} {
         return [dict create status norun detail "ctest ran no test, see $logs/$tag.ctest.log"]
     }
-    return [dict create status ok results $results]
+    return [dict create status ok results $results seconds [expr {[clock seconds] - $start}]]
 }
 
-# Tests of the Tcl layer and the judging scripts
-proc check_tcl {tag} {
+# Test the Tcl layer and the judging scripts
+proc check_tcl {tag limit} {
     global tree build logs
     file delete -force $build/tcl/$tag
-    run_logged $tree $logs/$tag.tcl.log 900 env BUILD=$build/tcl/$tag bash tests/tcl/run.sh
+    set start [clock seconds]
+    if {[run_logged $tree $logs/$tag.tcl.log $limit env BUILD=$build/tcl/$tag bash tests/tcl/run.sh] == 124} {
+        return [dict create status timeout detail "tests/tcl/run.sh ran past $limit s"]
+    }
     set results {}
     foreach line [split [read_file $logs/$tag.tcl.log] \n] {
         if {[regexp {^(PASS|FAIL) (\S+): } $line -> verdict name]} {
@@ -158,12 +165,12 @@ proc check_tcl {tag} {
     if {![dict size $results]} {
         return [dict create status norun detail "tests/tcl/run.sh ran no test, see $logs/$tag.tcl.log"]
     }
-    return [dict create status ok results $results]
+    return [dict create status ok results $results seconds [expr {[clock seconds] - $start}]]
 }
 
-# Early sign-off of the constraints on the reduced block's placed database, or its
-# synthesized netlist before placement
-proc check_early {tag} {
+# Judge the constraints by early sign-off of the reduced block
+# The placed database is taken when there is one, else the synthesized netlist.
+proc check_early {tag limit} {
     global tree block logs options
     set input ""
     foreach name {3_place.odb 1_2_yosys.v} {
@@ -177,7 +184,10 @@ proc check_early {tag} {
         return [dict create status norun detail "no placed database or synthesized netlist under $block/results"]
     }
     file delete -force $tree/build/signoff
-    run_logged $tree $logs/$tag.early.log 900 signoff run [dict get $options -signoff] --early $input
+    set start [clock seconds]
+    if {[run_logged $tree $logs/$tag.early.log $limit signoff run [dict get $options -signoff] --early $input] == 124} {
+        return [dict create status timeout detail "signoff ran past $limit s"]
+    }
     set reports [glob -nocomplain $tree/build/signoff/*.early/report.json]
     if {[llength $reports] != 1} {
         return [dict create status norun detail "signoff wrote no report, see $logs/$tag.early.log"]
@@ -203,7 +213,7 @@ proc check_early {tag} {
         return [dict create status norun detail "signoff judged nothing, see $logs/$tag.early.log"]
     }
     say "   [file tail $input], verdict [dict get $report verdict]"
-    return [dict create status ok results $results]
+    return [dict create status ok results $results seconds [expr {[clock seconds] - $start}]]
 }
 
 # Find the row's line in the copy, exactly once
@@ -220,7 +230,7 @@ proc locate {row} {
     return [list $path $lines [lindex $found 0]]
 }
 
-# Run the baseline of each check and every fault of it
+# Run each check on the unchanged copy, then on every fault of it
 set passed 0
 set failed 0
 set active 0
@@ -239,7 +249,7 @@ foreach check {tcl early ctest} {
 
     say "== $check: baseline on the unchanged copy"
     set start [clock seconds]
-    if {[catch {check_$check baseline_$check} baseline]} {
+    if {[catch {check_$check baseline_$check 1800} baseline]} {
         set baseline [dict create status norun detail "the check stopped: $baseline"]
     }
     if {[dict get $baseline status] ne "ok"} {
@@ -251,6 +261,10 @@ foreach check {tcl early ctest} {
         continue
     }
     set failing [dict keys [dict filter [dict get $baseline results] value fail]]
+
+    # Stop a faulty run at three times the baseline's time, because a fault can make a test
+    # hang until its own time-out of several minutes. Such a run fails the check.
+    set limit [expr {max(120, 3 * [dict get $baseline seconds])}]
     say "   [dict size [dict get $baseline results]] items, [llength $failing] failing before any fault, [expr {[clock seconds] - $start}] s"
 
     foreach row $planted {
@@ -277,12 +291,15 @@ foreach check {tcl early ctest} {
         # Plant the fault, run the check and restore the file whatever happens
         set start [clock seconds]
         write_file $path [join $faulty \n]
-        set planted_failed [catch {check_$check $id} outcome]
+        set planted_failed [catch {check_$check $id $limit} outcome]
         write_file $path $original
         set seconds [expr {[clock seconds] - $start}]
         if {$planted_failed} {
             say "$label: ERROR, the check stopped: $outcome"
             incr failed
+        } elseif {[dict get $outcome status] eq "timeout"} {
+            say "$label: CAUGHT by a time-out, [dict get $outcome detail] ($seconds s)"
+            incr passed
         } elseif {[dict get $outcome status] eq "nobuild"} {
             say "$label: NOBUILD, [dict get $outcome detail]"
             incr failed
