@@ -679,20 +679,25 @@ RuleResult check_addition(Session& session, const Addition& addition, const Chan
 std::vector<RuleViolation> check_change_rules(Session& session, const ChangeSet& changes) {
   // Check each addition against the design and every other addition of this set
   Occupancy& occupancy = session.occupancy();
-  for (const auto& addition : session.changes.additions) occupancy.remove(addition.id);
-  for (const auto& addition : changes.additions) occupancy.add(addition, changes, session.design);
-
   std::vector<RuleViolation> violations;
-  for (const auto& addition : changes.additions) {
-    occupancy.remove(addition.id);
-    RuleResult result = check_addition(session, addition, changes);
-    occupancy.add(addition, changes, session.design);
-    if (!result.legal()) violations.push_back({addition.id, result});
-  }
+  try {
+    for (const auto& addition : session.changes.additions) occupancy.remove(addition.id);
+    for (const auto& addition : changes.additions) occupancy.add(addition, changes, session.design);
+    for (const auto& addition : changes.additions) {
+      occupancy.remove(addition.id);
+      RuleResult result = check_addition(session, addition, changes);
+      occupancy.add(addition, changes, session.design);
+      if (!result.legal()) violations.push_back({addition.id, result});
+    }
 
-  // Put the session's own additions back
-  for (const auto& addition : changes.additions) occupancy.remove(addition.id);
-  for (const auto& addition : session.changes.additions) occupancy.add(addition, session.changes, session.design);
+    // Put the session's own additions back
+    for (const auto& addition : changes.additions) occupancy.remove(addition.id);
+    for (const auto& addition : session.changes.additions) occupancy.add(addition, session.changes, session.design);
+  } catch (...) {
+    // Rebuild from the session on next use rather than leave a half-swapped index
+    session.invalidate_occupancy();
+    throw;
+  }
   return violations;
 }
 
