@@ -19,3 +19,11 @@ foreach(source IN LISTS other_tests)
   add_test(NAME unit_${name} COMMAND unit_${name})
   set_tests_properties(unit_${name} PROPERTIES LABELS unit TIMEOUT 300)
 endforeach()
+
+# The shell itself
+add_test(NAME unit_shell_version COMMAND pdnaug -version)
+set_tests_properties(unit_shell_version PROPERTIES LABELS unit PASS_REGULAR_EXPRESSION "^pdnaug [0-9.]+")
+add_test(NAME unit_shell_exit
+  COMMAND ${CMAKE_COMMAND} -DPDNAUG=$<TARGET_FILE:pdnaug>
+    -DSCRIPT=${PROJECT_SOURCE_DIR}/tests/cases/engine_db/fails.tcl -P ${CMAKE_CURRENT_SOURCE_DIR}/shell_exit.cmake)
+set_tests_properties(unit_shell_exit PROPERTIES LABELS unit TIMEOUT 60)
