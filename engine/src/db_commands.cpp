@@ -478,6 +478,18 @@ void read_changes_command(Tcl_Interp*, Session& session, int objc, Tcl_Obj* cons
     return;
   }
 
+  // A via of the list must match one of the same name already in the set
+  for (const ViaDef& via : loaded.vias) {
+    int known = session.changes.find_via(via.name);
+    if (known < 0) continue;
+    const auto& shapes = session.changes.vias[known].shapes;
+    bool same = shapes.size() == via.shapes.size();
+    for (std::size_t i = 0; same && i < shapes.size(); ++i) {
+      same = shapes[i].layer == via.shapes[i].layer && shapes[i].rect == via.shapes[i].rect;
+    }
+    if (!same) throw CommandError("read_changes: via " + via.name + " differs from the one of that name in the change set");
+  }
+
   // Offer the old additions to the planner, keeping their numbers where they are free
   ChangeSet updated = session.changes;
   auto taken = [&](int id) {

@@ -166,6 +166,18 @@ void broken_lists() {
   check(starts_with(result, "ERROR"), "check_changes of a broken list fails");
   check(shell.eval("list_additions") == before && shell.session.changes.preferred.empty(),
         "the change set is as it was");
+
+  // A list whose generated via differs from the one of that name in the set
+  std::string path = "conflicting_via.list";
+  shell.eval("write_changes " + path);
+  Shell other;
+  if (!other.load()) return;
+  other.session.changes = sample(other.session);
+  other.session.changes.vias.back().shapes.back().rect.xhi += 5;
+  result = other.eval("read_changes " + path + " -release");
+  check(result.find("via pdnaug_Via4_2x2 differs") != std::string::npos && other.session.changes.preferred.empty(),
+        "a via that differs from the set's own is refused: " + result);
+  std::remove(path.c_str());
 }
 
 }  // namespace
