@@ -1,4 +1,4 @@
-// Unit test helpers
+// Unit test support
 #pragma once
 
 #include <tcl.h>
