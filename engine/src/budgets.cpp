@@ -11,7 +11,9 @@ namespace {
 
 bool number_field(const Table& table, std::size_t row, const char* name, double& value, std::string& error) {
   const std::string& text = table.rows[row][table.column(name)];
-  if (parse_number(text, value)) return true;
+  // Slacks and margins are infinite where no path or limit applies
+  bool unbounded = std::string(name) != "drive_kohm";
+  if (parse_number(text, value, unbounded)) return true;
   error = table.where(row) + ": " + name + " '" + text + "' is not a number";
   return false;
 }

@@ -114,11 +114,11 @@ struct Stripe {
   Coord width = 0;
 };
 
-// Long straight special wires of a net on a layer, across its preferred direction
+// Long straight special wires of a net on a layer, across its preferred direction; rings left out
 std::vector<Stripe> stripes(const Net& net, int layer, bool vertical) {
   std::vector<Stripe> result;
   for (const Wire& wire : net.special_wires) {
-    if (wire.layer != layer) continue;
+    if (wire.layer != layer || wire.shape == WireShape::Ring) continue;
     if (vertical && wire.box.height() > 4 * wire.box.width()) {
       result.push_back({wire.box, wire.box.center().x, wire.box.width()});
     } else if (!vertical && wire.box.width() > 4 * wire.box.height()) {
@@ -162,11 +162,13 @@ struct Builder {
     }
   }
 
-  // Metal1 to the layer below `up_to`, stacked at a point, pads inside the given box
-  bool stack(const Rect& pad, int up_to, std::vector<AddedVia>& vias, double& ohms) {
+  // Metal1 to the layer below `up_to`, stacked at a point, pads inside the given box. A landing
+  // pad smaller than the layer's minimum area is stretched along the layer's direction.
+  bool stack(const Rect& pad, int up_to, std::vector<AddedVia>& vias, std::vector<AddedWire>& pads, double& ohms) {
     vias.clear();
+    pads.clear();
     ohms = 0.0;
-    Point at = pad.center();
+    Point at{snap(tech, pad.center().x), snap(tech, pad.center().y)};
     for (std::size_t i = 0; i + 1 < roles.routing.size() && roles.routing[i] < up_to; ++i) {
       int cut = tech.cut_between(roles.routing[i], roles.routing[i + 1]);
       if (cut < 0) return false;
@@ -174,8 +176,63 @@ struct Builder {
       if (via.cut_count < 1) return false;
       ohms += via_ohms(tech, via);
       vias.push_back({via_index(via), at});
+
+      int landing = roles.routing[i + 1];
+      if (landing == up_to) continue;
+      const Layer& layer = tech.layers[landing];
+      Rect box = via.layer_box(landing).moved(at.x, at.y);
+      double area = static_cast<double>(box.width()) * static_cast<double>(box.height());
+      if (layer.min_area <= 0 || area >= static_cast<double>(layer.min_area)) continue;
+      bool vertical = layer.direction == Direction::Vertical;
+      Coord across = vertical ? box.width() : box.height();
+      Coord along = snap(tech, static_cast<Coord>(std::ceil(static_cast<double>(layer.min_area) / across)) +
+                                   2 * std::max<Coord>(1, tech.manufacturing_grid));
+      AddedWire wire;
+      wire.layer = landing;
+      wire.width = across;
+      wire.from = vertical ? Point{at.x, at.y - along / 2} : Point{at.x - along / 2, at.y};
+      wire.to = vertical ? Point{at.x, at.y + along / 2} : Point{at.x + along / 2, at.y};
+      wire.shape = WireShape::Stripe;
+      pads.push_back(wire);
     }
     return !vias.empty();
+  }
+
+  // First legal stack from the rail up to `up_to` with its pads between left and right,
+  // tried from the middle outwards in steps of the second layer's pitch
+  bool find_stack(const Net& net, Coord left, Coord right, const Stripe& rail, int up_to, const AddedWire& landing,
+                  std::vector<AddedVia>& vias, std::vector<AddedWire>& pads, double& ohms, std::string& reason) {
+    Coord pitch = std::max<Coord>(tech.layers[roles.routing[1]].pitch, 2);
+    Coord step = pitch;
+    Coord middle = (left + right) / 2;
+    std::vector<Coord> widths{right - left, pitch};
+    reason = "blocked stack layer";
+    for (Coord width : widths) {
+      for (Coord offset = 0; offset <= (right - left) / 2; offset += step) {
+        for (Coord x : {middle - offset, middle + offset}) {
+          Coord lo = snap(tech, std::max(left, x - width / 2));
+          Coord hi = snap(tech, std::min(right, lo + width));
+          if (hi - lo < width / 2) continue;
+          Rect pad{lo, rail.box.ylo, hi, rail.box.yhi};
+          Addition trial;
+          trial.kind = "via_stack";
+          trial.net = net.name;
+          if (!stack(pad, up_to, trial.vias, trial.wires, ohms)) continue;
+          pads = trial.wires;
+
+          // Check with the strap the stack lands on, as its top pad merges with it
+          trial.wires.push_back(landing);
+          int layer = -1;
+          if (legal(trial, true, reason, layer)) {
+            vias = trial.vias;
+            return true;
+          }
+          if (offset == 0) break;
+        }
+      }
+      if (width == right - left && right - left <= pitch) break;
+    }
+    return false;
   }
 
   void crossing_upgrades(int solution, const Net& net, int net_index, const NodeFinder& finder) {
@@ -236,14 +293,30 @@ struct Builder {
     std::vector<Stripe> rows = stripes(net, roles.top, false);
     std::vector<Stripe> rails = stripes(net, roles.rail, false);
     int cut = tech.cut_between(roles.upper, roles.top);
-    if (columns.size() < 2 || rows.size() < 2 || cut < 0) return;
+    if (columns.empty() || rows.size() < 2 || cut < 0) return;
     Coord width = columns.front().width;
 
-    for (std::size_t c = 0; c + 1 < columns.size(); ++c) {
-      Coord gap = columns[c + 1].centre - columns[c].centre;
-      if (gap < 4 * width) continue;
-      Coord x = snap(tech, columns[c].centre + gap / 2);
+    // Every supply net's columns share the gaps; each net takes its own fraction of every gap
+    std::vector<int> supplies = session.design.supply_nets();
+    std::vector<Coord> all_columns;
+    int share = 0;
+    for (std::size_t i = 0; i < supplies.size(); ++i) {
+      if (supplies[i] == net_index) share = static_cast<int>(i);
+      for (const Stripe& stripe : stripes(session.design.nets[supplies[i]], roles.upper, true))
+        all_columns.push_back(stripe.centre);
+    }
+    std::sort(all_columns.begin(), all_columns.end());
+    std::vector<Coord> places;
+    for (std::size_t c = 0; c + 1 < all_columns.size(); ++c) {
+      Coord gap = all_columns[c + 1] - all_columns[c];
+      Coord x = snap(tech, all_columns[c] + gap * (share + 1) / static_cast<Coord>(supplies.size() + 1));
+      if (x - all_columns[c] >= 2 * width && all_columns[c + 1] - x >= 2 * width) places.push_back(x);
+    }
 
+    // Shifted copies of each place compete for its site, so that stacks can dodge pin vias
+    const Coord shift = 2 * width;
+    for (Coord base : places) {
+     for (Coord x : {base, base - shift, base + shift}) {
       for (std::size_t r = 0; r + 1 < rows.size(); ++r) {
         const Stripe& low = rows[r];
         const Stripe& high = rows[r + 1];
@@ -259,7 +332,7 @@ struct Builder {
         candidate.addition.net = net.name;
         candidate.layer = roles.upper;
         candidate.box = span;
-        candidate.site = "tile " + std::to_string(x) + " " + std::to_string(low.centre);
+        candidate.site = "tile " + std::to_string(base) + " " + std::to_string(low.centre);
         AddedWire wire;
         wire.layer = roles.upper;
         wire.width = width;
@@ -293,21 +366,16 @@ struct Builder {
             continue;
           bool stacked = false;
           std::string stack_reason = "blocked stack layer";
-          for (Coord pad_width : {width, width / 2, width / 4}) {
-            Rect pad{x - pad_width / 2, rail.box.ylo, x + pad_width / 2, rail.box.yhi};
-            Addition trial;
-            trial.kind = "via_stack";
-            trial.net = net.name;
-            double ohms = 0.0;
-            if (!stack(pad, roles.upper, trial.vias, ohms)) break;
-            int stack_layer = -1;
-            if (!legal(trial, true, stack_reason, stack_layer)) continue;
-            int node = finder.nearest(roles.rail, Point{x, rail.centre}, minimum_node_pitch(tech, roles.rail));
-            if (node < 0) break;
-            candidate.addition.vias.insert(candidate.addition.vias.end(), trial.vias.begin(), trial.vias.end());
+          std::vector<AddedVia> vias;
+          std::vector<AddedWire> pads;
+          double ohms = 0.0;
+          int node = finder.nearest(roles.rail, Point{x, rail.centre}, minimum_node_pitch(tech, roles.rail));
+          if (node >= 0 &&
+              find_stack(net, x - width / 2, x + width / 2, rail, roles.upper, wire, vias, pads, ohms, stack_reason)) {
+            candidate.addition.vias.insert(candidate.addition.vias.end(), vias.begin(), vias.end());
+            candidate.addition.wires.insert(candidate.addition.wires.end(), pads.begin(), pads.end());
             candidate.ties.push_back({-1, node, 1.0 / ohms});
             stacked = true;
-            break;
           }
           if (!stacked)
             reject("via_stack", roles.rail, Rect{x - width / 2, rail.box.ylo, x + width / 2, rail.box.yhi}, stack_reason);
@@ -315,6 +383,7 @@ struct Builder {
         couple(candidate, net_index);
         candidates.push_back(std::move(candidate));
       }
+     }
     }
   }
 
@@ -336,7 +405,7 @@ struct Builder {
         if (!near.near(span)) continue;
 
         Candidate candidate;
-        candidate.kind = "signal_strap";
+        candidate.kind = "signal-layer_strap";
         candidate.net = net.name;
         candidate.solution = solution;
         candidate.addition.kind = candidate.kind;
@@ -368,25 +437,22 @@ struct Builder {
           continue;
         }
 
-        // Stacks at the quarter points
-        Coord pad_width = 5 * tech.layers[layer].pitch;
+        // Stacks near the quarter points
+        Coord reach = 5 * tech.layers[roles.routing[1]].pitch;
         for (int quarter = 1; quarter <= 3; ++quarter) {
           Coord x = snap(tech, x1 + (x2 - x1) * quarter / 4);
-          Rect pad{x - pad_width / 2, rail.box.ylo, x + pad_width / 2, rail.box.yhi};
-          Addition trial;
-          trial.kind = "via_stack";
-          trial.net = net.name;
+          std::vector<AddedVia> vias;
+          std::vector<AddedWire> pads;
           double ohms = 0.0;
-          if (!stack(pad, layer, trial.vias, ohms)) continue;
-          int stack_layer = -1;
-          std::string stack_reason;
-          if (!legal(trial, true, stack_reason, stack_layer)) {
-            reject("via_stack", roles.rail, pad, stack_reason);
-            continue;
-          }
+          std::string stack_reason = "blocked stack layer";
           int node = finder.nearest(roles.rail, Point{x, rail.centre}, minimum_node_pitch(tech, roles.rail));
           if (node < 0) continue;
-          candidate.addition.vias.insert(candidate.addition.vias.end(), trial.vias.begin(), trial.vias.end());
+          if (!find_stack(net, x - reach, x + reach, rail, layer, wire, vias, pads, ohms, stack_reason)) {
+            reject("via_stack", roles.rail, Rect{x - reach, rail.box.ylo, x + reach, rail.box.yhi}, stack_reason);
+            continue;
+          }
+          candidate.addition.vias.insert(candidate.addition.vias.end(), vias.begin(), vias.end());
+          candidate.addition.wires.insert(candidate.addition.wires.end(), pads.begin(), pads.end());
           candidate.ties.push_back({-1, node, 1.0 / ohms});
         }
         couple(candidate, net_index);
@@ -521,6 +587,125 @@ NetCapacitance neighbour_capacitance(Session& session, const CouplingTable& tabl
     }
   }
   return result;
+}
+
+void relief_candidates(Session& session, const GridAnalysis& analysis, const std::vector<const ElementCurrent*>& over,
+                       std::vector<Candidate>& candidates, std::vector<CandidateRejection>& rejected,
+                       std::map<std::string, std::string>& refused) {
+  const Tech& tech = session.tech;
+  Occupancy& occupancy = session.occupancy();
+  const Coord grid = std::max<Coord>(1, tech.manufacturing_grid);
+
+  // True when the box lands on metal of the net already there
+  auto lands = [&](int layer, const Rect& box, int net) {
+    for (int id : occupancy.query(layer, box)) {
+      const ShapeInfo& shape = occupancy.shape(id);
+      if (shape.net == net && shape.box.overlaps(box)) return true;
+    }
+    return false;
+  };
+
+  for (const ElementCurrent* current : over) {
+    const NetSolution& solution = analysis.nets[current->net];
+    const GridElement& element = solution.grid.elements[current->element];
+    const Resistor& resistor = solution.grid.network.resistors[current->element];
+    const Net& net = session.design.nets[solution.grid.net];
+    std::vector<std::string> reasons;
+    bool offered = false;
+
+    auto try_addition = [&](Candidate candidate, double siemens) {
+      std::string reason;
+      RuleResult result = check_addition(session, candidate.addition, session.changes);
+      if (!result.legal()) {
+        reason = rejection_reason(result.rule, false);
+        reasons.push_back(reason);
+        rejected.push_back({candidate.kind, candidate.layer, candidate.box, reason});
+        return;
+      }
+      candidate.ties.push_back({resistor.a, resistor.b, siemens});
+      for (const LayerRect& shape : session.changes.shapes(candidate.addition)) {
+        if (shape.layer < 0 || !tech.layers[shape.layer].is_routing()) continue;
+        for (const auto& [name, ff] :
+             neighbour_capacitance(session, session.plan->coupling, solution.grid.net, shape.layer, shape.rect))
+          candidate.neighbours[name] += ff;
+      }
+      candidates.push_back(std::move(candidate));
+      offered = true;
+    };
+
+    Candidate base;
+    base.kind = "relief";
+    base.net = net.name;
+    base.solution = current->net;
+    base.addition.kind = "relief";
+    base.addition.net = net.name;
+    base.layer = element.layer;
+    base.site = "relief " + element.name;
+
+    if (element.kind == ElementKind::Via) {
+      // More cuts beside the array, landing on the same metal above and below
+      int bottom = tech.routing_below(element.layer);
+      int top = tech.routing_above(element.layer);
+      Point centre = element.box.center();
+      for (auto [rows, cols] : {std::pair<int, int>{2, 2}, {1, 2}, {2, 1}, {1, 1}}) {
+        ViaDef via = make_via_array(tech, element.layer, rows, cols);
+        if (via.cut_count < 1) continue;
+        Rect span = via.layer_box(element.layer);
+        Coord gap = tech.layers[element.layer].cut_spacing + grid;
+        Coord dx = ((element.box.width() + span.width()) / 2 + gap + grid - 1) / grid * grid;
+        Coord dy = ((element.box.height() + span.height()) / 2 + gap + grid - 1) / grid * grid;
+        for (Point offset : {Point{dx, 0}, Point{-dx, 0}, Point{0, dy}, Point{0, -dy}}) {
+          Point at{(centre.x + offset.x) / grid * grid, (centre.y + offset.y) / grid * grid};
+          Rect low = via.layer_box(bottom).moved(at.x, at.y);
+          Rect high = via.layer_box(top).moved(at.x, at.y);
+          if (!lands(bottom, low, solution.grid.net) || !lands(top, high, solution.grid.net)) {
+            reasons.push_back("no candidate");
+            continue;
+          }
+          Candidate candidate = base;
+          candidate.addition.vias.push_back({session.changes.add_via(via), at});
+          candidate.box = low.united(high);
+          try_addition(candidate, via.cut_count / tech.layers[element.layer].resistance);
+        }
+        if (offered) break;
+      }
+    } else if (element.kind == ElementKind::Wire) {
+      // A piece of the same width abutting the wire on either side
+      const Layer& layer = tech.layers[element.layer];
+      bool along_x = element.box.width() >= element.box.height();
+      Coord width = std::max<Coord>(element.limit_width, layer.width);
+      Coord length = along_x ? element.box.width() : element.box.height();
+      for (int side : {1, -1}) {
+        AddedWire wire;
+        wire.layer = element.layer;
+        wire.width = width;
+        Point centre = element.box.center();
+        if (along_x) {
+          Coord y = centre.y + side * (element.box.height() / 2 + width / 2);
+          wire.from = {element.box.xlo, y};
+          wire.to = {element.box.xhi, y};
+        } else {
+          Coord x = centre.x + side * (element.box.width() / 2 + width / 2);
+          wire.from = {x, element.box.ylo};
+          wire.to = {x, element.box.yhi};
+        }
+        Candidate candidate = base;
+        candidate.addition.wires.push_back(wire);
+        candidate.box = wire.box();
+        double ohms = layer.resistance * static_cast<double>(std::max<Coord>(length, 1)) / static_cast<double>(width);
+        try_addition(candidate, 1.0 / ohms);
+        if (offered) break;
+      }
+    }
+
+    if (!offered) {
+      std::set<std::string> distinct(reasons.begin(), reasons.end());
+      std::string text;
+      for (const std::string& reason : distinct) text += (text.empty() ? "" : ", ") + reason;
+      refused[element.name] = "relief tried: " + (text.empty() ? std::string("no candidate") : text);
+      if (reasons.empty()) rejected.push_back({"relief", element.layer, element.box, "no candidate"});
+    }
+  }
 }
 
 void generate_candidates(Session& session, const GridAnalysis& analysis, const std::vector<int>& signal_layers,

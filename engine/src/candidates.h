@@ -1,6 +1,7 @@
 // Candidate additions of supply metal
 #pragma once
 
+#include <map>
 #include <string>
 #include <vector>
 
@@ -48,6 +49,12 @@ NetCapacitance neighbour_capacitance(Session& session, const CouplingTable& tabl
 
 // Reason in the report's words for a broken rule on a layer
 std::string rejection_reason(const std::string& rule, bool stack_layer);
+
+// Extra cuts beside a via, or a parallel piece beside a wire, for each element over its limit.
+// An element whose every relief was refused gets its reasons in `refused`, keyed by element name.
+void relief_candidates(Session& session, const GridAnalysis& analysis, const std::vector<const ElementCurrent*>& over,
+                       std::vector<Candidate>& candidates, std::vector<CandidateRejection>& rejected,
+                       std::map<std::string, std::string>& refused);
 
 // Legal candidates of every kind for every supply net, near the given boxes (um boxes of the
 // target set); rejected ones are returned with their reason

@@ -36,7 +36,7 @@ double element_limit_ma(const Tech& tech, const GridElement& element) {
   if (element.layer < 0) return 0.0;
   const Layer& layer = tech.layers[element.layer];
   if (element.kind == ElementKind::Wire)
-    return layer.current_density * static_cast<double>(element.width) / tech.dbu_per_micron;
+    return layer.current_density * static_cast<double>(element.limit_width) / tech.dbu_per_micron;
   if (element.kind == ElementKind::Via) return layer.current_density * element.cuts;
   return 0.0;
 }
@@ -81,7 +81,7 @@ bool analyze_grids(const Tech& tech, const Library& library, const Design& desig
     auto layer = plan.source_layers.find(design.nets[net].name);
     if (layer != plan.source_layers.end()) options.source_layer = layer->second;
     if (!build_net_grid(tech, library, design, net, options, solution.grid, error)) return false;
-    solution.solver = std::make_unique<Solver>();
+    solution.solver = std::make_shared<Solver>();
     if (!solution.solver->factor(solution.grid.network, error)) {
       error = design.nets[net].name + ": " + error;
       return false;

@@ -22,7 +22,8 @@ using ModeCorner = std::pair<std::string, std::string>;
 // One supply net, factored once, with its solution in every mode and corner
 struct NetSolution {
   NetGrid grid;
-  std::unique_ptr<Solver> solver;
+  // Shared, so that a PlanState can be destroyed where the solver is not linked
+  std::shared_ptr<Solver> solver;
   std::map<ModeCorner, std::vector<double>> drops;
   std::map<ModeCorner, std::vector<double>> currents;
 };

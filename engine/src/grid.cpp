@@ -51,6 +51,7 @@ struct LayerLink {
   int layer = -1;
   Coord length = 0;
   Coord width = 0;
+  Coord limit_width = 0;
   Rect box;
 };
 
@@ -286,7 +287,7 @@ void merge_nodes(const Tech& tech, Mesh& mesh) {
   }
 }
 
-void connect_shapes(Mesh& mesh) {
+void connect_shapes(const Tech& tech, Mesh& mesh) {
   std::map<int, std::vector<int>> by_layer;
   for (int node = 0; node < static_cast<int>(mesh.nodes.size()); ++node) {
     if (mesh.nodes[node].layer >= 0 && mesh.alive(node)) by_layer[mesh.nodes[node].layer].push_back(node);
@@ -332,6 +333,8 @@ void connect_shapes(Mesh& mesh) {
         link.width = rect.width();
         link.box = Rect{rect.xlo, std::min(a.y, b.y), rect.xhi, std::max(a.y, b.y)};
       }
+      bool vertical = tech.layers[shape.layer].direction == Direction::Vertical;
+      link.limit_width = vertical ? rect.width() : rect.height();
       mesh.layer_links.push_back(link);
     }
   }
@@ -469,7 +472,7 @@ bool build_net_grid(const Tech& tech, const Library& library, const Design& desi
   }
 
   merge_nodes(tech, mesh);
-  connect_shapes(mesh);
+  connect_shapes(tech, mesh);
 
   // Gather resistors, parallel duplicates combined
   struct Link {
@@ -478,6 +481,7 @@ bool build_net_grid(const Tech& tech, const Library& library, const Design& desi
     Rect box;
     Coord length;
     Coord width;
+    Coord limit_width;
     int cuts;
   };
   std::map<std::tuple<int, int, int>, Link> links;
@@ -494,19 +498,22 @@ bool build_net_grid(const Tech& tech, const Library& library, const Design& desi
       order.push_back(key);
       return;
     }
-    if (link.kind == ElementKind::Wire) found->second.width += link.width;
+    if (link.kind == ElementKind::Wire) {
+      found->second.width += link.width;
+      found->second.limit_width += link.limit_width;
+    }
     if (link.kind == ElementKind::Via) found->second.cuts += link.cuts;
     found->second.box = found->second.box.united(link.box);
   };
   for (const LayerLink& link : mesh.layer_links) {
     if (link.length > 0 && link.width > 0)
-      add_link(link.a, link.b, {ElementKind::Wire, link.layer, link.box, link.length, link.width, 0});
+      add_link(link.a, link.b, {ElementKind::Wire, link.layer, link.box, link.length, link.width, link.limit_width, 0});
   }
   for (const ViaLink& link : mesh.via_links) {
-    add_link(link.bottom, link.top, {ElementKind::Via, link.cut_layer, link.box, 0, 0, link.cuts});
+    add_link(link.bottom, link.top, {ElementKind::Via, link.cut_layer, link.box, 0, 0, 0, link.cuts});
   }
   for (const TieLink& link : mesh.ties) {
-    add_link(link.terminal, link.pin, {ElementKind::Tie, -1, Rect{}, 0, 0, 0});
+    add_link(link.terminal, link.pin, {ElementKind::Tie, -1, Rect{}, 0, 0, 0, 0});
   }
 
   // Sources: live nodes of the source layer under a source shape, else the nearest on its wire
@@ -562,6 +569,7 @@ bool build_net_grid(const Tech& tech, const Library& library, const Design& desi
     element.layer = link.layer;
     element.box = link.box;
     element.width = link.width;
+    element.limit_width = link.limit_width;
     element.cuts = link.cuts;
     double ohms = tie_ohms;
     if (link.kind == ElementKind::Wire) {

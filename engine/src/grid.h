@@ -19,8 +19,11 @@ struct GridElement {
   // Routing layer of a wire, cut layer of a via, -1 for a pin tie
   int layer = -1;
   Rect box;
-  // Wire width across the current, database units
+  // Wire width across the current as the judge's mesh takes it, database units
   Coord width = 0;
+  // Width of the sliced shape across the layer's preferred direction, for the current-density
+  // limit; a thin slice of a rail has the rail's width here and its own in width
+  Coord limit_width = 0;
   int cuts = 0;
   std::string name;
 };

@@ -500,18 +500,16 @@ int check_coupling_command(Session& session, Tcl_Interp* interp, int objc, Tcl_O
   NetCapacitance added = neighbour_capacitance(session, plan.coupling, net, layer, box);
   CouplingVerdict verdict =
       plan.ledger.check(plan.budgets, plan.protected_nets, session.dont_touch_nets, plan.guard_ns, added);
-  double total = 0.0;
-  std::string list;
+  Tcl_Obj* nets = Tcl_NewListObj(0, nullptr);
   for (const auto& [name, ff] : added) {
-    total += ff;
-    list += (list.empty() ? "" : " ") + name + " " + format_number(ff, 5);
+    Tcl_ListObjAppendElement(interp, nets, Tcl_NewStringObj(name.c_str(), -1));
+    Tcl_ListObjAppendElement(interp, nets, Tcl_NewDoubleObj(ff));
   }
   Tcl_Obj* result = Tcl_NewListObj(0, nullptr);
   Tcl_ListObjAppendElement(interp, result, Tcl_NewStringObj("verdict", -1));
   Tcl_ListObjAppendElement(interp, result, Tcl_NewStringObj(verdict.verdict.c_str(), -1));
   Tcl_ListObjAppendElement(interp, result, Tcl_NewStringObj("added_ff", -1));
-  Tcl_ListObjAppendElement(interp, result, Tcl_NewDoubleObj(total));
-  Tcl_ListObjAppendElement(interp, result, Tcl_NewStringObj(list.c_str(), -1));
+  Tcl_ListObjAppendElement(interp, result, nets);
   Tcl_SetObjResult(interp, result);
   return TCL_OK;
 }

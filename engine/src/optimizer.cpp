@@ -41,6 +41,16 @@ std::string fixed(double value, int digits) {
   return text;
 }
 
+Rect addition_box(const ChangeSet& changes, const Addition& addition) {
+  Rect box;
+  bool first = true;
+  for (const LayerRect& shape : changes.shapes(addition)) {
+    box = first ? shape.rect : box.united(shape.rect);
+    first = false;
+  }
+  return box;
+}
+
 bool analyze(Session& session, const ChangeSet& changes, GridAnalysis& analysis, std::string& error) {
   return analyze_grids(session.tech, session.library, session.design, &changes, *session.plan, analysis, error);
 }
@@ -61,14 +71,16 @@ void take_back(Session& session, int id) {
   }
 }
 
-// Withdraw additions near elements that went over their limit, until none is new.
-// Returns the number withdrawn.
+// Withdraw additions until no element is over its limit that was not before (or is worse).
+// Each step takes back every suspect within 50 um of a new violation, or else the nearest one,
+// and solves again. Returns the number withdrawn.
 int relieve(Session& session, const std::map<ElementKey, double>& before, const std::set<int>& suspects,
             GridAnalysis& analysis, std::string& error, bool& ok) {
   PlanState& plan = *session.plan;
   int withdrawn = 0;
   ok = true;
-  for (int attempt = 0; attempt < 4; ++attempt) {
+  const Coord reach = 50 * session.tech.dbu_per_micron;
+  for (int step = 0; step < 64; ++step) {
     std::vector<Rect> hot;
     for (const auto& [key, ratio] : over_limit(analysis)) {
       auto old = before.find(key);
@@ -77,22 +89,28 @@ int relieve(Session& session, const std::map<ElementKey, double>& before, const 
     }
     if (hot.empty()) return withdrawn;
 
-    // Withdraw the suspects nearest each new violation
-    std::set<int> out;
-    const Coord reach = 50 * session.tech.dbu_per_micron;
-    for (const Rect& box : hot) {
-      for (const AdditionRecord& record : plan.records) {
-        if (!suspects.empty() && !suspects.count(record.addition)) continue;
-        if (distance(record.box, box) <= reach) out.insert(record.addition);
+    std::map<int, std::pair<std::string, Rect>> out;
+    double nearest = -1.0;
+    int nearest_id = -1;
+    for (const Addition& addition : session.changes.additions) {
+      if (!suspects.empty() && !suspects.count(addition.id)) continue;
+      Rect where = addition_box(session.changes, addition);
+      for (const Rect& box : hot) {
+        double d = distance(where, box);
+        if (d <= reach) out[addition.id] = {addition.kind, where};
+        if (nearest < 0.0 || d < nearest) {
+          nearest = d;
+          nearest_id = addition.id;
+        }
       }
     }
+    if (out.empty() && nearest_id >= 0) {
+      const Addition* addition = session.changes.find_addition(nearest_id);
+      out[nearest_id] = {addition->kind, addition_box(session.changes, *addition)};
+    }
     if (out.empty()) return withdrawn;
-    for (int id : out) {
-      for (const AdditionRecord& record : plan.records) {
-        if (record.addition == id)
-          plan.rejections.push_back({"pdnaug_" + std::to_string(id), record.kind, record.layer, record.box,
-                                     "current density"});
-      }
+    for (const auto& [id, entry] : out) {
+      plan.rejections.push_back({"pdnaug_" + std::to_string(id), entry.first, -1, entry.second, "current density"});
       take_back(session, id);
       ++withdrawn;
     }
@@ -141,6 +159,7 @@ bool plan_grid(Session& session, const PlanOptions& options, std::string& summar
   }
 
   std::set<std::string> used_sites;
+  std::map<ElementKey, std::string> refused_keys;
   for (const AdditionRecord& record : plan.records) used_sites.insert(record.kind + " " + std::to_string(record.box.xlo) +
                                                                       " " + std::to_string(record.box.ylo));
   int rounds = 0;
@@ -161,8 +180,8 @@ bool plan_grid(Session& session, const PlanOptions& options, std::string& summar
     std::map<ElementKey, double> violations = over_limit(analysis);
     std::fprintf(stderr, "plan_grid: round %d, %zu instances over target, %zu elements over limit\n", round, over.size(),
                  violations.size());
-    if (over.empty()) {
-      stop = violations.empty() ? "target met" : "target met, elements over limit remain";
+    if (over.empty() && violations.empty()) {
+      stop = "target met";
       break;
     }
 
@@ -194,7 +213,20 @@ bool plan_grid(Session& session, const PlanOptions& options, std::string& summar
     // Candidates and their first-order gain
     std::vector<Candidate> candidates;
     std::vector<CandidateRejection> rejected;
-    generate_candidates(session, analysis, signal_layers, near, candidates, rejected);
+    if (!over.empty()) generate_candidates(session, analysis, signal_layers, near, candidates, rejected);
+
+    // Relief for every element over its limit, stock ones too
+    std::vector<const ElementCurrent*> hot;
+    for (const ElementCurrent& current : analysis.elements) {
+      if (current.ratio() > 1.0) hot.push_back(&current);
+    }
+    std::map<std::string, std::string> refused;
+    relief_candidates(session, analysis, hot, candidates, rejected, refused);
+    for (const ElementCurrent* current : hot) {
+      const GridElement& element = analysis.nets[current->net].grid.elements[current->element];
+      auto found = refused.find(element.name);
+      if (found != refused.end()) refused_keys[key_of(analysis, *current)] = found->second;
+    }
     for (const CandidateRejection& item : rejected)
       plan.rejections.push_back({"", item.kind, item.layer, item.box, item.reason});
 
@@ -232,11 +264,16 @@ bool plan_grid(Session& session, const PlanOptions& options, std::string& summar
         }
       }
     }
+    // Relief of an element over its limit goes ahead of any drop gain
+    for (Candidate& candidate : candidates) {
+      if (candidate.kind == "relief") candidate.gain += 1e6;
+    }
     std::sort(candidates.begin(), candidates.end(),
               [](const Candidate& a, const Candidate& b) { return a.gain > b.gain; });
 
     // Batch: one addition a site, within the coupling budget, legal beside the batch so far
     std::set<int> batch;
+    std::map<std::string, int> refusals;
     std::map<ElementKey, double> before = violations;
     for (Candidate& candidate : candidates) {
       if (candidate.gain <= 0.0) break;
@@ -246,6 +283,7 @@ bool plan_grid(Session& session, const PlanOptions& options, std::string& summar
           plan.ledger.check(plan.budgets, plan.protected_nets, session.dont_touch_nets, plan.guard_ns, candidate.neighbours);
       if (!verdict.ok()) {
         plan.rejections.push_back({"", candidate.kind, candidate.layer, candidate.box, "critical neighbour"});
+        ++refusals[verdict.verdict];
         continue;
       }
       RuleResult rules = check_addition(session, candidate.addition, session.changes);
@@ -265,7 +303,10 @@ bool plan_grid(Session& session, const PlanOptions& options, std::string& summar
       used_sites.insert(site);
       used_sites.insert(candidate.site);
     }
-    std::fprintf(stderr, "plan_grid: round %d, %zu candidates, %zu added\n", round, candidates.size(), batch.size());
+    std::string coupling;
+    for (const auto& [verdict, count] : refusals) coupling += ", " + verdict + " " + std::to_string(count);
+    std::fprintf(stderr, "plan_grid: round %d, %zu candidates, %zu added%s\n", round, candidates.size(), batch.size(),
+                 coupling.c_str());
     if (batch.empty()) {
       stop = "no legal candidate left";
       break;
@@ -279,6 +320,13 @@ bool plan_grid(Session& session, const PlanOptions& options, std::string& summar
     if (!ok) return false;
   }
 
+  // Elements still over their limit whose every relief was refused
+  for (const ElementCurrent& current : analysis.elements) {
+    if (current.ratio() <= 1.0) continue;
+    auto found = refused_keys.find(key_of(analysis, current));
+    if (found != refused_keys.end())
+      plan.unfixable[analysis.nets[current.net].grid.elements[current.element].name] = found->second;
+  }
   plan.analysis = std::move(analysis);
 
   // Summary per mode
@@ -302,6 +350,10 @@ bool plan_grid(Session& session, const PlanOptions& options, std::string& summar
 
 bool withdraw_near(Session& session, const std::set<std::string>& nets, std::string& summary, std::string& error) {
   PlanState& plan = *session.plan;
+  if (!plan.coupling.loaded()) {
+    error = "no coupling table is loaded; use read_coupling";
+    return false;
+  }
   GridAnalysis analysis;
   if (!analyze(session, session.changes, analysis, error)) return false;
   std::map<ElementKey, double> before = over_limit(analysis);
@@ -320,10 +372,9 @@ bool withdraw_near(Session& session, const std::set<std::string>& nets, std::str
     if (near) out.push_back(addition.id);
   }
   for (int id : out) {
-    for (const AdditionRecord& record : plan.records) {
-      if (record.addition == id)
-        plan.rejections.push_back({"pdnaug_" + std::to_string(id), record.kind, record.layer, record.box, "critical neighbour"});
-    }
+    const Addition* addition = session.changes.find_addition(id);
+    plan.rejections.push_back({"pdnaug_" + std::to_string(id), addition->kind, -1,
+                               addition_box(session.changes, *addition), "critical neighbour"});
     take_back(session, id);
   }
 

@@ -103,12 +103,13 @@ bool read_table(const std::string& path, const std::vector<std::string>& columns
   return true;
 }
 
-bool parse_number(const std::string& text, double& value) {
+bool parse_number(const std::string& text, double& value, bool allow_infinite) {
   if (text.empty() || text.find_first_of(" \t") != std::string::npos) return false;
   errno = 0;
   char* end = nullptr;
   double parsed = std::strtod(text.c_str(), &end);
-  if (errno != 0 || end != text.c_str() + text.size() || !std::isfinite(parsed)) return false;
+  if (end != text.c_str() + text.size() || std::isnan(parsed)) return false;
+  if (std::isinf(parsed) ? !allow_infinite : errno != 0) return false;
   value = parsed;
   return true;
 }

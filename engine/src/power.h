@@ -24,8 +24,9 @@ struct Table {
 bool read_table(const std::string& path, const std::vector<std::string>& columns, Table& table,
                 std::string& error);
 
-// Strict number parsing: the whole field must be the number
-bool parse_number(const std::string& text, double& value);
+// Strict number parsing: the whole field must be the number. Infinity (Inf) is taken only where
+// allowed, as timers write it for a net on no constrained path.
+bool parse_number(const std::string& text, double& value, bool allow_infinite = false);
 bool parse_flag(const std::string& text, bool& value);
 
 // Backslashes of DEF escapes removed, so that names from other tools match

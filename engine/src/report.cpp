@@ -10,6 +10,7 @@
 #include <sstream>
 #include <sys/stat.h>
 
+#include "candidates.h"
 #include "plan_state.h"
 #include "session.h"
 #include "version.h"
@@ -269,13 +270,23 @@ bool write_report(Session& session, const std::string& folder, std::string& erro
       box = first ? shape.rect : box.united(shape.rect);
       first = false;
     }
+    // Neighbours as recorded, or measured now for an addition read from a change list
+    NetCapacitance neighbours;
+    if (record) {
+      neighbours = record->neighbours;
+    } else if (plan.coupling.loaded()) {
+      int net = session.design.find_net(addition.net);
+      for (const LayerRect& shape : session.changes.shapes(addition)) {
+        if (shape.layer < 0 || !session.tech.layers[shape.layer].is_routing()) continue;
+        for (const auto& [name, value] : neighbour_capacitance(session, plan.coupling, net, shape.layer, shape.rect))
+          neighbours[name] += value;
+      }
+    }
     std::string nets;
     double ff = 0.0;
-    if (record) {
-      for (const auto& [name, value] : record->neighbours) {
-        nets += (nets.empty() ? "" : " ") + plain_name(name);
-        ff += value;
-      }
+    for (const auto& [name, value] : neighbours) {
+      nets += (nets.empty() ? "" : " ") + plain_name(name);
+      ff += value;
     }
     int layer = record ? record->layer : (addition.wires.empty() ? -1 : addition.wires.front().layer);
     additions << addition.name() << "\t" << addition.kind << "\t" << addition.net << "\t"
