@@ -235,6 +235,19 @@ struct Builder {
     return false;
   }
 
+  // True when a stack column at x on a rail is clear of other nets on every layer from the one
+  // above the rail up to the layer below `up_to`, looked up in the occupancy only
+  bool column_free(Coord x, const Stripe& rail, int up_to, int net_index) {
+    Occupancy& occupancy = session.occupancy();
+    Coord half = tech.layers[roles.routing[1]].pitch;
+    Rect pad{x - half, rail.box.ylo, x + half, rail.box.yhi};
+    for (std::size_t i = 1; i < roles.routing.size() && roles.routing[i] < up_to; ++i) {
+      const Layer& layer = tech.layers[roles.routing[i]];
+      if (!occupancy.free_for(layer.index, pad.bloated(layer.spacing), net_index)) return false;
+    }
+    return true;
+  }
+
   void crossing_upgrades(int solution, const Net& net, int net_index, const NodeFinder& finder) {
     int cut = tech.cut_between(roles.upper, roles.top);
     if (cut < 0) return;
@@ -313,13 +326,33 @@ struct Builder {
       if (x - all_columns[c] >= 2 * width && all_columns[c + 1] - x >= 2 * width) places.push_back(x);
     }
 
-    // Shifted copies of each place compete for its site, so that stacks can dodge pin vias
-    const Coord shift = 2 * width;
+    auto free_columns = [&](Coord x, const Stripe& low, const Stripe& high) {
+      int count = 0;
+      for (const Stripe& rail : rails) {
+        if (rail.centre > low.box.yhi && rail.centre < high.box.ylo) count += column_free(x, rail, roles.upper, net_index);
+      }
+      return count;
+    };
+
+    // Each place may move by a few strap widths, to the position with the most free stack columns
+    const Coord step = std::max<Coord>(tech.layers[roles.routing[1]].pitch, 1);
+    const Coord room = 6 * width;
     for (Coord base : places) {
-     for (Coord x : {base, base - shift, base + shift}) {
       for (std::size_t r = 0; r + 1 < rows.size(); ++r) {
         const Stripe& low = rows[r];
         const Stripe& high = rows[r + 1];
+        Coord x = base;
+        int best = -1;
+        for (Coord offset = 0; offset <= room; offset += step) {
+          for (Coord trial : {base - offset, base + offset}) {
+            int count = free_columns(trial, low, high);
+            if (count > best) {
+              best = count;
+              x = snap(tech, trial);
+            }
+            if (offset == 0) break;
+          }
+        }
         if (low.box.xlo > x || low.box.xhi < x || high.box.xlo > x || high.box.xhi < x) continue;
         Rect span{x - width / 2, low.box.ylo, x + width / 2, high.box.yhi};
         if (!near.near(span)) continue;
@@ -383,7 +416,6 @@ struct Builder {
         couple(candidate, net_index);
         candidates.push_back(std::move(candidate));
       }
-     }
     }
   }
 
@@ -437,24 +469,29 @@ struct Builder {
           continue;
         }
 
-        // Stacks near the quarter points
-        Coord reach = 5 * tech.layers[roles.routing[1]].pitch;
-        for (int quarter = 1; quarter <= 3; ++quarter) {
-          Coord x = snap(tech, x1 + (x2 - x1) * quarter / 4);
+        // Stacks at free columns along the span, at most four, spread apart
+        const Coord pitch = std::max<Coord>(tech.layers[roles.routing[1]].pitch, 1);
+        const Coord margin = 4 * minimum_node_pitch(tech, roles.rail);
+        Coord last = x1 - margin;
+        int placed = 0;
+        for (Coord x = snap(tech, x1 + margin); x <= x2 - margin && placed < 4; x += pitch) {
+          if (x - last < (x2 - x1) / 6 || !column_free(x, rail, layer, net_index)) continue;
           std::vector<AddedVia> vias;
           std::vector<AddedWire> pads;
           double ohms = 0.0;
           std::string stack_reason = "blocked stack layer";
           int node = finder.nearest(roles.rail, Point{x, rail.centre}, minimum_node_pitch(tech, roles.rail));
-          if (node < 0) continue;
-          if (!find_stack(net, x - reach, x + reach, rail, layer, wire, vias, pads, ohms, stack_reason)) {
-            reject("via_stack", roles.rail, Rect{x - reach, rail.box.ylo, x + reach, rail.box.yhi}, stack_reason);
+          if (node < 0 || !find_stack(net, x - pitch, x + pitch, rail, layer, wire, vias, pads, ohms, stack_reason)) {
+            reject("via_stack", roles.rail, Rect{x - pitch, rail.box.ylo, x + pitch, rail.box.yhi}, stack_reason);
             continue;
           }
           candidate.addition.vias.insert(candidate.addition.vias.end(), vias.begin(), vias.end());
           candidate.addition.wires.insert(candidate.addition.wires.end(), pads.begin(), pads.end());
           candidate.ties.push_back({-1, node, 1.0 / ohms});
+          last = x;
+          ++placed;
         }
+        if (placed == 0) reject("via_stack", roles.rail, span, "blocked stack layer");
         couple(candidate, net_index);
         candidates.push_back(std::move(candidate));
       }
