@@ -165,6 +165,50 @@ bool plan_grid(Session& session, const PlanOptions& options, std::string& summar
   int rounds = 0;
   int added_total = 0;
   int withdrawn_total = 0;
+
+  // Additions of an earlier list go first, each held to the current rules and budgets
+  if (!session.changes.preferred.empty()) {
+    std::map<ElementKey, double> before = over_limit(analysis);
+    std::set<int> batch;
+    for (Addition addition : session.changes.preferred) {
+      int net = design.find_net(addition.net);
+      Rect box = addition_box(session.changes, addition);
+      int layer = addition.wires.empty() ? -1 : addition.wires.front().layer;
+      NetCapacitance neighbours;
+      for (const LayerRect& shape : session.changes.shapes(addition)) {
+        if (net < 0 || shape.layer < 0 || !tech.layers[shape.layer].is_routing()) continue;
+        for (const auto& [name, ff] : neighbour_capacitance(session, plan.coupling, net, shape.layer, shape.rect))
+          neighbours[name] += ff;
+      }
+      CouplingVerdict verdict =
+          plan.ledger.check(plan.budgets, plan.protected_nets, session.dont_touch_nets, plan.guard_ns, neighbours);
+      if (!verdict.ok()) {
+        plan.rejections.push_back({"", addition.kind, layer, box, "critical neighbour"});
+        continue;
+      }
+      RuleResult rules = check_addition(session, addition, session.changes);
+      if (!rules.legal()) {
+        plan.rejections.push_back({"", addition.kind, layer, box, rejection_reason(rules.rule, false)});
+        continue;
+      }
+      addition.id = session.changes.next_id++;
+      session.changes.additions.push_back(addition);
+      session.occupancy().add(addition, session.changes, design);
+      plan.ledger.grant(neighbours);
+      plan.records.push_back({addition.id, addition.kind, addition.net, layer, box, 0.0, neighbours});
+      used_sites.insert(addition.kind + " " + std::to_string(box.xlo) + " " + std::to_string(box.ylo));
+      batch.insert(addition.id);
+    }
+    std::fprintf(stderr, "plan_grid: %zu of %zu earlier additions kept\n", batch.size(), session.changes.preferred.size());
+    session.changes.preferred.clear();
+    added_total += static_cast<int>(batch.size());
+    if (!batch.empty()) {
+      if (!analyze(session, session.changes, analysis, error)) return false;
+      bool ok = true;
+      withdrawn_total += relieve(session, before, batch, analysis, error, ok);
+      if (!ok) return false;
+    }
+  }
   std::string stop = "rounds exhausted";
 
   for (int round = 1; round <= options.rounds; ++round) {
@@ -279,6 +323,18 @@ bool plan_grid(Session& session, const PlanOptions& options, std::string& summar
       if (candidate.gain <= 0.0) break;
       std::string site = candidate.kind + " " + std::to_string(candidate.box.xlo) + " " + std::to_string(candidate.box.ylo);
       if (used_sites.count(site) || used_sites.count(candidate.site)) continue;
+
+      // An addition of the same kind and net already there, perhaps read from an earlier list
+      Coord reach = candidate.kind == "crossing_upgrade" ? candidate.box.max_side() : 0;
+      bool duplicate = false;
+      for (const Addition& addition : session.changes.additions) {
+        if (addition.kind != candidate.kind || addition.net != candidate.net) continue;
+        if (addition_box(session.changes, addition).overlaps(candidate.box.bloated(reach))) {
+          duplicate = true;
+          break;
+        }
+      }
+      if (duplicate) continue;
       CouplingVerdict verdict =
           plan.ledger.check(plan.budgets, plan.protected_nets, session.dont_touch_nets, plan.guard_ns, candidate.neighbours);
       if (!verdict.ok()) {
