@@ -50,6 +50,21 @@ bool has_signal_pins(const Library& library, const Design& design, int component
   return false;
 }
 
+std::string analysis_inputs(const Design& design, const ChangeSet* changes, const PlanState& plan) {
+  std::string text = design.name + " " + std::to_string(design.components.size()) + " " +
+                     std::to_string(design.nets.size());
+  for (int net : design.supply_nets()) {
+    text += " " + std::to_string(design.nets[net].special_wires.size()) + "/" +
+            std::to_string(design.nets[net].special_vias.size());
+  }
+  if (changes) {
+    for (const Addition& addition : changes->additions) text += " a" + std::to_string(addition.id);
+  }
+  for (const auto& [which, power] : plan.power) text += " " + which.first + "/" + which.second + "/" + power.path;
+  for (const auto& [net, layer] : plan.source_layers) text += " s" + net + std::to_string(layer);
+  return text;
+}
+
 bool analyze_grids(const Tech& tech, const Library& library, const Design& design, const ChangeSet* changes,
                    const PlanState& plan, GridAnalysis& analysis, std::string& error) {
   auto started = std::chrono::steady_clock::now();
@@ -143,6 +158,7 @@ bool analyze_grids(const Tech& tech, const Library& library, const Design& desig
   }
 
   fresh.seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - started).count();
+  fresh.inputs = analysis_inputs(design, changes, plan);
   analysis = std::move(fresh);
   return true;
 }

@@ -52,6 +52,8 @@ struct GridAnalysis {
   // Worst over every mode and corner, one entry per wire or via
   std::vector<ElementCurrent> elements;
   double seconds = 0.0;
+  // What the solve was made from, to tell when it is stale
+  std::string inputs;
 
   bool solved() const { return !nets.empty(); }
   int net_index(const std::string& name) const;
@@ -66,6 +68,9 @@ double element_limit_ma(const Tech& tech, const GridElement& element);
 // Fails without touching the result when a net cannot be built or solved.
 bool analyze_grids(const Tech& tech, const Library& library, const Design& design, const ChangeSet* changes,
                    const PlanState& plan, GridAnalysis& analysis, std::string& error);
+
+// Short description of the design, change set and power that a solve depends on
+std::string analysis_inputs(const Design& design, const ChangeSet* changes, const PlanState& plan);
 
 // True when the master has a signal pin, as the judge counts an instance
 bool has_signal_pins(const Library& library, const Design& design, int component);

@@ -333,7 +333,10 @@ int analyze_grid_command(Session& session, Tcl_Interp* interp, int objc, Tcl_Obj
 
 bool need_analysis(Session& session, std::string& error) {
   if (!design_ready(session, error)) return false;
-  if (plan_of(session).analysis.solved()) return true;
+  PlanState& plan = plan_of(session);
+  if (plan.analysis.solved() &&
+      plan.analysis.inputs == analysis_inputs(session.design, &session.changes, plan))
+    return true;
   return refresh_analysis(session, error);
 }
 
