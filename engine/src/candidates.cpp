@@ -419,6 +419,71 @@ struct Builder {
     }
   }
 
+  // Second stack beside a stock stack, from the rail to the layer under the upper straps, joined
+  // to the stock stack's pad there by a short jog, so that the two share the stock top cut
+  void side_stacks(int solution, const Net& net, int net_index, const NodeFinder& finder) {
+    std::vector<Stripe> columns = stripes(net, roles.upper, true);
+    std::vector<Stripe> rails = stripes(net, roles.rail, false);
+    if (roles.routing.size() < 4 || columns.empty()) return;
+    int jog_layer = roles.routing[roles.routing.size() - 3];
+    const Layer& jog = tech.layers[jog_layer];
+    const Coord pitch = std::max<Coord>(tech.layers[roles.routing[1]].pitch, 1);
+
+    for (const Stripe& column : columns) {
+      for (const Stripe& rail : rails) {
+        if (column.box.ylo > rail.centre || column.box.yhi < rail.centre || rail.box.xlo > column.centre ||
+            rail.box.xhi < column.centre)
+          continue;
+        Rect site_box{column.box.xlo, rail.box.ylo, column.box.xhi, rail.box.yhi};
+        if (!near.near(site_box)) continue;
+        int top_node = finder.nearest(jog_layer, Point{column.centre, rail.centre}, minimum_node_pitch(tech, jog_layer));
+        if (top_node < 0) continue;
+
+        bool placed = false;
+        std::string reason = "blocked stack layer";
+        for (Coord distance = column.width / 2 + pitch; distance <= column.width / 2 + 6 * pitch && !placed;
+             distance += pitch / 2) {
+          for (int side : {1, -1}) {
+            Coord x = snap(tech, column.centre + side * distance);
+            if (!column_free(x, rail, jog_layer, net_index)) continue;
+            int node = finder.nearest(roles.rail, Point{x, rail.centre}, minimum_node_pitch(tech, roles.rail));
+            if (node < 0) continue;
+
+            AddedWire wire;
+            wire.layer = jog_layer;
+            wire.width = std::max(jog.width, rail.width);
+            wire.from = {std::min(x, column.centre), rail.centre};
+            wire.to = {std::max(x, column.centre), rail.centre};
+            std::vector<AddedVia> vias;
+            std::vector<AddedWire> pads;
+            double ohms = 0.0;
+            if (!find_stack(net, x - pitch, x + pitch, rail, jog_layer, wire, vias, pads, ohms, reason)) continue;
+
+            Candidate candidate;
+            candidate.kind = "via_stack";
+            candidate.net = net.name;
+            candidate.solution = solution;
+            candidate.addition.kind = candidate.kind;
+            candidate.addition.net = net.name;
+            candidate.addition.wires.push_back(wire);
+            candidate.addition.wires.insert(candidate.addition.wires.end(), pads.begin(), pads.end());
+            candidate.addition.vias = vias;
+            candidate.layer = roles.rail;
+            candidate.box = wire.box().united(Rect{x - pitch, rail.box.ylo, x + pitch, rail.box.yhi});
+            candidate.site = "stack " + std::to_string(column.centre) + " " + std::to_string(rail.centre);
+            double jog_ohms = jog.resistance * static_cast<double>(std::llabs(x - column.centre)) / wire.width;
+            candidate.ties.push_back({node, top_node, 1.0 / (ohms + jog_ohms)});
+            couple(candidate, net_index);
+            candidates.push_back(std::move(candidate));
+            placed = true;
+            break;
+          }
+        }
+        if (!placed) reject("via_stack", roles.rail, site_box, reason);
+      }
+    }
+  }
+
   // Horizontal strap on a signal layer over a rail, between two columns of the upper layer,
   // with stacks down to the rail along it
   void signal_straps(int solution, const Net& net, int net_index, const NodeFinder& finder, int layer) {
@@ -761,6 +826,7 @@ void generate_candidates(Session& session, const GridAnalysis& analysis, const s
     NodeFinder finder(grid);
     builder.crossing_upgrades(solution, net, grid.net, finder);
     builder.top_straps(solution, net, grid.net, finder);
+    builder.side_stacks(solution, net, grid.net, finder);
     for (int layer : signal_layers) builder.signal_straps(solution, net, grid.net, finder, layer);
     builder.macro_straps(solution, net, grid.net, finder);
   }
