@@ -4,7 +4,8 @@
 
 module linkctl_lite_tb;
 
-  localparam int FLIT_BITS = 16;
+  localparam int FLIT_BITS    = 16;
+  localparam int REPLAY_DEPTH = 32;
 
   `include "linkctl_bench.svh"
 

@@ -4,7 +4,8 @@
 
 module linkctl_tb;
 
-  localparam int FLIT_BITS = 128;
+  localparam int FLIT_BITS    = 128;
+  localparam int REPLAY_DEPTH = 512;
 
   `include "linkctl_bench.svh"
 

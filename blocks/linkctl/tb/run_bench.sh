@@ -3,7 +3,7 @@
 set -e
 CONFIG=${1:-linkctl}
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
-OUT=$ROOT/build/rtl/$CONFIG
+OUT=$ROOT/build/bench/$CONFIG
 SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$OUT"
 cd "$ROOT"
@@ -16,7 +16,7 @@ MODELS="$SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v $SRAM/RM_IHPSG13_1P_512x32
 echo "run_bench: building $TOP"
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP -Wno-TIMESCALEMOD \
   -DFUNCTIONAL --x-initial unique --x-assign unique $COVERAGE \
-  -Iblocks/linkctl/tb --top-module "$TOP" --Mdir "$OUT/obj" -o bench -j 4 \
+  -Iblocks/linkctl/tb --top-module "$TOP" --Mdir "$OUT/obj" -o bench -j 2 \
   blocks/linkctl/tb/cell_models.sv $MODELS $FILES > "$OUT/build.log" 2>&1 || { tail -20 "$OUT/build.log"; exit 1; }
 
 # Run every plusargs entry and require BENCH PASS on the last line
