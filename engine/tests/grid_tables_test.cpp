@@ -5,6 +5,7 @@
 #include <set>
 #include <string>
 #include <unistd.h>
+#include <vector>
 
 #include "budgets.h"
 #include "coupling.h"
@@ -16,6 +17,7 @@ namespace {
 
 int failures = 0;
 std::string folder;
+std::vector<std::string> written;
 
 void expect(const std::string& what, bool ok) {
   std::printf("  %-60s %s\n", what.c_str(), ok ? "ok" : "FAIL");
@@ -25,6 +27,7 @@ void expect(const std::string& what, bool ok) {
 std::string write(const std::string& name, const std::string& text) {
   std::string path = folder + "/" + name;
   std::ofstream(path) << text;
+  written.push_back(path);
   return path;
 }
 
@@ -209,6 +212,10 @@ int main() {
   budget_files();
   coupling_budget();
   coupling_table();
+
+  // Remove the scratch files
+  for (const std::string& path : written) std::remove(path.c_str());
+  rmdir(folder.c_str());
   std::printf("%s: %d failures\n", failures ? "FAIL" : "PASS", failures);
   return failures ? 1 : 0;
 }
