@@ -16,7 +16,7 @@ uncertainty_ns = [0.05, 0.2]
 name = "core_clk"
 period_ns = 6.0
 
-# Assumed budgets of the host and lane interfaces
+# Port budgets are assumed: the specification gives none for the user, register and lane ports
 [[timing.port]]
 name = "*"
 input_ns = [0.1, 2.4]
@@ -43,3 +43,8 @@ reason = "mailbox request and acknowledge toggles"
 scheme = "qualified"
 from = ["*_fifo.storage", "*_mailbox.held"]
 reason = "FIFO words read behind the synchronized write pointer, and mailbox words held until the request is synchronized"
+
+[[crossing]]
+scheme = "static"
+from = ["loopback"]
+reason = "mode select, changed only while tx_rst_n or rx_rst_n is asserted"

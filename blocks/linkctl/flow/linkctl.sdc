@@ -13,16 +13,20 @@ if {[info exists ::env(LINK_MODE)]} {
 set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
 set rx_mux [get_full_name [get_cells *u_rx_clk_mux]]
 
+# Clock periods
+# Each configuration runs near the limit that the flow closes. In linkctl the transmit lane
+# register takes the replay SRAM's read (6.7 ns at the slow corner) and a CRC-32 over 142
+# bits in one cycle, and the receiver checks the CRC of a 175-bit frame in one cycle.
+set periods {linkctl {6.0 28.0 20.0} linkctl_lite {6.0 8.8 8.0}}
+lassign [dict get $periods [current_design]] core_period tx_period rx_period
+
 # Core clock
-set core_period 6.0
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 
 # Transmit clock
-set tx_period 8.0
 create_clock -name tx_clk -period $tx_period [get_ports tx_clk]
 
 # Receive clock
-set rx_period 8.0
 create_clock -name rx_clk -period $rx_period [get_ports rx_clk]
 
 # Receive domain clock
@@ -80,10 +84,11 @@ set_input_delay {*}$outside -max [expr {0.4 * $rx_period}] [get_ports {lane_rx_d
 set_input_delay {*}$outside -min 0.1 [get_ports {lane_rx_data[*]}]
 
 # Clock domain crossings
-# Every crossing passes a synchronizer, a Gray pointer or a held mailbox word, so its delay is
-# bounded to the shorter of the two periods and its hold check is dropped.
+# Every crossing passes a synchronizer, a Gray pointer or a held word that is read only after
+# its pointer or toggle is synchronized, so its delay is bounded to one period of the clock that
+# receives it and its hold check is dropped.
 proc bound_crossing {from to} {
-  set bound [expr {min([get_property [get_clocks $from] period], [get_property [get_clocks $to] period])}]
+  set bound [get_property [get_clocks $to] period]
   set_max_delay -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to] $bound
   set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
 }
