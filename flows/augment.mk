@@ -1,0 +1,27 @@
+# Supply augmentation flow
+
+BLOCK ?= linkctl_lite
+AUGMENT_CORES ?= 4
+AUGMENT_ENGINE ?= $(BUILD)/engine
+
+include flows/$(BLOCK).mk
+
+.PHONY: augment ci-blocks
+
+# Run the whole flow on BLOCK, skipping each step whose inputs are unchanged
+augment:
+	cmake -S . -B $(AUGMENT_ENGINE) -DCMAKE_BUILD_TYPE=Release > /dev/null
+	cmake --build $(AUGMENT_ENGINE) -j $(AUGMENT_CORES) --target pdnaug
+	tclsh flows/augment.tcl -block $(BLOCK) -dir $(AUGMENT_DIR) \
+	  -start_odb $(AUGMENT_START)/6_final.odb -start_gds $(AUGMENT_START)/6_final.gds \
+	  -signoff $(AUGMENT_SIGNOFF) -modes '$(AUGMENT_MODES)' -sdc '$(AUGMENT_SDC)' \
+	  -macros '$(AUGMENT_MACROS)' -decks '$(AUGMENT_DECKS)' -missed $(AUGMENT_MISSED) \
+	  -cores $(AUGMENT_CORES) -pdnaug $(AUGMENT_ENGINE)/pdnaug
+
+# Build the reduced block and take it through the flow. A missed bar is
+# printed as MISSED and does not fail, a step that cannot run does.
+ci-blocks:
+	@start=$$(date +%s); \
+	$(MAKE) linkctl-lite LINKCTL_CORES=$(AUGMENT_CORES) \
+	&& $(MAKE) augment BLOCK=linkctl_lite AUGMENT_MISSED=report; \
+	status=$$?; echo "ci-blocks: $$(( $$(date +%s) - start )) s"; exit $$status

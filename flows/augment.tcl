@@ -1,0 +1,389 @@
+#!/usr/bin/env tclsh
+# Supply augmentation of a routed block
+# Usage: tclsh flows/augment.tcl -block NAME -dir FOLDER -start_odb ODB -start_gds GDS -signoff TOML
+#            -modes {MODE {VAR VALUE ...} WORKLOAD ...} -sdc FILES ?-macros NAMES? ?-decks {drc lvs}?
+#            ?-cores 4? ?-pdnaug BINARY? ?-missed report|fail?
+
+package require json
+
+set root [file dirname [file dirname [file normalize [info script]]]]
+cd $root
+
+proc say {text} {
+    puts "augment: $text"
+    flush stdout
+}
+
+proc fail {text} {
+    puts "augment: FAIL: $text"
+    exit 1
+}
+
+# Take the options
+array set option {-macros {} -decks {} -cores 4 -pdnaug build/engine/pdnaug -missed report}
+foreach {name value} $argv {
+    if {![info exists option($name)] && $name ni {-block -dir -start_odb -start_gds -signoff -modes -sdc}} {
+        fail "unknown option $name"
+    }
+    set option($name) $value
+}
+foreach name {-block -dir -start_odb -start_gds -signoff -modes -sdc} {
+    if {![info exists option($name)]} { fail "$name is required" }
+}
+if {$option(-missed) ni {report fail}} { fail "-missed takes report or fail" }
+set dir $option(-dir)
+set cores $option(-cores)
+set pdnaug [file normalize $option(-pdnaug)]
+file mkdir $dir
+say "block $option(-block) into $dir, $cores cores"
+
+# Kit files
+set platform $env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram $env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set tech_lef $platform/lef/sg13g2_tech.lef
+set lefs [list $tech_lef $platform/lef/sg13g2_stdcell.lef]
+set macro_lefs {}
+set macro_gds {}
+set slow_libs {}
+set fast_libs {}
+foreach macro $option(-macros) {
+    lappend macro_lefs $sram/lef/$macro.lef
+    lappend macro_gds $sram/gds/$macro.gds
+    lappend slow_libs $sram/lib/${macro}_slow_1p08V_125C.lib
+    lappend fast_libs $sram/lib/${macro}_fast_1p32V_m55C.lib
+}
+lappend lefs {*}$macro_lefs
+foreach path [concat $lefs $macro_gds $slow_libs $fast_libs [list $option(-start_odb) $option(-start_gds)]] {
+    if {![file readable $path]} { fail "$path cannot be read" }
+}
+
+# Signoff names its corners after the Liberty files, the Tcl layer plainly
+set corners {slow slow_1p08V_125C fast fast_1p32V_m40C}
+
+set modes {}
+foreach {mode variables workload} $option(-modes) {
+    dict set modes $mode [dict create variables $variables workload $workload]
+}
+
+# Write an SDC for each mode that sets the mode's variables, since the
+# Tcl layer times every mode from the same process environment
+file mkdir $dir/sdc
+set mode_sdc {}
+dict for {mode values} $modes {
+    set stream [open $dir/sdc/$mode.sdc w]
+    puts $stream "# Mode $mode of $option(-block), written by flows/augment.tcl"
+    dict for {name value} [dict get $values variables] { puts $stream [list set ::env($name) $value] }
+    foreach sdc $option(-sdc) { puts $stream [list source [file normalize $sdc]] }
+    close $stream
+    lappend mode_sdc $mode [list [file normalize $dir/sdc/$mode.sdc]]
+}
+
+proc sha {path} {
+    if {![file exists $path]} { return missing }
+    return [lindex [exec sha256sum $path] 0]
+}
+
+proc read_text {path} {
+    set stream [open $path r]
+    set text [read $stream]
+    close $stream
+    return $text
+}
+
+# Run BODY into FOLDER unless the hash of INPUTS and SETTINGS matches the one
+# kept there from its last whole run
+proc step {name folder inputs settings body} {
+    set key [list $settings]
+    foreach path $inputs { lappend key $path [sha $path] }
+    set key [lindex [exec sha256sum << [join $key \n]] 0]
+    set kept [file join $folder inputs.sha256]
+    if {[file exists $kept] && [string trim [read_text $kept]] eq $key} {
+        say "$name: inputs unchanged, skipped"
+        return
+    }
+    file delete -force $folder
+    file mkdir $folder
+    say "$name: running"
+    set started [clock seconds]
+    uplevel 1 $body
+    set stream [open $kept w]
+    puts $stream $key
+    close $stream
+    say "$name: done in [expr {[clock seconds] - $started}] s"
+}
+
+# Run signoff into OUT and return its report. A check that could not run
+# stops the flow.
+set signoff_files [list $option(-signoff) {*}[regexp -all -inline {signoff/[\w.]+\.toml} [read_text $option(-signoff)]]]
+proc signoff {out checks args} {
+    global option signoff_files cores
+    set command [list signoff run $option(-signoff) -j $cores --out $out --only $checks {*}$args]
+    set inputs $signoff_files
+    foreach {flag define} $args {
+        set value [lindex [split $define =] end]
+        if {[file isfile $value]} { lappend inputs $value }
+    }
+    if {[file exists $out/report.json]} {
+        dict for {path -} [dict get [json::json2dict [read_text $out/report.json]] inputs] { lappend inputs $path }
+    }
+    set log $out.log
+    step "signoff $checks into [file tail $out]" $out [lsort -unique $inputs] $command {
+        catch {exec {*}$command > $log 2>@1}
+    }
+    if {![file exists $out/report.json]} { fail "signoff wrote no report into $out, see $log" }
+    set report [json::json2dict [read_text $out/report.json]]
+    foreach check [split $checks ,] {
+        if {![dict exists $report checks $check]} { fail "signoff did not run $check into $out, see $log" }
+        set status [dict get $report checks $check status]
+        if {$status eq "error"} {
+            set texts [lmap item [dict get $report checks $check items] { dict get $item text }]
+            fail "signoff could not run $check into $out: [lindex $texts 0]"
+        }
+        say "signoff $check in [file tail $out]: $status"
+    }
+    return $report
+}
+
+# Run a judging script. A missed bar is returned as MISSED, any other failure stops the flow.
+proc judge {name pattern args} {
+    set failed [catch {exec tclsh {*}$args 2>@1} output]
+    foreach line [split $output \n] { puts "    $line" }
+    set last [lindex [split [string trim $output] \n] end]
+    if {!$failed && [string match *PASS* $last]} { return [list PASS $last] }
+    if {$failed && [regexp $pattern $last]} { return [list MISSED $last] }
+    fail "$name did not run to a verdict: $last"
+}
+
+# Judge the start at both corners in every mode
+set start_runs {}
+dict for {mode values} $modes {
+    foreach {corner library_corner} $corners {
+        set out $dir/start/${mode}_$corner
+        signoff $out power,ir -D mode=$mode -D workload=[dict get $values workload] -D corner=$library_corner \
+            -D odb=$option(-start_odb) -D gds=$option(-start_gds) -D start=$option(-start_odb)
+        dict set start_runs $mode $corner $out
+    }
+}
+set start_checks [join [concat routing timing $option(-decks)] ,]
+set start_record [signoff $dir/start/record $start_checks \
+                      -D odb=$option(-start_odb) -D gds=$option(-start_gds) -D start=$option(-start_odb)]
+
+# Export the block with signoff's power tables
+set power {}
+set power_files {}
+dict for {mode by_corner} $start_runs {
+    dict for {corner out} $by_corner {
+        lappend power $mode $corner [file normalize $out/power/instances.tsv]
+        lappend power_files $out/power/instances.tsv
+    }
+}
+set tcl_layer [glob tcl/session.tcl tcl/extract.tcl tcl/timing.tcl tcl/special_def.tcl]
+set export $dir/export
+set export_inputs [concat $option(-start_odb) $power_files tcl/export.tcl $tcl_layer $slow_libs $fast_libs \
+                       $option(-sdc) [glob $dir/sdc/*.sdc]]
+step export $export $export_inputs [list $mode_sdc $cores] {
+    set env(PDNAUG_ODB) [file normalize $option(-start_odb)]
+    set env(PDNAUG_OUT) [file normalize $export]
+    set env(PDNAUG_MODES) $mode_sdc
+    set env(PDNAUG_POWER) $power
+    set env(PDNAUG_SLOW_LIBS) $slow_libs
+    set env(PDNAUG_FAST_LIBS) $fast_libs
+    set env(PDNAUG_THREADS) $cores
+    if {[catch {exec openroad -no_splash -no_init -threads $cores -exit tcl/export.tcl > $export/export.log 2>@1}]} {
+        fail "export failed, see $export/export.log"
+    }
+}
+foreach name [array names env PDNAUG_*] { unset env($name) }
+
+# Plan, apply and verify timing, three rounds at most
+set plan_inputs [list $pdnaug tcl/plan.tcl kit/sg13g2_coupling.tsv kit/sg13g2_rules.tcl \
+                     $export/block.def $export/nets.tsv $export/paths.tsv {*}$lefs]
+set plan_arguments [list -def $export/block.def -nets $export/nets.tsv -paths $export/paths.tsv \
+                        -coupling kit/sg13g2_coupling.tsv -rules kit/sg13g2_rules.tcl]
+foreach lef $lefs { lappend plan_arguments -lef $lef }
+dict for {mode by_corner} $start_runs {
+    foreach corner {slow fast} {
+        lappend plan_arguments -power [list $mode $corner $export/power_${mode}_$corner.tsv]
+        lappend plan_inputs $export/power_${mode}_$corner.tsv
+    }
+    foreach net {VDD VSS} {
+        lappend plan_arguments -judge [list $mode $net [dict get $by_corner slow]/ir/$net.voltage.csv]
+        lappend plan_inputs [dict get $by_corner slow]/ir/$net.voltage.csv
+    }
+}
+
+set verify_env [dict create START_ODB [file normalize $export/block.odb] MODES $mode_sdc \
+                    SLOW_LIBS $slow_libs FAST_LIBS $fast_libs THREADS $cores]
+set verify_inputs [concat tcl/verify.tcl $tcl_layer $export/block.odb $slow_libs $fast_libs $option(-sdc) [glob $dir/sdc/*.sdc]]
+
+# Apply a change list and compare its timing with the unedited rerun
+proc apply_and_verify {folder changes} {
+    global export macro_lefs macro_gds tcl_layer verify_env verify_inputs cores
+    step "apply in [file tail $folder]" $folder/apply [concat tcl/apply.tcl $tcl_layer $export/block.odb $changes $macro_lefs $macro_gds] {} {
+        set ::env(PDNAUG_ODB) [file normalize $export/block.odb]
+        set ::env(PDNAUG_CHANGES) [file normalize $changes]
+        set ::env(PDNAUG_OUT) [file normalize $folder/apply]
+        set ::env(PDNAUG_LEFS) $macro_lefs
+        set ::env(PDNAUG_GDS_FILES) $macro_gds
+        set failed [catch {exec openroad -no_splash -no_init -exit tcl/apply.tcl > $folder/apply/apply.log 2>@1}]
+        foreach name [array names ::env PDNAUG_*] { unset ::env($name) }
+        if {$failed} { fail "apply failed, see $folder/apply/apply.log" }
+    }
+    step "verify in [file tail $folder]" $folder/verify [concat $verify_inputs $folder/apply/augmented.odb] {} {
+        dict for {name value} $verify_env { set ::env(PDNAUG_$name) $value }
+        set ::env(PDNAUG_ODB) [file normalize $folder/apply/augmented.odb]
+        set ::env(PDNAUG_OUT) [file normalize $folder/verify]
+        catch {exec openroad -no_splash -no_init -threads $cores -exit tcl/verify.tcl > $folder/verify/verify.log 2>@1}
+        foreach name [array names ::env PDNAUG_*] { unset ::env($name) }
+    }
+    set log [read_text $folder/verify/verify.log]
+    if {[string match "*verify: PASS:*" $log]} { return 1 }
+    if {[string match "*timing is worse than the unedited rerun*" $log] && [file exists $folder/verify/protect_nets.txt]} {
+        say "timing in [file tail $folder] is worse than the unedited rerun, see $folder/verify/verify.tsv"
+        return 0
+    }
+    file delete $folder/verify/inputs.sha256
+    fail "verify did not finish, see $folder/verify/verify.log"
+}
+
+set protect {}
+set passed ""
+for {set round 1} {$round <= 3} {incr round} {
+    set folder $dir/round$round
+    set arguments [concat $plan_arguments -out $folder/plan]
+    foreach path $protect { lappend arguments -protect $path }
+    step "plan in round $round" $folder/plan [concat $plan_inputs $protect] $arguments {
+        if {[catch {exec $pdnaug tcl/plan.tcl {*}$arguments > $folder/plan/plan.log 2>@1}]} {
+            fail "plan failed in round $round, see $folder/plan/plan.log"
+        }
+    }
+    if {[apply_and_verify $folder $folder/plan/changes.def]} {
+        set passed $folder
+        break
+    }
+    lappend protect $folder/verify/protect_nets.txt
+}
+
+# Withdraw what lies next to the nets that the last round still worsened
+if {$passed eq ""} {
+    set folder $dir/withdrawn
+    set last $dir/round3
+    set arguments [concat $plan_arguments -out $folder/plan -changes $last/plan/changes.def \
+                       -withdraw $last/verify/protect_nets.txt]
+    step "withdraw after round 3" $folder/plan [concat $plan_inputs $last/plan/changes.def $last/verify/protect_nets.txt] $arguments {
+        if {[catch {exec $pdnaug tcl/plan.tcl {*}$arguments > $folder/plan/plan.log 2>@1}]} {
+            fail "withdraw failed, see $folder/plan/plan.log"
+        }
+    }
+    if {[apply_and_verify $folder $folder/plan/changes.def]} { set passed $folder }
+}
+if {$passed eq ""} { fail "no change list kept timing after three rounds and the withdrawal, so none is final" }
+say "the change list of [file tail $passed] keeps timing"
+
+# Judge drop and current density of the augmented block
+set missed {}
+set applied $passed/apply
+dict for {mode values} $modes {
+    foreach {corner library_corner} $corners {
+        set out $passed/${mode}_$corner
+        signoff $out power,ir -D mode=$mode -D workload=[dict get $values workload] -D corner=$library_corner \
+            -D odb=$applied/augmented.odb -D gds=$applied/augmented.gds -D start=$option(-start_odb)
+    }
+}
+set bars [open $passed/bars.tsv w]
+puts $bars "bar\tmode\tcorner\trun\tverdict\tfigure"
+dict for {mode by_corner} $start_runs {
+    say "drop in mode $mode"
+    set result [judge worst_drop.tcl {a cut of} scripts/worst_drop.tcl -bar 27 [dict get $by_corner slow] $passed/${mode}_slow]
+    puts $bars [join [list drop $mode slow augmented {*}$result] \t]
+    if {[lindex $result 0] eq "MISSED"} { lappend missed "drop in mode $mode" }
+    dict for {corner out} $by_corner {
+        foreach {run folder} [list start $out augmented $passed/${mode}_$corner] {
+            say "current density of the $run block in mode $mode at $corner"
+            set result [judge em_check.tcl {over their limit} scripts/em_check.tcl -lef $tech_lef \
+                            -report $folder/em.tsv $folder]
+            puts $bars [join [list current_density $mode $corner $run {*}$result] \t]
+            if {$run eq "augmented" && [lindex $result 0] eq "MISSED"} { lappend missed "current density in mode $mode at $corner" }
+        }
+    }
+}
+close $bars
+
+# Calibrate the engine on the augmented block
+set arguments [list -def $export/block.def -nets $export/nets.tsv -paths $export/paths.tsv \
+                   -coupling kit/sg13g2_coupling.tsv -rules kit/sg13g2_rules.tcl \
+                   -changes $passed/plan/changes.def -out $passed/calibrate]
+set calibrate_inputs [list $pdnaug tcl/plan.tcl $passed/plan/changes.def $export/block.def]
+foreach lef $lefs { lappend arguments -lef $lef }
+dict for {mode by_corner} $start_runs {
+    foreach corner {slow fast} {
+        lappend arguments -power [list $mode $corner $export/power_${mode}_$corner.tsv]
+    }
+    foreach net {VDD VSS} {
+        lappend arguments -judge [list $mode $net $passed/${mode}_slow/ir/$net.voltage.csv]
+        lappend calibrate_inputs $passed/${mode}_slow/ir/$net.voltage.csv
+    }
+}
+step "calibrate on the augmented block" $passed/calibrate $calibrate_inputs $arguments {
+    if {[catch {exec $pdnaug tcl/plan.tcl {*}$arguments > $passed/calibrate/calibrate.log 2>@1}]} {
+        fail "calibration on the augmented block failed, see $passed/calibrate/calibrate.log"
+    }
+}
+
+# Hold the supply shapes to the start plus the change list
+say "supply shapes"
+set result [judge supply_diff.tcl {lacks|unexplained|not defined as} scripts/supply_diff.tcl \
+                $export/block.def $passed/plan/changes.def $applied/augmented.def]
+set bars [open $passed/bars.tsv a]
+puts $bars [join [list supply_shapes - - augmented {*}$result] \t]
+close $bars
+if {[lindex $result 0] eq "MISSED"} { lappend missed "supply shapes" }
+
+# Keep the list as final only now that it passed
+set final $dir/final
+file delete -force $final
+file mkdir $final
+foreach path [list $passed/plan/changes.def $passed/plan/report $passed/bars.tsv \
+                  $applied/augmented.odb $applied/augmented.def $applied/augmented.gds] {
+    file copy $path $final
+}
+say "copied the change list of [file tail $passed] and its block to $final"
+
+# Judge the final block in a fresh process
+set final_checks [join [concat routing frozen timing $option(-decks)] ,]
+set final_record [signoff $dir/judge $final_checks \
+                      -D odb=$final/augmented.odb -D gds=$final/augmented.gds -D start=$option(-start_odb)]
+
+# Compare the final block's checks with the start's
+set worse {}
+foreach check [split $start_checks ,] {
+    foreach item [dict get $start_record checks $check items] {
+        dict set before $check [dict get $item name] [dict get $item status]
+    }
+    foreach item [dict get $final_record checks $check items] {
+        set name [dict get $item name]
+        set was [expr {[dict exists $before $check $name] ? [dict get $before $check $name] : "absent"}]
+        if {[dict get $item status] ne "pass" && $was eq "pass"} {
+            lappend worse "$check $name: [dict get $item text]"
+        }
+    }
+}
+dict for {name value} [dict get $start_record figures] {
+    if {![regexp {_slack_.*ns$} $name] || ![dict exists $final_record figures $name]} continue
+    set now [dict get $final_record figures $name]
+    if {$now < $value} { lappend worse "$name: $value at the start, $now now" }
+    say [format "%s: %.4f at the start, %.4f augmented" $name $value $now]
+}
+set frozen [dict get $final_record checks frozen status]
+say "frozen: $frozen"
+if {$frozen ne "pass"} { lappend missed "frozen check" }
+foreach line $worse { say "worse than the start: $line" }
+if {[llength $worse]} { lappend missed "[llength $worse] signoff items worse than at the start" }
+
+# Report the bars
+foreach line [split [string trim [read_text $final/bars.tsv]] \n] { say "bar: $line" }
+if {[llength $missed]} {
+    foreach line $missed { say "MISSED: $line" }
+    if {$option(-missed) eq "fail"} { fail "[llength $missed] bars missed" }
+}
+say "done"

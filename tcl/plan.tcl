@@ -1,0 +1,115 @@
+# Plan of added supply metal
+# Usage: pdnaug tcl/plan.tcl -out DIR -def block.def -lef tech.lef ?-lef cells.lef ...?
+#            -power {MODE CORNER FILE} ... -nets nets.tsv -paths paths.tsv -coupling table.tsv -rules rules.tcl
+#            -judge {MODE NET VOLTAGE_FILE} ... ?-protect nets.txt ...? ?-changes list.def ?-withdraw nets.txt??
+# Without -changes the step plans afresh. With -changes it reads that list and either withdraws the additions
+# next to the -withdraw nets, or calibrates the block with the list against the -judge voltages.
+
+proc say {text} {
+    puts "plan: $text"
+    flush stdout
+}
+
+# Take the options
+set repeated {-lef -power -judge -protect}
+set single {-out -def -nets -paths -coupling -rules -changes -withdraw -target_pct -guard_ns -tolerance}
+array set option {-lef {} -power {} -judge {} -protect {} -changes "" -withdraw "" -target_pct 67 -guard_ns 0.05 -tolerance 5}
+foreach {name value} $argv {
+    if {$name in $repeated} {
+        lappend option($name) $value
+    } elseif {$name in $single} {
+        set option($name) $value
+    } else {
+        error "unknown option '$name'"
+    }
+}
+if {[llength $argv] % 2} { error "option [lindex $argv end] has no value" }
+foreach name {-out -def -nets -paths -coupling -rules} {
+    if {![info exists option($name)]} { error "$name is required" }
+}
+if {![llength $option(-lef)] || ![llength $option(-power)] || ![llength $option(-judge)]} {
+    error "give -lef, -power and -judge at least once each"
+}
+if {$option(-withdraw) ne "" && $option(-changes) eq ""} { error "-withdraw needs the -changes list it applies to" }
+
+# Read the nets of a list file, one a line
+proc read_nets {path} {
+    set stream [open $path r]
+    set nets {}
+    foreach line [split [read $stream] \n] {
+        set line [string trim $line]
+        if {$line ne "" && [string index $line 0] ne "#"} { lappend nets $line }
+    }
+    close $stream
+    return $nets
+}
+
+# Load the block
+foreach lef $option(-lef) { read_lef $lef }
+read_def $option(-def)
+source $option(-rules)
+say "read [llength $option(-lef)] LEF files, the block and the kit rules"
+
+foreach entry $option(-power) {
+    lassign $entry mode corner path
+    say "power of mode $mode at $corner: [read_power -mode $mode -corner $corner $path]"
+}
+say "budgets: [read_budgets -nets $option(-nets) -paths $option(-paths)]"
+say "coupling table: [read_coupling $option(-coupling)]"
+
+# Calibrate against the judge, cells and macros apart
+proc calibrate_all {judged} {
+    global option
+    set failed {}
+    foreach entry $option(-judge) {
+        lassign $entry mode net path
+        set result [calibrate -net $net -voltage_file $path -mode $mode -tolerance $option(-tolerance)]
+        say "calibration of $judged $net in mode $mode: $result"
+        if {[dict get $result verdict] ne "pass"} { lappend failed "$net in mode $mode" }
+    }
+    if {[llength $failed]} { error "calibration of the $judged failed for [join $failed {, }]" }
+}
+
+# Solve the start
+foreach line [analyze_grid] { say "start: $line" }
+if {$option(-changes) eq "" || $option(-withdraw) ne ""} { calibrate_all start }
+
+# Read an earlier list, which the judge's voltages are of unless it is withdrawn from
+if {$option(-changes) ne ""} {
+    read_changes $option(-changes)
+    say "read [llength [list_additions]] additions from $option(-changes)"
+    if {$option(-withdraw) eq ""} { calibrate_all "augmented block" }
+}
+
+# Withdraw the additions next to nets that still lost timing
+if {$option(-withdraw) ne ""} {
+    set nets [read_nets $option(-withdraw)]
+    say "withdrawing additions next to [llength $nets] nets"
+    say [withdraw -near_nets $nets]
+}
+
+# Plan afresh, keeping the protected nets clear
+if {$option(-changes) eq ""} {
+    set protected {}
+    foreach path $option(-protect) { lappend protected {*}[read_nets $path] }
+    set protected [lsort -unique $protected]
+    if {[llength $protected]} {
+        protect_nets $protected
+        say "protected [llength $protected] nets"
+    }
+    set result [plan_grid -target_pct $option(-target_pct) -guard_ns $option(-guard_ns)]
+    foreach line [split $result \n] { say $line }
+}
+
+# Check every addition again
+set violations [check_changes]
+foreach violation [lrange $violations 0 19] { say "violation: $violation" }
+
+file mkdir $option(-out)
+if {$option(-changes) eq "" || $option(-withdraw) ne ""} {
+    write_changes [file join $option(-out) changes.def]
+}
+write_report [file join $option(-out) report]
+foreach line [analyze_grid] { say "end: $line" }
+if {[llength $violations]} { error "check_changes found [llength $violations] violations" }
+say "done"
