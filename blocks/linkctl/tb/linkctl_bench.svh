@@ -128,7 +128,7 @@
     rx_ready <= $urandom_range(99) < take_percent;
   end
 
-  // Assert that no user port offers or takes a transfer while the logic behind it is in reset
+  // Assert closed user ports during any reset
   always @(posedge core_clk) begin
     if (!core_rst_n || !tx_rst_n || !rx_rst_n)
       assert (!tx_ready && !rx_valid)
@@ -154,7 +154,7 @@
     return make_frame(kind, seq, {CREDIT_BITS'(credit), {(FLIT_BITS - CREDIT_BITS){1'b0}}});
   endfunction
 
-  // Check each data frame on the lane against its first copy and the window
+  // Check each frame against its first copy
   typedef struct { longint cycle; int seq; bit fresh; } data_seen_t;
   typedef struct { longint cycle; logic [1:0] kind; int seq; int credit; } control_seen_t;
 
@@ -315,7 +315,7 @@
       lane_rx_data <= '0;
   end
 
-  // Put a frame of the far end's own on the lane at a given tx_clk cycle, ahead of the channel
+  // Inject a far-end frame at a tx_clk cycle
   function automatic void schedule(input logic [LANE_BITS-1:0] frame, input longint due);
     int place;
     if (frame[FRAME_BITS-1])
@@ -424,7 +424,7 @@
     watch_release = tx_valid;
     $display("bench: reset %0s released at %0t ns", which == 0 ? "core" : which == 1 ? "tx" : "rx", $time);
 
-    // Write the control register and read a counter at once after a link reset
+    // Access the registers at once after a link reset
     if (which != 0) begin
       csr_write_word(CSR_CONTROL, first_write);
       csr_read(CSR_NEW, value);
@@ -441,7 +441,7 @@
     if (which != 0 && take_edge > 3)
       fail($sformatf("tx_ready rose %0d cycles after the reset ended", take_edge - 1));
 
-    // Check that a core reset clears the control register and a link reset keeps it
+    // Check the control register reset or kept
     csr_read(CSR_CONTROL, value);
     if (value != (which == 0 ? 32'(REPLAY_TIMEOUT) : 32'(first_write)))
       fail($sformatf("control register reads %0d after the reset", value));
@@ -542,7 +542,7 @@
       fail($sformatf("%0d flits still missing after %0d cycles", sent.size(), limit_cycles));
   endtask
 
-  // Wait until no new frame has been sent for a while, as when the window or the credit is used up
+  // Wait until new frames stop
   task automatic wait_stalled(input int limit_cycles);
     int quiet, count, waited;
     quiet = 0;
@@ -562,7 +562,7 @@
     repeat (cycles) @(posedge tx_clk);
   endtask
 
-  // Fill the window with every ACK held, keeping the credit ahead of it with ACKs that free nothing
+  // Fill the window, topping up credit with ACKs that free nothing
   task automatic fill_window;
     int count;
     count = -1;
@@ -599,7 +599,7 @@
     logging = 0;
   endtask
 
-  // Measure the cycles from a frame driven on lane_rx_data to the frame that T1 issues because of it
+  // Measure lane-to-lane delays of events and requests
   longint event_delay = 0, request_delay = 0;
 
   task automatic measure_delays;
@@ -607,7 +607,7 @@
     int waited;
     start_case("measure_delays");
 
-    // Check that every counter restarts from zero
+    // Check counters restart from zero
     for (int address = CSR_NEW; address <= CSR_OVERFLOWS; address++) begin
       logic [31:0] value;
       csr_read(4'(address), value);
@@ -615,19 +615,24 @@
         fail($sformatf("register %0d reads %0d after a link reset", address, value));
     end
 
-    // Send four frames that the user does not take, which the receiver must still ACK after ACK_LATENCY
+    // Check the ACK of frames left in the buffer
     hold_acks = 1;
     hold_naks = 1;
     take_percent = 0;
-    send_budget = 4;
+    send_budget = 12;
     wait_cycles(3 * ACK_LATENCY);
-    if (controls_since(0, KIND_ACK, 3) == 0 || control_log[0].cycle - first_sent_at[3] > ACK_LATENCY + 24)
-      fail("no ACK within ACK_LATENCY of four frames that the user left in the buffer");
+
+    // Send three more, which stay in the receive buffer behind a full receive FIFO and so change no credit
+    control_log.delete();
+    send_budget = 3;
+    wait_cycles(3 * ACK_LATENCY);
+    if (controls_since(0, KIND_ACK, 14) == 0 || control_log[0].cycle - first_sent_at[14] > ACK_LATENCY + 24)
+      fail("no ACK within ACK_LATENCY of frames that the user left in the buffer");
     take_percent = 100;
     settle(400);
     wait_cycles(3 * ACK_LATENCY);
 
-    // Send a duplicate of frame 0, which the receiver answers with an ACK at once
+    // Time an ACK request from a duplicate
     control_log.delete();
     schedule(make_frame(KIND_DATA, 0, payload_of[0]), tx_cycle + 2);
     wait_injected(at);
@@ -641,7 +646,7 @@
     else
       request_delay = control_log[0].cycle - at;
 
-    // Send a NAK of the last frame acknowledged, which replays all four
+    // Time a replay from a NAK
     wait_cycles(40);
     data_log.delete();
     schedule(make_control(KIND_NAK, monitor_acked, last_credit), tx_cycle + 2);
@@ -665,7 +670,7 @@
     end_case();
   endtask
 
-  // Count the control frames of one kind and number seen since a given cycle
+  // Count control frames since a cycle
   function automatic int controls_since(input longint from, input logic [1:0] kind, input int seq);
     int count;
     count = 0;
@@ -748,7 +753,7 @@
     expect_counter("new frames", CSR_NEW, 12, 12);
     expect_counter("replayed frames", CSR_REPLAYED, replays_seen, replays_seen);
 
-    // Check that nothing leaves an idle link before the credit refresh
+    // Check the idle link stays quiet
     wait_lane_quiet(500);
     control_log.delete();
     wait_cycles(FC_REFRESH / 2);
@@ -814,7 +819,7 @@
     settle(4 * REPLAY_DEPTH + 2000);
     wait_cycles(100);
 
-    // Find where the replay went back to the frame after the second NAK
+    // Find the replay restart
     restart = -1;
     for (int i = 1; i < data_log.size() && restart < 0; i++)
       if (!data_log[i].fresh && seq_diff(data_log[i].seq, data_log[i-1].seq) != 1)
@@ -967,7 +972,7 @@
     if (seq_diff(last_credit, new_frames_seen) == 0)
       fail("no credit left, so the window was not what held the frames back");
 
-    // Free the oldest frame, which lets exactly one new frame follow one cycle after the ACK is applied
+    // Free the oldest frame
     data_log.delete();
     schedule(make_control(KIND_ACK, (monitor_acked + 1) % SEQ_SPACE, last_credit), tx_cycle + 2);
     wait_injected(at);
@@ -1023,7 +1028,7 @@
         fail("the receiver did not answer the duplicates at once");
     end
 
-    // Check that the ACK freed every frame and the timer stays quiet
+    // Check the timer stays quiet
     wait_cycles(3 * REPLAY_TIMEOUT);
     expect_counter("timeouts", CSR_TIMEOUTS, 1, 1);
     expect_counter("duplicates", CSR_DUPLICATES, 1, COUNT);
@@ -1094,7 +1099,7 @@
     send_budget = 300;
     settle(4000);
 
-    // Check that every frame was freed and the timer stays quiet
+    // Check the timer stays quiet
     wait_cycles(2 * REPLAY_TIMEOUT);
     replays = replays_seen;
     wait_cycles(REPLAY_TIMEOUT + 100);
@@ -1328,7 +1333,7 @@
         expect_counter("event drops", CSR_EVENT_DROPS, 0, 1 << 30);
         expect_counter("unused address", 4'd15, 0, 0);
 
-        // Count the timer replays of one frame while every ACK is lost
+        // Count timer replays of one frame
         begin
           logic [31:0] timeouts_before;
           int replays, first;
