@@ -464,10 +464,26 @@ the counters through the registers.
        while the sender waits for credit (credit refresh)
    * - ``+test=registers +seed=8``
      - control register, counters against the flits sent
+   * - ``+test=cases +seed=9``
+     - every case of the *Link protocol* table drawn from the model
+       counterexamples, and a far end that sends past its credit
+       (``+case=NAME`` runs one alone)
 
 To run every case of a configuration, use
 ``blocks/linkctl/tb/run_bench.sh linkctl`` (or ``linkctl_lite``). It builds
-the testbench with Verilator and prints one line per run. The runs of
-``linkctl`` take about 1.5 s together. The counterexamples of the Murphi
-models in the *Link protocol* document have no run of their own yet, and
-line and branch coverage has not been measured.
+the testbench with Verilator and prints one line per run. The eleven runs of
+``linkctl`` take about 1.2 s of CPU together.
+
+A lane monitor in the testbench checks that every replayed frame carries the
+payload first sent with its sequence number and lies within the window, and
+that no new frame raises the outstanding count above ``REPLAY_DEPTH``. A bench
+assertion fails if ``tx_ready`` or ``rx_valid`` is high while any reset is
+asserted.
+
+In signoff's coverage check the runs reach 100% of lines and 98.1% of
+branches in both configurations. The two branches left are saturation arms of
+the receiver's request counter, which cannot be reached because the
+transmitter takes a request every ``tx_clk`` cycle. On ``linkctl_lite``,
+signoff's mutant check catches 29 of 30 mutants and 16 of 20 in control
+logic. Mutants were not run on ``linkctl``, and no gate-level simulation was
+run outside signoff.
