@@ -5,7 +5,8 @@ LINKCTL_CORES ?= 10
 
 .PHONY: linkctl linkctl-lite
 
-LINKCTL_SHARED = common.mk linkctl.sdc tracks.tcl fastroute.tcl pdn.tcl sram_place.tcl post_cts.tcl antennas.tcl
+LINKCTL_SHARED = common.mk linkctl.sdc tracks.tcl fastroute.tcl sram_place.tcl tapcell.tcl pdn.tcl \
+  post_cts.tcl antennas.tcl
 
 linkctl:
 	$(call linkctl_flow,linkctl,config.mk,$(LINKCTL_SHARED) linkctl_macros.tcl)
@@ -13,9 +14,9 @@ linkctl:
 linkctl-lite:
 	$(call linkctl_flow,linkctl_lite,config_lite.mk,$(LINKCTL_SHARED) linkctl_lite_macros.tcl)
 
-# Run the stock flow into $(BUILD)/NAME with CONFIG unless the hash of its inputs (RTL, flow files, kit
-# paths and tool versions) matches the one kept with the results. File dates are not used,
-# since each checkout gives every file a new one.
+# Run the stock flow into $(BUILD)/NAME with CONFIG, and report the final slack at each corner,
+# unless the hash of its inputs (RTL, flow files, kit paths and tool versions) matches the one
+# kept with the results. File dates are not used, since each checkout gives every file a new one.
 define linkctl_flow
 	@mkdir -p $(BUILD)/$(1)
 	@{ cd $(LINKCTL_RTL) && sha256sum *.sv; } > $(BUILD)/$(1)/inputs.txt
@@ -29,6 +30,9 @@ define linkctl_flow
 	  rm -rf $(BUILD)/$(1)/results $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports $(BUILD)/$(1)/objects $(BUILD)/$(1)/flow.sha256; \
 	  $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath blocks/linkctl/flow/$(2)) \
 	    WORK_HOME=$(abspath $(BUILD)/$(1)) LINKCTL_RTL=$(LINKCTL_RTL) NUM_CORES=$(LINKCTL_CORES) \
-	    && echo $$hash > $(BUILD)/$(1)/flow.sha256; \
+	  && $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath blocks/linkctl/flow/$(2)) \
+	    WORK_HOME=$(abspath $(BUILD)/$(1)) LINKCTL_RTL=$(LINKCTL_RTL) NUM_CORES=$(LINKCTL_CORES) \
+	    run RUN_SCRIPT=$(abspath blocks/linkctl/flow/corner_slack.tcl) RUN_LOG_NAME_STEM=7_corner_slack \
+	  && echo $$hash > $(BUILD)/$(1)/flow.sha256; \
 	fi
 endef

@@ -37,6 +37,7 @@ export MACRO_PLACEMENT_TCL = $(LINKCTL_FLOW)/$(DESIGN_NICKNAME)_macros.tcl
 # The macro placer runs after our own placement and must find the fixed SRAMs and their
 # halos inside the core
 export MACRO_PLACE_HALO = 5 10
+export TAPCELL_TCL = $(LINKCTL_FLOW)/tapcell.tcl
 export PDN_TCL = $(LINKCTL_FLOW)/pdn.tcl
 
 # Clock tree and the repair after it

@@ -9,9 +9,10 @@ include $(dir $(lastword $(MAKEFILE_LIST)))common.mk
 export ABC_CLOCK_PERIOD_IN_PS = 6000
 
 # Floorplan
-export DIE_AREA = 0 0 1795.2 869.4
-export CORE_AREA = 24.0 26.46 1771.2 842.94
+export DIE_AREA = 0 0 2618.4 646.38
+export CORE_AREA = 24.0 26.46 2594.4 619.92
 
-# Keep pins off the top edge and off the sides of the SRAM rows
-export PLACE_PINS_ARGS = -exclude top:* -exclude left:228-539 -exclude right:228-539 \
-  -exclude left:724-870 -exclude right:724-870
+# Place the pins on the left and right edges, beside the logic, since SRAMs line the top and bottom
+export IO_PLACER_H = Metal3 Metal5
+export PLACE_PINS_ARGS = -exclude top:* -exclude bottom:* -exclude left:0-166 -exclude left:481-647 \
+  -exclude right:0-238 -exclude right:481-647 -min_distance 1 -min_distance_in_tracks

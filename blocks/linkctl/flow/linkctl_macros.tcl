@@ -2,20 +2,18 @@
 
 source [file join [file dirname [info script]] sram_place.tcl]
 
-# Receive bank 0 along the top edge, pins down
-place_sram {u_rx.g_bank\[0\].u_bank.g_sram.g_row\[0\].g_column\[0\].g_256x32.u_macro} 10.0 697.7 R0
-place_sram {u_rx.g_bank\[0\].u_bank.g_sram.g_row\[0\].g_column\[1\].g_256x32.u_macro} 446.64 697.7 R0
-place_sram {u_rx.g_bank\[0\].u_bank.g_sram.g_row\[0\].g_column\[2\].g_256x32.u_macro} 883.28 697.7 R0
-place_sram {u_rx.g_bank\[0\].u_bank.g_sram.g_row\[0\].g_column\[3\].g_256x32.u_macro} 1319.92 697.7 R0
+# Receive banks along the top edge, pins down
+place_sram {u_rx.g_bank\[1\].u_bank.g_sram.g_row\[0\].g_column\[0\].g_256x32.u_macro} 10.0 474.68 R0
+place_sram {u_rx.g_bank\[1\].u_bank.g_sram.g_row\[0\].g_column\[1\].g_256x32.u_macro} 436.64 474.68 R0
+place_sram {u_rx.g_bank\[0\].u_bank.g_sram.g_row\[0\].g_column\[0\].g_256x32.u_macro} 863.28 474.68 R0
+place_sram {u_rx.g_bank\[0\].u_bank.g_sram.g_row\[0\].g_column\[1\].g_256x32.u_macro} 1289.92 474.68 R0
+place_sram {u_rx.g_bank\[0\].u_bank.g_sram.g_row\[0\].g_column\[2\].g_256x32.u_macro} 1716.56 474.68 R0
+place_sram {u_rx.g_bank\[0\].u_bank.g_sram.g_row\[0\].g_column\[3\].g_256x32.u_macro} 2143.2 474.68 R0
 
-# Receive bank 1 across the middle, pins up, so that both banks face the receiver
-place_sram {u_rx.g_bank\[1\].u_bank.g_sram.g_row\[0\].g_column\[0\].g_256x32.u_macro} 10.0 393.12 MX
-place_sram {u_rx.g_bank\[1\].u_bank.g_sram.g_row\[0\].g_column\[1\].g_256x32.u_macro} 446.64 393.12 MX
-place_sram {u_rx.g_bank\[1\].u_bank.g_sram.g_row\[0\].g_column\[2\].g_256x32.u_macro} 883.28 393.12 MX
-place_sram {u_rx.g_bank\[1\].u_bank.g_sram.g_row\[0\].g_column\[3\].g_256x32.u_macro} 1319.92 393.12 MX
-
-# Replay buffer back to back with bank 1, pins down to the transmitter
-place_sram {u_tx.u_replay_buffer.g_sram.g_row\[0\].g_column\[0\].g_512x32.u_macro} 10.0 201.78 R0
-place_sram {u_tx.u_replay_buffer.g_sram.g_row\[0\].g_column\[1\].g_512x32.u_macro} 446.64 201.78 R0
-place_sram {u_tx.u_replay_buffer.g_sram.g_row\[0\].g_column\[2\].g_512x32.u_macro} 883.28 201.78 R0
-place_sram {u_tx.u_replay_buffer.g_sram.g_row\[0\].g_column\[3\].g_512x32.u_macro} 1319.92 201.78 R0
+# Rest of bank 1 and the replay buffer along the bottom edge, pins up
+place_sram {u_rx.g_bank\[1\].u_bank.g_sram.g_row\[0\].g_column\[2\].g_256x32.u_macro} 10.0 0.0 MX
+place_sram {u_rx.g_bank\[1\].u_bank.g_sram.g_row\[0\].g_column\[3\].g_256x32.u_macro} 436.64 0.0 MX
+place_sram {u_tx.u_replay_buffer.g_sram.g_row\[0\].g_column\[0\].g_512x32.u_macro} 863.28 0.0 MX
+place_sram {u_tx.u_replay_buffer.g_sram.g_row\[0\].g_column\[1\].g_512x32.u_macro} 1289.92 0.0 MX
+place_sram {u_tx.u_replay_buffer.g_sram.g_row\[0\].g_column\[2\].g_512x32.u_macro} 1716.56 0.0 MX
+place_sram {u_tx.u_replay_buffer.g_sram.g_row\[0\].g_column\[3\].g_512x32.u_macro} 2143.2 0.0 MX

@@ -1,7 +1,7 @@
 # SRAM placement helper
 
 # Place an SRAM at x y (um from the core's lower left corner) with its pin edge down (R0) or
-# up (MX), and keep cells 10 um clear of the pin edge and 5 um clear of the sides.
+# up (MX), and keep cells 20 um clear of the pin edge and 5 um clear of the sides.
 proc place_sram {name x y orientation} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
@@ -14,9 +14,9 @@ proc place_sram {name x y orientation} {
   set right [ord::dbu_to_microns [$box xMax]]
   set top [ord::dbu_to_microns [$box yMax]]
   if {$orientation eq "R0"} {
-    create_blockage -region [list [expr {$left - 5}] [expr {$bottom - 10}] [expr {$right + 5}] $bottom]
+    create_blockage -region [list [expr {$left - 5}] [expr {$bottom - 20}] [expr {$right + 5}] $bottom]
   } else {
-    create_blockage -region [list [expr {$left - 5}] $top [expr {$right + 5}] [expr {$top + 10}]]
+    create_blockage -region [list [expr {$left - 5}] $top [expr {$right + 5}] [expr {$top + 20}]]
   }
   create_blockage -region [list [expr {$left - 5}] $bottom $left $top]
   create_blockage -region [list $right $bottom [expr {$right + 5}] $top]
