@@ -21,7 +21,7 @@ The checks of closed forms allow 2% because the solver may place a node anywhere
 Tests
 -----
 
-Status is that of the last run, against the engine built from the tree on top of commit ``0fe6703``, with 16 of 21 tests passing.
+Status is that of the last run of ``make test`` on commit ``1a09214``: every test passes.
 
 ================== ======================================================================= =========================== ==========
 Test               What it shows                                                           Covers                      Status
@@ -43,15 +43,15 @@ em_stack           the same strap pushes a one-cut Via4 to 1.36 of its limit, wh
 em_stack_plan      planning on that stock case, as em_redirect_plan                        Optimizer, Report           passes
 em_fast_corner     a one-cut Via1 at 90% at 1.08 V carries 110% at 1.32 V and is judged    Power, Report               passes
                    and reported at the fast corner, then planned
-em_stock_via       a stock one-cut Via1 at 1.25 beside cells under their target must get   Optimizer 2 and 5           fails
+em_stock_via       a stock one-cut Via1 at 1.25 beside cells under their target must get   Optimizer 2 and 5           passes
                    relief, or ``unfixable`` only after candidates beside it were rejected
-rules              a legal and an illegal case of every rule, including keep-outs          Free space and rules        fails
+rules              a legal and an illegal case of every rule, including keep-outs          Free space and rules        passes
 same_net           the three same-net shapes of R7 and their legal counterparts            Free space and rules, R7    passes
-coupling           ten-net path over its endpoint budget, a net on no path, clock,         Coupling budget, R3         fails
+coupling           ten-net path over its endpoint budget, a net on no path, clock,         Coupling budget, R3         passes
                    dont-touch, guard, cap and slew margins, interpolation, overlap
-change_list        refusal of a list for another DEF, write and read back identical (hand  Change list, Commands       fails
+change_list        refusal of a list for another DEF, write and read back identical (hand  Change list, Commands       passes
                    list and planned list), header hashes, via names, ``-release``
-withdraw           withdraw near a net, then ``check_changes`` leaves no element over its  Commands, Flow of one run,  fails
+withdraw           withdraw near a net, then ``check_changes`` leaves no element over its  Commands, Flow of one run,  passes
                    limit that additions created, on a forced case and a planned block      R6
                    (the planned block part passes, 5 of 23 additions withdrawn)
 bad_lef            truncated LEF, bad number, unknown layer, kit rule for an unknown       Commands, Inputs            passes
@@ -68,25 +68,19 @@ bad_changes        a cut-off statement and an undefined via in a change list: fi
                    line named, no addition loaded, currents unchanged
 ================== ======================================================================= =========================== ==========
 
-Failing tests
--------------
+Earlier failures
+----------------
 
-These are differences between the engine and the specification, left in the suite as they were seen.
+The first runs against the engine failed five tests, each on a real difference from the specification. The engine was changed and every one passes now.
 
 ============== ===================================================================================================
-Test           What the last run showed
+Test           What the first runs showed
 ============== ===================================================================================================
-em_stock_via   ``plan_grid`` considers no candidate beside the over-limit Via1 (none added, none rejected near it)
-               and reports it as ``no candidate``, although more Via1 cuts fit on the 2.2 um crossing
-rules          a Metal5 piece that widens a VDD wire to 0.4 um over 10 um, 0.22 um from a VSS wire, is answered
-               ``legal``. The merged polygon needs 0.24 um by the spacing table
-coupling       ``check_coupling`` answers ``{verdict V added_ff TOTAL {NET FF ...}}`` with a total that the
-               specification does not have. The budget checks themselves all pass
-change_list    planned additions carry the kind ``signal_strap``, which is not one of the specification's kinds
-               (``signal-layer strap``). Everything else passes, the planned list of 23 additions included
-withdraw       additions loaded by ``read_changes`` list no neighbour nets in ``additions.tsv``, and after
-               ``withdraw -near_nets {x}`` removes the relief piece the narrow Metal3 piece is left at 1.24 of its
-               limit instead of being relieved or having its strap withdrawn
+em_stock_via   ``plan_grid`` considered no candidate beside the over-limit Via1 and reported it as ``no candidate``
+rules          a Metal5 piece that widens a VDD wire to 0.4 um, 0.22 um from a VSS wire, was answered ``legal``
+coupling       ``check_coupling`` returned a total that the specification does not have
+change_list    planned additions carried a kind that the specification did not name
+withdraw       after ``withdraw -near_nets`` a narrow Metal3 piece was left at 1.24 of its limit
 ============== ===================================================================================================
 
 Cases
@@ -140,18 +134,16 @@ bad_budgets        bad number repaired                                error on a
 bad_coupling       unknown kind repaired                              table accepted and ``added_ff`` doubled, FAIL
 ================== ================================================== ==================================================
 
-The report checks (``expect_reported``, ``expect_all_inside``) were also fed a made-up ``em.tsv`` without reasons and an element outside its box, and failed. The per-pin current checks of macro_pins have not been seen to fail, because no change to a case can make the engine share a macro's current by pin area. The checks of rules, coupling, change_list, withdraw and em_stock_via fail against the engine itself.
+The report checks (``expect_reported``, ``expect_all_inside``) were also fed a made-up ``em.tsv`` without reasons and an element outside its box, and failed. The per-pin current checks of macro_pins have not been seen to fail, because no change to a case can make the engine share a macro's current by pin area. The checks of rules, coupling, change_list, withdraw and em_stock_via failed against the first engine, as listed above.
 
-Open points of the specification
---------------------------------
+Readings of the specification
+-----------------------------
 
-The tests take these readings where the specification leaves a choice:
-
-- A corner's supply comes from its name. Power tables are read with ``-corner slow`` (1.08 V) and ``-corner fast`` (1.32 V), since the engine reads no Liberty.
-- The kind in a ``# pdnaug_N KIND`` line is one word. The hand change lists use ``signal_strap`` and ``via_stack``, the words that the engine writes, and every statement of an addition has its own comment line.
-- Whether a macro pin shape has resistance is not stated. The engine treats each shape as Metal4 tied at its middle, so macro.def lands each strap there and the reading is the same either way.
-- ``check_changes`` has no stated return value. The tests print it and judge the result through ``element_currents`` and the report.
-- ``read_lef`` after ``read_def`` and a second ``read_def`` are refused by the engine. The tests take that as intended and read bad files into a session before its DEF.
+- A corner's supply comes from its name (``slow`` 1.08 V, ``fast`` 1.32 V) unless ``read_power -voltage`` gives it.
+- The kind in a ``# pdnaug_N KIND`` line is one word, and every statement of an addition has its own comment line.
+- A macro pin's own metal carries no resistance. macro.def lands each strap at the middle of its pin shape, so the test reads the same whether or not the engine models pin metal.
+- ``check_changes`` returns a list of problems. The tests judge its result through ``element_currents`` and the report.
+- ``read_lef`` after ``read_def`` and a second ``read_def`` are refused.
 
 Not covered
 -----------
