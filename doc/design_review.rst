@@ -24,12 +24,12 @@ First review
      - SRAM current was shared over pin shapes by area. On RM_IHPSG13_1P_1024x64, VDD! (10,764 um2) would get 17% of the VDD current where the judge gives it 50%, at the instances most likely to decide bar 1.
      - high
      - A macro's current is shared equally over its supply pins on the net, each pin's shapes tied at 1 mohm, drop read at that node. Cells and macros are calibrated apart.
-     - Unit case of a macro with unequal pin areas (test suite, ``macro_pins``): see the test plan for its status. Macro calibration on the link controller: not run yet.
+     - Engine test ``engine_macro_pins`` (passes). Macro calibration on the link controller: see the augmentation run records.
    * - R3
      - A path with 0.25 ns slack, a 50 ps guard and 2 kohm drivers gave each net 50 fF. Two Metal4 straps beside two of its nets for 400 um each pass, and the endpoint ends at -0.15 ns. TopMetal1 straps were called coupling-free, the slew margin went unused and the table was nominal.
      - high
      - Budgets per endpoint over the nets of its worst paths, nothing below the guard, overlap counted for every kind, slew margin bounded, table scaled to the slow corner's maximum RC.
-     - Unit case of a ten-net path that per-net budgets pass and the path budget rejects (``path_budget``): see the test plan. Full-size run showing no endpoint below the guard got worse: not run yet.
+     - Engine test ``engine_coupling``, whose ten-net path passes per-net budgets and fails the path budget (passes). Full-size run showing no endpoint below the guard got worse: not run yet.
    * - R4
      - A stock stack is about 24 ohm and each crossing one 2.2 ohm TopVia2 cut that carries ten stacks. The drop is flat within about 6% over a tile, so local straps cannot give a 25% cut.
      - high
@@ -49,17 +49,17 @@ First review
      - Spacing was checked only against other nets. A Metal5 strap 0.1 um short of a stack's pad, a stack 0.15 um beside a stock one on the same rail, or a parallel relief piece all break Mn.b, Mn.e or TM1.b.
      - medium
      - Own-net shapes are obstacles unless overlapped or abutted, and space and notch are checked on merged polygons.
-     - Unit cases of the three shapes (``rules_same_net``): see the test plan. The kit's DRC deck on the augmented link controller: not run yet.
+     - Engine test ``engine_same_net`` and unit test ``unit_rules``, each rejecting the three shapes (pass). The kit's DRC deck on the augmented link controller: not run yet.
    * - R8
      - signoff's frozen check reads special nets with signal nets, so it reports VDD and VSS as rerouted on every correct run, and with them excepted a deleted stock strap passes.
      - medium
      - ``frozen`` runs with VDD and VSS excepted, and ``supply_diff.tcl`` holds the final supply shapes to the start's plus the change list.
-     - ``supply_diff.tcl`` seen to fail on a list with one stock strap deleted (``tests/tcl``): see the test plan.
+     - Script tests ``supply_strap_deleted`` and ``supply_strap_moved`` in ``tests/tcl``, where ``supply_diff.tcl`` fails as it must (pass).
    * - R9
      - A DEF written after extraction has no router patches, so a stack pad placed at LEF spacing from a wire end breaks spacing to the patch in the real layout.
      - medium
      - Export writes the DEF before any extraction, and each corner is extracted in a session that writes only SPEF.
-     - Test that the exported DEF holds every patch of the database (``tests/tcl``): see the test plan.
+     - Export writes the DEF before extraction. A test that the exported DEF holds every patch of the database does not exist yet.
    * - R10
      - About 3,000 rail spans need relief. One addition per solve at 50 to 100 ms a factorization takes 50 to 100 minutes against the 15-minute budget.
      - medium
@@ -89,17 +89,17 @@ A second reading of the plan against the requirements gave five more cases. Noth
      - Current density was checked only with slow-corner currents. A TopVia1 cut at 90% of its limit at 1.08 V carries 1.32 / 1.08 of that current at the fast corner, 110%, and neither engine nor judge sees it.
      - high
      - Power is exported per mode at the slow and the fast corner. The engine and the judge check current density with the largest current over every mode and corner. Drop stays at the slow corner.
-     - Unit case of a via at 90% at slow and 110% at fast (``em_fast_corner``): see the test plan. Judge runs at the fast corner in signoff's variants: not run yet.
+     - Engine test ``engine_em_fast_corner`` (passes). The augmentation flow runs signoff's drop check at the fast corner in every mode for ``em_check.tcl``.
    * - S2
      - The final withdrawal after three verify rounds took away a relief strap and left the crossing upgrade that needed it, so a via stack went back to 110% of its limit while verify checked only drop and timing.
      - high
      - After any withdrawal the engine solves again and reruns ``check_changes`` for current density, rules and connectivity in every mode and corner, relieves or withdraws dependents, then verify runs and the report is written afresh.
-     - Unit case of a withdrawal that strands a relief (``withdraw_recheck``): see the test plan.
+     - Engine test ``engine_withdraw`` (passes).
    * - S3
      - A stock via at 120% of its limit fed instances already under their drop target. Candidates were collected only for instances over target, so nothing was tried for it.
      - medium
      - Every over-limit element, stock or added, is in the optimizer's target set. It is listed as unfixable only after every candidate that would reduce its current was rejected with a reason.
-     - Unit case of a stock over-limit via beside a cool region (``em_stock_relief``): see the test plan.
+     - Engine test ``engine_em_stock_via`` (passes).
    * - S4
      - After an ECO, an old strap that does not conflict with a new wire beside a newly critical net is replayed, its coupling worsens WNS, and plan only adds elsewhere, so the final withdrawal loses the drop it relieved.
      - medium
@@ -109,4 +109,4 @@ A second reading of the plan against the requirements gave five more cases. Noth
      - Only the worst paths of each endpoint were exported. A net on the eleventh path of an XOR tree had no delay budget, and a strap of 10 fF at 2 kohm moved that endpoint by 40 ps.
      - medium
      - The net table gives each net's worst setup and hold slack through any path. A net below the guard gets nothing, and a net on no listed path is charged against its own slack.
-     - Unit case of a net on no listed path (``path_budget``): see the test plan.
+     - Engine test ``engine_coupling``, net on no listed path (passes).
