@@ -9,9 +9,11 @@ set_propagated_clock [all_clocks]
 
 # Report setup and hold
 foreach corner $::env(CORNERS) {
-  puts "corner $corner"
-  report_worst_slack -max -corner $corner -digits 3
-  report_tns -max -corner $corner -digits 3
-  report_worst_slack -min -corner $corner -digits 3
-  report_tns -min -corner $corner -digits 3
+  set scene [sta::find_scene $corner]
+  set setup [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
+  set tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]]
+  puts [format "corner %s setup %.3f tns %.3f hold %.3f" $corner $setup $tns $hold]
+  report_checks -path_delay max -scenes $corner -format slack_only
+  report_checks -path_delay min -scenes $corner -format slack_only
 }
