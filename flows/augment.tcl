@@ -90,14 +90,28 @@ proc read_text {path} {
     return $text
 }
 
+proc input_key {inputs settings} {
+    set key [list $settings]
+    foreach path $inputs { lappend key $path [sha $path] }
+    return [lindex [exec sha256sum << [join $key \n]] 0]
+}
+
+proc kept_key {folder} {
+    set path [file join $folder inputs.sha256]
+    return [expr {[file exists $path] ? [string trim [read_text $path]] : ""}]
+}
+
+proc keep_key {folder key} {
+    set stream [open [file join $folder inputs.sha256] w]
+    puts $stream $key
+    close $stream
+}
+
 # Run BODY into FOLDER unless the hash of INPUTS and SETTINGS matches the one
 # kept there from its last whole run
 proc step {name folder inputs settings body} {
-    set key [list $settings]
-    foreach path $inputs { lappend key $path [sha $path] }
-    set key [lindex [exec sha256sum << [join $key \n]] 0]
-    set kept [file join $folder inputs.sha256]
-    if {[file exists $kept] && [string trim [read_text $kept]] eq $key} {
+    set key [input_key $inputs $settings]
+    if {[kept_key $folder] eq $key} {
         say "$name: inputs unchanged, skipped"
         return
     }
@@ -106,37 +120,50 @@ proc step {name folder inputs settings body} {
     say "$name: running"
     set started [clock seconds]
     uplevel 1 $body
-    set stream [open $kept w]
-    puts $stream $key
-    close $stream
+    keep_key $folder $key
     say "$name: done in [expr {[clock seconds] - $started}] s"
 }
 
-# Run signoff into OUT and return its report. A check that could not run
-# stops the flow.
+# Run signoff into OUT and return its report. Its inputs are the files that
+# its last report names, so the key is taken again once it has run. A check
+# that could not run stops the flow.
 set signoff_files [list $option(-signoff) {*}[regexp -all -inline {signoff/[\w.]+\.toml} [read_text $option(-signoff)]]]
-proc signoff {out checks args} {
-    global option signoff_files cores
-    set command [list signoff run $option(-signoff) -j $cores --out $out --only $checks {*}$args]
+proc signoff_key {out command} {
+    global signoff_files
     set inputs $signoff_files
-    foreach {flag define} $args {
-        set value [lindex [split $define =] end]
-        if {[file isfile $value]} { lappend inputs $value }
+    foreach {flag define} [lrange $command 3 end] {
+        if {$flag eq "-D" && [file isfile [lindex [split $define =] end]]} { lappend inputs [lindex [split $define =] end] }
     }
     if {[file exists $out/report.json]} {
         dict for {path -} [dict get [json::json2dict [read_text $out/report.json]] inputs] { lappend inputs $path }
     }
+    return [input_key [lsort -unique $inputs] $command]
+}
+
+proc signoff {out checks args} {
+    global option cores
+    set command [list signoff run $option(-signoff) {*}$args -j $cores --out $out --only $checks]
     set log $out.log
-    step "signoff $checks into [file tail $out]" $out [lsort -unique $inputs] $command {
+    if {[file exists $out/report.json] && [kept_key $out] eq [signoff_key $out $command]} {
+        say "signoff $checks into [file tail $out]: inputs unchanged, skipped"
+    } else {
+        say "signoff $checks into [file tail $out]: running"
+        set started [clock seconds]
         catch {exec {*}$command > $log 2>@1}
+        if {[file exists $out/report.json]} { keep_key $out [signoff_key $out $command] }
+        say "signoff $checks into [file tail $out]: done in [expr {[clock seconds] - $started}] s"
     }
     if {![file exists $out/report.json]} { fail "signoff wrote no report into $out, see $log" }
     set report [json::json2dict [read_text $out/report.json]]
     foreach check [split $checks ,] {
-        if {![dict exists $report checks $check]} { fail "signoff did not run $check into $out, see $log" }
-        set status [dict get $report checks $check status]
+        if {![dict exists $report checks $check] && $check ni {timing layout decks logic}} {
+            fail "signoff did not run $check into $out, see $log"
+        }
+    }
+    dict for {check values} [dict get $report checks] {
+        set status [dict get $values status]
         if {$status eq "error"} {
-            set texts [lmap item [dict get $report checks $check items] { dict get $item text }]
+            set texts [lmap item [dict get $values items] { dict get $item text }]
             fail "signoff could not run $check into $out: [lindex $texts 0]"
         }
         say "signoff $check in [file tail $out]: $status"
@@ -164,9 +191,6 @@ dict for {mode values} $modes {
         dict set start_runs $mode $corner $out
     }
 }
-set start_checks [join [concat routing timing $option(-decks)] ,]
-set start_record [signoff $dir/start/record $start_checks \
-                      -D odb=$option(-start_odb) -D gds=$option(-start_gds) -D start=$option(-start_odb)]
 
 # Export the block with signoff's power tables
 set power {}
@@ -229,7 +253,7 @@ proc apply_and_verify {folder changes} {
         foreach name [array names ::env PDNAUG_*] { unset ::env($name) }
         if {$failed} { fail "apply failed, see $folder/apply/apply.log" }
     }
-    step "verify in [file tail $folder]" $folder/verify [concat $verify_inputs $folder/apply/augmented.odb] {} {
+    step "verify in [file tail $folder]" $folder/verify [concat $verify_inputs $folder/apply/augmented.odb] $verify_env {
         dict for {name value} $verify_env { set ::env(PDNAUG_$name) $value }
         set ::env(PDNAUG_ODB) [file normalize $folder/apply/augmented.odb]
         set ::env(PDNAUG_OUT) [file normalize $folder/verify]
@@ -256,6 +280,9 @@ for {set round 1} {$round <= 3} {incr round} {
         if {[catch {exec $pdnaug tcl/plan.tcl {*}$arguments > $folder/plan/plan.log 2>@1}]} {
             fail "plan failed in round $round, see $folder/plan/plan.log"
         }
+    }
+    foreach line [split [read_text $folder/plan/plan.log] \n] {
+        if {[regexp {^plan: (mode .*|additions .*)} $line -> text]} { say "round $round: $text" }
     }
     if {[apply_and_verify $folder $folder/plan/changes.def]} {
         set passed $folder
@@ -349,7 +376,10 @@ foreach path [list $passed/plan/changes.def $passed/plan/report $passed/bars.tsv
 }
 say "copied the change list of [file tail $passed] and its block to $final"
 
-# Judge the final block in a fresh process
+# Judge the start and the final block alike, each in a fresh process
+set start_checks [join [concat routing timing $option(-decks)] ,]
+set start_record [signoff $dir/start/record $start_checks \
+                      -D odb=$option(-start_odb) -D gds=$option(-start_gds) -D start=$option(-start_odb)]
 set final_checks [join [concat routing frozen timing $option(-decks)] ,]
 set final_record [signoff $dir/judge $final_checks \
                       -D odb=$final/augmented.odb -D gds=$final/augmented.gds -D start=$option(-start_odb)]
