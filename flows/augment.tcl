@@ -272,6 +272,7 @@ proc apply_and_verify {folder changes} {
 
 set protect {}
 set passed ""
+set last ""
 for {set round 1} {$round <= 3} {incr round} {
     set folder $dir/round$round
     set arguments [concat $plan_arguments -out $folder/plan]
@@ -284,6 +285,13 @@ for {set round 1} {$round <= 3} {incr round} {
     foreach line [split [read_text $folder/plan/plan.log] \n] {
         if {[regexp {^plan: (mode .*|additions .*)} $line -> text]} { say "round $round: $text" }
     }
+
+    # Go to the withdrawal once protecting nets no longer changes the list
+    if {$last ne "" && [read_text $folder/plan/changes.def] eq [read_text $last/plan/changes.def]} {
+        say "round $round gives the list of [file tail $last] again, so no later round can differ"
+        break
+    }
+    set last $folder
     if {[apply_and_verify $folder $folder/plan/changes.def]} {
         set passed $folder
         break
@@ -294,38 +302,54 @@ for {set round 1} {$round <= 3} {incr round} {
 # Withdraw what lies next to the nets that the last round still worsened
 if {$passed eq ""} {
     set folder $dir/withdrawn
-    set last $dir/round3
     set arguments [concat $plan_arguments -out $folder/plan -changes $last/plan/changes.def \
                        -withdraw $last/verify/protect_nets.txt]
-    step "withdraw after round 3" $folder/plan [concat $plan_inputs $last/plan/changes.def $last/verify/protect_nets.txt] $arguments {
+    step "withdraw after [file tail $last]" $folder/plan [concat $plan_inputs $last/plan/changes.def $last/verify/protect_nets.txt] $arguments {
         if {[catch {exec $pdnaug tcl/plan.tcl {*}$arguments > $folder/plan/plan.log 2>@1}]} {
             fail "withdraw failed, see $folder/plan/plan.log"
         }
     }
-    if {[apply_and_verify $folder $folder/plan/changes.def]} { set passed $folder }
+    foreach line [split [read_text $folder/plan/plan.log] \n] {
+        if {[regexp {^plan: (withdrawn .*)} $line -> text]} { say "withdrawal: $text" }
+    }
+    if {[read_text $folder/plan/changes.def] eq [read_text $last/plan/changes.def]} {
+        say "the withdrawal left the list of [file tail $last] as it was"
+    } else {
+        set last $folder
+        if {[apply_and_verify $folder $folder/plan/changes.def]} { set passed $folder }
+    }
 }
-if {$passed eq ""} { fail "no change list kept timing after three rounds and the withdrawal, so none is final" }
-say "the change list of [file tail $passed] keeps timing"
+
+# Judge the last list alone when none kept timing. It is recorded in its
+# own folder and never becomes final.
+set missed {}
+if {$passed ne ""} {
+    set judged $passed
+    say "the change list of [file tail $judged] keeps timing"
+} else {
+    set judged $last
+    lappend missed "timing: no change list kept timing after three rounds and the withdrawal, so none is final"
+    say "no change list kept timing; judging [file tail $judged] for the record only"
+}
 
 # Judge drop and current density of the augmented block
-set missed {}
-set applied $passed/apply
+set applied $judged/apply
 dict for {mode values} $modes {
     foreach {corner library_corner} $corners {
-        set out $passed/${mode}_$corner
+        set out $judged/${mode}_$corner
         signoff $out power,ir -D mode=$mode -D workload=[dict get $values workload] -D corner=$library_corner \
             -D odb=$applied/augmented.odb -D gds=$applied/augmented.gds -D start=$option(-start_odb)
     }
 }
-set bars [open $passed/bars.tsv w]
+set bars [open $judged/bars.tsv w]
 puts $bars "bar\tmode\tcorner\trun\tverdict\tfigure"
 dict for {mode by_corner} $start_runs {
     say "drop in mode $mode"
-    set result [judge worst_drop.tcl {a cut of} scripts/worst_drop.tcl -bar 27 [dict get $by_corner slow] $passed/${mode}_slow]
+    set result [judge worst_drop.tcl {a cut of} scripts/worst_drop.tcl -bar 27 [dict get $by_corner slow] $judged/${mode}_slow]
     puts $bars [join [list drop $mode slow augmented {*}$result] \t]
     if {[lindex $result 0] eq "MISSED"} { lappend missed "drop in mode $mode" }
     dict for {corner out} $by_corner {
-        foreach {run folder} [list start $out augmented $passed/${mode}_$corner] {
+        foreach {run folder} [list start $out augmented $judged/${mode}_$corner] {
             say "current density of the $run block in mode $mode at $corner"
             set result [judge em_check.tcl {over their limit} scripts/em_check.tcl -lef $tech_lef \
                             -report $folder/em.tsv $folder]
@@ -339,50 +363,55 @@ close $bars
 # Calibrate the engine on the augmented block
 set arguments [list -def $export/block.def -nets $export/nets.tsv -paths $export/paths.tsv \
                    -coupling kit/sg13g2_coupling.tsv -rules kit/sg13g2_rules.tcl \
-                   -changes $passed/plan/changes.def -out $passed/calibrate]
-set calibrate_inputs [list $pdnaug tcl/plan.tcl $passed/plan/changes.def $export/block.def]
+                   -changes $judged/plan/changes.def -out $judged/calibrate]
+set calibrate_inputs [list $pdnaug tcl/plan.tcl $judged/plan/changes.def $export/block.def]
 foreach lef $lefs { lappend arguments -lef $lef }
 dict for {mode by_corner} $start_runs {
     foreach corner {slow fast} {
         lappend arguments -power [list $mode $corner $export/power_${mode}_$corner.tsv]
     }
     foreach net {VDD VSS} {
-        lappend arguments -judge [list $mode $net $passed/${mode}_slow/ir/$net.voltage.csv]
-        lappend calibrate_inputs $passed/${mode}_slow/ir/$net.voltage.csv
+        lappend arguments -judge [list $mode $net $judged/${mode}_slow/ir/$net.voltage.csv]
+        lappend calibrate_inputs $judged/${mode}_slow/ir/$net.voltage.csv
     }
 }
-step "calibrate on the augmented block" $passed/calibrate $calibrate_inputs $arguments {
-    if {[catch {exec $pdnaug tcl/plan.tcl {*}$arguments > $passed/calibrate/calibrate.log 2>@1}]} {
-        fail "calibration on the augmented block failed, see $passed/calibrate/calibrate.log"
+step "calibrate on the augmented block" $judged/calibrate $calibrate_inputs $arguments {
+    if {[catch {exec $pdnaug tcl/plan.tcl {*}$arguments > $judged/calibrate/calibrate.log 2>@1}]} {
+        fail "calibration on the augmented block failed, see $judged/calibrate/calibrate.log"
     }
 }
 
 # Hold the supply shapes to the start plus the change list
 say "supply shapes"
 set result [judge supply_diff.tcl {lacks|unexplained|not defined as} scripts/supply_diff.tcl \
-                $export/block.def $passed/plan/changes.def $applied/augmented.def]
-set bars [open $passed/bars.tsv a]
+                $export/block.def $judged/plan/changes.def $applied/augmented.def]
+set bars [open $judged/bars.tsv a]
 puts $bars [join [list supply_shapes - - augmented {*}$result] \t]
 close $bars
 if {[lindex $result 0] eq "MISSED"} { lappend missed "supply shapes" }
 
-# Keep the list as final only now that it passed
+# Keep the list as final only when it passed
 set final $dir/final
 file delete -force $final
-file mkdir $final
-foreach path [list $passed/plan/changes.def $passed/plan/report $passed/bars.tsv \
-                  $applied/augmented.odb $applied/augmented.def $applied/augmented.gds] {
-    file copy $path $final
+if {$passed ne ""} {
+    file mkdir $final
+    foreach path [list $judged/plan/changes.def $judged/plan/report $judged/bars.tsv \
+                      $applied/augmented.odb $applied/augmented.def $applied/augmented.gds] {
+        file copy $path $final
+    }
+    say "copied the change list of [file tail $judged] and its block to $final"
+    set judge_out $dir/judge
+} else {
+    set judge_out $judged/judge
 }
-say "copied the change list of [file tail $passed] and its block to $final"
 
 # Judge the start and the final block alike, each in a fresh process
 set start_checks [join [concat routing timing $option(-decks)] ,]
 set start_record [signoff $dir/start/record $start_checks \
                       -D odb=$option(-start_odb) -D gds=$option(-start_gds) -D start=$option(-start_odb)]
 set final_checks [join [concat routing frozen timing $option(-decks)] ,]
-set final_record [signoff $dir/judge $final_checks \
-                      -D odb=$final/augmented.odb -D gds=$final/augmented.gds -D start=$option(-start_odb)]
+set final_record [signoff $judge_out $final_checks \
+                      -D odb=$applied/augmented.odb -D gds=$applied/augmented.gds -D start=$option(-start_odb)]
 
 # Compare the final block's checks with the start's
 set worse {}
@@ -411,7 +440,7 @@ foreach line $worse { say "worse than the start: $line" }
 if {[llength $worse]} { lappend missed "[llength $worse] signoff items worse than at the start" }
 
 # Report the bars
-foreach line [split [string trim [read_text $final/bars.tsv]] \n] { say "bar: $line" }
+foreach line [split [string trim [read_text $judged/bars.tsv]] \n] { say "bar: $line" }
 if {[llength $missed]} {
     foreach line $missed { say "MISSED: $line" }
     if {$option(-missed) eq "fail"} { fail "[llength $missed] bars missed" }

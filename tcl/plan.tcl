@@ -32,13 +32,17 @@ if {![llength $option(-lef)] || ![llength $option(-power)] || ![llength $option(
 }
 if {$option(-withdraw) ne "" && $option(-changes) eq ""} { error "-withdraw needs the -changes list it applies to" }
 
-# Read the nets of a list file, one a line
+# Read the nets of a list file, one a line. A name with bare bus brackets
+# gets the backslashes that the DEF gives them, because verify.tcl loses
+# them when it reads a path's nets as a Tcl list.
 proc read_nets {path} {
     set stream [open $path r]
     set nets {}
     foreach line [split [read $stream] \n] {
         set line [string trim $line]
-        if {$line ne "" && [string index $line 0] ne "#"} { lappend nets $line }
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        if {[string first \\ $line] < 0} { set line [string map {\[ \\\[ \] \\\]} $line] }
+        lappend nets $line
     }
     close $stream
     return $nets
@@ -50,8 +54,35 @@ read_def $option(-def)
 source $option(-rules)
 say "read [llength $option(-lef)] LEF files, the block and the kit rules"
 
+# Read the power, counting a negative total as zero. Signoff's tables give
+# antenna diodes a few pW below zero from their Liberty internal power, and
+# read_power refuses any negative figure.
+file mkdir $option(-out)
 foreach entry $option(-power) {
     lassign $entry mode corner path
+    set stream [open $path r]
+    set lines [split [string trimright [read $stream] \n] \n]
+    close $stream
+    set column [lsearch -exact [split [lindex $lines 0] \t] total_w]
+    set mended 0
+    if {$column >= 0} {
+        set lines [lmap line $lines {
+            set fields [split $line \t]
+            set value [lindex $fields $column]
+            if {[string is double -strict $value] && $value < 0 && abs($value) < 1e-9} {
+                lset fields $column 0.0
+                incr mended
+            }
+            join $fields \t
+        }]
+    }
+    if {$mended} {
+        set path [file join $option(-out) power_${mode}_$corner.tsv]
+        set stream [open $path w]
+        puts $stream [join $lines \n]
+        close $stream
+        say "counted $mended negative totals of mode $mode at $corner as zero"
+    }
     say "power of mode $mode at $corner: [read_power -mode $mode -corner $corner $path]"
 }
 say "budgets: [read_budgets -nets $option(-nets) -paths $option(-paths)]"
