@@ -174,6 +174,7 @@ proc signoff {out checks args} {
 # Run a judging script. A missed bar is returned as MISSED, any other failure stops the flow.
 proc judge {name pattern args} {
     set failed [catch {exec tclsh {*}$args 2>@1} output]
+    regsub {\nchild process exited abnormally$} $output "" output
     foreach line [split $output \n] { puts "    $line" }
     set last [lindex [split [string trim $output] \n] end]
     if {!$failed && [string match *PASS* $last]} { return [list PASS $last] }

@@ -116,7 +116,8 @@ if {$option(-changes) ne ""} {
 if {$option(-withdraw) ne ""} {
     set nets [read_nets $option(-withdraw)]
     say "withdrawing additions next to [llength $nets] nets"
-    say [withdraw -near_nets $nets]
+    # withdraw splits its net list at spaces instead of reading a Tcl list
+    say [withdraw -near_nets [join $nets " "]]
 }
 
 # Plan afresh, keeping the protected nets clear
