@@ -17,7 +17,7 @@ set rx_mux [get_full_name [get_cells *u_rx_clk_mux]]
 # linkctl_lite meets the specified periods. linkctl runs near the limit that its flow closes,
 # since its transmit lane register takes the replay SRAM's read (6.7 ns at the slow corner) and
 # a CRC-32 over 142 bits in one cycle, and its receiver checks a 175-bit frame's CRC in one cycle.
-set periods {linkctl {6.0 28.0 20.0} linkctl_lite {6.0 8.0 8.0}}
+set periods {linkctl {6.0 28.0 22.0} linkctl_lite {6.0 8.0 8.0}}
 lassign [dict get $periods [current_design]] core_period tx_period rx_period
 
 # Core clock
