@@ -297,16 +297,24 @@ The stock grid's resistance lies mostly in its vias. A Metal1 to TopMetal1 stack
 ================== =============================================== ======================== ===============================================
 Kind               Shapes                                          Couples to signals       Notes
 ================== =============================================== ======================== ===============================================
-crossing upgrade   TopMetal1 and TopMetal2 pads at a stock         overlap with Metal5      2 by 2 TopVia2 array (about 0.55 ohm)
-                   crossing                                        below
-top strap          TopMetal1, vertical, between stock straps       overlap with Metal5      TopVia2 at each crossing, stacks to the rails
-                                                                   below                    where they fit on Metal2 to Metal5
+crossing upgrade   TopMetal1 and TopMetal2 pads at a stock         overlap with every layer 2 by 2 TopVia2 array (about 0.55 ohm) beside
+                   crossing                                        below                    the stock cut, one more a round on another free
+                                                                                            side
+top strap          TopMetal1, vertical, between stock straps and   overlap with every layer TopVia2 at each crossing, a TopVia1 array over
+                   at least two strap widths from each             below                    each rail of its net, and Via1 to Via4 at a
+                                                                                            clear column beside it, joined on Metal5
 signal-layer strap Metal5 horizontal or Metal4 vertical, in free   lateral and overlap      TopVia1 up, stacks down to the rails
                    tracks
+rail bypass        Metal3 over a rail, across a rail link more     lateral and overlap      Via1 and Via2 at both ends, written as a
+                   than four times as resistive as a node pitch of                          signal-layer strap
+                   rail
 macro strap        Metal5 across an SRAM's Metal4 supply pins      over the macro only      Via4 to the pins, TopVia1 up, never over a
                                                                                             signal pin corridor
 via stack          Metal1 to TopMetal1 under a strap               through its landing pads room on every layer in between, sized by what
                                                                                             fits (one cut a layer is about 84 ohm)
+side stack         Metal1 to Metal5 beside a stock stack, joined   through its pads and the pads of five, three or two pitches along the
+                   to its Metal5 pad                               joining piece            rail, widest first, one on each side over two
+                                                                                            rounds, written as a via stack
 ================== =============================================== ======================== ===============================================
 
 A partial strap is allowed as long as it reaches a source-side shape of its net. Every candidate lists the signal nets it comes near: same-layer neighbours within three pitches, and wires that it crosses on any other layer.

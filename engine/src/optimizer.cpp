@@ -211,8 +211,12 @@ bool plan_grid(Session& session, const PlanOptions& options, std::string& summar
   }
   std::string stop = "rounds exhausted";
 
+  std::set<std::string> placed_sites = used_sites;
   for (int round = 1; round <= options.rounds; ++round) {
     rounds = round;
+
+    // A site takes one addition a round, and more in later rounds
+    used_sites = placed_sites;
 
     // Target set: instances over target in any mode
     std::map<int, double> over;
@@ -325,11 +329,10 @@ bool plan_grid(Session& session, const PlanOptions& options, std::string& summar
       if (used_sites.count(site) || used_sites.count(candidate.site)) continue;
 
       // An addition of the same kind and net already there, perhaps read from an earlier list
-      Coord reach = candidate.kind == "crossing_upgrade" ? candidate.box.max_side() : 0;
       bool duplicate = false;
       for (const Addition& addition : session.changes.additions) {
         if (addition.kind != candidate.kind || addition.net != candidate.net) continue;
-        if (addition_box(session.changes, addition).overlaps(candidate.box.bloated(reach))) {
+        if (addition_box(session.changes, addition).overlaps(candidate.box)) {
           duplicate = true;
           break;
         }
@@ -358,6 +361,7 @@ bool plan_grid(Session& session, const PlanOptions& options, std::string& summar
       batch.insert(candidate.addition.id);
       used_sites.insert(site);
       used_sites.insert(candidate.site);
+      placed_sites.insert(site);
     }
     std::string coupling;
     for (const auto& [verdict, count] : refusals) coupling += ", " + verdict + " " + std::to_string(count);

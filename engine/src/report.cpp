@@ -8,6 +8,7 @@
 #include <fstream>
 #include <map>
 #include <sstream>
+#include <unordered_map>
 #include <sys/stat.h>
 
 #include "candidates.h"
@@ -122,6 +123,8 @@ bool calibrate_against(Session& session, const PlanState& plan, const std::strin
     double engine_mv;
     bool matched;
   };
+  // Look escaped names up by their plain form, built once rather than scanned for each row
+  std::unordered_map<std::string, int> plain_components;
   std::vector<Row> cells, macros;
   int number = 1;
   while (std::getline(stream, line)) {
@@ -142,9 +145,12 @@ bool calibrate_against(Session& session, const PlanState& plan, const std::strin
     std::string name = plain_name(fields[instance_column]);
     int component = session.design.find_component(name);
     if (component < 0) {
-      for (int i = 0; i < static_cast<int>(session.design.components.size()); ++i) {
-        if (plain_name(session.design.components[i].name) == name) component = i;
+      if (plain_components.empty()) {
+        for (int i = 0; i < static_cast<int>(session.design.components.size()); ++i)
+          plain_components[plain_name(session.design.components[i].name)] = i;
       }
+      auto plain = plain_components.find(name);
+      if (plain != plain_components.end()) component = plain->second;
     }
     if (component >= 0 && !has_signal_pins(session.library, session.design, component)) continue;
     bool macro = component >= 0 && session.library.macros[session.design.components[component].macro].is_block();
