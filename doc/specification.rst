@@ -305,9 +305,9 @@ top strap          TopMetal1, vertical, between stock straps and   overlap with 
                                                                                             clear column beside it, joined on Metal5
 signal-layer strap Metal5 horizontal or Metal4 vertical, in free   lateral and overlap      TopVia1 up, stacks down to the rails
                    tracks
-rail bypass        Metal3 over a rail, across a rail link more     lateral and overlap      Via1 and Via2 at both ends, written as a
-                   than four times as resistive as a node pitch of                          signal-layer strap
-                   rail
+rail bypass        Metal3 or Metal5 over a rail, across a rail     lateral and overlap      stacks down to the rail at both ends, written
+                   link more than four times as resistive as a                              as a signal-layer strap
+                   node pitch of rail
 macro strap        Metal5 across an SRAM's Metal4 supply pins      over the macro only      Via4 to the pins, TopVia1 up, never over a
                                                                                             signal pin corridor
 via stack          Metal1 to TopMetal1 under a strap               through its landing pads room on every layer in between, sized by what

@@ -751,14 +751,11 @@ struct Builder {
   // slices a rail where the outlines of cell supply pins nearly meet, which can leave a link a few
   // nanometres wide and tens of ohms in series with the rail.
   void rail_bypasses(int solution, const Net& net, int net_index, const NetGrid& grid) {
-    int layer = -1;
-    for (std::size_t i = 1; i < roles.routing.size(); ++i) {
-      if (tech.layers[roles.routing[i]].direction == Direction::Horizontal) {
-        layer = roles.routing[i];
-        break;
-      }
+    std::vector<int> layers;
+    for (std::size_t i = 1; i + 2 < roles.routing.size(); ++i) {
+      if (tech.layers[roles.routing[i]].direction == Direction::Horizontal) layers.push_back(roles.routing[i]);
     }
-    if (layer < 0) return;
+    if (layers.empty()) return;
     std::vector<Stripe> rails = stripes(net, roles.rail, false);
     const Layer& rail_layer = tech.layers[roles.rail];
     const Coord pitch = std::max<Coord>(tech.layers[roles.routing[1]].pitch, 2);
@@ -775,69 +772,72 @@ struct Builder {
                           static_cast<double>(std::max<Coord>(rail->width, 1));
       if (resistor.ohms < 4.0 * pitch_ohms) continue;
 
-      // Ends a little way out on both sides, nearest first
+      // Ends a little way out on both sides, nearest first, on the lowest layer that takes them
       std::string reason = "occupied track";
       bool placed = false;
-      for (int pitches = 3; pitches <= 12 && !placed; pitches += 3) {
-        Coord left = snap(tech, element.box.xlo - pitches * pitch);
-        Coord right = snap(tech, element.box.xhi + pitches * pitch);
-        if (left < rail->box.xlo || right > rail->box.xhi) break;
-        AddedWire piece;
-        piece.layer = layer;
-        piece.width = std::max(tech.layers[layer].width, rail->width);
-        piece.from = {left, rail->centre};
-        piece.to = {right, rail->centre};
-        Addition trial;
-        trial.net = net.name;
-        trial.wires.push_back(piece);
-        int broken = -1;
-        if (!legal(trial, false, reason, broken)) continue;
-        if (!affordable(net, net_index, {}, {piece})) {
-          reason = "critical neighbour";
-          continue;
-        }
+      for (int pitches = 3; pitches <= 24 && !placed; pitches += 3) {
+        for (int layer : layers) {
+          if (placed) break;
+          Coord left = snap(tech, element.box.xlo - pitches * pitch);
+          Coord right = snap(tech, element.box.xhi + pitches * pitch);
+          if (left < rail->box.xlo || right > rail->box.xhi) break;
+          AddedWire piece;
+          piece.layer = layer;
+          piece.width = std::max(tech.layers[layer].width, rail->width);
+          piece.from = {left, rail->centre};
+          piece.to = {right, rail->centre};
+          Addition trial;
+          trial.net = net.name;
+          trial.wires.push_back(piece);
+          int broken = -1;
+          if (!affordable(net, net_index, {}, {piece})) {
+            reason = "critical neighbour";
+            continue;
+          }
+          if (!legal(trial, false, reason, broken)) continue;
 
-        Candidate candidate;
-        candidate.kind = "signal-layer_strap";
-        candidate.net = net.name;
-        candidate.solution = solution;
-        candidate.addition.kind = candidate.kind;
-        candidate.addition.net = net.name;
-        candidate.addition.wires.push_back(piece);
-        candidate.layer = layer;
-        candidate.box = piece.box();
-        candidate.site = "bypass " + element.name;
-        double ohms = tech.layers[layer].resistance * static_cast<double>(right - left) /
-                      static_cast<double>(piece.width);
-        bool joined = true;
-        for (Coord x : {left, right}) {
-          std::vector<AddedVia> vias;
-          std::vector<AddedWire> pads;
-          double stack_ohms = 0.0;
-          bool found = false;
-          for (int width : {5, 2}) {
-            Coord half = width * pitch / 2;
-            Coord centre = x < element.box.xlo ? x + half : x - half;
-            if (find_stack(net, centre - half, centre + half, *rail, layer, piece, vias, pads, stack_ohms, reason, true)) {
-              found = true;
+          Candidate candidate;
+          candidate.kind = "signal-layer_strap";
+          candidate.net = net.name;
+          candidate.solution = solution;
+          candidate.addition.kind = candidate.kind;
+          candidate.addition.net = net.name;
+          candidate.addition.wires.push_back(piece);
+          candidate.layer = layer;
+          candidate.box = piece.box();
+          candidate.site = "bypass " + element.name;
+          double ohms = tech.layers[layer].resistance * static_cast<double>(right - left) /
+                        static_cast<double>(piece.width);
+          bool joined = true;
+          for (Coord x : {left, right}) {
+            std::vector<AddedVia> vias;
+            std::vector<AddedWire> pads;
+            double stack_ohms = 0.0;
+            bool found = false;
+            for (int width : {5, 2}) {
+              Coord half = width * pitch / 2;
+              Coord centre = x < element.box.xlo ? x + half : x - half;
+              if (find_stack(net, centre - half, centre + half, *rail, layer, piece, vias, pads, stack_ohms, reason, true)) {
+                found = true;
+                break;
+              }
+            }
+            if (!found) {
+              joined = false;
               break;
             }
+            candidate.addition.vias.insert(candidate.addition.vias.end(), vias.begin(), vias.end());
+            candidate.addition.wires.insert(candidate.addition.wires.end(), pads.begin(), pads.end());
+            ohms += stack_ohms;
           }
-          if (!found) {
-            joined = false;
-            break;
-          }
-          candidate.addition.vias.insert(candidate.addition.vias.end(), vias.begin(), vias.end());
-          candidate.addition.wires.insert(candidate.addition.wires.end(), pads.begin(), pads.end());
-          ohms += stack_ohms;
+          if (!joined) continue;
+          candidate.ties.push_back({resistor.a, resistor.b, 1.0 / ohms});
+          couple(candidate, net_index);
+          candidates.push_back(std::move(candidate));
+          placed = true;
         }
-        if (!joined) continue;
-        candidate.ties.push_back({resistor.a, resistor.b, 1.0 / ohms});
-        couple(candidate, net_index);
-        candidates.push_back(std::move(candidate));
-        placed = true;
       }
-      if (!placed) reject("signal-layer_strap", layer, element.box, reason);
+      if (!placed) reject("signal-layer_strap", layers.front(), element.box, reason);
     }
   }
 
@@ -940,14 +940,14 @@ NetCapacitance neighbour_capacitance(Session& session, const CouplingTable& tabl
     return !design.nets[shape.net].is_supply();
   };
 
-  // Same-layer neighbours within three pitches
-  Coord reach = std::max<Coord>(3 * tech.layers[layer].pitch,
-                                static_cast<Coord>(table.lateral_reach_um(name) * dbu));
+  // Same-layer neighbours within three pitches. The table reaches further on the lower layers,
+  // but a wire beyond three pitches is not a neighbour and gets nothing.
+  Coord reach = 3 * tech.layers[layer].pitch;
   for (int id : occupancy.query(layer, box.bloated(reach))) {
     const ShapeInfo& shape = occupancy.shape(id);
     if (!signal(shape) || shape.box.overlaps(box)) continue;
     Coord run = parallel_run(box, shape.box);
-    if (run <= 0) continue;
+    if (run <= 0 || distance(box, shape.box) > reach) continue;
     double spacing = distance(box, shape.box) / dbu;
     double ff = table.lateral_ff_per_um(name, spacing) * run / dbu;
     if (ff > 0.0) result[design.nets[shape.net].name] += ff;

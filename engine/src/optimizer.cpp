@@ -4,6 +4,7 @@
 #include <algorithm>
 #include <chrono>
 #include <cmath>
+#include <cstdint>
 #include <cstdio>
 #include <map>
 #include <sstream>
@@ -121,6 +122,124 @@ int relieve(Session& session, const std::map<ElementKey, double>& before, const 
   }
   return withdrawn;
 }
+
+// Members of one batch are checked against the block and the additions before the batch, and
+// are added together afterwards, so that the density windows are not counted afresh after each
+// one. Members therefore keep apart by the widest same-layer rule, and the metal of every member
+// is summed into each density window that it touches.
+class BatchGuard {
+ public:
+  explicit BatchGuard(Session& session) : session_(session), tech_(session.tech) {
+    for (const Layer& layer : tech_.layers) {
+      Coord reach = std::max({layer.spacing, layer.notch_spacing, layer.wide_spacing, layer.cut_spacing});
+      if (layer.is_routing()) reach = std::max(reach, layer.required_spacing(1 << 30, 1 << 30));
+      for (const AdjacentCutRule& rule : layer.adjacent_cuts) reach = std::max(reach, std::max(rule.spacing, rule.within));
+      reach_.push_back(reach + std::max<Coord>(1, tech_.manufacturing_grid));
+    }
+  }
+
+  // True when the shapes keep clear of every member and every density window stays within its limit
+  bool fits(const std::vector<LayerRect>& shapes, std::string& reason) {
+    for (const LayerRect& shape : shapes) {
+      if (shape.layer < 0) continue;
+      Rect grown = shape.rect.bloated(reach_[shape.layer]);
+      for (const auto& bin : bins(grown)) {
+        auto found = members_.find({shape.layer, bin.first, bin.second});
+        if (found == members_.end()) continue;
+        for (const Rect& other : found->second) {
+          if (grown.overlaps(other)) {
+            reason = "spacing";
+            return false;
+          }
+        }
+      }
+    }
+    std::map<WindowKey, std::int64_t> extra;
+    for (const LayerRect& shape : shapes) {
+      if (shape.layer < 0) continue;
+      const Layer& layer = tech_.layers[shape.layer];
+      if (layer.max_density <= 0 || layer.density_window_x <= 0 || layer.density_window_y <= 0) continue;
+      for (const auto& [key, window] : windows(shape.layer, shape.rect)) {
+        Rect common = shape.rect.intersection(window);
+        if (common.empty()) continue;
+        extra[key] += static_cast<std::int64_t>(common.width()) * common.height();
+      }
+    }
+    for (const auto& [key, area] : extra) {
+      const Layer& layer = tech_.layers[std::get<0>(key)];
+      Rect window = window_of(key);
+      auto limit = static_cast<std::int64_t>(std::floor(window.area() * layer.max_density / 100.0));
+      if (!covered_.count(key)) covered_[key] = session_.occupancy().covered_area(std::get<0>(key), window);
+      if (covered_[key] + added_[key] + area > limit) {
+        reason = "density";
+        return false;
+      }
+    }
+    return true;
+  }
+
+  void take(const std::vector<LayerRect>& shapes) {
+    for (const LayerRect& shape : shapes) {
+      if (shape.layer < 0) continue;
+      for (const auto& bin : bins(shape.rect)) members_[{shape.layer, bin.first, bin.second}].push_back(shape.rect);
+      const Layer& layer = tech_.layers[shape.layer];
+      if (layer.max_density <= 0 || layer.density_window_x <= 0 || layer.density_window_y <= 0) continue;
+      for (const auto& [key, window] : windows(shape.layer, shape.rect)) {
+        Rect common = shape.rect.intersection(window);
+        if (!common.empty()) added_[key] += static_cast<std::int64_t>(common.width()) * common.height();
+      }
+    }
+  }
+
+ private:
+  using WindowKey = std::tuple<int, Coord, Coord>;
+  static constexpr Coord bin_size = 10000;
+
+  std::vector<std::pair<Coord, Coord>> bins(const Rect& box) const {
+    std::vector<std::pair<Coord, Coord>> result;
+    for (Coord x = box.xlo / bin_size; x <= box.xhi / bin_size; ++x) {
+      for (Coord y = box.ylo / bin_size; y <= box.yhi / bin_size; ++y) result.push_back({x, y});
+    }
+    return result;
+  }
+
+  Coord step_of(const Layer& layer) const {
+    return layer.density_step > 0 ? layer.density_step : std::min(layer.density_window_x, layer.density_window_y);
+  }
+
+  Rect window_of(const WindowKey& key) const {
+    const Layer& layer = tech_.layers[std::get<0>(key)];
+    const Rect& die = session_.design.die;
+    Coord step = step_of(layer);
+    Coord x = die.xlo + std::get<1>(key) * step;
+    Coord y = die.ylo + std::get<2>(key) * step;
+    return Rect{x, y, x + layer.density_window_x, y + layer.density_window_y}.intersection(die);
+  }
+
+  // Density windows touching a box, placed as the rule check places them
+  std::vector<std::pair<WindowKey, Rect>> windows(int layer_index, const Rect& box) const {
+    const Layer& layer = tech_.layers[layer_index];
+    const Rect& die = session_.design.die;
+    Coord step = step_of(layer);
+    std::vector<std::pair<WindowKey, Rect>> result;
+    auto first = [&](Coord low, Coord origin, Coord window) { return std::max<Coord>(0, (low - window - origin) / step + 1); };
+    for (Coord i = first(box.xlo, die.xlo, layer.density_window_x); die.xlo + i * step < box.xhi; ++i) {
+      for (Coord j = first(box.ylo, die.ylo, layer.density_window_y); die.ylo + j * step < box.yhi; ++j) {
+        WindowKey key{layer_index, i, j};
+        Rect window = window_of(key);
+        if (!window.empty()) result.push_back({key, window});
+      }
+    }
+    return result;
+  }
+
+  Session& session_;
+  const Tech& tech_;
+  std::vector<Coord> reach_;
+  std::map<std::tuple<int, Coord, Coord>, std::vector<Rect>> members_;
+  std::map<WindowKey, std::int64_t> covered_;
+  std::map<WindowKey, std::int64_t> added_;
+};
 
 }  // namespace
 
@@ -319,10 +438,13 @@ bool plan_grid(Session& session, const PlanOptions& options, std::string& summar
     std::sort(candidates.begin(), candidates.end(),
               [](const Candidate& a, const Candidate& b) { return a.gain > b.gain; });
 
-    // Batch: one addition a site, within the coupling budget, legal beside the batch so far
+    // Batch: one addition a site, within the coupling budget, legal beside the design and the
+    // additions so far, and apart from the other members
     std::set<int> batch;
     std::map<std::string, int> refusals;
     std::map<ElementKey, double> before = violations;
+    BatchGuard guard(session);
+    std::vector<Candidate*> members;
     for (Candidate& candidate : candidates) {
       if (candidate.gain <= 0.0) break;
       std::string site = candidate.kind + " " + std::to_string(candidate.box.xlo) + " " + std::to_string(candidate.box.ylo);
@@ -337,6 +459,10 @@ bool plan_grid(Session& session, const PlanOptions& options, std::string& summar
           break;
         }
       }
+      for (const Candidate* member : members) {
+        if (member->kind == candidate.kind && member->net == candidate.net && member->box.overlaps(candidate.box))
+          duplicate = true;
+      }
       if (duplicate) continue;
       CouplingVerdict verdict =
           plan.ledger.check(plan.budgets, plan.protected_nets, session.dont_touch_nets, plan.guard_ns, candidate.neighbours);
@@ -345,23 +471,34 @@ bool plan_grid(Session& session, const PlanOptions& options, std::string& summar
         ++refusals[verdict.verdict];
         continue;
       }
+
+      // A candidate too close to a member waits for the next round
+      std::vector<LayerRect> shapes = session.changes.shapes(candidate.addition);
+      std::string reason;
+      if (!guard.fits(shapes, reason)) continue;
       RuleResult rules = check_addition(session, candidate.addition, session.changes);
       if (!rules.legal()) {
         plan.rejections.push_back({"", candidate.kind, candidate.layer, candidate.box, rejection_reason(rules.rule, false)});
         continue;
       }
 
-      candidate.addition.id = session.changes.next_id++;
-      candidate.addition.kind = candidate.kind;
-      session.changes.additions.push_back(candidate.addition);
-      session.occupancy().add(candidate.addition, session.changes, design);
+      guard.take(shapes);
       plan.ledger.grant(candidate.neighbours);
-      plan.records.push_back({candidate.addition.id, candidate.kind, candidate.net, candidate.layer, candidate.box,
-                              candidate.gain_mv, candidate.neighbours});
-      batch.insert(candidate.addition.id);
+      members.push_back(&candidate);
       used_sites.insert(site);
       used_sites.insert(candidate.site);
       placed_sites.insert(site);
+    }
+
+    // Add the members together
+    for (Candidate* candidate : members) {
+      candidate->addition.id = session.changes.next_id++;
+      candidate->addition.kind = candidate->kind;
+      session.changes.additions.push_back(candidate->addition);
+      session.occupancy().add(candidate->addition, session.changes, design);
+      plan.records.push_back({candidate->addition.id, candidate->kind, candidate->net, candidate->layer, candidate->box,
+                              candidate->gain_mv, candidate->neighbours});
+      batch.insert(candidate->addition.id);
     }
     std::string coupling;
     for (const auto& [verdict, count] : refusals) coupling += ", " + verdict + " " + std::to_string(count);

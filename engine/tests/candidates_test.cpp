@@ -67,10 +67,10 @@ void replace(std::string& text, const std::string& from, const std::string& to) 
 }
 
 // Clock wire on Metal2 beside the right-hand VDD column, where side stacks would go first, and
-// the last Metal2 row of the test coupling table
+// the neighbour reach of three Metal2 pitches
 constexpr Coord clock_x = 91400;
 constexpr Coord clock_half = 100;
-constexpr Coord coupling_reach = 1500;
+constexpr Coord coupling_reach = 1440;
 
 struct Shell {
   Session session;
