@@ -216,6 +216,17 @@ int main() {
   for (const Candidate& candidate : candidates) quiet = quiet && !candidate.neighbours.count("clk");
   expect("no candidate has the clock net among its neighbours", quiet);
 
+  step("Check that a wire is a neighbour within three pitches only");
+  int metal2 = session.tech.find_layer("Metal2");
+  auto clock_ff = [&](Coord gap) {
+    Rect box{clock_x + clock_half + gap, 30000, clock_x + clock_half + gap + 400, 40000};
+    NetCapacitance added =
+        neighbour_capacitance(session, session.plan->coupling, session.design.find_net("VDD"), metal2, box);
+    return added.count("clk") ? added["clk"] : 0.0;
+  };
+  expect("a Metal2 shape 1.20 um from the clock wire couples to it", clock_ff(1200) > 0.0);
+  expect("a Metal2 shape 1.47 um away, past three pitches, does not", clock_ff(1470) == 0.0);
+
   step("Check that side stacks are offered on both sides of a column, away from the clock wire");
   std::set<std::string> left, right;
   bool beyond = true;
