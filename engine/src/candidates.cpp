@@ -637,7 +637,7 @@ struct Builder {
           if (!jog_stack(net, net_index, rail, column.box.xlo, column.box.xhi, column.centre, jog_layer,
                          std::max(jog.width, rail.width), side, vias, wires, ohms, reason, placed_column))
             continue;
-          // Take the nearest rail node for the gain, which may lie a few node pitches away on a bare rail
+          // Take the nearest rail node, which may lie a few node pitches away on a bare rail
           int node = finder.nearest(roles.rail, placed_column.center(), 3 * minimum_node_pitch(tech, roles.rail));
           if (node < 0) continue;
 
@@ -746,9 +746,9 @@ struct Builder {
     }
   }
 
-  // Short piece on the first horizontal layer above the rail, joined to the rail by a stack at each
-  // end, across every rail link far more resistive than a node pitch of rail. The judge's mesh
-  // slices a rail where the outlines of cell supply pins nearly meet, which can leave a link a few
+  // Short piece on a horizontal layer above the rail, joined to the rail by a stack at each end,
+  // across every rail link far more resistive than a node pitch of rail. The judge's mesh slices a
+  // rail where the outlines of cell supply pins nearly meet, which can leave a link a few
   // nanometres wide and tens of ohms in series with the rail.
   void rail_bypasses(int solution, const Net& net, int net_index, const NetGrid& grid) {
     std::vector<int> layers;
