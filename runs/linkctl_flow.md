@@ -49,7 +49,7 @@ placement and after the tree, each run at the slow corner:
 | `linkctl` 3 | ed35a39 | 6 / 28 / 20 | -0.83 | -1.44, +0.01 | global route congested |
 | `linkctl` 4 | ed35a39 | 6 / 28 / 20 | -0.40 | -1.21, -0.03 | global route congested |
 | `linkctl` 5 | ed35a39 | 6 / 28 / 20 | -1.01 | -1.36, -0.13 | routed, -1.54 at the end |
-| `linkctl` 6 | ed35a39 | 6 / 28 / 22 | | | running |
+| `linkctl` 6 | ed35a39 | 6 / 28 / 22 | -0.67 | -0.92, +0.03 | running |
 | `linkctl_lite` 1 | 78e701a | 6 / 8 / 8 | -0.51 | -0.82, -0.57 | stopped |
 | `linkctl_lite` 2 | ed35a39 | 6 / 8.8 / 8 | +0.34 | clean | routed, +0.77 at the end |
 | `linkctl_lite` 3 | ed35a39 | 6 / 8 / 8 | +0.05 | -0.05, +0.07 | routed, +0.63 at the end |
