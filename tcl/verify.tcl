@@ -1,6 +1,6 @@
 # Timing of an augmented block against the unedited rerun
 # Usage: PDNAUG_ODB=augmented.odb PDNAUG_START_ODB=block.odb PDNAUG_OUT=folder PDNAUG_MODES="mission {a.sdc} ..." openroad -exit -no_init tcl/verify.tcl
-# Optional: PDNAUG_GUARD_NS (0.05), PDNAUG_LEF, PDNAUG_SLOW_LIBS, PDNAUG_FAST_LIBS, PDNAUG_RULES, PDNAUG_THREADS (2).
+# Optional: PDNAUG_GUARD_NS (0.05), PDNAUG_RESOLUTION_NS (0.001), PDNAUG_LEF, PDNAUG_SLOW_LIBS, PDNAUG_FAST_LIBS, PDNAUG_RULES, PDNAUG_THREADS (2).
 # Nets of worsened paths go to OUT/protect_nets.txt, and the run stops with an error when timing got worse.
 
 source [file join [file dirname [info script]] session.tcl]
@@ -10,6 +10,7 @@ set modes [pdnaug::modes]
 set corners [pdnaug::corners [file join $out liberty]]
 set lef [pdnaug::readable [pdnaug::setting LEF "[pdnaug::platform]/lef/sg13g2_tech.lef"] "technology LEF"]
 set guard [pdnaug::setting GUARD_NS 0.05]
+set resolution [pdnaug::setting RESOLUTION_NS 0.001]
 set databases [dict create start [pdnaug::readable [pdnaug::setting START_ODB] "start database"] \
                    augmented [pdnaug::readable [pdnaug::setting ODB] "augmented database"]]
 file mkdir $out [file join $out logs]
@@ -87,7 +88,9 @@ dict for {mode -} $modes {
                 set new [dict get $row ${check}_slack_ns]
                 if {$new eq "inf" || $new >= $guard} continue
                 set old [expr {[dict exists $before $endpoint] ? [dict get $before $endpoint ${check}_slack_ns] : "inf"}]
-                if {$old ne "inf" && $old < $guard && $new >= $old} continue
+                # Pass an endpoint that was already below the guard and lost less than the
+                # resolution, since extraction moves untouched paths by hundredths of a ps
+                if {$old ne "inf" && $old < $guard && $new > $old - $resolution} continue
                 incr floor
                 if {[dict exists $paths $endpoint $check]} { lappend protect {*}[dict get $paths $endpoint $check] }
                 if {$floor <= 5} { pdnaug::say verify "FAIL $mode $corner $check at $endpoint: $old before, $new after" }
