@@ -234,17 +234,29 @@ Clocks and modes
    :header-rows: 1
 
    * - Clock
-     - Period
+     - Period, ``linkctl``
+     - Period, ``linkctl_lite``
      - Drives
    * - ``core_clk``
      - 6.0 ns
+     - 6.0 ns
      - user ports, registers, one side of the payload and receive FIFOs
    * - ``tx_clk``
+     - 28.0 ns
      - 8.0 ns
      - transmitter, replay buffer, transmit lane
    * - receive clock
+     - 22.0 ns
      - 8.0 ns
      - receiver, receive buffer, receive lane
+
+The link clocks of ``linkctl`` are set at the limit that its flow closes. Its
+transmit lane register takes the replay SRAM's read (6.7 ns at the slow
+corner) and a CRC-32 over 142 bits in the same cycle, and its receiver checks
+the CRC of a 175-bit frame in one cycle. Synthesis leaves each CRC as a chain
+of about 80 cells, so the full configuration cannot run its link at 8 ns as
+the reduced one does. A balanced CRC tree and a register after the SRAM would
+remove that limit. How the periods were found is in the flow's run record.
 
 In mission mode (``loopback`` low) the receive domain runs on ``rx_clk``,
 which you derive from the far end's transmitter. Its frequency may differ
@@ -431,8 +443,9 @@ Testbench
 The testbench (``blocks/linkctl/tb``) is the far end of the link. It
 returns the transmit lane to the receive lane through a channel model that
 delays frames by six ``tx_clk`` cycles, corrupts one random bit of a frame
-or drops a frame at a set rate, and drifts ``rx_clk`` between 7.94 ns and
-7.98 ns. Its reference model is the list of flits that you handed over,
+or drops a frame at a set rate, and drifts ``rx_clk`` by 0.02 ns about its
+period (7.96 ns on ``linkctl_lite``, 21.98 ns on ``linkctl``), so that no
+clock runs faster than the constraints give it. Its reference model is the list of flits that you handed over,
 which must come back in order, each exactly once. Only flits handed over
 before a ``tx_rst_n`` or ``rx_rst_n`` reset may be missing. The testbench
 also checks that the user ports stay closed during every reset, and reads

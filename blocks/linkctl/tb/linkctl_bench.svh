@@ -38,7 +38,7 @@
   string  only_case = "";
   string  case_name = "";
   int     seed = 1;
-  real    core_half = 3.0, tx_half = 4.0, rx_half = 3.98;
+  real    core_half = 3.0, tx_half = TX_HALF_NS, rx_half = RX_HALF_NS;
   int     failures = 0;
 
   // Traffic and channel settings
@@ -69,7 +69,7 @@
   initial begin
     forever begin
       repeat (2000) @(posedge free_rx_clk);
-      rx_half = fast_rx ? 3.97 : (rx_half < 3.975) ? 3.99 : 3.97;
+      rx_half = fast_rx ? RX_HALF_NS - 0.01 : (rx_half < RX_HALF_NS - 0.005) ? RX_HALF_NS + 0.01 : RX_HALF_NS - 0.01;
     end
   end
 
@@ -1088,7 +1088,7 @@
     $display("bench: case event_fifo_full");
     hold_link_reset(0);
     fast_rx = 1;
-    rx_half = 3.97;
+    rx_half = RX_HALF_NS - 0.01;
     release_link_reset();
     wait_credit();
     logging = 1;

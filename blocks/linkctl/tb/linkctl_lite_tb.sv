@@ -6,6 +6,8 @@ module linkctl_lite_tb;
 
   localparam int FLIT_BITS    = 16;
   localparam int REPLAY_DEPTH = 32;
+  localparam real TX_HALF_NS   = 4.0;
+  localparam real RX_HALF_NS   = 3.98;
 
   `include "linkctl_bench.svh"
 

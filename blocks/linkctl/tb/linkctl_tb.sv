@@ -6,6 +6,10 @@ module linkctl_tb;
 
   localparam int FLIT_BITS    = 128;
   localparam int REPLAY_DEPTH = 512;
+  // Run the link clocks at the periods that the flow closes (28 ns and 22 ns), since signoff's
+  // power check runs no clock faster than the SDC gives it
+  localparam real TX_HALF_NS   = 14.0;
+  localparam real RX_HALF_NS   = 10.99;
 
   `include "linkctl_bench.svh"
 
