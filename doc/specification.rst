@@ -190,7 +190,7 @@ A DEF 5.8 fragment with a header of comments, a ``VIAS`` section for generated v
    ;
    END SPECIALNETS
 
-Generated vias are named ``pdnaug_`` followed by the cut layer and the array. Each routing statement is preceded by a comment line ``# pdnaug_N KIND``, which names the addition in the report. ``KIND`` is one word: ``crossing_upgrade``, ``top_strap``, ``signal_strap``, ``macro_strap`` or ``via_stack``. Every input's SHA-256 stands in the header, and ``read_changes`` refuses a list whose block DEF hash differs from the loaded one unless it is given ``-release``.
+Generated vias are named ``pdnaug_`` followed by the cut layer and the array. Each routing statement is preceded by a comment line ``# pdnaug_N KIND``, which names the addition in the report. ``KIND`` is one word: ``crossing_upgrade``, ``top_strap``, ``signal_strap``, ``macro_strap``, ``via_stack``, or ``relief`` for the extra cuts or parallel piece that relieve an element over its current-density limit. Every input's SHA-256 stands in the header, and ``read_changes`` refuses a list whose block DEF hash differs from the loaded one unless it is given ``-release``.
 
 Replay puts a net's added shapes into one ``dbSWire`` marked as the tool's (a ``pdnaug`` string property on the net naming that wire), so that the additions can be listed, checked or removed exactly. Removing them restores the start.
 

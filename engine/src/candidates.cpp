@@ -681,7 +681,7 @@ struct Builder {
         if (!near.near(span)) continue;
 
         Candidate candidate;
-        candidate.kind = "signal-layer_strap";
+        candidate.kind = "signal_strap";
         candidate.net = net.name;
         candidate.solution = solution;
         candidate.addition.kind = candidate.kind;
@@ -797,7 +797,7 @@ struct Builder {
           if (!legal(trial, false, reason, broken)) continue;
 
           Candidate candidate;
-          candidate.kind = "signal-layer_strap";
+          candidate.kind = "signal_strap";
           candidate.net = net.name;
           candidate.solution = solution;
           candidate.addition.kind = candidate.kind;
@@ -837,7 +837,7 @@ struct Builder {
           placed = true;
         }
       }
-      if (!placed) reject("signal-layer_strap", layers.front(), element.box, reason);
+      if (!placed) reject("signal_strap", layers.front(), element.box, reason);
     }
   }
 

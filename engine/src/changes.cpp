@@ -11,10 +11,9 @@
 
 namespace pdnaug {
 
-// The specification's kinds with '_' for a space. The planner still writes signal_strap,
-// so lists from it are read too until it writes signal-layer_strap.
-const char* const addition_kinds[] = {"crossing_upgrade", "top_strap", "signal-layer_strap", "macro_strap",
-                                      "via_stack",        "relief",    "signal_strap",       nullptr};
+// The specification's kinds
+const char* const addition_kinds[] = {"crossing_upgrade", "top_strap", "signal_strap", "macro_strap",
+                                      "via_stack",        "relief",    nullptr};
 
 bool valid_addition_kind(const std::string& kind) {
   for (int i = 0; addition_kinds[i]; ++i) {

@@ -249,7 +249,7 @@ int main() {
   int bypasses = 0;
   bool ended = true;
   for (const Candidate& candidate : candidates) {
-    if (candidate.kind != "signal-layer_strap" || candidate.layer != session.tech.find_layer("Metal3")) continue;
+    if (candidate.kind != "signal_strap" || candidate.layer != session.tech.find_layer("Metal3")) continue;
     ++bypasses;
     std::vector<LayerRect> low_cuts = shapes_on(session, candidate, "Via1");
     std::vector<LayerRect> mid_cuts = shapes_on(session, candidate, "Via2");

@@ -37,7 +37,7 @@ ChangeSet sample(Session& session) {
 
   Addition strap;
   strap.id = changes.next_id++;
-  strap.kind = "signal-layer_strap";
+  strap.kind = "signal_strap";
   strap.net = "VDD";
   AddedWire wire;
   wire.layer = tech.find_layer("Metal5");
@@ -76,7 +76,7 @@ void round_trip() {
   check(starts_with(shell.eval("check_changes"), "ERROR: check_changes: the current-density check is not available"),
         "check_changes without its current-density part fails");
   check(shell.eval("list_additions") ==
-            "{pdnaug_1 crossing_upgrade VDD} {pdnaug_2 signal-layer_strap VDD} {pdnaug_3 via_stack VDD}",
+            "{pdnaug_1 crossing_upgrade VDD} {pdnaug_2 signal_strap VDD} {pdnaug_3 via_stack VDD}",
         "list_additions");
 
   std::string path = "round_trip.list";
@@ -87,7 +87,7 @@ void round_trip() {
         "header gives the block DEF's SHA-256");
   check(text.find("- pdnaug_TopVia2_2x2\n") != std::string::npos && text.find("VIAS 2 ;") != std::string::npos,
         "generated vias in VIAS");
-  check(text.find("  # pdnaug_2 signal-layer_strap\n  NEW Metal5 200 + SHAPE STRIPE ( 30000 50100 ) ( 60000 50100 )\n") !=
+  check(text.find("  # pdnaug_2 signal_strap\n  NEW Metal5 200 + SHAPE STRIPE ( 30000 50100 ) ( 60000 50100 )\n") !=
             std::string::npos,
         "each routing statement follows its addition's comment");
 
@@ -125,7 +125,7 @@ void round_trip() {
         "old additions are offered, not added");
   std::string released = eco.eval("release_shapes -def " + case_file("rules_block_eco.def"));
   check(released == "pdnaug_2", "the strap crossed by the rerouted n1 is given back: {" + released + "}");
-  check(eco.eval("list_additions -given_back") == "{pdnaug_2 signal-layer_strap VDD}" &&
+  check(eco.eval("list_additions -given_back") == "{pdnaug_2 signal_strap VDD}" &&
             eco.session.changes.preferred.size() == 2,
         "given back and no longer offered");
   std::remove(path.c_str());

@@ -89,7 +89,7 @@ void same_net_cases(Shell& shell) {
   ChangeSet pair;
   Addition first;
   first.id = 1;
-  first.kind = "signal-layer_strap";
+  first.kind = "signal_strap";
   first.net = "VDD";
   first.wires.push_back(wire(tech, "Metal5", 200, {30000, 50100}, {60000, 50100}));
   Addition second = first;
@@ -122,7 +122,7 @@ void other_net_cases(Shell& shell) {
   const Tech& tech = shell.session.tech;
   Addition narrow;
   narrow.id = shell.session.changes.next_id++;
-  narrow.kind = "signal-layer_strap";
+  narrow.kind = "signal_strap";
   narrow.net = "VDD";
   narrow.wires.push_back(wire(tech, "Metal2", 200, {40410, 10000}, {40410, 20000}));
   shell.session.changes.additions.push_back(narrow);

@@ -98,7 +98,6 @@ run_test {
         finish
     }
     set planned [read_text [work_file planned_additions.txt]]
-    # Take an underscore for a space, since a comment line holds the kind as one word
     set kinds {}
     foreach addition $planned {
         lappend kinds [lindex $addition 1]
@@ -106,7 +105,7 @@ run_test {
     set kinds [lsort -unique $kinds]
     set unknown {}
     foreach kind $kinds {
-        if {[string map {_ " "} $kind] ni {{crossing upgrade} {top strap} {signal-layer strap} {macro strap} {via stack}}} {
+        if {$kind ni {crossing_upgrade top_strap signal_strap macro_strap via_stack relief}} {
             lappend unknown $kind
         }
     }
