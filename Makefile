@@ -4,7 +4,7 @@ BUILD ?= build
 NPROC ?= $(shell nproc)
 JOBS ?= $(NPROC)
 
-.PHONY: all engine test model ci
+.PHONY: all engine test model manifest ci
 
 all: engine
 
@@ -20,6 +20,12 @@ test: engine
 -include model/model.mk
 -include blocks/linkctl/linkctl.mk
 -include flows/augment.mk
+-include tests/faults/faults.mk
+
+# Check the frozen test blocks
+manifest:
+	scripts/manifest.sh check linkctl
 
 # Run what CI runs
-ci: test ci-blocks
+ci: manifest test ci-blocks
+	$(MAKE) faults
