@@ -416,7 +416,8 @@ set final_record [signoff $judge_out $final_checks \
 
 # Compare the final block's checks with the start's
 set worse {}
-foreach check [split $start_checks ,] {
+foreach check [dict keys [dict get $start_record checks]] {
+    if {![dict exists $final_record checks $check]} { fail "the final block's signoff run lacks $check" }
     foreach item [dict get $start_record checks $check items] {
         dict set before $check [dict get $item name] [dict get $item status]
     }

@@ -1,0 +1,79 @@
+# Reduced link controller, augmentation run
+
+The reduced link controller (24,283 instances, two RM_IHPSG13_1P_256x16 SRAMs) was built from an empty folder with `make linkctl-lite` on 4 cores, then taken through `flows/augment.tcl`, the flow behind `make augment BLOCK=linkctl_lite`, with the engine built from commit 8bfe415. Every figure below comes from the flow's own folders and was judged by signoff in fresh processes. The run was made twice: first with verify's strict guard rule, then again after verify came to pass an endpoint below the guard that loses less than 1 ps, as the specification now says. The plan was the same both times.
+
+The block was routed while the committed SDC still gave the transmit clock 8.8 ns. Signoff's power check refuses that SDC, because the bench runs tx_clk at 8 ns (`the workload test=workload runs tx_clk at 8 ns, and the mode func signs it off at 8.8 ns`). The run was therefore judged with a copy of the SDC that gives linkctl_lite its specified 6, 8 and 8 ns, which the committed SDC has given since commit 8bfe415. Start and augmented block were judged with the same copy.
+
+## Result
+
+The engine and the judge agree closely. Calibration was within 0.03% for the worst 1% of cells on the start and on the augmented block, and within 0.08% and 0.20% for the macros, in both modes and on both nets.
+
+| Bar | Figure | Start | Augmented | Verdict |
+|---|---|---|---|---|
+| 1 | worst VDD plus VSS, func, judged (engine) | 4.133 mV (4.132) | 3.361 mV (3.361) | MISSED, 18.7% cut |
+| 1 | worst VDD plus VSS, loopback, judged (engine) | 4.190 mV (4.191) | 3.400 mV (3.400) | MISSED, 18.9% cut |
+| 2 | worst element against its limit, fast corner, func / loopback | 0.296 / 0.302 | 0.277 / 0.282 | met, nothing over its limit in any mode or corner |
+| 3 | setup WNS and TNS, hold, slew and capacitance, verify's unedited rerun | see below | equal | met |
+| 3 | worst setup slack, slow corner, signoff | 0.035866 ns | 0.035840 ns | MISSED, 0.026 ps worse |
+| 4 | supply shapes missing or unexplained, against the start plus the change list | | 0 of 11,593 | met (supply_diff.tcl) |
+
+The worst instance is the same register (u_request_fifo.storage[1][3]) before and after, with VDD 2.496 to 2.067 mV and VSS 1.637 to 1.294 mV in the func mode. The 473 additions are 129 crossing upgrades, 329 via stacks, 13 Metal5 straps and 2 macro straps.
+
+## Why the cut is 19%
+
+The planner stops with `no legal candidate left`, and 2,988 instances start over the 67% target. Of the 5,535 rejections near the remaining hot spots, 1,161 Metal5 straps, 648 via stacks and 99 crossing upgrades were refused as `critical neighbour`, mostly for a clock net:
+
+    plan_grid: round 1, 2225 candidates, 441 added, clock net 931, slack below guard 215
+    plan_grid: round 2, 1549 candidates, 32 added, clock net 450, slack below guard 156
+
+With the clock flag cleared in a copy of nets.tsv, every slack, margin and path budget unchanged, the same engine reaches 38.1% in func and 37.2% in loopback with 1,131 additions and stops at `target met`. The zero budget of clock nets is therefore what holds the cut. A Metal5 strap spans a whole 75.6 um tile, and nearly every tile has a clock leaf wire under it, so one crossing refuses the whole strap. Two engine limits add to it: a strap is never trimmed or split to stop short of the clock wire, and Metal4 vertical straps are never generated (`signal_straps` returns for any layer that is not horizontal).
+
+## Timing and the safe exit
+
+Verify found every summary figure equal to the unedited rerun, and one setup endpoint already below the 50 ps guard 0.026 ps worse in both modes at the slow corner:
+
+    verify: FAIL func slow setup at u_linkctl.u_tx.timer_count[3]$_DFFE_PN0P_/D: 0.035866 before, 0.035840 after
+
+The extraction gives 612 nets more capacitance, among them the tx clock leaf clknet_leaf_116_tx_clk_regs (+0.0019 fF) and delaynet_10_tx_clk (+0.0009 fF), which the engine counted as no addition's neighbour. Protecting the 54 nets of the worsened paths therefore changed nothing. Round 2 gave the list of round 1 again, and `withdraw -near_nets` removed none of the 473 additions, so under the strict rule no list kept timing and none became final. Extraction couples wires that the engine's neighbour model leaves out (fringe to layers that an addition does not cross, and beyond three pitches), so the loop cannot converge on such a loss until that model covers them. With the 1 ps allowance verify passes round 1, and its list was copied to the final folder.
+
+Verify's own timing of the unedited block does not match signoff's. It gives a hold WNS of -0.525 ns at the slow corner (u_linkctl.replay_timeout[8]/D), where signoff gives +0.230 ns, and a setup WNS of -0.044 ns where signoff's worst setup slack is +0.036 ns. Both blocks are timed alike, so the comparison holds, but bar 3 rests on signoff's figures below.
+
+## Signoff on both blocks
+
+Signoff ran routing, timing, drc and lvs on the start, and the same with frozen on the augmented block.
+
+| Check or figure | Start | Augmented |
+|---|---|---|
+| routing (router violations, opens, shorts) | pass, 0 | pass, 0 |
+| drc (862 KLayout rules) and lvs | pass, pass | pass, pass |
+| slack, 42 items | pass | pass |
+| setup slack, func and loopback, slow corner | 0.035866 ns | 0.035840 ns |
+| setup slack, func and loopback, fast corner | 2.319064 ns | 2.319049 ns |
+| hold slack, slow and fast corner | 0.229685 and 0.087224 ns | equal |
+| electrical, 19 items | pass | pass |
+| frozen, with VDD and VSS excepted | | pass, 0 cells moved, 2 nets rerouted (VDD and VSS) |
+| signal wire length | 389,856 um | 389,856 um |
+
+Every signoff check passes on both blocks. Bar 3 is still missed, because setup slack at both corners is a few hundredths of a picosecond below the unedited block's, and the bar allows no loss.
+
+## Times on 4 cores
+
+| Step | Time |
+|---|---|
+| `make linkctl-lite` from an empty folder | 28.4 min (17.4 min detailed routing) |
+| signoff power and ir, each of four runs | 84 to 113 s |
+| export | 99 s |
+| plan, each round (plan_grid alone 95 s) | 245 to 272 s |
+| apply | 10 s |
+| verify, each round | 155 s |
+| withdrawal | 169 s |
+| signoff routing, timing, drc and lvs | 431 to 672 s |
+
+`ci-blocks` therefore takes about 80 minutes on 4 cores against the 20 minutes that CI aims at.
+
+## Not done
+
+- The full-size block had not been routed, so there is no full-size run.
+- `ci-blocks` was not run through in one piece. Its ORFS part was (28.4 min, into a folder of its own), and stopped at the flow's last report step on an error that the flow has since dropped (`report_worst_slack -corner`, STA-0562). The augmentation part was then run by hand on that block with the SDC copy above, in several passes while the flow's faults were fixed.
+- The drop bar does not hold a list back from the final folder. A missed cut is recorded with its figure, so that bars 3 and 4 can still be judged.
+- The engine's budget and coupling model was not changed here. The cause above rests on one experiment with clock flags cleared, which was not applied or judged.
