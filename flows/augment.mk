@@ -20,8 +20,9 @@ augment:
 
 # Build the reduced block and take it through the flow. A missed bar is
 # printed as MISSED and does not fail, a step that cannot run does.
+# CI has the machine to itself, so both steps take every core.
 ci-blocks:
 	@start=$$(date +%s); \
-	$(MAKE) linkctl-lite LINKCTL_CORES=$(AUGMENT_CORES) \
-	&& $(MAKE) augment BLOCK=linkctl_lite AUGMENT_MISSED=report; \
+	$(MAKE) linkctl-lite LINKCTL_CORES=$(NPROC) \
+	&& $(MAKE) augment BLOCK=linkctl_lite AUGMENT_MISSED=report AUGMENT_CORES=$(NPROC); \
 	status=$$?; echo "ci-blocks: $$(( $$(date +%s) - start )) s"; exit $$status
