@@ -159,19 +159,19 @@ void add_command(Tcl_Interp* interp, Session& session, const char* name, Handler
   Tcl_CreateObjCommand(interp, name, dispatch, new Registered{&session, std::move(handler)}, remove_registered);
 }
 
-// read_power -mode M -corner C ?-volts V? FILE
+// read_power -mode M -corner C ?-voltage V? FILE
 int read_power_command(Session& session, Tcl_Interp* interp, int objc, Tcl_Obj* const objv[]) {
   Arguments arguments;
-  if (!parse_arguments(interp, objc, objv, {"-mode", "-corner", "-volts"}, {}, arguments)) return TCL_ERROR;
+  if (!parse_arguments(interp, objc, objv, {"-mode", "-corner", "-voltage"}, {}, arguments)) return TCL_ERROR;
   if (arguments.words.size() != 1 || !arguments.values.count("-mode") || !arguments.values.count("-corner"))
-    return fail(interp, "usage: read_power -mode M -corner C ?-volts V? FILE");
+    return fail(interp, "usage: read_power -mode M -corner C ?-voltage V? FILE");
   std::string error;
   double volts = 0.0;
-  if (!get_number(arguments, "-volts", volts, error)) return fail(interp, error);
+  if (!get_number(arguments, "-voltage", volts, error)) return fail(interp, error);
   const std::string& corner = arguments.values["-corner"];
   PlanState& plan = plan_of(session);
   if (volts <= 0.0 && !plan.corner_volts.count(corner))
-    return fail(interp, "corner " + corner + " has no known supply; give -volts");
+    return fail(interp, "corner " + corner + " has no known supply; give -voltage");
 
   PowerMap power;
   if (!read_power(arguments.words[0], arguments.values["-mode"], corner, power, error)) return fail(interp, error);
