@@ -110,3 +110,33 @@ A second reading of the plan against the requirements gave five more cases. Noth
      - medium
      - The net table gives each net's worst setup and hold slack through any path. A net below the guard gets nothing, and a net on no listed path is charged against its own slack.
      - Engine test ``engine_coupling``, net on no listed path (passes).
+
+Found in runs
+-------------
+
+Runs of the whole flow on the reduced link controller showed three more faults of the plan. Each changed the specification or the engine as stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Clock nets get no added capacitance, and nearly every 75.6 um tile has a clock leaf wire. One crossing refused a whole strap or stack, and the plan stopped at an 18.7% cut with ``no legal candidate left``. With the clock flags cleared in a copy of the budgets, the same engine reached 38%.
+     - high
+     - Stack columns, crossing arrays and straps are chosen clear of nets without a budget, stock stacks get side stacks and a second TopVia1 row, thin rail links get bypasses, and a site can take more additions in later rounds. Clock nets keep their zero budget.
+     - Engine test ``unit_candidates_test``. The reduced block's run in CI, whose planned cut rose to about 36%.
+   * - F2
+     - Extraction couples every added shape to wires up to ten tracks aside and five layers apart, beyond the engine's neighbour model. Untouched endpoints moved by hundredths of a picosecond, protecting their nets changed nothing, and verify could never pass.
+     - medium
+     - Verify's per-endpoint floor has a resolution of 1 ps. Summary figures are still compared exactly.
+     - The reduced block's run record.
+   * - F3
+     - The reduced block's worst setup endpoint (0.035866 ns, below the guard) lost 0.026 ps in signoff's timing, so bar 3 is missed although every summary figure but that one is equal.
+     - high
+     - None yet. The planned fix keeps every addition outside the extractor's reach of each net on the worst setup and hold paths of every mode and corner, launch and capture clock paths included, and of every endpoint with negative slack.
+     - Not built yet.
