@@ -148,6 +148,7 @@ proc signoff {out checks args} {
         say "signoff $checks into [file tail $out]: inputs unchanged, skipped"
     } else {
         say "signoff $checks into [file tail $out]: running"
+        file mkdir [file dirname $out]
         set started [clock seconds]
         catch {exec {*}$command > $log 2>@1}
         if {[file exists $out/report.json]} { keep_key $out [signoff_key $out $command] }
