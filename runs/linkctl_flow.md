@@ -151,14 +151,43 @@ workload=test=workload_loopback`, and `-D corner=fast_1p32V_m40C` for the curren
 | loopback | slow | 28.86 | 2.81 |
 | func | fast | 43.23 | 3.54 |
 
+## Run 6, the start of the tool
+
+Run 6 is the routed block that the tool starts from. It used the committed RTL and flow files at
+6 / 28 / 22 ns. Its first attempt was stopped during the antenna repair of global routing, when
+the session that had started it ended. It was resumed from global routing with the same inputs
+(`build/linkctl/flow.sha256` holds their hash) on 11 cores, and finished without router or
+antenna violations. The flow's final report gives:
+
+    finish__timing__setup__ws -0.0780753
+    finish__timing__setup__tns -0.157952
+    finish__timing__drv__setup_violation_count 3
+    finish__timing__hold__ws 0.0267536
+    finish__design__instance__count__stdcell 33037
+    finish__design__instance__utilization__stdcell 0.579342
+
+| stage | minutes |
+|---|---|
+| synthesis | 0.7 |
+| floorplan | 0.5 |
+| placement | 6.6 |
+| clock tree and repair | 3.1 |
+| global route and repair (resumed) | 5.2 |
+| detailed route | 24.9 |
+| fill, GDS and final report | 2.4 |
+
+So at 22 ns the receive path ends 78 ps short at the slow corner in the flow's own timing, which
+puts the period within 0.4% of the limit that the flow closes. Sign-off's figures for this block
+are in the start's run record.
+
 ## Not done or not met
 
 - `linkctl` misses the specified periods. The fix is in the RTL: a balanced CRC and a register
   after the replay SRAM. Run 5 (28 ns and 20 ns) ended 1.54 ns short on one receive path and 0.3 ps
   short on hold; its database and reports are kept in `build/linkctl/run5/`. Run 6, at 22 ns on
-  the receive clock, was still running when this record was written (`build/linkctl/flow.log`).
-- `linkctl` was not run through sign-off. Its `power` and `ir` checks cannot run while the bench
-  drives `tx_clk` at 8 ns and the SDC asks for 28 ns.
+  the receive clock, ends 78 ps short in the flow's own timing.
+- The bench of `linkctl` now drives its link clocks at 28 ns and about 22 ns, so that sign-off's
+  `power` and `ir` checks can run its workload at the constraints' rates.
 - The port budgets in the limits file are assumed, since the specification gives none.
 - The flow's own drop report for `linkctl` shows a worst VDD drop of 325 mV at one node (8 mV on
   average), which sign-off's drop check has not looked at.
