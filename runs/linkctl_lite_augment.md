@@ -77,3 +77,26 @@ Every signoff check passes on both blocks. Bar 3 is still missed, because setup 
 - `ci-blocks` was not run through in one piece. Its ORFS part was (28.4 min, into a folder of its own), and stopped at the flow's last report step on an error that the flow has since dropped (`report_worst_slack -corner`, STA-0562). The augmentation part was then run by hand on that block with the SDC copy above, in several passes while the flow's faults were fixed.
 - The drop bar does not hold a list back from the final folder. A missed cut is recorded with its figure, so that bars 3 and 4 can still be judged.
 - The engine's budget and coupling model was not changed here. The cause above rests on one experiment with clock flags cleared, which was not applied or judged.
+
+## Second run, from an empty build folder
+
+The reduced block was then built and augmented exactly as CI does it (`make ci-blocks` in a fresh clone at commit ccf415f, 15 cores), with the engine that chooses candidates clear of nets without a budget. The layout differs from the first run's, because the committed SDC now gives the transmit clock 8 ns.
+
+| Bar | Figure | Start | Augmented | Verdict |
+|---|---|---|---|---|
+| 1 | worst VDD plus VSS, func, judged | 4.717 mV | 3.714 mV | MISSED, 21.26% cut |
+| 1 | worst VDD plus VSS, loopback, judged | 4.792 mV | 3.759 mV | MISSED, 21.56% cut |
+| 2 | worst element against its limit, fast corner, func / loopback | 0.301 / 0.308 | 0.276 / 0.278 | met |
+| 3 | routing, drc, lvs, slack, electrical (signoff) | pass | pass | |
+| 3 | setup slack, slow corner (signoff) | 0.495332 ns | 0.495119 ns | MISSED, 0.21 ps worse |
+| 3 | hold slack, fast corner (signoff) | 0.043959 ns | 0.043954 ns | MISSED, 0.005 ps worse |
+| 4 | frozen with VDD and VSS excepted, supply shapes | | pass, 0 missing or unexplained | met |
+
+The plan added 1,333 shapes in seven rounds and stopped with `no legal candidate left` at an engine cut of 21.3%, far from the 36.1% that the same engine planned on the first run's layout. The worst instance moved from `u_linkctl.u_rx.r2_seq[6]` (VDD 2.770 mV, VSS 1.947 mV) to the clock load `clkload215` (VDD 2.265 mV, VSS 1.449 mV). Calibration held on the augmented block. Verify found setup WNS at slow 0.009 ps worse and hold TNS worse in its own timing, protecting the nets changed nothing, and the withdrawal removed none of the 1,333 additions, since no addition is a modelled neighbour of those paths. No list was therefore made final, and round 1 was judged for the record.
+
+    augment: MISSED: timing: no change list kept timing after three rounds and the withdrawal, so none is final
+    augment: MISSED: drop in mode func
+    augment: MISSED: drop in mode loopback
+    augment: MISSED: 14 signoff items worse than at the start
+
+`ci-blocks` took 2,722 s on 15 cores: 17 minutes for the stock flow and 28 for the tool's run with its signoff checks.
