@@ -19,7 +19,7 @@ First review
      - The engine stopped at 70% of its own start. Reading the start 5% high and the end 5% low, the judged end is 0.70 x 1.05 / 0.95 = 0.774 of the start, a 22.6% cut, while the engine reports 30%.
      - high
      - Engine target 67% of its start. Verify runs the judge's solver in every mode and demands a judged cut of 27%. Calibration runs on the start and on every augmented block, with the LEF's resistances.
-     - Calibration on the reduced block in CI, start and augmented, cells and macros apart: not built yet. Full-size run record with engine and judge side by side: not run yet.
+     - Calibration in CI's run on the reduced block, start and augmented, cells and macros apart (within 0.03% and 0.20%). Full-size run record with engine and judge side by side: not run yet.
    * - R2
      - SRAM current was shared over pin shapes by area. On RM_IHPSG13_1P_1024x64, VDD! (10,764 um2) would get 17% of the VDD current where the judge gives it 50%, at the instances most likely to decide bar 1.
      - high
@@ -69,7 +69,7 @@ First review
      - Twelve 512x64 SRAMs are 784 um wide each and take 1.8 mm2, which puts every deck run over the session and CI budgets.
      - medium
      - The link controller uses SRAMs of 16 or 32 bits width, about 1 mm2 in all, and the reduced block two of the smallest.
-     - CI time at each landing and the full-size flow time in the flow's run record.
+     - CI time (about 50 minutes, over the 20 aimed at) and the full-size flow time (about 43 minutes) in the flow's run record.
 
 Second review
 -------------

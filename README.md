@@ -54,7 +54,7 @@ Figures come from runs at commit ccf415f (reduced block, run of CI's flow from a
 | Engine tests and Tcl layer tests | 50 of 50 pass (`make test`) | |
 | Planted faults caught by CI | 6 of 6 active faults (`tests/faults/faults.tsv`) | |
 | Protocol models (`make model`) | pass: 3 runs and 11 variants that must fail | |
-| CI time | 62 minutes (17 for the reduced block's flow, 28 for the tool's run with signoff, DRC and LVS) against the 20 minutes aimed at | |
+| CI time | about 50 minutes (17 for the reduced block's flow, 28 for the tool's run with signoff, DRC and LVS, 3 for the planted faults) against the 20 minutes aimed at | |
 
 ## Known issues
 
@@ -65,7 +65,7 @@ Each item below is unmet, failing or not built, with its reason.
 3. **Bar 1.** On the reduced block the judged cut is 21.3% (func) and 21.6% (loopback), and on the full block the engine planned only 10.4%. A first run cut 18.7%, held by the zero budget of clock nets, since nearly every tile has a clock leaf under its straps. The engine now chooses stack columns and straps clear of such nets and adds side stacks, second TopVia1 rows and rail bypasses. That planned 36.1% on the earlier layout of the reduced block, but 21.3% on the layout that CI builds from the committed files, where the planner again stops with `no legal candidate left`. Two of the three attempts that the requirements ask for before a target is declared missed have been made; the breakdown of the remaining drop (stock Via1 to Via4 stacks about 46%, rails, TopVia2) points at Metal4 straps and at straps cut short of clock wires, neither built yet.
 4. **Clock periods of `linkctl`.** Its link clocks run at 28 ns (transmit) and 22 ns (receive), not 8 ns as in the reduced configuration, because each CRC-32 synthesizes as a chain of about 80 cells in a single-cycle path after an SRAM read. A balanced CRC and a register after the SRAM would fix it. Not done, since the block is frozen and the tool needs only a routed block near its own limit.
 5. **Size of `linkctl`.** Synthesis gives about 15,800 cells and the routed block 33,037 standard cells with buffers, antenna cells and the tree, against an estimate of about 32,000. The twelve SRAMs take 0.715 mm2 against about 1 mm2, because 32-bit-wide macros fit a 128-bit flit and no metadata SRAM is needed. Neither was padded.
-6. **CI time.** CI takes about 62 minutes (17 for the reduced block's flow, 28 for the tool's run with signoff, DRC and LVS), against the 20 minutes aimed at: the reduced block's stock flow takes about 17 minutes and the tool's end-to-end run with signoff, DRC and LVS most of the rest.
+6. **CI time.** CI takes about 50 minutes (17 for the reduced block's flow, 28 for the tool's run with signoff, DRC and LVS, 3 for the planted faults), against the 20 minutes aimed at: the reduced block's stock flow takes about 17 minutes and the tool's end-to-end run with signoff, DRC and LVS most of the rest.
 7. **Verify's own timing differs from signoff's.** On the reduced start, `tcl/verify.tcl` reads hold WNS -0.525 ns where signoff reads +0.230 ns. Both blocks are timed alike, so its comparison holds, but bar 3 rests on signoff's figures.
 8. **Rule approximations.** Space, notch and width are checked pairwise on rectangles with shielding and corner rules, not on true merged polygons, and MINIMUMCUT groups nearby cuts by distance. The kit's DRC deck is the backstop and passed on the reduced block.
 9. **Metal4 vertical straps** are not generated.
