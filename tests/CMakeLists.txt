@@ -9,7 +9,8 @@ set(engine_tests
   em_redirect em_redirect_plan em_stack em_stack_plan em_fast_corner em_stock_via
   rules same_net coupling
   change_list withdraw
-  bad_lef bad_def bad_power bad_budgets bad_coupling bad_changes)
+  bad_lef bad_def bad_power bad_budgets bad_coupling bad_changes
+  patch_spacing)
 
 foreach(name IN LISTS engine_tests)
   add_test(NAME engine_${name}
