@@ -81,5 +81,166 @@ check remove_restores 0 env PDNAUG_ODB="$work/apply/augmented.odb" PDNAUG_START_
 check remove_nothing_refused 1 env PDNAUG_ODB="$work/tiny.odb" PDNAUG_START_DEF="$work/tiny.def" PDNAUG_OUT="$work/remove_none" \
     openroad -no_splash -no_init -exit tcl/remove.tcl
 
+# Build a routed block whose nets hold router patches
+cat > "$work/patch_block.tcl" <<EOF
+read_lef $lef
+read_lef ${FLOW_HOME:-/missing}/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+read_def $cases/patch_block.def
+write_db $work/patch_block.odb
+puts "wrote patch_block.odb"
+EOF
+check patch_block 0 openroad -no_splash -no_init -exit "$work/patch_block.tcl"
+
+# Export it as the flow does
+check patch_export 0 env PDNAUG_ODB="$work/patch_block.odb" PDNAUG_OUT="$work/patch_export" \
+    PDNAUG_MODES="func $cases/patch_block.sdc" \
+    PDNAUG_POWER="func slow $cases/patch_power.tsv func fast $cases/patch_power.tsv" \
+    openroad -no_splash -no_init -exit tcl/export.tcl
+
+# Compare the database's patches with a DEF's. Exit 1 means patches are
+# missing, 2 that the comparison could not run.
+cat > "$work/patch_compare.tcl" <<'EOF'
+# Router patches of a database against a DEF
+proc patches_of_database {block} {
+    set found {}
+    set decoder [odb::dbWireDecoder]
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+
+        # Take each patch's layer and anchor from the decoder
+        set anchors {}
+        set point {}
+        $decoder begin $wire
+        while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            if {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+                set point [lrange [$decoder getPoint] 0 1]
+            } elseif {$opcode == $odb::dbWireDecoder_RECT} {
+                lappend anchors [list [[$decoder getLayer] getName] {*}$point]
+            }
+        }
+
+        # Take the offsets from the raw wire, since the decoder returns them by reference only
+        set offsets {}
+        for {set index 0} {$index < [$wire length]} {incr index} {
+            if {([$wire getOpcode $index] & 31) != 14} continue
+            set offset [list [$wire getData $index]]
+            foreach next {1 2 3} {
+                if {([$wire getOpcode [expr {$index + $next}]] & 31) != 11} {
+                    error "net [$net getName]: a patch at wire index $index without its three operands"
+                }
+                lappend offset [$wire getData [expr {$index + $next}]]
+            }
+            lappend offsets $offset
+        }
+        if {[llength $offsets] != [llength $anchors]} {
+            error "net [$net getName]: [llength $anchors] patches decoded but [llength $offsets] in the raw wire"
+        }
+        foreach anchor $anchors offset $offsets {
+            lassign $anchor layer x y
+            lassign $offset x1 y1 x2 y2
+            lappend found [patch_key [$net getName] $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+        }
+    }
+    return $found
+}
+
+proc patch_key {net layer x1 y1 x2 y2} {
+    return [list [string map {\\ {}} $net] $layer [expr {min($x1, $x2)}] [expr {min($y1, $y2)}] \
+                [expr {max($x1, $x2)}] [expr {max($y1, $y2)}]]
+}
+
+proc patches_of_def {path} {
+    set stream [open $path r]
+    set text [read $stream]
+    close $stream
+    set start [string first "\nNETS " $text]
+    set end [string first "\nEND NETS" $text]
+    if {$start < 0 || $end < $start} { error "$path has no NETS section" }
+    set words [regexp -all -inline {\S+} [string range $text $start $end]]
+
+    set found {}
+    set net ""
+    set routed 0
+    set layer ""
+    set x ""
+    set y ""
+    set count [llength $words]
+    for {set index 0} {$index < $count} {incr index} {
+        set word [lindex $words $index]
+        switch -- $word {
+            - { set net [lindex $words [incr index]]; set routed 0 }
+            ; { set routed 0 }
+            ROUTED - FIXED - COVER - NOSHIELD - NEW { set routed 1; set layer [lindex $words [incr index]] }
+            RECT - VIRTUAL - ( {
+                if {!$routed} continue
+                set kind $word
+                if {$word ne "("} { incr index }
+                if {[lindex $words $index] ne "("} { error "$path: '$kind' is not followed by '('" }
+                set close [lsearch -start $index $words )]
+                if {$close < 0} { error "$path: unclosed '(' in net $net" }
+                set values [lrange $words [expr {$index + 1}] [expr {$close - 1}]]
+                set index $close
+                if {$kind eq "RECT"} {
+                    if {[llength $values] != 4 || $x eq ""} { error "$path: patch '$values' of net $net cannot be read" }
+                    lassign $values x1 y1 x2 y2
+                    lappend found [patch_key $net $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+                } else {
+                    lassign $values new_x new_y
+                    if {$new_x ne "*"} { set x $new_x }
+                    if {$new_y ne "*"} { set y $new_y }
+                }
+            }
+        }
+    }
+    return $found
+}
+
+if {[catch {
+    read_db $env(PATCH_ODB)
+    set database [patches_of_database [ord::get_db_block]]
+    set written [patches_of_def $env(PATCH_DEF)]
+    set listed [dict create]
+    foreach patch $written { dict set listed $patch 1 }
+    set missing {}
+    foreach patch $database {
+        if {![dict exists $listed $patch]} { lappend missing $patch }
+    }
+    foreach patch [lrange $missing 0 9] { puts "missing from the DEF: $patch" }
+    set summary "[llength $database] patches in the database, [llength $written] in the DEF, [llength $missing] missing"
+} message]} {
+    puts "ERROR $message"
+    exit 2
+}
+if {![llength $database] || [llength $missing]} {
+    puts "FAIL $summary"
+    exit 1
+}
+puts "PASS $summary"
+EOF
+check patch_export_def 0 env PATCH_ODB="$work/patch_block.odb" PATCH_DEF="$work/patch_export/block.def" \
+    openroad -no_splash -no_init -exit "$work/patch_compare.tcl"
+
+# Expect the comparison to fail on a DEF with one patch deleted
+sed 's/ RECT ( -300 -100 100 100 )//' "$work/patch_export/block.def" > "$work/patch_deleted.def"
+check patch_deleted_caught 1 env PATCH_ODB="$work/patch_block.odb" PATCH_DEF="$work/patch_deleted.def" \
+    openroad -no_splash -no_init -exit "$work/patch_compare.tcl"
+
+# Expect it to fail on a DEF written after extraction, which drops every patch
+cat > "$work/patch_extracted.tcl" <<EOF
+read_db $work/patch_block.odb
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file ${PDK_ROOT:-/missing}/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+write_def $work/patch_extracted.def
+puts "wrote patch_extracted.def"
+EOF
+check patch_extraction 0 openroad -no_splash -no_init -exit "$work/patch_extracted.tcl"
+check patch_extracted_caught 1 env PATCH_ODB="$work/patch_block.odb" PATCH_DEF="$work/patch_extracted.def" \
+    openroad -no_splash -no_init -exit "$work/patch_compare.tcl"
+
+# Force a strap beside a critical net and withdraw it after verify
+check withdraw_case 0 tests/tcl/withdraw_case.sh "$work/withdraw_case"
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
