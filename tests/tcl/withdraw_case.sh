@@ -1,12 +1,12 @@
 #!/usr/bin/env bash
 # Withdrawal of a strap beside a critical net
-# Usage: tests/tcl/withdraw_case.sh WORK (needs openroad, FLOW_HOME, and pdnaug as PDNAUG or in build/engine)
+# Usage: tests/tcl/withdraw_case.sh WORK (needs openroad, FLOW_HOME, and pdnaug as PDNAUG or in BUILD/engine)
 
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cases=$root/tests/cases/tcl
 work=${1:?give a work folder}
-pdnaug=${PDNAUG:-$root/build/engine/pdnaug}
+pdnaug=${PDNAUG:-${BUILD:-$root/build}/engine/pdnaug}
 rm -rf "$work"
 mkdir -p "$work"
 cd "$root"
