@@ -75,9 +75,9 @@ verify      openroad, fresh sessions  augmented ``.odb``                        
                                                                                         corners in every mode, nets to protect
 =========== ========================= ================================================= =======================================
 
-Export writes the DEF and a copy of the database before any extraction, because extraction drops the router's patches and a DEF written afterwards would hide them from the rule checks. Each corner is then extracted in a session of its own that writes nothing but SPEF.
+Export writes the DEF and a copy of the database before any extraction, because extraction drops the router's patches and a DEF written afterwards would hide them from the rule checks. Each corner is then extracted in a session of its own that writes nothing but SPEF. Every timing session reads the SPEF before the SDC and sets ``::clock_tree_built``, as signoff does, because an SDC written for signoff can take its port delays from a register at the mean clock arrival of the built tree. Without it the port paths lose their clock latency, and hold at the ports reads up to 0.5 ns worse than signoff's.
 
-Verify compares exactly what bar 3 compares. Timing fails when setup WNS or TNS, worst hold, hold TNS, or the count of slew or capacitance violations is worse in any mode at either corner than in the unedited rerun, or when an endpoint falls below the guard, or, already below it at the start, loses 1 ps or more. The summary figures are compared exactly, as the bar compares them. The endpoint floor has a resolution of 1 ps because the extractor couples every added shape to wires beyond the engine's neighbour model (up to ten tracks aside and five layers apart), which moves the slack of untouched paths by hundredths of a picosecond, and no plan could then pass verify. The drop fails when the judged cut is under 27% in any mode. On a failure the nets of every worsened path get a zero budget (``protect_nets``) and plan runs again, three rounds at most. If the last round still fails timing, every added shape next to a worsened path is withdrawn. After any withdrawal the engine solves the grid again and reruns ``check_changes`` (current density in every mode and corner, rules and connectivity), relieving or withdrawing dependent additions until it is clean, and then verify runs once more and the report is written afresh. A change list that failed verify is never written as final. A missed drop target is written in the report with its figure.
+Verify compares exactly what bar 3 compares. Timing fails when setup WNS or TNS, hold WNS or TNS, the worst setup or hold slack (signed, as signoff reports it), or the count of slew or capacitance violations is worse in any mode at either corner than in the unedited rerun, or when an endpoint falls below the guard, or, already below it at the start, loses 1 ps or more, or ends below the start's worst slack of its check. The summary figures are compared exactly, as the bar compares them. The endpoint floor has a resolution of 1 ps because the extractor couples every added shape to wires beyond the engine's neighbour model (up to ten tracks aside and five layers apart), which moves the slack of untouched paths by hundredths of a picosecond, and no plan could then pass verify. The drop fails when the judged cut is under 27% in any mode. On a failure the nets of every worsened path get a zero budget (``protect_nets``) and plan runs again, three rounds at most. If the last round still fails timing, every added shape next to a worsened path is withdrawn. After any withdrawal the engine solves the grid again and reruns ``check_changes`` (current density in every mode and corner, rules and connectivity), relieving or withdrawing dependent additions until it is clean, and then verify runs once more and the report is written afresh. A change list that failed verify is never written as final. A missed drop target is written in the report with its figure.
 
 Inputs and data formats
 -----------------------
@@ -139,7 +139,8 @@ Column          Content
 ``corner``      corner name
 ``check``       ``setup`` or ``hold``
 ``slack_ns``    slack of the path
-``nets``        the path's nets in order, separated by single spaces
+``nets``        the path's nets in order (launch clock path first), then for a hold check
+                the nets of its capture clock path, separated by single spaces
 =============== ==========================================================================
 
 Coupling table
@@ -234,7 +235,8 @@ Command                                                             Effect
 ``analyze_grid ?-mode M? ?-corner C?``                              solve every net and report drop and current density
 ``calibrate -net N -voltage_file F -mode M ?-tolerance PCT?``       compare the engine's voltages with the judge's, cells and
                                                                     macros apart, worst 1% of each
-``plan_grid ?-target_pct 67? ?-layers LIST? ?-guard_ns 0.05?``      choose additions
+``plan_grid ?-target_pct 67? ?-layers LIST? ?-guard_ns 0.05?``      choose additions; also ``?-decisive_ns 0.01?``,
+                                                                    ``?-reach_tracks 10?`` and ``?-reach_layers 5?``
 ``check_changes ?FILE?``                                            rerun every rule and current-density check on the change set;
                                                                     returns a list of ``{addition check detail}``, empty when
                                                                     clean
@@ -279,7 +281,7 @@ Free space and rules
 
 Occupancy is kept per layer in an R-tree in database units. It holds every shape: routed wires, patches and vias of all nets, the grid, block pins, pins and obstructions of every placed cell and macro, and blockages.
 
-Nothing is added in a keep-out: macro obstructions, a corridor in front of each macro signal pin on its layer and the layer above, routing blockages, the tracks next to dont-touch nets, and boxes given by ``set_keepout``.
+Nothing is added in a keep-out: macro obstructions, a corridor in front of each macro signal pin on its layer and the layer above, routing blockages, the tracks next to dont-touch nets, the reach of the extractor around the nets of decisive and protected paths (see Coupling budget), and boxes given by ``set_keepout``.
 
 An added shape is legal when:
 
@@ -327,17 +329,19 @@ The added capacitance of a candidate on each neighbour net comes from the coupli
 ============================================ ======================================================================
 Case                                         Rule
 ============================================ ======================================================================
-clock or dont-touch net                      no added capacitance
+dont-touch net, or clock net on no listed path no added capacitance
 net whose ``setup_slack_ns`` or              no added capacitance, negative slack included, because WNS and TNS
 ``hold_slack_ns`` is below the guard         may not grow
 endpoint with a listed path                  the sum of ``2 * drive_kohm * added_ff`` over the nets of each of its
-                                             paths stays below its slack less the guard
+                                             paths stays below its slack less its floor
 net on no listed path                        the same sum, charged against its own ``setup_slack_ns`` less the guard
 every net                                    added capacitance within ``cap_margin_ff`` and within
                                              ``slew_margin_ns / (2.2 * drive_kohm)``
 ============================================ ======================================================================
 
-The guard is 50 ps unless ``-guard_ns`` says otherwise. The factor 2 allows for the slew passed on to the next stage. Verify is the backstop.
+The guard is 50 ps unless ``-guard_ns`` says otherwise. The factor 2 allows for the slew passed on to the next stage. A path's floor is the guard, or the worst slack of its mode, corner and check plus 10 ps (``-decisive_ns``) when that is higher, so that no path can overtake the worst one and change a summary figure. A clock net pays through every listed path that it launches or, for hold, captures. Its delay moves each register under it, and those registers' paths are all in the table.
+
+A path is decisive when its slack is negative or within 10 ps of the worst of its group. Such paths set WNS, TNS and the worst slack that bar 3 compares exactly. The extractor couples an added shape to wires up to ten tracks aside and five routing layers apart, beyond the neighbours that the coupling table covers, and moves their delay by hundredths of a picosecond. So nothing is added within ten tracks (pitches of the wire's own layer) of any wire or patch of a net on a decisive path, on its own layer and the five routing layers above and below (``-reach_tracks``, ``-reach_layers``). The same keep-out is drawn around protected nets. Verify is the backstop.
 
 Optimizer
 ---------

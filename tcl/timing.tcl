@@ -26,7 +26,17 @@ foreach command {port_ext_pin_cap port_ext_wire_cap} {
     } $command]
 }
 
-# Constrain as signoff does
+# Read the parasitics
+set spef [pdnaug::readable [pdnaug::setting SPEF] SPEF]
+sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
+read_spef $spef
+sta::set_path_divider /
+
+# Constrain as signoff does. An SDC may take its port delays from the built
+# clock tree (a reference pin at the mean clock arrival) when ::clock_tree_built
+# is set, as signoff sets it, and the parasitics must be in by then. Without it
+# the port paths lose their clock latency and hold reads up to 0.5 ns worse.
+set ::clock_tree_built 1
 foreach sdc [pdnaug::setting SDC] { read_sdc [pdnaug::readable $sdc SDC] }
 foreach clock [all_clocks] {
     if {![$clock is_virtual]} { set_propagated_clock $clock }
@@ -34,12 +44,6 @@ foreach clock [all_clocks] {
 sta::set_analysis_type_cmd on_chip_variation
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
-
-# Read the parasitics after the SDC, so that no net keeps an estimated model
-set spef [pdnaug::readable [pdnaug::setting SPEF] SPEF]
-sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
-read_spef $spef
-sta::set_path_divider /
 pdnaug::say timing "loaded [llength [sta::endpoints]] endpoints"
 
 proc number {value} {
@@ -69,6 +73,8 @@ puts $stream "setup_wns_ns\t[number [expr {min(0.0, $setup * 1e9)}]]"
 puts $stream "setup_tns_ns\t[number [expr {[sta::total_negative_slack_cmd max] * 1e9}]]"
 puts $stream "hold_wns_ns\t[number [expr {min(0.0, $hold * 1e9)}]]"
 puts $stream "hold_tns_ns\t[number [expr {[sta::total_negative_slack_cmd min] * 1e9}]]"
+puts $stream "setup_worst_ns\t[number [expr {$setup * 1e9}]]"
+puts $stream "hold_worst_ns\t[number [expr {$hold * 1e9}]]"
 puts $stream "slew_violations\t[sta::max_slew_violation_count]"
 puts $stream "cap_violations\t[sta::max_capacitance_violation_count]"
 close $stream
@@ -86,6 +92,15 @@ foreach check {setup hold} delay {max min} {
         foreach pin [lreverse [[$end path] pins]] {
             set net [net_of $pin]
             if {$net ne "" && $net ne [lindex $nets end]} { lappend nets $net }
+        }
+
+        # Add the capture clock nets of a hold check, where a later clock loses slack
+        set capture [expr {$check eq "hold" ? [$end target_clk_path] : "NULL"}]
+        if {$capture ni {NULL ""}} {
+            foreach pin [lreverse [$capture pins]] {
+                set net [net_of $pin]
+                if {$net ne "" && $net ni $nets} { lappend nets $net }
+            }
         }
         puts $stream "[get_full_name [$end pin]]\t$check\t[number [expr {[$end slack] * 1e9}]]\t[join $nets " "]"
     }

@@ -60,9 +60,11 @@ dict for {mode -} $modes {
         set folder ${mode}_$corner
         set before [table [file join $out start $folder summary.tsv]]
         set after [table [file join $out augmented $folder summary.tsv]]
-        foreach item {setup_wns_ns setup_tns_ns hold_wns_ns hold_tns_ns slew_violations cap_violations} {
+        set start_worst {}
+        foreach item {setup_wns_ns setup_tns_ns hold_wns_ns hold_tns_ns setup_worst_ns hold_worst_ns slew_violations cap_violations} {
             set old [dict get $before $item value]
             set new [dict get $after $item value]
+            if {[regexp {^(setup|hold)_worst_ns$} $item -> check]} { dict set start_worst $check $old }
             set worse [expr {[string match *violations $item] ? $new > $old : $new < $old}]
             puts $report [join [list $mode $corner $item $old $new [expr {$worse ? "worse" : "ok"}]] \t]
             if {$worse} {
@@ -86,11 +88,18 @@ dict for {mode -} $modes {
         dict for {endpoint row} $after {
             foreach check {setup hold} {
                 set new [dict get $row ${check}_slack_ns]
-                if {$new eq "inf" || $new >= $guard} continue
+                if {$new eq "inf"} continue
                 set old [expr {[dict exists $before $endpoint] ? [dict get $before $endpoint ${check}_slack_ns] : "inf"}]
-                # Pass an endpoint that was already below the guard and lost less than the
-                # resolution, since extraction moves untouched paths by hundredths of a ps
-                if {$old ne "inf" && $old < $guard && $new > $old - $resolution} continue
+
+                # Fail an endpoint that now sets a worse worst slack than the start's
+                set worst [dict get $start_worst $check]
+                set below_worst [expr {$worst ne "inf" && $new < $worst && ($old eq "inf" || $new < $old)}]
+                if {!$below_worst} {
+                    if {$new >= $guard} continue
+                    # Pass an endpoint that was already below the guard and lost less than the
+                    # resolution, since extraction moves untouched paths by hundredths of a ps
+                    if {$old ne "inf" && $old < $guard && $new > $old - $resolution} continue
+                }
                 incr floor
                 if {[dict exists $paths $endpoint $check]} { lappend protect {*}[dict get $paths $endpoint $check] }
                 if {$floor <= 5} { pdnaug::say verify "FAIL $mode $corner $check at $endpoint: $old before, $new after" }

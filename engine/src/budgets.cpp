@@ -1,6 +1,7 @@
 // Timing budgets of signal nets and paths
 #include "budgets.h"
 
+#include <algorithm>
 #include <sstream>
 
 #include "power.h"
@@ -110,11 +111,28 @@ bool read_budgets(const std::string& nets_path, const std::string& paths_path, B
       std::vector<int>& list_of_net = fresh.paths_of_net[net];
       if (list_of_net.empty() || list_of_net.back() != index) list_of_net.push_back(index);
     }
+    std::string group = path.mode + " " + path.corner + " " + path.check;
+    auto worst = fresh.worst_ns.find(group);
+    if (worst == fresh.worst_ns.end() || path.slack_ns < worst->second) fresh.worst_ns[group] = path.slack_ns;
     fresh.paths.push_back(std::move(path));
   }
 
+  fresh.decisive_ns = budgets.decisive_ns;
   budgets = std::move(fresh);
   return true;
+}
+
+double Budgets::worst_of(const PathBudget& path) const {
+  auto found = worst_ns.find(path.mode + " " + path.corner + " " + path.check);
+  return found == worst_ns.end() ? path.slack_ns : found->second;
+}
+
+bool Budgets::decisive(const PathBudget& path) const {
+  return path.slack_ns < 0.0 || path.slack_ns < worst_of(path) + decisive_ns;
+}
+
+double Budgets::floor_ns(const PathBudget& path, double guard_ns) const {
+  return std::max(guard_ns, worst_of(path) + decisive_ns);
 }
 
 }  // namespace pdnaug

@@ -33,8 +33,17 @@ struct Budgets {
   std::vector<PathBudget> paths;
   // Paths through each net, by index into paths
   std::unordered_map<std::string, std::vector<int>> paths_of_net;
+  // Worst slack of each mode, corner and check, keyed "mode corner check"
+  std::unordered_map<std::string, double> worst_ns;
+  // A path this close to the worst of its group decides a summary figure
+  double decisive_ns = 0.010;
 
   bool loaded() const { return !nets_path.empty(); }
+  double worst_of(const PathBudget& path) const;
+  // Negative, or within decisive_ns of the worst slack of its group
+  bool decisive(const PathBudget& path) const;
+  // Slack that a path must keep: the guard, or above the worst of its group when that is higher
+  double floor_ns(const PathBudget& path, double guard_ns) const;
 };
 
 // Reads both tables; on any error nothing is returned

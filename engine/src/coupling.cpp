@@ -146,7 +146,6 @@ CouplingVerdict CouplingLedger::check(const Budgets& budgets, const std::set<std
     auto found = budgets.nets.find(net);
     if (found == budgets.nets.end()) return fail("no budget", net);
     const NetBudget& budget = found->second;
-    if (budget.clock) return fail("clock net", net);
     if (budget.dont_touch) return fail("dont-touch net", net);
     if (budget.setup_slack_ns < guard_ns || budget.hold_slack_ns < guard_ns) return fail("slack below guard", net);
 
@@ -157,7 +156,10 @@ CouplingVerdict CouplingLedger::check(const Budgets& budgets, const std::set<std
       return fail("slew margin", net);
 
     // A net on no listed path pays from its own slack
+    // A clock net pays through the listed paths that it launches or captures, and gets
+    // nothing when none lists it, since its delay moves every register that it clocks
     auto listed = budgets.paths_of_net.find(net);
+    if (listed == budgets.paths_of_net.end() && budget.clock) return fail("clock net", net);
     if (listed == budgets.paths_of_net.end()) {
       if (stage_delay_ns(budget.drive_kohm, total_ff) >= budget.setup_slack_ns - guard_ns)
         return fail("net slack", net);
@@ -175,7 +177,7 @@ CouplingVerdict CouplingLedger::check(const Budgets& budgets, const std::set<std
       double ff = granted(net) + (granted_here == added.end() ? 0.0 : granted_here->second);
       if (ff > 0.0) delay += stage_delay_ns(budgets.nets.at(net).drive_kohm, ff);
     }
-    if (delay >= path.slack_ns - guard_ns) return fail("path slack", path.endpoint);
+    if (delay >= path.slack_ns - budgets.floor_ns(path, guard_ns)) return fail("path slack", path.endpoint);
   }
   return verdict;
 }

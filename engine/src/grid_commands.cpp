@@ -361,6 +361,66 @@ int instance_drop_command(Session& session, Tcl_Interp* interp, int objc, Tcl_Ob
                           " sum_mv " + format_number(drop.sum_mv(), 6));
 }
 
+// drop_breakdown INSTANCE ?-mode M? ?-corner C?
+// Shares the drop of the instance's worst pin on each net out over the layers, each element
+// adding its current times the current that a unit draw at that pin alone puts through it
+int drop_breakdown_command(Session& session, Tcl_Interp* interp, int objc, Tcl_Obj* const objv[]) {
+  Arguments arguments;
+  if (!parse_arguments(interp, objc, objv, {"-mode", "-corner"}, {}, arguments)) return TCL_ERROR;
+  if (arguments.words.size() != 1) return fail(interp, "usage: drop_breakdown INSTANCE ?-mode M? ?-corner C?");
+  std::string error;
+  if (!need_analysis(session, error)) return fail(interp, error);
+  PlanState& plan = plan_of(session);
+  int component = session.design.find_component(arguments.words[0]);
+  if (component < 0) return fail(interp, "no instance " + arguments.words[0]);
+  std::string corner = arguments.values.count("-corner") ? arguments.values["-corner"] : plan.drop_corner;
+  std::string mode = arguments.values.count("-mode") ? arguments.values["-mode"] : plan.modes().front();
+  ModeCorner which{mode, corner};
+
+  Tcl_Obj* result = Tcl_NewListObj(0, nullptr);
+  for (const NetSolution& net : plan.analysis.nets) {
+    auto drops = net.drops.find(which);
+    auto currents = net.currents.find(which);
+    if (drops == net.drops.end() || currents == net.currents.end())
+      return fail(interp, "no solution for mode " + mode + " corner " + corner);
+    auto loads = net.grid.loads_of_component.find(component);
+    if (loads == net.grid.loads_of_component.end()) continue;
+
+    // Find the worst pin
+    int node = -1;
+    for (int load : loads->second) {
+      int candidate = net.grid.loads[load].node;
+      if (node < 0 || drops->second[candidate] > drops->second[node]) node = candidate;
+    }
+
+    // Solve for a unit draw there
+    std::vector<double> unit(net.grid.network.node_count, 0.0), lambda;
+    unit[node] = 1.0;
+    if (!net.solver->drops(unit, lambda, error)) return fail(interp, net.grid.name + ": " + error);
+    std::map<std::string, double> shares;
+    double total = 0.0;
+    for (std::size_t r = 0; r < net.grid.network.resistors.size(); ++r) {
+      const Resistor& resistor = net.grid.network.resistors[r];
+      const GridElement& element = net.grid.elements[r];
+      double part = currents->second[r] * (lambda[resistor.a] - lambda[resistor.b]);
+      std::string name = element.layer >= 0 ? session.tech.layers[element.layer].name : std::string("pin_tie");
+      if (element.name.rfind("pdnaug_", 0) == 0) name += "_added";
+      shares[name] += part;
+      total += part;
+    }
+    for (const auto& [name, volts] : shares) {
+      std::string line = net.grid.name + " " + name + " " + format_number(1e3 * (total < 0.0 ? -volts : volts), 4) + " " +
+                         format_number(total != 0.0 ? 100.0 * volts / total : 0.0, 1);
+      Tcl_ListObjAppendElement(interp, result, Tcl_NewStringObj(line.c_str(), -1));
+    }
+    std::string line = net.grid.name + " total " + format_number(std::fabs(1e3 * total), 4) + " node_mv " +
+                       format_number(1e3 * drops->second[node], 4);
+    Tcl_ListObjAppendElement(interp, result, Tcl_NewStringObj(line.c_str(), -1));
+  }
+  Tcl_SetObjResult(interp, result);
+  return TCL_OK;
+}
+
 // element_currents ?-net N? ?-layer L? ?-over_limit?
 int element_currents_command(Session& session, Tcl_Interp* interp, int objc, Tcl_Obj* const objv[]) {
   Arguments arguments;
@@ -420,10 +480,14 @@ int calibrate_command(Session& session, Tcl_Interp* interp, int objc, Tcl_Obj* c
 // plan_grid ?-target_pct 67? ?-layers LIST? ?-guard_ns 0.05?
 int plan_grid_command(Session& session, Tcl_Interp* interp, int objc, Tcl_Obj* const objv[]) {
   Arguments arguments;
-  if (!parse_arguments(interp, objc, objv, {"-target_pct", "-layers", "-guard_ns", "-rounds"}, {}, arguments))
+  if (!parse_arguments(interp, objc, objv,
+                       {"-target_pct", "-layers", "-guard_ns", "-rounds", "-reach_tracks", "-reach_layers", "-decisive_ns"},
+                       {}, arguments))
     return TCL_ERROR;
   if (!arguments.words.empty())
-    return fail(interp, "usage: plan_grid ?-target_pct 67? ?-layers LIST? ?-guard_ns 0.05?");
+    return fail(interp,
+                "usage: plan_grid ?-target_pct 67? ?-layers LIST? ?-guard_ns 0.05? ?-reach_tracks 10? ?-reach_layers 5? "
+                "?-decisive_ns 0.01?");
   std::string error;
   if (!design_ready(session, error)) return fail(interp, error);
   PlanOptions options;
@@ -432,6 +496,15 @@ int plan_grid_command(Session& session, Tcl_Interp* interp, int objc, Tcl_Obj* c
       !get_number(arguments, "-guard_ns", options.guard_ns, error) || !get_number(arguments, "-rounds", rounds, error))
     return fail(interp, error);
   options.rounds = static_cast<int>(rounds);
+  double reach_tracks = options.reach_tracks, reach_layers = options.reach_layers;
+  if (!get_number(arguments, "-reach_tracks", reach_tracks, error) ||
+      !get_number(arguments, "-reach_layers", reach_layers, error) ||
+      !get_number(arguments, "-decisive_ns", options.decisive_ns, error))
+    return fail(interp, error);
+  if (reach_tracks < 0 || reach_layers < 0 || options.decisive_ns < 0.0)
+    return fail(interp, "-reach_tracks, -reach_layers and -decisive_ns must not be negative");
+  options.reach_tracks = static_cast<int>(reach_tracks);
+  options.reach_layers = static_cast<int>(reach_layers);
   if (options.target_pct <= 0.0 || options.target_pct >= 100.0) return fail(interp, "-target_pct must lie between 0 and 100");
   if (options.guard_ns < 0.0) return fail(interp, "-guard_ns must not be negative");
   if (arguments.values.count("-layers")) {
@@ -528,6 +601,7 @@ void register_grid_commands(Tcl_Interp* interp, Session& session) {
   add_command(interp, session, "analyze_grid", analyze_grid_command);
   add_command(interp, session, "instance_drop", instance_drop_command);
   add_command(interp, session, "element_currents", element_currents_command);
+  add_command(interp, session, "drop_breakdown", drop_breakdown_command);
   add_command(interp, session, "calibrate", calibrate_command);
   add_command(interp, session, "plan_grid", plan_grid_command);
   add_command(interp, session, "withdraw", withdraw_command);

@@ -243,6 +243,7 @@ const char* keepout_reason_name(KeepoutReason reason) {
     case KeepoutReason::PinCorridor: return "pin corridor";
     case KeepoutReason::RoutingBlockage: return "routing blockage";
     case KeepoutReason::DontTouchTrack: return "dont-touch track";
+    case KeepoutReason::PathReach: return "critical path reach";
     case KeepoutReason::GivenBox: return "given box";
   }
   return "keep-out";
@@ -330,6 +331,32 @@ KeepoutIndex::KeepoutIndex(Session& session) : index_(std::make_unique<Index>())
       for (const auto& via : *vias) {
         for (const auto& shape : via_shapes(design.vias[via.via], via.at)) guard(shape.layer, shape.rect);
       }
+    }
+  }
+
+  // Reach of the extractor around nets of decisive paths
+  std::vector<int> routing_layers;
+  for (const Layer& layer : tech.layers) {
+    if (layer.is_routing()) routing_layers.push_back(layer.index);
+  }
+  for (const std::string& name : session.reach_nets) {
+    int n = design.find_net(name);
+    if (n < 0) continue;
+    const Net& net = design.nets[n];
+    auto reach = [&](int layer, const Rect& box) {
+      auto at = std::find(routing_layers.begin(), routing_layers.end(), layer);
+      if (at == routing_layers.end()) return;
+      // The extractor counts tracks of the wire's own layer, on that layer and the ones in reach
+      int ordinal = static_cast<int>(at - routing_layers.begin());
+      const Layer& own = tech.layers[layer];
+      Rect reached = box.bloated(session.reach_tracks * std::max<Coord>(own.pitch, own.width + own.spacing));
+      for (int other = std::max(0, ordinal - session.reach_layers);
+           other <= std::min<int>(routing_layers.size() - 1, ordinal + session.reach_layers); ++other)
+        shapes_.push_back({routing_layers[other], reached, KeepoutReason::PathReach, name});
+    };
+    for (const auto& wire : net.wires) reach(wire.layer, wire.box);
+    for (const auto& patch : net.patches) {
+      if (!patch.is_virtual) reach(patch.layer, patch.box);
     }
   }
 

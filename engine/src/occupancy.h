@@ -73,7 +73,7 @@ class Occupancy {
 // Area covered by a set of boxes
 std::int64_t union_area(const std::vector<Rect>& rects);
 
-enum class KeepoutReason { MacroObstruction, PinCorridor, RoutingBlockage, DontTouchTrack, GivenBox };
+enum class KeepoutReason { MacroObstruction, PinCorridor, RoutingBlockage, DontTouchTrack, PathReach, GivenBox };
 
 const char* keepout_reason_name(KeepoutReason reason);
 

@@ -251,6 +251,16 @@ bool plan_grid(Session& session, const PlanOptions& options, std::string& summar
   plan.guard_ns = options.guard_ns;
   plan.target_pct = options.target_pct;
 
+  // Keep clear of the nets that decide a timing figure, and of the protected ones
+  plan.budgets.decisive_ns = options.decisive_ns;
+  session.reach_nets = plan.protected_nets;
+  for (const PathBudget& path : plan.budgets.paths) {
+    if (plan.budgets.decisive(path)) session.reach_nets.insert(path.nets.begin(), path.nets.end());
+  }
+  session.reach_tracks = options.reach_tracks;
+  session.reach_layers = options.reach_layers;
+  session.invalidate_keepouts();
+
   // Start figures from the bare block
   GridAnalysis analysis;
   if (plan.start_mv.empty() || plan.start_mv.size() < plan.modes().size()) {

@@ -17,6 +17,10 @@ struct PlanOptions {
   std::vector<int> layers;
   double guard_ns = 0.05;
   int rounds = 12;
+  // Keep additions this far from the nets of decisive and protected paths
+  int reach_tracks = 10;
+  int reach_layers = 5;
+  double decisive_ns = 0.010;
 };
 
 bool plan_grid(Session& session, const PlanOptions& options, std::string& summary, std::string& error);

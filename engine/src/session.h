@@ -37,6 +37,10 @@ struct Session {
 
   std::vector<Keepout> keepouts;
   std::set<std::string> dont_touch_nets;
+  // Nets whose wires keep additions beyond the extractor's reach, in tracks aside and routing layers apart
+  std::set<std::string> reach_nets;
+  int reach_tracks = 10;
+  int reach_layers = 5;
 
   // Every file read, in order, for the change list header
   std::vector<InputFile> inputs;

@@ -92,8 +92,13 @@ Budgets ten_net_path() {
   nets += "keep\t0\t1\t500\t1.0\t1.0\t1.0\t1.0\n";
   nets += "tight\t0\t0\t500\t1.0\t1.0\t0.04\t1.0\n";
   nets += "alone\t0\t0\t20\t0.05\t1.0\t0.30\t1.0\n";
+  nets += "tree\t1\t0\t500\t1.0\t1.0\t1.0\t1.0\n";
+  nets += "edge\t0\t0\t500\t1.0\t1.0\t1.0\t1.0\n";
   std::string paths = "endpoint\tmode\tcorner\tcheck\tslack_ns\tnets\n";
   paths += "r0/D\tmission\tslow\tsetup\t0.25\t" + path_nets + "\n";
+  paths += "r1/D\tmission\tslow\tsetup\t-0.10\ttight\n";
+  paths += "r2/D\tmission\tslow\tsetup\t0.80\ttree\n";
+  paths += "r3/D\tmission\tfast\tsetup\t1.00\tedge\n";
 
   Budgets budgets;
   std::string error;
@@ -122,7 +127,12 @@ void coupling_budget() {
   verdict = ledger.check(budgets, none, none, guard, second);
   expect("second net of the same path refused on path slack", verdict.verdict == "path slack");
 
-  expect("clock net refused", ledger.check(budgets, none, none, guard, {{"clk", 0.1}}).verdict == "clock net");
+  expect("clock net on no listed path refused", ledger.check(budgets, none, none, guard, {{"clk", 0.1}}).verdict == "clock net");
+  expect("clock net within its path budget accepted", ledger.check(budgets, none, none, guard, {{"tree", 0.1}}).ok());
+  expect("only path of its group refused as decisive",
+         ledger.check(budgets, none, none, guard, {{"edge", 0.1}}).verdict == "path slack");
+  expect("negative path decisive", budgets.decisive(budgets.paths[1]));
+  expect("path far above the worst not decisive", !budgets.decisive(budgets.paths[0]));
   expect("dont-touch net refused", ledger.check(budgets, none, none, guard, {{"keep", 0.1}}).verdict == "dont-touch net");
   expect("net below the guard refused",
          ledger.check(budgets, none, none, guard, {{"tight", 0.01}}).verdict == "slack below guard");

@@ -48,21 +48,30 @@ This is also the unedited rerun that bar 3 compares against.
 
 | Figure | func | loopback |
 |---|---|---|
-| setup WNS, slow | -1.1195 ns (40 of 4,541 endpoints) | -0.7480 ns |
-| setup WNS, fast | +2.0350 ns | +2.0350 ns |
-| hold WNS, slow | +0.1099 ns | +0.1099 ns |
-| hold WNS, fast | +0.0167 ns | +0.0167 ns |
-| slew violations, slow | 29 pins | |
-| capacitance violations, slow | 36 pins | |
+| setup WNS, slow | -1.1195 ns (40 of 4,541 endpoints) | -0.7480 ns (39 endpoints) |
+| setup TNS, slow | -17.45 ns | -16.33 ns |
+| setup WNS and TNS, fast | +2.0350 ns, 0 | +2.0350 ns, 0 |
+| hold WNS and TNS, slow | +0.1099 ns, 0 | +0.1099 ns, 0 |
+| hold WNS and TNS, fast | +0.0167 ns, 0 | +0.0167 ns, 0 |
+| slew violations, slow and fast | 29 pins, none | 29 pins, none |
+| capacitance violations, slow and fast | 36 pins, 1 pin | 36 pins, 1 pin |
+| DRC (kit deck, 862 KLayout rules) | no marker | |
+| LVS | clean: 65,289 instances, 31,344 nets and 672 ports compared | |
 
     slack  setup/func/slow_1p08V_125C  -1.1195 ns (at least 0), u_rx.r1_frame[172]$_DFF_P_/Q to u_rx.r2_good$_DFF_PN0_/D
     slack  setup/loopback/slow_1p08V_125C  -0.74801 ns, from u_tx.u_replay_buffer...u_macro/A_DOUT[2..]
 
 Placement, grid, routing (no router violation, no open or short), antenna, corners, parasitics, clocks, sdc, constrained and exceptions pass. Slack and electrical fail, as listed. The flow's own final report gave -0.078 ns of setup slack. Signoff's 5% derate and its own extraction account for the rest, and the stock flow's repair steps had already run, so this is the start as delivered.
 
-## Not recorded yet
+## DRC, LVS and TNS
 
-Setup and hold TNS per mode and corner are not among the figures of signoff's report and were not taken from its timing folders. DRC and LVS on the start were not run at this commit: the record step of `make augment BLOCK=linkctl`, which runs them, had not been reached when this was written.
+DRC and LVS ran as the start record of the tool's flow, `signoff run signoff/augmented_linkctl.toml --only routing,timing,drc,lvs` on the same start (`build/augment/start/record`), at commit c293b8d with the block files unchanged:
+
+    PASS  lvs          11 of 11 items passed, 656 s
+    PASS  drc          3 of 3 items passed, 2281 s
+            note: density was not checked
+
+TNS comes from the same run's slack items, which give the number of endpoints that miss and their sum ("40 of 4541 endpoints miss, by 17.45 ns in all"). The kit's deck does not check density on this run, so density rests on the engine's own check against the technology LEF. The SRAMs are black boxes in both decks.
 
 ## First plan of the tool
 
