@@ -44,7 +44,7 @@ First review
      - Verify zeroed any worsened endpoint although the budget allowed the loss, top straps ignored budgets, and after three rounds the failing list was still written.
      - medium
      - Verify compares exactly what bar 3 compares, with a floor at the guard. The last round withdraws every shape next to a worsened path and verifies again.
-     - Reduced-block case with a strap forced beside a critical net that verify must withdraw: not built yet.
+     - Tcl-layer case ``withdraw_case`` in ``tests/tcl``: a VDD strap forced one track beside a net with 21 ps of setup slack makes verify fail and name the net, the withdrawal takes out the strap and its stacks and keeps a far strap, and the withdrawn list verifies again (passes). The three protect-and-replan rounds of the flow are not run by it.
    * - R7
      - Spacing was checked only against other nets. A Metal5 strap 0.1 um short of a stack's pad, a stack 0.15 um beside a stock one on the same rail, or a parallel relief piece all break Mn.b, Mn.e or TM1.b.
      - medium
@@ -59,7 +59,7 @@ First review
      - A DEF written after extraction has no router patches, so a stack pad placed at LEF spacing from a wire end breaks spacing to the patch in the real layout.
      - medium
      - Export writes the DEF before any extraction, and each corner is extracted in a session that writes only SPEF.
-     - Export writes the DEF before extraction. A test that the exported DEF holds every patch of the database does not exist yet.
+     - Tcl-layer test ``patch_export_def``: every patch of a routed database is in export's DEF, while a DEF written after extraction holds none of them (``patch_extracted_caught``). Engine test ``engine_patch_spacing``: a strap at LEF spacing from a wire end but 0.11 um from its patch is refused, and accepted once the patch is taken out (all pass).
    * - R10
      - About 3,000 rail spans need relief. One addition per solve at 50 to 100 ms a factorization takes 50 to 100 minutes against the 15-minute budget.
      - medium
@@ -114,7 +114,7 @@ A second reading of the plan against the requirements gave five more cases. Noth
 Found in runs
 -------------
 
-Runs of the whole flow on the reduced link controller showed three more faults of the plan. Each changed the specification or the engine as stated.
+Runs of the whole flow on the reduced and the full-size link controller showed four more faults of the plan. Each changed the specification or the engine as stated.
 
 .. list-table::
    :header-rows: 1
@@ -128,7 +128,7 @@ Runs of the whole flow on the reduced link controller showed three more faults o
    * - F1
      - Clock nets get no added capacitance, and nearly every 75.6 um tile has a clock leaf wire. One crossing refused a whole strap or stack, and the plan stopped at an 18.7% cut with ``no legal candidate left``. With the clock flags cleared in a copy of the budgets, the same engine reached 38%.
      - high
-     - Stack columns, crossing arrays and straps are chosen clear of nets without a budget, stock stacks get side stacks and a second TopVia1 row, thin rail links get bypasses, and a site can take more additions in later rounds. Clock nets keep their zero budget.
+     - Stack columns, crossing arrays and straps are chosen clear of nets without a budget, stock stacks get side stacks and a second TopVia1 row, thin rail links get bypasses, and a site can take more additions in later rounds. Later, the full-size block's hot spot sat on the core clock's trunk, so clock nets now pay through the listed paths that they launch or capture (see F4).
      - Engine test ``unit_candidates_test``. The reduced block's run in CI, whose planned cut rose to about 36%.
    * - F2
      - Extraction couples every added shape to wires up to ten tracks aside and five layers apart, beyond the engine's neighbour model. Untouched endpoints moved by hundredths of a picosecond, protecting their nets changed nothing, and verify could never pass.
@@ -138,5 +138,10 @@ Runs of the whole flow on the reduced link controller showed three more faults o
    * - F3
      - The reduced block's worst setup endpoint (0.035866 ns, below the guard) lost 0.026 ps in signoff's timing, so bar 3 is missed although every summary figure but that one is equal.
      - high
-     - None yet. The planned fix keeps every addition outside the extractor's reach of each net on the worst setup and hold paths of every mode and corner, launch and capture clock paths included, and of every endpoint with negative slack.
-     - Not built yet.
+     - Paths with negative slack or within 10 ps of the worst of their group are decisive. Nothing is added within ten tracks and five routing layers of their nets, launch and capture clock paths included, or of protected nets. Every path keeps a floor above the worst slack of its group, so no other path can overtake it.
+     - Engine tests ``engine_reach`` (keep-out around decisive and protected nets) and ``engine_clock_budget_floor`` (floor above the group's worst), unit test ``unit_grid_tables_test`` (all pass). The reduced block's run in CI and the full-size run record.
+   * - F4
+     - The Tcl layer's timing read the block's SDC without the built clock tree, so port delays lost their clock latency. On the full-size start, hold at the ports read -0.29 to -0.46 ns where signoff reads +0.017 ns at worst, 2,312 nets fell below the guard, and the hot spot beside the core clock's root took no addition (engine cut 10.4%).
+     - high
+     - Timing sessions read the SPEF before the SDC and mark the tree built, as signoff does. Hold paths list their capture clock nets, and clock nets pay through their paths instead of getting nothing.
+     - Engine test ``engine_clock_budget`` (passes). The full-size start, where the export's summary equals signoff's in every mode and corner (setup -1.119538 ns, TNS -17.45 ns, hold +0.016671 ns, 29 slew and 36 capacitance violations), and the engine reached its 33% target. See the full-size run record.

@@ -21,7 +21,7 @@ The checks of closed forms allow 2% because the solver may place a node anywhere
 Tests
 -----
 
-Status is that of the last run of ``make test`` on commit ``1a09214``: every test passes.
+Status is that of the last run of ``make test`` on commit ``03324a2``: every test passes.
 
 ================== ======================================================================= =========================== ==========
 Test               What it shows                                                           Covers                      Status
@@ -66,7 +66,18 @@ bad_coupling       short row, bad spacing, unknown kind: file and line named,   
                    ``check_coupling`` answers as before
 bad_changes        a cut-off statement and an undefined via in a change list: file and     Change list                 passes
                    line named, no addition loaded, currents unchanged
+patch_spacing      a strap at LEF spacing from a wire end but 0.11 um from its router     Free space and rules, R9    passes
+                   patch is refused, and legal with the patch taken out of the DEF
+reach              nothing within ten own-layer tracks of a net on the worst path of its   Coupling budget, F3         passes
+                   group, or of a protected net, while the same net far above the worst
+                   gets neighbours; a wider ``-reach_tracks`` widens the keep-out
+clock_budget       a clock net on no path gets nothing, a clock net pays through the       Coupling budget, F4         passes
+                   paths that it launches or captures, the tighter of two paths binds
+clock_budget_floor a path 5 ps above its group's worst is decisive, and a path far above   Coupling budget, F3         passes
+                   it keeps 10 ps above the worst
 ================== ======================================================================= =========================== ==========
+
+The Tcl layer's own tests are in ``tests/tcl/run.sh``. Among them, ``patch_export_def`` shows that export's DEF holds every router patch of the database while a DEF written after extraction holds none (R9), and ``withdraw_case`` forces a strap beside a net with 21 ps of setup slack, which verify names and the withdrawal takes out (R6).
 
 Earlier failures
 ----------------
