@@ -14,8 +14,41 @@ proc say {text} {
     flush stdout
 }
 
+# Commands running in the background, by channel, each with its signoff run
+# or an empty dict
+set running {}
+
+# Start COMMAND in the background with its output in LOG
+proc launch {command log {run {}}} {
+    global running
+    set channel [open |[concat $command [list > $log 2>@1]] w]
+    dict set running $channel $run
+    return $channel
+}
+
+# Wait for a command started by launch and return 1 when it exited with status 0
+proc finish {channel} {
+    global running
+    dict unset running $channel
+    return [expr {![catch {close $channel}]}]
+}
+
+# Stop the judging scripts and the calibration, but let every signoff run end
+# and keep its key, since a full-size block's decks take long to run again.
 proc fail {text} {
+    global running
     puts "augment: FAIL: $text"
+    flush stdout
+    dict for {channel run} $running {
+        if {![dict size $run]} { catch {exec kill {*}[pid $channel]} }
+    }
+    dict for {channel run} $running {
+        if {[dict size $run]} { say "waiting for signoff into [file tail [dict get $run out]] to keep its result" }
+        catch {close $channel}
+        if {[dict size $run] && [file exists [dict get $run out]/report.json]} {
+            catch {keep_key [dict get $run out] [signoff_key [dict get $run out] [dict get $run command]]}
+        }
+    }
     exit 1
 }
 
@@ -33,8 +66,10 @@ foreach name {-block -dir -start_odb -start_gds -signoff -modes -sdc} {
 if {$option(-missed) ni {report fail}} { fail "-missed takes report or fail" }
 set dir $option(-dir)
 set cores $option(-cores)
+if {![string is integer -strict $cores] || $cores < 1} { fail "-cores takes a whole number" }
 set pdnaug [file normalize $option(-pdnaug)]
 file mkdir $dir
+set flow_started [clock seconds]
 say "block $option(-block) into $dir, $cores cores"
 
 # Kit files
@@ -140,19 +175,39 @@ proc signoff_key {out command} {
     return [input_key [lsort -unique $inputs] $command]
 }
 
-proc signoff {out checks args} {
+# Start signoff into OUT on SHARE cores and return the run, or skip it when its
+# key matches the one kept from its last whole run. The key is taken on the
+# command line with all the flow's cores, since the share changes no result
+# and a run is then kept whichever share it had.
+proc signoff_start {out checks share args} {
     global option cores
     set command [list signoff run $option(-signoff) {*}$args -j $cores --out $out --only $checks]
-    set log $out.log
+    set run [dict create out $out checks $checks command $command started [clock seconds]]
     if {[file exists $out/report.json] && [kept_key $out] eq [signoff_key $out $command]} {
         say "signoff $checks into [file tail $out]: inputs unchanged, skipped"
-    } else {
-        say "signoff $checks into [file tail $out]: running"
-        file mkdir [file dirname $out]
-        set started [clock seconds]
-        catch {exec {*}$command > $log 2>@1}
-        if {[file exists $out/report.json]} { keep_key $out [signoff_key $out $command] }
-        say "signoff $checks into [file tail $out]: done in [expr {[clock seconds] - $started}] s"
+        dict set run channel ""
+        return $run
+    }
+    say "signoff $checks into [file tail $out]: running on $share cores"
+    file mkdir [file dirname $out]
+    set shared [list signoff run $option(-signoff) {*}$args -j $share --out $out --only $checks]
+    dict set run channel [launch $shared $out.log $run]
+    return $run
+}
+
+# Wait for a signoff run and return its report. A check that could not run
+# stops the flow.
+proc signoff_finish {run} {
+    set out [dict get $run out]
+    set checks [dict get $run checks]
+    set log $out.log
+    if {[dict get $run channel] ne ""} {
+        finish [dict get $run channel]
+        if {[file exists $out/report.json]} {
+            keep_key $out [signoff_key $out [dict get $run command]]
+            set seconds [expr {[file mtime $out/report.json] - [dict get $run started]}]
+            say "signoff $checks into [file tail $out]: done in $seconds s"
+        }
     }
     if {![file exists $out/report.json]} { fail "signoff wrote no report into $out, see $log" }
     set report [json::json2dict [read_text $out/report.json]]
@@ -172,12 +227,34 @@ proc signoff {out checks args} {
     return $report
 }
 
-# Run a judging script. A missed bar is returned as MISSED, any other failure stops the flow.
-proc judge {name pattern args} {
-    set failed [catch {exec tclsh {*}$args 2>@1} output]
-    regsub {\nchild process exited abnormally$} $output "" output
+# Start power,ir on a layout in every mode at both corners, side by side on a
+# share of the cores each, and return the runs by mode and corner
+proc start_power_runs {folder odb gds} {
+    global modes corners cores option
+    set share [expr {max(2, $cores / ([dict size $modes] * [llength $corners] / 2))}]
+    set runs {}
+    dict for {mode values} $modes {
+        foreach {corner library_corner} $corners {
+            dict set runs $mode $corner [signoff_start $folder/${mode}_$corner power,ir $share \
+                -D mode=$mode -D workload=[dict get $values workload] -D corner=$library_corner \
+                -D odb=$odb -D gds=$gds -D start=$option(-start_odb)]
+        }
+    }
+    return $runs
+}
+
+# Start a judging script with its output in LOG
+proc judge_start {log args} {
+    return [launch [list tclsh {*}$args] $log]
+}
+
+# Wait for a judging script and return its verdict. A missed bar is returned
+# as MISSED, any other failure stops the flow.
+proc judge_finish {name pattern channel log} {
+    set failed [expr {![finish $channel]}]
+    set output [string trim [read_text $log]]
     foreach line [split $output \n] { puts "    $line" }
-    set last [lindex [split [string trim $output] \n] end]
+    set last [lindex [split $output \n] end]
     if {!$failed && [string match *PASS* $last]} { return [list PASS $last] }
     if {$failed && [regexp $pattern $last]} { return [list MISSED $last] }
     fail "$name did not run to a verdict: $last"
@@ -185,14 +262,21 @@ proc judge {name pattern args} {
 
 # Judge the start at both corners in every mode
 set start_runs {}
-dict for {mode values} $modes {
-    foreach {corner library_corner} $corners {
-        set out $dir/start/${mode}_$corner
-        signoff $out power,ir -D mode=$mode -D workload=[dict get $values workload] -D corner=$library_corner \
-            -D odb=$option(-start_odb) -D gds=$option(-start_gds) -D start=$option(-start_odb)
+set start_em {}
+dict for {mode by_corner} [start_power_runs $dir/start $option(-start_odb) $option(-start_gds)] {
+    dict for {corner run} $by_corner {
+        signoff_finish $run
+        set out [dict get $run out]
         dict set start_runs $mode $corner $out
+        dict set start_em $mode $corner [judge_start $out/em.log scripts/em_check.tcl -lef $tech_lef -report $out/em.tsv $out]
     }
 }
+
+# Record the start's routing, timing and decks while the tool plans, which
+# takes one core for most of its time
+set start_checks [join [concat routing timing $option(-decks)] ,]
+set start_record_run [signoff_start $dir/start/record $start_checks $cores \
+                          -D odb=$option(-start_odb) -D gds=$option(-start_gds) -D start=$option(-start_odb)]
 
 # Export the block with signoff's power tables
 set power {}
@@ -334,35 +418,25 @@ if {$passed ne ""} {
     say "no change list kept timing; judging [file tail $judged] for the record only"
 }
 
-# Judge drop and current density of the augmented block
+# Judge the augmented block's drop and current density and, beside them, its
+# routing, frozen layers, timing and decks, and its supply shapes
 set applied $judged/apply
-dict for {mode values} $modes {
-    foreach {corner library_corner} $corners {
-        set out $judged/${mode}_$corner
-        signoff $out power,ir -D mode=$mode -D workload=[dict get $values workload] -D corner=$library_corner \
-            -D odb=$applied/augmented.odb -D gds=$applied/augmented.gds -D start=$option(-start_odb)
+set judge_out [expr {$passed ne "" ? "$dir/judge" : "$judged/judge"}]
+set final_checks [join [concat routing frozen timing $option(-decks)] ,]
+set final_record_run [signoff_start $judge_out $final_checks $cores \
+                          -D odb=$applied/augmented.odb -D gds=$applied/augmented.gds -D start=$option(-start_odb)]
+set supply_check [judge_start $judged/supply_diff.log scripts/supply_diff.tcl \
+                      $export/block.def $judged/plan/changes.def $applied/augmented.def]
+set augmented_em {}
+dict for {mode by_corner} [start_power_runs $judged $applied/augmented.odb $applied/augmented.gds] {
+    dict for {corner run} $by_corner {
+        signoff_finish $run
+        set out [dict get $run out]
+        dict set augmented_em $mode $corner [judge_start $out/em.log scripts/em_check.tcl -lef $tech_lef -report $out/em.tsv $out]
     }
 }
-set bars [open $judged/bars.tsv w]
-puts $bars "bar\tmode\tcorner\trun\tverdict\tfigure"
-dict for {mode by_corner} $start_runs {
-    say "drop in mode $mode"
-    set result [judge worst_drop.tcl {a cut of} scripts/worst_drop.tcl -bar 27 [dict get $by_corner slow] $judged/${mode}_slow]
-    puts $bars [join [list drop $mode slow augmented {*}$result] \t]
-    if {[lindex $result 0] eq "MISSED"} { lappend missed "drop in mode $mode" }
-    dict for {corner out} $by_corner {
-        foreach {run folder} [list start $out augmented $judged/${mode}_$corner] {
-            say "current density of the $run block in mode $mode at $corner"
-            set result [judge em_check.tcl {over their limit} scripts/em_check.tcl -lef $tech_lef \
-                            -report $folder/em.tsv $folder]
-            puts $bars [join [list current_density $mode $corner $run {*}$result] \t]
-            if {$run eq "augmented" && [lindex $result 0] eq "MISSED"} { lappend missed "current density in mode $mode at $corner" }
-        }
-    }
-}
-close $bars
 
-# Calibrate the engine on the augmented block
+# Calibrate the engine on the augmented block while its current density is judged
 set arguments [list -def $export/block.def -nets $export/nets.tsv -paths $export/paths.tsv \
                    -coupling kit/sg13g2_coupling.tsv -rules kit/sg13g2_rules.tcl \
                    -changes $judged/plan/changes.def -out $judged/calibrate]
@@ -377,20 +451,52 @@ dict for {mode by_corner} $start_runs {
         lappend calibrate_inputs $judged/${mode}_slow/ir/$net.voltage.csv
     }
 }
-step "calibrate on the augmented block" $judged/calibrate $calibrate_inputs $arguments {
-    if {[catch {exec $pdnaug tcl/plan.tcl {*}$arguments > $judged/calibrate/calibrate.log 2>@1}]} {
-        fail "calibration on the augmented block failed, see $judged/calibrate/calibrate.log"
+set calibrate_key [input_key $calibrate_inputs $arguments]
+set calibration ""
+if {[kept_key $judged/calibrate] eq $calibrate_key} {
+    say "calibrate on the augmented block: inputs unchanged, skipped"
+} else {
+    file delete -force $judged/calibrate
+    file mkdir $judged/calibrate
+    say "calibrate on the augmented block: running"
+    set calibrate_started [clock seconds]
+    set calibration [launch [list $pdnaug tcl/plan.tcl {*}$arguments] $judged/calibrate/calibrate.log]
+}
+
+# Write the bars in mode order
+set bars [open $judged/bars.tsv w]
+puts $bars "bar\tmode\tcorner\trun\tverdict\tfigure"
+dict for {mode by_corner} $start_runs {
+    say "drop in mode $mode"
+    set log $judged/worst_drop_$mode.log
+    set result [judge_finish worst_drop.tcl {a cut of} \
+                    [judge_start $log scripts/worst_drop.tcl -bar 27 [dict get $by_corner slow] $judged/${mode}_slow] $log]
+    puts $bars [join [list drop $mode slow augmented {*}$result] \t]
+    if {[lindex $result 0] eq "MISSED"} { lappend missed "drop in mode $mode" }
+    dict for {corner out} $by_corner {
+        foreach {run folder channel} [list start $out [dict get $start_em $mode $corner] \
+                                          augmented $judged/${mode}_$corner [dict get $augmented_em $mode $corner]] {
+            say "current density of the $run block in mode $mode at $corner"
+            set result [judge_finish em_check.tcl {over their limit} $channel $folder/em.log]
+            puts $bars [join [list current_density $mode $corner $run {*}$result] \t]
+            if {$run eq "augmented" && [lindex $result 0] eq "MISSED"} { lappend missed "current density in mode $mode at $corner" }
+        }
     }
 }
 
 # Hold the supply shapes to the start plus the change list
 say "supply shapes"
-set result [judge supply_diff.tcl {lacks|unexplained|not defined as} scripts/supply_diff.tcl \
-                $export/block.def $judged/plan/changes.def $applied/augmented.def]
-set bars [open $judged/bars.tsv a]
+set result [judge_finish supply_diff.tcl {lacks|unexplained|not defined as} $supply_check $judged/supply_diff.log]
 puts $bars [join [list supply_shapes - - augmented {*}$result] \t]
 close $bars
 if {[lindex $result 0] eq "MISSED"} { lappend missed "supply shapes" }
+
+if {$calibration ne ""} {
+    if {![finish $calibration]} { fail "calibration on the augmented block failed, see $judged/calibrate/calibrate.log" }
+    keep_key $judged/calibrate $calibrate_key
+    set seconds [expr {[file mtime $judged/calibrate/calibrate.log] - $calibrate_started}]
+    say "calibrate on the augmented block: done in $seconds s"
+}
 
 # Keep the list as final only when it passed
 set final $dir/final
@@ -402,18 +508,11 @@ if {$passed ne ""} {
         file copy $path $final
     }
     say "copied the change list of [file tail $judged] and its block to $final"
-    set judge_out $dir/judge
-} else {
-    set judge_out $judged/judge
 }
 
 # Judge the start and the final block alike, each in a fresh process
-set start_checks [join [concat routing timing $option(-decks)] ,]
-set start_record [signoff $dir/start/record $start_checks \
-                      -D odb=$option(-start_odb) -D gds=$option(-start_gds) -D start=$option(-start_odb)]
-set final_checks [join [concat routing frozen timing $option(-decks)] ,]
-set final_record [signoff $judge_out $final_checks \
-                      -D odb=$applied/augmented.odb -D gds=$applied/augmented.gds -D start=$option(-start_odb)]
+set start_record [signoff_finish $start_record_run]
+set final_record [signoff_finish $final_record_run]
 
 # Compare the final block's checks with the start's
 set worse {}
@@ -448,4 +547,4 @@ if {[llength $missed]} {
     foreach line $missed { say "MISSED: $line" }
     if {$option(-missed) eq "fail"} { fail "[llength $missed] bars missed" }
 }
-say "done"
+say "done in [expr {[clock seconds] - $flow_started}] s"
