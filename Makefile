@@ -26,6 +26,14 @@ test: engine
 manifest:
 	scripts/manifest.sh check linkctl
 
-# Run what CI runs
-ci: manifest test ci-blocks
-	$(MAKE) faults
+# Run what CI runs. The unit tests run beside the reduced block's stock flow,
+# and the planted faults beside the tool's run, since neither pair shares a
+# file and the flows leave cores idle in synthesis, placement and planning.
+# The tool's run waits for the tests, which build the same engine folder.
+ci: manifest
+	@$(MAKE) test & tests=$$!; \
+	$(MAKE) linkctl-lite LINKCTL_CORES=$(NPROC); flow=$$?; \
+	wait $$tests && [ $$flow -eq 0 ]
+	@$(MAKE) faults & faults=$$!; \
+	$(MAKE) ci-blocks; blocks=$$?; \
+	wait $$faults && [ $$blocks -eq 0 ]

@@ -20,9 +20,12 @@ augment:
 
 # Build the reduced block and take it through the flow. A missed bar is
 # printed as MISSED and does not fail, a step that cannot run does.
-# CI has the machine to itself, so both steps take every core.
+# CI has the machine to itself, so both steps take every core. CI leaves the
+# DRC and LVS decks out, because on the reduced block they stretch each of the
+# two signoff records from about two minutes to six (the DRC deck alone takes
+# 380 s). The full-size run keeps them, and so does make augment by hand.
 ci-blocks:
 	@start=$$(date +%s); \
 	$(MAKE) linkctl-lite LINKCTL_CORES=$(NPROC) \
-	&& $(MAKE) augment BLOCK=linkctl_lite AUGMENT_MISSED=report AUGMENT_CORES=$(NPROC); \
+	&& $(MAKE) augment BLOCK=linkctl_lite AUGMENT_MISSED=report AUGMENT_CORES=$(NPROC) AUGMENT_DECKS=; \
 	status=$$?; echo "ci-blocks: $$(( $$(date +%s) - start )) s"; exit $$status
