@@ -125,11 +125,11 @@ Column              Content
 ``slew_margin_ns``  slew limit less the worst slew on the net, worst over modes and corners
 ``drive_kohm``      driver's output resistance, from the Liberty delay slope at the slow
                     corner
-``setup_slack_ns``  worst setup slack of any path through the net, slow corner, any mode
-``hold_slack_ns``   worst hold slack of any path through the net, fast corner, any mode
+``setup_slack_ns``  worst setup slack of any path through the net, any corner and mode
+``hold_slack_ns``   worst hold slack of any path through the net, any corner and mode
 =================== =====================================================================
 
-The path table holds, for every endpoint, its worst paths (setup at the slow corner and hold at the fast corner, in every mode):
+The path table holds, for every endpoint, its worst setup and hold paths at both corners in every mode, since bar 3 compares the worst slack of each:
 
 =============== ==========================================================================
 Column          Content

@@ -109,7 +109,7 @@ proc table {path header} {
     return [lmap line [lrange $lines 1 end] { split $line \t }]
 }
 
-# Merge the net budgets: setup at slow, hold at fast, margins over all
+# Merge the net budgets: slack and margins worst over all, drive at slow
 set nets {}
 dict for {mode -} $modes {
     dict for {corner -} $corners {
@@ -124,12 +124,9 @@ dict for {mode -} $modes {
             dict set entry clock [expr {$clock || [dict get $entry clock]}]
             dict set entry cap [expr {min($cap, [dict get $entry cap])}]
             dict set entry slew [expr {min($slew, [dict get $entry slew])}]
-            if {$corner eq "slow"} {
-                dict set entry drive $drive
-                dict set entry setup [expr {min($setup, [dict get $entry setup])}]
-            } else {
-                dict set entry hold [expr {min($hold, [dict get $entry hold])}]
-            }
+            if {$corner eq "slow"} { dict set entry drive $drive }
+            dict set entry setup [expr {min($setup, [dict get $entry setup])}]
+            dict set entry hold [expr {min($hold, [dict get $entry hold])}]
             dict set nets $net $entry
         }
     }
@@ -142,15 +139,15 @@ dict for {net entry} $nets {
 close $stream
 pdnaug::say export "wrote nets.tsv ([dict size $nets] nets)"
 
-# Gather the paths: setup at slow and hold at fast, in every mode
+# Gather the paths of both checks at both corners in every mode, since bar 3
+# compares the worst setup and hold slack of each
 set stream [open [file join $out paths.tsv] w]
 puts $stream "endpoint\tmode\tcorner\tcheck\tslack_ns\tnets"
 set count 0
 dict for {mode -} $modes {
-    foreach corner {slow fast} check {setup hold} {
+    foreach corner {slow fast} {
         foreach row [table [file join $out timing ${mode}_$corner paths.tsv] {endpoint check slack_ns nets}] {
-            lassign $row endpoint kind slack path
-            if {$kind ne $check} continue
+            lassign $row endpoint check slack path
             puts $stream [join [list $endpoint $mode $corner $check $slack $path] \t]
             incr count
         }
