@@ -8,3 +8,6 @@ AUGMENT_SDC = blocks/linkctl/flow/linkctl.sdc
 AUGMENT_MACROS = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 AUGMENT_DECKS = drc lvs
 AUGMENT_MISSED ?= fail
+
+# Run on 8 cores, the count that the start's kept signoff runs are keyed with
+AUGMENT_CORES = 8
