@@ -257,6 +257,36 @@ bool plan_grid(Session& session, const PlanOptions& options, std::string& summar
   for (const PathBudget& path : plan.budgets.paths) {
     if (plan.budgets.decisive(path)) session.reach_nets.insert(path.nets.begin(), path.nets.end());
   }
+
+  // Add the other inputs of each standard cell that drives one of them, since the
+  // timer keeps the worst slew over a cell's inputs at its output
+  std::unordered_map<int, std::vector<std::pair<std::string, int>>> pins_of_component;
+  for (int n = 0; n < static_cast<int>(design.nets.size()); ++n) {
+    if (design.nets[n].is_supply()) continue;
+    for (const Connection& connection : design.nets[n].connections) {
+      if (connection.component >= 0) pins_of_component[connection.component].emplace_back(connection.pin, n);
+    }
+  }
+  auto direction_of = [&](int component, const std::string& pin) {
+    int macro = design.components[component].macro;
+    if (macro < 0) return PinDirection::Unknown;
+    int index = session.library.macros[macro].find_pin(pin);
+    return index < 0 ? PinDirection::Unknown : session.library.macros[macro].pins[index].direction;
+  };
+  std::set<std::string> side_nets;
+  for (const std::string& name : session.reach_nets) {
+    int n = design.find_net(name);
+    if (n < 0) continue;
+    for (const Connection& connection : design.nets[n].connections) {
+      if (connection.component < 0 || direction_of(connection.component, connection.pin) != PinDirection::Output) continue;
+      int macro = design.components[connection.component].macro;
+      if (session.library.macros[macro].macro_class.rfind("CORE", 0) != 0) continue;
+      for (const auto& [pin, other] : pins_of_component[connection.component]) {
+        if (direction_of(connection.component, pin) == PinDirection::Input) side_nets.insert(design.nets[other].name);
+      }
+    }
+  }
+  session.reach_nets.insert(side_nets.begin(), side_nets.end());
   session.reach_tracks = options.reach_tracks;
   session.reach_layers = options.reach_layers;
   session.invalidate_keepouts();
