@@ -275,6 +275,23 @@ int set_sources_command(Session& session, Tcl_Interp* interp, int objc, Tcl_Obj*
 }
 
 // protect_nets LIST
+// Name of a net as the DEF spells it. Timing reports drop the escapes of bus brackets
+// that the DEF keeps on internal nets, while port nets carry none, so try both.
+std::string net_as_in_def(const Design& design, const std::string& name) {
+  if (design.find_net(name) >= 0) return name;
+  std::string bare, escaped;
+  for (char c : name) {
+    if (c != '\\') bare += c;
+  }
+  for (char c : bare) {
+    if (c == '[' || c == ']') escaped += '\\';
+    escaped += c;
+  }
+  if (design.find_net(bare) >= 0) return bare;
+  if (design.find_net(escaped) >= 0) return escaped;
+  return name;
+}
+
 int protect_nets_command(Session& session, Tcl_Interp* interp, int objc, Tcl_Obj* const objv[]) {
   if (objc != 2) return fail(interp, "usage: protect_nets LIST");
   int count = 0;
@@ -283,6 +300,7 @@ int protect_nets_command(Session& session, Tcl_Interp* interp, int objc, Tcl_Obj
   std::vector<std::string> names;
   for (int i = 0; i < count; ++i) {
     std::string name = Tcl_GetString(items[i]);
+    if (session.design.loaded()) name = net_as_in_def(session.design, name);
     if (session.design.loaded() && session.design.find_net(name) < 0)
       return fail(interp, "protect_nets: " + name + " is not a net of the block");
     names.push_back(name);
@@ -536,6 +554,7 @@ int withdraw_command(Session& session, Tcl_Interp* interp, int objc, Tcl_Obj* co
   std::istringstream stream(arguments.values["-near_nets"]);
   std::string name;
   while (stream >> name) {
+    name = net_as_in_def(session.design, name);
     if (session.design.find_net(name) < 0) return fail(interp, "withdraw: " + name + " is not a net of the block");
     nets.insert(name);
   }
