@@ -33,17 +33,22 @@ proc finish {channel} {
     return [expr {![catch {close $channel}]}]
 }
 
-# Stop the judging scripts and the calibration, but let every signoff run end
-# and keep its key, since a full-size block's decks take long to run again.
+proc stop {channel} {
+    catch {exec kill {*}[pid $channel]}
+    finish $channel
+}
+
+# Stop the judging scripts and engine runs, but let every signoff run end and
+# keep its key, since a full-size block's decks take long to run again.
 proc fail {text} {
     global running
     puts "augment: FAIL: $text"
     flush stdout
     dict for {channel run} $running {
-        if {![dict size $run]} { catch {exec kill {*}[pid $channel]} }
+        if {![dict size $run]} { stop $channel }
     }
     dict for {channel run} $running {
-        if {[dict size $run]} { say "waiting for signoff into [file tail [dict get $run out]] to keep its result" }
+        if {[dict size $run]} { say "keeping the result of signoff into [file tail [dict get $run out]] once it ends" }
         catch {close $channel}
         if {[dict size $run] && [file exists [dict get $run out]/report.json]} {
             catch {keep_key [dict get $run out] [signoff_key [dict get $run out] [dict get $run command]]}
@@ -157,6 +162,31 @@ proc step {name folder inputs settings body} {
     uplevel 1 $body
     keep_key $folder $key
     say "$name: done in [expr {[clock seconds] - $started}] s"
+}
+
+# Start COMMAND into FOLDER in the background, with its output in LOG, unless
+# the hash of INPUTS and SETTINGS matches the one kept there, and return the step
+proc step_start {name folder inputs settings command log} {
+    set key [input_key $inputs $settings]
+    set step [dict create name $name folder $folder key $key log $log channel "" started [clock seconds]]
+    if {[kept_key $folder] eq $key} {
+        say "$name: inputs unchanged, skipped"
+        return $step
+    }
+    file delete -force $folder
+    file mkdir $folder
+    say "$name: running"
+    dict set step channel [launch $command $log]
+    return $step
+}
+
+# Wait for a step started by step_start and return 1 when it ran to the end
+proc step_finish {step} {
+    if {[dict get $step channel] eq ""} { return 1 }
+    if {![finish [dict get $step channel]]} { return 0 }
+    keep_key [dict get $step folder] [dict get $step key]
+    say "[dict get $step name]: done in [expr {[file mtime [dict get $step log]] - [dict get $step started]}] s"
+    return 1
 }
 
 # Run signoff into OUT and return its report. Its inputs are the files that
@@ -356,9 +386,22 @@ proc apply_and_verify {folder changes} {
     fail "verify did not finish, see $folder/verify/verify.log"
 }
 
+# Withdraw what lies next to the nets that a round still worsened
+proc start_withdrawal {round_folder} {
+    global dir plan_arguments plan_inputs pdnaug
+    set folder $dir/withdrawn
+    set arguments [concat $plan_arguments -out $folder/plan -changes $round_folder/plan/changes.def \
+                       -withdraw $round_folder/verify/protect_nets.txt]
+    set inputs [concat $plan_inputs $round_folder/plan/changes.def $round_folder/verify/protect_nets.txt]
+    return [step_start "withdraw after [file tail $round_folder]" $folder/plan $inputs $arguments \
+                [list $pdnaug tcl/plan.tcl {*}$arguments] $folder/plan/plan.log]
+}
+
 set protect {}
 set passed ""
 set last ""
+set early_runs {}
+set withdrawal ""
 for {set round 1} {$round <= 3} {incr round} {
     set folder $dir/round$round
     set arguments [concat $plan_arguments -out $folder/plan]
@@ -377,24 +420,27 @@ for {set round 1} {$round <= 3} {incr round} {
         say "round $round gives the list of [file tail $last] again, so no later round can differ"
         break
     }
+    if {$withdrawal ne "" && [dict get $withdrawal channel] ne ""} {
+        stop [dict get $withdrawal channel]
+        say "stopped the [dict get $withdrawal name], since round $round gives a new list"
+    }
+    set withdrawal ""
     set last $folder
     if {[apply_and_verify $folder $folder/plan/changes.def]} {
         set passed $folder
         break
     }
     lappend protect $folder/verify/protect_nets.txt
+
+    # Judge this round's block and withdraw from its list while the next list
+    # is planned on one core, since both are used when no later list differs
+    dict set early_runs $folder [start_power_runs $folder $folder/apply/augmented.odb $folder/apply/augmented.gds]
+    set withdrawal [start_withdrawal $folder]
 }
 
-# Withdraw what lies next to the nets that the last round still worsened
 if {$passed eq ""} {
+    if {![step_finish $withdrawal]} { fail "withdraw failed, see $dir/withdrawn/plan/plan.log" }
     set folder $dir/withdrawn
-    set arguments [concat $plan_arguments -out $folder/plan -changes $last/plan/changes.def \
-                       -withdraw $last/verify/protect_nets.txt]
-    step "withdraw after [file tail $last]" $folder/plan [concat $plan_inputs $last/plan/changes.def $last/verify/protect_nets.txt] $arguments {
-        if {[catch {exec $pdnaug tcl/plan.tcl {*}$arguments > $folder/plan/plan.log 2>@1}]} {
-            fail "withdraw failed, see $folder/plan/plan.log"
-        }
-    }
     foreach line [split [read_text $folder/plan/plan.log] \n] {
         if {[regexp {^plan: (withdrawn .*)} $line -> text]} { say "withdrawal: $text" }
     }
@@ -418,6 +464,17 @@ if {$passed ne ""} {
     say "no change list kept timing; judging [file tail $judged] for the record only"
 }
 
+# Stop the early runs of rounds that are not judged
+dict for {folder runs} $early_runs {
+    if {$folder eq $judged} continue
+    dict for {mode by_corner} $runs {
+        dict for {corner run} $by_corner {
+            if {[dict get $run channel] ne ""} { stop [dict get $run channel] }
+        }
+    }
+    say "stopped the drop runs of [file tail $folder]"
+}
+
 # Judge the augmented block's drop and current density and, beside them, its
 # routing, frozen layers, timing and decks, and its supply shapes
 set applied $judged/apply
@@ -427,8 +484,13 @@ set final_record_run [signoff_start $judge_out $final_checks $cores \
                           -D odb=$applied/augmented.odb -D gds=$applied/augmented.gds -D start=$option(-start_odb)]
 set supply_check [judge_start $judged/supply_diff.log scripts/supply_diff.tcl \
                       $export/block.def $judged/plan/changes.def $applied/augmented.def]
+if {[dict exists $early_runs $judged]} {
+    set augmented_runs [dict get $early_runs $judged]
+} else {
+    set augmented_runs [start_power_runs $judged $applied/augmented.odb $applied/augmented.gds]
+}
 set augmented_em {}
-dict for {mode by_corner} [start_power_runs $judged $applied/augmented.odb $applied/augmented.gds] {
+dict for {mode by_corner} $augmented_runs {
     dict for {corner run} $by_corner {
         signoff_finish $run
         set out [dict get $run out]
@@ -451,17 +513,8 @@ dict for {mode by_corner} $start_runs {
         lappend calibrate_inputs $judged/${mode}_slow/ir/$net.voltage.csv
     }
 }
-set calibrate_key [input_key $calibrate_inputs $arguments]
-set calibration ""
-if {[kept_key $judged/calibrate] eq $calibrate_key} {
-    say "calibrate on the augmented block: inputs unchanged, skipped"
-} else {
-    file delete -force $judged/calibrate
-    file mkdir $judged/calibrate
-    say "calibrate on the augmented block: running"
-    set calibrate_started [clock seconds]
-    set calibration [launch [list $pdnaug tcl/plan.tcl {*}$arguments] $judged/calibrate/calibrate.log]
-}
+set calibration [step_start "calibrate on the augmented block" $judged/calibrate $calibrate_inputs $arguments \
+                     [list $pdnaug tcl/plan.tcl {*}$arguments] $judged/calibrate/calibrate.log]
 
 # Write the bars in mode order
 set bars [open $judged/bars.tsv w]
@@ -491,11 +544,8 @@ puts $bars [join [list supply_shapes - - augmented {*}$result] \t]
 close $bars
 if {[lindex $result 0] eq "MISSED"} { lappend missed "supply shapes" }
 
-if {$calibration ne ""} {
-    if {![finish $calibration]} { fail "calibration on the augmented block failed, see $judged/calibrate/calibrate.log" }
-    keep_key $judged/calibrate $calibrate_key
-    set seconds [expr {[file mtime $judged/calibrate/calibrate.log] - $calibrate_started}]
-    say "calibrate on the augmented block: done in $seconds s"
+if {![step_finish $calibration]} {
+    fail "calibration on the augmented block failed, see $judged/calibrate/calibrate.log"
 }
 
 # Keep the list as final only when it passed
