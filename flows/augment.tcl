@@ -33,6 +33,7 @@ proc finish {channel} {
     return [expr {![catch {close $channel}]}]
 }
 
+# Kill a command started by launch
 proc stop {channel} {
     catch {exec kill {*}[pid $channel]}
     finish $channel
@@ -189,9 +190,8 @@ proc step_finish {step} {
     return 1
 }
 
-# Run signoff into OUT and return its report. Its inputs are the files that
-# its last report names, so the key is taken again once it has run. A check
-# that could not run stops the flow.
+# Key a signoff run on its command line and on the files that its last report
+# names, so the key is taken again once it has run
 set signoff_files [list $option(-signoff) {*}[regexp -all -inline {signoff/[\w.]+\.toml} [read_text $option(-signoff)]]]
 proc signoff_key {out command} {
     global signoff_files
