@@ -140,7 +140,8 @@ Column          Content
 ``check``       ``setup`` or ``hold``
 ``slack_ns``    slack of the path
 ``nets``        the path's nets in order (launch clock path first), then for a hold check
-                the nets of its capture clock path, separated by single spaces
+                the nets of its capture clock path, and for a port path the clock nets
+                of the port delay's reference register, separated by single spaces
 =============== ==========================================================================
 
 Coupling table
@@ -341,7 +342,7 @@ every net                                    added capacitance within ``cap_marg
 
 The guard is 50 ps unless ``-guard_ns`` says otherwise. The factor 2 allows for the slew passed on to the next stage. A path's floor is the guard, or the worst slack of its mode, corner and check plus 10 ps (``-decisive_ns``) when that is higher, so that no path can overtake the worst one and change a summary figure. A clock net pays through every listed path that it launches or, for hold, captures. Its delay moves each register under it, and those registers' paths are all in the table.
 
-A path is decisive when its slack is negative or within 10 ps of the worst of its group. Such paths set WNS, TNS and the worst slack that bar 3 compares exactly. The extractor couples an added shape to wires up to ten tracks aside and five routing layers apart, beyond the neighbours that the coupling table covers, and moves their delay by hundredths of a picosecond. So nothing is added within ten tracks (pitches of the wire's own layer) of any wire or patch of a net on a decisive path, on its own layer and the five routing layers above and below (``-reach_tracks``, ``-reach_layers``). The nets on the other inputs of each standard cell that drives such a net are kept clear in the same way, because the timer keeps the worst slew over all of a cell's inputs at its output. On the full-size link controller the tree's clock mux passed a change of the transmit clock's slew on to the receive clock, and the worst hold slack moved by 0.011 ps although no net of its path had changed. The same keep-out is drawn around protected nets. Verify is the backstop.
+A path is decisive when its slack is negative or within 10 ps of the worst of its group. Such paths set WNS, TNS and the worst slack that bar 3 compares exactly. The extractor couples an added shape to wires up to ten tracks aside and five routing layers apart, beyond the neighbours that the coupling table covers, and moves their delay by hundredths of a picosecond. So nothing is added within ten tracks (pitches of the wire's own layer) of any wire or patch of a net on a decisive path, on its own layer and the five routing layers above and below (``-reach_tracks``, ``-reach_layers``). Nets within 1 fF of their capacitance limit or 5 ps of their slew limit, or over either, decide the violation counts and are kept clear too, since an SRAM output already over its limit gained 0.04 to 0.74 fF on the full-size block. A path that starts or ends at a port also lists the clock nets of the register that the port's delay refers to (``-reference_pin``), because the path is timed from that register's clock arrival. The nets on the other inputs of each standard cell that drives such a net are kept clear in the same way, because the timer keeps the worst slew over all of a cell's inputs at its output. On the full-size link controller the tree's clock mux passed a change of the transmit clock's slew on to the receive clock, and the worst hold slack moved by 0.011 ps although no net of its path had changed. The same keep-out is drawn around protected nets. Verify is the backstop.
 
 Optimizer
 ---------

@@ -80,6 +80,41 @@ puts $stream "cap_violations\t[sta::max_capacitance_violation_count]"
 close $stream
 pdnaug::say timing [format "setup WNS %.4f ns, hold WNS %.4f ns" [expr {min(0.0, $setup * 1e9)}] [expr {min(0.0, $hold * 1e9)}]]
 
+# Find the clock nets of each port delay's reference register. A port path is
+# timed from that register's clock arrival, which its own pins do not show.
+proc clock_path_nets {iterm} {
+    set nets {}
+    set todo [list $iterm]
+    while {[llength $todo] && [llength $nets] < 200} {
+        set todo [lassign $todo iterm]
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getName] in $nets} continue
+        lappend nets [$net getName]
+        foreach driver [$net getITerms] {
+            if {![$driver isOutputSignal]} continue
+            foreach input [[$driver getInst] getITerms] {
+                if {[$input isInputSignal]} { lappend todo $input }
+            }
+        }
+    }
+    return $nets
+}
+write_sdc [file join $out effective.sdc]
+set reference_nets {}
+set stream [open [file join $out effective.sdc] r]
+while {[gets $stream line] >= 0} {
+    if {![regexp {get_clocks \{([^\}]+)\}.*-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> clock pin_name]} continue
+    if {[dict exists $reference_nets $clock $pin_name]} continue
+    dict set reference_nets $clock $pin_name [clock_path_nets [sta::sta_to_db_pin [get_pins $pin_name]]]
+}
+close $stream
+
+proc reference_nets_of {clock} {
+    global reference_nets
+    if {$clock in {NULL ""} || ![dict exists $reference_nets [get_name $clock]]} { return {} }
+    return [concat {*}[dict values [dict get $reference_nets [get_name $clock]]]]
+}
+
 # Write the worst paths to each endpoint, with their nets from start to end
 set count [pdnaug::setting PATHS_PER_ENDPOINT 3]
 set stream [open [file join $out paths.tsv] w]
@@ -101,6 +136,15 @@ foreach check {setup hold} delay {max min} {
                 set net [net_of $pin]
                 if {$net ne "" && $net ni $nets} { lappend nets $net }
             }
+        }
+
+        # Add the reference register's clock nets of a port path
+        set extra {}
+        set first [lindex [[$end path] pins] end]
+        if {[sta::Pin_is_top_level_port $first]} { lappend extra {*}[reference_nets_of [sta::get_property $end startpoint_clock]] }
+        if {[sta::Pin_is_top_level_port [$end pin]]} { lappend extra {*}[reference_nets_of [$end target_clk]] }
+        foreach net $extra {
+            if {$net ni $nets} { lappend nets $net }
         }
         puts $stream "[get_full_name [$end pin]]\t$check\t[number [expr {[$end slack] * 1e9}]]\t[join $nets " "]"
     }

@@ -258,6 +258,11 @@ bool plan_grid(Session& session, const PlanOptions& options, std::string& summar
     if (plan.budgets.decisive(path)) session.reach_nets.insert(path.nets.begin(), path.nets.end());
   }
 
+  // Nets at or near a capacitance or slew limit decide the violation counts
+  for (const auto& [name, budget] : plan.budgets.nets) {
+    if (budget.cap_margin_ff < 1.0 || budget.slew_margin_ns < 0.005) session.reach_nets.insert(name);
+  }
+
   // Add the other inputs of each standard cell that drives one of them, since the
   // timer keeps the worst slew over a cell's inputs at its output
   std::unordered_map<int, std::vector<std::pair<std::string, int>>> pins_of_component;
