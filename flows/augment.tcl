@@ -579,11 +579,17 @@ foreach check [dict keys [dict get $start_record checks]] {
         }
     }
 }
+# Signoff also times a typical corner. Bar 3 names the slow and fast corners
+# only, so a typical figure is reported and not counted.
 dict for {name value} [dict get $start_record figures] {
     if {![regexp {_slack_.*ns$} $name] || ![dict exists $final_record figures $name]} continue
     set now [dict get $final_record figures $name]
+    if {[string match *_typ_* $name]} {
+        say [format "%s: %.6f at the start, %.6f augmented (typical corner, not part of bar 3)" $name $value $now]
+        continue
+    }
     if {$now < $value} { lappend worse "$name: $value at the start, $now now" }
-    say [format "%s: %.4f at the start, %.4f augmented" $name $value $now]
+    say [format "%s: %.6f at the start, %.6f augmented" $name $value $now]
 }
 set frozen [dict get $final_record checks frozen status]
 say "frozen: $frozen"
