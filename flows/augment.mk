@@ -3,6 +3,7 @@
 BLOCK ?= linkctl_lite
 AUGMENT_CORES ?= 4
 AUGMENT_ENGINE ?= $(BUILD)/engine
+AUGMENT_ROUNDS ?= 3
 
 include flows/$(BLOCK).mk
 
@@ -16,7 +17,7 @@ augment:
 	  -start_odb $(AUGMENT_START)/6_final.odb -start_gds $(AUGMENT_START)/6_final.gds \
 	  -signoff $(AUGMENT_SIGNOFF) -modes '$(AUGMENT_MODES)' -sdc '$(AUGMENT_SDC)' \
 	  -macros '$(AUGMENT_MACROS)' -decks '$(AUGMENT_DECKS)' -missed $(AUGMENT_MISSED) \
-	  -cores $(AUGMENT_CORES) -pdnaug $(AUGMENT_ENGINE)/pdnaug
+	  -cores $(AUGMENT_CORES) -rounds $(AUGMENT_ROUNDS) -pdnaug $(AUGMENT_ENGINE)/pdnaug
 
 # Build the reduced block and take it through the flow. A missed bar is
 # printed as MISSED and does not fail, a step that cannot run does.

@@ -59,7 +59,7 @@ proc fail {text} {
 }
 
 # Take the options
-array set option {-macros {} -decks {} -cores 4 -pdnaug build/engine/pdnaug -missed report}
+array set option {-macros {} -decks {} -cores 4 -pdnaug build/engine/pdnaug -missed report -rounds 3}
 foreach {name value} $argv {
     if {![info exists option($name)] && $name ni {-block -dir -start_odb -start_gds -signoff -modes -sdc}} {
         fail "unknown option $name"
@@ -73,6 +73,7 @@ if {$option(-missed) ni {report fail}} { fail "-missed takes report or fail" }
 set dir $option(-dir)
 set cores $option(-cores)
 if {![string is integer -strict $cores] || $cores < 1} { fail "-cores takes a whole number" }
+if {$option(-rounds) ni {1 2 3}} { fail "-rounds takes 1, 2 or 3" }
 set pdnaug [file normalize $option(-pdnaug)]
 file mkdir $dir
 set flow_started [clock seconds]
@@ -335,7 +336,7 @@ step export $export $export_inputs [list $mode_sdc $cores] {
 }
 foreach name [array names env PDNAUG_*] { unset env($name) }
 
-# Plan, apply and verify timing, three rounds at most
+# Plan, apply and verify timing, three rounds unless -rounds says fewer
 set plan_inputs [list $pdnaug tcl/plan.tcl kit/sg13g2_coupling.tsv kit/sg13g2_rules.tcl \
                      $export/block.def $export/nets.tsv $export/paths.tsv {*}$lefs]
 set plan_arguments [list -def $export/block.def -nets $export/nets.tsv -paths $export/paths.tsv \
@@ -402,7 +403,7 @@ set passed ""
 set last ""
 set early_runs {}
 set withdrawal ""
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= $option(-rounds)} {incr round} {
     set folder $dir/round$round
     set arguments [concat $plan_arguments -out $folder/plan]
     foreach path $protect { lappend arguments -protect $path }
@@ -460,7 +461,7 @@ if {$passed ne ""} {
     say "the change list of [file tail $judged] keeps timing"
 } else {
     set judged $last
-    lappend missed "timing: no change list kept timing after three rounds and the withdrawal, so none is final"
+    lappend missed "timing: no change list kept timing after $option(-rounds) rounds and the withdrawal, so none is final"
     say "no change list kept timing; judging [file tail $judged] for the record only"
 }
 
