@@ -2,6 +2,7 @@
 # Usage: pdnaug tcl/plan.tcl -out DIR -def block.def -lef tech.lef ?-lef cells.lef ...?
 #            -power {MODE CORNER FILE} ... -nets nets.tsv -paths paths.tsv -coupling table.tsv -rules rules.tcl
 #            -judge {MODE NET VOLTAGE_FILE} ... ?-protect nets.txt ...? ?-changes list.def ?-withdraw nets.txt??
+#            ?-target_pct 67? ?-guard_ns 0.05? ?-reach_tracks 10?
 # Without -changes the step plans afresh. With -changes it reads that list and either withdraws the additions
 # next to the -withdraw nets, or calibrates the block with the list against the -judge voltages.
 
@@ -12,8 +13,8 @@ proc say {text} {
 
 # Take the options
 set repeated {-lef -power -judge -protect}
-set single {-out -def -nets -paths -coupling -rules -changes -withdraw -target_pct -guard_ns -tolerance}
-array set option {-lef {} -power {} -judge {} -protect {} -changes "" -withdraw "" -target_pct 67 -guard_ns 0.05 -tolerance 5}
+set single {-out -def -nets -paths -coupling -rules -changes -withdraw -target_pct -guard_ns -reach_tracks -tolerance}
+array set option {-lef {} -power {} -judge {} -protect {} -changes "" -withdraw "" -target_pct 67 -guard_ns 0.05 -reach_tracks 10 -tolerance 5}
 foreach {name value} $argv {
     if {$name in $repeated} {
         lappend option($name) $value
@@ -129,7 +130,7 @@ if {$option(-changes) eq ""} {
         protect_nets $protected
         say "protected [llength $protected] nets"
     }
-    set result [plan_grid -target_pct $option(-target_pct) -guard_ns $option(-guard_ns)]
+    set result [plan_grid -target_pct $option(-target_pct) -guard_ns $option(-guard_ns) -reach_tracks $option(-reach_tracks)]
     foreach line [split $result \n] { say $line }
 }
 
