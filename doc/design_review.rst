@@ -19,7 +19,7 @@ First review
      - The engine stopped at 70% of its own start. Reading the start 5% high and the end 5% low, the judged end is 0.70 x 1.05 / 0.95 = 0.774 of the start, a 22.6% cut, while the engine reports 30%.
      - high
      - Engine target 67% of its start. Verify runs the judge's solver in every mode and demands a judged cut of 27%. Calibration runs on the start and on every augmented block, with the LEF's resistances.
-     - Calibration in CI's run on the reduced block, start and augmented, cells and macros apart (within 0.03% and 0.20%). Full-size run record with engine and judge side by side: not run yet.
+     - Calibration in CI's run on the reduced block, start and augmented, cells and macros apart. The full-size run record gives engine and judge side by side: 3.008 against 3.007 mV (func) and 2.969 against 2.968 mV (loopback), cells within 0.06% and SRAMs within 0.18%.
    * - R2
      - SRAM current was shared over pin shapes by area. On RM_IHPSG13_1P_1024x64, VDD! (10,764 um2) would get 17% of the VDD current where the judge gives it 50%, at the instances most likely to decide bar 1.
      - high
@@ -29,12 +29,12 @@ First review
      - A path with 0.25 ns slack, a 50 ps guard and 2 kohm drivers gave each net 50 fF. Two Metal4 straps beside two of its nets for 400 um each pass, and the endpoint ends at -0.15 ns. TopMetal1 straps were called coupling-free, the slew margin went unused and the table was nominal.
      - high
      - Budgets per endpoint over the nets of its worst paths, nothing below the guard, overlap counted for every kind, slew margin bounded, table scaled to the slow corner's maximum RC.
-     - Engine test ``engine_coupling``, whose ten-net path passes per-net budgets and fails the path budget (passes). Full-size run showing no endpoint below the guard got worse: not run yet.
+     - Engine test ``engine_coupling``, whose ten-net path passes per-net budgets and fails the path budget (passes). In the full-size run no endpoint below the guard got worse by 1 ps or more, and WNS and TNS at slow were unchanged. The worst setup slack at the fast corner still lost 0.12 ps (see F3 and the run record).
    * - R4
      - A stock stack is about 24 ohm and each crossing one 2.2 ohm TopVia2 cut that carries ten stacks. The drop is flat within about 6% over a tile, so local straps cannot give a 25% cut.
      - high
      - Crossing upgrade with a 2 by 2 TopVia2 array as a candidate kind, stacks sized by what fits, the optimizer serves the whole over-target set.
-     - Full-size run record giving the judged cut and each kind's share: not run yet.
+     - Full-size run record: 222 crossing upgrades among 1,399 additions, judged cut 27.63% and 27.15%, and each kind's share of the cut.
    * - R5
      - After a netlist drop the incremental router bends the changed nets around the tool's straps. No guide overlaps a strap, so nothing is given back and bars 3 and 4 are judged against the wrong start.
      - high
@@ -64,7 +64,7 @@ First review
      - About 3,000 rail spans need relief. One addition per solve at 50 to 100 ms a factorization takes 50 to 100 minutes against the 15-minute budget.
      - medium
      - Candidates are ranked by the adjoint of the whole over-target set and added in batches, one per rail span or crossing a round.
-     - Engine time and memory in the full-size run record: not run yet.
+     - Full-size run record: 1,399 additions in eight rounds, ``plan_grid`` 2,024 s on a loaded machine (1,049 s for the whole plan step in the run before), against the 15 minutes of the budget. The engine's resident memory was 1.4 GB.
    * - R11
      - Twelve 512x64 SRAMs are 784 um wide each and take 1.8 mm2, which puts every deck run over the session and CI budgets.
      - medium
@@ -139,7 +139,7 @@ Runs of the whole flow on the reduced and the full-size link controller showed f
      - The reduced block's worst setup endpoint (0.035866 ns, below the guard) lost 0.026 ps in signoff's timing, so bar 3 is missed although every summary figure but that one is equal.
      - high
      - Paths with negative slack or within 10 ps of the worst of their group are decisive. Nothing is added within ten tracks and five routing layers of their nets, launch and capture clock paths included, or of protected nets. Every path keeps a floor above the worst slack of its group, so no other path can overtake it.
-     - Engine tests ``engine_reach`` (keep-out around decisive and protected nets) and ``engine_clock_budget_floor`` (floor above the group's worst), unit test ``unit_grid_tables_test`` (all pass). The reduced block's run in CI and the full-size run record.
+     - Engine tests ``engine_reach`` (keep-out around decisive and protected nets) and ``engine_clock_budget_floor`` (floor above the group's worst), unit test ``unit_grid_tables_test`` (all pass). On the reduced block every slack figure at slow and fast is now equal or better. On the full block the worst setup slack at the fast corner still lost 0.12 ps, through a Metal3 clock port net that Metal5 straps 4.4 um away coupled to, beyond the ten tracks (see the full-size run record). Not fixed yet.
    * - F4
      - The Tcl layer's timing read the block's SDC without the built clock tree, so port delays lost their clock latency. On the full-size start, hold at the ports read -0.29 to -0.46 ns where signoff reads +0.017 ns at worst, 2,312 nets fell below the guard, and the hot spot beside the core clock's root took no addition (engine cut 10.4%).
      - high

@@ -15,7 +15,7 @@ You need the installed OpenROAD, Yosys, OpenROAD-flow-scripts (`$FLOW_HOME`) and
 | `make ci` | the test command of CI: `make test`, the reduced link controller through the stock flow from an empty build folder, the planted faults, and the tool end to end on the reduced block with its judging scripts and signoff checks |
 | `make model` | the Murphi models of the link protocol (outside CI) |
 | `make linkctl` | the full-size link controller through the stock flow into `build/linkctl/` (outside CI) |
-| `make augment BLOCK=linkctl` | the tool end to end on the full-size block, with its judging (outside CI) |
+| `make augment BLOCK=linkctl` | the tool end to end on the full-size block, with its judging (outside CI); `AUGMENT_ROUNDS=1` goes from a failed first round straight to the withdrawal and the judging |
 
 `build/` may be a link to a folder elsewhere. Each flow stage keeps its database there, and a stage is redone only when the hash of its inputs changes.
 
@@ -34,43 +34,47 @@ The judging scripts are `scripts/worst_drop.tcl`, `scripts/em_check.tcl` and `sc
 
 | Block | Function | Size | Status |
 |---|---|---|---|
-| `linkctl` | link controller: framing, CRC-32, sequence numbers, ACK/NAK, replay with timer, credits, loopback mode ([doc/linkctl.rst](doc/linkctl.rst), [doc/link_protocol.rst](doc/link_protocol.rst)) | 33,424 cells, twelve SRAMs (0.715 mm2), die 1.757 mm2 | frozen; routed; start figures open |
+| `linkctl` | link controller: framing, CRC-32, sequence numbers, ACK/NAK, replay with timer, credits, loopback mode ([doc/linkctl.rst](doc/linkctl.rst), [doc/link_protocol.rst](doc/link_protocol.rst)) | 33,037 standard cells, twelve SRAMs (0.715 mm2), die 1.757 mm2 | frozen; routed; start recorded; tool run and judged |
 | `linkctl_lite` | reduced configuration of `linkctl` for CI | 12,899 cells, two SRAMs, die 0.426 mm2 | routed clean in CI, tool end to end in CI |
 | `aead` | AES-128-GCM engine | about 24,000 cells | not built |
 
 ## Status
 
-Figures come from runs at commit ccf415f (reduced block, run of CI's flow from an empty build folder) and the full block's start at the same commit unless a row names another. The run records in `runs/` give the reports behind them.
+The reduced block's figures come from a run at commit 77230e2 on a layout that `.ci/run` built from an empty folder, the full block's from commit e67a8f4 with the engine of d1d2e9e. The run records in `runs/` give the reports behind them. Every bar is judged by signoff in fresh processes.
 
 | Item | Reduced block (`linkctl_lite`) | Full block (`linkctl`) |
 |---|---|---|
-| Stock flow, routed | met: no router or antenna violation, setup +0.63 ns and hold +0.14 ns at slow ([runs/linkctl_flow.md](runs/linkctl_flow.md)) | met: no router or antenna violation, setup -0.078 ns at 22 ns in the flow's own timing (run 6) |
-| Start judged by signoff (drop per mode, current density, timing, DRC, LVS) | met ([runs/linkctl_lite_augment.md](runs/linkctl_lite_augment.md)) | partly: drop per mode (worst sum 4.155 mV func, 4.074 mV loopback), current density (worst 0.323 of its limit) and timing (setup WNS -1.12 ns at slow) recorded in [runs/linkctl_start.md](runs/linkctl_start.md); TNS, DRC and LVS not yet |
-| Bar 1, judged drop cut of 25% per mode | missed: judged cut 21.3% (func, 4.717 to 3.714 mV) and 21.6% (loopback) | open: the tool has not run on the full block |
-| Bar 2, no element over its current-density limit | met: worst element at 0.278 of its limit at the fast corner (0.308 at the start) | open |
-| Bar 3, timing no worse, no new DRC or LVS error | missed: routing, DRC, LVS, slack and electrical pass on both blocks, but setup slack at slow is 0.21 ps worse (0.495332 to 0.495119 ns) and hold 0.02 ps worse | open |
-| Bar 4, no signal wire moved, supply shapes exactly start plus list | met: frozen passes with VDD and VSS excepted, and the supply shapes are exactly the start's plus the list | open |
-| Engine against the judge, worst 1% of cells and of macros within 5% | met: within 0.03% (cells) and 0.20% (macros), start and augmented | open |
-| Engine tests and Tcl layer tests | 50 of 50 pass (`make test`) | |
+| Stock flow, routed | met: no router or antenna violation ([runs/linkctl_flow.md](runs/linkctl_flow.md)) | met: no router or antenna violation, setup -0.078 ns at 22 ns in the flow's own timing (run 6) |
+| Start judged by signoff | met | met: drop per mode, current density, timing with TNS, DRC and LVS clean ([runs/linkctl_start.md](runs/linkctl_start.md)) |
+| Bar 1, judged drop cut of 25% per mode | missed in func: 24.89% (4.717 to 3.543 mV), met in loopback: 25.33% ([runs/linkctl_lite_augment.md](runs/linkctl_lite_augment.md)) | met: 27.63% (4.155 to 3.007 mV) and 27.15% (4.074 to 2.968 mV) ([runs/linkctl_augment.md](runs/linkctl_augment.md)) |
+| Bar 2, no element over its current-density limit | met: worst 0.289 of its limit (0.308 at the start) | met: worst 0.297 of its limit (0.323 at the start) |
+| Bar 3, timing no worse, no new DRC or LVS error | met on routing and the timing group: every slack figure at slow and fast equal or better. DRC and LVS are left to the full-size run | missed by 0.12 ps: setup WNS and TNS at slow, hold, slew and capacitance counts are equal or better, routing, DRC and LVS pass, but the worst setup slack at the fast corner fell from 2.034953 to 2.034832 ns, so verify did not make the list final |
+| Bar 4, no signal wire moved, supply shapes exactly start plus list | met | met: frozen passes with VDD and VSS excepted, supply shapes exactly the start's plus the list |
+| Engine against the judge, worst 1% of cells and of macros within 5% | met: within 0.05% (cells) and 0.29% (macros) | met: within 0.06% (cells) and 0.18% (macros) |
+| List made final by verify | yes, in round 1 | no: judged for the record only |
+| Engine tests and Tcl layer tests | 61 of 61 pass (`make test`: 34 in ctest, 27 in `tests/tcl/run.sh`) | |
 | Planted faults caught by CI | 6 of 6 active faults (`tests/faults/faults.tsv`) | |
 | Protocol models (`make model`) | pass: 3 runs and 11 variants that must fail | |
-| CI time | about 50 minutes (17 for the reduced block's flow, 28 for the tool's run with signoff, DRC and LVS, 3 for the planted faults) against the 20 minutes aimed at | |
+| CI time | 37 minutes (2,235 s) in a clean clone at commit daa36d6 and 52 minutes (3,135 s) at commit e67a8f4, both while full-size runs shared the machine, against the 20 minutes aimed at | |
 
 ## Known issues
 
 Each item below is unmet, failing or not built, with its reason.
 
-1. **Full-size run of the tool.** `make augment BLOCK=linkctl` ran the start's signoff, the export and a first plan on the routed full block (engine cut 10.4% and 10.6% against its 33% target, `no legal candidate left`, 654 s). Verify found timing worse and the run had not finished its later rounds, so none of the four bars is judged on `linkctl` yet. The start lacks TNS, DRC and LVS figures.
-2. **Bar 3 on the reduced block.** Every signoff check passes on the augmented block, but its worst setup slack is 0.21 ps worse than the unedited rerun's and its worst hold slack 0.02 ps worse (an earlier run: 0.026 ps). No list kept timing in verify, so none was made final. Extraction couples an addition to wires up to ten tracks aside and five layers apart, while the engine's neighbour model stops at three pitches and at the wires that an addition crosses. The planned fix keeps every addition outside the extractor's reach of each net on the worst setup and hold paths, clock paths included (design review F3). Not built.
-3. **Bar 1.** On the reduced block the judged cut is 21.3% (func) and 21.6% (loopback), and on the full block the engine planned only 10.4%. A first run cut 18.7%, held by the zero budget of clock nets, since nearly every tile has a clock leaf under its straps. The engine now chooses stack columns and straps clear of such nets and adds side stacks, second TopVia1 rows and rail bypasses. That planned 36.1% on the earlier layout of the reduced block, but 21.3% on the layout that CI builds from the committed files, where the planner again stops with `no legal candidate left`. Two of the three attempts that the requirements ask for before a target is declared missed have been made; the breakdown of the remaining drop (stock Via1 to Via4 stacks about 46%, rails, TopVia2) points at Metal4 straps and at straps cut short of clock wires, neither built yet.
-4. **Clock periods of `linkctl`.** Its link clocks run at 28 ns (transmit) and 22 ns (receive), not 8 ns as in the reduced configuration, because each CRC-32 synthesizes as a chain of about 80 cells in a single-cycle path after an SRAM read. A balanced CRC and a register after the SRAM would fix it. Not done, since the block is frozen and the tool needs only a routed block near its own limit.
-5. **Size of `linkctl`.** Synthesis gives about 15,800 cells and the routed block 33,037 standard cells with buffers, antenna cells and the tree, against an estimate of about 32,000. The twelve SRAMs take 0.715 mm2 against about 1 mm2, because 32-bit-wide macros fit a 128-bit flit and no metadata SRAM is needed. Neither was padded.
-6. **CI time.** CI takes about 50 minutes (17 for the reduced block's flow, 28 for the tool's run with signoff, DRC and LVS, 3 for the planted faults), against the 20 minutes aimed at: the reduced block's stock flow takes about 17 minutes and the tool's end-to-end run with signoff, DRC and LVS most of the rest.
-7. **Verify's own timing differs from signoff's.** On the reduced start, `tcl/verify.tcl` reads hold WNS -0.525 ns where signoff reads +0.230 ns. Both blocks are timed alike, so its comparison holds, but bar 3 rests on signoff's figures.
-8. **Rule approximations.** Space, notch and width are checked pairwise on rectangles with shielding and corner rules, not on true merged polygons, and MINIMUMCUT groups nearby cuts by distance. The kit's DRC deck is the backstop and passed on the reduced block.
-9. **Metal4 vertical straps** are not generated.
-10. **Design review gaps.** No test yet shows that the exported DEF holds every router patch (R9), no reduced-block case forces a strap beside a critical net for verify to withdraw (R6), and the ECO of the second release is not built (R5, S4).
-11. **Second test block.** The encryption engine (`aead`) is not built.
-12. **`em_check.tcl` coverage.** Rows of signoff's current file whose ends lie on cell pin metal rather than on supply wires are not judged (6,514 of 18,657 rows on a small block), and via rows are matched to the nearest via array within 25 um.
-13. **Coupling table.** `kit/sg13g2_coupling.tsv` is derived from the platform's extraction rules by the engine's own model (neighbour coupling plus half the fringe change, overlap from fringe over a plane), and has not been compared with an extraction that has a strap in place.
-14. **Density rule.** The technology LEF's density window (60% in 200 um) is stricter than the kit's DRC deck, and the engine follows the LEF, as the specification says.
+1. **Bar 3 on the full block.** The worst setup slack at the fast corner is 0.12 ps worse than the unedited rerun's (2.034953 to 2.034832 ns, in both modes), on a port path timed from the core clock's reference register. The core clock's port net runs 1.1 mm on Metal3 and gained 0.077 fF from Metal5 straps 4.4 um away, just outside the keep-out of ten tracks. Every other figure of bar 3 is equal or better. So no list was made final, and the figures above are of the judged first list. Widening the keep-out to 15 tracks planned only 20.2% (see item 3).
+2. **Bar 1 on the reduced block.** The judged cut in func is 24.89%, 0.11 points short, with timing kept. Four runs have been made. The first two (18.7% and 21.3%) were held by clock nets without any budget. The third cut 34.90% and 35.29% once clock nets paid through their paths, but lost 0.014 ps of setup slack at the fast corner on a port path. The fourth keeps clear of the clock path of each port delay's reference register, which runs past the block's hottest cells, and keeps timing at 24.89%. The target stays listed as missed with that figure. Metal4 vertical straps and straps cut short of a decisive net are the candidates not yet built.
+3. **Extractor reach.** The keep-out around decisive nets spans ten tracks of the wire's own layer, and a measurement on the full block showed a Metal4 or Metal5 strap 4.4 um beside a Metal3 wire (10.5 tracks) still coupling to it. Widening it to 15 tracks is the next fix, not yet judged, and it costs drop (see the full-size record).
+4. **Plan time.** On the full block `plan_grid` took 2,024 s on a loaded machine and the plan step 1,049 s in an earlier run, against the 15 minutes of design review R10. The engine's resident memory was 1.4 GB.
+5. **Clock periods of `linkctl`.** Its link clocks run at 28 ns (transmit) and 22 ns (receive), not 8 ns as in the reduced configuration, because each CRC-32 synthesizes as a chain of about 80 cells in a single-cycle path after an SRAM read. A balanced CRC and a register after the SRAM would fix it. Not done, since the block is frozen and the tool needs only a routed block near its own limit.
+6. **Size of `linkctl`.** Synthesis gives about 15,800 cells and the routed block 33,037 standard cells with buffers, antenna cells and the tree, against an estimate of about 32,000. The twelve SRAMs take 0.715 mm2 against about 1 mm2, because 32-bit-wide macros fit a 128-bit flit and no metadata SRAM is needed. Neither was padded.
+7. **CI time.** CI took 37 and 52 minutes in its last two clean-clone runs, both on a machine shared with full-size runs, against the 20 aimed at. The reduced block's stock flow takes about 17 minutes of it, and its settings are frozen with the block. The tool's run on it takes about 20 minutes with its signoff runs side by side. DRC and LVS run only in the full-size run.
+8. **Port delay references.** The block's SDC takes each port delay from the register nearest the mean clock arrival of the built tree. If additions moved that mean enough to choose another register, every port path would move. Nothing guards against it, and it did not happen in these runs.
+9. **Bar 3 comparisons.** The flow compares signoff's signed worst slack at the slow and fast corners, which is stricter than WNS, and prints the typical corner's figures without counting them, since bar 3 names the slow and fast corners.
+10. **Rule approximations.** Space, notch and width are checked pairwise on rectangles with shielding and corner rules, not on true merged polygons, and MINIMUMCUT groups nearby cuts by distance. The kit's DRC deck is the backstop.
+11. **Metal4 vertical straps** are not generated.
+12. **Design review gaps.** The ECO of the second release is not built (R5, S4). The withdrawal case of R6 runs plan's withdrawal and verify on a small block, not the flow's three rounds.
+13. **Second test block.** The encryption engine (`aead`) is not built.
+14. **`em_check.tcl` coverage.** Rows of signoff's current file whose ends lie on cell pin metal rather than on supply wires are not judged (6,514 of 18,657 rows on a small block), and via rows are matched to the nearest via array within 25 um.
+15. **Coupling table.** `kit/sg13g2_coupling.tsv` is derived from the platform's extraction rules by the engine's own model (neighbour coupling plus half the fringe change, overlap from fringe over a plane), and has not been compared with an extraction that has a strap in place.
+16. **Density rule.** The technology LEF's density window (60% in 200 um) is stricter than the kit's DRC deck, which does not check density on these blocks. The engine follows the LEF, as the specification says.
+17. **Side inputs.** The keep-out covers the nets on the other inputs of each cell that drives a decisive net, one level deep. A slew change further up such a side input's cone is not guarded.

@@ -100,3 +100,32 @@ The plan added 1,333 shapes in seven rounds and stopped with `no legal candidate
     augment: MISSED: 14 signoff items worse than at the start
 
 `ci-blocks` took 2,722 s on 15 cores: 17 minutes for the stock flow and 28 for the tool's run with its signoff checks.
+
+## Third and fourth runs: budgets through clock paths, then the extractor's reach
+
+Two more runs were made on a layout built from an empty folder by `.ci/run` in a fresh clone (15 cores, 37 minutes in all). The timing sessions now read the SDC with the clock tree marked built, as signoff does, so the Tcl layer's hold equals signoff's. Clock nets pay through the paths that they clock instead of getting nothing. The third run (commit daa36d6, CI's own run) kept additions beyond ten tracks of decisive paths. The fourth (commit 77230e2, `make augment BLOCK=linkctl_lite AUGMENT_DECKS=` on that layout, 6 cores) also lists the reference register's clock nets on port paths and keeps clear of nets at a capacitance or slew limit.
+
+| Bar | Figure | Start | Third run | Fourth run |
+|---|---|---|---|---|
+| 1 | worst VDD plus VSS, func, judged | 4.717 mV | 3.071 mV, 34.90% cut | 3.543 mV, 24.89% cut |
+| 1 | worst VDD plus VSS, loopback, judged | 4.792 mV | 3.101 mV, 35.29% cut | 3.578 mV, 25.33% cut |
+| 2 | worst element against its limit, fast corner | 0.308 | 0.283 | 0.289 |
+| 3 | setup slack, slow corner (signoff) | 0.495332 ns | 0.495549 ns | 0.495423 ns |
+| 3 | setup slack, fast corner (signoff) | 2.307327 ns | 2.307313 ns, 0.014 ps worse | 2.307327 ns |
+| 3 | hold slack, fast corner (signoff) | 0.043959 ns | 0.043959 ns | 0.043959 ns |
+| 4 | frozen with VDD and VSS excepted, supply shapes | | pass | pass |
+
+The third run reached the drop bar in both modes, but its list failed verify in all three rounds, and signoff confirmed it: the worst setup slack at the fast corner lost 0.014 ps, on a port path timed from a reference register whose clock nets the path table did not list.
+
+    augment: worse than the start: setup_slack_func_fast_1p32V_m40C_ns: 2.307327 at the start, 2.307313 now
+    augment: MISSED: timing: no change list kept timing after three rounds and the withdrawal, so none is final
+
+The fourth run kept timing in its first round, and every slack figure that signoff gives at the slow and fast corners is equal to the start's or better, so its list was made final. The keep-out that did it costs drop: the core clock's trunk to the reference register runs past the block's hottest cells, and 1,488 additions cut the drop by only 24.89% in func, 0.11 points short of the bar, and 25.33% in loopback. The planner stopped with `no legal candidate left`. Neither run included DRC or LVS, which CI leaves to the full-size run.
+
+    augment: the change list of round1 keeps timing
+    augment: bar: drop	func	slow	augmented	MISSED	worst_drop: FAIL: worst sum 3.543 mV against 4.717 mV at the start, a cut of 24.89% (bar 27%)
+    augment: bar: drop	loopback	slow	augmented	MISSED	worst_drop: FAIL: worst sum 3.578 mV against 4.792 mV at the start, a cut of 25.33% (bar 27%)
+
+The flow judges the cut against the 27% that verify asks for, which leaves room for the 5% between engine and judge. The bar itself is 25%. In the fourth run the engine was within 0.03% of the judge for the worst 1% of cells on the start and 0.05% on the augmented block, and within 0.09% and 0.29% for the macros.
+
+The tool's run took 1,208 s in CI (third run) and 1,591 s on 6 cores (fourth run), with the four start runs already kept.

@@ -1,0 +1,104 @@
+# Link controller, augmentation runs
+
+The tool was run end to end on the frozen full-size link controller (run 6 of its stock flow, recorded in the start record) with `flows/augment.tcl`, the flow behind `make augment BLOCK=linkctl`, on 8 cores. The start's signoff runs (drop and current density per mode and corner, and routing, timing, DRC and LVS) were made once and kept, since their inputs did not change. Every figure below was judged by signoff in fresh processes, unless it is marked as the engine's or verify's.
+
+## Result
+
+The judged run used the engine of commit d1d2e9e and the flow of commit e67a8f4 with `-rounds 1`. Its one list failed verify by 0.12 ps of setup slack at the fast corner, the withdrawal took nothing out, so the list was judged for the record and not made final.
+
+| Bar | Figure | Start | Augmented | Verdict |
+|---|---|---|---|---|
+| 1 | worst VDD plus VSS, func, judged (engine) | 4.155 mV (4.155) | 3.007 mV (3.008) | met, 27.63% cut |
+| 1 | worst VDD plus VSS, loopback, judged (engine) | 4.074 mV (4.074) | 2.968 mV (2.969) | met, 27.15% cut |
+| 2 | worst element against its limit, fast corner, func / loopback | 0.316 / 0.323 | 0.297 / 0.295 | met, nothing over its limit in any mode or corner |
+| 3 | setup WNS and TNS at slow, func (verify) | -1.119538 ns, -17.448524 ns | -1.119510 ns, -17.447492 ns | met |
+| 3 | setup WNS and TNS at slow, loopback (verify) | -0.748013 ns, -16.328986 ns | -0.747953 ns, -16.327983 ns | met |
+| 3 | worst hold slack at slow and at fast (signoff) | 0.109882 and 0.016671 ns | equal | met |
+| 3 | worst setup slack at fast, both modes (signoff) | 2.034953 ns | 2.034832 ns | MISSED, 0.12 ps worse |
+| 3 | slew and capacitance violations at slow and fast (signoff) | 29 and 36 pins at slow, 1 capacitance pin at fast | equal | met |
+| 3 | routing, DRC (862 KLayout rules) and LVS | pass, pass, pass | pass, pass, pass | met |
+| 4 | frozen with VDD and VSS excepted | | pass, 14 of 14 items | met |
+| 4 | supply shapes missing or unexplained against the start plus the list | | 0 of 17,289 (VDD) and 18,056 (VSS) | met |
+
+    worst_drop: PASS: worst sum 3.007 mV against 4.155 mV at the start, a cut of 27.63% (bar 27%)
+    worst_drop: PASS: worst sum 2.968 mV against 4.074 mV at the start, a cut of 27.15% (bar 27%)
+    em_check: PASS: no element over its limit but those listed, worst VDD/Metal1/51463 at 0.297 of its limit
+    supply_diff: PASS: the shapes of VDD and VSS are exactly the start's plus the change list's
+
+The engine agrees with the judge. For the worst 1% of cells it was within 0.03% on the start and 0.06% on the augmented block, and for the SRAMs within 0.15% and 0.18%, in both modes and on both nets.
+
+## Additions
+
+The list holds 1,399 additions: 971 via stacks, 222 crossing upgrades (2 by 2 TopVia2 arrays), 190 straps in free Metal5 and Metal3 tracks, 7 TopMetal1 straps between the stock ones and 9 Metal5 straps over SRAM supply pins. The planner stopped with `no legal candidate left` after eight rounds, at an engine cut of 27.6% (func) and 27.1% (loopback) against its 33% target. 74 instances stay over the target, and 39,445 rejections near them keep their reasons in the report.
+
+What each kind contributed was taken from the engine (`analyze_grid` at the slow corner) with the list cut down to one kind, and with one kind left out. The worst instance is the core clock's buffer clkbuf_4_0_0_core_clk in every case. Figures are for func, where the start is 4.155 mV and the whole list gives 3.008 mV.
+
+| Kind | Additions | That kind alone | Whole list without it |
+|---|---|---|---|
+| via stack | 971 | 3.426 mV (17.5% cut) | 3.666 mV (0.658 mV lost) |
+| crossing upgrade | 222 | 3.802 mV (8.5%) | 3.371 mV (0.363 mV lost) |
+| Metal5 and Metal3 strap | 190 | 4.028 mV (3.1%) | 3.054 mV (0.046 mV lost) |
+| TopMetal1 strap | 7 | 4.149 mV (0.1%) | 3.010 mV (0.002 mV lost) |
+| strap over SRAM pins | 9 | 4.155 mV (none) | 3.008 mV (none) |
+
+The stacks and the crossing upgrades do the work and reinforce each other: stacks relieve the Via1 to Via4 path under the hot spot, and the TopVia2 arrays the crossings that feed it. The straps over the SRAMs serve the SRAMs' own drop, which is far below the worst instance.
+
+## Engine time and memory
+
+| Step | Time | Note |
+|---|---|---|
+| export (DEF, SPEF at two corners, budgets of two modes at two corners) | 363 s | |
+| plan, round 1 | 2,443 s, of which `plan_grid` 2,024 s | the machine also ran CI and DRC; the same step took 1,049 s in the run before |
+| apply | 11 s | |
+| verify | 462 s | |
+| withdrawal | 507 s | |
+| calibration of the augmented block | 469 s | |
+| signoff power and ir on the augmented block, four side by side | 231 to 246 s | |
+
+The engine's resident memory was 1.4 GB in the withdrawal step, which loads and solves the same block as plan. Peak memory of the plan step was not measured.
+
+## How the runs got here
+
+Five runs of the flow on this block decided something. Each failed in verify, and each failure changed the engine or the Tcl layer before the next.
+
+| Run | Engine cut (func) | What verify or signoff found | Fix that followed |
+|---|---|---|---|
+| 1 (commit c293b8d) | 10.4% | planning stopped early: every candidate near the hot spot refused for a `critical neighbour` | timing like signoff's, clock nets budgeted (design review F4) |
+| 2 (ed942ae) | 33.3%, target met | worst hold at slow 0.011 ps worse, worst setup at fast 0.05 ps worse | paths of both checks at both corners (7ca0e68) |
+| 3 (8bf3a4a, 4385a42) | 32.1% | one more capacitance violation at slow, worst setup at fast 0.055 ps worse | reference clock nets on port paths, nets at a limit kept clear (d1d2e9e) |
+| 4 (d1d2e9e) | 27.6% | worst setup at fast 0.12 ps worse | judged with `-rounds 1` (this record) |
+
+Run 1 planned only 10.4%. A breakdown of the worst register's drop over the grid (`drop_breakdown`) gave the stock Via1 to Via4 stacks 57%, the Metal1 rail 24%, TopVia1 and TopVia2 7% each and TopMetal1 4%, so the cut had to come from stacks and straps beside the hot spot, next to the core clock's root buffers. Every candidate there was refused. The export's timing read hold at the ports 0.3 to 0.5 ns worse than signoff, because it read the SDC without the built clock tree, which put 2,312 nets below the guard. Clock nets had no budget at all. With timing read as signoff reads it, the export's summary equals signoff's in every mode and corner (setup -1.119538 ns and TNS -17.45 ns at slow, hold +0.016671 ns at fast, 29 slew and 36 capacitance violations), and only 57 nets are below the guard for hold.
+
+Run 2 met the engine's target, but verify found two figures worse by hundredths of a picosecond on paths that the path table did not list: hold at the slow corner and setup at the fast corner. A third try with those paths listed gave the same list, and a timing report of both blocks showed why. No net of the worst hold path had changed, but the receive clock mux's output slew had, through its other input:
+
+    0.037222    0.184230    0.447711    0.861252 ^ u_rx_clk_mux/X (sg13g2_mux2_2)     start
+    0.037222    0.184257    0.447711    0.861252 ^ u_rx_clk_mux/X (sg13g2_mux2_2)     augmented
+
+The timer keeps the worst slew over a cell's inputs, so the side inputs of every cell on a decisive path are now kept clear too. Round 2 of that run also showed `protect_nets` refusing port nets, whose bus bits carry no escapes in the DEF.
+
+Run 3 added one capacitance violation on an SRAM output already over its limit, which gained 0.04 to 0.74 fF, and moved the worst setup slack at the fast corner on a port path (csr_addr[1] to csr_rdata[20]). That path is timed from the clock arrival of the register that its input delay refers to, and those clock nets were not on the path's list.
+
+Run 4 kept every figure but one. The worst setup slack at the fast corner, still on the same port path, moved from 2.034953 to 2.034832 ns:
+
+    verify: FAIL func fast setup at csr_rdata[20]$_DFF_PN0_/D: 2.034953 before, 2.034832 after
+
+The port net core_clk runs 1.1 mm on Metal3 and gained 0.077 fF, which slowed the reference register's clock. The nearest additions were Metal5 straps 4.4 um away, two layers up, just outside the keep-out of ten Metal3 tracks (4.2 um). A measurement on the start with one 100 um VSS strap placed beside that wire, extracted as verify extracts, gave these changes of its capacitance:
+
+| Strap | Lateral distance | core_clk |
+|---|---|---|
+| Metal5 | 3.0 um | no change |
+| Metal5 | 4.4 um | +0.010 fF |
+| Metal5 | 6.0, 9.0 and 14.0 um | no change |
+| Metal4 | 4.4 um | +0.071 fF |
+| Metal4 | 9.0 um | no change |
+
+The extractor therefore reaches beyond ten tracks on the layers above a wire, though not to 6 um. Fifteen tracks would cover every coupling seen here, at a price in drop:
+
+A plan of the same block with `-reach_tracks 15` (the engine of commit d1d2e9e, run by hand into a folder of its own, not applied or judged) stopped with `no legal candidate left` at an engine cut of 20.2% (func) and 21.3% (loopback) with 1,119 additions, against 27.6% and 27.1% with ten tracks. The wider keep-out covers the core clock's trunk near the hot spot, so on this block it trades bar 1 for bar 3. Keeping the reach at ten tracks and cutting each strap short of the decisive nets that it would come near, rather than refusing it whole, is the fix to try next.
+
+## Not checked
+
+- The typical corner that signoff also times is printed by the flow and not counted, since bar 3 names the slow and fast corners.
+- A port delay's reference register is chosen at the mean clock arrival of the built tree. If additions moved that mean enough to choose another register, every port path would move. The flow does not guard against it, and it did not happen in these runs.
+- The kit's DRC deck does not check density on this block. Density rests on the engine's check against the technology LEF.
