@@ -76,3 +76,5 @@ TNS comes from the same run's slack items, which give the number of endpoints th
 ## First plan of the tool
 
 The same run planned the block once, at 1,263 additions: an engine cut of 10.4% in func and 10.6% in loopback, against its target of 33%, stopping with `no legal candidate left`. The plan step took 654 s, of which `plan_grid` took 246 s. Verify then found timing worse than the unedited rerun and a second round started. Nothing of this run was applied to the start or judged.
+
+The causes of that first plan's short cut, and the tool's later runs on this start, are in the link controller's augmentation record (`runs/linkctl_augment.md`).
