@@ -37,6 +37,33 @@ sta::set_path_divider /
 # is set, as signoff sets it, and the parasitics must be in by then. Without it
 # the port paths lose their clock latency and hold reads up to 0.5 ns worse.
 set ::clock_tree_built 1
+
+# Note which port delays the SDC gives a reference pin, keyed as the timer keys
+# them (kind, port, clock and clock edge), to check write_sdc's copy against
+set given_references {}
+proc note_port_delay {kind pin clock clock_edge reference add} {
+    global given_references
+    set port [sta::get_full_name $pin]
+    if {!$add} {
+        set given_references [dict filter $given_references script {key -} {
+            expr {[lrange $key 0 1] ne [list $kind $port]}
+        }]
+    }
+    set key [list $kind $port [expr {$clock eq "NULL" ? "-" : [sta::get_name $clock]}] $clock_edge]
+    if {$reference ne "NULL"} {
+        dict set given_references $key 1
+    } elseif {![dict exists $given_references $key]} {
+        dict set given_references $key 0
+    }
+}
+foreach {command kind} {set_input_delay_cmd input set_output_delay_cmd output} {
+    rename ::sta::$command ::sta::real_$command
+    proc ::sta::$command {pin transition clock clock_edge reference source network side add delay} [format {
+        ::note_port_delay %s $pin $clock $clock_edge $reference $add
+        ::sta::real_%s $pin $transition $clock $clock_edge $reference $source $network $side $add $delay
+    } $kind $command]
+}
+
 foreach sdc [pdnaug::setting SDC] { read_sdc [pdnaug::readable $sdc SDC] }
 foreach clock [all_clocks] {
     if {![$clock is_virtual]} { set_propagated_clock $clock }
@@ -100,14 +127,61 @@ proc clock_path_nets {iterm} {
     return $nets
 }
 write_sdc [file join $out effective.sdc]
+
+# Read every port delay back from write_sdc with its reference pin. A port
+# delay line that does not parse stops the session, since it may hold one.
+set port_delay_line {^set_(input|output)_delay -?[\d.]+(?: -clock \[get_clocks \{([^{}]+)\}\]( -clock_fall)?)?(?: -(rise|fall))?(?: -(min|max))? -add_delay (?:-reference_pin \[get_(pins|ports) \{([^{}]+)\}\] )?\[get_(?:pins|ports) \{([^{}]+)\}\]$}
+set references {}
+set shown_references {}
 set reference_nets {}
 set stream [open [file join $out effective.sdc] r]
 while {[gets $stream line] >= 0} {
-    if {![regexp {get_clocks \{([^\}]+)\}.*-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> clock pin_name]} continue
-    if {[dict exists $reference_nets $clock $pin_name]} continue
-    dict set reference_nets $clock $pin_name [clock_path_nets [sta::sta_to_db_pin [get_pins $pin_name]]]
+    if {![regexp {^set_(input|output)_delay\M} $line]} continue
+    if {![regexp $port_delay_line $line -> kind clock clock_fall transition side reference_kind reference port]} {
+        close $stream
+        error "[file join $out effective.sdc]: a port delay that cannot be read: $line"
+    }
+    if {$clock eq ""} { set clock - }
+    set clock_edge [expr {$clock_fall eq "" ? "rise" : "fall"}]
+    if {$transition eq ""} { set transition both }
+    if {$side eq ""} { set side both }
+    set nets {}
+    if {$reference eq ""} {
+        set reference -
+    } else {
+        dict set shown_references [list $kind $port $clock $clock_edge] 1
+        if {$reference_kind eq "ports"} {
+            set nets [net_of [sta::get_port_pin_error pin [get_ports $reference]]]
+        } elseif {[dict exists $reference_nets $clock $reference]} {
+            set nets [dict get $reference_nets $clock $reference]
+        } else {
+            set nets [clock_path_nets [sta::sta_to_db_pin [get_pins $reference]]]
+        }
+        dict set reference_nets $clock $reference $nets
+    }
+    dict set references [list $kind $port $clock $clock_edge $transition $side] [list $reference $nets]
 }
 close $stream
+
+# Stop when write_sdc lost a reference pin that the SDC gave
+set lost [dict keys [dict filter $given_references script {key given} {
+    expr {$given && ![dict exists $shown_references $key]}
+}]]
+if {[llength $lost]} {
+    error "write_sdc shows no reference pin for [llength $lost] port delays that the SDC gave one, first [lindex $lost 0]"
+}
+
+# Write the port delays and their reference pins
+set stream [open [file join $out references.tsv] w]
+puts $stream "port_delay\tport\tclock\tside\treference_pin\treference_nets"
+set referenced 0
+dict for {key value} $references {
+    lassign $key kind port clock clock_edge transition side
+    puts $stream [join [list $key $port $clock $side {*}$value] \t]
+    if {[lindex $value 0] ne "-"} { incr referenced }
+}
+close $stream
+pdnaug::say timing "wrote [dict size $references] port delays, $referenced of them with a reference pin"
 
 proc reference_nets_of {clock} {
     global reference_nets

@@ -1,7 +1,7 @@
 # Timing of an augmented block against the unedited rerun
 # Usage: PDNAUG_ODB=augmented.odb PDNAUG_START_ODB=block.odb PDNAUG_OUT=folder PDNAUG_MODES="mission {a.sdc} ..." openroad -exit -no_init tcl/verify.tcl
 # Optional: PDNAUG_GUARD_NS (0.05), PDNAUG_RESOLUTION_NS (0.001), PDNAUG_LEF, PDNAUG_SLOW_LIBS, PDNAUG_FAST_LIBS, PDNAUG_RULES, PDNAUG_THREADS (2).
-# Nets of worsened paths go to OUT/protect_nets.txt, and the run stops with an error when timing got worse.
+# Nets of worsened paths and of moved reference registers go to OUT/protect_nets.txt, and the run stops with an error when timing got worse.
 
 source [file join [file dirname [info script]] session.tcl]
 
@@ -117,6 +117,38 @@ dict for {mode -} $modes {
                 if {$new < 0 && $new < $old} { lappend protect $net }
             }
         }
+
+        # Fail a port delay whose reference pin changed. The SDC picks the register
+        # nearest the mean clock arrival, and additions can move that mean.
+        set before [table [file join $out start $folder references.tsv]]
+        set after [table [file join $out augmented $folder references.tsv]]
+        set referenced 0
+        set moved 0
+        foreach key [lsort -unique [concat [dict keys $before] [dict keys $after]]] {
+            set old [expr {[dict exists $before $key] ? [dict get $before $key reference_pin] : "none"}]
+            set new [expr {[dict exists $after $key] ? [dict get $after $key reference_pin] : "none"}]
+            if {$old in {- none} && $new in {- none}} continue
+            incr referenced
+            if {$old eq $new} continue
+            incr moved
+            set row [expr {[dict exists $after $key] ? [dict get $after $key] : [dict get $before $key]}]
+            foreach side {before after} {
+                if {[dict exists [set $side] $key]} { lappend protect {*}[dict get [set $side] $key reference_nets] }
+            }
+            if {$moved <= 5} {
+                pdnaug::say verify "FAIL $mode $corner reference pin of port [dict get $row port] ([dict get $row side], clock [dict get $row clock]): $old before, $new after"
+            }
+        }
+        puts $report [join [list $mode $corner reference_pins_changed - $moved [expr {$moved ? "worse" : "ok"}]] \t]
+        incr failures $moved
+        if {!$referenced} {
+            pdnaug::say verify "mode $mode at $corner has no port delay with a reference pin"
+        } elseif {!$moved} {
+            pdnaug::say verify "mode $mode at $corner keeps the reference pins of all $referenced port delays"
+        } else {
+            pdnaug::say verify "mode $mode at $corner moved the reference pins of $moved of $referenced port delays"
+        }
+
         pdnaug::say verify "mode $mode at $corner compared, $floor endpoints below the guard got worse"
     }
 }
