@@ -242,5 +242,8 @@ check patch_extracted_caught 1 env PATCH_ODB="$work/patch_block.odb" PATCH_DEF="
 # Force a strap beside a critical net and withdraw it after verify
 check withdraw_case 0 tests/tcl/withdraw_case.sh "$work/withdraw_case"
 
+# Move the reference register of the port delays with a strap, and expect verify to fail
+check portref_case 0 tests/tcl/portref_case.sh "$work/portref_case"
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
