@@ -357,22 +357,87 @@ set verify_env [dict create START_ODB [file normalize $export/block.odb] MODES $
                     SLOW_LIBS $slow_libs FAST_LIBS $fast_libs THREADS $cores]
 set verify_inputs [concat tcl/verify.tcl $tcl_layer $export/block.odb $slow_libs $fast_libs $option(-sdc) [glob $dir/sdc/*.sdc]]
 
-# Apply a change list and compare its timing with the unedited rerun
-proc apply_and_verify {folder changes} {
-    global export macro_lefs macro_gds tcl_layer verify_env verify_inputs cores
-    step "apply in [file tail $folder]" $folder/apply [concat tcl/apply.tcl $tcl_layer $export/block.odb $changes $macro_lefs $macro_gds] {} {
-        set ::env(PDNAUG_ODB) [file normalize $export/block.odb]
-        set ::env(PDNAUG_CHANGES) [file normalize $changes]
-        set ::env(PDNAUG_OUT) [file normalize $folder/apply]
-        set ::env(PDNAUG_LEFS) $macro_lefs
-        set ::env(PDNAUG_GDS_FILES) $macro_gds
-        set failed [catch {exec openroad -no_splash -no_init -exit tcl/apply.tcl > $folder/apply/apply.log 2>@1}]
-        foreach name [array names ::env PDNAUG_*] { unset ::env($name) }
-        if {$failed} { fail "apply failed, see $folder/apply/apply.log" }
+# Extract the start once as the guard compares it, with node coordinates
+set extract_settings [dict create LEF $tech_lef SCALE 1.12 COORDINATES 1 \
+                          RULES $env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules]
+proc extract_slow {odb spef log} {
+    global extract_settings
+    dict for {name value} $extract_settings { set ::env(PDNAUG_$name) $value }
+    set ::env(PDNAUG_ODB) [file normalize $odb]
+    set ::env(PDNAUG_SPEF) [file normalize $spef]
+    set failed [catch {exec openroad -no_splash -no_init -exit tcl/extract.tcl > $log 2>@1}]
+    foreach name [array names ::env PDNAUG_*] { unset ::env($name) }
+    if {$failed} { fail "extraction failed, see $log" }
+}
+step "extract the start for the guard" $dir/guard_start [list tcl/extract.tcl tcl/session.tcl $export/block.odb] $extract_settings {
+    extract_slow $export/block.odb $dir/guard_start/slow.spef $dir/guard_start/extract.log
+}
+
+# The list, applied block and report that each round or withdrawal ends with
+set list_of {}
+set applied_of {}
+set report_of {}
+
+# Apply a change list, and withdraw the additions near every wire of a guarded
+# net whose extracted capacitance changed, until none changes. A change left
+# after a pass lies beyond the reach that the pass withdrew in, so each pass
+# doubles it. Then compare the timing of what is left with the unedited rerun.
+proc apply_and_verify {folder changes report guarded} {
+    global export macro_lefs macro_gds tcl_layer verify_env verify_inputs cores dir plan_arguments plan_inputs pdnaug
+    global list_of applied_of report_of
+    set reach 5.0
+    for {set pass 1} {$pass <= 4} {incr pass} {
+        set here $folder/guard$pass
+        step "apply in [file tail $folder], guard pass $pass" $here/apply [concat tcl/apply.tcl $tcl_layer $export/block.odb $changes $macro_lefs $macro_gds] {} {
+            set ::env(PDNAUG_ODB) [file normalize $export/block.odb]
+            set ::env(PDNAUG_CHANGES) [file normalize $changes]
+            set ::env(PDNAUG_OUT) [file normalize $here/apply]
+            set ::env(PDNAUG_LEFS) $macro_lefs
+            set ::env(PDNAUG_GDS_FILES) $macro_gds
+            set failed [catch {exec openroad -no_splash -no_init -exit tcl/apply.tcl > $here/apply/apply.log 2>@1}]
+            foreach name [array names ::env PDNAUG_*] { unset ::env($name) }
+            if {$failed} { fail "apply failed, see $here/apply/apply.log" }
+        }
+        set applied $here/apply
+        step "guard in [file tail $folder], pass $pass" $here/guard [list tcl/extract.tcl tcl/guard.tcl $applied/augmented.odb $guarded $dir/guard_start/slow.spef] {} {
+            extract_slow $applied/augmented.odb $here/guard/slow.spef $here/guard/extract.log
+            catch {exec tclsh tcl/guard.tcl -start $dir/guard_start/slow.spef -augmented $here/guard/slow.spef \
+                       -nets $guarded -out $here/guard/changed.tsv > $here/guard/guard.log 2>@1}
+        }
+        set log [read_text $here/guard/guard.log]
+        foreach line [split [string trim $log] \n] {
+            if {[regexp {^guard: (PASS.*|\d+ of \d+ guarded nets changed.*)} $line -> text]} { say "[file tail $folder], guard pass $pass: $text" }
+        }
+        if {[string match "*guard: PASS*" $log]} break
+        if {![string match "*guard: FAIL: the extracted capacitance of*" $log]} {
+            file delete $here/guard/inputs.sha256
+            fail "the guard did not finish, see $here/guard/guard.log"
+        }
+        if {$pass == 4} {
+            say "[file tail $folder]: guarded nets still change after $pass passes; timing decides"
+            break
+        }
+        set arguments [concat $plan_arguments -out $here/withdrawn -changes $changes \
+                           -withdraw_boxes $here/guard/changed.tsv -withdraw_reach $reach]
+        step "withdraw in [file tail $folder], guard pass $pass" $here/withdrawn [concat $plan_inputs $changes $here/guard/changed.tsv] $arguments {
+            if {[catch {exec $pdnaug tcl/plan.tcl {*}$arguments > $here/withdrawn/plan.log 2>@1}]} {
+                fail "withdraw failed in [file tail $folder], see $here/withdrawn/plan.log"
+            }
+        }
+        foreach line [split [read_text $here/withdrawn/plan.log] \n] {
+            if {[regexp {^plan: (withdrawn .*)} $line -> text]} { say "[file tail $folder], guard pass $pass: $text within $reach um" }
+        }
+        set changes $here/withdrawn/changes.def
+        set report $here/withdrawn/report
+        set reach [expr {2 * $reach}]
     }
-    step "verify in [file tail $folder]" $folder/verify [concat $verify_inputs $folder/apply/augmented.odb] $verify_env {
+    dict set list_of $folder $changes
+    dict set applied_of $folder $applied
+    dict set report_of $folder $report
+
+    step "verify in [file tail $folder]" $folder/verify [concat $verify_inputs $applied/augmented.odb] $verify_env {
         dict for {name value} $verify_env { set ::env(PDNAUG_$name) $value }
-        set ::env(PDNAUG_ODB) [file normalize $folder/apply/augmented.odb]
+        set ::env(PDNAUG_ODB) [file normalize $applied/augmented.odb]
         set ::env(PDNAUG_OUT) [file normalize $folder/verify]
         catch {exec openroad -no_splash -no_init -threads $cores -exit tcl/verify.tcl > $folder/verify/verify.log 2>@1}
         foreach name [array names ::env PDNAUG_*] { unset ::env($name) }
@@ -391,9 +456,10 @@ proc apply_and_verify {folder changes} {
 proc start_withdrawal {round_folder} {
     global dir plan_arguments plan_inputs pdnaug
     set folder $dir/withdrawn
-    set arguments [concat $plan_arguments -out $folder/plan -changes $round_folder/plan/changes.def \
+    global list_of
+    set arguments [concat $plan_arguments -out $folder/plan -changes [dict get $list_of $round_folder] \
                        -withdraw $round_folder/verify/protect_nets.txt]
-    set inputs [concat $plan_inputs $round_folder/plan/changes.def $round_folder/verify/protect_nets.txt]
+    set inputs [concat $plan_inputs [dict get $list_of $round_folder] $round_folder/verify/protect_nets.txt]
     return [step_start "withdraw after [file tail $round_folder]" $folder/plan $inputs $arguments \
                 [list $pdnaug tcl/plan.tcl {*}$arguments] $folder/plan/plan.log]
 }
@@ -427,7 +493,8 @@ for {set round 1} {$round <= $option(-rounds)} {incr round} {
     }
     set withdrawal ""
     set last $folder
-    if {[apply_and_verify $folder $folder/plan/changes.def]} {
+    set guarded $folder/plan/guarded_nets.txt
+    if {[apply_and_verify $folder $folder/plan/changes.def $folder/plan/report $guarded]} {
         set passed $folder
         break
     }
@@ -435,7 +502,8 @@ for {set round 1} {$round <= $option(-rounds)} {incr round} {
 
     # Judge this round's block and withdraw from its list while the next list
     # is planned on one core, since both are used when no later list differs
-    dict set early_runs $folder [start_power_runs $folder $folder/apply/augmented.odb $folder/apply/augmented.gds]
+    set applied [dict get $applied_of $folder]
+    dict set early_runs $folder [start_power_runs $folder $applied/augmented.odb $applied/augmented.gds]
     set withdrawal [start_withdrawal $folder]
 }
 
@@ -445,11 +513,11 @@ if {$passed eq ""} {
     foreach line [split [read_text $folder/plan/plan.log] \n] {
         if {[regexp {^plan: (withdrawn .*)} $line -> text]} { say "withdrawal: $text" }
     }
-    if {[read_text $folder/plan/changes.def] eq [read_text $last/plan/changes.def]} {
+    if {[read_text $folder/plan/changes.def] eq [read_text [dict get $list_of $last]]} {
         say "the withdrawal left the list of [file tail $last] as it was"
     } else {
         set last $folder
-        if {[apply_and_verify $folder $folder/plan/changes.def]} { set passed $folder }
+        if {[apply_and_verify $folder $folder/plan/changes.def $folder/plan/report $guarded]} { set passed $folder }
     }
 }
 
@@ -478,13 +546,14 @@ dict for {folder runs} $early_runs {
 
 # Judge the augmented block's drop and current density and, beside them, its
 # routing, frozen layers, timing and decks, and its supply shapes
-set applied $judged/apply
+set applied [dict get $applied_of $judged]
+set judged_list [dict get $list_of $judged]
 set judge_out [expr {$passed ne "" ? "$dir/judge" : "$judged/judge"}]
 set final_checks [join [concat routing frozen timing $option(-decks)] ,]
 set final_record_run [signoff_start $judge_out $final_checks $cores \
                           -D odb=$applied/augmented.odb -D gds=$applied/augmented.gds -D start=$option(-start_odb)]
 set supply_check [judge_start $judged/supply_diff.log scripts/supply_diff.tcl \
-                      $export/block.def $judged/plan/changes.def $applied/augmented.def]
+                      $export/block.def $judged_list $applied/augmented.def]
 if {[dict exists $early_runs $judged]} {
     set augmented_runs [dict get $early_runs $judged]
 } else {
@@ -502,8 +571,8 @@ dict for {mode by_corner} $augmented_runs {
 # Calibrate the engine on the augmented block while its current density is judged
 set arguments [list -def $export/block.def -nets $export/nets.tsv -paths $export/paths.tsv \
                    -coupling kit/sg13g2_coupling.tsv -rules kit/sg13g2_rules.tcl \
-                   -changes $judged/plan/changes.def -out $judged/calibrate]
-set calibrate_inputs [list $pdnaug tcl/plan.tcl $judged/plan/changes.def $export/block.def]
+                   -changes $judged_list -out $judged/calibrate]
+set calibrate_inputs [list $pdnaug tcl/plan.tcl $judged_list $export/block.def]
 foreach lef $lefs { lappend arguments -lef $lef }
 dict for {mode by_corner} $start_runs {
     foreach corner {slow fast} {
@@ -554,7 +623,7 @@ set final $dir/final
 file delete -force $final
 if {$passed ne ""} {
     file mkdir $final
-    foreach path [list $judged/plan/changes.def $judged/plan/report $judged/bars.tsv \
+    foreach path [list $judged_list [dict get $report_of $judged] $judged/bars.tsv \
                       $applied/augmented.odb $applied/augmented.def $applied/augmented.gds] {
         file copy $path $final
     }

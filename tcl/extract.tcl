@@ -1,5 +1,6 @@
 # Extraction of one corner
 # Usage: PDNAUG_ODB=block.odb PDNAUG_SPEF=out.spef PDNAUG_RULES=rules PDNAUG_SCALE=1.12 PDNAUG_LEF=tech.lef openroad -exit -no_init tcl/extract.tcl
+# Optional: PDNAUG_COORDINATES (0) writes each node's coordinates too.
 
 source [file join [file dirname [info script]] session.tcl]
 
@@ -16,7 +17,11 @@ dict for {layer ohms} [pdnaug::cut_ohms [pdnaug::readable [pdnaug::setting LEF] 
 # Extract
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file [pdnaug::readable [pdnaug::setting RULES] "extraction rules"]
-write_spef $spef.raw
+if {[pdnaug::setting COORDINATES 0]} {
+    write_spef -coordinates $spef.raw
+} else {
+    write_spef $spef.raw
+}
 
 # Scale the capacitance to the corner
 set stream [open $spef.raw r]

@@ -1,10 +1,12 @@
 # Plan of added supply metal
 # Usage: pdnaug tcl/plan.tcl -out DIR -def block.def -lef tech.lef ?-lef cells.lef ...?
 #            -power {MODE CORNER FILE} ... -nets nets.tsv -paths paths.tsv -coupling table.tsv -rules rules.tcl
-#            -judge {MODE NET VOLTAGE_FILE} ... ?-protect nets.txt ...? ?-changes list.def ?-withdraw nets.txt??
+#            -judge {MODE NET VOLTAGE_FILE} ... ?-protect nets.txt ...?
+#            ?-changes list.def ?-withdraw nets.txt | -withdraw_boxes boxes.tsv ?-withdraw_reach 5???
 #            ?-target_pct 67? ?-guard_ns 0.05? ?-reach_tracks 10?
-# Without -changes the step plans afresh. With -changes it reads that list and either withdraws the additions
-# next to the -withdraw nets, or calibrates the block with the list against the -judge voltages.
+# Without -changes the step plans afresh and writes the nets that no addition may change to guarded_nets.txt.
+# With -changes it reads that list and either withdraws the additions next to the -withdraw nets or within
+# -withdraw_reach um of the -withdraw_boxes, or calibrates the block with the list against the -judge voltages.
 
 proc say {text} {
     puts "plan: $text"
@@ -13,8 +15,10 @@ proc say {text} {
 
 # Take the options
 set repeated {-lef -power -judge -protect}
-set single {-out -def -nets -paths -coupling -rules -changes -withdraw -target_pct -guard_ns -reach_tracks -tolerance}
-array set option {-lef {} -power {} -judge {} -protect {} -changes "" -withdraw "" -target_pct 67 -guard_ns 0.05 -reach_tracks 10 -tolerance 5}
+set single {-out -def -nets -paths -coupling -rules -changes -withdraw -withdraw_boxes -withdraw_reach -target_pct -guard_ns
+            -reach_tracks -tolerance}
+array set option {-lef {} -power {} -judge {} -protect {} -changes "" -withdraw "" -withdraw_boxes "" -withdraw_reach 5
+                  -target_pct 67 -guard_ns 0.05 -reach_tracks 10 -tolerance 5}
 foreach {name value} $argv {
     if {$name in $repeated} {
         lappend option($name) $value
@@ -31,7 +35,11 @@ foreach name {-out -def -nets -paths -coupling -rules} {
 if {![llength $option(-lef)] || ![llength $option(-power)] || ![llength $option(-judge)]} {
     error "give -lef, -power and -judge at least once each"
 }
-if {$option(-withdraw) ne "" && $option(-changes) eq ""} { error "-withdraw needs the -changes list it applies to" }
+if {($option(-withdraw) ne "" || $option(-withdraw_boxes) ne "") && $option(-changes) eq ""} {
+    error "-withdraw and -withdraw_boxes need the -changes list they apply to"
+}
+if {$option(-withdraw) ne "" && $option(-withdraw_boxes) ne ""} { error "give -withdraw or -withdraw_boxes, not both" }
+set withdrawing [expr {$option(-withdraw) ne "" || $option(-withdraw_boxes) ne ""}]
 
 # Read the nets of a list file, one a line. A name with bare bus brackets
 # gets the backslashes that the DEF gives them, because verify.tcl loses
@@ -104,13 +112,13 @@ proc calibrate_all {judged} {
 
 # Solve the start
 foreach line [analyze_grid] { say "start: $line" }
-if {$option(-changes) eq "" || $option(-withdraw) ne ""} { calibrate_all start }
+if {$option(-changes) eq "" || $withdrawing} { calibrate_all start }
 
 # Read an earlier list, which the judge's voltages are of unless it is withdrawn from
 if {$option(-changes) ne ""} {
     read_changes $option(-changes)
     say "read [llength [list_additions]] additions from $option(-changes)"
-    if {$option(-withdraw) eq ""} { calibrate_all "augmented block" }
+    if {!$withdrawing} { calibrate_all "augmented block" }
 }
 
 # Withdraw the additions next to nets that still lost timing
@@ -119,6 +127,28 @@ if {$option(-withdraw) ne ""} {
     say "withdrawing additions next to [llength $nets] nets"
     # withdraw splits its net list at spaces instead of reading a Tcl list
     say [withdraw -near_nets [join $nets " "]]
+}
+
+# Withdraw the additions near wires whose extracted capacitance changed. Each
+# line of the file is a net, a node and a box in um.
+if {$option(-withdraw_boxes) ne ""} {
+    set stream [open $option(-withdraw_boxes) r]
+    set boxes {}
+    set number 0
+    foreach line [split [read $stream] \n] {
+        incr number
+        if {$number == 1 || [string trim $line] eq ""} continue
+        set fields [split $line \t]
+        set box [lrange $fields end-3 end]
+        if {[llength $fields] < 6 || ![string is list $box] || [llength [lmap value $box { expr {[string is double -strict $value] ? $value : [continue]} }]] != 4} {
+            error "$option(-withdraw_boxes) line $number: expected a net, a node and four coordinates"
+        }
+        lappend boxes {*}$box
+    }
+    close $stream
+    if {![llength $boxes]} { error "$option(-withdraw_boxes) lists no box" }
+    say "withdrawing additions within $option(-withdraw_reach) um of [expr {[llength $boxes] / 4}] changed wires"
+    say [withdraw -near_boxes $boxes -reach $option(-withdraw_reach)]
 }
 
 # Plan afresh, keeping the protected nets clear
@@ -132,6 +162,11 @@ if {$option(-changes) eq ""} {
     }
     set result [plan_grid -target_pct $option(-target_pct) -guard_ns $option(-guard_ns) -reach_tracks $option(-reach_tracks)]
     foreach line [split $result \n] { say $line }
+    set guarded [guarded_nets]
+    set stream [open [file join $option(-out) guarded_nets.txt] w]
+    puts $stream [join $guarded \n]
+    close $stream
+    say "guarded [llength $guarded] nets against any change of their extracted capacitance"
 }
 
 # Check every addition again
@@ -139,7 +174,7 @@ set violations [check_changes]
 foreach violation [lrange $violations 0 19] { say "violation: $violation" }
 
 file mkdir $option(-out)
-if {$option(-changes) eq "" || $option(-withdraw) ne ""} {
+if {$option(-changes) eq "" || $withdrawing} {
     write_changes [file join $option(-out) changes.def]
 }
 write_report [file join $option(-out) report]

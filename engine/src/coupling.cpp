@@ -155,11 +155,12 @@ CouplingVerdict CouplingLedger::check(const Budgets& budgets, const std::set<std
     if (budget.drive_kohm > 0.0 && total_ff > 1e3 * budget.slew_margin_ns / (2.2 * budget.drive_kohm))
       return fail("slew margin", net);
 
+    // A clock net gets nothing. Its delay moves every register that it clocks and the
+    // mean clock arrival that port delays may count from, which can pick another register.
+    if (budget.clock) return fail("clock net", net);
+
     // A net on no listed path pays from its own slack
-    // A clock net pays through the listed paths that it launches or captures, and gets
-    // nothing when none lists it, since its delay moves every register that it clocks
     auto listed = budgets.paths_of_net.find(net);
-    if (listed == budgets.paths_of_net.end() && budget.clock) return fail("clock net", net);
     if (listed == budgets.paths_of_net.end()) {
       if (stage_delay_ns(budget.drive_kohm, total_ff) >= budget.setup_slack_ns - guard_ns)
         return fail("net slack", net);

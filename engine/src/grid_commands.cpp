@@ -3,6 +3,7 @@
 
 #include <algorithm>
 #include <cmath>
+#include <cstdlib>
 #include <fstream>
 #include <functional>
 #include <map>
@@ -542,14 +543,44 @@ int plan_grid_command(Session& session, Tcl_Interp* interp, int objc, Tcl_Obj* c
   return done(interp, summary);
 }
 
-// withdraw -near_nets LIST
+// withdraw -near_nets LIST | -near_boxes {XLO YLO XHI YHI ...} -reach UM
 int withdraw_command(Session& session, Tcl_Interp* interp, int objc, Tcl_Obj* const objv[]) {
+  const char* usage = "usage: withdraw -near_nets LIST | withdraw -near_boxes {XLO YLO XHI YHI ...} -reach UM";
   Arguments arguments;
-  if (!parse_arguments(interp, objc, objv, {"-near_nets"}, {}, arguments)) return TCL_ERROR;
-  if (!arguments.words.empty() || !arguments.values.count("-near_nets"))
-    return fail(interp, "usage: withdraw -near_nets LIST");
+  if (!parse_arguments(interp, objc, objv, {"-near_nets", "-near_boxes", "-reach"}, {}, arguments)) return TCL_ERROR;
+  bool by_nets = arguments.values.count("-near_nets") > 0;
+  bool by_boxes = arguments.values.count("-near_boxes") > 0;
+  if (!arguments.words.empty() || by_nets == by_boxes || by_boxes != (arguments.values.count("-reach") > 0))
+    return fail(interp, usage);
   std::string error;
   if (!design_ready(session, error)) return fail(interp, error);
+  std::string summary;
+  if (by_boxes) {
+    double reach = 0.0;
+    if (!get_number(arguments, "-reach", reach, error)) return fail(interp, error);
+    if (reach < 0.0) return fail(interp, "withdraw: -reach must not be negative");
+    std::istringstream stream(arguments.values["-near_boxes"]);
+    std::vector<double> numbers;
+    std::string word;
+    while (stream >> word) {
+      char* end = nullptr;
+      double value = std::strtod(word.c_str(), &end);
+      if (end == word.c_str() || *end != '\0') return fail(interp, "withdraw: '" + word + "' in -near_boxes is not a number");
+      numbers.push_back(value);
+    }
+    if (numbers.empty() || numbers.size() % 4) return fail(interp, "withdraw: -near_boxes takes four numbers a box");
+    std::vector<Rect> boxes;
+    const double dbu = session.tech.dbu_per_micron;
+    for (std::size_t i = 0; i < numbers.size(); i += 4) {
+      Coord xlo = std::llround(std::min(numbers[i], numbers[i + 2]) * dbu);
+      Coord ylo = std::llround(std::min(numbers[i + 1], numbers[i + 3]) * dbu);
+      Coord xhi = std::llround(std::max(numbers[i], numbers[i + 2]) * dbu);
+      Coord yhi = std::llround(std::max(numbers[i + 1], numbers[i + 3]) * dbu);
+      boxes.push_back(Rect{xlo, ylo, xhi, yhi});
+    }
+    if (!withdraw_boxes(session, boxes, std::llround(reach * dbu), summary, error)) return fail(interp, error);
+    return done(interp, summary);
+  }
   std::set<std::string> nets;
   std::istringstream stream(arguments.values["-near_nets"]);
   std::string name;
@@ -558,9 +589,24 @@ int withdraw_command(Session& session, Tcl_Interp* interp, int objc, Tcl_Obj* co
     if (session.design.find_net(name) < 0) return fail(interp, "withdraw: " + name + " is not a net of the block");
     nets.insert(name);
   }
-  std::string summary;
   if (!withdraw_near(session, nets, summary, error)) return fail(interp, error);
   return done(interp, summary);
+}
+
+// guarded_nets: the nets whose extracted capacitance no addition may change, known after plan_grid
+int guarded_nets_command(Session& session, Tcl_Interp* interp, int objc, Tcl_Obj* const[]) {
+  if (objc != 1) return fail(interp, "usage: guarded_nets");
+  PlanState& plan = plan_of(session);
+  if (!plan.budgets.loaded()) return fail(interp, "no budgets are loaded; use read_budgets");
+  std::set<std::string> nets = session.reach_nets;
+  nets.insert(plan.protected_nets.begin(), plan.protected_nets.end());
+  for (const auto& [name, budget] : plan.budgets.nets) {
+    if (budget.clock) nets.insert(name);
+  }
+  Tcl_Obj* result = Tcl_NewListObj(0, nullptr);
+  for (const std::string& name : nets) Tcl_ListObjAppendElement(interp, result, Tcl_NewStringObj(name.c_str(), -1));
+  Tcl_SetObjResult(interp, result);
+  return TCL_OK;
 }
 
 // write_report DIR
@@ -624,6 +670,7 @@ void register_grid_commands(Tcl_Interp* interp, Session& session) {
   add_command(interp, session, "calibrate", calibrate_command);
   add_command(interp, session, "plan_grid", plan_grid_command);
   add_command(interp, session, "withdraw", withdraw_command);
+  add_command(interp, session, "guarded_nets", guarded_nets_command);
   add_command(interp, session, "write_report", write_report_command);
   add_command(interp, session, "check_coupling", check_coupling_command);
 

@@ -6,6 +6,7 @@
 #include <cmath>
 #include <cstdint>
 #include <cstdio>
+#include <functional>
 #include <map>
 #include <sstream>
 #include <tuple>
@@ -590,37 +591,27 @@ bool plan_grid(Session& session, const PlanOptions& options, std::string& summar
   return true;
 }
 
-bool withdraw_near(Session& session, const std::set<std::string>& nets, std::string& summary, std::string& error) {
+namespace {
+
+// Take back the additions that NEAR picks, re-solve, and withdraw what the loss pushed over its limit
+bool withdraw_where(Session& session, const std::function<bool(const Addition&)>& near, const std::string& reason,
+                    std::string& summary, std::string& error) {
   PlanState& plan = *session.plan;
-  if (!plan.coupling.loaded()) {
-    error = "no coupling table is loaded; use read_coupling";
-    return false;
-  }
   GridAnalysis analysis;
   if (!analyze(session, session.changes, analysis, error)) return false;
   std::map<ElementKey, double> before = over_limit(analysis);
 
-  // Every addition with one of the nets among its neighbours
   std::vector<int> out;
   for (const Addition& addition : session.changes.additions) {
-    bool near = false;
-    for (const LayerRect& shape : session.changes.shapes(addition)) {
-      if (shape.layer < 0 || !session.tech.layers[shape.layer].is_routing()) continue;
-      for (const auto& [name, ff] : neighbour_capacitance(session, plan.coupling, session.design.find_net(addition.net),
-                                                          shape.layer, shape.rect)) {
-        near = near || nets.count(name) > 0;
-      }
-    }
-    if (near) out.push_back(addition.id);
+    if (near(addition)) out.push_back(addition.id);
   }
   for (int id : out) {
     const Addition* addition = session.changes.find_addition(id);
     plan.rejections.push_back({"pdnaug_" + std::to_string(id), addition->kind, -1,
-                               addition_box(session.changes, *addition), "critical neighbour"});
+                               addition_box(session.changes, *addition), reason});
     take_back(session, id);
   }
 
-  // Re-solve, and withdraw what the loss pushed over its limit
   if (!analyze(session, session.changes, analysis, error)) return false;
   bool ok = true;
   int dependent = relieve(session, before, {}, analysis, error, ok);
@@ -631,6 +622,42 @@ bool withdraw_near(Session& session, const std::set<std::string>& nets, std::str
   summary = "withdrawn " + std::to_string(out.size()) + " dependent " + std::to_string(dependent) + " additions " +
             std::to_string(session.changes.additions.size()) + " elements_over_limit " + std::to_string(over);
   return true;
+}
+
+}  // namespace
+
+bool withdraw_near(Session& session, const std::set<std::string>& nets, std::string& summary, std::string& error) {
+  PlanState& plan = *session.plan;
+  if (!plan.coupling.loaded()) {
+    error = "no coupling table is loaded; use read_coupling";
+    return false;
+  }
+  // Every addition with one of the nets among its neighbours
+  auto near = [&](const Addition& addition) {
+    for (const LayerRect& shape : session.changes.shapes(addition)) {
+      if (shape.layer < 0 || !session.tech.layers[shape.layer].is_routing()) continue;
+      for (const auto& [name, ff] : neighbour_capacitance(session, plan.coupling, session.design.find_net(addition.net),
+                                                          shape.layer, shape.rect)) {
+        if (nets.count(name)) return true;
+      }
+    }
+    return false;
+  };
+  return withdraw_where(session, near, "critical neighbour", summary, error);
+}
+
+bool withdraw_boxes(Session& session, const std::vector<Rect>& boxes, Coord reach, std::string& summary,
+                    std::string& error) {
+  // Every addition with a shape on any layer within reach of a box
+  auto near = [&](const Addition& addition) {
+    for (const LayerRect& shape : session.changes.shapes(addition)) {
+      for (const Rect& box : boxes) {
+        if (distance(shape.rect, box) <= reach) return true;
+      }
+    }
+    return false;
+  };
+  return withdraw_where(session, near, "extracted change", summary, error);
 }
 
 std::vector<std::string> current_density_violations(Session& session, const ChangeSet& changes) {

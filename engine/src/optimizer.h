@@ -28,6 +28,10 @@ bool plan_grid(Session& session, const PlanOptions& options, std::string& summar
 // Remove every addition next to the nets, then whatever that leaves over its limit
 bool withdraw_near(Session& session, const std::set<std::string>& nets, std::string& summary, std::string& error);
 
+// Withdraw every addition with a shape within reach of one of the boxes, on any layer
+bool withdraw_boxes(Session& session, const std::vector<Rect>& boxes, Coord reach, std::string& summary,
+                    std::string& error);
+
 // One message per element over its limit with the given change set, or why the check could not run
 std::vector<std::string> current_density_violations(Session& session, const ChangeSet& changes);
 

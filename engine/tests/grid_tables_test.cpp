@@ -128,7 +128,7 @@ void coupling_budget() {
   expect("second net of the same path refused on path slack", verdict.verdict == "path slack");
 
   expect("clock net on no listed path refused", ledger.check(budgets, none, none, guard, {{"clk", 0.1}}).verdict == "clock net");
-  expect("clock net within its path budget accepted", ledger.check(budgets, none, none, guard, {{"tree", 0.1}}).ok());
+  expect("clock net on a listed path refused too", ledger.check(budgets, none, none, guard, {{"tree", 0.1}}).verdict == "clock net");
   expect("only path of its group refused as decisive",
          ledger.check(budgets, none, none, guard, {{"edge", 0.1}}).verdict == "path slack");
   expect("negative path decisive", budgets.decisive(budgets.paths[1]));

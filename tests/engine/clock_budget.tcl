@@ -20,24 +20,12 @@ run_test {
     lassign [beside "10 um beside ck0" ck0 20.16 10 refused] delay verdict
     expect_true "the refusal names the clock net" {[string match -nocase *clock* $verdict]} "verdict '$verdict'"
 
-    # The worst setup path of the group (w_end/D) has 0.20 ns, so the floor is
-    # 0.21 ns, and r1/D at 0.50 ns leaves ck1 0.29 ns, 14.5 fF or 127 um of strap.
-    # Against its own setup slack less the guard (0.45 ns) ck1 would take 197 um.
-    step "Check the clock net that launches r1/D (0.50 ns, floor 0.21 ns)"
-    beside "10 um beside ck1" ck1 60.0 10 ok
-    beside "120 um beside ck1" ck1 60.0 120 ok
-    beside "135 um beside ck1" ck1 60.0 135 refused
-
-    # ck2 is the capture clock of the hold path r2/D (0.40 ns) and of no other
-    # path. The worst hold path (v_end/D) has 0.10 ns, so r2/D leaves 0.29 ns.
-    step "Check the clock net that captures the hold path r2/D (0.40 ns, floor 0.11 ns)"
-    beside "10 um beside ck2" ck2 100.32 10 ok
-    beside "120 um beside ck2" ck2 100.32 120 ok
-    beside "135 um beside ck2" ck2 100.32 135 refused
-
-    # ck3 launches r3a/D at 0.50 ns and r3b/D at 0.40 ns. The tighter path
-    # leaves 0.19 ns, 9.5 fF or 83 um, where r3a/D alone would allow 127 um.
-    step "Check the clock net that launches two paths (0.50 ns and 0.40 ns)"
-    beside "75 um beside ck3" ck3 140.16 75 ok
-    beside "90 um beside ck3" ck3 140.16 90 refused
+    # A clock net on a listed path gets nothing either, although the path's
+    # slack would pay for it, because its delay moves the mean clock arrival
+    # that port delays count from
+    step "Check the clock nets that listed paths launch or capture"
+    foreach {net x} {ck1 60.0 ck2 100.32 ck3 140.16} {
+        lassign [beside "10 um beside $net" $net $x 10 refused] delay verdict
+        expect_true "the refusal of $net names the clock net" {[string match -nocase *clock* $verdict]} "verdict '$verdict'"
+    }
 }
