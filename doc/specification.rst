@@ -71,11 +71,15 @@ export      openroad                  routed ``.odb``, Liberty (slow, fast), the
 plan        ``pdnaug``                technology and cell LEF, block DEF, budgets,      change list, report
                                       power, coupling table, kit rules
 apply       openroad                  routed ``.odb``, change list                      augmented ``.odb``, DEF, GDS
+guard       openroad and ``tclsh``    augmented ``.odb``, guarded nets, the start's     changed wires of guarded nets; the
+                                      SPEF at the slow corner                           engine withdraws what lies near them
 verify      openroad, fresh sessions  augmented ``.odb``                                judged drop per mode, timing at both
                                                                                         corners in every mode, nets to protect
 =========== ========================= ================================================= =======================================
 
 Export writes the DEF and a copy of the database before any extraction, because extraction drops the router's patches and a DEF written afterwards would hide them from the rule checks. Each corner is then extracted in a session of its own that writes nothing but SPEF. Every timing session reads the SPEF before the SDC and sets ``::clock_tree_built``, as signoff does, because an SDC written for signoff can take its port delays from a register at the mean clock arrival of the built tree. Without it the port paths lose their clock latency, and hold at the ports reads up to 0.5 ns worse than signoff's.
+
+Bar 3 compares slack to the femtosecond, and a port delay counts from the register nearest the mean clock arrival, so a clock net or a net of a decisive path must keep its parasitics exactly. Plan writes these guarded nets (``guarded_nets.txt``): every clock net, and every net that the extractor's reach keeps clear (see Coupling budget). After apply, the guard extracts the augmented block at the slow corner with node coordinates (``write_spef -coordinates``) and compares each guarded net with the start's extraction node by node (``tcl/guard.tcl``). Both corners come from one extraction scaled by 1.12 and 0.88, so the slow corner stands for both. Every node whose capacitance changed, to ground or to another net, is listed with the box of the wires that end at it, and the engine withdraws every addition with a shape within 5 um of such a box, on any layer (``-withdraw_boxes``). A change left after a pass lies beyond that reach, so each pass doubles it, four passes at most. Timing then decides. A guarded net that has parasitics in the start but none in the augmented block, or a SPEF line the guard cannot read, stops the flow.
 
 Verify compares exactly what bar 3 compares. Timing fails when setup WNS or TNS, hold WNS or TNS, the worst setup or hold slack (signed, as signoff reports it), or the count of slew or capacitance violations is worse in any mode at either corner than in the unedited rerun, or when an endpoint falls below the guard, or, already below it at the start, loses 1 ps or more, or ends below the start's worst slack of its check. The summary figures are compared exactly, as the bar compares them. The endpoint floor has a resolution of 1 ps because the extractor couples every added shape to wires beyond the engine's neighbour model (up to ten tracks aside and five layers apart), which moves the slack of untouched paths by hundredths of a picosecond, and no plan could then pass verify. Verify also fails when a port delay takes its reference pin (``-reference_pin``) from another register than in the unedited rerun, in any mode and at either corner, because an SDC that picks the register nearest the mean clock arrival moves every port path with it. The clock nets of both registers are then protected, a mode whose SDC gives no reference pin passes with a line saying so, and a timing session that cannot read a port delay back from ``write_sdc``, or finds a reference pin of the SDC missing there, stops with an error. The drop fails when the judged cut is under 27% in any mode. On a failure the nets of every worsened path get a zero budget (``protect_nets``) and plan runs again, three rounds at most. If the last round still fails timing, every added shape next to a worsened path is withdrawn. After any withdrawal the engine solves the grid again and reruns ``check_changes`` (current density in every mode and corner, rules and connectivity), relieving or withdrawing dependent additions until it is clean, and then verify runs once more and the report is written afresh. A change list that failed verify is never written as final. A missed drop target is written in the report with its figure.
 
@@ -243,6 +247,10 @@ Command                                                             Effect
                                                                     clean
 ``withdraw -near_nets LIST``                                        remove every addition next to these nets, then relieve or
                                                                     withdraw what that leaves over its limit
+``withdraw -near_boxes {XLO YLO XHI YHI ...} -reach UM``            remove every addition with a shape on any layer within
+                                                                    ``-reach`` of one of the boxes (um), then relieve as above
+``guarded_nets``                                                    after ``plan_grid``, the nets whose extracted capacitance
+                                                                    no addition may change
 ``write_changes FILE``, ``write_report DIR``                        outputs
 ``read_changes FILE ?-release?``                                    reload an earlier change list
 ``release_shapes -def FILE``                                        drop the additions that conflict with the wires of a rerouted
@@ -330,7 +338,7 @@ The added capacitance of a candidate on each neighbour net comes from the coupli
 ============================================ ======================================================================
 Case                                         Rule
 ============================================ ======================================================================
-dont-touch net, or clock net on no listed path no added capacitance
+dont-touch net or clock net                  no added capacitance
 net whose ``setup_slack_ns`` or              no added capacitance, negative slack included, because WNS and TNS
 ``hold_slack_ns`` is below the guard         may not grow
 endpoint with a listed path                  the sum of ``2 * drive_kohm * added_ff`` over the nets of each of its
@@ -340,7 +348,7 @@ every net                                    added capacitance within ``cap_marg
                                              ``slew_margin_ns / (2.2 * drive_kohm)``
 ============================================ ======================================================================
 
-The guard is 50 ps unless ``-guard_ns`` says otherwise. The factor 2 allows for the slew passed on to the next stage. A path's floor is the guard, or the worst slack of its mode, corner and check plus 10 ps (``-decisive_ns``) when that is higher, so that no path can overtake the worst one and change a summary figure. A clock net pays through every listed path that it launches or, for hold, captures. Its delay moves each register under it, and those registers' paths are all in the table.
+The guard is 50 ps unless ``-guard_ns`` says otherwise. The factor 2 allows for the slew passed on to the next stage. A path's floor is the guard, or the worst slack of its mode, corner and check plus 10 ps (``-decisive_ns``) when that is higher, so that no path can overtake the worst one and change a summary figure. A clock net gets nothing, even where its paths' slack would pay for it. Its delay moves each register under it and the mean clock arrival of its clock, and a port delay that counts from the register nearest that mean then counts from another register. On the full-size link controller a list that charged clock nets to their paths added 10.7 fF to 200 of 953 clock nets, moved the mean arrival at the fast corner by 0.097 ps, and changed the reference register of every clock in every mode.
 
 A path is decisive when its slack is negative or within 10 ps of the worst of its group. Such paths set WNS, TNS and the worst slack that bar 3 compares exactly. The extractor couples an added shape to wires up to ten tracks aside and five routing layers apart, beyond the neighbours that the coupling table covers, and moves their delay by hundredths of a picosecond. So nothing is added within ten tracks (pitches of the wire's own layer) of any wire or patch of a net on a decisive path, on its own layer and the five routing layers above and below (``-reach_tracks``, ``-reach_layers``). Nets within 1 fF of their capacitance limit or 5 ps of their slew limit, or over either, decide the violation counts and are kept clear too, since an SRAM output already over its limit gained 0.04 to 0.74 fF on the full-size block. A path that starts or ends at a port also lists the clock nets of the register that the port's delay refers to (``-reference_pin``), because the path is timed from that register's clock arrival. The nets on the other inputs of each standard cell that drives such a net are kept clear in the same way, because the timer keeps the worst slew over all of a cell's inputs at its output. On the full-size link controller the tree's clock mux passed a change of the transmit clock's slew on to the receive clock, and the worst hold slack moved by 0.011 ps although no net of its path had changed. The same keep-out is drawn around protected nets. Verify is the backstop.
 
