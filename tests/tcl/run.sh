@@ -239,6 +239,9 @@ check patch_extraction 0 openroad -no_splash -no_init -exit "$work/patch_extract
 check patch_extracted_caught 1 env PATCH_ODB="$work/patch_block.odb" PATCH_DEF="$work/patch_extracted.def" \
     openroad -no_splash -no_init -exit "$work/patch_compare.tcl"
 
+# Compare guarded nets' extraction and withdraw near their changed wires
+. "$root/tests/tcl/guard_checks.sh"
+
 # Force a strap beside a critical net and withdraw it after verify
 check withdraw_case 0 tests/tcl/withdraw_case.sh "$work/withdraw_case"
 
