@@ -37,7 +37,8 @@ foreach line [split [read $stream] \n] {
 close $stream
 if {![dict size $guarded]} { fail "$option(-nets) lists no net" }
 
-# Read the D_NET sections of the guarded nets: {net {total T caps {node ff} coordinates {node {x y}} resistors {{a b} ...}}}
+# Read the D_NET sections of the guarded nets: {net {total T caps {node {{other ff} ...}} coordinates {node {x y}}
+# resistors {{a b} ...}}}, where other is the far node of a coupling or empty for ground
 proc read_spef {path} {
     global guarded
     set stream [open $path r]
@@ -82,16 +83,17 @@ proc read_spef {path} {
             *CAP {
                 if {[llength $line] == 3} {
                     set node [lindex $line 1]
+                    set other ""
                 } elseif {[llength $line] == 4} {
                     # A coupling capacitance counts at whichever end is this net's
-                    set node [lindex $line 1]
-                    if {![dict exists $own $node] && [string first $self $node] != 0} { set node [lindex $line 2] }
+                    lassign [lrange $line 1 2] node other
+                    if {![dict exists $own $node] && [string first $self $node] != 0} { lassign [lrange $line 1 2] other node }
                 } else {
                     fail "$path: cannot read the capacitance line '$line'"
                 }
                 set value [lindex $line end]
                 if {![string is double -strict $value]} { fail "$path: '$value' is no capacitance in '$line'" }
-                dict set nets $net caps $node [expr {[dict exists $nets $net caps $node] ? [dict get $nets $net caps $node] + $value : $value}]
+                dict with nets $net { dict lappend caps $node [list $other $value] }
             }
             *RES {
                 if {[llength $line] != 4} { fail "$path: cannot read the resistor line '$line'" }
@@ -141,21 +143,24 @@ set added 0.0
 dict for {net old} $before {
     if {![dict exists $after $net]} { fail "guarded net $net has parasitics in the start but none in the augmented block" }
     set new [dict get $after $net]
-    if {[dict get $old total] == [dict get $new total] && [dict get $old caps] eq [dict get $new caps]} continue
-    incr changed_nets
     set nodes [lsort -unique [concat [dict keys [dict get $old caps]] [dict keys [dict get $new caps]]]]
     set found 0
     foreach node $nodes {
-        set was [expr {[dict exists $old caps $node] ? [dict get $old caps $node] : 0.0}]
-        set now [expr {[dict exists $new caps $node] ? [dict get $new caps $node] : 0.0}]
-        if {$was == $now} continue
+        # Compare the capacitances of a node as a set, so that the order of the lines does not count
+        set was [lsort [expr {[dict exists $old caps $node] ? [dict get $old caps $node] : {}}]]
+        set now [lsort [expr {[dict exists $new caps $node] ? [dict get $new caps $node] : {}}]]
+        if {$was eq $now} continue
+        if {!$found} { incr changed_nets }
+        set was [tcl::mathop::+ 0.0 {*}[lmap item $was { lindex $item 1 }]]
+        set now [tcl::mathop::+ 0.0 {*}[lmap item $now { lindex $item 1 }]]
         set box [node_box $new $node]
         if {![llength $box]} { fail "net $net changed at node $node, and the SPEF gives none of its nodes a coordinate" }
         lappend rows [join [list $net $node [format %.6f [expr {($now - $was) * $unit}]] {*}$box] \t]
         incr found
     }
     # A total that moved with no node that did stands for the whole net
-    if {!$found} {
+    if {!$found && [dict get $old total] != [dict get $new total]} {
+        incr changed_nets
         set box [node_box $new ""]
         if {![llength $box]} { fail "net $net changed, and the SPEF gives none of its nodes a coordinate" }
         lappend rows [join [list $net * [format %.6f [expr {([dict get $new total] - [dict get $old total]) * $unit}]] {*}$box] \t]

@@ -558,16 +558,19 @@ int withdraw_command(Session& session, Tcl_Interp* interp, int objc, Tcl_Obj* co
   if (by_boxes) {
     double reach = 0.0;
     if (!get_number(arguments, "-reach", reach, error)) return fail(interp, error);
-    if (reach < 0.0) return fail(interp, "withdraw: -reach must not be negative");
+    if (!(reach >= 0.0)) return fail(interp, "withdraw: -reach must not be negative");
     std::istringstream stream(arguments.values["-near_boxes"]);
     std::vector<double> numbers;
     std::string word;
+    // Keep every coordinate and the reach within a metre, so that they round to database units
+    const double largest = 1e6;
     while (stream >> word) {
-      char* end = nullptr;
-      double value = std::strtod(word.c_str(), &end);
-      if (end == word.c_str() || *end != '\0') return fail(interp, "withdraw: '" + word + "' in -near_boxes is not a number");
+      double value = 0.0;
+      if (!parse_number(word, value) || std::fabs(value) > largest)
+        return fail(interp, "withdraw: '" + word + "' in -near_boxes is not a coordinate in um");
       numbers.push_back(value);
     }
+    if (reach > largest) return fail(interp, "withdraw: -reach is beyond the range of the block");
     if (numbers.empty() || numbers.size() % 4) return fail(interp, "withdraw: -near_boxes takes four numbers a box");
     std::vector<Rect> boxes;
     const double dbu = session.tech.dbu_per_micron;

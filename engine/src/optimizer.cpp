@@ -612,9 +612,26 @@ bool withdraw_where(Session& session, const std::function<bool(const Addition&)>
     take_back(session, id);
   }
 
+  // Take back what the loss left illegal, such as a stack pad that met its minimum area only
+  // with the strap that joined it
+  int dependent = 0;
+  for (int step = 0; step < 16; ++step) {
+    std::set<int> broken;
+    for (const RuleViolation& violation : check_change_rules(session, session.changes)) broken.insert(violation.addition);
+    if (broken.empty()) break;
+    for (int id : broken) {
+      const Addition* addition = session.changes.find_addition(id);
+      if (!addition) continue;
+      plan.rejections.push_back({"pdnaug_" + std::to_string(id), addition->kind, -1,
+                                 addition_box(session.changes, *addition), "rule after withdrawal"});
+      take_back(session, id);
+      ++dependent;
+    }
+  }
+
   if (!analyze(session, session.changes, analysis, error)) return false;
   bool ok = true;
-  int dependent = relieve(session, before, {}, analysis, error, ok);
+  dependent += relieve(session, before, {}, analysis, error, ok);
   if (!ok) return false;
   plan.analysis = std::move(analysis);
   int over = 0;
