@@ -17,6 +17,7 @@ int app_init(Tcl_Interp* interp) {
   pdnaug::register_db_commands(interp, *the_session);
 #ifdef PDNAUG_HAVE_GRID_COMMANDS
   pdnaug::register_grid_commands(interp, *the_session);
+  pdnaug::register_reach_commands(interp, *the_session);
 #endif
 
   Tcl_SetVar(interp, "tcl_rcFileName", "~/.pdnaugrc", TCL_GLOBAL_ONLY);

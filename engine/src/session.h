@@ -69,5 +69,6 @@ struct Session {
 
 void register_db_commands(Tcl_Interp* interp, Session& session);
 void register_grid_commands(Tcl_Interp* interp, Session& session);
+void register_reach_commands(Tcl_Interp* interp, Session& session);
 
 }  // namespace pdnaug
