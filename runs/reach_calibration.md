@@ -1,0 +1,61 @@
+# Extractor reach calibration
+
+The full-size link controller's start was extracted with probe shapes of every kind the tool adds, placed beside long signal wires, and compared net by net with the start extracted alone. The change of each net's capacitance is set against what the engine's coupling model charges that net today. The run decides how far verify's extractor reaches from added supply metal, and it found that today's engine charges nothing for many of the changes that the extractor makes.
+
+## What was run
+
+The probes went onto the routed start that the augmentation flow exports (`build/augment/export/block.odb` and `block.def`), with the engine of commit f90625b and the coupling and reach tables of commit 440a223. Each batch of probes was written as a change list, replayed with `tcl/apply.tcl` and extracted with `tcl/extract.tcl` exactly as verify extracts the slow corner (capacitance times 1.12).
+
+    pdnaug tools/reach_calibration.tcl -odb block.odb -def block.def -lef sg13g2_tech.lef -lef sg13g2_stdcell.lef \
+        -lef RM_IHPSG13_1P_512x32_c2_bm_bist.lef -lef RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
+        -coupling kit/sg13g2_coupling.tsv -reach kit/sg13g2_reach.tsv -out build/reach_final -threads 2 -window 10 -batches 24
+
+The probes are VSS straps 20 um long in their layer's direction (Metal3 0.44 um, Metal4 0.44 um, Metal5 0.40 um, TopMetal1 2.2 um wide), a stack of `pdnaug_Via1_1x2` to `pdnaug_TopVia1_1x2` at one point, and the `pdnaug_TopVia2_2x2` pad pair of a crossing upgrade. Each was placed over a signal wire of 30 um or more and at 0.3 to 12 um from it on either side, where the engine's rule checks found it legal. Within a batch no net lies within 10 um of two probes, so every net that changed belongs to one probe. The table `reach_calibration.tsv` has one row per probe and net, and `reach_calibration_summary.tsv` sums it up per probe kind and layer of the net. A net counts as changed above 0.0005 fF.
+
+Of 677 planned probes, 513 found a legal place. The other 164 are 136 beside Metal1, which carries no signal wire on this block, and 28 on crowded layers (19 via stacks and straps beside Metal4 and Metal5, listed as `no legal place`).
+
+| Probe kind | Rows | Changed | Changed with nothing predicted | Changed outside today's keep-out | Changed outside the reach table | Farthest change | Predicted, unchanged |
+|---|---|---|---|---|---|---|---|
+| Metal3 strap | 1,336 | 1,186 | 234 | 0 | 0 | 3.96 um | 69 |
+| Metal4 strap | 3,095 | 2,842 | 258 | 1 | 0 | 5.00 um | 171 |
+| Metal5 strap | 1,276 | 892 | 135 | 0 | 0 | 4.19 um | 270 |
+| TopMetal1 strap | 3,252 | 2,994 | 513 | 4 | 0 | 5.28 um | 169 |
+| Via stack | 296 | 0 | 0 | 0 | 0 | | 227 |
+| TopVia2 pad pair | 918 | 0 | 0 | 0 | 0 | | 795 |
+
+    reach_calibration: of 10173 rows 7914 changed: 1140 with no predicted capacitance, 5 outside today's keep-out, 0 outside the reach table; 1701 predicted but unchanged
+
+## Findings
+
+No via changed any capacitance. The 1,214 rows of via stacks and pad pairs show no change, although the engine charges 1,022 of them, because the extractor skips every via shape, pads included. Straps changed nets on their own layer up to ten tracks away and, on other layers, nets whose lower or left neighbour they cover. The farthest change was 5.28 um, from a TopMetal1 strap to a Metal2 net. Five changes lay outside today's keep-out of ten tracks of the net's own layer (4.2 or 4.8 um), all from TopMetal1 or Metal4 straps at 4.6 to 5.28 um from Metal2 and Metal3 nets. Every change lay within the reach table.
+
+Today's engine charged nothing on 1,140 changed rows. Their changes add up to 19.8 fF in magnitude, 512 of them exceed 0.01 fF, and the largest is -0.258 fF, a Metal4 net 1.99 um from a Metal5 strap. Where both are nonzero (6,766 rows), the extracted change is 0.41 times the predicted one at the 10th percentile, 1.70 times at the median and 4.08 times at the 90th percentile, so the engine charges about half of what the extractor adds. Of the 1,701 rows that the engine charges and the extractor leaves unchanged, 679 are straps beside wires that a nearer shape hides or whose read line they miss. 74 changes are negative, and 3,382 rows changed coupling capacitance as well as the total.
+
+A full-block extraction took 14.4 to 23.1 s (25 extractions, median 18.6 s) and a batch with its replay about 40 s. The whole run took 17 minutes on two threads, beside the run below.
+
+## The core clock's measurement
+
+The run record of the full-size augmentation (Run 4) gives changes of `core_clk` for one 100 um VSS strap beside its 1.1 mm Metal3 wire, but not whether the distances were measured edge to edge or centre to centre, nor the strap's width. They were measured again with 0.40 um straps from x = 1590 to 1690 um, each extracted alone (`-single reach_calibration_core_clk.txt`, table `reach_calibration_core_clk.tsv`).
+
+| Strap | Gap below the wire, edge to edge | core_clk | Run 4 |
+|---|---|---|---|
+| Metal5 | 2.7 um (3.0 um centre to centre) | no change | |
+| Metal5 | 3.0 um | no change | no change at 3.0 um |
+| Metal5 | 4.1 um (4.4 um centre to centre) | +0.0202 fF | +0.010 fF at 4.4 um |
+| Metal5 | 4.4 um | +0.0202 fF | |
+| Metal5 | 6.0, 9.0, 14.0 um | no change | no change |
+| Metal4 | 4.1 um (4.4 um centre to centre) | +0.1490 fF | +0.071 fF at 4.4 um |
+| Metal4 | 4.4 um | no change | |
+| Metal4 | 9.0 um | no change | no change |
+| Metal5, Metal4 | 4.4 um above the wire | no change | |
+
+Within this stretch the only Metal3 wire below `core_clk` within ten tracks is net15767 (1676.06 to 1681.54 um, lower edge at y = 223.34 um, 4.0 um below `core_clk`). The extractor pairs the two wires there and reads the layers above and below the pair along net15767's lower edge. A strap changes `core_clk` only where it covers that line. Metal5 pixels are one Metal5 pitch (0.42 um) high, so a Metal5 strap ending 0.2 um below the line still marks it, from 4.1 or 4.4 um. Metal4 pixels are one Metal4 width (0.20 um) high, so a Metal4 strap marks the line from 4.1 um but not from 4.4 um. At 3.0 um a strap lies in the gap between the two wires, which nothing reads, and at 6 um and beyond it lies below the pair. A strap above the wire changes nothing, since the pair is read at its lower wire. Run 4's ratio of Metal4 to Metal5 (7.1) matches this one (7.4), and a Metal4 strap 4.4 um away changes `core_clk` here only when the 4.4 um is measured centre to centre. So Run 4's distances were most likely centre to centre. Its changes are about half of these, as a strap that covered half of net15767's run would give, but its place along the wire and its width are not recorded, so this is not settled.
+
+## Not checked
+
+- Metal1 carries no signal wire on the link controller, so no probe tested it.
+- TopMetal2 was probed only through the pad pair, since the tool adds no TopMetal2 wire.
+- Only the slow corner was extracted. The fast corner's SPEF differs by its scale alone (0.88 against 1.12).
+- A change beyond 10 um of every probe would count as "near no probe". There was none, but the window bounds what the run can see.
+- The probes are straps and vias of the tool's widths and kinds, not its own candidates, and they were legal only by the engine's own rule checks. The DRC deck was not run on them.
+- The predictions are today's engine's. The reach table's `context` values and the model proposed in the specification's Extractor reach are not yet built into the engine, so their error is not yet measured.
