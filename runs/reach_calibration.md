@@ -4,7 +4,7 @@ The full-size link controller's start was extracted with probe shapes of every k
 
 ## What was run
 
-The probes went onto the routed start that the augmentation flow exports (`build/augment/export/block.odb` and `block.def`), with the engine of commit f90625b and the coupling and reach tables of commit 440a223. Each batch of probes was written as a change list, replayed with `tcl/apply.tcl` and extracted with `tcl/extract.tcl` exactly as verify extracts the slow corner (capacitance times 1.12).
+The probes went onto the routed start that the augmentation flow exports (`build/augment/export/block.odb` and `block.def`), with the engine of commit f90625b, the coupling and reach tables of commit 440a223 and the generator of commit 2fd58a0. Each batch of probes was written as a change list, replayed with `tcl/apply.tcl` and extracted with `tcl/extract.tcl` exactly as verify extracts the slow corner (capacitance times 1.12).
 
     pdnaug tools/reach_calibration.tcl -odb block.odb -def block.def -lef sg13g2_tech.lef -lef sg13g2_stdcell.lef \
         -lef RM_IHPSG13_1P_512x32_c2_bm_bist.lef -lef RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
