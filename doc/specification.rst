@@ -79,7 +79,7 @@ verify      openroad, fresh sessions  augmented ``.odb``                        
 
 Export writes the DEF and a copy of the database before any extraction, because extraction drops the router's patches and a DEF written afterwards would hide them from the rule checks. Each corner is then extracted in a session of its own that writes nothing but SPEF. Every timing session reads the SPEF before the SDC and sets ``::clock_tree_built``, as signoff does, because an SDC written for signoff can take its port delays from a register at the mean clock arrival of the built tree. Without it the port paths lose their clock latency, and hold at the ports reads up to 0.5 ns worse than signoff's.
 
-Bar 3 compares slack to the femtosecond, and a port delay counts from the register nearest the mean clock arrival, so a clock net or a net of a decisive path must keep its parasitics exactly. Plan writes these guarded nets (``guarded_nets.txt``): every clock net, and every net that the extractor's reach keeps clear (see Coupling budget). After apply, the guard extracts the augmented block at the slow corner with node coordinates (``write_spef -coordinates``) and compares each guarded net with the start's extraction node by node (``tcl/guard.tcl``). Both corners come from one extraction scaled by 1.12 and 0.88, so the slow corner stands for both. Every node whose capacitance changed, to ground or to another net, is listed with the box of the wires that end at it, and the engine withdraws every addition with a shape within 5 um of such a box, on any layer (``-withdraw_boxes``). A change left after a pass lies beyond that reach, so each pass doubles it, four passes at most. Timing then decides. A guarded net that has parasitics in the start but none in the augmented block, or a SPEF line the guard cannot read, stops the flow.
+Bar 3 compares slack to the femtosecond, and a port delay counts from the register nearest the mean clock arrival, so a clock net or a net of a decisive path must keep its parasitics exactly. Plan writes these guarded nets (``guarded_nets.txt``): every clock net, and every net that the extractor's reach keeps clear (see Coupling budget). After apply, the guard extracts the augmented block at the slow corner with node coordinates (``write_spef -coordinates``) and compares each guarded net with the start's extraction node by node (``tcl/guard.tcl``). Both corners come from one extraction scaled by 1.12 and 0.88, so the slow corner stands for both. Every node whose capacitance changed, to ground or to another net, is listed with the box of the wires that end at it, and the engine withdraws every addition with a wire within 5 um of such a box, on any layer (``-withdraw_boxes``). An addition of vias alone is left, since the extractor reads no via metal. A change left after a pass lies beyond that reach, so each pass doubles it, four passes at most. Timing then decides. A guarded net that has parasitics in the start but none in the augmented block, or a SPEF line the guard cannot read, stops the flow.
 
 Verify compares exactly what bar 3 compares. Timing fails when setup WNS or TNS, hold WNS or TNS, the worst setup or hold slack (signed, as signoff reports it), or the count of slew or capacitance violations is worse in any mode at either corner than in the unedited rerun, or when an endpoint falls below the guard, or, already below it at the start, loses 1 ps or more, or ends below the start's worst slack of its check. The summary figures are compared exactly, as the bar compares them. The endpoint floor has a resolution of 1 ps because the extractor couples every added shape to wires beyond the engine's neighbour model (up to ten tracks aside and five layers apart), which moves the slack of untouched paths by hundredths of a picosecond, and no plan could then pass verify. Verify also fails when a port delay takes its reference pin (``-reference_pin``) from another register than in the unedited rerun, in any mode and at either corner, because an SDC that picks the register nearest the mean clock arrival moves every port path with it. The clock nets of both registers are then protected, a mode whose SDC gives no reference pin passes with a line saying so, and a timing session that cannot read a port delay back from ``write_sdc``, or finds a reference pin of the SDC missing there, stops with an error. The drop fails when the judged cut is under 27% in any mode. On a failure the nets of every worsened path get a zero budget (``protect_nets``) and plan runs again, three rounds at most. If the last round still fails timing, every added shape next to a worsened path is withdrawn. After any withdrawal the engine solves the grid again and reruns ``check_changes`` (current density in every mode and corner, rules and connectivity), relieving or withdrawing dependent additions until it is clean, and then verify runs once more and the report is written afresh. A change list that failed verify is never written as final. A missed drop target is written in the report with its figure.
 
@@ -246,6 +246,7 @@ Command                                                             Effect
                                                                     ``fast`` unless ``-voltage`` gives it
 ``read_budgets -nets FILE -paths FILE``                             timing budgets
 ``read_coupling FILE``                                              coupling table
+``read_reach FILE``                                                 the extractor's reach per pair of added and wire layer
 ``set_layer_rule -layer L -min_area UM2 -max_density PCT ...``      kit rules missing from the LEF
 ``set_sources -net N -layer L``                                     where a net is fed (default: its block pins on their highest
                                                                     layer)
@@ -256,13 +257,14 @@ Command                                                             Effect
 ``calibrate -net N -voltage_file F -mode M ?-tolerance PCT?``       compare the engine's voltages with the judge's, cells and
                                                                     macros apart, worst 1% of each
 ``plan_grid ?-target_pct 67? ?-layers LIST? ?-guard_ns 0.05?``      choose additions; also ``?-decisive_ns 0.01?``,
+                                                                    ``?-reach_margin 0?``, and without a reach table
                                                                     ``?-reach_tracks 10?`` and ``?-reach_layers 5?``
 ``check_changes ?FILE?``                                            rerun every rule and current-density check on the change set;
                                                                     returns a list of ``{addition check detail}``, empty when
                                                                     clean
 ``withdraw -near_nets LIST``                                        remove every addition next to these nets, then relieve or
                                                                     withdraw what that leaves over its limit
-``withdraw -near_boxes {XLO YLO XHI YHI ...} -reach UM``            remove every addition with a shape on any layer within
+``withdraw -near_boxes {XLO YLO XHI YHI ...} -reach UM``            remove every addition with a wire on any layer within
                                                                     ``-reach`` of one of the boxes (um), then relieve as above
 ``guarded_nets``                                                    after ``plan_grid``, the nets whose extracted capacitance
                                                                     no addition may change
@@ -380,10 +382,11 @@ any via       none     none     none     none     none
 
 The reach calibration on the full-size start (``runs/reach_calibration.md``) placed 513 probes and found no change from any via, changes up to 5.28 um away (a TopMetal1 strap and a Metal2 net), five of them outside the keep-out of ten tracks of the net's own layer, and none outside the reach table. The engine of that run charged nothing on 1,140 of 7,914 changed nets and about half of the extracted change on the rest.
 
-The engine keeps to the reach as follows.
+The engine keeps to the reach as follows. The reach table is read with ``read_reach`` (plan.tcl's ``-reach``).
 
-- Keep-out. Around every wire and patch of a net listed in Coupling budget (decisive and protected paths, their reference clock nets, the side inputs of their drivers, and nets near their capacitance or slew limit), no wire is added on the wire's own layer within 10 pitches on either side, up to and including the nearest shape on that side. On every other layer A with a ``reach`` row for the wire's layer, no wire is added in the band that runs, stretch by stretch, from the lower or left edge of the wire's lower or left partner (the nearest shape within 10 tracks on that side, or the wire itself when there is none) to the wire's own lower or left edge, widened by the pixel P of A across the wire and by one pixel of A along it. Vias are not held to the keep-out, since the extractor does not see them. This replaces ``-reach_tracks`` and ``-reach_layers``. ``-reach_margin UM`` (0 by default) widens every band.
-- Added capacitance. Each wire shape of a candidate is charged to every net that it reaches, and via shapes are charged nothing. On its own layer, a signal wire W within 10 pitches whose nearest shape on that side becomes the candidate over a run L gains ``L * (lateral(s) - lateral(s0))``, where s is the new gap and s0 the gap to W's former nearest shape on that side (``lateral(s0)`` is 0 when there was none within 10 pitches). That former nearest shape, when it is a signal wire, is charged in the same way for its new gap to the candidate. Beyond the last ``lateral`` row the charge is zero, which the calibration shows to leave out up to 0.003 fF per um. On another layer, every wire whose read line the candidate, widened as for the keep-out, covers over a length L gains ``L * context(A, V)``, and so does the other wire of its pair. A change can lower a fringe as well as raise it, so the budget charges its magnitude. The ``overlap`` rows are no longer used.
+- Keep-out. Around every wire and patch of a net listed in Coupling budget (decisive and protected paths, their reference clock nets, the side inputs of their drivers, nets near their capacitance or slew limit) and of every clock net, no wire is added on a layer A within the reach R of A to the wire's layer, A layer with no ``reach`` row for the wire's layer lies beyond the extractor's reach and is free. The band is R wide on every side of the whole wire, which holds the extractor's narrower band of rules 2 and 3 (from the nearest shape on a side to the wire's own edge) and costs the candidates that lie between the two. ``-reach_margin UM`` (0 by default) widens every band. Without a reach table the engine falls back to ``-reach_tracks`` pitches of the wire's layer on the ``-reach_layers`` layers around it.
+- Vias. No via is held to this keep-out or charged any capacitance, since the extractor reads no via metal. A landing pad that is stretched to its minimum area is written as a wire and counts as one.
+- Added capacitance. Each wire of a candidate is charged from the coupling table as before (same-layer neighbours within three pitches and wires that it crosses), which the reach calibration shows to give about half of the extracted change where both are nonzero. A clock net gets none in any case, and the guard after apply compares every guarded net with an extraction, so a change beyond this charge is found and withdrawn rather than judged.
 
 The reach and the keep-out rest on the extractor settings named in the reach table. If ``tcl/extract.tcl`` or the platform's rules change, regenerate both tables with ``tools/coupling_table.tcl`` and rerun the reach calibration.
 

@@ -337,10 +337,10 @@ step export $export $export_inputs [list $mode_sdc $cores] {
 foreach name [array names env PDNAUG_*] { unset env($name) }
 
 # Plan, apply and verify timing, three rounds unless -rounds says fewer
-set plan_inputs [list $pdnaug tcl/plan.tcl kit/sg13g2_coupling.tsv kit/sg13g2_rules.tcl \
+set plan_inputs [list $pdnaug tcl/plan.tcl kit/sg13g2_coupling.tsv kit/sg13g2_reach.tsv kit/sg13g2_rules.tcl \
                      $export/block.def $export/nets.tsv $export/paths.tsv {*}$lefs]
 set plan_arguments [list -def $export/block.def -nets $export/nets.tsv -paths $export/paths.tsv \
-                        -coupling kit/sg13g2_coupling.tsv -rules kit/sg13g2_rules.tcl]
+                        -coupling kit/sg13g2_coupling.tsv -reach kit/sg13g2_reach.tsv -rules kit/sg13g2_rules.tcl]
 foreach lef $lefs { lappend plan_arguments -lef $lef }
 dict for {mode by_corner} $start_runs {
     foreach corner {slow fast} {

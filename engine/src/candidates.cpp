@@ -167,7 +167,7 @@ struct Builder {
 
   void couple(Candidate& candidate, int net) {
     const CouplingTable& table = session.plan->coupling;
-    for (const LayerRect& shape : session.changes.shapes(candidate.addition)) {
+    for (const LayerRect& shape : session.changes.wire_shapes(candidate.addition)) {
       if (shape.layer < 0 || !tech.layers[shape.layer].is_routing()) continue;
       for (const auto& [name, ff] : neighbour_capacitance(session, table, net, shape.layer, shape.rect))
         candidate.neighbours[name] += ff;
@@ -183,7 +183,7 @@ struct Builder {
     trial.vias = vias;
     trial.wires = wires;
     NetCapacitance added;
-    for (const LayerRect& shape : session.changes.shapes(trial)) {
+    for (const LayerRect& shape : session.changes.wire_shapes(trial)) {
       if (shape.layer < 0 || !tech.layers[shape.layer].is_routing()) continue;
       for (const auto& [name, ff] : neighbour_capacitance(session, plan.coupling, net_index, shape.layer, shape.rect))
         added[name] += ff;
@@ -1003,7 +1003,7 @@ void relief_candidates(Session& session, const GridAnalysis& analysis, const std
         return;
       }
       candidate.ties.push_back({resistor.a, resistor.b, siemens});
-      for (const LayerRect& shape : session.changes.shapes(candidate.addition)) {
+      for (const LayerRect& shape : session.changes.wire_shapes(candidate.addition)) {
         if (shape.layer < 0 || !tech.layers[shape.layer].is_routing()) continue;
         for (const auto& [name, ff] :
              neighbour_capacitance(session, session.plan->coupling, solution.grid.net, shape.layer, shape.rect))

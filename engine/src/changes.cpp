@@ -56,6 +56,12 @@ std::vector<LayerRect> ChangeSet::shapes(const Addition& addition) const {
   return result;
 }
 
+std::vector<LayerRect> ChangeSet::wire_shapes(const Addition& addition) const {
+  std::vector<LayerRect> result;
+  for (const auto& wire : addition.wires) result.push_back({wire.layer, wire.box()});
+  return result;
+}
+
 std::string base_name(const std::string& path) {
   auto slash = path.find_last_of('/');
   return slash == std::string::npos ? path : path.substr(slash + 1);

@@ -67,6 +67,8 @@ struct ChangeSet {
 
   // Every placed shape of an addition, vias expanded
   std::vector<LayerRect> shapes(const Addition& addition) const;
+  // Wires only, which is all of an addition that the extractor reads
+  std::vector<LayerRect> wire_shapes(const Addition& addition) const;
 };
 
 struct ChangeListHeader {

@@ -500,13 +500,14 @@ int calibrate_command(Session& session, Tcl_Interp* interp, int objc, Tcl_Obj* c
 int plan_grid_command(Session& session, Tcl_Interp* interp, int objc, Tcl_Obj* const objv[]) {
   Arguments arguments;
   if (!parse_arguments(interp, objc, objv,
-                       {"-target_pct", "-layers", "-guard_ns", "-rounds", "-reach_tracks", "-reach_layers", "-decisive_ns"},
+                       {"-target_pct", "-layers", "-guard_ns", "-rounds", "-reach_tracks", "-reach_layers", "-decisive_ns",
+                        "-reach_margin"},
                        {}, arguments))
     return TCL_ERROR;
   if (!arguments.words.empty())
     return fail(interp,
                 "usage: plan_grid ?-target_pct 67? ?-layers LIST? ?-guard_ns 0.05? ?-reach_tracks 10? ?-reach_layers 5? "
-                "?-decisive_ns 0.01?");
+                "?-decisive_ns 0.01? ?-reach_margin 0?");
   std::string error;
   if (!design_ready(session, error)) return fail(interp, error);
   PlanOptions options;
@@ -524,6 +525,10 @@ int plan_grid_command(Session& session, Tcl_Interp* interp, int objc, Tcl_Obj* c
     return fail(interp, "-reach_tracks, -reach_layers and -decisive_ns must not be negative");
   options.reach_tracks = static_cast<int>(reach_tracks);
   options.reach_layers = static_cast<int>(reach_layers);
+  double reach_margin = 0.0;
+  if (!get_number(arguments, "-reach_margin", reach_margin, error)) return fail(interp, error);
+  if (reach_margin < 0.0 || reach_margin > 100.0) return fail(interp, "-reach_margin must lie between 0 and 100 um");
+  options.reach_margin = static_cast<Coord>(std::llround(reach_margin * session.tech.dbu_per_micron));
   if (options.target_pct <= 0.0 || options.target_pct >= 100.0) return fail(interp, "-target_pct must lie between 0 and 100");
   if (options.guard_ns < 0.0) return fail(interp, "-guard_ns must not be negative");
   if (arguments.values.count("-layers")) {

@@ -346,6 +346,14 @@ KeepoutIndex::KeepoutIndex(Session& session) : index_(std::make_unique<Index>())
     auto reach = [&](int layer, const Rect& box) {
       auto at = std::find(routing_layers.begin(), routing_layers.end(), layer);
       if (at == routing_layers.end()) return;
+      // With the reach table, each added layer keeps its own reach of the wire's layer
+      if (!session.reach_table.empty()) {
+        for (const auto& [pair, distance] : session.reach_table) {
+          if (pair.second != layer) continue;
+          shapes_.push_back({pair.first, box.bloated(distance + session.reach_margin), KeepoutReason::PathReach, name});
+        }
+        return;
+      }
       // The extractor counts tracks of the wire's own layer, on that layer and the ones in reach
       int ordinal = static_cast<int>(at - routing_layers.begin());
       const Layer& own = tech.layers[layer];

@@ -259,9 +259,10 @@ bool plan_grid(Session& session, const PlanOptions& options, std::string& summar
     if (plan.budgets.decisive(path)) session.reach_nets.insert(path.nets.begin(), path.nets.end());
   }
 
-  // Nets at or near a capacitance or slew limit decide the violation counts
+  // Nets at or near a capacitance or slew limit decide the violation counts, and clock nets
+  // the clock arrivals that port delays may count from
   for (const auto& [name, budget] : plan.budgets.nets) {
-    if (budget.cap_margin_ff < 1.0 || budget.slew_margin_ns < 0.005) session.reach_nets.insert(name);
+    if (budget.cap_margin_ff < 1.0 || budget.slew_margin_ns < 0.005 || budget.clock) session.reach_nets.insert(name);
   }
 
   // Add the other inputs of each standard cell that drives one of them, since the
@@ -295,6 +296,7 @@ bool plan_grid(Session& session, const PlanOptions& options, std::string& summar
   session.reach_nets.insert(side_nets.begin(), side_nets.end());
   session.reach_tracks = options.reach_tracks;
   session.reach_layers = options.reach_layers;
+  session.reach_margin = options.reach_margin;
   session.invalidate_keepouts();
 
   // Start figures from the bare block
@@ -340,7 +342,7 @@ bool plan_grid(Session& session, const PlanOptions& options, std::string& summar
       Rect box = addition_box(session.changes, addition);
       int layer = addition.wires.empty() ? -1 : addition.wires.front().layer;
       NetCapacitance neighbours;
-      for (const LayerRect& shape : session.changes.shapes(addition)) {
+      for (const LayerRect& shape : session.changes.wire_shapes(addition)) {
         if (net < 0 || shape.layer < 0 || !tech.layers[shape.layer].is_routing()) continue;
         for (const auto& [name, ff] : neighbour_capacitance(session, plan.coupling, net, shape.layer, shape.rect))
           neighbours[name] += ff;
@@ -651,7 +653,7 @@ bool withdraw_near(Session& session, const std::set<std::string>& nets, std::str
   }
   // Every addition with one of the nets among its neighbours
   auto near = [&](const Addition& addition) {
-    for (const LayerRect& shape : session.changes.shapes(addition)) {
+    for (const LayerRect& shape : session.changes.wire_shapes(addition)) {
       if (shape.layer < 0 || !session.tech.layers[shape.layer].is_routing()) continue;
       for (const auto& [name, ff] : neighbour_capacitance(session, plan.coupling, session.design.find_net(addition.net),
                                                           shape.layer, shape.rect)) {
@@ -665,9 +667,10 @@ bool withdraw_near(Session& session, const std::set<std::string>& nets, std::str
 
 bool withdraw_boxes(Session& session, const std::vector<Rect>& boxes, Coord reach, std::string& summary,
                     std::string& error) {
-  // Every addition with a shape on any layer within reach of a box
+  // Every addition with a wire on any layer within reach of a box. Its vias cannot have
+  // changed the box's net, since the extractor reads no via metal.
   auto near = [&](const Addition& addition) {
-    for (const LayerRect& shape : session.changes.shapes(addition)) {
+    for (const LayerRect& shape : session.changes.wire_shapes(addition)) {
       for (const Rect& box : boxes) {
         if (distance(shape.rect, box) <= reach) return true;
       }

@@ -20,6 +20,8 @@ struct PlanOptions {
   // Keep additions this far from the nets of decisive and protected paths
   int reach_tracks = 10;
   int reach_layers = 5;
+  // Widens the reach table's keep-out, in database units
+  Coord reach_margin = 0;
   double decisive_ns = 0.010;
 };
 

@@ -2,6 +2,8 @@
 #include <tcl.h>
 
 #include <algorithm>
+#include <cmath>
+#include <fstream>
 #include <map>
 #include <stdexcept>
 #include <set>
@@ -250,6 +252,52 @@ int call(ClientData data, Tcl_Interp* interp, int objc, Tcl_Obj* const objv[]) {
 
 void release(ClientData data) { delete static_cast<Bound*>(data); }
 
+// read_reach FILE: the extractor's reach per pair of added and wire layer
+int read_reach_command(Session& session, Tcl_Interp* interp, int objc, Tcl_Obj* const objv[]) {
+  if (objc != 2) return reach_fail(interp, "usage: read_reach FILE");
+  if (!session.tech.loaded()) return reach_fail(interp, "read_reach: read the technology LEF first");
+  std::string path = Tcl_GetString(objv[1]);
+  std::ifstream stream(path);
+  if (!stream) return reach_fail(interp, "read_reach: " + path + " cannot be read");
+  std::map<std::pair<int, int>, Coord> table;
+  std::string line;
+  int number = 0;
+  bool header = false;
+  while (std::getline(stream, line)) {
+    ++number;
+    if (line.empty() || line[0] == '#') continue;
+    std::vector<std::string> fields;
+    std::stringstream split(line);
+    std::string field;
+    while (std::getline(split, field, '\t')) fields.push_back(field);
+    std::string where = path + " line " + std::to_string(number);
+    if (!header) {
+      if (fields != std::vector<std::string>{"kind", "layer", "other", "spacing_um", "value"})
+        return reach_fail(interp, "read_reach: " + where + ": expected the header kind layer other spacing_um value");
+      header = true;
+      continue;
+    }
+    if (fields.size() != 5) return reach_fail(interp, "read_reach: " + where + ": expected five columns");
+    if (fields[0] == "context") continue;
+    if (fields[0] != "reach") return reach_fail(interp, "read_reach: " + where + ": kind '" + fields[0] + "' is neither reach nor context");
+    int added = session.tech.find_layer(fields[1]);
+    int wire = session.tech.find_layer(fields[2]);
+    if (added < 0 || wire < 0 || !session.tech.layers[added].is_routing() || !session.tech.layers[wire].is_routing())
+      return reach_fail(interp, "read_reach: " + where + ": " + fields[1] + " or " + fields[2] + " is no routing layer of the LEF");
+    double reach = 0.0;
+    if (!parse_number(fields[3], reach) || reach < 0.0 || reach > 1000.0)
+      return reach_fail(interp, "read_reach: " + where + ": reach '" + fields[3] + "' is not a distance in um");
+    if (!table.emplace(std::make_pair(added, wire), static_cast<Coord>(std::llround(reach * session.tech.dbu_per_micron))).second)
+      return reach_fail(interp, "read_reach: " + where + ": " + fields[1] + " over " + fields[2] + " is given twice");
+  }
+  if (!header || table.empty()) return reach_fail(interp, "read_reach: " + path + " has no reach row");
+  session.reach_table = std::move(table);
+  session.reach_path = path;
+  session.invalidate_keepouts();
+  Tcl_SetObjResult(interp, Tcl_NewStringObj((std::to_string(session.reach_table.size()) + " layer pairs").c_str(), -1));
+  return TCL_OK;
+}
+
 }  // namespace
 
 void register_reach_commands(Tcl_Interp* interp, Session& session) {
@@ -257,6 +305,7 @@ void register_reach_commands(Tcl_Interp* interp, Session& session) {
   Tcl_CreateObjCommand(interp, "nets_near", call, new Bound{&session, nets_near_command}, release);
   Tcl_CreateObjCommand(interp, "via_boxes", call, new Bound{&session, via_boxes_command}, release);
   Tcl_CreateObjCommand(interp, "list_wires", call, new Bound{&session, list_wires_command}, release);
+  Tcl_CreateObjCommand(interp, "read_reach", call, new Bound{&session, read_reach_command}, release);
 }
 
 }  // namespace pdnaug

@@ -282,7 +282,7 @@ bool write_report(Session& session, const std::string& folder, std::string& erro
       neighbours = record->neighbours;
     } else if (plan.coupling.loaded()) {
       int net = session.design.find_net(addition.net);
-      for (const LayerRect& shape : session.changes.shapes(addition)) {
+      for (const LayerRect& shape : session.changes.wire_shapes(addition)) {
         if (shape.layer < 0 || !session.tech.layers[shape.layer].is_routing()) continue;
         for (const auto& [name, value] : neighbour_capacitance(session, plan.coupling, net, shape.layer, shape.rect))
           neighbours[name] += value;

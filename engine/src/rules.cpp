@@ -340,7 +340,9 @@ RuleResult Checker::common(const Piece& piece) const {
     return fail(rule::off_grid, layer, where(box));
   }
 
-  if (const KeepoutShape* keepout = keepouts_.first_hit(layer, box)) {
+  // The extractor reads no via metal, so a via is held to every keep-out but the reach
+  for (const KeepoutShape* keepout : keepouts_.query(layer, box)) {
+    if (piece.via >= 0 && keepout->reason == KeepoutReason::PathReach) continue;
     return fail(rule::keepout, layer,
                 std::string(keepout_reason_name(keepout->reason)) + " of " + keepout->source + " at " + where(keepout->box));
   }

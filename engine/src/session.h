@@ -2,6 +2,7 @@
 #pragma once
 
 #include <functional>
+#include <map>
 #include <memory>
 #include <set>
 #include <string>
@@ -41,6 +42,11 @@ struct Session {
   std::set<std::string> reach_nets;
   int reach_tracks = 10;
   int reach_layers = 5;
+  // Extractor's reach per (added layer, wire layer) in database units, from read_reach; when it is
+  // loaded it replaces the tracks and layers above, and only wires are held to the keep-out
+  std::map<std::pair<int, int>, Coord> reach_table;
+  std::string reach_path;
+  Coord reach_margin = 0;
 
   // Every file read, in order, for the change list header
   std::vector<InputFile> inputs;
