@@ -373,6 +373,17 @@ step "extract the start for the guard" $dir/guard_start [list tcl/extract.tcl tc
     extract_slow $export/block.odb $dir/guard_start/slow.spef $dir/guard_start/extract.log
 }
 
+# A guard pass first withdraws within the largest reach of the extractor to a
+# signal wire, which the thin metals carry on SG13G2
+set first_reach 0.0
+foreach line [split [read_text kit/sg13g2_reach.tsv] \n] {
+    set fields [split $line \t]
+    if {[lindex $fields 0] eq "reach" && [string match Metal* [lindex $fields 2]]} {
+        set first_reach [expr {max($first_reach, [lindex $fields 3])}]
+    }
+}
+if {$first_reach <= 0} { fail "kit/sg13g2_reach.tsv gives no reach" }
+
 # The list, applied block and report that each round or withdrawal ends with
 set list_of {}
 set applied_of {}
@@ -384,8 +395,8 @@ set report_of {}
 # doubles it. Then compare the timing of what is left with the unedited rerun.
 proc apply_and_verify {folder changes report guarded} {
     global export macro_lefs macro_gds tcl_layer verify_env verify_inputs cores dir plan_arguments plan_inputs pdnaug
-    global list_of applied_of report_of
-    set reach 5.0
+    global list_of applied_of report_of first_reach
+    set reach $first_reach
     for {set pass 1} {$pass <= 4} {incr pass} {
         set here $folder/guard$pass
         step "apply in [file tail $folder], guard pass $pass" $here/apply [concat tcl/apply.tcl $tcl_layer $export/block.odb $changes $macro_lefs $macro_gds] {} {

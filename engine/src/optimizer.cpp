@@ -260,10 +260,12 @@ bool plan_grid(Session& session, const PlanOptions& options, std::string& summar
   }
 
   // Nets at or near a capacitance or slew limit decide the violation counts, and clock nets
-  // the clock arrivals that port delays may count from
+  // the clock arrivals that port delays may count from. Dont-touch nets take no change at all.
   for (const auto& [name, budget] : plan.budgets.nets) {
-    if (budget.cap_margin_ff < 1.0 || budget.slew_margin_ns < 0.005 || budget.clock) session.reach_nets.insert(name);
+    if (budget.cap_margin_ff < 1.0 || budget.slew_margin_ns < 0.005 || budget.clock || budget.dont_touch)
+      session.reach_nets.insert(name);
   }
+  session.reach_nets.insert(session.dont_touch_nets.begin(), session.dont_touch_nets.end());
 
   // Add the other inputs of each standard cell that drives one of them, since the
   // timer keeps the worst slew over a cell's inputs at its output
