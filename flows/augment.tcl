@@ -291,15 +291,17 @@ proc judge_finish {name pattern channel log} {
     fail "$name did not run to a verdict: $last"
 }
 
-# Judge the start at both corners in every mode
+# Judge the start at both corners in every mode. The current density check
+# reads the cell and macro LEFs too, to place the pins that rows end in.
 set start_runs {}
 set start_em {}
+set em_lefs [concat {*}[lmap lef $lefs { list -lef $lef }]]
 dict for {mode by_corner} [start_power_runs $dir/start $option(-start_odb) $option(-start_gds)] {
     dict for {corner run} $by_corner {
         signoff_finish $run
         set out [dict get $run out]
         dict set start_runs $mode $corner $out
-        dict set start_em $mode $corner [judge_start $out/em.log scripts/em_check.tcl -lef $tech_lef -report $out/em.tsv $out]
+        dict set start_em $mode $corner [judge_start $out/em.log scripts/em_check.tcl {*}$em_lefs -report $out/em.tsv $out]
     }
 }
 
@@ -495,7 +497,7 @@ dict for {mode by_corner} $augmented_runs {
     dict for {corner run} $by_corner {
         signoff_finish $run
         set out [dict get $run out]
-        dict set augmented_em $mode $corner [judge_start $out/em.log scripts/em_check.tcl -lef $tech_lef -report $out/em.tsv $out]
+        dict set augmented_em $mode $corner [judge_start $out/em.log scripts/em_check.tcl {*}$em_lefs -report $out/em.tsv $out]
     }
 }
 

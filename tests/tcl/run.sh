@@ -28,6 +28,22 @@ check() {
     fi
 }
 
+# Run one case and also look for a phrase in its output, so that a case
+# that fails for another reason does not pass
+check_says() {
+    local name=$1 expected=$2 phrase=$3
+    shift 3
+    "$@" > "$work/$name.log" 2>&1
+    local status=$?
+    if [ "$status" -eq "$expected" ] && grep -qF -- "$phrase" "$work/$name.log"; then
+        passed=$((passed + 1))
+        echo "PASS $name: $(tail -n 1 "$work/$name.log")"
+    else
+        failed=$((failed + 1))
+        echo "FAIL $name: exit $status, expected $expected with '$phrase', see $work/$name.log"
+    fi
+}
+
 lef=${FLOW_HOME:-/missing}/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 tiny=$cases/tiny_block.def
 
@@ -39,9 +55,28 @@ check drop_no_run 1 tclsh scripts/worst_drop.tcl "$cases/drop/missing"
 
 # Judge the current density
 check em_within 0 tclsh scripts/em_check.tcl -lef "$lef" -def "$tiny" "$cases/em/good"
-check em_over 1 tclsh scripts/em_check.tcl -lef "$lef" -def "$tiny" "$cases/em/over"
+check_says em_over 1 "1 elements over their limit" tclsh scripts/em_check.tcl -lef "$lef" -def "$tiny" "$cases/em/over"
 check em_over_listed 0 tclsh scripts/em_check.tcl -lef "$lef" -def "$tiny" -unfixable "$cases/em/unfixable.tsv" "$cases/em/over"
 check em_bad_row 1 tclsh scripts/em_check.tcl -lef "$lef" -def "$tiny" "$cases/em/broken"
+
+# Account for every row on a block with cells, a block pin and via arrays
+# within snapping distance of each other
+block=$cases/em/block.def
+cells=(-lef "$lef" -lef "${FLOW_HOME:-/missing}/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef")
+check_says em_block_good 0 "VDD: 3 rows in pins of sg13g2_inv_1" \
+    tclsh scripts/em_check.tcl "${cells[@]}" -def "$block" -nets VDD "$cases/em/block_good"
+check_says em_block_off_shape 1 "line 16: it lies on no supply shape or pin of VDD" \
+    tclsh scripts/em_check.tcl "${cells[@]}" -def "$block" -nets VDD "$cases/em/block_off_shape"
+check_says em_block_zero_width 1 "line 16: its ends lie on metal of VDD, but the metal between them has zero width" \
+    tclsh scripts/em_check.tcl "${cells[@]}" -def "$block" -nets VDD "$cases/em/block_zero_width"
+check_says em_block_ambiguous_via 1 "line 16: two vias with the fewest cuts (1) can take it" \
+    tclsh scripts/em_check.tcl "${cells[@]}" -def "$block" -nets VDD "$cases/em/block_ambiguous"
+check_says em_block_beyond_snapping 1 "line 8: no via of VDD on Via1 holds its nodes within the solver's snapping" \
+    tclsh scripts/em_check.tcl "${cells[@]}" -def "$block" -nets VDD "$cases/em/block_beyond_snapping"
+check_says em_block_fewer_cuts 1 "over: VDD/TopVia2/via6_7_2200_2200_1_1_1960_1960@47000,50000 12 mA" \
+    tclsh scripts/em_check.tcl "${cells[@]}" -def "$block" -nets VDD "$cases/em/block_fewer_cuts"
+check_says em_block_needs_cell_lef 1 "the LEFs give no master sg13g2_inv_1" \
+    tclsh scripts/em_check.tcl -lef "$lef" -def "$block" -nets VDD "$cases/em/block_good"
 
 # Judge the supply shapes
 check supply_exact 0 tclsh scripts/supply_diff.tcl "$tiny" "$cases/strap_changes.def" "$cases/supply/final_good.def"
