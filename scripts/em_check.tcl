@@ -212,11 +212,13 @@ puts "em_check: read $def"
 # Take the solver's node snapping on each routing layer. The solver merges
 # the nodes of one shape that lie within half its node pitch in x and in y,
 # and the pitch is ten track pitches, at most 10 um.
+set node_pitch {}
 set snap {}
 dict for {layer values} $layers {
     if {![dict exists $values type] || [dict get $values type] ne "ROUTING"} continue
     set pitch [expr {[dict exists $values pitch] ? round([dict get $values pitch] * $units) : 0}]
-    dict set snap $layer [expr {min(10 * $units, 10 * max(1, $pitch)) / 2}]
+    dict set node_pitch $layer [expr {min(10 * $units, 10 * max(1, $pitch))}]
+    dict set snap $layer [expr {[dict get $node_pitch $layer] / 2}]
 }
 
 # Read the placed instances, the block pins and each supply net's connections
@@ -346,7 +348,7 @@ proc add_metal {kind layer rect} {
 }
 
 proc index_net {net} {
-    global layout supply pins vias snap units instances masters connections block_pins
+    global layout supply pins vias snap node_pitch units instances masters connections block_pins
     array unset supply
     array unset pins
     array unset vias
@@ -362,23 +364,34 @@ proc index_net {net} {
         set via [dict get $layout vias $name]
         set cut [dict get $via cut]
         set metals {}
-        set left $x; set low $y; set right $x; set high $y
+        set centres {}
+        set outline {Inf Inf -Inf -Inf}
         foreach box [dict get $via boxes] {
             lassign $box layer xlo ylo xhi yhi
             set shifted [list [expr {$x + $xlo}] [expr {$y + $ylo}] [expr {$x + $xhi}] [expr {$y + $yhi}]]
+            lassign $outline left low right high
+            set outline [list [expr {min($left, $x + $xlo)}] [expr {min($low, $y + $ylo)}] [expr {max($right, $x + $xhi)}] [expr {max($high, $y + $yhi)}]]
             if {$layer ne $cut} {
                 add_metal supply $layer $shifted
                 lappend metals $layer
                 continue
             }
-            # The solver puts a via's nodes at its origin or at the centres of its cuts
             lassign $shifted xlo ylo xhi yhi
-            set middle_x [expr {($xlo + $xhi) / 2}]
-            set middle_y [expr {($ylo + $yhi) / 2}]
+            lappend centres [list [expr {($xlo + $xhi) / 2}] [expr {($ylo + $yhi) / 2}]]
+        }
+        set metals [lsort -unique $metals]
+
+        # The solver puts a via's nodes at its origin, or at its cut centres
+        # when the via is as wide as the node pitch of either layer
+        lassign $outline left low right high
+        set pitch [expr {min([dict get $node_pitch [lindex $metals 0]], [dict get $node_pitch [lindex $metals 1]])}]
+        if {max($right - $left, $high - $low) < $pitch} { set centres [list [list $x $y]] }
+        set left Inf; set low Inf; set right -Inf; set high -Inf
+        foreach centre $centres {
+            lassign $centre middle_x middle_y
             set left [expr {min($left, $middle_x)}]; set low [expr {min($low, $middle_y)}]
             set right [expr {max($right, $middle_x)}]; set high [expr {max($high, $middle_y)}]
         }
-        set metals [lsort -unique $metals]
         set reach [expr {max([dict get $snap [lindex $metals 0]], [dict get $snap [lindex $metals 1]])}]
         set record [list [incr count] $name $x $y [dict get $via cuts] $left $low $right $high $metals]
         foreach key [bins [expr {$left - $reach}] [expr {$low - $reach}] [expr {$right + $reach}] [expr {$high + $reach}]] {
@@ -511,8 +524,10 @@ proc least_width {rects xlo ylo xhi yhi} {
     return $least
 }
 
-# Find the via arrays that can take a via row: the node on each layer must
-# lie within that layer's snapping of the via's origin or cut centres
+# Find the via arrays that can take a via row. On each layer the node must
+# lie within the snapping of the via's origin or cut centres, and metal of
+# that layer must join it to them, since the solver merges only nodes of one
+# rectangle of its shapes.
 proc via_candidates {cut layer0 x0 y0 layer1 x1 y1} {
     global vias snap
     set key [expr {$x0 / $::bin}],[expr {$y0 / $::bin}]
@@ -525,6 +540,11 @@ proc via_candidates {cut layer0 x0 y0 layer1 x1 y1} {
         foreach layer [list $layer0 $layer1] x [list $x0 $x1] y [list $y0 $y1] {
             set reach [dict get $snap $layer]
             if {$x < $left - $reach || $x > $right + $reach || $y < $low - $reach || $y > $high + $reach} { set inside 0; break }
+            set near_x [expr {min(max($x, $left), $right)}]
+            set near_y [expr {min(max($y, $low), $high)}]
+            set box [list [expr {min($x, $near_x)}] [expr {min($y, $near_y)}] [expr {max($x, $near_x)}] [expr {max($y, $near_y)}]]
+            set metal [concat [metal_under supply $layer {*}$box] [metal_under pins $layer {*}$box]]
+            if {[least_width $metal {*}$box] <= 0} { set inside 0; break }
         }
         if {$inside} { lappend found $via }
     }

@@ -65,11 +65,11 @@ block=$cases/em/block.def
 cells=(-lef "$lef" -lef "${FLOW_HOME:-/missing}/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef")
 check_says em_block_good 0 "VDD: 3 rows in pins of sg13g2_inv_1" \
     tclsh scripts/em_check.tcl "${cells[@]}" -def "$block" -nets VDD "$cases/em/block_good"
-check_says em_block_off_shape 1 "line 16: it lies on no supply shape or pin of VDD" \
+check_says em_block_off_shape 1 "line 18: it lies on no supply shape or pin of VDD" \
     tclsh scripts/em_check.tcl "${cells[@]}" -def "$block" -nets VDD "$cases/em/block_off_shape"
-check_says em_block_zero_width 1 "line 16: its ends lie on metal of VDD, but the metal between them has zero width" \
+check_says em_block_zero_width 1 "line 18: its ends lie on metal of VDD, but the metal between them has zero width" \
     tclsh scripts/em_check.tcl "${cells[@]}" -def "$block" -nets VDD "$cases/em/block_zero_width"
-check_says em_block_ambiguous_via 1 "line 16: two vias with the fewest cuts (1) can take it" \
+check_says em_block_ambiguous_via 1 "line 18: two vias with the fewest cuts (1) can take it" \
     tclsh scripts/em_check.tcl "${cells[@]}" -def "$block" -nets VDD "$cases/em/block_ambiguous"
 check_says em_block_beyond_snapping 1 "line 8: no via of VDD on Via1 holds its nodes within the solver's snapping" \
     tclsh scripts/em_check.tcl "${cells[@]}" -def "$block" -nets VDD "$cases/em/block_beyond_snapping"
