@@ -43,6 +43,48 @@ The start is the routed block exactly as the stock flow delivers it, with the fl
 
 Note that bar 4 cannot be judged by ``frozen`` alone. That check reads special nets together with signal nets, so it reports VDD and VSS as rerouted whenever metal is added. It therefore runs with VDD and VSS excepted, and ``supply_diff.tcl`` holds the final supply shapes to exactly the start's plus the change list, so that a deleted or moved stock strap still fails.
 
+Judging current density
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Signoff's ``ir`` check runs OpenROAD's ``analyze_power_grid`` and writes a current file for each net, with one row for each resistor of the solver's network: two nodes, each with its layer and position, and the current. ``scripts/em_check.tcl`` accounts for every row. You give it the technology LEF and the LEF of every placed cell and macro (one ``-lef`` each), and the run folder. It reads the DEF that signoff judged.
+
+The supply metal of a net is its special wires, the routing-layer metal of its special vias, and its block pins, which signoff turns into wires of the net. The pin metal of a net is the shapes of every instance pin that the DEF's special net connects, placed from the LEF by the instance's position and orientation.
+
+================ ======================================================= ==========================================
+Row              Condition                                               Outcome
+================ ======================================================= ==========================================
+wire             both nodes on one routing layer, and supply metal holds judged against ``DCCURRENTDENSITY AVERAGE``
+                 the whole box that the two nodes span                   times the least width of merged supply
+                                                                         metal across the row
+pin              supply and pin metal together hold the box, supply      left out, and counted against the master
+                 metal alone does not                                    of the instance whose pin holds it
+via              nodes on the two layers of a cut layer, and a via of    added to that via's current, which is
+                 the net holds both nodes within the snapping            judged against the limit times its cuts
+any other                                                                the check fails and names the row
+================ ======================================================= ==========================================
+
+The box is taken whole because the solver joins only nodes of one rectangle of its merged shapes. A wire row whose nodes lie on metal with a gap between them has zero width and fails, unless pin metal fills the gap. A pin row carries a cell's or macro's own current in the cell's own metal, which the library's limits cover, so it is not judged against the grid's. The check prints how many rows the pins of each master account for.
+
+The solver places a via's two nodes at its origin, or at the centre of each cut when the via's outline on all its layers is as wide or as tall as the smaller node pitch of its two layers. It then merges, on each rectangle of its shapes, every node that lies within half the layer's node pitch of a kept node in x and in y, and a kept node is not merged again. The node pitch is ten track pitches, at most 10 um. A via node on layer L therefore ends within the snapping
+
+    s_L = min(10 um, 10 x pitch_L) / 2
+
+in x and in y of where it was placed, and metal of layer L joins the two points. A via row belongs to a via when, on each of the two layers, its node lies within s_L of the via's origin, or of the box of its cut centres for a via that large, and the net's supply and pin metal of that layer holds the box between them. The check prints the largest offset that it met on each layer.
+
+============ ============= ========== ==========
+Layer        Track pitch   Node pitch s_L
+============ ============= ========== ==========
+Metal1       0.42 um       4.2 um     2.1 um
+Metal2       0.48 um       4.8 um     2.4 um
+Metal3       0.42 um       4.2 um     2.1 um
+Metal4       0.48 um       4.8 um     2.4 um
+Metal5       0.42 um       4.2 um     2.1 um
+TopMetal1    2.28 um       10 um      5.0 um
+TopMetal2    4.0 um        10 um      5.0 um
+============ ============= ========== ==========
+
+Vias closer than the snapping can both take a row, and the solver adds up the resistors between one pair of nodes, so such a row can carry the current of both. The row is then given to the via with fewer cuts, whose limit is the lower one. When two vias share the fewest cuts, the check fails.
+
 Drop budget
 -----------
 
