@@ -719,6 +719,8 @@ foreach entry $listed {
 foreach entry [lrange [lsort -real -decreasing -index 3 $over] 0 9] {
     puts [format "em_check: over: %s %.4g mA against %.4g mA (%.2f)" {*}$entry]
 }
+set text [format "worst %s at %.3f of its limit" {*}$worst]
+puts "em_check: $text"
 puts [format "em_check: took %.1f s" [expr {([clock milliseconds] - $started) / 1000.0}]]
 
 # Fail on any row that was neither judged nor shown to lie in a pin
@@ -727,6 +729,5 @@ foreach entry [lrange $unaccounted 0 9] {
 }
 if {[llength $unaccounted]} { fail "[llength $unaccounted] rows lie neither on the grid nor in a pin" }
 
-set text [format "worst %s at %.3f of its limit" {*}$worst]
 if {[llength $over]} { fail "[llength $over] elements over their limit, $text" }
 puts "em_check: PASS: no element over its limit but those listed, $text"
