@@ -42,6 +42,36 @@ Every grid segment and via in signoff's current files against the technology LEF
 
 Nothing is over its limit. The loopback run at the slow corner was not put through the script.
 
+## Current density, every row accounted for
+
+The check above left out 45,467 rows as cell pins without placing a pin, and matched via rows to the nearest via within 25 um. All four start runs, the loopback run at the slow corner included, were judged again by the check of commit 31492f1, which accounts for every row (see "Judging current density" in the specification). It ran by hand on the kept runs (`build/augment/start/MODE_CORNER`) with the kit's technology, cell and two SRAM LEFs, three runs side by side, each writing into a folder of its own.
+
+| Mode | Corner | Worst element | Share of its limit | Check time |
+|---|---|---|---|---|
+| func | slow | VDD Metal1 rail piece | 0.249 | 99 s |
+| func | fast | VDD Metal1 rail piece | 0.316 | 99 s |
+| loopback | slow | VSS Metal1 rail piece | 0.252 | 101 s |
+| loopback | fast | VSS Metal1 rail piece | 0.323 | 88 s |
+
+    em_check: VDD: 176247 rows, 138419 on supply metal, 13487 through 12223 of 12223 vias, 24341 in the pins of instances (65301 pins on the net), 0 unaccounted
+    em_check: VSS: 159118 rows, 125404 on supply metal, 13852 through 12468 of 12468 vias, 19862 in the pins of instances (65289 pins on the net), 0 unaccounted
+    em_check: PASS: no element over its limit but those listed, worst VSS/Metal1/32021 at 0.323 of its limit
+
+The counts are the same in every mode and corner. Every via took rows and no row was left unaccounted. Via nodes lay at most 2.095 um from their vias on Metal1, 1.905 um on Metal5, 4.200 um on TopMetal1 and 4.900 um on TopMetal2, within the snapping of 2.1 and 5.0 um. The worst figures equal the earlier check's. Of the rows that it left out, 1,264 lie on the metal of stacked vias and are now judged, and 21 more TopVia1 arrays get rows of their own. The 44,203 pin rows fall on 43 masters:
+
+| Master | Pin rows, VDD and VSS |
+|---|---|
+| sg13g2_dfrbpq_1 | 8,307 |
+| sg13g2_buf_16 | 7,401 |
+| RM_IHPSG13_1P_256x32_c2_bm_bist | 3,456 |
+| sg13g2_nand2_1 | 3,140 |
+| sg13g2_xnor2_1 | 2,844 |
+| RM_IHPSG13_1P_512x32_c2_bm_bist | 2,752 |
+| sg13g2_o21ai_1 | 2,557 |
+| 36 other cells | 13,746 |
+
+A copy of the check that listed its pin rows found at most 0.102 mA in a pin row at the fast corner in func (a VSS pin of sg13g2_buf_16 on Metal1), and 0.083 mA in an SRAM's Metal4 pin. Pin rows are not judged against any limit. Run alone on the machine at a load of 28, the check took 73 s on func at the slow corner, against 41 s for the earlier check.
+
 ## Timing and layout
 
 This is also the unedited rerun that bar 3 compares against.
