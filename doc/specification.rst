@@ -46,7 +46,7 @@ Note that bar 4 cannot be judged by ``frozen`` alone. That check reads special n
 Judging current density
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Signoff's ``ir`` check runs OpenROAD's ``analyze_power_grid`` and writes a current file for each net, with one row for each resistor of the solver's network: two nodes, each with its layer and position, and the current. ``scripts/em_check.tcl`` accounts for every row. You give it the technology LEF and the LEF of every placed cell and macro (one ``-lef`` each), and the run folder. It reads the DEF that signoff judged.
+Signoff's ``ir`` check runs OpenROAD's ``analyze_power_grid`` and writes a current file for each net, with one row for each resistor of the solver's network: two nodes, each with its layer and position, and the current. ``scripts/em_check.tcl`` accounts for every row. You give it the technology LEF and the LEF of every placed cell and macro (one ``-lef`` each), and the run folder. It reads the DEF that signoff judged, and fails when a master placed on a supply net has no LEF.
 
 The supply metal of a net is its special wires, the routing-layer metal of its special vias, and its block pins, which signoff turns into wires of the net. The pin metal of a net is the shapes of every instance pin that the DEF's special net connects, placed from the LEF by the instance's position and orientation.
 
