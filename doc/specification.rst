@@ -83,7 +83,7 @@ TopMetal1    2.28 um       10 um      5.0 um
 TopMetal2    4.0 um        10 um      5.0 um
 ============ ============= ========== ==========
 
-Vias closer than the snapping can both take a row, and the solver adds up the resistors between one pair of nodes, so such a row can carry the current of both. The row is then given to the via with fewer cuts, whose limit is the lower one. When two vias share the fewest cuts, the check fails.
+Vias closer than the snapping can both take a row, and the solver adds up the resistors between one pair of nodes, so such a row can carry the current of both. The row is then given to the via with fewer cuts, whose limit is the lower one. When vias with equally few cuts can take a row, the row is charged to each of them, so that no split between them can hide a via over its limit.
 
 Drop budget
 -----------

@@ -586,6 +586,7 @@ foreach net [dict get $options -nets] {
     set wire_rows 0
     set pin_rows 0
     set via_rows 0
+    set tied_rows 0
     set current_by_via {}
     set pin_masters {}
     while {[gets $stream line] >= 0} {
@@ -647,7 +648,9 @@ foreach net [dict get $options -nets] {
         }
 
         # Give a via row to the via array whose cuts hold its nodes, or to
-        # the one with fewer cuts when two can take it
+        # the one with fewer cuts when two can take it. A row that vias with
+        # equally few cuts can take is charged to each of them, since the
+        # solver's split between them is not known and no split is worse.
         if {![dict exists $between "$layer0 $layer1"]} {
             fail "$path line $number: a row from $layer0 to $layer1, which no cut layer joins"
         }
@@ -658,18 +661,18 @@ foreach net [dict get $options -nets] {
             lappend unaccounted [list $path $number "no via of $net on $cut holds its nodes within the solver's snapping"]
             continue
         }
-        if {[llength $candidates] > 1 && [lindex $candidates 0 4] == [lindex $candidates 1 4]} {
-            set names [lmap via [lrange $candidates 0 1] { format "%s at (%.3f %.3f)" [lindex $via 1] \
-                                                               [expr {[lindex $via 2] / double($units)}] [expr {[lindex $via 3] / double($units)}] }]
-            lappend unaccounted [list $path $number "two vias with the fewest cuts ([lindex $candidates 0 4]) can take it, [join $names { and }]"]
-            continue
+        set fewest [lindex $candidates 0 4]
+        set takers [lmap candidate $candidates { expr {[lindex $candidate 4] == $fewest ? $candidate : [continue]} }]
+        if {[llength $takers] > 1} { incr tied_rows }
+        foreach taker $takers {
+            dict set current_by_via $taker [expr {[expr {[dict exists $current_by_via $taker] ? [dict get $current_by_via $taker] : 0}] + $milliamperes}]
         }
-        set via [lindex $candidates 0]
-        dict set current_by_via $via [expr {[expr {[dict exists $current_by_via $via] ? [dict get $current_by_via $via] : 0}] + $milliamperes}]
-        lassign $via - - x y - left low right high
-        foreach layer [list $layer0 $layer1] node_x [list $x0 $x1] node_y [list $y0 $y1] {
-            set offset [expr {max($left - $node_x, $node_x - $right, $low - $node_y, $node_y - $high, 0)}]
-            if {![dict exists $offsets $layer] || $offset > [dict get $offsets $layer]} { dict set offsets $layer $offset }
+        foreach via $takers {
+            lassign $via - - x y - left low right high
+            foreach layer [list $layer0 $layer1] node_x [list $x0 $x1] node_y [list $y0 $y1] {
+                set offset [expr {max($left - $node_x, $node_x - $right, $low - $node_y, $node_y - $high, 0)}]
+                if {![dict exists $offsets $layer] || $offset > [dict get $offsets $layer]} { dict set offsets $layer $offset }
+            }
         }
         incr via_rows
     }
@@ -681,7 +684,7 @@ foreach net [dict get $options -nets] {
     }
     incr judged [expr {$wire_rows + $via_rows}]
     set rows [expr {$number - 1}]
-    puts "em_check: $net: $rows rows, $wire_rows on supply metal, $via_rows through [dict size $current_by_via] of $vias_placed vias,\
+    puts "em_check: $net: $rows rows, $wire_rows on supply metal, $via_rows through [dict size $current_by_via] of $vias_placed vias ($tied_rows charged to each of two or more vias),\
           $pin_rows in the pins of instances ($placed pins on the net), [expr {$rows - $wire_rows - $via_rows - $pin_rows}] unaccounted"
     foreach {master rows} [lsort -stride 2 -index 1 -integer -decreasing [lsort -stride 2 -index 0 $pin_masters]] {
         puts "em_check: $net: $rows rows in pins of $master"

@@ -69,7 +69,9 @@ check_says em_block_off_shape 1 "line 18: it lies on no supply shape or pin of V
     tclsh scripts/em_check.tcl "${cells[@]}" -def "$block" -nets VDD "$cases/em/block_off_shape"
 check_says em_block_zero_width 1 "line 18: its ends lie on metal of VDD, but the metal between them has zero width" \
     tclsh scripts/em_check.tcl "${cells[@]}" -def "$block" -nets VDD "$cases/em/block_zero_width"
-check_says em_block_ambiguous_via 1 "line 18: two vias with the fewest cuts (1) can take it" \
+check_says em_block_tied_via 0 "1 charged to each of two or more vias" \
+    tclsh scripts/em_check.tcl "${cells[@]}" -def "$block" -nets VDD "$cases/em/block_tied"
+check_says em_block_ambiguous_via 1 "over: VDD/TopVia2/via6_7_2200_2200_1_1_1960_1960@53000,50000 10.5 mA" \
     tclsh scripts/em_check.tcl "${cells[@]}" -def "$block" -nets VDD "$cases/em/block_ambiguous"
 check_says em_block_beyond_snapping 1 "line 8: no via of VDD on Via1 holds its nodes within the solver's snapping" \
     tclsh scripts/em_check.tcl "${cells[@]}" -def "$block" -nets VDD "$cases/em/block_beyond_snapping"
