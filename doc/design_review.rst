@@ -145,3 +145,83 @@ Runs of the whole flow on the reduced and the full-size link controller showed f
      - high
      - Timing sessions read the SPEF before the SDC and mark the tree built, as signoff does. Hold paths list their capture clock nets, and clock nets pay through their paths instead of getting nothing.
      - Engine test ``engine_clock_budget`` (passes). The full-size start, where the export's summary equals signoff's in every mode and corner (setup -1.119538 ns, TNS -17.45 ns, hold +0.016671 ns, 29 slew and 36 capacitance violations), and the engine reached its 33% target. See the full-size run record.
+   * - F5
+     - The port delays refer to the register nearest the built tree's mean clock arrival. A list that charged clock nets to their paths added 10.7 fF to 200 of 953 clock nets on the full-size block, moved the mean arrival at the fast corner by 0.097 ps, and chose another reference register in every mode and corner. The worst setup slack at fast fell 0.12 ps on a port path, and nothing caught the cause.
+     - high
+     - Verify fails when any port delay's reference pin differs from the unedited rerun's and protects both registers' clock nets. Clock nets get no added capacitance and lie in the extractor's reach keep-out, and the guard compares every clock net's extracted parasitics with the start after apply.
+     - Tcl-layer test ``portref_case`` (a strap moves the reference register and verify fails, a far strap passes). Guard tests ``guard_*`` and engine tests ``engine_withdraw_boxes`` and ``engine_guarded_nets``. The reduced block's run record, where the guard found nothing to withdraw and every slack figure stayed equal.
+
+Review of the extractor reach model
+-----------------------------------
+
+The coupling model was changed to follow verify's extractor, read from its source and calibrated by extraction with probe shapes (reach calibration record). Before it was built, the change was read by a reader who had no part in it and had only the requirements, the specification and the change. Faults 1, 2, 4 and 5 changed what was built. The others are listed with what covers them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The proposal let clock nets pay through their paths again, while the guard still guards every clock net. A leaf clock net with 200 ps of path slack takes a Metal5 strap over its lower edge, and the guard withdraws it afterwards, net after net.
+     - high
+     - Clock nets get no added capacitance and lie in the reach keep-out, so the engine never plans a change that the guard must undo.
+     - Engine test ``engine_reach`` (a clock net gets the band). The reduced block's run, whose first guard pass found no guarded net changed.
+   * - C2
+     - The lateral charge is zero beyond the last row of the coupling table, so a strap 3.5 um beside a dont-touch wire is charged nothing and accepted, though the extractor pairs them.
+     - medium
+     - Dont-touch nets lie in the reach keep-out like clock nets. Budgeted nets keep the table's charge, and verify is the backstop.
+     - Not tested on its own. Listed in the known issues for budgeted nets.
+   * - C3
+     - No TopMetal2 rows were shown, and a missing row reads as out of reach.
+     - medium
+     - The generated reach table holds TopMetal2 over Metal3, Metal4 and Metal5 (8.4, 7.0 and 8.4 um). Only the four-level rule leaves a pair out.
+     - ``kit/sg13g2_reach.tsv`` and its generator.
+   * - C4
+     - The guard withdrew every addition within 5 um of a changed wire, via stacks and crossing arrays included, which change nothing, and missed a TopMetal1 strap 6 um from a Metal2 wire.
+     - medium
+     - The guard withdraws only additions with a wire within the table's largest reach to a thin-metal wire (8.4 um) of the changed wire, doubling it each pass.
+     - Engine test ``engine_withdraw_boxes`` (additions of vias alone are left).
+   * - C5
+     - A landing pad written as a rectangle rather than inside a via definition is a wire to the extractor but would be exempt as via metal.
+     - medium
+     - Only metal inside a via definition is exempt. A stretched pad is written as a wire, held to the keep-out and charged.
+     - Engine test ``engine_reach`` (a stretched Metal2 pad is refused for the reach of a clock net while the stack of via arrays passes).
+   * - C6
+     - A candidate between a wire and its lower partner moves the line along which the upper wire is read, which neither charge term sees.
+     - low
+     - None in the engine. Guarded nets are kept out of reach; other nets are judged by verify.
+     - Known issues.
+   * - C7
+     - An addition hidden behind another becomes visible when the guard withdraws the one in front.
+     - low
+     - None. The next guard pass sees it.
+     - Guard passes in the flow.
+   * - C8
+     - The extractor's nearest shape ignores vias and patches and takes orientation from the shape; a wide partner lengthens the reach beyond the table.
+     - low
+     - The band is the full reach on every side of a guarded wire, wider than the extractor's read lines, and the guard compares the result.
+     - Guard passes in the flow.
+   * - C9
+     - The band also blocks the space between a wire's two read lines, which could hold a strap.
+     - low
+     - None. It costs drop, not correctness.
+     - Known issues.
+   * - C10
+     - The extractor settings are neither fixed nor checked against the reach table.
+     - low
+     - None yet.
+     - Known issues.
+   * - C11
+     - The first flow's resistance depends on the spacing to own-layer neighbours, which the guard does not compare.
+     - low
+     - None yet. Guarded nets are kept ten pitches clear on their own layer.
+     - Known issues.
+   * - C12
+     - Sentences of the Candidates table and the Coupling table section still described the old model.
+     - low
+     - The Extractor reach subsection states the model. The Candidates table is left to a later edit.
+     - Known issues.
