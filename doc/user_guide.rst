@@ -1,0 +1,702 @@
+pdnaug user guide
+=================
+
+``pdnaug`` adds VDD and VSS metal to your IHP SG13G2 block after detailed routing and extraction. It finds where the static drop at the slow corner is worst, and draws straps, via stacks and larger via arrays of the supply nets into space that signal routing left free. Every added shape is legal by the kit's rules, keeps clear of critical signals at both corners, and is checked for current density together with the rest of the grid. Signal wires, cells and pins are never moved. The additions come as a change list of DEF special wires and vias, which you replay onto your routed database and can remove again, and a report gives a reason for every hot spot and every over-limit grid element that remains.
+
+A run has four steps. Three of them run in ``openroad`` and one in the engine, and they talk through files only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 20 36 36
+
+   * - Step
+     - Script, runs in
+     - Reads
+     - Writes
+   * - export
+     - ``tcl/export.tcl``, openroad
+     - routed database, SDC of each mode, power per instance of each mode and corner
+     - block DEF and database, SPEF at slow and fast, net and path budgets, checked power tables
+   * - plan
+     - ``tcl/plan.tcl``, pdnaug
+     - technology, cell and macro LEF, export's files, the judge's voltages, coupling table, kit rules
+     - change list ``changes.def``, report
+   * - apply
+     - ``tcl/apply.tcl``, openroad
+     - export's database, change list
+     - augmented database, DEF and GDS
+   * - verify
+     - ``tcl/verify.tcl``, openroad
+     - export's and the augmented database, SDC of each mode
+     - timing comparison, nets to protect
+
+The flow script ``flows/augment.tcl`` runs all four with the judging around them, repeats plan, apply and verify while timing gets worse, and keeps a list as final only when it kept timing. You can run the steps by hand as described below, or the flow once your block has a signoff configuration. The bars that a run is held to are those of the specification (*pdnaug specification*, section Bars), which also describes the engine's target, the budgets and every rule.
+
+Before you start
+----------------
+
+You need the installed OpenROAD, KLayout, OpenROAD-flow-scripts and the IHP SG13G2 kit, with ``FLOW_HOME`` set to the ``flow`` folder of OpenROAD-flow-scripts and ``PDK_ROOT`` to the folder that holds ``ihp-sg13g2``. The judging scripts and the flow also need ``tclsh`` with tcllib, and the flow needs ``signoff``. Build the engine from the top of your checkout:
+
+.. code-block:: text
+
+   make engine JOBS=4
+
+This writes ``build/engine/pdnaug``. Run every command in this guide from the top of the checkout, since the scripts name the repository's kit files (``kit/``) by relative path. The examples keep your files in a work folder of your own, ``$WORK``, take the routed block from ``$START``, and use these short names:
+
+.. code-block:: text
+
+   PLATFORM=$FLOW_HOME/platforms/ihp-sg13g2
+   SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram
+
+Each Tcl step takes its settings from environment variables named ``PDNAUG_...``. Give them on the command line of the step, as in the examples, and not with ``export``, because export, apply, verify and remove read the same names (``PDNAUG_ODB``, ``PDNAUG_OUT``) for different files.
+
+Preparing your block
+--------------------
+
+The tool needs these inputs. You make the first five, and export makes the rest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Input
+     - Where it comes from
+     - Read by
+   * - routed database
+     - your flow after detailed routing and its repair steps (with OpenROAD-flow-scripts, ``results/ihp-sg13g2/NAME/base/6_final.odb``)
+     - export
+   * - technology and cell LEF
+     - ``$PLATFORM/lef/sg13g2_tech.lef`` and ``sg13g2_stdcell.lef``, with ``$SRAM/lef/NAME.lef`` for each SRAM
+     - plan
+   * - Liberty at slow and fast
+     - the platform's standard-cell Liberty, which export and verify find on their own, and ``$SRAM/lib/NAME_slow_1p08V_125C.lib`` and ``NAME_fast_1p32V_m55C.lib`` for each SRAM, which you give
+     - export, verify
+   * - SDC of each mode
+     - your constraints, one set of files a mode
+     - export, verify
+   * - power per instance
+     - a power run of each mode's workload at the slow and the fast corner, one table for each pair
+     - export, plan
+   * - the judge's voltages
+     - the judge's static drop run of each mode at the slow corner, one file for each supply net
+     - plan
+   * - block DEF
+     - export, written before any extraction
+     - plan
+   * - SPEF at slow and fast
+     - export, one extraction a corner
+     - export
+   * - net and path budgets
+     - export, from timing every mode at both corners
+     - plan
+
+Routed database
+~~~~~~~~~~~~~~~
+
+Start from the block exactly as your flow delivers it after routing, with the flow's own repair steps on. The supply nets must be special nets of power or ground use, fed at block pins whose highest layer is the one the judge feeds them on (TopMetal2 with the platform's grid). A hierarchical database is flattened by export as signoff flattens it, and names that hold an unescaped slash are renamed to plain slashes, so that every name agrees with the judge's.
+
+Do not use a DEF that your flow wrote after extraction (``6_final.def`` in OpenROAD-flow-scripts). Extraction drops the router's patches, and the rule checks would then miss them. Export writes the block DEF and a copy of the database before any extraction, and every later step uses those.
+
+Modes
+~~~~~
+
+A mode is one way the block runs, with its own clocks and case analysis in the SDC and its own workload, so its own power. The drop target and the current-density check apply in every mode, and the timing budgets take the worst slack over all modes and both corners. Give each mode a plain name (letters, digits, ``.``, ``_`` and ``-``) and the list of SDC files that constrain it.
+
+Export and verify time every mode from one process environment. So if your SDC picks its mode from an environment variable, write a small SDC file for each mode that sets the variable and then sources your SDC:
+
+.. code-block:: tcl
+
+   # $WORK/sdc/func.sdc
+   set ::env(LINK_MODE) func
+   source /full/path/to/your/block.sdc
+
+The modes are given to export and verify as a Tcl list of names and file lists:
+
+.. code-block:: text
+
+   PDNAUG_MODES="func {$WORK/sdc/func.sdc} loopback {$WORK/sdc/loopback.sdc}"
+
+Every timing session reads the SPEF before the SDC and sets ``::clock_tree_built``, as signoff does, so an SDC that takes its port delays from the built clock tree reads the same in both.
+
+Workload activity and power
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The drop depends on what the block does, so power is computed from a simulation of the block's operating workload in each mode, with the final layout's parasitics. The tables must have exactly the columns of signoff's power table, tab-separated, and a line for every instance of the database (fillers, taps and antenna cells included):
+
+.. code-block:: text
+
+   instance	cell	internal_w	switching_w	leakage_w	total_w
+   place13259	sg13g2_buf_1	9.63e-08	3.42e-06	5.41e-10	3.52e-06
+
+The instance names are those of the database with escapes removed. A total a few picowatts below zero, which some antenna cells get from their Liberty internal power, is counted as zero by plan. You need one table for each mode at the slow corner and one at the fast corner, because current density is judged with the largest current over every mode and both corners.
+
+The tested way to make the tables is signoff's ``power`` check. It simulates your testbench with the workload's plusargs, annotates the toggle rate and duty of every pin, and computes each instance's power at the corner you name. Your block needs a signoff configuration that takes the mode, workload and corner as variables, and ``odb`` and ``gds`` for the layout to judge. ``signoff/augmented_linkctl_lite.toml`` is one to copy. Run it once for each mode and corner, each into its own folder:
+
+.. code-block:: text
+
+   signoff run signoff/myblock.toml --only power,ir -j 2 --out $WORK/start/func_slow \
+       -D mode=func -D workload=test=workload -D corner=slow_1p08V_125C
+
+Signoff names the corners ``slow_1p08V_125C`` and ``fast_1p32V_m40C``, and the tool calls them ``slow`` and ``fast``. The power table is then ``$WORK/start/func_slow/power/instances.tsv``. Signoff's ``power`` check refuses a workload that runs a clock at another period than the mode signs off, so the testbench and the SDC must agree.
+
+Any other power tool can make the tables if it writes them in this form, with activity from your own workload simulation (for example ``read_vcd`` or ``read_saif`` in OpenSTA, then the power of each instance). That route has not been tried with this tool.
+
+The judge's voltages
+~~~~~~~~~~~~~~~~~~~~
+
+Plan compares its own solution of the start with another tool's static drop run before it plans, and stops when they disagree by more than 5% on the worst 1% of cells or of macros. It needs one voltage file for each mode and supply net at the slow corner, with at least the columns ``Instance``, ``Terminal`` and ``Voltage``. The ``ir`` check of the signoff run above writes them as ``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv``. OpenROAD's ``analyze_power_grid -voltage_file`` writes the same form, but it agrees with the engine only when it uses the technology LEF's cut resistances (the platform's ``setRC.tcl`` changes them) and feeds each net at its pins on their highest layer. That route has not been tried either.
+
+LEF, Liberty and SPEF
+~~~~~~~~~~~~~~~~~~~~~
+
+Export and verify read the standard cells' slow and fast Liberty from the platform on their own, and the technology LEF for its cut resistances. You give the SRAMs' Liberty in ``PDNAUG_SLOW_LIBS`` and ``PDNAUG_FAST_LIBS``. The kit's SRAM Liberty gives the read data's capacitance limit in farads where the unit is pF, so export and verify time with a mended copy in their output folder, as signoff does. Export extracts each corner itself with the kit's OpenRCX rules and scales the capacitance by 1.12 at slow and 0.88 at fast, so you need no SPEF of your own.
+
+Step 1: export
+--------------
+
+.. code-block:: text
+
+   PDNAUG_ODB=$START/6_final.odb PDNAUG_OUT=$WORK/export \
+   PDNAUG_MODES="func {$WORK/sdc/func.sdc} loopback {$WORK/sdc/loopback.sdc}" \
+   PDNAUG_POWER="func slow $WORK/start/func_slow/power/instances.tsv func fast $WORK/start/func_fast/power/instances.tsv
+                 loopback slow $WORK/start/loopback_slow/power/instances.tsv loopback fast $WORK/start/loopback_fast/power/instances.tsv" \
+   PDNAUG_SLOW_LIBS="$SRAM/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_slow_1p08V_125C.lib" \
+   PDNAUG_FAST_LIBS="$SRAM/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_fast_1p32V_m55C.lib" \
+   PDNAUG_THREADS=4 openroad -no_splash -no_init -threads 4 -exit tcl/export.tcl
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 57 25
+
+   * - Setting
+     - Meaning
+     - Default
+   * - ``PDNAUG_ODB``
+     - routed database
+     - required
+   * - ``PDNAUG_OUT``
+     - output folder
+     - required
+   * - ``PDNAUG_MODES``
+     - mode names, each with its list of SDC files
+     - required
+   * - ``PDNAUG_POWER``
+     - triples of mode, corner (``slow`` or ``fast``) and power table, one for every mode at both corners
+     - required
+   * - ``PDNAUG_SLOW_LIBS``
+     - further Liberty files at the slow corner, such as the SRAMs'
+     - none
+   * - ``PDNAUG_FAST_LIBS``
+     - the same at the fast corner
+     - none
+   * - ``PDNAUG_PLATFORM``
+     - the platform folder
+     - ``$FLOW_HOME/platforms/ihp-sg13g2``
+   * - ``PDNAUG_LEF``
+     - technology LEF, for the cut resistances
+     - the platform's ``lef/sg13g2_tech.lef``
+   * - ``PDNAUG_RULES``
+     - extraction rules
+     - the kit's ``IHP_rcx_patterns.rules``
+   * - ``PDNAUG_THREADS``
+     - threads of each openroad session that export starts
+     - 2
+   * - ``PDNAUG_DERATE_PCT``
+     - timing derate, early and late, set ahead of the SDC's own. Leave it at the bar's 5%
+     - 5
+
+Export stops before any work when a mode or corner has no power table. It then writes the block and checks each table against it, and stops when a header differs from signoff's or a table names an instance that the database lacks or misses one that it has. Then it extracts each corner and times every mode at both corners, each in an openroad session of its own with its log in ``OUT/logs``. A failed session stops export with the last lines of its log.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File in the output folder
+     - Content
+   * - ``block.def``, ``block.odb``
+     - the block before any extraction, flattened and with plain names
+   * - ``slow.spef``, ``fast.spef``
+     - parasitics of each corner
+   * - ``power_MODE_CORNER.tsv``
+     - the checked power tables
+   * - ``nets.tsv``
+     - net budgets, worst over modes and corners
+   * - ``paths.tsv``
+     - the three worst setup and hold paths of every endpoint, per mode and corner
+   * - ``timing/MODE_CORNER/``
+     - each timing session's summary, endpoints, nets, paths and limit report
+
+The format of the budget tables is in the specification (section Budgets). ``timing/MODE_CORNER/summary.tsv`` gives the setup and hold WNS and TNS, the worst slack and the slew and capacitance violation counts that verify compares later. Check that they match your own signoff timing of the block before you go on, because the budgets are only as good as this timing.
+
+Step 2: plan
+------------
+
+.. code-block:: text
+
+   mkdir -p $WORK/round1/plan
+   build/engine/pdnaug tcl/plan.tcl -out $WORK/round1/plan -def $WORK/export/block.def \
+       -lef $PLATFORM/lef/sg13g2_tech.lef -lef $PLATFORM/lef/sg13g2_stdcell.lef \
+       -lef $SRAM/lef/RM_IHPSG13_1P_256x16_c2_bm_bist.lef \
+       -power "func slow $WORK/export/power_func_slow.tsv" -power "func fast $WORK/export/power_func_fast.tsv" \
+       -power "loopback slow $WORK/export/power_loopback_slow.tsv" \
+       -power "loopback fast $WORK/export/power_loopback_fast.tsv" \
+       -nets $WORK/export/nets.tsv -paths $WORK/export/paths.tsv \
+       -coupling kit/sg13g2_coupling.tsv -rules kit/sg13g2_rules.tcl \
+       -judge "func VDD $WORK/start/func_slow/ir/VDD.voltage.csv" \
+       -judge "func VSS $WORK/start/func_slow/ir/VSS.voltage.csv" \
+       -judge "loopback VDD $WORK/start/loopback_slow/ir/VDD.voltage.csv" \
+       -judge "loopback VSS $WORK/start/loopback_slow/ir/VSS.voltage.csv" \
+       > $WORK/round1/plan/plan.log 2>&1
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 67 15
+
+   * - Option
+     - Meaning
+     - Default
+   * - ``-out``
+     - output folder
+     - required
+   * - ``-def``
+     - export's ``block.def``
+     - required
+   * - ``-lef``
+     - a LEF file, given once for each, technology LEF first
+     - required
+   * - ``-power``
+     - ``{MODE CORNER FILE}``, once for every mode at ``slow`` and ``fast``
+     - required
+   * - ``-nets``, ``-paths``
+     - export's budget tables
+     - required
+   * - ``-coupling``
+     - coupling table, ``kit/sg13g2_coupling.tsv``
+     - required
+   * - ``-rules``
+     - kit rules, ``kit/sg13g2_rules.tcl``, a Tcl file sourced after the DEF is read
+     - required
+   * - ``-judge``
+     - ``{MODE NET FILE}``, the judge's voltages of the start at slow, once for every mode and supply net
+     - required
+   * - ``-protect``
+     - a file of nets to keep clear, one a line. Give it once for each file
+     - none
+   * - ``-changes``
+     - an earlier change list, to withdraw from or to calibrate with
+     - none
+   * - ``-withdraw``
+     - a file of nets, one a line. Every addition of ``-changes`` next to one of them is taken out
+     - none
+   * - ``-target_pct``
+     - the engine's target for the worst instance, in percent of its own start figure
+     - 67
+   * - ``-guard_ns``
+     - slack guard of the coupling budget (ns)
+     - 0.05
+   * - ``-reach_tracks``
+     - keep-out around the nets of decisive and protected paths, in tracks of each layer
+     - 10
+   * - ``-tolerance``
+     - largest disagreement with the judge's voltages (percent)
+     - 5
+
+Plan reads the block and the kit rules, solves the start in every mode and calibrates it against the judge. It then plans, checks every addition again (rules, connectivity and current density in every mode and corner), and writes ``changes.def`` and the report into ``-out``. It stops with an error when calibration fails, before planning, and when ``check_changes`` finds a violation, after the list and the report are written. Its last line is ``plan: done``.
+
+The log shows the calibration of each mode and net, a line for each batch round of the optimizer, and the result:
+
+.. code-block:: text
+
+   plan: calibration of start VDD in mode func: cells {rows 23907 compared 240 unmatched 0 ... max_error_pct 0.03} ...
+   plan_grid: round 1, 2225 candidates, 441 added, clock net 931, slack below guard 215
+   plan: mode func start_mv 4.717 target_mv 3.160 end_mv 3.543 cut_pct 24.9
+   plan: additions 1488 added 1502 withdrawn 14 rounds 7 elements_over_limit 0 stop {no legal candidate left} seconds 95.3
+
+Each round line counts the candidates, what was added, and how many candidates each coupling budget refused (see Reading the report). The optimizer stops at ``target met``, ``no legal candidate left`` or ``rounds exhausted`` (twelve batch rounds).
+
+Plan takes one core for most of its time. On a 33,000-cell block its ``plan_grid`` took 2,024 s on a loaded machine with 1.4 GB resident (the full-size run record).
+
+The rules file is the place for settings of your own block. Plan sources it after the DEF is read, so you can write a rules file of your own that sources the kit's and adds engine commands, and give it with ``-rules``:
+
+.. code-block:: tcl
+
+   source /full/path/to/checkout/kit/sg13g2_rules.tcl
+
+   # Keep the area over the PLL's reference input clear on every layer
+   set_keepout -box {410.0 220.0 470.0 260.0}
+
+   # Give these nets no added capacitance and no neighbour
+   set_dont_touch_nets {pll_ref_clk adc_in}
+
+The engine's commands are listed in the specification (section Commands). Nets marked dont-touch in the database are kept clear without this, through the ``dont_touch`` column of ``nets.tsv``.
+
+Step 3: apply
+-------------
+
+.. code-block:: text
+
+   PDNAUG_ODB=$WORK/export/block.odb PDNAUG_CHANGES=$WORK/round1/plan/changes.def PDNAUG_OUT=$WORK/round1/apply \
+   PDNAUG_LEFS="$SRAM/lef/RM_IHPSG13_1P_256x16_c2_bm_bist.lef" \
+   PDNAUG_GDS_FILES="$SRAM/gds/RM_IHPSG13_1P_256x16_c2_bm_bist.gds" \
+   openroad -no_splash -no_init -exit tcl/apply.tcl
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 60 20
+
+   * - Setting
+     - Meaning
+     - Default
+   * - ``PDNAUG_ODB``
+     - the database that the list was planned on, export's ``block.odb``
+     - required
+   * - ``PDNAUG_CHANGES``
+     - change list
+     - required
+   * - ``PDNAUG_OUT``
+     - output folder
+     - required
+   * - ``PDNAUG_GDS``
+     - ``0`` to write no GDS
+     - 1
+   * - ``PDNAUG_LEFS``
+     - macro LEFs, for KLayout's technology when the GDS is written
+     - none
+   * - ``PDNAUG_GDS_FILES``
+     - macro GDS files, merged into the GDS
+     - none
+   * - ``PDNAUG_PLATFORM``
+     - the platform folder
+     - ``$FLOW_HOME/platforms/ihp-sg13g2``
+
+Apply refuses a list whose block DEF hash differs from the DEF that the database writes, a net that is missing or no supply net, a net that already carries additions, a wire on a layer that is not a routing layer, and a via that is neither generated by the list nor known to the block or technology. It checks all of this before it changes anything. It then puts each net's additions into one special wire marked as the tool's and writes ``augmented.odb``, ``augmented.def`` and, with OpenROAD-flow-scripts' own merge script, ``augmented.gds``. If streaming fails, it deletes all three and names ``stream.log``.
+
+Step 4: verify
+--------------
+
+.. code-block:: text
+
+   PDNAUG_ODB=$WORK/round1/apply/augmented.odb PDNAUG_START_ODB=$WORK/export/block.odb PDNAUG_OUT=$WORK/round1/verify \
+   PDNAUG_MODES="func {$WORK/sdc/func.sdc} loopback {$WORK/sdc/loopback.sdc}" \
+   PDNAUG_SLOW_LIBS="$SRAM/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_slow_1p08V_125C.lib" \
+   PDNAUG_FAST_LIBS="$SRAM/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_fast_1p32V_m55C.lib" \
+   PDNAUG_THREADS=4 openroad -no_splash -no_init -threads 4 -exit tcl/verify.tcl
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 63 15
+
+   * - Setting
+     - Meaning
+     - Default
+   * - ``PDNAUG_ODB``
+     - augmented database
+     - required
+   * - ``PDNAUG_START_ODB``
+     - export's ``block.odb``, the unedited rerun
+     - required
+   * - ``PDNAUG_OUT``
+     - output folder
+     - required
+   * - ``PDNAUG_MODES``
+     - as for export
+     - required
+   * - ``PDNAUG_GUARD_NS``
+     - an endpoint at or above this slack passes whatever it loses
+     - 0.05
+   * - ``PDNAUG_RESOLUTION_NS``
+     - what an endpoint already below the guard may lose
+     - 0.001
+   * - ``PDNAUG_SLOW_LIBS``, ``PDNAUG_FAST_LIBS``, ``PDNAUG_PLATFORM``, ``PDNAUG_LEF``, ``PDNAUG_RULES``, ``PDNAUG_THREADS``
+     - as for export
+     -
+
+Verify extracts and times both databases alike, in fresh sessions, and compares each mode at each corner. It fails when
+
+- setup or hold WNS or TNS, or the worst setup or hold slack, is lower than the unedited rerun's,
+- there are more slew or capacitance violations,
+- an endpoint falls below the guard, or loses the resolution or more when it was below the guard already,
+- an endpoint ends below the start's worst slack of its check.
+
+Each comparison is a line of ``OUT/verify.tsv`` with ``ok`` or ``worse``, and the first five failing endpoints of each mode and corner are printed. The nets of every worsened path, and every net that newly breaks a slew or capacitance limit, are written to ``OUT/protect_nets.txt``. The last line is ``verify: PASS: ...``, or the error ``timing is worse than the unedited rerun in N items``.
+
+Verify judges timing only. The drop and current density are judged in fresh processes by signoff and the judging scripts, as below.
+
+Judging the result
+------------------
+
+Run signoff's ``power`` and ``ir`` checks on the augmented layout in every mode at both corners, as for the start, with ``odb`` and ``gds`` set to apply's output:
+
+.. code-block:: text
+
+   signoff run signoff/myblock.toml --only power,ir -j 2 --out $WORK/round1/func_slow \
+       -D mode=func -D workload=test=workload -D corner=slow_1p08V_125C \
+       -D odb=$WORK/round1/apply/augmented.odb -D gds=$WORK/round1/apply/augmented.gds
+
+Then judge each bar with the project's scripts. Each prints its progress and ends with a ``PASS`` or ``FAIL`` line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Command
+     - Judges
+   * - ``tclsh scripts/worst_drop.tcl -bar 27 START_RUN AUGMENTED_RUN``
+     - the cut of the worst VDD plus VSS sum in one mode at slow. The bar is 25%, and 27% leaves room for up to 5% between engine and judge
+   * - ``tclsh scripts/em_check.tcl -lef TECH_LEF -report em.tsv RUN``
+     - every grid segment and via of one mode and corner against the technology LEF's current-density limit
+   * - ``tclsh scripts/supply_diff.tcl BLOCK_DEF CHANGES AUGMENTED_DEF``
+     - that the VDD and VSS shapes are exactly the start's plus the list's
+
+``START_RUN``, ``AUGMENTED_RUN`` and ``RUN`` are signoff output folders, ``BLOCK_DEF`` is export's ``block.def``, and ``AUGMENTED_DEF`` is apply's. Timing, DRC and LVS are judged by signoff's ``routing``, ``frozen`` (with VDD and VSS excepted), ``timing``, ``drc`` and ``lvs`` checks on both databases, compared item by item.
+
+Running the whole flow
+----------------------
+
+``flows/augment.tcl`` runs everything above from a start database and a signoff configuration. ``make augment BLOCK=NAME`` calls it with the settings of ``flows/NAME.mk``, so for your block you write such a file on the model of ``flows/linkctl_lite.mk`` and run:
+
+.. code-block:: text
+
+   make augment BLOCK=myblock AUGMENT_CORES=4
+
+You can also call the flow directly:
+
+.. code-block:: text
+
+   tclsh flows/augment.tcl -block myblock -dir $WORK/augment \
+       -start_odb $START/6_final.odb -start_gds $START/6_final.gds -signoff signoff/myblock.toml \
+       -modes {func {LINK_MODE func} test=workload loopback {LINK_MODE loopback} test=workload_loopback} \
+       -sdc blocks/myblock/myblock.sdc -macros RM_IHPSG13_1P_256x16_c2_bm_bist -cores 4
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 67 15
+
+   * - Option
+     - Meaning
+     - Default
+   * - ``-block``
+     - block name, for messages
+     - required
+   * - ``-dir``
+     - work folder
+     - required
+   * - ``-start_odb``, ``-start_gds``
+     - routed database and its GDS
+     - required
+   * - ``-signoff``
+     - signoff configuration, with the variables ``mode``, ``workload``, ``corner``, ``odb``, ``gds`` and ``start``
+     - required
+   * - ``-modes``
+     - triples of mode name, the environment variables that select it in the SDC, and the workload that signoff simulates for it
+     - required
+   * - ``-sdc``
+     - the block's SDC files, the same for every mode
+     - required
+   * - ``-macros``
+     - names of the kit's SRAM macros in the block, whose LEF, GDS and Liberty are taken from ``$SRAM``
+     - none
+   * - ``-decks``
+     - signoff's deck checks to run on both databases, ``drc lvs`` or none
+     - none
+   * - ``-cores``
+     - cores for the whole flow
+     - 4
+   * - ``-pdnaug``
+     - engine binary
+     - ``build/engine/pdnaug``
+   * - ``-missed``
+     - ``report`` prints a missed bar as ``MISSED`` and ends without error, ``fail`` ends with an error
+     - ``report``
+   * - ``-rounds``
+     - rounds of plan, apply and verify before the withdrawal, 1 to 3
+     - 3
+
+``make augment`` takes ``BLOCK``, ``AUGMENT_CORES``, ``AUGMENT_ROUNDS``, ``AUGMENT_DECKS``, ``AUGMENT_MISSED`` and ``AUGMENT_ENGINE`` from its command line, and ``flows/NAME.mk`` sets ``AUGMENT_DIR``, ``AUGMENT_START``, ``AUGMENT_SIGNOFF``, ``AUGMENT_MODES``, ``AUGMENT_SDC`` and ``AUGMENT_MACROS``.
+
+The flow writes a small SDC for each mode that sets the mode's variables and sources your SDC files, as described under Modes. It judges the start's drop and current density in every mode at both corners, exports with signoff's power tables, and then runs plan, apply and verify. When verify fails, the next round plans again from the start with every earlier round's ``protect_nets.txt`` given as ``-protect``. When a round gives the same list as the one before, or the last round fails, the flow withdraws the additions next to the last verified round's protected nets and verifies once more. It then judges the last list with signoff and the judging scripts, calibrates the engine on the augmented block, and compares signoff's records of both blocks.
+
+Each step keeps a hash of its inputs in its folder and is skipped when they have not changed, so a second run only redoes what changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Folder in ``-dir``
+     - Content
+   * - ``sdc/``
+     - the SDC of each mode
+   * - ``start/MODE_CORNER/``
+     - signoff's power and drop runs of the start, and ``em.tsv``
+   * - ``start/record/``
+     - signoff's routing, timing and deck checks of the start
+   * - ``export/``
+     - export's output
+   * - ``roundN/plan``, ``roundN/apply``, ``roundN/verify``
+     - each round's plan, apply and verify, with their logs
+   * - ``withdrawn/``
+     - plan, apply and verify of the withdrawal
+   * - ``roundN/MODE_CORNER/``
+     - signoff's power and drop runs of a round's list
+   * - ``roundN/bars.tsv``
+     - each bar's verdict and figure, per mode and corner, in the judged round's folder
+   * - ``judge/``
+     - signoff's record of the final block, or ``roundN/judge`` when no list kept timing
+   * - ``final/``
+     - ``changes.def``, the report, ``bars.tsv`` and the augmented database, DEF and GDS, only when a list kept timing
+
+The flow prints each bar as a ``bar:`` line and each miss as a ``MISSED:`` line. A list that never kept timing is judged for the record in its own folder and is not copied to ``final/``. A step that cannot run stops the flow with ``FAIL`` and the log to read.
+
+Reading the report
+------------------
+
+Plan writes ``report/summary.txt`` and four tables into its ``-out`` folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - File
+     - Content
+   * - ``summary.txt``
+     - start, target and end figure of the worst instance per mode, the cut, the count of each kind of addition, and the counts of what remains
+   * - ``hotspots.tsv``
+     - every instance still over its target, per mode, with its VDD drop, VSS bounce, their sum, the target and a reason
+   * - ``em.tsv``
+     - every grid segment or via still over its current-density limit, per mode and corner, with its current, limit, ratio and a reason
+   * - ``additions.tsv``
+     - every addition with its kind, net, layer, box in um, its first-order gain on the worst instance, the signal nets it comes near and the capacitance it adds to them
+   * - ``rejected.tsv``
+     - every rejected candidate within 150 um of what remains, with its kind, layer, box and reason
+
+The additions are named ``pdnaug_N`` in the report and in a comment above each statement of the change list, so you can find any of them in both. The kinds are ``crossing_upgrade`` (a 2 by 2 TopVia2 array beside a stock crossing), ``top_strap`` (TopMetal1 between stock straps), ``signal_strap`` (a strap in free Metal5 or Metal3 tracks, rail bypasses included), ``macro_strap`` (Metal5 over an SRAM's supply pins), ``via_stack`` (Metal1 to TopMetal1 or to Metal5, sized by what fits) and ``relief`` (cuts or a parallel piece beside an element over its limit).
+
+A hot spot or an over-limit element takes the reason of the nearest rejected candidate within 150 um, and ``no candidate`` when there is none. An element whose every relief was refused is listed as ``unfixable`` with the reasons of the refusals.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 44 38
+
+   * - Reason
+     - Meaning
+     - What you can do
+   * - ``occupied track``
+     - another net's wire, pin or via is where the strap would go
+     - nothing in the tool, since free tracks come only from routing
+   * - ``blocked stack layer``
+     - a via stack has no room on one of the layers in between
+     - nothing in the tool, since a stack needs a pad on every layer
+   * - ``critical neighbour``
+     - the shape would add capacitance that a coupling budget refuses, or it was withdrawn next to a worsened path
+     - see the refusal counts below. An addition taken out by withdrawal carries its ``pdnaug_N`` name
+   * - ``keep-out``
+     - the shape lies in a keep-out: a macro obstruction, a signal pin's corridor, a routing blockage, tracks next to a dont-touch net, the extractor's reach around a decisive or protected net, or a box of ``set_keepout``
+     - check your own keep-outs. ``-reach_tracks`` sets the reach around decisive nets
+   * - ``density``
+     - a density window of the layer would pass the technology LEF's maximum
+     - nothing in the tool
+   * - ``spacing``
+     - a spacing, notch, width, area, enclosure or cut rule would break
+     - nothing in the tool
+   * - ``current density``
+     - an addition pushed an element over its limit that no relief could fix, and was withdrawn
+     - read ``em.tsv``. The withdrawn addition carries its ``pdnaug_N`` name
+   * - ``no candidate``
+     - no candidate kind fits there at all
+     - check that the grid reaches the area
+   * - ``unfixable (...)``
+     - an element over its limit whose every relief was refused, with the reasons
+     - the element stays listed with the reasons that stopped each relief
+
+The plan log counts the coupling refusals of each round by the budget that refused them. A candidate is counted under the first budget that it breaks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Refusal
+     - The candidate would add capacitance to
+   * - ``dont-touch net``
+     - a net marked dont-touch, in the database or with ``set_dont_touch_nets``
+   * - ``protected net``
+     - a net of ``-protect``
+   * - ``no budget``
+     - a net that ``nets.tsv`` lacks, such as a net without a driver
+   * - ``slack below guard``
+     - a net whose setup or hold slack is below the guard
+   * - ``cap margin``
+     - a net beyond its capacitance margin
+   * - ``slew margin``
+     - a net beyond its slew margin
+   * - ``clock net``
+     - a clock net on no listed path. A clock net on listed paths pays through them
+   * - ``net slack``
+     - a net on no listed path, beyond its own slack less the guard
+   * - ``path slack``
+     - a net of a path that would then lose more than its slack less its floor
+
+The rules behind each are in the specification (section Coupling budget). Many ``clock net`` or ``slack below guard`` refusals near a hot spot mean that the drop is held by timing, not by space.
+
+When verify fails or a target is missed
+---------------------------------------
+
+**Verify fails.** Read ``verify.tsv`` and the ``FAIL`` lines. Then plan again from the start with the nets that verify named, and apply and verify the new list:
+
+.. code-block:: text
+
+   build/engine/pdnaug tcl/plan.tcl -out $WORK/round2/plan ...the options of round 1... \
+       -protect $WORK/round1/verify/protect_nets.txt
+
+Give every earlier round's file too, since each ``-protect`` adds to the others. Protected nets get no added capacitance, and the extractor's reach around them is kept clear as around decisive nets. The flow does this for up to three rounds.
+
+If a round gives the same list again, protecting changed nothing. This happens when the extractor couples an addition to a net that the engine's neighbour model does not count (fringe to a layer that the addition does not cross, or beyond three pitches). Then withdraw instead:
+
+.. code-block:: text
+
+   build/engine/pdnaug tcl/plan.tcl -out $WORK/withdrawn/plan ...the options of round 1... \
+       -changes $WORK/round1/plan/changes.def -withdraw $WORK/round1/verify/protect_nets.txt
+
+This takes out every addition that has one of the nets as a modelled neighbour, solves again, relieves or withdraws what that leaves over its limit, and writes a new ``changes.def`` and report. Apply and verify it as before. A withdrawal removes nothing when no addition is a modelled neighbour of those nets, which is what the recorded runs on the reduced test block found (the reduced block's run record).
+
+When protecting and withdrawing do not help, widen the keep-out around decisive and protected nets with ``-reach_tracks 15`` (by hand, since the flow keeps the default), or draw a ``set_keepout`` box over the worsened path's wires in your rules file. Both cost drop. On the full-size test block, 15 tracks planned a cut of 20.2% where ten tracks planned 27.6% (the full-size run record). A higher ``-guard_ns`` keeps more nets clear as well.
+
+Never make a list final that failed verify. The flow judges such a list for the record only.
+
+**The drop target is missed.** Look at ``summary.txt`` and at the stop reason in the plan log. With ``target met`` the engine reached its own target and the judge disagrees, so compare the calibration lines of plan with the judge's figures. With ``no legal candidate left``, the reasons in ``hotspots.tsv`` and ``rejected.tsv`` say what held the cut. Space (``occupied track``, ``blocked stack layer``, ``spacing``, ``density``) cannot be won back by the tool. Timing (``critical neighbour``) is set by the budgets, so check that export's timing matches your signoff timing, and that your SDC is not tighter than the one you sign off with. A lower ``-target_pct`` only helps when the optimizer stopped at ``target met`` short of the bar.
+
+**Calibration fails.** Plan stops before planning when the engine's voltages of the start differ from the judge's by more than ``-tolerance``. Check that the voltage files belong to the same database and mode as the power tables, that the judge used the technology LEF's cut resistances, and that both feed the nets at the same pins. Do not raise the tolerance to get past it, because the engine's target of 67% counts on 5% at most.
+
+**An element stays over its current-density limit.** ``em.tsv`` gives its reason. An element listed as ``unfixable`` is one whose every relief was refused, and the requirements allow a few such listed cases. ``em_check.tcl -unfixable TSV`` takes them as a table with the header ``net layer xlo_um ylo_um xhi_um yhi_um reason``.
+
+Replaying and removing a list
+-----------------------------
+
+A change list can be replayed onto any database that writes exactly the DEF it was planned on, which is export's ``block.odb`` or a copy of it. Apply checks the hash in the list's header and refuses any other database, so a list never lands on a block that changed since it was planned. Replay it as in step 3. The list is plain DEF, so you can read it, count its additions by kind (the ``# pdnaug_N KIND`` lines) or hand it on to another flow.
+
+Remove the tool's additions from an augmented database with:
+
+.. code-block:: text
+
+   PDNAUG_ODB=$WORK/round1/apply/augmented.odb PDNAUG_START_DEF=$WORK/export/block.def PDNAUG_OUT=$WORK/removed \
+   openroad -no_splash -no_init -exit tcl/remove.tcl
+
+It finds every special wire that a net marks as the tool's, removes those wires and the marks, and writes ``removed.odb`` and ``removed.def``. It then compares the DEF with the start's and fails if anything differs but the generated via definitions, which the database cannot delete and which stay behind unused. It fails before any change when no net carries the tool's additions or a mark names no wire.
+
+After a netlist change, the block must be rerouted with the additions removed. The engine can read an old list with ``read_changes -release`` and give back shapes that conflict with the new wires (``release_shapes``), but no script or flow runs that yet.
+
+Limits
+------
+
+The README's known issues list everything that is unmet, with its reason. These are the ones that bear on your use of the tool.
+
+- Only IHP SG13G2 is supported. The corners are fixed at the kit's slow (1.08 V, 125 C) and fast (1.32 V, -40 C) standard-cell Liberty, and the flow takes macros only from the kit's SRAM library.
+- Metal4 vertical straps are not generated, and a strap that would come near a decisive net is refused whole rather than cut short of it.
+- The extractor couples added shapes to wires further away than the engine's neighbour model counts. On the full-size test block a Metal5 strap 4.4 um beside a Metal3 clock wire, just beyond the default keep-out of ten tracks, moved one port path's worst setup slack at the fast corner by 0.12 ps, so verify failed and no list was made final (the full-size run record).
+- On the reduced test block the judged cut in one mode is 24.89%, short of the bar, because the keep-out around the clock path of each port delay's reference register covers the hottest cells (the reduced block's run record).
+- The engine checks space, notch and width pairwise on rectangles, not on merged polygons, and groups cuts for ``MINIMUMCUT`` by distance. The kit's DRC deck is the backstop, so run ``drc`` on the augmented block.
+- Density follows the technology LEF's window (60% in 200 um), which is stricter than the kit's DRC deck.
+- The keep-out covers the other inputs of each cell that drives a decisive net, one level deep only.
+- A port delay that refers to a register at the mean clock arrival of the built tree is not guarded against additions that would move that mean to another register.
+- The coupling table was derived from the kit's extraction rules by the engine's own model and has not been compared with an extraction that has a strap in place.
+- ``em_check.tcl`` does not judge rows of signoff's current file whose ends lie on cell pin metal, and it matches via rows to the nearest via array within 25 um.
+- The ECO of the second release (rerouting after a netlist change and replaying the old list) is not built.

@@ -30,6 +30,8 @@ A run has four steps, each a script:
 
 The judging scripts are `scripts/worst_drop.tcl`, `scripts/em_check.tcl` and `scripts/supply_diff.tcl`.
 
+The [user guide](doc/user_guide.rst) takes you through a run on a block of your own: preparing the inputs, each step and its options, reading the report, and what to do when verify fails or a bar is missed.
+
 ## Test blocks
 
 | Block | Function | Size | Status |
