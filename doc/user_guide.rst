@@ -48,12 +48,12 @@ This writes ``build/engine/pdnaug``. Run every command in this guide from the to
    PLATFORM=$FLOW_HOME/platforms/ihp-sg13g2
    SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram
 
-Each Tcl step takes its settings from environment variables named ``PDNAUG_...``. Give them on the command line of the step, as in the examples, and not with ``export``, because export, apply, verify and remove read the same names (``PDNAUG_ODB``, ``PDNAUG_OUT``) for different files.
+Every step prints its progress, and when it refuses an input or fails it ends with the reason and a non-zero exit status. Each Tcl step takes its settings from environment variables named ``PDNAUG_...``. Give them on the command line of the step, as in the examples, and not with ``export``, because export, apply, verify and remove read the same names (``PDNAUG_ODB``, ``PDNAUG_OUT``) for different files.
 
 Preparing your block
 --------------------
 
-The tool needs these inputs. You make the first five, and export makes the rest.
+The tool needs these inputs. You provide the first six, and export makes the last three.
 
 .. list-table::
    :header-rows: 1
@@ -135,9 +135,10 @@ The tested way to make the tables is signoff's ``power`` check. It simulates you
 .. code-block:: text
 
    signoff run signoff/myblock.toml --only power,ir -j 2 --out $WORK/start/func_slow \
-       -D mode=func -D workload=test=workload -D corner=slow_1p08V_125C
+       -D mode=func -D workload=test=workload -D corner=slow_1p08V_125C \
+       -D odb=$START/6_final.odb -D gds=$START/6_final.gds
 
-Signoff names the corners ``slow_1p08V_125C`` and ``fast_1p32V_m40C``, and the tool calls them ``slow`` and ``fast``. The power table is then ``$WORK/start/func_slow/power/instances.tsv``. Signoff's ``power`` check refuses a workload that runs a clock at another period than the mode signs off, so the testbench and the SDC must agree.
+Name the layout on the command line, as here, rather than relying on the defaults of the configuration, so that the start and the augmented block are judged by the same configuration. Signoff names the corners ``slow_1p08V_125C`` and ``fast_1p32V_m40C``, and the tool calls them ``slow`` and ``fast``. The power table is then ``$WORK/start/func_slow/power/instances.tsv``. Signoff's ``power`` check refuses a workload that runs a clock at another period than the mode signs off, so the testbench and the SDC must agree.
 
 Any other power tool can make the tables if it writes them in this form, with activity from your own workload simulation (for example ``read_vcd`` or ``read_saif`` in OpenSTA, then the power of each instance). That route has not been tried with this tool.
 
@@ -149,7 +150,7 @@ Plan compares its own solution of the start with another tool's static drop run 
 LEF, Liberty and SPEF
 ~~~~~~~~~~~~~~~~~~~~~
 
-Export and verify read the standard cells' slow and fast Liberty from the platform on their own, and the technology LEF for its cut resistances. You give the SRAMs' Liberty in ``PDNAUG_SLOW_LIBS`` and ``PDNAUG_FAST_LIBS``. The kit's SRAM Liberty gives the read data's capacitance limit in farads where the unit is pF, so export and verify time with a mended copy in their output folder, as signoff does. Export extracts each corner itself with the kit's OpenRCX rules and scales the capacitance by 1.12 at slow and 0.88 at fast, so you need no SPEF of your own.
+Export and verify read the standard cells' slow and fast Liberty from the platform on their own, and the technology LEF for its cut resistances. You give the SRAMs' Liberty in ``PDNAUG_SLOW_LIBS`` and ``PDNAUG_FAST_LIBS``. Some of the kit's SRAM Liberty files give the read data's capacitance limit in farads where the unit is pF. Export and verify then time with a mended copy in ``liberty/`` of their output folder, as signoff does. Export extracts each corner itself with the kit's OpenRCX rules and scales the capacitance by 1.12 at slow and 0.88 at fast, so you need no SPEF of your own.
 
 Step 1: export
 --------------
@@ -226,7 +227,7 @@ Export stops before any work when a mode or corner has no power table. It then w
    * - ``timing/MODE_CORNER/``
      - each timing session's summary, endpoints, nets, paths and limit report
 
-The format of the budget tables is in the specification (section Budgets). ``timing/MODE_CORNER/summary.tsv`` gives the setup and hold WNS and TNS, the worst slack and the slew and capacitance violation counts that verify compares later. Check that they match your own signoff timing of the block before you go on, because the budgets are only as good as this timing.
+The format of the budget tables is in the specification (section Budgets). ``timing/MODE_CORNER/summary.tsv`` gives the setup and hold WNS and TNS, the worst slack and the slew and capacitance violation counts that verify compares later. Check that they match signoff's timing of the block (its ``timing`` group) before you go on, because the budgets are only as good as this timing. Do not compare them with the timing reports of OpenROAD-flow-scripts, which use the flow's own parasitics and no derate. On the reduced test block the flow's report gave 0.632 ns of setup slack at slow where export and signoff give 0.495332 ns (the run of this guide's steps, see Run times).
 
 Step 2: plan
 ------------
@@ -277,7 +278,7 @@ Step 2: plan
      - kit rules, ``kit/sg13g2_rules.tcl``, a Tcl file sourced after the DEF is read
      - required
    * - ``-judge``
-     - ``{MODE NET FILE}``, the judge's voltages of the start at slow, once for every mode and supply net
+     - ``{MODE NET FILE}``, the judge's voltages at slow, once for every mode and supply net. They are the start's, unless ``-changes`` is given without ``-withdraw``
      - required
    * - ``-protect``
      - a file of nets to keep clear, one a line. Give it once for each file
@@ -301,20 +302,25 @@ Step 2: plan
      - largest disagreement with the judge's voltages (percent)
      - 5
 
-Plan reads the block and the kit rules, solves the start in every mode and calibrates it against the judge. It then plans, checks every addition again (rules, connectivity and current density in every mode and corner), and writes ``changes.def`` and the report into ``-out``. It stops with an error when calibration fails, before planning, and when ``check_changes`` finds a violation, after the list and the report are written. Its last line is ``plan: done``.
+Plan reads the block and the kit rules, and counts a negative total below 1 nW as zero, writing the mended table into ``-out``. It solves the start in every mode and calibrates it against the judge. It then plans, checks every addition again (rules, connectivity and current density in every mode and corner), and writes ``changes.def`` and the report into ``-out``. It stops with an error when calibration fails, before planning, and when ``check_changes`` finds a violation, after the list and the report are written. Its last line is ``plan: done``.
 
-The log shows the calibration of each mode and net, a line for each batch round of the optimizer, and the result:
+The log shows the calibration of each mode and net, two lines for each batch round of the optimizer, and the result. These lines are from the reduced test block:
 
 .. code-block:: text
 
-   plan: calibration of start VDD in mode func: cells {rows 23907 compared 240 unmatched 0 ... max_error_pct 0.03} ...
-   plan_grid: round 1, 2225 candidates, 441 added, clock net 931, slack below guard 215
+   plan: calibration of start VDD in mode func: cells {rows 12899 compared 129 unmatched 0 worst_judge_mv 2.7700
+       worst_engine_mv 2.7703 max_error_pct 0.03} macros {rows 4 compared 1 unmatched 0 ...} tolerance_pct 5.00 verdict pass
+   plan_grid: round 1, 1303 instances over target, 0 elements over limit
+   plan_grid: round 1, 4402 candidates, 1071 added
+   ...
    plan: mode func start_mv 4.717 target_mv 3.160 end_mv 3.543 cut_pct 24.9
-   plan: additions 1488 added 1502 withdrawn 14 rounds 7 elements_over_limit 0 stop {no legal candidate left} seconds 95.3
+   plan: mode loopback start_mv 4.792 target_mv 3.210 end_mv 3.577 cut_pct 25.4
+   plan: additions 1488 added 1488 withdrawn 0 rounds 9 elements_over_limit 0 stop {no legal candidate left} seconds 953.5
+   check_changes: 1488 additions, 0 violations
 
-Each round line counts the candidates, what was added, and how many candidates each coupling budget refused (see Reading the report). The optimizer stops at ``target met``, ``no legal candidate left`` or ``rounds exhausted`` (twelve batch rounds).
+The second line of a round counts the candidates and what was added. When candidates are refused for their coupling as the batch is put together, it also counts them by the budget that refused them, as in ``clock net 931, slack below guard 215`` from the reduced block's run record (see Reading the report). The optimizer stops at ``target met``, ``no legal candidate left`` or ``rounds exhausted`` (twelve batch rounds).
 
-Plan takes one core for most of its time. On a 33,000-cell block its ``plan_grid`` took 2,024 s on a loaded machine with 1.4 GB resident (the full-size run record).
+Plan takes one core for most of its time, and most of its time is spent in ``plan_grid`` (954 s of the 20 minutes given under Run times). On a 33,000-cell block ``plan_grid`` took 2,024 s with 1.4 GB resident (the full-size run record).
 
 The rules file is the place for settings of your own block. Plan sources it after the DEF is read, so you can write a rules file of your own that sources the kit's and adds engine commands, and give it with ``-rules``:
 
@@ -328,7 +334,7 @@ The rules file is the place for settings of your own block. Plan sources it afte
    # Give these nets no added capacitance and no neighbour
    set_dont_touch_nets {pll_ref_clk adc_in}
 
-The engine's commands are listed in the specification (section Commands). Nets marked dont-touch in the database are kept clear without this, through the ``dont_touch`` column of ``nets.tsv``.
+Boxes are in um, and ``-layers`` limits a box to the layers you name. The engine's commands are listed in the specification (section Commands). Nets marked dont-touch in the database are kept clear without this, through the ``dont_touch`` column of ``nets.tsv``.
 
 Step 3: apply
 -------------
@@ -448,7 +454,11 @@ Then judge each bar with the project's scripts. Each prints its progress and end
    * - ``tclsh scripts/supply_diff.tcl BLOCK_DEF CHANGES AUGMENTED_DEF``
      - that the VDD and VSS shapes are exactly the start's plus the list's
 
-``START_RUN``, ``AUGMENTED_RUN`` and ``RUN`` are signoff output folders, ``BLOCK_DEF`` is export's ``block.def``, and ``AUGMENTED_DEF`` is apply's. Timing, DRC and LVS are judged by signoff's ``routing``, ``frozen`` (with VDD and VSS excepted), ``timing``, ``drc`` and ``lvs`` checks on both databases, compared item by item.
+``START_RUN``, ``AUGMENTED_RUN`` and ``RUN`` are signoff output folders, ``BLOCK_DEF`` is export's ``block.def``, and ``AUGMENTED_DEF`` is apply's.
+
+Timing, DRC and LVS are judged by signoff's ``routing``, ``timing``, ``drc`` and ``lvs`` checks on both databases, and ``frozen`` (with VDD and VSS excepted) on the augmented one, compared item by item. The flow runs these and compares them for you (see below).
+
+To check that the engine still agrees with the judge on the augmented block, run plan with the list as ``-changes``, no ``-withdraw``, and the augmented runs' voltage files as ``-judge``. It calibrates with the list in place and writes only the report, and the log then reads ``calibration of augmented block``.
 
 Running the whole flow
 ----------------------
@@ -516,7 +526,7 @@ You can also call the flow directly:
 
 The flow writes a small SDC for each mode that sets the mode's variables and sources your SDC files, as described under Modes. It judges the start's drop and current density in every mode at both corners, exports with signoff's power tables, and then runs plan, apply and verify. When verify fails, the next round plans again from the start with every earlier round's ``protect_nets.txt`` given as ``-protect``. When a round gives the same list as the one before, or the last round fails, the flow withdraws the additions next to the last verified round's protected nets and verifies once more. It then judges the last list with signoff and the judging scripts, calibrates the engine on the augmented block, and compares signoff's records of both blocks.
 
-Each step keeps a hash of its inputs in its folder and is skipped when they have not changed, so a second run only redoes what changed.
+The signoff runs of a block's modes and corners run side by side, each on an equal share of ``-cores`` but on two cores at least, so with two modes and ``-cores 4`` they ask for eight. Each step keeps a hash of its inputs in its folder and is skipped when they have not changed, so a second run only redoes what changed.
 
 .. list-table::
    :header-rows: 1
@@ -588,7 +598,7 @@ A hot spot or an over-limit element takes the reason of the nearest rejected can
      - nothing in the tool, since a stack needs a pad on every layer
    * - ``critical neighbour``
      - the shape would add capacitance that a coupling budget refuses, or it was withdrawn next to a worsened path
-     - see the refusal counts below. An addition taken out by withdrawal carries its ``pdnaug_N`` name
+     - see the refusal counts below. An addition taken out by withdrawal is listed under its own ``pdnaug_N`` name
    * - ``keep-out``
      - the shape lies in a keep-out: a macro obstruction, a signal pin's corridor, a routing blockage, tracks next to a dont-touch net, the extractor's reach around a decisive or protected net, or a box of ``set_keepout``
      - check your own keep-outs. ``-reach_tracks`` sets the reach around decisive nets
@@ -600,7 +610,7 @@ A hot spot or an over-limit element takes the reason of the nearest rejected can
      - nothing in the tool
    * - ``current density``
      - an addition pushed an element over its limit that no relief could fix, and was withdrawn
-     - read ``em.tsv``. The withdrawn addition carries its ``pdnaug_N`` name
+     - read ``em.tsv``. The withdrawn addition is listed under its own ``pdnaug_N`` name
    * - ``no candidate``
      - no candidate kind fits there at all
      - check that the grid reaches the area
@@ -608,7 +618,7 @@ A hot spot or an over-limit element takes the reason of the nearest rejected can
      - an element over its limit whose every relief was refused, with the reasons
      - the element stays listed with the reasons that stopped each relief
 
-The plan log counts the coupling refusals of each round by the budget that refused them. A candidate is counted under the first budget that it breaks.
+Candidates refused for their coupling while they are formed are only named ``critical neighbour``. Those refused when a batch is put together are also counted in the round's log line, under the first budget that they break.
 
 .. list-table::
    :header-rows: 1
@@ -656,13 +666,13 @@ If a round gives the same list again, protecting changed nothing. This happens w
    build/engine/pdnaug tcl/plan.tcl -out $WORK/withdrawn/plan ...the options of round 1... \
        -changes $WORK/round1/plan/changes.def -withdraw $WORK/round1/verify/protect_nets.txt
 
-This takes out every addition that has one of the nets as a modelled neighbour, solves again, relieves or withdraws what that leaves over its limit, and writes a new ``changes.def`` and report. Apply and verify it as before. A withdrawal removes nothing when no addition is a modelled neighbour of those nets, which is what the recorded runs on the reduced test block found (the reduced block's run record).
+This takes out every addition that has one of the nets as a modelled neighbour, solves again, relieves or withdraws what that leaves over its limit, and writes a new ``changes.def`` and report. The log gives what was taken out (``plan: withdrawn 32 dependent 0 additions 1456 elements_over_limit 0``). Apply and verify it as before. A withdrawal removes nothing when no addition is a modelled neighbour of those nets, which is what the recorded runs on the reduced test block found (the reduced block's run record).
 
 When protecting and withdrawing do not help, widen the keep-out around decisive and protected nets with ``-reach_tracks 15`` (by hand, since the flow keeps the default), or draw a ``set_keepout`` box over the worsened path's wires in your rules file. Both cost drop. On the full-size test block, 15 tracks planned a cut of 20.2% where ten tracks planned 27.6% (the full-size run record). A higher ``-guard_ns`` keeps more nets clear as well.
 
 Never make a list final that failed verify. The flow judges such a list for the record only.
 
-**The drop target is missed.** Look at ``summary.txt`` and at the stop reason in the plan log. With ``target met`` the engine reached its own target and the judge disagrees, so compare the calibration lines of plan with the judge's figures. With ``no legal candidate left``, the reasons in ``hotspots.tsv`` and ``rejected.tsv`` say what held the cut. Space (``occupied track``, ``blocked stack layer``, ``spacing``, ``density``) cannot be won back by the tool. Timing (``critical neighbour``) is set by the budgets, so check that export's timing matches your signoff timing, and that your SDC is not tighter than the one you sign off with. A lower ``-target_pct`` only helps when the optimizer stopped at ``target met`` short of the bar.
+**The drop target is missed.** Look at ``summary.txt`` and at the stop reason in the plan log. With ``target met`` the engine reached its own target and the judge disagrees, so compare the calibration lines of plan with the judge's figures. With ``no legal candidate left``, the reasons in ``hotspots.tsv`` and ``rejected.tsv`` say what held the cut. Space (``occupied track``, ``blocked stack layer``, ``spacing``, ``density``) cannot be won back by the tool. On the reduced test block 84 of the 88 hot spots left give ``keep-out`` (the run of this guide's steps, see Run times), and the reduced block's run record traces the missed cut to the keep-out around the clock path of a port delay's reference register, which runs past the hottest cells. Timing (``critical neighbour``) is set by the budgets, so check that export's timing matches your signoff timing, and that your SDC is not tighter than the one you sign off with. A lower ``-target_pct`` only helps when the optimizer stopped at ``target met`` short of the bar.
 
 **Calibration fails.** Plan stops before planning when the engine's voltages of the start differ from the judge's by more than ``-tolerance``. Check that the voltage files belong to the same database and mode as the power tables, that the judge used the technology LEF's cut resistances, and that both feed the nets at the same pins. Do not raise the tolerance to get past it, because the engine's target of 67% counts on 5% at most.
 
@@ -671,7 +681,7 @@ Never make a list final that failed verify. The flow judges such a list for the 
 Replaying and removing a list
 -----------------------------
 
-A change list can be replayed onto any database that writes exactly the DEF it was planned on, which is export's ``block.odb`` or a copy of it. Apply checks the hash in the list's header and refuses any other database, so a list never lands on a block that changed since it was planned. Replay it as in step 3. The list is plain DEF, so you can read it, count its additions by kind (the ``# pdnaug_N KIND`` lines) or hand it on to another flow.
+A change list can be replayed onto any database that writes exactly the DEF it was planned on. That is export's ``block.odb``, and also your routed database itself when export did not have to flatten it or rename anything (on the reduced test block, ``6_final.odb`` took the list). Apply checks the hash in the list's header and refuses any other database, so a list never lands on a block that changed since it was planned. Replay it as in step 3. The list is plain DEF, so you can read it, count its additions by kind (the ``# pdnaug_N KIND`` lines) or hand it on to another flow.
 
 Remove the tool's additions from an augmented database with:
 
@@ -682,7 +692,37 @@ Remove the tool's additions from an augmented database with:
 
 It finds every special wire that a net marks as the tool's, removes those wires and the marks, and writes ``removed.odb`` and ``removed.def``. It then compares the DEF with the start's and fails if anything differs but the generated via definitions, which the database cannot delete and which stay behind unused. It fails before any change when no net carries the tool's additions or a mark names no wire.
 
+Note that the comparison drops only the first line of each generated via definition. OpenROAD writes a long one over two lines (``pdnaug_Via4_2x6`` on the reduced test block), and remove then fails with ``after the removal the DEF differs from block.def in more than the tool's via definitions`` and writes no ``removed.odb``, although the additions were taken out. Compare ``removed.def`` with the start's by hand in that case.
+
 After a netlist change, the block must be rerouted with the additions removed. The engine can read an old list with ``read_changes -release`` and give back shapes that conflict with the new wires (``release_shapes``), but no script or flow runs that yet.
+
+Run times
+---------
+
+These times are from a run of this guide's steps on the reduced test block (12,899 cells and two SRAMs), run by hand on 4 cores of a machine shared with other runs, with the engine and scripts of commit 713b6f4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Step
+     - Time
+   * - stock flow (``make linkctl-lite`` on 4 cores)
+     - 44 min
+   * - ``make engine JOBS=4``
+     - 1.7 min
+   * - signoff ``power,ir``, one mode and corner on 2 cores, two side by side
+     - 3 to 4.5 min
+   * - export
+     - 3.0 min
+   * - plan
+     - 20 min
+   * - apply
+     - 10 s
+   * - verify
+     - 4.6 min
+   * - withdrawal, or calibration of the augmented block
+     - 4 to 5.5 min
 
 Limits
 ------
