@@ -1,7 +1,7 @@
 pdnaug user guide
 =================
 
-``pdnaug`` adds VDD and VSS metal to your IHP SG13G2 block after detailed routing and extraction. It finds where the static drop at the slow corner is worst, and draws straps, via stacks and larger via arrays of the supply nets into space that signal routing left free. Every added shape is legal by the kit's rules, keeps clear of critical signals at both corners, and is checked for current density together with the rest of the grid. Signal wires, cells and pins are never moved. The additions come as a change list of DEF special wires and vias, which you replay onto your routed database and can remove again, and a report gives a reason for every hot spot and every over-limit grid element that remains.
+``pdnaug`` adds VDD and VSS metal to your IHP SG13G2 block after detailed routing and extraction. It finds where the static drop at the slow corner is worst, and draws straps, via stacks and larger via arrays of the supply nets into space that signal routing left free. Every added shape is legal by the kit's rules, keeps clear of critical signals at both corners, and is checked for current density together with the rest of the grid. Signal wires, cells and pins are not moved. The additions come as a change list of DEF special wires and vias, which you replay onto your routed database and can remove again, and a report gives a reason for every hot spot and every over-limit grid element that remains.
 
 A run has four steps. Three of them run in ``openroad`` and one in the engine, and they talk through files only.
 
@@ -121,7 +121,7 @@ Every timing session reads the SPEF before the SDC and sets ``::clock_tree_built
 Workload activity and power
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The drop depends on what the block does, so power is computed from a simulation of the block's operating workload in each mode, with the final layout's parasitics. The tables must have exactly the columns of signoff's power table, tab-separated, and a line for every instance of the database (fillers, taps and antenna cells included):
+The drop depends on what the block does, so power is computed from a simulation of the block's operating workload in each mode, with the final layout's parasitics. The tables must have the header of signoff's power table, tab-separated, and a line for every instance of the database (fillers, taps and antenna cells included):
 
 .. code-block:: text
 
@@ -522,7 +522,7 @@ You can also call the flow directly:
      - rounds of plan, apply and verify before the withdrawal, 1 to 3
      - 3
 
-``make augment`` takes ``BLOCK``, ``AUGMENT_CORES``, ``AUGMENT_ROUNDS``, ``AUGMENT_DECKS``, ``AUGMENT_MISSED`` and ``AUGMENT_ENGINE`` from its command line, and ``flows/NAME.mk`` sets ``AUGMENT_DIR``, ``AUGMENT_START``, ``AUGMENT_SIGNOFF``, ``AUGMENT_MODES``, ``AUGMENT_SDC`` and ``AUGMENT_MACROS``.
+``flows/NAME.mk`` sets ``AUGMENT_DIR``, ``AUGMENT_START`` (the folder that holds ``6_final.odb`` and ``6_final.gds``), ``AUGMENT_SIGNOFF``, ``AUGMENT_MODES``, ``AUGMENT_SDC`` and ``AUGMENT_MACROS``, and may set ``AUGMENT_DECKS``, ``AUGMENT_MISSED`` and ``AUGMENT_CORES``. You can override any of them, and ``AUGMENT_ROUNDS`` (3) and ``AUGMENT_ENGINE`` (``build/engine``), on the command line of ``make augment``.
 
 The flow writes a small SDC for each mode that sets the mode's variables and sources your SDC files, as described under Modes. It judges the start's drop and current density in every mode at both corners, exports with signoff's power tables, and then runs plan, apply and verify. When verify fails, the next round plans again from the start with every earlier round's ``protect_nets.txt`` given as ``-protect``. When a round gives the same list as the one before, or the last round fails, the flow withdraws the additions next to the last verified round's protected nets and verifies once more. It then judges the last list with signoff and the judging scripts, calibrates the engine on the augmented block, and compares signoff's records of both blocks.
 
@@ -555,7 +555,7 @@ The signoff runs of a block's modes and corners run side by side, each on an equ
    * - ``final/``
      - ``changes.def``, the report, ``bars.tsv`` and the augmented database, DEF and GDS, only when a list kept timing
 
-The flow prints each bar as a ``bar:`` line and each miss as a ``MISSED:`` line. A list that never kept timing is judged for the record in its own folder and is not copied to ``final/``. A step that cannot run stops the flow with ``FAIL`` and the log to read.
+The flow prints each bar as a ``bar:`` line and each miss as a ``MISSED:`` line. A list that did not keep timing is judged for the record in its own folder and is not copied to ``final/``. A step that cannot run stops the flow with ``FAIL`` and the log to read.
 
 Reading the report
 ------------------
@@ -670,7 +670,7 @@ This takes out every addition that has one of the nets as a modelled neighbour, 
 
 When protecting and withdrawing do not help, widen the keep-out around decisive and protected nets with ``-reach_tracks 15`` (by hand, since the flow keeps the default), or draw a ``set_keepout`` box over the worsened path's wires in your rules file. Both cost drop. On the full-size test block, 15 tracks planned a cut of 20.2% where ten tracks planned 27.6% (the full-size run record). A higher ``-guard_ns`` keeps more nets clear as well.
 
-Never make a list final that failed verify. The flow judges such a list for the record only.
+Do not make a list final that failed verify. The flow judges such a list for the record only.
 
 **The drop target is missed.** Look at ``summary.txt`` and at the stop reason in the plan log. With ``target met`` the engine reached its own target and the judge disagrees, so compare the calibration lines of plan with the judge's figures. With ``no legal candidate left``, the reasons in ``hotspots.tsv`` and ``rejected.tsv`` say what held the cut. Space (``occupied track``, ``blocked stack layer``, ``spacing``, ``density``) cannot be won back by the tool. On the reduced test block 84 of the 88 hot spots left give ``keep-out`` (the run of this guide's steps, see Run times), and the reduced block's run record traces the missed cut to the keep-out around the clock path of a port delay's reference register, which runs past the hottest cells. Timing (``critical neighbour``) is set by the budgets, so check that export's timing matches your signoff timing, and that your SDC is not tighter than the one you sign off with. A lower ``-target_pct`` only helps when the optimizer stopped at ``target met`` short of the bar.
 
@@ -681,7 +681,7 @@ Never make a list final that failed verify. The flow judges such a list for the 
 Replaying and removing a list
 -----------------------------
 
-A change list can be replayed onto any database that writes exactly the DEF it was planned on. That is export's ``block.odb``, and also your routed database itself when export did not have to flatten it or rename anything (on the reduced test block, ``6_final.odb`` took the list). Apply checks the hash in the list's header and refuses any other database, so a list never lands on a block that changed since it was planned. Replay it as in step 3. The list is plain DEF, so you can read it, count its additions by kind (the ``# pdnaug_N KIND`` lines) or hand it on to another flow.
+A change list can be replayed onto any database that writes exactly the DEF it was planned on. That is export's ``block.odb``, and also your routed database itself when export did not have to flatten it or rename anything (on the reduced test block, ``6_final.odb`` took the list). Apply checks the hash in the list's header and refuses any other database, so a list cannot land on a block that changed since it was planned. Replay it as in step 3. The list is plain DEF, so you can read it, count its additions by kind (the ``# pdnaug_N KIND`` lines) or hand it on to another flow.
 
 Remove the tool's additions from an augmented database with:
 
