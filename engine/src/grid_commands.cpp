@@ -8,6 +8,7 @@
 #include <map>
 #include <sstream>
 #include <stdexcept>
+#include <unordered_set>
 
 #include "candidates.h"
 #include "optimizer.h"
@@ -176,17 +177,15 @@ int read_power_command(Session& session, Tcl_Interp* interp, int objc, Tcl_Obj* 
   PowerMap power;
   if (!read_power(arguments.words[0], arguments.values["-mode"], corner, power, error)) return fail(interp, error);
   if (session.design.loaded()) {
+    // Look escaped names up by their plain form, built once rather than scanned for each row
+    std::unordered_set<std::string> plain_components;
     for (const auto& [name, entry] : power.instances) {
-      if (session.design.find_component(name) < 0) {
-        bool escaped = false;
-        for (const Component& component : session.design.components) {
-          if (plain_name(component.name) == name) {
-            escaped = true;
-            break;
-          }
-        }
-        if (!escaped) return fail(interp, arguments.words[0] + ": instance '" + name + "' is not in the block");
+      if (session.design.find_component(name) >= 0) continue;
+      if (plain_components.empty()) {
+        for (const Component& component : session.design.components) plain_components.insert(plain_name(component.name));
       }
+      if (!plain_components.count(name))
+        return fail(interp, arguments.words[0] + ": instance '" + name + "' is not in the block");
     }
   }
 
