@@ -135,4 +135,31 @@ double Budgets::floor_ns(const PathBudget& path, double guard_ns) const {
   return std::max(guard_ns, worst_of(path) + decisive_ns);
 }
 
+const BudgetIndex& Budgets::index() const {
+  if (index_.path_nets.size() == paths.size() && index_.net_numbers.size() == nets.size() && index_.serial != 0)
+    return index_;
+  static unsigned serial = 0;
+  BudgetIndex fresh;
+  fresh.serial = ++serial;
+  fresh.net_numbers.reserve(nets.size());
+  for (const auto& [name, budget] : nets) fresh.net_numbers.emplace(name, static_cast<int>(fresh.net_numbers.size()));
+  fresh.paths_of.resize(fresh.net_numbers.size());
+  fresh.path_nets.resize(paths.size());
+  fresh.path_worst.resize(paths.size());
+  for (std::size_t p = 0; p < paths.size(); ++p) {
+    const PathBudget& path = paths[p];
+    fresh.path_worst[p] = worst_of(path);
+    for (const std::string& net : path.nets) {
+      auto found = fresh.net_numbers.find(net);
+      int number = found == fresh.net_numbers.end() ? -1 : found->second;
+      fresh.path_nets[p].push_back(number);
+      if (number < 0) continue;
+      std::vector<int>& list = fresh.paths_of[number];
+      if (list.empty() || list.back() != static_cast<int>(p)) list.push_back(static_cast<int>(p));
+    }
+  }
+  index_ = std::move(fresh);
+  return index_;
+}
+
 }  // namespace pdnaug

@@ -26,6 +26,19 @@ struct PathBudget {
   std::vector<std::string> nets;
 };
 
+// Nets, paths and groups by number, for the inner loop of the coupling check
+struct BudgetIndex {
+  std::unordered_map<std::string, int> net_numbers;
+  // Paths through each net, ascending, by net number
+  std::vector<std::vector<int>> paths_of;
+  // Net numbers of each path, parallel to PathBudget::nets
+  std::vector<std::vector<int>> path_nets;
+  // Worst slack of each path's group
+  std::vector<double> path_worst;
+  // Changes whenever the index is built again
+  unsigned serial = 0;
+};
+
 struct Budgets {
   std::string nets_path;
   std::string paths_path;
@@ -44,6 +57,12 @@ struct Budgets {
   bool decisive(const PathBudget& path) const;
   // Slack that a path must keep: the guard, or above the worst of its group when that is higher
   double floor_ns(const PathBudget& path, double guard_ns) const;
+
+  // Index of the tables as they are now, built again when the path count changed
+  const BudgetIndex& index() const;
+
+ private:
+  mutable BudgetIndex index_;
 };
 
 // Reads both tables; on any error nothing is returned

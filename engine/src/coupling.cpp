@@ -110,6 +110,7 @@ double stage_delay_ns(double drive_kohm, double added_ff) {
 
 void CouplingLedger::grant(const NetCapacitance& added) {
   for (const auto& [net, ff] : added) granted_[net] += ff;
+  numbered_serial_ = 0;
 }
 
 void CouplingLedger::revoke(const NetCapacitance& added) {
@@ -119,6 +120,7 @@ void CouplingLedger::revoke(const NetCapacitance& added) {
     found->second -= ff;
     if (found->second <= 1e-12) granted_.erase(found);
   }
+  numbered_serial_ = 0;
 }
 
 double CouplingLedger::granted(const std::string& net) const {
@@ -136,7 +138,19 @@ CouplingVerdict CouplingLedger::check(const Budgets& budgets, const std::set<std
     return verdict;
   };
 
-  std::set<int> paths;
+  // Number the grants after any grant or revoke, or for other budgets
+  const BudgetIndex& index = budgets.index();
+  if (numbered_serial_ != index.serial) {
+    granted_by_number_.assign(index.net_numbers.size(), 0.0);
+    added_by_number_.assign(index.net_numbers.size(), 0.0);
+    for (const auto& [net, ff] : granted_) {
+      auto found = index.net_numbers.find(net);
+      if (found != index.net_numbers.end()) granted_by_number_[found->second] = ff;
+    }
+    numbered_serial_ = index.serial;
+  }
+
+  touched_.clear();
   for (const auto& [net, ff] : added) {
     if (ff <= 0.0) continue;
 
@@ -158,26 +172,43 @@ CouplingVerdict CouplingLedger::check(const Budgets& budgets, const std::set<std
     // A net on no listed path pays from its own slack
     // A clock net pays through the listed paths that it launches or captures, and gets
     // nothing when none lists it, since its delay moves every register that it clocks
-    auto listed = budgets.paths_of_net.find(net);
-    if (listed == budgets.paths_of_net.end() && budget.clock) return fail("clock net", net);
-    if (listed == budgets.paths_of_net.end()) {
+    const std::vector<int>& listed = index.paths_of[index.net_numbers.at(net)];
+    if (listed.empty() && budget.clock) return fail("clock net", net);
+    if (listed.empty()) {
       if (stage_delay_ns(budget.drive_kohm, total_ff) >= budget.setup_slack_ns - guard_ns)
         return fail("net slack", net);
       continue;
     }
-    paths.insert(listed->second.begin(), listed->second.end());
+    touched_.insert(touched_.end(), listed.begin(), listed.end());
   }
+  std::sort(touched_.begin(), touched_.end());
+  touched_.erase(std::unique(touched_.begin(), touched_.end()), touched_.end());
+  if (touched_.empty()) return verdict;
 
-  // Each touched path pays for every net on it
-  for (int index : paths) {
-    const PathBudget& path = budgets.paths[index];
+  // Each touched path pays for every net on it, summed in the path's own order. Only nets with
+  // capacitance look up their drive, as most nets of a long path have none.
+  for (const auto& [net, ff] : added) {
+    auto found = index.net_numbers.find(net);
+    if (found != index.net_numbers.end()) added_by_number_[found->second] = ff;
+  }
+  for (int path_index : touched_) {
+    const PathBudget& path = budgets.paths[path_index];
+    const std::vector<int>& numbers = index.path_nets[path_index];
     double delay = 0.0;
-    for (const std::string& net : path.nets) {
-      auto granted_here = added.find(net);
-      double ff = granted(net) + (granted_here == added.end() ? 0.0 : granted_here->second);
-      if (ff > 0.0) delay += stage_delay_ns(budgets.nets.at(net).drive_kohm, ff);
+    for (std::size_t k = 0; k < numbers.size(); ++k) {
+      if (numbers[k] < 0) continue;
+      double ff = granted_by_number_[numbers[k]] + added_by_number_[numbers[k]];
+      if (ff > 0.0) delay += stage_delay_ns(budgets.nets.at(path.nets[k]).drive_kohm, ff);
     }
-    if (delay >= path.slack_ns - budgets.floor_ns(path, guard_ns)) return fail("path slack", path.endpoint);
+    double floor = std::max(guard_ns, index.path_worst[path_index] + budgets.decisive_ns);
+    if (delay >= path.slack_ns - floor) {
+      fail("path slack", path.endpoint);
+      break;
+    }
+  }
+  for (const auto& [net, ff] : added) {
+    auto found = index.net_numbers.find(net);
+    if (found != index.net_numbers.end()) added_by_number_[found->second] = 0.0;
   }
   return verdict;
 }

@@ -42,7 +42,10 @@ struct CouplingVerdict {
 // Capacitance already granted per net, and the checks of the budget table
 class CouplingLedger {
  public:
-  void reset() { granted_.clear(); }
+  void reset() {
+    granted_.clear();
+    numbered_serial_ = 0;
+  }
   void grant(const NetCapacitance& added);
   void revoke(const NetCapacitance& added);
   double granted(const std::string& net) const;
@@ -54,6 +57,12 @@ class CouplingLedger {
 
  private:
   std::unordered_map<std::string, double> granted_;
+
+  // Granted and trial capacitance by the budgets' net number, with the index they follow
+  mutable std::vector<double> granted_by_number_;
+  mutable std::vector<double> added_by_number_;
+  mutable unsigned numbered_serial_ = 0;
+  mutable std::vector<int> touched_;
 };
 
 // Delay that added capacitance puts on one stage, ns, counting the slew passed to the next stage
