@@ -106,11 +106,6 @@ bool read_budgets(const std::string& nets_path, const std::string& paths_path, B
       start = space + 1;
     }
 
-    int index = static_cast<int>(fresh.paths.size());
-    for (const std::string& net : path.nets) {
-      std::vector<int>& list_of_net = fresh.paths_of_net[net];
-      if (list_of_net.empty() || list_of_net.back() != index) list_of_net.push_back(index);
-    }
     std::string group = path.mode + " " + path.corner + " " + path.check;
     auto worst = fresh.worst_ns.find(group);
     if (worst == fresh.worst_ns.end() || path.slack_ns < worst->second) fresh.worst_ns[group] = path.slack_ns;
@@ -119,6 +114,7 @@ bool read_budgets(const std::string& nets_path, const std::string& paths_path, B
 
   fresh.decisive_ns = budgets.decisive_ns;
   budgets = std::move(fresh);
+  budgets.index();
   return true;
 }
 

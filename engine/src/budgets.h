@@ -44,8 +44,6 @@ struct Budgets {
   std::string paths_path;
   std::unordered_map<std::string, NetBudget> nets;
   std::vector<PathBudget> paths;
-  // Paths through each net, by index into paths
-  std::unordered_map<std::string, std::vector<int>> paths_of_net;
   // Worst slack of each mode, corner and check, keyed "mode corner check"
   std::unordered_map<std::string, double> worst_ns;
   // A path this close to the worst of its group decides a summary figure
