@@ -28,6 +28,9 @@ using BoostRect = bp::rectangle_data<int>;
 using TreePoint = bg::model::point<long long, 2, bg::cs::cartesian>;
 using TreeValue = std::pair<TreePoint, int>;
 using NodeTree = bgi::rtree<TreeValue, bgi::quadratic<16>>;
+using TreeBox = bg::model::box<TreePoint>;
+using BoxValue = std::pair<TreeBox, int>;
+using BoxTree = bgi::rtree<BoxValue, bgi::quadratic<16>>;
 
 // The judge ties a pin's shapes to its pin node through this resistance
 constexpr double tie_ohms = 1e-3;
@@ -152,11 +155,25 @@ void slice_layers(const Tech& tech, Mesh& mesh) {
       std::vector<BoostRect> pieces;
       single.get_rectangles(pieces, slicing);
 
+      // Look up the pieces that meet each one in a packed tree, as a rail with many pin
+      // stubs slices into thousands of pieces
+      std::vector<BoxValue> boxes;
+      boxes.reserve(pieces.size());
+      for (std::size_t i = 0; i < pieces.size(); ++i) {
+        Rect rect = from_boost(pieces[i]);
+        boxes.push_back({TreeBox(TreePoint(rect.xlo, rect.ylo), TreePoint(rect.xhi, rect.yhi)), static_cast<int>(i)});
+      }
+      BoxTree tree(boxes.begin(), boxes.end());
+      std::vector<BoxValue> meeting;
+
       for (std::size_t i = 0; i < pieces.size(); ++i) {
         Rect rect = from_boost(pieces[i]);
         std::set<std::pair<Coord, Coord>> points;
-        for (std::size_t j = i + 1; j < pieces.size(); ++j) {
-          Rect other = from_boost(pieces[j]);
+        meeting.clear();
+        tree.query(bgi::intersects(boxes[i].first), std::back_inserter(meeting));
+        for (const BoxValue& value : meeting) {
+          if (value.second <= static_cast<int>(i)) continue;
+          Rect other = from_boost(pieces[value.second]);
           if (closed_intersect(rect, other)) {
             Point center = rect.intersection(other).center();
             points.insert({center.x, center.y});
@@ -226,27 +243,34 @@ void merge_nodes(const Tech& tech, Mesh& mesh) {
     std::vector<Rect>& rects = shapes_by_layer[layer];
     std::sort(rects.begin(), rects.end(), rect_before);
 
-    NodeTree tree;
-    for (int node : nodes) tree.insert({TreePoint(mesh.nodes[node].at.x, mesh.nodes[node].at.y), node});
-    auto inside = [&tree](const Rect& rect) {
-      std::vector<TreeValue> found;
+    // Find the nodes on each shape once, from a packed tree
+    std::vector<TreeValue> values;
+    values.reserve(nodes.size());
+    for (int node : nodes) values.push_back({TreePoint(mesh.nodes[node].at.x, mesh.nodes[node].at.y), node});
+    NodeTree tree(values.begin(), values.end());
+    std::vector<std::vector<int>> inside(rects.size());
+    std::vector<TreeValue> found;
+    for (std::size_t r = 0; r < rects.size(); ++r) {
+      const Rect& rect = rects[r];
+      found.clear();
       tree.query(bgi::covered_by(bg::model::box<TreePoint>(TreePoint(rect.xlo, rect.ylo), TreePoint(rect.xhi, rect.yhi))),
                  std::back_inserter(found));
-      std::vector<int> result;
-      for (const TreeValue& value : found) result.push_back(value.second);
-      return result;
-    };
+      inside[r].reserve(found.size());
+      for (const TreeValue& value : found) inside[r].push_back(value.second);
+    }
 
     // Nodes on more than one shape are never merged away
-    std::map<int, int> shape_count;
-    for (const Rect& rect : rects) {
-      for (int node : inside(rect)) ++shape_count[node];
+    std::vector<int> shape_count(mesh.nodes.size(), 0);
+    for (const std::vector<int>& members : inside) {
+      for (int node : members) ++shape_count[node];
     }
 
     const Coord radius = minimum_node_pitch(tech, layer) / 2;
-    std::set<int> removed;
-    for (const Rect& rect : rects) {
-      std::vector<int> members = inside(rect);
+    std::vector<char> removed(mesh.nodes.size(), 0);
+    std::vector<std::size_t> used_in(mesh.nodes.size(), rects.size());
+    for (std::size_t r = 0; r < rects.size(); ++r) {
+      const Rect& rect = rects[r];
+      std::vector<int>& members = inside[r];
       std::sort(members.begin(), members.end(), [&mesh](int a, int b) { return node_before(mesh, a, b); });
       Point center = rect.center();
 
@@ -265,17 +289,21 @@ void merge_nodes(const Tech& tech, Mesh& mesh) {
         }
       }
 
-      std::set<int> used;
+      // Candidates are in node order, so by x first; only those within the radius in x can merge
       auto absorb = [&](const std::vector<int>& keepers) {
         for (int keeper : keepers) {
-          if (removed.count(keeper)) continue;
+          if (removed[keeper]) continue;
           const Point& at = mesh.nodes[keeper].at;
-          for (int node : candidates) {
-            if (node == keeper || used.count(node)) continue;
+          auto first = std::lower_bound(candidates.begin(), candidates.end(), at.x - radius,
+                                        [&mesh](int node, Coord x) { return mesh.nodes[node].at.x < x; });
+          for (auto it = first; it != candidates.end(); ++it) {
+            int node = *it;
             const Point& other = mesh.nodes[node].at;
-            if (std::llabs(other.x - at.x) > radius || std::llabs(other.y - at.y) > radius) continue;
-            used.insert(node);
-            removed.insert(node);
+            if (other.x - at.x > radius) break;
+            if (node == keeper || used_in[node] == r) continue;
+            if (std::llabs(other.y - at.y) > radius) continue;
+            used_in[node] = r;
+            removed[node] = 1;
             if (mesh.alive(node)) mesh.alias[node] = mesh.resolve(keeper);
           }
         }
@@ -294,8 +322,10 @@ void connect_shapes(const Tech& tech, Mesh& mesh) {
   }
   std::map<int, NodeTree> trees;
   for (auto& [layer, nodes] : by_layer) {
-    NodeTree& tree = trees[layer];
-    for (int node : nodes) tree.insert({TreePoint(mesh.nodes[node].at.x, mesh.nodes[node].at.y), node});
+    std::vector<TreeValue> values;
+    values.reserve(nodes.size());
+    for (int node : nodes) values.push_back({TreePoint(mesh.nodes[node].at.x, mesh.nodes[node].at.y), node});
+    trees.emplace(layer, NodeTree(values.begin(), values.end()));
   }
 
   for (const MeshShape& shape : mesh.shapes) {
