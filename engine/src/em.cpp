@@ -1,9 +1,13 @@
 // Drop and current density over modes and corners
 #include "em.h"
 
+#include <algorithm>
+#include <atomic>
 #include <chrono>
 #include <cmath>
+#include <exception>
 #include <set>
+#include <thread>
 
 #include "plan_state.h"
 
@@ -83,45 +87,93 @@ bool analyze_grids(const Tech& tech, const Library& library, const Design& desig
     fresh.cases.push_back(entry.first);
   }
 
-  // Build and factor each supply net
+  // Build, factor and solve each supply net on its own thread, the nets being independent
   std::vector<int> supplies = design.supply_nets();
   if (supplies.empty()) {
     error = "the design has no supply net";
     return false;
   }
-  for (int net : supplies) {
-    NetSolution solution;
+  std::vector<std::unordered_map<std::string, double>> watts(fresh.cases.size());
+  for (std::size_t c = 0; c < fresh.cases.size(); ++c) {
+    const PowerMap& power = plan.power.at(fresh.cases[c]);
+    watts[c].reserve(power.instances.size());
+    for (const auto& [name, entry] : power.instances) watts[c][name] = entry.total_w;
+  }
+  struct Outcome {
+    bool built = false;
+    std::string error;
+    // First case that failed to solve, cases.size() when none
+    std::size_t failed_case = 0;
+    std::exception_ptr thrown;
+  };
+  fresh.nets.resize(supplies.size());
+  std::vector<Outcome> outcomes(supplies.size());
+  auto work = [&](std::size_t n) {
+    int net = supplies[n];
+    NetSolution& solution = fresh.nets[n];
+    Outcome& outcome = outcomes[n];
     GridOptions options;
     options.changes = changes;
     auto layer = plan.source_layers.find(design.nets[net].name);
     if (layer != plan.source_layers.end()) options.source_layer = layer->second;
-    if (!build_net_grid(tech, library, design, net, options, solution.grid, error)) return false;
+    if (!build_net_grid(tech, library, design, net, options, solution.grid, outcome.error)) return;
     solution.solver = std::make_shared<Solver>();
-    if (!solution.solver->factor(solution.grid.network, error)) {
-      error = design.nets[net].name + ": " + error;
-      return false;
+    if (!solution.solver->factor(solution.grid.network, outcome.error)) {
+      outcome.error = design.nets[net].name + ": " + outcome.error;
+      return;
     }
-    fresh.nets.push_back(std::move(solution));
-  }
-
-  // Solve every mode and corner
-  for (const ModeCorner& which : fresh.cases) {
-    const PowerMap& power = plan.power.at(which);
-    std::unordered_map<std::string, double> watts;
-    watts.reserve(power.instances.size());
-    for (const auto& [name, entry] : power.instances) watts[name] = entry.total_w;
-    double volts = plan.corner_volts.at(which.second);
-
-    std::map<int, InstanceDrop>& instances = fresh.instances[which];
-    for (NetSolution& solution : fresh.nets) {
-      std::vector<double> loads = load_currents(solution.grid, design, watts, volts);
+    outcome.built = true;
+    for (outcome.failed_case = 0; outcome.failed_case < fresh.cases.size(); ++outcome.failed_case) {
+      const ModeCorner& which = fresh.cases[outcome.failed_case];
+      double volts = plan.corner_volts.at(which.second);
+      std::vector<double> loads = load_currents(solution.grid, design, watts[outcome.failed_case], volts);
       std::vector<double>& drops = solution.drops[which];
-      if (!solution.solver->drops(loads, drops, error)) {
-        error = solution.grid.name + ": " + error;
-        return false;
+      if (!solution.solver->drops(loads, drops, outcome.error)) {
+        outcome.error = solution.grid.name + ": " + outcome.error;
+        return;
       }
       solution.currents[which] = solution.solver->resistor_currents(drops);
+    }
+  };
+  std::size_t threads = std::min<std::size_t>(supplies.size(), analysis_threads);
+  std::atomic<std::size_t> next{0};
+  // Carry an exception back to this thread, where the command reports it
+  auto worker = [&]() {
+    for (std::size_t n = next++; n < supplies.size(); n = next++) {
+      try {
+        work(n);
+      } catch (...) {
+        outcomes[n].thrown = std::current_exception();
+      }
+    }
+  };
+  std::vector<std::thread> pool;
+  for (std::size_t t = 1; t < threads; ++t) pool.emplace_back(worker);
+  worker();
+  for (std::thread& thread : pool) thread.join();
 
+  // Report the error that a net-by-net run would have met first
+  for (const Outcome& outcome : outcomes) {
+    if (outcome.thrown) std::rethrow_exception(outcome.thrown);
+    if (!outcome.built) {
+      error = outcome.error;
+      return false;
+    }
+  }
+  std::size_t first_failed = fresh.cases.size();
+  for (const Outcome& outcome : outcomes) first_failed = std::min(first_failed, outcome.failed_case);
+  for (const Outcome& outcome : outcomes) {
+    if (outcome.failed_case == first_failed && first_failed < fresh.cases.size()) {
+      error = outcome.error;
+      return false;
+    }
+  }
+
+  // Worst pin of each instance on each net
+  for (const ModeCorner& which : fresh.cases) {
+    std::map<int, InstanceDrop>& instances = fresh.instances[which];
+    for (NetSolution& solution : fresh.nets) {
+      const std::vector<double>& drops = solution.drops[which];
       for (const GridLoad& load : solution.grid.loads) {
         if (!has_signal_pins(library, design, load.component)) continue;
         InstanceDrop& drop = instances[load.component];

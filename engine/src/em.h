@@ -64,6 +64,9 @@ struct GridAnalysis {
 // Limit of an element in mA: per um of width for a wire, per cut for a via
 double element_limit_ma(const Tech& tech, const GridElement& element);
 
+// Supply nets built and solved at once by analyze_grids
+constexpr std::size_t analysis_threads = 2;
+
 // Builds, factors and solves every supply net for every loaded power map.
 // Fails without touching the result when a net cannot be built or solved.
 bool analyze_grids(const Tech& tech, const Library& library, const Design& design, const ChangeSet* changes,
