@@ -4,6 +4,7 @@
 #include <algorithm>
 #include <atomic>
 #include <chrono>
+#include <cstdint>
 #include <cmath>
 #include <exception>
 #include <set>
@@ -63,6 +64,32 @@ std::string analysis_inputs(const Design& design, const ChangeSet* changes, cons
   }
   if (changes) {
     for (const Addition& addition : changes->additions) text += " a" + std::to_string(addition.id);
+
+    // Hash the shapes too, since a list read later may reuse the ids of one withdrawn
+    std::uint64_t hash = 1469598103934665603ULL;
+    auto mix = [&hash](std::int64_t value) {
+      for (int byte = 0; byte < 8; ++byte) {
+        hash ^= static_cast<std::uint64_t>(value >> (8 * byte)) & 0xff;
+        hash *= 1099511628211ULL;
+      }
+    };
+    for (const Addition& addition : changes->additions) {
+      for (char c : addition.net) mix(c);
+      for (const AddedWire& wire : addition.wires) {
+        for (std::int64_t value : {std::int64_t{wire.layer}, wire.width, wire.from.x, wire.from.y, wire.to.x, wire.to.y,
+                                   static_cast<std::int64_t>(wire.shape)})
+          mix(value);
+      }
+      for (const AddedVia& via : addition.vias) {
+        mix(via.at.x);
+        mix(via.at.y);
+        for (const LayerRect& shape : changes->vias[via.via].shapes) {
+          for (std::int64_t value : {std::int64_t{shape.layer}, shape.rect.xlo, shape.rect.ylo, shape.rect.xhi, shape.rect.yhi})
+            mix(value);
+        }
+      }
+    }
+    text += " h" + std::to_string(hash);
   }
   for (const auto& [which, power] : plan.power) text += " " + which.first + "/" + which.second + "/" + power.path;
   for (const auto& [net, layer] : plan.source_layers) text += " s" + net + std::to_string(layer);

@@ -121,9 +121,12 @@ bool design_ready(Session& session, std::string& error) {
   return true;
 }
 
-// Solve the grids with the current change set, keeping the start figures of the first solve
+// Solve the grids with the current change set, keeping the start figures of the first solve.
+// A solve of the same block, power and change set is kept rather than made again.
 bool refresh_analysis(Session& session, std::string& error) {
   PlanState& plan = plan_of(session);
+  if (plan.analysis.solved() && plan.analysis.inputs == analysis_inputs(session.design, &session.changes, plan))
+    return true;
   GridAnalysis analysis;
   if (!analyze_grids(session.tech, session.library, session.design, &session.changes, plan, analysis, error))
     return false;
@@ -350,10 +353,6 @@ int analyze_grid_command(Session& session, Tcl_Interp* interp, int objc, Tcl_Obj
 
 bool need_analysis(Session& session, std::string& error) {
   if (!design_ready(session, error)) return false;
-  PlanState& plan = plan_of(session);
-  if (plan.analysis.solved() &&
-      plan.analysis.inputs == analysis_inputs(session.design, &session.changes, plan))
-    return true;
   return refresh_analysis(session, error);
 }
 

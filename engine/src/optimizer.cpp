@@ -310,7 +310,14 @@ bool plan_grid(Session& session, const PlanOptions& options, std::string& summar
     }
   }
   for (const std::string& mode : plan.modes()) plan.target_mv[mode] = plan.start_mv[mode] * options.target_pct / 100.0;
-  if (!analyze(session, session.changes, analysis, error)) return false;
+
+  // Take over the session's solve when it is of this change set, as after analyze_grid
+  if (plan.analysis.solved() && plan.analysis.inputs == analysis_inputs(design, &session.changes, plan)) {
+    analysis = std::move(plan.analysis);
+    plan.analysis = GridAnalysis();
+  } else if (!analyze(session, session.changes, analysis, error)) {
+    return false;
+  }
 
   // Signal layers: the two routing layers under the upper strap layer
   std::vector<int> routing;
@@ -639,12 +646,18 @@ std::vector<std::string> current_density_violations(Session& session, const Chan
     messages.push_back("current density not checked: no power is loaded");
     return messages;
   }
-  GridAnalysis analysis;
-  std::string error;
-  if (!analyze(session, changes, analysis, error)) {
-    messages.push_back("current density not checked: " + error);
-    return messages;
+  // Check against the session's solve when it is of exactly this change set
+  GridAnalysis fresh;
+  const GridAnalysis* solved = &session.plan->analysis;
+  if (!solved->solved() || solved->inputs != analysis_inputs(session.design, &changes, *session.plan)) {
+    std::string error;
+    if (!analyze(session, changes, fresh, error)) {
+      messages.push_back("current density not checked: " + error);
+      return messages;
+    }
+    solved = &fresh;
   }
+  const GridAnalysis& analysis = *solved;
   const double dbu = session.tech.dbu_per_micron;
   for (const ElementCurrent& current : analysis.elements) {
     if (current.ratio() <= 1.0) continue;
