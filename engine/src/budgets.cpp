@@ -138,7 +138,10 @@ const BudgetIndex& Budgets::index() const {
   BudgetIndex fresh;
   fresh.serial = ++serial;
   fresh.net_numbers.reserve(nets.size());
-  for (const auto& [name, budget] : nets) fresh.net_numbers.emplace(name, static_cast<int>(fresh.net_numbers.size()));
+  for (const auto& [name, budget] : nets) {
+    fresh.net_numbers.emplace(name, static_cast<int>(fresh.net_numbers.size()));
+    fresh.drive_kohm.push_back(budget.drive_kohm);
+  }
   fresh.paths_of.resize(fresh.net_numbers.size());
   fresh.path_nets.resize(paths.size());
   fresh.path_worst.resize(paths.size());

@@ -29,6 +29,8 @@ struct PathBudget {
 // Nets, paths and groups by number, for the inner loop of the coupling check
 struct BudgetIndex {
   std::unordered_map<std::string, int> net_numbers;
+  // Drive of each net as read, by net number
+  std::vector<double> drive_kohm;
   // Paths through each net, ascending, by net number
   std::vector<std::vector<int>> paths_of;
   // Net numbers of each path, parallel to PathBudget::nets

@@ -185,8 +185,7 @@ CouplingVerdict CouplingLedger::check(const Budgets& budgets, const std::set<std
   touched_.erase(std::unique(touched_.begin(), touched_.end()), touched_.end());
   if (touched_.empty()) return verdict;
 
-  // Each touched path pays for every net on it, summed in the path's own order. Only nets with
-  // capacitance look up their drive, as most nets of a long path have none.
+  // Each touched path pays for every net on it, summed in the path's own order
   for (const auto& [net, ff] : added) {
     auto found = index.net_numbers.find(net);
     if (found != index.net_numbers.end()) added_by_number_[found->second] = ff;
@@ -198,7 +197,7 @@ CouplingVerdict CouplingLedger::check(const Budgets& budgets, const std::set<std
     for (std::size_t k = 0; k < numbers.size(); ++k) {
       if (numbers[k] < 0) continue;
       double ff = granted_by_number_[numbers[k]] + added_by_number_[numbers[k]];
-      if (ff > 0.0) delay += stage_delay_ns(budgets.nets.at(path.nets[k]).drive_kohm, ff);
+      if (ff > 0.0) delay += stage_delay_ns(index.drive_kohm[numbers[k]], ff);
     }
     double floor = std::max(guard_ns, index.path_worst[path_index] + budgets.decisive_ns);
     if (delay >= path.slack_ns - floor) {
