@@ -171,7 +171,7 @@ void Occupancy::add(const Addition& addition, const ChangeSet& changes, const De
     shapes_.push_back({shape.rect, shape.layer, net, ShapeKind::Added, addition.id});
     removed_.push_back(false);
     added_shapes_[addition.id].push_back(id);
-    forget_windows(shape.layer, shape.rect);
+    adjust_windows(shape.layer, shape.rect, 1);
     index_->layers[shape.layer].insert(TreeValue(tree_box(shape.rect), id));
   }
 }
@@ -183,7 +183,7 @@ void Occupancy::remove(int addition_id) {
     if (removed_[id]) continue;
     index_->layers[shapes_[id].layer].remove(TreeValue(tree_box(shapes_[id].box), id));
     removed_[id] = true;
-    forget_windows(shapes_[id].layer, shapes_[id].box);
+    adjust_windows(shapes_[id].layer, shapes_[id].box, -1);
   }
   added_shapes_.erase(it);
 }
@@ -214,12 +214,22 @@ std::int64_t Occupancy::covered_area(int layer, const Rect& window) const {
   return area;
 }
 
-void Occupancy::forget_windows(int layer, const Rect& box) {
-  window_areas_.erase(std::remove_if(window_areas_.begin(), window_areas_.end(),
-                                     [&](const WindowArea& known) {
-                                       return known.layer == layer && known.window.touches(box);
-                                     }),
-                      window_areas_.end());
+void Occupancy::adjust_windows(int layer, const Rect& box, int sign) {
+  for (WindowArea& known : window_areas_) {
+    if (known.layer != layer) continue;
+    Rect part = box.intersection(known.window);
+    if (part.empty() || !known.window.touches(box)) continue;
+
+    // The shape covers all of its part, less what other metal already covers there
+    std::vector<Rect> others;
+    for (int id : query(layer, part)) {
+      const ShapeInfo& shape = shapes_[id];
+      if (shape.kind == ShapeKind::Obstruction || shape.kind == ShapeKind::Blockage) continue;
+      Rect clipped = shape.box.intersection(part);
+      if (!clipped.empty()) others.push_back(clipped);
+    }
+    known.area += sign * (part.area() - union_area(others));
+  }
 }
 
 std::size_t Occupancy::live_count(int layer) const {

@@ -51,7 +51,7 @@ class Occupancy {
   bool free_for(int layer, const Rect& box, int net) const;
 
   // Area of metal on a layer inside a density window, obstructions and blockages left out.
-  // It is kept until an addition that touches the window comes or goes.
+  // It is kept, and updated as additions come and go.
   std::int64_t covered_area(int layer, const Rect& window) const;
 
  private:
@@ -67,7 +67,8 @@ class Occupancy {
     std::int64_t area;
   };
   mutable std::vector<WindowArea> window_areas_;
-  void forget_windows(int layer, const Rect& box);
+  // Update the kept areas for a shape about to enter the index (+1) or just taken out of it (-1)
+  void adjust_windows(int layer, const Rect& box, int sign);
 };
 
 // Area covered by a set of boxes
