@@ -153,8 +153,7 @@ const BudgetIndex& Budgets::index() const {
       int number = found == fresh.net_numbers.end() ? -1 : found->second;
       fresh.path_nets[p].push_back(number);
       if (number < 0) continue;
-      std::vector<int>& list = fresh.paths_of[number];
-      if (list.empty() || list.back() != static_cast<int>(p)) list.push_back(static_cast<int>(p));
+      fresh.paths_of[number].push_back(static_cast<int>(p));
     }
   }
   index_ = std::move(fresh);

@@ -31,7 +31,7 @@ struct BudgetIndex {
   std::unordered_map<std::string, int> net_numbers;
   // Drive of each net as read, by net number
   std::vector<double> drive_kohm;
-  // Paths through each net, ascending, by net number
+  // Paths through each net, ascending, once for each time the net is listed on the path
   std::vector<std::vector<int>> paths_of;
   // Net numbers of each path, parallel to PathBudget::nets
   std::vector<std::vector<int>> path_nets;

@@ -109,8 +109,10 @@ double stage_delay_ns(double drive_kohm, double added_ff) {
 }
 
 void CouplingLedger::grant(const NetCapacitance& added) {
-  for (const auto& [net, ff] : added) granted_[net] += ff;
-  numbered_serial_ = 0;
+  for (const auto& [net, ff] : added) {
+    granted_[net] += ff;
+    changed_.push_back(net);
+  }
 }
 
 void CouplingLedger::revoke(const NetCapacitance& added) {
@@ -119,13 +121,54 @@ void CouplingLedger::revoke(const NetCapacitance& added) {
     if (found == granted_.end()) continue;
     found->second -= ff;
     if (found->second <= 1e-12) granted_.erase(found);
+    changed_.push_back(net);
   }
-  numbered_serial_ = 0;
 }
 
 double CouplingLedger::granted(const std::string& net) const {
   auto found = granted_.find(net);
   return found == granted_.end() ? 0.0 : found->second;
+}
+
+void CouplingLedger::number_grants(const BudgetIndex& index) const {
+  std::size_t path_count = index.path_nets.size();
+
+  // Number every grant for new budgets
+  if (numbered_serial_ != index.serial) {
+    granted_by_number_.assign(index.net_numbers.size(), 0.0);
+    for (const auto& [net, ff] : granted_) {
+      auto found = index.net_numbers.find(net);
+      if (found != index.net_numbers.end()) granted_by_number_[found->second] = ff;
+    }
+    granted_delay_.assign(path_count, 0.0);
+    for (std::size_t p = 0; p < path_count; ++p) {
+      for (int number : index.path_nets[p]) {
+        if (number >= 0 && granted_by_number_[number] > 0.0)
+          granted_delay_[p] += stage_delay_ns(index.drive_kohm[number], granted_by_number_[number]);
+      }
+    }
+    added_by_number_.assign(index.net_numbers.size(), 0.0);
+    added_delay_.assign(path_count, 0.0);
+    touched_in_.assign(path_count, 0);
+    check_count_ = 0;
+    changed_.clear();
+    numbered_serial_ = index.serial;
+    return;
+  }
+
+  // Carry the grants and revokes since the last check over to the paths of their nets
+  std::sort(changed_.begin(), changed_.end());
+  changed_.erase(std::unique(changed_.begin(), changed_.end()), changed_.end());
+  for (const std::string& net : changed_) {
+    auto found = index.net_numbers.find(net);
+    if (found == index.net_numbers.end()) continue;
+    int number = found->second;
+    double now = granted(net);
+    double step = stage_delay_ns(index.drive_kohm[number], now - granted_by_number_[number]);
+    granted_by_number_[number] = now;
+    for (int path : index.paths_of[number]) granted_delay_[path] += step;
+  }
+  changed_.clear();
 }
 
 CouplingVerdict CouplingLedger::check(const Budgets& budgets, const std::set<std::string>& protected_nets,
@@ -137,17 +180,11 @@ CouplingVerdict CouplingLedger::check(const Budgets& budgets, const std::set<std
     verdict.net = net;
     return verdict;
   };
-
-  // Number the grants after any grant or revoke, or for other budgets
   const BudgetIndex& index = budgets.index();
-  if (numbered_serial_ != index.serial) {
-    granted_by_number_.assign(index.net_numbers.size(), 0.0);
-    added_by_number_.assign(index.net_numbers.size(), 0.0);
-    for (const auto& [net, ff] : granted_) {
-      auto found = index.net_numbers.find(net);
-      if (found != index.net_numbers.end()) granted_by_number_[found->second] = ff;
-    }
-    numbered_serial_ = index.serial;
+  number_grants(index);
+  if (++check_count_ == 0) {
+    std::fill(touched_in_.begin(), touched_in_.end(), 0);
+    check_count_ = 1;
   }
 
   touched_.clear();
@@ -172,25 +209,47 @@ CouplingVerdict CouplingLedger::check(const Budgets& budgets, const std::set<std
     // A net on no listed path pays from its own slack
     // A clock net pays through the listed paths that it launches or captures, and gets
     // nothing when none lists it, since its delay moves every register that it clocks
-    const std::vector<int>& listed = index.paths_of[index.net_numbers.at(net)];
+    int number = index.net_numbers.at(net);
+    const std::vector<int>& listed = index.paths_of[number];
     if (listed.empty() && budget.clock) return fail("clock net", net);
     if (listed.empty()) {
       if (stage_delay_ns(budget.drive_kohm, total_ff) >= budget.setup_slack_ns - guard_ns)
         return fail("net slack", net);
       continue;
     }
-    touched_.insert(touched_.end(), listed.begin(), listed.end());
+
+    // Sum what the addition puts on each path, once for each time the net is listed on it
+    double step = stage_delay_ns(index.drive_kohm[number], ff);
+    for (int path : listed) {
+      if (touched_in_[path] != check_count_) {
+        touched_in_[path] = check_count_;
+        added_delay_[path] = 0.0;
+        touched_.push_back(path);
+      }
+      added_delay_[path] += step;
+    }
   }
-  std::sort(touched_.begin(), touched_.end());
-  touched_.erase(std::unique(touched_.begin(), touched_.end()), touched_.end());
   if (touched_.empty()) return verdict;
 
-  // Each touched path pays for every net on it, summed in the path's own order
+  // A path whose granted and added delay, with room for rounding, stays under its slack above
+  // the floor passes. The rest are summed exactly below, in order, as the first failing path
+  // names the verdict.
+  suspects_.clear();
+  for (int path_index : touched_) {
+    double floor = std::max(guard_ns, index.path_worst[path_index] + budgets.decisive_ns);
+    double bound = (granted_delay_[path_index] + added_delay_[path_index]) * (1.0 + 1e-6) + 1e-9;
+    if (bound < budgets.paths[path_index].slack_ns - floor) continue;
+    suspects_.push_back(path_index);
+  }
+  if (suspects_.empty()) return verdict;
+  std::sort(suspects_.begin(), suspects_.end());
+
+  // Each suspect path pays for every net on it, summed in the path's own order
   for (const auto& [net, ff] : added) {
     auto found = index.net_numbers.find(net);
     if (found != index.net_numbers.end()) added_by_number_[found->second] = ff;
   }
-  for (int path_index : touched_) {
+  for (int path_index : suspects_) {
     const PathBudget& path = budgets.paths[path_index];
     const std::vector<int>& numbers = index.path_nets[path_index];
     double delay = 0.0;

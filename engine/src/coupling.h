@@ -44,6 +44,7 @@ class CouplingLedger {
  public:
   void reset() {
     granted_.clear();
+    changed_.clear();
     numbered_serial_ = 0;
   }
   void grant(const NetCapacitance& added);
@@ -57,12 +58,25 @@ class CouplingLedger {
 
  private:
   std::unordered_map<std::string, double> granted_;
+  // Nets granted or revoked since the numbered copies were brought up to date
+  mutable std::vector<std::string> changed_;
 
-  // Granted and trial capacitance by the budgets' net number, with the index they follow
-  mutable std::vector<double> granted_by_number_;
-  mutable std::vector<double> added_by_number_;
+  // Granted capacitance by the budgets' net number, and the delay that it puts on each path,
+  // kept for the index of that serial number. The path delays are summed in no fixed order
+  // and serve only as a bound.
   mutable unsigned numbered_serial_ = 0;
+  mutable std::vector<double> granted_by_number_;
+  mutable std::vector<double> granted_delay_;
+
+  // Scratch space of one check
+  mutable std::vector<double> added_by_number_;
+  mutable std::vector<double> added_delay_;
+  mutable std::vector<unsigned> touched_in_;
+  mutable unsigned check_count_ = 0;
   mutable std::vector<int> touched_;
+  mutable std::vector<int> suspects_;
+
+  void number_grants(const BudgetIndex& index) const;
 };
 
 // Delay that added capacitance puts on one stage, ns, counting the slew passed to the next stage

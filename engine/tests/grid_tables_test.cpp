@@ -2,6 +2,7 @@
 #include <cmath>
 #include <cstdio>
 #include <fstream>
+#include <map>
 #include <set>
 #include <string>
 #include <unistd.h>
@@ -158,6 +159,98 @@ void coupling_budget() {
   expect("second net accepted once the first is withdrawn", ledger.check(budgets, none, none, guard, second).ok());
 }
 
+// Path check summed net by net in path order, as the ledger must decide it
+std::string path_verdict(const Budgets& budgets, const std::map<std::string, double>& granted, double guard,
+                         const NetCapacitance& added) {
+  for (std::size_t p = 0; p < budgets.paths.size(); ++p) {
+    const PathBudget& path = budgets.paths[p];
+    bool touched = false;
+    for (const std::string& net : path.nets) {
+      auto found = added.find(net);
+      touched = touched || (found != added.end() && found->second > 0.0);
+    }
+    if (!touched) continue;
+    double delay = 0.0;
+    for (const std::string& net : path.nets) {
+      auto given = granted.find(net);
+      auto found = added.find(net);
+      double ff = (given == granted.end() ? 0.0 : given->second) + (found == added.end() ? 0.0 : found->second);
+      if (ff > 0.0) delay += stage_delay_ns(budgets.nets.at(net).drive_kohm, ff);
+    }
+    if (delay >= path.slack_ns - budgets.floor_ns(path, guard)) return "path slack " + path.endpoint;
+  }
+  return "ok";
+}
+
+void coupling_paths() {
+  std::printf("coupling budget against a path-by-path sum\n");
+  std::string nets = "net\tclock\tdont_touch\tcap_margin_ff\tslew_margin_ns\tdrive_kohm\tsetup_slack_ns\thold_slack_ns\n";
+  for (int i = 0; i < 8; ++i)
+    nets += "a" + std::to_string(i) + "\t0\t0\t1e6\t100\t" + std::to_string(0.5 + 0.25 * i) + "\t1.0\t1.0\n";
+  std::string paths = "endpoint\tmode\tcorner\tcheck\tslack_ns\tnets\n";
+  paths += "r0/D\tm\tslow\tsetup\t-0.5\ta7\n";
+  paths += "r1/D\tm\tslow\tsetup\t0.25\ta0 a1 a2 a1\n";
+  paths += "r2/D\tm\tslow\tsetup\t0.40\ta2 a3 a4\n";
+  paths += "r3/D\tm\tslow\thold\t0.10\ta4 a5\n";
+  paths += "r4/D\tm\tfast\tsetup\t0.90\ta5 a6 a0\n";
+  paths += "r5/D\tm\tfast\tsetup\t-1.0\ta7\n";
+  paths += "r6/D\tm\tslow\thold\t-1.0\ta7\n";
+  Budgets budgets;
+  std::string error;
+  if (!read_budgets(write("nets_paths.tsv", nets), write("paths_paths.tsv", paths), budgets, error)) {
+    expect("budget tables read", false);
+    return;
+  }
+  const double guard = 0.05;
+  std::set<std::string> none;
+
+  // Just over and just under the room of r1 (0.25 - 0.05 ns) through a0 alone, 0.5 kohm
+  CouplingLedger ledger;
+  expect("added delay at the room refused",
+         ledger.check(budgets, none, none, guard, {{"a0", 200.0}}).verdict == "path slack");
+  expect("added delay just under the room accepted", ledger.check(budgets, none, none, guard, {{"a0", 199.9999}}).ok());
+  ledger.grant({{"a1", 50.0}});
+  expect("granted delay counted twice on a net listed twice",
+         ledger.check(budgets, none, none, guard, {{"a0", 100.0}}).verdict == "path slack");
+  ledger.revoke({{"a1", 50.0}});
+  expect("revoked grant given back", ledger.check(budgets, none, none, guard, {{"a0", 100.0}}).ok());
+
+  // Random grants, revokes and checks give the verdicts of the path-by-path sum
+  std::map<std::string, double> granted;
+  std::vector<NetCapacitance> grants;
+  unsigned seed = 12345;
+  auto next = [&seed](unsigned range) {
+    seed = seed * 1103515245u + 12345u;
+    return (seed >> 8) % range;
+  };
+  int mismatches = 0, refused = 0;
+  for (int step = 0; step < 4000; ++step) {
+    NetCapacitance added;
+    for (unsigned count = 1 + next(3); count > 0; --count) added["a" + std::to_string(next(7))] = next(4000) / 100.0;
+    CouplingVerdict verdict = ledger.check(budgets, none, none, guard, added);
+    std::string expected = path_verdict(budgets, granted, guard, added);
+    std::string got = verdict.ok() ? "ok" : verdict.verdict + " " + verdict.net;
+    if (got != expected) ++mismatches;
+    if (!verdict.ok()) ++refused;
+    if (verdict.ok() && next(2)) {
+      ledger.grant(added);
+      for (const auto& [net, ff] : added) granted[net] += ff;
+      grants.push_back(added);
+    }
+    if (!grants.empty() && next(3) == 0) {
+      std::size_t pick = next(static_cast<unsigned>(grants.size()));
+      ledger.revoke(grants[pick]);
+      for (const auto& [net, ff] : grants[pick]) {
+        granted[net] -= ff;
+        if (granted[net] <= 1e-12) granted.erase(net);
+      }
+      grants.erase(grants.begin() + static_cast<long>(pick));
+    }
+  }
+  std::printf("    %d of 4000 checks refused\n", refused);
+  expect("every verdict as summed path by path", mismatches == 0 && refused > 0);
+}
+
 void budget_files() {
   std::printf("budget tables\n");
   Budgets budgets;
@@ -221,6 +314,7 @@ int main() {
   power();
   budget_files();
   coupling_budget();
+  coupling_paths();
   coupling_table();
 
   // Remove the scratch files
