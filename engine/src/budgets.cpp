@@ -106,11 +106,6 @@ bool read_budgets(const std::string& nets_path, const std::string& paths_path, B
       start = space + 1;
     }
 
-    int index = static_cast<int>(fresh.paths.size());
-    for (const std::string& net : path.nets) {
-      std::vector<int>& list_of_net = fresh.paths_of_net[net];
-      if (list_of_net.empty() || list_of_net.back() != index) list_of_net.push_back(index);
-    }
     std::string group = path.mode + " " + path.corner + " " + path.check;
     auto worst = fresh.worst_ns.find(group);
     if (worst == fresh.worst_ns.end() || path.slack_ns < worst->second) fresh.worst_ns[group] = path.slack_ns;
@@ -119,6 +114,7 @@ bool read_budgets(const std::string& nets_path, const std::string& paths_path, B
 
   fresh.decisive_ns = budgets.decisive_ns;
   budgets = std::move(fresh);
+  budgets.index();
   return true;
 }
 
@@ -133,6 +129,35 @@ bool Budgets::decisive(const PathBudget& path) const {
 
 double Budgets::floor_ns(const PathBudget& path, double guard_ns) const {
   return std::max(guard_ns, worst_of(path) + decisive_ns);
+}
+
+const BudgetIndex& Budgets::index() const {
+  if (index_.path_nets.size() == paths.size() && index_.net_numbers.size() == nets.size() && index_.serial != 0)
+    return index_;
+  static unsigned serial = 0;
+  BudgetIndex fresh;
+  fresh.serial = ++serial;
+  fresh.net_numbers.reserve(nets.size());
+  for (const auto& [name, budget] : nets) {
+    fresh.net_numbers.emplace(name, static_cast<int>(fresh.net_numbers.size()));
+    fresh.drive_kohm.push_back(budget.drive_kohm);
+  }
+  fresh.paths_of.resize(fresh.net_numbers.size());
+  fresh.path_nets.resize(paths.size());
+  fresh.path_worst.resize(paths.size());
+  for (std::size_t p = 0; p < paths.size(); ++p) {
+    const PathBudget& path = paths[p];
+    fresh.path_worst[p] = worst_of(path);
+    for (const std::string& net : path.nets) {
+      auto found = fresh.net_numbers.find(net);
+      int number = found == fresh.net_numbers.end() ? -1 : found->second;
+      fresh.path_nets[p].push_back(number);
+      if (number < 0) continue;
+      fresh.paths_of[number].push_back(static_cast<int>(p));
+    }
+  }
+  index_ = std::move(fresh);
+  return index_;
 }
 
 }  // namespace pdnaug

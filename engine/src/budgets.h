@@ -26,13 +26,26 @@ struct PathBudget {
   std::vector<std::string> nets;
 };
 
+// Nets, paths and groups by number, for the inner loop of the coupling check
+struct BudgetIndex {
+  std::unordered_map<std::string, int> net_numbers;
+  // Drive of each net as read, by net number
+  std::vector<double> drive_kohm;
+  // Paths through each net, ascending, once for each time the net is listed on the path
+  std::vector<std::vector<int>> paths_of;
+  // Net numbers of each path, parallel to PathBudget::nets
+  std::vector<std::vector<int>> path_nets;
+  // Worst slack of each path's group
+  std::vector<double> path_worst;
+  // Changes whenever the index is built again
+  unsigned serial = 0;
+};
+
 struct Budgets {
   std::string nets_path;
   std::string paths_path;
   std::unordered_map<std::string, NetBudget> nets;
   std::vector<PathBudget> paths;
-  // Paths through each net, by index into paths
-  std::unordered_map<std::string, std::vector<int>> paths_of_net;
   // Worst slack of each mode, corner and check, keyed "mode corner check"
   std::unordered_map<std::string, double> worst_ns;
   // A path this close to the worst of its group decides a summary figure
@@ -44,6 +57,12 @@ struct Budgets {
   bool decisive(const PathBudget& path) const;
   // Slack that a path must keep: the guard, or above the worst of its group when that is higher
   double floor_ns(const PathBudget& path, double guard_ns) const;
+
+  // Index of the tables as they are now, built again when the path count changed
+  const BudgetIndex& index() const;
+
+ private:
+  mutable BudgetIndex index_;
 };
 
 // Reads both tables; on any error nothing is returned

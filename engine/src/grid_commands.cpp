@@ -9,6 +9,7 @@
 #include <map>
 #include <sstream>
 #include <stdexcept>
+#include <unordered_set>
 
 #include "candidates.h"
 #include "optimizer.h"
@@ -121,9 +122,12 @@ bool design_ready(Session& session, std::string& error) {
   return true;
 }
 
-// Solve the grids with the current change set, keeping the start figures of the first solve
+// Solve the grids with the current change set, keeping the start figures of the first solve.
+// A solve of the same block, power and change set is kept rather than made again.
 bool refresh_analysis(Session& session, std::string& error) {
   PlanState& plan = plan_of(session);
+  if (plan.analysis.solved() && plan.analysis.inputs == analysis_inputs(session.design, &session.changes, plan))
+    return true;
   GridAnalysis analysis;
   if (!analyze_grids(session.tech, session.library, session.design, &session.changes, plan, analysis, error))
     return false;
@@ -177,17 +181,15 @@ int read_power_command(Session& session, Tcl_Interp* interp, int objc, Tcl_Obj* 
   PowerMap power;
   if (!read_power(arguments.words[0], arguments.values["-mode"], corner, power, error)) return fail(interp, error);
   if (session.design.loaded()) {
+    // Look escaped names up by their plain form, built once rather than scanned for each row
+    std::unordered_set<std::string> plain_components;
     for (const auto& [name, entry] : power.instances) {
-      if (session.design.find_component(name) < 0) {
-        bool escaped = false;
-        for (const Component& component : session.design.components) {
-          if (plain_name(component.name) == name) {
-            escaped = true;
-            break;
-          }
-        }
-        if (!escaped) return fail(interp, arguments.words[0] + ": instance '" + name + "' is not in the block");
+      if (session.design.find_component(name) >= 0) continue;
+      if (plain_components.empty()) {
+        for (const Component& component : session.design.components) plain_components.insert(plain_name(component.name));
       }
+      if (!plain_components.count(name))
+        return fail(interp, arguments.words[0] + ": instance '" + name + "' is not in the block");
     }
   }
 
@@ -352,10 +354,6 @@ int analyze_grid_command(Session& session, Tcl_Interp* interp, int objc, Tcl_Obj
 
 bool need_analysis(Session& session, std::string& error) {
   if (!design_ready(session, error)) return false;
-  PlanState& plan = plan_of(session);
-  if (plan.analysis.solved() &&
-      plan.analysis.inputs == analysis_inputs(session.design, &session.changes, plan))
-    return true;
   return refresh_analysis(session, error);
 }
 
