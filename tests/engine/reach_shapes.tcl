@@ -17,9 +17,9 @@ proc layer_pitch {layer} {
     return [lef_layer_value $layer {\n\s*PITCH\s+([0-9.eE+-]+)\s*;}]
 }
 
-# Every metal shape of a change list as {addition layer xlo ylo xhi yhi} in um.
-# Special wires end at their points, as OpenDB reads and writes them. A line
-# that is not understood stops the check.
+# Every metal shape of a change list as {addition layer xlo ylo xhi yhi kind}
+# in um, where kind is wire or via. Special wires end at their points, as
+# OpenDB reads and writes them. A line that is not understood stops the check.
 proc change_list_shapes {path} {
     set routing [routing_layers]
     set vias {}
@@ -96,7 +96,7 @@ proc change_list_shapes {path} {
                     error "[file tail $path] line $number: shape before any addition comment"
                 }
                 lappend shapes [list $addition $via_layer [expr {($x + $xlo) / 1000.0}] [expr {($y + $ylo) / 1000.0}] \
-                    [expr {($x + $xhi) / 1000.0}] [expr {($y + $yhi) / 1000.0}]]
+                    [expr {($x + $xhi) / 1000.0}] [expr {($y + $yhi) / 1000.0}] via]
             }
             continue
         } else {
@@ -107,7 +107,7 @@ proc change_list_shapes {path} {
         }
         lassign $box xlo ylo xhi yhi
         lappend shapes [list $addition $layer [expr {$xlo / 1000.0}] [expr {$ylo / 1000.0}] \
-            [expr {$xhi / 1000.0}] [expr {$yhi / 1000.0}]]
+            [expr {$xhi / 1000.0}] [expr {$yhi / 1000.0}] wire]
     }
     return $shapes
 }
@@ -130,6 +130,43 @@ proc shapes_in_reach {shapes wire tracks layer_count} {
         set index [lsearch -exact $routing $shape_layer]
         if {$index < 0 || abs($index - $own) > $layer_count} continue
         if {$sxlo < $rxhi - 1e-3 && $sxhi > $rxlo + 1e-3 && $sylo < $ryhi - 1e-3 && $syhi > $rylo + 1e-3} {
+            lappend found $shape
+        }
+    }
+    return $found
+}
+
+# Shapes of one kind, wire or via
+proc shapes_of_kind {shapes kind} {
+    return [lmap shape $shapes {if {[lindex $shape 6] ne $kind} continue; set shape}]
+}
+
+# Reach table as a dict from {added_layer wire_layer} to R in um; context rows are skipped
+proc read_reach_rows {path} {
+    set reach {}
+    foreach row [read_table $path] {
+        if {[dict get $row kind] ne "reach"} continue
+        dict set reach [list [dict get $row layer] [dict get $row other]] [dict get $row spacing_um]
+    }
+    if {[dict size $reach] == 0} {
+        error "no reach row in $path"
+    }
+    return $reach
+}
+
+# Shapes inside the band of a wire: on a layer A with a row for the wire's
+# layer, within R of that row plus the margin on every side of the wire. A
+# shape that only touches the edge of the band is outside.
+proc shapes_in_band {shapes wire reach {margin 0}} {
+    lassign $wire layer xlo ylo xhi yhi
+    set found {}
+    foreach shape $shapes {
+        lassign $shape addition shape_layer sxlo sylo sxhi syhi
+        set pair [list $shape_layer $layer]
+        if {![dict exists $reach $pair]} continue
+        set grow [expr {[dict get $reach $pair] + $margin}]
+        if {$sxlo < $xhi + $grow - 1e-3 && $sxhi > $xlo - $grow + 1e-3 \
+                && $sylo < $yhi + $grow - 1e-3 && $syhi > $ylo - $grow + 1e-3} {
             lappend found $shape
         }
     }

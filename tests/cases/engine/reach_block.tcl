@@ -2,20 +2,14 @@
 
 source [file join [file dirname [info script]] grid_block.tcl]
 
-# Write the small stock grid block with one signal net, sn, on Metal4 across
-# the rails left of the hot cluster, and one net, sw, in the corner of the die
-# outside the grid, where its own reach holds no candidate
-proc write_reach_block {path} {
-    write_grid_block $path
+# Replace the NETS section of a written grid block
+proc replace_grid_nets {path nets} {
     set stream [open $path]
     set text [read $stream]
     close $stream
 
-    set nets [join [list "" "NETS 2 ;" \
-        "    - sn + ROUTED Metal4 ( 60000 30000 ) ( 60000 60000 ) ;" \
-        "    - sw + ROUTED Metal2 ( 1000 1000 ) ( 2000 1000 ) ;" \
-        "END NETS"] \n]
-    if {![regsub {\nNETS [0-9]+ ;.*\nEND NETS} $text $nets text]} {
+    set section [join [concat [list "" "NETS [llength $nets] ;"] $nets [list "END NETS"]] \n]
+    if {![regsub {\nNETS [0-9]+ ;.*\nEND NETS} $text $section text]} {
         error "no NETS section in the grid block written to $path"
     }
 
@@ -23,6 +17,17 @@ proc write_reach_block {path} {
     puts -nonewline $stream $text
     close $stream
     return $path
+}
+
+# Write the small stock grid block with one signal net, sn, on Metal4 across
+# the rails left of the hot cluster, and one net, sw, in the corner of the die
+# outside the grid, where its own reach holds no candidate. Extra routing of
+# sn, such as a patch, follows its wire.
+proc write_reach_block {path {sn_extra ""}} {
+    write_grid_block $path
+    return [replace_grid_nets $path [list \
+        "    - sn + ROUTED Metal4 ( 60000 30000 ) ( 60000 60000 )$sn_extra ;" \
+        "    - sw + ROUTED Metal2 ( 1000 1000 ) ( 2000 1000 ) ;"]]
 }
 
 # Wire of sn as the DEF gives it: layer and box (um), ends extended by half its width
