@@ -66,11 +66,15 @@ void replace(std::string& text, const std::string& from, const std::string& to) 
   text.replace(at, from.size(), to);
 }
 
-// Clock wire on Metal2 beside the right-hand VDD column, where side stacks would go first, and
-// the neighbour reach of three Metal2 pitches
+// Clock wire on Metal2 beside the right-hand VDD column, where side stacks would go first, the
+// neighbour reach of three Metal2 pitches, and the keep-out of ten Metal2 tracks that the plan
+// draws around it without a reach table
 constexpr Coord clock_x = 91400;
 constexpr Coord clock_half = 100;
+constexpr Coord clock_ylo = 2900;
+constexpr Coord clock_yhi = 87100;
 constexpr Coord coupling_reach = 1440;
+constexpr Coord keepout_reach = 4800;
 
 struct Shell {
   Session session;
@@ -227,20 +231,20 @@ int main() {
   expect("a Metal2 shape 1.20 um from the clock wire couples to it", clock_ff(1200) > 0.0);
   expect("a Metal2 shape 1.47 um away, past three pitches, does not", clock_ff(1470) == 0.0);
 
-  step("Check that side stacks are offered on both sides of a column, away from the clock wire");
+  step("Check that side stacks are offered on both sides of a column, their vias beside the clock wire");
   std::set<std::string> left, right;
-  bool beyond = true;
+  bool within = false;
   for (const Candidate& candidate : candidates) {
     if (candidate.kind != "via_stack" || candidate.net != "VDD") continue;
     if (candidate.box.xlo > 89200 && candidate.box.xlo < 100000) {
       right.insert(candidate.site);
-      beyond = beyond && candidate.box.xlo >= clock_x + clock_half + coupling_reach;
+      within = within || candidate.box.xlo < clock_x + clock_half + coupling_reach;
     }
     if (candidate.box.xhi < 89200 && candidate.box.xhi > 80000) left.insert(candidate.site);
   }
   expect("side stacks left of the VDD column at x 89.2", !left.empty());
-  expect("side stacks right of it, as the clock wire leaves room further out", !right.empty());
-  expect("right-hand stacks keep beyond the clock wire's coupling reach", beyond);
+  expect("side stacks right of it, between the column and the clock wire's far side", !right.empty());
+  expect("a right-hand stack's via metal lies within the clock wire's coupling reach", within);
   bool distinct = true;
   for (const std::string& site : left) distinct = distinct && !right.count(site);
   expect("the two sides are separate sites", distinct);
@@ -327,6 +331,7 @@ int main() {
   }
 
   step("Plan the block and check every addition again");
+  const int first_planned = session.changes.next_id;
   shell.eval("set result [plan_grid]");
   std::printf("  %s\n", shell.eval("set result").c_str());
   std::string violations = shell.eval("check_changes");
@@ -334,6 +339,25 @@ int main() {
   std::string kinds_added = shell.eval("lsort -unique [lmap entry [list_additions] {lindex $entry 1}]");
   std::printf("  kinds added: %s\n", kinds_added.c_str());
   expect("the plan adds top straps", kinds_added.find("top_strap") != std::string::npos);
+
+  step("Check the plan against the clock wire's keep-out of ten Metal2 tracks on every layer");
+  const Rect clock_box{clock_x - clock_half, clock_ylo, clock_x + clock_half, clock_yhi};
+  const Rect keepout = clock_box.bloated(keepout_reach);
+  int wires_inside = 0;
+  int metal_inside = 0;
+  for (const Addition& addition : session.changes.additions) {
+    if (addition.id < first_planned) continue;
+    for (const LayerRect& shape : session.changes.wire_shapes(addition)) {
+      if (shape.layer >= 0 && session.tech.layers[shape.layer].is_routing() && shape.rect.overlaps(keepout)) ++wires_inside;
+    }
+    for (const LayerRect& shape : session.changes.shapes(addition)) {
+      if (shape.layer >= 0 && session.tech.layers[shape.layer].is_routing() && shape.rect.overlaps(keepout)) ++metal_inside;
+    }
+  }
+  const int vias_inside = metal_inside - wires_inside;
+  std::printf("  added wires inside: %d, via metal inside: %d\n", wires_inside, vias_inside);
+  expect("no added wire lies inside the keep-out", wires_inside == 0);
+  expect("added via metal lies inside it, as vias are not held to it", vias_inside > 0);
 
   std::system(("rm -rf '" + folder + "'").c_str());
   if (failures) {
