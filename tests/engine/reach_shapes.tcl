@@ -172,3 +172,24 @@ proc shapes_in_band {shapes wire reach {margin 0}} {
     }
     return $found
 }
+
+# Probe wire of a layer's LEF width whose left edge lies a gap (um) right of
+# an edge at x, across y 40 um on a horizontal layer and from y 38 to 44 um on
+# a vertical one
+proc probe_box {layer edge gap} {
+    set width [lef_layer_value $layer {\n\s*WIDTH\s+([0-9.eE+-]+)\s*;}]
+    set xlo [expr {$edge + $gap}]
+    if {[lef_layer_value $layer {DIRECTION\s+(\S+)\s*;}] eq "VERTICAL"} {
+        set box [list $xlo 38.0 [expr {$xlo + $width}] 44.0]
+    } else {
+        set box [list $xlo 40.0 [expr {$xlo + 3.0}] [expr {40.0 + $width}]]
+    }
+    return [lmap value $box {format %.3f $value}]
+}
+
+# Expect check_shape to refuse a VDD wire for the reach keep-out of a net
+proc expect_reach_refused {label layer box net} {
+    lassign [check_shape -net VDD -layer $layer -box $box -detail] rule detail
+    expect_true $label {$rule eq "keep-out" && [string match "*critical path reach of $net *" $detail]} \
+        "$layer {$box}: $rule, $detail"
+}
