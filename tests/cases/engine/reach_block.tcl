@@ -34,3 +34,15 @@ proc write_reach_block {path {sn_extra ""}} {
 proc reach_block_wire {} {
     return {Metal4 59.9 29.9 60.1 60.1}
 }
+
+# Write the grid block with one clock net, ck, on Metal2 over the whole
+# height, 1 um right of the VDD column at x 89.2 um, where side stacks and
+# second top cuts of that column would go
+proc write_clock_block {path} {
+    write_grid_block $path
+    return [replace_grid_nets $path [list "    - ck + ROUTED Metal2 ( 91400 3000 ) ( 91400 87000 ) ;"]]
+}
+
+proc clock_block_wire {} {
+    return {Metal2 91.3 2.9 91.5 87.1}
+}

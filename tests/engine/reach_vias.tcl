@@ -1,0 +1,89 @@
+# Vias beside a clock net
+
+source [file join [file dirname [info script]] checks.tcl]
+source [file join [file dirname [info script]] reach_shapes.tcl]
+source [case_file reach_block.tcl]
+
+# The hand-written list holds a VDD stack of 2 by 2 arrays from Via1 to Via4
+# on the rail at y 31.46 um, its Metal2 pad 0.5 um right of ck (pdnaug_1), and
+# a Metal2 strap 0.5 um right of ck from y 40 to 50 um (pdnaug_2)
+set ::stack_pad {92.0 31.075 92.68 31.845}
+set ::strap {92.0 40.0 92.2 50.0}
+
+# Plan the clock block with the kit's reach table in a second session and
+# judge the plan and the hand-written list against the band of ck there
+proc plan_session {reach} {
+    set script [session_script [work_file plan.tcl] [string map [list \
+        @SHAPES@ [file join $::check::here reach_shapes.tcl] @BLOCK@ [case_file reach_block.tcl] \
+        @REACH@ [list $reach] @LIST@ [case_file clock_vias.chg.in]] {
+        source @SHAPES@
+        source @BLOCK@
+        read_kit
+        set def [write_clock_block [work_file plan.def]]
+        read_def $def
+        read_power -mode func -corner slow [write_power [work_file plan_slow.tsv] slow [grid_block_loads]]
+        read_budgets -nets [case_file clock_vias_nets.tsv] -paths [case_file no_paths.tsv]
+        read_coupling [case_file coupling.tsv]
+        show "read_reach" [read_reach @REACH@]
+        analyze_grid
+        show "plan_grid" [plan_grid]
+        write_changes [work_file plan.chg]
+        write_report [work_file plan_report]
+
+        set shapes [change_list_shapes [work_file plan.chg]]
+        set near [shapes_in_band $shapes [clock_block_wire] [read_reach_rows @REACH@]]
+        foreach shape $near {
+            puts "  within the band of ck: $shape"
+        }
+        set charged [additions_near [work_file plan_report] ck]
+        expect_equal "additions charged for ck" $charged {}
+        expect_equal "added wires within the band of ck" [shapes_of_kind $near wire] {}
+        expect_true "added via metal lies within the band of ck" {[llength [shapes_of_kind $near via]] > 0}
+
+        # Check the hand-written list against the band that the plan drew
+        set found [check_changes [fill_changes @LIST@ $def [work_file clock_vias.chg]] -rules_only]
+        show "check_changes clock_vias.chg" $found
+        expect_true "the strap 0.5 um from ck breaks the reach keep-out of ck" \
+            {[llength $found] == 1 && [lindex $found 0 0] eq "pdnaug_2" && [lindex $found 0 1] eq "keep-out"
+             && [string match "*reach of ck *" [lindex $found 0 3]]} $found
+    }]]
+    expect_session "plan session" $script
+}
+
+run_test {
+    set reach [file normalize [file join $::check::here .. .. kit sg13g2_reach.tsv]]
+
+    step "Load the grid block with the clock net ck beside the VDD column at x 89.2 um"
+    read_kit
+    set def [write_clock_block [work_file clock.def]]
+    read_def $def
+    read_power -mode func -corner slow [write_power [work_file slow.tsv] slow [grid_block_loads]]
+    read_budgets -nets [case_file clock_vias_nets.tsv] -paths [case_file no_paths.tsv]
+    read_coupling [case_file coupling.tsv]
+    show "read_reach" [read_reach $reach]
+
+    step "Charge a Metal2 strap and the stack's pad as a wire, 0.5 um beside ck"
+    set answer [check_coupling -net VDD -layer Metal2 -box $::strap]
+    show "check_coupling" $answer
+    expect_true "the strap is refused, as a clock net gets no added capacitance" \
+        {[dict get $answer verdict] ne "ok" && [dict exists [dict get $answer added_ff] ck]} $answer
+    set pad_ff [predict_coupling -net VDD -layer Metal2 -box $::stack_pad]
+    expect_true "the pad's metal, drawn as a wire, would charge ck" {[dict exists $pad_ff ck] && [dict get $pad_ff ck] > 0} $pad_ff
+
+    step "Read the stack and the strap as a change list and report what each is charged"
+    read_changes [fill_changes [case_file clock_vias.chg.in] $def [work_file clock_vias.chg]]
+    analyze_grid
+    write_report [work_file report]
+    set rows {}
+    foreach row [read_table [file join [work_file report] additions.tsv]] {
+        dict set rows [dict get $row addition] $row
+        puts "  [dict get $row addition] [dict get $row kind]: [dict get $row neighbour_nets], [dict get $row added_ff] fF"
+    }
+    expect_equal "neighbours of the stack" [dict get $rows pdnaug_1 neighbour_nets] -
+    expect_near "capacitance charged for the stack" [dict get $rows pdnaug_1 added_ff] 0.0 0 1e-9
+    expect_equal "neighbours of the strap" [dict get $rows pdnaug_2 neighbour_nets] ck
+    expect_true "capacitance charged for the strap" {[dict get $rows pdnaug_2 added_ff] > 0} [dict get $rows pdnaug_2 added_ff]
+
+    step "Plan the block and hold the plan and the list to the band of ck"
+    plan_session $reach
+}
