@@ -5,8 +5,10 @@ source [file join [file dirname [info script]] reach_shapes.tcl]
 source [case_file reach_block.tcl]
 
 # The hand-written list holds a VDD stack of 2 by 2 arrays from Via1 to Via4
-# on the rail at y 31.46 um, its Metal2 pad 0.5 um right of ck (pdnaug_1), and
-# a Metal2 strap 0.5 um right of ck from y 40 to 50 um (pdnaug_2)
+# on the rail at y 31.46 um, its Metal2 pad 0.5 um right of ck (pdnaug_1), a
+# Metal2 strap 0.5 um right of ck from y 40 to 50 um (pdnaug_2), and a single
+# Via1 cut on the rail at y 23.9 um whose Metal2 pad is stretched to the
+# minimum area and written as a wire 1.4 um right of ck (pdnaug_3)
 set ::stack_pad {92.0 31.075 92.68 31.845}
 set ::strap {92.0 40.0 92.2 50.0}
 
@@ -43,9 +45,15 @@ proc plan_session {reach} {
         # Check the hand-written list against the band that the plan drew
         set found [check_changes [fill_changes @LIST@ $def [work_file clock_vias.chg]] -rules_only]
         show "check_changes clock_vias.chg" $found
-        expect_true "the strap 0.5 um from ck breaks the reach keep-out of ck" \
-            {[llength $found] == 1 && [lindex $found 0 0] eq "pdnaug_2" && [lindex $found 0 1] eq "keep-out"
-             && [string match "*reach of ck *" [lindex $found 0 3]]} $found
+        set reach_breaks {}
+        foreach item $found {
+            lassign $item addition check layer detail
+            if {$check eq "keep-out" && [string match "*reach of ck *" $detail]} {
+                lappend reach_breaks $addition
+            }
+        }
+        expect_equal "additions of the list that break the reach keep-out of ck" [lsort $reach_breaks] {pdnaug_2 pdnaug_3}
+        expect_equal "findings on the list" [llength $found] 2
     }]]
     expect_session "plan session" $script
 }
@@ -70,7 +78,7 @@ run_test {
     set pad_ff [predict_coupling -net VDD -layer Metal2 -box $::stack_pad]
     expect_true "the pad's metal, drawn as a wire, would charge ck" {[dict exists $pad_ff ck] && [dict get $pad_ff ck] > 0} $pad_ff
 
-    step "Read the stack and the strap as a change list and report what each is charged"
+    step "Read the stacks and the strap as a change list and report what each is charged"
     read_changes [fill_changes [case_file clock_vias.chg.in] $def [work_file clock_vias.chg]]
     analyze_grid
     write_report [work_file report]
@@ -83,6 +91,7 @@ run_test {
     expect_near "capacitance charged for the stack" [dict get $rows pdnaug_1 added_ff] 0.0 0 1e-9
     expect_equal "neighbours of the strap" [dict get $rows pdnaug_2 neighbour_nets] ck
     expect_true "capacitance charged for the strap" {[dict get $rows pdnaug_2 added_ff] > 0} [dict get $rows pdnaug_2 added_ff]
+    expect_equal "neighbours of the stack with a stretched pad" [dict get $rows pdnaug_3 neighbour_nets] ck
 
     step "Plan the block and hold the plan and the list to the band of ck"
     plan_session $reach
