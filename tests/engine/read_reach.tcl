@@ -19,7 +19,8 @@ run_test {
     set kit [file normalize [file join $::check::here .. .. kit sg13g2_reach.tsv]]
 
     step "Refuse a reach table before the technology LEF"
-    expect_error "read_reach before read_lef" {read_reach $pairs}
+    set message [expect_error "read_reach before read_lef" {read_reach $pairs}]
+    expect_true "the refusal asks for the technology LEF" {[string match "*technology LEF*" $message]} $message
 
     # An idle block makes plan_grid draw the keep-out and add nothing
     step "Load the reach block with sn on the worst path and no load"
