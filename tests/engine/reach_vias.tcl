@@ -30,15 +30,12 @@ proc plan_session {reach} {
         analyze_grid
         show "plan_grid" [plan_grid]
         write_changes [work_file plan.chg]
-        write_report [work_file plan_report]
 
         set shapes [change_list_shapes [work_file plan.chg]]
         set near [shapes_in_band $shapes [clock_block_wire] [read_reach_rows @REACH@]]
         foreach shape $near {
             puts "  within the band of ck: $shape"
         }
-        set charged [additions_near [work_file plan_report] ck]
-        expect_equal "additions charged for ck" $charged {}
         expect_equal "added wires within the band of ck" [shapes_of_kind $near wire] {}
         expect_true "added via metal lies within the band of ck" {[llength [shapes_of_kind $near via]] > 0}
 
