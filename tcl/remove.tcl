@@ -35,7 +35,9 @@ foreach {net property wire} $marked {
 pdnaug::say remove "removed $count shapes from [expr {[llength $marked] / 3}] nets"
 
 # Compare the DEF with the start's. The database cannot delete a via
-# definition, so the tool's generated vias stay behind, unused.
+# definition, so the tool's generated vias stay behind, unused, and are left
+# out on both sides. The DEF writer wraps a definition of eight or more boxes
+# over several lines, so the VIAS section is compared statement by statement.
 file mkdir $out
 write_def [file join $out removed.def]
 proc comparable {path} {
@@ -43,8 +45,23 @@ proc comparable {path} {
     set text [read $stream]
     close $stream
     if {[string first "\nSPECIALNETS " $text] < 0} { error "$path has no SPECIALNETS section" }
-    regsub -all -line {^(VIAS \d+ ;|\s*- pdnaug_\S+ .*)\n} $text "" text
-    return $text
+
+    # Find the VIAS section
+    set begin [string first "\nVIAS " $text]
+    if {$begin < 0} { return $text }
+    set header [string first "\n" $text [expr {$begin + 1}]]
+    set end [string first "\nEND VIAS\n" $text $begin]
+    if {$header < 0 || $end < $header} { error "$path has a VIAS section without its END VIAS" }
+
+    # Keep every definition but the tool's, each as one statement
+    set kept {}
+    foreach statement [split [string range $text $header $end] ";"] {
+        set statement [string trim $statement]
+        if {$statement eq "" || [regexp {^-\s+pdnaug_} $statement]} continue
+        lappend kept $statement
+    }
+    set vias [expr {[llength $kept] ? "\nVIAS\n[join $kept " ;\n"] ;\nEND VIAS\n" : "\n"}]
+    return [string replace $text $begin [expr {$end + 9}] $vias]
 }
 if {[comparable [file join $out removed.def]] ne [comparable $start]} {
     error "after the removal the DEF differs from [file tail $start] in more than the tool's via definitions"

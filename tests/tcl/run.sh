@@ -118,6 +118,9 @@ check remove_restores 0 env PDNAUG_ODB="$work/apply/augmented.odb" PDNAUG_START_
 check remove_nothing_refused 1 env PDNAUG_ODB="$work/tiny.odb" PDNAUG_START_DEF="$work/tiny.def" PDNAUG_OUT="$work/remove_none" \
     openroad -no_splash -no_init -exit tcl/remove.tcl
 
+# Remove generated vias that the DEF writer wraps over several lines
+. "$root/tests/tcl/remove_checks.sh"
+
 # Build a routed block whose nets hold router patches
 cat > "$work/patch_block.tcl" <<EOF
 read_lef $lef
