@@ -3,7 +3,7 @@ pdnaug user guide
 
 ``pdnaug`` adds VDD and VSS metal to your IHP SG13G2 block after detailed routing and extraction. It finds where the static drop at the slow corner is worst, and draws straps, via stacks and larger via arrays of the supply nets into space that signal routing left free. Every added shape is legal by the kit's rules, keeps clear of critical signals at both corners, and is checked for current density together with the rest of the grid. Signal wires, cells and pins are not moved. The additions come as a change list of DEF special wires and vias, which you replay onto your routed database and can remove again, and a report gives a reason for every hot spot and every over-limit grid element that remains.
 
-A run has four steps. Three of them run in ``openroad`` and one in the engine, and they talk through files only.
+A run has five steps. Export, apply and verify run in ``openroad``, plan runs in the engine, and the guard extracts in ``openroad`` and compares in ``tclsh``. The steps talk through files only.
 
 .. list-table::
    :header-rows: 1
@@ -19,18 +19,22 @@ A run has four steps. Three of them run in ``openroad`` and one in the engine, a
      - block DEF and database, SPEF at slow and fast, net and path budgets, checked power tables
    * - plan
      - ``tcl/plan.tcl``, pdnaug
-     - technology, cell and macro LEF, export's files, the judge's voltages, coupling table, kit rules
-     - change list ``changes.def``, report
+     - technology, cell and macro LEF, export's files, the judge's voltages, coupling and reach tables, kit rules
+     - change list ``changes.def``, report, guarded nets
    * - apply
      - ``tcl/apply.tcl``, openroad
      - export's database, change list
      - augmented database, DEF and GDS
+   * - guard
+     - ``tcl/extract.tcl``, openroad, and ``tcl/guard.tcl``, tclsh
+     - export's and the augmented database, guarded nets
+     - SPEF at slow with node coordinates, the changed nodes of guarded nets, from which plan withdraws the additions near them
    * - verify
      - ``tcl/verify.tcl``, openroad
      - export's and the augmented database, SDC of each mode
      - timing comparison, nets to protect
 
-The flow script ``flows/augment.tcl`` runs all four with the judging around them, repeats plan, apply and verify while timing gets worse, and keeps a list as final only when it kept timing. You can run the steps by hand as described below, or the flow once your block has a signoff configuration. The bars that a run is held to are those of the specification (*pdnaug specification*, section Bars), which also describes the engine's target, the budgets and every rule.
+The flow script ``flows/augment.tcl`` runs all five with the judging around them. It repeats apply and the guard until no guarded net changes (four passes at most), repeats the whole sequence from plan while timing gets worse, and keeps a list as final only when it kept timing. You can run the steps by hand as described below, or the flow once your block has a signoff configuration. The bars that a run is held to are those of the specification (*pdnaug specification*, section Bars), which also describes the engine's target, the budgets and every rule.
 
 Before you start
 ----------------
@@ -48,12 +52,12 @@ This writes ``build/engine/pdnaug``. Run every command in this guide from the to
    PLATFORM=$FLOW_HOME/platforms/ihp-sg13g2
    SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram
 
-Every step prints its progress, and when it refuses an input or fails it ends with the reason and a non-zero exit status. Each Tcl step takes its settings from environment variables named ``PDNAUG_...``. Give them on the command line of the step, as in the examples, and not with ``export``, because export, apply, verify and remove read the same names (``PDNAUG_ODB``, ``PDNAUG_OUT``) for different files.
+Every step prints its progress, and when it refuses an input or fails it ends with the reason and a non-zero exit status. Each script that runs in ``openroad`` takes its settings from environment variables named ``PDNAUG_...``. Give them on the command line of the step, as in the examples, and not with ``export``, because export, apply, extraction, verify and remove read the same names (``PDNAUG_ODB``, ``PDNAUG_OUT``) for different files.
 
 Preparing your block
 --------------------
 
-The tool needs these inputs. You provide the first six, and export makes the last three.
+The tool needs these inputs. You provide the first six, the repository holds the coupling and reach tables, and export makes the last three.
 
 .. list-table::
    :header-rows: 1
@@ -79,6 +83,9 @@ The tool needs these inputs. You provide the first six, and export makes the las
      - export, plan
    * - the judge's voltages
      - the judge's static drop run of each mode at the slow corner, one file for each supply net
+     - plan
+   * - coupling and reach tables
+     - ``kit/sg13g2_coupling.tsv`` and ``kit/sg13g2_reach.tsv`` in the repository
      - plan
    * - block DEF
      - export, written before any extraction
@@ -151,6 +158,13 @@ LEF, Liberty and SPEF
 ~~~~~~~~~~~~~~~~~~~~~
 
 Export and verify read the standard cells' slow and fast Liberty from the platform on their own, and the technology LEF for its cut resistances. You give the SRAMs' Liberty in ``PDNAUG_SLOW_LIBS`` and ``PDNAUG_FAST_LIBS``. Some of the kit's SRAM Liberty files give the read data's capacitance limit in farads where the unit is pF. Export and verify then time with a mended copy in ``liberty/`` of their output folder, as signoff does. Export extracts each corner itself with the kit's OpenRCX rules and scales the capacitance by 1.12 at slow and 0.88 at fast, so you need no SPEF of your own.
+
+Coupling and reach tables
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Plan charges each added wire with the capacitance that it adds to nearby signal nets, from the coupling table, and keeps added wires outside the extractor's reach of critical nets, from the reach table. For each pair of added layer and wire layer, the reach table gives the distance within which an added wire can change the extracted capacitance of a wire. To wires of Metal1 to Metal5 it lies between 4.2 and 8.4 um. Vias have no reach, because the extractor reads no via metal. The specification derives the reach (section Extractor reach).
+
+Both tables are generated by ``tools/coupling_table.tcl`` from the platform's OpenRCX rules and technology LEF, for the extractor settings that ``tcl/extract.tcl`` uses, and you use them as they are. If you change the rules or the extractor's options, regenerate both with ``tclsh tools/coupling_table.tcl`` and rerun the reach calibration (``tools/reach_calibration.tcl``), because the keep-out and the guard's withdrawal rest on them.
 
 Step 1: export
 --------------
@@ -242,7 +256,7 @@ Step 2: plan
        -power "loopback slow $WORK/export/power_loopback_slow.tsv" \
        -power "loopback fast $WORK/export/power_loopback_fast.tsv" \
        -nets $WORK/export/nets.tsv -paths $WORK/export/paths.tsv \
-       -coupling kit/sg13g2_coupling.tsv -rules kit/sg13g2_rules.tcl \
+       -coupling kit/sg13g2_coupling.tsv -reach kit/sg13g2_reach.tsv -rules kit/sg13g2_rules.tcl \
        -judge "func VDD $WORK/start/func_slow/ir/VDD.voltage.csv" \
        -judge "func VSS $WORK/start/func_slow/ir/VSS.voltage.csv" \
        -judge "loopback VDD $WORK/start/loopback_slow/ir/VDD.voltage.csv" \
@@ -274,11 +288,14 @@ Step 2: plan
    * - ``-coupling``
      - coupling table, ``kit/sg13g2_coupling.tsv``
      - required
+   * - ``-reach``
+     - reach table, ``kit/sg13g2_reach.tsv``. Without it the keep-out falls back to ``-reach_tracks``, which is narrower than the extractor's reach
+     - none
    * - ``-rules``
      - kit rules, ``kit/sg13g2_rules.tcl``, a Tcl file sourced after the DEF is read
      - required
    * - ``-judge``
-     - ``{MODE NET FILE}``, the judge's voltages at slow, once for every mode and supply net. They are the start's, unless ``-changes`` is given without ``-withdraw``
+     - ``{MODE NET FILE}``, the judge's voltages at slow, once for every mode and supply net. They are the start's, unless ``-changes`` is given without ``-withdraw`` or ``-withdraw_boxes``
      - required
    * - ``-protect``
      - a file of nets to keep clear, one a line. Give it once for each file
@@ -289,20 +306,31 @@ Step 2: plan
    * - ``-withdraw``
      - a file of nets, one a line. Every addition of ``-changes`` next to one of them is taken out
      - none
+   * - ``-withdraw_boxes``
+     - the guard's table of changed nodes. Every addition of ``-changes`` with a wire on any layer within ``-withdraw_reach`` of one of its boxes is taken out. Give it or ``-withdraw``, not both
+     - none
+   * - ``-withdraw_reach``
+     - distance from the boxes of ``-withdraw_boxes`` (um). The flow starts at 8.4
+     - 5
    * - ``-target_pct``
      - the engine's target for the worst instance, in percent of its own start figure
      - 67
    * - ``-guard_ns``
      - slack guard of the coupling budget (ns)
      - 0.05
+   * - ``-reach_margin``
+     - widens every band of the reach keep-out (um)
+     - 0
    * - ``-reach_tracks``
-     - keep-out around the nets of decisive and protected paths, in tracks of each layer
+     - keep-out around guarded nets in tracks of the wire's layer, on five layers around it, used only without ``-reach``
      - 10
    * - ``-tolerance``
      - largest disagreement with the judge's voltages (percent)
      - 5
 
 Plan reads the block and the kit rules, and counts a negative total below 1 nW as zero, writing the mended table into ``-out``. It solves the start in every mode and calibrates it against the judge. It then plans, checks every addition again (rules, connectivity and current density in every mode and corner), and writes ``changes.def`` and the report into ``-out``. It stops with an error when calibration fails, before planning, and when ``check_changes`` finds a violation, after the list and the report are written. Its last line is ``plan: done``.
+
+When plan plans afresh, it also writes ``guarded_nets.txt``, one net a line, for the guard. These are the nets whose extracted capacitance no addition may change: every clock net, and every net whose reach plan kept clear. The latter are the nets of decisive and protected paths, with the clock nets of the register that a port path is timed from, the other inputs of the cells that drive those nets, nets near a capacitance or slew limit, and dont-touch nets. The specification gives the rules (section Coupling budget).
 
 The log shows the calibration of each mode and net, two lines for each batch round of the optimizer, and the result. These lines are from the reduced test block:
 
@@ -318,7 +346,7 @@ The log shows the calibration of each mode and net, two lines for each batch rou
    plan: additions 1488 added 1488 withdrawn 0 rounds 9 elements_over_limit 0 stop {no legal candidate left} seconds 953.5
    check_changes: 1488 additions, 0 violations
 
-The second line of a round counts the candidates and what was added. When candidates are refused for their coupling as the batch is put together, it also counts them by the budget that refused them, as in ``clock net 931, slack below guard 215`` from the reduced block's run record (see Reading the report). The optimizer stops at ``target met``, ``no legal candidate left`` or ``rounds exhausted`` (twelve batch rounds).
+With ``-reach`` the log also reads ``plan: reach table: 46 layer pairs`` after the coupling table, and after the plan it counts the guarded nets (``plan: guarded 686 nets against any change of their extracted capacitance`` in the guard run, see Run times). The second line of a round counts the candidates and what was added. When candidates are refused for their coupling as the batch is put together, it also counts them by the budget that refused them, as in ``clock net 931, slack below guard 215`` from the reduced block's run record (see Reading the report). The optimizer stops at ``target met``, ``no legal candidate left`` or ``rounds exhausted`` (twelve batch rounds).
 
 Plan takes one core for most of its time, and most of its time is spent in ``plan_grid`` (954 s of the 20 minutes given under Run times). On a 33,000-cell block ``plan_grid`` took 2,024 s with 1.4 GB resident (the full-size run record).
 
@@ -341,7 +369,7 @@ Step 3: apply
 
 .. code-block:: text
 
-   PDNAUG_ODB=$WORK/export/block.odb PDNAUG_CHANGES=$WORK/round1/plan/changes.def PDNAUG_OUT=$WORK/round1/apply \
+   PDNAUG_ODB=$WORK/export/block.odb PDNAUG_CHANGES=$WORK/round1/plan/changes.def PDNAUG_OUT=$WORK/round1/guard1/apply \
    PDNAUG_LEFS="$SRAM/lef/RM_IHPSG13_1P_256x16_c2_bm_bist.lef" \
    PDNAUG_GDS_FILES="$SRAM/gds/RM_IHPSG13_1P_256x16_c2_bm_bist.gds" \
    openroad -no_splash -no_init -exit tcl/apply.tcl
@@ -377,12 +405,91 @@ Step 3: apply
 
 Apply refuses a list whose block DEF hash differs from the DEF that the database writes, a net that is missing or no supply net, a net that already carries additions, a wire on a layer that is not a routing layer, and a via that is neither generated by the list nor known to the block or technology. It checks all of this before it changes anything. It then puts each net's additions into one special wire marked as the tool's and writes ``augmented.odb``, ``augmented.def`` and, with OpenROAD-flow-scripts' own merge script, ``augmented.gds``. If streaming fails, it deletes all three and names ``stream.log``.
 
-Step 4: verify
+Step 4: guard
+-------------
+
+Bar 3 compares slack to the femtosecond, so a guarded net must keep its extracted parasitics exactly, and the engine's coupling model sees only part of what the extractor changes. The guard therefore checks the list with the extractor itself before any timing is run. It extracts the start once and the augmented block after each apply, both at the slow corner with node coordinates, and compares every net of ``guarded_nets.txt`` with the start node by node. Both corners come from one extraction scaled by 1.12 and 0.88, so the slow corner stands for both. Export's ``slow.spef`` cannot serve as the start here, because it has no node coordinates.
+
+.. code-block:: text
+
+   RCX=$PDK_ROOT/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+   mkdir -p $WORK/guard_start $WORK/round1/guard1/guard
+   PDNAUG_ODB=$WORK/export/block.odb PDNAUG_SPEF=$WORK/guard_start/slow.spef PDNAUG_SCALE=1.12 \
+   PDNAUG_COORDINATES=1 PDNAUG_LEF=$PLATFORM/lef/sg13g2_tech.lef PDNAUG_RULES=$RCX \
+   openroad -no_splash -no_init -exit tcl/extract.tcl
+   PDNAUG_ODB=$WORK/round1/guard1/apply/augmented.odb PDNAUG_SPEF=$WORK/round1/guard1/guard/slow.spef PDNAUG_SCALE=1.12 \
+   PDNAUG_COORDINATES=1 PDNAUG_LEF=$PLATFORM/lef/sg13g2_tech.lef PDNAUG_RULES=$RCX \
+   openroad -no_splash -no_init -exit tcl/extract.tcl
+   tclsh tcl/guard.tcl -start $WORK/guard_start/slow.spef -augmented $WORK/round1/guard1/guard/slow.spef \
+       -nets $WORK/round1/plan/guarded_nets.txt -out $WORK/round1/guard1/guard/changed.tsv
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 63 15
+
+   * - Setting of ``tcl/extract.tcl``
+     - Meaning
+     - Default
+   * - ``PDNAUG_ODB``
+     - database to extract
+     - required
+   * - ``PDNAUG_SPEF``
+     - SPEF to write
+     - required
+   * - ``PDNAUG_SCALE``
+     - capacitance factor of the corner, 1.12 at slow
+     - required
+   * - ``PDNAUG_LEF``
+     - technology LEF, for the cut resistances
+     - required
+   * - ``PDNAUG_RULES``
+     - extraction rules, the kit's ``IHP_rcx_patterns.rules``
+     - required
+   * - ``PDNAUG_COORDINATES``
+     - ``1`` to write the coordinates of every node, which the guard needs
+     - 0
+
+``tcl/guard.tcl`` takes four options, all required: ``-start`` and ``-augmented`` for the two SPEFs, ``-nets`` for plan's ``guarded_nets.txt`` and ``-out`` for the table of changed nodes. It exits with 0 and a last line such as ``guard: PASS: the extracted capacitance of all 686 guarded nets is unchanged``, which the first round on the reduced test block gave (the guard run, see Run times). When a guarded net changed, it counts the changes, writes the table and exits with 1. These lines are from the guard's test of a strap placed one track beside the net ``n1``:
+
+.. code-block:: text
+
+   guard: 1 of 1 guarded nets changed at 3 nodes, +3.2796 fF in all (listed in .../changed.tsv)
+   guard: FAIL: the extracted capacitance of 1 guarded nets changed
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Column of the table
+     - Content
+   * - ``net``
+     - the guarded net
+   * - ``node``
+     - the SPEF node whose capacitances changed, or ``*`` when only the net's total moved
+   * - ``delta_ff``
+     - the change of the node's capacitance to ground and to other nets together (fF). It is 0 when capacitance moved between ground and a coupling at an equal total
+   * - ``xlo_um``, ``ylo_um``, ``xhi_um``, ``yhi_um``
+     - the box of the wires that end at the node
+
+Any other ``guard: FAIL:`` line means that the comparison could not be made, for example because a file or option is missing, a guarded net has parasitics in the start but none in the augmented block, a capacitance line cannot be read, or the two files give capacitance in different units. Treat it as an error, not as a changed net.
+
+When nodes changed, withdraw the additions near them with plan, apply the new list in the next pass (into ``round1/guard2/apply``), and guard again:
+
+.. code-block:: text
+
+   build/engine/pdnaug tcl/plan.tcl -out $WORK/round1/guard1/withdrawn ...the options of round 1... \
+       -changes $WORK/round1/plan/changes.def -withdraw_boxes $WORK/round1/guard1/guard/changed.tsv -withdraw_reach 8.4
+
+Every addition with a wire on any layer within 8.4 um of a changed box is taken out, which is the largest reach of the reach table to a wire of Metal1 to Metal5. An addition of vias alone stays, because the extractor reads no via metal. Plan then takes back what the withdrawal leaves illegal, relieves or withdraws what it leaves over a current-density limit, and writes a new ``changes.def`` and report. Its log gives the count (``plan: withdrawn 1 dependent 2 additions 3 elements_over_limit 0`` in the same test). A change that is left after a pass lies beyond the reach of that pass, so double the reach in each pass (8.4, 16.8 and 33.6 um), as the flow does. The flow guards four times at most and then lets verify decide. Every withdrawal costs drop, and the new report's ``summary.txt`` gives the cut that is left.
+
+Verify the block of the last pass.
+
+Step 5: verify
 --------------
 
 .. code-block:: text
 
-   PDNAUG_ODB=$WORK/round1/apply/augmented.odb PDNAUG_START_ODB=$WORK/export/block.odb PDNAUG_OUT=$WORK/round1/verify \
+   PDNAUG_ODB=$WORK/round1/guard1/apply/augmented.odb PDNAUG_START_ODB=$WORK/export/block.odb PDNAUG_OUT=$WORK/round1/verify \
    PDNAUG_MODES="func {$WORK/sdc/func.sdc} loopback {$WORK/sdc/loopback.sdc}" \
    PDNAUG_SLOW_LIBS="$SRAM/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_slow_1p08V_125C.lib" \
    PDNAUG_FAST_LIBS="$SRAM/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_fast_1p32V_m55C.lib" \
@@ -422,22 +529,23 @@ Verify extracts and times both databases alike, in fresh sessions, and compares 
 - setup or hold WNS or TNS, or the worst setup or hold slack, is lower than the unedited rerun's,
 - there are more slew or capacitance violations,
 - an endpoint falls below the guard, or loses the resolution or more when it was below the guard already,
-- an endpoint ends below the start's worst slack of its check.
+- an endpoint ends below the start's worst slack of its check,
+- a port delay takes its reference pin (``-reference_pin``) from another register than in the unedited rerun.
 
-Each comparison is a line of ``OUT/verify.tsv`` with ``ok`` or ``worse``, and the first five failing endpoints of each mode and corner are printed. The nets of every worsened path, and every net that newly breaks a slew or capacitance limit, are written to ``OUT/protect_nets.txt``. The last line is ``verify: PASS: ...``, or the error ``timing is worse than the unedited rerun in N items``.
+Each comparison is a line of ``OUT/verify.tsv`` with ``ok`` or ``worse``, and the first five failing endpoints of each mode and corner are printed. The nets of every worsened path, every net that newly breaks a slew or capacitance limit, and the clock nets of both registers of a moved reference pin are written to ``OUT/protect_nets.txt``. The last line is ``verify: PASS: ...``, or the error ``timing is worse than the unedited rerun in N items``.
 
 Verify judges timing only. The drop and current density are judged in fresh processes by signoff and the judging scripts, as below.
 
 Judging the result
 ------------------
 
-Run signoff's ``power`` and ``ir`` checks on the augmented layout in every mode at both corners, as for the start, with ``odb`` and ``gds`` set to apply's output:
+Run signoff's ``power`` and ``ir`` checks on the augmented layout in every mode at both corners, as for the start, with ``odb`` and ``gds`` set to the output of the last guard pass's apply:
 
 .. code-block:: text
 
    signoff run signoff/myblock.toml --only power,ir -j 2 --out $WORK/round1/func_slow \
        -D mode=func -D workload=test=workload -D corner=slow_1p08V_125C \
-       -D odb=$WORK/round1/apply/augmented.odb -D gds=$WORK/round1/apply/augmented.gds
+       -D odb=$WORK/round1/guard1/apply/augmented.odb -D gds=$WORK/round1/guard1/apply/augmented.gds
 
 Then judge each bar with the project's scripts. Each prints its progress and ends with a ``PASS`` or ``FAIL`` line.
 
@@ -449,12 +557,12 @@ Then judge each bar with the project's scripts. Each prints its progress and end
      - Judges
    * - ``tclsh scripts/worst_drop.tcl -bar 27 START_RUN AUGMENTED_RUN``
      - the cut of the worst VDD plus VSS sum in one mode at slow. The bar is 25%, and 27% leaves room for up to 5% between engine and judge
-   * - ``tclsh scripts/em_check.tcl -lef TECH_LEF -report em.tsv RUN``
-     - every grid segment and via of one mode and corner against the technology LEF's current-density limit
+   * - ``tclsh scripts/em_check.tcl -lef TECH_LEF -lef CELL_LEF ... -report em.tsv RUN``
+     - every grid segment and via of one mode and corner against the technology LEF's current-density limit. Give the LEF of every cell and macro too, because rows that end on pin metal are placed with it
    * - ``tclsh scripts/supply_diff.tcl BLOCK_DEF CHANGES AUGMENTED_DEF``
      - that the VDD and VSS shapes are exactly the start's plus the list's
 
-``START_RUN``, ``AUGMENTED_RUN`` and ``RUN`` are signoff output folders, ``BLOCK_DEF`` is export's ``block.def``, and ``AUGMENTED_DEF`` is apply's.
+``START_RUN``, ``AUGMENTED_RUN`` and ``RUN`` are signoff output folders, ``BLOCK_DEF`` is export's ``block.def``, and ``CHANGES`` and ``AUGMENTED_DEF`` are those of the last guard pass.
 
 Timing, DRC and LVS are judged by signoff's ``routing``, ``timing``, ``drc`` and ``lvs`` checks on both databases, and ``frozen`` (with VDD and VSS excepted) on the augmented one, compared item by item. The flow runs these and compares them for you (see below).
 
@@ -519,12 +627,12 @@ You can also call the flow directly:
      - ``report`` prints a missed bar as ``MISSED`` and ends without error, ``fail`` ends with an error
      - ``report``
    * - ``-rounds``
-     - rounds of plan, apply and verify before the withdrawal, 1 to 3
+     - rounds of plan, apply, guard and verify before the withdrawal, 1 to 3
      - 3
 
 ``flows/NAME.mk`` sets ``AUGMENT_DIR``, ``AUGMENT_START`` (the folder that holds ``6_final.odb`` and ``6_final.gds``), ``AUGMENT_SIGNOFF``, ``AUGMENT_MODES``, ``AUGMENT_SDC`` and ``AUGMENT_MACROS``, and may set ``AUGMENT_DECKS``, ``AUGMENT_MISSED`` and ``AUGMENT_CORES``. You can override any of them, and ``AUGMENT_ROUNDS`` (3) and ``AUGMENT_ENGINE`` (``build/engine``), on the command line of ``make augment``.
 
-The flow writes a small SDC for each mode that sets the mode's variables and sources your SDC files, as described under Modes. It judges the start's drop and current density in every mode at both corners, exports with signoff's power tables, and then runs plan, apply and verify. When verify fails, the next round plans again from the start with every earlier round's ``protect_nets.txt`` given as ``-protect``. When a round gives the same list as the one before, or the last round fails, the flow withdraws the additions next to the last verified round's protected nets and verifies once more. It then judges the last list with signoff and the judging scripts, calibrates the engine on the augmented block, and compares signoff's records of both blocks.
+The flow writes a small SDC for each mode that sets the mode's variables and sources your SDC files, as described under Modes. It judges the start's drop and current density in every mode at both corners, exports with signoff's power tables, and extracts the start once for the guard. Each round then plans, applies and guards the list, withdrawing near the changed wires and guarding again for four passes at most as described under Step 4, and verifies the block of the last pass. When verify fails, the next round plans again from the start with every earlier round's ``protect_nets.txt`` given as ``-protect``. When a round gives the same list as the one before, or the last round fails, the flow withdraws the additions next to the last verified round's protected nets, guards that list in the same way and verifies once more. It then judges the last list with signoff and the judging scripts, calibrates the engine on the augmented block, and compares signoff's records of both blocks.
 
 The signoff runs of a block's modes and corners run side by side, each on an equal share of ``-cores`` but on two cores at least, so with two modes and ``-cores 4`` they ask for eight. Each step keeps a hash of its inputs in its folder and is skipped when they have not changed, so a second run only redoes what changed.
 
@@ -542,10 +650,22 @@ The signoff runs of a block's modes and corners run side by side, each on an equ
      - signoff's routing, timing and deck checks of the start
    * - ``export/``
      - export's output
-   * - ``roundN/plan``, ``roundN/apply``, ``roundN/verify``
-     - each round's plan, apply and verify, with their logs
+   * - ``guard_start/``
+     - the start extracted at slow with node coordinates
+   * - ``roundN/plan``
+     - the round's plan, with ``guarded_nets.txt``
+   * - ``roundN/guardK/apply``
+     - the list of guard pass K applied
+   * - ``roundN/guardK/guard``
+     - its extraction, ``guard.log`` and the table of changed nodes ``changed.tsv``
+   * - ``roundN/guardK/withdrawn``
+     - the list with the additions near the changed nodes withdrawn, which pass K+1 applies
+   * - ``roundN/verify``
+     - the timing of the last guard pass's block
+   * - ``roundN/calibrate``
+     - the engine's calibration on the judged block
    * - ``withdrawn/``
-     - plan, apply and verify of the withdrawal
+     - the withdrawal after verify, in ``plan/``, ``guardK/`` and ``verify/`` as in a round
    * - ``roundN/MODE_CORNER/``
      - signoff's power and drop runs of a round's list
    * - ``roundN/bars.tsv``
@@ -555,7 +675,9 @@ The signoff runs of a block's modes and corners run side by side, each on an equ
    * - ``final/``
      - ``changes.def``, the report, ``bars.tsv`` and the augmented database, DEF and GDS, only when a list kept timing
 
-The flow prints each bar as a ``bar:`` line and each miss as a ``MISSED:`` line. A list that did not keep timing is judged for the record in its own folder and is not copied to ``final/``. A step that cannot run stops the flow with ``FAIL`` and the log to read.
+A round's list is that of its last guard pass. It is ``roundN/plan/changes.def`` when the first pass finds no change, and otherwise the ``changes.def`` of the last ``guardK/withdrawn``. Its block is that pass's ``apply`` folder. Verify times this block, signoff judges it, and ``final/`` receives this list and block.
+
+The flow prints each guard pass (``round1, guard pass 1: PASS: the extracted capacitance of all 686 guarded nets is unchanged``), and after a withdrawal the count with its reach (``round1, guard pass 1: withdrawn ... within 8.4 um``). It prints each bar as a ``bar:`` line and each miss as a ``MISSED:`` line. A list that did not keep timing is judged for the record in its own folder and is not copied to ``final/``. A step that cannot run stops the flow with ``FAIL`` and the log to read, and a guard that could not compare stops it with ``the guard did not finish``.
 
 Reading the report
 ------------------
@@ -600,8 +722,8 @@ A hot spot or an over-limit element takes the reason of the nearest rejected can
      - the shape would add capacitance that a coupling budget refuses, or it was withdrawn next to a worsened path
      - see the refusal counts below. An addition taken out by withdrawal is listed under its own ``pdnaug_N`` name
    * - ``keep-out``
-     - the shape lies in a keep-out: a macro obstruction, a signal pin's corridor, a routing blockage, tracks next to a dont-touch net, the extractor's reach around a decisive or protected net, or a box of ``set_keepout``
-     - check your own keep-outs. ``-reach_tracks`` sets the reach around decisive nets
+     - the shape lies in a keep-out: a macro obstruction, a signal pin's corridor, a routing blockage, tracks next to a dont-touch net, the extractor's reach around a guarded net, or a box of ``set_keepout``
+     - check your own keep-outs. The reach table sets the reach around guarded nets, and ``-reach_margin`` widens it
    * - ``density``
      - a density window of the layer would pass the technology LEF's maximum
      - nothing in the tool
@@ -639,7 +761,7 @@ Candidates refused for their coupling while they are formed are only named ``cri
    * - ``slew margin``
      - a net beyond its slew margin
    * - ``clock net``
-     - a clock net on no listed path. A clock net on listed paths pays through them
+     - any clock net, since clock nets get no added capacitance whatever the slack of their paths
    * - ``net slack``
      - a net on no listed path, beyond its own slack less the guard
    * - ``path slack``
@@ -650,7 +772,7 @@ The rules behind each are in the specification (section Coupling budget). Many `
 When verify fails or a target is missed
 ---------------------------------------
 
-**Verify fails.** Read ``verify.tsv`` and the ``FAIL`` lines. Then plan again from the start with the nets that verify named, and apply and verify the new list:
+**Verify fails.** Read ``verify.tsv`` and the ``FAIL`` lines. Then plan again from the start with the nets that verify named, and apply, guard and verify the new list:
 
 .. code-block:: text
 
@@ -666,11 +788,18 @@ If a round gives the same list again, protecting changed nothing. This happens w
    build/engine/pdnaug tcl/plan.tcl -out $WORK/withdrawn/plan ...the options of round 1... \
        -changes $WORK/round1/plan/changes.def -withdraw $WORK/round1/verify/protect_nets.txt
 
-This takes out every addition that has one of the nets as a modelled neighbour, solves again, relieves or withdraws what that leaves over its limit, and writes a new ``changes.def`` and report. The log gives what was taken out (``plan: withdrawn 32 dependent 0 additions 1456 elements_over_limit 0``). Apply and verify it as before. A withdrawal removes nothing when no addition is a modelled neighbour of those nets, which is what the recorded runs on the reduced test block found (the reduced block's run record).
+Give the round's list as ``-changes``, which is that of its last guard pass. This takes out every addition that has one of the nets as a modelled neighbour, solves again, relieves or withdraws what that leaves over its limit, and writes a new ``changes.def`` and report. The log gives what was taken out (``plan: withdrawn 32 dependent 0 additions 1456 elements_over_limit 0``). Apply, guard and verify it as before. A withdrawal removes nothing when no addition is a modelled neighbour of those nets, which is what the recorded runs on the reduced test block found (the reduced block's run record).
 
-When protecting and withdrawing do not help, widen the keep-out around decisive and protected nets with ``-reach_tracks 15`` (by hand, since the flow keeps the default), or draw a ``set_keepout`` box over the worsened path's wires in your rules file. Both cost drop. On the full-size test block, 15 tracks planned a cut of 20.2% where ten tracks planned 27.6% (the full-size run record). A higher ``-guard_ns`` keeps more nets clear as well.
+When protecting and withdrawing do not help, widen the reach keep-out with ``-reach_margin`` (by hand, since the flow keeps 0), or draw a ``set_keepout`` box over the worsened path's wires in your rules file. Both cost drop. Before the reach table, widening the keep-out from ten tracks to 15 lowered the planned cut on the full-size test block from 27.6% to 20.2% (the full-size run record). A higher ``-guard_ns`` keeps more nets clear as well.
 
 Do not make a list final that failed verify. The flow judges such a list for the record only.
+
+**The guard keeps failing.** After four passes the flow prints ``guarded nets still change after 4 passes; timing decides`` and verifies the block of the last pass as it is. A changed guarded net is not a failure of bar 3 by itself, but it is a change that the engine did not plan for. Read the last pass's ``changed.tsv`` beside the ``additions.tsv`` of the list that the pass applied:
+
+- When the changed nodes lie within the reach table's reach of added wires, the additions came too near. Plan the round again with a ``-reach_margin`` of a few um, or with ``set_keepout`` boxes over the changed nodes' boxes in your rules file.
+- When no added wire lies within reach of a changed node, the extractor sees something that the reach table does not cover. Check that both SPEFs come from the same rules, scale and settings, and that ``guarded_nets.txt`` belongs to the round's plan. If they do, keep both SPEFs and the list, because the reach table then needs a new calibration.
+
+A guard line that does not count changed nets is an error of the comparison (see Step 4), and the flow stops on it.
 
 **The drop target is missed.** Look at ``summary.txt`` and at the stop reason in the plan log. With ``target met`` the engine reached its own target and the judge disagrees, so compare the calibration lines of plan with the judge's figures. With ``no legal candidate left``, the reasons in ``hotspots.tsv`` and ``rejected.tsv`` say what held the cut. Space (``occupied track``, ``blocked stack layer``, ``spacing``, ``density``) cannot be won back by the tool. On the reduced test block 84 of the 88 hot spots left give ``keep-out`` (the run of this guide's steps, see Run times), and the reduced block's run record traces the missed cut to the keep-out around the clock path of a port delay's reference register, which runs past the hottest cells. Timing (``critical neighbour``) is set by the budgets, so check that export's timing matches your signoff timing, and that your SDC is not tighter than the one you sign off with. A lower ``-target_pct`` only helps when the optimizer stopped at ``target met`` short of the bar.
 
@@ -687,12 +816,12 @@ Remove the tool's additions from an augmented database with:
 
 .. code-block:: text
 
-   PDNAUG_ODB=$WORK/round1/apply/augmented.odb PDNAUG_START_DEF=$WORK/export/block.def PDNAUG_OUT=$WORK/removed \
+   PDNAUG_ODB=$WORK/round1/guard1/apply/augmented.odb PDNAUG_START_DEF=$WORK/export/block.def PDNAUG_OUT=$WORK/removed \
    openroad -no_splash -no_init -exit tcl/remove.tcl
 
-It finds every special wire that a net marks as the tool's, removes those wires and the marks, and writes ``removed.odb`` and ``removed.def``. It then compares the DEF with the start's and fails if anything differs but the generated via definitions, which the database cannot delete and which stay behind unused. It fails before any change when no net carries the tool's additions or a mark names no wire.
+It finds every special wire that a net marks as the tool's, removes those wires and the marks, and writes ``removed.odb`` and ``removed.def``. It then compares the DEF with the start's and fails if anything differs but the generated via definitions, which the database cannot delete and which stay behind unused. Each via definition is compared as one statement, because OpenROAD writes a definition of eight or more rectangles over several lines. If anything else differs, remove fails with ``after the removal the DEF differs from block.def in more than the tool's via definitions`` and writes no ``removed.odb``. It fails before any change when no net carries the tool's additions or a mark names no wire.
 
-Note that the comparison drops only the first line of each generated via definition. OpenROAD writes a long one over two lines (``pdnaug_Via4_2x6`` on the reduced test block), and remove then fails with ``after the removal the DEF differs from block.def in more than the tool's via definitions`` and writes no ``removed.odb``, although the additions were taken out. Compare ``removed.def`` with the start's by hand in that case.
+In the guard run (see Run times), remove took the 1,612 shapes of the first round's list off both supply nets in 2 s and wrote ``removed.odb``. The 16 generated via definitions stayed behind, one of them (``pdnaug_Via4_2x6``) written over two lines, and outside the VIAS section ``removed.def`` equals export's ``block.def``.
 
 After a netlist change, the block must be rerouted with the additions removed. The engine can read an old list with ``read_changes -release`` and give back shapes that conflict with the new wires (``release_shapes``), but no script or flow runs that yet.
 
@@ -724,6 +853,25 @@ These times are from a run of this guide's steps on the reduced test block (12,8
    * - withdrawal, or calibration of the augmented block
      - 4 to 5.5 min
 
+The guard run timed the steps that the guard added. It planned the first round again by hand, with the reach table, on the export and the judge's voltages that a run of the flow on the reduced test block had kept, and then applied, guarded and removed the list, one core for each step of a machine shared with other runs, with the engine and scripts of commit bd24d85. Its list was byte for byte the one that the flow had kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Step of the guard run
+     - Time
+   * - plan, with ``plan_grid`` taking 128 s
+     - 3.7 min
+   * - apply, without GDS
+     - 3 s
+   * - extraction with node coordinates, start or augmented block
+     - 10 to 12 s
+   * - ``tcl/guard.tcl`` on 686 guarded nets
+     - 8 s
+   * - remove
+     - 2 s
+
 Limits
 ------
 
@@ -731,12 +879,13 @@ The README's known issues list everything that is unmet, with its reason. These 
 
 - Only IHP SG13G2 is supported. The corners are fixed at the kit's slow (1.08 V, 125 C) and fast (1.32 V, -40 C) standard-cell Liberty, and the flow takes macros only from the kit's SRAM library.
 - Metal4 vertical straps are not generated, and a strap that would come near a decisive net is refused whole rather than cut short of it.
-- The extractor couples added shapes to wires further away than the engine's neighbour model counts. On the full-size test block a Metal5 strap 4.4 um beside a Metal3 clock wire, just beyond the default keep-out of ten tracks, moved one port path's worst setup slack at the fast corner by 0.12 ps, so verify failed and no list was made final (the full-size run record).
+- The engine charges an added wire only for its neighbours within three pitches and the wires it crosses, which comes to about half of what the extractor changes where both are nonzero (the reach calibration record). The reach keep-out and the guard hold the guarded nets exact, but a net that is not guarded can gain more than the engine charged, and verify is the backstop for it.
+- The guard compares the slow corner only, since both corners come from one extraction, and it never withdraws a via.
+- The full-size test block was last judged before the reach table and the guard. There a Metal5 strap 4.4 um beside a Metal3 clock wire, just beyond the keep-out of ten tracks that the engine had then, moved one port path's worst setup slack at the fast corner by 0.12 ps, so verify failed and no list was made final (the full-size run record).
 - On the reduced test block the judged cut in one mode is 24.89%, short of the bar, because the keep-out around the clock path of each port delay's reference register covers the hottest cells (the reduced block's run record).
 - The engine checks space, notch and width pairwise on rectangles, not on merged polygons, and groups cuts for ``MINIMUMCUT`` by distance. The kit's DRC deck is the backstop, so run ``drc`` on the augmented block.
 - Density follows the technology LEF's window (60% in 200 um), which is stricter than the kit's DRC deck.
 - The keep-out covers the other inputs of each cell that drives a decisive net, one level deep only.
-- A port delay that refers to a register at the mean clock arrival of the built tree is not guarded against additions that would move that mean to another register.
-- The coupling table was derived from the kit's extraction rules by the engine's own model and has not been compared with an extraction that has a strap in place.
-- ``em_check.tcl`` does not judge rows of signoff's current file whose ends lie on cell pin metal, and it matches via rows to the nearest via array within 25 um.
+- The coupling table was derived from the kit's extraction rules by the engine's own model. The reach calibration compared it with extractions that had probe straps in place, and that is where the factor of about half above comes from.
+- ``em_check.tcl`` leaves out the rows of signoff's current file that a cell's or macro's pin metal completes, and counts them for each master, because the library's own limits cover that metal.
 - The ECO of the second release (rerouting after a netlist change and replaying the old list) is not built.
