@@ -192,7 +192,8 @@ struct Builder {
   }
 
   // Metal1 to the layer below `up_to`, stacked at a point, pads inside the given box. A landing
-  // pad smaller than the layer's minimum area is stretched along the layer's direction.
+  // pad smaller than the layer's minimum area is stretched along the layer's direction inside
+  // the via definition, so that it stays via metal, which the extractor does not read.
   bool stack(const Rect& pad, int up_to, std::vector<AddedVia>& vias, std::vector<AddedWire>& pads, double& ohms) {
     vias.clear();
     pads.clear();
@@ -203,26 +204,31 @@ struct Builder {
       if (cut < 0) return false;
       ViaDef via = fit_via_array(tech, cut, pad, pad);
       if (via.cut_count < 1) return false;
-      ohms += via_ohms(tech, via);
-      vias.push_back({via_index(via), at});
 
       int landing = roles.routing[i + 1];
-      if (landing == up_to) continue;
       const Layer& layer = tech.layers[landing];
-      Rect box = via.layer_box(landing).moved(at.x, at.y);
+      Rect box = via.layer_box(landing);
       double area = static_cast<double>(box.width()) * static_cast<double>(box.height());
-      if (layer.min_area <= 0 || area >= static_cast<double>(layer.min_area)) continue;
-      bool vertical = layer.direction == Direction::Vertical;
-      Coord across = vertical ? box.width() : box.height();
-      Coord along = snap(tech, static_cast<Coord>(std::ceil(static_cast<double>(layer.min_area) / across)) +
-                                   2 * std::max<Coord>(1, tech.manufacturing_grid));
-      AddedWire wire;
-      wire.layer = landing;
-      wire.width = across;
-      wire.from = vertical ? Point{at.x, at.y - along / 2} : Point{at.x - along / 2, at.y};
-      wire.to = vertical ? Point{at.x, at.y + along / 2} : Point{at.x + along / 2, at.y};
-      wire.shape = WireShape::Stripe;
-      pads.push_back(wire);
+      if (landing != up_to && layer.min_area > 0 && area < static_cast<double>(layer.min_area)) {
+        bool vertical = layer.direction == Direction::Vertical;
+        Coord across = vertical ? box.width() : box.height();
+        Coord along = snap(tech, static_cast<Coord>(std::ceil(static_cast<double>(layer.min_area) / across)) +
+                                     2 * std::max<Coord>(1, tech.manufacturing_grid));
+        Coord half = snap(tech, along / 2 + std::max<Coord>(1, tech.manufacturing_grid));
+        for (LayerRect& shape : via.shapes) {
+          if (shape.layer != landing) continue;
+          if (vertical) {
+            shape.rect.ylo = std::min(shape.rect.ylo, -half);
+            shape.rect.yhi = std::max(shape.rect.yhi, half);
+          } else {
+            shape.rect.xlo = std::min(shape.rect.xlo, -half);
+            shape.rect.xhi = std::max(shape.rect.xhi, half);
+          }
+        }
+        via.name += "_" + std::to_string(2 * half);
+      }
+      ohms += via_ohms(tech, via);
+      vias.push_back({via_index(via), at});
     }
     return !vias.empty();
   }

@@ -17,6 +17,7 @@
 #include "power.h"
 #include "rules.h"
 #include "session.h"
+#include "sha256.h"
 
 namespace pdnaug {
 
@@ -263,6 +264,8 @@ int read_reach_command(Session& session, Tcl_Interp* interp, int objc, Tcl_Obj* 
   std::string line;
   int number = 0;
   bool header = false;
+  std::map<std::string, std::size_t> column;
+  const std::vector<std::string> names{"kind", "layer", "other", "spacing_um", "value"};
   while (std::getline(stream, line)) {
     ++number;
     if (line.empty() || line[0] == '#') continue;
@@ -272,27 +275,39 @@ int read_reach_command(Session& session, Tcl_Interp* interp, int objc, Tcl_Obj* 
     while (std::getline(split, field, '\t')) fields.push_back(field);
     std::string where = path + " line " + std::to_string(number);
     if (!header) {
-      if (fields != std::vector<std::string>{"kind", "layer", "other", "spacing_um", "value"})
-        return reach_fail(interp, "read_reach: " + where + ": expected the header kind layer other spacing_um value");
+      // Take the columns in any order, each once
+      for (std::size_t i = 0; i < fields.size(); ++i) column.emplace(fields[i], i);
+      for (const std::string& name : names) {
+        if (!column.count(name) || column.size() != fields.size())
+          return reach_fail(interp, "read_reach: " + where + ": expected the header kind layer other spacing_um value");
+      }
       header = true;
       continue;
     }
-    if (fields.size() != 5) return reach_fail(interp, "read_reach: " + where + ": expected five columns");
-    if (fields[0] == "context") continue;
-    if (fields[0] != "reach") return reach_fail(interp, "read_reach: " + where + ": kind '" + fields[0] + "' is neither reach nor context");
-    int added = session.tech.find_layer(fields[1]);
-    int wire = session.tech.find_layer(fields[2]);
+    if (fields.size() != column.size()) return reach_fail(interp, "read_reach: " + where + ": expected " + std::to_string(column.size()) + " columns");
+    const std::string& kind = fields[column["kind"]];
+    double value = 0.0;
+    if (!parse_number(fields[column["value"]], value))
+      return reach_fail(interp, "read_reach: " + where + ": value '" + fields[column["value"]] + "' is not a number");
+    if (kind == "context") continue;
+    if (kind != "reach") return reach_fail(interp, "read_reach: " + where + ": kind '" + kind + "' is neither reach nor context");
+    const std::string& added_name = fields[column["layer"]];
+    const std::string& wire_name = fields[column["other"]];
+    int added = session.tech.find_layer(added_name);
+    int wire = session.tech.find_layer(wire_name);
     if (added < 0 || wire < 0 || !session.tech.layers[added].is_routing() || !session.tech.layers[wire].is_routing())
-      return reach_fail(interp, "read_reach: " + where + ": " + fields[1] + " or " + fields[2] + " is no routing layer of the LEF");
+      return reach_fail(interp, "read_reach: " + where + ": " + added_name + " or " + wire_name + " is no routing layer of the LEF");
     double reach = 0.0;
-    if (!parse_number(fields[3], reach) || reach < 0.0 || reach > 1000.0)
-      return reach_fail(interp, "read_reach: " + where + ": reach '" + fields[3] + "' is not a distance in um");
+    const std::string& spacing = fields[column["spacing_um"]];
+    if (!parse_number(spacing, reach) || reach < 0.0 || reach > 1000.0)
+      return reach_fail(interp, "read_reach: " + where + ": reach '" + spacing + "' is not a distance in um");
     if (!table.emplace(std::make_pair(added, wire), static_cast<Coord>(std::llround(reach * session.tech.dbu_per_micron))).second)
-      return reach_fail(interp, "read_reach: " + where + ": " + fields[1] + " over " + fields[2] + " is given twice");
+      return reach_fail(interp, "read_reach: " + where + ": " + added_name + " over " + wire_name + " is given twice");
   }
   if (!header || table.empty()) return reach_fail(interp, "read_reach: " + path + " has no reach row");
   session.reach_table = std::move(table);
   session.reach_path = path;
+  session.record_input(path, sha256_file(path));
   session.invalidate_keepouts();
   Tcl_SetObjResult(interp, Tcl_NewStringObj((std::to_string(session.reach_table.size()) + " layer pairs").c_str(), -1));
   return TCL_OK;
