@@ -426,7 +426,7 @@ The reach calibration on the full-size start (``runs/reach_calibration.md``) pla
 
 The engine keeps to the reach as follows. The reach table is read with ``read_reach`` (plan.tcl's ``-reach``).
 
-- Keep-out. Around every wire and patch of a net listed in Coupling budget (decisive and protected paths, their reference clock nets, the side inputs of their drivers, nets near their capacitance or slew limit) and of every clock net, no wire is added on a layer A within the reach R of A to the wire's layer. A layer with no ``reach`` row for the wire's layer lies beyond the extractor's reach and is free. The band is R wide on every side of the whole wire, which holds the extractor's narrower band of rules 2 and 3 (from the nearest shape on a side to the wire's own edge) and costs the candidates that lie between the two. ``-reach_margin UM`` (0 by default) widens every band. Without a reach table the engine falls back to ``-reach_tracks`` pitches of the wire's layer on the ``-reach_layers`` layers around it.
+- Keep-out. Around every wire and patch of a net listed in Coupling budget (decisive and protected paths, their reference clock nets, the side inputs of their drivers, nets near their capacitance or slew limit), of every clock net and of every dont-touch net, no wire is added on the wire's own layer within its own-layer reach (10 pitches), so that no added shape becomes its nearest neighbour. On every other layer A with a ``reach`` row for the wire's layer, no wire is added within the pixel P of A of a line along which the extractor reads the layers above and below the wire (rule 3): the wire's own lower edge (left edge for a vertical wire), and the lower edge of every shape below it within the own-layer reach, over their common length, since any of them may be its partner. Shapes of any net count as possible partners, and via metal does not. ``-reach_margin UM`` (0 by default) widens every band and strip. A layer with no ``reach`` row for the wire's layer lies beyond the extractor's reach and is free. Without a reach table the engine falls back to ``-reach_tracks`` pitches of the wire's layer on the ``-reach_layers`` layers around it.
 - Vias. No via is held to this keep-out or charged any capacitance, since the extractor reads no via metal. A landing pad that is stretched to its minimum area is written as a wire and counts as one.
 - Added capacitance. Each wire of a candidate is charged from the coupling table as before (same-layer neighbours within three pitches and wires that it crosses), which the reach calibration shows to give about half of the extracted change where both are nonzero. A clock net gets none in any case, and the guard after apply compares every guarded net with an extraction, so a change beyond this charge is found and withdrawn rather than judged.
 

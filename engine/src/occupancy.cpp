@@ -345,6 +345,7 @@ KeepoutIndex::KeepoutIndex(Session& session) : index_(std::make_unique<Index>())
   }
 
   // Reach of the extractor around nets of decisive paths
+  Occupancy& occupancy = session.occupancy();
   std::vector<int> routing_layers;
   for (const Layer& layer : tech.layers) {
     if (layer.is_routing()) routing_layers.push_back(layer.index);
@@ -356,11 +357,43 @@ KeepoutIndex::KeepoutIndex(Session& session) : index_(std::make_unique<Index>())
     auto reach = [&](int layer, const Rect& box) {
       auto at = std::find(routing_layers.begin(), routing_layers.end(), layer);
       if (at == routing_layers.end()) return;
-      // With the reach table, each added layer keeps its own reach of the wire's layer
+      // With the reach table, the wire's own layer keeps its whole reach, since an added shape
+      // there must not become the wire's nearest neighbour. Every other layer in reach keeps a
+      // strip of its pixel about each line along which the extractor reads the layers above and
+      // below the wire: the wire's own lower (or left) edge, and that of each shape below (or
+      // left of) it within the own-layer reach, which may be its partner.
       if (!session.reach_table.empty()) {
+        auto own = session.reach_table.find({layer, layer});
+        if (own == session.reach_table.end()) return;
+        Coord margin = session.reach_margin;
+        shapes_.push_back({layer, box.bloated(own->second + margin), KeepoutReason::PathReach, name});
+        bool horizontal = box.width() >= box.height();
+        std::vector<std::pair<Coord, std::pair<Coord, Coord>>> lines;
+        lines.push_back({horizontal ? box.ylo : box.xlo, horizontal ? std::make_pair(box.xlo, box.xhi) : std::make_pair(box.ylo, box.yhi)});
+        Rect below = horizontal ? Rect{box.xlo, box.ylo - own->second, box.xhi, box.ylo}
+                                : Rect{box.xlo - own->second, box.ylo, box.xlo, box.yhi};
+        for (int id : occupancy.query(layer, below)) {
+          const ShapeInfo& other = occupancy.shape(id);
+          if (other.kind == ShapeKind::Via || other.kind == ShapeKind::SpecialVia || other.kind == ShapeKind::Added) continue;
+          if (horizontal) {
+            if (other.box.ylo >= box.ylo) continue;
+            Coord from = std::max(box.xlo, other.box.xlo), to = std::min(box.xhi, other.box.xhi);
+            if (to > from) lines.push_back({other.box.ylo, {from, to}});
+          } else {
+            if (other.box.xlo >= box.xlo) continue;
+            Coord from = std::max(box.ylo, other.box.ylo), to = std::min(box.yhi, other.box.yhi);
+            if (to > from) lines.push_back({other.box.xlo, {from, to}});
+          }
+        }
         for (const auto& [pair, distance] : session.reach_table) {
-          if (pair.second != layer) continue;
-          shapes_.push_back({pair.first, box.bloated(distance + session.reach_margin), KeepoutReason::PathReach, name});
+          if (pair.second != layer || pair.first == layer) continue;
+          Coord pixel = session.reach_pixel.count(pair) ? session.reach_pixel.at(pair) : distance;
+          Coord grow = pixel + margin;
+          for (const auto& [at, span] : lines) {
+            Rect strip = horizontal ? Rect{span.first - grow, at - grow, span.second + grow, at + grow}
+                                    : Rect{at - grow, span.first - grow, at + grow, span.second + grow};
+            shapes_.push_back({pair.first, strip, KeepoutReason::PathReach, name});
+          }
         }
         return;
       }

@@ -261,6 +261,7 @@ int read_reach_command(Session& session, Tcl_Interp* interp, int objc, Tcl_Obj* 
   std::ifstream stream(path);
   if (!stream) return reach_fail(interp, "read_reach: " + path + " cannot be read");
   std::map<std::pair<int, int>, Coord> table;
+  std::map<std::pair<int, int>, Coord> pixels;
   std::string line;
   int number = 0;
   bool header = false;
@@ -303,9 +304,12 @@ int read_reach_command(Session& session, Tcl_Interp* interp, int objc, Tcl_Obj* 
       return reach_fail(interp, "read_reach: " + where + ": reach '" + spacing + "' is not a distance in um");
     if (!table.emplace(std::make_pair(added, wire), static_cast<Coord>(std::llround(reach * session.tech.dbu_per_micron))).second)
       return reach_fail(interp, "read_reach: " + where + ": " + added_name + " over " + wire_name + " is given twice");
+    if (value < 0.0 || value > reach) return reach_fail(interp, "read_reach: " + where + ": pixel '" + fields[column["value"]] + "' is not between 0 and the reach");
+    pixels[std::make_pair(added, wire)] = static_cast<Coord>(std::llround(value * session.tech.dbu_per_micron));
   }
   if (!header || table.empty()) return reach_fail(interp, "read_reach: " + path + " has no reach row");
   session.reach_table = std::move(table);
+  session.reach_pixel = std::move(pixels);
   session.reach_path = path;
   session.record_input(path, sha256_file(path));
   session.invalidate_keepouts();

@@ -45,6 +45,8 @@ struct Session {
   // Extractor's reach per (added layer, wire layer) in database units, from read_reach; when it is
   // loaded it replaces the tracks and layers above, and only wires are held to the keep-out
   std::map<std::pair<int, int>, Coord> reach_table;
+  // Pixel of the added layer across a wire of the other, per pair as above
+  std::map<std::pair<int, int>, Coord> reach_pixel;
   std::string reach_path;
   Coord reach_margin = 0;
 
