@@ -282,20 +282,26 @@ bool plan_grid(Session& session, const PlanOptions& options, std::string& summar
     int index = session.library.macros[macro].find_pin(pin);
     return index < 0 ? PinDirection::Unknown : session.library.macros[macro].pins[index].direction;
   };
-  std::set<std::string> side_nets;
-  for (const std::string& name : session.reach_nets) {
-    int n = design.find_net(name);
-    if (n < 0) continue;
-    for (const Connection& connection : design.nets[n].connections) {
-      if (connection.component < 0 || direction_of(connection.component, connection.pin) != PinDirection::Output) continue;
-      int macro = design.components[connection.component].macro;
-      if (session.library.macros[macro].macro_class.rfind("CORE", 0) != 0) continue;
-      for (const auto& [pin, other] : pins_of_component[connection.component]) {
-        if (direction_of(connection.component, pin) == PinDirection::Input) side_nets.insert(design.nets[other].name);
+  // A side input's slew comes in turn from its own driver's inputs, so the cone is followed
+  // -side_depth cells back
+  std::set<std::string> frontier = session.reach_nets;
+  for (int level = 0; level < options.side_depth && !frontier.empty(); ++level) {
+    std::set<std::string> side_nets;
+    for (const std::string& name : frontier) {
+      int n = design.find_net(name);
+      if (n < 0) continue;
+      for (const Connection& connection : design.nets[n].connections) {
+        if (connection.component < 0 || direction_of(connection.component, connection.pin) != PinDirection::Output) continue;
+        int macro = design.components[connection.component].macro;
+        if (session.library.macros[macro].macro_class.rfind("CORE", 0) != 0) continue;
+        for (const auto& [pin, other] : pins_of_component[connection.component]) {
+          if (direction_of(connection.component, pin) != PinDirection::Input) continue;
+          if (session.reach_nets.insert(design.nets[other].name).second) side_nets.insert(design.nets[other].name);
+        }
       }
     }
+    frontier = std::move(side_nets);
   }
-  session.reach_nets.insert(side_nets.begin(), side_nets.end());
   session.reach_tracks = options.reach_tracks;
   session.reach_layers = options.reach_layers;
   session.reach_margin = options.reach_margin;

@@ -22,6 +22,8 @@ struct PlanOptions {
   int reach_layers = 5;
   // Widens the reach table's keep-out, in database units
   Coord reach_margin = 0;
+  // Cells followed back from a kept-clear net through their inputs
+  int side_depth = 3;
   double decisive_ns = 0.010;
 };
 
