@@ -64,7 +64,7 @@ First review
      - About 3,000 rail spans need relief. One addition per solve at 50 to 100 ms a factorization takes 50 to 100 minutes against the 15-minute budget.
      - medium
      - Candidates are ranked by the adjoint of the whole over-target set and added in batches, one per rail span or crossing a round.
-     - Full-size run record: 1,399 additions in eight rounds, ``plan_grid`` 2,024 s on a loaded machine (1,049 s for the whole plan step in the run before), against the 15 minutes of the budget. The engine's resident memory was 1.4 GB.
+     - Plan time record: the plan step of the full-size block takes 170 s (182 s of user time) with a peak of 1.59 GB, against 3,616 s before, with the same list byte for byte. The time had gone to the coupling check of trial shapes, the density windows measured again in ``check_changes`` and a name scan in ``read_power``.
    * - R11
      - Twelve 512x64 SRAMs are 784 um wide each and take 1.8 mm2, which puts every deck run over the session and CI budgets.
      - medium
