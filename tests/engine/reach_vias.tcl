@@ -13,7 +13,7 @@ set ::stack_pad {92.0 31.075 92.68 31.845}
 set ::strap {92.0 40.0 92.2 50.0}
 
 # Plan the clock block with the kit's reach table in a second session and
-# judge the plan and the hand-written list against the band of ck there
+# judge the plan and the hand-written list against the keep-out of ck there
 proc plan_session {reach} {
     set script [session_script [work_file plan.tcl] [string map [list \
         @SHAPES@ [file join $::check::here reach_shapes.tcl] @BLOCK@ [case_file reach_block.tcl] \
@@ -31,15 +31,28 @@ proc plan_session {reach} {
         show "plan_grid" [plan_grid]
         write_changes [work_file plan.chg]
 
+        # Left of ck within its Metal2 reach lie only the Metal2 pads of the
+        # VDD stacks, which are via metal, so the only line read on other
+        # layers is the left edge of ck
         set shapes [change_list_shapes [work_file plan.chg]]
-        set near [shapes_in_band $shapes [clock_block_wire] [read_reach_rows @REACH@]]
+        set table [read_reach_table @REACH@]
+        set near [shapes_in_keepout $shapes [clock_block_wire] $table]
         foreach shape $near {
-            puts "  within the band of ck: $shape"
+            puts "  within the keep-out of ck: $shape"
         }
-        expect_equal "added wires within the band of ck" [shapes_of_kind $near wire] {}
-        expect_true "added via metal lies within the band of ck" {[llength [shapes_of_kind $near via]] > 0}
+        expect_equal "added wires within the keep-out of ck" [shapes_of_kind $near wire] {}
+        expect_true "added via metal lies within the keep-out of ck" {[llength [shapes_of_kind $near via]] > 0}
 
-        # Check the hand-written list against the band that the plan drew
+        # Wires on other layers may now stand within the reach of ck, off its left edge
+        set band [shapes_of_kind [shapes_in_band $shapes [clock_block_wire] $table] wire]
+        foreach shape [lrange $band 0 4] {
+            puts "  within the reach of ck: $shape"
+        }
+        expect_true "added wires lie within the reach of ck, outside its keep-out" \
+            {[llength $band] > 0 && [llength [shapes_in_keepout $band [clock_block_wire] $table]] == 0} \
+            "[llength $band] wires"
+
+        # Check the hand-written list against the keep-out that the plan drew
         set found [check_changes [fill_changes @LIST@ $def [work_file clock_vias.chg]] -rules_only]
         show "check_changes clock_vias.chg" $found
         set reach_breaks {}
@@ -90,6 +103,6 @@ run_test {
     expect_true "capacitance charged for the strap" {[dict get $rows pdnaug_2 added_ff] > 0} [dict get $rows pdnaug_2 added_ff]
     expect_equal "neighbours of the stack with a stretched pad" [dict get $rows pdnaug_3 neighbour_nets] ck
 
-    step "Plan the block and hold the plan and the list to the band of ck"
+    step "Plan the block and hold the plan and the list to the keep-out of ck"
     plan_session $reach
 }
