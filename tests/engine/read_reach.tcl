@@ -1,17 +1,22 @@
 # Reach table reader
 
 source [file join [file dirname [info script]] checks.tcl]
+source [file join [file dirname [info script]] reach_shapes.tcl]
 source [case_file reach_block.tcl]
 
-# Metal3 probes right of sn, whose hand-written reach on Metal3 is 2.5 um
-set ::probe_inside {62.595 40.0 65.595 40.2}
-set ::probe_outside {62.605 40.0 65.605 40.2}
-
-proc expect_band {label} {
-    lassign [check_shape -net VDD -layer Metal3 -box $::probe_inside -detail] rule detail
-    expect_true "$label: a Metal3 wire 2.495 um from sn is refused by the reach of sn" \
-        {$rule eq "keep-out" && [string match "*critical path reach of sn*" $detail]} "$rule, $detail"
-    expect_equal "$label: a Metal3 wire 2.505 um from sn" [check_shape -net VDD -layer Metal3 -box $::probe_outside] legal
+# Probe the keep-out that reach_pairs.tsv gives sn, whose wire spans x 59.9 to
+# 60.1 um: a Metal3 strip of 0.2 um about its left edge, the rest of the
+# Metal3 reach of 2.5 um free, and a Metal4 reach of 2 um
+proc expect_keepout {label} {
+    expect_reach_refused "$label: a Metal3 wire 0.195 um left of the left edge of sn" Metal3 \
+        [probe_beside Metal3 left 59.9 0.195] sn
+    expect_legal "$label: a Metal3 wire 0.205 um left of the left edge of sn" \
+        [list check_shape -net VDD -layer Metal3 -box [probe_beside Metal3 left 59.9 0.205]]
+    expect_legal "$label: a Metal3 wire 0.5 um right of sn, within its reach" \
+        [list check_shape -net VDD -layer Metal3 -box [probe_beside Metal3 right 60.1 0.5]]
+    expect_reach_refused "$label: a Metal4 wire 1.995 um right of sn" Metal4 [probe_beside Metal4 right 60.1 1.995] sn
+    expect_legal "$label: a Metal4 wire 2.005 um right of sn" \
+        [list check_shape -net VDD -layer Metal4 -box [probe_beside Metal4 right 60.1 2.005]]
 }
 
 run_test {
@@ -37,13 +42,14 @@ run_test {
     expect_equal "read_reach of the kit's table" [read_reach $kit] "$rows layer pairs"
     expect_equal "read_reach of reach_pairs.tsv" [read_reach $pairs] "5 layer pairs"
 
-    step "Plan the idle block and probe the band of sn on Metal3"
+    step "Plan the idle block and probe the keep-out of sn"
     show "plan_grid" [plan_grid]
     expect_equal "additions" [list_additions] {}
-    expect_band "with reach_pairs.tsv"
+    expect_keepout "with reach_pairs.tsv"
 
-    # The good rows of the bad tables give Metal3 over Metal4 a reach of 9 um,
-    # and a table left empty would bring back the ten tracks of Metal4
+    # The bad tables have no row for Metal4 over Metal4, so a table taken in
+    # part would leave sn without its keep-out, and a table left empty would
+    # bring back ten tracks of Metal4 on every layer
     foreach {name lines what} {
         reach_no_header.tsv 2 "no header line"
         reach_bad_header.tsv 2 "a misspelt column"
@@ -53,16 +59,25 @@ run_test {
         reach_duplicate.tsv 5 "one layer pair given twice"
         reach_wrong_fields.tsv 4 "a row of four fields"
         reach_bad_kind.tsv 4 "an unknown kind"
+        reach_pixel_over_reach.tsv 4 "a pixel wider than its reach"
+        reach_pixel_negative.tsv 4 "a negative pixel"
     } {
         step "Refuse a reach table with $what"
         set path [case_file bad/$name]
         expect_file_error $name {read_reach $path} $path $lines
-        expect_band "after $name"
+        expect_keepout "after $name"
     }
 
     step "Refuse a reach table with context rows alone"
     set path [case_file bad/reach_no_reach_row.tsv]
     set message [expect_error "reach_no_reach_row.tsv" {read_reach $path}]
     expect_true "the refusal names the file" {[string first reach_no_reach_row.tsv $message] >= 0} $message
-    expect_band "after reach_no_reach_row.tsv"
+    expect_keepout "after reach_no_reach_row.tsv"
+
+    step "Read a table whose pixels lie at the ends of their range"
+    expect_equal "read_reach of reach_pixel_bounds.tsv" [read_reach [case_file reach_pixel_bounds.tsv]] "2 layer pairs"
+    expect_reach_refused "a Metal3 wire 2.495 um left of the left edge of sn, inside a pixel of 2.5 um" Metal3 \
+        [probe_beside Metal3 left 59.9 2.495] sn
+    expect_legal "a Metal3 wire 2.505 um left of the left edge of sn" \
+        [list check_shape -net VDD -layer Metal3 -box [probe_beside Metal3 left 59.9 2.505]]
 }
