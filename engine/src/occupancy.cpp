@@ -363,15 +363,19 @@ KeepoutIndex::KeepoutIndex(Session& session) : index_(std::make_unique<Index>())
       // below the wire: the wire's own lower (or left) edge, and that of each shape below (or
       // left of) it within the own-layer reach, which may be its partner.
       if (!session.reach_table.empty()) {
+        // Without an own-layer row the partners are still sought ten pitches away
         auto own = session.reach_table.find({layer, layer});
-        if (own == session.reach_table.end()) return;
+        const Layer& info = tech.layers[layer];
+        Coord search = own != session.reach_table.end() ? own->second
+                                                        : session.reach_tracks * std::max<Coord>(info.pitch, info.width + info.spacing);
         Coord margin = session.reach_margin;
-        shapes_.push_back({layer, box.bloated(own->second + margin), KeepoutReason::PathReach, name});
+        if (own != session.reach_table.end())
+          shapes_.push_back({layer, box.bloated(own->second + margin), KeepoutReason::PathReach, name});
         bool horizontal = box.width() >= box.height();
         std::vector<std::pair<Coord, std::pair<Coord, Coord>>> lines;
         lines.push_back({horizontal ? box.ylo : box.xlo, horizontal ? std::make_pair(box.xlo, box.xhi) : std::make_pair(box.ylo, box.yhi)});
-        Rect below = horizontal ? Rect{box.xlo, box.ylo - own->second, box.xhi, box.ylo}
-                                : Rect{box.xlo - own->second, box.ylo, box.xlo, box.yhi};
+        Rect below = horizontal ? Rect{box.xlo, box.ylo - search, box.xhi, box.ylo}
+                                : Rect{box.xlo - search, box.ylo, box.xlo, box.yhi};
         for (int id : occupancy.query(layer, below)) {
           const ShapeInfo& other = occupancy.shape(id);
           if (other.kind == ShapeKind::Via || other.kind == ShapeKind::SpecialVia || other.kind == ShapeKind::Added) continue;
