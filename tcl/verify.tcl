@@ -61,6 +61,7 @@ dict for {mode -} $modes {
         set before [table [file join $out start $folder summary.tsv]]
         set after [table [file join $out augmented $folder summary.tsv]]
         set start_worst {}
+        set summary_worse {}
         foreach item {setup_wns_ns setup_tns_ns hold_wns_ns hold_tns_ns setup_worst_ns hold_worst_ns slew_violations cap_violations} {
             set old [dict get $before $item value]
             set new [dict get $after $item value]
@@ -69,6 +70,7 @@ dict for {mode -} $modes {
             puts $report [join [list $mode $corner $item $old $new [expr {$worse ? "worse" : "ok"}]] \t]
             if {$worse} {
                 incr failures
+                lappend summary_worse $item
                 pdnaug::say verify "FAIL $mode $corner $item: $old before, $new after"
             }
         }
@@ -107,6 +109,25 @@ dict for {mode -} $modes {
         }
         puts $report [join [list $mode $corner endpoints_below_guard - $floor [expr {$floor ? "worse" : "ok"}]] \t]
         incr failures $floor
+
+        # When a summary figure is worse, protect the paths of the endpoints that it sums or
+        # takes the worst of and that lost any slack at all, however little: negative ones for
+        # a TNS, and those at the augmented worst for a WNS or worst slack
+        foreach item $summary_worse {
+            if {![regexp {^(setup|hold)_(tns|wns|worst)_ns$} $item -> check kind]} continue
+            set lowest [dict get [table [file join $out augmented $folder summary.tsv]] ${check}_worst_ns value]
+            set moved 0
+            dict for {endpoint row} $after {
+                set new [dict get $row ${check}_slack_ns]
+                if {$new eq "inf" || ![dict exists $before $endpoint]} continue
+                set old [dict get $before $endpoint ${check}_slack_ns]
+                if {$old eq "inf" || $new >= $old} continue
+                if {$kind eq "tns" ? $new >= 0 : $new > $lowest} continue
+                if {[dict exists $paths $endpoint $check]} { lappend protect {*}[dict get $paths $endpoint $check] }
+                incr moved
+            }
+            pdnaug::say verify "$mode $corner $item: protecting the paths of $moved endpoints that lost slack"
+        }
 
         # Protect the nets that newly break a slew or capacitance limit
         set before [table [file join $out start $folder nets.tsv]]

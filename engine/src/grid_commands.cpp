@@ -499,13 +499,13 @@ int plan_grid_command(Session& session, Tcl_Interp* interp, int objc, Tcl_Obj* c
   Arguments arguments;
   if (!parse_arguments(interp, objc, objv,
                        {"-target_pct", "-layers", "-guard_ns", "-rounds", "-reach_tracks", "-reach_layers", "-decisive_ns",
-                        "-reach_margin", "-side_depth"},
+                        "-reach_margin", "-side_depth", "-protect_depth"},
                        {}, arguments))
     return TCL_ERROR;
   if (!arguments.words.empty())
     return fail(interp,
                 "usage: plan_grid ?-target_pct 67? ?-layers LIST? ?-guard_ns 0.05? ?-reach_tracks 10? ?-reach_layers 5? "
-                "?-decisive_ns 0.01? ?-reach_margin 0? ?-side_depth 3?");
+                "?-decisive_ns 0.01? ?-reach_margin 0? ?-side_depth 3? ?-protect_depth 12?");
   std::string error;
   if (!design_ready(session, error)) return fail(interp, error);
   PlanOptions options;
@@ -532,6 +532,11 @@ int plan_grid_command(Session& session, Tcl_Interp* interp, int objc, Tcl_Obj* c
   if (side_depth < 0 || side_depth > 64 || side_depth != std::floor(side_depth))
     return fail(interp, "-side_depth must be a whole number from 0 to 64");
   options.side_depth = static_cast<int>(side_depth);
+  double protect_depth = options.protect_depth;
+  if (!get_number(arguments, "-protect_depth", protect_depth, error)) return fail(interp, error);
+  if (protect_depth < 0 || protect_depth > 256 || protect_depth != std::floor(protect_depth))
+    return fail(interp, "-protect_depth must be a whole number from 0 to 256");
+  options.protect_depth = static_cast<int>(protect_depth);
   if (options.target_pct <= 0.0 || options.target_pct >= 100.0) return fail(interp, "-target_pct must lie between 0 and 100");
   if (options.guard_ns < 0.0) return fail(interp, "-guard_ns must not be negative");
   if (arguments.values.count("-layers")) {

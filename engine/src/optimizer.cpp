@@ -283,25 +283,31 @@ bool plan_grid(Session& session, const PlanOptions& options, std::string& summar
     return index < 0 ? PinDirection::Unknown : session.library.macros[macro].pins[index].direction;
   };
   // A side input's slew comes in turn from its own driver's inputs, so the cone is followed
-  // -side_depth cells back
-  std::set<std::string> frontier = session.reach_nets;
-  for (int level = 0; level < options.side_depth && !frontier.empty(); ++level) {
-    std::set<std::string> side_nets;
-    for (const std::string& name : frontier) {
-      int n = design.find_net(name);
-      if (n < 0) continue;
-      for (const Connection& connection : design.nets[n].connections) {
-        if (connection.component < 0 || direction_of(connection.component, connection.pin) != PinDirection::Output) continue;
-        int macro = design.components[connection.component].macro;
-        if (session.library.macros[macro].macro_class.rfind("CORE", 0) != 0) continue;
-        for (const auto& [pin, other] : pins_of_component[connection.component]) {
-          if (direction_of(connection.component, pin) != PinDirection::Input) continue;
-          if (session.reach_nets.insert(design.nets[other].name).second) side_nets.insert(design.nets[other].name);
+  // -side_depth cells back, and -protect_depth back from the nets that verify protected, whose
+  // endpoints lost slack although every net of their paths was kept
+  auto follow_cones = [&](std::set<std::string> frontier, int depth) {
+    for (int level = 0; level < depth && !frontier.empty(); ++level) {
+      std::set<std::string> side_nets;
+      for (const std::string& name : frontier) {
+        int n = design.find_net(name);
+        if (n < 0) continue;
+        for (const Connection& connection : design.nets[n].connections) {
+          if (connection.component < 0 || direction_of(connection.component, connection.pin) != PinDirection::Output) continue;
+          int macro = design.components[connection.component].macro;
+          if (session.library.macros[macro].macro_class.rfind("CORE", 0) != 0) continue;
+          for (const auto& [pin, other] : pins_of_component[connection.component]) {
+            if (direction_of(connection.component, pin) != PinDirection::Input) continue;
+            if (session.reach_nets.insert(design.nets[other].name).second || depth > options.side_depth)
+              side_nets.insert(design.nets[other].name);
+          }
         }
       }
+      frontier = std::move(side_nets);
     }
-    frontier = std::move(side_nets);
-  }
+  };
+  std::set<std::string> kept = session.reach_nets;
+  follow_cones(plan.protected_nets, options.protect_depth);
+  follow_cones(kept, options.side_depth);
   session.reach_tracks = options.reach_tracks;
   session.reach_layers = options.reach_layers;
   session.reach_margin = options.reach_margin;

@@ -24,6 +24,8 @@ struct PlanOptions {
   Coord reach_margin = 0;
   // Cells followed back from a kept-clear net through their inputs
   int side_depth = 3;
+  // The same from the nets that verify protected
+  int protect_depth = 12;
   double decisive_ns = 0.010;
 };
 
