@@ -123,7 +123,7 @@ Export writes the DEF and a copy of the database before any extraction, because 
 
 Bar 3 compares slack to the femtosecond, and a port delay counts from the register nearest the mean clock arrival, so a clock net or a net of a decisive path must keep its parasitics exactly. Plan writes these guarded nets (``guarded_nets.txt``): every clock net, and every net that the extractor's reach keeps clear (see Coupling budget). After apply, the guard extracts the augmented block at the slow corner with node coordinates (``write_spef -coordinates``) and compares each guarded net with the start's extraction node by node (``tcl/guard.tcl``). Both corners come from one extraction scaled by 1.12 and 0.88, so the slow corner stands for both. Every node whose capacitance changed, to ground or to another net, is listed with the box of the wires that end at it, and the engine withdraws every addition with a wire within the largest reach of the reach table (8.4 um) of such a box, on any layer (``-withdraw_boxes``). An addition of vias alone is left, since the extractor reads no via metal. A change left after a pass lies beyond that reach, so each pass doubles it, four passes at most. Timing then decides. A guarded net that has parasitics in the start but none in the augmented block, or a SPEF line the guard cannot read, stops the flow.
 
-Verify compares exactly what bar 3 compares. Timing fails when setup WNS or TNS, hold WNS or TNS, the worst setup or hold slack (signed, as signoff reports it), or the count of slew or capacitance violations is worse in any mode at either corner than in the unedited rerun, or when an endpoint falls below the guard, or, already below it at the start, loses 1 ps or more, or ends below the start's worst slack of its check. The summary figures are compared exactly, as the bar compares them. The endpoint floor has a resolution of 1 ps because the extractor couples every added shape to wires beyond the engine's neighbour model (up to ten tracks aside and five layers apart), which moves the slack of untouched paths by hundredths of a picosecond, and no plan could then pass verify. Verify also fails when a port delay takes its reference pin (``-reference_pin``) from another register than in the unedited rerun, in any mode and at either corner, because an SDC that picks the register nearest the mean clock arrival moves every port path with it. The clock nets of both registers are then protected, a mode whose SDC gives no reference pin passes with a line saying so, and a timing session that cannot read a port delay back from ``write_sdc``, or finds a reference pin of the SDC missing there, stops with an error. The drop fails when the judged cut is under 27% in any mode. On a failure the nets of every worsened path get a zero budget (``protect_nets``) and plan runs again, three rounds at most. If the last round still fails timing, every added shape next to a worsened path is withdrawn. After any withdrawal the engine solves the grid again and reruns ``check_changes`` (current density in every mode and corner, rules and connectivity), relieving or withdrawing dependent additions until it is clean, and then verify runs once more and the report is written afresh. A change list that failed verify is never written as final. A missed drop target is written in the report with its figure.
+Verify compares exactly what bar 3 compares. Timing fails when setup WNS or TNS, hold WNS or TNS, the worst setup or hold slack (signed, as signoff reports it), or the count of slew or capacitance violations is worse in any mode at either corner than in the unedited rerun, or when an endpoint falls below the guard, or, already below it at the start, loses 1 ps or more, or ends below the start's worst slack of its check. The summary figures are compared exactly, as the bar compares them. The endpoint floor has a resolution of 1 ps because the extractor couples every added shape to wires beyond the engine's neighbour model (up to ten tracks aside and five layers apart), which moves the slack of untouched paths by hundredths of a picosecond, and no plan could then pass verify. Verify also fails when a port delay takes its reference pin (``-reference_pin``) from another register than in the unedited rerun, in any mode and at either corner, because an SDC that picks the register nearest the mean clock arrival moves every port path with it. The clock nets of both registers are then protected, a mode whose SDC gives no reference pin passes with a line saying so, and a timing session that cannot read a port delay back from ``write_sdc``, or finds a reference pin of the SDC missing there, stops with an error. The drop fails when the judged cut is under 27% in any mode. On a failure the nets of every worsened path get a zero budget (``protect_nets``) and plan runs again, three rounds at most. When a summary figure is worse although no endpoint passed its floor, the paths of every endpoint that lost any slack are protected: the negative ones for a TNS, and those at the worst for a WNS or a worst slack. If the last round still fails timing, every added shape next to a worsened path is withdrawn. After any withdrawal the engine solves the grid again and reruns ``check_changes`` (current density in every mode and corner, rules and connectivity), relieving or withdrawing dependent additions until it is clean, and then verify runs once more and the report is written afresh. A change list that failed verify is never written as final. A missed drop target is written in the report with its figure.
 
 Inputs and data formats
 -----------------------
@@ -299,7 +299,8 @@ Command                                                             Effect
 ``calibrate -net N -voltage_file F -mode M ?-tolerance PCT?``       compare the engine's voltages with the judge's, cells and
                                                                     macros apart, worst 1% of each
 ``plan_grid ?-target_pct 67? ?-layers LIST? ?-guard_ns 0.05?``      choose additions; also ``?-decisive_ns 0.01?``,
-                                                                    ``?-reach_margin 0?``, and without a reach table
+                                                                    ``?-reach_margin 0?``, ``?-side_depth 3?``,
+                                                                    ``?-protect_depth 12?``, and without a reach table
                                                                     ``?-reach_tracks 10?`` and ``?-reach_layers 5?``
 ``check_changes ?FILE?``                                            rerun every rule and current-density check on the change set;
                                                                     returns a list of ``{addition check detail}``, empty when
@@ -397,7 +398,7 @@ The added capacitance of a candidate on each net comes from the coupling and rea
 ============================================ ===============================================================
 The guard is 50 ps unless ``-guard_ns`` says otherwise. The factor 2 allows for the slew passed on to the next stage. A path's floor is the guard, or the worst slack of its mode, corner and check plus 10 ps (``-decisive_ns``) when that is higher, so that no path can overtake the worst one and change a summary figure. A clock net gets nothing, even where its paths' slack would pay for it. Its delay moves each register under it and the mean clock arrival of its clock, and a port delay that counts from the register nearest that mean then counts from another register. On the full-size link controller a list that charged clock nets to their paths added 10.7 fF to 200 of 953 clock nets, moved the mean arrival at the fast corner by 0.097 ps, and changed the reference register of every clock in every mode.
 
-A path is decisive when its slack is negative or within 10 ps of the worst of its group. Such paths set WNS, TNS and the worst slack that bar 3 compares exactly, and a change of hundredths of a femtofarad on one of their nets moves it. So no wire is added within the extractor's reach of any wire or patch of a net on a decisive path (the keep-out of Extractor reach). Nets within 1 fF of their capacitance limit or 5 ps of their slew limit, or over either, decide the violation counts and are kept clear too, since an SRAM output already over its limit gained 0.04 to 0.74 fF on the full-size block. A path that starts or ends at a port also lists the clock nets of the register that the port's delay refers to (``-reference_pin``), because the path is timed from that register's clock arrival. The nets on the other inputs of each standard cell that drives such a net are kept clear in the same way, because the timer keeps the worst slew over all of a cell's inputs at its output. On the full-size link controller the tree's clock mux passed a change of the transmit clock's slew on to the receive clock, and the worst hold slack moved by 0.011 ps although no net of its path had changed. The same keep-out is drawn around protected nets. Verify is the backstop.
+A path is decisive when its slack is negative or within 10 ps of the worst of its group. Such paths set WNS, TNS and the worst slack that bar 3 compares exactly, and a change of hundredths of a femtofarad on one of their nets moves it. So no wire is added within the extractor's reach of any wire or patch of a net on a decisive path (the keep-out of Extractor reach). Nets within 1 fF of their capacitance limit or 5 ps of their slew limit, or over either, decide the violation counts and are kept clear too, since an SRAM output already over its limit gained 0.04 to 0.74 fF on the full-size block. A path that starts or ends at a port also lists the clock nets of the register that the port's delay refers to (``-reference_pin``), because the path is timed from that register's clock arrival. The nets on the other inputs of each standard cell that drives such a net are kept clear in the same way, and so on three cells back (``-side_depth``), because the timer keeps the worst slew over all of a cell's inputs at its output and a side input's slew comes in turn from its own driver's inputs. From a protected net the cone is followed twelve cells back (``-protect_depth``). On the full-size block one cell kept every guarded net unchanged yet moved 17 negative endpoints by 3 to 32 fs, and three cells still moved 14 of them by 3 to 4 fs. On the full-size link controller the tree's clock mux passed a change of the transmit clock's slew on to the receive clock, and the worst hold slack moved by 0.011 ps although no net of its path had changed. The same keep-out is drawn around protected nets. Verify is the backstop.
 
 Extractor reach
 ~~~~~~~~~~~~~~~
