@@ -288,5 +288,8 @@ check withdraw_case 0 tests/tcl/withdraw_case.sh "$work/withdraw_case"
 # Move the reference register of the port delays with a strap, and expect verify to fail
 check portref_case 0 tests/tcl/portref_case.sh "$work/portref_case"
 
+# Move a negative endpoint by less than the floor, and expect verify to protect its path
+check summary_case 0 tests/tcl/summary_case.sh "$work/summary_case"
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
