@@ -286,6 +286,7 @@ bool plan_grid(Session& session, const PlanOptions& options, std::string& summar
   // -side_depth cells back, and -protect_depth back from the nets that verify protected, whose
   // endpoints lost slack although every net of their paths was kept
   auto follow_cones = [&](std::set<std::string> frontier, int depth) {
+    std::set<std::string> visited = frontier;
     for (int level = 0; level < depth && !frontier.empty(); ++level) {
       std::set<std::string> side_nets;
       for (const std::string& name : frontier) {
@@ -297,8 +298,8 @@ bool plan_grid(Session& session, const PlanOptions& options, std::string& summar
           if (session.library.macros[macro].macro_class.rfind("CORE", 0) != 0) continue;
           for (const auto& [pin, other] : pins_of_component[connection.component]) {
             if (direction_of(connection.component, pin) != PinDirection::Input) continue;
-            if (session.reach_nets.insert(design.nets[other].name).second || depth > options.side_depth)
-              side_nets.insert(design.nets[other].name);
+            session.reach_nets.insert(design.nets[other].name);
+            if (visited.insert(design.nets[other].name).second) side_nets.insert(design.nets[other].name);
           }
         }
       }
