@@ -300,7 +300,7 @@ Command                                                             Effect
                                                                     macros apart, worst 1% of each
 ``plan_grid ?-target_pct 67? ?-layers LIST? ?-guard_ns 0.05?``      choose additions; also ``?-decisive_ns 0.01?``,
                                                                     ``?-reach_margin 0?``, ``?-side_depth 3?``,
-                                                                    ``?-protect_depth 12?``, and without a reach table
+                                                                    ``?-protect_depth 8?``, and without a reach table
                                                                     ``?-reach_tracks 10?`` and ``?-reach_layers 5?``
 ``check_changes ?FILE?``                                            rerun every rule and current-density check on the change set;
                                                                     returns a list of ``{addition check detail}``, empty when
@@ -398,7 +398,7 @@ The added capacitance of a candidate on each net comes from the coupling and rea
 ============================================ ===============================================================
 The guard is 50 ps unless ``-guard_ns`` says otherwise. The factor 2 allows for the slew passed on to the next stage. A path's floor is the guard, or the worst slack of its mode, corner and check plus 10 ps (``-decisive_ns``) when that is higher, so that no path can overtake the worst one and change a summary figure. A clock net gets nothing, even where its paths' slack would pay for it. Its delay moves each register under it and the mean clock arrival of its clock, and a port delay that counts from the register nearest that mean then counts from another register. On the full-size link controller a list that charged clock nets to their paths added 10.7 fF to 200 of 953 clock nets, moved the mean arrival at the fast corner by 0.097 ps, and changed the reference register of every clock in every mode.
 
-A path is decisive when its slack is negative or within 10 ps of the worst of its group. Such paths set WNS, TNS and the worst slack that bar 3 compares exactly, and a change of hundredths of a femtofarad on one of their nets moves it. So no wire is added within the extractor's reach of any wire or patch of a net on a decisive path (the keep-out of Extractor reach). Nets within 1 fF of their capacitance limit or 5 ps of their slew limit, or over either, decide the violation counts and are kept clear too, since an SRAM output already over its limit gained 0.04 to 0.74 fF on the full-size block. A path that starts or ends at a port also lists the clock nets of the register that the port's delay refers to (``-reference_pin``), because the path is timed from that register's clock arrival. The nets on the other inputs of each standard cell that drives such a net are kept clear in the same way, and so on three cells back (``-side_depth``), because the timer keeps the worst slew over all of a cell's inputs at its output and a side input's slew comes in turn from its own driver's inputs. From a protected net the cone is followed twelve cells back (``-protect_depth``). On the full-size block one cell kept every guarded net unchanged yet moved 17 negative endpoints by 3 to 32 fs, and three cells still moved 14 of them by 3 to 4 fs. On the full-size link controller the tree's clock mux passed a change of the transmit clock's slew on to the receive clock, and the worst hold slack moved by 0.011 ps although no net of its path had changed. The same keep-out is drawn around protected nets. Verify is the backstop.
+A path is decisive when its slack is negative or within 10 ps of the worst of its group. Such paths set WNS, TNS and the worst slack that bar 3 compares exactly, and a change of hundredths of a femtofarad on one of their nets moves it. So no wire is added within the extractor's reach of any wire or patch of a net on a decisive path (the keep-out of Extractor reach). Nets within 1 fF of their capacitance limit or 5 ps of their slew limit, or over either, decide the violation counts and are kept clear too, since an SRAM output already over its limit gained 0.04 to 0.74 fF on the full-size block. A path that starts or ends at a port also lists the clock nets of the register that the port's delay refers to (``-reference_pin``), because the path is timed from that register's clock arrival. The nets on the other inputs of each standard cell that drives such a net are kept clear in the same way, and so on three cells back (``-side_depth``), because the timer keeps the worst slew over all of a cell's inputs at its output and a side input's slew comes in turn from its own driver's inputs. From a protected net the cone is followed eight cells back (``-protect_depth``). On the full-size block twelve cells took the cones of 14 protected transmit paths into the hot region, 6,106 guarded nets and a planned cut of 13.4%, where eight gave 4,507 and 28.5%. On the full-size block one cell kept every guarded net unchanged yet moved 17 negative endpoints by 3 to 32 fs, and three cells still moved 14 of them by 3 to 4 fs. On the full-size link controller the tree's clock mux passed a change of the transmit clock's slew on to the receive clock, and the worst hold slack moved by 0.011 ps although no net of its path had changed. The same keep-out is drawn around protected nets. Verify is the backstop.
 
 Extractor reach
 ~~~~~~~~~~~~~~~

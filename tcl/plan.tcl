@@ -3,7 +3,7 @@
 #            -power {MODE CORNER FILE} ... -nets nets.tsv -paths paths.tsv -coupling table.tsv -rules rules.tcl
 #            -judge {MODE NET VOLTAGE_FILE} ... ?-protect nets.txt ...?
 #            ?-changes list.def ?-withdraw nets.txt | -withdraw_boxes boxes.tsv ?-withdraw_reach 5???
-#            ?-reach reach.tsv? ?-target_pct 67? ?-guard_ns 0.05? ?-reach_tracks 10? ?-reach_margin 0? ?-side_depth 3? ?-protect_depth 12?
+#            ?-reach reach.tsv? ?-target_pct 67? ?-guard_ns 0.05? ?-reach_tracks 10? ?-reach_margin 0? ?-side_depth 3? ?-protect_depth 8?
 # Without -changes the step plans afresh and writes the nets that no addition may change to guarded_nets.txt.
 # With -changes it reads that list and either withdraws the additions next to the -withdraw nets or within
 # -withdraw_reach um of the -withdraw_boxes, or calibrates the block with the list against the -judge voltages.
@@ -19,7 +19,7 @@ set single {-out -def -nets -paths -coupling -reach -rules -changes -withdraw -w
             -guard_ns -reach_tracks -reach_margin -side_depth -protect_depth -tolerance}
 array set option {-lef {} -power {} -judge {} -protect {} -reach "" -changes "" -withdraw "" -withdraw_boxes ""
                   -withdraw_reach 5 -target_pct 67 -guard_ns 0.05 -reach_tracks 10 -reach_margin 0 -side_depth 3
-                  -protect_depth 12 -tolerance 5}
+                  -protect_depth 8 -tolerance 5}
 foreach {name value} $argv {
     if {$name in $repeated} {
         lappend option($name) $value

@@ -505,7 +505,7 @@ int plan_grid_command(Session& session, Tcl_Interp* interp, int objc, Tcl_Obj* c
   if (!arguments.words.empty())
     return fail(interp,
                 "usage: plan_grid ?-target_pct 67? ?-layers LIST? ?-guard_ns 0.05? ?-reach_tracks 10? ?-reach_layers 5? "
-                "?-decisive_ns 0.01? ?-reach_margin 0? ?-side_depth 3? ?-protect_depth 12?");
+                "?-decisive_ns 0.01? ?-reach_margin 0? ?-side_depth 3? ?-protect_depth 8?");
   std::string error;
   if (!design_ready(session, error)) return fail(interp, error);
   PlanOptions options;

@@ -25,7 +25,7 @@ struct PlanOptions {
   // Cells followed back from a kept-clear net through their inputs
   int side_depth = 3;
   // The same from the nets that verify protected
-  int protect_depth = 12;
+  int protect_depth = 8;
   double decisive_ns = 0.010;
 };
 

@@ -27,7 +27,7 @@ run_test {
         expect_true "d0's side inputs stay free" {"s1" ni $guarded && "e1" ni $guarded}
     }
 
-    # The defaults follow p0 twelve cells back and every kept net three
+    # The defaults follow p0 eight cells back and every kept net three
     step "Plan with the default depths"
     set guarded [guarded_after]
     expect_equal "the defaults keep p0's whole chain and d0's cone 3 cells deep" $guarded \
