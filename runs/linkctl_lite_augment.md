@@ -129,3 +129,24 @@ The fourth run kept timing in its first round, and every slack figure that signo
 The flow judges the cut against the 27% that verify asks for, which leaves room for the 5% between engine and judge. The bar itself is 25%. In the fourth run the engine was within 0.03% of the judge for the worst 1% of cells on the start and 0.05% on the augmented block, and within 0.09% and 0.29% for the macros.
 
 The tool's run took 1,208 s in CI (third run) and 1,591 s on 6 cores (fourth run), with the four start runs already kept.
+
+## Fifth to seventh runs: the guard and the extractor's reach
+
+Three runs with `make augment BLOCK=linkctl_lite AUGMENT_DECKS=` on 4 cores decided the model that the full-size run uses. All three ran on the layout that a `.ci/run` build left in `build/augment_lite/ci`, whose judged start is 4.133 mV in func and 4.190 mV in loopback (the third and fourth runs above had another CI build, at 4.717 mV). DRC and LVS were not run.
+
+| Run | Engine | Planned cut, func / loopback | Guard | Judged cut, func / loopback | Bar 3 |
+|---|---|---|---|---|---|
+| 5 | fa7d1be: clock nets get no capacitance, guard after apply, old neighbour model | 30.3% / 31.3% | pass 1: 43 of 686 guarded nets changed at 91 nodes, +0.236 fF in all; 168 additions withdrawn within 5 um; pass 2 clean | 24.15% / 25.13% | met: every slack figure equal, reference pins of all 430 and 304 port delays kept |
+| 6 | 3dbe8cb: reach table, the whole reach kept around every clock and decisive wire, vias exempt | 26.6% / 26.9% | pass 1 clean | 26.64% / 26.92% | met, every slack figure equal |
+| 7 | 753acca: only the read lines kept on other layers, side inputs three cells back | 36.3% / 36.6% (target met) | pass 1 clean, 961 guarded nets | 36.29% / 36.56% | met, every slack figure equal |
+
+In run 7 every bar that this run judges is met: the drop in both modes (also against the 27% that verify asks for), current density at worst 0.316 of its limit at the fast corner (0.302 at the start) with every row of signoff's current files accounted for, frozen and supply shapes, and every slack figure at slow and fast equal to the start's.
+
+    augment: round1, guard pass 1: PASS: the extracted capacitance of all 961 guarded nets is unchanged
+    augment: the change list of round1 keeps timing
+    augment: bar: drop	func	slow	augmented	PASS	worst_drop: PASS: worst sum 2.633 mV against 4.133 mV at the start, a cut of 36.29% (bar 27%)
+    augment: bar: drop	loopback	slow	augmented	PASS	worst_drop: PASS: worst sum 2.658 mV against 4.190 mV at the start, a cut of 36.56% (bar 27%)
+    augment: setup_slack_ns: 0.035866 at the start, 0.035866 augmented
+    augment: hold_slack_ns: 0.087224 at the start, 0.087224 augmented
+
+Run 5 showed the cost of finding changes after the fact: the withdrawal took 168 of 1,252 additions and six points of drop. Run 6 kept the planner out of the extractor's whole reach and lost less, and run 7 keeps only what the extractor reads. The plan took 19 s and verify 228 s in run 7; the four signoff power runs of the augmented block took 308 to 319 s side by side on a loaded machine.
