@@ -3,7 +3,7 @@
 LINKCTL_RTL ?= $(abspath blocks/linkctl/rtl)
 LINKCTL_CORES ?= 10
 
-.PHONY: linkctl linkctl-lite
+.PHONY: linkctl linkctl-lite linkctl-mini
 
 LINKCTL_SHARED = common.mk linkctl.sdc tracks.tcl fastroute.tcl sram_place.tcl tapcell.tcl pdn.tcl \
   post_cts.tcl antennas.tcl
@@ -13,6 +13,10 @@ linkctl:
 
 linkctl-lite:
 	$(call linkctl_flow,linkctl_lite,config_lite.mk,$(LINKCTL_SHARED) linkctl_lite_macros.tcl)
+
+linkctl-mini:
+	$(call linkctl_flow,linkctl_mini,config_mini.mk,$(filter-out linkctl.sdc,$(LINKCTL_SHARED)) \
+	  linkctl_mini.sdc linkctl_mini_macros.tcl ../mini/linkctl_mini.sv)
 
 # Run the stock flow into $(BUILD)/NAME with CONFIG, and report the final slack at each corner,
 # unless the hash of its inputs (RTL, flow files, kit paths and tool versions) matches the one
