@@ -26,14 +26,20 @@ test: engine
 manifest:
 	scripts/manifest.sh check linkctl
 
-# Run what CI runs. The unit tests run beside the reduced block's stock flow,
-# and the planted faults beside the tool's run, since neither pair shares a
-# file and the flows leave cores idle in synthesis, placement and planning.
-# The tool's run waits for the tests, which build the same engine folder.
+# Run what CI runs. The unit tests and the planted faults run beside the smallest block's
+# stock flow, which leaves cores idle in synthesis and placement. The tool's run then waits
+# for the tests, since both build the same engine folder.
 ci: manifest
-	@$(MAKE) test & tests=$$!; \
-	$(MAKE) linkctl-lite LINKCTL_CORES=$(NPROC); flow=$$?; \
-	wait $$tests && [ $$flow -eq 0 ]
-	@$(MAKE) faults & faults=$$!; \
-	$(MAKE) ci-blocks; blocks=$$?; \
-	wait $$faults && [ $$blocks -eq 0 ]
+	@start=$$(date +%s); \
+	$(MAKE) test & tests=$$!; \
+	$(MAKE) faults & faults=$$!; \
+	$(MAKE) linkctl-mini LINKCTL_CORES=$(NPROC); flow=$$?; \
+	echo "ci: stock flow of linkctl_mini ended with status $$flow at $$(( $$(date +%s) - start )) s"; \
+	wait $$tests; tested=$$?; \
+	echo "ci: tests ended with status $$tested at $$(( $$(date +%s) - start )) s"; \
+	blocks=1; \
+	if [ $$flow -eq 0 ] && [ $$tested -eq 0 ]; then $(MAKE) ci-blocks; blocks=$$?; fi; \
+	echo "ci: tool run on linkctl_mini ended with status $$blocks at $$(( $$(date +%s) - start )) s"; \
+	wait $$faults; faulted=$$?; \
+	echo "ci: planted faults ended with status $$faulted at $$(( $$(date +%s) - start )) s"; \
+	[ $$tested -eq 0 ] && [ $$faulted -eq 0 ] && [ $$flow -eq 0 ] && [ $$blocks -eq 0 ]

@@ -111,50 +111,66 @@ Parameters
    * - Parameter
      - ``linkctl``
      - ``linkctl_lite``
+     - ``linkctl_mini``
      - Meaning
    * - ``FLIT_BITS``
      - 128
      - 16
+     - 12
      - payload bits of a flit
    * - ``SEQ_BITS``, ``CREDIT_BITS``
+     - 12, 12
      - 12, 12
      - 12, 12
      - sequence and credit counters
    * - ``REPLAY_DEPTH``
      - 512
      - 32
+     - 32
      - frames kept for replay
    * - ``RX_DEPTH``
+     - 512
      - 512
      - 512
      - receive buffer entries, which is the credit you grant the far end
    * - ``ACK_BATCH``, ``ACK_LATENCY``
      - 16, 32
      - 16, 32
+     - 16, 32
      - ACK coalescing
    * - ``REPLAY_TIMEOUT``
+     - 256
      - 256
      - 256
      - reset value of the replay timeout register
    * - ``FC_REFRESH``
      - 1024
      - 1024
+     - 1024
      - credit refresh interval
    * - ``PAYLOAD_FIFO_DEPTH``
+     - 4
      - 4
      - 4
      - payload FIFO entries
    * - ``RECEIVE_FIFO_DEPTH``
      - 8
      - 8
+     - 8
      - receive FIFO entries
    * - ``COUNTER_BITS``
      - 32
      - 16
+     - 12
      - status counter width
 
 ``linkctl_lite`` is a thin top of its own that instantiates ``linkctl``
 with the second column. Its replay buffer is in flip-flops.
+``linkctl_mini`` (``blocks/linkctl/mini``) does the same with the third
+column, and CI takes it through the stock flow and the tool. Its flit is
+the narrowest that holds the credit field of an ACK or NAK frame, and its
+constraints are ``linkctl_mini.sdc``, which repeats ``linkctl.sdc`` with
+its own periods.
 
 Registers
 ---------
@@ -236,17 +252,21 @@ Clocks and modes
    * - Clock
      - Period, ``linkctl``
      - Period, ``linkctl_lite``
+     - Period, ``linkctl_mini``
      - Drives
    * - ``core_clk``
+     - 6.0 ns
      - 6.0 ns
      - 6.0 ns
      - user ports, registers, one side of the payload and receive FIFOs
    * - ``tx_clk``
      - 28.0 ns
      - 8.0 ns
+     - 8.0 ns
      - transmitter, replay buffer, transmit lane
    * - receive clock
      - 22.0 ns
+     - 8.0 ns
      - 8.0 ns
      - receiver, receive buffer, receive lane
 
@@ -394,6 +414,10 @@ happen in every cycle.
      - ``linkctl_lite``
      - 2 x ``RM_IHPSG13_1P_256x16``
      - 0.056 mm2
+   * - receive buffer, 2 banks of 256 x 12
+     - ``linkctl_mini``
+     - 2 x ``RM_IHPSG13_1P_256x16``, top 4 bits unused
+     - 0.056 mm2
 
 ``linkctl`` holds twelve macros with 0.715 mm2 in all (416.64 um x
 191.34 um and 416.64 um x 118.78 um each). No metadata SRAM is needed,
@@ -444,7 +468,7 @@ The testbench (``blocks/linkctl/tb``) is the far end of the link. It
 returns the transmit lane to the receive lane through a channel model that
 delays frames by six ``tx_clk`` cycles, corrupts one random bit of a frame
 or drops a frame at a set rate, and drifts ``rx_clk`` by 0.02 ns about its
-period (7.96 ns on ``linkctl_lite``, 21.98 ns on ``linkctl``), so that no
+period (7.96 ns on ``linkctl_lite`` and ``linkctl_mini``, 21.98 ns on ``linkctl``), so that no
 clock runs faster than the constraints give it. Its reference model is the list of flits that you handed over,
 which must come back in order, each exactly once. Only flits handed over
 before a ``tx_rst_n`` or ``rx_rst_n`` reset may be missing. The testbench
@@ -483,7 +507,7 @@ the counters through the registers.
        (``+case=NAME`` runs one alone)
 
 To run every case of a configuration, use
-``blocks/linkctl/tb/run_bench.sh linkctl`` (or ``linkctl_lite``). It builds
+``blocks/linkctl/tb/run_bench.sh linkctl`` (or ``linkctl_lite``, ``linkctl_mini``). It builds
 the testbench with Verilator and prints one line per run. The eleven runs of
 ``linkctl`` take about 1.2 s of CPU together.
 

@@ -19,14 +19,16 @@ augment:
 	  -macros '$(AUGMENT_MACROS)' -decks '$(AUGMENT_DECKS)' -missed $(AUGMENT_MISSED) \
 	  -cores $(AUGMENT_CORES) -rounds $(AUGMENT_ROUNDS) -pdnaug $(AUGMENT_ENGINE)/pdnaug
 
-# Build the reduced block and take it through the flow. A missed bar is
-# printed as MISSED and does not fail, a step that cannot run does.
-# CI has the machine to itself, so both steps take every core. CI leaves the
-# DRC and LVS decks out, because on the reduced block they stretch each of the
-# two signoff records from about two minutes to six (the DRC deck alone takes
-# 380 s). The full-size run keeps them, and so does make augment by hand.
+# Take the smallest block through the flow, building it first unless its results match their
+# inputs. A missed bar is printed as MISSED and does not fail, a step that cannot run does.
+# CI leaves the DRC and LVS decks out, because on the reduced blocks they stretch each of the
+# two signoff records by several minutes (the DRC deck alone took 380 s on linkctl_lite), and
+# it runs one round, so that a first list that fails verify goes straight to the withdrawal
+# instead of a second plan of about 20 minutes. The full-size run keeps both, and so does
+# make augment by hand.
 ci-blocks:
 	@start=$$(date +%s); \
-	$(MAKE) linkctl-lite LINKCTL_CORES=$(NPROC) \
-	&& $(MAKE) augment BLOCK=linkctl_lite AUGMENT_MISSED=report AUGMENT_CORES=$(NPROC) AUGMENT_DECKS=; \
+	$(MAKE) linkctl-mini LINKCTL_CORES=$(NPROC) \
+	&& $(MAKE) augment BLOCK=linkctl_mini AUGMENT_MISSED=report AUGMENT_CORES=$(NPROC) AUGMENT_DECKS= \
+	  AUGMENT_ROUNDS=1; \
 	status=$$?; echo "ci-blocks: $$(( $$(date +%s) - start )) s"; exit $$status
