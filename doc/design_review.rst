@@ -150,6 +150,11 @@ Runs of the whole flow on the reduced and the full-size link controller showed f
      - high
      - Verify fails when any port delay's reference pin differs from the unedited rerun's and protects both registers' clock nets. Clock nets get no added capacitance and lie in the extractor's reach keep-out, and the guard compares every clock net's extracted parasitics with the start after apply.
      - Tcl-layer test ``portref_case`` (a strap moves the reference register and verify fails, a far strap passes). Guard tests ``guard_*`` and engine tests ``engine_withdraw_boxes`` and ``engine_guarded_nets``. The reduced block's run record, where the guard found nothing to withdraw and every slack figure stayed equal.
+   * - F6
+     - With every guarded net's parasitics unchanged, 17 negative endpoints of the full block's transmit lane register lost 3 to 32 fs and setup TNS at slow 0.27 ps, because a side input's slew comes from its own driver's inputs further back. No endpoint passed the 1 ps floor, so verify protected nothing and no later round could differ.
+     - high
+     - Side inputs are kept clear three cells back, and when a summary figure is worse verify protects the paths of every endpoint that lost any slack, whose cones are kept clear eight cells back.
+     - Engine tests ``engine_side_depth``, ``engine_protect_depth`` and ``engine_cone_overlap``, Tcl-layer test ``summary_case``. The full-size runs A to D in the augmentation record: three cells left 0.05 ps, and round 2 with the protected cones kept timing.
 
 Review of the extractor reach model
 -----------------------------------

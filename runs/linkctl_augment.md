@@ -1,8 +1,72 @@
 # Link controller, augmentation runs
 
-The tool was run end to end on the frozen full-size link controller (run 6 of its stock flow, recorded in the start record) with `flows/augment.tcl`, the flow behind `make augment BLOCK=linkctl`, on 8 cores. The start's signoff runs (drop and current density per mode and corner, and routing, timing, DRC and LVS) were made once and kept, since their inputs did not change. Every figure below was judged by signoff in fresh processes, unless it is marked as the engine's or verify's.
+The tool was run end to end on the frozen full-size link controller (run 6 of its stock flow, recorded in the start record) with `flows/augment.tcl`, the flow behind `make augment BLOCK=linkctl`, on 8 cores. The start's signoff runs (drop and current density per mode and corner, and routing, timing, DRC and LVS) were made once and kept, since their inputs did not change. Every figure below was judged by signoff in fresh processes, unless it is marked as the engine's, the guard's or verify's.
 
-## Result
+## Final run
+
+The final run (run D) used the engine and flow of commit 44e719a with the default three rounds. Round 1 failed verify on setup TNS by 0.05 ps, round 2 kept timing, so verify made round 2's list final. Its judging ran beside the drop runs in the kept folder `build/augment`.
+
+FINAL_TABLE
+
+    augment: round2, guard pass 2: PASS: the extracted capacitance of all 4507 guarded nets is unchanged
+    verify: PASS: no mode or corner is worse than the unedited rerun
+    augment: the change list of round2 keeps timing
+    worst_drop: PASS: worst sum 2.972 mV against 4.155 mV at the start, a cut of 28.47% (bar 27%)
+    worst_drop: PASS: worst sum 2.923 mV against 4.074 mV at the start, a cut of 28.25% (bar 27%)
+    supply_diff: PASS: the shapes of VDD and VSS are exactly the start's plus the change list's
+FINAL_LINES
+
+The engine agrees with the judge on the augmented block within 0.04% for the worst 1% of cells and 0.31% for the SRAMs, in both modes and on both nets. The worst instance is still the core clock's buffer clkbuf_4_0_0_core_clk, at 2.972 mV against 4.155 mV.
+
+### Additions and each kind's share
+
+The final list holds 1,187 additions: 718 via stacks, 402 crossing upgrades (2 by 2 TopVia2 arrays), 56 straps in free signal tracks, 2 TopMetal1 straps and 9 Metal5 straps over SRAM supply pins. Round 2 planned 1,192 and stopped with `no legal candidate left`, and the guard withdrew five near one clock net. Each kind's share comes from the engine (`analyze_grid` at the slow corner) with the list cut down to one kind, and with one kind left out, in func (start 4.155 mV, whole list 2.971 mV):
+
+| Kind | Additions | That kind alone | Whole list without it |
+|---|---|---|---|
+| via stack | 718 | 3.602 mV (13.3% cut) | 3.645 mV (0.674 mV lost) |
+| crossing upgrade | 402 | 3.645 mV (12.3%) | 3.602 mV (0.631 mV lost) |
+| signal-layer strap | 56 | 4.154 mV (none) | 2.971 mV (none) |
+| TopMetal1 strap | 2 | | 2.971 mV (none) |
+| strap over SRAM pins | 9 | | 2.971 mV (none) |
+
+The stacks and the crossing arrays do the work together, as in the earlier run. The straps add nothing at the worst instance, since straps are the only kind the keep-out still holds near the clock buffers: every addition there that the extractor reads is a wire, and the stacks and arrays are via metal.
+
+The picture `runs/linkctl_additions.png` (made by `tools/additions_picture.tcl` from the final block) marks every addition at least 10 um wide over the placement: via stacks as Metal2 squares, crossing arrays as TopMetal1 squares, straps on their own layer. The additions crowd around the core clock's root buffers at the lower left, where the drop is worst.
+
+### Stage times and memory
+
+| Step | Time | Note |
+|---|---|---|
+| export | kept from run C (964 s in run A on a loaded machine) | |
+| plan, round 1 | 96 s | 1,289 additions, guarded 2,954 nets |
+| guard pass 1, round 1 (apply, extraction, compare) and withdrawal | 31 + 63 + 33 s | 1 of 2,954 guarded nets changed by 0.0004 fF, 5 additions withdrawn |
+| verify, round 1 | 598 s (kept from run C) | setup TNS at slow 0.05 ps worse in both modes, 196 nets protected |
+| plan, round 2 | 174 s in the flow; 72 s wall, 81 s user and 1.84 GB peak when run again alone | same list, byte for byte |
+| guard, round 2 (two passes) and withdrawal | 31 + 53 + 35 + 15 + 33 s | 1 of 4,507 guarded nets changed, 5 withdrawn, then clean |
+| verify, round 2 | 575 s | pass |
+| signoff power and ir of the augmented block, four side by side | 277 to 285 s | |
+| calibration of the augmented block | 27 s | |
+| final signoff record (routing, frozen, timing, DRC, LVS) | FINAL_RECORD_TIME | |
+
+The plan time record gives the plan step's profile; the plan stays far below the 15 minutes and 8 GB of design review R10.
+
+## Runs of the guard and the extractor's reach
+
+Four full-size runs decided the final model, each on the kept start and judged as far as it went.
+
+| Run | Engine | Planned cut, func | What happened | Fix that followed |
+|---|---|---|---|---|
+| A | e34c2e8: reach table with read lines, clock nets out of reach, side inputs one cell back | 30.6% | guard pass 1 found 1 of 1,779 guarded nets changed by 0.0004 fF and withdrew 5 additions, pass 2 clean; verify kept every reference pin but setup TNS at slow lost 0.267 ps, on 17 negative endpoints of the transmit lane register (u_tx.lane_data) by 3 to 32 fs each, whose path nets were all unchanged; verify protected nothing, since no endpoint passed its 1 ps floor | side inputs followed three cells back |
+| B | 9c4ce71: side inputs three cells back | 28.9% | the same guard passes; setup TNS at slow lost 0.050 ps, the same endpoints by 3 to 4 fs | verify protects the paths of endpoints that lose any slack behind a worse summary figure; protected cones followed further back |
+| C | 175fc3e: protected cones twelve cells back | 28.9%, then 13.4% in round 2 | round 2 protected the 196 nets of the 14 paths, and twelve cells back took 6,106 nets into the keep-out, the hot region among them; stopped before its verify ended | cones of protected nets eight cells back (4,507 nets, 28.5%) |
+| D | 44e719a | 28.9%, then 28.5% | final (above) | |
+
+Before these, two runs showed why clock nets must keep their parasitics. With clock nets paying through their paths, the judged list of run 4 (below) added 10.7 fF to 200 of 953 clock nets, and the reference register of every port delay moved in every mode and corner, which verify now catches. Keeping every wire out of the whole reach of every clock and decisive wire, vias exempt, planned only 12.3%, because the stacks' joining pieces are wires and the whole reach covered most of the hot region. Withdrawing after the fact cost as much: taking the 357 additions next to the 198 changed clock nets out of run 4's list left an engine cut of 13.5%.
+
+## Earlier judged run (run 4)
+
+### Result
 
 The judged run used the engine of commit d1d2e9e and the flow of commit e67a8f4 with `-rounds 1`. Its one list failed verify by 0.12 ps of setup slack at the fast corner, the withdrawal took nothing out, so the list was judged for the record and not made final.
 
@@ -27,7 +91,7 @@ The judged run used the engine of commit d1d2e9e and the flow of commit e67a8f4 
 
 The engine agrees with the judge. For the worst 1% of cells it was within 0.03% on the start and 0.06% on the augmented block, and for the SRAMs within 0.15% and 0.18%, in both modes and on both nets.
 
-## Current density, every row accounted for
+### Current density, every row accounted for
 
 The four augmented runs of round 1 (`build/augment/round1/MODE_CORNER`) were judged again by the check that accounts for every row of signoff's current files, as the start's runs were (see the start record). It ran by hand with the kit's technology, cell and two SRAM LEFs, four runs side by side. With the check of commit ab8e0fa it failed in every mode and corner on 293 via rows:
 
@@ -51,7 +115,7 @@ Every other row is accounted for, and no judged element is over its limit. The p
 
 The tied rows carry at most 0.086 mA for a pair, 0.031 of what two TopVia1 cuts may carry (func at the fast corner, from a copy of the check that listed every unaccounted row). The 2 by 2 TopVia2 arrays of the crossing upgrades, 219 of the 222, stand within 5 um of the stock cut that they upgrade, so their rows go to the stock one-cut via, which is judged with the current of both against one cut. The worst TopVia2 then reaches 0.072 of its limit at the fast corner in func, against 0.058 with the earlier check.
 
-## Additions
+### Additions
 
 The list holds 1,399 additions: 971 via stacks, 222 crossing upgrades (2 by 2 TopVia2 arrays), 190 straps in free Metal5 and Metal3 tracks, 7 TopMetal1 straps between the stock ones and 9 Metal5 straps over SRAM supply pins. The planner stopped with `no legal candidate left` after eight rounds, at an engine cut of 27.6% (func) and 27.1% (loopback) against its 33% target. 74 instances stay over the target, and 39,445 rejections near them keep their reasons in the report.
 
@@ -67,7 +131,7 @@ What each kind contributed was taken from the engine (`analyze_grid` at the slow
 
 The stacks and the crossing upgrades do the work and reinforce each other: stacks relieve the Via1 to Via4 path under the hot spot, and the TopVia2 arrays the crossings that feed it. The straps over the SRAMs serve the SRAMs' own drop, which is far below the worst instance.
 
-## Engine time and memory
+### Engine time and memory
 
 | Step | Time | Note |
 |---|---|---|
@@ -81,7 +145,7 @@ The stacks and the crossing upgrades do the work and reinforce each other: stack
 
 The engine's resident memory was 1.4 GB in the withdrawal step, which loads and solves the same block as plan. Peak memory of the plan step was not measured.
 
-## How the runs got here
+### How the runs got here
 
 Five runs of the flow on this block decided something. Each failed in verify, and each failure changed the engine or the Tcl layer before the next.
 
@@ -121,7 +185,7 @@ The extractor therefore reaches beyond ten tracks on the layers above a wire, th
 
 A plan of the same block with `-reach_tracks 15` (the engine of commit d1d2e9e, run by hand into a folder of its own, not applied or judged) stopped with `no legal candidate left` at an engine cut of 20.2% (func) and 21.3% (loopback) with 1,119 additions, against 27.6% and 27.1% with ten tracks. The wider keep-out covers the core clock's trunk near the hot spot, so on this block it trades bar 1 for bar 3. Keeping the reach at ten tracks and cutting each strap short of the decisive nets that it would come near, rather than refusing it whole, is the fix to try next.
 
-## Not checked
+### Not checked
 
 - The typical corner that signoff also times is printed by the flow and not counted, since bar 3 names the slow and fast corners.
 - A port delay's reference register is chosen at the mean clock arrival of the built tree. If additions moved that mean enough to choose another register, every port path would move. The flow does not guard against it, and it did not happen in these runs.
