@@ -324,6 +324,12 @@ Step 2: plan
    * - ``-reach_tracks``
      - keep-out around guarded nets in tracks of the wire's layer, on five layers around it, used only without ``-reach``
      - 10
+   * - ``-side_depth``
+     - cells followed back through their inputs from every guarded net, whose nets are guarded too
+     - 3
+   * - ``-protect_depth``
+     - the same from the nets that ``-protect`` gives, which verify wrote after a round that lost slack
+     - 8
    * - ``-tolerance``
      - largest disagreement with the judge's voltages (percent)
      - 5
