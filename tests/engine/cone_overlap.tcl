@@ -31,11 +31,11 @@ run_test {
     expect_cones "p0's chain is kept three cells deep from p0 and from q2" $guarded \
         [lsort -unique [concat [cone_nets p0 3] [cone_nets q2 3] [cone_nets d0 3]]]
 
-    # s1 lies twelve cells behind r0, the last cell of r0's protected cone, and
-    # one cell behind d0. d0's side cone must still go on past s1.
-    step "Protect r0 as well and plan with the default depths"
+    # s1 lies twelve cells behind r0, the last cell of r0's protected cone at
+    # twelve cells, and one cell behind d0. d0's side cone must still go on past s1.
+    step "Protect r0 as well and plan with -protect_depth 12"
     protect_nets r0
-    set guarded [guarded_after]
+    set guarded [guarded_after -protect_depth 12]
     show "guarded_nets" $guarded
     expect_cones "d0's cone is kept three cells deep where it meets r0's" $guarded \
         [lsort -unique [concat [cone_nets p0 5] [cone_nets d0 3] [cone_nets r0 12]]]
