@@ -114,7 +114,7 @@ A second reading of the plan against the requirements gave five more cases. Noth
 Found in runs
 -------------
 
-Runs of the whole flow on the reduced and the full-size link controller showed four more faults of the plan. Each changed the specification or the engine as stated.
+Runs of the whole flow on the reduced and the full-size link controller showed six more faults of the plan. Each changed the specification or the engine as stated.
 
 .. list-table::
    :header-rows: 1

@@ -6,7 +6,23 @@ The tool was run end to end on the frozen full-size link controller (run 6 of it
 
 The final run (run D) used the engine and flow of commit 44e719a with the default three rounds. Round 1 failed verify on setup TNS by 0.05 ps, round 2 kept timing, so verify made round 2's list final. Its judging ran beside the drop runs in the kept folder `build/augment`.
 
-FINAL_TABLE
+| Bar | Figure | Start | Augmented | Verdict |
+|---|---|---|---|---|
+| 1 | worst VDD plus VSS, func, judged (engine) | 4.155 mV (4.155) | 2.972 mV (2.971) | met, 28.47% cut |
+| 1 | worst VDD plus VSS, loopback, judged (engine) | 4.074 mV (4.074) | 2.923 mV (2.923) | met, 28.25% cut |
+| 2 | worst element against its limit, slow / fast corner, func | 0.249 / 0.316 | 0.210 / 0.267 | met |
+| 2 | worst element against its limit, slow / fast corner, loopback | 0.252 / 0.323 | 0.207 / 0.263 | met, nothing over its limit in any mode or corner, every row accounted for |
+| 3 | setup WNS and TNS at slow, func (verify) | -1.119538 ns, -17.448524 ns | equal | met |
+| 3 | setup WNS and TNS at slow, loopback (verify) | -0.748013 ns, -16.328986 ns | equal | met |
+| 3 | worst setup slack at fast, both modes (signoff) | 2.034953 ns | equal | met |
+| 3 | worst hold slack at slow and at fast, hold TNS (signoff, verify) | 0.109882 and 0.016671 ns, 0 | equal | met |
+| 3 | slew and capacitance violations at slow and fast (verify) | 29 and 36 pins at slow, 1 capacitance pin at fast | equal | met |
+| 3 | reference pins of the port delays (verify) | 1,326 (func) and 976 (loopback) | none moved | met |
+| 3 | routing, DRC (862 KLayout rules) and LVS (signoff) | pass, pass, pass | pass, pass, pass | met |
+| 4 | frozen with VDD and VSS excepted (signoff) | | pass, 14 of 14 items | met |
+| 4 | supply shapes missing or unexplained against the start plus the list | | 0 of 16,089 (VDD) and 16,583 (VSS) | met |
+
+Every other item of signoff's timing check (clocks, corners, parasitics, constraints, exceptions, SDC) passes as at the start. Its slack and electrical checks fail on both blocks alike, with the same 40 of 42 and 9 of 19 items passing, because the start misses its setup target at slow and carries 29 slew and 36 capacitance violations.
 
     augment: round2, guard pass 2: PASS: the extracted capacitance of all 4507 guarded nets is unchanged
     verify: PASS: no mode or corner is worse than the unedited rerun
@@ -14,7 +30,12 @@ FINAL_TABLE
     worst_drop: PASS: worst sum 2.972 mV against 4.155 mV at the start, a cut of 28.47% (bar 27%)
     worst_drop: PASS: worst sum 2.923 mV against 4.074 mV at the start, a cut of 28.25% (bar 27%)
     supply_diff: PASS: the shapes of VDD and VSS are exactly the start's plus the change list's
-FINAL_LINES
+    augment: signoff drc in judge: pass
+    augment: signoff lvs in judge: pass
+    augment: signoff frozen in judge: pass
+    augment: setup_slack_func_fast_1p32V_m40C_ns: 2.034953 at the start, 2.034953 augmented
+    augment: setup_slack_ns: -1.119538 at the start, -1.119538 augmented
+    augment: hold_slack_ns: 0.016671 at the start, 0.016671 augmented
 
 The engine agrees with the judge on the augmented block within 0.04% for the worst 1% of cells and 0.31% for the SRAMs, in both modes and on both nets. The worst instance is still the core clock's buffer clkbuf_4_0_0_core_clk, at 2.972 mV against 4.155 mV.
 
@@ -47,9 +68,17 @@ The picture `runs/linkctl_additions.png` (made by `tools/additions_picture.tcl` 
 | verify, round 2 | 575 s | pass |
 | signoff power and ir of the augmented block, four side by side | 277 to 285 s | |
 | calibration of the augmented block | 27 s | |
-| final signoff record (routing, frozen, timing, DRC, LVS) | FINAL_RECORD_TIME | |
+| final signoff record (routing, frozen, timing, DRC, LVS) | 3,173 s, of which DRC 3,171 s and LVS 779 s side by side | |
+| whole flow | 4,248 s | with the start, export and round 1 kept |
 
 The plan time record gives the plan step's profile; the plan stays far below the 15 minutes and 8 GB of design review R10.
+
+### Not checked in the final run
+
+- The kit's DRC deck does not check density on this block; density rests on the engine's check against the technology LEF.
+- The typical corner that signoff also times is printed and not counted, since bar 3 names the slow and fast corners.
+- The guard compares the slow corner's extraction only, which the fast corner's scales, and capacitance only.
+- The reach calibration (its own record) was run with the engine before the reach model was built, so its figures describe the coupling table's charge, which budgeted nets still get, and not the keep-out of guarded nets.
 
 ## Runs of the guard and the extractor's reach
 

@@ -196,3 +196,7 @@ are in the start's run record.
 - The reduced block's sign-off figures above come from its run 3, whose database a rerun with
   the final SDC replaces. That SDC changes only the periods of `linkctl`.
 - Crossings, antenna, DRC and LVS were not run by sign-off on either block.
+
+## Rebuild from a clean checkout
+
+`make linkctl LINKCTL_CORES=8` ran in a fresh clone at commit 713b6f4 with an empty build folder, while other runs shared the machine. It took 8,031 s. Its final DEF equals run 6's line for line, once the header comments that carry the date are left out, and the flow's final report gives the same figures (setup -0.0780753 ns, 33,037 standard cells). The two GDS files differ byte for byte; GDS carries the date it was written, and the difference was not examined further. By the DEF, the kept start and a rebuilt one are the same layout.

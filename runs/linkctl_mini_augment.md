@@ -50,3 +50,17 @@ The plan step is the longest part: `plan_grid` spends 814 s in seven rounds of c
 
 - The list was not made final, so no augmented block of `linkctl_mini` is in `build/augment_mini/final`.
 - Only this one run was made. No change to the engine or the flow was tried on this block.
+
+## CI run with the guard and the extractor's reach
+
+CI's clean-clone run at commit b5c3f23 (see the CI time record) took the tool through `linkctl_mini` with the engine that guards clock and decisive nets and keeps out of the extractor's reach. The first round's list kept timing and was made final; DRC and LVS are left out in CI.
+
+| Bar | Figure | Start | Augmented |
+|---|---|---|---|
+| 1 | worst VDD plus VSS, func / loopback, judged | 3.547 / 3.602 mV | 2.436 / 2.435 mV, cuts of 31.32% and 32.40% |
+| 2 | worst element against its limit, fast corner, loopback | 0.297 | 0.234 |
+| 3 | worst setup and hold slack (signoff) | 0.503280 and 0.046540 ns | equal |
+| 4 | frozen, supply shapes | | pass, pass |
+
+    augment: round1, guard pass 1: PASS: the extracted capacitance of all 849 guarded nets is unchanged
+    augment: the change list of round1 keeps timing
