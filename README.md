@@ -68,7 +68,7 @@ This is release 1.0 of `pdnaug` for the link controller, with the misses listed 
 
 Each item below is unmet, failing or not built, with its reason.
 
-1. **Release run from a clean checkout.** `make linkctl` from an empty build folder in a clean clone (commit 713b6f4, 8 cores, 8,031 s on a loaded machine) rebuilt the full block with a DEF equal line for line to the kept one (run 6), but `make augment BLOCK=linkctl` in that clone was not carried to its end in this session: two starts were stopped when the kept-folder run was restarted, and the third (commit 44e719a) went through both rounds to the same final list and the same judged drop, current density and supply shapes as the kept folder's run, but stopped before comparing signoff's records, because its start record had been stopped with the earlier runs. It is being run again to finish that record; its result is not in this release. The figures above come from the kept folder, whose start is the same layout.
+1. **Release run from a clean checkout.** `make linkctl` from an empty build folder in a clean clone (commit 713b6f4, 8 cores, 8,031 s on a loaded machine) rebuilt the full block with a DEF equal line for line to the kept one (run 6), but `make augment BLOCK=linkctl` in that clone was not carried to its end in this session: two starts were stopped by mistake together with runs of the kept folder, whose flow had the same command line, and the third (commit 44e719a) went through both rounds to the same final list and the same judged drop, current density and supply shapes as the kept folder's run, but stopped before comparing signoff's records, because its start record had been stopped with the earlier runs. It is being run again to finish that record; its result is not in this release. The figures above come from the kept folder, whose start is the same layout.
 2. **Coupling charge of budgeted nets.** The engine keeps guarded nets (clock, dont-touch, decisive paths and their side inputs, nets near a limit) out of the extractor's reach, and the guard checks them exactly. Other nets are charged from the coupling table as before. The reach calibration on the full start found that this charge is zero on 1,140 of 7,914 changed nets (19.8 fF in magnitude, the largest 0.258 fF) and about half of the extracted change elsewhere (median extracted over predicted 1.70, 90th percentile 4.08). So the engine does predict zero where the extractor gives a change, on nets with slack, and verify is what holds their paths. The proposed charge from the `context` rows of the reach table is not built.
 3. **Extractor model.** The engine follows OpenRCX's first flow as the installed `openroad` runs it: via metal is not read, and only the lines along a wire's lower (or left) edge and its partners' take part. A full-geometry extractor would see the landing pads of the added stacks and their crossing arrays. The extractor settings (`-cc_model 10 -context_depth 5`) are the defaults that the reach table names, and nothing checks that `tcl/extract.tcl` keeps them (review C10). The spacing-dependent resistance of the first flow is not compared by the guard (C11), the read line that moves when a candidate falls between a wire and its partner is not charged (C6), and the keep-out also blocks free space between read lines of non-partner shapes, which costs drop (C9).
 4. **Guard scope.** The guard compares the slow corner's extraction, since the fast one is the same extraction scaled, and capacitance only. In the final run one clock net changed by 0.0004 fF in the first pass despite the model (a case that the read-line model misses), and the guard withdrew five additions for it.
