@@ -121,8 +121,8 @@ foreach target [split [exec find $tree -path $tree/build -prune -o -type f -prin
 }
 say "   [dict size $wanted] files"
 
-# Rebuild and test the engine in the copy's own build folder
-proc check_ctest {tag limit} {
+# Rebuild the engine in the copy's own build folder
+proc build_engine {tag} {
     global tree build jobs logs
     set engine $build/engine
     if {![file exists $engine/CMakeCache.txt] &&
@@ -132,6 +132,15 @@ proc check_ctest {tag limit} {
     if {[run_logged $tree $logs/$tag.build.log 1800 cmake --build $engine -j $jobs]} {
         return [dict create status nobuild detail "engine does not build, see $logs/$tag.build.log"]
     }
+    return [dict create status ok]
+}
+
+# Test the engine
+proc check_ctest {tag limit} {
+    global build jobs logs
+    set engine $build/engine
+    set built [build_engine $tag]
+    if {[dict get $built status] ne "ok"} { return $built }
     set start [clock seconds]
     if {[run_logged $engine $logs/$tag.ctest.log $limit ctest -j $jobs --timeout 600] == 124} {
         return [dict create status timeout detail "ctest ran past $limit s"]
@@ -149,11 +158,15 @@ proc check_ctest {tag limit} {
 }
 
 # Test the Tcl layer and the judging scripts
+# The withdrawal case runs the copy's engine, so build it first.
 proc check_tcl {tag limit} {
     global tree build logs
+    set built [build_engine $tag]
+    if {[dict get $built status] ne "ok"} { return $built }
     file delete -force $build/tcl/$tag
     set start [clock seconds]
-    if {[run_logged $tree $logs/$tag.tcl.log $limit env BUILD=$build/tcl/$tag bash tests/tcl/run.sh] == 124} {
+    if {[run_logged $tree $logs/$tag.tcl.log $limit env BUILD=$build/tcl/$tag PDNAUG=$build/engine/pdnaug \
+             bash tests/tcl/run.sh] == 124} {
         return [dict create status timeout detail "tests/tcl/run.sh ran past $limit s"]
     }
     set results {}
