@@ -26,17 +26,17 @@ test: engine
 manifest:
 	scripts/manifest.sh check linkctl
 
-# Run what CI runs. The unit tests and the planted faults run beside the smallest block's
-# stock flow, which leaves cores idle in synthesis and placement. The tool's run then waits
-# for the tests, since both build the same engine folder.
+# Run what CI runs. The unit tests run beside the smallest block's stock flow, and the planted
+# faults beside the tool's run, whose plan, withdrawal and calibration leave all but one core
+# idle. The tool's run waits for the tests, since both build the same engine folder.
 ci: manifest
 	@start=$$(date +%s); \
 	$(MAKE) test & tests=$$!; \
-	$(MAKE) faults & faults=$$!; \
 	$(MAKE) linkctl-mini LINKCTL_CORES=$(NPROC); flow=$$?; \
 	echo "ci: stock flow of linkctl_mini ended with status $$flow at $$(( $$(date +%s) - start )) s"; \
 	wait $$tests; tested=$$?; \
 	echo "ci: tests ended with status $$tested at $$(( $$(date +%s) - start )) s"; \
+	$(MAKE) faults & faults=$$!; \
 	blocks=1; \
 	if [ $$flow -eq 0 ] && [ $$tested -eq 0 ]; then $(MAKE) ci-blocks; blocks=$$?; fi; \
 	echo "ci: tool run on linkctl_mini ended with status $$blocks at $$(( $$(date +%s) - start )) s"; \
