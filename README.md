@@ -62,7 +62,7 @@ This is release 1.0 of `pdnaug` for the link controller, with the misses listed 
 | Engine tests and Tcl layer tests | 146 pass (`make test`: 48 in ctest, 98 in `tests/tcl/run.sh`), no listed miss | |
 | Planted faults caught | 6 of 6 active faults (`tests/faults/faults.tsv`) | |
 | Protocol models (`make model`) | pass: 3 runs and 11 variants that must fail (not run again for this release) | |
-| CI time | 1,845 s (31 minutes) for `.ci/run` in a clean clone at commit b5c3f23, while full-size runs kept the load average near 20: the stock flow of `linkctl_mini` 1,207 s with the tests and planted faults beside it, then the tool's run 633 s, all of its bars met (31.32% and 32.40%). Not yet measured on an idle machine | |
+| CI time | 1,284 s (21 minutes) for `.ci/run` in a clean clone at commit bdd5aa9 on 15 cores, load average 8.5 at the end from other runs: stock flow of `linkctl_mini` 795 s with the tests beside it, then the tool's run with the planted faults beside it, every bar of the block met (31.32% and 32.40%), 146 tests pass, 6 of 6 faults caught ([runs/ci_time.md](runs/ci_time.md)) | |
 
 ## Known issues
 
@@ -76,7 +76,7 @@ Each item below is unmet, failing or not built, with its reason.
 6. **Plan time.** The plan step takes 170 s and 1.59 GB on the full block (plan time record). Each round still generates every candidate afresh, about 17 s a round.
 7. **Clock periods of `linkctl`.** Its link clocks run at 28 ns (transmit) and 22 ns (receive), not 8 ns as in the reduced configuration, because each CRC-32 synthesizes as a chain of about 80 cells in a single-cycle path after an SRAM read. A balanced CRC and a register after the SRAM would fix it. Not done, since the block is frozen and the tool needs only a routed block near its own limit.
 8. **Size of `linkctl`.** Synthesis gives about 15,800 cells and the routed block 33,037 standard cells with buffers, antenna cells and the tree, against an estimate of about 32,000. The twelve SRAMs take 0.715 mm2 against about 1 mm2, because 32-bit-wide macros fit a 128-bit flit and no metadata SRAM is needed. Neither was padded.
-9. **CI time.** CI runs the smallest configuration, `linkctl_mini` (10,957 cells), which the reduced one replaced in CI. Its one clean-clone run took 31 minutes on a loaded machine, of which its stock flow took 20; the time on an idle machine is not measured, and the 20 minutes aimed at may not hold. DRC and LVS are left out of CI, as before, and CI runs one tool round (`AUGMENT_ROUNDS=1`), so protection rounds run only by hand or in the full-size run. `linkctl_mini` has its own copy of the link controller's SDC with its own periods, since the frozen `linkctl.sdc` looks periods up by design name, so the two must be kept alike by hand. The constraint faults f001 and f004 stay on `linkctl_lite`'s synthesized netlist and do not test the CI block's SDC (the CI time record).
+9. **CI time.** CI runs the smallest configuration, `linkctl_mini` (10,957 cells), which the reduced one replaced in CI. Its last clean-clone run took 21 minutes (1,284 s) with other runs on the machine, of which its stock flow took 13; an earlier one took 31 minutes at a load near 20. The time on an idle machine is not measured. DRC and LVS are left out of CI, as before, and CI runs one tool round (`AUGMENT_ROUNDS=1`), so protection rounds run only by hand or in the full-size run. `linkctl_mini` has its own copy of the link controller's SDC with its own periods, since the frozen `linkctl.sdc` looks periods up by design name, so the two must be kept alike by hand. The constraint faults f001 and f004 stay on `linkctl_lite`'s synthesized netlist and do not test the CI block's SDC (the CI time record).
 10. **Bar 3 comparisons.** The flow compares signoff's signed worst slack at the slow and fast corners, which is stricter than WNS, and prints the typical corner's figures without counting them, since bar 3 names the slow and fast corners.
 11. **Rule approximations.** Space, notch and width are checked pairwise on rectangles with shielding and corner rules, not on true merged polygons, and MINIMUMCUT groups nearby cuts by distance. The kit's DRC deck is the backstop.
 12. **Candidates not merged.** Metal4 vertical straps, straps cut short of or split around a keep-out, and side stacks further from the stock stack were built and tested apart from the main line and are not in this release's engine.

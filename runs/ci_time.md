@@ -10,6 +10,7 @@ Each run below is a clean clone of the branch, started as CI starts it but held 
 | after, first | aec0c23 | `linkctl_mini`, one tool round, faults beside the flow | 3,867 s (64 min) | 21.1 (8 to 37) |
 | after | 54b424a | `linkctl_mini`, one tool round, faults beside the tool | 3,171 s (53 min) | 10.9 (3 to 21) |
 | faster engine | b5c3f23 | `linkctl_mini`, one tool round, faults beside the flow, all 15 CPUs | 1,845 s (31 min) | about 20 at start and 14 at end |
+| faster engine | bdd5aa9 | `linkctl_mini`, one tool round, faults beside the tool, all 15 CPUs | 1,284 s (21 min) | 8.5 at the end |
 
 ## Where the time goes
 
@@ -77,3 +78,5 @@ The last run in the table was a clean clone of commit b5c3f23, whose engine plan
 | whole CI | 1,845 |
 
 The plan is now a small part of the tool's run, and the stock flow, at 20 minutes under that load, decides the time. Whether CI meets the twenty minutes aimed at on an idle machine was not measured.
+
+The run at bdd5aa9 (faults beside the tool again) took 1,284 s: the stock flow and tests ended at 795 s, the tool's run and the planted faults at 1,279 s, with every bar of the block met, 146 tests passing and 6 of 6 faults caught.
