@@ -79,7 +79,7 @@ Each item below is unmet, failing or not built, with its reason.
 9. **CI time.** CI runs the smallest configuration, `linkctl_mini` (10,957 cells), which the reduced one replaced in CI. Its last clean-clone run took 21 minutes (1,284 s) with other runs on the machine, of which its stock flow took 13; an earlier one took 31 minutes at a load near 20. The time on an idle machine is not measured. DRC and LVS are left out of CI, as before, and CI runs one tool round (`AUGMENT_ROUNDS=1`), so protection rounds run only by hand or in the full-size run. `linkctl_mini` has its own copy of the link controller's SDC with its own periods, since the frozen `linkctl.sdc` looks periods up by design name, so the two must be kept alike by hand. The constraint faults f001 and f004 stay on `linkctl_lite`'s synthesized netlist and do not test the CI block's SDC (the CI time record).
 10. **Bar 3 comparisons.** The flow compares signoff's signed worst slack at the slow and fast corners, which is stricter than WNS, and prints the typical corner's figures without counting them, since bar 3 names the slow and fast corners.
 11. **Rule approximations.** Space, notch and width are checked pairwise on rectangles with shielding and corner rules, not on true merged polygons, and MINIMUMCUT groups nearby cuts by distance. The kit's DRC deck is the backstop.
-12. **Candidates not merged.** Metal4 vertical straps, straps cut short of or split around a keep-out, and side stacks further from the stock stack were built and tested apart from the main line and are not in this release's engine.
+12. **Candidates not merged.** Metal4 vertical straps, straps cut short of or split around a keep-out, and side stacks further from the stock stack were built and tested apart from the main line and are not in this release's engine. Under the older keep-out of 15 tracks they planned no more cut on the full block (20.1% against 20.2%), since the worst instance is itself a core-clock buffer whose surroundings the keep-out covered, and they stretched `plan_grid` to hours; they were not tried with the reach model. The largest single element of the worst instance's remaining VDD drop is a 5 nm slice of cell pin metal under a rail, which no candidate kind relieves.
 13. **Design review gaps.** The ECO of the second release is not built (R5, S4). The withdrawal case of R6 runs plan's withdrawal and verify on a small block, not the flow's three rounds.
 14. **Second test block.** The encryption engine (`aead`) is not built.
 15. **Current density judging.** `em_check.tcl` accounts for every row of signoff's current files. A via row that vias with equally few cuts can take is charged to each of them rather than failed, which can only overstate a via's current, and rows inside cell or macro pins are counted per master but not judged (the largest seen carried 0.102 mA on Metal1).
