@@ -45,7 +45,7 @@ The [user guide](doc/user_guide.rst) takes you through a run on a block of your 
 
 ## Status
 
-This is release 1.0 of `pdnaug` for the link controller, with the misses listed below. The full block's figures come from its final run (run D) with the engine and flow of commit 44e719a, the reduced block's from its seventh run with those of commit 753acca. The run records in `runs/` give the reports behind them. Every bar is judged by signoff in fresh processes.
+This is release 1.0 of `pdnaug` for the link controller, with the misses listed below. The full block's figures come from its final run (run D) with the engine and flow of commit 44e719a, the reduced block's from its seventh run with those of commit 753acca. A clean clone with an empty build folder rebuilt the full block and ran `make augment BLOCK=linkctl` at commit 44e719a to the same change list and the same signoff figures ([runs/linkctl_release.md](runs/linkctl_release.md)). No file of the engine, the Tcl layer, the judging scripts or the signoff configurations has changed since that commit. The run records in `runs/` give the reports behind them. Every bar is judged by signoff in fresh processes.
 
 | Item | Full block (`linkctl`) | Reduced block (`linkctl_lite`) |
 |---|---|---|
@@ -57,32 +57,32 @@ This is release 1.0 of `pdnaug` for the link controller, with the misses listed 
 | Bar 4, no signal wire moved, supply shapes exactly start plus list | met: frozen passes with VDD and VSS excepted, supply shapes exactly the start's plus the list | met |
 | Guard: extracted parasitics of every clock, dont-touch and decisive net unchanged | met: 4,507 nets after two passes | met: 961 nets in one pass |
 | Engine against the judge, worst 1% of cells and of macros within 5% | met: within 0.04% (cells) and 0.31% (macros) on the final block | met |
+| Release run from a clean checkout | met: `make linkctl` and `make augment BLOCK=linkctl` from an empty build folder gave the same start DEF, the same change list, augmented DEF and tool report byte for byte, and signoff figures all equal to run D's (60 of the judge, 55 of the start record) ([runs/linkctl_release.md](runs/linkctl_release.md)) | not run |
 | List made final by verify | yes, in round 2 | yes, in round 1 |
 | Plan step on the full block | 170 s and 1.59 GB for the first round's list, 72 s and 1.84 GB for the final round's ([runs/linkctl_plan_time.md](runs/linkctl_plan_time.md)), against 15 minutes and 8 GB | |
 | Engine tests and Tcl layer tests | 146 pass (`make test`: 48 in ctest, 98 in `tests/tcl/run.sh`), no listed miss | |
 | Planted faults caught | 6 of 6 active faults (`tests/faults/faults.tsv`) | |
 | Protocol models (`make model`) | pass: 3 runs and 11 variants that must fail (not run again for this release) | |
-| CI time | 1,284 s (21 minutes) for `.ci/run` in a clean clone at commit bdd5aa9 on 15 cores, load average 8.5 at the end from other runs: stock flow of `linkctl_mini` 795 s with the tests beside it, then the tool's run with the planted faults beside it, every bar of the block met (31.32% and 32.40%), 146 tests pass, 6 of 6 faults caught ([runs/ci_time.md](runs/ci_time.md)) | |
+| CI time | 1,287 s (21 minutes) for `.ci/run` in a clean clone at commit 5e4bb2e on 15 cores with nothing else running: stock flow of `linkctl_mini` 753 s with the tests beside it, then the tool's run (530 s) with the planted faults beside it, every bar of the block met (31.32% and 32.40%), 146 tests pass, 6 of 6 faults caught ([runs/ci_time.md](runs/ci_time.md)) | |
 
 ## Known issues
 
 Each item below is unmet, failing or not built, with its reason.
 
-1. **Release run from a clean checkout.** `make linkctl` from an empty build folder in a clean clone (commit 713b6f4, 8 cores, 8,031 s on a loaded machine) rebuilt the full block with a DEF equal line for line to the kept one (run 6), but `make augment BLOCK=linkctl` in that clone was not carried to its end in this session: two starts were stopped by mistake together with runs of the kept folder, whose flow had the same command line, and the third (commit 44e719a) went through both rounds to the same final list and the same judged drop, current density and supply shapes as the kept folder's run, but stopped before comparing signoff's records, because its start record had been stopped with the earlier runs. It is being run again to finish that record; its result is not in this release. The figures above come from the kept folder, whose start is the same layout.
-2. **Coupling charge of budgeted nets.** The engine keeps guarded nets (clock, dont-touch, decisive paths and their side inputs, nets near a limit) out of the extractor's reach, and the guard checks them exactly. Other nets are charged from the coupling table as before. The reach calibration on the full start found that this charge is zero on 1,140 of 7,914 changed nets (19.8 fF in magnitude, the largest 0.258 fF) and about half of the extracted change elsewhere (median extracted over predicted 1.70, 90th percentile 4.08). So the engine does predict zero where the extractor gives a change, on nets with slack, and verify is what holds their paths. The proposed charge from the `context` rows of the reach table is not built.
-3. **Extractor model.** The engine follows OpenRCX's first flow as the installed `openroad` runs it: via metal is not read, and only the lines along a wire's lower (or left) edge and its partners' take part. A full-geometry extractor would see the landing pads of the added stacks and their crossing arrays. The extractor settings (`-cc_model 10 -context_depth 5`) are the defaults that the reach table names, and nothing checks that `tcl/extract.tcl` keeps them (review C10). The spacing-dependent resistance of the first flow is not compared by the guard (C11), the read line that moves when a candidate falls between a wire and its partner is not charged (C6), and the keep-out also blocks free space between read lines of non-partner shapes, which costs drop (C9).
-4. **Guard scope.** The guard compares the slow corner's extraction, since the fast one is the same extraction scaled, and capacitance only. In the final run one clock net changed by 0.0004 fF in the first pass despite the model (a case that the read-line model misses), and the guard withdrew five additions for it.
-5. **Side-input cones.** Kept-clear nets keep the inputs of their drivers clear three cells back, and protected nets eight. Slew can move a path from further back: on the full block three cells still left 14 negative endpoints 3 to 4 fs worse. Twelve cells from the protected paths kept 6,106 nets clear and planned only 13.4%.
-6. **Plan time.** The plan step takes 170 s and 1.59 GB on the full block (plan time record). Each round still generates every candidate afresh, about 17 s a round.
-7. **Clock periods of `linkctl`.** Its link clocks run at 28 ns (transmit) and 22 ns (receive), not 8 ns as in the reduced configuration, because each CRC-32 synthesizes as a chain of about 80 cells in a single-cycle path after an SRAM read. A balanced CRC and a register after the SRAM would fix it. Not done, since the block is frozen and the tool needs only a routed block near its own limit.
-8. **Size of `linkctl`.** Synthesis gives about 15,800 cells and the routed block 33,037 standard cells with buffers, antenna cells and the tree, against an estimate of about 32,000. The twelve SRAMs take 0.715 mm2 against about 1 mm2, because 32-bit-wide macros fit a 128-bit flit and no metadata SRAM is needed. Neither was padded.
-9. **CI time.** CI runs the smallest configuration, `linkctl_mini` (10,957 cells), which the reduced one replaced in CI. Its last clean-clone run took 21 minutes (1,284 s) with other runs on the machine, of which its stock flow took 13; an earlier one took 31 minutes at a load near 20. The time on an idle machine is not measured. DRC and LVS are left out of CI, as before, and CI runs one tool round (`AUGMENT_ROUNDS=1`), so protection rounds run only by hand or in the full-size run. `linkctl_mini` has its own copy of the link controller's SDC with its own periods, since the frozen `linkctl.sdc` looks periods up by design name, so the two must be kept alike by hand. The constraint faults f001 and f004 stay on `linkctl_lite`'s synthesized netlist and do not test the CI block's SDC (the CI time record).
-10. **Bar 3 comparisons.** The flow compares signoff's signed worst slack at the slow and fast corners, which is stricter than WNS, and prints the typical corner's figures without counting them, since bar 3 names the slow and fast corners.
-11. **Rule approximations.** Space, notch and width are checked pairwise on rectangles with shielding and corner rules, not on true merged polygons, and MINIMUMCUT groups nearby cuts by distance. The kit's DRC deck is the backstop.
-12. **Candidates not merged.** Metal4 vertical straps, straps cut short of or split around a keep-out, and side stacks further from the stock stack were built and tested apart from the main line and are not in this release's engine. Under the older keep-out of 15 tracks they planned no more cut on the full block (20.1% against 20.2%), since the worst instance is itself a core-clock buffer whose surroundings the keep-out covered, and they stretched `plan_grid` to hours; they were not tried with the reach model. The largest single element of the worst instance's remaining VDD drop is a 5 nm slice of cell pin metal under a rail, which no candidate kind relieves.
-13. **Design review gaps.** The ECO of the second release is not built (R5, S4). The withdrawal case of R6 runs plan's withdrawal and verify on a small block, not the flow's three rounds.
-14. **Second test block.** The encryption engine (`aead`) is not built.
-15. **Current density judging.** `em_check.tcl` accounts for every row of signoff's current files. A via row that vias with equally few cuts can take is charged to each of them rather than failed, which can only overstate a via's current, and rows inside cell or macro pins are counted per master but not judged (the largest seen carried 0.102 mA on Metal1).
-16. **Density rule.** The technology LEF's density window (60% in 200 um) is stricter than the kit's DRC deck, which does not check density on these blocks. The engine follows the LEF, as the specification says.
-17. **Flow cores.** The flow gives each of the four signoff power runs `max(2, cores / 4)` cores side by side, so `-cores 4` uses eight.
-18. **Defaults of plan.tcl.** `-withdraw_reach` is 5 um by hand, while the flow starts its guard passes at the table's largest reach of 8.4 um. The `keep-out` reason in the report does not say which keep-out refused a candidate.
+1. **Coupling charge of budgeted nets.** The engine keeps guarded nets (clock, dont-touch, decisive paths and their side inputs, nets near a limit) out of the extractor's reach, and the guard checks them exactly. Other nets are charged from the coupling table as before. The reach calibration on the full start found that this charge is zero on 1,140 of 7,914 changed nets (19.8 fF in magnitude, the largest 0.258 fF) and about half of the extracted change elsewhere (median extracted over predicted 1.70, 90th percentile 4.08). So the engine does predict zero where the extractor gives a change, on nets with slack, and verify is what holds their paths. The proposed charge from the `context` rows of the reach table is not built.
+2. **Extractor model.** The engine follows OpenRCX's first flow as the installed `openroad` runs it: via metal is not read, and only the lines along a wire's lower (or left) edge and its partners' take part. A full-geometry extractor would see the landing pads of the added stacks and their crossing arrays. The extractor settings (`-cc_model 10 -context_depth 5`) are the defaults that the reach table names, and nothing checks that `tcl/extract.tcl` keeps them (review C10). The spacing-dependent resistance of the first flow is not compared by the guard (C11), the read line that moves when a candidate falls between a wire and its partner is not charged (C6), and the keep-out also blocks free space between read lines of non-partner shapes, which costs drop (C9).
+3. **Guard scope.** The guard compares the slow corner's extraction, since the fast one is the same extraction scaled, and capacitance only. In the final run one clock net changed by 0.0004 fF in the first pass despite the model (a case that the read-line model misses), and the guard withdrew five additions for it.
+4. **Side-input cones.** Kept-clear nets keep the inputs of their drivers clear three cells back, and protected nets eight. Slew can move a path from further back: on the full block three cells still left 14 negative endpoints 3 to 4 fs worse. Twelve cells from the protected paths kept 6,106 nets clear and planned only 13.4%.
+5. **Plan time.** The plan step takes 170 s and 1.59 GB on the full block (plan time record). Each round still generates every candidate afresh, about 17 s a round.
+6. **Clock periods of `linkctl`.** Its link clocks run at 28 ns (transmit) and 22 ns (receive), not 8 ns as in the reduced configuration, because each CRC-32 synthesizes as a chain of about 80 cells in a single-cycle path after an SRAM read. A balanced CRC and a register after the SRAM would fix it. Not done, since the block is frozen and the tool needs only a routed block near its own limit.
+7. **Size of `linkctl`.** Synthesis gives about 15,800 cells and the routed block 33,037 standard cells with buffers, antenna cells and the tree, against an estimate of about 32,000. The twelve SRAMs take 0.715 mm2 against about 1 mm2, because 32-bit-wide macros fit a 128-bit flit and no metadata SRAM is needed. Neither was padded.
+8. **CI time.** CI runs the smallest configuration, `linkctl_mini` (10,957 cells), which the reduced one replaced in CI. On an idle machine a clean-clone run took 21 minutes (1,287 s), a minute over the twenty aimed at, of which the stock flow took 12.5 minutes and the tool's run 9 (the CI time record). DRC and LVS are left out of CI, as before, and CI runs one tool round (`AUGMENT_ROUNDS=1`), so protection rounds run only by hand or in the full-size run. `linkctl_mini` has its own copy of the link controller's SDC with its own periods, since the frozen `linkctl.sdc` looks periods up by design name, so the two must be kept alike by hand. The constraint faults f001 and f004 stay on `linkctl_lite`'s synthesized netlist and do not test the CI block's SDC.
+9. **Bar 3 comparisons.** The flow compares signoff's signed worst slack at the slow and fast corners, which is stricter than WNS, and prints the typical corner's figures without counting them, since bar 3 names the slow and fast corners.
+10. **Rule approximations.** Space, notch and width are checked pairwise on rectangles with shielding and corner rules, not on true merged polygons, and MINIMUMCUT groups nearby cuts by distance. The kit's DRC deck is the backstop.
+11. **Candidates not merged.** Metal4 vertical straps, straps cut short of or split around a keep-out, and side stacks further from the stock stack were built and tested apart from the main line and are not in this release's engine. Under the older keep-out of 15 tracks they planned no more cut on the full block (20.1% against 20.2%), since the worst instance is itself a core-clock buffer whose surroundings the keep-out covered, and they stretched `plan_grid` to hours; they were not tried with the reach model. The largest single element of the worst instance's remaining VDD drop is a 5 nm slice of cell pin metal under a rail, which no candidate kind relieves.
+12. **Design review gaps.** The ECO of the second release is not built (R5, S4). The withdrawal case of R6 runs plan's withdrawal and verify on a small block, not the flow's three rounds.
+13. **Second test block.** The encryption engine (`aead`) is not built.
+14. **Current density judging.** `em_check.tcl` accounts for every row of signoff's current files. A via row that vias with equally few cuts can take is charged to each of them rather than failed, which can only overstate a via's current, and rows inside cell or macro pins are counted per master but not judged (the largest seen carried 0.102 mA on Metal1).
+15. **Density rule.** The technology LEF's density window (60% in 200 um) is stricter than the kit's DRC deck, which does not check density on these blocks. The engine follows the LEF, as the specification says.
+16. **Flow cores.** The flow gives each of the four signoff power runs `max(2, cores / 4)` cores side by side, so `-cores 4` uses eight.
+17. **Defaults of plan.tcl.** `-withdraw_reach` is 5 um by hand, while the flow starts its guard passes at the table's largest reach of 8.4 um. The `keep-out` reason in the report does not say which keep-out refused a candidate.

@@ -2,7 +2,7 @@
 
 CI runs `.ci/run`, which installs the build packages and calls `make ci`. That checks the frozen block manifest, runs `make test` beside the stock flow of the CI block, and then runs the planted faults beside the tool's run on that block with its judging scripts and signoff checks. CI aims at twenty minutes.
 
-Each run below is a clean clone of the branch, started as CI starts it but held to 8 of the machine's 15 CPUs (`git clone ... /tmp/ci-trial && cd /tmp/ci-trial && HOME= taskset -c 0-7 .ci/run`), so that `make ci` takes `NPROC` as 8. The machine was shared with other flows and engine runs during every run. The one-minute load average was sampled every minute, and no run could be made on an idle machine.
+Each of the first three runs below is a clean clone of the branch, started as CI starts it but held to 8 of the machine's 15 CPUs (`git clone ... /tmp/ci-trial && cd /tmp/ci-trial && HOME= taskset -c 0-7 .ci/run`), so that `make ci` takes `NPROC` as 8. The last two used all 15 CPUs. The machine was shared with other flows and engine runs during all five. The one-minute load average was sampled every minute. The run on an idle machine is in its own section at the end.
 
 | Run | Commit | CI block | CI time | Load, mean (range) |
 |---|---|---|---|---|
@@ -64,7 +64,7 @@ CI therefore stays well above twenty minutes with this engine on either reduced 
 
 ## Not run or not checked
 
-- No run was made on an idle machine or on all 15 CPUs, since the machine was shared and these runs were held to 8 CPUs. The loads differed between the runs, so part of the difference between 104 and 53 minutes comes from the load and not from the change.
+- None of the first three runs was made on an idle machine or on all 15 CPUs, since the machine was shared and these runs were held to 8 CPUs. The loads differed between the runs, so part of the difference between 104 and 53 minutes comes from the load and not from the change.
 - The first run after the change (commit aec0c23) ran the planted faults beside the stock flow, and its flow took 1,624 s at a load near 20. The runs differ in load as well as in that order, so the effect of the order alone was not measured.
 
 ## With the faster engine
@@ -77,6 +77,20 @@ The last run in the table was a clean clone of commit b5c3f23, whose engine plan
 | tool's run (`ci-blocks`, 633 s: plan 33 s, one round kept timing, every bar met) and planted faults (6 of 6 caught) | 1,840 |
 | whole CI | 1,845 |
 
-The plan is now a small part of the tool's run, and the stock flow, at 20 minutes under that load, decides the time. Whether CI meets the twenty minutes aimed at on an idle machine was not measured.
+The plan is now a small part of the tool's run, and the stock flow, at 20 minutes under that load, decides the time. The time on an idle machine is in the next section.
 
 The run at bdd5aa9 (faults beside the tool again) took 1,284 s: the stock flow and tests ended at 795 s, the tool's run and the planted faults at 1,279 s, with every bar of the block met, 146 tests passing and 6 of 6 faults caught.
+
+## On an idle machine
+
+A clean clone of commit 5e4bb2e ran `.ci/run` with an empty `HOME` on all 15 CPUs while nothing else ran on the machine. The load average, sampled every minute, came from CI alone (mean 6.1, largest 10.9). It took 1,287 s, 21 minutes. When that commit landed, the landing CI reported 1,138 s.
+
+| Step | Time (s) | Ended at (s) |
+|---|---|---|
+| package install and manifest check | 4 | 4 |
+| stock flow of `linkctl_mini` from an empty folder (ORFS steps 699 s: detailed route 307, global route 133, placement 129, final report 60, clock tree 42) and the corner slack report, with `make test` beside it (48 in ctest, 98 Tcl tests) | 749 | 753 |
+| tool's run, one round: four start `power,ir` runs side by side (103), export (124), plan (32), apply and guard (16), verify (128), four augmented `power,ir` runs (99), calibration and bars (8); signoff's start record and judge ran beside the drop runs (97 each) | 530 | 1,283 |
+| planted faults, beside the tool's run (6 of 6 caught) | | before 1,283 |
+| whole CI | | 1,287 |
+
+Every bar of the block was met, as in the block's record: drop cut 31.32% and 32.40%, current density at most 0.238 of its limit, every slack figure equal to the unedited rerun, frozen and supply shapes pass. The stock flow is 59% of the time and the tool's run the rest. The run is a minute over the twenty aimed at. The largest single parts left are the router (307 s) and verify's two timing runs (128 s), and the tool's steps already run beside each other where their inputs allow.
