@@ -357,6 +357,10 @@ the pair.
      - tag word valid (encrypt) or TAG word taken (decrypt)
      - 2G + 2, and 5 when G is 1
      - 10
+   * - empty TEXT block taken
+     - tag word valid (encrypt) or TAG word taken (decrypt)
+     - G + 3
+     - 7
    * - TAG word taken
      - tag word valid
      - 1
@@ -431,7 +435,8 @@ run that keeps the hierarchy gives 22,109 cells, split by unit as follows.
 
 The cipher takes 9,213 cells and the multiplier 9,441. The multiplier is
 mostly its 32 by 128 AND array and XOR tree. With one round a clock the
-cipher loses 20 S-boxes, one round and one key expansion step.
+cipher loses 20 S-boxes, one round and one key expansion step, and the same
+flat run at ``ROUNDS_PER_CYCLE`` 1 gives 19,232 cells (267,231 um2).
 
 Mapped with the stock flow's ABC area script and a 10 ns target instead,
 which buffers and sizes for delay, the same RTL gives 36,970 cells
