@@ -389,7 +389,8 @@ take two and double the AND and XOR array for no gain in the TEXT rate.
 Size and timing
 ---------------
 
-The figures below come from a Yosys 0.69 run on the RTL at the defaults:
+The figures below come from a Yosys 0.69 run on the RTL of commit dff5720 at
+the defaults:
 ``read_slang``, ``synth -top aead``, then ``dfflibmap`` and ``abc`` with
 the kit's slow Liberty library (1.08 V, 125 C), and ``stat`` with the same
 library. The flat run gives 22,845 cells and 313,023 um2, of which 1,494
