@@ -7,7 +7,7 @@ module aead_tb;
   localparam logic [2:0] KIND_KEY = 3'd0, KIND_IV = 3'd1, KIND_AAD = 3'd2, KIND_TEXT = 3'd3, KIND_TAG = 3'd4;
 
   // Rising edges of clk from the release of rst_n to the first edge that takes a word
-  localparam int READY_EDGES = 3;
+  localparam int READY_EDGES = 4;
 
   logic         clk = 0, rst_n = 0;
   logic         in_valid = 0, in_ready;
@@ -30,6 +30,7 @@ module aead_tb;
   );
 
   string test = "random";
+  bit    trace = 0;
   int    seed = 1;
   real   half_period = 5.0;
   int    failures = 0;
@@ -44,112 +45,6 @@ module aead_tb;
   longint cycle = 0;
 
   always @(posedge clk) cycle <= cycle + 1;
-
-  // ---------------------------------------------------------------------------------------------
-  // Reference model: AES-128 cipher (Advanced Encryption Standard, sections 5.1 and 5.2)
-  // ---------------------------------------------------------------------------------------------
-
-  logic [7:0] sbox_table [256];
-
-  function automatic logic [7:0] gf8_multiply(input logic [7:0] a, input logic [7:0] b);
-    logic [7:0] product = '0;
-    for (int i = 0; i < 8; i++) begin
-      if (b[i]) product ^= a;
-      a = {a[6:0], 1'b0} ^ (a[7] ? 8'h1b : 8'h00);
-    end
-    return product;
-  endfunction
-
-  // Build the S-box from its definition: the inverse in GF(2^8), then the affine map
-  function automatic logic [7:0] sbox_entry(input logic [7:0] value);
-    logic [7:0] inverse = '0, result, constant = 8'h63;
-    for (int candidate = 1; candidate < 256; candidate++)
-      if (gf8_multiply(value, 8'(candidate)) == 8'h01) inverse = 8'(candidate);
-    for (int i = 0; i < 8; i++)
-      result[i] = inverse[i] ^ inverse[(i + 4) % 8] ^ inverse[(i + 5) % 8] ^ inverse[(i + 6) % 8]
-                  ^ inverse[(i + 7) % 8] ^ constant[i];
-    return result;
-  endfunction
-
-  initial for (int i = 0; i < 256; i++) sbox_table[i] = sbox_entry(8'(i));
-
-  // Byte n of a block sits in bits [127-8n -: 8], and the state holds byte r + 4c at row r, column c
-  function automatic logic [7:0] byte_of(input logic [127:0] block, input int n);
-    return block[127 - 8 * n -: 8];
-  endfunction
-
-  function automatic logic [127:0] sub_bytes(input logic [127:0] state);
-    for (int n = 0; n < 16; n++) state[127 - 8 * n -: 8] = sbox_table[byte_of(state, n)];
-    return state;
-  endfunction
-
-  function automatic logic [127:0] shift_rows(input logic [127:0] state);
-    logic [127:0] shifted;
-    for (int r = 0; r < 4; r++)
-      for (int c = 0; c < 4; c++)
-        shifted[127 - 8 * (r + 4 * c) -: 8] = byte_of(state, r + 4 * ((c + r) % 4));
-    return shifted;
-  endfunction
-
-  function automatic logic [127:0] mix_columns(input logic [127:0] state);
-    logic [7:0] a [4];
-    for (int c = 0; c < 4; c++) begin
-      for (int r = 0; r < 4; r++) a[r] = byte_of(state, r + 4 * c);
-      for (int r = 0; r < 4; r++)
-        state[127 - 8 * (r + 4 * c) -: 8] = gf8_multiply(a[r], 8'h02) ^ gf8_multiply(a[(r + 1) % 4], 8'h03)
-                                            ^ a[(r + 2) % 4] ^ a[(r + 3) % 4];
-    end
-    return state;
-  endfunction
-
-  function automatic logic [31:0] sub_word(input logic [31:0] word);
-    return {sbox_table[word[31:24]], sbox_table[word[23:16]], sbox_table[word[15:8]], sbox_table[word[7:0]]};
-  endfunction
-
-  function automatic logic [127:0] aes_encrypt(input logic [127:0] key, input logic [127:0] block);
-    logic [31:0]  w [44];
-    logic [31:0]  temp;
-    logic [7:0]   rcon = 8'h01;
-    logic [127:0] state;
-
-    // Expand the key
-    for (int i = 0; i < 4; i++) w[i] = key[127 - 32 * i -: 32];
-    for (int i = 4; i < 44; i++) begin
-      temp = w[i - 1];
-      if (i % 4 == 0) begin
-        temp = sub_word({temp[23:0], temp[31:24]}) ^ {rcon, 24'h0};
-        rcon = gf8_multiply(rcon, 8'h02);
-      end
-      w[i] = w[i - 4] ^ temp;
-    end
-
-    // Run the ten rounds
-    state = block ^ {w[0], w[1], w[2], w[3]};
-    for (int round = 1; round <= 10; round++) begin
-      state = shift_rows(sub_bytes(state));
-      if (round != 10) state = mix_columns(state);
-      state ^= {w[4 * round], w[4 * round + 1], w[4 * round + 2], w[4 * round + 3]};
-    end
-    return state;
-  endfunction
-
-  // ---------------------------------------------------------------------------------------------
-  // Reference model: GCM (Recommendation for Block Cipher Modes of Operation: GCM and GMAC,
-  // sections 6 and 7), with bit 0 of the standard in bit 127 of a block
-  // ---------------------------------------------------------------------------------------------
-
-  function automatic logic [127:0] gf128_multiply(input logic [127:0] x, input logic [127:0] y);
-    logic [127:0] z = '0, v = y;
-    for (int i = 0; i < 128; i++) begin
-      if (x[127 - i]) z ^= v;
-      v = v[0] ? (v >> 1) ^ {8'he1, 120'h0} : v >> 1;
-    end
-    return z;
-  endfunction
-
-  function automatic logic [127:0] inc32(input logic [127:0] block);
-    return {block[127:32], block[31:0] + 32'd1};
-  endfunction
 
   typedef logic [7:0] byte_queue_t [$];
 
@@ -166,48 +61,163 @@ module aead_tb;
     logic [127:0] tag;
   endclass
 
-  function automatic logic [127:0] block_from(input byte_queue_t bytes, input int first, input int count);
-    logic [127:0] block = '0;
-    for (int n = 0; n < count; n++) block[127 - 8 * n -: 8] = bytes[first + n];
-    return block;
-  endfunction
+  // The model is a class so that Verilator compiles each of its functions once rather than inlining
+  // them, fully unrolled, into every caller
+  class gcm_reference;
 
-  function automatic int blocks_of(input int length);
-    return length == 0 ? 1 : (length + 15) / 16;
-  endfunction
+    // ---------------------------------------------------------------------------------------------
+    // Reference model: AES-128 cipher (Advanced Encryption Standard, sections 5.1 and 5.2)
+    // ---------------------------------------------------------------------------------------------
 
-  function automatic int bytes_in(input int length, input int index);
-    return length - 16 * index < 16 ? length - 16 * index : 16;
-  endfunction
+    static logic [7:0] sbox_table [256];
 
-  function automatic void model_message(gcm_message message);
-    logic [127:0] hash_key, counter, ghash, text_block, result_block, keystream;
-    int           count;
-    hash_key = aes_encrypt(message.key, '0);
-    counter  = {message.iv, 32'h1};
-    ghash    = '0;
+    static function logic [7:0] gf8_multiply(input logic [7:0] a, input logic [7:0] b);
+      logic [7:0] product = '0;
+      for (int i = 0; i < 8; i++) begin
+        if (b[i]) product ^= a;
+        a = {a[6:0], 1'b0} ^ (a[7] ? 8'h1b : 8'h00);
+      end
+      return product;
+    endfunction
 
-    // Hash the AAD
-    for (int index = 0; 16 * index < message.aad.size(); index++)
-      ghash = gf128_multiply(ghash ^ block_from(message.aad, 16 * index, bytes_in(message.aad.size(), index)), hash_key);
+    // Build the S-box from its definition: the inverse in GF(2^8), then the affine map
+    static function logic [7:0] sbox_entry(input logic [7:0] value);
+      logic [7:0] inverse = '0, result, constant = 8'h63;
+      for (int candidate = 1; candidate < 256; candidate++)
+        if (gf8_multiply(value, 8'(candidate)) == 8'h01) inverse = 8'(candidate);
+      for (int i = 0; i < 8; i++)
+        result[i] = inverse[i] ^ inverse[(i + 4) % 8] ^ inverse[(i + 5) % 8] ^ inverse[(i + 6) % 8]
+                    ^ inverse[(i + 7) % 8] ^ constant[i];
+      return result;
+    endfunction
 
-    // Run the counter over the text and hash the ciphertext
-    message.result.delete();
-    for (int index = 0; 16 * index < message.text.size(); index++) begin
-      count        = bytes_in(message.text.size(), index);
-      counter      = inc32(counter);
-      keystream    = aes_encrypt(message.key, counter);
-      text_block   = block_from(message.text, 16 * index, count);
-      result_block = text_block ^ keystream;
-      for (int n = 0; n < count; n++) message.result.push_back(byte_of(result_block, n));
-      result_block = block_from(message.result, 16 * index, count);
-      ghash = gf128_multiply(ghash ^ (message.decrypt ? text_block : result_block), hash_key);
-    end
+    static function void build_sbox();
+      for (int i = 0; i < 256; i++) sbox_table[i] = sbox_entry(8'(i));
+    endfunction
 
-    // Hash the lengths and mask with the first counter block
-    ghash = gf128_multiply(ghash ^ {64'(message.aad.size()) * 64'd8, 64'(message.text.size()) * 64'd8}, hash_key);
-    message.tag = aes_encrypt(message.key, {message.iv, 32'h1}) ^ ghash;
-  endfunction
+    // Byte n of a block sits in bits [127-8n -: 8], and the state holds byte r + 4c at row r, column c
+    static function logic [7:0] byte_of(input logic [127:0] block, input int n);
+      return block[127 - 8 * n -: 8];
+    endfunction
+
+    static function logic [127:0] sub_bytes(input logic [127:0] state);
+      for (int n = 0; n < 16; n++) state[127 - 8 * n -: 8] = sbox_table[byte_of(state, n)];
+      return state;
+    endfunction
+
+    static function logic [127:0] shift_rows(input logic [127:0] state);
+      logic [127:0] shifted;
+      for (int r = 0; r < 4; r++)
+        for (int c = 0; c < 4; c++)
+          shifted[127 - 8 * (r + 4 * c) -: 8] = byte_of(state, r + 4 * ((c + r) % 4));
+      return shifted;
+    endfunction
+
+    static function logic [127:0] mix_columns(input logic [127:0] state);
+      logic [7:0] a [4];
+      for (int c = 0; c < 4; c++) begin
+        for (int r = 0; r < 4; r++) a[r] = byte_of(state, r + 4 * c);
+        for (int r = 0; r < 4; r++)
+          state[127 - 8 * (r + 4 * c) -: 8] = gf8_multiply(a[r], 8'h02) ^ gf8_multiply(a[(r + 1) % 4], 8'h03)
+                                              ^ a[(r + 2) % 4] ^ a[(r + 3) % 4];
+      end
+      return state;
+    endfunction
+
+    static function logic [31:0] sub_word(input logic [31:0] word);
+      return {sbox_table[word[31:24]], sbox_table[word[23:16]], sbox_table[word[15:8]], sbox_table[word[7:0]]};
+    endfunction
+
+    static function logic [127:0] aes_encrypt(input logic [127:0] key, input logic [127:0] block);
+      logic [31:0]  w [44];
+      logic [31:0]  temp;
+      logic [7:0]   rcon = 8'h01;
+      logic [127:0] state;
+
+      // Expand the key
+      for (int i = 0; i < 4; i++) w[i] = key[127 - 32 * i -: 32];
+      for (int i = 4; i < 44; i++) begin
+        temp = w[i - 1];
+        if (i % 4 == 0) begin
+          temp = sub_word({temp[23:0], temp[31:24]}) ^ {rcon, 24'h0};
+          rcon = gf8_multiply(rcon, 8'h02);
+        end
+        w[i] = w[i - 4] ^ temp;
+      end
+
+      // Run the ten rounds
+      state = block ^ {w[0], w[1], w[2], w[3]};
+      for (int round = 1; round <= 10; round++) begin
+        state = shift_rows(sub_bytes(state));
+        if (round != 10) state = mix_columns(state);
+        state ^= {w[4 * round], w[4 * round + 1], w[4 * round + 2], w[4 * round + 3]};
+      end
+      return state;
+    endfunction
+
+    // ---------------------------------------------------------------------------------------------
+    // Reference model: GCM (Recommendation for Block Cipher Modes of Operation: GCM and GMAC,
+    // sections 6 and 7), with bit 0 of the standard in bit 127 of a block
+    // ---------------------------------------------------------------------------------------------
+
+    static function logic [127:0] gf128_multiply(input logic [127:0] x, input logic [127:0] y);
+      logic [127:0] z = '0, v = y;
+      for (int i = 0; i < 128; i++) begin
+        if (x[127 - i]) z ^= v;
+        v = v[0] ? (v >> 1) ^ {8'he1, 120'h0} : v >> 1;
+      end
+      return z;
+    endfunction
+
+    static function logic [127:0] inc32(input logic [127:0] block);
+      return {block[127:32], block[31:0] + 32'd1};
+    endfunction
+
+
+    static function logic [127:0] block_from(input byte_queue_t bytes, input int first, input int count);
+      logic [127:0] block = '0;
+      for (int n = 0; n < count; n++) block[127 - 8 * n -: 8] = bytes[first + n];
+      return block;
+    endfunction
+
+    static function int blocks_of(input int length);
+      return length == 0 ? 1 : (length + 15) / 16;
+    endfunction
+
+    static function int bytes_in(input int length, input int index);
+      return length - 16 * index < 16 ? length - 16 * index : 16;
+    endfunction
+
+    static function void model_message(gcm_message message);
+      logic [127:0] hash_key, counter, ghash, text_block, result_block, keystream;
+      int           count;
+      hash_key = aes_encrypt(message.key, '0);
+      counter  = {message.iv, 32'h1};
+      ghash    = '0;
+
+      // Hash the AAD
+      for (int index = 0; 16 * index < message.aad.size(); index++)
+        ghash = gf128_multiply(ghash ^ block_from(message.aad, 16 * index, bytes_in(message.aad.size(), index)), hash_key);
+
+      // Run the counter over the text and hash the ciphertext
+      message.result.delete();
+      for (int index = 0; 16 * index < message.text.size(); index++) begin
+        count        = bytes_in(message.text.size(), index);
+        counter      = inc32(counter);
+        keystream    = aes_encrypt(message.key, counter);
+        text_block   = block_from(message.text, 16 * index, count);
+        result_block = text_block ^ keystream;
+        for (int n = 0; n < count; n++) message.result.push_back(byte_of(result_block, n));
+        result_block = block_from(message.result, 16 * index, count);
+        ghash = gf128_multiply(ghash ^ (message.decrypt ? text_block : result_block), hash_key);
+      end
+
+      // Hash the lengths and mask with the first counter block
+      ghash = gf128_multiply(ghash ^ {64'(message.aad.size()) * 64'd8, 64'(message.text.size()) * 64'd8}, hash_key);
+      message.tag = aes_encrypt(message.key, {message.iv, 32'h1}) ^ ghash;
+    endfunction
+
+  endclass
 
   // ---------------------------------------------------------------------------------------------
   // Stimulus and expected output
@@ -240,41 +250,68 @@ module aead_tb;
 
   function automatic logic [127:0] part_word(input byte_queue_t bytes, input int index, input int count);
     logic [127:0] block;
-    block = block_from(bytes, 16 * index, count);
+    block = gcm_reference::block_from(bytes, 16 * index, count);
     if (dirty_tails && count < 16)
       block |= {$urandom, $urandom, $urandom, $urandom} & ~({128{1'b1}} << 8 * (16 - count));
     return block;
   endfunction
 
-  function automatic void queue_part(input logic [2:0] kind, input byte_queue_t bytes, input bit decrypt);
-    int blocks = blocks_of(bytes.size());
+  // Words of the wrong kind, taken and dropped: extra_percent of the gaps between words get one
+  int extra_percent = 0;
+
+  typedef enum { PHASE_IDLE, PHASE_AAD, PHASE_TEXT, PHASE_TAG } phase_t;
+
+  function automatic void maybe_extra(input phase_t phase);
+    logic [2:0] kind;
+    if ($urandom_range(99) >= extra_percent) return;
+    case (phase)
+      PHASE_IDLE: kind = 3'($urandom_range(2, 7));
+      PHASE_AAD:  do kind = 3'($urandom); while (kind == KIND_AAD);
+      PHASE_TEXT: do kind = 3'($urandom); while (kind == KIND_TEXT);
+      default:    do kind = 3'($urandom); while (kind == KIND_TAG);
+    endcase
+    send_queue.push_back('{kind, random_block(), 5'($urandom), 1'($urandom), 1'($urandom), 1'b1});
+  endfunction
+
+  function automatic void queue_part(input logic [2:0] kind, input byte_queue_t bytes, input bit decrypt,
+                                     input bit dropped);
+    int blocks = gcm_reference::blocks_of(bytes.size());
     for (int index = 0; index < blocks; index++) begin
-      int count = bytes_in(bytes.size(), index);
-      send_queue.push_back('{kind, part_word(bytes, index, count), 5'(count), index == blocks - 1, decrypt, 1'b0});
+      int count = gcm_reference::bytes_in(bytes.size(), index);
+      if (!dropped) maybe_extra(kind == KIND_AAD ? PHASE_AAD : PHASE_TEXT);
+      send_queue.push_back('{kind, part_word(bytes, index, count), 5'(count), index == blocks - 1, decrypt, dropped});
     end
   endfunction
 
-  function automatic void queue_extra(input logic [2:0] kind, input bit decrypt);
-    send_queue.push_back('{kind, {$urandom, $urandom, $urandom, $urandom}, 5'($urandom_range(16)),
-                           1'($urandom), decrypt, 1'b1});
-  endfunction
+  // Queue the input words of a message and the output words that the model gives; a message without
+  // a key since reset is dropped word by word and gives no output
+  logic [127:0] current_key = 'x;
 
-  // Queue the input words of a message and the output words that the model gives
-  function automatic void queue_message(gcm_message message);
+  function automatic void queue_message(gcm_message message, input bit dropped = 0);
     int blocks;
-    model_message(message);
-    if (message.send_key)
+    if (message.send_key && !dropped)
+      current_key = message.key;
+    else if (!dropped && message.key !== current_key)
+      fail("bench: message without a KEY word made for another key");
+    gcm_reference::model_message(message);
+    maybe_extra(PHASE_IDLE);
+    if (message.send_key) begin
       send_queue.push_back('{KIND_KEY, message.key, 5'd16, 1'b0, 1'b0, 1'b0});
-    send_queue.push_back('{KIND_IV, {message.iv, 32'h0}, 5'd16, 1'b0, message.decrypt, 1'b0});
-    queue_part(KIND_AAD, message.aad, message.decrypt);
-    queue_part(KIND_TEXT, message.text, message.decrypt);
-    if (message.decrypt)
-      send_queue.push_back('{KIND_TAG, message.tag_in, 5'd16, 1'b0, 1'b1, 1'b0});
+      maybe_extra(PHASE_IDLE);
+    end
+    send_queue.push_back('{KIND_IV, {message.iv, 32'($urandom)}, 5'd16, 1'b0, message.decrypt, dropped});
+    queue_part(KIND_AAD, message.aad, message.decrypt, dropped);
+    queue_part(KIND_TEXT, message.text, message.decrypt, dropped);
+    if (message.decrypt) begin
+      if (!dropped) maybe_extra(PHASE_TAG);
+      send_queue.push_back('{KIND_TAG, message.tag_in, 5'd16, 1'b0, 1'b1, dropped});
+    end
+    if (dropped) return;
 
-    blocks = message.text.size() == 0 ? 0 : blocks_of(message.text.size());
+    blocks = message.text.size() == 0 ? 0 : gcm_reference::blocks_of(message.text.size());
     for (int index = 0; index < blocks; index++) begin
-      int count = bytes_in(message.text.size(), index);
-      expect_queue.push_back('{block_from(message.result, 16 * index, count), 5'(count), 1'b0, 1'b0});
+      int count = gcm_reference::bytes_in(message.text.size(), index);
+      expect_queue.push_back('{gcm_reference::block_from(message.result, 16 * index, count), 5'(count), 1'b0, 1'b0});
     end
     expect_queue.push_back('{message.tag, 5'd16, 1'b1, message.decrypt && message.tag != message.tag_in});
     messages_queued++;
@@ -291,24 +328,152 @@ module aead_tb;
   endfunction
 
   // ---------------------------------------------------------------------------------------------
-  // Driver, with gaps on in_valid and garbage on the input while it is low
+  // Driver and monitor, in one process so that each edge sees them in a fixed order
   // ---------------------------------------------------------------------------------------------
 
-  int  send_percent = 100, take_percent = 100;
-  bit  hold_input = 0;
-  longint last_progress = 0, first_taken_cycle = -1;
+  int     send_percent = 100, take_percent = 100;
+  bit     offer_in_reset = 0, flush_input = 0;
+  longint last_progress = 0, first_taken_cycle = -1, last_output_cycle = 0;
+  longint release_cycle = 0, offer_cycle = 0;
+  int     ready_edge = 0;
+
+  output_word_t held_word;
+  bit           held = 0;
+
+  // Busy and latency bookkeeping
+  int     open_messages = 0;
+  bit     tag_noted = 0, message_decrypt = 0;
+  bit     check_latency = 0;
+  int     latency_checks = 0, part_blocks = 0;
+  logic [2:0] previous_kind = KIND_TAG;
+  logic [4:0] previous_bytes = '0;
+  longint previous_take = 0, iv_take = 0, text_take = 0, tag_word_take = 0, tag_visible = -1;
+
+  // Skip a gap when the bench offered the second word too late for it
+  function automatic void expect_gap(input string what, input longint from, input longint to, input int clocks,
+                                     input longint offered = 0);
+    if (offered > from + clocks) return;
+    latency_checks++;
+    if (to - from != clocks) fail($sformatf("%s after %0d clocks, specified %0d", what, to - from, clocks));
+  endfunction
 
   always @(posedge clk) begin
-    if (in_valid && in_ready) begin
-      words_taken++;
-      if (first_taken_cycle < 0) first_taken_cycle = cycle;
-      if (send_queue[0].dropped) words_dropped++;
-      void'(send_queue.pop_front());
-      last_progress <= cycle;
+    output_word_t seen;
+    input_word_t  word;
+    seen = '{out_data, out_bytes, out_tag, out_auth_fail};
+
+    // Check the ports during reset
+    if (!rst_n) begin
+      if (in_ready || out_valid) fail($sformatf("in_ready %b and out_valid %b while rst_n is low", in_ready, out_valid));
+      if (busy) fail("busy high while rst_n is low");
+      held          = 0;
+      open_messages = 0;
+      tag_noted     = 0;
+      tag_visible   = -1;
+      previous_kind = KIND_TAG;
+    end else begin
+
+      // Hold a stalled output word
+      if (held && !out_valid)
+        fail("out_valid fell before the word was taken");
+      else if (held && seen != held_word)
+        fail($sformatf("output word changed while stalled: %h/%0d/%b/%b, first %h/%0d/%b/%b",
+                       seen.data, seen.bytes, seen.tag, seen.auth_fail,
+                       held_word.data, held_word.bytes, held_word.tag, held_word.auth_fail));
+
+      // Time each new output word
+      if (out_valid && !held && check_latency) begin
+        if (!out_tag)
+          expect_gap("text result valid after its TEXT block", text_take, cycle, 1);
+        else if (message_decrypt)
+          expect_gap("tag word valid after the TAG word", tag_word_take, cycle, 1);
+        else
+          expect_gap("tag word valid after the last TEXT block", text_take, cycle, previous_bytes == 0 ? 8 : 11);
+      end
+      held      = out_valid && !out_ready;
+      held_word = seen;
+
+      // Follow busy from the IV word to the loading of the tag word
+      if (out_valid && out_tag && !tag_noted) begin
+        tag_noted   = 1;
+        tag_visible = cycle;
+        if (open_messages > 0) open_messages--;
+      end
+      if (busy !== (open_messages > 0))
+        fail($sformatf("busy %b with %0d messages between IV and tag", busy, open_messages));
+
+      // Compare each output word with the model
+      if (out_valid && out_ready) begin
+        if (trace) $display("trace %0d out tag %b bytes %0d", cycle, out_tag, out_bytes);
+        last_progress     = cycle;
+        last_output_cycle = cycle;
+        if (out_tag) tag_noted = 0;
+        if (expect_queue.size() == 0)
+          fail($sformatf("output word %h/%0d/%b/%b with none expected", seen.data, seen.bytes, seen.tag, seen.auth_fail));
+        else begin
+          if (seen !== expect_queue[0])
+            fail($sformatf("output word %0d of message %0d: %h bytes %0d tag %b auth_fail %b, expected %h bytes %0d tag %b auth_fail %b",
+                           blocks_out, messages_done, seen.data, seen.bytes, seen.tag, seen.auth_fail,
+                           expect_queue[0].data, expect_queue[0].bytes, expect_queue[0].tag, expect_queue[0].auth_fail));
+          if (expect_queue[0].tag) messages_done++;
+          else blocks_out++;
+          void'(expect_queue.pop_front());
+        end
+      end
+
+      // Account for the input word taken at this edge
+      if (in_valid && in_ready) begin
+        word = send_queue[0];
+        void'(send_queue.pop_front());
+        if (trace) $display("trace %0d take kind %0d bytes %0d last %b dropped %b", cycle, word.kind, word.bytes, word.last, word.dropped);
+        words_taken++;
+        last_progress = cycle;
+        if (first_taken_cycle < 0) first_taken_cycle = cycle;
+        if (ready_edge == 0) ready_edge = int'(cycle - release_cycle) + 1;
+        if (word.dropped) words_dropped++;
+        else begin
+          if (check_latency) begin
+            if (previous_kind == KIND_KEY)
+              expect_gap("word after a KEY", previous_take, cycle, 7, offer_cycle + 1);
+            if (word.kind == KIND_IV && previous_kind != KIND_KEY && tag_visible >= 0)
+              expect_gap("IV after the tag word", tag_visible, cycle, 0, offer_cycle + 1);
+            if (word.kind == KIND_AAD && previous_kind == KIND_IV)
+              expect_gap("first AAD block after the IV", previous_take, cycle, 1, offer_cycle + 1);
+            if (word.kind == KIND_AAD && previous_kind == KIND_AAD)
+              expect_gap("AAD block after an AAD block", previous_take, cycle, part_blocks == 1 ? 2 : 4, offer_cycle + 1);
+            if (word.kind == KIND_TEXT && previous_kind == KIND_TEXT && (cycle - previous_take < 4 || cycle - previous_take > 5))
+              fail($sformatf("TEXT block after a TEXT block after %0d clocks, 4 or 5 expected", cycle - previous_take));
+            if (word.kind == KIND_TEXT && previous_kind == KIND_AAD && cycle - iv_take < 12)
+              fail($sformatf("first TEXT block %0d clocks after the IV, at least 12 specified", cycle - iv_take));
+            if (word.kind == KIND_TAG)
+              expect_gap("TAG word after the last TEXT block", previous_take, cycle, previous_bytes == 0 ? 7 : 10,
+                       offer_cycle + 1);
+          end
+          case (word.kind)
+            KIND_IV: begin
+              open_messages++;
+              iv_take         = cycle;
+              message_decrypt = word.decrypt;
+            end
+            KIND_TEXT: text_take = cycle;
+            KIND_TAG:  tag_word_take = cycle;
+            default: ;
+          endcase
+          part_blocks    = word.kind == previous_kind ? part_blocks + 1 : 1;
+          previous_kind  = word.kind;
+          previous_bytes = word.bytes;
+          previous_take  = cycle;
+        end
+      end
     end
-    if (!in_valid || in_ready) begin
-      if (rst_n && !hold_input && send_queue.size() > 0 && $urandom_range(99) < send_percent) begin
+    out_ready <= $urandom_range(99) < take_percent;
+
+    // Offer the next word, or garbage with in_valid low
+    if (!in_valid || in_ready || flush_input) begin
+      flush_input = 0;
+      if ((rst_n || offer_in_reset) && send_queue.size() > 0 && $urandom_range(99) < send_percent) begin
         in_valid   <= 1'b1;
+        offer_cycle = cycle;
         in_kind    <= send_queue[0].kind;
         in_data    <= send_queue[0].data;
         in_bytes   <= send_queue[0].bytes;
@@ -323,60 +488,11 @@ module aead_tb;
         in_decrypt <= 1'($urandom);
       end
     end
-  end
 
-  // ---------------------------------------------------------------------------------------------
-  // Monitor: every output word against the model, held while stalled, nothing during reset
-  // ---------------------------------------------------------------------------------------------
-
-  output_word_t held_word;
-  bit           held = 0;
-  longint       last_output_cycle = 0;
-
-  always @(posedge clk) begin
-    output_word_t seen;
-    seen = '{out_data, out_bytes, out_tag, out_auth_fail};
-
-    if (!rst_n) begin
-      if (in_ready || out_valid)
-        fail($sformatf("in_ready %b and out_valid %b while rst_n is low", in_ready, out_valid));
-      if (busy)
-        fail("busy high while rst_n is low");
-      held = 0;
-    end else begin
-      if (held && !out_valid)
-        fail("out_valid fell before the word was taken");
-      else if (held && seen != held_word)
-        fail($sformatf("output word changed while stalled: %h/%0d/%b/%b, first %h/%0d/%b/%b",
-                       seen.data, seen.bytes, seen.tag, seen.auth_fail,
-                       held_word.data, held_word.bytes, held_word.tag, held_word.auth_fail));
-      held      = out_valid && !out_ready;
-      held_word = seen;
-
-      if (out_valid && out_ready) begin
-        last_progress     <= cycle;
-        last_output_cycle  = cycle;
-        if (expect_queue.size() == 0)
-          fail($sformatf("output word %h/%0d/%b/%b with none expected", seen.data, seen.bytes, seen.tag, seen.auth_fail));
-        else begin
-          if (seen !== expect_queue[0])
-            fail($sformatf("output word %0d of message %0d: %h bytes %0d tag %b auth_fail %b, expected %h bytes %0d tag %b auth_fail %b",
-                           blocks_out, messages_done, seen.data, seen.bytes, seen.tag, seen.auth_fail,
-                           expect_queue[0].data, expect_queue[0].bytes, expect_queue[0].tag, expect_queue[0].auth_fail));
-          if (expect_queue[0].tag) messages_done++;
-          else blocks_out++;
-          void'(expect_queue.pop_front());
-        end
-      end
-    end
-    out_ready <= $urandom_range(99) < take_percent;
-  end
-
-  // Watch for a stall with work outstanding
-  always @(posedge clk) begin
-    if (rst_n && expect_queue.size() == 0 && send_queue.size() == 0)
-      last_progress <= cycle;
-    else if (rst_n && cycle - last_progress > 4000) begin
+    // Stop on a stall with work outstanding
+    if (!rst_n || (expect_queue.size() == 0 && send_queue.size() == 0))
+      last_progress = cycle;
+    else if (cycle - last_progress > 4000) begin
       fail($sformatf("no progress for 4000 cycles with %0d words to send and %0d outputs expected",
                      send_queue.size(), expect_queue.size()));
       $finish;
@@ -402,25 +518,41 @@ module aead_tb;
     wait_cycles(4);
   endtask
 
-  // Release rst_n between edges and count the edges until a word offered from the first one is taken
-  int reset_epoch = 0;
-
-  task automatic apply_reset(input int low_cycles);
+  // Assert rst_n between edges and forget what was in flight
+  task automatic assert_reset();
     #(half_period / 2);
     rst_n = 0;
+    flush_input = 1;
     send_queue.delete();
     expect_queue.delete();
-    held = 0;
-    reset_epoch++;
-    wait_cycles(low_cycles);
+    current_key = 'x;
+    #0.1;
+    if (in_ready || out_valid || busy)
+      fail($sformatf("in_ready %b, out_valid %b, busy %b just after rst_n fell", in_ready, out_valid, busy));
+  endtask
+
+  // Release rst_n between edges, with the first queued word offered from the first cycle after it,
+  // and check the edge that takes it
+  task automatic release_reset();
+    int rate = send_percent;
+    send_percent   = 100;
+    offer_in_reset = 1;
+    @(posedge clk);
     #(half_period / 2);
-    rst_n = 1;
+    ready_edge    = 0;
+    release_cycle = cycle;
+    rst_n         = 1;
+    offer_in_reset = 0;
+    while (ready_edge == 0) @(posedge clk);
+    send_percent = rate;
+    if (ready_edge != READY_EDGES)
+      fail($sformatf("first word after the reset taken on edge %0d, specified edge %0d", ready_edge, READY_EDGES));
   endtask
 
   function automatic gcm_message random_message(input bit with_key, input bit decrypt, input int max_aad, input int max_text);
     gcm_message message = new;
     message.send_key = with_key;
-    message.key      = random_block();
+    message.key      = with_key ? random_block() : current_key;
     message.iv       = 96'(random_block());
     message.decrypt  = decrypt;
     message.aad = random_bytes(pick_length(max_aad));
@@ -446,7 +578,7 @@ module aead_tb;
   endfunction
 
   function automatic logic [127:0] hex_block(input string text);
-    return block_from(hex_bytes(text), 0, 16);
+    return gcm_reference::block_from(hex_bytes(text), 0, 16);
   endfunction
 
   function automatic gcm_message decrypt_of(gcm_message encrypted);
@@ -501,22 +633,22 @@ module aead_tb;
     gcm_message   message, reverse;
     byte_queue_t  expected;
 
-    result = aes_encrypt(hex_block("000102030405060708090a0b0c0d0e0f"), hex_block("00112233445566778899aabbccddeeff"));
+    result = gcm_reference::aes_encrypt(hex_block("000102030405060708090a0b0c0d0e0f"), hex_block("00112233445566778899aabbccddeeff"));
     if (result != hex_block("69c4e0d86a7b0430d8cdb78070b4c55a")) fail($sformatf("model: AES-128 example gives %h", result));
-    result = aes_encrypt(hex_block("2b7e151628aed2a6abf7158809cf4f3c"), hex_block("3243f6a8885a308d313198a2e0370734"));
+    result = gcm_reference::aes_encrypt(hex_block("2b7e151628aed2a6abf7158809cf4f3c"), hex_block("3243f6a8885a308d313198a2e0370734"));
     if (result != hex_block("3925841d02dc09fbdc118597196a0b32")) fail($sformatf("model: cipher example gives %h", result));
-    result = aes_encrypt('0, '0);
+    result = gcm_reference::aes_encrypt('0, '0);
     if (result != hex_block("66e94bd4ef8a2c3b884cfa59ca342b2e")) fail($sformatf("model: hash key of test case 1 is %h", result));
 
     for (int index = 0; index < 4; index++) begin
       message = known_message(index);
-      model_message(message);
+      gcm_reference::model_message(message);
       expected = hex_bytes(known_answers[index].ciphertext);
       if (message.result != expected) fail($sformatf("model: test case %0d ciphertext differs", index + 1));
       if (message.tag != hex_block(known_answers[index].tag))
         fail($sformatf("model: test case %0d tag %h", index + 1, message.tag));
       reverse = decrypt_of(message);
-      model_message(reverse);
+      gcm_reference::model_message(reverse);
       if (reverse.result != message.text || reverse.tag != message.tag)
         fail($sformatf("model: test case %0d decrypt differs", index + 1));
     end
@@ -526,53 +658,74 @@ module aead_tb;
   // Keep about two messages queued ahead of the engine, changing the stall rates as it goes
   bit vary_stalls = 0;
 
-  task automatic feed(gcm_message message);
+  task automatic feed(gcm_message message, input bit dropped = 0);
     while (send_queue.size() > 60) @(posedge clk);
-    queue_message(message);
+    queue_message(message, dropped);
     if (vary_stalls) begin
       int rates [4] = '{100, 75, 40, 10};
       send_percent = rates[$urandom_range(3)];
       take_percent = rates[$urandom_range(3)];
     end
+    if (!rst_n) release_reset();
   endtask
+
+  function automatic gcm_message random_decrypt(input bit with_key, input int max_aad, input int max_text);
+    gcm_message message;
+    message = random_message(with_key, 0, max_aad, max_text);
+    gcm_reference::model_message(message);
+    message = decrypt_of(message);
+    message.send_key = with_key;
+    return message;
+  endfunction
 
   // Long messages at full rate
   task automatic run_workload(input bit decrypt);
     gcm_message message;
+    check_latency = 1;
     for (int index = 0; index < 6; index++) begin
       message = random_message(index % 3 == 0, 0, 0, 0);
-      message.aad = random_bytes(16 * (index % 3) + 8 * index);
+      message.aad  = random_bytes(16 * (index % 3) + 8 * index);
       message.text = random_bytes(16 * 75 - index % 2 * 5);
       if (decrypt) begin
-        model_message(message);
+        gcm_reference::model_message(message);
         message = decrypt_of(message);
         message.send_key = index % 3 == 0;
       end
       queue_message(message);
     end
-    while (first_taken_cycle < 0) @(posedge clk);
+    release_reset();
     drain();
-    $display("bench: %0d text blocks in %0d cycles from the first word to the last tag", blocks_out,
-             last_output_cycle - first_taken_cycle + 1);
+    $display("bench: %0d text blocks in %0d cycles from the first word to the last tag, %0d latencies checked",
+             blocks_out, last_output_cycle - first_taken_cycle + 1, latency_checks);
     $display("FIGURE cycles %0d", last_output_cycle - first_taken_cycle + 1);
   endtask
 
-  // Known answers, each encrypted and decrypted
+  // Known answers, each encrypted and decrypted, then once more at full rate
   task automatic run_vectors();
     gcm_message message;
     set_known_answers();
     check_model();
+    check_latency = 1;
     for (int index = 0; index < 4; index++) begin
       message = known_message(index);
-      queue_message(message);
+      feed(message);
       drain();
       $display("bench: test case %0d encrypted", index + 1);
       message = decrypt_of(message);
       message.send_key = index % 2;
-      queue_message(message);
+      feed(message);
       drain();
       $display("bench: test case %0d decrypted", index + 1);
     end
+    for (int index = 0; index < 4; index++) begin
+      message = known_message(index);
+      message.send_key = index == 0 || index == 2;
+      queue_message(message);
+      message = decrypt_of(message);
+      queue_message(message);
+    end
+    drain();
+    $display("bench: test cases 1 to 4 back to back, %0d latencies checked", latency_checks);
   endtask
 
   // Random keys, lengths and directions with random stalls on both sides
@@ -581,13 +734,11 @@ module aead_tb;
     vary_stalls = 1;
     dirty_tails = 1;
     for (int index = 0; index < 60; index++) begin
-      message = random_message(index == 0 || $urandom_range(3) == 0, 0, 70, 90);
       if ($urandom_range(1)) begin
-        model_message(message);
-        message = decrypt_of(message);
-        message.send_key = $urandom_range(5) == 0;
+        message = random_decrypt(index == 0 || $urandom_range(3) == 0, 70, 90);
         if ($urandom_range(9) == 0) message.tag_in = random_block();
-      end
+      end else
+        message = random_message(index == 0 || $urandom_range(3) == 0, 0, 70, 90);
       feed(message);
       if (index % 20 == 19) $display("bench: %0d messages queued, %0d done", index + 1, messages_done);
     end
@@ -600,10 +751,8 @@ module aead_tb;
     logic [7:0] bit_mask;
     vary_stalls = 1;
     for (int index = 0; index < 48; index++) begin
-      message = random_message(index == 0 || $urandom_range(4) == 0, 0, 40, 60);
-      model_message(message);
-      message = decrypt_of(message);
-      place = $urandom_range(3);
+      message  = random_decrypt(index == 0 || $urandom_range(4) == 0, 40, 60);
+      place    = $urandom_range(3);
       position = $urandom_range(1 << 20);
       bit_mask = 8'(1 << $urandom_range(7));
       if (place == 0 && message.text.size() > 0) begin
@@ -617,27 +766,80 @@ module aead_tb;
       end else if (place == 2) begin
         message.tag_in ^= 128'(1) << $urandom_range(127);
         flips++;
-      end
+      end else
+        place = 3;
       feed(message);
-      if (expect_queue[$].auth_fail != (place <= 2 && (place == 2 || (place == 0 && message.text.size() > 0)
-                                                        || (place == 1 && message.aad.size() > 0))))
+      if (expect_queue[$].auth_fail != (place != 3))
         fail("model: tag check disagrees with the flip");
     end
     $display("bench: %0d of 48 decrypts tampered", flips);
+  endtask
+
+  // Resets in mid-traffic, each followed by a word offered from the first cycle after release
+  task automatic run_reset();
+    gcm_message message;
+    int target;
+    for (int round = 0; round < 8; round++) begin
+      send_percent = round % 2 == 0 ? 100 : 60;
+      take_percent = round % 4 == 0 ? 0 : 60;
+      message = round % 3 == 1 ? random_decrypt(1, 40, 70) : random_message(1, 0, 40, 70);
+      feed(message);
+      feed(random_decrypt($urandom_range(1), 40, 70));
+
+      // Stop at a random word, with the output stalled in half the rounds
+      target = words_taken + $urandom_range(2, 9);
+      while (words_taken < target && send_queue.size() > 0 && !(take_percent == 0 && out_valid)) @(posedge clk);
+      wait_cycles($urandom_range(4));
+      $display("bench: reset %0d after %0d words, busy %b, out_valid %b, %0d words left", round, words_taken, busy,
+               out_valid, send_queue.size());
+      assert_reset();
+      wait_cycles($urandom_range(1, 4));
+      take_percent = 60;
+      send_percent = 100;
+
+      // Reset again right after the KEY word; the key is gone, so a message without one is dropped
+      if (round % 3 == 2) begin
+        feed(random_message(1, 0, 30, 30));
+        assert_reset();
+        expect_queue.delete();
+        wait_cycles($urandom_range(1, 3));
+        feed(random_decrypt(0, 30, 30), 1);
+        drain();
+        $display("bench: message without a key after the reset dropped");
+      end
+      feed(random_message(1, $urandom_range(1), 40, 70));
+      drain();
+    end
+  endtask
+
+  // Words of the wrong kind in every phase, with stalls
+  task automatic run_protocol();
+    gcm_message message;
+    vary_stalls = 1;
+    extra_percent = 20;
+    feed(random_message(0, 0, 30, 30), 1);
+    for (int index = 0; index < 40; index++) begin
+      if ($urandom_range(1))
+        message = random_decrypt(index == 0 || $urandom_range(3) == 0, 50, 50);
+      else
+        message = random_message(index == 0 || $urandom_range(3) == 0, 0, 50, 50);
+      feed(message);
+    end
+    drain();
+    if (words_dropped < 40) fail($sformatf("only %0d words of the wrong kind sent", words_dropped));
   endtask
 
   initial begin
     real period;
     if ($value$plusargs("test=%s", test)) ;
     if ($value$plusargs("seed=%d", seed)) ;
+    trace = $test$plusargs("trace");
     if ($value$plusargs("period_ns=%f", period)) half_period = period / 2.0;
     void'($urandom(seed));
+    gcm_reference::build_sbox();
     $display("bench: test %s, seed %0d, clock %0.3f ns", test, seed, 2.0 * half_period);
 
     wait_cycles(3);
-    #(half_period / 2);
-    rst_n = 1;
-    wait_cycles(READY_EDGES + 2);
 
     case (test)
       "workload_encrypt": run_workload(0);
@@ -645,6 +847,8 @@ module aead_tb;
       "vectors":          run_vectors();
       "random":           run_random();
       "tamper":           run_tamper();
+      "reset":            run_reset();
+      "protocol":         run_protocol();
       default:            fail($sformatf("unknown test %s", test));
     endcase
 
