@@ -492,18 +492,21 @@ module aead_tb;
     // Stop on a stall with work outstanding
     if (!rst_n || (expect_queue.size() == 0 && send_queue.size() == 0))
       last_progress = cycle;
-    else if (cycle - last_progress > 4000) begin
-      fail($sformatf("no progress for 4000 cycles with %0d words to send and %0d outputs expected",
+    else if (cycle - last_progress > 1000) begin
+      fail($sformatf("no progress for 1000 cycles with %0d words to send and %0d outputs expected",
                      send_queue.size(), expect_queue.size()));
+      $display("BENCH FAIL stalled");
       $finish;
     end
   end
 
-  initial begin
-    #50ms;
-    fail($sformatf("watchdog expired in test %s", test));
-    $finish;
-  end
+  // Watchdog
+  always @(posedge clk)
+    if (cycle > 50000) begin
+      fail($sformatf("watchdog expired in test %s", test));
+      $display("BENCH FAIL watchdog");
+      $finish;
+    end
 
   // ---------------------------------------------------------------------------------------------
   // Sequences
@@ -733,14 +736,14 @@ module aead_tb;
     gcm_message message;
     vary_stalls = 1;
     dirty_tails = 1;
-    for (int index = 0; index < 60; index++) begin
+    for (int index = 0; index < 150; index++) begin
       if ($urandom_range(1)) begin
         message = random_decrypt(index == 0 || $urandom_range(3) == 0, 70, 90);
         if ($urandom_range(9) == 0) message.tag_in = random_block();
       end else
         message = random_message(index == 0 || $urandom_range(3) == 0, 0, 70, 90);
       feed(message);
-      if (index % 20 == 19) $display("bench: %0d messages queued, %0d done", index + 1, messages_done);
+      if (index % 50 == 49) $display("bench: %0d messages queued, %0d done", index + 1, messages_done);
     end
   endtask
 
@@ -750,7 +753,7 @@ module aead_tb;
     int flips = 0, place, position;
     logic [7:0] bit_mask;
     vary_stalls = 1;
-    for (int index = 0; index < 48; index++) begin
+    for (int index = 0; index < 100; index++) begin
       message  = random_decrypt(index == 0 || $urandom_range(4) == 0, 40, 60);
       place    = $urandom_range(3);
       position = $urandom_range(1 << 20);
@@ -772,7 +775,7 @@ module aead_tb;
       if (expect_queue[$].auth_fail != (place != 3))
         fail("model: tag check disagrees with the flip");
     end
-    $display("bench: %0d of 48 decrypts tampered", flips);
+    $display("bench: %0d of 100 decrypts tampered", flips);
   endtask
 
   // Resets in mid-traffic, each followed by a word offered from the first cycle after release
@@ -818,7 +821,7 @@ module aead_tb;
     vary_stalls = 1;
     extra_percent = 20;
     feed(random_message(0, 0, 30, 30), 1);
-    for (int index = 0; index < 40; index++) begin
+    for (int index = 0; index < 100; index++) begin
       if ($urandom_range(1))
         message = random_decrypt(index == 0 || $urandom_range(3) == 0, 50, 50);
       else
@@ -853,10 +856,11 @@ module aead_tb;
     endcase
 
     drain();
-    $display("bench: %0d messages, %0d text blocks out, %0d words taken, %0d dropped", messages_done, blocks_out,
-             words_taken, words_dropped);
+    $display("bench: %0d messages, %0d text blocks out, %0d words taken, %0d dropped, %0d cycles", messages_done,
+             blocks_out, words_taken, words_dropped, cycle);
     if (failures == 0 && messages_done == 0) fail("no message completed");
     if (failures == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors in test %s", failures, test);
     $finish;
   end
 
