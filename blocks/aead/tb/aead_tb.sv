@@ -35,14 +35,14 @@ module aead_tb;
   real   half_period = 5.0;
   int    failures = 0;
 
+  longint cycle = 0;
+
   function automatic void fail(input string message);
     $display("BENCH FAIL cycle %0d: %s", cycle, message);
     failures++;
   endfunction
 
   initial forever #(half_period) clk = ~clk;
-
-  longint cycle = 0;
 
   always @(posedge clk) cycle <= cycle + 1;
 
@@ -65,9 +65,7 @@ module aead_tb;
   // them, fully unrolled, into every caller
   class gcm_reference;
 
-    // ---------------------------------------------------------------------------------------------
     // Reference model: AES-128 cipher (Advanced Encryption Standard, sections 5.1 and 5.2)
-    // ---------------------------------------------------------------------------------------------
 
     static logic [7:0] sbox_table [256];
 
@@ -155,10 +153,8 @@ module aead_tb;
       return state;
     endfunction
 
-    // ---------------------------------------------------------------------------------------------
-    // Reference model: GCM (Recommendation for Block Cipher Modes of Operation: GCM and GMAC,
-    // sections 6 and 7), with bit 0 of the standard in bit 127 of a block
-    // ---------------------------------------------------------------------------------------------
+    // Reference model: GCM (Recommendation for Block Cipher Modes of Operation: Galois/Counter Mode
+    // (GCM) and GMAC, sections 6 and 7), with bit 0 of the standard in bit 127 of a block
 
     static function logic [127:0] gf128_multiply(input logic [127:0] x, input logic [127:0] y);
       logic [127:0] z = '0, v = y;
@@ -219,9 +215,7 @@ module aead_tb;
 
   endclass
 
-  // ---------------------------------------------------------------------------------------------
   // Stimulus and expected output
-  // ---------------------------------------------------------------------------------------------
 
   typedef struct packed {
     logic [2:0]   kind;
@@ -327,9 +321,7 @@ module aead_tb;
     return {$urandom, $urandom, $urandom, $urandom};
   endfunction
 
-  // ---------------------------------------------------------------------------------------------
   // Driver and monitor, in one process so that each edge sees them in a fixed order
-  // ---------------------------------------------------------------------------------------------
 
   int     send_percent = 100, take_percent = 100;
   bit     offer_in_reset = 0, flush_input = 0;
@@ -381,7 +373,9 @@ module aead_tb;
                        seen.data, seen.bytes, seen.tag, seen.auth_fail,
                        held_word.data, held_word.bytes, held_word.tag, held_word.auth_fail));
 
-      // Time each new output word
+      // Time each new output word. Gaps count to the edge at which out_valid is first seen, so the tag
+      // words come one edge later than the latency table of the specification, which counts them to
+      // the edge that loads the tag
       if (out_valid && !held && check_latency) begin
         if (!out_tag)
           expect_gap("text result valid after its TEXT block", text_take, cycle, 1);
@@ -421,7 +415,9 @@ module aead_tb;
         end
       end
 
-      // Account for the input word taken at this edge
+      // Account for the input word taken at this edge. The GHASH input register takes the second AAD
+      // block of a part early, and key stream blocks made during a long AAD part let the first TEXT
+      // blocks follow at the multiplier's rate, so those gaps are shorter than the steady state
       if (in_valid && in_ready) begin
         word = send_queue[0];
         void'(send_queue.pop_front());
@@ -441,9 +437,13 @@ module aead_tb;
               expect_gap("first AAD block after the IV", previous_take, cycle, 1, offer_cycle + 1);
             if (word.kind == KIND_AAD && previous_kind == KIND_AAD)
               expect_gap("AAD block after an AAD block", previous_take, cycle, part_blocks == 1 ? 2 : 4, offer_cycle + 1);
-            if (word.kind == KIND_TEXT && previous_kind == KIND_TEXT && (cycle - previous_take < 4 || cycle - previous_take > 5))
+            if (word.kind == KIND_TEXT && previous_kind == KIND_TEXT && part_blocks >= 4)
+              expect_gap("TEXT block after a TEXT block", previous_take, cycle, 5, offer_cycle + 1);
+            else if (word.kind == KIND_TEXT && previous_kind == KIND_TEXT && (cycle - previous_take < 4 || cycle - previous_take > 5))
               fail($sformatf("TEXT block after a TEXT block after %0d clocks, 4 or 5 expected", cycle - previous_take));
-            if (word.kind == KIND_TEXT && previous_kind == KIND_AAD && cycle - iv_take < 12)
+            if (word.kind == KIND_TEXT && previous_kind == KIND_AAD && part_blocks == 1)
+              expect_gap("first TEXT block after the IV", iv_take, cycle, 12, offer_cycle + 1);
+            else if (word.kind == KIND_TEXT && previous_kind == KIND_AAD && cycle - iv_take < 12)
               fail($sformatf("first TEXT block %0d clocks after the IV, at least 12 specified", cycle - iv_take));
             if (word.kind == KIND_TAG)
               expect_gap("TAG word after the last TEXT block", previous_take, cycle, previous_bytes == 0 ? 7 : 10,
@@ -508,9 +508,7 @@ module aead_tb;
       $finish;
     end
 
-  // ---------------------------------------------------------------------------------------------
   // Sequences
-  // ---------------------------------------------------------------------------------------------
 
   task automatic wait_cycles(input int count);
     repeat (count) @(posedge clk);
