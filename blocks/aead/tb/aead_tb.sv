@@ -238,6 +238,7 @@ module aead_tb;
 
   int messages_queued = 0, messages_done = 0;
   int blocks_out = 0, words_taken = 0, words_dropped = 0;
+  int dropped_by_kind [8] = '{default: 0};
 
   // Fill the bytes past the count with random bits, which the engine must ignore
   bit dirty_tails = 0;
@@ -426,7 +427,10 @@ module aead_tb;
         last_progress = cycle;
         if (first_taken_cycle < 0) first_taken_cycle = cycle;
         if (ready_edge == 0) ready_edge = int'(cycle - release_cycle) + 1;
-        if (word.dropped) words_dropped++;
+        if (word.dropped) begin
+          words_dropped++;
+          dropped_by_kind[word.kind]++;
+        end
         else begin
           if (check_latency) begin
             if (previous_kind == KIND_KEY)
@@ -813,12 +817,42 @@ module aead_tb;
     end
   endtask
 
+  function automatic input_word_t dropped_word(input logic [2:0] kind);
+    return '{kind, random_block(), 5'($urandom_range(16)), 1'($urandom), 1'($urandom), 1'b1};
+  endfunction
+
   // Words of the wrong kind in every phase, with stalls
   task automatic run_protocol();
     gcm_message message;
+    int first;
+
+    // Send an IV before any KEY, then TEXT before an IV, a KEY and an IV inside a message and a TAG
+    // after an encrypt, then a message without a KEY to show that the dropped KEY left the key alone
+    feed(random_message(0, 0, 30, 30), 1);
+    drain();
+    message = random_message(1, 0, 0, 0);
+    message.aad  = random_bytes(20);
+    message.text = random_bytes(40);
+    first = send_queue.size();
+    queue_message(message);
+    send_queue.insert(first + 7, dropped_word(KIND_TAG));
+    send_queue.insert(first + 5, dropped_word(KIND_KEY));
+    send_queue.insert(first + 3, dropped_word(KIND_IV));
+    send_queue.insert(first + 2, dropped_word(KIND_KEY));
+    send_queue.insert(first + 1, dropped_word(KIND_TEXT));
+    send_queue.insert(first, dropped_word(KIND_TEXT));
+    message = random_decrypt(0, 20, 40);
+    first = send_queue.size();
+    queue_message(message);
+    send_queue.insert(send_queue.size() - 1, dropped_word(KIND_KEY));
+    send_queue.insert(send_queue.size() - 1, dropped_word(KIND_TEXT));
+    send_queue.insert(first + 1, dropped_word(KIND_TEXT));
+    drain();
+    $display("bench: directed words of the wrong kind dropped: %0d", words_dropped);
+
+    // Add them at random
     vary_stalls = 1;
     extra_percent = 20;
-    feed(random_message(0, 0, 30, 30), 1);
     for (int index = 0; index < 100; index++) begin
       if ($urandom_range(1))
         message = random_decrypt(index == 0 || $urandom_range(3) == 0, 50, 50);
@@ -827,7 +861,11 @@ module aead_tb;
       feed(message);
     end
     drain();
-    if (words_dropped < 40) fail($sformatf("only %0d words of the wrong kind sent", words_dropped));
+    $display("bench: words dropped by kind 0 to 7: %0d %0d %0d %0d %0d %0d %0d %0d", dropped_by_kind[0], dropped_by_kind[1],
+             dropped_by_kind[2], dropped_by_kind[3], dropped_by_kind[4], dropped_by_kind[5], dropped_by_kind[6],
+             dropped_by_kind[7]);
+    foreach (dropped_by_kind[kind])
+      if (dropped_by_kind[kind] == 0) fail($sformatf("no word of kind %0d dropped", kind));
   endtask
 
   initial begin
