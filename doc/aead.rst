@@ -320,7 +320,9 @@ With A = 10 / ``ROUNDS_PER_CYCLE`` clocks per cipher block and G =
 128 / ``GHASH_DIGIT`` clocks per multiply, the engine takes a word as
 follows when you offer it at once and take every output at once. The
 clock counts are rising edges from the edge that takes the first word of
-the pair.
+the pair to the edge that takes the second, or to the first edge at which
+``out_valid`` is seen with the output word. The testbench checks the
+column at the defaults.
 
 .. list-table::
    :header-rows: 1
@@ -338,15 +340,19 @@ the pair.
      - 1
      - 1
    * - IV taken
-     - first TEXT block taken, at the earliest
+     - first TEXT block taken, after a one-block AAD part
      - 2A + 2
      - 12
-   * - AAD block taken
+   * - first AAD block of a part taken
+     - second AAD block taken
+     - 2
+     - 2
+   * - later AAD block taken
      - next AAD block taken
      - G, at least 2
      - 4
    * - TEXT block taken
-     - next TEXT block taken
+     - next TEXT block taken, in steady state
      - A, since G is at most A
      - 5
    * - TEXT block taken
@@ -354,26 +360,36 @@ the pair.
      - 1
      - 1
    * - last TEXT block taken
-     - tag word valid (encrypt) or TAG word taken (decrypt)
+     - TAG word taken (decrypt)
      - 2G + 2, and 5 when G is 1
      - 10
+   * - last TEXT block taken
+     - tag word valid (encrypt)
+     - 2G + 3, and 6 when G is 1
+     - 11
    * - empty TEXT block taken
-     - tag word valid (encrypt) or TAG word taken (decrypt)
+     - TAG word taken (decrypt)
      - G + 3
      - 7
+   * - empty TEXT block taken
+     - tag word valid (encrypt)
+     - G + 4
+     - 8
    * - TAG word taken
      - tag word valid
      - 1
      - 1
    * - tag word valid
      - next IV taken
-     - 1
-     - 1
+     - 0, the IV can be taken at the edge that shows the tag word
+     - 0
 
-So a long message runs at 128 bits per five clocks, 25.6 bits a clock, at
-the defaults, and at 128 bits per ten clocks with one round a clock. A
-message of n TEXT blocks and no AAD takes 5n + 17 clocks from its IV to
-its tag word.
+After an AAD part of several blocks, the cipher has computed key stream
+blocks ahead, so the first three TEXT gaps are G (4) rather than A. A long
+message runs at 128 bits per five clocks, 25.6 bits a clock, at the
+defaults, and at 128 bits per ten clocks with one round a clock. A message
+of n TEXT blocks and an empty AAD part takes 5n + 18 clocks from its IV to
+the edge that shows its tag word.
 
 Choice of the defaults
 ----------------------
