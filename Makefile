@@ -19,6 +19,7 @@ test: engine
 
 -include model/model.mk
 -include blocks/linkctl/linkctl.mk
+-include blocks/aead/aead.mk
 -include flows/augment.mk
 -include tests/faults/faults.mk
 
