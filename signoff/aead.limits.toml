@@ -1,0 +1,27 @@
+# AES-GCM engine limits, from its specification
+
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 24000
+
+# The clock runs near the limit that the block's flow closes
+[timing]
+max_delay_ns = 12.0
+
+[[timing.clock]]
+name = "*"
+period_ns = 12.0
+uncertainty_ns = [0.05, 0.2]
+
+# Port budgets are assumed: the specification gives none for the input and output streams
+[[timing.port]]
+name = "*"
+input_ns = [0.1, 4.8]
+output_ns = [0.0, 4.8]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "asynchronous reset, released through a two-flop reset synchronizer"
