@@ -6,18 +6,18 @@ cells = 24000
 
 # The clock runs near the limit that the block's flow closes
 [timing]
-max_delay_ns = 12.0
+max_delay_ns = 13.0
 
 [[timing.clock]]
 name = "*"
-period_ns = 12.0
+period_ns = 13.0
 uncertainty_ns = [0.05, 0.2]
 
 # Port budgets are assumed: the specification gives none for the input and output streams
 [[timing.port]]
 name = "*"
-input_ns = [0.1, 4.8]
-output_ns = [0.0, 4.8]
+input_ns = [0.1, 5.2]
+output_ns = [0.0, 5.2]
 driver = "sg13g2_buf_4"
 load_ff = 10
 

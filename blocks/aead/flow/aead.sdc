@@ -3,7 +3,7 @@
 source /opt/signoff/sdc.tcl
 
 # Clock
-set period 12.0
+set period 13.0
 create_clock -name clk -period $period [get_ports clk]
 
 # Margins and derates

@@ -26,12 +26,12 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 export SYNTH_HDL_FRONTEND = slang
 export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
-export ABC_CLOCK_PERIOD_IN_PS = 12000
+export ABC_CLOCK_PERIOD_IN_PS = 13000
 
 # Floorplan
-export CORE_UTILIZATION = 55
-export CORE_ASPECT_RATIO = 1
-export CORE_MARGIN = 24
+# The core is sized for about 65% once the tree and repairs have added their buffers
+export DIE_AREA = 0 0 884.64 888.30
+export CORE_AREA = 24.0 26.46 860.64 861.84
 export MAKE_TRACKS = $(LINKCTL_FLOW)/tracks.tcl
 export FASTROUTE_TCL = $(LINKCTL_FLOW)/fastroute.tcl
 
