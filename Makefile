@@ -26,6 +26,7 @@ test: engine
 # Check the frozen test blocks
 manifest:
 	scripts/manifest.sh check linkctl
+	scripts/manifest.sh check aead
 
 # Run what CI runs. The unit tests run beside the smallest block's stock flow, and the planted
 # faults beside the tool's run, whose plan, withdrawal and calibration leave all but one core
