@@ -70,6 +70,8 @@ report's own extraction at both corners:
     corner slow setup 0.064 tns 0.000 hold 0.326
     corner fast setup 4.891 tns 0.000 hold 0.106
 
+The placement picture `runs/aead_placement.png` is the flow's own `final_placement.webp.png` of run 1, halved with `convert -resize 50% -colors 64`. The pins sit on the top, bottom and right edges.
+
 The worst path at the end is still the cipher's, from `u_aes.step[3]` to `u_aes.result[78]`.
 Recovery and removal on the synchronized reset have 7.83 ns and 0.25 ns to spare.
 
