@@ -42,7 +42,7 @@ The [user guide](doc/user_guide.rst) takes you through a run on a block of your 
 | `linkctl` | link controller: framing, CRC-32, sequence numbers, ACK/NAK, replay with timer, credits, loopback mode ([doc/linkctl.rst](doc/linkctl.rst), [doc/link_protocol.rst](doc/link_protocol.rst)) | 33,037 standard cells, twelve SRAMs (0.715 mm2), die 1.757 mm2 | frozen; routed; start recorded; tool run and judged |
 | `linkctl_lite` | reduced configuration of `linkctl` | 12,899 cells, two SRAMs, die 0.426 mm2 | frozen; tool run and judged by hand (outside CI) |
 | `linkctl_mini` | smallest configuration, for CI ([runs/linkctl_mini_start.md](runs/linkctl_mini_start.md)) | 10,957 cells, two SRAMs, die 0.399 mm2 | frozen; start recorded; routed and tool end to end in CI |
-| `aead` | AES-128-GCM engine: two AES rounds a clock, digit-serial GHASH of 32 bits a clock, one clock at 13.0 ns ([doc/aead.rst](doc/aead.rst), [runs/aead_flow.md](runs/aead_flow.md)) | 38,947 standard cells routed (29,929 logic cells after synthesis), no SRAM, die 0.786 mm2 | frozen; routed; start and the tool's first run in progress |
+| `aead` | AES-128-GCM engine: two AES rounds a clock, digit-serial GHASH of 32 bits a clock, one clock at 13.0 ns ([doc/aead.rst](doc/aead.rst), [runs/aead_flow.md](runs/aead_flow.md)) | 38,947 standard cells routed (29,929 logic cells after synthesis), no SRAM, die 0.786 mm2 | frozen; start recorded; tool run and judged once |
 
 ## Status
 
@@ -66,6 +66,18 @@ This is release 1.0 of `pdnaug` for the link controller, with the misses listed 
 | Protocol models (`make model`) | pass: 3 runs and 11 variants that must fail (not run again for this release) | |
 | CI time | 1,287 s (21 minutes) for `.ci/run` in a clean clone at commit 5e4bb2e on 15 cores with nothing else running: stock flow of `linkctl_mini` 753 s with the tests beside it, then the tool's run (530 s) with the planted faults beside it, every bar of the block met (31.32% and 32.40%), 146 tests pass, 6 of 6 faults caught ([runs/ci_time.md](runs/ci_time.md)) | |
 
+### Encryption engine
+
+The encryption engine was frozen after its stock flow, its start recorded ([runs/aead_start.md](runs/aead_start.md)), and the tool run on it once with no setting changed for it (`make augment BLOCK=aead` at commit a71fc25, whose engine and flow are those of 44e719a; [runs/aead_augment.md](runs/aead_augment.md)). Round 1's list of 1,834 additions was made final.
+
+| Item | `aead` |
+|---|---|
+| Start judged by signoff | bench, coverage (99.37% of lines, 98.86% of branches) and mutants pass; drop 2.279 mV (encrypt) and 2.294 mV (decrypt); current density at most 0.145 of its limit; setup -0.204 ns at slow, hold and electrical pass; DRC and LVS clean |
+| Bar 1 | met: 34.62% (2.279 to 1.490 mV) and 35.05% (2.294 to 1.490 mV) |
+| Bar 2 | met: worst 0.130 of its limit (0.145 at the start), every row accounted for |
+| Bar 3 | met: every slack figure at slow and fast in both modes, setup TNS and the slew and capacitance counts equal to the unedited rerun; routing, DRC and LVS pass |
+| Bar 4 | met: frozen passes with VDD and VSS excepted, supply shapes exactly the start's plus the list |
+
 ## Known issues
 
 Each item below is unmet, failing or not built, with its reason.
@@ -82,7 +94,7 @@ Each item below is unmet, failing or not built, with its reason.
 10. **Rule approximations.** Space, notch and width are checked pairwise on rectangles with shielding and corner rules, not on true merged polygons, and MINIMUMCUT groups nearby cuts by distance. The kit's DRC deck is the backstop.
 11. **Candidates not merged.** Metal4 vertical straps, straps cut short of or split around a keep-out, and side stacks further from the stock stack were built and tested apart from the main line and are not in this release's engine. Under the older keep-out of 15 tracks they planned no more cut on the full block (20.1% against 20.2%), since the worst instance is itself a core-clock buffer whose surroundings the keep-out covered, and they stretched `plan_grid` to hours; they were not tried with the reach model. The largest single element of the worst instance's remaining VDD drop is a 5 nm slice of cell pin metal under a rail, which no candidate kind relieves.
 12. **Design review gaps.** The ECO of the second release is not built (R5, S4). The withdrawal case of R6 runs plan's withdrawal and verify on a small block, not the flow's three rounds.
-13. **Second test block.** The encryption engine `aead` is written, its testbench passes (ten runs, 99.4% of lines and 98.9% of branches, 30 of 30 and 20 of 20 mutants caught, run by signoff before its files were final), and its stock flow routes it at 13.0 ns and 65.1% utilization. It is larger than its estimate (29,929 logic cells after synthesis and 38,947 routed, against about 24,000), since two rounds a clock take 40 S-boxes and the GHASH multiplier must keep pace; neither was cut. Signoff's setup slack at the slow corner of the start is -0.204 ns on 68 endpoints, where the flow's own report gives +0.064 ns, because signoff scales the slow corner's capacitance by 1.12. Its start record and the tool's first run on it are not finished, and the second release's bars are not yet judged on it. The engine returns the plaintext of a decrypt before the tag is checked, so the system around it must hold that text until the tag word (the block's specification).
+13. **Second test block.** The encryption engine `aead` is larger than its estimate (29,929 logic cells after synthesis and 38,947 routed, against about 24,000), since two rounds a clock take 40 S-boxes and the GHASH multiplier must keep pace; neither was cut. Signoff's setup slack at the slow corner of its start is -0.204 ns on 68 endpoints, where the flow's own report gives +0.064 ns, because signoff scales the slow corner's capacitance by 1.12. The tool has run on it once, and gate-level simulation, equivalence and crossings were not run on its start or its augmented block. The engine returns the plaintext of a decrypt before the tag is checked, so the system around it must hold that text until the tag word (the block's specification).
 14. **Current density judging.** `em_check.tcl` accounts for every row of signoff's current files. A via row that vias with equally few cuts can take is charged to each of them rather than failed, which can only overstate a via's current, and rows inside cell or macro pins are counted per master but not judged (the largest seen carried 0.102 mA on Metal1).
 15. **Density rule.** The technology LEF's density window (60% in 200 um) is stricter than the kit's DRC deck, which does not check density on these blocks. The engine follows the LEF, as the specification says.
 16. **Flow cores.** The flow gives each of the four signoff power runs `max(2, cores / 4)` cores side by side, so `-cores 4` uses eight.
