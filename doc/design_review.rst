@@ -218,8 +218,8 @@ The coupling model was changed to follow verify's extractor, read from its sourc
    * - C10
      - The extractor settings are neither fixed nor checked against the reach table.
      - low
-     - None yet.
-     - Known issues.
+     - ``tcl/extract.tcl`` reads ``-cc_model`` and ``-context_depth`` from the reach table's comment line and passes them to the extractor, and refuses a table that does not name them. The flow's steps that extract hash the reach table with their inputs.
+     - Tcl tests ``boxes_extract_settings``, ``extract_reach_unnamed``, ``extract_reach_garbled`` and ``extract_reach_other``. The full-size start's extraction with the named settings is byte for byte the one with the defaults (the release run record).
    * - C11
      - The first flow's resistance depends on the spacing to own-layer neighbours, which the guard does not compare.
      - low

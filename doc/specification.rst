@@ -205,7 +205,7 @@ The coupling table (``kit/sg13g2_coupling.tsv``) is scaled to the slow corner's 
 ``overlap`` 0                                    fF per um2 of overlap area
 =========== ==================================== ===================================================================
 
-The reach table (``kit/sg13g2_reach.tsv``) follows the extractor's own search, which Extractor reach describes. Its second comment line names the extractor settings it was made for (``-cc_model`` and ``-context_depth``), and these must be the ones that ``tcl/extract.tcl`` uses:
+The reach table (``kit/sg13g2_reach.tsv``) follows the extractor's own search, which Extractor reach describes. Its second comment line names the extractor settings it was made for (``-cc_model`` and ``-context_depth``). ``tcl/extract.tcl`` reads them from that line and passes them to the extractor, and refuses a table that does not name them:
 
 =========== ==================================== ===================================================================
 ``kind``    ``spacing_um``                       ``value``
@@ -403,7 +403,7 @@ A path is decisive when its slack is negative or within 10 ps of the worst of it
 Extractor reach
 ~~~~~~~~~~~~~~~
 
-Verify extracts with OpenRCX inside the installed ``openroad`` (26Q2), giving it the rules file and leaving every other option at its default (``tcl/extract.tcl``). The defaults select the extractor's first flow (``-version 1.0``), a neighbour search over 10 tracks (``-cc_model 10``), a context depth of 5 and a coupling threshold of 0.1 fF. Its log confirms the flow, because messages RCX-0436, RCX-0439 and RCX-0440 come from ``extMain::makeBlockRCsegs`` of the first flow and not from the second. The rules below are read from OpenRCX's source (``src/rcx/src`` of OpenROAD, functions named) and were checked by extracting the full-size block with probe shapes (``tools/reach_calibration.tcl``, see the run record ``runs/reach_calibration.md``).
+Verify extracts with OpenRCX inside the installed ``openroad`` (26Q2), giving it the rules file and the reach table's ``-cc_model`` and ``-context_depth`` and leaving every other option at its default (``tcl/extract.tcl``). The reach table names a neighbour search over 10 tracks (``-cc_model 10``) and a context depth of 5, which are also the extractor's defaults, and the defaults select its first flow (``-version 1.0``) and a coupling threshold of 0.1 fF. Its log confirms the flow, because messages RCX-0436, RCX-0439 and RCX-0440 come from ``extMain::makeBlockRCsegs`` of the first flow and not from the second. The rules below are read from OpenRCX's source (``src/rcx/src`` of OpenROAD, functions named) and were checked by extracting the full-size block with probe shapes (``tools/reach_calibration.tcl``, see the run record ``runs/reach_calibration.md``).
 
 1. Only wires take part. Signal wires and the special wires of the supply nets go into the neighbour search and into the layer maps, but no via does, of a signal net or a supply net, and neither does the metal of its pads (``extMain::addNetShapesOnSearch``, ``addNetSBoxes`` and ``addNetSboxesGs`` skip every via). A via stack or the TopVia2 pad pair of a crossing upgrade therefore changes no capacitance. The Metal5 piece that joins a stack is a wire and counts.
 2. On the wire's own layer, each stretch of a wire is paired with the nearest shape that runs the same way on each side, in tracks of the layer's LEF pitch counted from the DEF track origin, up to 10 tracks and an edge-to-edge gap below 10 pitches (``Grid::couplingCaps``, ``Track::couplingCaps``, ``Track::findOverlap``). A shape behind the nearest one is hidden. An added shape changes a wire only when it comes nearer than the wire's present neighbour on that side, and it then changes that former neighbour too, which is paired with the added shape in turn. A stretch with no shape within reach is measured alone.

@@ -320,7 +320,7 @@ dict for {mode by_corner} $start_runs {
         lappend power_files $out/power/instances.tsv
     }
 }
-set tcl_layer [glob tcl/session.tcl tcl/extract.tcl tcl/timing.tcl tcl/special_def.tcl]
+set tcl_layer [glob tcl/session.tcl tcl/extract.tcl tcl/timing.tcl tcl/special_def.tcl kit/sg13g2_reach.tsv]
 set export $dir/export
 set export_inputs [concat $option(-start_odb) $power_files tcl/export.tcl $tcl_layer $slow_libs $fast_libs \
                        $option(-sdc) [glob $dir/sdc/*.sdc]]
@@ -371,7 +371,7 @@ proc extract_slow {odb spef log} {
     foreach name [array names ::env PDNAUG_*] { unset ::env($name) }
     if {$failed} { fail "extraction failed, see $log" }
 }
-step "extract the start for the guard" $dir/guard_start [list tcl/extract.tcl tcl/session.tcl $export/block.odb] $extract_settings {
+step "extract the start for the guard" $dir/guard_start [list tcl/extract.tcl tcl/session.tcl kit/sg13g2_reach.tsv $export/block.odb] $extract_settings {
     extract_slow $export/block.odb $dir/guard_start/slow.spef $dir/guard_start/extract.log
 }
 
@@ -412,7 +412,7 @@ proc apply_and_verify {folder changes report guarded} {
             if {$failed} { fail "apply failed, see $here/apply/apply.log" }
         }
         set applied $here/apply
-        step "guard in [file tail $folder], pass $pass" $here/guard [list tcl/extract.tcl tcl/guard.tcl $applied/augmented.odb $guarded $dir/guard_start/slow.spef] {} {
+        step "guard in [file tail $folder], pass $pass" $here/guard [list tcl/extract.tcl tcl/session.tcl kit/sg13g2_reach.tsv tcl/guard.tcl $applied/augmented.odb $guarded $dir/guard_start/slow.spef] {} {
             extract_slow $applied/augmented.odb $here/guard/slow.spef $here/guard/extract.log
             catch {exec tclsh tcl/guard.tcl -start $dir/guard_start/slow.spef -augmented $here/guard/slow.spef \
                        -nets $guarded -out $here/guard/changed.tsv > $here/guard/guard.log 2>@1}

@@ -1,6 +1,7 @@
 # Extraction of one corner
 # Usage: PDNAUG_ODB=block.odb PDNAUG_SPEF=out.spef PDNAUG_RULES=rules PDNAUG_SCALE=1.12 PDNAUG_LEF=tech.lef openroad -exit -no_init tcl/extract.tcl
-# Optional: PDNAUG_COORDINATES (0) writes each node's coordinates too.
+# Optional: PDNAUG_COORDINATES (0) writes each node's coordinates too, and PDNAUG_REACH
+# (kit/sg13g2_reach.tsv) names the reach table whose extractor settings are used.
 
 source [file join [file dirname [info script]] session.tcl]
 
@@ -14,9 +15,12 @@ dict for {layer ohms} [pdnaug::cut_ohms [pdnaug::readable [pdnaug::setting LEF] 
     if {$found ne "NULL"} { $found setResistance $ohms }
 }
 
-# Extract
+# Extract with the settings that the reach table was made for
+set reach [pdnaug::readable [pdnaug::setting REACH [file join $pdnaug::here .. kit sg13g2_reach.tsv]] "reach table"]
+set extractor [pdnaug::extractor_settings $reach]
+pdnaug::say extract "extractor settings $extractor from $reach"
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file [pdnaug::readable [pdnaug::setting RULES] "extraction rules"]
+extract_parasitics -ext_model_file [pdnaug::readable [pdnaug::setting RULES] "extraction rules"] {*}$extractor
 if {[pdnaug::setting COORDINATES 0]} {
     write_spef -coordinates $spef.raw
 } else {

@@ -21,6 +21,21 @@ proc pdnaug::readable {path what} {
     return [file normalize $path]
 }
 
+# Read the extractor settings that a reach table was made for from its second
+# comment line, since the keep-out is right only for those
+proc pdnaug::extractor_settings {path} {
+    set stream [open $path r]
+    set text [read $stream]
+    close $stream
+    foreach line [split $text \n] {
+        if {[string index $line 0] ne "#"} { break }
+        if {[regexp {^# Extractor settings -cc_model (\d+) -context_depth (\d+);} $line -> tracks depth]} {
+            return [list -cc_model $tracks -context_depth $depth]
+        }
+    }
+    error "reach table $path names no extractor settings (a comment line '# Extractor settings -cc_model N -context_depth M;')"
+}
+
 proc pdnaug::sha256 {path} {
     return [lindex [exec sha256sum $path] 0]
 }

@@ -3,7 +3,7 @@
 #
 # Usage: tclsh tools/coupling_table.tcl ?-rules FILE? ?-lef FILE? ?-scale X? ?-out FILE? ?-reach_out FILE?
 #            ?-tracks 10? ?-depth 5?
-# -tracks and -depth are the extractor's -cc_model and -context_depth, which tcl/extract.tcl leaves at these defaults.
+# -tracks and -depth are the extractor's -cc_model and -context_depth, which tcl/extract.tcl reads back from the reach table.
 
 set platform [file join [expr {[info exists env(FLOW_HOME)] ? $env(FLOW_HOME) : "/opt/orfs/flow"}] platforms ihp-sg13g2]
 set options [dict create \

@@ -121,12 +121,24 @@ check boxes_apply 0 env PDNAUG_ODB="$guard_work/start.odb" PDNAUG_CHANGES="$guar
 
 # Extract both at the slow corner with node coordinates, as the flow's guard does
 boxes_extract() {
-    env PDNAUG_ODB="$1" PDNAUG_SPEF="$2" PDNAUG_LEF="$lefs/sg13g2_tech.lef" PDNAUG_SCALE=1.12 PDNAUG_COORDINATES=1 \
+    env PDNAUG_REACH="${3:-}" PDNAUG_ODB="$1" PDNAUG_SPEF="$2" PDNAUG_LEF="$lefs/sg13g2_tech.lef" PDNAUG_SCALE=1.12 PDNAUG_COORDINATES=1 \
         PDNAUG_RULES="${PDK_ROOT:-/missing}/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules" \
         openroad -no_splash -no_init -exit tcl/extract.tcl
 }
 check boxes_extract_start 0 boxes_extract "$guard_work/start.odb" "$guard_work/start.spef"
 check boxes_extract_augmented 0 boxes_extract "$guard_work/apply/augmented.odb" "$guard_work/augmented.spef"
+check_says boxes_extract_settings 0 "extractor settings -cc_model 10 -context_depth 5" cat "$work/boxes_extract_start.log"
+
+# Expect extraction to refuse a reach table that names no extractor settings, and to use those it names
+grep -v '^# Extractor settings' kit/sg13g2_reach.tsv > "$guard_work/reach_unnamed.tsv"
+sed 's/-cc_model 10 -context_depth 5;/-cc_model ten -context_depth 5;/' kit/sg13g2_reach.tsv > "$guard_work/reach_garbled.tsv"
+sed 's/-cc_model 10 -context_depth 5;/-cc_model 12 -context_depth 3;/' kit/sg13g2_reach.tsv > "$guard_work/reach_other.tsv"
+check_says extract_reach_unnamed 1 "names no extractor settings" \
+    boxes_extract "$guard_work/start.odb" "$guard_work/unnamed.spef" "$guard_work/reach_unnamed.tsv"
+check_says extract_reach_garbled 1 "names no extractor settings" \
+    boxes_extract "$guard_work/start.odb" "$guard_work/garbled.spef" "$guard_work/reach_garbled.tsv"
+check_says extract_reach_other 0 "extractor settings -cc_model 12 -context_depth 3" \
+    boxes_extract "$guard_work/start.odb" "$guard_work/other.spef" "$guard_work/reach_other.tsv"
 
 # Expect the guard to find n1 changed by the strap beside it
 echo n1 > "$guard_work/n1.txt"

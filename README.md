@@ -46,7 +46,7 @@ The [user guide](doc/user_guide.rst) takes you through a run on a block of your 
 
 ## Status
 
-This is release 1.0 of `pdnaug` for the link controller, with the misses listed below. The full block's figures come from its final run (run D) with the engine and flow of commit 44e719a, the reduced block's from its seventh run with those of commit 753acca. A clean clone with an empty build folder rebuilt the full block and ran `make augment BLOCK=linkctl` at commit 44e719a to the same change list and the same signoff figures ([runs/linkctl_release.md](runs/linkctl_release.md)). No file of the engine, the Tcl layer, the judging scripts or the signoff configurations has changed since that commit. The run records in `runs/` give the reports behind them. Every bar is judged by signoff in fresh processes.
+This is release 1.0 of `pdnaug` for the link controller, with the misses listed below. The full block's figures come from its final run (run D) with the engine and flow of commit 44e719a, the reduced block's from its seventh run with those of commit 753acca. A clean clone with an empty build folder rebuilt the full block and ran `make augment BLOCK=linkctl` at commit 44e719a to the same change list and the same signoff figures ([runs/linkctl_release.md](runs/linkctl_release.md)). Since that commit the engine, the judging scripts and the signoff configurations are unchanged, and the Tcl layer's only change is that `tcl/extract.tcl` passes the extractor settings that the reach table names, which are the extractor's defaults; its extraction of the full-size start is byte for byte the same ([runs/linkctl_release.md](runs/linkctl_release.md)). The run records in `runs/` give the reports behind them. Every bar is judged by signoff in fresh processes.
 
 | Item | Full block (`linkctl`) | Reduced block (`linkctl_lite`) |
 |---|---|---|
@@ -61,7 +61,7 @@ This is release 1.0 of `pdnaug` for the link controller, with the misses listed 
 | Release run from a clean checkout | met: `make linkctl` and `make augment BLOCK=linkctl` from an empty build folder gave the same start DEF, the same change list, augmented DEF and tool report byte for byte, and signoff figures all equal to run D's (60 of the judge, 55 of the start record) ([runs/linkctl_release.md](runs/linkctl_release.md)) | not run |
 | List made final by verify | yes, in round 2 | yes, in round 1 |
 | Plan step on the full block | 170 s and 1.59 GB for the first round's list, 72 s and 1.84 GB for the final round's ([runs/linkctl_plan_time.md](runs/linkctl_plan_time.md)), against 15 minutes and 8 GB | |
-| Engine tests and Tcl layer tests | 146 pass (`make test`: 48 in ctest, 98 in `tests/tcl/run.sh`), no listed miss | |
+| Engine tests and Tcl layer tests | 150 pass (`make test`: 48 in ctest, 102 in `tests/tcl/run.sh`), no listed miss | |
 | Planted faults caught | 6 of 6 active faults (`tests/faults/faults.tsv`) | |
 | Protocol models (`make model`) | pass: 3 runs and 11 variants that must fail (not run again for this release) | |
 | CI time | 1,287 s (21 minutes) for `.ci/run` in a clean clone at commit 5e4bb2e on 15 cores with nothing else running: stock flow of `linkctl_mini` 753 s with the tests beside it, then the tool's run (530 s) with the planted faults beside it, every bar of the block met (31.32% and 32.40%), 146 tests pass, 6 of 6 faults caught ([runs/ci_time.md](runs/ci_time.md)) | |
@@ -83,7 +83,7 @@ The encryption engine was frozen after its stock flow, its start recorded ([runs
 Each item below is unmet, failing or not built, with its reason.
 
 1. **Coupling charge of budgeted nets.** The engine keeps guarded nets (clock, dont-touch, decisive paths and their side inputs, nets near a limit) out of the extractor's reach, and the guard checks them exactly. Other nets are charged from the coupling table as before. The reach calibration on the full start found that this charge is zero on 1,140 of 7,914 changed nets (19.8 fF in magnitude, the largest 0.258 fF) and about half of the extracted change elsewhere (median extracted over predicted 1.70, 90th percentile 4.08). So the engine does predict zero where the extractor gives a change, on nets with slack, and verify is what holds their paths. The proposed charge from the `context` rows of the reach table is not built.
-2. **Extractor model.** The engine follows OpenRCX's first flow as the installed `openroad` runs it: via metal is not read, and only the lines along a wire's lower (or left) edge and its partners' take part. A full-geometry extractor would see the landing pads of the added stacks and their crossing arrays. The extractor settings (`-cc_model 10 -context_depth 5`) are the defaults that the reach table names, and nothing checks that `tcl/extract.tcl` keeps them (review C10). The spacing-dependent resistance of the first flow is not compared by the guard (C11), the read line that moves when a candidate falls between a wire and its partner is not charged (C6), and the keep-out also blocks free space between read lines of non-partner shapes, which costs drop (C9).
+2. **Extractor model.** The engine follows OpenRCX's first flow as the installed `openroad` runs it: via metal is not read, and only the lines along a wire's lower (or left) edge and its partners' take part. A full-geometry extractor would see the landing pads of the added stacks and their crossing arrays. `tcl/extract.tcl` takes the extractor settings (`-cc_model 10 -context_depth 5`) from the reach table, but signoff's own extraction, which judges bar 3, is not checked against them. The spacing-dependent resistance of the first flow is not compared by the guard (C11), the read line that moves when a candidate falls between a wire and its partner is not charged (C6), and the keep-out also blocks free space between read lines of non-partner shapes, which costs drop (C9).
 3. **Guard scope.** The guard compares the slow corner's extraction, since the fast one is the same extraction scaled, and capacitance only. In the final run one clock net changed by 0.0004 fF in the first pass despite the model (a case that the read-line model misses), and the guard withdrew five additions for it.
 4. **Side-input cones.** Kept-clear nets keep the inputs of their drivers clear three cells back, and protected nets eight. Slew can move a path from further back: on the full block three cells still left 14 negative endpoints 3 to 4 fs worse. Twelve cells from the protected paths kept 6,106 nets clear and planned only 13.4%.
 5. **Plan time.** The plan step takes 170 s and 1.59 GB on the full block (plan time record). Each round still generates every candidate afresh, about 17 s a round.

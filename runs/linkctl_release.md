@@ -50,3 +50,7 @@ Signoff's routing, DRC and LVS checks pass in both records. Its `slack` and `ele
 - The GDS files were compared record by record with a short script, not by a layout XOR.
 - The start's four `power,ir` runs and the export were taken from attempts 1 and 2 of the same clone, whose inputs matched.
 - `make model` and the reduced blocks were not rerun in the clone.
+
+## Extractor settings after the release run
+
+After the release run, `tcl/extract.tcl` was changed to pass the extractor settings that the reach table names (`-cc_model 10 -context_depth 5`) instead of leaving them to the extractor's defaults, and to refuse a reach table that names none. The full-size start's export database (`build/augment/export/block.odb`) was extracted at the slow corner with node coordinates, as the guard does, once with the old script and once with the new one. Both SPEF files have 31,260 nets and are equal byte for byte once the date line is left out, so the change moves no figure of this record.
