@@ -72,7 +72,7 @@ The encryption engine was frozen after its stock flow, its start recorded ([runs
 
 | Item | `aead` |
 |---|---|
-| Start judged by signoff | bench, coverage (99.37% of lines, 98.86% of branches) and mutants pass; drop 2.279 mV (encrypt) and 2.294 mV (decrypt); current density at most 0.145 of its limit; setup -0.204 ns at slow, hold and electrical pass; DRC and LVS clean |
+| Start judged by signoff | bench, coverage (99.37% of lines, 98.86% of branches), mutants, gate-level simulation, equivalence, structure and crossings pass; drop 2.279 mV (encrypt) and 2.294 mV (decrypt); current density at most 0.145 of its limit; setup -0.204 ns at slow, hold and electrical pass; DRC and LVS clean |
 | Bar 1 | met: 34.62% (2.279 to 1.490 mV) and 35.05% (2.294 to 1.490 mV) |
 | Bar 2 | met: worst 0.130 of its limit (0.145 at the start), every row accounted for |
 | Bar 3 | met: every slack figure at slow and fast in both modes, setup TNS and the slew and capacitance counts equal to the unedited rerun; routing, DRC and LVS pass |
@@ -94,7 +94,7 @@ Each item below is unmet, failing or not built, with its reason.
 10. **Rule approximations.** Space, notch and width are checked pairwise on rectangles with shielding and corner rules, not on true merged polygons, and MINIMUMCUT groups nearby cuts by distance. The kit's DRC deck is the backstop.
 11. **Candidates not merged.** Metal4 vertical straps, straps cut short of or split around a keep-out, and side stacks further from the stock stack were built and tested apart from the main line and are not in this release's engine. Under the older keep-out of 15 tracks they planned no more cut on the full block (20.1% against 20.2%), since the worst instance is itself a core-clock buffer whose surroundings the keep-out covered, and they stretched `plan_grid` to hours; they were not tried with the reach model. The largest single element of the worst instance's remaining VDD drop is a 5 nm slice of cell pin metal under a rail, which no candidate kind relieves.
 12. **Design review gaps.** The ECO of the second release is not built (R5, S4). The withdrawal case of R6 runs plan's withdrawal and verify on a small block, not the flow's three rounds.
-13. **Second test block.** The encryption engine `aead` is larger than its estimate (29,929 logic cells after synthesis and 38,947 routed, against about 24,000), since two rounds a clock take 40 S-boxes and the GHASH multiplier must keep pace; neither was cut. Signoff's setup slack at the slow corner of its start is -0.204 ns on 68 endpoints, where the flow's own report gives +0.064 ns, because signoff scales the slow corner's capacitance by 1.12. The tool has run on it once, and gate-level simulation, equivalence and crossings were not run on its start or its augmented block. The engine returns the plaintext of a decrypt before the tag is checked, so the system around it must hold that text until the tag word (the block's specification).
+13. **Second test block.** The encryption engine `aead` is larger than its estimate (29,929 logic cells after synthesis and 38,947 routed, against about 24,000), since two rounds a clock take 40 S-boxes and the GHASH multiplier must keep pace; neither was cut. Signoff's setup slack at the slow corner of its start is -0.204 ns on 68 endpoints, where the flow's own report gives +0.064 ns, because signoff scales the slow corner's capacitance by 1.12. The tool has run on it once, and gate-level simulation, equivalence and crossings were run on its start and not on its augmented block, whose netlist and connectivity frozen and LVS compare with the start. The engine returns the plaintext of a decrypt before the tag is checked, so the system around it must hold that text until the tag word (the block's specification).
 14. **Current density judging.** `em_check.tcl` accounts for every row of signoff's current files. A via row that vias with equally few cuts can take is charged to each of them rather than failed, which can only overstate a via's current, and rows inside cell or macro pins are counted per master but not judged (the largest seen carried 0.102 mA on Metal1).
 15. **Density rule.** The technology LEF's density window (60% in 200 um) is stricter than the kit's DRC deck, which does not check density on these blocks. The engine follows the LEF, as the specification says.
 16. **Flow cores.** The flow gives each of the four signoff power runs `max(2, cores / 4)` cores side by side, so `-cores 4` uses eight.

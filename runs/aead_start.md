@@ -1,6 +1,6 @@
 # Encryption engine start
 
-The start of the tool on the encryption engine is run 1 of its stock flow (the flow record), judged by signoff in fresh processes. The block was frozen at commit a71fc25 (`blocks/aead/manifest.sha256`) before any of these runs. The drop, current-density, DRC and LVS figures come from the start step of the tool's first `make augment BLOCK=aead` (`build/augment_aead/start/`), the layout and timing checks from `signoff run signoff/aead.toml --only placement,grid,routing,antenna,timing` (`build/signoff_aead_start`), and the function checks from `signoff run signoff/aead.toml --only design,bench,coverage,mutants` (`build/signoff_aead_function`). The placement picture is `runs/aead_placement.png`.
+The start of the tool on the encryption engine is run 1 of its stock flow (the flow record), judged by signoff in fresh processes. The block was frozen at commit a71fc25 (`blocks/aead/manifest.sha256`) before any of these runs. The drop, current-density, DRC and LVS figures come from the start step of the tool's first `make augment BLOCK=aead` (`build/augment_aead/start/`), the layout and timing checks from `signoff run signoff/aead.toml --only placement,grid,routing,antenna,timing` (`build/signoff_aead_start`), and the function and logic checks from `signoff run signoff/aead.toml --only design,bench,coverage,mutants` (`build/signoff_aead_function`) and `--only gatesim,equiv,structure,crossings` (`build/signoff_aead_logic`). The placement picture is `runs/aead_placement.png`.
 
 ## Block
 
@@ -21,8 +21,10 @@ The start of the tool on the encryption engine is run 1 of its stock flow (the f
 | bench | 10 runs pass, 2,377 cycles in the workload |
 | coverage | 99.37% of lines (158 of 159), 98.86% of branches (87 of 88); the one line not reached is the phase register's default arm |
 | mutants | 30 of 30 and 20 of 20 in control logic caught |
-
-Gate-level simulation, equivalence, structure and crossings were not run.
+| gate-level simulation | every run passes on the synthesized and the final netlist, from three random starts and from all ones |
+| equivalence | the final netlist against the synthesized one: 138 of 138 outputs, and the next states, clocks and resets of 1,494 of 1,494 registers proved equal |
+| structure | no latch, loop, constant output, unread input, undriven net or fighting driver |
+| crossings | no unlisted crossing in either mode; the reset's 2 crossings pass |
 
 ## Drop
 
@@ -67,4 +69,4 @@ The start record (`signoff run signoff/augmented_aead.toml --only routing,timing
 
 ## Not run
 
-Gate-level simulation, equivalence, structure and crossings, and power at the typical corner.
+Power and drop at the typical corner.
