@@ -310,8 +310,8 @@ Step 2: plan
      - the guard's table of changed nodes. Every addition of ``-changes`` with a wire on any layer within ``-withdraw_reach`` of one of its boxes is taken out. Give it or ``-withdraw``, not both
      - none
    * - ``-withdraw_reach``
-     - distance from the boxes of ``-withdraw_boxes`` (um). The flow starts at 8.4
-     - 5
+     - distance from the boxes of ``-withdraw_boxes`` (um)
+     - the largest reach of ``-reach`` to a wire of Metal1 to Metal5 (8.4 um for the kit's table), else 5
    * - ``-target_pct``
      - the engine's target for the worst instance, in percent of its own start figure
      - 67

@@ -2,7 +2,7 @@
 # Usage: pdnaug tcl/plan.tcl -out DIR -def block.def -lef tech.lef ?-lef cells.lef ...?
 #            -power {MODE CORNER FILE} ... -nets nets.tsv -paths paths.tsv -coupling table.tsv -rules rules.tcl
 #            -judge {MODE NET VOLTAGE_FILE} ... ?-protect nets.txt ...?
-#            ?-changes list.def ?-withdraw nets.txt | -withdraw_boxes boxes.tsv ?-withdraw_reach 5???
+#            ?-changes list.def ?-withdraw nets.txt | -withdraw_boxes boxes.tsv ?-withdraw_reach um???
 #            ?-reach reach.tsv? ?-target_pct 67? ?-guard_ns 0.05? ?-reach_tracks 10? ?-reach_margin 0? ?-side_depth 3? ?-protect_depth 8?
 # Without -changes the step plans afresh and writes the nets that no addition may change to guarded_nets.txt.
 # With -changes it reads that list and either withdraws the additions next to the -withdraw nets or within
@@ -18,7 +18,7 @@ set repeated {-lef -power -judge -protect}
 set single {-out -def -nets -paths -coupling -reach -rules -changes -withdraw -withdraw_boxes -withdraw_reach -target_pct
             -guard_ns -reach_tracks -reach_margin -side_depth -protect_depth -tolerance}
 array set option {-lef {} -power {} -judge {} -protect {} -reach "" -changes "" -withdraw "" -withdraw_boxes ""
-                  -withdraw_reach 5 -target_pct 67 -guard_ns 0.05 -reach_tracks 10 -reach_margin 0 -side_depth 3
+                  -withdraw_reach "" -target_pct 67 -guard_ns 0.05 -reach_tracks 10 -reach_margin 0 -side_depth 3
                   -protect_depth 8 -tolerance 5}
 foreach {name value} $argv {
     if {$name in $repeated} {
@@ -98,6 +98,24 @@ foreach entry $option(-power) {
 say "budgets: [read_budgets -nets $option(-nets) -paths $option(-paths)]"
 say "coupling table: [read_coupling $option(-coupling)]"
 if {$option(-reach) ne ""} { say "reach table: [read_reach $option(-reach)]" }
+
+# Withdraw by default within the table's largest reach to a signal wire, which
+# the thin metals carry on SG13G2, as the flow's first guard pass does
+if {$option(-withdraw_reach) eq ""} {
+    set option(-withdraw_reach) 5.0
+    if {$option(-reach) ne ""} {
+        set largest 0.0
+        set stream [open $option(-reach) r]
+        foreach line [split [read $stream] \n] {
+            set fields [split $line \t]
+            if {[lindex $fields 0] eq "reach" && [string match Metal* [lindex $fields 2]]} {
+                set largest [expr {max($largest, [lindex $fields 3])}]
+            }
+        }
+        close $stream
+        if {$largest > 0} { set option(-withdraw_reach) $largest }
+    }
+}
 
 # Calibrate against the judge, cells and macros apart
 proc calibrate_all {judged} {

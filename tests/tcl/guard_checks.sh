@@ -184,12 +184,19 @@ check boxes_withdraw 0 "$pdnaug" "${boxes_plan[@]}" -changes "$guard_work/change
 check boxes_near_gone 0 boxes_statements "$guard_work/withdrawn/changes.def" "$near" 0
 check boxes_far_kept 0 boxes_statements "$guard_work/withdrawn/changes.def" "$far" 7
 
-# Withdraw within 5 um, the flow's first pass, which reaches the strap and the
-# nearer stack of the far VSS strap but not its other stack. Plan must end
-# with a list that check_changes finds clean.
+# Withdraw within 5 um, the default without a reach table, which reaches the
+# strap and the nearer stack of the far VSS strap but not its other stack. Plan
+# must end with a list that check_changes finds clean.
 check boxes_first_pass 0 "$pdnaug" "${boxes_plan[@]}" -changes "$guard_work/changes.def" -out "$guard_work/first_pass" \
     -withdraw_boxes "$guard_work/changed.tsv"
 check boxes_first_pass_near_gone 0 boxes_statements "$guard_work/first_pass/changes.def" "$near" 0
+check_says boxes_first_pass_default 0 "within 5.0 um" cat "$work/boxes_first_pass.log"
+
+# Withdraw by default within the reach table's largest reach, as the flow's first guard pass does
+check boxes_table_reach 0 "$pdnaug" "${boxes_plan[@]}" -reach kit/sg13g2_reach.tsv -changes "$guard_work/changes.def" \
+    -out "$guard_work/table_reach" -withdraw_boxes "$guard_work/changed.tsv"
+check_says boxes_table_reach_default 0 "within 8.4 um" cat "$work/boxes_table_reach.log"
+check boxes_table_reach_near_gone 0 boxes_statements "$guard_work/table_reach/changes.def" "$near" 0
 
 # Refuse bad options and files, and write no list
 check boxes_without_changes 1 "$pdnaug" "${boxes_plan[@]}" -out "$guard_work/no_changes" -withdraw_boxes "$guard_work/changed.tsv"

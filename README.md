@@ -46,7 +46,7 @@ The [user guide](doc/user_guide.rst) takes you through a run on a block of your 
 
 ## Status
 
-This is release 1.0 of `pdnaug` for the link controller, with the misses listed below. The full block's figures come from its final run (run D) with the engine and flow of commit 44e719a, the reduced block's from its seventh run with those of commit 753acca. A clean clone with an empty build folder rebuilt the full block and ran `make augment BLOCK=linkctl` at commit 44e719a to the same change list and the same signoff figures ([runs/linkctl_release.md](runs/linkctl_release.md)). Since that commit the engine, the judging scripts and the signoff configurations are unchanged, and the Tcl layer's only change is that `tcl/extract.tcl` passes the extractor settings that the reach table names, which are the extractor's defaults; its extraction of the full-size start is byte for byte the same ([runs/linkctl_release.md](runs/linkctl_release.md)). The run records in `runs/` give the reports behind them. Every bar is judged by signoff in fresh processes.
+This is release 1.0 of `pdnaug` for the link controller, with the misses listed below. The full block's figures come from its final run (run D) with the engine and flow of commit 44e719a, the reduced block's from its seventh run with those of commit 753acca. A clean clone with an empty build folder rebuilt the full block and ran `make augment BLOCK=linkctl` at commit 44e719a to the same change list and the same signoff figures ([runs/linkctl_release.md](runs/linkctl_release.md)). Since that commit the engine, the judging scripts and the signoff configurations are unchanged, and the Tcl layer has changed in two places that the flow's runs do not feel: `tcl/extract.tcl` passes the extractor settings that the reach table names, which are the extractor's defaults, and its extraction of the full-size start is byte for byte the same ([runs/linkctl_release.md](runs/linkctl_release.md)); and `tcl/plan.tcl` withdraws by default within the reach table's largest reach, which the flow always gives explicitly. The run records in `runs/` give the reports behind them. Every bar is judged by signoff in fresh processes.
 
 | Item | Full block (`linkctl`) | Reduced block (`linkctl_lite`) |
 |---|---|---|
@@ -61,7 +61,7 @@ This is release 1.0 of `pdnaug` for the link controller, with the misses listed 
 | Release run from a clean checkout | met: `make linkctl` and `make augment BLOCK=linkctl` from an empty build folder gave the same start DEF, the same change list, augmented DEF and tool report byte for byte, and signoff figures all equal to run D's (60 of the judge, 55 of the start record) ([runs/linkctl_release.md](runs/linkctl_release.md)) | not run |
 | List made final by verify | yes, in round 2 | yes, in round 1 |
 | Plan step on the full block | 170 s and 1.59 GB for the first round's list, 72 s and 1.84 GB for the final round's ([runs/linkctl_plan_time.md](runs/linkctl_plan_time.md)), against 15 minutes and 8 GB | |
-| Engine tests and Tcl layer tests | 150 pass (`make test`: 48 in ctest, 102 in `tests/tcl/run.sh`), no listed miss | |
+| Engine tests and Tcl layer tests | 154 pass (`make test`: 48 in ctest, 106 in `tests/tcl/run.sh`), no listed miss | |
 | Planted faults caught | 6 of 6 active faults (`tests/faults/faults.tsv`) | |
 | Protocol models (`make model`) | pass: 3 runs and 11 variants that must fail (not run again for this release) | |
 | CI time | 1,287 s (21 minutes) for `.ci/run` in a clean clone at commit 5e4bb2e on 15 cores with nothing else running: stock flow of `linkctl_mini` 753 s with the tests beside it, then the tool's run (530 s) with the planted faults beside it, every bar of the block met (31.32% and 32.40%), 146 tests pass, 6 of 6 faults caught ([runs/ci_time.md](runs/ci_time.md)) | |
@@ -98,4 +98,4 @@ Each item below is unmet, failing or not built, with its reason.
 14. **Current density judging.** `em_check.tcl` accounts for every row of signoff's current files. A via row that vias with equally few cuts can take is charged to each of them rather than failed, which can only overstate a via's current, and rows inside cell or macro pins are counted per master but not judged (the largest seen carried 0.102 mA on Metal1).
 15. **Density rule.** The technology LEF's density window (60% in 200 um) is stricter than the kit's DRC deck, which does not check density on these blocks. The engine follows the LEF, as the specification says.
 16. **Flow cores.** The flow gives each of the four signoff power runs `max(2, cores / 4)` cores side by side, so `-cores 4` uses eight.
-17. **Defaults of plan.tcl.** `-withdraw_reach` is 5 um by hand, while the flow starts its guard passes at the table's largest reach of 8.4 um. The `keep-out` reason in the report does not say which keep-out refused a candidate.
+17. **Keep-out reason.** The `keep-out` reason in the report does not say which keep-out refused a candidate.
