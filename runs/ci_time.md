@@ -94,3 +94,13 @@ A clean clone of commit 5e4bb2e ran `.ci/run` with an empty `HOME` on all 15 CPU
 | whole CI | | 1,287 |
 
 Every bar of the block was met, as in the block's record: drop cut 31.32% and 32.40%, current density at most 0.238 of its limit, every slack figure equal to the unedited rerun, frozen and supply shapes pass. The stock flow is 59% of the time and the tool's run the rest. The run is a minute over the twenty aimed at. The largest single parts left are the router (307 s) and verify's two timing runs (128 s), and the tool's steps already run beside each other where their inputs allow.
+
+Three later commits were run the same way, as clean clones with an empty `HOME` on 15 CPUs. Nothing else ran beside the second and third. Beside the first, signoff's gate-level simulation and logic checks of the encryption engine ran on 4 cores for about three minutes at its start.
+
+| Commit | Change | Stock flow and tests ended at (s) | Whole CI (s) | Tests |
+|---|---|---|---|---|
+| 3cae4f9 | the encryption engine's files and its manifest check | 588 | 1,030 | 146 |
+| d65f943 | extraction with the reach table's settings | 646 | 1,146 | 150 |
+| 51ba8ec | plan's default withdrawal reach | 683 | 1,238 | 154 |
+
+Every run met every bar of the block with the same figures (31.32% and 32.40%) and caught 6 of 6 planted faults. The four runs on an idle or nearly idle machine took 1,030 to 1,287 s, 17 to 21 minutes, and the stock flow's share varied from 588 to 753 s between them with the same inputs.
