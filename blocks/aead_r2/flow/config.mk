@@ -45,7 +45,7 @@ export FASTROUTE_TCL = $(LINKCTL_FLOW)/fastroute.tcl
 export PRE_GLOBAL_PLACE_TCL = $(AEAD_R2_FLOW)/hot_region.tcl
 export POST_GLOBAL_PLACE_TCL = $(AEAD_R2_FLOW)/hot_region_release.tcl
 export HOT_REGION_REGISTERS = u_aes.result* u_aes.round_key* u_aes.rcon*
-export HOT_REGION_UTILIZATION = 0.75
+export HOT_REGION_UTILIZATION = 0.60
 
 # Clock tree and the repair after it
 export CTS_CLUSTER_SIZE = 8
