@@ -417,7 +417,19 @@ Coupling budget
 
 The added capacitance of a candidate on each net comes from the coupling and reach tables, as Extractor reach below describes. Slack belongs to a path, so the budget is kept per endpoint.
 
-============================================ ===============================================================
+============================================== ======================================================================
+Case                                           Rule
+============================================== ======================================================================
+dont-touch net or clock net                    no added capacitance
+net whose ``setup_slack_ns`` or                no added capacitance, negative slack included, because WNS and TNS
+``hold_slack_ns`` is below the guard           may not grow
+endpoint with a listed path                    the sum of ``2 * drive_kohm * added_ff`` over the nets of each of its
+                                               paths stays below its slack less its floor
+net on no listed path                          the same sum, charged against its own ``setup_slack_ns`` less the guard
+every net                                      added capacitance within ``cap_margin_ff`` and within
+                                               ``slew_margin_ns / (2.2 * drive_kohm)``
+============================================== ======================================================================
+
 The guard is 50 ps unless ``-guard_ns`` says otherwise. The factor 2 allows for the slew passed on to the next stage. A path's floor is the guard, or the worst slack of its mode, corner and check plus 10 ps (``-decisive_ns``) when that is higher, so that no path can overtake the worst one and change a summary figure. A clock net gets nothing, even where its paths' slack would pay for it. Its delay moves each register under it and the mean clock arrival of its clock, and a port delay that counts from the register nearest that mean then counts from another register. On the full-size link controller a list that charged clock nets to their paths added 10.7 fF to 200 of 953 clock nets, moved the mean arrival at the fast corner by 0.097 ps, and changed the reference register of every clock in every mode.
 
 A path is decisive when its slack is negative or within 10 ps of the worst of its group. Such paths set WNS, TNS and the worst slack that bar 3 compares exactly, and a change of hundredths of a femtofarad on one of their nets moves it. So no wire is added within the extractor's reach of any wire or patch of a net on a decisive path (the keep-out of Extractor reach). Nets within 1 fF of their capacitance limit or 5 ps of their slew limit, or over either, decide the violation counts and are kept clear too, since an SRAM output already over its limit gained 0.04 to 0.74 fF on the full-size block. A path that starts or ends at a port also lists the clock nets of the register that the port's delay refers to (``-reference_pin``), because the path is timed from that register's clock arrival. The nets on the other inputs of each standard cell that drives such a net are kept clear in the same way, and so on three cells back (``-side_depth``), because the timer keeps the worst slew over all of a cell's inputs at its output and a side input's slew comes in turn from its own driver's inputs. From a protected net the cone is followed eight cells back (``-protect_depth``). On the full-size block twelve cells took the cones of 14 protected transmit paths into the hot region, 6,106 guarded nets and a planned cut of 13.4%, where eight gave 4,507 and 28.5%. On the full-size block one cell kept every guarded net unchanged yet moved 17 negative endpoints by 3 to 32 fs, and three cells still moved 14 of them by 3 to 4 fs. On the full-size link controller the tree's clock mux passed a change of the transmit clock's slew on to the receive clock, and the worst hold slack moved by 0.011 ps although no net of its path had changed. The same keep-out is drawn around protected nets. Verify is the backstop.
