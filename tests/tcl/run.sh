@@ -297,6 +297,9 @@ check rounds_case 0 tests/tcl/rounds_case.sh "$work/rounds_case"
 # Replay an earlier list onto a rerouted block, giving back what a new wire crosses
 check release_case 0 tests/tcl/release_case.sh "$work/release_case"
 
+# List every path of an endpoint within its budget, and charge a strap to the fourth
+check window_case 0 tests/tcl/window_case.sh "$work/window_case"
+
 # Extract a strap below a wire's lower edge, bare and under a nearer layer
 check reach_charge_case 0 tests/tcl/reach_charge_case.sh "$work/reach_charge_case"
 
