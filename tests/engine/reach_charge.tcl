@@ -32,8 +32,8 @@ run_test {
     step "Load the block with w bare"
     load_charge_block bare 0
 
-    # The Metal5 wire over w is charged from the overlap table today, which
-    # shows that the query and the budgets work on this block
+    # The overlap table charges a Metal5 wire over w, which shows that the
+    # query and the budgets work on this block
     step "Charge a Metal5 wire lying over w"
     set over [charge_on_w "over w" Metal5 {10.0 8.3 40.0 8.5}]
     expect_true "a Metal5 wire over w is charged" {$over > 0} [format "%.5f fF" $over]

@@ -1,10 +1,10 @@
 # Reach charge block
 
 # Write a DEF of two inverters on one row, joined by the signal net w, whose
-# Metal3 wire runs at y 8.4 um from x 5.76 to 43.68 um, 0.52 um above the
-# lower edge of the VDD rail's upper neighbour track. With covered set, a VSS
-# wire on Metal4 lies over the whole Metal3 wire of w. With strap set, the
-# VDD strap of strap_box is drawn as a special wire on Metal5.
+# Metal3 wire runs at y 8.4 um from x 5.76 to 43.68 um, above the VDD rail at
+# y 7.56 um. With covered set, a VSS wire on Metal4 lies over the whole Metal3
+# wire of w. With strap set, the strap of charge_strap_box is drawn as a VDD
+# special wire on Metal5.
 proc write_charge_block {path {covered 0} {strap 0}} {
     set vdd {
         "    - VDD ( PIN VDD ) ( * VDD ) + USE POWER"
