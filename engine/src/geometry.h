@@ -51,7 +51,10 @@ struct Rect {
     return xlo <= point.x && point.x <= xhi && ylo <= point.y && point.y <= yhi;
   }
 
+  // Common part, or an empty box when the boxes do not meet. The constructor orders the corners,
+  // so the bounds of two boxes apart would otherwise give the gap between them.
   Rect intersection(const Rect& other) const {
+    if (!touches(other)) return Rect{};
     return Rect{std::max(xlo, other.xlo), std::max(ylo, other.ylo), std::min(xhi, other.xhi),
                 std::min(yhi, other.yhi)};
   }

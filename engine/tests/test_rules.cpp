@@ -136,6 +136,16 @@ void other_net_cases(Shell& shell) {
 }
 
 void geometry_cases(Shell& shell) {
+  step("box intersections");
+  Rect pad(234590, 158615, 236710, 158905);
+  Rect strap(234815, 152360, 235585, 166540);
+  Rect across(234590, 158615, 234790, 158905);
+  check(pad.intersection(strap) == Rect(234815, 158615, 235585, 158905), "overlapping boxes give their common part");
+  check(across.intersection(strap).empty() && across.intersection(strap).area() == 0,
+        "boxes 0.025 um apart give an empty box, not the gap between them");
+  check(Rect(0, 0, 100, 100).intersection(Rect(100, 20, 200, 80)) == Rect(100, 20, 100, 80),
+        "abutting boxes give their shared edge");
+
   step("width, area, grid and die");
   expect(shell, "check_shape -net VDD -layer Metal2 -box {45 10 45.18 20}", "min width", "0.18 um Metal2 wire");
   expect(shell, "check_shape -net VDD -layer Metal2 -box {45 10 45.3 10.3}", "min area", "isolated 0.09 um2 piece");
