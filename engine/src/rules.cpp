@@ -181,6 +181,9 @@ class Checker {
   // Spacing of own-net shapes that the candidate makes wider
   RuleResult widened(const Piece& piece, const std::vector<ShapeInfo>& neighbours) const;
 
+  // Own-net cuts on a cut layer under the metal that lie within a group's reach of the cut, the cut included
+  int cut_group(int cut_layer, const Rect& metal, const Rect& cut) const;
+
   RuleResult common(const Piece& piece) const;
   RuleResult metal(const Piece& piece) const;
   RuleResult cut(const Piece& piece) const;
@@ -207,6 +210,16 @@ std::vector<Rect> Checker::metal_of(int net, int layer, const Rect& region, bool
     }
   }
   return result;
+}
+
+int Checker::cut_group(int cut_layer, const Rect& metal, const Rect& cut) const {
+  const Layer& layer = tech_.layers[cut_layer];
+  Coord reach = 2 * layer.cut_size + std::max(layer.cut_spacing, Coord{1});
+  int group = 0;
+  for (const Rect& other : metal_of(candidate_.net, cut_layer, metal)) {
+    if (other.overlaps(metal) && distance(cut, other) <= static_cast<double>(reach)) ++group;
+  }
+  return group;
 }
 
 Coord Checker::merged_width(int net, int layer_index, const Rect& box, const Rect& other, bool with_candidate) const {
@@ -405,30 +418,17 @@ RuleResult Checker::metal(const Piece& piece) const {
   RuleResult widening = widened(piece, neighbours);
   if (!widening.legal()) return widening;
 
-  // A wide wire must land on at least the minimum number of cuts
-  if (piece.via < 0) {
-    for (const MinimumCutRule& minimum : layer.minimum_cuts) {
-      if (width < minimum.width) continue;
-      for (int cut_layer : {tech_.cut_between(tech_.routing_below(layer_index), layer_index),
-                            tech_.cut_between(layer_index, tech_.routing_above(layer_index))}) {
-        if (cut_layer < 0) continue;
-        const Layer& cut_info = tech_.layers[cut_layer];
-        Coord cluster = 2 * cut_info.cut_size + std::max(cut_info.cut_spacing, Coord{1});
-        std::vector<Rect> cuts;
-        for (int id : occupancy_.query(cut_layer, box)) {
-          const ShapeInfo& shape = occupancy_.shape(id);
-          if (shape.net == candidate_.net && shape.box.overlaps(box)) cuts.push_back(shape.box);
-        }
-        for (const Rect& cut_box : cuts) {
-          int group = 0;
-          for (const Rect& other : cuts) {
-            if (distance(cut_box, other) <= static_cast<double>(cluster)) ++group;
-          }
-          if (group < minimum.cuts) {
-            return fail(rule::minimum_cut, layer_index,
-                        "cut at " + where(cut_box) + " is alone on a wire " + um(width) + " um wide");
-          }
-        }
+  // Wide metal must land on at least the minimum number of cuts, counted by cut_group as the
+  // cut check counts them, so that the answer does not depend on which shape came first
+  for (const MinimumCutRule& minimum : layer.minimum_cuts) {
+    if (width < minimum.width) continue;
+    for (int cut_layer : {tech_.cut_between(tech_.routing_below(layer_index), layer_index),
+                          tech_.cut_between(layer_index, tech_.routing_above(layer_index))}) {
+      if (cut_layer < 0) continue;
+      for (const Rect& cut_box : metal_of(candidate_.net, cut_layer, box)) {
+        if (!cut_box.overlaps(box) || cut_group(cut_layer, box, cut_box) >= minimum.cuts) continue;
+        return fail(rule::minimum_cut, layer_index,
+                    "cut at " + where(cut_box) + " is alone on metal " + um(width) + " um wide");
       }
     }
   }
@@ -504,14 +504,17 @@ RuleResult Checker::cut(const Piece& piece) const {
     }
   }
 
-  // Enough cuts where the via lands on wide metal
+  // Enough cuts where the via lands on wide metal, grouped by distance as the metal check groups
+  // them. Counting the via's own cuts instead let a wide wire pass over two single-cut vias that
+  // check_changes then refused.
   for (int metal_layer : {def.bottom_layer, def.top_layer}) {
     for (const MinimumCutRule& minimum : tech_.layers[metal_layer].minimum_cuts) {
-      if (def.cut_count >= minimum.cuts) continue;
       for (const Rect& metal : own_metal(metal_layer, box)) {
-        if (metal.overlaps(box) && metal.min_side() >= minimum.width) {
+        if (!metal.overlaps(box) || metal.min_side() < minimum.width) continue;
+        int group = cut_group(layer_index, metal, box);
+        if (group < minimum.cuts) {
           return fail(rule::minimum_cut, metal_layer,
-                      std::to_string(def.cut_count) + " cut on " + um(metal.min_side()) + " um wide " +
+                      std::to_string(group) + " cut on " + um(metal.min_side()) + " um wide " +
                           tech_.layers[metal_layer].name + " needs " + std::to_string(minimum.cuts));
         }
       }
