@@ -366,6 +366,8 @@ An added shape is legal when:
 - space and notch rules hold on the layer's merged polygons after it is added;
 - every density window stays at or below the layer's maximum (``MAXIMUMDENSITY`` and ``DENSITYCHECKWINDOW``).
 
+A plan checks each candidate against the block and the additions before it, while ``check_changes`` checks every addition against all the others, so each rule must give the same answer whichever of two shapes came first. Enclosure is judged on the merged metal of the cut's net, which more metal of that net can only extend. For ``MINIMUMCUT`` the cuts of the net under the wide metal are grouped by distance (within two cut widths and one cut spacing of each other), in the check of a via and in the check of the wide shape alike.
+
 Candidates
 ----------
 

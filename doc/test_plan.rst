@@ -140,6 +140,11 @@ bad_changes          a cut-off statement and an undefined via in a change list: 
                      line named, no addition loaded, currents unchanged
 patch_spacing        a strap at LEF spacing from a wire end but 0.11 um from its router      Free space and rules, R9    passes
                      patch is refused, and legal with the patch taken out of the DEF
+stack_enclosure      a 1 by 5 stack and a Metal4 strap over its pads 0.03 um from its first  Free space and rules        passes at 39a96ec
+                     cut are legal in either order and together, and pads cut 0.02 um
+                     short of that cut are refused
+minimum_cut_group    two single cuts 0.41 um apart under a 1.46 um Metal5 wire pass the wire Free space and rules        passes at 39a96ec
+                     check and ``check_changes`` alike, and one cut alone fails both
 ==================== ======================================================================= =========================== ==================
 
 ``cone_overlap`` fails on the engine as it stands. A kept net's side cone stops at a net that a protected net's cone reached first, although every net up to ``-side_depth`` cells behind a kept net must be kept. With ``-protect_depth 1 -side_depth 3`` the net f2, two cells behind the protected net p0, is not guarded, and at the default depths s2, e2, s3 and e3, two and three cells behind the decisive net d0, are not either, because r0's protected cone of twelve cells ends at s1. A copy of the engine that follows every net of each cone, whether or not it was kept already, passed this test together with ``side_depth``, ``protect_depth`` and ``guarded_nets``.
@@ -371,7 +376,7 @@ File                        Contents
 ``guarded_block.tcl``       writes the grid block with two NAND cells that drive the nets of the guarded budgets
 ``cone_block.tcl``          writes the grid block with two chains of five NAND cells behind d0 and p0 and twelve
                             buffers from s1 to r0, and budgets that keep d0 and q2 on negative setup paths
-``branch*.chg.in``          hand change lists, filled with the hashes of the DEF and LEF at run time
+``*.chg.in``                hand change lists, filled with the hashes of the DEF and LEF at run time
 ``coupling.tsv``            hand-written coupling table with round values
 ``*_nets.tsv``,             budget tables
 ``*_paths.tsv``

@@ -77,6 +77,8 @@ At commit 43d25b1 the following is built and tested, and the figures above are u
 - The candidate kinds built apart are merged: Metal4 vertical straps, straps cut into the stretches that keep clear of keep-outs, and further side stacks, each with its own engine test and all under the reach keep-out (`kinds_reach`).
 - The encryption engine's second revision (`aead_r2`, [doc/aead.rst](doc/aead.rst)) gates the clocks of seven wide registers and groups the rounds and key expansion in one region at global placement. Its first stock flow run failed in global routing with congestion ([runs/aead_r2_flow.md](runs/aead_r2_flow.md)), so it has no start, power-density map or tool run yet.
 
+After that commit, two rule checks that answered differently depending on which of two shapes came first were fixed. A plan with a 10% target on `linkctl_mini` had failed its closing `check_changes` on an enclosure that the engine itself had planned, and it now passes with the same list, while the plan at the default target is unchanged ([runs/linkctl_mini_target10.md](runs/linkctl_mini_target10.md), engine tests `engine_stack_enclosure` and `engine_minimum_cut_group`). No CI run has been recorded with these fixes.
+
 ### Encryption engine
 
 The encryption engine was frozen after its stock flow, its start recorded ([runs/aead_start.md](runs/aead_start.md)), and the tool run on it once with no setting changed for it (`make augment BLOCK=aead` at commit a71fc25, whose engine and flow are those of 44e719a; [runs/aead_augment.md](runs/aead_augment.md)). Round 1's list of 1,834 additions was made final.
