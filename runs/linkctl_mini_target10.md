@@ -40,7 +40,7 @@ Reading the other rules for the same kind of order dependence found one more. A 
 |---|---|---|
 | `engine_stack_enclosure`: the stack and the strap on the grid block, checked in both orders and together | fails 2 of 6 checks (`check_changes` finds the enclosure, and the Via4 array is refused beside the strap) | passes, and pads cut 0.02 um short of the cut are still refused |
 | `engine_minimum_cut_group`: two single cuts under a 1.46 um Metal5 wire | fails 1 of 6 checks (`check_changes` finds the minimum cut) | passes, and one cut alone is still refused by both checks |
-| `unit_rules`, box intersections | not run | passes |
+| `unit_rules`, box intersections | fails 1 check (boxes 0.025 um apart give the gap between them) | passes |
 
 ## Not done
 
