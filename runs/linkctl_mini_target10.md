@@ -20,7 +20,16 @@ Only the plan step was run again, from the files that the failed run kept: its e
 | wall time of the step at 10% | 130 s | 61 s |
 | additions at 67% | 1,860 in 10 rounds, stop `no legal candidate left`, 0 violations | the same list, byte for byte |
 
-Commit 2ee9b80 alone (the first fix below) also gave the same list at both targets with 0 violations.
+Commit 2ee9b80 alone (the first fix below) also gave the same list at both targets with 0 violations. At other targets the two engines wrote the same list as well, and only the old one failed, always on the same Via4 cut at (234.595 158.665 234.785 158.855):
+
+| Target | Additions | `check_changes`, engine of 9140557 | `check_changes`, engine of 39a96ec |
+|---|---|---|---|
+| 5% | 4,730 | 1 violation (pdnaug_1708, enclosure Metal4) | 0 |
+| 10% | 4,696 | 1 violation (pdnaug_1707, enclosure Metal4) | 0 |
+| 20% | 4,523 | 1 violation (pdnaug_1868, enclosure Metal4) | 0 |
+| 30% | 4,202 | 1 violation (pdnaug_1989, enclosure Metal4) | 0 |
+| 50% | 2,969 | 0 | 0 |
+| 67% | 1,860 | 0 | 0 |
 
 ## Cause
 
