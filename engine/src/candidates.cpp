@@ -1359,6 +1359,7 @@ std::string rejection_reason(const std::string& rule, bool stack_layer) {
 }
 
 NetCapacitance neighbour_capacitance(Session& session, const CouplingTable& table, int net, int layer, const Rect& box) {
+  if (!session.reach_table.empty()) return reach_capacitance(session, table, net, layer, box);
   NetCapacitance result;
   const Tech& tech = session.tech;
   const Design& design = session.design;

@@ -46,8 +46,10 @@ struct CandidateRejection {
   std::string reason;
 };
 
-// Signal nets beside and across a shape, with the capacitance the shape adds to each
+// Signal nets whose extracted capacitance a wire changes, with the capacitance charged to each:
+// from the extractor's reach and its rules when a reach table is read, else from the coupling table
 NetCapacitance neighbour_capacitance(Session& session, const CouplingTable& table, int net, int layer, const Rect& box);
+NetCapacitance reach_capacitance(Session& session, const CouplingTable& table, int net, int layer, const Rect& box);
 
 // Reason in the report's words for a broken rule on a layer
 std::string rejection_reason(const std::string& rule, bool stack_layer);

@@ -165,10 +165,13 @@ Occupancy::~Occupancy() = default;
 
 void Occupancy::add(const Addition& addition, const ChangeSet& changes, const Design& design) {
   int net = design.find_net(addition.net);
+  std::size_t wires = addition.wires.size();
+  std::size_t count = 0;
   for (const auto& shape : changes.shapes(addition)) {
+    bool via_metal = count++ >= wires;
     if (shape.layer < 0 || shape.layer >= static_cast<int>(index_->layers.size())) continue;
     int id = static_cast<int>(shapes_.size());
-    shapes_.push_back({shape.rect, shape.layer, net, ShapeKind::Added, addition.id});
+    shapes_.push_back({shape.rect, shape.layer, net, ShapeKind::Added, addition.id, via_metal});
     removed_.push_back(false);
     added_shapes_[addition.id].push_back(id);
     adjust_windows(shape.layer, shape.rect, 1);

@@ -30,6 +30,8 @@ struct ShapeInfo {
   ShapeKind kind = ShapeKind::Wire;
   // Component for pins and obstructions, addition id for added shapes, else -1
   int owner = -1;
+  // Metal of an added via, landing pads included
+  bool via_metal = false;
 };
 
 class Occupancy {

@@ -262,6 +262,8 @@ int read_reach_command(Session& session, Tcl_Interp* interp, int objc, Tcl_Obj* 
   if (!stream) return reach_fail(interp, "read_reach: " + path + " cannot be read");
   std::map<std::pair<int, int>, Coord> table;
   std::map<std::pair<int, int>, Coord> pixels;
+  std::map<std::pair<int, int>, double> contexts;
+  ContextRules rules;
   std::string line;
   int number = 0;
   bool header = false;
@@ -290,8 +292,40 @@ int read_reach_command(Session& session, Tcl_Interp* interp, int objc, Tcl_Obj* 
     double value = 0.0;
     if (!parse_number(fields[column["value"]], value))
       return reach_fail(interp, "read_reach: " + where + ": value '" + fields[column["value"]] + "' is not a number");
-    if (kind == "context") continue;
-    if (kind != "reach") return reach_fail(interp, "read_reach: " + where + ": kind '" + kind + "' is neither reach nor context");
+    if (kind == "rule") {
+      // Context as the nearest layer below and above the wire, a dash for none
+      std::istringstream names(fields[column["layer"]]);
+      std::string below_name, above_name, extra;
+      int wire = session.tech.find_layer(fields[column["other"]]);
+      int below = -1, above = -1;
+      if (!(names >> below_name >> above_name) || names >> extra)
+        return reach_fail(interp, "read_reach: " + where + ": a rule row names its context as 'BELOW ABOVE'");
+      if (below_name != "-") below = session.tech.find_layer(below_name);
+      if (above_name != "-") above = session.tech.find_layer(above_name);
+      if (wire < 0 || !session.tech.layers[wire].is_routing() || (below_name != "-" && (below < 0 || below >= wire)) ||
+          (above_name != "-" && (above < 0 || above <= wire)))
+        return reach_fail(interp, "read_reach: " + where + ": context '" + fields[column["layer"]] + "' of " +
+                                      fields[column["other"]] + " is not a layer below and above it");
+      double spacing = 0.0;
+      if (!parse_number(fields[column["spacing_um"]], spacing) || spacing <= 0.0 || value < 0.0)
+        return reach_fail(interp, "read_reach: " + where + ": a rule row needs a spacing above 0 and a value of 0 or more");
+      auto& list = rules.rows[std::make_tuple(wire, below, above)];
+      if (!list.empty() && spacing <= list.back().first)
+        return reach_fail(interp, "read_reach: " + where + ": rule rows of one context must rise in spacing");
+      list.emplace_back(spacing, value);
+      continue;
+    }
+    if (kind == "context") {
+      int added = session.tech.find_layer(fields[column["layer"]]);
+      int wire = session.tech.find_layer(fields[column["other"]]);
+      if (added < 0 || wire < 0 || !session.tech.layers[added].is_routing() || !session.tech.layers[wire].is_routing())
+        return reach_fail(interp, "read_reach: " + where + ": " + fields[column["layer"]] + " or " + fields[column["other"]] +
+                                      " is no routing layer of the LEF");
+      if (value < 0.0) return reach_fail(interp, "read_reach: " + where + ": a context value is negative");
+      contexts[std::make_pair(added, wire)] = value;
+      continue;
+    }
+    if (kind != "reach") return reach_fail(interp, "read_reach: " + where + ": kind '" + kind + "' is neither reach, context nor rule");
     const std::string& added_name = fields[column["layer"]];
     const std::string& wire_name = fields[column["other"]];
     int added = session.tech.find_layer(added_name);
@@ -310,10 +344,14 @@ int read_reach_command(Session& session, Tcl_Interp* interp, int objc, Tcl_Obj* 
   if (!header || table.empty()) return reach_fail(interp, "read_reach: " + path + " has no reach row");
   session.reach_table = std::move(table);
   session.reach_pixel = std::move(pixels);
+  session.reach_context = std::move(contexts);
+  session.reach_rules = std::move(rules);
   session.reach_path = path;
   session.record_input(path, sha256_file(path));
   session.invalidate_keepouts();
-  Tcl_SetObjResult(interp, Tcl_NewStringObj((std::to_string(session.reach_table.size()) + " layer pairs").c_str(), -1));
+  std::string summary = std::to_string(session.reach_table.size()) + " layer pairs";
+  if (!session.reach_rules.empty()) summary += ", rules of " + std::to_string(session.reach_rules.rows.size()) + " contexts";
+  Tcl_SetObjResult(interp, Tcl_NewStringObj(summary.c_str(), -1));
   return TCL_OK;
 }
 

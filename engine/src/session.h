@@ -6,6 +6,7 @@
 #include <memory>
 #include <set>
 #include <string>
+#include <tuple>
 #include <vector>
 
 #include "changes.h"
@@ -18,6 +19,19 @@ namespace pdnaug {
 class Occupancy;
 class KeepoutIndex;
 struct PlanState;
+
+// Coupling plus fringe per um of one side of a wire, from the rules of its context, by the
+// spacing to its partner. A context is the nearest layer below and above, -1 for none.
+struct ContextRules {
+  std::map<std::tuple<int, int, int>, std::vector<std::pair<double, double>>> rows;
+
+  bool empty() const { return rows.empty(); }
+  // Linear between rows and held at the first and last row; NaN for a context without rows
+  double value(int wire, int below, int above, double spacing_um) const;
+  // Largest spacing that the rules give a wire layer, where a wire alone is measured
+  double far_um(int wire) const;
+  bool covers(int wire) const;
+};
 
 // Box from set_keepout, on every layer when none are given
 struct Keepout {
@@ -47,6 +61,9 @@ struct Session {
   std::map<std::pair<int, int>, Coord> reach_table;
   // Pixel of the added layer across a wire of the other, per pair as above
   std::map<std::pair<int, int>, Coord> reach_pixel;
+  // Largest change per um per (added layer, wire layer), and the rules per context
+  std::map<std::pair<int, int>, double> reach_context;
+  ContextRules reach_rules;
   std::string reach_path;
   Coord reach_margin = 0;
 

@@ -39,7 +39,8 @@ run_test {
 
     step "Read the kit's reach table and the hand-written one"
     set rows [llength [regexp -all -inline -line {^reach\t} [read_text $kit]]]
-    expect_equal "read_reach of the kit's table" [read_reach $kit] "$rows layer pairs"
+    set contexts [llength [lsort -unique [regexp -all -inline -line {^rule\t[^\t]+\t[^\t]+} [read_text $kit]]]]
+    expect_equal "read_reach of the kit's table" [read_reach $kit] "$rows layer pairs, rules of $contexts contexts"
     expect_equal "read_reach of reach_pairs.tsv" [read_reach $pairs] "5 layer pairs"
 
     step "Plan the idle block and probe the keep-out of sn"

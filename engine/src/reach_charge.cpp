@@ -1,0 +1,393 @@
+// Capacitance charged from the extractor's reach
+#include <algorithm>
+#include <cmath>
+#include <limits>
+
+#include "candidates.h"
+#include "occupancy.h"
+#include "session.h"
+
+namespace pdnaug {
+
+double ContextRules::value(int wire, int below, int above, double spacing_um) const {
+  auto found = rows.find(std::make_tuple(wire, below, above));
+  if (found == rows.end() || found->second.empty()) return std::numeric_limits<double>::quiet_NaN();
+  const auto& list = found->second;
+  if (spacing_um <= list.front().first) return list.front().second;
+  if (spacing_um >= list.back().first) return list.back().second;
+  for (std::size_t i = 1; i < list.size(); ++i) {
+    if (spacing_um <= list[i].first) {
+      double span = list[i].first - list[i - 1].first;
+      double t = span > 0.0 ? (spacing_um - list[i - 1].first) / span : 1.0;
+      return list[i - 1].second + t * (list[i].second - list[i - 1].second);
+    }
+  }
+  return list.back().second;
+}
+
+double ContextRules::far_um(int wire) const {
+  double far = 0.0;
+  for (const auto& [key, list] : rows) {
+    if (std::get<0>(key) == wire && !list.empty()) far = std::max(far, list.back().first);
+  }
+  return far;
+}
+
+bool ContextRules::covers(int wire) const {
+  auto found = rows.lower_bound(std::make_tuple(wire, std::numeric_limits<int>::min(), std::numeric_limits<int>::min()));
+  return found != rows.end() && std::get<0>(found->first) == wire;
+}
+
+namespace {
+
+constexpr int none = -1;
+
+// Along and across a wire that runs one way
+struct Frame {
+  bool horizontal = true;
+  Coord along_lo(const Rect& r) const { return horizontal ? r.xlo : r.ylo; }
+  Coord along_hi(const Rect& r) const { return horizontal ? r.xhi : r.yhi; }
+  Coord across_lo(const Rect& r) const { return horizontal ? r.ylo : r.xlo; }
+  Coord across_hi(const Rect& r) const { return horizontal ? r.yhi : r.xhi; }
+  Rect box(Coord along_lo, Coord along_hi, Coord across_lo, Coord across_hi) const {
+    return horizontal ? Rect{along_lo, across_lo, along_hi, across_hi} : Rect{across_lo, along_lo, across_hi, along_hi};
+  }
+};
+
+struct Piece {
+  Coord lo = 0;
+  Coord hi = 0;
+  // Gap to the partner and its shape id, or -1 with no partner
+  Coord gap = 0;
+  int partner = -1;
+};
+
+// Context of one stretch of a read line, before and after the added wire
+struct ContextPiece {
+  Coord length = 0;
+  int below = none;
+  int above = none;
+  int below_after = none;
+  int above_after = none;
+};
+
+class ReachCharge {
+ public:
+  ReachCharge(Session& session, const CouplingTable& table, int net, int layer, const Rect& box)
+      : session_(session), tech_(session.tech), design_(session.design), occupancy_(session.occupancy()),
+        table_(table), net_(net), layer_(layer), box_(box) {}
+
+  NetCapacitance run() {
+    own_layer();
+    for (const auto& [pair, reach] : session_.reach_table) {
+      if (pair.first == layer_ && pair.second != layer_) other_layer(pair.second);
+    }
+    return result_;
+  }
+
+ private:
+  Session& session_;
+  const Tech& tech_;
+  const Design& design_;
+  Occupancy& occupancy_;
+  const CouplingTable& table_;
+  int net_;
+  int layer_;
+  Rect box_;
+  NetCapacitance result_;
+
+  bool layer_horizontal(int layer) const { return tech_.layers[layer].direction != Direction::Vertical; }
+
+  bool runs_horizontal(const Rect& r, int layer) const {
+    if (r.width() != r.height()) return r.width() > r.height();
+    return layer_horizontal(layer);
+  }
+
+  // Wire metal as the extractor searches it: wires, patches and supply wires, never via metal
+  bool wire_metal(const ShapeInfo& shape) const {
+    switch (shape.kind) {
+      case ShapeKind::Wire:
+      case ShapeKind::Patch:
+      case ShapeKind::SpecialWire:
+        return true;
+      case ShapeKind::Added:
+        return !shape.via_metal;
+      default:
+        return false;
+    }
+  }
+
+  // The wire itself, when it is charged as part of an addition already in place
+  bool itself(const ShapeInfo& shape) const {
+    return shape.kind == ShapeKind::Added && shape.net == net_ && shape.layer == layer_ && shape.box == box_;
+  }
+
+  bool supply(const ShapeInfo& shape) const {
+    return shape.kind == ShapeKind::SpecialWire || shape.kind == ShapeKind::Added ||
+           (shape.net != no_net && design_.nets[shape.net].is_supply());
+  }
+
+  // Net charged for a change of the shape, or -1
+  int charged_net(const ShapeInfo& shape) const {
+    if (shape.net == no_net || shape.net == net_ || supply(shape)) return -1;
+    return shape.net;
+  }
+
+  Coord own_reach(int layer) const {
+    auto found = session_.reach_table.find({layer, layer});
+    if (found != session_.reach_table.end()) return found->second;
+    const Layer& info = tech_.layers[layer];
+    return session_.reach_tracks * std::max<Coord>(info.pitch, info.width + info.spacing);
+  }
+
+  double um(Coord value) const { return static_cast<double>(value) / tech_.dbu_per_micron; }
+
+  void charge(int net, double ff) {
+    if (net < 0 || !(ff > 0.0)) return;
+    result_[design_.nets[net].name] += ff;
+  }
+
+  // Nearest wire metal of the same run on one side of a shape over a span, as the extractor pairs
+  // it; the added wire takes part when `with_added` is set. Pieces without a partner have id -1.
+  std::vector<Piece> partners(int layer, const Frame& frame, const Rect& own, int own_id, bool upper, Coord lo, Coord hi,
+                              bool with_added) const {
+    Coord reach = own_reach(layer);
+    Coord edge = upper ? frame.across_hi(own) : frame.across_lo(own);
+    Rect window = upper ? frame.box(lo, hi, edge, edge + reach) : frame.box(lo, hi, edge - reach, edge);
+    struct Near {
+      Coord lo, hi, gap;
+      int id;
+    };
+    std::vector<Near> near;
+    auto consider = [&](const Rect& box, int id) {
+      Coord gap = upper ? frame.across_lo(box) - edge : edge - frame.across_hi(box);
+      if (gap <= 0 || gap >= reach) return;
+      Coord from = std::max(lo, frame.along_lo(box)), to = std::min(hi, frame.along_hi(box));
+      if (to > from) near.push_back({from, to, gap, id});
+    };
+    for (int id : occupancy_.query(layer, window)) {
+      if (id == own_id) continue;
+      const ShapeInfo& shape = occupancy_.shape(id);
+      if (!wire_metal(shape) || itself(shape) || runs_horizontal(shape.box, layer) != frame.horizontal) continue;
+      consider(shape.box, id);
+    }
+    if (with_added && layer == layer_ && runs_horizontal(box_, layer_) == frame.horizontal) consider(box_, added_id);
+
+    std::vector<Coord> cuts{lo, hi};
+    for (const Near& item : near) {
+      cuts.push_back(item.lo);
+      cuts.push_back(item.hi);
+    }
+    std::sort(cuts.begin(), cuts.end());
+    cuts.erase(std::unique(cuts.begin(), cuts.end()), cuts.end());
+    std::vector<Piece> pieces;
+    for (std::size_t i = 0; i + 1 < cuts.size(); ++i) {
+      Piece piece{cuts[i], cuts[i + 1], 0, -1};
+      for (const Near& item : near) {
+        if (item.lo > piece.lo || item.hi < piece.hi) continue;
+        if (piece.partner == -1 || item.gap < piece.gap) {
+          piece.gap = item.gap;
+          piece.partner = item.id;
+        }
+      }
+      if (!pieces.empty() && pieces.back().partner == piece.partner && pieces.back().gap == piece.gap &&
+          pieces.back().hi == piece.lo)
+        pieces.back().hi = piece.hi;
+      else
+        pieces.push_back(piece);
+    }
+    return pieces;
+  }
+
+  static constexpr int added_id = -2;
+
+  // Nearest layers marked below and above a read line over a span, before and after the added wire.
+  // Supply wires mark the maps whichever way they run, signal wires only where they cross.
+  std::vector<ContextPiece> contexts(int layer, const Frame& frame, Coord line, Coord lo, Coord hi) const {
+    struct Mark {
+      Coord lo, hi;
+      int layer;
+      bool added;
+    };
+    std::vector<Mark> marks;
+    for (const auto& [pair, reach] : session_.reach_table) {
+      if (pair.second != layer || pair.first == layer) continue;
+      int other = pair.first;
+      auto pixel_found = session_.reach_pixel.find(pair);
+      Coord pixel = pixel_found == session_.reach_pixel.end() ? 0 : pixel_found->second;
+      for (int id : occupancy_.query(other, frame.box(lo, hi, line - pixel, line + pixel))) {
+        const ShapeInfo& shape = occupancy_.shape(id);
+        if (!wire_metal(shape) || itself(shape) || shape.kind == ShapeKind::Patch) continue;
+        if (!supply(shape) && runs_horizontal(shape.box, other) == frame.horizontal) continue;
+        if (frame.across_lo(shape.box) - pixel >= line || frame.across_hi(shape.box) + pixel <= line) continue;
+        Coord from = std::max(lo, frame.along_lo(shape.box)), to = std::min(hi, frame.along_hi(shape.box));
+        if (to > from) marks.push_back({from, to, other, false});
+      }
+      if (other == layer_) {
+        if (frame.across_lo(box_) - pixel < line && frame.across_hi(box_) + pixel > line) {
+          Coord from = std::max(lo, frame.along_lo(box_)), to = std::min(hi, frame.along_hi(box_));
+          if (to > from) marks.push_back({from, to, other, true});
+        }
+      }
+    }
+
+    std::vector<Coord> cuts{lo, hi};
+    for (const Mark& mark : marks) {
+      cuts.push_back(mark.lo);
+      cuts.push_back(mark.hi);
+    }
+    std::sort(cuts.begin(), cuts.end());
+    cuts.erase(std::unique(cuts.begin(), cuts.end()), cuts.end());
+    std::vector<ContextPiece> pieces;
+    for (std::size_t i = 0; i + 1 < cuts.size(); ++i) {
+      ContextPiece piece;
+      piece.length = cuts[i + 1] - cuts[i];
+      for (const Mark& mark : marks) {
+        if (mark.lo > cuts[i] || mark.hi < cuts[i + 1]) continue;
+        auto nearer_below = [&](int& below) {
+          if (mark.layer < layer && (below == none || mark.layer > below)) below = mark.layer;
+        };
+        auto nearer_above = [&](int& above) {
+          if (mark.layer > layer && (above == none || mark.layer < above)) above = mark.layer;
+        };
+        if (!mark.added) {
+          nearer_below(piece.below);
+          nearer_above(piece.above);
+        }
+        nearer_below(piece.below_after);
+        nearer_above(piece.above_after);
+      }
+      pieces.push_back(piece);
+    }
+    return pieces;
+  }
+
+  // Change per um of one side of a wire as the pair's context goes from (below, above) to the
+  // one after, at the pair's spacing; a missing rule charges the layer pair's context row
+  double context_change(int layer, const ContextPiece& piece, double spacing_um, const Rect& wire) const {
+    if (piece.below == piece.below_after && piece.above == piece.above_after) return 0.0;
+    const ContextRules& rules = session_.reach_rules;
+    double before = rules.value(layer, piece.below, piece.above, spacing_um);
+    double after = rules.value(layer, piece.below_after, piece.above_after, spacing_um);
+    if (!std::isnan(before) && !std::isnan(after)) return std::fabs(after - before);
+    auto context = session_.reach_context.find({layer_, layer});
+    if (context != session_.reach_context.end()) return context->second;
+    Frame frame{runs_horizontal(wire, layer)};
+    double width = um(frame.across_hi(wire) - frame.across_lo(wire));
+    return table_.overlap_ff_per_um2(tech_.layers[layer_].name, tech_.layers[layer].name) * width;
+  }
+
+  // Coupling plus fringe per um of one side of a wire at a spacing (far when alone), in the
+  // context of its read line; without rules the coupling table's lateral row
+  double side_value(int layer, int below, int above, Coord gap, bool alone) const {
+    const ContextRules& rules = session_.reach_rules;
+    double spacing = alone ? rules.far_um(layer) : um(gap);
+    double value = rules.value(layer, below, above, spacing);
+    if (!std::isnan(value)) return value;
+    return alone ? 0.0 : table_.lateral_ff_per_um(tech_.layers[layer].name, um(gap));
+  }
+
+  // Integral over a read line of one side's value before the change, per context piece
+  double side_integral(int layer, const Frame& frame, Coord line, Coord lo, Coord hi, Coord gap, bool alone) const {
+    double total = 0.0;
+    for (const ContextPiece& piece : contexts(layer, frame, line, lo, hi))
+      total += um(piece.length) * side_value(layer, piece.below, piece.above, gap, alone);
+    return total;
+  }
+
+  // An added wire that comes nearer than a wire's present neighbour on its side takes that
+  // neighbour's place as the wire's partner (rule 2 of the extractor's reach)
+  void own_layer() {
+    if (!session_.reach_table.count({layer_, layer_})) return;
+    Frame frame{runs_horizontal(box_, layer_)};
+    Coord reach = own_reach(layer_);
+    Coord lo = frame.along_lo(box_), hi = frame.along_hi(box_);
+    Rect window = frame.box(lo, hi, frame.across_lo(box_) - reach, frame.across_hi(box_) + reach);
+    for (int id : occupancy_.query(layer_, window)) {
+      const ShapeInfo& shape = occupancy_.shape(id);
+      int net = charged_net(shape);
+      if (net < 0 || !wire_metal(shape) || runs_horizontal(shape.box, layer_) != frame.horizontal) continue;
+      bool added_above = frame.across_lo(box_) >= frame.across_hi(shape.box);
+      bool added_below = frame.across_hi(box_) <= frame.across_lo(shape.box);
+      if (!added_above && !added_below) continue;
+      Coord gap = added_above ? frame.across_lo(box_) - frame.across_hi(shape.box)
+                              : frame.across_lo(shape.box) - frame.across_hi(box_);
+      if (gap <= 0 || gap >= reach) continue;
+      Coord from = std::max(lo, frame.along_lo(shape.box)), to = std::min(hi, frame.along_hi(shape.box));
+      if (to <= from) continue;
+
+      double change = 0.0;
+      for (const Piece& piece : partners(layer_, frame, shape.box, id, added_above, from, to, false)) {
+        if (piece.partner >= 0 && piece.gap <= gap) continue;
+
+        // Read the pair at the lower edge of its lower wire, or at the wire's own when alone
+        Coord old_line = frame.across_lo(shape.box);
+        if (piece.partner >= 0 && !added_above) old_line = frame.across_lo(occupancy_.shape(piece.partner).box);
+        Coord new_line = added_above ? frame.across_lo(shape.box) : frame.across_lo(box_);
+        double before = side_integral(layer_, frame, old_line, piece.lo, piece.hi, piece.gap, piece.partner < 0);
+        double after = side_integral(layer_, frame, new_line, piece.lo, piece.hi, gap, false);
+        change += std::fabs(after - before);
+      }
+      charge(net, change);
+    }
+  }
+
+  // An added wire on another layer, widened by its pixel, that covers the read line of a pair
+  // changes the context of both wires of the pair, unless a nearer layer covers it already
+  void other_layer(int layer) {
+    auto pixel_found = session_.reach_pixel.find({layer_, layer});
+    Coord pixel = pixel_found == session_.reach_pixel.end() ? 0 : pixel_found->second;
+    Frame frame{layer_horizontal(layer)};
+    Coord lo = frame.along_lo(box_), hi = frame.along_hi(box_);
+    Coord band_lo = frame.across_lo(box_) - pixel, band_hi = frame.across_hi(box_) + pixel;
+
+    for (int id : occupancy_.query(layer, frame.box(lo, hi, band_lo, band_hi))) {
+      const ShapeInfo& shape = occupancy_.shape(id);
+      if (!wire_metal(shape) || shape.kind == ShapeKind::Patch || runs_horizontal(shape.box, layer) != frame.horizontal)
+        continue;
+      Coord line = frame.across_lo(shape.box);
+      if (line <= band_lo || line >= band_hi) continue;
+      Coord from = std::max(lo, frame.along_lo(shape.box)), to = std::min(hi, frame.along_hi(shape.box));
+      if (to <= from) continue;
+
+      std::vector<ContextPiece> pieces = contexts(layer, frame, line, from, to);
+      bool changed = false;
+      for (const ContextPiece& piece : pieces)
+        changed = changed || piece.below != piece.below_after || piece.above != piece.above_after;
+      if (!changed) continue;
+
+      // The pair of the wire and its upper partner is read along this line, and so is the wire's
+      // lower side where it has no partner below
+      int own = charged_net(shape);
+      std::vector<Piece> below = own >= 0 ? partners(layer, frame, shape.box, id, false, from, to, false) : std::vector<Piece>{};
+      for (const Piece& upper : partners(layer, frame, shape.box, id, true, from, to, false)) {
+        double spacing = upper.partner >= 0 ? um(upper.gap) : session_.reach_rules.far_um(layer);
+        double change = 0.0;
+        double alone = 0.0;
+        Coord at = from;
+        for (const ContextPiece& piece : pieces) {
+          Coord piece_lo = at, piece_hi = at + piece.length;
+          at = piece_hi;
+          Coord common = std::min(piece_hi, upper.hi) - std::max(piece_lo, upper.lo);
+          if (common <= 0) continue;
+          change += um(common) * context_change(layer, piece, spacing, shape.box);
+          for (const Piece& lower : below) {
+            if (lower.partner >= 0) continue;
+            Coord lone = std::min({piece_hi, upper.hi, lower.hi}) - std::max({piece_lo, upper.lo, lower.lo});
+            if (lone > 0) alone += um(lone) * context_change(layer, piece, session_.reach_rules.far_um(layer), shape.box);
+          }
+        }
+        charge(own, change + alone);
+        if (upper.partner >= 0) charge(charged_net(occupancy_.shape(upper.partner)), change);
+      }
+    }
+  }
+};
+
+}  // namespace
+
+NetCapacitance reach_capacitance(Session& session, const CouplingTable& table, int net, int layer, const Rect& box) {
+  return ReachCharge(session, table, net, layer, box).run();
+}
+
+}  // namespace pdnaug
