@@ -5,9 +5,9 @@
 #            ?-single probes.txt? ?-reach reach.tsv?
 # Places probe shapes of every kind the tool adds beside long signal wires of Metal1 to Metal5, extracts the
 # block with and without them as verify does, and writes one row per probe and net to compare the extracted
-# change of capacitance with what the engine's coupling model predicts for that net. With -single it
-# extracts each probe of the file alone instead. With -reach each row also says whether the net lies
-# within the reach that the table gives for the layer pair.
+# change of capacitance with what the engine charges that net. With -single it extracts each probe of the
+# file alone instead. With -reach the engine charges from the table's reach and rules, and each row also
+# says whether the net lies within the reach that the table gives for the layer pair.
 
 source [file join [file dirname [file normalize [info script]]] .. tcl session.tcl]
 
@@ -71,7 +71,7 @@ proc read_layers {path} {
 }
 
 # Reach per pair of added and signal layer, from a reach table
-proc read_reach {path} {
+proc reach_rows {path} {
     set stream [open $path r]
     set lines [split [read $stream] \n]
     close $stream
@@ -101,8 +101,11 @@ foreach lef $option(-lef) { read_lef $lef }
 read_def $option(-def)
 read_coupling $option(-coupling)
 set layers [read_layers [lindex $option(-lef) 0]]
-set reach [expr {$option(-reach) eq "" ? {} : [read_reach $option(-reach)]}]
+set reach [expr {$option(-reach) eq "" ? {} : [reach_rows $option(-reach)]}]
 say "read [llength $option(-lef)] LEF files, the block and [file tail $option(-coupling)]"
+
+# With a reach table the engine charges from the extractor's reach, else from the coupling table
+if {$option(-reach) ne ""} { say "reach table: [read_reach $option(-reach)]" }
 
 # Probe kinds as the tool draws them: straps of its widths in their layer's direction, a via
 # stack from Metal1 to TopMetal1, and the TopVia2 pad pair of a crossing upgrade

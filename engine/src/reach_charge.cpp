@@ -210,22 +210,42 @@ class ReachCharge {
       bool added;
     };
     std::vector<Mark> marks;
+
+    // Along the line a crossing shape marks whole pixels of its layer's pitch, so it covers up
+    // to one pitch more than its width
+    auto along = [&](const Rect& box, int other, Coord& from, Coord& to) {
+      from = frame.along_lo(box);
+      to = frame.along_hi(box);
+      Coord pitch = tech_.layers[other].pitch;
+      if (runs_horizontal(box, other) == frame.horizontal || pitch <= 0) return;
+      Coord width = to - from;
+      Coord covered = ((width + pitch - 1) / pitch + 1) * pitch;
+      from -= (covered - width) / 2;
+      to += (covered - width) / 2;
+    };
     for (const auto& [pair, reach] : session_.reach_table) {
       if (pair.second != layer || pair.first == layer) continue;
       int other = pair.first;
       auto pixel_found = session_.reach_pixel.find(pair);
       Coord pixel = pixel_found == session_.reach_pixel.end() ? 0 : pixel_found->second;
-      for (int id : occupancy_.query(other, frame.box(lo, hi, line - pixel, line + pixel))) {
+      Coord pitch = tech_.layers[other].pitch;
+      for (int id : occupancy_.query(other, frame.box(lo - pitch, hi + pitch, line - pixel, line + pixel))) {
         const ShapeInfo& shape = occupancy_.shape(id);
         if (!wire_metal(shape) || itself(shape) || shape.kind == ShapeKind::Patch) continue;
         if (!supply(shape) && runs_horizontal(shape.box, other) == frame.horizontal) continue;
         if (frame.across_lo(shape.box) - pixel >= line || frame.across_hi(shape.box) + pixel <= line) continue;
-        Coord from = std::max(lo, frame.along_lo(shape.box)), to = std::min(hi, frame.along_hi(shape.box));
+        Coord from, to;
+        along(shape.box, other, from, to);
+        from = std::max(lo, from);
+        to = std::min(hi, to);
         if (to > from) marks.push_back({from, to, other, false});
       }
       if (other == layer_) {
         if (frame.across_lo(box_) - pixel < line && frame.across_hi(box_) + pixel > line) {
-          Coord from = std::max(lo, frame.along_lo(box_)), to = std::min(hi, frame.along_hi(box_));
+          Coord from, to;
+          along(box_, other, from, to);
+          from = std::max(lo, from);
+          to = std::min(hi, to);
           if (to > from) marks.push_back({from, to, other, true});
         }
       }
@@ -339,6 +359,10 @@ class ReachCharge {
     Coord pixel = pixel_found == session_.reach_pixel.end() ? 0 : pixel_found->second;
     Frame frame{layer_horizontal(layer)};
     Coord lo = frame.along_lo(box_), hi = frame.along_hi(box_);
+    if (runs_horizontal(box_, layer_) != frame.horizontal) {
+      lo -= tech_.layers[layer_].pitch;
+      hi += tech_.layers[layer_].pitch;
+    }
     Coord band_lo = frame.across_lo(box_) - pixel, band_hi = frame.across_hi(box_) + pixel;
 
     for (int id : occupancy_.query(layer, frame.box(lo, hi, band_lo, band_hi))) {
