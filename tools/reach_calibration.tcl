@@ -369,11 +369,12 @@ if {$option(-single) eq ""} {
     say "read [llength $probes] probes from [file tail $option(-single)], each extracted alone"
 }
 
-# What the engine predicts per net, and the gap from each probe box to each nearby net per layer
-proc probe_prediction {boxes} {
+# What the engine charges per net for the wires of a probe; it charges no via metal
+proc probe_prediction {items} {
     set added [dict create]
-    foreach box $boxes {
-        lassign $box layer xlo ylo xhi yhi
+    foreach item $items {
+        if {[lindex $item 0] ne "wire"} continue
+        lassign $item - layer xlo ylo xhi yhi
         foreach {net ff} [predict_coupling -net $::probe_net -layer $layer -box [list [um $xlo] [um $ylo] [um $xhi] [um $yhi]]] {
             if {![dict exists $added $net]} { dict set added $net 0.0 }
             dict set added $net [expr {[dict get $added $net] + $ff}]
@@ -384,11 +385,11 @@ proc probe_prediction {boxes} {
 
 set predicted {}
 foreach probe $probes {
-    dict set probe predicted [probe_prediction [dict get $probe boxes]]
+    dict set probe predicted [probe_prediction [dict get $probe items]]
     lappend predicted $probe
 }
 set probes $predicted
-say "predicted the coupling of every probe with [file tail $option(-coupling)]"
+say "charged every probe with [expr {$option(-reach) eq "" ? [file tail $option(-coupling)] : "the reach of [file tail $option(-reach)]"}]"
 
 # Write one change list per batch, as the tool writes its own
 proc write_changes {path def probes} {
@@ -737,6 +738,15 @@ foreach key [lsort [dict keys $groups]] {
 }
 close $stream
 file rename -force $summary_path.tmp $summary_path
+
+# Quantiles of extracted over charged where both are nonzero
+set ratios [lsort -real [concat {*}[lmap group [dict values $groups] { dict get $group ratios }]]]
+proc quantile {sorted fraction} {
+    if {![llength $sorted]} { return - }
+    return [format %.2f [lindex $sorted [expr {min([llength $sorted] - 1, int($fraction * [llength $sorted]))}]]]
+}
+say "extracted over charged on [llength $ratios] changed rows: [quantile $ratios 0.1] at the 10th percentile,\
+    [quantile $ratios 0.5] at the median, [quantile $ratios 0.9] at the 90th"
 say "of [dict get $totals rows] rows [dict get $totals changed] changed: [dict get $totals unpredicted] with no predicted\
     capacitance, [dict get $totals outside_keepout] outside today's keep-out[expr {$option(-reach) eq "" ? "" : ", [dict get $totals outside_reach] outside the reach table"}];\
     [dict get $totals predicted_unchanged] predicted but unchanged; wrote $summary_path"

@@ -395,7 +395,8 @@ KeepoutIndex::KeepoutIndex(Session& session) : index_(std::make_unique<Index>())
         for (const auto& [pair, distance] : session.reach_table) {
           if (pair.second != layer || pair.first == layer) continue;
           Coord pixel = session.reach_pixel.count(pair) ? session.reach_pixel.at(pair) : distance;
-          Coord grow = pixel + margin;
+          // A shape that reaches the pixel's edge exactly still marks the line, so the strip takes one unit more
+          Coord grow = pixel + margin + 1;
           for (const auto& [at, span] : lines) {
             Rect strip = horizontal ? Rect{span.first - grow, at - grow, span.second + grow, at + grow}
                                     : Rect{at - grow, span.first - grow, at + grow, span.second + grow};

@@ -80,7 +80,9 @@ class ReachCharge {
   NetCapacitance run() {
     own_layer();
     for (const auto& [pair, reach] : session_.reach_table) {
-      if (pair.first == layer_ && pair.second != layer_) other_layer(pair.second);
+      if (pair.first != layer_ || pair.second == layer_) continue;
+      other_layer(pair.second, Frame{layer_horizontal(pair.second)});
+      other_layer(pair.second, Frame{!layer_horizontal(pair.second)});
     }
     return result_;
   }
@@ -138,6 +140,18 @@ class ReachCharge {
     if (found != session_.reach_table.end()) return found->second;
     const Layer& info = tech_.layers[layer];
     return session_.reach_tracks * std::max<Coord>(info.pitch, info.width + info.spacing);
+  }
+
+  // Pixel of a layer across a wire of another that runs the frame's way: the table's for a wire
+  // in its layer's direction, else a pitch of the layer where it runs the same way, a width where
+  // it crosses, as for the table
+  Coord pixel_of(int other, int layer, const Frame& frame) const {
+    if (frame.horizontal == layer_horizontal(layer)) {
+      auto found = session_.reach_pixel.find({other, layer});
+      return found == session_.reach_pixel.end() ? 0 : found->second;
+    }
+    const Layer& info = tech_.layers[other];
+    return layer_horizontal(other) == frame.horizontal ? info.pitch : info.width;
   }
 
   double um(Coord value) const { return static_cast<double>(value) / tech_.dbu_per_micron; }
@@ -211,8 +225,10 @@ class ReachCharge {
     };
     std::vector<Mark> marks;
 
-    // Along the line a crossing shape marks whole pixels of its layer's pitch, so it covers up
-    // to one pitch more than its width
+    // A shape marks every pixel that it touches, so the added wire is taken to cover the line up to
+    // a pixel beyond its edges, and along the line, where it crosses, the whole pixels of its
+    // layer's pitch. A shape already in place is taken to cover only the line that it overlaps,
+    // since a nearer layer wrongly seen there would hide a change.
     auto along = [&](const Rect& box, int other, Coord& from, Coord& to) {
       from = frame.along_lo(box);
       to = frame.along_hi(box);
@@ -226,22 +242,17 @@ class ReachCharge {
     for (const auto& [pair, reach] : session_.reach_table) {
       if (pair.second != layer || pair.first == layer) continue;
       int other = pair.first;
-      auto pixel_found = session_.reach_pixel.find(pair);
-      Coord pixel = pixel_found == session_.reach_pixel.end() ? 0 : pixel_found->second;
-      Coord pitch = tech_.layers[other].pitch;
-      for (int id : occupancy_.query(other, frame.box(lo - pitch, hi + pitch, line - pixel, line + pixel))) {
+      Coord pixel = pixel_of(other, layer, frame);
+      for (int id : occupancy_.query(other, frame.box(lo, hi, line, line))) {
         const ShapeInfo& shape = occupancy_.shape(id);
         if (!wire_metal(shape) || itself(shape) || shape.kind == ShapeKind::Patch) continue;
         if (!supply(shape) && runs_horizontal(shape.box, other) == frame.horizontal) continue;
-        if (frame.across_lo(shape.box) - pixel >= line || frame.across_hi(shape.box) + pixel <= line) continue;
-        Coord from, to;
-        along(shape.box, other, from, to);
-        from = std::max(lo, from);
-        to = std::min(hi, to);
+        if (frame.across_lo(shape.box) > line || frame.across_hi(shape.box) < line) continue;
+        Coord from = std::max(lo, frame.along_lo(shape.box)), to = std::min(hi, frame.along_hi(shape.box));
         if (to > from) marks.push_back({from, to, other, false});
       }
       if (other == layer_) {
-        if (frame.across_lo(box_) - pixel < line && frame.across_hi(box_) + pixel > line) {
+        if (frame.across_lo(box_) - pixel <= line && frame.across_hi(box_) + pixel >= line) {
           Coord from, to;
           along(box_, other, from, to);
           from = std::max(lo, from);
@@ -353,11 +364,10 @@ class ReachCharge {
   }
 
   // An added wire on another layer, widened by its pixel, that covers the read line of a pair
-  // changes the context of both wires of the pair, unless a nearer layer covers it already
-  void other_layer(int layer) {
-    auto pixel_found = session_.reach_pixel.find({layer_, layer});
-    Coord pixel = pixel_found == session_.reach_pixel.end() ? 0 : pixel_found->second;
-    Frame frame{layer_horizontal(layer)};
+  // changes the context of both wires of the pair, unless a nearer layer covers it already. A wire
+  // against its layer's direction, such as a jog, is read in a frame of its own.
+  void other_layer(int layer, const Frame& frame) {
+    Coord pixel = pixel_of(layer_, layer, frame);
     Coord lo = frame.along_lo(box_), hi = frame.along_hi(box_);
     if (runs_horizontal(box_, layer_) != frame.horizontal) {
       lo -= tech_.layers[layer_].pitch;
@@ -367,10 +377,9 @@ class ReachCharge {
 
     for (int id : occupancy_.query(layer, frame.box(lo, hi, band_lo, band_hi))) {
       const ShapeInfo& shape = occupancy_.shape(id);
-      if (!wire_metal(shape) || shape.kind == ShapeKind::Patch || runs_horizontal(shape.box, layer) != frame.horizontal)
-        continue;
+      if (!wire_metal(shape) || runs_horizontal(shape.box, layer) != frame.horizontal) continue;
       Coord line = frame.across_lo(shape.box);
-      if (line <= band_lo || line >= band_hi) continue;
+      if (line < band_lo || line > band_hi) continue;
       Coord from = std::max(lo, frame.along_lo(shape.box)), to = std::min(hi, frame.along_hi(shape.box));
       if (to <= from) continue;
 
