@@ -178,8 +178,8 @@ The coupling model was changed to follow verify's extractor, read from its sourc
    * - C2
      - The lateral charge is zero beyond the last row of the coupling table, so a strap 3.5 um beside a dont-touch wire is charged nothing and accepted, though the extractor pairs them.
      - medium
-     - Dont-touch nets lie in the reach keep-out like clock nets. Budgeted nets keep the table's charge, and verify is the backstop.
-     - Not tested on its own. Listed in the known issues for budgeted nets.
+     - Dont-touch nets lie in the reach keep-out like clock nets. Budgeted nets are charged from the reach table's rules wherever the extractor pairs them with an added wire, and verify is the backstop.
+     - Engine test ``engine_reach_charge_rules`` (a strap 2.0 um beside a lone Metal3 wire) and the reach calibration on ``linkctl_mini``.
    * - C3
      - No TopMetal2 rows were shown, and a missing row reads as out of reach.
      - medium

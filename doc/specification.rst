@@ -218,9 +218,14 @@ The reach table (``kit/sg13g2_reach.tsv``) follows the extractor's own search, w
                                                  and coupling in the rules when ``layer`` becomes its nearest layer
                                                  above or below, over every context and spacing, scaled as the
                                                  coupling table
+``rule``    spacing to the wire's partner in um  fF per um of one side of a wire on ``other``, its coupling plus
+                                                 fringe in the rules at that spacing, scaled as the coupling table.
+                                                 ``layer`` names the context as its nearest layer below and above,
+                                                 a dash for none (``- Metal5``), and the rows of one context rise
+                                                 in spacing
 =========== ==================================== ===================================================================
 
-A layer pair without a ``reach`` row is out of the extractor's reach.
+A layer pair without a ``reach`` row is out of the extractor's reach. The ``rule`` rows are the rules' own tables, one for each context that the context depth allows, and the engine charges from them. A ``context`` row is charged for each covered um only where the table has no ``rule`` row for the context in question.
 
 Kit rules
 ~~~~~~~~~
@@ -406,18 +411,29 @@ Side stacks are searched along the rail from the edge of the stock column over e
 
 A candidate that overlaps an addition of the same kind and net already there, one read from an earlier list included, is taken for that addition and passed over. A vertical and a horizontal strap that only cross are apart. Stacks are compared by their via metal alone, because the jog of a further side stack runs over the place of the nearer stack and of the second top cuts at the column.
 
-The wires of every kind, joining pieces and stretches included, are held to the keep-outs of Free space and rules and charged from the coupling table as Coupling budget describes. Their vias and pads are not, as Extractor reach explains.
+The wires of every kind, joining pieces and stretches included, are held to the keep-outs of Free space and rules and charged as Extractor reach describes. Their vias and pads are not, because the extractor reads no via metal.
 
 The change list names only the kinds above, so a piece cannot be told from a whole strap there. ``plan_grid`` therefore ends its summary with a line ``families`` that counts the plan's additions by the builder that made them, for example ``{far side stack} 273 {signal strap piece} 97``.
 
-Every candidate lists the signal nets it comes near: same-layer neighbours within three pitches, and wires that it crosses on any other layer.
+Every candidate lists the signal nets whose extracted capacitance its wires change, with the capacitance charged to each.
 
 Coupling budget
 ---------------
 
-The added capacitance of a candidate on each net comes from the coupling and reach tables, as Extractor reach below describes. Slack belongs to a path, so the budget is kept per endpoint.
+The added capacitance of a candidate on each net is the charge of Extractor reach below, taken from the reach table's ``rule`` rows. Slack belongs to a path, so the budget is kept per endpoint. In the table, R is a net's drive resistance and dC its granted and added capacitance together.
 
 ============================================ ===============================================================
+Budget                                       A candidate passes when, with what is already granted
+============================================ ===============================================================
+path slack                                   2 R dC summed over the nets of every listed path through its
+                                             nets is below the path's slack less its floor
+net slack (a net on no listed path)          2 R dC is below the net's setup slack less the guard
+capacitance margin                           dC is at most the net's ``cap_margin_ff``
+slew margin                                  2.2 R dC is at most the net's ``slew_margin_ns``
+slack below guard                            the net's setup and hold slack are at least the guard
+clock, dont-touch and protected nets         never, since they get no added capacitance
+============================================ ===============================================================
+
 The guard is 50 ps unless ``-guard_ns`` says otherwise. The factor 2 allows for the slew passed on to the next stage. A path's floor is the guard, or the worst slack of its mode, corner and check plus 10 ps (``-decisive_ns``) when that is higher, so that no path can overtake the worst one and change a summary figure. A clock net gets nothing, even where its paths' slack would pay for it. Its delay moves each register under it and the mean clock arrival of its clock, and a port delay that counts from the register nearest that mean then counts from another register. On the full-size link controller a list that charged clock nets to their paths added 10.7 fF to 200 of 953 clock nets, moved the mean arrival at the fast corner by 0.097 ps, and changed the reference register of every clock in every mode.
 
 A path is decisive when its slack is negative or within 10 ps of the worst of its group. Such paths set WNS, TNS and the worst slack that bar 3 compares exactly, and a change of hundredths of a femtofarad on one of their nets moves it. So no wire is added within the extractor's reach of any wire or patch of a net on a decisive path (the keep-out of Extractor reach). Nets within 1 fF of their capacitance limit or 5 ps of their slew limit, or over either, decide the violation counts and are kept clear too, since an SRAM output already over its limit gained 0.04 to 0.74 fF on the full-size block. A path that starts or ends at a port also lists the clock nets of the register that the port's delay refers to (``-reference_pin``), because the path is timed from that register's clock arrival. The nets on the other inputs of each standard cell that drives such a net are kept clear in the same way, and so on three cells back (``-side_depth``), because the timer keeps the worst slew over all of a cell's inputs at its output and a side input's slew comes in turn from its own driver's inputs. From a protected net the cone is followed eight cells back (``-protect_depth``). On the full-size block twelve cells took the cones of 14 protected transmit paths into the hot region, 6,106 guarded nets and a planned cut of 13.4%, where eight gave 4,507 and 28.5%. On the full-size block one cell kept every guarded net unchanged yet moved 17 negative endpoints by 3 to 32 fs, and three cells still moved 14 of them by 3 to 4 fs. On the full-size link controller the tree's clock mux passed a change of the transmit clock's slew on to the receive clock, and the worst hold slack moved by 0.011 ps although no net of its path had changed. The same keep-out is drawn around protected nets. Verify is the backstop.
@@ -445,13 +461,36 @@ TopMetal1     none     7.28     6.04     7.28     6.04
 any via       none     none     none     none     none
 ============= ======== ======== ======== ======== ========
 
-The reach calibration on the full-size start (``runs/reach_calibration.md``) placed 513 probes and found no change from any via, changes up to 5.28 um away (a TopMetal1 strap and a Metal2 net), five of them outside the keep-out of ten tracks of the net's own layer, and none outside the reach table. The engine of that run charged nothing on 1,140 of 7,914 changed nets and about half of the extracted change on the rest.
+The reach calibration on the full-size start (``runs/reach_calibration.md``) placed 513 probes and found no change from any via, changes up to 5.28 um away (a TopMetal1 strap and a Metal2 net), five of them outside the keep-out of ten tracks of the net's own layer, and none outside the reach table. The engine of that run charged from the coupling table. It charged nothing on 1,140 of 7,914 changed nets and about half of the extracted change on the rest. The same probes on the start of ``linkctl_mini`` (521 probes, 4,421 changed nets, same record) give the following, where the ratio is the extracted change over the charge on nets that both change:
+
+===================== ========================= ============= ========== ===============
+Charge                Changed nets charged zero Largest of    Median     90th percentile
+                                                them (fF)     ratio      ratio
+===================== ========================= ============= ========== ===============
+coupling table        849                       0.184         2.08       4.83
+reach and rules       19                        0.0087        0.82       1.31
+===================== ========================= ============= ========== ===============
 
 The engine keeps to the reach as follows. The reach table is read with ``read_reach`` (plan.tcl's ``-reach``).
 
-- Keep-out. Around every wire and patch of a net listed in Coupling budget (decisive and protected paths, their reference clock nets, the side inputs of their drivers, nets near their capacitance or slew limit), of every clock net and of every dont-touch net, no wire is added on the wire's own layer within its own-layer reach (10 pitches), so that no added shape becomes its nearest neighbour. On every other layer A with a ``reach`` row for the wire's layer, no wire is added within the pixel P of A of a line along which the extractor reads the layers above and below the wire (rule 3): the wire's own lower edge (left edge for a vertical wire), and the lower edge of every shape below it within the own-layer reach, over their common length, since any of them may be its partner. Shapes of any net count as possible partners, and via metal does not. ``-reach_margin UM`` (0 by default) widens every band and strip. A layer with no ``reach`` row for the wire's layer lies beyond the extractor's reach and is free. Without a reach table the engine falls back to ``-reach_tracks`` pitches of the wire's layer on the ``-reach_layers`` layers around it.
+- Keep-out. Around every wire and patch of a net listed in Coupling budget (decisive and protected paths, their reference clock nets, the side inputs of their drivers, nets near their capacitance or slew limit), of every clock net and of every dont-touch net, no wire is added on the wire's own layer within its own-layer reach (10 pitches), so that no added shape becomes its nearest neighbour. On every other layer A with a ``reach`` row for the wire's layer, no wire is added within the pixel P of A of a line, its edge included, along which the extractor reads the layers above and below the wire (rule 3): the wire's own lower edge (left edge for a vertical wire), and the lower edge of every shape below it within the own-layer reach, over their common length, since any of them may be its partner. Shapes of any net count as possible partners, and via metal does not. ``-reach_margin UM`` (0 by default) widens every band and strip. A layer with no ``reach`` row for the wire's layer lies beyond the extractor's reach and is free. Without a reach table the engine falls back to ``-reach_tracks`` pitches of the wire's layer on the ``-reach_layers`` layers around it.
 - Vias. No via is held to this keep-out or charged any capacitance, since the extractor reads no via metal. A landing pad that is stretched to its minimum area is written as a wire and counts as one.
-- Added capacitance. Each wire of a candidate is charged from the coupling table as before (same-layer neighbours within three pitches and wires that it crosses), which the reach calibration shows to give about half of the extracted change where both are nonzero. A clock net gets none in any case, and the guard after apply compares every guarded net with an extraction, so a change beyond this charge is found and withdrawn rather than judged.
+- Added capacitance. Each wire of a candidate is charged for the change that the extractor will make, as Charge below describes, and the coupling budgets are held to that charge. A clock net gets none in any case, and the guard after apply compares every guarded net with an extraction, so a change beyond the charge on a guarded net is found and withdrawn rather than judged.
+
+Charge
+^^^^^^
+
+Each wire is charged from the rules of the context that every pair it touches actually has. Below, C(V, below, above, s) is the ``rule`` value of a wire on layer V in the context (below, above) at spacing s to its partner, taken linearly between rows and held at the first and last row. A side of a wire without a partner is measured at the last row's spacing (2.52 um on Metal2 to Metal5). Each amount is taken as a magnitude for the stretch concerned, and the amounts are summed per net. Supply nets and the wire's own net are never charged.
+
+1. Own layer. For every signal wire W on the added wire's layer that runs its way within the own-layer reach, the stretches where the added wire comes nearer than W's present partner on that side, or where W has none, are charged C(new context, new spacing) less C(old context, old spacing). Each context is read along the line of its pair (rule 3). The former partner lies beyond the added wire and is charged in the same way from its own side. A wire behind its present partner is hidden and gets nothing.
+2. Other layers. For every wire X on a layer with a ``reach`` row for the added layer whose lower (left) edge the added wire covers, the context along that edge is found before and after the addition, stretch by stretch. X and its upper (right) partner are each charged C(after, s) less C(before, s) at their spacing s. Where X has no partner below, its lower side is read along the same edge, so X is charged once more at the last row's spacing.
+3. Contexts. The nearest layer below and the nearest above, within four levels, are the layers whose shapes mark the line: supply wires whichever way they run, added wires included, and signal wires that cross the line. Via metal and patches mark nothing. The added wire marks the line when, widened by its pixel P, it reaches it, edge included, and where it crosses the line it covers whole pixels of its layer's pitch p along it, (ceil(w / p) + 1) p for a width w. A shape already in place marks only the line that it overlaps, because the origin of the extractor's pixel grid is not modelled and a nearer layer wrongly seen there would hide a change. Where a nearer layer overlaps the line already, nothing is charged.
+4. A wire against its layer's direction, such as a jog, is read along its own lower or left edge and paired with wires that run its way, with pixels taken from the LEF as in rule 3.
+5. A context without ``rule`` rows is charged the layer pair's ``context`` row for each covered um, or failing that the coupling table's ``overlap`` value over the wire's width.
+
+Without a reach table the engine has no model of the extractor. Each wire is then charged from the coupling table alone, at the ``lateral`` value for same-layer neighbours within three pitches and the ``overlap`` value for wires that it crosses. This serves only hand-written test cases, because it charges nothing for most of the changes that the extractor makes (the table above).
+
+On the small block of the ``reach_charge_rules`` engine test every charge is checked against values worked out from the kit's ``rule`` rows. ``reach_charge`` checks that a Metal5 strap within its pixel below a Metal3 wire is charged, and charged less where Metal4 already covers that edge. Extracted, the same block changes the wire by 0.249 fF (``reach_charge_case``), and the engine charges 0.248 fF.
 
 The reach and the keep-out rest on the extractor settings named in the reach table. If ``tcl/extract.tcl`` or the platform's rules change, regenerate both tables with ``tools/coupling_table.tcl`` and rerun the reach calibration.
 

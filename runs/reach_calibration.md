@@ -51,6 +51,36 @@ The run record of the full-size augmentation (Run 4) gives changes of `core_clk`
 
 Within this stretch the only Metal3 wire below `core_clk` within ten tracks is net15767 (1676.06 to 1681.54 um, lower edge at y = 223.34 um, 4.0 um below `core_clk`). The extractor pairs the two wires there and reads the layers above and below the pair along net15767's lower edge. A strap changes `core_clk` only where it covers that line. Metal5 pixels are one Metal5 pitch (0.42 um) high, so a Metal5 strap ending 0.2 um below the line still marks it, from 4.1 or 4.4 um. Metal4 pixels are one Metal4 width (0.20 um) high, so a Metal4 strap marks the line from 4.1 um but not from 4.4 um. At 3.0 um a strap lies in the gap between the two wires, which nothing reads, and at 6 um and beyond it lies below the pair. A strap above the wire changes nothing, since the pair is read at its lower wire. Run 4's ratio of Metal4 to Metal5 (7.1) matches this one (7.4), and a Metal4 strap 4.4 um away changes `core_clk` here only when the 4.4 um is measured centre to centre. So Run 4's distances were most likely centre to centre. Its changes are about half of these, as a strap that covered half of net15767's run would give, but its place along the wire and its width are not recorded, so this is not settled.
 
+## The reach charge on the smallest block
+
+The engine now charges each wire from the reach table's `rule` rows, as the specification's Extractor reach describes. The same probes were placed on the start of `linkctl_mini` as the augmentation flow exports it, and the block was extracted once for each of 24 batches. The table was read twice, with the engine before the change (commit 98a1193, which charges from the coupling table) and with the engine and tool of commit 4283d5b, so both rows below rest on the same extractions. Since commit 4283d5b the tool charges only a probe's wires, as the engine charges no via metal, so via probes have no predicted rows.
+
+    pdnaug tools/reach_calibration.tcl -odb block.odb -def block.def -lef sg13g2_tech.lef -lef sg13g2_stdcell.lef \
+        -lef RM_IHPSG13_1P_256x16_c2_bm_bist.lef -coupling kit/sg13g2_coupling.tsv -reach kit/sg13g2_reach.tsv \
+        -out build/mini/cal -threads 4 -window 10 -batches 24
+
+    reach_calibration: placed 521 probes, 156 found no legal place
+    reach_calibration: extracted over charged on 4402 changed rows: 0.37 at the 10th percentile, 0.82 at the median, 1.31 at the 90th
+    reach_calibration: of 5826 rows 4421 changed: 19 with no predicted capacitance, 8 outside today's keep-out, 0 outside the reach table; 865 predicted but unchanged
+
+| Charge | Changed nets charged zero | Their change in magnitude | Largest | Extracted over charged, 10th / 50th / 90th percentile |
+|---|---|---|---|---|
+| coupling table (98a1193) | 849 of 4,421 | 12.7 fF | 0.184 fF | 0.57 / 2.08 / 4.83 |
+| reach and rules (4283d5b) | 19 of 4,421 | under 0.06 fF | 0.0087 fF | 0.37 / 0.82 / 1.31 |
+
+Over all changed nets the charge sums to 158 fF against 134 fF extracted. On 497 nets the extracted change is more than 1.3 times the charge, short by 3.55 fF in all and at most 0.051 fF on one net, 186 of them where a Metal4 strap crosses a Metal3 wire. The charge exceeds the extraction mostly where a strap reaches a read line within its pixel but not within the pixel that the extractor's grid gives it, since the grid's origin is not modelled. The 19 nets charged zero changed by at most 0.0087 fF and were not traced further.
+
+The first version of the charge left 99 changed nets at zero. Three causes were found on single nets and fixed: a jog of a Metal2 wire against its layer's direction was not read as a line of its own, a stock TopMetal1 strap within one pixel of a read line was taken to mark it already (so the added strap seemed to change nothing), and a strap that reached a pixel's edge exactly was not counted, although the extractor marked the line (the keep-out strips now take one database unit more to match).
+
+A fresh plan of the same start with both engines (`tcl/plan.tcl`, four threads, the flow's arguments) gave:
+
+| Engine | Planned cut func / loopback | Additions | Capacitance charged to their neighbours | Plan time (engine / wall) |
+|---|---|---|---|---|
+| 98a1193 | 31.5% / 32.5% | 1,860 | 45.8 fF | 28.5 s / 31.5 s |
+| 4283d5b | 31.4% / 32.5% | 1,876 | 121.4 fF | 37.4 s / 40.3 s |
+
+The plans were not applied, guarded or verified, so the judged cut and timing with the new charge are not known. The tables are kept in `build/mini/cal` of the run and not committed.
+
 ## Not checked
 
 - Metal1 carries no signal wire on the link controller, so no probe tested it.
@@ -58,4 +88,4 @@ Within this stretch the only Metal3 wire below `core_clk` within ten tracks is n
 - Only the slow corner was extracted. The fast corner's SPEF differs by its scale alone (0.88 against 1.12).
 - A change beyond 10 um of every probe would count as "near no probe". There was none, but the window bounds what the run can see.
 - The probes are straps and vias of the tool's widths and kinds, not its own candidates, and they were legal only by the engine's own rule checks. The DRC deck was not run on them.
-- The predictions are today's engine's. The reach table's `context` values and the model proposed in the specification's Extractor reach are not yet built into the engine, so their error is not yet measured.
+- The first section's predictions are those of the engine of that run. The reach charge was measured on `linkctl_mini` only, not yet on the full-size start.
