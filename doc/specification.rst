@@ -461,15 +461,16 @@ TopMetal1     none     7.28     6.04     7.28     6.04
 any via       none     none     none     none     none
 ============= ======== ======== ======== ======== ========
 
-The reach calibration on the full-size start (``runs/reach_calibration.md``) placed 513 probes and found no change from any via, changes up to 5.28 um away (a TopMetal1 strap and a Metal2 net), five of them outside the keep-out of ten tracks of the net's own layer, and none outside the reach table. The engine of that run charged from the coupling table. It charged nothing on 1,140 of 7,914 changed nets and about half of the extracted change on the rest. The same probes on the start of ``linkctl_mini`` (521 probes, 4,421 changed nets, same record) give the following, where the ratio is the extracted change over the charge on nets that both change:
+The reach calibration on the full-size start (``runs/reach_calibration.md``) placed 513 probes and found no change from any via, changes up to 5.28 um away (a TopMetal1 strap and a Metal2 net), five of them outside the keep-out of ten tracks of the net's own layer, and none outside the reach table. The engine of that run charged from the coupling table. It charged nothing on 1,140 of 7,914 changed nets and about half of the extracted change on the rest. The same record gives the charge below on the full-size start and on the start of ``linkctl_mini``. The ratio is the extracted change over the charge on nets that both change.
 
-===================== ========================= ============= ========== ===============
-Charge                Changed nets charged zero Largest of    Median     90th percentile
-                                                them (fF)     ratio      ratio
-===================== ========================= ============= ========== ===============
-coupling table        849                       0.184         2.08       4.83
-reach and rules       19                        0.0087        0.82       1.31
-===================== ========================= ============= ========== ===============
+================ =============== ========================= ==================== ============ =====================
+Block            Charge          Changed nets charged zero Largest of them (fF) Median ratio 90th percentile ratio
+================ =============== ========================= ==================== ============ =====================
+``linkctl``      coupling table  1,140 of 7,914            0.258                1.69         4.09
+``linkctl``      reach and rules 8 of 7,914                0.0058               0.91         1.32
+``linkctl_mini`` coupling table  849 of 4,421              0.184                2.08         4.83
+``linkctl_mini`` reach and rules 19 of 4,421               0.0087               0.82         1.31
+================ =============== ========================= ==================== ============ =====================
 
 The engine keeps to the reach as follows. The reach table is read with ``read_reach`` (plan.tcl's ``-reach``).
 

@@ -81,6 +81,33 @@ A fresh plan of the same start with both engines (`tcl/plan.tcl`, four threads, 
 
 The plans were not applied, guarded or verified, so the judged cut and timing with the new charge are not known. The tables are kept in `build/mini/cal` of the run and not committed.
 
+## The reach charge on the full-size start
+
+The run was repeated on the full link controller's start as the augmentation flow exported it (`build/augment/export/block.odb`, sha256 66c258b2…, copied to the run's own folder first), with the engine and tool of commit 4283d5b, four threads and the same probe settings, and then read again with the engine of commit 98a1193 on the same extractions. The same 513 probes found a legal place and 7,914 nets changed, as in the first run.
+
+    pdnaug tools/reach_calibration.tcl -odb block.odb -def block.def -lef sg13g2_tech.lef -lef sg13g2_stdcell.lef \
+        -lef RM_IHPSG13_1P_512x32_c2_bm_bist.lef -lef RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
+        -coupling kit/sg13g2_coupling.tsv -reach kit/sg13g2_reach.tsv -out build/reach_full -threads 4 -window 10 -batches 24
+
+    reach_calibration: extracted over charged on 7906 changed rows: 0.39 at the 10th percentile, 0.91 at the median, 1.32 at the 90th
+    reach_calibration: of 9615 rows 7914 changed: 8 with no predicted capacitance, 5 outside today's keep-out, 0 outside the reach table; 1154 predicted but unchanged
+
+| Charge | Changed nets charged zero | Largest of them | Extracted over charged, 10th / 50th / 90th percentile |
+|---|---|---|---|
+| coupling table (98a1193) | 1,140 of 7,914 | 0.258 fF | 0.42 / 1.69 / 4.09 |
+| reach and rules (4283d5b) | 8 of 7,914 | 0.0058 fF | 0.39 / 0.91 / 1.32 |
+
+The charge sums to 281 fF over the changed nets against 248 fF extracted. On 844 nets the extracted change is more than 1.3 times the charge, short by 5.99 fF in all and at most 0.052 fF on one net. By group, the median ratio lies between 0.54 and 1.02, except for TopMetal1 straps beside Metal4 nets (0.33 on 50 nets). Each extraction took 6.5 to 9.6 s and the whole run 7 minutes.
+
+A fresh plan of the same start with both engines (`tcl/plan.tcl`, four threads, the flow's arguments and judge voltages) gave:
+
+| Engine | Planned cut func / loopback | Additions | Capacitance charged to their neighbours | Plan time (engine / wall) | Memory |
+|---|---|---|---|---|---|
+| 98a1193 | 29.6% / 29.4% | 1,641 | 287 fF | 52.3 s / 60 s | 1.79 GB |
+| 4283d5b | 29.6% / 29.4% | 1,615 | 359 fF | 77.7 s / 87 s | 1.81 GB |
+
+Neither plan was applied, guarded or verified. The tables are kept in `build/reach_full` of the run and not committed.
+
 ## Not checked
 
 - Metal1 carries no signal wire on the link controller, so no probe tested it.
@@ -88,4 +115,5 @@ The plans were not applied, guarded or verified, so the judged cut and timing wi
 - Only the slow corner was extracted. The fast corner's SPEF differs by its scale alone (0.88 against 1.12).
 - A change beyond 10 um of every probe would count as "near no probe". There was none, but the window bounds what the run can see.
 - The probes are straps and vias of the tool's widths and kinds, not its own candidates, and they were legal only by the engine's own rule checks. The DRC deck was not run on them.
-- The first section's predictions are those of the engine of that run. The reach charge was measured on `linkctl_mini` only, not yet on the full-size start.
+- The first section's predictions are those of the engine of that run.
+- The plans made with the reach charge were not applied, so its effect on the judged cut and on timing after verify is not known.
