@@ -162,9 +162,8 @@ class ReachCharge {
   }
 
   // Nearest wire metal of the same run on one side of a shape over a span, as the extractor pairs
-  // it; the added wire takes part when `with_added` is set. Pieces without a partner have id -1.
-  std::vector<Piece> partners(int layer, const Frame& frame, const Rect& own, int own_id, bool upper, Coord lo, Coord hi,
-                              bool with_added) const {
+  // it. Pieces without a partner have id -1.
+  std::vector<Piece> partners(int layer, const Frame& frame, const Rect& own, int own_id, bool upper, Coord lo, Coord hi) const {
     Coord reach = own_reach(layer);
     Coord edge = upper ? frame.across_hi(own) : frame.across_lo(own);
     Rect window = upper ? frame.box(lo, hi, edge, edge + reach) : frame.box(lo, hi, edge - reach, edge);
@@ -185,7 +184,6 @@ class ReachCharge {
       if (!wire_metal(shape) || itself(shape) || runs_horizontal(shape.box, layer) != frame.horizontal) continue;
       consider(shape.box, id);
     }
-    if (with_added && layer == layer_ && runs_horizontal(box_, layer_) == frame.horizontal) consider(box_, added_id);
 
     std::vector<Coord> cuts{lo, hi};
     for (const Near& item : near) {
@@ -212,8 +210,6 @@ class ReachCharge {
     }
     return pieces;
   }
-
-  static constexpr int added_id = -2;
 
   // Nearest layers marked below and above a read line over a span, before and after the added wire.
   // Supply wires mark the maps whichever way they run, signal wires only where they cross.
@@ -348,7 +344,7 @@ class ReachCharge {
       if (to <= from) continue;
 
       double change = 0.0;
-      for (const Piece& piece : partners(layer_, frame, shape.box, id, added_above, from, to, false)) {
+      for (const Piece& piece : partners(layer_, frame, shape.box, id, added_above, from, to)) {
         if (piece.partner >= 0 && piece.gap <= gap) continue;
 
         // Read the pair at the lower edge of its lower wire, or at the wire's own when alone
@@ -392,8 +388,8 @@ class ReachCharge {
       // The pair of the wire and its upper partner is read along this line, and so is the wire's
       // lower side where it has no partner below
       int own = charged_net(shape);
-      std::vector<Piece> below = own >= 0 ? partners(layer, frame, shape.box, id, false, from, to, false) : std::vector<Piece>{};
-      for (const Piece& upper : partners(layer, frame, shape.box, id, true, from, to, false)) {
+      std::vector<Piece> below = own >= 0 ? partners(layer, frame, shape.box, id, false, from, to) : std::vector<Piece>{};
+      for (const Piece& upper : partners(layer, frame, shape.box, id, true, from, to)) {
         double spacing = upper.partner >= 0 ? um(upper.gap) : session_.reach_rules.far_um(layer);
         double change = 0.0;
         double alone = 0.0;
