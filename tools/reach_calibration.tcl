@@ -5,9 +5,9 @@
 #            ?-single probes.txt? ?-reach reach.tsv?
 # Places probe shapes of every kind the tool adds beside long signal wires of Metal1 to Metal5, extracts the
 # block with and without them as verify does, and writes one row per probe and net to compare the extracted
-# change of capacitance with what the engine's coupling model predicts for that net. With -single it
-# extracts each probe of the file alone instead. With -reach each row also says whether the net lies
-# within the reach that the table gives for the layer pair.
+# change of capacitance with what the engine charges that net. With -single it extracts each probe of the
+# file alone instead. With -reach the engine charges from the table's reach and rules, and each row also
+# says whether the net lies within the reach that the table gives for the layer pair.
 
 source [file join [file dirname [file normalize [info script]]] .. tcl session.tcl]
 
@@ -71,7 +71,7 @@ proc read_layers {path} {
 }
 
 # Reach per pair of added and signal layer, from a reach table
-proc read_reach {path} {
+proc reach_rows {path} {
     set stream [open $path r]
     set lines [split [read $stream] \n]
     close $stream
@@ -101,8 +101,11 @@ foreach lef $option(-lef) { read_lef $lef }
 read_def $option(-def)
 read_coupling $option(-coupling)
 set layers [read_layers [lindex $option(-lef) 0]]
-set reach [expr {$option(-reach) eq "" ? {} : [read_reach $option(-reach)]}]
+set reach [expr {$option(-reach) eq "" ? {} : [reach_rows $option(-reach)]}]
 say "read [llength $option(-lef)] LEF files, the block and [file tail $option(-coupling)]"
+
+# With a reach table the engine charges from the extractor's reach, else from the coupling table
+if {$option(-reach) ne ""} { say "reach table: [read_reach $option(-reach)]" }
 
 # Probe kinds as the tool draws them: straps of its widths in their layer's direction, a via
 # stack from Metal1 to TopMetal1, and the TopVia2 pad pair of a crossing upgrade
@@ -366,11 +369,12 @@ if {$option(-single) eq ""} {
     say "read [llength $probes] probes from [file tail $option(-single)], each extracted alone"
 }
 
-# What the engine predicts per net, and the gap from each probe box to each nearby net per layer
-proc probe_prediction {boxes} {
+# What the engine charges per net for the wires of a probe; it charges no via metal
+proc probe_prediction {items} {
     set added [dict create]
-    foreach box $boxes {
-        lassign $box layer xlo ylo xhi yhi
+    foreach item $items {
+        if {[lindex $item 0] ne "wire"} continue
+        lassign $item - layer xlo ylo xhi yhi
         foreach {net ff} [predict_coupling -net $::probe_net -layer $layer -box [list [um $xlo] [um $ylo] [um $xhi] [um $yhi]]] {
             if {![dict exists $added $net]} { dict set added $net 0.0 }
             dict set added $net [expr {[dict get $added $net] + $ff}]
@@ -381,11 +385,11 @@ proc probe_prediction {boxes} {
 
 set predicted {}
 foreach probe $probes {
-    dict set probe predicted [probe_prediction [dict get $probe boxes]]
+    dict set probe predicted [probe_prediction [dict get $probe items]]
     lappend predicted $probe
 }
 set probes $predicted
-say "predicted the coupling of every probe with [file tail $option(-coupling)]"
+say "charged every probe with [expr {$option(-reach) eq "" ? [file tail $option(-coupling)] : "the reach of [file tail $option(-reach)]"}]"
 
 # Write one change list per batch, as the tool writes its own
 proc write_changes {path def probes} {
@@ -734,6 +738,15 @@ foreach key [lsort [dict keys $groups]] {
 }
 close $stream
 file rename -force $summary_path.tmp $summary_path
+
+# Quantiles of extracted over charged where both are nonzero
+set ratios [lsort -real [concat {*}[lmap group [dict values $groups] { dict get $group ratios }]]]
+proc quantile {sorted fraction} {
+    if {![llength $sorted]} { return - }
+    return [format %.2f [lindex $sorted [expr {min([llength $sorted] - 1, int($fraction * [llength $sorted]))}]]]
+}
+say "extracted over charged on [llength $ratios] changed rows: [quantile $ratios 0.1] at the 10th percentile,\
+    [quantile $ratios 0.5] at the median, [quantile $ratios 0.9] at the 90th"
 say "of [dict get $totals rows] rows [dict get $totals changed] changed: [dict get $totals unpredicted] with no predicted\
     capacitance, [dict get $totals outside_keepout] outside today's keep-out[expr {$option(-reach) eq "" ? "" : ", [dict get $totals outside_reach] outside the reach table"}];\
     [dict get $totals predicted_unchanged] predicted but unchanged; wrote $summary_path"
