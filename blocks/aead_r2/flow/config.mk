@@ -38,7 +38,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 13000
 export DIE_AREA = 0 0 884.64 888.30
 export CORE_AREA = 24.0 26.46 860.64 861.84
 export MAKE_TRACKS = $(LINKCTL_FLOW)/tracks.tcl
-export FASTROUTE_TCL = $(LINKCTL_FLOW)/fastroute.tcl
+export FASTROUTE_TCL = $(AEAD_R2_FLOW)/fastroute.tcl
 
 # Global placement keeps the rounds' and key expansion's registers and their logic cones in one
 # region at the core's centre, filled to HOT_REGION_UTILIZATION, and every other cell outside it

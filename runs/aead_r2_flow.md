@@ -13,3 +13,17 @@ Resizing and the clock tree brought the design to 60% (422,454 um2), and global 
     [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
 
 The cause is the region's density, well above the 65% that the core was sized for. The next run sizes the region for a lower fill, so that the placer keeps the group near 70% once the pin density adjustment is counted, and checks the congestion map of global routing before detailed routing. The power-density map of the hot region has not been drawn, since there is no placed and routed start to draw it on.
+
+## Run 2
+
+`make aead-r2` at commit edd2a55 sized the region for 60% of the group's synthesized area (`HOT_REGION_UTILIZATION = 0.60`). Global placement then raised the region's target density from 0.65 to 0.68 only, and the design stood at 57% after placement:
+
+    [INFO FLW-0904] hot region: 14577 instances from 264 registers, 158508 um2 of cells in 514.6 by 514.1 um at (184.8 185.2), 37.8% of the core
+    [WARNING GPL-0302] Target density 0.6500 is too low for the available free area.
+    Automatically adjusting to uniform density 0.6800.
+
+Global routing still overflowed. After 55 minutes of congestion iterations, in which it had dropped the non-default rule of 14 clock nets one at a time, its congestion report after 5 iterations listed 1,926 congested cells with an overflow of 9,069 tracks, 6,834 of them inside the region and 688 of the region's 1,125 congested cells within 30 um of its edge. The run was stopped. The overflow is measured against the capacity that the first revision's layer adjustments leave (Metal2 cut by 65%, Metal3 by 50%, to leave pin access to detailed routing), and most of it lies where every net between the rounds and the rest of the block crosses the region's edge.
+
+The cells in the region would take much of the core's power. An estimate on the clock tree stage's database (`4_cts.odb`), with the per-pin activity of signoff's own workload simulation in encrypt mode and OpenSTA's power at the slow corner on placement-estimated wires, gave 9.14 mW for the 17,031 cells inside the region box and 11.16 mW for the 19,222 outside it. That is 34.5 mW/mm2 inside against 25.7 mW/mm2 outside, a ratio of 1.34. Per um2 of cell area the cells inside draw only 11% more than those outside (48.8 against 43.8 mW/mm2), since the GHASH multiplier's flip-flops and XOR network and about 5,300 repair buffers outside the region switch as hard as the rounds. So most of the ratio comes from the region's higher fill, which is what routing could not take.
+
+Run 3 keeps the region at 60% and gives global routing more of Metal2 and Metal3 (adjustments 0.45 and 0.35 in the revision's own `fastroute.tcl`).
