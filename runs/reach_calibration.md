@@ -106,7 +106,7 @@ A fresh plan of the same start with both engines (`tcl/plan.tcl`, four threads, 
 | 98a1193 | 29.6% / 29.4% | 1,641 | 287 fF | 52.3 s / 60 s | 1.79 GB |
 | 4283d5b | 29.6% / 29.4% | 1,615 | 359 fF | 77.7 s / 87 s | 1.81 GB |
 
-Neither plan was applied, guarded or verified. The tables are kept in `build/reach_full` of the run and not committed.
+Neither plan was applied, guarded or verified. The run's tables are [reach_charge_linkctl.tsv](reach_charge_linkctl.tsv) (one row per probe and net, as the generator wrote it, with the reach charge as `predicted_ff`) and [reach_charge_linkctl_summary.tsv](reach_charge_linkctl_summary.tsv).
 
 ## Not checked
 
