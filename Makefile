@@ -21,6 +21,7 @@ test: engine
 -include blocks/linkctl/linkctl.mk
 -include blocks/aead/aead.mk
 -include blocks/aead_r2/aead_r2.mk
+-include blocks/linkctl_r2/linkctl_r2.mk
 -include flows/augment.mk
 -include tests/faults/faults.mk
 

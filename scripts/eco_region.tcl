@@ -1,0 +1,96 @@
+# Changed cells near reference instances
+# Usage: REGION_ODB=netlist.odb REGION_CELLS=changed_cells.txt REGION_NEAR="pattern ..." \
+#   REGION_RADIUS=um openroad -no_splash -no_init -exit scripts/eco_region.tcl
+#
+# A changed cell counts as near when it lies within REGION_RADIUS of any instance whose name
+# matches a REGION_NEAR pattern (glob). A cell that the ECO added is still unplaced, so it is
+# taken at the median place of the placed cells on its nets, leaving out nets of more than 50
+# pins, which span the die.
+
+proc fail {message} {
+  puts "eco_region: FAIL: $message"
+  exit 1
+}
+
+foreach name {REGION_ODB REGION_CELLS REGION_NEAR REGION_RADIUS} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} { fail "$name is not set" }
+}
+foreach name {REGION_ODB REGION_CELLS} {
+  if {![file readable $::env($name)]} { fail "cannot read $::env($name)" }
+}
+set radius $::env(REGION_RADIUS)
+if {![string is double -strict $radius] || $radius <= 0} { fail "REGION_RADIUS must be a distance in um, not '$radius'" }
+if {[catch {read_db $::env(REGION_ODB)} message]} { fail "cannot read $::env(REGION_ODB): $message" }
+set block [ord::get_db_block]
+
+proc placed {inst} {
+  expr {[$inst getPlacementStatus] ni {NONE UNPLACED}}
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+       [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc median {values} {
+  set sorted [lsort -real $values]
+  lindex $sorted [expr {[llength $sorted] / 2}]
+}
+
+# Find the reference instances
+set references {}
+foreach inst [$block getInsts] {
+  foreach pattern $::env(REGION_NEAR) {
+    if {[string match $pattern [$inst getName]]} {
+      if {![placed $inst]} { fail "reference [$inst getName] is not placed" }
+      lappend references [$inst getName] [centre $inst]
+      break
+    }
+  }
+}
+if {![llength $references]} { fail "no instance matches $::env(REGION_NEAR)" }
+foreach {name at} $references { puts "eco_region: reference $name at ([join $at {, }]) um" }
+
+# Place every changed cell
+set handle [open $::env(REGION_CELLS)]
+set names [lsearch -all -inline -not [split [read $handle] \n] {}]
+close $handle
+if {![llength $names]} { fail "$::env(REGION_CELLS) lists no cell" }
+set near 0
+set added_near 0
+set added 0
+foreach name $names {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { fail "changed cell $name is not in $::env(REGION_ODB)" }
+  if {[placed $inst]} {
+    lassign [centre $inst] x y
+  } else {
+    incr added
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] > 50} continue
+      foreach other [$net getITerms] {
+        if {[placed [$other getInst]]} {
+          lassign [centre [$other getInst]] other_x other_y
+          lappend xs $other_x
+          lappend ys $other_y
+        }
+      }
+    }
+    if {![llength $xs]} { fail "added cell $name has no placed neighbour to be placed by" }
+    set x [median $xs]
+    set y [median $ys]
+  }
+  foreach {reference at} $references {
+    lassign $at reference_x reference_y
+    if {hypot($x - $reference_x, $y - $reference_y) <= $radius} {
+      incr near
+      if {![placed $inst]} { incr added_near }
+      break
+    }
+  }
+}
+puts "eco_region: $near of [llength $names] changed cells lie within $radius um of the references ($added_near of the $added added cells, placed by their neighbours)"
