@@ -524,3 +524,119 @@ transmitter takes a request every ``tx_clk`` cycle. On ``linkctl_lite``,
 signoff's mutant check catches 29 of 30 mutants and 16 of 20 in control
 logic. Mutants were not run on ``linkctl``, and no gate-level simulation was
 run outside signoff.
+
+Second revision
+---------------
+
+The second revision (``linkctl_r2``) changes what the transmit lane carries
+in an idle cycle. In the first revision the lane register goes to zero
+whenever no frame is sent, so every idle cycle after a frame switches about
+half of its 174 data bits twice. In the second revision an idle word repeats
+the frame before it with the valid bit low, so the data bits switch only
+when a frame is sent. The receiver reads nothing of an idle word but its
+valid bit, and the far end sees the same frames in the same cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane word
+     - First revision
+     - Second revision
+   * - during a link reset
+     - zero
+     - zero
+   * - a frame is sent
+     - valid bit high, the frame
+     - valid bit high, the frame
+   * - idle cycle
+     - zero
+     - valid bit low, the data bits of the word before it
+
+Ports, parameters, registers, clocks and every other behaviour are those of
+the first revision. The RTL differs in ``linkctl_tx.sv`` alone, which
+``blocks/linkctl_r2/rtl`` holds, and the block takes its other sources from
+``blocks/linkctl/rtl``.
+
+Netlist change
+~~~~~~~~~~~~~~
+
+The revision is not synthesized and routed again. Its change is dropped into
+the routed first revision as a netlist patch, and an ECO places and routes
+the new cells. Each data bit of the lane register (``u_tx.lane_data``) gets a
+``sg13g2_mux2_1`` in front of its D pin. The mux takes the start's D net when
+``u_tx.t3_valid`` is high, since that net already carries the frame's bit,
+and the register's own output otherwise. The valid bit keeps its logic.
+``t3_valid`` drives the selects through one ``sg13g2_buf_2`` for every 16
+muxes, taken in order along the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Count
+   * - cells added (174 muxes, 11 buffers)
+     - 185
+   * - cells reconnected (lane register bits)
+     - 174
+   * - cells removed
+     - 0
+   * - nets added
+     - 185
+   * - nets reconnected (174 D nets, 174 register outputs, ``t3_valid``)
+     - 349
+
+These counts come from ``make linkctl-r2-netlist`` on the routed start. The
+lane register spreads over most of the core's width. Of the 359 cells added
+or reconnected, 118 lie within 100 um of the core clock's buffers at the
+lower left of the die (``clkbuf_4_0_0_core_clk`` and
+``clkbuf_4_1_0_core_clk``), where the tool's additions crowd, counting an
+added cell at the median place of the placed cells on its nets
+(``make linkctl-r2-region``). The new wires of the ECO therefore cross that
+region.
+
+Synchronizer nets
+~~~~~~~~~~~~~~~~~
+
+The revision's constraints (``blocks/linkctl_r2/linkctl_r2.sdc``) read the
+first revision's and mark the nets between the two flops of every
+synchronizer dont-touch, so that neither the ECO nor a repair step buffers
+or stretches them. There are 36 such paths: 26 Gray pointer bits, 6 mailbox
+toggles and 4 reset synchronizers. The hold repair of the stock flow put a
+delay cell (``sg13g2_dlygate4sd3_1``) into each of them, so each path is two
+nets on the routed start and the constraints take the net at both flops.
+
+Verification
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it shows
+   * - ``make linkctl-r2-bench``
+     - the eleven runs of the testbench pass, with a monitor that requires
+       every idle word to repeat the word before it with the valid bit low,
+       to be zero during a link reset, and at least one idle word after a
+       frame in every run; the same bench fails on the first revision's
+       transmitter
+   * - ``make linkctl-r2-proof``
+     - the patched netlist equals the revision's RTL as synthesized with the
+       first revision's settings, register by register
+   * - ``make linkctl-r2-wrong-patch``
+     - the proof fails on a patch whose muxes of bits 40 and 41 take each
+       other's register output
+   * - ``make linkctl-r2-dont-touch``
+     - the 36 synchronizer paths are dont-touch on the routed start over
+       every net from flop to flop, none of them is among the nets that the
+       patch changes, and the check fails with the first revision's
+       constraints
+
+The proof cuts both netlists at every register and SRAM, whose outputs
+become inputs of the logic and whose inputs become outputs named after the
+instance. A register is named after its instance without the synthesis
+suffix, so the lane register bits, which synthesis of the revision maps as
+enable flops, keep their names. ABC's combinational check then compares the
+two logic clouds at all 12,269 outputs.
+
+The targets read the routed start from ``LINKCTL_START``, which defaults to
+the stock flow's result in the build folder.

@@ -833,6 +833,36 @@ A guard line that does not count changed nets is an error of the comparison (see
 
 **An element stays over its current-density limit.** ``em.tsv`` gives its reason. An element listed as ``unfixable`` is one whose every relief was refused, and the requirements allow a few such listed cases. ``em_check.tcl -unfixable TSV`` takes them as a table with the header ``net layer xlo_um ylo_um xhi_um yhi_um reason``.
 
+Netlist edits of an ECO
+-----------------------
+
+A netlist drop reaches the routed block as a patch of edits, one a line, which ``flows/eco_netlist.tcl`` applies to the routed database. ``#`` starts a comment, and names are spelled as the database spells them, escapes included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Edit
+     - Effect
+   * - ``add_cell INST MASTER``
+     - adds an unplaced instance of a library master
+   * - ``add_net NET``
+     - adds a net with no pins
+   * - ``connect INST PIN NET``
+     - puts a free pin on a net
+   * - ``disconnect INST PIN``
+     - takes a pin off its net
+   * - ``remove_cell INST``
+     - removes an instance and frees its nets' pins
+   * - ``remove_net NET``
+     - removes a net that no pin is left on
+
+.. code-block:: text
+
+   ECO_IN=start.odb ECO_PATCH=edits.patch ECO_OUT=out openroad -no_splash -no_init -exit flows/eco_netlist.tcl
+
+Every edit is checked against the database and the edits before it before any is applied. An instance, pin, net or master that is not there, a pin that is still on a net when it is connected, a net removed with pins on it, or a new name that an instance or net already has stops the run with the line's number, and nothing is written. A pin must be disconnected before it is connected elsewhere, so that every move of a pin stands in the patch. Otherwise the script writes ``out/netlist.odb``, with every cell and wire of the start as it was and the new cells unplaced, ``out/netlist.v``, ``out/changed_nets.txt`` (every net that is new or whose pins changed) and ``out/changed_cells.txt`` (every cell added or reconnected). A net or cell that the patch removes is not listed, since the database no longer has it. The link controller's second revision (its specification) is the first block dropped this way.
+
 Planning after an ECO
 ---------------------
 

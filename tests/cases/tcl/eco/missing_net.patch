@@ -1,0 +1,3 @@
+# Name a net that is not there
+add_cell eco_buffer sg13g2_buf_1
+connect eco_buffer A n9

@@ -1,0 +1,2 @@
+# Name a pin that the master lacks
+disconnect u2 B

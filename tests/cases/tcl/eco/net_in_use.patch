@@ -1,0 +1,2 @@
+# Remove a net that still has pins
+remove_net n1
