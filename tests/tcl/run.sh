@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Tests of the Tcl layer and the judging scripts
-# Usage: tests/tcl/run.sh (needs tclsh, openroad, klayout and FLOW_HOME)
+# Usage: tests/tcl/run.sh (needs tclsh, openroad, yosys, klayout and FLOW_HOME)
 
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -281,6 +281,40 @@ check patch_extracted_caught 1 env PATCH_ODB="$work/patch_block.odb" PATCH_DEF="
 
 # Apply netlist edits to the patch block, and refuse faulty ones
 . "$root/tests/tcl/eco_netlist_checks.sh"
+
+# Prove a register behind a hold mux equal to an enable flip-flop, and catch swapped mux inputs
+# and a renamed register
+equiv() {
+    env EQUIV_GOLD="$cases/equiv/gold.v" EQUIV_GATE="$cases/equiv/$1.v" EQUIV_TOP=top \
+        EQUIV_LIBERTY="${FLOW_HOME:-/missing}/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib" \
+        EQUIV_WORK="$work/equiv/$1" yosys -q -c scripts/netlist_equiv.tcl
+}
+check_says equiv_hold_mux 0 "PASS: the netlists are equivalent at 4 outputs over 6 inputs" equiv gate
+check_says equiv_swapped_inputs 1 "Networks are NOT EQUIVALENT" equiv gate_swapped
+check_says equiv_renamed_register 1 "inputs differ: 1 only in gold (top/R:hold.Q), 1 only in gate (top/R:held.Q)" equiv gate_renamed
+check_says equiv_missing_gate 1 "cannot read $cases/equiv/missing.v" equiv missing
+
+# Follow dont-touch synchronizer nets through a hold delay cell
+cat > "$work/touch_block.tcl" <<EOF
+read_lef $lef
+read_lef ${FLOW_HOME:-/missing}/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+read_liberty ${FLOW_HOME:-/missing}/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_verilog $cases/touch/sync.v
+link_design sync
+write_db $work/touch_block.odb
+puts "wrote touch_block.odb"
+EOF
+check touch_block 0 openroad -no_splash -no_init -exit "$work/touch_block.tcl"
+touch_check() {
+    env TOUCH_ODB="$work/touch_block.odb" TOUCH_SDC="$cases/touch/$1.sdc" TOUCH_EXPECTED=1 \
+        TOUCH_LIBERTY="${FLOW_HOME:-/missing}/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib" \
+        TOUCH_CHANGED="${2:-}" openroad -no_splash -no_init -exit scripts/dont_touch_check.tcl
+}
+check_says touch_both_ends 0 "PASS: 1 synchronizer paths are dont-touch" touch_check both_ends
+check_says touch_first_end 1 "net stage_delayed on the path from u_sync_stage/Q is not dont-touch" touch_check first_end
+check_says touch_into_logic 1 "reaches u_gate/A, which is neither a buffer nor a register's data input" touch_check logic
+check_says touch_none 1 "the constraints mark no net dont-touch" touch_check none
+check_says touch_changed_by_eco 1 "the ECO changes 1 dont-touch nets, such as stage_delayed" touch_check both_ends "$cases/touch/changed_nets.txt"
 
 # Compare guarded nets' extraction and withdraw near their changed wires
 . "$root/tests/tcl/guard_checks.sh"
