@@ -1,11 +1,6 @@
 # Dont-touch nets of the constraints
 # Usage: TOUCH_ODB=block.odb TOUCH_SDC=block.sdc TOUCH_LIBERTY="a.lib ..." TOUCH_EXPECTED=N \
 #   ?TOUCH_CHANGED=changed_nets.txt? openroad -no_splash -no_init -exit scripts/dont_touch_check.tcl
-#
-# Reads the constraints onto the block and follows every net that they mark dont-touch from a
-# register's output through buffers (the hold repair's delay cells among them) to register data
-# inputs. Each such path must be marked on every net, and there must be TOUCH_EXPECTED paths.
-# With TOUCH_CHANGED, no marked net may be among the nets that an ECO changed.
 
 proc fail {message} {
   puts "dont_touch_check: FAIL: $message"
@@ -36,6 +31,8 @@ foreach pin [all_registers -edge_triggered -data_pins] { dict set data_pins [str
 puts "dont_touch_check: [dict size $outputs] register outputs and [dict size $data_pins] data inputs"
 
 # Follow each path from a marked net that a register drives
+# A path may pass buffers, such as the delay cells of hold repair, and every net on it must be
+# marked.
 set marked {}
 foreach net [$block getNets] {
   if {[$net isDoNotTouch]} { dict set marked [$net getName] 0 }

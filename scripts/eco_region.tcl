@@ -1,11 +1,6 @@
 # Changed cells near reference instances
 # Usage: REGION_ODB=netlist.odb REGION_CELLS=changed_cells.txt REGION_NEAR="pattern ..." \
 #   REGION_RADIUS=um openroad -no_splash -no_init -exit scripts/eco_region.tcl
-#
-# A changed cell counts as near when it lies within REGION_RADIUS of any instance whose name
-# matches a REGION_NEAR pattern (glob). A cell that the ECO added is still unplaced, so it is
-# taken at the median place of the placed cells on its nets, leaving out nets of more than 50
-# pins, which span the die.
 
 proc fail {message} {
   puts "eco_region: FAIL: $message"
@@ -53,6 +48,8 @@ if {![llength $references]} { fail "no instance matches $::env(REGION_NEAR)" }
 foreach {name at} $references { puts "eco_region: reference $name at ([join $at {, }]) um" }
 
 # Place every changed cell
+# A cell that the ECO added is still unplaced, so it is taken at the median place of the placed
+# cells on its nets. Nets of more than 50 pins are left out, since they span the die.
 set handle [open $::env(REGION_CELLS)]
 set names [lsearch -all -inline -not [split [read $handle] \n] {}]
 close $handle

@@ -1,12 +1,6 @@
 # Netlist equivalence with registers matched
 # Usage: EQUIV_GOLD=gold.v EQUIV_GATE=gate.v EQUIV_TOP=name EQUIV_LIBERTY="cells.lib" \
 #   EQUIV_MACROS="macro.lib ..." EQUIV_WORK=folder yosys -c scripts/netlist_equiv.tcl
-#
-# Every flip-flop and macro of both netlists is cut out: its output becomes an input of the
-# logic and its inputs become outputs, named after the instance. A register is named after its
-# instance without the synthesis suffix ($_DFF_PN0_ and the like), so that a register whose
-# type changed keeps its name. Both netlists must then have the same ports, and ABC's
-# combinational check must find the miter of the two logic clouds constant.
 
 yosys -import
 
@@ -62,6 +56,8 @@ proc cut {role netlist} {
   hierarchy -top $top
 
   # Name the registers
+  # Drop the synthesis suffix ($_DFF_PN0_ and the like), so that a register mapped as an enable
+  # flip-flop in one netlist and as a plain one in the other keeps one name.
   set kinds [lmap name $sequential {expr {"t:$name"}}]
   set registers [listed $work/$role.registers.txt {*}$kinds]
   yosys cd $top
@@ -77,6 +73,7 @@ proc cut {role netlist} {
   if {![llength $registers]} { fail "$role has no register, so nothing would be matched" }
 
   # Cut them out and flatten what is left
+  # Each register's and macro's outputs become inputs of the logic, and its inputs outputs.
   expose -evert {*}$kinds {*}[lmap name $macros {expr {"t:$name"}}]
   flatten
   opt_clean -purge

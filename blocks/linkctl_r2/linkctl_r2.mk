@@ -22,7 +22,7 @@ LINKCTL_R2_NEAR = clkbuf_4_0_0_core_clk clkbuf_4_1_0_core_clk
 LINKCTL_R2_RADIUS = 100
 
 .PHONY: linkctl-r2-bench linkctl-r2-synth linkctl-r2-patch linkctl-r2-netlist linkctl-r2-proof \
-  linkctl-r2-wrong-patch linkctl-r2-region linkctl-r2-dont-touch
+  linkctl-r2-wrong-patch linkctl-r2-judge linkctl-r2-region linkctl-r2-dont-touch
 
 # Run the bench on the revision, then on the first revision's transmitter, where the idle lane
 # words must fail it. The bench script takes a description under blocks/linkctl, so the
@@ -86,6 +86,14 @@ linkctl-r2-wrong-patch: linkctl-r2-patch linkctl-r2-synth
 	else \
 	  echo "linkctl-r2-wrong-patch: FAIL: the proof did not find the swapped bits"; exit 1; \
 	fi
+
+# Judge the patched netlist with signoff's checks against the resynthesized revision (equiv) and
+# against its RTL (rtl). The configuration reads the synthesized netlist from build/, so BUILD
+# must be build here.
+linkctl-r2-judge: linkctl-r2-netlist linkctl-r2-synth
+	@mkdir -p $(LINKCTL_R2)/judge
+	ln -sfn $(abspath $(LINKCTL_R2)/netlist/netlist.odb) $(LINKCTL_R2)/judge/final.odb
+	signoff run signoff/linkctl_r2.toml -D eco=$(LINKCTL_R2)/judge --only equiv,rtl
 
 # Count the changed cells near the core clock's buffers at the lower left
 linkctl-r2-region: linkctl-r2-netlist

@@ -1,10 +1,5 @@
 # Netlist patch for idle lane words
 # Usage: ECO_IN=start.odb ECO_PATCH=out.patch openroad -no_splash -no_init -exit idle_lane_patch.tcl
-#
-# Each data bit of the transmit lane register gets a mux in front of its D pin: the frame's bit
-# when u_tx.t3_valid is high (the start's D net, which already carries it), the register's own
-# output otherwise. The valid bit keeps its logic. The selects come from t3_valid through one
-# buffer for every SELECT_LOADS muxes, taken along the die from left to right.
 
 proc fail {message} {
   puts "idle_lane_patch: FAIL: $message"
@@ -17,6 +12,7 @@ foreach name {ECO_IN ECO_PATCH} {
 if {[catch {read_db $::env(ECO_IN)} message]} { fail "cannot read $::env(ECO_IN): $message" }
 set block [ord::get_db_block]
 
+# Cells of the change, and muxes on each select buffer
 set mux_master sg13g2_mux2_1
 set buffer_master sg13g2_buf_2
 set select_loads 16
@@ -56,6 +52,8 @@ for {set bit 0} {$bit < $valid_bit} {incr bit} {
 set bits [lsort -integer -index 1 $bits]
 
 # Write the edits
+# A mux takes the start's D net on A1, since that net already carries the frame's bit whenever
+# t3_valid is high, and the register's own output on A0.
 set handle [open $::env(ECO_PATCH) w]
 puts $handle "# Idle lane words hold the last frame, written by idle_lane_patch.tcl from $::env(ECO_IN)"
 set group 0
