@@ -42,16 +42,27 @@ linkctl-r2-bench:
 	  echo "linkctl-r2-bench: FAIL: the first revision's transmitter fails for another reason, see $(LINKCTL_R2)/first/bench.log"; exit 1; \
 	fi
 
-# Synthesize the revision's RTL with the first revision's stock settings. Its netlist is the
+# Synthesize the revision's RTL with the first revision's settings. Its netlist is the
 # reference of the proof, and its register names are the start's, since the same steps name them.
+# The run is skipped while the hash of its inputs matches the one kept with the result.
 linkctl-r2-synth:
-	@rm -rf $(LINKCTL_R2)/rtl $(LINKCTL_R2)/synth
-	@mkdir -p $(LINKCTL_R2)/rtl
-	cp $(LINKCTL_R2_SOURCES) $(LINKCTL_R2)/rtl/
-	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath blocks/linkctl/flow/config.mk) \
-	  WORK_HOME=$(abspath $(LINKCTL_R2)/synth) LINKCTL_RTL=$(abspath $(LINKCTL_R2)/rtl) NUM_CORES=4 synth \
-	  > $(LINKCTL_R2)/synth.log 2>&1 || { tail -20 $(LINKCTL_R2)/synth.log; exit 1; }
-	@echo "linkctl-r2-synth: wrote $(LINKCTL_R2_GOLD)"
+	@mkdir -p $(LINKCTL_R2)
+	@sha256sum $(sort $(LINKCTL_R2_SOURCES)) blocks/linkctl/flow/config.mk blocks/linkctl/flow/common.mk \
+	  > $(LINKCTL_R2)/synth_inputs.txt
+	@echo "$(PDK_ROOT) $(FLOW_HOME) $$(yosys -V)" >> $(LINKCTL_R2)/synth_inputs.txt
+	@hash=$$(sha256sum < $(LINKCTL_R2)/synth_inputs.txt | cut -c1-64); \
+	if [ -f $(LINKCTL_R2_GOLD) ] && [ "$$(cat $(LINKCTL_R2)/synth.sha256 2>/dev/null)" = "$$hash" ]; then \
+	  echo "linkctl-r2-synth: $(LINKCTL_R2_GOLD) matches its inputs, synthesis skipped"; \
+	else \
+	  rm -rf $(LINKCTL_R2)/rtl $(LINKCTL_R2)/synth $(LINKCTL_R2)/synth.sha256 && mkdir -p $(LINKCTL_R2)/rtl && \
+	  cp $(LINKCTL_R2_SOURCES) $(LINKCTL_R2)/rtl/ && \
+	  echo "linkctl-r2-synth: synthesizing the revision into $(LINKCTL_R2)/synth" && \
+	  $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath blocks/linkctl/flow/config.mk) \
+	    WORK_HOME=$(abspath $(LINKCTL_R2)/synth) LINKCTL_RTL=$(abspath $(LINKCTL_R2)/rtl) NUM_CORES=4 synth \
+	    > $(LINKCTL_R2)/synth.log 2>&1 || { tail -20 $(LINKCTL_R2)/synth.log; exit 1; }; \
+	  echo $$hash > $(LINKCTL_R2)/synth.sha256; \
+	  echo "linkctl-r2-synth: wrote $(LINKCTL_R2_GOLD)"; \
+	fi
 
 # Write the patch from the routed start
 linkctl-r2-patch:
