@@ -278,6 +278,11 @@ File                Columns
 
 Every instance over its target and every element over its limit has a reason: ``occupied track``, ``blocked stack layer``, ``critical neighbour``, ``keep-out``, ``density``, ``spacing``, ``current density``, ``no candidate`` or ``unfixable`` (for a listed element, with the candidates that were tried).
 
+Netlist patch
+~~~~~~~~~~~~~
+
+A netlist drop reaches a routed block as a text patch of edits, one a line, with ``#`` starting a comment: ``add_cell INST MASTER``, ``add_net NET``, ``connect INST PIN NET``, ``disconnect INST PIN``, ``remove_cell INST`` and ``remove_net NET``. Names are spelled as the database spells them. ``flows/eco_netlist.tcl`` checks every edit against the database and the edits before it, and applies the patch only when all of them hold. A pin must be free before it is connected, a removed net must have no pin left, and a new name may not be that of an existing instance or net, since a Verilog netlist cannot hold both. The patched database keeps every other cell in its place and every wire as it was, with the new cells unplaced, and the script lists every net and cell that the patch added or reconnected (the user guide gives the files).
+
 Commands
 --------
 

@@ -256,6 +256,37 @@ patch_export_def                    export's DEF holds all 5 patches of the data
 patch_deleted_caught                the comparison fails on a DEF with one patch deleted         Flow of one run, R9     passes
 patch_extraction                    the block is extracted and a DEF written afterwards          set-up                  passes
 patch_extracted_caught              the comparison fails on that DEF, which lost all 5 patches   Flow of one run, R9     passes
+eco_insert_buffer                   ``eco_netlist.tcl`` puts a buffer in front of u2 on the      Netlist patch           passes
+                                    patch block
+eco_insert_buffer_nets              ``changed_nets.txt`` lists eco_n2 and n1                     Netlist patch           passes
+eco_insert_buffer_cells             ``changed_cells.txt`` lists eco_buffer and u2                Netlist patch           passes
+eco_insert_buffer_verilog           ``netlist.v`` holds the buffer                               Netlist patch           passes
+eco_insert_buffer_unchanged         every start cell keeps its place and pins (u2's A aside),    Netlist patch           passes
+                                    every wire is unchanged and the buffer is unplaced
+eco_missing_instance                it stops on an instance that is not there, naming the line   Netlist patch           passes
+eco_missing_pin                     and on a pin that the master lacks                           Netlist patch           passes
+eco_missing_net                     and on a net that is not there                               Netlist patch           passes
+eco_missing_master                  and on a master that the libraries lack                      Netlist patch           passes
+eco_connected_pin                   and on connecting a pin that is still on its net             Netlist patch           passes
+eco_net_in_use                      and on removing a net that still has pins                    Netlist patch           passes
+eco_name_clash                      and on a new net named like an instance                      Netlist patch           passes
+eco_unknown_edit                    and on an unknown edit                                       Netlist patch           passes
+eco_short_line                      and on an edit with too few names                            Netlist patch           passes
+eco_*_wrote_nothing                 each stopped run writes no output folder                     Netlist patch           passes
+equiv_hold_mux                      ``netlist_equiv.tcl`` proves a register behind a hold mux,   Netlist patch           passes
+                                    with a buffered clock, equal to an enable flip-flop of
+                                    another name suffix
+equiv_swapped_inputs                it fails with the hold mux's inputs swapped                  Netlist patch           passes
+equiv_renamed_register              it fails on a renamed register, naming the unmatched ports   Netlist patch           passes
+equiv_missing_gate                  it stops on a missing netlist                                Netlist patch           passes
+touch_block                         ``openroad`` builds a synchronizer with a hold delay cell    set-up                  passes
+                                    between its stages
+touch_both_ends                     ``dont_touch_check.tcl`` passes the path marked at both      Netlist patch           passes
+                                    stages
+touch_first_end                     it fails with the net behind the delay cell unmarked         Netlist patch           passes
+touch_into_logic                    it fails on a marked net that feeds logic                    Netlist patch           passes
+touch_none                          it fails when no net is marked                               Netlist patch           passes
+touch_changed_by_eco                it fails when the ECO's changed nets include a marked one    Netlist patch           passes
 guard_same                          ``guard.tcl`` passes the start's parasitics written again    Flow of one run         passes
 guard_same_rows                     and lists no node                                            Flow of one run         passes
 guard_reordered                     it passes the same parasitics with two coupling lines in     Flow of one run         passes
