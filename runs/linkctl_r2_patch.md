@@ -36,6 +36,8 @@ The second revision's change (idle lane words repeat the last frame, see the lin
 
 Signoff's `rtl` check compares the patched netlist with the revision's RTL itself and proved every one of its 4,032 registers' next states, clocks and resets and 1,856 SRAM inputs, with no point left to random runs. On the netlist of the wrong patch, `equiv` and `rtl` each failed on exactly the two swapped registers (`u_tx.lane_data[40]` and `[41]`, run by hand with `-D eco=` on that netlist).
 
+The same configuration judged the patched netlist further, run by hand with `-D eco=build/linkctl_r2/judge` and the start linked at `build/linkctl`. `frozen` (placement, clock tree, pins, pin order and outline against the start) passed 5 of 5 items with `cells_added=185`, `cells_removed=0`, `cells_resized=0`, `cells_moved=0` and `nets_rerouted=0`. `structure`, `crossings` (with the revision's constraints) and `size` passed 6 of 6, 9 of 9 and 2 of 2.
+
 The lane register spreads over x = 585 to 2,662 um of the core. Its bits at the left end, and the muxes that are placed beside them, lie in the region at the lower left where the tool's additions crowd around the core clock's buffers (`clkbuf_4_0_0_core_clk` at 697.7, 240.0 um).
 
 ## Timing on estimated wires
