@@ -16,6 +16,7 @@ The second revision's change (idle lane words repeat the last frame, see the lin
 | signoff `equiv` and `rtl` on the patched netlist | pass, 6 of 6 items each | `linkctl-r2-judge` |
 | dont-touch synchronizer paths on the start | 36 over 72 nets, none changed by the patch; the first revision's constraints mark none | `linkctl-r2-dont-touch` |
 | bench | 11 of 11 runs pass; on the first revision's transmitter the workload run fails on the first idle word | `linkctl-r2-bench` |
+| signoff `design`, `bench` and `coverage` of the revision | pass; 100% of lines and 98.06% of branches (101 of 103), the two left being the receiver's unreachable arms of the first revision | by hand, `--only design,bench` and `--only coverage` |
 
     eco_netlist: applied 185 add_cell, 185 add_net, 892 connect, 174 disconnect, 0 remove_cell, 0 remove_net
     eco_region: 118 of 359 changed cells lie within 100 um of the references (64 of the 185 added cells, placed by their neighbours)
