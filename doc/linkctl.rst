@@ -591,7 +591,8 @@ or reconnected, 118 lie within 100 um of the core clock's buffers at the
 lower left of the die (``clkbuf_4_0_0_core_clk`` and
 ``clkbuf_4_1_0_core_clk``), where the tool's additions crowd, counting an
 added cell at the median place of the placed cells on its nets
-(``make linkctl-r2-region``). The new wires of the ECO therefore cross that
+(``make linkctl-r2-region``). The pins of 185 of the 534 changed nets span a
+box that reaches into that circle, so the new wires of the ECO cross the
 region.
 
 Synchronizer nets

@@ -273,6 +273,11 @@ eco_name_clash                      and on a new net named like an instance     
 eco_unknown_edit                    and on an unknown edit                                       Netlist patch           passes
 eco_short_line                      and on an edit with too few names                            Netlist patch           passes
 eco_*_wrote_nothing                 each stopped run writes no output folder                     Netlist patch           passes
+eco_region_near_u2                  ``eco_region.tcl`` counts u2 and the added buffer, placed at Netlist patch           passes
+                                    its neighbours' median, within 1 um of u2
+eco_region_near_u1                  it counts one of the two changed nets as reaching within 1   Netlist patch           passes
+                                    um of u1
+eco_region_no_reference             it stops when no instance matches the reference              Netlist patch           passes
 equiv_hold_mux                      ``netlist_equiv.tcl`` proves a register behind a hold mux,   Netlist patch           passes
                                     with a buffered clock, equal to an enable flip-flop of
                                     another name suffix

@@ -1,6 +1,6 @@
 # Changed cells near reference instances
-# Usage: REGION_ODB=netlist.odb REGION_CELLS=changed_cells.txt REGION_NEAR="pattern ..." \
-#   REGION_RADIUS=um openroad -no_splash -no_init -exit scripts/eco_region.tcl
+# Usage: REGION_ODB=netlist.odb REGION_CELLS=changed_cells.txt ?REGION_NETS=changed_nets.txt? \
+#   REGION_NEAR="pattern ..." REGION_RADIUS=um openroad -no_splash -no_init -exit scripts/eco_region.tcl
 
 proc fail {message} {
   puts "eco_region: FAIL: $message"
@@ -54,6 +54,7 @@ set handle [open $::env(REGION_CELLS)]
 set names [lsearch -all -inline -not [split [read $handle] \n] {}]
 close $handle
 if {![llength $names]} { fail "$::env(REGION_CELLS) lists no cell" }
+set places {}
 set near 0
 set added_near 0
 set added 0
@@ -81,6 +82,7 @@ foreach name $names {
     set x [median $xs]
     set y [median $ys]
   }
+  dict set places $name [list $x $y]
   foreach {reference at} $references {
     lassign $at reference_x reference_y
     if {hypot($x - $reference_x, $y - $reference_y) <= $radius} {
@@ -91,3 +93,45 @@ foreach name $names {
   }
 }
 puts "eco_region: $near of [llength $names] changed cells lie within $radius um of the references ($added_near of the $added added cells, placed by their neighbours)"
+
+# Count the changed nets whose pins span a box that reaches into the region
+if {[info exists ::env(REGION_NETS)] && $::env(REGION_NETS) ne ""} {
+  if {![file readable $::env(REGION_NETS)]} { fail "cannot read $::env(REGION_NETS)" }
+  set handle [open $::env(REGION_NETS)]
+  set net_names [lsearch -all -inline -not [split [read $handle] \n] {}]
+  close $handle
+  set crossing 0
+  foreach name $net_names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { fail "changed net $name is not in $::env(REGION_ODB)" }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[dict exists $places [$inst getName]]} {
+        lassign [dict get $places [$inst getName]] x y
+      } elseif {[placed $inst]} {
+        lassign [centre $inst] x y
+      } else {
+        continue
+      }
+      lappend xs $x
+      lappend ys $y
+    }
+    if {![llength $xs]} continue
+    set low_x [tcl::mathfunc::min {*}$xs]
+    set high_x [tcl::mathfunc::max {*}$xs]
+    set low_y [tcl::mathfunc::min {*}$ys]
+    set high_y [tcl::mathfunc::max {*}$ys]
+    foreach {reference at} $references {
+      lassign $at reference_x reference_y
+      set dx [expr {max($low_x - $reference_x, 0, $reference_x - $high_x)}]
+      set dy [expr {max($low_y - $reference_y, 0, $reference_y - $high_y)}]
+      if {hypot($dx, $dy) <= $radius} {
+        incr crossing
+        break
+      }
+    }
+  }
+  puts "eco_region: $crossing of [llength $net_names] changed nets span a box that reaches within $radius um of the references"
+}

@@ -109,6 +109,7 @@ linkctl-r2-judge: linkctl-r2-netlist linkctl-r2-synth
 # Count the changed cells near the core clock's buffers at the lower left
 linkctl-r2-region: linkctl-r2-netlist
 	REGION_ODB=$(LINKCTL_R2)/netlist/netlist.odb REGION_CELLS=$(LINKCTL_R2)/netlist/changed_cells.txt \
+	  REGION_NETS=$(LINKCTL_R2)/netlist/changed_nets.txt \
 	  REGION_NEAR="$(LINKCTL_R2_NEAR)" REGION_RADIUS=$(LINKCTL_R2_RADIUS) $(OPENROAD_SCRIPT) scripts/eco_region.tcl
 
 # Count the dont-touch nets on the routed start, keep them out of the patch, and see the check

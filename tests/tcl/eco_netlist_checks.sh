@@ -44,3 +44,13 @@ eco_refused net_in_use "line 2: net n1 still has 2 pins"
 eco_refused name_clash "line 2: an instance is named u1"
 eco_refused unknown_edit "line 2: unknown edit 'move_cell'"
 eco_refused short_line "line 3: connect takes 3 names, found 2"
+
+# Count changed cells and nets near a reference, the added buffer taken at its neighbours' place
+region() {
+    env REGION_ODB="$eco_work/insert_buffer/netlist.odb" REGION_CELLS="$eco_work/insert_buffer/changed_cells.txt" \
+        REGION_NETS="$eco_work/insert_buffer/changed_nets.txt" REGION_NEAR="$1" REGION_RADIUS=1 \
+        openroad -no_splash -no_init -exit scripts/eco_region.tcl
+}
+check_says eco_region_near_u2 0 "2 of 2 changed cells lie within 1 um of the references (1 of the 1 added cells" region u2
+check_says eco_region_near_u1 0 "1 of 2 changed nets span a box that reaches within 1 um" region u1
+check_says eco_region_no_reference 1 "no instance matches nosuch" region nosuch
