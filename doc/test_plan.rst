@@ -281,7 +281,7 @@ eco_region_no_reference             it stops when no instance matches the refere
 equiv_hold_mux                      ``netlist_equiv.tcl`` proves a register behind a hold mux,   Netlist patch           passes
                                     with a buffered clock, equal to an enable flip-flop of
                                     another name suffix
-equiv_swapped_inputs                it fails with the hold mux's inputs swapped                  Netlist patch           passes
+equiv_swapped_inputs                it fails with the hold mux's inputs swapped, naming R:hold.D Netlist patch           passes
 equiv_renamed_register              it fails on a renamed register, naming the unmatched ports   Netlist patch           passes
 equiv_missing_gate                  it stops on a missing netlist                                Netlist patch           passes
 touch_block                         ``openroad`` builds a synchronizer with a hold delay cell    set-up                  passes

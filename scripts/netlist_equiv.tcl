@@ -121,7 +121,23 @@ puts $handle $answer
 close $handle
 if {![regexp {i/o = +([0-9]+)/ +1 +lat = +0} $answer -> miter_inputs]} { fail "the miter is not a single combinational output; see $work/abc.log" }
 if {![regexp {Networks are equivalent} $answer]} {
-  regexp {Networks are [^.]*\.[^\n]*} $answer verdict
-  fail "[expr {[info exists verdict] ? $verdict : "ABC gave no verdict"}]; see $work/abc.log"
+  if {![regexp {Networks are ([^.]*)\.} $answer -> verdict]} { fail "ABC gave no verdict; see $work/abc.log" }
+
+  # Name the outputs that differ in one counterexample
+  puts "netlist_equiv: ABC finds them different; naming the outputs with a SAT counterexample, which takes minutes on a large block"
+  design -reset
+  design -copy-from gold -as gold $top
+  design -copy-from gate -as gate $top
+  miter -equiv -flatten -make_outcmp gold gate miter
+  hierarchy -top miter
+  tee -q -o $work/counterexample.txt sat -timeout 900 -prove trigger 0 -show-outputs miter
+  set differing {}
+  set handle [open $work/counterexample.txt]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^\s+\\cmp_(\S+)\s+\S+\s+\S+\s+0\s*$} $line -> name]} { lappend differing $name }
+  }
+  close $handle
+  set first [expr {[llength $differing] ? "[llength $differing] outputs differ, such as [join [lrange $differing 0 3] {, }]" : "no output named"}]
+  fail "the netlists are [string tolower $verdict]: $first; see $work/abc.log"
 }
 puts "netlist_equiv: PASS: the netlists are equivalent at [llength $gold_outputs] outputs over $miter_inputs inputs"

@@ -92,10 +92,11 @@ linkctl-r2-wrong-patch: linkctl-r2-patch linkctl-r2-synth
 	  EQUIV_LIBERTY="$(LINKCTL_R2_LIBERTY)" EQUIV_MACROS="$(LINKCTL_R2_MACROS)" EQUIV_WORK=$(LINKCTL_R2)/wrong/proof \
 	  yosys -q -c scripts/netlist_equiv.tcl > $(LINKCTL_R2)/wrong/proof.log 2>&1; \
 	status=$$?; grep "^netlist_equiv" $(LINKCTL_R2)/wrong/proof.log; \
-	if [ $$status -ne 0 ] && grep -q "NOT EQUIVALENT" $(LINKCTL_R2)/wrong/proof.log; then \
+	if [ $$status -ne 0 ] && grep -q "2 outputs differ, such as R:u_tx.lane_data\[$(word 1,$(LINKCTL_R2_SWAP))\].D, R:u_tx.lane_data\[$(word 2,$(LINKCTL_R2_SWAP))\].D;" \
+	  $(LINKCTL_R2)/wrong/proof.log; then \
 	  echo "linkctl-r2-wrong-patch: the proof fails on the patch with bits $(LINKCTL_R2_SWAP) swapped, as it must"; \
 	else \
-	  echo "linkctl-r2-wrong-patch: FAIL: the proof did not find the swapped bits"; exit 1; \
+	  echo "linkctl-r2-wrong-patch: FAIL: the proof did not name exactly the swapped bits"; exit 1; \
 	fi
 
 # Judge the patched netlist with signoff's checks against the resynthesized revision (equiv) and

@@ -290,7 +290,7 @@ equiv() {
         EQUIV_WORK="$work/equiv/$1" yosys -q -c scripts/netlist_equiv.tcl
 }
 check_says equiv_hold_mux 0 "PASS: the netlists are equivalent at 4 outputs over 6 inputs" equiv gate
-check_says equiv_swapped_inputs 1 "Networks are NOT EQUIVALENT" equiv gate_swapped
+check_says equiv_swapped_inputs 1 "the netlists are not equivalent: 1 outputs differ, such as R:hold.D;" equiv gate_swapped
 check_says equiv_renamed_register 1 "inputs differ: 1 only in gold (top/R:hold.Q), 1 only in gate (top/R:held.Q)" equiv gate_renamed
 check_says equiv_missing_gate 1 "cannot read $cases/equiv/missing.v" equiv missing
 
