@@ -13,7 +13,7 @@ The second revision's change (idle lane words repeat the last frame, see the lin
 | changed cells within 50, 100 and 200 um of `clkbuf_4_0_0_core_clk` or `clkbuf_4_1_0_core_clk` | 33, 118 and 141 of 359 (16, 64 and 76 of the 185 added) | `linkctl-r2-region` (100 um); 50 and 200 um by hand with `REGION_RADIUS` |
 | changed nets whose pins span a box reaching within 100 um of those buffers | 185 of 534 | `linkctl-r2-region` at commit b3aae55 |
 | proof against the resynthesized revision | equivalent at 12,269 outputs over 4,741 inputs, 4,024 registers and 12 SRAMs matched by name | `linkctl-r2-proof` |
-| proof on the patch with bits 40 and 41 swapped | not equivalent; a SAT counterexample names exactly `R:u_tx.lane_data[40].D` and `[41].D` (5 min 16 s, at commit NEXT) | `linkctl-r2-wrong-patch` |
+| proof on the patch with bits 40 and 41 swapped | not equivalent; a SAT counterexample names exactly `R:u_tx.lane_data[40].D` and `[41].D` (5 min 16 s, at commit 53405f0) | `linkctl-r2-wrong-patch` |
 | signoff `equiv` and `rtl` on the patched netlist | pass, 6 of 6 items each | `linkctl-r2-judge` |
 | dont-touch synchronizer paths on the start | 36 over 72 nets, none changed by the patch; the first revision's constraints mark none | `linkctl-r2-dont-touch` |
 | bench | 11 of 11 runs pass; on the first revision's transmitter the workload run fails on the first idle word | `linkctl-r2-bench` |
