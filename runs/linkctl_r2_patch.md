@@ -32,7 +32,7 @@ The second revision's change (idle lane words repeat the last frame, see the lin
 |---|---|
 | `linkctl-r2-bench` (two Verilator builds, 22 runs) | 60 s |
 | `linkctl-r2-proof` (patch, netlist, synthesis of the revision, proof) | 59 s |
-| `linkctl-r2-wrong-patch` | 26 s |
+| `linkctl-r2-wrong-patch` | 26 s at commit c204e31; 316 s from commit 53405f0, which names the differing outputs |
 | `linkctl-r2-judge` | 83 s |
 | `linkctl-r2-region`, `linkctl-r2-dont-touch` | 4 s, 7 s |
 
