@@ -626,6 +626,9 @@ Verification
    * - ``make linkctl-r2-wrong-patch``
      - the proof fails on a patch whose muxes of bits 40 and 41 take each
        other's register output, and names exactly those two registers
+   * - ``make linkctl-r2-judge``
+     - signoff's ``equiv`` check (against the resynthesized revision) and
+       ``rtl`` check (against the revision's RTL) pass on the patched netlist
    * - ``make linkctl-r2-dont-touch``
      - the 36 synchronizer paths are dont-touch on the routed start over
        every net from flop to flop, none of them is among the nets that the
