@@ -2,6 +2,8 @@
 #include "budgets.h"
 
 #include <algorithm>
+#include <cmath>
+#include <limits>
 #include <sstream>
 
 #include "power.h"
@@ -37,7 +39,7 @@ bool read_budgets(const std::string& nets_path, const std::string& paths_path, B
                   nets, error))
     return false;
   Table paths;
-  if (!read_table(paths_path, {"endpoint", "mode", "corner", "check", "slack_ns", "nets"}, paths, error))
+  if (!read_table(paths_path, {"endpoint", "mode", "corner", "check", "slack_ns", "window_ns", "nets"}, paths, error))
     return false;
 
   Budgets fresh;
@@ -86,7 +88,13 @@ bool read_budgets(const std::string& nets_path, const std::string& paths_path, B
       error = paths.where(row) + ": check '" + path.check + "' is neither setup nor hold";
       return false;
     }
-    if (!number_field(paths, row, "slack_ns", path.slack_ns, error)) return false;
+    if (!number_field(paths, row, "slack_ns", path.slack_ns, error) ||
+        !number_field(paths, row, "window_ns", path.window_ns, error))
+      return false;
+    if (!(path.window_ns >= 0.0)) {
+      error = paths.where(row) + ": window_ns is negative";
+      return false;
+    }
 
     const std::string& list = fields[paths.column("nets")];
     std::size_t start = 0;
@@ -109,6 +117,17 @@ bool read_budgets(const std::string& nets_path, const std::string& paths_path, B
     std::string group = path.mode + " " + path.corner + " " + path.check;
     auto worst = fresh.worst_ns.find(group);
     if (worst == fresh.worst_ns.end() || path.slack_ns < worst->second) fresh.worst_ns[group] = path.slack_ns;
+
+    // One window for all rows of an endpoint
+    auto [endpoint, first_row] =
+        fresh.endpoints.emplace(group + " " + path.endpoint, EndpointListing{group, path.slack_ns, path.window_ns});
+    if (!first_row) {
+      if (endpoint->second.window_ns != path.window_ns) {
+        error = paths.where(row) + ": window_ns differs from an earlier row of " + path.endpoint + " (" + group + ")";
+        return false;
+      }
+      endpoint->second.worst_ns = std::min(endpoint->second.worst_ns, path.slack_ns);
+    }
     fresh.paths.push_back(std::move(path));
   }
 
@@ -127,8 +146,28 @@ bool Budgets::decisive(const PathBudget& path) const {
   return path.slack_ns < 0.0 || path.slack_ns < worst_of(path) + decisive_ns;
 }
 
+double Budgets::endpoint_worst(const PathBudget& path) const {
+  auto found = endpoints.find(path.mode + " " + path.corner + " " + path.check + " " + path.endpoint);
+  return found == endpoints.end() ? path.slack_ns : found->second.worst_ns;
+}
+
+double Budgets::endpoint_cap(const PathBudget& path) const {
+  if (std::isinf(path.window_ns)) return -std::numeric_limits<double>::infinity();
+  return endpoint_worst(path) - path.window_ns;
+}
+
 double Budgets::floor_ns(const PathBudget& path, double guard_ns) const {
-  return std::max(guard_ns, worst_of(path) + decisive_ns);
+  return std::max({guard_ns, worst_of(path) + decisive_ns, endpoint_cap(path)});
+}
+
+std::size_t Budgets::short_of_decisive(double decisive, std::string& first) const {
+  std::size_t count = 0;
+  for (const auto& [key, listing] : endpoints) {
+    double limit = std::max(0.0, worst_ns.at(listing.group) + decisive);
+    if (listing.worst_ns + listing.window_ns >= limit) continue;
+    if (count++ == 0 || key < first) first = key;
+  }
+  return count;
 }
 
 const BudgetIndex& Budgets::index() const {
@@ -145,9 +184,11 @@ const BudgetIndex& Budgets::index() const {
   fresh.paths_of.resize(fresh.net_numbers.size());
   fresh.path_nets.resize(paths.size());
   fresh.path_worst.resize(paths.size());
+  fresh.path_cap.resize(paths.size());
   for (std::size_t p = 0; p < paths.size(); ++p) {
     const PathBudget& path = paths[p];
     fresh.path_worst[p] = worst_of(path);
+    fresh.path_cap[p] = endpoint_cap(path);
     for (const std::string& net : path.nets) {
       auto found = fresh.net_numbers.find(net);
       int number = found == fresh.net_numbers.end() ? -1 : found->second;

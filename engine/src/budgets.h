@@ -23,7 +23,15 @@ struct PathBudget {
   std::string corner;
   std::string check;
   double slack_ns = 0.0;
+  // Every path of the endpoint with less slack than its worst plus this is listed
+  double window_ns = 0.0;
   std::vector<std::string> nets;
+};
+
+struct EndpointListing {
+  std::string group;
+  double worst_ns = 0.0;
+  double window_ns = 0.0;
 };
 
 // Nets, paths and groups by number, for the inner loop of the coupling check
@@ -37,6 +45,8 @@ struct BudgetIndex {
   std::vector<std::vector<int>> path_nets;
   // Worst slack of each path's group
   std::vector<double> path_worst;
+  // Endpoint's worst slack less its window, the lowest floor that its listing supports
+  std::vector<double> path_cap;
   // Changes whenever the index is built again
   unsigned serial = 0;
 };
@@ -48,6 +58,8 @@ struct Budgets {
   std::vector<PathBudget> paths;
   // Worst slack of each mode, corner and check, keyed "mode corner check"
   std::unordered_map<std::string, double> worst_ns;
+  // Endpoints of each group, keyed "mode corner check endpoint"
+  std::unordered_map<std::string, EndpointListing> endpoints;
   // A path this close to the worst of its group decides a summary figure
   double decisive_ns = 0.010;
 
@@ -55,8 +67,14 @@ struct Budgets {
   double worst_of(const PathBudget& path) const;
   // Negative, or within decisive_ns of the worst slack of its group
   bool decisive(const PathBudget& path) const;
-  // Slack that a path must keep: the guard, or above the worst of its group when that is higher
+  // Slack that a path must keep: the guard, above the worst of its group, and no lower than
+  // its endpoint's listing covers, whichever is highest
   double floor_ns(const PathBudget& path, double guard_ns) const;
+  double endpoint_worst(const PathBudget& path) const;
+  // Endpoint's worst slack less its window, minus infinity for a window without end
+  double endpoint_cap(const PathBudget& path) const;
+  // Endpoints whose listing stops short of their decisive paths, with the first of them
+  std::size_t short_of_decisive(double decisive, std::string& first) const;
 
   // Index of the tables as they are now, built again when the path count changed
   const BudgetIndex& index() const;

@@ -210,14 +210,14 @@ CouplingVerdict CouplingLedger::check(const Budgets& budgets, const std::set<std
     // mean clock arrival that port delays may count from, which can pick another register.
     if (budget.clock) return fail("clock net", net);
 
-    // A net on no listed path pays from its own slack
+    // Every net pays from its own slack, because the path that sets it need not be listed
+    // when it lies beyond its endpoint's window, and a path of another endpoint through the
+    // net may have far more slack
+    if (stage_delay_ns(budget.drive_kohm, total_ff) >= budget.setup_slack_ns - guard_ns)
+      return fail("net slack", net);
     int number = index.net_numbers.at(net);
     const std::vector<int>& listed = index.paths_of[number];
-    if (listed.empty()) {
-      if (stage_delay_ns(budget.drive_kohm, total_ff) >= budget.setup_slack_ns - guard_ns)
-        return fail("net slack", net);
-      continue;
-    }
+    if (listed.empty()) continue;
 
     // Sum what the addition puts on each path, once for each time the net is listed on it
     double step = stage_delay_ns(index.drive_kohm[number], ff);
@@ -237,7 +237,8 @@ CouplingVerdict CouplingLedger::check(const Budgets& budgets, const std::set<std
   // names the verdict.
   suspects_.clear();
   for (int path_index : touched_) {
-    double floor = std::max(guard_ns, index.path_worst[path_index] + budgets.decisive_ns);
+    double floor =
+        std::max({guard_ns, index.path_worst[path_index] + budgets.decisive_ns, index.path_cap[path_index]});
     double bound = (granted_delay_[path_index] + added_delay_[path_index]) * (1.0 + 1e-6) + 1e-9;
     if (bound < budgets.paths[path_index].slack_ns - floor) continue;
     suspects_.push_back(path_index);
@@ -259,7 +260,8 @@ CouplingVerdict CouplingLedger::check(const Budgets& budgets, const std::set<std
       double ff = granted_by_number_[numbers[k]] + added_by_number_[numbers[k]];
       if (ff > 0.0) delay += stage_delay_ns(index.drive_kohm[numbers[k]], ff);
     }
-    double floor = std::max(guard_ns, index.path_worst[path_index] + budgets.decisive_ns);
+    double floor =
+        std::max({guard_ns, index.path_worst[path_index] + budgets.decisive_ns, index.path_cap[path_index]});
     if (delay >= path.slack_ns - floor) {
       fail("path slack", path.endpoint);
       break;

@@ -262,6 +262,15 @@ bool plan_grid(Session& session, const PlanOptions& options, std::string& summar
   PlanState& plan = *session.plan;
   const Tech& tech = session.tech;
   const Design& design = session.design;
+
+  // Refuse a path table that may leave out a decisive path, since its nets could not be kept clear
+  std::string short_endpoint;
+  if (std::size_t short_count = plan.budgets.short_of_decisive(options.decisive_ns, short_endpoint)) {
+    error = plan.budgets.paths_path + ": " + std::to_string(short_count) +
+            " endpoints are listed only part of the way to their decisive limit (first '" + short_endpoint +
+            "'); export their paths with a larger PDNAUG_PATH_COUNT_MAX";
+    return false;
+  }
   plan.guard_ns = options.guard_ns;
   plan.target_pct = options.target_pct;
 
