@@ -333,8 +333,9 @@ Command                                                             Returns
                                                                     limit_ma ratio}``, worst over modes and corners, in um
 ``check_shape -net N -layer L -box {XLO YLO XHI YHI}``              ``legal`` or the rule that the wire would break
 ``check_via -net N -via NAME -at {X Y}``                            ``legal`` or the rule that the via would break
-``check_coupling -net N -layer L -box {XLO YLO XHI YHI}``           ``{verdict V added_ff {NET FF ...}}``, where the verdict is
-                                                                    ``ok`` or the budget that the wire would break
+``check_coupling -net N -layer L -box {XLO YLO XHI YHI}``           ``{verdict V names N added_ff {NET FF ...}}``, where the verdict
+                                                                    is ``ok`` or the budget that the wire would break, and N the
+                                                                    net or, for ``path slack``, the endpoint that breaks it
 ``list_additions``                                                  a list of ``{addition kind net}``
 =================================================================== =============================================================
 

@@ -1,6 +1,7 @@
 # Export of a routed block
 # Usage: PDNAUG_ODB=route.odb PDNAUG_OUT=folder PDNAUG_MODES="mission {a.sdc} loopback {b.sdc}" PDNAUG_POWER="mission slow instances.tsv ..." openroad -exit -no_init tcl/export.tcl
-# Optional: PDNAUG_PLATFORM, PDNAUG_LEF, PDNAUG_SLOW_LIBS, PDNAUG_FAST_LIBS, PDNAUG_RULES, PDNAUG_THREADS (2).
+# Optional: PDNAUG_PLATFORM, PDNAUG_LEF, PDNAUG_SLOW_LIBS, PDNAUG_FAST_LIBS, PDNAUG_RULES, PDNAUG_THREADS (2), and the
+# path window settings of tcl/timing.tcl.
 
 source [file join [file dirname [info script]] session.tcl]
 
@@ -142,18 +143,47 @@ pdnaug::say export "wrote nets.tsv ([dict size $nets] nets)"
 # Gather the paths of both checks at both corners in every mode, since bar 3
 # compares the worst setup and hold slack of each
 set stream [open [file join $out paths.tsv] w]
-puts $stream "endpoint\tmode\tcorner\tcheck\tslack_ns\tnets"
+puts $stream "endpoint\tmode\tcorner\tcheck\tslack_ns\tnets\twindow_ns"
 set count 0
 dict for {mode -} $modes {
     foreach corner {slow fast} {
-        foreach row [table [file join $out timing ${mode}_$corner paths.tsv] {endpoint check slack_ns nets}] {
-            lassign $row endpoint check slack path
-            puts $stream [join [list $endpoint $mode $corner $check $slack $path] \t]
+        # Copy line by line, since a table of a large block does not fit in memory as lists
+        set path [file join $out timing ${mode}_$corner paths.tsv]
+        set input [open $path r]
+        if {[gets $input] ne "endpoint\tcheck\tslack_ns\tnets\twindow_ns"} { error "$path: unexpected header" }
+        while {[gets $input line] >= 0} {
+            set fields [split $line \t]
+            if {[llength $fields] != 5} { error "$path: a row of [llength $fields] fields: $line" }
+            puts $stream [join [linsert $fields 1 $mode $corner] \t]
             incr count
         }
+        close $input
     }
 }
 close $stream
 pdnaug::say export "wrote paths.tsv ($count paths)"
+
+# Report every endpoint whose paths were cut short of its window
+set stream [open [file join $out path_cuts.tsv] w]
+puts $stream "endpoint\tmode\tcorner\tcheck\tworst_ns\tlisted_to_ns\twanted_to_ns\tcut\tcone_nets"
+set cuts {}
+dict for {mode -} $modes {
+    foreach corner {slow fast} {
+        set header {endpoint check worst_ns listed_to_ns wanted_to_ns cut cone_nets}
+        foreach row [table [file join $out timing ${mode}_$corner cuts.tsv] $header] {
+            puts $stream [join [linsert $row 1 $mode $corner] \t]
+            dict incr cuts "$mode $corner [lindex $row 1] [lindex $row 5]"
+        }
+    }
+}
+close $stream
+if {![dict size $cuts]} {
+    pdnaug::say export "cut no endpoint's paths short of its window"
+}
+dict for {key number} $cuts {
+    lassign $key mode corner check cut
+    set where [expr {$cut eq "width" ? "at the window's width (PDNAUG_PATH_WINDOW_NS)" : "at the path count (PDNAUG_PATH_COUNT_MAX)"}]
+    pdnaug::say export "cut the $check paths of $number endpoints of mode $mode at $corner $where, each charged through its fan-in cone (path_cuts.tsv)"
+}
 
 pdnaug::say export "done"

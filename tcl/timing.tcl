@@ -1,6 +1,7 @@
 # Timing of one mode at one corner
 # Usage: PDNAUG_ODB=block.odb PDNAUG_LIBS="a.lib ..." PDNAUG_SPEF=slow.spef PDNAUG_SDC="a.sdc ..." PDNAUG_OUT=folder openroad -exit -no_init tcl/timing.tcl
-# Optional: PDNAUG_PATHS_PER_ENDPOINT (3), PDNAUG_DERATE_PCT (5).
+# Optional: PDNAUG_DERATE_PCT (5), PDNAUG_GUARD_NS (0.05), PDNAUG_DECISIVE_NS (0.010), PDNAUG_PATH_WINDOW_NS (0.25),
+# PDNAUG_PATH_COUNT (4), PDNAUG_PATH_COUNT_MAX (256).
 
 source [file join [file dirname [info script]] session.tcl]
 
@@ -189,42 +190,150 @@ proc reference_nets_of {clock} {
     return [concat {*}[dict values [dict get $reference_nets [get_name $clock]]]]
 }
 
-# Write the worst paths to each endpoint, with their nets from start to end
-set count [pdnaug::setting PATHS_PER_ENDPOINT 3]
-set stream [open [file join $out paths.tsv] w]
-puts $stream "endpoint\tcheck\tslack_ns\tnets"
-foreach check {setup hold} delay {max min} {
-    set ends [find_timing_paths -path_delay $delay -group_path_count 100000000 \
-                  -endpoint_path_count $count -unique_paths_to_endpoint]
-    foreach end $ends {
-        set nets {}
-        foreach pin [lreverse [[$end path] pins]] {
-            set net [net_of $pin]
-            if {$net ne "" && $net ne [lindex $nets end]} { lappend nets $net }
-        }
-
-        # Add the capture clock nets of a hold check, where a later clock loses slack
-        set capture [expr {$check eq "hold" ? [$end target_clk_path] : "NULL"}]
-        if {$capture ni {NULL ""}} {
-            foreach pin [lreverse [$capture pins]] {
-                set net [net_of $pin]
-                if {$net ne "" && $net ni $nets} { lappend nets $net }
-            }
-        }
-
-        # Add the reference register's clock nets of a port path
-        set extra {}
-        set first [lindex [[$end path] pins] end]
-        if {[sta::Pin_is_top_level_port $first]} { lappend extra {*}[reference_nets_of [sta::get_property $end startpoint_clock]] }
-        if {[sta::Pin_is_top_level_port [$end pin]]} { lappend extra {*}[reference_nets_of [$end target_clk]] }
-        foreach net $extra {
-            if {$net ni $nets} { lappend nets $net }
-        }
-        puts $stream "[get_full_name [$end pin]]\t$check\t[number [expr {[$end slack] * 1e9}]]\t[join $nets " "]"
+# Find a path's nets from start to end
+proc path_nets {end check} {
+    set nets {}
+    foreach pin [lreverse [[$end path] pins]] {
+        set net [net_of $pin]
+        if {$net ne "" && $net ne [lindex $nets end]} { lappend nets $net }
     }
-    pdnaug::say timing "wrote [llength $ends] $check paths"
+
+    # Add the capture clock nets of a hold check, where a later clock loses slack
+    set capture [expr {$check eq "hold" ? [$end target_clk_path] : "NULL"}]
+    if {$capture ni {NULL ""}} {
+        foreach pin [lreverse [$capture pins]] {
+            set net [net_of $pin]
+            if {$net ne "" && $net ni $nets} { lappend nets $net }
+        }
+    }
+
+    # Add the reference register's clock nets of a port path
+    set extra {}
+    set first [lindex [[$end path] pins] end]
+    if {[sta::Pin_is_top_level_port $first]} { lappend extra {*}[reference_nets_of [sta::get_property $end startpoint_clock]] }
+    if {[sta::Pin_is_top_level_port [$end pin]]} { lappend extra {*}[reference_nets_of [$end target_clk]] }
+    foreach net $extra {
+        if {$net ni $nets} { lappend nets $net }
+    }
+    return $nets
+}
+
+# Find the nets of an endpoint's fan-in cone, which hold every path to it
+proc cone_nets {pin} {
+    global net_of_pin
+    set nets {}
+    foreach fanin [get_fanin -to $pin -flat] {
+        if {![info exists net_of_pin($fanin)]} { set net_of_pin($fanin) [net_of $fanin] }
+        if {$net_of_pin($fanin) ne ""} { dict set nets $net_of_pin($fanin) 1 }
+    }
+    return [dict keys $nets]
+}
+
+# Take the window settings, which must match the plan's guard and decisive margin
+set guard [pdnaug::setting GUARD_NS 0.05]
+set decisive [pdnaug::setting DECISIVE_NS 0.010]
+set window_cap [pdnaug::setting PATH_WINDOW_NS 0.25]
+set first_count [pdnaug::setting PATH_COUNT 4]
+set most [pdnaug::setting PATH_COUNT_MAX 256]
+foreach {name value} [list GUARD_NS $guard DECISIVE_NS $decisive PATH_WINDOW_NS $window_cap] {
+    if {![string is double -strict $value] || $value < 0} { error "PDNAUG_$name must be a number of ns, at least 0: '$value'" }
+}
+foreach {name value} [list PATH_COUNT $first_count PATH_COUNT_MAX $most] {
+    if {![string is integer -strict $value] || $value < 1} { error "PDNAUG_$name must be a whole number, at least 1: '$value'" }
+}
+if {$most < $first_count} { error "PDNAUG_PATH_COUNT_MAX ($most) is below PDNAUG_PATH_COUNT ($first_count)" }
+
+# Write every path of an endpoint whose slack lies within the endpoint's budget (its
+# worst slack less its floor) of its worst, and every decisive path. The timer gives
+# paths per endpoint by count alone, so an endpoint whose last path is still inside
+# its window is asked again with four times the count. An endpoint cut short by the
+# window's width or by the count gets one more row at the slack where its listing
+# stops, holding the nets of its whole fan-in cone, so that no path beyond goes
+# uncharged.
+set stream [open [file join $out paths.tsv] w]
+puts $stream "endpoint\tcheck\tslack_ns\tnets\twindow_ns"
+set cut_stream [open [file join $out cuts.tsv] w]
+puts $cut_stream "endpoint\tcheck\tworst_ns\tlisted_to_ns\twanted_to_ns\tcut\tcone_nets"
+foreach check {setup hold} delay {max min} {
+    set group_worst [expr {[sta::worst_slack_cmd $delay] * 1e9}]
+    set floor [expr {max($guard, $group_worst + $decisive)}]
+    set decisive_limit [expr {max(0.0, $group_worst + $decisive)}]
+    set count $first_count
+    set targets {}
+    set asks 0
+    set written 0
+    set endpoints 0
+    set cut_counts [dict create width 0 count 0]
+    while {1} {
+        set options [list -path_delay $delay -group_path_count 100000000 -endpoint_path_count $count -unique_paths_to_endpoint]
+        if {$asks} { lappend options -to $targets }
+        set ends [find_timing_paths {*}$options]
+        incr asks
+
+        # Sort the paths by endpoint, keeping the path group that the count applies to
+        set by_endpoint {}
+        foreach end $ends {
+            set clock [$end target_clk]
+            dict lappend by_endpoint [get_full_name [$end pin]] [list [expr {[$end slack] * 1e9}] \
+                [expr {$clock eq "NULL" ? "" : [get_name $clock]}] $end]
+        }
+        set targets {}
+        dict for {name entries} $by_endpoint {
+            set entries [lsort -real -index 0 $entries]
+            set worst [lindex $entries 0 0]
+            set wanted [expr {max($decisive_limit, $worst + max(0.0, $worst - $floor))}]
+            set limit [expr {max($decisive_limit, min($wanted, $worst + $window_cap))}]
+
+            # Find the slack below which every path of the endpoint is in hand
+            set groups {}
+            foreach entry $entries { dict lappend groups [lindex $entry 1] [lindex $entry 0] }
+            set complete $limit
+            set again 0
+            dict for {group slacks} $groups {
+                set last [lindex $slacks end]
+                if {[llength $slacks] < $count || $last >= $limit} continue
+                if {$count < $most} { set again 1; break }
+                set complete [expr {min($complete, $last)}]
+            }
+            if {$again} {
+                lappend targets [[lindex $entries 0 2] pin]
+                continue
+            }
+
+            # Charge an endpoint cut short through its fan-in cone
+            set cut [expr {$complete < $limit ? "count" : ($limit < $wanted ? "width" : "")}]
+            set window [number [expr {$complete - $worst}]]
+            if {$cut ne ""} {
+                set window inf
+                set cone [cone_nets [[lindex $entries 0 2] pin]]
+                puts $stream [join [list $name $check [number $complete] [join $cone " "] $window] \t]
+                puts $cut_stream [join [list $name $check [number $worst] [number $complete] [number $wanted] $cut [llength $cone]] \t]
+                dict incr cut_counts $cut
+                incr written
+            }
+
+            # Write the paths inside the window once for each list of nets
+            set seen {}
+            foreach entry $entries {
+                lassign $entry slack - end
+                if {$slack >= $limit && $slack > $worst} break
+                set nets [path_nets $end $check]
+                if {[dict exists $seen $nets]} continue
+                dict set seen $nets 1
+                puts $stream [join [list $name $check [number $slack] [join $nets " "] $window] \t]
+                incr written
+            }
+            incr endpoints
+        }
+        if {![llength $targets]} break
+        set count [expr {min($count * 4, $most)}]
+    }
+    pdnaug::say timing [format "wrote %d %s rows for %d endpoints in %d asks (floor %.4f ns, decisive limit %.4f ns)" \
+                            $written $check $endpoints $asks $floor $decisive_limit]
+    pdnaug::say timing "cut $check endpoints: [dict get $cut_counts width] at the window's width of $window_cap ns, [dict get $cut_counts count] at $most paths"
 }
 close $stream
+close $cut_stream
 
 # Write the slack of every endpoint
 set stream [open [file join $out endpoints.tsv] w]

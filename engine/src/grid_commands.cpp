@@ -665,6 +665,8 @@ int check_coupling_command(Session& session, Tcl_Interp* interp, int objc, Tcl_O
   Tcl_Obj* result = Tcl_NewListObj(0, nullptr);
   Tcl_ListObjAppendElement(interp, result, Tcl_NewStringObj("verdict", -1));
   Tcl_ListObjAppendElement(interp, result, Tcl_NewStringObj(verdict.verdict.c_str(), -1));
+  Tcl_ListObjAppendElement(interp, result, Tcl_NewStringObj("names", -1));
+  Tcl_ListObjAppendElement(interp, result, Tcl_NewStringObj(verdict.net.c_str(), -1));
   Tcl_ListObjAppendElement(interp, result, Tcl_NewStringObj("added_ff", -1));
   Tcl_ListObjAppendElement(interp, result, nets);
   Tcl_SetObjResult(interp, result);

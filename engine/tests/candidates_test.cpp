@@ -122,7 +122,7 @@ void write_block(Shell& shell, const std::string& folder) {
   for (const char* name : {"sa", "sb", "sc", "sd", "se", "sf"}) nets += std::string(name) + "\t0\t0\t100\t1.0\t1.0\t1.0\t1.0\n";
   nets += "clk\t1\t0\t100\t1.0\t1.0\t1.0\t1.0\n";
   write_text(folder + "/nets.tsv", nets);
-  write_text(folder + "/paths.tsv", "endpoint\tmode\tcorner\tcheck\tslack_ns\twindow_ns\tnets\n");
+  write_text(folder + "/paths.tsv", "endpoint\tmode\tcorner\tcheck\tslack_ns\tnets\twindow_ns\n");
 
   std::string power = "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w\n";
   for (int row = 0; row < 21; ++row) {

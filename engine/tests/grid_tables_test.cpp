@@ -95,11 +95,11 @@ Budgets ten_net_path() {
   nets += "alone\t0\t0\t20\t0.05\t1.0\t0.30\t1.0\n";
   nets += "tree\t1\t0\t500\t1.0\t1.0\t1.0\t1.0\n";
   nets += "edge\t0\t0\t500\t1.0\t1.0\t1.0\t1.0\n";
-  std::string paths = "endpoint\tmode\tcorner\tcheck\tslack_ns\twindow_ns\tnets\n";
-  paths += "r0/D\tmission\tslow\tsetup\t0.25\tinf\t" + path_nets + "\n";
-  paths += "r1/D\tmission\tslow\tsetup\t-0.10\tinf\ttight\n";
-  paths += "r2/D\tmission\tslow\tsetup\t0.80\tinf\ttree\n";
-  paths += "r3/D\tmission\tfast\tsetup\t1.00\tinf\tedge\n";
+  std::string paths = "endpoint\tmode\tcorner\tcheck\tslack_ns\tnets\twindow_ns\n";
+  paths += "r0/D\tmission\tslow\tsetup\t0.25\t" + path_nets + "\tinf\n";
+  paths += "r1/D\tmission\tslow\tsetup\t-0.10\ttight\tinf\n";
+  paths += "r2/D\tmission\tslow\tsetup\t0.80\ttree\tinf\n";
+  paths += "r3/D\tmission\tfast\tsetup\t1.00\tedge\tinf\n";
 
   Budgets budgets;
   std::string error;
@@ -194,16 +194,16 @@ void coupling_paths() {
   std::string nets = "net\tclock\tdont_touch\tcap_margin_ff\tslew_margin_ns\tdrive_kohm\tsetup_slack_ns\thold_slack_ns\n";
   for (int i = 0; i < 8; ++i)
     nets += "a" + std::to_string(i) + "\t0\t0\t1e6\t100\t" + std::to_string(0.5 + 0.25 * i) + "\t1.0\t1.0\n";
-  std::string paths = "endpoint\tmode\tcorner\tcheck\tslack_ns\twindow_ns\tnets\n";
-  paths += "r0/D\tm\tslow\tsetup\t-0.5\tinf\ta7\n";
-  paths += "r1/D\tm\tslow\tsetup\t0.25\tinf\ta0 a1 a2 a1\n";
-  paths += "r2/D\tm\tslow\tsetup\t0.40\tinf\ta2 a3 a4\n";
-  paths += "r3/D\tm\tslow\thold\t0.10\tinf\ta4 a5\n";
-  paths += "r4/D\tm\tfast\tsetup\t0.90\tinf\ta5 a6 a0\n";
-  paths += "r5/D\tm\tfast\tsetup\t-1.0\tinf\ta7\n";
-  paths += "r6/D\tm\tslow\thold\t-1.0\tinf\ta7\n";
-  paths += "r7/D\tm\tslow\tsetup\t0.60\t0.2\ta3 a6\n";
-  paths += "r7/D\tm\tslow\tsetup\t0.65\t0.2\ta1 a4 a5\n";
+  std::string paths = "endpoint\tmode\tcorner\tcheck\tslack_ns\tnets\twindow_ns\n";
+  paths += "r0/D\tm\tslow\tsetup\t-0.5\ta7\tinf\n";
+  paths += "r1/D\tm\tslow\tsetup\t0.25\ta0 a1 a2 a1\tinf\n";
+  paths += "r2/D\tm\tslow\tsetup\t0.40\ta2 a3 a4\tinf\n";
+  paths += "r3/D\tm\tslow\thold\t0.10\ta4 a5\tinf\n";
+  paths += "r4/D\tm\tfast\tsetup\t0.90\ta5 a6 a0\tinf\n";
+  paths += "r5/D\tm\tfast\tsetup\t-1.0\ta7\tinf\n";
+  paths += "r6/D\tm\tslow\thold\t-1.0\ta7\tinf\n";
+  paths += "r7/D\tm\tslow\tsetup\t0.60\ta3 a6\t0.2\n";
+  paths += "r7/D\tm\tslow\tsetup\t0.65\ta1 a4 a5\t0.2\n";
   Budgets budgets;
   std::string error;
   if (!read_budgets(write("nets_paths.tsv", nets), write("paths_paths.tsv", paths), budgets, error)) {
@@ -266,8 +266,8 @@ Budgets window_budgets(const std::string& name, const std::string& endpoint_rows
   nets += "z\t0\t0\t1e6\t100\t1.0\t0.06\t1.0\n";
   for (const char* net : {"x0", "x1"}) nets += std::string(net) + "\t0\t0\t1e6\t100\t1.0\t0.30\t1.0\n";
   for (const char* net : {"y0", "y1"}) nets += std::string(net) + "\t0\t0\t1e6\t100\t1.0\t0.32\t1.0\n";
-  std::string paths = "endpoint\tmode\tcorner\tcheck\tslack_ns\twindow_ns\tnets\n";
-  paths += "w/D\tm\tslow\tsetup\t0.06\tinf\tz\n";
+  std::string paths = "endpoint\tmode\tcorner\tcheck\tslack_ns\tnets\twindow_ns\n";
+  paths += "w/D\tm\tslow\tsetup\t0.06\tz\tinf\n";
   paths += endpoint_rows;
   Budgets budgets;
   std::string error;
@@ -288,8 +288,8 @@ void endpoint_windows() {
   // 65 fF on each of y0 and y1 at 1 kohm is 0.13 ns a net, within each net's own
   // 0.27 ns, but 0.26 ns on the second path, whose room is 0.25 ns.
   NetCapacitance both{{"y0", 65.0}, {"y1", 65.0}};
-  Budgets listed = window_budgets("listed", "e/D\tm\tslow\tsetup\t0.30\t0.25\tx0 x1\n"
-                                            "e/D\tm\tslow\tsetup\t0.32\t0.25\ty0 y1\n");
+  Budgets listed = window_budgets("listed", "e/D\tm\tslow\tsetup\t0.30\tx0 x1\t0.25\n"
+                                            "e/D\tm\tslow\tsetup\t0.32\ty0 y1\t0.25\n");
   CouplingLedger ledger;
   CouplingVerdict verdict = ledger.check(listed, none, none, guard, both);
   expect("second path of an endpoint holds its own sum", verdict.verdict == "path slack" && verdict.net == "e/D");
@@ -305,20 +305,20 @@ void endpoint_windows() {
   ledger.reset();
 
   // With the worst path alone, as a count of one would list it, nothing holds the second
-  Budgets worst_only = window_budgets("worst", "e/D\tm\tslow\tsetup\t0.30\t0\tx0 x1\n");
+  Budgets worst_only = window_budgets("worst", "e/D\tm\tslow\tsetup\t0.30\tx0 x1\t0\n");
   expect("second path unlisted: both nets pass", CouplingLedger().check(worst_only, none, none, guard, both).ok());
   expect("an endpoint listed with a zero window keeps its slack",
          std::abs(worst_only.floor_ns(worst_only.paths[1], guard) - 0.30) < 1e-12);
 
   // A window cut to 0.1 ns raises the floor to 0.20 ns, so the worst path may lose 0.10 ns only
-  Budgets cut = window_budgets("cut", "e/D\tm\tslow\tsetup\t0.30\t0.1\tx0 x1\n"
-                                      "e/D\tm\tslow\tsetup\t0.32\t0.1\ty0 y1\n");
+  Budgets cut = window_budgets("cut", "e/D\tm\tslow\tsetup\t0.30\tx0 x1\t0.1\n"
+                                      "e/D\tm\tslow\tsetup\t0.32\ty0 y1\t0.1\n");
   expect("cut endpoint's floor", std::abs(cut.floor_ns(cut.paths[1], guard) - 0.20) < 1e-12);
   expect("cut endpoint refuses 0.12 ns", CouplingLedger().check(cut, none, none, guard, {{"x0", 60.0}}).verdict == "path slack");
   expect("full endpoint takes 0.12 ns", CouplingLedger().check(listed, none, none, guard, {{"x0", 60.0}}).ok());
 
   // A listing that stops below the decisive limit of 0.07 ns is found
-  Budgets near = window_budgets("near", "e/D\tm\tslow\tsetup\t0.065\t0.001\tx0\n");
+  Budgets near = window_budgets("near", "e/D\tm\tslow\tsetup\t0.065\tx0\t0.001\n");
   std::string first;
   expect("listing short of the decisive limit counted",
          near.short_of_decisive(0.010, first) == 1 && first == "m slow setup e/D");
@@ -330,13 +330,13 @@ void endpoint_windows() {
                            "a\t0\t0\t1\t1\t1\t1\t1\n");
   std::string error;
   Budgets refused;
-  std::string rows = "endpoint\tmode\tcorner\tcheck\tslack_ns\twindow_ns\tnets\n";
+  std::string rows = "endpoint\tmode\tcorner\tcheck\tslack_ns\tnets\twindow_ns\n";
   expect("two windows for one endpoint refused",
-         !read_budgets(nets, write("window_two.tsv", rows + "r/D\tm\tslow\tsetup\t0.1\t0.2\ta\nr/D\tm\tslow\tsetup\t0.2\t0.3\ta\n"),
+         !read_budgets(nets, write("window_two.tsv", rows + "r/D\tm\tslow\tsetup\t0.1\ta\t0.2\nr/D\tm\tslow\tsetup\t0.2\ta\t0.3\n"),
                        refused, error) && mentions(error, ":3: window_ns differs"));
   std::printf("    %s\n", error.c_str());
   expect("negative window refused",
-         !read_budgets(nets, write("window_negative.tsv", rows + "r/D\tm\tslow\tsetup\t0.1\t-0.2\ta\n"), refused, error) &&
+         !read_budgets(nets, write("window_negative.tsv", rows + "r/D\tm\tslow\tsetup\t0.1\ta\t-0.2\n"), refused, error) &&
              mentions(error, "window_ns is negative"));
   expect("missing window column refused",
          !read_budgets(nets, write("window_missing.tsv", "endpoint\tmode\tcorner\tcheck\tslack_ns\tnets\nr/D\tm\tslow\tsetup\t0.1\ta\n"),
@@ -350,18 +350,18 @@ void budget_files() {
   std::string nets = write("nets_bad.tsv",
                            "net\tclock\tdont_touch\tcap_margin_ff\tslew_margin_ns\tdrive_kohm\tsetup_slack_ns\thold_slack_ns\n"
                            "a\t2\t0\t1\t1\t1\t1\t1\n");
-  std::string paths = write("paths_ok.tsv", "endpoint\tmode\tcorner\tcheck\tslack_ns\twindow_ns\tnets\n");
+  std::string paths = write("paths_ok.tsv", "endpoint\tmode\tcorner\tcheck\tslack_ns\tnets\twindow_ns\n");
   expect("clock flag other than 0 or 1 refused", !read_budgets(nets, paths, budgets, error) && mentions(error, ":2: clock"));
   std::printf("    %s\n", error.c_str());
 
   nets = write("nets_ok.tsv",
                "net\tclock\tdont_touch\tcap_margin_ff\tslew_margin_ns\tdrive_kohm\tsetup_slack_ns\thold_slack_ns\n"
                "a\t0\t0\t1\t1\t1\t1\t1\nb\t0\t0\t1\t1\t1\t1\t1\n");
-  paths = write("paths_space.tsv", "endpoint\tmode\tcorner\tcheck\tslack_ns\twindow_ns\tnets\nr/D\tm\tslow\tsetup\t0.1\tinf\ta  b\n");
+  paths = write("paths_space.tsv", "endpoint\tmode\tcorner\tcheck\tslack_ns\tnets\twindow_ns\nr/D\tm\tslow\tsetup\t0.1\ta  b\tinf\n");
   expect("double space in a net list refused", !read_budgets(nets, paths, budgets, error) && mentions(error, ":2:"));
-  paths = write("paths_unknown.tsv", "endpoint\tmode\tcorner\tcheck\tslack_ns\twindow_ns\tnets\nr/D\tm\tslow\tsetup\t0.1\tinf\ta c\n");
+  paths = write("paths_unknown.tsv", "endpoint\tmode\tcorner\tcheck\tslack_ns\tnets\twindow_ns\nr/D\tm\tslow\tsetup\t0.1\ta c\tinf\n");
   expect("path through an unknown net refused", !read_budgets(nets, paths, budgets, error) && mentions(error, "'c'"));
-  paths = write("paths_check.tsv", "endpoint\tmode\tcorner\tcheck\tslack_ns\twindow_ns\tnets\nr/D\tm\tslow\trecovery\t0.1\tinf\ta\n");
+  paths = write("paths_check.tsv", "endpoint\tmode\tcorner\tcheck\tslack_ns\tnets\twindow_ns\nr/D\tm\tslow\trecovery\t0.1\ta\tinf\n");
   expect("unknown check refused", !read_budgets(nets, paths, budgets, error) && mentions(error, "recovery"));
   expect("nothing loaded by the refusals", !budgets.loaded());
 }

@@ -170,7 +170,7 @@ sed -e "s/^NETS 6 ;/NETS 7 ;/" \
     -e "s/^END NETS/    - eco_near + ROUTED Metal4 ( $((x + 1500)) $((y - 1200)) ) ( $((x + 1500)) $((y + 1200)) ) ;\nEND NETS/" \
     "$work/grid.def" > "$work/near.def"
 { cat "$grid/grid_nets.tsv"; printf 'eco_near\t0\t0\t40\t0.4\t1.5\t-0.01\t0.50\n'; } > "$work/near_nets.tsv"
-{ cat "$grid/grid_paths.tsv"; printf 'eco_end/D\tfunc\tslow\tsetup\t-0.01\tinf\teco_near\n'; } > "$work/near_paths.tsv"
+{ cat "$grid/grid_paths.tsv"; printf 'eco_end/D\tfunc\tslow\tsetup\t-0.01\teco_near\tinf\n'; } > "$work/near_paths.tsv"
 check release_case_near_plan 0 "$pdnaug" "${plan[@]}" -def "$work/near.def" -nets "$work/near_nets.tsv" \
     -paths "$work/near_paths.tsv" -release "$work/old/changes.def" -out "$work/near"
 check release_case_near_gives_back 0 grep -E "^$crossed\s.*\s(keep-out|coupling budget)" "$work/near/report/given_back.tsv"

@@ -297,5 +297,8 @@ check rounds_case 0 tests/tcl/rounds_case.sh "$work/rounds_case"
 # Replay an earlier list onto a rerouted block, giving back what a new wire crosses
 check release_case 0 tests/tcl/release_case.sh "$work/release_case"
 
+# List every path of an endpoint within its window, and charge a cut one through its cone
+check path_window_case 0 tests/tcl/path_window_case.sh "$work/path_window_case"
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -78,9 +78,9 @@ proc write_cone_budgets {nets_path paths_path nets} {
     close $stream
 
     set stream [open $paths_path w]
-    puts $stream "endpoint\tmode\tcorner\tcheck\tslack_ns\twindow_ns\tnets"
-    puts $stream "d_end/D\tfunc\tslow\tsetup\t-0.10\tinf\td0"
-    puts $stream "q_end/D\tfunc\tslow\tsetup\t-0.05\tinf\tq2"
+    puts $stream "endpoint\tmode\tcorner\tcheck\tslack_ns\tnets\twindow_ns"
+    puts $stream "d_end/D\tfunc\tslow\tsetup\t-0.10\td0\tinf"
+    puts $stream "q_end/D\tfunc\tslow\tsetup\t-0.05\tq2\tinf"
     close $stream
 }
 
