@@ -300,5 +300,11 @@ check release_case 0 tests/tcl/release_case.sh "$work/release_case"
 # List every path of an endpoint within its window, and charge a cut one through its cone
 check path_window_case 0 tests/tcl/path_window_case.sh "$work/path_window_case"
 
+# List every path of an endpoint within its budget, and charge a strap to the fourth
+check window_case 0 tests/tcl/window_case.sh "$work/window_case"
+
+# Extract a strap below a wire's lower edge, bare and under a nearer layer
+check reach_charge_case 0 tests/tcl/reach_charge_case.sh "$work/reach_charge_case"
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
