@@ -219,6 +219,21 @@ Step 1: export
    * - ``PDNAUG_DERATE_PCT``
      - timing derate, early and late, set ahead of the SDC's own. Leave it at the bar's 5%
      - 5
+   * - ``PDNAUG_GUARD_NS``
+     - the guard that sets each endpoint's floor and so its window of paths. Give plan's ``-guard_ns`` if you change it
+     - 0.05
+   * - ``PDNAUG_DECISIVE_NS``
+     - how close to its group's worst slack a path is decisive. Keep it at ``plan_grid``'s 10 ps
+     - 0.010
+   * - ``PDNAUG_PATH_WINDOW_NS``
+     - the furthest that an endpoint's window reaches beyond its worst slack
+     - 0.25
+   * - ``PDNAUG_PATH_COUNT``
+     - paths of each endpoint asked for at first
+     - 4
+   * - ``PDNAUG_PATH_COUNT_MAX``
+     - the most paths of one endpoint asked for in a path group
+     - 256
 
 Export stops before any work when a mode or corner has no power table. It then writes the block and checks each table against it, and stops when a header differs from signoff's or a table names an instance that the database lacks or misses one that it has. Then it extracts each corner and times every mode at both corners, each in an openroad session of its own with its log in ``OUT/logs``. A failed session stops export with the last lines of its log.
 
@@ -237,11 +252,21 @@ Export stops before any work when a mode or corner has no power table. It then w
    * - ``nets.tsv``
      - net budgets, worst over modes and corners
    * - ``paths.tsv``
-     - the three worst setup and hold paths of every endpoint, per mode and corner
+     - every setup and hold path of every endpoint within the endpoint's window, per mode and corner
+   * - ``path_cuts.tsv``
+     - the endpoints whose paths were cut short of their window, each charged through its fan-in cone
    * - ``timing/MODE_CORNER/``
      - each timing session's summary, endpoints, nets, paths and limit report
 
-The format of the budget tables is in the specification (section Budgets). ``timing/MODE_CORNER/summary.tsv`` gives the setup and hold WNS and TNS, the worst slack and the slew and capacitance violation counts that verify compares later. Check that they match signoff's timing of the block (its ``timing`` group) before you go on, because the budgets are only as good as this timing. Do not compare them with the timing reports of OpenROAD-flow-scripts, which use the flow's own parasitics and no derate. On the reduced test block the flow's report gave 0.632 ns of setup slack at slow where export and signoff give 0.495332 ns (the run of this guide's steps, see Run times).
+The format of the budget tables is in the specification (section Budgets). Each endpoint's window holds every path whose slack lies within the endpoint's budget of its worst, and every decisive path. Export's log gives, for each mode, corner and check, how many rows it wrote and for how many endpoints, and how many endpoints it cut at the window's width or at the path count, for example:
+
+.. code-block:: text
+
+   export: cut the setup paths of 1 endpoints of mode func at slow at the path count (PDNAUG_PATH_COUNT_MAX), each charged through its fan-in cone (path_cuts.tsv)
+
+A cut endpoint is charged through a row that holds its whole fan-in cone, which is safe but can refuse more than its paths alone would. Endpoints cut at the width seldom matter, since their cone rows keep at least 0.5 ns of room. If many endpoints are cut at the count and plan then gives ``path slack`` as the reason for refusing candidates near their cones, raise ``PDNAUG_PATH_COUNT_MAX`` and export again.
+
+``timing/MODE_CORNER/summary.tsv`` gives the setup and hold WNS and TNS, the worst slack and the slew and capacitance violation counts that verify compares later. Check that they match signoff's timing of the block (its ``timing`` group) before you go on, because the budgets are only as good as this timing. Do not compare them with the timing reports of OpenROAD-flow-scripts, which use the flow's own parasitics and no derate. On the reduced test block the flow's report gave 0.632 ns of setup slack at slow where export and signoff give 0.495332 ns (the run of this guide's steps, see Run times).
 
 Step 2: plan
 ------------
@@ -789,9 +814,9 @@ Candidates refused for their coupling while they are formed are only named ``cri
    * - ``clock net``
      - any clock net, since clock nets get no added capacitance whatever the slack of their paths
    * - ``net slack``
-     - a net on no listed path, beyond its own slack less the guard
+     - a net beyond its own setup slack less the guard
    * - ``path slack``
-     - a net of a path that would then lose more than its slack less its floor
+     - a net of a listed path, or of a cut endpoint's fan-in cone, that would then lose more than its slack less its floor
 
 The rules behind each are in the specification (section Coupling budget). Many ``clock net`` or ``slack below guard`` refusals near a hot spot mean that the drop is held by timing, not by space.
 
