@@ -1,7 +1,7 @@
 # Timing of one mode at one corner
 # Usage: PDNAUG_ODB=block.odb PDNAUG_LIBS="a.lib ..." PDNAUG_SPEF=slow.spef PDNAUG_SDC="a.sdc ..." PDNAUG_OUT=folder openroad -exit -no_init tcl/timing.tcl
 # Optional: PDNAUG_DERATE_PCT (5), PDNAUG_GUARD_NS (0.05), PDNAUG_DECISIVE_NS (0.010), PDNAUG_PATH_WINDOW_NS (0.25),
-# PDNAUG_PATH_COUNT (4), PDNAUG_PATH_COUNT_MAX (256).
+# PDNAUG_PATH_COUNT (4), PDNAUG_PATH_COUNT_MAX (256), PDNAUG_PATHS_PER_ENDPOINT (0, a fixed count in place of the window).
 
 source [file join [file dirname [info script]] session.tcl]
 
@@ -243,6 +243,14 @@ foreach {name value} [list PATH_COUNT $first_count PATH_COUNT_MAX $most] {
 }
 if {$most < $first_count} { error "PDNAUG_PATH_COUNT_MAX ($most) is below PDNAUG_PATH_COUNT ($first_count)" }
 
+# Verify needs only the path that sets each endpoint's slack, and asks for a fixed count
+set fixed [pdnaug::setting PATHS_PER_ENDPOINT 0]
+if {![string is integer -strict $fixed] || $fixed < 0} { error "PDNAUG_PATHS_PER_ENDPOINT must be a whole number: '$fixed'" }
+if {$fixed} {
+    set first_count $fixed
+    set most $fixed
+}
+
 # Write every path of an endpoint whose slack lies within the endpoint's budget (its
 # worst slack less its floor) of its worst, and every decisive path. The timer gives
 # paths per endpoint by count alone, so an endpoint whose last path is still inside
@@ -281,6 +289,21 @@ foreach check {setup hold} delay {max min} {
         dict for {name entries} $by_endpoint {
             set entries [lsort -real -index 0 $entries]
             set worst [lindex $entries 0 0]
+
+            # Write the worst paths alone when a fixed count is asked for
+            if {$fixed} {
+                set seen {}
+                foreach entry [lrange $entries 0 [expr {$fixed - 1}]] {
+                    lassign $entry slack - end
+                    set nets [path_nets $end $check]
+                    if {[dict exists $seen $nets]} continue
+                    dict set seen $nets 1
+                    puts $stream [join [list $name $check [number $slack] [join $nets " "] 0] \t]
+                    incr written
+                }
+                incr endpoints
+                continue
+            }
             set wanted [expr {max($decisive_limit, $worst + max(0.0, $worst - $floor))}]
             set limit [expr {max($decisive_limit, min($wanted, $worst + $window_cap))}]
 
@@ -327,6 +350,10 @@ foreach check {setup hold} delay {max min} {
         }
         if {![llength $targets]} break
         set count [expr {min($count * 4, $most)}]
+    }
+    if {$fixed} {
+        pdnaug::say timing "wrote $written $check rows for $endpoints endpoints, the worst $fixed of each"
+        continue
     }
     pdnaug::say timing [format "wrote %d %s rows for %d endpoints in %d asks (floor %.4f ns, decisive limit %.4f ns)" \
                             $written $check $endpoints $asks $floor $decisive_limit]
