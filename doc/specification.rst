@@ -193,7 +193,7 @@ Column          Content
                 the same on every row of one endpoint, mode, corner and check.
 =============== ==========================================================================
 
-An endpoint's budget is what the coupling budget lets it lose, its worst slack less its floor (Coupling budget). Export lists every path of the endpoint whose slack lies within that budget of its worst path, so that each of them is charged on its own. A path further behind must lose more than the budget before it even becomes the endpoint's worst, and twice the budget before it reaches the floor. Export also lists every decisive path, with negative slack or within 10 ps of the worst of its group, since their nets are kept clear. The window of an endpoint with worst slack W, floor F and decisive limit D (the larger of 0 and the group's worst slack plus 10 ps) therefore ends at the larger of D and W + max(0, W - F). Export computes F with the guard and decisive margin of ``PDNAUG_GUARD_NS`` and ``PDNAUG_DECISIVE_NS``, which must be those that plan uses. Paths with the same nets are written once, with the least slack.
+An endpoint's budget is what the coupling budget lets it lose, its worst slack less its floor (Coupling budget). Export lists every path of the endpoint whose slack lies within that budget of its worst path, so that each of them is charged on its own. A path further behind must lose more than the budget before it even becomes the endpoint's worst, and twice the budget before it reaches the floor. Export also lists every decisive path (negative slack, or within 10 ps of the worst of its group) that lies within 10 ps of its own endpoint's worst, since the nets of decisive paths are kept clear. A negative path further behind takes no charged capacitance, because its nets are below the guard, and the changes that no budget charges, which move paths by femtoseconds, cannot make it its endpoint's worst. Listing every negative path would not be bounded: on the full-size link controller each of 30 negative setup endpoints has more than 256 (the path table record). The window of an endpoint with worst slack W, floor F and decisive limit D (the larger of 0 and the group's worst slack plus 10 ps) therefore ends at the larger of min(D, W + 10 ps) and W + max(0, W - F). Export computes F with the guard and decisive margin of ``PDNAUG_GUARD_NS`` and ``PDNAUG_DECISIVE_NS``, which must be those that plan uses. Paths with the same nets are written once, with the least slack.
 
 OpenSTA gives the paths of an endpoint by count only (``find_timing_paths -endpoint_path_count``, with ``-unique_paths_to_endpoint``). Export asks for 4 paths of every endpoint (``PDNAUG_PATH_COUNT``) and asks again, with four times the count, for every endpoint whose last path returned in a path group still lies inside its window.
 
@@ -448,7 +448,7 @@ every net                                    added capacitance within ``cap_marg
 
 A net pays from its own slack even when it lies on listed paths, because the path that sets that slack may lie beyond its endpoint's window while the net's listed paths belong to endpoints with more slack.
 
-The guard is 50 ps unless ``-guard_ns`` says otherwise. The factor 2 allows for the slew passed on to the next stage. A path's floor is the guard, or the worst slack of its mode, corner and check plus 10 ps (``-decisive_ns``) when that is higher, so that no path can overtake the worst one and change a summary figure. It is never lower than the endpoint's worst slack less its window, which only matters for a table exported with a higher guard or decisive margin than the plan's and holds the endpoint to what its listing covers. ``plan_grid`` refuses a path table in which an endpoint's window ends short of its decisive limit, because a decisive path left out could not be kept clear. A clock net gets nothing, even where its paths' slack would pay for it. Its delay moves each register under it and the mean clock arrival of its clock, and a port delay that counts from the register nearest that mean then counts from another register. On the full-size link controller a list that charged clock nets to their paths added 10.7 fF to 200 of 953 clock nets, moved the mean arrival at the fast corner by 0.097 ps, and changed the reference register of every clock in every mode.
+The guard is 50 ps unless ``-guard_ns`` says otherwise. The factor 2 allows for the slew passed on to the next stage. A path's floor is the guard, or the worst slack of its mode, corner and check plus 10 ps (``-decisive_ns``) when that is higher, so that no path can overtake the worst one and change a summary figure. It is never lower than the endpoint's worst slack less its window, which only matters for a table exported with a higher guard or decisive margin than the plan's and holds the endpoint to what its listing covers. ``plan_grid`` refuses a path table in which an endpoint's window ends short of min(D, W + 10 ps), because a decisive path left out could not be kept clear. A clock net gets nothing, even where its paths' slack would pay for it. Its delay moves each register under it and the mean clock arrival of its clock, and a port delay that counts from the register nearest that mean then counts from another register. On the full-size link controller a list that charged clock nets to their paths added 10.7 fF to 200 of 953 clock nets, moved the mean arrival at the fast corner by 0.097 ps, and changed the reference register of every clock in every mode.
 
 A path is decisive when its slack is negative or within 10 ps of the worst of its group. Such paths set WNS, TNS and the worst slack that bar 3 compares exactly, and a change of hundredths of a femtofarad on one of their nets moves it. So no wire is added within the extractor's reach of any wire or patch of a net on a decisive path (the keep-out of Extractor reach). Nets within 1 fF of their capacitance limit or 5 ps of their slew limit, or over either, decide the violation counts and are kept clear too, since an SRAM output already over its limit gained 0.04 to 0.74 fF on the full-size block. A path that starts or ends at a port also lists the clock nets of the register that the port's delay refers to (``-reference_pin``), because the path is timed from that register's clock arrival. The nets on the other inputs of each standard cell that drives such a net are kept clear in the same way, and so on three cells back (``-side_depth``), because the timer keeps the worst slew over all of a cell's inputs at its output and a side input's slew comes in turn from its own driver's inputs. From a protected net the cone is followed eight cells back (``-protect_depth``). On the full-size block twelve cells took the cones of 14 protected transmit paths into the hot region, 6,106 guarded nets and a planned cut of 13.4%, where eight gave 4,507 and 28.5%. On the full-size block one cell kept every guarded net unchanged yet moved 17 negative endpoints by 3 to 32 fs, and three cells still moved 14 of them by 3 to 4 fs. On the full-size link controller the tree's clock mux passed a change of the transmit clock's slew on to the receive clock, and the worst hold slack moved by 0.011 ps although no net of its path had changed. The same keep-out is drawn around protected nets. Verify is the backstop.
 

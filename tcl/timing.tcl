@@ -252,7 +252,9 @@ if {$fixed} {
 }
 
 # Write every path of an endpoint whose slack lies within the endpoint's budget (its
-# worst slack less its floor) of its worst, and every decisive path. The timer gives
+# worst slack less its floor) of its worst, and every decisive path within the decisive
+# margin of its endpoint's worst, which is as far as a change that no budget charges
+# can move a path. The timer gives
 # paths per endpoint by count alone, so an endpoint whose last path is still inside
 # its window is asked again with four times the count. An endpoint cut short by the
 # window's width or by the count gets one more row at the slack where its listing
@@ -304,8 +306,9 @@ foreach check {setup hold} delay {max min} {
                 incr endpoints
                 continue
             }
-            set wanted [expr {max($decisive_limit, $worst + max(0.0, $worst - $floor))}]
-            set limit [expr {max($decisive_limit, min($wanted, $worst + $window_cap))}]
+            set decisive_end [expr {min($decisive_limit, $worst + $decisive)}]
+            set wanted [expr {max($decisive_end, $worst + max(0.0, $worst - $floor))}]
+            set limit [expr {max($decisive_end, min($wanted, $worst + $window_cap))}]
 
             # Find the slack below which every path of the endpoint is in hand
             set groups {}

@@ -163,8 +163,9 @@ double Budgets::floor_ns(const PathBudget& path, double guard_ns) const {
 std::size_t Budgets::short_of_decisive(double decisive, std::string& first) const {
   std::size_t count = 0;
   for (const auto& [key, listing] : endpoints) {
-    double limit = std::max(0.0, worst_ns.at(listing.group) + decisive);
-    if (listing.worst_ns + listing.window_ns >= limit) continue;
+    // Allow for the table's rounding to 1 fs
+    double limit = std::min(std::max(0.0, worst_ns.at(listing.group) + decisive), listing.worst_ns + decisive);
+    if (listing.worst_ns + listing.window_ns >= limit - 1e-5) continue;
     if (count++ == 0 || key < first) first = key;
   }
   return count;

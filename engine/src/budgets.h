@@ -73,7 +73,8 @@ struct Budgets {
   double endpoint_worst(const PathBudget& path) const;
   // Endpoint's worst slack less its window, minus infinity for a window without end
   double endpoint_cap(const PathBudget& path) const;
-  // Endpoints whose listing stops short of their decisive paths, with the first of them
+  // Endpoints whose listing stops short of their decisive paths within the decisive margin
+  // of their own worst, with the first of them
   std::size_t short_of_decisive(double decisive, std::string& first) const;
 
   // Index of the tables as they are now, built again when the path count changed

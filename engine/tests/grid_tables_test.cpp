@@ -323,6 +323,14 @@ void endpoint_windows() {
   expect("listing short of the decisive limit counted",
          near.short_of_decisive(0.010, first) == 1 && first == "m slow setup e/D");
   expect("full listing not counted", listed.short_of_decisive(0.010, first) == 0);
+  Budgets rounded = window_budgets("rounded", "e/D\tm\tslow\tsetup\t0.065\tx0\t0.004999\n");
+  expect("listing within rounding of the limit not counted", rounded.short_of_decisive(0.010, first) == 0);
+
+  // A negative endpoint needs its paths within 10 ps of its own worst, not all the way to 0
+  Budgets negative = window_budgets("negative", "n/D\tm\tslow\tsetup\t-0.5\tx0\t0.010\n");
+  expect("negative endpoint listed 10 ps deep not counted", negative.short_of_decisive(0.010, first) == 0);
+  Budgets shallow = window_budgets("shallow", "n/D\tm\tslow\tsetup\t-0.5\tx0\t0.005\n");
+  expect("negative endpoint listed 5 ps deep counted", shallow.short_of_decisive(0.010, first) == 1);
 
   // Every row of an endpoint gives one window, never negative
   std::string nets = write("window_nets_bad.tsv",
