@@ -195,14 +195,14 @@ Column          Content
 
 An endpoint's budget is what the coupling budget lets it lose, its worst slack less its floor (Coupling budget). Export lists every path of the endpoint whose slack lies within that budget of its worst path, so that each of them is charged on its own. A path further behind must lose more than the budget before it even becomes the endpoint's worst, and twice the budget before it reaches the floor. Export also lists every decisive path (negative slack, or within 10 ps of the worst of its group) that lies within 10 ps of its own endpoint's worst, since the nets of decisive paths are kept clear. A negative path further behind takes no charged capacitance, because its nets are below the guard, and the changes that no budget charges, which move paths by femtoseconds, cannot make it its endpoint's worst. Listing every negative path would not be bounded: on the full-size link controller each of 30 negative setup endpoints has more than 256 (the path table record). The window of an endpoint with worst slack W, floor F and decisive limit D (the larger of 0 and the group's worst slack plus 10 ps) therefore ends at the larger of min(D, W + 10 ps) and W + max(0, W - F). Export computes F with the guard and decisive margin of ``PDNAUG_GUARD_NS`` and ``PDNAUG_DECISIVE_NS``, which must be those that plan uses. Paths with the same nets are written once, with the least slack.
 
-OpenSTA gives the paths of an endpoint by count only (``find_timing_paths -endpoint_path_count``, with ``-unique_paths_to_endpoint``). Export asks for 4 paths of every endpoint (``PDNAUG_PATH_COUNT``) and asks again, with four times the count, for every endpoint whose last path returned in a path group still lies inside its window.
+OpenSTA gives the paths of an endpoint by count only (``find_timing_paths -endpoint_path_count``, with ``-unique_paths_to_endpoint``). Export asks for 4 paths of every endpoint (``PDNAUG_PATH_COUNT``) and asks again, with four times the count, for every endpoint whose last path returned in a path group still lies inside its window. It asks again in batches of about 4,000 paths (``PDNAUG_PATH_BATCH``), because the timer does not give back the memory of the paths that it enumerates.
 
 An endpoint with a large slack has a large budget and can have a very large number of paths within it, so two settings bound the table:
 
-- The window ends at most 0.25 ns beyond the endpoint's worst slack (``PDNAUG_PATH_WINDOW_NS``), never short of the decisive limit.
+- The cone room R (``PDNAUG_CONE_ROOM_NS``, 0.5 ns). An endpoint whose budget B exceeds R/2 is listed only to W + max(0, R - B), never short of its decisive paths, so one with B of R or more keeps its worst path alone.
 - At most 256 paths of an endpoint are asked for in each path group (``PDNAUG_PATH_COUNT_MAX``).
 
-An endpoint cut short by either is never dropped. It gets one more row, at the slack where its listing stops, that holds every net of its fan-in cone, and its rows have the window ``inf``. Every path that was left out runs through nets of that cone and has at least that slack, and the row is charged with the sum over all of its nets, so no path beyond the listing can lose more than the cone row allows. The cone row of an endpoint cut at the width has at least twice 0.25 ns of room above the floor, which about fifty nets taking 10 ps each would fill, so it seldom refuses a candidate, while the width keeps the number of paths asked for small on the many endpoints with several nanoseconds of slack. An endpoint cut at the count can have its cone row near its floor, and if it is decisive its whole cone is kept clear. Export counts the cut endpoints of each mode, corner and check in its log and lists each in ``path_cuts.tsv`` with its worst slack, the slack where its listing stops, where its window would end, the cause (``width`` or ``count``) and the size of its cone.
+An endpoint cut short by either is never dropped. It gets one more row, at the slack where its listing stops, that holds every net of its fan-in cone, and its rows have the window ``inf``. Every path that was left out runs through nets of that cone and has at least that slack, and the row is charged with the sum over all of its nets, so no path beyond the listing can lose more than the cone row allows. The cone row of an endpoint cut by R has at least R of room above its floor (W + max(0, R - B) less F, with W - F = B), which about fifty nets taking 10 ps each would fill. The widest window listed is then R/2, at B = R/2, and the many endpoints with nanoseconds of slack cost one ask each. An endpoint cut at the count can have its cone row near its floor, and if it is decisive its whole cone is kept clear. Export counts the cut endpoints of each mode, corner and check in its log and lists each in ``path_cuts.tsv`` with its worst slack, the slack where its listing stops, where its window would end, the cause (``width`` or ``count``) and the size of its cone.
 
 Coupling table
 ~~~~~~~~~~~~~~

@@ -225,15 +225,18 @@ Step 1: export
    * - ``PDNAUG_DECISIVE_NS``
      - how close to its group's worst slack a path is decisive. Keep it at ``plan_grid``'s 10 ps
      - 0.010
-   * - ``PDNAUG_PATH_WINDOW_NS``
-     - the furthest that an endpoint's window reaches beyond its worst slack
-     - 0.25
+   * - ``PDNAUG_CONE_ROOM_NS``
+     - the room above its floor that the fan-in cone row of an endpoint cut at the width keeps. Its paths are listed no further than needed for that room
+     - 0.5
    * - ``PDNAUG_PATH_COUNT``
      - paths of each endpoint asked for at first
      - 4
    * - ``PDNAUG_PATH_COUNT_MAX``
      - the most paths of one endpoint asked for in a path group
      - 256
+   * - ``PDNAUG_PATH_BATCH``
+     - paths asked for in one call when export asks again, which bounds the timer's memory
+     - 4000
 
 Export stops before any work when a mode or corner has no power table. It then writes the block and checks each table against it, and stops when a header differs from signoff's or a table names an instance that the database lacks or misses one that it has. Then it extracts each corner and times every mode at both corners, each in an openroad session of its own with its log in ``OUT/logs``. A failed session stops export with the last lines of its log.
 
@@ -264,7 +267,7 @@ The format of the budget tables is in the specification (section Budgets). Each 
 
    export: cut the setup paths of 1 endpoints of mode func at slow at the path count (PDNAUG_PATH_COUNT_MAX), each charged through its fan-in cone (path_cuts.tsv)
 
-A cut endpoint is charged through a row that holds its whole fan-in cone, which is safe but can refuse more than its paths alone would. Endpoints cut at the width seldom matter, since their cone rows keep at least 0.5 ns of room. If many endpoints are cut at the count and plan then gives ``path slack`` as the reason for refusing candidates near their cones, raise ``PDNAUG_PATH_COUNT_MAX`` and export again.
+A cut endpoint is charged through a row that holds its whole fan-in cone, which is safe but can refuse more than its paths alone would. Endpoints cut at the width seldom matter, since their cone rows keep 0.5 ns of room. If many endpoints are cut at the count and plan then gives ``path slack`` as the reason for refusing candidates near their cones, raise ``PDNAUG_PATH_COUNT_MAX`` and export again.
 
 ``timing/MODE_CORNER/summary.tsv`` gives the setup and hold WNS and TNS, the worst slack and the slew and capacitance violation counts that verify compares later. Check that they match signoff's timing of the block (its ``timing`` group) before you go on, because the budgets are only as good as this timing. Do not compare them with the timing reports of OpenROAD-flow-scripts, which use the flow's own parasitics and no derate. On the reduced test block the flow's report gave 0.632 ns of setup slack at slow where export and signoff give 0.495332 ns (the run of this guide's steps, see Run times).
 

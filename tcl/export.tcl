@@ -182,7 +182,7 @@ if {![dict size $cuts]} {
 }
 dict for {key number} $cuts {
     lassign $key mode corner check cut
-    set where [expr {$cut eq "width" ? "at the window's width (PDNAUG_PATH_WINDOW_NS)" : "at the path count (PDNAUG_PATH_COUNT_MAX)"}]
+    set where [expr {$cut eq "width" ? "at the window's width (PDNAUG_CONE_ROOM_NS)" : "at the path count (PDNAUG_PATH_COUNT_MAX)"}]
     pdnaug::say export "cut the $check paths of $number endpoints of mode $mode at $corner $where, each charged through its fan-in cone (path_cuts.tsv)"
 }
 

@@ -1,7 +1,7 @@
 # Timing of one mode at one corner
 # Usage: PDNAUG_ODB=block.odb PDNAUG_LIBS="a.lib ..." PDNAUG_SPEF=slow.spef PDNAUG_SDC="a.sdc ..." PDNAUG_OUT=folder openroad -exit -no_init tcl/timing.tcl
-# Optional: PDNAUG_DERATE_PCT (5), PDNAUG_GUARD_NS (0.05), PDNAUG_DECISIVE_NS (0.010), PDNAUG_PATH_WINDOW_NS (0.25),
-# PDNAUG_PATH_COUNT (4), PDNAUG_PATH_COUNT_MAX (256), PDNAUG_PATHS_PER_ENDPOINT (0, a fixed count in place of the window).
+# Optional: PDNAUG_DERATE_PCT (5), PDNAUG_GUARD_NS (0.05), PDNAUG_DECISIVE_NS (0.010), PDNAUG_CONE_ROOM_NS (0.5),
+# PDNAUG_PATH_COUNT (4), PDNAUG_PATH_COUNT_MAX (256), PDNAUG_PATH_BATCH (4000), PDNAUG_PATHS_PER_ENDPOINT (0, a fixed count in place of the window).
 
 source [file join [file dirname [info script]] session.tcl]
 
@@ -232,13 +232,14 @@ proc cone_nets {pin} {
 # Take the window settings, which must match the plan's guard and decisive margin
 set guard [pdnaug::setting GUARD_NS 0.05]
 set decisive [pdnaug::setting DECISIVE_NS 0.010]
-set window_cap [pdnaug::setting PATH_WINDOW_NS 0.25]
+set cone_room [pdnaug::setting CONE_ROOM_NS 0.5]
 set first_count [pdnaug::setting PATH_COUNT 4]
 set most [pdnaug::setting PATH_COUNT_MAX 256]
-foreach {name value} [list GUARD_NS $guard DECISIVE_NS $decisive PATH_WINDOW_NS $window_cap] {
+set batch_paths [pdnaug::setting PATH_BATCH 4000]
+foreach {name value} [list GUARD_NS $guard DECISIVE_NS $decisive CONE_ROOM_NS $cone_room] {
     if {![string is double -strict $value] || $value < 0} { error "PDNAUG_$name must be a number of ns, at least 0: '$value'" }
 }
-foreach {name value} [list PATH_COUNT $first_count PATH_COUNT_MAX $most] {
+foreach {name value} [list PATH_COUNT $first_count PATH_COUNT_MAX $most PATH_BATCH $batch_paths] {
     if {![string is integer -strict $value] || $value < 1} { error "PDNAUG_$name must be a whole number, at least 1: '$value'" }
 }
 if {$most < $first_count} { error "PDNAUG_PATH_COUNT_MAX ($most) is below PDNAUG_PATH_COUNT ($first_count)" }
@@ -269,90 +270,100 @@ foreach check {setup hold} delay {max min} {
     set floor [expr {max($guard, $group_worst + $decisive)}]
     set decisive_limit [expr {max(0.0, $group_worst + $decisive)}]
     set count $first_count
-    set targets {}
+    set pending [list {}]
     set asks 0
     set written 0
     set endpoints 0
     set cut_counts [dict create width 0 count 0]
-    while {1} {
-        set options [list -path_delay $delay -group_path_count 100000000 -endpoint_path_count $count -unique_paths_to_endpoint]
-        if {$asks} { lappend options -to $targets }
-        set ends [find_timing_paths {*}$options]
-        incr asks
+    while {[llength $pending]} {
+        set again {}
+        foreach batch $pending {
+            set options [list -path_delay $delay -group_path_count 100000000 -endpoint_path_count $count -unique_paths_to_endpoint]
+            if {[llength $batch]} { lappend options -to $batch }
+            set ends [find_timing_paths {*}$options]
+            incr asks
 
-        # Sort the paths by endpoint, keeping the path group that the count applies to
-        set by_endpoint {}
-        foreach end $ends {
-            set clock [$end target_clk]
-            dict lappend by_endpoint [get_full_name [$end pin]] [list [expr {[$end slack] * 1e9}] \
-                [expr {$clock eq "NULL" ? "" : [get_name $clock]}] $end]
-        }
-        set targets {}
-        dict for {name entries} $by_endpoint {
-            set entries [lsort -real -index 0 $entries]
-            set worst [lindex $entries 0 0]
+            # Sort the paths by endpoint, keeping the path group that the count applies to
+            set by_endpoint {}
+            foreach end $ends {
+                set clock [$end target_clk]
+                dict lappend by_endpoint [get_full_name [$end pin]] [list [expr {[$end slack] * 1e9}] \
+                    [expr {$clock eq "NULL" ? "" : [get_name $clock]}] $end]
+            }
+            dict for {name entries} $by_endpoint {
+                set entries [lsort -real -index 0 $entries]
+                set worst [lindex $entries 0 0]
 
-            # Write the worst paths alone when a fixed count is asked for
-            if {$fixed} {
+                # Write the worst paths alone when a fixed count is asked for
+                if {$fixed} {
+                    set seen {}
+                    foreach entry [lrange $entries 0 [expr {$fixed - 1}]] {
+                        lassign $entry slack - end
+                        set nets [path_nets $end $check]
+                        if {[dict exists $seen $nets]} continue
+                        dict set seen $nets 1
+                        puts $stream [join [list $name $check [number $slack] [join $nets " "] 0] \t]
+                        incr written
+                    }
+                    incr endpoints
+                    continue
+                }
+                set decisive_end [expr {min($decisive_limit, $worst + $decisive)}]
+                set budget [expr {max(0.0, $worst - $floor)}]
+                set wanted [expr {max($decisive_end, $worst + $budget)}]
+                set limit [expr {max($decisive_end, $worst + min($budget, max(0.0, $cone_room - $budget)))}]
+
+                # Find the slack below which every path of the endpoint is in hand
+                set groups {}
+                foreach entry $entries { dict lappend groups [lindex $entry 1] [lindex $entry 0] }
+                set complete $limit
+                set more 0
+                dict for {group slacks} $groups {
+                    set last [lindex $slacks end]
+                    if {[llength $slacks] < $count || $last >= $limit} continue
+                    if {$count < $most} { set more 1; break }
+                    set complete [expr {min($complete, $last)}]
+                }
+                if {$more} {
+                    lappend again [[lindex $entries 0 2] pin]
+                    continue
+                }
+
+                # Charge an endpoint cut short through its fan-in cone
+                set cut [expr {$complete < $limit ? "count" : ($limit < $wanted ? "width" : "")}]
+                set window [number [expr {$complete - $worst}]]
+                if {$cut ne ""} {
+                    set window inf
+                    set cone [cone_nets [[lindex $entries 0 2] pin]]
+                    puts $stream [join [list $name $check [number $complete] [join $cone " "] $window] \t]
+                    puts $cut_stream [join [list $name $check [number $worst] [number $complete] [number $wanted] $cut [llength $cone]] \t]
+                    dict incr cut_counts $cut
+                    incr written
+                }
+
+                # Write the paths inside the window once for each list of nets
                 set seen {}
-                foreach entry [lrange $entries 0 [expr {$fixed - 1}]] {
+                foreach entry $entries {
                     lassign $entry slack - end
+                    if {$slack >= $limit && $slack > $worst} break
                     set nets [path_nets $end $check]
                     if {[dict exists $seen $nets]} continue
                     dict set seen $nets 1
-                    puts $stream [join [list $name $check [number $slack] [join $nets " "] 0] \t]
+                    puts $stream [join [list $name $check [number $slack] [join $nets " "] $window] \t]
                     incr written
                 }
                 incr endpoints
-                continue
             }
-            set decisive_end [expr {min($decisive_limit, $worst + $decisive)}]
-            set wanted [expr {max($decisive_end, $worst + max(0.0, $worst - $floor))}]
-            set limit [expr {max($decisive_end, min($wanted, $worst + $window_cap))}]
-
-            # Find the slack below which every path of the endpoint is in hand
-            set groups {}
-            foreach entry $entries { dict lappend groups [lindex $entry 1] [lindex $entry 0] }
-            set complete $limit
-            set again 0
-            dict for {group slacks} $groups {
-                set last [lindex $slacks end]
-                if {[llength $slacks] < $count || $last >= $limit} continue
-                if {$count < $most} { set again 1; break }
-                set complete [expr {min($complete, $last)}]
-            }
-            if {$again} {
-                lappend targets [[lindex $entries 0 2] pin]
-                continue
-            }
-
-            # Charge an endpoint cut short through its fan-in cone
-            set cut [expr {$complete < $limit ? "count" : ($limit < $wanted ? "width" : "")}]
-            set window [number [expr {$complete - $worst}]]
-            if {$cut ne ""} {
-                set window inf
-                set cone [cone_nets [[lindex $entries 0 2] pin]]
-                puts $stream [join [list $name $check [number $complete] [join $cone " "] $window] \t]
-                puts $cut_stream [join [list $name $check [number $worst] [number $complete] [number $wanted] $cut [llength $cone]] \t]
-                dict incr cut_counts $cut
-                incr written
-            }
-
-            # Write the paths inside the window once for each list of nets
-            set seen {}
-            foreach entry $entries {
-                lassign $entry slack - end
-                if {$slack >= $limit && $slack > $worst} break
-                set nets [path_nets $end $check]
-                if {[dict exists $seen $nets]} continue
-                dict set seen $nets 1
-                puts $stream [join [list $name $check [number $slack] [join $nets " "] $window] \t]
-                incr written
-            }
-            incr endpoints
         }
-        if {![llength $targets]} break
+
+        # Ask again in batches of about PDNAUG_PATH_BATCH paths, since the timer holds every
+        # path of a call and its diversions at once
         set count [expr {min($count * 4, $most)}]
+        set size [expr {max(1, $batch_paths / $count)}]
+        set pending {}
+        for {set first 0} {$first < [llength $again]} {incr first $size} {
+            lappend pending [lrange $again $first [expr {$first + $size - 1}]]
+        }
     }
     if {$fixed} {
         pdnaug::say timing "wrote $written $check rows for $endpoints endpoints, the worst $fixed of each"
@@ -360,7 +371,7 @@ foreach check {setup hold} delay {max min} {
     }
     pdnaug::say timing [format "wrote %d %s rows for %d endpoints in %d asks (floor %.4f ns, decisive limit %.4f ns)" \
                             $written $check $endpoints $asks $floor $decisive_limit]
-    pdnaug::say timing "cut $check endpoints: [dict get $cut_counts width] at the window's width of $window_cap ns, [dict get $cut_counts count] at $most paths"
+    pdnaug::say timing "cut $check endpoints: [dict get $cut_counts width] at the window's width, [dict get $cut_counts count] at $most paths"
 }
 close $stream
 close $cut_stream
