@@ -114,3 +114,4 @@ Each item below is unmet, failing or not built, with its reason.
 19. **Work not yet on main.** Charging every budgeted net from the reach model (a full-block calibration gave no net charged zero among the 7,914 that extraction changes, but a median charge about five times the extracted change), the link controller's netlist drop and the ECO flow are built and tested apart and not yet merged. The ECO flow does not yet route the changed nets. Known issue 1 therefore still holds for the engine on main.
 20. **Review rows T1 to T5.** The review table has no rows yet for the second release's plan. T1 and T5 have tests (`rounds_case`, `protect_list`) but not the ECO run that would cover them, T2 has its tests (`window_case`, `path_window_case` and the engine's unit case of endpoint windows) but not the encryption engine's run, and T3 and T4 have neither.
 21. **Tests of work not yet merged.** `engine_reach_charge` is a listed miss until budgeted nets are charged from the reach model. On its small block a VDD strap on Metal5, 0.32 um below the lower edge of a Metal3 signal wire and overlapping none of it, changes that wire by 0.249 fF when the block is extracted with `tcl/extract.tcl` (`reach_charge_case`), while the engine charges it 0 fF.
+22. **Path window.** Export lists every path of an endpoint within its budget of its worst, every decisive path to 10 ps behind its endpoint's worst, and a row of the whole fan-in cone for each endpoint cut short by the cone room or the count. On the full link controller the table has 106,728 rows (100 MB), and export takes 202 s and 1.85 GB, against 119,502 rows, 173 s and 1.39 GB before ([runs/path_table_size.md](runs/path_table_size.md)). Its effect on the planned and judged cut is not measured, since that start has no signoff power tables yet. A cone row charges the sum over its whole cone, so it can refuse candidates that the endpoint's paths alone would take, most of all for an endpoint cut at the count. Each net pays from its own slack down to the guard only, not to the floor of the path that sets that slack, and every charge keeps the coupling budget's linear stage-delay model.
