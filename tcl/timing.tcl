@@ -254,13 +254,11 @@ if {$fixed} {
 
 # Write every path of an endpoint whose slack lies within the endpoint's budget (its
 # worst slack less its floor) of its worst, and every decisive path within the decisive
-# margin of its endpoint's worst, which is as far as a change that no budget charges
-# can move a path. The timer gives
-# paths per endpoint by count alone, so an endpoint whose last path is still inside
-# its window is asked again with four times the count. An endpoint cut short by the
-# window's width or by the count gets one more row at the slack where its listing
-# stops, holding the nets of its whole fan-in cone, so that no path beyond goes
-# uncharged.
+# margin of its endpoint's worst. The timer gives paths per endpoint by count alone, so
+# an endpoint whose last path is still inside its window is asked again with four
+# times the count. An endpoint cut short by the cone room or by the count gets one more
+# row at the slack where its listing stops, holding the nets of its whole fan-in cone,
+# so that no path beyond goes uncharged.
 set stream [open [file join $out paths.tsv] w]
 puts $stream "endpoint\tcheck\tslack_ns\tnets\twindow_ns"
 set cut_stream [open [file join $out cuts.tsv] w]
@@ -356,8 +354,8 @@ foreach check {setup hold} delay {max min} {
             }
         }
 
-        # Ask again in batches of about PDNAUG_PATH_BATCH paths, since the timer holds every
-        # path of a call and its diversions at once
+        # Ask again in batches of about PDNAUG_PATH_BATCH paths, because the timer keeps the
+        # memory of every path that it enumerates
         set count [expr {min($count * 4, $most)}]
         set size [expr {max(1, $batch_paths / $count)}]
         set pending {}

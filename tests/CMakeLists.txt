@@ -12,7 +12,7 @@ set(engine_tests
   change_list protect_list withdraw withdraw_boxes withdraw_boxes_range guarded_nets side_depth protect_depth cone_overlap
   bad_lef bad_def bad_power bad_budgets bad_coupling bad_changes
   patch_spacing far_side_stacks strap_pieces vertical_straps kinds_reach
-  reach_charge)
+  reach_charge window_short)
 
 foreach(name IN LISTS engine_tests)
   add_test(NAME engine_${name}

@@ -267,8 +267,8 @@ bool plan_grid(Session& session, const PlanOptions& options, std::string& summar
   std::string short_endpoint;
   if (std::size_t short_count = plan.budgets.short_of_decisive(options.decisive_ns, short_endpoint)) {
     error = plan.budgets.paths_path + ": " + std::to_string(short_count) +
-            " endpoints are listed only part of the way to their decisive limit (first '" + short_endpoint +
-            "'); export their paths with a larger PDNAUG_PATH_COUNT_MAX";
+            " endpoints are listed short of their decisive paths (first '" + short_endpoint +
+            "'); export again with PDNAUG_DECISIVE_NS no smaller than -decisive_ns";
     return false;
   }
   plan.guard_ns = options.guard_ns;
