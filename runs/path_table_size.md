@@ -19,6 +19,8 @@ Each checkout was exported with `git archive` into a folder of its own and run f
 | Most rows of one endpoint, mode, corner and check | 6 (two path groups of three) | 190 |
 | Endpoints of a mode, corner and check with more than three paths listed | none possible | 529 (35 of them setup at slow) |
 | Endpoints cut short (`path_cuts.tsv`) | none reported | 43,511, one of them at the count |
+| Rows of decisive paths (negative, or within 10 ps of their group's worst) | 217 | 96 |
+| Nets on decisive rows, which plan keeps clear | 559 | 537 |
 | Wall time of export | 173 s | 202 s |
 | User time | 179 s | 213 s |
 | Maximum resident set size | 1,389,088 kB (1.39 GB) | 1,847,976 kB (1.85 GB) |
@@ -33,7 +35,7 @@ Before, export wrote the three worst paths of every endpoint in one ask. After, 
     timing: wrote 14285 hold rows for 6525 endpoints in 2 asks (floor 0.1199 ns, decisive limit 0.1199 ns)
     timing: cut hold endpoints: 6399 at the window's width, 0 at 256 paths
 
-Of the 43,511 endpoints cut, 34,119 have a budget of 0.5 ns or more (12,697 of the 12,955 setup endpoints at slow), so each keeps its worst path and a cone row where it kept three paths before, and the table shrinks. The cone rows hold 13 nets at the median, 59 on average and 3,603 at most (`u_rx.r2_good`). Of the endpoint groups, 45,774 list one path, 5,009 two, 991 three and 529 more than three. For those 529 the fixed count of three left out paths that lie within their budget.
+Of the 43,511 endpoints cut, 34,119 have a budget of 0.5 ns or more (12,697 of the 12,955 setup endpoints at slow), so each keeps its worst path and a cone row where it kept three paths before, and the table shrinks. The cone rows hold 13 nets at the median, 59 on average and 3,603 at most (`u_rx.r2_good`). Of the endpoint groups, 45,774 list one path, 5,009 two, 991 three and 529 more than three. For those 529 the fixed count of three left out paths that lie within their budget. Every cone row of an endpoint cut at the width has 0.5 ns of room or more above its floor. The one endpoint cut at the count (`u_tx.replay_active`, hold in loopback at fast) has 0.464 ns for a cone of 1,106 nets. The keep-out around decisive paths stays about the same, since a negative endpoint now lists its paths to 10 ps behind its worst where it listed three before.
 
 ## Earlier versions
 
