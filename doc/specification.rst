@@ -188,12 +188,13 @@ Column          Content
 ``nets``        the path's nets in order (launch clock path first), then for a hold check
                 the nets of its capture clock path, and for a port path the clock nets
                 of the port delay's reference register, separated by single spaces
-``window_ns``   the endpoint's window: every path of the endpoint with less slack than
-                its worst plus this is listed, ``inf`` when every path is covered. It is
-                the same on every row of one endpoint, mode, corner and check.
+``window_ns``   the endpoint's window. Every path of the endpoint with less slack than
+                its worst plus this is listed, and ``inf`` means that every path is
+                covered. It is the same on every row of one endpoint, mode, corner and
+                check.
 =============== ==========================================================================
 
-An endpoint's budget is what the coupling budget lets it lose, its worst slack less its floor (Coupling budget). Export lists every path of the endpoint whose slack lies within that budget of its worst path, so that each of them is charged on its own. A path further behind must lose more than the budget before it even becomes the endpoint's worst, and twice the budget before it reaches the floor. Export also lists every decisive path (negative slack, or within 10 ps of the worst of its group) that lies within 10 ps of its own endpoint's worst, since the nets of decisive paths are kept clear. A negative path further behind takes no charged capacitance, because its nets are below the guard, and the changes that no budget charges, which move paths by femtoseconds, cannot make it its endpoint's worst. Listing every negative path would not be bounded: on the full-size link controller each of 30 negative setup endpoints at slow has 256 or more (the path table record). The window of an endpoint with worst slack W, floor F and decisive limit D (the larger of 0 and the group's worst slack plus 10 ps) therefore ends at the larger of min(D, W + 10 ps) and W + max(0, W - F). Export computes F with the guard and decisive margin of ``PDNAUG_GUARD_NS`` and ``PDNAUG_DECISIVE_NS``, which must be those that plan uses. Paths with the same nets are written once, with the least slack.
+An endpoint's budget is what the coupling budget lets it lose, its worst slack less its floor (Coupling budget). Export lists every path of the endpoint whose slack lies within that budget of its worst path, so that each of them is charged on its own. A path further behind must lose more than the budget before it even becomes the endpoint's worst, and twice the budget before it reaches the floor. Export also lists every decisive path (negative slack, or within 10 ps of the worst of its group) that lies within 10 ps of its own endpoint's worst, since the nets of decisive paths are kept clear. A negative path further behind takes no charged capacitance, because its nets are below the guard, and the changes that no budget charges, which move paths by femtoseconds, cannot make it its endpoint's worst. Listing every negative path would not be bounded, since on the full-size link controller each of 30 negative setup endpoints at slow has 256 or more (the path table record). The window of an endpoint with worst slack W, floor F and decisive limit D (the larger of 0 and the group's worst slack plus 10 ps) therefore ends at the larger of min(D, W + 10 ps) and W + max(0, W - F). Export computes F with the guard and decisive margin of ``PDNAUG_GUARD_NS`` and ``PDNAUG_DECISIVE_NS``, which must be those that plan uses. Paths with the same nets are written once, with the least slack.
 
 OpenSTA gives the paths of an endpoint by count only (``find_timing_paths -endpoint_path_count``, with ``-unique_paths_to_endpoint``). Export asks for 4 paths of every endpoint (``PDNAUG_PATH_COUNT``) and asks again, with four times the count, for every endpoint whose last path returned in a path group still lies inside its window. It asks again in batches of about 4,000 paths (``PDNAUG_PATH_BATCH``), because the timer does not give back the memory of the paths that it enumerates.
 
