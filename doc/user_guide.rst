@@ -261,13 +261,13 @@ Export stops before any work when a mode or corner has no power table. It then w
    * - ``timing/MODE_CORNER/``
      - each timing session's summary, endpoints, nets, paths and limit report
 
-The format of the budget tables is in the specification (section Budgets). Each endpoint's window holds every path whose slack lies within the endpoint's budget of its worst, and every decisive path. Export's log gives, for each mode, corner and check, how many rows it wrote and for how many endpoints, and how many endpoints it cut at the window's width or at the path count, for example:
+The format of the budget tables is in the specification (section Budgets). Each endpoint's window holds every path whose slack lies within the endpoint's budget of its worst, and every decisive path within 10 ps of the endpoint's worst. Each timing session's log in ``OUT/logs`` gives how many rows it wrote for how many endpoints, and export's log how many endpoints of each mode, corner and check it cut at the window's width (set by the cone room) or at the path count, for example:
 
 .. code-block:: text
 
    export: cut the setup paths of 1 endpoints of mode func at slow at the path count (PDNAUG_PATH_COUNT_MAX), each charged through its fan-in cone (path_cuts.tsv)
 
-A cut endpoint is charged through a row that holds its whole fan-in cone, which is safe but can refuse more than its paths alone would. Endpoints cut at the width seldom matter, since their cone rows keep 0.5 ns of room. If many endpoints are cut at the count and plan then gives ``path slack`` as the reason for refusing candidates near their cones, raise ``PDNAUG_PATH_COUNT_MAX`` and export again.
+A cut endpoint is charged through a row that holds its whole fan-in cone, which is safe but can refuse more than its paths alone would. Endpoints cut at the width seldom matter, since their cone rows keep at least 0.5 ns of room. If many endpoints are cut at the count and plan then gives ``path slack`` as the reason for refusing candidates near their cones, raise ``PDNAUG_PATH_COUNT_MAX`` and export again.
 
 ``timing/MODE_CORNER/summary.tsv`` gives the setup and hold WNS and TNS, the worst slack and the slew and capacitance violation counts that verify compares later. Check that they match signoff's timing of the block (its ``timing`` group) before you go on, because the budgets are only as good as this timing. Do not compare them with the timing reports of OpenROAD-flow-scripts, which use the flow's own parasitics and no derate. On the reduced test block the flow's report gave 0.632 ns of setup slack at slow where export and signoff give 0.495332 ns (the run of this guide's steps, see Run times).
 
