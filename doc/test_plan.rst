@@ -140,6 +140,9 @@ bad_changes          a cut-off statement and an undefined via in a change list: 
                      line named, no addition loaded, currents unchanged
 patch_spacing        a strap at LEF spacing from a wire end but 0.11 um from its router      Free space and rules, R9    passes
                      patch is refused, and legal with the patch taken out of the DEF
+window_short         a path table that lists a negative endpoint 5 ps behind its worst is    Budgets, Coupling budget    passes
+                     refused by ``plan_grid`` with nothing added, and planned once it
+                     lists 10 ps
 ==================== ======================================================================= =========================== ==================
 
 ``cone_overlap`` fails on the engine as it stands. A kept net's side cone stops at a net that a protected net's cone reached first, although every net up to ``-side_depth`` cells behind a kept net must be kept. With ``-protect_depth 1 -side_depth 3`` the net f2, two cells behind the protected net p0, is not guarded, and at the default depths s2, e2, s3 and e3, two and three cells behind the decisive net d0, are not either, because r0's protected cone of twelve cells ends at s1. A copy of the engine that follows every net of each cone, whether or not it was kept already, passed this test together with ``side_depth``, ``protect_depth`` and ``guarded_nets``.
@@ -174,8 +177,9 @@ unit_grid_solver_test a resistor ladder and unit meshes of 2 by 2 and 3 by 3 aga
                       unfed network, a floating island and a zero resistance
 unit_grid_tables_test power tables refused with file and line and the old map kept, budget   Power, Budgets, Coupling    passes
                       files, per-endpoint coupling budgets, path checks against a net-by-net budget, R3
-                      sum under random grants and revokes, coupling table interpolation and
-                      overlap
+                      sum under random grants and revokes, two paths of one endpoint each
+                      holding its own sum, the floor of a cut window, a window short of the
+                      decisive paths, coupling table interpolation and overlap
 unit_shell_version    ``pdnaug -version`` prints its version                                 Commands                    passes
 unit_shell_exit       a failing script ends ``pdnaug`` with exit code 1 and its message on   Commands                    passes
                       stderr, and stops at the error
@@ -333,6 +337,13 @@ summary_case                        13 checks: a short VDD strap two tracks belo
                                     floor; verify prints its protecting line for one endpoint at
                                     each corner and lists in_b, nb and out_b but none of out_a's
                                     nets
+path_window_case                    13 checks: out's four setup paths at slow lie within 9 ps,   Budgets                 passes
+                                    the path from in3 is listed fourth, a Metal3 strap between
+                                    in3 and n3 fits each net's own slack but is refused on that
+                                    path, and accepted when only the three worst are listed;
+                                    out's hold paths are cut at the window's width and a count
+                                    of two cuts the setup paths, both reported, and the strap is
+                                    still refused through the fan-in cone row
 =================================== ============================================================ ======================= ==================
 
 Earlier failures
