@@ -132,9 +132,10 @@ check window_case_p3_behind_three 0 behind "$work/export/nets.tsv"
 check window_case_lists_p3 0 listed "$work/export/paths.tsv" m3
 
 # Write the path table as it must be, with that path added by hand, as a
-# control of the engine's own part
+# control of the engine's own part. The row takes the window of out's other rows.
+window=$(awk -F '\t' '$1 == "out" && $2 == "func" && $3 == "slow" && $4 == "setup" { print $7; exit }' "$work/export/paths.tsv")
 { cat "$work/export/paths.tsv"
-  awk -F '\t' '$1 == "m3" { printf "out\tfunc\tslow\tsetup\t%s\tp3 m3 n3 j out\n", $7 }' "$work/export/nets.tsv"
+  awk -F '\t' -v window="${window:-inf}" '$1 == "m3" { printf "out\tfunc\tslow\tsetup\t%s\tp3 m3 n3 j out\t%s\n", $7, window }' "$work/export/nets.tsv"
 } > "$work/paths_with_p3.tsv"
 check window_case_control_lists_p3 0 listed "$work/paths_with_p3.tsv" m3
 

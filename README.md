@@ -115,6 +115,6 @@ Each item below is unmet, failing or not built, with its reason.
 16. **Flow cores.** The flow gives each of the four signoff power runs `max(2, cores / 4)` cores side by side, so `-cores 4` uses eight.
 17. **Keep-out reason.** The `keep-out` reason in the report does not say which keep-out refused a candidate.
 18. **Hot region of the encryption engine.** The first revision shows no hot region (power-density record). The second revision's first stock flow run failed in global routing, because global placement filled its region to 84% ([runs/aead_r2_flow.md](runs/aead_r2_flow.md)). It has no start, power-density map or tool run yet, so the second release's bars on a block with a hot region are not met.
-19. **Work not yet on main.** Listing every path within 20 ps of an endpoint's worst, the link controller's netlist drop and the ECO flow are built and tested apart and not yet merged. The ECO flow does not yet route the changed nets.
-20. **Review rows T1 to T5.** The review table has no rows yet for the second release's plan. T1 and T5 have tests (`rounds_case`, `protect_list`) but not the ECO run that would cover them, T2 has a test that fails until the change is built (`window_case`) but not the encryption engine's run, and T3 and T4 have neither.
-21. **Tests of work not yet merged.** `window_case` (Tcl layer) is a listed miss until export lists every path of an endpoint within its budget. On its small block the path through p3 lies 2 ps behind the worst setup path of the output out at slow, behind three others, and the path table leaves it out. A VDD strap on Metal3 one track beside its three nets then adds 108 ps to it against the 69 ps that its slack leaves above the guard, and both `check_coupling` and a plan that is offered the strap accept it, while each net alone stays within its own slack.
+19. **Work not yet on main.** The ECO flow is built and tested apart and not yet merged.
+20. **Review rows T1 to T5.** The review table has no rows yet for the second release's plan. T1 and T5 have tests (`rounds_case`, `protect_list`) but not the ECO run that would cover them, T2 has its tests (`window_case`, `path_window_case` and the engine's unit case of endpoint windows) but not the encryption engine's run, and T3 and T4 have neither.
+21. **Path window.** Export lists every path of an endpoint within its budget of its worst, every decisive path to 10 ps behind its endpoint's worst, and a row of the whole fan-in cone for each endpoint cut short by the cone room or the count. On the full link controller the table has 106,728 rows (100 MB), and export takes 202 s and 1.85 GB, against 119,502 rows, 173 s and 1.39 GB before ([runs/path_table_size.md](runs/path_table_size.md)). Its effect on the planned and judged cut is not measured, since that start has no signoff power tables yet. A cone row charges the sum over its whole cone, so it can refuse candidates that the endpoint's paths alone would take, most of all for an endpoint cut at the count. Each net pays from its own slack down to the guard only, not to the floor of the path that sets that slack, and every charge keeps the coupling budget's linear stage-delay model.
