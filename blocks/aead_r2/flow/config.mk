@@ -48,11 +48,17 @@ export HOT_REGION_REGISTERS = u_aes.result* u_aes.round_key* u_aes.rcon*
 export HOT_REGION_UTILIZATION = 0.60
 
 # Clock tree and the repair after it
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# The tree's arguments are the first revision's, without the non-default rule that the tree
+# builder now gives the half of its levels nearest the root. Global routing disabled that rule one clock net
+# at a time in runs 2 and 3 and restarted its overflow loop after each.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 100 \
+  -sink_clustering_size 8 -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(AEAD_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
 
 # Routing
+# Global routing may end with a little overflow for detailed routing to resolve, where it
+# crowds at the region's edge
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
