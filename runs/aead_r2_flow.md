@@ -27,3 +27,15 @@ Global routing still overflowed. After 55 minutes of congestion iterations, in w
 The cells in the region would take much of the core's power. An estimate on the clock tree stage's database (`4_cts.odb`), with the per-pin activity of signoff's own workload simulation in encrypt mode and OpenSTA's power at the slow corner on placement-estimated wires, gave 9.14 mW for the 17,031 cells inside the region box and 11.16 mW for the 19,222 outside it. That is 34.5 mW/mm2 inside against 25.7 mW/mm2 outside, a ratio of 1.34. Per um2 of cell area the cells inside draw only 11% more than those outside (48.8 against 43.8 mW/mm2), since the GHASH multiplier's flip-flops and XOR network and about 5,300 repair buffers outside the region switch as hard as the rounds. So most of the ratio comes from the region's higher fill, which is what routing could not take.
 
 Run 3 keeps the region at 60% and gives global routing more of Metal2 and Metal3 (adjustments 0.45 and 0.35 in the revision's own `fastroute.tcl`).
+
+## Run 3
+
+`make aead-r2` at commit a302e26 with the revision's own layer adjustments (Metal2 0.45, Metal3 0.35) gave global routing 111,701 Metal2 and 161,666 Metal3 tracks against 68,237 and 121,059 in run 2. Placement and the tree were those of run 2. The overflow fell to about 1,400 tracks (592 to 794 congested cells, about 1,050 tracks of it inside the region), but global routing again dropped the non-default rule of one clock net at a time and restarted its 30 overflow iterations after each:
+
+    [INFO GRT-0101] Running extra iterations to remove overflow.
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_2_0_0_tag_mask_clk
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_2_0_0_out_clk
+
+The installed tree builder gives half of each tree's levels a non-default rule of double width and spacing unless told otherwise, and the revision has 610 clock nets, so the loop could run for hours. The run was stopped after 10 minutes of global routing.
+
+Run 4 builds the tree without the rule (`-apply_ndr none` in the revision's tree arguments) and lets global routing end with its remaining overflow (`-allow_congestion`), so that detailed routing resolves it. It resumed from run 3's placement, which the changed settings do not touch.
