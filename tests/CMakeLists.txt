@@ -12,7 +12,8 @@ set(engine_tests
   change_list protect_list withdraw withdraw_boxes withdraw_boxes_range guarded_nets side_depth protect_depth cone_overlap
   bad_lef bad_def bad_power bad_budgets bad_coupling bad_changes
   patch_spacing far_side_stacks strap_pieces vertical_straps kinds_reach
-  reach_charge reach_charge_rules stack_enclosure minimum_cut_group)
+  reach_charge reach_charge_rules reach_charge_pixels reach_charge_marks reach_charge_patches
+  stack_enclosure minimum_cut_group)
 
 foreach(name IN LISTS engine_tests)
   add_test(NAME engine_${name}

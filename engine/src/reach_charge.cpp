@@ -105,11 +105,11 @@ class ReachCharge {
     return layer_horizontal(layer);
   }
 
-  // Wire metal as the extractor searches it: wires, patches and supply wires, never via metal
+  // Wire metal as the extractor searches it: wires and supply wires. Via metal and the router's
+  // patches are never paired, measured or drawn on the layer maps.
   bool wire_metal(const ShapeInfo& shape) const {
     switch (shape.kind) {
       case ShapeKind::Wire:
-      case ShapeKind::Patch:
       case ShapeKind::SpecialWire:
         return true;
       case ShapeKind::Added:
@@ -142,16 +142,41 @@ class ReachCharge {
     return session_.reach_tracks * std::max<Coord>(info.pitch, info.width + info.spacing);
   }
 
-  // Pixel of a layer across a wire of another that runs the frame's way: the table's for a wire
-  // in its layer's direction, else a pitch of the layer where it runs the same way, a width where
-  // it crosses, as for the table
-  Coord pixel_of(int other, int layer, const Frame& frame) const {
-    if (frame.horizontal == layer_horizontal(layer)) {
-      auto found = session_.reach_pixel.find({other, layer});
-      return found == session_.reach_pixel.end() ? 0 : found->second;
-    }
-    const Layer& info = tech_.layers[other];
-    return layer_horizontal(other) == frame.horizontal ? info.pitch : info.width;
+  // The extractor rasters every layer on a grid from the die's lower left corner, a LEF pitch
+  // across the layer's direction and a LEF width along it, and a shape marks every pixel that it
+  // touches, an edge on a pixel's boundary included
+  Coord resolution(int layer, bool across, const Frame& frame) const {
+    const Layer& info = tech_.layers[layer];
+    bool x_axis = frame.horizontal != across;
+    return layer_horizontal(layer) == x_axis ? info.width : info.pitch;
+  }
+
+  Coord origin(bool across, const Frame& frame) const {
+    bool x_axis = frame.horizontal != across;
+    return x_axis ? design_.die.xlo : design_.die.ylo;
+  }
+
+  static Coord pixel_index(Coord value, Coord origin, Coord size) {
+    Coord offset = value - origin;
+    return offset >= 0 ? offset / size : -((-offset + size - 1) / size);
+  }
+
+  // True when a shape on a layer marks the pixel row that a read line at a coordinate falls in
+  bool marks_line(int layer, const Rect& box, const Frame& frame, Coord line) const {
+    Coord size = resolution(layer, true, frame), base = origin(true, frame);
+    if (size <= 0) return frame.across_lo(box) <= line && line <= frame.across_hi(box);
+    Coord row = pixel_index(line, base, size);
+    return pixel_index(frame.across_lo(box), base, size) <= row && row <= pixel_index(frame.across_hi(box), base, size);
+  }
+
+  // Span of a read line that the pixels of a shape cover
+  void marked_span(int layer, const Rect& box, const Frame& frame, Coord& from, Coord& to) const {
+    Coord size = resolution(layer, false, frame), base = origin(false, frame);
+    from = frame.along_lo(box);
+    to = frame.along_hi(box);
+    if (size <= 0) return;
+    from = base + pixel_index(from, base, size) * size;
+    to = base + (pixel_index(to, base, size) + 1) * size;
   }
 
   double um(Coord value) const { return static_cast<double>(value) / tech_.dbu_per_micron; }
@@ -212,7 +237,6 @@ class ReachCharge {
   }
 
   // Nearest layers marked below and above a read line over a span, before and after the added wire.
-  // Supply wires mark the maps whichever way they run, signal wires only where they cross.
   std::vector<ContextPiece> contexts(int layer, const Frame& frame, Coord line, Coord lo, Coord hi) const {
     struct Mark {
       Coord lo, hi;
@@ -221,40 +245,29 @@ class ReachCharge {
     };
     std::vector<Mark> marks;
 
-    // A shape marks every pixel that it touches, so the added wire is taken to cover the line up to
-    // a pixel beyond its edges, and along the line, where it crosses, the whole pixels of its
-    // layer's pitch. A shape already in place is taken to cover only the line that it overlaps,
-    // since a nearer layer wrongly seen there would hide a change.
-    auto along = [&](const Rect& box, int other, Coord& from, Coord& to) {
-      from = frame.along_lo(box);
-      to = frame.along_hi(box);
-      Coord pitch = tech_.layers[other].pitch;
-      if (runs_horizontal(box, other) == frame.horizontal || pitch <= 0) return;
-      Coord width = to - from;
-      Coord covered = ((width + pitch - 1) / pitch + 1) * pitch;
-      from -= (covered - width) / 2;
-      to += (covered - width) / 2;
-    };
+    // Supply wires mark their layer's map whichever way they run, and signal wires where they
+    // cross the line
     for (const auto& [pair, reach] : session_.reach_table) {
       if (pair.second != layer || pair.first == layer) continue;
       int other = pair.first;
-      Coord pixel = pixel_of(other, layer, frame);
-      for (int id : occupancy_.query(other, frame.box(lo, hi, line, line))) {
+      Coord across = resolution(other, true, frame), along = resolution(other, false, frame);
+      for (int id : occupancy_.query(other, frame.box(lo - along, hi + along, line - across, line + across))) {
         const ShapeInfo& shape = occupancy_.shape(id);
-        if (!wire_metal(shape) || itself(shape) || shape.kind == ShapeKind::Patch) continue;
+        if (!wire_metal(shape) || itself(shape)) continue;
         if (!supply(shape) && runs_horizontal(shape.box, other) == frame.horizontal) continue;
-        if (frame.across_lo(shape.box) > line || frame.across_hi(shape.box) < line) continue;
-        Coord from = std::max(lo, frame.along_lo(shape.box)), to = std::min(hi, frame.along_hi(shape.box));
+        if (!marks_line(other, shape.box, frame, line)) continue;
+        Coord from, to;
+        marked_span(other, shape.box, frame, from, to);
+        from = std::max(lo, from);
+        to = std::min(hi, to);
         if (to > from) marks.push_back({from, to, other, false});
       }
-      if (other == layer_) {
-        if (frame.across_lo(box_) - pixel <= line && frame.across_hi(box_) + pixel >= line) {
-          Coord from, to;
-          along(box_, other, from, to);
-          from = std::max(lo, from);
-          to = std::min(hi, to);
-          if (to > from) marks.push_back({from, to, other, true});
-        }
+      if (other == layer_ && marks_line(other, box_, frame, line)) {
+        Coord from, to;
+        marked_span(other, box_, frame, from, to);
+        from = std::max(lo, from);
+        to = std::min(hi, to);
+        if (to > from) marks.push_back({from, to, other, true});
       }
     }
 
@@ -359,17 +372,13 @@ class ReachCharge {
     }
   }
 
-  // An added wire on another layer, widened by its pixel, that covers the read line of a pair
-  // changes the context of both wires of the pair, unless a nearer layer covers it already. A wire
-  // against its layer's direction, such as a jog, is read in a frame of its own.
+  // An added wire on another layer whose pixels cover the read line of a pair changes the context
+  // of both wires of the pair, unless a nearer layer covers it already. A wire against its layer's
+  // direction, such as a jog, is read in a frame of its own.
   void other_layer(int layer, const Frame& frame) {
-    Coord pixel = pixel_of(layer_, layer, frame);
-    Coord lo = frame.along_lo(box_), hi = frame.along_hi(box_);
-    if (runs_horizontal(box_, layer_) != frame.horizontal) {
-      lo -= tech_.layers[layer_].pitch;
-      hi += tech_.layers[layer_].pitch;
-    }
-    Coord band_lo = frame.across_lo(box_) - pixel, band_hi = frame.across_hi(box_) + pixel;
+    Coord along = resolution(layer_, false, frame), across = resolution(layer_, true, frame);
+    Coord lo = frame.along_lo(box_) - along, hi = frame.along_hi(box_) + along;
+    Coord band_lo = frame.across_lo(box_) - across, band_hi = frame.across_hi(box_) + across;
 
     for (int id : occupancy_.query(layer, frame.box(lo, hi, band_lo, band_hi))) {
       const ShapeInfo& shape = occupancy_.shape(id);

@@ -86,11 +86,12 @@ run_test {
     expect_equal "a behind b is not charged" [dict exists $answer a] 0
 
     # The pair of a and b is read along the lower edge of a at y 49.9 um, and a has no
-    # partner below, so its own lower side is read there too
+    # partner below, so its own lower side is read there too. Along the line the strap covers
+    # whole Metal5 columns of 0.2 um, from x 60.0 to 80.2 um.
     step "Charge a Metal5 strap within its pixel below the lower edge of a"
     set answer [predict "under the line of a" Metal5 {60 49.4 80 49.8}]
-    set pair [expr {20 * abs([side Metal3 "- Metal5" 1.9] - [side Metal3 $open 1.9])}]
-    set alone [expr {20 * abs([side Metal3 "- Metal5" $far] - [side Metal3 $open $far])}]
+    set pair [expr {20.2 * abs([side Metal3 "- Metal5" 1.9] - [side Metal3 $open 1.9])}]
+    set alone [expr {20.2 * abs([side Metal3 "- Metal5" $far] - [side Metal3 $open $far])}]
     expect_true "a and b are charged, neither of them overlapped" {[charged $answer a] > 0 && [charged $answer b] > 0} $answer
     expect_near "charge on a" [charged $answer a] [expr {$pair + $alone}]
     expect_near "charge on b" [charged $answer b] $pair
@@ -108,9 +109,10 @@ run_test {
     expect_near "charge on c over two Metal4 pitches, both sides" [charged $answer c] \
         [expr {2 * 0.96 * abs([side Metal3 "- Metal4" $far] - [side Metal3 $open $far])}]
 
+    # Along e the strap covers whole TopMetal1 rows of 1.64 um, from y 59.04 to 80.36 um
     step "Charge a TopMetal1 strap 1.7 um left of e, within its pixel of 2.28 um"
     set answer [predict "left of e" TopMetal1 {146.0 60 148.2 80}]
     set far4 [far Metal4]
     expect_near "charge on e" [charged $answer e] \
-        [expr {2 * 20 * abs([side Metal4 "- TopMetal1" $far4] - [side Metal4 $open $far4])}]
+        [expr {2 * 21.32 * abs([side Metal4 "- TopMetal1" $far4] - [side Metal4 $open $far4])}]
 }

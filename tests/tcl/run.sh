@@ -302,6 +302,7 @@ check window_case 0 tests/tcl/window_case.sh "$work/window_case"
 
 # Extract a strap below a wire's lower edge, bare and under a nearer layer
 check reach_charge_case 0 tests/tcl/reach_charge_case.sh "$work/reach_charge_case"
+check reach_pixel_case 0 tests/tcl/reach_pixel_case.sh "$work/reach_pixel_case"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
