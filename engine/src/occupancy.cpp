@@ -395,11 +395,14 @@ KeepoutIndex::KeepoutIndex(Session& session) : index_(std::make_unique<Index>())
         for (const auto& [pair, distance] : session.reach_table) {
           if (pair.second != layer || pair.first == layer) continue;
           Coord pixel = session.reach_pixel.count(pair) ? session.reach_pixel.at(pair) : distance;
-          // A shape that reaches the pixel's edge exactly still marks the line, so the strip takes one unit more
+          // A shape that reaches the pixel's edge exactly still marks the line, so the strip takes one unit more.
+          // Along the line a crossing shape covers whole pixels of its layer's pitch, so the strip runs on
+          // by a pitch past each end of the line.
           Coord grow = pixel + margin + 1;
+          Coord run = std::max(pixel, tech.layers[pair.first].pitch) + margin + 1;
           for (const auto& [at, span] : lines) {
-            Rect strip = horizontal ? Rect{span.first - grow, at - grow, span.second + grow, at + grow}
-                                    : Rect{at - grow, span.first - grow, at + grow, span.second + grow};
+            Rect strip = horizontal ? Rect{span.first - run, at - grow, span.second + run, at + grow}
+                                    : Rect{at - grow, span.first - run, at + grow, span.second + run};
             shapes_.push_back({pair.first, strip, KeepoutReason::PathReach, name});
           }
         }

@@ -46,12 +46,13 @@ run_test {
     keepout_session kit reach_decisive $kit {} reach {
         probe_beside_sn $rows 0
 
-        # The strip runs a pixel past each end of sn, which ends at y 60.1 um
-        set pixel [table_pixel $rows {Metal3 Metal4}]
+        # The strip runs one Metal3 pitch (0.42 um) past each end of sn, which ends at y 60.1 um,
+        # because a crossing Metal3 wire covers whole rows of that pitch along the line
+        set run 0.42
         expect_reach_refused "Metal3 wire across the left edge of sn 0.005 um inside the strip past its end" Metal3 \
-            [probe_beside Metal3 above 60.1 [expr {$pixel - 0.005}] 58.0] sn
+            [probe_beside Metal3 above 60.1 [expr {$run - 0.005}] 58.0] sn
         expect_legal "Metal3 wire across the left edge of sn 0.005 um beyond the strip past its end" \
-            [list check_shape -net VDD -layer Metal3 -box [probe_beside Metal3 above 60.1 [expr {$pixel + 0.005}] 58.0]]
+            [list check_shape -net VDD -layer Metal3 -box [probe_beside Metal3 above 60.1 [expr {$run + 0.005}] 58.0]]
 
         # The extractor reads no via metal, so vias may stand in the keep-out:
         # the pads of the first two in the strips about the left edge of sn,
@@ -131,12 +132,13 @@ run_test {
         expect_legal "Metal2 wire 0.005 um beyond the strip right of the left edge of sp" \
             [list check_shape -net VDD -layer Metal2 -box [probe_beside Metal2 right 57.5 [expr {$pixel + 0.005}] 55.0]]
 
-        # The common length ends with sn at y 60.1 um, although sp runs on
-        set pixel [table_pixel $rows {Metal3 Metal4}]
+        # The common length ends with sn at y 60.1 um, although sp runs on, and the strip runs one
+        # Metal3 pitch (0.42 um) past it
+        set run 0.42
         expect_reach_refused "Metal3 wire across the left edge of sp 0.005 um inside the strip past the end of sn" Metal3 \
-            [probe_beside Metal3 above 60.1 [expr {$pixel - 0.005}] 56.0] sn
+            [probe_beside Metal3 above 60.1 [expr {$run - 0.005}] 56.0] sn
         expect_legal "Metal3 wire across the left edge of sp 0.005 um beyond the strip past the end of sn" \
-            [list check_shape -net VDD -layer Metal3 -box [probe_beside Metal3 above 60.1 [expr {$pixel + 0.005}] 56.0]]
+            [list check_shape -net VDD -layer Metal3 -box [probe_beside Metal3 above 60.1 [expr {$run + 0.005}] 56.0]]
 
         # Beyond the own reach, and via metal, are no partners
         expect_legal "Metal3 wire across the left edge of sq, 5.2 um from sn" \
