@@ -446,9 +446,9 @@ Extractor reach
 
 Verify extracts with OpenRCX inside the installed ``openroad`` (26Q2), giving it the rules file and the reach table's ``-cc_model`` and ``-context_depth`` and leaving every other option at its default (``tcl/extract.tcl``). The reach table names a neighbour search over 10 tracks (``-cc_model 10``) and a context depth of 5, which are also the extractor's defaults, and the defaults select its first flow (``-version 1.0``) and a coupling threshold of 0.1 fF. Its log confirms the flow, because messages RCX-0436, RCX-0439 and RCX-0440 come from ``extMain::makeBlockRCsegs`` of the first flow and not from the second. The rules below are read from OpenRCX's source (``src/rcx/src`` of OpenROAD, functions named) and were checked by extracting the full-size block with probe shapes (``tools/reach_calibration.tcl``, see the run record ``runs/reach_calibration.md``).
 
-1. Only wires take part. Signal wires and the special wires of the supply nets go into the neighbour search and into the layer maps, but no via does, of a signal net or a supply net, and neither does the metal of its pads (``extMain::addNetShapesOnSearch``, ``addNetSBoxes`` and ``addNetSboxesGs`` skip every via). A via stack or the TopVia2 pad pair of a crossing upgrade therefore changes no capacitance. The Metal5 piece that joins a stack is a wire and counts.
+1. Only wires take part. Signal wires and the special wires of the supply nets go into the neighbour search and into the layer maps, but no via does, of a signal net or a supply net, and neither does the metal of its pads (``extMain::addNetShapesOnSearch``, ``addNetSBoxes`` and ``addNetSboxesGs`` skip every via). A via stack or the TopVia2 pad pair of a crossing upgrade therefore changes no capacitance. The Metal5 piece that joins a stack is a wire and counts. A router's patch (a ``RECT`` of a routed net) takes no part either. The extractor's trace of a Metal2 wire on the full-size block (``-debug_net_id``) paired it with a wire 2.2 um away, behind patches 0.76 and 1.24 um away, and a strap over that wire's read line changed it.
 2. On the wire's own layer, each stretch of a wire is paired with the nearest shape that runs the same way on each side, in tracks of the layer's LEF pitch counted from the DEF track origin, up to 10 tracks and an edge-to-edge gap below 10 pitches (``Grid::couplingCaps``, ``Track::couplingCaps``, ``Track::findOverlap``). A shape behind the nearest one is hidden. An added shape changes a wire only when it comes nearer than the wire's present neighbour on that side, and it then changes that former neighbour too, which is paired with the added shape in turn. A stretch with no shape within reach is measured alone.
-3. On other layers, the layers above and below a pair are read along one line, the lower edge of the pair's lower wire (for vertical wires the left edge of the left wire), and what is read there counts for both wires of the pair (``extMeasure::measureDiagFullOU``, ``computeAndStoreRC``). A wire measured alone is read along its own lower or left edge. The layers are pixel maps (``extMain::fill_gs4``, ``initPlanes``, ``gs::box``). Across the wire a pixel is one LEF pitch of the layer when that layer runs the same way as the wire, and one LEF width when it crosses it, and a shape marks every pixel that it touches, so it reaches up to one pixel P beyond its edge. Every supply special wire is drawn on these maps, but of the signal wires only those that cross the wire. The nearest marked layer above, up to four levels up (the context depth less one), and the nearest below select the rule table of the pair. So an added shape on another layer changes a wire W when, widened by P, it covers the lower or left edge of W, or that of the wire below or left of W with which W is paired, and no nearer layer covers that line already.
+3. On other layers, the layers above and below a pair are read along one line, the lower edge of the pair's lower wire (for vertical wires the left edge of the left wire), and what is read there counts for both wires of the pair (``extMeasure::measureDiagFullOU``, ``computeAndStoreRC``). A wire measured alone is read along its own lower or left edge. The layers are pixel maps (``extMain::fill_gs4``, ``initPlanes``, ``gs::box``). The grid of every layer starts at the lower left corner of the die area. A pixel of a horizontal layer is one LEF width in x and one LEF pitch in y, and of a vertical layer one LEF pitch in x and one LEF width in y. So across a wire a pixel is one LEF pitch of the layer when that layer runs the same way as the wire, and one LEF width when it crosses it. A shape marks every pixel that it touches, an edge on a pixel boundary included, so it reaches up to one pixel P beyond its edge across the wire and up to one pixel beyond its ends along it. A line is read in the row of pixels that holds it. Every supply special wire is drawn on these maps, but of the signal wires only those that cross the wire. The nearest marked layer above, up to four levels up (the context depth less one), and the nearest below select the rule table of the pair. So an added shape on another layer changes a wire W when, widened by P, it covers the lower or left edge of W, or that of the wire below or left of W with which W is paired, and no nearer layer covers that line already.
 4. Diagonal coupling to wires that run the same way on the layers above comes from the rules' DIAGUNDER tables (``extMeasure::computeDiagOU``), and these are zero in the SG13G2 rules.
 5. The SG13G2 rules give coupling only below their second spacing row (0.42 um on Metal2 to Metal5), that is between wires on neighbouring tracks. At every larger spacing a neighbour or a covering layer changes the fringe, which is stored as ground capacitance on both wires of the pair, and coupling to a supply shape is stored as ground capacitance of the signal. The coupling threshold is applied only to diagonal and area capacitance (``extMeasure::makeCcap``), which is zero here. Lateral coupling is kept whatever its size, and the start's SPEF holds 279,132 coupling capacitors of 0 fF and many below 0.001 fF. So most changes are changes of ground capacitance, and a net's total moves even where no coupling capacitor changes.
 
@@ -471,13 +471,14 @@ Block            Charge          Changed nets charged zero Largest of them (fF) 
 ================ =============== ========================= ==================== ============ =====================
 ``linkctl``      coupling table  1,140 of 7,914            0.258                1.69         4.09
 ``linkctl``      reach and rules 8 of 7,914                0.0058               0.91         1.32
+``linkctl``      pixel grid      0 of 7,914                                     1.00         1.01
 ``linkctl_mini`` coupling table  849 of 4,421              0.184                2.08         4.83
 ``linkctl_mini`` reach and rules 19 of 4,421               0.0087               0.82         1.31
 ================ =============== ========================= ==================== ============ =====================
 
 The engine keeps to the reach as follows. The reach table is read with ``read_reach`` (plan.tcl's ``-reach``).
 
-- Keep-out. Around every wire and patch of a net listed in Coupling budget (decisive and protected paths, their reference clock nets, the side inputs of their drivers, nets near their capacitance or slew limit), of every clock net and of every dont-touch net, no wire is added on the wire's own layer within its own-layer reach (10 pitches), so that no added shape becomes its nearest neighbour. On every other layer A with a ``reach`` row for the wire's layer, no wire is added within the pixel P of A of a line, its edge included, along which the extractor reads the layers above and below the wire (rule 3): the wire's own lower edge (left edge for a vertical wire), and the lower edge of every shape below it within the own-layer reach, over their common length, since any of them may be its partner. Shapes of any net count as possible partners, and via metal does not. ``-reach_margin UM`` (0 by default) widens every band and strip. A layer with no ``reach`` row for the wire's layer lies beyond the extractor's reach and is free. Without a reach table the engine falls back to ``-reach_tracks`` pitches of the wire's layer on the ``-reach_layers`` layers around it.
+- Keep-out. Around every wire and patch of a net listed in Coupling budget (decisive and protected paths, their reference clock nets, the side inputs of their drivers, nets near their capacitance or slew limit), of every clock net and of every dont-touch net, no wire is added on the wire's own layer within its own-layer reach (10 pitches), so that no added shape becomes its nearest neighbour. On every other layer A with a ``reach`` row for the wire's layer, no wire is added within the pixel P of A of a line, its edge included, or within one pitch of A past either end of the line, along which the extractor reads the layers above and below the wire (rule 3): the wire's own lower edge (left edge for a vertical wire), and the lower edge of every shape below it within the own-layer reach, over their common length, since any of them may be its partner. Shapes of any net count as possible partners, and via metal does not. ``-reach_margin UM`` (0 by default) widens every band and strip. A layer with no ``reach`` row for the wire's layer lies beyond the extractor's reach and is free. Without a reach table the engine falls back to ``-reach_tracks`` pitches of the wire's layer on the ``-reach_layers`` layers around it.
 - Vias. No via is held to this keep-out or charged any capacitance, since the extractor reads no via metal. A landing pad that is stretched to its minimum area is written as a wire and counts as one.
 - Added capacitance. Each wire of a candidate is charged for the change that the extractor will make, as Charge below describes, and the coupling budgets are held to that charge. A clock net gets none in any case, and the guard after apply compares every guarded net with an extraction, so a change beyond the charge on a guarded net is found and withdrawn rather than judged.
 
@@ -488,13 +489,13 @@ Each wire is charged from the rules of the context that every pair it touches ac
 
 1. Own layer. For every signal wire W on the added wire's layer that runs its way within the own-layer reach, the stretches where the added wire comes nearer than W's present partner on that side, or where W has none, are charged C(new context, new spacing) less C(old context, old spacing). Each context is read along the line of its pair (rule 3). The former partner lies beyond the added wire and is charged in the same way from its own side. A wire behind its present partner is hidden and gets nothing.
 2. Other layers. For every wire X on a layer with a ``reach`` row for the added layer whose lower (left) edge the added wire covers, the context along that edge is found before and after the addition, stretch by stretch. X and its upper (right) partner are each charged C(after, s) less C(before, s) at their spacing s. Where X has no partner below, its lower side is read along the same edge, so X is charged once more at the last row's spacing.
-3. Contexts. The nearest layer below and the nearest above, within four levels, are the layers whose shapes mark the line: supply wires whichever way they run, added wires included, and signal wires that cross the line. Via metal and patches mark nothing. The added wire marks the line when, widened by its pixel P, it reaches it, edge included, and where it crosses the line it covers whole pixels of its layer's pitch p along it, (ceil(w / p) + 1) p for a width w. A shape already in place marks only the line that it overlaps, because the origin of the extractor's pixel grid is not modelled and a nearer layer wrongly seen there would hide a change. Where a nearer layer overlaps the line already, nothing is charged.
+3. Contexts. The nearest layer below and the nearest above, within four levels, are the layers whose shapes mark the line: supply wires whichever way they run, added wires included, and signal wires that cross the line. Via metal and patches mark nothing, and a patch is neither a partner nor charged. Every shape, the added wire and the shapes in place alike, marks the pixels of the extractor's grid that it touches (rule 3 of the extractor's reach): it marks the line when one of its rows of pixels holds the line, and it covers the line over its columns of pixels. Where a nearer layer marks the line already, nothing is charged.
 4. A wire against its layer's direction, such as a jog, is read along its own lower or left edge and paired with wires that run its way, with pixels taken from the LEF as in rule 3.
 5. A context without ``rule`` rows is charged the layer pair's ``context`` row for each covered um, or failing that the coupling table's ``overlap`` value over the wire's width.
 
 Without a reach table the engine has no model of the extractor. Each wire is then charged from the coupling table alone, at the ``lateral`` value for same-layer neighbours within three pitches and the ``overlap`` value for wires that it crosses. This serves only hand-written test cases, because it charges nothing for most of the changes that the extractor makes (the table above).
 
-On the small block of the ``reach_charge_rules`` engine test every charge is checked against values worked out from the kit's ``rule`` rows. ``reach_charge`` checks that a Metal5 strap within its pixel below a Metal3 wire is charged, and charged less where Metal4 already covers that edge. Extracted, the same block changes the wire by 0.249 fF (``reach_charge_case``), and the engine charges 0.248 fF.
+On the small block of the ``reach_charge_rules`` engine test every charge is checked against values worked out from the kit's ``rule`` rows. Three engine tests on another small block check the pixel grid in the same way: a Metal4 strap whose column covers the last 0.1 um of a Metal3 wire beyond the strap's own edge, and Metal4 straps that end on and just below the row of a wire's lower edge (``reach_charge_pixels``), a Metal2 wire that ends 0.1 um short of a read line but in its row (``reach_charge_marks``), and a wire paired across a patch (``reach_charge_patches``). ``reach_pixel_case`` extracts that block with each of their straps and finds every charge within 0.0001 fF of the extracted change. ``reach_charge`` checks that a Metal5 strap within its pixel below a Metal3 wire is charged, and charged less where Metal4 already covers that edge. Extracted, the same block changes the wire by 0.249 fF (``reach_charge_case``), and the engine charges 0.248 fF.
 
 The reach and the keep-out rest on the extractor settings named in the reach table. If ``tcl/extract.tcl`` or the platform's rules change, regenerate both tables with ``tools/coupling_table.tcl`` and rerun the reach calibration.
 

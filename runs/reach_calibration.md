@@ -108,6 +108,59 @@ A fresh plan of the same start with both engines (`tcl/plan.tcl`, four threads, 
 
 Neither plan was applied, guarded or verified. The run's tables are [reach_charge_linkctl.tsv](reach_charge_linkctl.tsv) (one row per probe and net, as the generator wrote it, with the reach charge as `predicted_ff`) and [reach_charge_linkctl_summary.tsv](reach_charge_linkctl_summary.tsv).
 
+## The pixel grid on the full-size start
+
+The engine of commit 0e24324 left no changed net charged at zero. Of the 8 nets that the reach charge of commit 4283d5b charged nothing, and one more that it charged 1e-16 fF, three causes were found by extracting each batch again with node coordinates (`write_spef -coordinates`), comparing the changed nodes, and tracing one net with the extractor's own debug output (`extract_parasitics -debug_net_id`).
+
+| Probe | Net | Extracted (fF) | Cause |
+|---|---|---|---|
+| 481 Metal4 strap | net12445 (Metal3) | +0.0027 | the strap's pixel column covers the wire's end |
+| 171 Metal4 strap | _16053_, net14047 (Metal3) | +0.0008, +0.0018 | the same, on two wires |
+| 485 Metal4 strap | _16060_ (Metal3) | +0.0033 | the same |
+| 435 Metal3 strap | dout[5] of bank 0, column 2 (Metal3) | +0.0058 | a Metal2 wire ending 0.02 um short of the new read line marks its row |
+| 347 Metal3 strap | lane_tx_data[37] (Metal3) | -0.0056 | crossing Metal2 wires cover whole 0.48 um columns of both read lines |
+| 348 Metal3 strap | clknet_5_9_1_tx_clk_regs (Metal3) | -0.0019 | the same |
+| 354 Metal4 strap | net12199 (Metal4) | +0.0009 | the same |
+| 372 TopMetal1 strap | _05067_ (Metal2) | +0.0007 | the wire's partner lies behind two patches, which the engine took as partners |
+
+The extractor rasters every layer on a grid that starts at the lower left corner of the die area, one LEF pitch across the layer's direction and one LEF width along it (`extMain::initPlanes`, `gs::box`). A shape marks every pixel that it touches. The engine had taken the added strap to cover two Metal4 columns centred on it (x 58.72 to 59.68 um for probe 481), where the grid gives 58.56 to 59.52 um, over the last 0.1 um of net12445's Metal3 wire. It had also taken a shape already in place to mark only the line that it overlaps. On the strap's lower edge at y 496.14 um, a Metal2 wire of net142 that ends at y 496.12 um marks the row from 496.0 to 496.2 um, so the new read line of dout[5] has Metal2 below it where the old one had none. Both read lines of lane_tx_data[37] cross two Metal2 wires, which the engine took at their width of 0.2 um each, so the contexts summed the same and the charge came to 1e-16 fF. The extractor sees 0.48 um columns, which overlap a Metal4 column on one line and not on the other.
+
+The extractor's trace of _05067_ shows its 1.04 um Metal2 stub paired with net13069 2.2 um to its left, over patches of _05063_ and _05061_ at 0.76 and 1.24 um:
+
+    measureRC:RC ----- BEGIN -- M2 Dist=2200 (2.200) Len=420 (0.420)
+    ...
+    [EXTRULE:C] ----- extRule ----- M2 under M6 Width=200 (0.200) Dist=2200 (2.200)
+
+So a patch is no partner. The left edge of net13069 at x 40.7 um lies in the TopMetal1 column from 38.76 to 41.04 um that the strap adds, and the stub gains TopMetal1 above it (`M2 under M6`).
+
+The charge now marks the grid's pixels for the added wire and for every shape in place, and takes a patch as no wire. The reach keep-out's strips now run one pitch of the added layer past each end of a read line, where they ran one pixel P, which is a width for a crossing layer. The same extractions were read with the new charge, and then the run was repeated from an empty folder on a copy of the same database (sha256 66c258b2…), which extracted every batch again with the same changes:
+
+    pdnaug tools/reach_calibration.tcl -odb block.odb -def block.def -lef sg13g2_tech.lef -lef sg13g2_stdcell.lef \
+        -lef RM_IHPSG13_1P_512x32_c2_bm_bist.lef -lef RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
+        -coupling kit/sg13g2_coupling.tsv -reach kit/sg13g2_reach.tsv -out build/reach_full -threads 4 -window 10 -batches 24
+
+    reach_calibration: extracted over charged on 7914 changed rows: 0.92 at the 10th percentile, 1.00 at the median, 1.01 at the 90th
+    reach_calibration: of 8686 rows 7914 changed: 0 with no predicted capacitance, 5 outside today's keep-out, 0 outside the reach table; 85 predicted but unchanged
+
+| Charge | Changed nets charged zero | Largest of them | Extracted over charged, 10th / 50th / 90th percentile | Predicted but unchanged |
+|---|---|---|---|---|
+| reach and rules (4283d5b) | 8 of 7,914 | 0.0058 fF | 0.39 / 0.91 / 1.32 | 1,154 |
+| grid only, patches as wires | 2 of 7,914 | 0.0056 fF | 0.90 / 0.99 / 1.02 | 120 |
+| pixel grid (0e24324) | 0 of 7,914 | | 0.92 / 1.00 / 1.01 | 85 |
+
+The middle row is an intermediate engine that was not committed. Its two zeros (_05067_, and net2982 beside a patch of net4075) led to the patch rule. Every extraction of the new run equals the one of the first, row for row. The charge sums to 250 fF over the changed nets against 248 fF extracted. By group of probe layer and net layer the median ratio lies between 0.96 and 1.01. The 85 nets charged and unchanged hold 0.13 fF in all, at most 0.015 fF on one.
+
+Some nets still change far more than they are charged, and these were not traced. On 45 nets the extracted change is more than 1.3 times the charge, short by 0.77 fF in all. The largest shortfalls are net12816 (Metal5, a Metal5 strap 1.04 um away, charged 0.208 fF, extracted -0.497 fF) and lane_tx_data[104] (a Metal5 wire 2.46 um above a Metal5 strap, charged 0.0033 fF, extracted -0.258 fF). Both are changes of the wire's own layer. Each extraction took 6.5 to 10.3 s and the run 7 minutes 17 s.
+
+The main branch's export of the same block now writes a path table with a `window_ns` column, which the engine of this run does not read, so a plan was made with this change applied to the engine of main's commit 9896345 and compared with that engine alone (`tcl/plan.tcl`, four threads, the flow's arguments and judge voltages):
+
+| Engine | Planned cut func / loopback | Additions | Capacitance charged to their neighbours | Plan time (engine / wall) | Memory |
+|---|---|---|---|---|---|
+| 9896345 | 29.6% / 29.4% | 1,615 | 359 fF | 63.0 s / 70 s | 1.76 GB |
+| 9896345 with the pixel grid | 29.6% / 29.4% | 1,635 | 319 fF | 70.1 s / 78 s | 1.78 GB |
+
+Neither plan was applied, guarded or verified. The run's tables are again [reach_charge_linkctl.tsv](reach_charge_linkctl.tsv) and [reach_charge_linkctl_summary.tsv](reach_charge_linkctl_summary.tsv), as the generator wrote them.
+
 ## Not checked
 
 - Metal1 carries no signal wire on the link controller, so no probe tested it.
@@ -117,3 +170,5 @@ Neither plan was applied, guarded or verified. The run's tables are [reach_charg
 - The probes are straps and vias of the tool's widths and kinds, not its own candidates, and they were legal only by the engine's own rule checks. The DRC deck was not run on them.
 - The first section's predictions are those of the engine of that run.
 - The plans made with the reach charge were not applied, so its effect on the judged cut and on timing after verify is not known.
+- The pixel grid was not run on `linkctl_mini`, whose figures above are those of commit 4283d5b.
+- The patch rule rests on the extractor's trace of one net, the reduced case of `reach_pixel_case` and the calibration's two nets. Whether a patch is drawn on the layer maps was not tested apart from whether it is paired.
