@@ -150,7 +150,7 @@ The charge now marks the grid's pixels for the added wire and for every shape in
 
 The middle row is an intermediate engine that was not committed. Its two zeros (_05067_, and net2982 beside a patch of net4075) led to the patch rule. Every extraction of the new run equals the one of the first, row for row. The charge sums to 250 fF over the changed nets against 248 fF extracted. By group of probe layer and net layer the median ratio lies between 0.96 and 1.01. The 85 nets charged and unchanged hold 0.13 fF in all, at most 0.015 fF on one.
 
-Some nets still change far more than they are charged, and these were not traced. On 45 nets the extracted change is more than 1.3 times the charge, short by 0.77 fF in all. The largest shortfalls are net12816 (Metal5, a Metal5 strap 1.04 um away, charged 0.208 fF, extracted -0.497 fF) and lane_tx_data[104] (a Metal5 wire 2.46 um above a Metal5 strap, charged 0.0033 fF, extracted -0.258 fF). Both are changes of the wire's own layer. Each extraction took 6.5 to 10.3 s and the run 7 minutes 17 s.
+Some nets still change far more than they are charged. On 45 nets the extracted change is more than 1.3 times the charge, short by 0.77 fF in all. The largest shortfalls are net12816 (Metal5, a Metal5 strap 1.04 um away, charged 0.208 fF, extracted -0.497 fF) and lane_tx_data[104] (a Metal5 wire 2.46 um above a Metal5 strap, charged 0.0033 fF, extracted -0.258 fF). Both are changes of the wire's own layer. The extractor's trace of net12816 (`-debug_net_id`, without and with the probes of batch 9) measures a 73.67 um stretch paired at 1.9 um four times without the strap. With it, those measurements cover 73.67, 66.875, 62.395 and 73.67 um, and the strap is paired with the net over 6.795 um only, although it runs 20 um beside it. So the extractor drops part of the net's length when the strap splits its pairs, which the charge does not model, and the change is negative. The other shortfalls were not traced. Each extraction took 6.5 to 10.3 s and the run 7 minutes 17 s.
 
 The main branch's export of the same block now writes a path table with a `window_ns` column, which the engine of this run does not read, so a plan was made with this change applied to the engine of main's commit 9896345 and compared with that engine alone (`tcl/plan.tcl`, four threads, the flow's arguments and judge voltages):
 
