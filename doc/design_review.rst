@@ -230,3 +230,43 @@ The coupling model was changed to follow verify's extractor, read from its sourc
      - low
      - The Extractor reach subsection states the model. The Candidates table is left to a later edit.
      - Known issues.
+
+Second release plan
+-------------------
+
+The plan of the second release (the ECO after a netlist drop, the encryption engine with a hot region, the reach charge and the path window) was read by a reader who had no part in it and had only the requirements, the plan, the specification and the two work orders. Each case below was worked through by reading only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The full block's plan ran out of candidates at 28.5% against its 33% target. After an ECO gives shapes back, a plan can land under 27% while timing holds. Verify then protects nets, which only removes candidates, so later rounds repeat or weaken the list.
+     - high
+     - When verify fails on the drop alone, the next round raises the engine's target by the judged shortfall and protects nothing. A plan with no legal candidate left skips the remaining rounds and says so. The candidate kinds built apart (Metal4 vertical straps, strap pieces, further side stacks) are merged under the reach model.
+     - Tcl test ``rounds_case`` (a round short of the drop raises the next target and protects nothing, and a plan with no candidate left skips the rest). Engine tests ``engine_vertical_straps``, ``engine_strap_pieces``, ``engine_far_side_stacks`` and ``engine_kinds_reach``. The ECO run with a drop short of 27% once: not run.
+   * - T2
+     - The path table kept three paths per endpoint. A fourth path 2 ps behind the worst leaves through four other nets, a Metal4 strap adds 2.5 fF to each at 2 kohm, and the endpoint drops below the guard.
+     - high
+     - Every path of an endpoint whose slack lies within its budget of the worst is listed and charged, with a fan-in cone row for an endpoint cut short, and every net also pays from its own slack.
+     - Tcl tests ``window_case`` and ``path_window_case`` (both fail with three paths per endpoint), engine test ``engine_window_short`` and the unit cases of endpoint windows. The link controller's run with the path window (its round 1 passes verify with every timing figure equal). The encryption engine's run: see T3.
+   * - T3
+     - The first revision of the encryption engine shows no hot region, so bars met on it say nothing about a concentrated load.
+     - high
+     - The bars of the second release are met on a revision whose power map shows the hot region, in both workload modes. The first revision's run stays as a record.
+     - The second revision's stock flow records (runs 1 to 4) and its power estimate. Its start, power-density map and tool run: not finished, see the known issues.
+   * - T4
+     - The ECO's old list is layout and not committed. A clean checkout remakes it with the newer engine, whose coupling charge differs, and can lose every conflict with the new wires without notice.
+     - high
+     - The ECO target makes its old list with the current engine from the frozen start, records the list's hash, and fails when no old addition is given back for a conflict with a new wire.
+     - The ECO run from a clean checkout: not run.
+   * - T5
+     - The first release's list passed verify only after verify protected 14 transmit paths. Those protections lived only in the session, so an ECO plan that reads the list restores relief in the same region and round 1 fails timing again.
+     - medium
+     - The list is written with the nets that verify protected, and reading it for an ECO protects those that still exist before planning.
+     - Engine test ``engine_protect_list`` (protections survive a write and a read). The ECO run's first round: not run.
