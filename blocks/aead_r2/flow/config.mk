@@ -61,4 +61,7 @@ export HOLD_SLACK_MARGIN = 0.1
 # Global routing may end with a little overflow for detailed routing to resolve, where it
 # crowds at the region's edge
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+# Skip the repair at global routing. Its incremental reroute of the repaired nets ran for 40
+# minutes in run 4 without finishing, where the first revision's whole repair took 43.
+export SKIP_INCREMENTAL_REPAIR = 1
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
