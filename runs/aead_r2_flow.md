@@ -39,3 +39,16 @@ Run 3 keeps the region at 60% and gives global routing more of Metal2 and Metal3
 The installed tree builder gives half of each tree's levels a non-default rule of double width and spacing unless told otherwise, and the revision has 610 clock nets, so the loop could run for hours. The run was stopped after 10 minutes of global routing.
 
 Run 4 builds the tree without the rule (`-apply_ndr none` in the revision's tree arguments) and lets global routing end with its remaining overflow (`-allow_congestion`), so that detailed routing resolves it. It resumed from run 3's placement, which the changed settings do not touch.
+
+## Run 4
+
+Run 4 resumed from run 3's placement at commit 9353a5d. The tree was built without the non-default rule, and the repair after it left the cipher's path 2.87 ns short at the slow corner on placement-estimated wires, against 0.086 ns in the first revision's run 1:
+
+    final |      28 |     643 |      900 |      0 |   689 |    +2.6% |   -2.870 |     -457.6 |     -545.2 |    257 | u_aes.result\[19\]$_DFFE_PN0P_/D
+
+The worst path runs from `u_aes.step[3]` to `u_aes.result[19]`, both on the main tree, with 15.2 ns of data path against 14.2 ns in the first revision at placement. No gated clock is on it, so the gating does not cause it. Global routing ended after its 30 iterations with 1,095 tracks of overflow, which it now passes on:
+
+    Total         647635        400586           61.85%            11 / 10 / 1095
+    [WARNING GRT-0115] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+The repair at global routing then buffered 50 nets, and the incremental global route of the repaired nets ran for 40 minutes without finishing. The run was stopped there. Run 5 skips the repair at global routing (`SKIP_INCREMENTAL_REPAIR = 1`) and resumes from run 4's tree.
