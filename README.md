@@ -97,7 +97,7 @@ The encryption engine was frozen after its stock flow, its start recorded ([runs
 
 Each item below is unmet, failing or not built, with its reason.
 
-1. **Coupling charge of budgeted nets.** The engine keeps guarded nets (clock, dont-touch, decisive paths and their side inputs, nets near a limit) out of the extractor's reach, and the guard checks them exactly. Every other net is charged from the reach table's rules for the change that the extractor makes where an added wire becomes its nearest neighbour or its nearest layer above or below. On the full-size start this charge, which follows the extractor's pixel grid, is zero on none of the 7,914 nets that probe straps changed, where the coupling table's charge was zero on 1,140, and the extracted change is 1.00 times the charge at the median and 1.01 times at the 90th percentile (the reach calibration record). Some nets still gain more than they were charged, 45 of them by more than 30% and one (a Metal5 net 1.04 um from a Metal5 strap) by 0.29 fF, and verify holds their paths. No plan made with the charge has been applied and verified yet. A fresh plan of the full start keeps its planned cut (29.6% func, 29.4% loopback) and takes 78 s in the engine against 52 s.
+1. **Coupling charge of budgeted nets.** The engine keeps guarded nets (clock, dont-touch, decisive paths and their side inputs, nets near a limit) out of the extractor's reach, and the guard checks them exactly. Every other net is charged from the reach table's rules for the change that the extractor makes where an added wire becomes its nearest neighbour or its nearest layer above or below. On the full-size start this charge, which follows the extractor's pixel grid, is zero on none of the 7,914 nets that probe straps changed, where the coupling table's charge was zero on 1,140, and the extracted change is 1.00 times the charge at the median and 1.01 times at the 90th percentile (the reach calibration record). Some nets still gain more than they were charged, 45 of them by more than 30% and one (a Metal5 net 1.04 um from a Metal5 strap) by 0.29 fF, and verify holds their paths. The link controller's run at commit e1d506f used the charge as it stood before it followed the pixel grid, and its round 1 passed verify with every timing figure equal to the unedited rerun ([runs/linkctl_augment_r2.md](runs/linkctl_augment_r2.md)). The charge that follows the pixel grid has been planned on the full start (29.6% func, 29.4% loopback, as before) but not applied and verified there.
 2. **Extractor model.** The engine follows OpenRCX's first flow as the installed `openroad` runs it: via metal is not read, and only the lines along a wire's lower (or left) edge and its partners' take part. A full-geometry extractor would see the landing pads of the added stacks and their crossing arrays. `tcl/extract.tcl` takes the extractor settings (`-cc_model 10 -context_depth 5`) from the reach table, but signoff's own extraction, which judges bar 3, is not checked against them. The spacing-dependent resistance of the first flow is not compared by the guard (C11), the read line that moves when a candidate falls between a wire and its partner is not charged (C6), and the keep-out also blocks free space between read lines of non-partner shapes, which costs drop (C9).
 3. **Guard scope.** The guard compares the slow corner's extraction, since the fast one is the same extraction scaled, and capacitance only. In the final run one clock net changed by 0.0004 fF in the first pass despite the model (a case that the read-line model misses), and the guard withdrew five additions for it.
 4. **Side-input cones.** Kept-clear nets keep the inputs of their drivers clear three cells back, and protected nets eight. Slew can move a path from further back: on the full block three cells still left 14 negative endpoints 3 to 4 fs worse. Twelve cells from the protected paths kept 6,106 nets clear and planned only 13.4%.
@@ -107,7 +107,7 @@ Each item below is unmet, failing or not built, with its reason.
 8. **CI time.** CI runs the smallest configuration, `linkctl_mini` (10,957 cells), which the reduced one replaced in CI. On an idle machine clean-clone runs took 17 to 21 minutes (1,030 to 1,287 s), up to a minute over the twenty aimed at, of which the stock flow took 10 to 12.5 minutes and the tool's run 7 to 9 (the CI time record). DRC and LVS are left out of CI, as before, and CI runs one tool round (`AUGMENT_ROUNDS=1`), so protection rounds run only by hand or in the full-size run. `linkctl_mini` has its own copy of the link controller's SDC with its own periods, since the frozen `linkctl.sdc` looks periods up by design name, so the two must be kept alike by hand. The constraint faults f001 and f004 stay on `linkctl_lite`'s synthesized netlist and do not test the CI block's SDC.
 9. **Bar 3 comparisons.** The flow compares signoff's signed worst slack at the slow and fast corners, which is stricter than WNS, and prints the typical corner's figures without counting them, since bar 3 names the slow and fast corners.
 10. **Rule approximations.** Space, notch and width are checked pairwise on rectangles with shielding and corner rules, not on true merged polygons, and MINIMUMCUT groups nearby cuts by distance. The kit's DRC deck is the backstop.
-11. **Newer candidate kinds on the full block.** Metal4 vertical straps, straps cut short of or split around a keep-out, and side stacks further along the rail are in the engine. Their wires are held to the reach keep-out and charged from the reach table like those of the other kinds (engine tests `engine_far_side_stacks`, `engine_strap_pieces`, `engine_vertical_straps` and `engine_kinds_reach`). In the first round on the full link controller the engine planned 29.6% (func) and 29.3% (loopback) with them, against 28.9% (func) without. These are the engine's own figures for one round, and they were taken before a further side stack's jog stopped hiding the nearer stack and the second top cuts of its column, which added cut on the small test blocks. The judged cut, the timing after verify and the plan's time with these kinds have not been measured on the full block. The largest single element of the worst instance's remaining VDD drop is a 5 nm slice of cell pin metal under a rail, which no candidate kind relieves.
+11. **Newer candidate kinds on the full block.** Metal4 vertical straps, straps cut short of or split around a keep-out, and side stacks further along the rail are in the engine. Their wires are held to the reach keep-out and charged from the reach table like those of the other kinds (engine tests `engine_far_side_stacks`, `engine_strap_pieces`, `engine_vertical_straps` and `engine_kinds_reach`). In the first round on the full link controller the engine planned 29.6% (func) and 29.3% (loopback) with them, against 28.9% (func) without. These are the engine's own figures for one round, and they were taken before a further side stack's jog stopped hiding the nearer stack and the second top cuts of its column, which added cut on the small test blocks. With the reach charge and the path window the full block's round 1 planned 1,615 additions of all kinds in 76 s, judged at 29.65% (func) and 29.38% (loopback) with timing equal ([runs/linkctl_augment_r2.md](runs/linkctl_augment_r2.md)). Each kind's share of the cut has not been measured. The largest single element of the worst instance's remaining VDD drop is a 5 nm slice of cell pin metal under a rail, which no candidate kind relieves.
 12. **Design review gaps.** The ECO of the second release is not built (R5, S4). The withdrawal case of R6 runs plan's withdrawal and verify on a small block, not the flow's three rounds.
 13. **Second test block.** The encryption engine `aead` is larger than its estimate (29,929 logic cells after synthesis and 38,947 routed, against about 24,000), since two rounds a clock take 40 S-boxes and the GHASH multiplier must keep pace; neither was cut. Signoff's setup slack at the slow corner of its start is -0.204 ns on 68 endpoints, where the flow's own report gives +0.064 ns, because signoff scales the slow corner's capacitance by 1.12. The tool has run on it once, and gate-level simulation, equivalence and crossings were run on its start and not on its augmented block, whose netlist and connectivity frozen and LVS compare with the start. The engine returns the plaintext of a decrypt before the tag is checked, so the system around it must hold that text until the tag word (the block's specification).
 14. **Current density judging.** `em_check.tcl` accounts for every row of signoff's current files. A via row that vias with equally few cuts can take is charged to each of them rather than failed, which can only overstate a via's current, and rows inside cell or macro pins are counted per master but not judged (the largest seen carried 0.102 mA on Metal1).
@@ -117,4 +117,4 @@ Each item below is unmet, failing or not built, with its reason.
 18. **Hot region of the encryption engine.** The first revision shows no hot region (power-density record). The second revision's first stock flow run failed in global routing, because global placement filled its region to 84% ([runs/aead_r2_flow.md](runs/aead_r2_flow.md)). It has no start, power-density map or tool run yet, so the second release's bars on a block with a hot region are not met.
 19. **Work not yet on main.** The ECO flow is built and tested apart and not yet merged.
 20. **Review rows T1 to T5.** The review table has no rows yet for the second release's plan. T1 and T5 have tests (`rounds_case`, `protect_list`) but not the ECO run that would cover them, T2 has its tests (`window_case`, `path_window_case` and the engine's unit case of endpoint windows) but not the encryption engine's run, and T3 and T4 have neither.
-21. **Path window.** Export lists every path of an endpoint within its budget of its worst, every decisive path to 10 ps behind its endpoint's worst, and a row of the whole fan-in cone for each endpoint cut short by the cone room or the count. On the full link controller the table has 106,728 rows (100 MB), and export takes 202 s and 1.85 GB, against 119,502 rows, 173 s and 1.39 GB before ([runs/path_table_size.md](runs/path_table_size.md)). Its effect on the planned and judged cut is not measured, since that start has no signoff power tables yet. A cone row charges the sum over its whole cone, so it can refuse candidates that the endpoint's paths alone would take, most of all for an endpoint cut at the count. Each net pays from its own slack down to the guard only, not to the floor of the path that sets that slack, and every charge keeps the coupling budget's linear stage-delay model.
+21. **Path window.** Export lists every path of an endpoint within its budget of its worst, every decisive path to 10 ps behind its endpoint's worst, and a row of the whole fan-in cone for each endpoint cut short by the cone room or the count. On the full link controller the table has 106,728 rows (100 MB), and export takes 202 s and 1.85 GB, against 119,502 rows, 173 s and 1.39 GB before ([runs/path_table_size.md](runs/path_table_size.md)). With it the link controller's round 1 passed verify and was judged at 29.65% and 29.38% ([runs/linkctl_augment_r2.md](runs/linkctl_augment_r2.md)), with the reach charge of commit e1d506f. The table's size on the encryption engine has not been measured, since its second revision has no start yet. A cone row charges the sum over its whole cone, so it can refuse candidates that the endpoint's paths alone would take, most of all for an endpoint cut at the count. Each net pays from its own slack down to the guard only, not to the floor of the path that sets that slack, and every charge keeps the coupling budget's linear stage-delay model.
