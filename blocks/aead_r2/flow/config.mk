@@ -64,4 +64,5 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # Skip the repair at global routing. Its incremental reroute of the repaired nets ran for 40
 # minutes in run 4 without finishing, where the first revision's whole repair took 43.
 export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL = $(AEAD_R2_FLOW)/global_route_congestion.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
