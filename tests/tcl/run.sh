@@ -279,6 +279,9 @@ check patch_extraction 0 openroad -no_splash -no_init -exit "$work/patch_extract
 check patch_extracted_caught 1 env PATCH_ODB="$work/patch_block.odb" PATCH_DEF="$work/patch_extracted.def" \
     openroad -no_splash -no_init -exit "$work/patch_compare.tcl"
 
+# Check the ECO flow's wire check and netlist patcher
+. "$root/tests/tcl/eco_checks.sh"
+
 # Compare guarded nets' extraction and withdraw near their changed wires
 . "$root/tests/tcl/guard_checks.sh"
 

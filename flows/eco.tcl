@@ -1,0 +1,216 @@
+#!/usr/bin/env tclsh
+# ECO of an augmented block after a netlist drop
+# Usage: tclsh flows/eco.tcl -block NAME -dir FOLDER -old_list changes.def -old_odb augmented.odb
+#            -start_def block.def -sdc 6_final.sdc -patch FILE -config ORFS_CONFIG
+#            ?-netlist flows/eco_netlist.tcl? ?-cores 4? ?-make_vars {NAME=VALUE ...}? ?-crosscheck 0|1?
+#        tclsh flows/eco.tcl -given_back AUGMENT_FOLDER
+
+set root [file dirname [file dirname [file normalize [info script]]]]
+cd $root
+
+proc say {text} {
+    puts "eco: $text"
+    flush stdout
+}
+
+proc fail {text} {
+    puts "eco: FAIL: $text"
+    flush stdout
+    exit 1
+}
+
+proc read_text {path} {
+    set stream [open $path r]
+    set text [read $stream]
+    close $stream
+    return $text
+}
+
+proc sha {path} {
+    if {![file exists $path]} { return missing }
+    return [lindex [exec sha256sum $path] 0]
+}
+
+# Check that an augmentation run from the ECO's start gave back an old
+# addition for a conflict with a new wire
+if {[lindex $argv 0] eq "-given_back"} {
+    set folder [lindex $argv 1]
+    set path [file join $folder final report given_back.tsv]
+    if {![file readable $path]} { fail "$path cannot be read, so the release of the old list cannot be judged" }
+    set lines [split [string trim [read_text $path]] \n]
+    if {[lindex $lines 0] ne "addition\tkind\tnet\tlayer\txlo_um\tylo_um\txhi_um\tyhi_um\treason"} {
+        fail "$path does not start with the given-back columns"
+    }
+    set wires 0
+    set reasons [dict create]
+    foreach line [lrange $lines 1 end] {
+        set reason [lindex [split $line \t] end]
+        if {[regexp {^(conflict with|spacing to) a wire of net } $reason]} {
+            incr wires
+            set reason [regsub { of net \S+ on } $reason { of net N on }]
+        }
+        dict incr reasons $reason
+    }
+    dict for {reason count} $reasons { say "given back: $count for $reason" }
+    if {!$wires} { fail "no old addition was given back for a conflict with a new wire ([expr {[llength $lines] - 1}] given back in all)" }
+    say "PASS: $wires old additions given back for a conflict or spacing with a new wire"
+    exit 0
+}
+
+# Take the options
+array set option {-netlist flows/eco_netlist.tcl -cores 4 -make_vars {} -crosscheck 0}
+set required {-block -dir -old_list -old_odb -start_def -sdc -patch -config}
+foreach {name value} $argv {
+    if {![info exists option($name)] && $name ni $required} { fail "unknown option $name" }
+    set option($name) $value
+}
+foreach name $required {
+    if {![info exists option($name)]} { fail "$name is required" }
+}
+foreach name {-old_list -old_odb -start_def -sdc -patch -config} {
+    if {![file readable $option($name)]} { fail "$name: $option($name) cannot be read" }
+    set option($name) [file normalize $option($name)]
+}
+if {![file readable $option(-netlist)]} {
+    fail "the netlist patcher $option(-netlist) cannot be read (give another with -netlist)"
+}
+set dir [file normalize $option(-dir)]
+set cores $option(-cores)
+file mkdir $dir
+set started [clock seconds]
+say "block $option(-block) into $dir, $cores cores"
+
+# Record the old list that the ECO starts from
+set old_sha [sha $option(-old_list)]
+set stream [open $dir/old_list.sha256 w]
+puts $stream "$old_sha  [file tail $option(-old_list)]"
+close $stream
+say "old list $option(-old_list), sha256 $old_sha, [regexp -all -line {^# pdnaug_\d+ } [read_text $option(-old_list)]] additions"
+
+proc input_key {inputs settings} {
+    set key [list $settings]
+    foreach path $inputs { lappend key $path [sha $path] }
+    return [lindex [exec sha256sum << [join $key \n]] 0]
+}
+
+# Run BODY into FOLDER unless the hash of INPUTS and SETTINGS matches the one
+# kept there from its last whole run, and check that it wrote OUTPUT
+proc step {name folder inputs settings output body} {
+    set key [input_key $inputs $settings]
+    set keyfile [file join $folder inputs.sha256]
+    if {[file exists $keyfile] && [string trim [read_text $keyfile]] eq $key && [file exists $output]} {
+        say "$name: inputs unchanged, skipped"
+        return
+    }
+    file delete -force $folder
+    file mkdir $folder
+    say "$name: running"
+    set begun [clock seconds]
+    uplevel 1 $body
+    if {![file exists $output]} { fail "$name wrote no [file tail $output], see its log in $folder" }
+    set stream [open $keyfile w]
+    puts $stream $key
+    close $stream
+    set seconds [expr {[clock seconds] - $begun}]
+    set stream [open [file join $folder seconds.txt] w]
+    puts $stream $seconds
+    close $stream
+    say "$name: done in $seconds s"
+}
+
+# Run a Tcl layer script in openroad with the given environment
+proc openroad_run {script log environment} {
+    dict for {name value} $environment { set ::env($name) $value }
+    set failed [catch {exec openroad -no_splash -no_init -threads $::cores -exit $script > $log 2>@1}]
+    dict for {name value} $environment { unset ::env($name) }
+    if {$failed} { fail "$script failed, see $log" }
+}
+
+# Run an ECO stage inside the stock flow's environment for the block
+proc flow_run {script log environment} {
+    global option dir cores env
+    dict for {name value} $environment { set ::env($name) $value }
+    set command [list make -C $env(FLOW_HOME) DESIGN_CONFIG=$option(-config) WORK_HOME=$dir/orfs NUM_CORES=$cores \
+                     {*}$option(-make_vars) run RUN_SCRIPT=[file normalize $script] \
+                     RUN_LOG_NAME_STEM=[file rootname [file tail $script]]]
+    set failed [catch {exec {*}$command > $log 2>@1}]
+    dict for {name value} $environment { unset ::env($name) }
+    if {$failed} { fail "$script failed, see $log" }
+}
+
+set stage_scripts [glob tcl/eco_session.tcl]
+set settings [list $option(-config) $option(-make_vars) $cores]
+
+# Netlist, placement, repair and routing of the change, from FROM_ODB into
+# PREFIX, each stage named with LABEL after it
+proc change_stages {from_odb prefix label} {
+    global option settings stage_scripts
+    step "netlist$label" $prefix/netlist [list $from_odb $option(-patch) $option(-netlist)] {} $prefix/netlist/netlist.odb {
+        openroad_run $option(-netlist) $prefix/netlist/netlist.log \
+            [dict create ECO_IN $from_odb ECO_PATCH $option(-patch) ECO_OUT $prefix/netlist]
+    }
+    step "place$label" $prefix/place [concat $prefix/netlist/netlist.odb $prefix/netlist/changed_cells.txt $option(-sdc) \
+                                          tcl/eco_place.tcl $stage_scripts] $settings $prefix/place/placed.odb {
+        flow_run tcl/eco_place.tcl $prefix/place/place.log \
+            [dict create ECO_IN $prefix/netlist/netlist.odb ECO_SDC $option(-sdc) ECO_CELLS $prefix/netlist/changed_cells.txt \
+                 ECO_OUT $prefix/place]
+    }
+    step "repair$label" $prefix/repair [concat $prefix/place/placed.odb $prefix/netlist/changed_cells.txt \
+                                            $prefix/netlist/changed_nets.txt $option(-sdc) tcl/eco_repair.tcl $stage_scripts] \
+        $settings $prefix/repair/repaired.odb {
+        flow_run tcl/eco_repair.tcl $prefix/repair/repair.log \
+            [dict create ECO_IN $prefix/place/placed.odb ECO_SDC $option(-sdc) ECO_CELLS $prefix/netlist/changed_cells.txt \
+                 ECO_NETS $prefix/netlist/changed_nets.txt ECO_OUT $prefix/repair]
+    }
+    set lists [list $prefix/netlist/changed_nets.txt $prefix/repair/repaired_nets.txt]
+    step "route$label" $prefix/route [concat $prefix/repair/repaired.odb $lists $option(-sdc) tcl/eco_route.tcl $stage_scripts] \
+        $settings $prefix/route/routed.odb {
+        flow_run tcl/eco_route.tcl $prefix/route/route.log \
+            [dict create ECO_IN $prefix/repair/repaired.odb ECO_SDC $option(-sdc) ECO_NETS $lists ECO_OUT $prefix/route]
+    }
+}
+
+# Take the tool's additions out
+step remove $dir/remove [list $option(-old_odb) $option(-start_def) tcl/remove.tcl tcl/session.tcl] {} $dir/remove/removed.odb {
+    openroad_run tcl/remove.tcl $dir/remove/remove.log \
+        [dict create PDNAUG_ODB $option(-old_odb) PDNAUG_START_DEF $option(-start_def) PDNAUG_OUT $dir/remove]
+}
+
+# Apply the change to the bare block
+change_stages $dir/remove/removed.odb $dir ""
+foreach {name file} {netlist netlist/netlist.log place place/place.log repair repair/repair.log route route/route.log} {
+    foreach line [split [read_text $dir/$file] \n] {
+        if {[regexp {^(eco_netlist: .*|eco \w+: \d+ .*|eco route: \d+ violations.*)} $line]} { say "$name: $line" }
+    }
+}
+
+# Fill and write the block for signoff
+step fill $dir/fill [concat $dir/route/routed.odb $option(-sdc) tcl/eco_fill.tcl $stage_scripts] $settings $dir/fill/filled.odb {
+    flow_run tcl/eco_fill.tcl $dir/fill/fill.log [dict create ECO_IN $dir/route/routed.odb ECO_SDC $option(-sdc) ECO_OUT $dir/fill]
+}
+step dump $dir/dump [concat $dir/fill/filled.odb $option(-sdc) tcl/eco_dump.tcl $stage_scripts] $settings $dir/dump/6_final.gds {
+    flow_run tcl/eco_dump.tcl $dir/dump/dump.log [dict create ECO_IN $dir/fill/filled.odb ECO_SDC $option(-sdc) ECO_OUT $dir/dump]
+}
+
+# Hold every unchanged net's wires to the bare block's
+set failed [catch {exec tclsh scripts/wire_check.tcl $dir/remove/removed.def $dir/dump/6_final.def \
+                       $dir/netlist/changed_nets.txt $dir/repair/repaired_nets.txt > $dir/wire_check.log 2>@1}]
+foreach line [split [string trim [read_text $dir/wire_check.log]] \n] { say "wires: $line" }
+if {$failed} { fail "a signal wire of an unchanged net moved, see $dir/wire_check.log" }
+
+# Route the same change once with the old list still in place
+if {$option(-crosscheck)} {
+    change_stages $option(-old_odb) $dir/crosscheck " with the old list"
+    set failed [catch {exec openroad -no_splash -no_init -exit tcl/eco_crosscheck.tcl \
+                           > $dir/crosscheck/crosscheck.log 2>@1} message]
+}
+
+# Record each stage's time from its last run
+set stream [open $dir/stages.tsv w]
+puts $stream "stage\tseconds"
+foreach name {remove netlist place repair route fill dump} {
+    set path $dir/$name/seconds.txt
+    puts $stream "$name\t[expr {[file exists $path] ? [string trim [read_text $path]] : "-"}]"
+}
+close $stream
+say "done in [expr {[clock seconds] - $started}] s"

@@ -1,0 +1,45 @@
+# Checks of the ECO flow's pieces
+# Sourced by tests/tcl/run.sh after the patch block is built, using its check functions, cases, work and lef
+
+eco_work=$work/eco
+mkdir -p "$eco_work"
+
+# Write the patch block's DEF as the database writes it
+cat > "$eco_work/before.tcl" <<TCL
+read_db $work/patch_block.odb
+write_def $eco_work/before.def
+puts "wrote before.def"
+TCL
+check eco_before_def 0 openroad -no_splash -no_init -exit "$eco_work/before.tcl"
+
+# Hold unchanged nets' wires, and expect one moved wire to be caught
+check_says eco_wires_same 0 "3 unchanged nets (3 routed) keep" \
+    tclsh scripts/wire_check.tcl "$eco_work/before.def" "$eco_work/before.def"
+sed 's/NEW Metal3 ( 8640 7140 ) ( 19000 \* )/NEW Metal3 ( 8640 7280 ) ( 19000 * )/' "$eco_work/before.def" > "$eco_work/moved.def"
+check_says eco_wires_moved 1 "out: its wires differ" \
+    tclsh scripts/wire_check.tcl "$eco_work/before.def" "$eco_work/moved.def"
+echo out > "$eco_work/out_changed.txt"
+check_says eco_wires_moved_listed 0 "2 unchanged nets" \
+    tclsh scripts/wire_check.tcl "$eco_work/before.def" "$eco_work/moved.def" "$eco_work/out_changed.txt"
+sed 's/( u1 Y ) ( u2 A )/( u1 Y )/' "$eco_work/before.def" > "$eco_work/disconnected.def"
+check_says eco_wires_disconnected 1 "n1: its connections differ" \
+    tclsh scripts/wire_check.tcl "$eco_work/before.def" "$eco_work/disconnected.def"
+check_says eco_wires_no_def 2 "cannot be read" \
+    tclsh scripts/wire_check.tcl "$eco_work/before.def" "$eco_work/missing.def"
+awk '/^END NETS/ { print "    - n9 ( u1 A ) + USE SIGNAL ;" } { print }' "$eco_work/before.def" > "$eco_work/unlisted.def"
+check_says eco_wires_miscounted 2 "NETS gives 3 nets but holds 4" \
+    tclsh scripts/wire_check.tcl "$eco_work/before.def" "$eco_work/unlisted.def"
+sed -i 's/^NETS 3 ;/NETS 4 ;/' "$eco_work/unlisted.def"
+check_says eco_wires_unlisted 1 "n9: new in unlisted.def and not listed" \
+    tclsh scripts/wire_check.tcl "$eco_work/before.def" "$eco_work/unlisted.def"
+
+# Patch the netlist with the stand-in patcher, and refuse a bad patch whole
+check_says eco_netlist_patch 0 "1 cells added, 0 removed, 2 nets changed" \
+    env ECO_IN="$work/patch_block.odb" ECO_PATCH="$cases/eco/buffer.patch" ECO_OUT="$eco_work/netlist" \
+    openroad -no_splash -no_init -exit tests/tcl/eco_netlist_standin.tcl
+check_says eco_netlist_lists 0 "eco_n1 n1 eco_buffer" \
+    sh -c "echo \$(cat $eco_work/netlist/changed_nets.txt $eco_work/netlist/changed_cells.txt)"
+check_says eco_netlist_bad_master 1 "no master sg13g2_no_such_cell" \
+    env ECO_IN="$work/patch_block.odb" ECO_PATCH="$cases/eco/unknown_master.patch" ECO_OUT="$eco_work/refused" \
+    openroad -no_splash -no_init -exit tests/tcl/eco_netlist_standin.tcl
+check eco_netlist_bad_wrote_nothing 1 test -e "$eco_work/refused/netlist.odb"
