@@ -489,3 +489,25 @@ Reason                                           Cause
                                                  moved cell's pin
 ``current density``                              relief took it out again with the others in place
 ================================================ =================================================================
+
+The ECO flow (``flows/eco.tcl``, ``make eco``) builds that start from the augmented block in stages, each in its own folder with its database and redone only when the content of its inputs changes:
+
+=========== ===================================================================================================
+Stage       Work
+=========== ===================================================================================================
+remove      the old list's shapes come out (``tcl/remove.tcl``), and the DEF must equal the start's
+netlist     the netlist patch is applied (``flows/eco_netlist.tcl``); new cells are left unplaced, and the nets
+            whose connections changed and the new cells are listed
+place       filler cells are taken out and the new cells are legalized with every other cell locked
+repair      the stock flow's ``repair_design`` and ``repair_timing`` run with its own margins, with every
+            cell and net outside the changed part held by ``dont_touch``
+route       only the changed nets and those the repair touched are routed, every other wire stays
+fill        filler cells go back as the stock flow places them
+dump        ``6_final.odb``, ``.def``, ``.v``, ``.sdc`` and ``.gds`` are written as the stock flow writes them
+=========== ===================================================================================================
+
+The route stage relies on how OpenROAD's detailed router treats wires it reads. A net that has wires when the router starts is left alone in its first, incremental passes, which route only the nets without wires, and its later repair passes rip up only nets that have route guides and no fixed wiring. So the changed nets lose their wires and get guides from a global route of the whole block, and every other net keeps its wires and loses its guides. ``scripts/wire_check.tcl`` then holds every unchanged net of the dumped DEF to the removed block's, connections and wires alike, and the flow fails on any difference.
+
+The dumped block is the start of the ECO and its unedited rerun. The augmentation flow then plans it with the old list given as ``-release`` in every round. The old list is made by the ECO target itself, with the current engine from the frozen block's start, and its SHA-256 is kept with the ECO, so a clean checkout rebuilds the same case. The target fails when ``given_back.tsv`` of the final list holds no addition given back for a conflict or spacing with a new wire, since the case would then not exercise the release.
+
+With ``ECO_CROSSCHECK=1`` the same change is also routed once on the augmented block with the old list still in place. Each listed net is compared with its route on the bare block: it failed when it has no wire, ended in a violation when the router's report names it, or took a detour when it is more than 10% and 2 um longer. The additions with metal on a layer within that layer's spacing of the net's wires on the bare block are named as in its way (``crosscheck.tsv``), so that each can be looked up in ``given_back.tsv``.

@@ -833,10 +833,94 @@ A guard line that does not count changed nets is an error of the comparison (see
 
 **An element stays over its current-density limit.** ``em.tsv`` gives its reason. An element listed as ``unfixable`` is one whose every relief was refused, and the requirements allow a few such listed cases. ``em_check.tcl -unfixable TSV`` takes them as a table with the header ``net layer xlo_um ylo_um xhi_um yhi_um reason``.
 
+ECO after a netlist drop
+------------------------
+
+When your block has been augmented and then gets a netlist drop, the old additions are taken out, the change is placed, repaired and routed on the bare block, and the tool plans again with the old list offered first. Additions that now sit on a new wire are given back, and the rest are kept where they still pass every check. You run all of it with one target:
+
+.. code-block:: text
+
+   make eco BLOCK=myblock AUGMENT_CORES=4
+
+``flows/myblock.mk`` gives the ECO's settings beside the augmentation's:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Setting
+     - Meaning
+   * - ``ECO_DIR``
+     - the ECO's work folder, for example ``$(BUILD)/eco_myblock``
+   * - ``ECO_CONFIG``
+     - the block's configuration for the stock flow, whose settings the place, repair and route stages take
+   * - ``ECO_PATCH``
+     - the netlist patch, one command a line: ``add_cell INST MASTER``, ``add_net NET``, ``connect INST PIN NET``, ``disconnect INST PIN``, ``remove_cell INST``, ``remove_net NET``
+   * - ``ECO_NETLIST``
+     - the script that applies the patch (``flows/eco_netlist.tcl``); the tests use the stand-in ``tests/tcl/eco_netlist_standin.tcl``, which has the same interface
+   * - ``ECO_CROSSCHECK``
+     - ``1`` to route the change a second time with the old list still in place (0)
+
+The target runs four things in turn:
+
+1. ``make augment BLOCK=myblock``, which makes the old list from the frozen block's start with the current engine, or finds it made already.
+2. ``flows/eco.tcl``, which copies the old list to ``ECO_DIR/old/changes.def`` with its SHA-256 in ``changes.sha256`` and builds the ECO's start in the stages of the table below. Each stage keeps its database in its own folder and runs again only when its inputs change.
+3. ``make augment`` again, with ``AUGMENT_START`` set to the ECO's ``dump`` folder, ``AUGMENT_DIR`` to ``ECO_DIR/augment`` and ``AUGMENT_RELEASE`` to the old list.
+4. ``flows/eco.tcl -given_back``, which fails unless the final list gave back at least one old addition for a conflict or spacing with a new wire.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Stage
+     - What it does
+     - What it writes
+   * - ``remove``
+     - takes the old additions out with ``tcl/remove.tcl`` and checks that the DEF equals export's
+     - ``removed.odb``, ``removed.def``
+   * - ``netlist``
+     - applies the patch; new cells stay unplaced and nothing else moves
+     - ``netlist.odb``, ``netlist.v``, ``changed_nets.txt``, ``changed_cells.txt``
+   * - ``place``
+     - takes the filler cells out and legalizes the new cells with every other cell locked
+     - ``placed.odb``
+   * - ``repair``
+     - runs the stock flow's ``repair_design`` and ``repair_timing`` with its own margins on the changed part, every other cell and net held by ``dont_touch``
+     - ``repaired.odb``, ``repaired_nets.txt``, ``repaired_cells.txt``
+   * - ``route``
+     - routes the changed nets and those the repair touched, and nothing else
+     - ``routed.odb``, ``route_drc.rpt``
+   * - ``fill``
+     - puts the filler cells back
+     - ``filled.odb``
+   * - ``dump``
+     - writes the block as the stock flow's final stage does
+     - ``6_final.odb``, ``.def``, ``.v``, ``.sdc``, ``.gds``
+
+The place, repair, route, fill and dump stages run inside the stock flow's own environment (its ``make run`` target with ``ECO_CONFIG``), so they use the block's Liberty, layer RC, router settings and margins. After the dump, ``scripts/wire_check.tcl`` compares the NETS section of the dumped DEF with the removed block's. Every net that neither list names must keep its connections and its wires, vias and patches exactly, and a net that the lists do not name must not be new. The flow fails otherwise and names the nets. You can run the check on any two DEFs:
+
+.. code-block:: text
+
+   tclsh scripts/wire_check.tcl $ECO/remove/removed.def $ECO/dump/6_final.def \
+       $ECO/netlist/changed_nets.txt $ECO/repair/repaired_nets.txt
+
+The route stage routes the listed nets only. OpenROAD's detailed router leaves a net that has wires when it starts to its first, incremental passes, and rips up in its later passes only nets with route guides. So the listed nets lose their wires and get guides from a global route, and every other net keeps its wires and loses its guides. Read ``route_drc.rpt`` for what is left: a violation between two nets that the lists do not name, or between such a net and a supply net, lies in wiring that the ECO did not touch.
+
+What given back means
+~~~~~~~~~~~~~~~~~~~~~
+
+An old addition is given back when the ECO's start no longer allows it: a wire of the change runs through it or too close to it, it falls in a keep-out of a path that is now decisive, it breaks a coupling budget that the change tightened, or current density no longer allows it. Given back additions are not replayed, and the plan adds new ones on the free space until the target holds. Every other old addition is kept under its old number. In the final report:
+
+- ``report/given_back.tsv`` lists every addition given back with its reason, one a line. The reasons ``conflict with a wire of net N on LAYER`` and ``spacing to a wire of net N on LAYER`` are those the new wires caused.
+- ``report/additions.tsv`` lists what the final list holds, the kept old additions under their old numbers.
+- The plan's log says ``offered K of N additions of ... old/changes.def, M given back for the block's wires`` and ``gave back G additions ... in all``.
+
+With ``ECO_CROSSCHECK=1`` the flow also routes the change on the augmented block with the old list in place, and ``ECO_DIR/crosscheck/compare/crosscheck.tsv`` lists each changed net as ``same``, ``detour``, ``violation`` or ``failed`` there, with the additions in its way. Each addition named there should stand in ``given_back.tsv``.
+
 Planning after an ECO
 ---------------------
 
-After a netlist change, reroute the block with every addition of the old list removed, as your flow would route it, and export the rerouted block as in step 1. Then plan it afresh with the old list as ``-release``:
+The ECO flow plans its start as below, and you can do the same by hand. After a netlist change, reroute the block with every addition of the old list removed, and export the rerouted block as in step 1. Then plan it afresh with the old list as ``-release``:
 
 .. code-block:: text
 
@@ -890,8 +974,6 @@ Remove the tool's additions from an augmented database with:
 It finds every special wire that a net marks as the tool's, removes those wires and the marks, and writes ``removed.odb`` and ``removed.def``. It then compares the DEF with the start's and fails if anything differs but the generated via definitions, which the database cannot delete and which stay behind unused. Each via definition is compared as one statement, because OpenROAD writes a definition of eight or more rectangles over several lines. If anything else differs, remove fails with ``after the removal the DEF differs from block.def in more than the tool's via definitions`` and writes no ``removed.odb``. It fails before any change when no net carries the tool's additions or a mark names no wire.
 
 In the guard run (see Run times), remove took the 1,612 shapes of the first round's list off both supply nets in 2 s and wrote ``removed.odb``. The 16 generated via definitions stayed behind, one of them (``pdnaug_Via4_2x6``) written over two lines, and outside the VIAS section ``removed.def`` equals export's ``block.def``.
-
-After a netlist change, the block must be rerouted with the additions removed. The engine can read an old list with ``read_changes -release`` and give back shapes that conflict with the new wires (``release_shapes``), but no script or flow runs that yet.
 
 Run times
 ---------

@@ -8,6 +8,7 @@ AUGMENT_TARGET ?= 67
 AUGMENT_RELEASE ?=
 
 include flows/$(BLOCK).mk
+include flows/eco.mk
 
 .PHONY: augment ci-blocks
 

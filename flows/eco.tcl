@@ -2,7 +2,7 @@
 # ECO of an augmented block after a netlist drop
 # Usage: tclsh flows/eco.tcl -block NAME -dir FOLDER -old_list changes.def -old_odb augmented.odb
 #            -start_def block.def -sdc 6_final.sdc -patch FILE -config ORFS_CONFIG
-#            ?-netlist flows/eco_netlist.tcl? ?-cores 4? ?-make_vars {NAME=VALUE ...}? ?-crosscheck 0|1?
+#            ?-netlist flows/eco_netlist.tcl? ?-cores 4? ?-make_vars {NAME=VALUE ...}? ?-crosscheck 0|1 -old_report additions.tsv?
 #        tclsh flows/eco.tcl -given_back AUGMENT_FOLDER
 
 set root [file dirname [file dirname [file normalize [info script]]]]
@@ -58,7 +58,7 @@ if {[lindex $argv 0] eq "-given_back"} {
 }
 
 # Take the options
-array set option {-netlist flows/eco_netlist.tcl -cores 4 -make_vars {} -crosscheck 0}
+array set option {-netlist flows/eco_netlist.tcl -cores 4 -make_vars {} -crosscheck 0 -old_report {}}
 set required {-block -dir -old_list -old_odb -start_def -sdc -patch -config}
 foreach {name value} $argv {
     if {![info exists option($name)] && $name ni $required} { fail "unknown option $name" }
@@ -82,10 +82,12 @@ say "block $option(-block) into $dir, $cores cores"
 
 # Record the old list that the ECO starts from
 set old_sha [sha $option(-old_list)]
-set stream [open $dir/old_list.sha256 w]
-puts $stream "$old_sha  [file tail $option(-old_list)]"
+file mkdir $dir/old
+if {[sha $dir/old/changes.def] ne $old_sha} { file copy -force $option(-old_list) $dir/old/changes.def }
+set stream [open $dir/old/changes.sha256 w]
+puts $stream "$old_sha  changes.def"
 close $stream
-say "old list $option(-old_list), sha256 $old_sha, [regexp -all -line {^# pdnaug_\d+ } [read_text $option(-old_list)]] additions"
+say "old list $option(-old_list), sha256 $old_sha, [regexp -all -line {^\s*# pdnaug_\d+ } [read_text $option(-old_list)]] additions"
 
 proc input_key {inputs settings} {
     set key [list $settings]
@@ -168,10 +170,22 @@ proc change_stages {from_odb prefix label} {
         flow_run tcl/eco_route.tcl $prefix/route/route.log \
             [dict create ECO_IN $prefix/repair/repaired.odb ECO_SDC $option(-sdc) ECO_NETS $lists ECO_OUT $prefix/route]
     }
+
+    # Sort the router's violations into the change's and those of untouched wiring
+    set cells [list $prefix/netlist/changed_cells.txt $prefix/repair/repaired_cells.txt]
+    step "violations$label" $prefix/violations [concat $prefix/route/routed.odb $prefix/route/route_drc.rpt $lists $cells \
+                                                   tcl/eco_violations.tcl] {} $prefix/violations/violations.tsv {
+        openroad_run tcl/eco_violations.tcl $prefix/violations/violations.log \
+            [dict create ECO_IN $prefix/route/routed.odb ECO_DRC $prefix/route/route_drc.rpt ECO_NETS $lists \
+                 ECO_CELLS $cells ECO_OUT $prefix/violations/violations.tsv]
+    }
+    foreach line [split [read_text $prefix/violations/violations.log] \n] {
+        if {[regexp {^eco violations: (.*)$} $line -> text]} { say "route$label: $text" }
+    }
 }
 
 # Take the tool's additions out
-step remove $dir/remove [list $option(-old_odb) $option(-start_def) tcl/remove.tcl tcl/session.tcl] {} $dir/remove/removed.odb {
+step remove $dir/remove [list $dir/old/changes.def $option(-old_odb) $option(-start_def) tcl/remove.tcl tcl/session.tcl] {} $dir/remove/removed.odb {
     openroad_run tcl/remove.tcl $dir/remove/remove.log \
         [dict create PDNAUG_ODB $option(-old_odb) PDNAUG_START_DEF $option(-start_def) PDNAUG_OUT $dir/remove]
 }
@@ -198,11 +212,25 @@ set failed [catch {exec tclsh scripts/wire_check.tcl $dir/remove/removed.def $di
 foreach line [split [string trim [read_text $dir/wire_check.log]] \n] { say "wires: $line" }
 if {$failed} { fail "a signal wire of an unchanged net moved, see $dir/wire_check.log" }
 
-# Route the same change once with the old list still in place
+# Route the same change once with the old list still in place, and list the
+# new nets that fail, detour or end in a violation there, with the additions
+# where the bare block's route put their wires
 if {$option(-crosscheck)} {
+    if {$option(-old_report) eq ""} { fail "-crosscheck needs -old_report, the old list's additions.tsv" }
     change_stages $option(-old_odb) $dir/crosscheck " with the old list"
-    set failed [catch {exec openroad -no_splash -no_init -exit tcl/eco_crosscheck.tcl \
-                           > $dir/crosscheck/crosscheck.log 2>@1} message]
+    set lists [list $dir/netlist/changed_nets.txt $dir/repair/repaired_nets.txt]
+    step "crosscheck" $dir/crosscheck/compare [concat $dir/route/routed.odb $dir/crosscheck/route/routed.odb \
+                                                   $option(-old_report) $lists tcl/eco_crosscheck.tcl] {} \
+        $dir/crosscheck/compare/crosscheck.tsv {
+        openroad_run tcl/eco_crosscheck.tcl $dir/crosscheck/compare/wires.log \
+            [dict create ECO_STEP wires ECO_IN $dir/route/routed.odb ECO_NETS $lists ECO_OUT $dir/crosscheck/compare]
+        openroad_run tcl/eco_crosscheck.tcl $dir/crosscheck/compare/compare.log \
+            [dict create ECO_STEP compare ECO_IN $dir/crosscheck/route/routed.odb ECO_DRC $dir/crosscheck/route/route_drc.rpt \
+                 ECO_ADDITIONS $option(-old_report) ECO_NETS $lists ECO_OUT $dir/crosscheck/compare]
+    }
+    foreach line [split [read_text $dir/crosscheck/compare/compare.log] \n] {
+        if {[regexp {^eco crosscheck: (.*)$} $line -> text]} { say "crosscheck: $text" }
+    }
 }
 
 # Record each stage's time from its last run

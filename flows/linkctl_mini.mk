@@ -8,3 +8,8 @@ AUGMENT_SDC = blocks/linkctl/flow/linkctl_mini.sdc
 AUGMENT_MACROS = RM_IHPSG13_1P_256x16_c2_bm_bist
 AUGMENT_DECKS = drc lvs
 AUGMENT_MISSED ?= report
+
+# ECO after a netlist drop
+ECO_DIR = $(BUILD)/eco_mini
+ECO_CONFIG = blocks/linkctl/flow/config_mini.mk
+ECO_PATCH = tests/cases/eco/linkctl_mini.patch

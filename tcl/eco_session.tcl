@@ -98,3 +98,4 @@ proc eco::changed_nets {before after} {
     }
     return [lsort $changed]
 }
+

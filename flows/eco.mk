@@ -1,0 +1,23 @@
+# ECO flow after a netlist drop
+
+ECO_NETLIST ?= flows/eco_netlist.tcl
+ECO_CROSSCHECK ?= 0
+
+.PHONY: eco
+
+# Make the old list from the frozen block's start with the current engine,
+# apply the netlist change to the bare block and route it, plan again from
+# that start with the old list offered first, and fail unless some old
+# addition was given back for a conflict with a new wire
+eco:
+	@test -n "$(ECO_PATCH)" -a -n "$(ECO_CONFIG)" -a -n "$(ECO_DIR)" \
+	  || { echo "eco: flows/$(BLOCK).mk gives no ECO_PATCH, ECO_CONFIG or ECO_DIR"; exit 1; }
+	$(MAKE) augment BLOCK=$(BLOCK)
+	tclsh flows/eco.tcl -block $(BLOCK) -dir $(ECO_DIR) -old_list $(AUGMENT_DIR)/final/changes.def \
+	  -old_odb $(AUGMENT_DIR)/final/augmented.odb -start_def $(AUGMENT_DIR)/export/block.def \
+	  -sdc $(AUGMENT_START)/6_final.sdc -patch $(ECO_PATCH) -config $(abspath $(ECO_CONFIG)) \
+	  -netlist $(ECO_NETLIST) -cores $(AUGMENT_CORES) -crosscheck $(ECO_CROSSCHECK) \
+	  -old_report $(AUGMENT_DIR)/final/report/additions.tsv
+	$(MAKE) augment BLOCK=$(BLOCK) AUGMENT_START=$(ECO_DIR)/dump AUGMENT_DIR=$(ECO_DIR)/augment \
+	  AUGMENT_RELEASE=$(ECO_DIR)/old/changes.def
+	tclsh flows/eco.tcl -given_back $(ECO_DIR)/augment
