@@ -2,7 +2,8 @@
 # ECO of an augmented block after a netlist drop
 # Usage: tclsh flows/eco.tcl -block NAME -dir FOLDER -old_list changes.def -old_odb augmented.odb
 #            -start_def block.def -sdc 6_final.sdc -patch FILE -config ORFS_CONFIG
-#            ?-netlist flows/eco_netlist.tcl? ?-cores 4? ?-make_vars {NAME=VALUE ...}? ?-crosscheck 0|1 -old_report additions.tsv?
+#            ?-netlist flows/eco_netlist.tcl? ?-cores 4? ?-make_vars {NAME=VALUE ...}? ?-route_passes 64?
+#            ?-crosscheck 0|1 -old_report additions.tsv?
 #        tclsh flows/eco.tcl -given_back AUGMENT_FOLDER
 
 set root [file dirname [file dirname [file normalize [info script]]]]
@@ -58,7 +59,7 @@ if {[lindex $argv 0] eq "-given_back"} {
 }
 
 # Take the options
-array set option {-netlist flows/eco_netlist.tcl -cores 4 -make_vars {} -crosscheck 0 -old_report {}}
+array set option {-netlist flows/eco_netlist.tcl -cores 4 -make_vars {} -crosscheck 0 -old_report {} -route_passes 64}
 set required {-block -dir -old_list -old_odb -start_def -sdc -patch -config}
 foreach {name value} $argv {
     if {![info exists option($name)] && $name ni $required} { fail "unknown option $name" }
@@ -87,7 +88,8 @@ if {[sha $dir/old/changes.def] ne $old_sha} { file copy -force $option(-old_list
 set stream [open $dir/old/changes.sha256 w]
 puts $stream "$old_sha  changes.def"
 close $stream
-say "old list $option(-old_list), sha256 $old_sha, [regexp -all -line {^\s*# pdnaug_\d+ } [read_text $option(-old_list)]] additions"
+set numbers [lsort -unique [regexp -all -line -inline {^\s*# pdnaug_\d+ } [read_text $option(-old_list)]]]
+say "old list $option(-old_list), sha256 $old_sha, [llength $numbers] additions"
 
 proc input_key {inputs settings} {
     set key [list $settings]
@@ -143,6 +145,42 @@ proc flow_run {script log environment} {
 set stage_scripts [glob tcl/eco_session.tcl]
 set settings [list $option(-config) $option(-make_vars) $cores]
 
+# Route the change in sessions of a few passes each. Wiring that the change
+# leaves alone can hold violations that the router also finds on the stock
+# block, and it cannot repair them without ripping up nets that it must keep,
+# so a single run would spend every pass on them. Each later session reads
+# the last one's database, in which every net is routed, so its repair passes
+# rip up only the listed nets, which alone keep guides. The sessions stop
+# once no violation is the change's, within the stock flow's count of passes.
+proc route_sessions {prefix lists cells} {
+    global option
+    set span 8
+    set done 0
+    set from $prefix/repair/repaired.odb
+    set log [open $prefix/route/route.log w]
+    while {$done < $option(-route_passes)} {
+        set passes [expr {min($span, $option(-route_passes) - $done)}]
+        set session $prefix/route/passes[expr {$done + 1}]
+        file mkdir $session
+        set environment [dict create ECO_IN $from ECO_SDC $option(-sdc) ECO_NETS $lists ECO_CELLS $cells \
+                             ECO_PASSES $passes ECO_OUT $session]
+        if {$done} { dict set environment ECO_AGAIN 1 }
+        flow_run tcl/eco_route.tcl $session/route.log $environment
+        incr done $passes
+        if {![regexp -line {^eco route: (\d+) violations after detailed routing, (\d+) of the change and (\d+) in untouched wiring} \
+                  [read_text $session/route.log] -> total change untouched]} {
+            fail "the route session in $session gives no count of violations"
+        }
+        puts $log "eco route: after $done passes, $change violations of the change and $untouched in untouched wiring"
+        flush $log
+        set from $session/routed.odb
+        if {!$change} break
+    }
+    close $log
+    file copy -force $from $prefix/route/routed.odb
+    file copy -force [file dirname $from]/route_drc.rpt $prefix/route/route_drc.rpt
+}
+
 # Netlist, placement, repair and routing of the change, from FROM_ODB into
 # PREFIX, each stage named with LABEL after it
 proc change_stages {from_odb prefix label} {
@@ -165,14 +203,16 @@ proc change_stages {from_odb prefix label} {
                  ECO_NETS $prefix/netlist/changed_nets.txt ECO_OUT $prefix/repair]
     }
     set lists [list $prefix/netlist/changed_nets.txt $prefix/repair/repaired_nets.txt]
-    step "route$label" $prefix/route [concat $prefix/repair/repaired.odb $lists $option(-sdc) tcl/eco_route.tcl $stage_scripts] \
-        $settings $prefix/route/routed.odb {
-        flow_run tcl/eco_route.tcl $prefix/route/route.log \
-            [dict create ECO_IN $prefix/repair/repaired.odb ECO_SDC $option(-sdc) ECO_NETS $lists ECO_OUT $prefix/route]
+    set cells [list $prefix/netlist/changed_cells.txt $prefix/repair/repaired_cells.txt]
+    step "route$label" $prefix/route [concat $prefix/repair/repaired.odb $lists $cells $option(-sdc) tcl/eco_route.tcl \
+                                          $stage_scripts] [concat $settings $option(-route_passes)] $prefix/route/routed.odb {
+        route_sessions $prefix $lists $cells
+    }
+    foreach line [split [read_text $prefix/route/route.log] \n] {
+        if {[regexp {^eco route: (.*)$} $line -> text]} { say "route$label: $text" }
     }
 
     # Sort the router's violations into the change's and those of untouched wiring
-    set cells [list $prefix/netlist/changed_cells.txt $prefix/repair/repaired_cells.txt]
     step "violations$label" $prefix/violations [concat $prefix/route/routed.odb $prefix/route/route_drc.rpt $lists $cells \
                                                    tcl/eco_violations.tcl] {} $prefix/violations/violations.tsv {
         openroad_run tcl/eco_violations.tcl $prefix/violations/violations.log \
@@ -194,7 +234,7 @@ step remove $dir/remove [list $dir/old/changes.def $option(-old_odb) $option(-st
 change_stages $dir/remove/removed.odb $dir ""
 foreach {name file} {netlist netlist/netlist.log place place/place.log repair repair/repair.log route route/route.log} {
     foreach line [split [read_text $dir/$file] \n] {
-        if {[regexp {^(eco_netlist: .*|eco \w+: \d+ .*|eco route: \d+ violations.*)} $line]} { say "$name: $line" }
+        if {[regexp {^(eco_netlist: .*|eco \w+: \d+ .*)} $line]} { say "$name: $line" }
     }
 }
 

@@ -1,12 +1,14 @@
 # ECO routing of the changed nets
 # Usage (inside the stock flow's make run): ECO_IN=repaired.odb ECO_SDC=block.sdc
-#            ECO_NETS="changed_nets.txt repaired_nets.txt" ECO_OUT=folder
+#            ECO_NETS="changed_nets.txt repaired_nets.txt" ECO_CELLS="changed_cells.txt repaired_cells.txt"
+#            ECO_PASSES=8 ?ECO_AGAIN=1? ECO_OUT=folder
 #
 # Only the listed nets are routed. The detailed router leaves the wires of a
 # net that it reads as routed to its first, incremental passes, and its later
 # repair passes rip up only nets that have guides. So the listed nets lose
 # their wires and get guides, and every other net keeps its wires and loses
-# its guides.
+# its guides. With ECO_AGAIN the database is one that this script routed
+# already, and only its repair passes run again on the listed nets.
 
 source [file join [file dirname [info script]] eco_session.tcl]
 
@@ -24,49 +26,53 @@ foreach name $names {
 eco::say route "[llength $dirty] nets to route"
 file mkdir $out
 
-# Take away the wires of the nets to route
-set unrouted 0
-foreach net $dirty {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr unrouted
+set again [expr {[info exists ::env(ECO_AGAIN)] && $::env(ECO_AGAIN) eq "1"}]
+if {!$again} {
+    # Take away the wires of the nets to route
+    set unrouted 0
+    foreach net $dirty {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr unrouted
+        }
     }
-}
-eco::say route "removed the wires of $unrouted nets"
+    eco::say route "removed the wires of $unrouted nets"
 
-# Route globally as the stock flow does. Its incremental mode reroutes only
-# the nets changed within one session after a full run, and in a fresh session
-# it gave no net a guide, so the whole block is routed globally and the guides
-# of the nets to route are kept.
-set access {}
-append_env_var access dbProcessNode -db_process_node 1
-append_env_var access VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var access VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-log_cmd pin_access {*}$access
-log_cmd global_route -congestion_report_file [file join $out congestion.rpt] {*}$::env(GLOBAL_ROUTE_ARGS)
-set guided 0
-foreach net $dirty {
-    if {[llength [$net getGuides]] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} { incr guided }
-}
-if {$guided < [llength $dirty]} { error "[expr {[llength $dirty] - $guided}] nets to route have no guides" }
-eco::say route "every net to route has guides"
-
-# Take the guides of every other net, so that no repair pass of the detailed
-# router can rip it up
-set dirty_names [dict create]
-foreach net $dirty { dict set dirty_names [$net getName] 1 }
-set cleared 0
-foreach net [$block getNets] {
-    if {[dict exists $dirty_names [$net getName]] || [$net isSpecial]} continue
-    if {[llength [$net getGuides]]} {
-        $net clearGuides
-        incr cleared
+    # Route globally as the stock flow does. Its incremental mode reroutes only
+    # the nets changed within one session after a full run, and in a fresh session
+    # it gave no net a guide, so the whole block is routed globally and the guides
+    # of the nets to route are kept.
+    set access {}
+    append_env_var access dbProcessNode -db_process_node 1
+    append_env_var access VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+    append_env_var access VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+    log_cmd pin_access {*}$access
+    log_cmd global_route -congestion_report_file [file join $out congestion.rpt] {*}$::env(GLOBAL_ROUTE_ARGS)
+    set guided 0
+    foreach net $dirty {
+        if {[llength [$net getGuides]] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} { incr guided }
     }
-}
-eco::say route "cleared the guides of $cleared other nets"
+    if {$guided < [llength $dirty]} { error "[expr {[llength $dirty] - $guided}] nets to route have no guides" }
+    eco::say route "every net to route has guides"
 
-# Route them in detail with the stock flow's own router settings
+    # Take the guides of every other net, so that no repair pass of the detailed
+    # router can rip it up
+    set dirty_names [dict create]
+    foreach net $dirty { dict set dirty_names [$net getName] 1 }
+    set cleared 0
+    foreach net [$block getNets] {
+        if {[dict exists $dirty_names [$net getName]] || [$net isSpecial]} continue
+        if {[llength [$net getGuides]]} {
+            $net clearGuides
+            incr cleared
+        }
+    }
+    eco::say route "cleared the guides of $cleared other nets"
+}
+
+# Route them in detail with the stock flow's own router settings, for the
+# given number of passes
 set_propagated_clock [all_clocks]
 set arguments {}
 append_env_var arguments dbProcessNode -db_process_node 1
@@ -76,8 +82,7 @@ append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-lappend arguments -verbose 1
+lappend arguments -verbose 1 -droute_end_iter [expr {[eco::setting PASSES] - 1}]
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} { set arguments $::env(DETAILED_ROUTE_ARGS) }
 set arguments [concat [list -output_drc [file join $out route_drc.rpt] -output_maze [file join $out maze.log]] $arguments]
 log_cmd detailed_route {*}$arguments
@@ -96,7 +101,9 @@ check_antennas -report_file [file join $out antennas.log]
 if {![design_is_routed]} { error "the design has unrouted nets after the ECO route" }
 
 # Report the router's violations
-set violations [detailed_route_num_drvs]
-eco::say route "$violations violations after detailed routing"
+set cells {}
+foreach name [eco::names [eco::setting CELLS] cell] { lappend cells [$block findInst $name] }
+lassign [eco::violations [file join $out route_drc.rpt] $dirty $cells] change untouched
+eco::say route "[expr {$change + $untouched}] violations after detailed routing, $change of the change and $untouched in untouched wiring"
 write_db [file join $out routed.odb]
 eco::say route "wrote routed.odb"

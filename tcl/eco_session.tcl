@@ -99,3 +99,38 @@ proc eco::changed_nets {before after} {
     return [lsort $changed]
 }
 
+
+# Count the router's violations in REPORT that name a listed net or lie
+# within 1 um of one of CELLS, and those that do neither
+proc eco::violations {report nets cells} {
+    set block [ord::get_db_block]
+    set units [expr {double([$block getDbUnitsPerMicron])}]
+    set listed [dict create]
+    foreach net $nets { dict set listed [$net getName] 1 }
+    set boxes {}
+    foreach inst $cells {
+        set box [$inst getBBox]
+        lappend boxes [list [expr {[$box xMin] / $units - 1}] [expr {[$box yMin] / $units - 1}] \
+                           [expr {[$box xMax] / $units + 1}] [expr {[$box yMax] / $units + 1}]]
+    }
+    set change 0
+    set untouched 0
+    if {![file exists $report]} { return [list 0 0] }
+    set stream [open $report r]
+    set sources ""
+    foreach line [split [read $stream] \n] {
+        if {[regexp {^\s*srcs: (.*)$} $line -> sources]} continue
+        if {![regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} continue
+        set ours 0
+        foreach source [regexp -all -inline {net:\S+} $sources] {
+            if {[dict exists $listed [string range $source 4 end]]} { set ours 1 }
+        }
+        foreach box $boxes {
+            lassign $box bx1 by1 bx2 by2
+            if {$x1 <= $bx2 && $x2 >= $bx1 && $y1 <= $by2 && $y2 >= $by1} { set ours 1 }
+        }
+        if {$ours} { incr change } else { incr untouched }
+    }
+    close $stream
+    return [list $change $untouched]
+}
