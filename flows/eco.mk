@@ -2,6 +2,7 @@
 
 ECO_NETLIST ?= flows/eco_netlist.tcl
 ECO_CROSSCHECK ?= 0
+ECO_ROUTE_PASSES ?= 64
 
 .PHONY: eco
 
@@ -17,6 +18,7 @@ eco:
 	  -old_odb $(AUGMENT_DIR)/final/augmented.odb -start_def $(AUGMENT_DIR)/export/block.def \
 	  -sdc $(AUGMENT_START)/6_final.sdc -patch $(ECO_PATCH) -config $(abspath $(ECO_CONFIG)) \
 	  -netlist $(ECO_NETLIST) -cores $(AUGMENT_CORES) -crosscheck $(ECO_CROSSCHECK) \
+	  -route_passes $(ECO_ROUTE_PASSES) \
 	  -old_report $(AUGMENT_DIR)/final/report/additions.tsv
 	$(MAKE) augment BLOCK=$(BLOCK) AUGMENT_START=$(ECO_DIR)/dump AUGMENT_DIR=$(ECO_DIR)/augment \
 	  AUGMENT_RELEASE=$(ECO_DIR)/old/changes.def

@@ -151,7 +151,8 @@ set settings [list $option(-config) $option(-make_vars) $cores]
 # so a single run would spend every pass on them. Each later session reads
 # the last one's database, in which every net is routed, so its repair passes
 # rip up only the listed nets, which alone keep guides. The sessions stop
-# once no violation is the change's, within the stock flow's count of passes.
+# once no violation is the change's, or a session ends with no fewer of them
+# than the one before, within the stock flow's count of passes.
 proc route_sessions {prefix lists cells} {
     global option
     set span 8
@@ -175,6 +176,11 @@ proc route_sessions {prefix lists cells} {
         flush $log
         set from $session/routed.odb
         if {!$change} break
+        if {[info exists last] && $change >= $last} {
+            puts $log "eco route: the session left the change's violations as they were, so no further session is run"
+            break
+        }
+        set last $change
     }
     close $log
     file copy -force $from $prefix/route/routed.odb
