@@ -39,7 +39,7 @@ First review
      - After a netlist drop the incremental router bends the changed nets around the tool's straps. No guide overlaps a strap, so nothing is given back and bars 3 and 4 are judged against the wrong start.
      - high
      - The ECO is routed with every added shape removed, which also gives the unedited rerun. The old list is replayed without conflicting shapes, and plan runs again.
-     - Second-release run on the link controller after a netlist drop: not built yet.
+     - ``make eco`` builds that start in stages and plans it with the old list released (user guide, ECO after a netlist drop). Its run on ``linkctl_mini`` with a parity-register patch is in the smallest block's ECO run record. The second-release run on the link controller after its netlist drop: not run yet.
    * - R6
      - Verify zeroed any worsened endpoint although the budget allowed the loss, top straps ignored budgets, and after three rounds the failing list was still written.
      - medium
@@ -104,7 +104,7 @@ A second reading of the plan against the requirements gave five more cases. Noth
      - After an ECO, an old strap that does not conflict with a new wire beside a newly critical net is replayed, its coupling worsens WNS, and plan only adds elsewhere, so the final withdrawal loses the drop it relieved.
      - medium
      - The ECO plans from the bare rerouted block, with its own drop and budgets as the start, and old shapes are preferred candidates that pass every current check.
-     - Second-release ECO run: not built yet.
+     - The smallest block's ECO run record, where the plan from the ECO's start holds every old addition to the current checks. The second-release ECO run on the link controller: not run yet.
    * - S5
      - Only the worst paths of each endpoint were exported. A net on the eleventh path of an XOR tree had no delay budget, and a strap of 10 fF at 2 kohm moved that endpoint by 40 ps.
      - medium

@@ -49,6 +49,8 @@ if {[lindex $argv 0] eq "-given_back"} {
         if {[regexp {^(conflict with|spacing to) a wire of net } $reason]} {
             incr wires
             set reason [regsub { of net \S+ on } $reason { of net N on }]
+        } else {
+            set reason [lindex [split $reason :] 0]
         }
         dict incr reasons $reason
     }

@@ -26,6 +26,8 @@ foreach name $names {
 eco::say route "[llength $dirty] nets to route"
 file mkdir $out
 
+set dirty_names [dict create]
+foreach net $dirty { dict set dirty_names [$net getName] 1 }
 set again [expr {[info exists ::env(ECO_AGAIN)] && $::env(ECO_AGAIN) eq "1"}]
 if {!$again} {
     # Take away the wires of the nets to route
@@ -58,8 +60,6 @@ if {!$again} {
 
     # Take the guides of every other net, so that no repair pass of the detailed
     # router can rip it up
-    set dirty_names [dict create]
-    foreach net $dirty { dict set dirty_names [$net getName] 1 }
     set cleared 0
     foreach net [$block getNets] {
         if {[dict exists $dirty_names [$net getName]] || [$net isSpecial]} continue
@@ -69,6 +69,16 @@ if {!$again} {
         }
     }
     eco::say route "cleared the guides of $cleared other nets"
+}
+
+# Record the wires of the other nets that have a non-default rule. The
+# router writes such a net back with its taper moved from the paths at the
+# pins to the patches, which widens those paths, although it moves nothing.
+set held {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $dirty_names [$net getName]]} continue
+    if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} continue
+    lappend held $net [eco::record_wire $net]
 }
 
 # Route them in detail with the stock flow's own router settings, for the
@@ -97,6 +107,19 @@ if {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && [env_var_exists_and_non_empty MAX_R
         incr iterations
     }
 }
+
+# Give the recorded nets their own encoding back, once their geometry is
+# seen to be the same
+set restored 0
+foreach {net ops} $held {
+    if {[$net getWire] eq "NULL"} { error "the router removed the wires of [$net getName]" }
+    if {[eco::wire_shape [eco::record_wire $net]] ne [eco::wire_shape $ops]} {
+        error "the router moved a wire of [$net getName], which it had to keep"
+    }
+    eco::replay_wire $net $ops
+    incr restored
+}
+eco::say route "gave $restored nets with a non-default rule their own wire encoding back"
 check_antennas -report_file [file join $out antennas.log]
 if {![design_is_routed]} { error "the design has unrouted nets after the ECO route" }
 

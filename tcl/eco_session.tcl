@@ -134,3 +134,77 @@ proc eco::violations {report nets cells} {
     close $stream
     return [list $change $untouched]
 }
+
+# Record a net's wire as the decoder gives it, one list a step
+proc eco::record_wire {net} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    set ops {}
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        set id [$decoder getJunctionId]
+        switch -- $op \
+            $odb::dbWireDecoder_PATH { lappend ops [list path [$decoder getLayer] [$decoder getWireType]] } \
+            $odb::dbWireDecoder_JUNCTION { lappend ops [list junction [$decoder getJunctionValue] [$decoder getLayer] [$decoder getWireType]] } \
+            $odb::dbWireDecoder_SHORT { lappend ops [list short [$decoder getJunctionValue] [$decoder getLayer] [$decoder getWireType]] } \
+            $odb::dbWireDecoder_VWIRE { lappend ops [list vwire [$decoder getJunctionValue] [$decoder getLayer] [$decoder getWireType]] } \
+            $odb::dbWireDecoder_POINT { lappend ops [list point $id {*}[lrange [$decoder getPoint] 0 1]] } \
+            $odb::dbWireDecoder_POINT_EXT { lappend ops [list point_ext $id {*}[lrange [$decoder getPoint] 0 1] [[$net getWire] getData [expr {$id + 1}]]] } \
+            $odb::dbWireDecoder_VIA { lappend ops [list via $id [$decoder getVia]] } \
+            $odb::dbWireDecoder_TECH_VIA { lappend ops [list tech_via $id [$decoder getTechVia]] } \
+            $odb::dbWireDecoder_RECT { lappend ops [list rect $id [lmap k {0 1 2 3} { [$net getWire] getData [expr {$id + $k}] }]] } \
+            $odb::dbWireDecoder_ITERM { lappend ops [list iterm [$decoder getITerm]] } \
+            $odb::dbWireDecoder_BTERM { lappend ops [list bterm [$decoder getBTerm]] } \
+            $odb::dbWireDecoder_RULE { lappend ops [list rule [$decoder getRule]] } \
+            default { error "net [$net getName]: wire opcode $op cannot be copied" }
+    }
+    return $ops
+}
+
+# Write a recorded wire back into its net in the same encoding
+proc eco::replay_wire {net ops} {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    set wire [odb::dbWire_create $net]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin $wire
+    set ids [dict create]
+    set count [llength $ops]
+    for {set i 0} {$i < $count} {incr i} {
+        set op [lindex $ops $i]
+        set kind [lindex $op 0]
+        set rule {}
+        if {$kind in {path junction short vwire} && [lindex $ops [expr {$i + 1}] 0] eq "rule"} {
+            set rule [lindex $ops [expr {$i + 1}] 1]
+            incr i
+        }
+        switch $kind {
+            path { $encoder newPath [lindex $op 1] [lindex $op 2] {*}$rule }
+            junction { $encoder newPath [dict get $ids [lindex $op 1]] [lindex $op 3] {*}$rule }
+            short { $encoder newPathShort [dict get $ids [lindex $op 1]] [lindex $op 2] [lindex $op 3] {*}$rule }
+            vwire { $encoder newPathVirtualWire [dict get $ids [lindex $op 1]] [lindex $op 2] [lindex $op 3] {*}$rule }
+            point { dict set ids [lindex $op 1] [$encoder addPoint [lindex $op 2] [lindex $op 3]] }
+            point_ext { dict set ids [lindex $op 1] [$encoder addPoint [lindex $op 2] [lindex $op 3] [lindex $op 4]] }
+            via { dict set ids [lindex $op 1] [$encoder addVia [lindex $op 2]] }
+            tech_via { dict set ids [lindex $op 1] [$encoder addTechVia [lindex $op 2]] }
+            rect { $encoder addRect {*}[lindex $op 2] }
+            iterm { $encoder addITerm [lindex $op 1] }
+            bterm { $encoder addBTerm [lindex $op 1] }
+            rule { error "net [$net getName]: a rule that follows no path" }
+        }
+    }
+    $encoder end
+}
+
+# The geometry of a recorded wire, without its rules, which name only the
+# width that a path takes
+proc eco::wire_shape {ops} {
+    set shape {}
+    foreach op $ops {
+        switch [lindex $op 0] {
+            path - junction - short - vwire { lappend shape [list [lindex $op 0] [[lindex $op end-1] getName]] }
+            point - point_ext { lappend shape [lreplace $op 1 1] }
+            via - tech_via { lappend shape [list via [[lindex $op 2] getName]] }
+            rect { lappend shape [list rect [lindex $op 2]] }
+        }
+    }
+    return $shape
+}

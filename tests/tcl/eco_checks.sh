@@ -43,3 +43,11 @@ check_says eco_netlist_bad_master 1 "no master sg13g2_no_such_cell" \
     env ECO_IN="$work/patch_block.odb" ECO_PATCH="$cases/eco/unknown_master.patch" ECO_OUT="$eco_work/refused" \
     openroad -no_splash -no_init -exit tests/tcl/eco_netlist_standin.tcl
 check eco_netlist_bad_wrote_nothing 1 test -e "$eco_work/refused/netlist.odb"
+
+# Expect the ECO target to fail unless an old addition was given back for a new wire
+check_says eco_given_back_conflict 0 "PASS: 1 old additions given back" \
+    tclsh flows/eco.tcl -given_back "$cases/eco/given_conflict"
+check_says eco_given_back_none 1 "no old addition was given back for a conflict with a new wire" \
+    tclsh flows/eco.tcl -given_back "$cases/eco/given_none"
+check_says eco_given_back_missing 1 "cannot be read" \
+    tclsh flows/eco.tcl -given_back "$cases/eco/missing"

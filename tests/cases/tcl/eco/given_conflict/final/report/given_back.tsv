@@ -1,0 +1,3 @@
+addition	kind	net	layer	xlo_um	ylo_um	xhi_um	yhi_um	reason
+pdnaug_4	via_stack	VDD	Metal1	10.000	20.000	10.900	20.900	conflict with a wire of net eco_n1 on Metal2
+pdnaug_9	signal_strap	VSS	Metal5	1.000	2.000	40.000	4.000	keep-out: critical path reach of clk at (1 2 3 4)
