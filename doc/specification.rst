@@ -506,7 +506,7 @@ fill        filler cells go back as the stock flow places them
 dump        ``6_final.odb``, ``.def``, ``.v``, ``.sdc`` and ``.gds`` are written as the stock flow writes them
 =========== ===================================================================================================
 
-The route stage relies on how OpenROAD's detailed router treats wires it reads. A net that has wires when the router starts is left alone in its first, incremental passes, which route only the nets without wires, and its later repair passes rip up only nets that have route guides and no fixed wiring. So the changed nets lose their wires and get guides from a global route of the whole block, and every other net keeps its wires and loses its guides. ``scripts/wire_check.tcl`` then holds every unchanged net of the dumped DEF to the removed block's, connections and wires alike, and the flow fails on any difference.
+The route stage relies on how OpenROAD's detailed router treats wires it reads. A net that has wires when the router starts is left alone in its first, incremental passes, which route only the nets without wires, and its later repair passes rip up only nets that have route guides and no fixed wiring. So the changed nets lose their wires and get guides from a global route of the whole block, and every other net keeps its wires and loses its guides. The router can find violations in wiring that the change leaves alone, 48 on the stock ``linkctl_mini`` read in a fresh session, which it cannot repair without moving kept wires, so it routes in sessions of eight passes and stops once no violation names a changed net or lies within 1 um of a new cell, or when a session leaves that count where it was, within 64 passes in all. It writes nets with a non-default rule back with their taper moved, so their geometry is checked and their own encoding is written back. ``scripts/wire_check.tcl`` then holds every unchanged net of the dumped DEF to the removed block's, connections and wires alike, and the flow fails on any difference.
 
 The dumped block is the start of the ECO and its unedited rerun. The augmentation flow then plans it with the old list given as ``-release`` in every round. The old list is made by the ECO target itself, with the current engine from the frozen block's start, and its SHA-256 is kept with the ECO, so a clean checkout rebuilds the same case. The target fails when ``given_back.tsv`` of the final list holds no addition given back for a conflict or spacing with a new wire, since the case would then not exercise the release.
 

@@ -860,6 +860,8 @@ When your block has been augmented and then gets a netlist drop, the old additio
      - the script that applies the patch (``flows/eco_netlist.tcl``); the tests use the stand-in ``tests/tcl/eco_netlist_standin.tcl``, which has the same interface
    * - ``ECO_CROSSCHECK``
      - ``1`` to route the change a second time with the old list still in place (0)
+   * - ``ECO_ROUTE_PASSES``
+     - detailed routing passes in all (64)
 
 The target runs four things in turn:
 
@@ -897,14 +899,14 @@ The target runs four things in turn:
      - writes the block as the stock flow's final stage does
      - ``6_final.odb``, ``.def``, ``.v``, ``.sdc``, ``.gds``
 
-The place, repair, route, fill and dump stages run inside the stock flow's own environment (its ``make run`` target with ``ECO_CONFIG``), so they use the block's Liberty, layer RC, router settings and margins. After the dump, ``scripts/wire_check.tcl`` compares the NETS section of the dumped DEF with the removed block's. Every net that neither list names must keep its connections and its wires, vias and patches exactly, and a net that the lists do not name must not be new. The flow fails otherwise and names the nets. You can run the check on any two DEFs:
+The place, repair, route, fill and dump stages run inside the stock flow's own environment (its ``make run`` target with ``ECO_CONFIG``), so they use the block's Liberty, layer RC, router settings and margins. After the dump, ``scripts/wire_check.tcl`` compares the NETS section of the dumped DEF with the removed block's. Every net that neither list names must keep its connections and its wires, vias and patches exactly, and a net that the lists do not name must not be new. The flow fails otherwise and names the nets. On ``linkctl_mini`` it passed on 10,704 unchanged nets (the smallest block's ECO run record). You can run the check on any two DEFs:
 
 .. code-block:: text
 
    tclsh scripts/wire_check.tcl $ECO/remove/removed.def $ECO/dump/6_final.def \
        $ECO/netlist/changed_nets.txt $ECO/repair/repaired_nets.txt
 
-The route stage routes the listed nets only. OpenROAD's detailed router leaves a net that has wires when it starts to its first, incremental passes, and rips up in its later passes only nets with route guides. So the listed nets lose their wires and get guides from a global route, and every other net keeps its wires and loses its guides. Read ``route_drc.rpt`` for what is left: a violation between two nets that the lists do not name, or between such a net and a supply net, lies in wiring that the ECO did not touch.
+The route stage routes the listed nets only. OpenROAD's detailed router leaves a net that has wires when it starts to its first, incremental passes, and rips up in its later passes only nets with route guides. So the listed nets lose their wires and get guides from a global route, and every other net keeps its wires and loses its guides. The router may still find violations in wiring that the change leaves alone (on ``linkctl_mini`` it finds 48 on the stock block itself), and it cannot repair them without moving kept wires. The stage therefore routes in sessions of eight passes, each reading the last one's database, and stops once no violation is the change's, when a session ends with no fewer of them than the one before, or after ``ECO_ROUTE_PASSES`` passes in all (64, the stock flow's count). ``violations/violations.tsv`` gives every violation of the last session with its cause: ``change`` when it names a listed net or lies within 1 um of a new cell, ``untouched`` otherwise. The router also writes nets with a non-default rule, such as the clock tree's, back with their taper moved, so the stage checks that their geometry is unchanged and writes their own encoding back.
 
 What given back means
 ~~~~~~~~~~~~~~~~~~~~~

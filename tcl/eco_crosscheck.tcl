@@ -101,7 +101,7 @@ if {$step eq "wires"} {
     close $stream
     close $lengths
     say "wrote the clean wires of [llength $listed] nets"
-    return
+    exit 0
 }
 
 # Read the clean wires and lengths

@@ -73,7 +73,8 @@ At commit 43d25b1 the following is built and tested, and the figures above are u
 - CI fails when the tool misses a bar on `linkctl_mini` (`ci-blocks` runs with `AUGMENT_MISSED=fail`, and bar 1 is judged at its own 25%). A run that shows CI failing on a bad input has not been recorded yet.
 - When verify fails on the drop alone, the next round plans to a target raised by the judged shortfall and protects nothing, and a plan with no legal candidate left skips the remaining rounds (`rounds_case`).
 - A list carries the nets that verify protected as `# protect NET` header lines, and reading it again protects those that still exist (`protect_list`).
-- `tcl/plan.tcl -release OLD_LIST` plans an ECO start with an old list, gives back what conflicts with the rerouted block and writes each given-back addition with its reason to `report/given_back.tsv` (`release_case`). The ECO flow that makes such a start is not built.
+- `tcl/plan.tcl -release OLD_LIST` plans an ECO start with an old list, gives back what conflicts with the rerouted block and writes each given-back addition with its reason to `report/given_back.tsv` (`release_case`).
+- `make eco BLOCK=NAME` runs the ECO after a netlist drop: it makes the old list with `make augment`, keeps its SHA-256, takes the additions out, applies the netlist patch, places, repairs and routes only the change with the stock flow's own steps, fills and dumps the block, holds every unchanged net's wires to the bare block's (`scripts/wire_check.tcl`), plans again from that start with the old list released, and fails unless some old addition was given back for a new wire. On `linkctl_mini` with a 24-cell parity patch, 48 of 1,849 old additions were given back for new wires and 14 for keep-outs, 1,787 were kept, and the new list cut the judged drop by 31.63% and 32.50% with timing equal to the ECO's start ([runs/linkctl_mini_eco.md](runs/linkctl_mini_eco.md)). Its route ends with violations of the change (known issue 21).
 - The candidate kinds built apart are merged: Metal4 vertical straps, straps cut into the stretches that keep clear of keep-outs, and further side stacks, each with its own engine test and all under the reach keep-out (`kinds_reach`).
 - The encryption engine's second revision (`aead_r2`, [doc/aead.rst](doc/aead.rst)) gates the clocks of seven wide registers and groups the rounds and key expansion in one region at global placement. Its first stock flow run failed in global routing with congestion ([runs/aead_r2_flow.md](runs/aead_r2_flow.md)), so it has no start, power-density map or tool run yet.
 
@@ -104,12 +105,14 @@ Each item below is unmet, failing or not built, with its reason.
 9. **Bar 3 comparisons.** The flow compares signoff's signed worst slack at the slow and fast corners, which is stricter than WNS, and prints the typical corner's figures without counting them, since bar 3 names the slow and fast corners.
 10. **Rule approximations.** Space, notch and width are checked pairwise on rectangles with shielding and corner rules, not on true merged polygons, and MINIMUMCUT groups nearby cuts by distance. The kit's DRC deck is the backstop.
 11. **Newer candidate kinds on the full block.** Metal4 vertical straps, straps cut short of or split around a keep-out, and side stacks further along the rail are in the engine. Their wires are held to the reach keep-out and charged from the coupling table like those of the other kinds (engine tests `engine_far_side_stacks`, `engine_strap_pieces`, `engine_vertical_straps` and `engine_kinds_reach`). In the first round on the full link controller the engine planned 29.6% (func) and 29.3% (loopback) with them, against 28.9% (func) without. These are the engine's own figures for one round, and they were taken before a further side stack's jog stopped hiding the nearer stack and the second top cuts of its column, which added cut on the small test blocks. The judged cut, the timing after verify and the plan's time with these kinds have not been measured on the full block. The largest single element of the worst instance's remaining VDD drop is a 5 nm slice of cell pin metal under a rail, which no candidate kind relieves.
-12. **Design review gaps.** The ECO of the second release is not built (R5, S4). The withdrawal case of R6 runs plan's withdrawal and verify on a small block, not the flow's three rounds.
+12. **Design review gaps.** The ECO flow has run on `linkctl_mini` only, not on the link controller after its netlist drop, which the second release needs (R5, S4). The withdrawal case of R6 runs plan's withdrawal and verify on a small block, not the flow's three rounds.
 13. **Second test block.** The encryption engine `aead` is larger than its estimate (29,929 logic cells after synthesis and 38,947 routed, against about 24,000), since two rounds a clock take 40 S-boxes and the GHASH multiplier must keep pace; neither was cut. Signoff's setup slack at the slow corner of its start is -0.204 ns on 68 endpoints, where the flow's own report gives +0.064 ns, because signoff scales the slow corner's capacitance by 1.12. The tool has run on it once, and gate-level simulation, equivalence and crossings were run on its start and not on its augmented block, whose netlist and connectivity frozen and LVS compare with the start. The engine returns the plaintext of a decrypt before the tag is checked, so the system around it must hold that text until the tag word (the block's specification).
 14. **Current density judging.** `em_check.tcl` accounts for every row of signoff's current files. A via row that vias with equally few cuts can take is charged to each of them rather than failed, which can only overstate a via's current, and rows inside cell or macro pins are counted per master but not judged (the largest seen carried 0.102 mA on Metal1).
 15. **Density rule.** The technology LEF's density window (60% in 200 um) is stricter than the kit's DRC deck, which does not check density on these blocks. The engine follows the LEF, as the specification says.
 16. **Flow cores.** The flow gives each of the four signoff power runs `max(2, cores / 4)` cores side by side, so `-cores 4` uses eight.
 17. **Keep-out reason.** The `keep-out` reason in the report does not say which keep-out refused a candidate.
 18. **Hot region of the encryption engine.** The first revision shows no hot region (power-density record). The second revision's first stock flow run failed in global routing, because global placement filled its region to 84% ([runs/aead_r2_flow.md](runs/aead_r2_flow.md)). It has no start, power-density map or tool run yet, so the second release's bars on a block with a hot region are not met.
-19. **Work not yet on main.** Charging every budgeted net from the reach model (a full-block calibration gave no net charged zero among the 7,914 that extraction changes, but a median charge about five times the extracted change), listing every path within 20 ps of an endpoint's worst, the link controller's netlist drop and the ECO flow are built and tested apart and not yet merged. The ECO flow does not yet route the changed nets. Known issue 1 therefore still holds for the engine on main.
-20. **Review rows T1 to T5.** The review table has no rows yet for the second release's plan. T1 and T5 have tests (`rounds_case`, `protect_list`) but not the ECO run that would cover them, and T2, T3 and T4 have neither.
+19. **Work not yet on main.** Charging every budgeted net from the reach model (a full-block calibration gave no net charged zero among the 7,914 that extraction changes, but a median charge about five times the extracted change), listing every path within 20 ps of an endpoint's worst, the link controller's netlist drop and the ECO flow are built and tested apart and not yet merged. `flows/eco_netlist.tcl`, which applies the drop's patch, is not on main, so the ECO runs here used the stand-in `tests/tcl/eco_netlist_standin.tcl`, which keeps its interface. Known issue 1 therefore still holds for the engine on main.
+20. **Review rows T1 to T5.** The review table has no rows yet for the second release's plan. T1 and T5 have tests (`rounds_case`, `protect_list`) but not the ECO run that would cover them (the `linkctl_mini` ECO passed verify in round 1, so neither case arose), T4 is met by `make eco` (old list made by the target, its hash kept, the target fails without a give-back for a new wire, tests `eco_given_back_*`) with its run on `linkctl_mini` only, and T2 and T3 have neither.
+21. **ECO route.** The router finds 48 violations on the stock `linkctl_mini` when it reads it in a fresh session (40 Metal1 spacing between clock nets and VDD, 8 Metal2), although the stock route reported none. It cannot repair them without moving wires that the ECO must keep, so the route stage runs in sessions of eight passes and stops once none of its violations is the change's or a session makes no progress. On the parity patch 15 violations of the change are left after 8 passes (Metal2 shorts and spacing at new cells' pins under kept wires), because new cells are legalized without regard to the wires over them. The full 64 passes were not run to the end.
+22. **ECO stages.** The repair stage times the change with placement parasitics and does not repeat the stock flow's repair after global routing. OpenROAD's incremental global route gave no guide to a net in a fresh session, so the route stage routes the whole block globally and keeps the changed nets' guides. The router rewrites nets with a non-default rule with their taper moved, so the route stage writes their own encoding back after checking that their geometry is the same. DRC and LVS decks were not run on the ECO's start.
