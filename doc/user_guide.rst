@@ -863,12 +863,13 @@ When your block has been augmented and then gets a netlist drop, the old additio
    * - ``ECO_ROUTE_PASSES``
      - detailed routing passes in all (64)
 
-The target runs four things in turn:
+The target runs five things in turn:
 
 1. ``make augment BLOCK=myblock``, which makes the old list from the frozen block's start with the current engine, or finds it made already.
 2. ``flows/eco.tcl``, which copies the old list to ``ECO_DIR/old/changes.def`` with its SHA-256 in ``changes.sha256`` and builds the ECO's start in the stages of the table below. Each stage keeps its database in its own folder and runs again only when its inputs change.
-3. ``make augment`` again, with ``AUGMENT_START`` set to the ECO's ``dump`` folder, ``AUGMENT_DIR`` to ``ECO_DIR/augment`` and ``AUGMENT_RELEASE`` to the old list.
-4. ``flows/eco.tcl -given_back``, which fails unless the final list gave back at least one old addition for a conflict or spacing with a new wire.
+3. ``scripts/eco_outputs.tcl``, which checks that every stage left its results and that they agree: the old list's hash, every new cell placed, every changed net with two pins or more routed, the filler cells back, the route's count of violations and the wire check's verdict.
+4. ``make augment`` again, with ``AUGMENT_START`` set to the ECO's ``dump`` folder, ``AUGMENT_DIR`` to ``ECO_DIR/augment`` and ``AUGMENT_RELEASE`` to the old list.
+5. ``flows/eco.tcl -given_back``, which fails unless the final list gave back at least one old addition for a conflict or spacing with a new wire.
 
 .. list-table::
    :header-rows: 1

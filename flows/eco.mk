@@ -20,6 +20,7 @@ eco:
 	  -netlist $(ECO_NETLIST) -cores $(AUGMENT_CORES) -crosscheck $(ECO_CROSSCHECK) \
 	  -route_passes $(ECO_ROUTE_PASSES) \
 	  -old_report $(AUGMENT_DIR)/final/report/additions.tsv
+	tclsh scripts/eco_outputs.tcl $(ECO_DIR)
 	$(MAKE) augment BLOCK=$(BLOCK) AUGMENT_START=$(ECO_DIR)/dump AUGMENT_DIR=$(ECO_DIR)/augment \
 	  AUGMENT_RELEASE=$(ECO_DIR)/old/changes.def
 	tclsh flows/eco.tcl -given_back $(ECO_DIR)/augment

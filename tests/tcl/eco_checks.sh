@@ -51,3 +51,30 @@ check_says eco_given_back_none 1 "no old addition was given back for a conflict 
     tclsh flows/eco.tcl -given_back "$cases/eco/given_none"
 check_says eco_given_back_missing 1 "cannot be read" \
     tclsh flows/eco.tcl -given_back "$cases/eco/missing"
+
+# Expect the check of an ECO run's outputs to fail on a folder that lacks a
+# stage's results, and on one whose new cell is left unplaced and unrouted
+mkdir -p "$eco_work/outputs_empty"
+check_says eco_outputs_missing 1 "dump/6_final.gds is missing" tclsh scripts/eco_outputs.tcl "$eco_work/outputs_empty"
+out=$eco_work/outputs_unplaced
+mkdir -p "$out/old" "$out/remove" "$out/netlist" "$out/place" "$out/repair" "$out/route" "$out/violations" "$out/fill" "$out/dump"
+cp "$cases/eco/buffer.patch" "$out/old/changes.def"
+(cd "$out/old" && sha256sum changes.def > changes.sha256)
+for name in remove/removed.odb remove/removed.def netlist/netlist.odb netlist/netlist.v place/placed.odb \
+    repair/repaired.odb route/routed.odb route/route_drc.rpt fill/filled.odb dump/6_final.odb dump/6_final.v \
+    dump/6_final.sdc dump/6_final.gds stages.tsv; do
+    echo placeholder > "$out/$name"
+done
+cp "$eco_work/netlist/changed_nets.txt" "$eco_work/netlist/changed_cells.txt" "$out/netlist/"
+: > "$out/repair/repaired_nets.txt"
+: > "$out/repair/repaired_cells.txt"
+cat > "$out/dump.tcl" <<TCL
+read_db $eco_work/netlist/netlist.odb
+write_def $out/dump/6_final.def
+TCL
+openroad -no_splash -no_init -exit "$out/dump.tcl" > "$out/dump.log" 2>&1
+echo "eco route: after 8 passes, 0 violations of the change and 0 in untouched wiring" > "$out/route/route.log"
+printf 'type\tlayer\txlo_um\tylo_um\txhi_um\tyhi_um\tsources\tcause\n' > "$out/violations/violations.tsv"
+echo "wire_check: PASS: 2 unchanged nets (2 routed) keep their connections and wires exactly" > "$out/wire_check.log"
+check_says eco_outputs_unplaced 1 "new cell eco_buffer is not placed" tclsh scripts/eco_outputs.tcl "$out"
+check_says eco_outputs_unrouted 1 "changed net eco_n1 has 2 pins and no wires" tclsh scripts/eco_outputs.tcl "$out"

@@ -27,6 +27,13 @@ at commit a167e08, on a machine shared with other runs, after `make linkctl-mini
 
     eco: wires: wire_check: PASS: 10704 unchanged nets (10696 routed) keep their connections and wires exactly
 
+The check of the stage outputs (`scripts/eco_outputs.tcl`, added after this run and run by hand on its folder) found every new cell placed, every changed net routed and the filler cells back:
+
+    eco_outputs: 26 of 26 new cells placed
+    eco_outputs: 11158 filler cells
+    eco_outputs: 52 of 52 changed nets routed or with a single pin
+    eco_outputs: PASS: every stage's results are present and agree
+
 ## Router violations
 
 The router finds 48 violations on the stock block itself when it reads it in a fresh session: 40 Metal1 spacing between clock nets (`delaynet_*_tx_clk`, `clknet_*`) and VDD inside delay buffers, and 8 Metal2 spacing between unchanged nets. A control run on the unedited `6_final.odb` that rerouted one net (`_00100_`) for two passes gave exactly these 48, at the same places. The stock flow's own route reported none, and signoff's DRC deck passed on this block's start in its augmentation record. They cannot be repaired without ripping up nets that the ECO must keep, so a single router run keeps working on them up to the stock flow's 64 passes: one attempt was stopped in its ninth pass after 14 minutes with the count at 63, its stubborn-tile passes taking about 6 minutes each. The route stage therefore runs in sessions of eight passes and stops once no violation is the change's, or when a session leaves the change's count where it was. `ECO_ROUTE_PASSES=8` gave the one session that this run had time for.
