@@ -197,11 +197,12 @@ proc change_stages {from_odb prefix label} {
         openroad_run $option(-netlist) $prefix/netlist/netlist.log \
             [dict create ECO_IN $from_odb ECO_PATCH $option(-patch) ECO_OUT $prefix/netlist]
     }
-    step "place$label" $prefix/place [concat $prefix/netlist/netlist.odb $prefix/netlist/changed_cells.txt $option(-sdc) \
-                                          tcl/eco_place.tcl $stage_scripts] $settings $prefix/place/placed.odb {
+    step "place$label" $prefix/place [concat $prefix/netlist/netlist.odb $prefix/netlist/changed_cells.txt \
+                                          $prefix/netlist/changed_nets.txt $option(-sdc) tcl/eco_place.tcl $stage_scripts] \
+        $settings $prefix/place/placed.odb {
         flow_run tcl/eco_place.tcl $prefix/place/place.log \
             [dict create ECO_IN $prefix/netlist/netlist.odb ECO_SDC $option(-sdc) ECO_CELLS $prefix/netlist/changed_cells.txt \
-                 ECO_OUT $prefix/place]
+                 ECO_NETS $prefix/netlist/changed_nets.txt ECO_OUT $prefix/place]
     }
     step "repair$label" $prefix/repair [concat $prefix/place/placed.odb $prefix/netlist/changed_cells.txt \
                                             $prefix/netlist/changed_nets.txt $option(-sdc) tcl/eco_repair.tcl $stage_scripts] \

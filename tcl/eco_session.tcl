@@ -208,3 +208,48 @@ proc eco::wire_shape {ops} {
     }
     return $shape
 }
+
+# Boxes of a net's wires, vias and patches, each {layer xlo ylo xhi yhi}
+proc eco::wire_boxes {net} {
+    set boxes {}
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { return $boxes }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set layer ""
+    set point {}
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        set id [$decoder getJunctionId]
+        if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+            set layer [$decoder getLayer]
+            set point {}
+        } elseif {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+            set next [lrange [$decoder getPoint] 0 1]
+            if {[llength $point]} {
+                set half [expr {[$layer getWidth] / 2}]
+                lassign $point x1 y1
+                lassign $next x2 y2
+                lappend boxes [list [$layer getName] [expr {min($x1, $x2) - $half}] [expr {min($y1, $y2) - $half}] \
+                                   [expr {max($x1, $x2) + $half}] [expr {max($y1, $y2) + $half}]]
+            }
+            set point $next
+        } elseif {$opcode == $odb::dbWireDecoder_TECH_VIA || $opcode == $odb::dbWireDecoder_VIA} {
+            set via [expr {$opcode == $odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
+            if {[llength $point]} {
+                lassign $point x y
+                foreach box [$via getBoxes] {
+                    set boxlayer [$box getTechLayer]
+                    if {$boxlayer eq "NULL" || [$boxlayer getType] ne "ROUTING"} continue
+                    lappend boxes [list [$boxlayer getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                                       [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+                }
+            }
+            set layer [expr {$layer eq [$via getBottomLayer] ? [$via getTopLayer] : [$via getBottomLayer]}]
+        } elseif {$opcode == $odb::dbWireDecoder_RECT && [llength $point]} {
+            lassign $point x y
+            lassign [lmap k {0 1 2 3} { $wire getData [expr {$id + $k}] }] x1 y1 x2 y2
+            lappend boxes [list [$layer getName] [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+        }
+    }
+    return $boxes
+}
