@@ -498,7 +498,8 @@ Stage       Work
 remove      the old list's shapes come out (``tcl/remove.tcl``), and the DEF must equal the start's
 netlist     the netlist patch is applied (``flows/eco_netlist.tcl``); new cells are left unplaced, and the nets
             whose connections changed and the new cells are listed
-place       filler cells are taken out and the new cells are legalized with every other cell locked
+place       filler cells are taken out and the new cells are legalized with every other cell locked; a cell
+            with a signal pin under a kept Metal1 or Metal2 wire gets a blockage there and is legalized again
 repair      the stock flow's ``repair_design`` and ``repair_timing`` run with its own margins, with every
             cell and net outside the changed part held by ``dont_touch``
 route       only the changed nets and those the repair touched are routed, every other wire stays

@@ -885,7 +885,7 @@ The target runs five things in turn:
      - applies the patch; new cells stay unplaced and nothing else moves
      - ``netlist.odb``, ``netlist.v``, ``changed_nets.txt``, ``changed_cells.txt``
    * - ``place``
-     - takes the filler cells out and legalizes the new cells with every other cell locked
+     - takes the filler cells out and legalizes the new cells with every other cell locked, moving a cell again while a signal pin lies under a kept Metal1 or Metal2 wire (five passes at most)
      - ``placed.odb``
    * - ``repair``
      - runs the stock flow's ``repair_design`` and ``repair_timing`` with its own margins on the changed part, every other cell and net held by ``dont_touch``
@@ -907,7 +907,7 @@ The place, repair, route, fill and dump stages run inside the stock flow's own e
    tclsh scripts/wire_check.tcl $ECO/remove/removed.def $ECO/dump/6_final.def \
        $ECO/netlist/changed_nets.txt $ECO/repair/repaired_nets.txt
 
-The route stage routes the listed nets only. OpenROAD's detailed router leaves a net that has wires when it starts to its first, incremental passes, and rips up in its later passes only nets with route guides. So the listed nets lose their wires and get guides from a global route, and every other net keeps its wires and loses its guides. The router may still find violations in wiring that the change leaves alone (on ``linkctl_mini`` it finds 48 on the stock block itself), and it cannot repair them without moving kept wires. The stage therefore routes in sessions of eight passes, each reading the last one's database, and stops once no violation is the change's, when a session ends with no fewer of them than the one before, or after ``ECO_ROUTE_PASSES`` passes in all (64, the stock flow's count). ``violations/violations.tsv`` gives every violation of the last session with its cause: ``change`` when it names a listed net or lies within 1 um of a new cell, ``untouched`` otherwise. The router also writes nets with a non-default rule, such as the clock tree's, back with their taper moved, so the stage checks that their geometry is unchanged and writes their own encoding back.
+The route stage routes the listed nets only. OpenROAD's detailed router leaves a net that has wires when it starts to its first, incremental passes, and rips up in its later passes only nets with route guides. So the listed nets lose their wires and get guides from a global route, and every other net keeps its wires and loses its guides. The router may still find violations in wiring that the change leaves alone (on ``linkctl_mini`` it finds 48 on the stock block itself, see the smallest block's ECO run record), and it cannot repair them without moving kept wires. The stage therefore routes in sessions of eight passes, each reading the last one's database, and stops once no violation is the change's, when a session ends with no fewer of them than the one before, or after ``ECO_ROUTE_PASSES`` passes in all (64, the stock flow's count). ``violations/violations.tsv`` gives every violation of the last session with its cause: ``change`` when it names a listed net or lies within 1 um of a new cell, ``untouched`` otherwise. The router also writes nets with a non-default rule, such as the clock tree's, back with their taper moved, so the stage checks that their geometry is unchanged and writes their own encoding back.
 
 What given back means
 ~~~~~~~~~~~~~~~~~~~~~

@@ -74,7 +74,7 @@ At commit 43d25b1 the following is built and tested, and the figures above are u
 - When verify fails on the drop alone, the next round plans to a target raised by the judged shortfall and protects nothing, and a plan with no legal candidate left skips the remaining rounds (`rounds_case`).
 - A list carries the nets that verify protected as `# protect NET` header lines, and reading it again protects those that still exist (`protect_list`).
 - `tcl/plan.tcl -release OLD_LIST` plans an ECO start with an old list, gives back what conflicts with the rerouted block and writes each given-back addition with its reason to `report/given_back.tsv` (`release_case`).
-- `make eco BLOCK=NAME` runs the ECO after a netlist drop: it makes the old list with `make augment`, keeps its SHA-256, takes the additions out, applies the netlist patch, places, repairs and routes only the change with the stock flow's own steps, fills and dumps the block, holds every unchanged net's wires to the bare block's (`scripts/wire_check.tcl`), plans again from that start with the old list released, and fails unless some old addition was given back for a new wire. On `linkctl_mini` with a 24-cell parity patch, 48 of 1,849 old additions were given back for new wires and 14 for keep-outs, 1,787 were kept, and the new list cut the judged drop by 31.63% and 32.50% with timing equal to the ECO's start ([runs/linkctl_mini_eco.md](runs/linkctl_mini_eco.md)). Its route ends with violations of the change (known issue 21).
+- `make eco BLOCK=NAME` runs the ECO after a netlist drop: it makes the old list with `make augment`, keeps its SHA-256, takes the additions out, applies the netlist patch, places, repairs and routes only the change with the stock flow's own steps, fills and dumps the block, holds every unchanged net's wires to the bare block's (`scripts/wire_check.tcl`), plans again from that start with the old list released, and fails unless some old addition was given back for a new wire. On `linkctl_mini` with a 24-cell parity patch, 39 of 1,849 old additions were given back for new wires and 6 for keep-outs, 1,804 were kept, and the new list cut the judged drop by 31.54% and 32.33% with timing equal to the ECO's start ([runs/linkctl_mini_eco.md](runs/linkctl_mini_eco.md)). Its route ends with violations of the change (known issue 21).
 - The candidate kinds built apart are merged: Metal4 vertical straps, straps cut into the stretches that keep clear of keep-outs, and further side stacks, each with its own engine test and all under the reach keep-out (`kinds_reach`).
 - The encryption engine's second revision (`aead_r2`, [doc/aead.rst](doc/aead.rst)) gates the clocks of seven wide registers and groups the rounds and key expansion in one region at global placement. Its first stock flow run failed in global routing with congestion ([runs/aead_r2_flow.md](runs/aead_r2_flow.md)), so it has no start, power-density map or tool run yet.
 
@@ -114,5 +114,5 @@ Each item below is unmet, failing or not built, with its reason.
 18. **Hot region of the encryption engine.** The first revision shows no hot region (power-density record). The second revision's first stock flow run failed in global routing, because global placement filled its region to 84% ([runs/aead_r2_flow.md](runs/aead_r2_flow.md)). It has no start, power-density map or tool run yet, so the second release's bars on a block with a hot region are not met.
 19. **Work not yet on main.** Charging every budgeted net from the reach model (a full-block calibration gave no net charged zero among the 7,914 that extraction changes, but a median charge about five times the extracted change), listing every path within 20 ps of an endpoint's worst, the link controller's netlist drop and the ECO flow are built and tested apart and not yet merged. `flows/eco_netlist.tcl`, which applies the drop's patch, is not on main, so the ECO runs here used the stand-in `tests/tcl/eco_netlist_standin.tcl`, which keeps its interface. Known issue 1 therefore still holds for the engine on main.
 20. **Review rows T1 to T5.** The review table has no rows yet for the second release's plan. T1 and T5 have tests (`rounds_case`, `protect_list`) but not the ECO run that would cover them (the `linkctl_mini` ECO passed verify in round 1, so neither case arose), T4 is met by `make eco` (old list made by the target, its hash kept, the target fails without a give-back for a new wire, tests `eco_given_back_*`) with its run on `linkctl_mini` only, and T2 and T3 have neither.
-21. **ECO route.** The router finds 48 violations on the stock `linkctl_mini` when it reads it in a fresh session (40 Metal1 spacing between clock nets and VDD, 8 Metal2), although the stock route reported none. It cannot repair them without moving wires that the ECO must keep, so the route stage runs in sessions of eight passes and stops once none of its violations is the change's or a session makes no progress. On the parity patch 15 violations of the change are left after 8 passes (Metal2 shorts and spacing at new cells' pins under kept wires), because new cells are legalized without regard to the wires over them. The full 64 passes were not run to the end.
+21. **ECO route.** The router finds 48 violations on the stock `linkctl_mini` when it reads it in a fresh session (40 Metal1 spacing between clock nets and VDD, 8 Metal2), although the stock route reported none. It cannot repair them without moving wires that the ECO must keep, so the route stage runs in sessions of eight passes and stops once none of its violations is the change's or a session makes no progress. The place stage keeps new cells' signal pins from under kept Metal1 and Metal2 wires, which took the violations of the change on the parity patch from 15 to 3 after 8 passes. The 3 left are at a hold buffer that the repair stage legalizes without that rule. The full 64 passes were not run.
 22. **ECO stages.** The repair stage times the change with placement parasitics and does not repeat the stock flow's repair after global routing. OpenROAD's incremental global route gave no guide to a net in a fresh session, so the route stage routes the whole block globally and keeps the changed nets' guides. The router rewrites nets with a non-default rule with their taper moved, so the route stage writes their own encoding back after checking that their geometry is the same. DRC and LVS decks were not run on the ECO's start.
