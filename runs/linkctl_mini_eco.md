@@ -69,7 +69,7 @@ The router writes back every net that it read with a non-default rule with its t
 | keep-out (the reach of a clock net of a decisive path) | 6 | 14 |
 | in all | 45 | 62 |
 
-In run 1 every net named in a conflict or spacing reason was one of the changed nets. In run 2 the given-back additions are 29 via stacks, 15 signal-layer straps and 1 top strap, and the final list has 1,833 additions, 1,804 of them old ones under their old numbers.
+In both runs every net named in a conflict or spacing reason is one of the changed nets (19 nets in run 2). In run 2 the given-back additions are 29 via stacks, 15 signal-layer straps and 1 top strap, and the final list has 1,833 additions, 1,804 of them old ones under their old numbers.
 
 | Figure | Old list on the stock start | New list on the ECO's start (run 2) |
 |---|---|---|
