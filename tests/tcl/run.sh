@@ -316,6 +316,9 @@ check_says touch_into_logic 1 "reaches u_gate/A, which is neither a buffer nor a
 check_says touch_none 1 "the constraints mark no net dont-touch" touch_check none
 check_says touch_changed_by_eco 1 "the ECO changes 1 dont-touch nets, such as stage_delayed" touch_check both_ends "$cases/touch/changed_nets.txt"
 
+# Check the ECO flow's wire check and netlist patcher
+. "$root/tests/tcl/eco_checks.sh"
+
 # Compare guarded nets' extraction and withdraw near their changed wires
 . "$root/tests/tcl/guard_checks.sh"
 

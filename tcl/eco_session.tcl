@@ -1,0 +1,255 @@
+# Shared setup of the ECO stages
+#
+# The stages run inside the stock flow's own environment (its make target
+# run), so its settings, helpers and Liberty reading are the block's own.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+namespace eval eco {}
+
+proc eco::say {stage text} {
+    puts "eco $stage: $text"
+    flush stdout
+}
+
+proc eco::setting {name} {
+    if {![info exists ::env(ECO_$name)] || $::env(ECO_$name) eq ""} { error "ECO_$name is not set" }
+    return $::env(ECO_$name)
+}
+
+proc eco::readable {name} {
+    set path [eco::setting $name]
+    if {![file readable $path]} { error "ECO_$name: $path cannot be read" }
+    return [file normalize $path]
+}
+
+# Load a database with the block's Liberty, constraints and layer RC, as the
+# stock flow's load_design does, but from any folder
+proc eco::load {odb sdc} {
+    source_env_var_if_exists PLATFORM_TCL
+    source $::env(SCRIPTS_DIR)/read_liberty.tcl
+    log_cmd read_db {*}[hier_options] $odb
+    log_cmd read_sdc $sdc
+    if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} { log_cmd source $::env(PLATFORM_DIR)/derate.tcl }
+    if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
+        log_cmd source $::env(LAYER_PARASITICS_FILE)
+    } else {
+        log_cmd source $::env(PLATFORM_DIR)/setRC.tcl
+    }
+    set_thread_count $::env(NUM_CORES)
+}
+
+# Read names from list files, one a line, skipping those the block lacks
+proc eco::names {paths kind} {
+    set block [ord::get_db_block]
+    set names {}
+    foreach path $paths {
+        set stream [open $path r]
+        foreach line [split [read $stream] \n] {
+            set line [string trim $line]
+            if {$line eq "" || [string index $line 0] eq "#"} continue
+            set object [expr {$kind eq "net" ? [$block findNet $line] : [$block findInst $line]}]
+            if {$object ne "NULL"} { lappend names $line }
+        }
+        close $stream
+    }
+    return [lsort -unique $names]
+}
+
+proc eco::write_names {path names} {
+    set stream [open $path w]
+    foreach name $names { puts $stream $name }
+    close $stream
+}
+
+# Give every placed cell but the named ones a locked status, and return what
+# each had, so that the stage can give it back before writing
+proc eco::lock_all_but {movable} {
+    set kept {}
+    set free [dict create]
+    foreach name $movable { dict set free $name 1 }
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[dict exists $free [$inst getName]] || ![$inst isPlaced]} continue
+        lappend kept $inst [$inst getPlacementStatus]
+        $inst setPlacementStatus LOCKED
+    }
+    return $kept
+}
+
+proc eco::unlock {kept} {
+    foreach {inst status} $kept { $inst setPlacementStatus $status }
+}
+
+# Connections of every signal net, to find what a stage changed
+proc eco::connections {} {
+    set result [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        set pins [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
+        lappend pins {*}[lmap bterm [$net getBTerms] { $bterm getName }]
+        dict set result [$net getName] [lsort $pins]
+    }
+    return $result
+}
+
+proc eco::changed_nets {before after} {
+    set changed {}
+    dict for {name pins} $after {
+        if {![dict exists $before $name] || [dict get $before $name] ne $pins} { lappend changed $name }
+    }
+    return [lsort $changed]
+}
+
+
+# Count the router's violations in REPORT that name a listed net or lie
+# within 1 um of one of CELLS, and those that do neither
+proc eco::violations {report nets cells} {
+    set block [ord::get_db_block]
+    set units [expr {double([$block getDbUnitsPerMicron])}]
+    set listed [dict create]
+    foreach net $nets { dict set listed [$net getName] 1 }
+    set boxes {}
+    foreach inst $cells {
+        set box [$inst getBBox]
+        lappend boxes [list [expr {[$box xMin] / $units - 1}] [expr {[$box yMin] / $units - 1}] \
+                           [expr {[$box xMax] / $units + 1}] [expr {[$box yMax] / $units + 1}]]
+    }
+    set change 0
+    set untouched 0
+    if {![file exists $report]} { return [list 0 0] }
+    set stream [open $report r]
+    set sources ""
+    foreach line [split [read $stream] \n] {
+        if {[regexp {^\s*srcs: (.*)$} $line -> sources]} continue
+        if {![regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} continue
+        set ours 0
+        foreach source [regexp -all -inline {net:\S+} $sources] {
+            if {[dict exists $listed [string range $source 4 end]]} { set ours 1 }
+        }
+        foreach box $boxes {
+            lassign $box bx1 by1 bx2 by2
+            if {$x1 <= $bx2 && $x2 >= $bx1 && $y1 <= $by2 && $y2 >= $by1} { set ours 1 }
+        }
+        if {$ours} { incr change } else { incr untouched }
+    }
+    close $stream
+    return [list $change $untouched]
+}
+
+# Record a net's wire as the decoder gives it, one list a step
+proc eco::record_wire {net} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    set ops {}
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        set id [$decoder getJunctionId]
+        switch -- $op \
+            $odb::dbWireDecoder_PATH { lappend ops [list path [$decoder getLayer] [$decoder getWireType]] } \
+            $odb::dbWireDecoder_JUNCTION { lappend ops [list junction [$decoder getJunctionValue] [$decoder getLayer] [$decoder getWireType]] } \
+            $odb::dbWireDecoder_SHORT { lappend ops [list short [$decoder getJunctionValue] [$decoder getLayer] [$decoder getWireType]] } \
+            $odb::dbWireDecoder_VWIRE { lappend ops [list vwire [$decoder getJunctionValue] [$decoder getLayer] [$decoder getWireType]] } \
+            $odb::dbWireDecoder_POINT { lappend ops [list point $id {*}[lrange [$decoder getPoint] 0 1]] } \
+            $odb::dbWireDecoder_POINT_EXT { lappend ops [list point_ext $id {*}[lrange [$decoder getPoint] 0 1] [[$net getWire] getData [expr {$id + 1}]]] } \
+            $odb::dbWireDecoder_VIA { lappend ops [list via $id [$decoder getVia]] } \
+            $odb::dbWireDecoder_TECH_VIA { lappend ops [list tech_via $id [$decoder getTechVia]] } \
+            $odb::dbWireDecoder_RECT { lappend ops [list rect $id [lmap k {0 1 2 3} { [$net getWire] getData [expr {$id + $k}] }]] } \
+            $odb::dbWireDecoder_ITERM { lappend ops [list iterm [$decoder getITerm]] } \
+            $odb::dbWireDecoder_BTERM { lappend ops [list bterm [$decoder getBTerm]] } \
+            $odb::dbWireDecoder_RULE { lappend ops [list rule [$decoder getRule]] } \
+            default { error "net [$net getName]: wire opcode $op cannot be copied" }
+    }
+    return $ops
+}
+
+# Write a recorded wire back into its net in the same encoding
+proc eco::replay_wire {net ops} {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    set wire [odb::dbWire_create $net]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin $wire
+    set ids [dict create]
+    set count [llength $ops]
+    for {set i 0} {$i < $count} {incr i} {
+        set op [lindex $ops $i]
+        set kind [lindex $op 0]
+        set rule {}
+        if {$kind in {path junction short vwire} && [lindex $ops [expr {$i + 1}] 0] eq "rule"} {
+            set rule [lindex $ops [expr {$i + 1}] 1]
+            incr i
+        }
+        switch $kind {
+            path { $encoder newPath [lindex $op 1] [lindex $op 2] {*}$rule }
+            junction { $encoder newPath [dict get $ids [lindex $op 1]] [lindex $op 3] {*}$rule }
+            short { $encoder newPathShort [dict get $ids [lindex $op 1]] [lindex $op 2] [lindex $op 3] {*}$rule }
+            vwire { $encoder newPathVirtualWire [dict get $ids [lindex $op 1]] [lindex $op 2] [lindex $op 3] {*}$rule }
+            point { dict set ids [lindex $op 1] [$encoder addPoint [lindex $op 2] [lindex $op 3]] }
+            point_ext { dict set ids [lindex $op 1] [$encoder addPoint [lindex $op 2] [lindex $op 3] [lindex $op 4]] }
+            via { dict set ids [lindex $op 1] [$encoder addVia [lindex $op 2]] }
+            tech_via { dict set ids [lindex $op 1] [$encoder addTechVia [lindex $op 2]] }
+            rect { $encoder addRect {*}[lindex $op 2] }
+            iterm { $encoder addITerm [lindex $op 1] }
+            bterm { $encoder addBTerm [lindex $op 1] }
+            rule { error "net [$net getName]: a rule that follows no path" }
+        }
+    }
+    $encoder end
+}
+
+# The geometry of a recorded wire, without its rules, which name only the
+# width that a path takes
+proc eco::wire_shape {ops} {
+    set shape {}
+    foreach op $ops {
+        switch [lindex $op 0] {
+            path - junction - short - vwire { lappend shape [list [lindex $op 0] [[lindex $op end-1] getName]] }
+            point - point_ext { lappend shape [lreplace $op 1 1] }
+            via - tech_via { lappend shape [list via [[lindex $op 2] getName]] }
+            rect { lappend shape [list rect [lindex $op 2]] }
+        }
+    }
+    return $shape
+}
+
+# Boxes of a net's wires, vias and patches, each {layer xlo ylo xhi yhi}
+proc eco::wire_boxes {net} {
+    set boxes {}
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { return $boxes }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set layer ""
+    set point {}
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        set id [$decoder getJunctionId]
+        if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+            set layer [$decoder getLayer]
+            set point {}
+        } elseif {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+            set next [lrange [$decoder getPoint] 0 1]
+            if {[llength $point]} {
+                set half [expr {[$layer getWidth] / 2}]
+                lassign $point x1 y1
+                lassign $next x2 y2
+                lappend boxes [list [$layer getName] [expr {min($x1, $x2) - $half}] [expr {min($y1, $y2) - $half}] \
+                                   [expr {max($x1, $x2) + $half}] [expr {max($y1, $y2) + $half}]]
+            }
+            set point $next
+        } elseif {$opcode == $odb::dbWireDecoder_TECH_VIA || $opcode == $odb::dbWireDecoder_VIA} {
+            set via [expr {$opcode == $odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
+            if {[llength $point]} {
+                lassign $point x y
+                foreach box [$via getBoxes] {
+                    set boxlayer [$box getTechLayer]
+                    if {$boxlayer eq "NULL" || [$boxlayer getType] ne "ROUTING"} continue
+                    lappend boxes [list [$boxlayer getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                                       [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+                }
+            }
+            set layer [expr {$layer eq [$via getBottomLayer] ? [$via getTopLayer] : [$via getBottomLayer]}]
+        } elseif {$opcode == $odb::dbWireDecoder_RECT && [llength $point]} {
+            lassign $point x y
+            lassign [lmap k {0 1 2 3} { $wire getData [expr {$id + $k}] }] x1 y1 x2 y2
+            lappend boxes [list [$layer getName] [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+        }
+    }
+    return $boxes
+}
