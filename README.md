@@ -70,17 +70,20 @@ This is release 1.0 of `pdnaug` for the link controller, with the misses listed 
 
 ### Work since release 1.0
 
-At commit 43d25b1 the following is built and tested, and the figures above are unchanged by it. A clean-clone CI run of that commit passed in 674 s, with every bar met on `linkctl_mini`.
+The following is on main and tested (`make test`: 227 pass at commit 1551998, no listed miss). The release 1.0 figures above are unchanged by it.
 
-- CI fails when the tool misses a bar on `linkctl_mini` (`ci-blocks` runs with `AUGMENT_MISSED=fail`, and bar 1 is judged at its own 25%). A run that shows CI failing on a bad input has not been recorded yet.
-- When verify fails on the drop alone, the next round plans to a target raised by the judged shortfall and protects nothing, and a plan with no legal candidate left skips the remaining rounds (`rounds_case`).
-- A list carries the nets that verify protected as `# protect NET` header lines, and reading it again protects those that still exist (`protect_list`).
-- `tcl/plan.tcl -release OLD_LIST` plans an ECO start with an old list, gives back what conflicts with the rerouted block and writes each given-back addition with its reason to `report/given_back.tsv` (`release_case`).
-- `make eco BLOCK=NAME` runs the ECO after a netlist drop: it makes the old list with `make augment`, keeps its SHA-256, takes the additions out, applies the netlist patch, places, repairs and routes only the change with the stock flow's own steps, fills and dumps the block, holds every unchanged net's wires to the bare block's (`scripts/wire_check.tcl`), plans again from that start with the old list released, and fails unless some old addition was given back for a new wire. On `linkctl_mini` with a 24-cell parity patch, 39 of 1,849 old additions were given back for new wires and 6 for keep-outs, 1,804 were kept, and the new list cut the judged drop by 31.54% and 32.33% with timing equal to the ECO's start ([runs/linkctl_mini_eco.md](runs/linkctl_mini_eco.md)). Its route ends with violations of the change (known issue 21).
-- The candidate kinds built apart are merged: Metal4 vertical straps, straps cut into the stretches that keep clear of keep-outs, and further side stacks, each with its own engine test and all under the reach keep-out (`kinds_reach`).
-- The encryption engine's second revision (`aead_r2`, [doc/aead.rst](doc/aead.rst)) gates the clocks of seven wide registers and groups the rounds and key expansion in one region at global placement. Its first stock flow run failed in global routing with congestion ([runs/aead_r2_flow.md](runs/aead_r2_flow.md)), so it has no start, power-density map or tool run yet.
-
-After that commit, two rule checks that answered differently depending on which of two shapes came first were fixed. A plan with a 10% target on `linkctl_mini` had failed its closing `check_changes` on an enclosure that the engine itself had planned, and it now passes with the same list, while the plan at the default target is unchanged ([runs/linkctl_mini_target10.md](runs/linkctl_mini_target10.md), engine tests `engine_stack_enclosure` and `engine_minimum_cut_group`). No CI run has been recorded with these fixes.
+| Item | State |
+|---|---|
+| CI fails on a missed bar | `ci-blocks` runs with `AUGMENT_MISSED=fail`. A planted keep-out 40 um wider than the extractor's reach left `linkctl_mini` at 23.79% and 23.93% and `make ci` exited 1 ([runs/ci_missed_bar.md](runs/ci_missed_bar.md)) |
+| Reach charge | every budgeted net is charged from the extractor's rules on its pixel grid. The calibration on the full link controller charges none of the 7,914 changed nets zero (1,140 with the coupling table) and gives extracted over charged of 0.92, 1.00 and 1.01 at the 10th, 50th and 90th percentile ([runs/reach_calibration.md](runs/reach_calibration.md), tables committed) |
+| Path window | every path of an endpoint within its budget of its worst is listed and charged, with a fan-in cone row for an endpoint cut short. On the full link controller the table has 106,728 rows, 100 MB, and export takes 202 s and 1.85 GB ([runs/path_table_size.md](runs/path_table_size.md)) |
+| Link controller with both | `make augment BLOCK=linkctl` at commit e1d506f: round 1 passes verify, judged 29.65% (func) and 29.38% (loopback), every timing figure at slow and fast equal to the unedited rerun, current density at most 0.268 of its limit, frozen, supply shapes, DRC and LVS pass ([runs/linkctl_augment_r2.md](runs/linkctl_augment_r2.md)). Release 1.0's first round missed bar 3 by 0.12 ps on this block |
+| Rounds and protections | a round short of the drop raises the next target by the shortfall and protects nothing, a plan with no legal candidate left skips the rest (`rounds_case`); a list carries its protected nets and reading it protects them again (`engine_protect_list`); `-release` gives back old additions with reasons (`release_case`) |
+| Candidate kinds | Metal4 vertical straps, strap pieces and further side stacks, under the reach keep-out (`engine_kinds_reach`), and two rule checks made independent of the order of shapes ([runs/linkctl_mini_target10.md](runs/linkctl_mini_target10.md)) |
+| Link controller netlist drop | revision `linkctl_r2`, frozen with its own manifest: 185 cells added, 174 reconnected, none removed, 118 of 359 changed cells within 100 um of the core clock's lower-left buffers, proved equivalent, the proof fails on a swapped-bit patch, 72 dont-touch synchronizer nets ([runs/linkctl_r2_patch.md](runs/linkctl_r2_patch.md)) |
+| ECO flow | `make eco BLOCK=NAME` runs end to end on `linkctl_mini` with a patch of 24 cells: 39 old additions given back for the new wires, judged cut 31.54% and 32.33%, timing equal to the ECO's start ([runs/linkctl_mini_eco.md](runs/linkctl_mini_eco.md)). Not run on the link controller after its drop |
+| Encryption engine, second revision | `aead_r2` gates seven wide registers and places the rounds and key expansion in one region. Its stock flow has not reached a routed start in five runs ([runs/aead_r2_flow.md](runs/aead_r2_flow.md)), so it is not frozen and has no power map or tool run |
+| Review table | rows T1 to T5 of the second release's plan, with the runs not yet made named |
 
 ### Encryption engine
 
@@ -115,9 +118,9 @@ Each item below is unmet, failing or not built, with its reason.
 15. **Density rule.** The technology LEF's density window (60% in 200 um) is stricter than the kit's DRC deck, which does not check density on these blocks. The engine follows the LEF, as the specification says.
 16. **Flow cores.** The flow gives each of the four signoff power runs `max(2, cores / 4)` cores side by side, so `-cores 4` uses eight.
 17. **Keep-out reason.** The `keep-out` reason in the report does not say which keep-out refused a candidate.
-18. **Hot region of the encryption engine.** The first revision shows no hot region (power-density record). The second revision's first stock flow run failed in global routing, because global placement filled its region to 84% ([runs/aead_r2_flow.md](runs/aead_r2_flow.md)). It has no start, power-density map or tool run yet, so the second release's bars on a block with a hot region are not met.
+18. **Hot region of the encryption engine.** The first revision shows no hot region (power-density record: the rounds' tiles draw 0.84 times the rest's density). The second revision has no routed start after five stock flow runs ([runs/aead_r2_flow.md](runs/aead_r2_flow.md)). A region filled to 84% and then to 68% overflowed global routing at its edge, where every net between the rounds and the rest crosses it; the tree builder's non-default rule made global routing restart its overflow loop once per clock net; and the stock flow's incremental routes after repair ran for 40 minutes without finishing on the overflow that remained. An estimate on run 2's placement with the bench's own activity gave 1.34 times the power density inside the region against the rest, short of the 1.5 asked, because the GHASH multiplier and about 5,300 repair buffers outside the region draw as much per um2 of cells as the rounds. The cipher path is also 2.87 ns over its 13 ns clock after the tree in runs 4 and 5, against 0.086 ns in the first revision, so the clock is not near its limit. So no block with a hot region is frozen, and the second release's bars on one are not met. Run 6 (the stock flow's routes all allowed to pass on congestion) was still in global routing when these figures were written.
 19. **ECO flow.** The ECO flow is on main and has run end to end on `linkctl_mini` only ([runs/linkctl_mini_eco.md](runs/linkctl_mini_eco.md)), with a stand-in for the netlist patcher. It has not run on the link controller after its netlist drop, so issue 14's bars after the drop, the cross-check on the full block and the clean-checkout ECO run are not met.
-20. **Review rows T1 to T5.** The review table has no rows yet for the second release's plan. T1 and T5 have tests (`rounds_case`, `protect_list`) but not the ECO run that would cover them, T2 has its tests (`window_case`, `path_window_case` and the engine's unit case of endpoint windows) but not the encryption engine's run, and T3 and T4 have neither.
+20. **Review rows T1 to T5.** The rows are in the review table. T1 and T5 have their tests but not the ECO run on the link controller that would cover them, T2 has its tests and the link controller's run but not the encryption engine's, T3 has no block with a hot region, and T4 has no ECO run from a clean checkout.
 21. **Path window.** Export lists every path of an endpoint within its budget of its worst, every decisive path to 10 ps behind its endpoint's worst, and a row of the whole fan-in cone for each endpoint cut short by the cone room or the count. On the full link controller the table has 106,728 rows (100 MB), and export takes 202 s and 1.85 GB, against 119,502 rows, 173 s and 1.39 GB before ([runs/path_table_size.md](runs/path_table_size.md)). With it the link controller's round 1 passed verify and was judged at 29.65% and 29.38% ([runs/linkctl_augment_r2.md](runs/linkctl_augment_r2.md)), with the reach charge of commit e1d506f. The table's size on the encryption engine has not been measured, since its second revision has no start yet. A cone row charges the sum over its whole cone, so it can refuse candidates that the endpoint's paths alone would take, most of all for an endpoint cut at the count. Each net pays from its own slack down to the guard only, not to the floor of the path that sets that slack, and every charge keeps the coupling budget's linear stage-delay model.
 22. **ECO route.** The router finds 48 violations on the stock `linkctl_mini` when it reads it in a fresh session (40 Metal1 spacing between clock nets and VDD, 8 Metal2), although the stock route reported none. It cannot repair them without moving wires that the ECO must keep, so the route stage runs in sessions of eight passes and stops once none of its violations is the change's or a session makes no progress. The place stage keeps new cells' signal pins from under kept Metal1 and Metal2 wires, which took the violations of the change on the parity patch from 15 to 3 after 8 passes. The 3 left are at a hold buffer that the repair stage legalizes without that rule. The full 64 passes were not run.
 23. **ECO stages.** The repair stage times the change with placement parasitics and does not repeat the stock flow's repair after global routing. OpenROAD's incremental global route gave no guide to a net in a fresh session, so the route stage routes the whole block globally and keeps the changed nets' guides. The router rewrites nets with a non-default rule with their taper moved, so the route stage writes their own encoding back after checking that their geometry is the same. DRC and LVS decks were not run on the ECO's start.
