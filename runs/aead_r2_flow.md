@@ -52,3 +52,12 @@ The worst path runs from `u_aes.step[3]` to `u_aes.result[19]`, both on the main
     [WARNING GRT-0115] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
 
 The repair at global routing then buffered 50 nets, and the incremental global route of the repaired nets ran for 40 minutes without finishing. The run was stopped there. Run 5 skips the repair at global routing (`SKIP_INCREMENTAL_REPAIR = 1`) and resumes from run 4's tree.
+
+## Run 5
+
+Run 5 resumed from run 4's tree at commit 8a73794 with the repair at global routing skipped. Global routing passed its overflow on as asked, but the incremental route that the stock flow runs after power recovery, with nothing to reroute, stopped the run on the same overflow, since the flow gives `GLOBAL_ROUTE_ARGS` to its first global route only:
+
+    global_route -end_incremental -congestion_report_file .../congestion_post_recover_power.rpt
+    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+Run 6 adds `-allow_congestion` to every global route through the stock flow's pre-route hook (`global_route_congestion.tcl`).
