@@ -83,6 +83,7 @@ The following is on main and tested (`make test`: 227 pass at commit 1551998, no
 | Link controller netlist drop | revision `linkctl_r2`, frozen with its own manifest: 185 cells added, 174 reconnected, none removed, 118 of 359 changed cells within 100 um of the core clock's lower-left buffers, proved equivalent, the proof fails on a swapped-bit patch, 72 dont-touch synchronizer nets ([runs/linkctl_r2_patch.md](runs/linkctl_r2_patch.md)) |
 | ECO flow | `make eco BLOCK=NAME` runs end to end on `linkctl_mini` with a patch of 24 cells: 39 old additions given back for the new wires, judged cut 31.54% and 32.33%, timing equal to the ECO's start ([runs/linkctl_mini_eco.md](runs/linkctl_mini_eco.md)). Not run on the link controller after its drop |
 | Encryption engine, second revision | `aead_r2` gates seven wide registers and places the rounds and key expansion in one region. Its stock flow has not reached a routed start in five runs ([runs/aead_r2_flow.md](runs/aead_r2_flow.md)), so it is not frozen and has no power map or tool run |
+| CI | `.ci/run` in a clean clone of commit 1551998 passed in 851 s on 15 cores: 227 tests, every bar of `linkctl_mini` met (31.46% and 32.51%), 6 of 6 planted faults caught |
 | Review table | rows T1 to T5 of the second release's plan, with the runs not yet made named |
 
 ### Encryption engine
@@ -118,7 +119,7 @@ Each item below is unmet, failing or not built, with its reason.
 15. **Density rule.** The technology LEF's density window (60% in 200 um) is stricter than the kit's DRC deck, which does not check density on these blocks. The engine follows the LEF, as the specification says.
 16. **Flow cores.** The flow gives each of the four signoff power runs `max(2, cores / 4)` cores side by side, so `-cores 4` uses eight.
 17. **Keep-out reason.** The `keep-out` reason in the report does not say which keep-out refused a candidate.
-18. **Hot region of the encryption engine.** The first revision shows no hot region (power-density record: the rounds' tiles draw 0.84 times the rest's density). The second revision has no routed start after five stock flow runs ([runs/aead_r2_flow.md](runs/aead_r2_flow.md)). A region filled to 84% and then to 68% overflowed global routing at its edge, where every net between the rounds and the rest crosses it; the tree builder's non-default rule made global routing restart its overflow loop once per clock net; and the stock flow's incremental routes after repair ran for 40 minutes without finishing on the overflow that remained. An estimate on run 2's placement with the bench's own activity gave 1.34 times the power density inside the region against the rest, short of the 1.5 asked, because the GHASH multiplier and about 5,300 repair buffers outside the region draw as much per um2 of cells as the rounds. The cipher path is also 2.87 ns over its 13 ns clock after the tree in runs 4 and 5, against 0.086 ns in the first revision, so the clock is not near its limit. So no block with a hot region is frozen, and the second release's bars on one are not met. Run 6 (the stock flow's routes all allowed to pass on congestion) was still in global routing when these figures were written.
+18. **Hot region of the encryption engine.** The first revision shows no hot region (power-density record: the rounds' tiles draw 0.84 times the rest's density). The second revision has no routed start after five stock flow runs ([runs/aead_r2_flow.md](runs/aead_r2_flow.md)). A region filled to 84% and then to 68% overflowed global routing at its edge, where every net between the rounds and the rest crosses it; the tree builder's non-default rule made global routing restart its overflow loop once per clock net; and the stock flow's incremental routes after repair ran for 40 minutes without finishing on the overflow that remained. An estimate on run 2's placement with the bench's own activity gave 1.34 times the power density inside the region against the rest, short of the 1.5 asked, because the GHASH multiplier and about 5,300 repair buffers outside the region draw as much per um2 of cells as the rounds. The cipher path is also 2.87 ns over its 13 ns clock after the tree in runs 4 and 5, against 0.086 ns in the first revision, so the clock is not near its limit. So no block with a hot region is frozen, and the second release's bars on one are not met. Run 6, with every global route allowed to pass on congestion, had not finished its incremental route after antenna repair in 45 minutes at the stop.
 19. **ECO flow.** The ECO flow is on main and has run end to end on `linkctl_mini` only ([runs/linkctl_mini_eco.md](runs/linkctl_mini_eco.md)), with a stand-in for the netlist patcher. It has not run on the link controller after its netlist drop, so issue 14's bars after the drop, the cross-check on the full block and the clean-checkout ECO run are not met.
 20. **Review rows T1 to T5.** The rows are in the review table. T1 and T5 have their tests but not the ECO run on the link controller that would cover them, T2 has its tests and the link controller's run but not the encryption engine's, T3 has no block with a hot region, and T4 has no ECO run from a clean checkout.
 21. **Path window.** Export lists every path of an endpoint within its budget of its worst, every decisive path to 10 ps behind its endpoint's worst, and a row of the whole fan-in cone for each endpoint cut short by the cone room or the count. On the full link controller the table has 106,728 rows (100 MB), and export takes 202 s and 1.85 GB, against 119,502 rows, 173 s and 1.39 GB before ([runs/path_table_size.md](runs/path_table_size.md)). With it the link controller's round 1 passed verify and was judged at 29.65% and 29.38% ([runs/linkctl_augment_r2.md](runs/linkctl_augment_r2.md)), with the reach charge of commit e1d506f. The table's size on the encryption engine has not been measured, since its second revision has no start yet. A cone row charges the sum over its whole cone, so it can refuse candidates that the endpoint's paths alone would take, most of all for an endpoint cut at the count. Each net pays from its own slack down to the guard only, not to the floor of the path that sets that slack, and every charge keeps the coupling budget's linear stage-delay model.

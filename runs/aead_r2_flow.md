@@ -61,3 +61,11 @@ Run 5 resumed from run 4's tree at commit 8a73794 with the repair at global rout
     [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
 
 Run 6 adds `-allow_congestion` to every global route through the stock flow's pre-route hook (`global_route_congestion.tcl`).
+
+## Run 6
+
+Run 6 resumed from run 4's tree at commit dbd73b8 with every global route allowed to pass on congestion. The first global route ended with overflow as before, and antenna repair at global routing then found 120 violations, added 49 jumpers and 88 diodes. The incremental route after the diodes had not finished 45 minutes later (at 20:15 UTC on the day of the run), and the run was left running at the stop, which ends it. So the revision still has no routed start, and the next attempt must keep the incremental routes short, for example with a region that leaves global routing no overflow to carry.
+
+## Not checked
+
+No run reached detailed routing, so neither the power-density map nor signoff's records of a start exist for this revision. The power estimate of run 2 used placement-estimated wires and no clock tree routing.
