@@ -3,14 +3,21 @@
 ECO_NETLIST ?= flows/eco_netlist.tcl
 ECO_CROSSCHECK ?= 0
 ECO_ROUTE_PASSES ?= 64
+ECO_PREREQUISITES ?=
+ECO_AUGMENT_SIGNOFF ?= $(AUGMENT_SIGNOFF)
+ECO_AUGMENT_SDC ?= $(AUGMENT_SDC)
 
 .PHONY: eco
 
+# A block's own makefile may name targets that the ECO needs first (ECO_PREREQUISITES), and
+# the design description and constraints of the changed block (ECO_AUGMENT_SIGNOFF and
+# ECO_AUGMENT_SDC), which default to the old list's.
+#
 # Make the old list from the frozen block's start with the current engine,
 # apply the netlist change to the bare block and route it, plan again from
 # that start with the old list offered first, and fail unless some old
 # addition was given back for a conflict with a new wire
-eco:
+eco: $(ECO_PREREQUISITES)
 	@test -n "$(ECO_PATCH)" -a -n "$(ECO_CONFIG)" -a -n "$(ECO_DIR)" \
 	  || { echo "eco: flows/$(BLOCK).mk gives no ECO_PATCH, ECO_CONFIG or ECO_DIR"; exit 1; }
 	$(MAKE) augment BLOCK=$(BLOCK)
@@ -22,5 +29,6 @@ eco:
 	  -old_report $(AUGMENT_DIR)/final/report/additions.tsv
 	tclsh scripts/eco_outputs.tcl $(ECO_DIR)
 	$(MAKE) augment BLOCK=$(BLOCK) AUGMENT_START=$(ECO_DIR)/dump AUGMENT_DIR=$(ECO_DIR)/augment \
-	  AUGMENT_RELEASE=$(ECO_DIR)/old/changes.def
+	  AUGMENT_RELEASE=$(ECO_DIR)/old/changes.def AUGMENT_SIGNOFF=$(ECO_AUGMENT_SIGNOFF) \
+	  AUGMENT_SDC=$(ECO_AUGMENT_SDC)
 	tclsh flows/eco.tcl -given_back $(ECO_DIR)/augment

@@ -20,11 +20,11 @@ gds = "$gds"
 
 [[mode]]
 name = "encrypt"
-sdc = ["blocks/aead/flow/aead.sdc"]
+sdc = ["blocks/aead_r2/aead_r2.sdc"]
 
 [[mode]]
 name = "decrypt"
-sdc = ["blocks/aead/flow/aead.sdc"]
+sdc = ["blocks/aead_r2/aead_r2.sdc"]
 
 [power]
 mode = "$mode"

@@ -7,8 +7,14 @@ source [file join [file dirname [info script]] eco_session.tcl]
 set out [file normalize [eco::setting OUT]]
 eco::load [eco::readable IN] [eco::readable SDC]
 set block [ord::get_db_block]
-set cells [eco::names [list [eco::readable CELLS]] cell]
-eco::say place "[llength $cells] new cells"
+# The changed cells are the new ones, which the patch leaves unplaced, and the
+# reconnected ones, which stay where they are
+set listed [eco::names [list [eco::readable CELLS]] cell]
+set cells {}
+foreach name $listed {
+    if {![[$block findInst $name] isPlaced]} { lappend cells $name }
+}
+eco::say place "[llength $listed] changed cells, [llength $cells] of them new and unplaced"
 
 # Take out the filler cells, which the fill stage puts back
 set fillers {}
@@ -26,7 +32,6 @@ eco::say place "removed $removed filler cells"
 set core [$block getCoreArea]
 foreach name $cells {
     set inst [$block findInst $name]
-    if {[$inst isPlaced]} { error "new cell $name is placed already" }
     set xs {}
     set ys {}
     foreach iterm [$inst getITerms] {

@@ -1,6 +1,7 @@
 # AES-GCM engine, second revision: gated clocks on the wide registers that load at most once a
 # block, and the two rounds with their key expansion grouped in one region at global placement.
-# Every other setting is the first revision's.
+# The clock runs near the revision's limit, and the tree and routing settings are those that the
+# region needs (runs/aead_r2_flow.md). Every other setting is the first revision's.
 
 AEAD_R2_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 AEAD_FLOW = $(abspath $(AEAD_R2_FLOW)/../../aead/flow)
@@ -15,7 +16,8 @@ export DESIGN_NICKNAME = aead_r2
 
 # Sources: the first revision's, with this revision's top
 export VERILOG_FILES = $(sort $(filter-out %/aead.sv,$(wildcard $(AEAD_RTL)/*.sv)) $(AEAD_R2_RTL)/aead.sv)
-export SDC_FILE = $(AEAD_FLOW)/aead.sdc
+# The revision's constraints: the first revision's with the clock near the revision's limit
+export SDC_FILE = $(AEAD_R2_FLOW)/../aead_r2.sdc
 
 # The flow drops SDC_FILE after synthesis, so the tree hook reads it under this name.
 export AEAD_SDC = $(SDC_FILE)
@@ -65,4 +67,8 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # minutes in run 4 without finishing, where the first revision's whole repair took 43.
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(AEAD_R2_FLOW)/global_route_congestion.tcl
+# Repair antennas after detailed routing only, where the stock flow repairs them again in any
+# case. At global routing the diodes and jumpers start an incremental global route that carries
+# the region's overflow, and in run 6 it had not finished 45 minutes later.
+export SKIP_ANTENNA_REPAIR = 1
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
