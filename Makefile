@@ -30,6 +30,7 @@ manifest:
 	scripts/manifest.sh check linkctl
 	scripts/manifest.sh check aead
 	scripts/manifest.sh check linkctl_r2
+	scripts/manifest.sh check aead_r2
 
 # Run what CI runs. The unit tests run beside the smallest block's stock flow, and the planted
 # faults beside the tool's run, whose plan, withdrawal and calibration leave all but one core
