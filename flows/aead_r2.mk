@@ -4,7 +4,7 @@ AUGMENT_DIR = $(BUILD)/augment_aead_r2
 AUGMENT_START = $(BUILD)/aead_r2/results/ihp-sg13g2/aead_r2/base
 AUGMENT_SIGNOFF = signoff/augmented_aead_r2.toml
 AUGMENT_MODES = encrypt {} test=workload_encrypt decrypt {} test=workload_decrypt
-AUGMENT_SDC = blocks/aead_r2/aead_r2.sdc
+AUGMENT_SDC = blocks/aead/flow/aead.sdc
 AUGMENT_MACROS =
 AUGMENT_DECKS = drc lvs
 AUGMENT_MISSED ?= fail

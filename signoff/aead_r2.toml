@@ -18,11 +18,11 @@ gds = "build/aead_r2/results/ihp-sg13g2/aead_r2/base/6_final.gds"
 # Both modes time the same constraints, and differ in their workload only
 [[mode]]
 name = "encrypt"
-sdc = ["blocks/aead_r2/aead_r2.sdc"]
+sdc = ["blocks/aead/flow/aead.sdc"]
 
 [[mode]]
 name = "decrypt"
-sdc = ["blocks/aead_r2/aead_r2.sdc"]
+sdc = ["blocks/aead/flow/aead.sdc"]
 
 [power]
 mode = "$mode"

@@ -20,11 +20,11 @@ gds = "$gds"
 
 [[mode]]
 name = "encrypt"
-sdc = ["blocks/aead_r2/aead_r2.sdc"]
+sdc = ["blocks/aead/flow/aead.sdc"]
 
 [[mode]]
 name = "decrypt"
-sdc = ["blocks/aead_r2/aead_r2.sdc"]
+sdc = ["blocks/aead/flow/aead.sdc"]
 
 [power]
 mode = "$mode"

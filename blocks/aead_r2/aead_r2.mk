@@ -4,7 +4,7 @@ AEAD_R2_CORES ?= 8
 AEAD_R2_CONFIG = $(abspath blocks/aead_r2/flow/config.mk)
 AEAD_R2_SOURCES = $(filter-out blocks/aead/rtl/aead.sv,$(wildcard blocks/aead/rtl/*.sv)) blocks/aead_r2/rtl/aead.sv
 AEAD_R2_FLOW_FILES = blocks/aead_r2/flow/config.mk blocks/aead_r2/flow/hot_region.tcl \
-  blocks/aead_r2/flow/hot_region_release.tcl blocks/aead_r2/flow/fastroute.tcl blocks/aead_r2/flow/global_route_congestion.tcl blocks/aead_r2/aead_r2.sdc blocks/aead/flow/post_cts.tcl \
+  blocks/aead_r2/flow/hot_region_release.tcl blocks/aead_r2/flow/fastroute.tcl blocks/aead_r2/flow/global_route_congestion.tcl blocks/aead/flow/aead.sdc blocks/aead/flow/post_cts.tcl \
   blocks/linkctl/flow/tracks.tcl blocks/linkctl/flow/corner_slack.tcl
 
 .PHONY: aead-r2

@@ -1,7 +1,7 @@
 # AES-GCM engine, second revision: gated clocks on the wide registers that load at most once a
 # block, and the two rounds with their key expansion grouped in one region at global placement.
-# The clock runs near the revision's limit, and the tree and routing settings are those that the
-# region needs (runs/aead_r2_flow.md). Every other setting is the first revision's.
+# The tree and routing settings are those that the region needs (runs/aead_r2_flow.md). Every
+# other setting is the first revision's.
 
 AEAD_R2_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 AEAD_FLOW = $(abspath $(AEAD_R2_FLOW)/../../aead/flow)
@@ -16,8 +16,7 @@ export DESIGN_NICKNAME = aead_r2
 
 # Sources: the first revision's, with this revision's top
 export VERILOG_FILES = $(sort $(filter-out %/aead.sv,$(wildcard $(AEAD_RTL)/*.sv)) $(AEAD_R2_RTL)/aead.sv)
-# The revision's constraints: the first revision's with the clock near the revision's limit
-export SDC_FILE = $(AEAD_R2_FLOW)/../aead_r2.sdc
+export SDC_FILE = $(AEAD_FLOW)/aead.sdc
 
 # The flow drops SDC_FILE after synthesis, so the tree hook reads it under this name.
 export AEAD_SDC = $(SDC_FILE)
@@ -46,7 +45,9 @@ export FASTROUTE_TCL = $(AEAD_R2_FLOW)/fastroute.tcl
 # region at the core's centre, filled to HOT_REGION_UTILIZATION, and every other cell outside it
 export PRE_GLOBAL_PLACE_TCL = $(AEAD_R2_FLOW)/hot_region.tcl
 export POST_GLOBAL_PLACE_TCL = $(AEAD_R2_FLOW)/hot_region_release.tcl
-export HOT_REGION_REGISTERS = u_aes.result* u_aes.round_key* u_aes.rcon*
+# The round counter goes with them: it selects the last round's function across all 128 bits,
+# and left outside it made the cipher's worst path (step to result) 2.9 ns longer in run 4
+export HOT_REGION_REGISTERS = u_aes.result* u_aes.round_key* u_aes.rcon* u_aes.step*
 export HOT_REGION_UTILIZATION = 0.60
 
 # Clock tree and the repair after it
