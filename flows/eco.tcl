@@ -204,12 +204,12 @@ proc change_stages {from_odb prefix label} {
             [dict create ECO_IN $prefix/netlist/netlist.odb ECO_SDC $option(-sdc) ECO_CELLS $prefix/netlist/changed_cells.txt \
                  ECO_NETS $prefix/netlist/changed_nets.txt ECO_OUT $prefix/place]
     }
-    step "repair$label" $prefix/repair [concat $prefix/place/placed.odb $prefix/netlist/changed_cells.txt \
+    step "repair$label" $prefix/repair [concat $prefix/place/placed.odb $prefix/place/new_cells.txt $prefix/netlist/changed_cells.txt \
                                             $prefix/netlist/changed_nets.txt $option(-sdc) tcl/eco_repair.tcl $stage_scripts] \
         $settings $prefix/repair/repaired.odb {
         flow_run tcl/eco_repair.tcl $prefix/repair/repair.log \
             [dict create ECO_IN $prefix/place/placed.odb ECO_SDC $option(-sdc) ECO_CELLS $prefix/netlist/changed_cells.txt \
-                 ECO_NETS $prefix/netlist/changed_nets.txt ECO_OUT $prefix/repair]
+                 ECO_NEW $prefix/place/new_cells.txt ECO_NETS $prefix/netlist/changed_nets.txt ECO_OUT $prefix/repair]
     }
     set lists [list $prefix/netlist/changed_nets.txt $prefix/repair/repaired_nets.txt]
     set cells [list $prefix/netlist/changed_cells.txt $prefix/repair/repaired_cells.txt]

@@ -55,78 +55,8 @@ foreach name $cells {
     $inst setPlacementStatus PLACED
 }
 
-# Index the wires that stay, on the two lowest routing layers, in bins of 10 um
-set tech [[ord::get_db] getTech]
-set low [list [[$tech findRoutingLayer 1] getName] [[$tech findRoutingLayer 2] getName]]
-set changed [dict create]
-foreach name [eco::names [list [eco::readable NETS]] net] { dict set changed $name 1 }
-set bin 10000
-set kept [dict create]
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [dict exists $changed [$net getName]]} continue
-    foreach box [eco::wire_boxes $net] {
-        lassign $box layer x1 y1 x2 y2
-        if {$layer ni $low} continue
-        for {set i [expr {$x1 / $bin}]} {$i <= $x2 / $bin} {incr i} {
-            for {set j [expr {$y1 / $bin}]} {$j <= $y2 / $bin} {incr j} { dict lappend kept "$i $j" [list $x1 $y1 $x2 $y2] }
-        }
-    }
-}
-
-# Name the new cells with a signal pin under a wire that stays, which the
-# router could then reach only by moving that wire
-proc blocked_cells {cells} {
-    global block kept bin
-    set blocked {}
-    foreach name $cells {
-        set inst [$block findInst $name]
-        foreach iterm [$inst getITerms] {
-            if {[$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} continue
-            set box [$iterm getBBox]
-            set x1 [$box xMin]
-            set y1 [$box yMin]
-            set x2 [$box xMax]
-            set y2 [$box yMax]
-            set hit 0
-            for {set i [expr {$x1 / $bin}]} {$i <= $x2 / $bin && !$hit} {incr i} {
-                for {set j [expr {$y1 / $bin}]} {$j <= $y2 / $bin && !$hit} {incr j} {
-                    if {![dict exists $kept "$i $j"]} continue
-                    foreach other [dict get $kept "$i $j"] {
-                        lassign $other a1 b1 a2 b2
-                        if {$a1 < $x2 && $a2 > $x1 && $b1 < $y2 && $b2 > $y1} { set hit 1; break }
-                    }
-                }
-            }
-            if {$hit} { lappend blocked $name; break }
-        }
-    }
-    return $blocked
-}
-
-# Legalize the new cells with every other cell locked, padded as the stock
-# flow pads them. A cell that lands with a pin under a kept wire gets a
-# blockage over that place and is legalized again, five times at most.
-set locked [eco::lock_all_but $cells]
-set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-set start [dict create]
-foreach name $cells { dict set start $name [[$block findInst $name] getLocation] }
-set blockages {}
-for {set attempt 1} {$attempt <= 5} {incr attempt} {
-    log_cmd detailed_placement
-    set blocked [blocked_cells $cells]
-    eco::say place "legalizing pass $attempt: [llength $blocked] new cells with a pin under a kept wire"
-    if {![llength $blocked] || $attempt == 5} break
-    foreach name $blocked {
-        set inst [$block findInst $name]
-        set box [$inst getBBox]
-        lappend blockages [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        $inst setLocation {*}[dict get $start $name]
-    }
-}
-foreach blockage $blockages { odb::dbBlockage_destroy $blockage }
-check_placement -verbose
-eco::unlock $locked
+# Legalize the new cells clear of the wires that stay
+eco::legalize_clear place $cells [eco::kept_wires [eco::names [list [eco::readable NETS]] net]]
 
 # Connect the new cells' supply pins
 global_connect
@@ -136,5 +66,6 @@ foreach name $cells {
     set box [[$block findInst $name] getBBox]
     eco::say place [format "%s at %.2f %.2f" $name [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]]
 }
+eco::write_names [file join $out new_cells.txt] [lsort $cells]
 write_db [file join $out placed.odb]
 eco::say place "wrote placed.odb"

@@ -97,13 +97,36 @@ if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} { set arguments $::env(D
 set arguments [concat [list -output_drc [file join $out route_drc.rpt] -output_maze [file join $out maze.log]] $arguments]
 log_cmd detailed_route {*}$arguments
 
-# Repair antennas as the stock flow does after detailed routing
+# Repair antennas as the stock flow does after detailed routing, with two
+# guards that the stock flow does not need. Every cell of the block is locked,
+# so that placing the diodes moves none of them (on the link controller the
+# placer moved 12 cells of the start to make room). And the global route of
+# the repair leaves guides on other nets too, so those are cleared again before
+# the router runs: in a first attempt the router then dropped the wires of
+# 392 unchanged nets that it could not route again without guides.
+proc antenna_pass {arguments} {
+    global block dirty_names
+    set locked [eco::lock_all_but {}]
+    set repaired [repair_antennas]
+    eco::unlock $locked
+    if {!$repaired} { return 0 }
+    set cleared 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [dict exists $dirty_names [$net getName]]} continue
+        if {[llength [$net getGuides]]} {
+            $net clearGuides
+            incr cleared
+        }
+    }
+    eco::say route "antenna repair: cleared the guides that it left on $cleared other nets"
+    detailed_route {*}$arguments
+    return 1
+}
 if {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
     set iterations 1
-    if {[repair_antennas]} { detailed_route {*}$arguments }
+    antenna_pass $arguments
     while {[check_antennas] && $iterations < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-        repair_antennas
-        detailed_route {*}$arguments
+        antenna_pass $arguments
         incr iterations
     }
 }
@@ -121,7 +144,12 @@ foreach {net ops} $held {
 }
 eco::say route "gave $restored nets with a non-default rule their own wire encoding back"
 check_antennas -report_file [file join $out antennas.log]
-if {![design_is_routed]} { error "the design has unrouted nets after the ECO route" }
+if {![design_is_routed]} {
+    # Keep the block and name the open nets, then fail
+    design_is_routed -verbose
+    write_db [file join $out unrouted.odb]
+    error "the design has unrouted nets after the ECO route (the block is kept as unrouted.odb)"
+}
 
 # Report the router's violations
 set cells {}
