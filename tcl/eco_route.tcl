@@ -71,15 +71,21 @@ if {!$again} {
     eco::say route "cleared the guides of $cleared other nets"
 }
 
-# Record the wires of the other nets that have a non-default rule. The
-# router writes such a net back with its taper moved from the paths at the
-# pins to the patches, which widens those paths, although it moves nothing.
+# Mark the wires of every other net fixed, recording them first. The router
+# rips up no net whose wire is fixed. Without it, its repair passes ripped up
+# 392 unchanged nets of the link controller near its violations and, finding
+# no guides for them, left them open. Each net gets its own wire and encoding
+# back after routing, once its geometry is seen to be the same; the router
+# also writes a net with a non-default rule back with its taper moved from the
+# paths at the pins to the patches, which widens those paths.
 set held {}
 foreach net [$block getNets] {
-    if {[$net isSpecial] || [dict exists $dirty_names [$net getName]]} continue
-    if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} continue
-    lappend held $net [eco::record_wire $net]
+    if {[$net isSpecial] || [dict exists $dirty_names [$net getName]] || [$net getWire] eq "NULL"} continue
+    set ops [eco::record_wire $net]
+    lappend held $net $ops
+    eco::replay_wire $net $ops FIXED
 }
+eco::say route "fixed the wires of [expr {[llength $held] / 2}] other nets"
 
 # Route them in detail with the stock flow's own router settings, for the
 # given number of passes
@@ -131,8 +137,8 @@ if {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && [env_var_exists_and_non_empty MAX_R
     }
 }
 
-# Give the recorded nets their own encoding back, once their geometry is
-# seen to be the same
+# Give the other nets their own wires and encoding back, once their geometry
+# is seen to be the same
 set restored 0
 foreach {net ops} $held {
     if {[$net getWire] eq "NULL"} { error "the router removed the wires of [$net getName]" }
@@ -142,7 +148,7 @@ foreach {net ops} $held {
     eco::replay_wire $net $ops
     incr restored
 }
-eco::say route "gave $restored nets with a non-default rule their own wire encoding back"
+eco::say route "gave $restored other nets their own wires and encoding back"
 check_antennas -report_file [file join $out antennas.log]
 if {![design_is_routed]} {
     # Keep the block and name the open nets, then fail

@@ -160,8 +160,9 @@ proc eco::record_wire {net} {
     return $ops
 }
 
-# Write a recorded wire back into its net in the same encoding
-proc eco::replay_wire {net ops} {
+# Write a recorded wire back into its net in the same encoding, or with every
+# path of the given wire type (FIXED, ROUTED)
+proc eco::replay_wire {net ops {type {}}} {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     set wire [odb::dbWire_create $net]
     set encoder [odb::dbWireEncoder]
@@ -175,6 +176,12 @@ proc eco::replay_wire {net ops} {
         if {$kind in {path junction short vwire} && [lindex $ops [expr {$i + 1}] 0] eq "rule"} {
             set rule [lindex $ops [expr {$i + 1}] 1]
             incr i
+        }
+        if {$type ne ""} {
+            switch $kind {
+                path { lset op 2 $type }
+                junction - short - vwire { lset op 3 $type }
+            }
         }
         switch $kind {
             path { $encoder newPath [lindex $op 1] [lindex $op 2] {*}$rule }
