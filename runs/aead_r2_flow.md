@@ -1,6 +1,10 @@
-# Encryption engine, second revision: stock flow run 1
+# Encryption engine, second revision: stock flow runs
 
-`make aead-r2` at commit 38bb164 (the same sources and settings as 43d25b1) failed in global routing, so the revision has no start yet and is not frozen.
+Nine runs of the revision's stock flow are recorded here. Run 8 is the start: routed with no violation, frozen, and judged by signoff, but 21 ns short of its 13 ns clock at the slow corner. Run 7 routed at a 16 ns clock, which the specification does not allow, and run 9 was stopped. The tool's run on run 8 is recorded in runs/aead_r2_augment.md.
+
+## Run 1
+
+`make aead-r2` at commit 38bb164 (the same sources and settings as 43d25b1) failed in global routing.
 
 Global placement kept the group of the rounds and the key expansion (14,577 instances seeded by 264 registers, 158,508 um2 of synthesized cells) in a 460.3 by 461.2 um region at the core's centre, 30.4% of the core. The region was sized for 75% of the group's synthesized area, but the placer counted the pin density adjustment as well, read 83.6% and raised its target density from 0.65 to 0.84 for the region:
 
@@ -89,6 +93,35 @@ So the 16 ns clock eases a target of the specification, and run 7 cannot be the 
 
 The cipher's worst path in runs 4 and 7 starts at the round counter `u_aes.step`, which selects the last round's function across all 128 bits of state. The counter is a register outside the cones of the state, key and round-constant registers, so the region left it and its select logic outside, and every one of its 128-bit loads sits beyond the region's edge. Run 8 returns to the first revision's constraints (13.0 ns) and adds `u_aes.step*` to the registers that seed the region, so that the counter sits with the rounds that it controls. Antenna repair stays after detailed routing only. The revision was frozen again with that reason in its manifest.
 
+Run 8 (`make aead-r2` at commit b4d5d44, 7 cores) kept the group in the same region (14,590 instances from 268 registers, 515.0 by 514.1 um, 37.9% of the core). It did not bring the cipher back to its clock. After the tree the repair started at -6.68 ns (endpoint `u_aes.round_key[13]`) and stopped near -2.5 ns. Global routing ended with 570 tracks of overflow:
+
+    Total           647635        384271           59.33%             8 /  8 / 570
+
+Detailed routing started from 19,284 violations and ended with none after 31 minutes (2.9 GB). Antenna checks after it found none. The whole run took about 55 minutes. The block is 440,593 um2 of cells, 63% of the core, and its wires are 2.65 m long against 1.42 m in run 7. With no repair at global routing, the routed block has long, unbuffered nets:
+
+    corner slow setup -18.532 tns -2958.661 hold -0.086
+    corner fast setup 0.269 tns 0.000 hold -0.196
+
+Signoff's layout and timing checks on it (`signoff run signoff/aead_r2.toml --only placement,grid,routing,antenna,timing`, `build/signoff_aead_r2_start`) passed placement, grid, routing, antenna, parasitics, corners, constraints, exceptions and the constraints check. They failed on three items:
+
+- slack: setup -21.015 ns at slow (`job[1]` to `u_aes.result[30]`, 403 of 1,499 endpoints) and -6.946 ns at typical; hold -0.061 ns at slow and -0.170 ns at fast (50 endpoints, `u_aes.result[78]` to `hash_key[78]`);
+- electrical: 229 pins over their slew limit at slow (worst 7.77 ns against 2.51) and 69 over their capacitance limit (worst `place15221/X`, the reset's buffer tree, 773 fF against 300);
+- clocks, on those slews.
+
+This is run 8's start, and the tool's first run on the revision is judged against it (runs/aead_r2_augment.md). Its timing is far from its limit, so nearly every net of the rounds lies on a failing path.
+
+## Run 9
+
+Run 9 resumed from run 8's tree with the repair at global routing turned back on (`SKIP_INCREMENTAL_REPAIR` removed), in a folder of its own, to bring the cipher nearer its clock. Global routing again ended with overflow. The repair buffered 45 nets (50 buffers), and then repaired setup on 273 endpoints from -16.59 ns to -12.52 ns on global-route parasitics, with 232 buffers inserted and 301 cells resized:
+
+    final |      18 |     301 |      232 |      0 |   175 |    +0.8% |  -12.515 |    -3216.3 |    -2244.9 |    273 | u_aes.result\[56\]$_DFFE_PN0P_/D
+
+It was stopped in the hold repair that follows, since a start 12 ns short of its clock would leave the rounds' nets no more budget than run 8's, and the setting change was not kept. The revision as frozen is run 8's.
+
+## What the runs show
+
+The region holds the rounds at 68% while the rest of the core sits near 57%. At 16 ns (run 7) this routes cleanly in 2 minutes of global routing and 19 of detailed routing, with 1.42 m of wire. At the specification's 13 ns, placement's timing-driven repair adds several thousand buffers, global routing overflows at the region, and the routed wires are nearly twice as long (2.65 m in run 8), so that the cipher ends 21 ns short. The gated clocks are not the cause: the worst paths run from registers on the main tree to registers on the same tree. Keeping the rounds' wires short and the clock at 13 ns together would need a less crowded region, at the cost of the power-density ratio that makes it a hot region, or a deeper pipeline, which would change the function's timing.
+
 ## Not checked
 
-No run reached detailed routing, so neither the power-density map nor signoff's records of a start exist for this revision. The power estimate of run 2 used placement-estimated wires and no clock tree routing.
+The power estimate of run 2 used placement-estimated wires and no clock tree routing; the power-density map of run 8's start uses signoff's power (runs/aead_r2_augment.md). Gate-level simulation, equivalence, structure and crossings were not run on run 8's netlist; the bench, coverage, mutants and design checks passed on the revision's RTL (`signoff run signoff/aead_r2.toml --only design,bench,coverage,mutants`). Runs 1 to 6 and 9 kept no layout.
