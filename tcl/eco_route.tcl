@@ -87,6 +87,21 @@ foreach net [$block getNets] {
 }
 eco::say route "fixed the wires of [expr {[llength $held] / 2}] other nets"
 
+# Count the other nets that have lost their wires, after each step of the router
+proc open_others {step} {
+    global held
+    set lost 0
+    set first {}
+    foreach {net ops} $held {
+        if {[$net getWire] eq "NULL"} {
+            incr lost
+            if {$first eq ""} { set first [$net getName] }
+        }
+    }
+    eco::say route "$step: $lost other nets without wires[expr {$lost ? ", such as $first" : ""}]"
+    return $lost
+}
+
 # Route them in detail with the stock flow's own router settings, for the
 # given number of passes
 set_propagated_clock [all_clocks]
@@ -102,19 +117,30 @@ lappend arguments -verbose 1 -droute_end_iter [expr {[eco::setting PASSES] - 1}]
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} { set arguments $::env(DETAILED_ROUTE_ARGS) }
 set arguments [concat [list -output_drc [file join $out route_drc.rpt] -output_maze [file join $out maze.log]] $arguments]
 log_cmd detailed_route {*}$arguments
+open_others "after detailed routing"
 
-# Repair antennas as the stock flow does after detailed routing, with two
-# guards that the stock flow does not need. Every cell of the block is locked,
-# so that placing the diodes moves none of them (on the link controller the
-# placer moved 12 cells of the start to make room). And the global route of
-# the repair leaves guides on other nets too, so those are cleared again before
-# the router runs: in a first attempt the router then dropped the wires of
-# 392 unchanged nets that it could not route again without guides.
+# Repair antennas as the stock flow does after detailed routing, with guards
+# that the stock flow does not need: every cell of the block is locked while
+# the diodes are placed, any guides that the repair's global route leaves on
+# other nets are cleared, and the wires that it takes from other nets are
+# given back before the router runs again.
 proc antenna_pass {arguments} {
-    global block dirty_names
+    global block dirty_names held
     set locked [eco::lock_all_but {}]
     set repaired [repair_antennas]
     eco::unlock $locked
+    # The repair's incremental global route takes the wires of nets near the
+    # diodes (375 unchanged nets of the link controller in a first attempt).
+    # Give them back, fixed, so that the router routes the diodes around them.
+    if {[open_others "after antenna repair"]} {
+        set restored 0
+        foreach {net ops} $held {
+            if {[$net getWire] ne "NULL"} continue
+            eco::replay_wire $net $ops FIXED
+            incr restored
+        }
+        eco::say route "antenna repair: gave $restored other nets their wires back"
+    }
     if {!$repaired} { return 0 }
     set cleared 0
     foreach net [$block getNets] {
@@ -126,6 +152,7 @@ proc antenna_pass {arguments} {
     }
     eco::say route "antenna repair: cleared the guides that it left on $cleared other nets"
     detailed_route {*}$arguments
+    open_others "after detailed routing of the antenna repair"
     return 1
 }
 if {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {

@@ -45,6 +45,7 @@ The [user guide](doc/user_guide.rst) takes you through a run on a block of your 
 | `linkctl_mini` | smallest configuration, for CI ([runs/linkctl_mini_start.md](runs/linkctl_mini_start.md)) | 10,957 cells, two SRAMs, die 0.399 mm2 | frozen; start recorded; routed and tool end to end in CI |
 | `linkctl_r2` | second revision of `linkctl`: an idle lane word repeats the last frame with its valid bit low ([doc/linkctl.rst](doc/linkctl.rst), [runs/linkctl_r2_patch.md](runs/linkctl_r2_patch.md)) | a netlist patch of the routed `linkctl`: 185 cells added, 174 reconnected | bench passes; patch proved; not placed or routed |
 | `aead` | AES-128-GCM engine: two AES rounds a clock, digit-serial GHASH of 32 bits a clock, one clock at 13.0 ns ([doc/aead.rst](doc/aead.rst), [runs/aead_flow.md](runs/aead_flow.md)) | 38,947 standard cells routed (29,929 logic cells after synthesis), no SRAM, die 0.786 mm2 | frozen; start recorded; tool run and judged once |
+| `aead_r2` | second revision of `aead`: seven wide registers clock-gated, and the rounds with their key expansion and round counter placed in one region at the core's centre, at the same 13.0 ns clock ([runs/aead_r2_flow.md](runs/aead_r2_flow.md)) | 440,593 um2 of cells, 63% of the same core | frozen; routed with no violation but 21 ns short of its clock; hot region shown; tool run and judged once ([runs/aead_r2_augment.md](runs/aead_r2_augment.md)) |
 
 ## Status
 
@@ -119,7 +120,7 @@ Each item below is unmet, failing or not built, with its reason.
 15. **Density rule.** The technology LEF's density window (60% in 200 um) is stricter than the kit's DRC deck, which does not check density on these blocks. The engine follows the LEF, as the specification says.
 16. **Flow cores.** The flow gives each of the four signoff power runs `max(2, cores / 4)` cores side by side, so `-cores 4` uses eight.
 17. **Keep-out reason.** The `keep-out` reason in the report does not say which keep-out refused a candidate.
-18. **Hot region of the encryption engine.** The first revision shows no hot region (power-density record: the rounds' tiles draw 0.84 times the rest's density). The second revision has no routed start after five stock flow runs ([runs/aead_r2_flow.md](runs/aead_r2_flow.md)). A region filled to 84% and then to 68% overflowed global routing at its edge, where every net between the rounds and the rest crosses it; the tree builder's non-default rule made global routing restart its overflow loop once per clock net; and the stock flow's incremental routes after repair ran for 40 minutes without finishing on the overflow that remained. An estimate on run 2's placement with the bench's own activity gave 1.34 times the power density inside the region against the rest, short of the 1.5 asked, because the GHASH multiplier and about 5,300 repair buffers outside the region draw as much per um2 of cells as the rounds. The cipher path is also 2.87 ns over its 13 ns clock after the tree in runs 4 and 5, against 0.086 ns in the first revision, so the clock is not near its limit. So no block with a hot region is frozen, and the second release's bars on one are not met. Run 6, with every global route allowed to pass on congestion, had not finished its incremental route after antenna repair in 45 minutes at the stop.
+18. **Hot region of the encryption engine: bar 1 missed.** The second revision `aead_r2` shows the hot region: at its start the rounds' 124 tiles, 48.4% of the core, draw 1.92 times the rest's power density (1.91 in decrypt), and all 20 worst instances of the drop lie in them (the power-density map, runs/aead_r2_augment.md). On that start the tool met bars 2, 3 and 4, and DRC and LVS pass, but it missed bar 1 at 18.63% (encrypt) and 18.64% (decrypt). Its plan ran out of legal candidates in round 1, so rounds 2 and 3 were skipped. The cause is the start's timing: stock flow run 8 misses the specification's 13 ns clock by 21 ns at the slow corner, with 403 failing endpoints and 229 pins over their slew limit. So nearly every net of the rounds lies on a failing path, and bar 3 allows it no coupling. 6,039 candidates fell in a guarded net's keep-out and 3,549 beside a critical neighbour, and the additions are TopMetal1 crossing arrays over the whole core and via stacks at its right edge. The region holds the rounds at 68%, and at 13 ns the timing-driven repair's buffers make global routing overflow and the routed wires nearly twice as long as at 16 ns. Three ways out were tried. Run 7, at 16 ns, routed clean with 1.42 m of wire but breaks the specification's period, so it is not the start. Run 9 put the repair at global routing back and reached only -12.5 ns before it was stopped. Runs 2 to 6, with the region at 68% and the first revision's repair, did not finish routing. A start near its clock would need a less crowded region, which lowers the density ratio, or a deeper pipeline. The reach calibration was not rerun on this start.
 19. **ECO flow.** The ECO flow is on main and has run end to end on `linkctl_mini` only ([runs/linkctl_mini_eco.md](runs/linkctl_mini_eco.md)), with a stand-in for the netlist patcher. It has not run on the link controller after its netlist drop, so issue 14's bars after the drop, the cross-check on the full block and the clean-checkout ECO run are not met.
 20. **Review rows T1 to T5.** The rows are in the review table. T1 and T5 have their tests but not the ECO run on the link controller that would cover them, T2 has its tests and the link controller's run but not the encryption engine's, T3 has no block with a hot region, and T4 has no ECO run from a clean checkout.
 21. **Path window.** Export lists every path of an endpoint within its budget of its worst, every decisive path to 10 ps behind its endpoint's worst, and a row of the whole fan-in cone for each endpoint cut short by the cone room or the count. On the full link controller the table has 106,728 rows (100 MB), and export takes 202 s and 1.85 GB, against 119,502 rows, 173 s and 1.39 GB before ([runs/path_table_size.md](runs/path_table_size.md)). With it the link controller's round 1 passed verify and was judged at 29.65% and 29.38% ([runs/linkctl_augment_r2.md](runs/linkctl_augment_r2.md)), with the reach charge of commit e1d506f. The table's size on the encryption engine has not been measured, since its second revision has no start yet. A cone row charges the sum over its whole cone, so it can refuse candidates that the endpoint's paths alone would take, most of all for an endpoint cut at the count. Each net pays from its own slack down to the guard only, not to the floor of the path that sets that slack, and every charge keeps the coupling budget's linear stage-delay model.

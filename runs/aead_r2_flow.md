@@ -124,4 +124,4 @@ The region holds the rounds at 68% while the rest of the core sits near 57%. At 
 
 ## Not checked
 
-The power estimate of run 2 used placement-estimated wires and no clock tree routing; the power-density map of run 8's start uses signoff's power (runs/aead_r2_augment.md). Gate-level simulation, equivalence, structure and crossings were not run on run 8's netlist; the bench, coverage, mutants and design checks passed on the revision's RTL (`signoff run signoff/aead_r2.toml --only design,bench,coverage,mutants`). Runs 1 to 6 and 9 kept no layout.
+The power estimate of run 2 used placement-estimated wires and no clock tree routing; the power-density map of run 8's start uses signoff's power (runs/aead_r2_augment.md). On run 8's start, `signoff run signoff/aead_r2.toml --only gatesim,equiv,structure,crossings` passed gate-level simulation (20 of 20 items), equivalence, structure and crossings, and `--only design,bench,coverage,mutants` passed on the revision's RTL (mutants 2 of 2 items). Runs 1 to 6 and 9 kept no layout.
