@@ -935,7 +935,7 @@ The place, repair, route, fill and dump stages run inside the stock flow's own e
    tclsh scripts/wire_check.tcl $ECO/remove/removed.def $ECO/dump/6_final.def \
        $ECO/netlist/changed_nets.txt $ECO/repair/repaired_nets.txt
 
-The route stage routes the listed nets only. OpenROAD's detailed router leaves a net that has wires when it starts to its first, incremental passes, and rips up in its later passes only nets with route guides. So the listed nets lose their wires and get guides from a global route, and every other net keeps its wires and loses its guides. The router may still find violations in wiring that the change leaves alone (on ``linkctl_mini`` it finds 48 on the stock block itself, see the smallest block's ECO run record), and it cannot repair them without moving kept wires. The stage therefore routes in sessions of eight passes, each reading the last one's database, and stops once no violation is the change's, when a session ends with no fewer of them than the one before, or after ``ECO_ROUTE_PASSES`` passes in all (64, the stock flow's count). ``violations/violations.tsv`` gives every violation of the last session with its cause: ``change`` when it names a listed net or lies within 1 um of a new cell, ``untouched`` otherwise. The router also writes nets with a non-default rule, such as the clock tree's, back with their taper moved, so the stage checks that their geometry is unchanged and writes their own encoding back.
+The route stage routes the listed nets only. OpenROAD's detailed router leaves a net that has wires when it starts to its first, incremental passes, and rips up in its later passes only nets with route guides. So the listed nets lose their wires and get guides from a global route, and every other net keeps its wires and loses its guides. The router may still find violations in wiring that the change leaves alone (on ``linkctl_mini`` it finds 48 on the stock block itself, see the smallest block's ECO run record), and it cannot repair them without moving kept wires. The stage therefore routes in sessions of eight passes, each reading the last one's database, and stops once no violation is the change's, when a session ends with no fewer of them than the one before, or after ``ECO_ROUTE_PASSES`` passes in all (64, the stock flow's count). ``violations/violations.tsv`` gives every violation of the last session with its cause: ``change`` when it names a listed net or lies within 1 um of a new cell, ``untouched`` otherwise. Before the router runs, the stage records the wire of every other net and writes it back as fixed, which the router never rips up. After the router it checks that each such net's geometry is unchanged and writes its own wire and encoding back. On the full link controller this kept all 30,911 unchanged nets; without it, the nets near the change lost their wires. The stock flow's antenna repair after detailed routing runs too, with every cell locked while the diodes are placed. Its incremental global route takes the wires of nets near the diodes (375 on the link controller), and the stage gives those back, fixed, before the router runs again. The repair stage leaves the cells on a changed net free, since the resizer stops when it would buffer a changed net before a held load. Any cell of the start that the repair resizes gets its own master back, and the stage fails if the repair removed one.
 
 What given back means
 ~~~~~~~~~~~~~~~~~~~~~

@@ -43,7 +43,7 @@ The [user guide](doc/user_guide.rst) takes you through a run on a block of your 
 | `linkctl` | link controller: framing, CRC-32, sequence numbers, ACK/NAK, replay with timer, credits, loopback mode ([doc/linkctl.rst](doc/linkctl.rst), [doc/link_protocol.rst](doc/link_protocol.rst)) | 33,037 standard cells, twelve SRAMs (0.715 mm2), die 1.757 mm2 | frozen; routed; start recorded; tool run and judged |
 | `linkctl_lite` | reduced configuration of `linkctl` | 12,899 cells, two SRAMs, die 0.426 mm2 | frozen; tool run and judged by hand (outside CI) |
 | `linkctl_mini` | smallest configuration, for CI ([runs/linkctl_mini_start.md](runs/linkctl_mini_start.md)) | 10,957 cells, two SRAMs, die 0.399 mm2 | frozen; start recorded; routed and tool end to end in CI |
-| `linkctl_r2` | second revision of `linkctl`: an idle lane word repeats the last frame with its valid bit low ([doc/linkctl.rst](doc/linkctl.rst), [runs/linkctl_r2_patch.md](runs/linkctl_r2_patch.md)) | a netlist patch of the routed `linkctl`: 185 cells added, 174 reconnected | bench passes; patch proved; not placed or routed |
+| `linkctl_r2` | second revision of `linkctl`: an idle lane word repeats the last frame with its valid bit low ([doc/linkctl.rst](doc/linkctl.rst), [runs/linkctl_r2_patch.md](runs/linkctl_r2_patch.md)) | a netlist patch of the routed `linkctl`: 185 cells added, 174 reconnected | bench passes; patch proved; placed and routed by the ECO flow; tool run and judged once ([runs/linkctl_r2_eco.md](runs/linkctl_r2_eco.md)) |
 | `aead` | AES-128-GCM engine: two AES rounds a clock, digit-serial GHASH of 32 bits a clock, one clock at 13.0 ns ([doc/aead.rst](doc/aead.rst), [runs/aead_flow.md](runs/aead_flow.md)) | 38,947 standard cells routed (29,929 logic cells after synthesis), no SRAM, die 0.786 mm2 | frozen; start recorded; tool run and judged once |
 | `aead_r2` | second revision of `aead`: seven wide registers clock-gated, and the rounds with their key expansion and round counter placed in one region at the core's centre, at the same 13.0 ns clock ([runs/aead_r2_flow.md](runs/aead_r2_flow.md)) | 440,593 um2 of cells, 63% of the same core | frozen; routed with no violation but 21 ns short of its clock; hot region shown; tool run and judged once ([runs/aead_r2_augment.md](runs/aead_r2_augment.md)) |
 
@@ -71,7 +71,7 @@ This is release 1.0 of `pdnaug` for the link controller, with the misses listed 
 
 ### Work since release 1.0
 
-The following is on main and tested (`make test`: 227 pass at commit 1551998, no listed miss). The release 1.0 figures above are unchanged by it.
+The following is on main and tested (`make test`: 227 pass at commit 6d9455e, no listed miss). The release 1.0 figures above are unchanged by it. Release 2.0 is not declared: bar 1 is missed on both of its new full-size cases (known issues 18 and 19), and its clean-checkout runs were not made.
 
 | Item | State |
 |---|---|
@@ -82,10 +82,10 @@ The following is on main and tested (`make test`: 227 pass at commit 1551998, no
 | Rounds and protections | a round short of the drop raises the next target by the shortfall and protects nothing, a plan with no legal candidate left skips the rest (`rounds_case`); a list carries its protected nets and reading it protects them again (`engine_protect_list`); `-release` gives back old additions with reasons (`release_case`) |
 | Candidate kinds | Metal4 vertical straps, strap pieces and further side stacks, under the reach keep-out (`engine_kinds_reach`), and two rule checks made independent of the order of shapes ([runs/linkctl_mini_target10.md](runs/linkctl_mini_target10.md)) |
 | Link controller netlist drop | revision `linkctl_r2`, frozen with its own manifest: 185 cells added, 174 reconnected, none removed, 118 of 359 changed cells within 100 um of the core clock's lower-left buffers, proved equivalent, the proof fails on a swapped-bit patch, 72 dont-touch synchronizer nets ([runs/linkctl_r2_patch.md](runs/linkctl_r2_patch.md)) |
-| ECO flow | `make eco BLOCK=NAME` runs end to end on `linkctl_mini` with a patch of 24 cells: 39 old additions given back for the new wires, judged cut 31.54% and 32.33%, timing equal to the ECO's start ([runs/linkctl_mini_eco.md](runs/linkctl_mini_eco.md)). Not run on the link controller after its drop |
-| Encryption engine, second revision | `aead_r2` gates seven wide registers and places the rounds and key expansion in one region. Its stock flow has not reached a routed start in five runs ([runs/aead_r2_flow.md](runs/aead_r2_flow.md)), so it is not frozen and has no power map or tool run |
+| ECO flow | `make eco BLOCK=NAME` runs end to end on `linkctl_mini` ([runs/linkctl_mini_eco.md](runs/linkctl_mini_eco.md)) and on the link controller after its netlist drop ([runs/linkctl_r2_eco.md](runs/linkctl_r2_eco.md)). At full size the route kept all 30,911 unchanged nets exactly and left 10 router violations of the change. The plan gave back 112 old additions for the new wires and 211 in all, and kept every timing figure equal. The judged cut was 23.03% (func) and 22.93% (loopback), so bar 1 is missed (known issue 19). Bars 2 to 4 are in the run record |
+| Encryption engine, second revision | `aead_r2` is frozen and routed, and its power-density map shows the hot region: 124 tiles, 48.4% of the core, at 1.92 times the rest's density, with the 20 worst instances of the drop inside. The tool met bars 2 to 4, DRC and LVS on it, and missed bar 1 at 18.63% and 18.64%, because the start is 21 ns short of its clock (known issue 18; [runs/aead_r2_flow.md](runs/aead_r2_flow.md), [runs/aead_r2_augment.md](runs/aead_r2_augment.md)) |
 | CI | `.ci/run` in a clean clone of commit 1551998 passed in 851 s on 15 cores: 227 tests, every bar of `linkctl_mini` met (31.46% and 32.51%), 6 of 6 planted faults caught |
-| Review table | rows T1 to T5 of the second release's plan, with the runs not yet made named |
+| Review table | rows T1 to T5 of the second release's plan, each with its tests and its full-size run |
 
 ### Encryption engine
 
@@ -114,15 +114,15 @@ Each item below is unmet, failing or not built, with its reason.
 9. **Bar 3 comparisons.** The flow compares signoff's signed worst slack at the slow and fast corners, which is stricter than WNS, and prints the typical corner's figures without counting them, since bar 3 names the slow and fast corners.
 10. **Rule approximations.** Space, notch and width are checked pairwise on rectangles with shielding and corner rules, not on true merged polygons, and MINIMUMCUT groups nearby cuts by distance. The kit's DRC deck is the backstop.
 11. **Newer candidate kinds on the full block.** Metal4 vertical straps, straps cut short of or split around a keep-out, and side stacks further along the rail are in the engine. Their wires are held to the reach keep-out and charged from the reach table like those of the other kinds (engine tests `engine_far_side_stacks`, `engine_strap_pieces`, `engine_vertical_straps` and `engine_kinds_reach`). In the first round on the full link controller the engine planned 29.6% (func) and 29.3% (loopback) with them, against 28.9% (func) without. These are the engine's own figures for one round, and they were taken before a further side stack's jog stopped hiding the nearer stack and the second top cuts of its column, which added cut on the small test blocks. With the reach charge and the path window the full block's round 1 planned 1,615 additions of all kinds in 76 s, judged at 29.65% (func) and 29.38% (loopback) with timing equal ([runs/linkctl_augment_r2.md](runs/linkctl_augment_r2.md)). Each kind's share of the cut has not been measured. The largest single element of the worst instance's remaining VDD drop is a 5 nm slice of cell pin metal under a rail, which no candidate kind relieves.
-12. **Design review gaps.** The ECO flow has run on `linkctl_mini` only, not on the link controller after its netlist drop, which the second release needs (R5, S4). The withdrawal case of R6 runs plan's withdrawal and verify on a small block, not the flow's three rounds.
+12. **Design review gaps.** The withdrawal case of R6 runs plan's withdrawal and verify on a small block, not the flow's three rounds.
 13. **Second test block.** The encryption engine `aead` is larger than its estimate (29,929 logic cells after synthesis and 38,947 routed, against about 24,000), since two rounds a clock take 40 S-boxes and the GHASH multiplier must keep pace; neither was cut. Signoff's setup slack at the slow corner of its start is -0.204 ns on 68 endpoints, where the flow's own report gives +0.064 ns, because signoff scales the slow corner's capacitance by 1.12. The tool has run on it once, and gate-level simulation, equivalence and crossings were run on its start and not on its augmented block, whose netlist and connectivity frozen and LVS compare with the start. The engine returns the plaintext of a decrypt before the tag is checked, so the system around it must hold that text until the tag word (the block's specification).
 14. **Current density judging.** `em_check.tcl` accounts for every row of signoff's current files. A via row that vias with equally few cuts can take is charged to each of them rather than failed, which can only overstate a via's current, and rows inside cell or macro pins are counted per master but not judged (the largest seen carried 0.102 mA on Metal1).
 15. **Density rule.** The technology LEF's density window (60% in 200 um) is stricter than the kit's DRC deck, which does not check density on these blocks. The engine follows the LEF, as the specification says.
 16. **Flow cores.** The flow gives each of the four signoff power runs `max(2, cores / 4)` cores side by side, so `-cores 4` uses eight.
 17. **Keep-out reason.** The `keep-out` reason in the report does not say which keep-out refused a candidate.
 18. **Hot region of the encryption engine: bar 1 missed.** The second revision `aead_r2` shows the hot region: at its start the rounds' 124 tiles, 48.4% of the core, draw 1.92 times the rest's power density (1.91 in decrypt), and all 20 worst instances of the drop lie in them (the power-density map, runs/aead_r2_augment.md). On that start the tool met bars 2, 3 and 4, and DRC and LVS pass, but it missed bar 1 at 18.63% (encrypt) and 18.64% (decrypt). Its plan ran out of legal candidates in round 1, so rounds 2 and 3 were skipped. The cause is the start's timing: stock flow run 8 misses the specification's 13 ns clock by 21 ns at the slow corner, with 403 failing endpoints and 229 pins over their slew limit. So nearly every net of the rounds lies on a failing path, and bar 3 allows it no coupling. 6,039 candidates fell in a guarded net's keep-out and 3,549 beside a critical neighbour, and the additions are TopMetal1 crossing arrays over the whole core and via stacks at its right edge. The region holds the rounds at 68%, and at 13 ns the timing-driven repair's buffers make global routing overflow and the routed wires nearly twice as long as at 16 ns. Three ways out were tried. Run 7, at 16 ns, routed clean with 1.42 m of wire but breaks the specification's period, so it is not the start. Run 9 put the repair at global routing back and reached only -12.5 ns before it was stopped. Runs 2 to 6, with the region at 68% and the first revision's repair, did not finish routing. A start near its clock would need a less crowded region, which lowers the density ratio, or a deeper pipeline. The reach calibration was not rerun on this start.
-19. **ECO flow.** The ECO flow is on main and has run end to end on `linkctl_mini` only ([runs/linkctl_mini_eco.md](runs/linkctl_mini_eco.md)), with a stand-in for the netlist patcher. It has not run on the link controller after its netlist drop, so issue 14's bars after the drop, the cross-check on the full block and the clean-checkout ECO run are not met.
-20. **Review rows T1 to T5.** The rows are in the review table. T1 and T5 have their tests but not the ECO run on the link controller that would cover them, T2 has its tests and the link controller's run but not the encryption engine's, T3 has no block with a hot region, and T4 has no ECO run from a clean checkout.
+19. **Link controller after its netlist drop: bar 1 missed.** `make eco BLOCK=linkctl_r2` ran at full size (runs/linkctl_r2_eco.md). It routed the change on the bare block and kept all 30,911 unchanged nets exactly. The plan from that start gave back 112 old additions for the new wires and 211 in all, and verify kept every timing figure equal. But the judged cut is only 23.03% (func) and 22.93% (loopback), against 25%, and the plan had no legal candidate left, so rounds 2 and 3 were skipped. The cause is the ECO's start, not the replay: a plan from scratch on the same start also stops at 23.6%. The change's 214 cells, 141 diodes and 563 rerouted nets take the room near the core clock's root buffers at the lower left, where the old list crowded and where the worst instance (`clkbuf_4_0_0_core_clk`) lies, refused for keep-out. One attempt was made; no change to the engine was tried on it. The clean-checkout ECO run was not made.
+20. **Review rows T1 to T5.** Each row names its tests and its full-size run: T1 and T5 in the ECO run and the encryption engine's run, T2 in both full blocks' runs, T3 in the encryption engine's revision, T4 in the ECO run. T4's clean-checkout run was not made.
 21. **Path window.** Export lists every path of an endpoint within its budget of its worst, every decisive path to 10 ps behind its endpoint's worst, and a row of the whole fan-in cone for each endpoint cut short by the cone room or the count. On the full link controller the table has 106,728 rows (100 MB), and export takes 202 s and 1.85 GB, against 119,502 rows, 173 s and 1.39 GB before ([runs/path_table_size.md](runs/path_table_size.md)). With it the link controller's round 1 passed verify and was judged at 29.65% and 29.38% ([runs/linkctl_augment_r2.md](runs/linkctl_augment_r2.md)), with the reach charge of commit e1d506f. The table's size on the encryption engine has not been measured, since its second revision has no start yet. A cone row charges the sum over its whole cone, so it can refuse candidates that the endpoint's paths alone would take, most of all for an endpoint cut at the count. Each net pays from its own slack down to the guard only, not to the floor of the path that sets that slack, and every charge keeps the coupling budget's linear stage-delay model.
-22. **ECO route.** The router finds 48 violations on the stock `linkctl_mini` when it reads it in a fresh session (40 Metal1 spacing between clock nets and VDD, 8 Metal2), although the stock route reported none. It cannot repair them without moving wires that the ECO must keep, so the route stage runs in sessions of eight passes and stops once none of its violations is the change's or a session makes no progress. The place stage keeps new cells' signal pins from under kept Metal1 and Metal2 wires, which took the violations of the change on the parity patch from 15 to 3 after 8 passes. The 3 left are at a hold buffer that the repair stage legalizes without that rule. The full 64 passes were not run.
-23. **ECO stages.** The repair stage times the change with placement parasitics and does not repeat the stock flow's repair after global routing. OpenROAD's incremental global route gave no guide to a net in a fresh session, so the route stage routes the whole block globally and keeps the changed nets' guides. The router rewrites nets with a non-default rule with their taper moved, so the route stage writes their own encoding back after checking that their geometry is the same. DRC and LVS decks were not run on the ECO's start.
+22. **ECO route.** The route stage marks every other net's wire fixed for the router and gives each back after checking its geometry. It also gives back the wires that the antenna repair's incremental global route takes from nets near its diodes (375 on the link controller). On the link controller 10 router violations of the change remain after 24 passes in three sessions, all Metal2 shorts or spacing between a new net and a kept wire at a new cell's or diode's pin. The router could reach them only by moving a kept wire. The place stage still left 10 of the 185 new cells with a signal pin under a kept wire after its five passes. On `linkctl_mini` the router finds 48 violations on the stock block itself when it reads it in a fresh session.
+23. **ECO stages.** The repair stage times the change with placement parasitics and does not repeat the stock flow's repair after global routing. OpenROAD's incremental global route gave no guide to a net in a fresh session, so the route stage routes the whole block globally and keeps the changed nets' guides. The ECO stages read the stock flow's written constraints, which do not name the revision's dont-touch nets; the plan and the judge read the revision's constraints, which do. The DRC and LVS decks judged the ECO's start only as the plan's unedited rerun (the full-size ECO run record).

@@ -1,0 +1,74 @@
+# Link controller after its netlist drop: the ECO at full size
+
+`make eco BLOCK=linkctl_r2 ECO_CROSSCHECK=1` ran on the full link controller with the second revision's patch (runs/linkctl_r2_patch.md). It made the old list from the frozen start, applied the patch to the bare block, placed, repaired and routed the change, and planned again from the ECO's start with the old list released. The final run of the ECO stages was at commit 6d9455e, after the failed attempts listed below. The same commands as the target's were then run by hand in two parts side by side, the route with the old list in place (`flows/eco.tcl ... -crosscheck 1`) and `make augment` from the ECO's start, to save half an hour. Stages already run with unchanged inputs were skipped, as the target skips them. The machine ran the encryption engine's flow and tool runs at the same time, so the times below are long.
+
+FIGURES_PENDING
+
+## Old list
+
+`make augment BLOCK=linkctl_r2` made the old list from the frozen link controller's start (`build/augment_linkctl_r2_old`) with the current engine and the first revision's constraints. Round 1 (1,635 additions, 29.6% and 29.4% by the engine's figures) failed verify: setup TNS at slow in func went from -17.448524 to -17.448574 ns, 50 fs worse. So round 2 protected 196 nets and planned 1,523 additions. It passed verify and was judged at 28.90% (func) and 28.89% (loopback), with every timing figure equal to the start's, no element over its limit (worst 0.316 of it, fast), and DRC, LVS, frozen and the supply shapes passing. The ECO keeps this list as `build/eco_linkctl_r2/old/changes.def`:
+
+    eco: old list .../augment_linkctl_r2_old/final/changes.def, sha256 0b1dec01c028e58d9ce74e240db24199e8a7252abd9d90bcc2f929a110e47196, 1523 additions
+
+It has 947 via stacks, 402 crossing upgrades, 151 signal straps, 14 top straps and 9 macro straps, and it carries the 196 protected nets.
+
+## The change
+
+| Stage | Time (s) | Result |
+|---|---|---|
+| remove | 2 | the 1,523 additions out |
+| netlist | 2 | 185 cells added (174 `sg13g2_mux2_1`, 11 `sg13g2_buf_2`), 174 reconnected, none removed: 185 nets added, 892 connects and 174 disconnects, 534 nets changed |
+| place | 12 | 32,240 fillers out; the 185 new cells legalized with every other cell locked, 93, 54, 37, 16 and then 10 of them with a signal pin under a kept wire after each of five passes |
+| repair | 27 | 29 cells added and 41 nets changed by the stock flow's repair; 2 cells of the start that it resized given their own masters back; the 29 legalized clear of kept wires (10, 1, 0) |
+| route | 1,794 | 563 nets routed in three sessions of eight passes; antenna repair found 47 violations and added 140 diodes, then 1 more; 10 violations left, all of the change, none in untouched wiring |
+| fill, dump | 8 | fillers back, `6_final.odb`, `.def`, `.v`, `.sdc`, `.gds` |
+
+    eco: route: after 8 passes, 51 violations of the change and 279 in untouched wiring
+    eco: route: after 16 passes, 10 violations of the change and 0 in untouched wiring
+    eco: route: after 24 passes, 10 violations of the change and 0 in untouched wiring
+    eco: wires: wire_check: PASS: 30911 unchanged nets (30911 routed) keep their connections and wires exactly
+
+The 10 violations left are Metal2 shorts and one spacing between a new net and a kept wire at a new cell's or diode's pin, for example
+
+    Short	Metal2	535.1000	368.1600	535.3000	368.4500	net:u_rx.r1_frame\[42\] net:net16395	change
+
+## What failed on the way
+
+| Attempt | What happened | Fix |
+|---|---|---|
+| 1 | The place stage stopped: `new cell ... is placed already`. The real patcher lists the reconnected cells as changed, where the stand-in listed only new ones. | The place stage places only the changed cells that are unplaced and writes them to `new_cells.txt`. |
+| 2 | The repair stopped with `RSZ-3006 Failed to insert buffer before loads for net u_tx.t3_valid`, because a load of that changed net was held dont-touch. | The cells on a changed net stay free; any cell of the start that the repair resizes gets its own master back (2 here), and the stage fails if the repair removed one. Cells added by the repair are legalized clear of kept wires, as new cells are. |
+| 3 and 4 | The route ended with 392 unchanged nets open (`design_is_routed`), none of them changed and most in the band of the change. | The stage now keeps the block and names the open nets. |
+| 5 | Every other net's wire was marked fixed for the router, and 392 were still open. | A count after each router step showed that the router had lost none: the antenna repair's incremental global route took the wires of 375 unchanged nets near its diodes. |
+| 6 | `can't read "held"` in the antenna step. | Programming fault, fixed. |
+| 7 | Routed as above. | The wires that the antenna repair takes are given back, fixed, before the router runs again, and every other net gets its own wire and encoding back after the router, once its geometry is seen to be the same. |
+
+## Plan from the ECO's start
+
+`make augment` ran from the dumped block with the old list released, the revision's design description (`signoff/augmented_linkctl_r2.toml`) and its constraints (`blocks/linkctl_r2/linkctl_r2.sdc`, whose 72 synchronizer nets are dont-touch). The list's 196 protected nets were protected again before planning:
+
+    read_changes: .../eco_linkctl_r2/old/changes.def: 1523 additions offered for reuse, 196 nets protected, 0 protected nets no longer in the block
+    augment: round 1: offered 1411 of 1523 additions of .../eco_linkctl_r2/old/changes.def, 112 given back for the block's wires
+    augment: round 1: gave back 211 additions of .../eco_linkctl_r2/old/changes.def in all
+
+| Reason in `given_back.tsv` | Additions |
+|---|---|
+| conflict with a wire of net N on Metal2, Metal3, Metal4, Metal5 | 36, 24, 26, 5 |
+| spacing to a wire of net N on Metal2, Metal4, Metal5 | 4, 5, 12 |
+| keep-out: the reach of a net of a decisive path | 63 |
+| coupling budget: slack below the guard | 33 |
+| coupling budget: a protected net, a dont-touch net, a clock net | 1, 1, 1 |
+| in all | 211 (166 via stacks, 44 signal straps, 1 top strap) |
+
+Every one of the 74 nets named in a conflict or spacing reason is a changed net or one that the repair changed. One old signal strap was given back for the dont-touch synchronizer net `net15644`, so the revision's dont-touch constraint is exercised on the full block.
+
+The plan kept 1,312 old additions under their old numbers and added 56 new ones, 1,368 in all, and stopped with no legal candidate left at 23.0% (func) and 22.9% (loopback) by its own figures. Its worst instance is the core clock's root buffer `clkbuf_4_0_0_core_clk`, refused for keep-out.
+
+| Plan on the ECO's start | Wall time | Peak memory | Additions | Engine's cut (func, loopback) |
+|---|---|---|---|---|
+| with the old list released (the flow's round 1) | 53 s | 1.90 GB | 1,368 | 23.0%, 22.9% |
+| from scratch, the same command without `-release` | 87 s | 1.82 GB | 1,510 | 23.6%, 23.5% |
+
+Both were timed with `/usr/bin/time -v` by hand on the flow's own inputs. The released plan wrote the same list as the flow's round 1, byte for byte. A plan from scratch also stops near 23.6%, so it is the ECO's start, not the replay, that limits the cut. The change's 214 new cells, 141 diodes and 563 rerouted nets take the room near the core clock's root buffers at the lower left, where the old list had crowded and where the worst instance is.
+
+CROSSCHECK_PENDING
