@@ -76,7 +76,7 @@ foreach cell $cells {
         fail "new cell $cell is not placed in dump/6_final.def"
     }
 }
-say "$placed of [llength $cells] new cells placed"
+say "$placed of [llength $cells] changed and added cells placed"
 
 # Check that the filler cells are back
 set fillers [regexp -all {\n    - \S+ sg13g2_fill_\d+ } $def]
@@ -105,11 +105,13 @@ foreach net $listed {
 }
 say "$routed of [llength $listed] changed nets routed or with a single pin"
 
-# Check the route's count and the wire check's verdict
-if {![regexp -line {^eco route: after (\d+) passes, (\d+) violations of the change and (\d+) in untouched wiring} \
-          [read_text [file join $dir route/route.log]] -> passes change untouched]} {
+# Check the route's count of its last session and the wire check's verdict
+set counts [regexp -all -inline -line {^eco route: after (\d+) passes, (\d+) violations of the change and (\d+) in untouched wiring} \
+                [read_text [file join $dir route/route.log]]]
+if {![llength $counts]} {
     fail "route/route.log gives no count of violations"
 } else {
+    lassign [lrange $counts end-3 end] -> passes change untouched
     set rows [expr {[llength [split [string trim [read_text [file join $dir violations/violations.tsv]]] \n]] - 1}]
     if {$rows != $change + $untouched} { fail "violations.tsv has $rows rows, the route counted [expr {$change + $untouched}]" }
     say "route: $passes passes, $change violations of the change, $untouched in untouched wiring"

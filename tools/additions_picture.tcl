@@ -1,5 +1,7 @@
 # Picture of the additions over the placement
 # Usage: PDNAUG_ODB=augmented.odb PDNAUG_PNG=out.png openroad -no_splash -no_init -exit tools/additions_picture.tcl
+# Optional: PDNAUG_BOXES="LAYER table.tsv ..." draws the boxes of report tables
+# instead of the block's own additions, each table on its layer.
 # Nothing is written back to the database. Each addition is drawn at least
 # PDNAUG_MARK um wide (10) so that it shows at the picture's scale: via stacks as
 # Metal2 squares, crossing arrays as TopMetal1 squares, straps on their own layer.
@@ -32,6 +34,34 @@ foreach net [$block getNets] {
     }
     foreach term [$net getBTerms] {
         foreach pin [$term getBPins] { odb::dbBPin_destroy $pin }
+    }
+}
+# Marks from report tables instead, each table on a layer of its own:
+# PDNAUG_BOXES="LAYER table.tsv ..." with the report's xlo_um ylo_um xhi_um yhi_um
+# columns, for example given_back.tsv, to tell given-back, kept and new additions apart
+if {[info exists ::env(PDNAUG_BOXES)] && $::env(PDNAUG_BOXES) ne ""} {
+    set marks {}
+    set supply [$block findNet VDD]
+    if {$supply eq "NULL"} { error "the block has no net VDD to draw the tables' marks on" }
+    set dbu [$block getDbUnitsPerMicron]
+    foreach {layer path} $::env(PDNAUG_BOXES) {
+        if {[$tech findLayer $layer] eq "NULL"} { error "PDNAUG_BOXES: no layer $layer" }
+        set stream [open $path r]
+        set header [split [gets $stream] \t]
+        set columns [lmap name {xlo_um ylo_um xhi_um yhi_um} {
+            set index [lsearch -exact $header $name]
+            if {$index < 0} { error "$path has no column $name" }
+            set index
+        }]
+        set rows 0
+        while {[gets $stream line] >= 0} {
+            if {$line eq ""} continue
+            set fields [split $line \t]
+            lappend marks $supply $layer {*}[lmap index $columns { expr {round([lindex $fields $index] * $dbu)} }]
+            incr rows
+        }
+        close $stream
+        puts "additions_picture: $rows marks on $layer from $path"
     }
 }
 set tally {}

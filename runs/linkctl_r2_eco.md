@@ -2,7 +2,28 @@
 
 `make eco BLOCK=linkctl_r2 ECO_CROSSCHECK=1` ran on the full link controller with the second revision's patch (runs/linkctl_r2_patch.md). It made the old list from the frozen start, applied the patch to the bare block, placed, repaired and routed the change, and planned again from the ECO's start with the old list released. The final run of the ECO stages was at commit 6d9455e, after the failed attempts listed below. The same commands as the target's were then run by hand in two parts side by side, the route with the old list in place (`flows/eco.tcl ... -crosscheck 1`) and `make augment` from the ECO's start, to save half an hour. Stages already run with unchanged inputs were skipped, as the target skips them. The machine ran the encryption engine's flow and tool runs at the same time, so the times below are long.
 
-FIGURES_PENDING
+Bar 1 is missed after the drop: judged 23.03% (func) and 22.93% (loopback) against 25%. Round 1 kept every timing figure and its plan had no legal candidate left, so the flow skipped rounds 2 and 3. Bars 2, 3 and 4 are met against the ECO's start. Its start has 10 router violations of the change, 1 DRC error and 5 LVS shorts, which the augmented block has alike (known issue 22).
+
+| Bar | func | loopback |
+|---|---|---|
+| 1, judged worst VDD plus VSS at slow | 4.151 to 3.195 mV, cut 23.03%: missed | 4.069 to 3.136 mV, cut 22.93%: missed |
+| 2, worst element against its limit, start and augmented (slow, fast) | 0.249 to 0.215, 0.316 to 0.274 | 0.255 to 0.223, 0.326 to 0.286 |
+| 3, timing against the ECO's unedited rerun | equal in every figure below | equal in every figure below |
+| 4, frozen with VDD and VSS excepted, supply shapes | pass, exactly the ECO start's plus the new list | |
+| routing, DRC, LVS | the same 10 router violations, 1 DRC error (M2.b at 2513.76, 394.62) and 5 LVS shorts as the ECO's start | |
+
+The worst instance is the core clock's root buffer `clkbuf_4_0_0_core_clk` before and after, in both modes (3.195 mV in func: VDD 1.563, VSS 1.632). Before the drop the old list had taken the stock start from 4.155 to 2.954 mV (28.90%).
+
+Verify's timing of the ECO's start and of the augmented block (equal to the last digit):
+
+| Mode, corner | Setup WNS (ns) | Setup TNS (ns) | Worst hold (ns) | Hold TNS | Slew, cap violations |
+|---|---|---|---|---|---|
+| func, slow | -1.881691 | -48.416393 | 0.110173 | 0 | 29, 35 |
+| func, fast | 0 (worst +2.058095) | 0 | 0.016804 | 0 | 0, 1 |
+| loopback, slow | -1.881691 | -47.041731 | 0.110173 | 0 | 29, 35 |
+| loopback, fast | 0 (worst +2.058095) | 0 | 0.016804 | 0 | 0, 1 |
+
+Signoff's record of the ECO's start and its judge of the augmented block give the same setup and hold slack at every corner in both modes. The change itself took the slow corner's worst setup slack from -1.120 ns (the stock start) to -1.882 ns, on its own new paths. That is the ECO's start, which the tool must keep and does.
 
 ## Old list
 
@@ -71,4 +92,24 @@ The plan kept 1,312 old additions under their old numbers and added 56 new ones,
 
 Both were timed with `/usr/bin/time -v` by hand on the flow's own inputs. The released plan wrote the same list as the flow's round 1, byte for byte. A plan from scratch also stops near 23.6%, so it is the ECO's start, not the replay, that limits the cut. The change's 214 new cells, 141 diodes and 563 rerouted nets take the room near the core clock's root buffers at the lower left, where the old list had crowded and where the worst instance is.
 
-CROSSCHECK_PENDING
+## Cross-check with the old list in place
+
+The same change was routed once more on the augmented block with the old list in place (`build/eco_linkctl_r2/crosscheck`), through the same netlist, place, repair and route stages. Of the 563 nets, 553 took the same length as on the bare block, 4 detoured (`net4122` 768.96 against 614.46 um, `net4200` 746.64 against 665.82, `eco_lane_hold_40` and `_59`), and 6 ended in a violation. The route again left 10 violations, all of the change. The two additions that lay where the bare block's route put a changed net's wires are both given back:
+
+| Net | With the old list | Addition in the way | Given back as |
+|---|---|---|---|
+| `_00096_` | violation, 2 | `pdnaug_680` | spacing to a wire of net `_00096_` on Metal4 |
+| `net16383` | violation, 1 | `pdnaug_648` | conflict with a wire of net `net16383` on Metal2 |
+
+The four detours and the other four violations name no addition in the way: the bare block's route of those nets crosses none of the old shapes, so their detours and violations come from the old list's other effects on the router, such as blocked access to pins beside via stacks. The route with the old list in place gives no figure for those effects one by one.
+
+    eco: crosscheck: 553 nets same
+    eco: crosscheck: 6 nets violation
+    eco: crosscheck: 4 nets detour
+
+The target's check that some old addition is given back for a conflict with a new wire passed:
+
+    eco: PASS: 112 old additions given back for a conflict or spacing with a new wire
+
+The picture `runs/linkctl_r2_eco_additions.png` (made by `tools/additions_picture.tcl` with `PDNAUG_BOXES` from the final report's tables, halved with `convert -resize 50% -colors 64`) draws the old additions kept in cyan (TopMetal1), the 211 given back in yellow-green (Metal4) and the 56 new ones in red (Metal2) over the ECO's placement. The given-back additions crowd at the lower left, around the core clock's root buffers.
+
