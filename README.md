@@ -82,7 +82,7 @@ The following is on main and tested (`make test`: 227 pass at commit 6d9455e, no
 | Rounds and protections | a round short of the drop raises the next target by the shortfall and protects nothing, a plan with no legal candidate left skips the rest (`rounds_case`); a list carries its protected nets and reading it protects them again (`engine_protect_list`); `-release` gives back old additions with reasons (`release_case`) |
 | Candidate kinds | Metal4 vertical straps, strap pieces and further side stacks, under the reach keep-out (`engine_kinds_reach`), and two rule checks made independent of the order of shapes ([runs/linkctl_mini_target10.md](runs/linkctl_mini_target10.md)) |
 | Link controller netlist drop | revision `linkctl_r2`, frozen with its own manifest: 185 cells added, 174 reconnected, none removed, 118 of 359 changed cells within 100 um of the core clock's lower-left buffers, proved equivalent, the proof fails on a swapped-bit patch, 72 dont-touch synchronizer nets ([runs/linkctl_r2_patch.md](runs/linkctl_r2_patch.md)) |
-| ECO flow | `make eco BLOCK=NAME` runs end to end on `linkctl_mini` ([runs/linkctl_mini_eco.md](runs/linkctl_mini_eco.md)) and on the link controller after its netlist drop ([runs/linkctl_r2_eco.md](runs/linkctl_r2_eco.md)). At full size the route kept all 30,911 unchanged nets exactly and left 10 router violations of the change. The plan gave back 112 old additions for the new wires and 211 in all, and kept every timing figure equal. The judged cut was 23.03% (func) and 22.93% (loopback), so bar 1 is missed (known issue 19). Bars 2 to 4 are in the run record |
+| ECO flow | `make eco BLOCK=NAME` runs end to end on `linkctl_mini` ([runs/linkctl_mini_eco.md](runs/linkctl_mini_eco.md)) and on the link controller after its netlist drop ([runs/linkctl_r2_eco.md](runs/linkctl_r2_eco.md)). At full size the route kept all 30,911 unchanged nets exactly and left 10 router violations of the change. The plan gave back 112 old additions for the new wires and 211 in all, and kept every timing figure equal. Bars 2, 3 and 4 are met against the ECO's start: worst element 0.286 of its limit, every timing figure equal, frozen and supply shapes pass. The judged cut was 23.03% (func) and 22.93% (loopback), so bar 1 is missed (known issue 19). The ECO's start itself has 10 router violations, 1 DRC error and 5 LVS shorts, which the augmented block has alike (known issue 22). With the old list in place the same change detoured 4 nets and left 6 in violation, and the two additions in their way are among those given back |
 | Encryption engine, second revision | `aead_r2` is frozen and routed, and its power-density map shows the hot region: 124 tiles, 48.4% of the core, at 1.92 times the rest's density, with the 20 worst instances of the drop inside. The tool met bars 2 to 4, DRC and LVS on it, and missed bar 1 at 18.63% and 18.64%, because the start is 21 ns short of its clock (known issue 18; [runs/aead_r2_flow.md](runs/aead_r2_flow.md), [runs/aead_r2_augment.md](runs/aead_r2_augment.md)) |
 | CI | `.ci/run` in a clean clone of commit 1551998 passed in 851 s on 15 cores: 227 tests, every bar of `linkctl_mini` met (31.46% and 32.51%), 6 of 6 planted faults caught |
 | Review table | rows T1 to T5 of the second release's plan, each with its tests and its full-size run |
@@ -124,5 +124,5 @@ Each item below is unmet, failing or not built, with its reason.
 19. **Link controller after its netlist drop: bar 1 missed.** `make eco BLOCK=linkctl_r2` ran at full size (runs/linkctl_r2_eco.md). It routed the change on the bare block and kept all 30,911 unchanged nets exactly. The plan from that start gave back 112 old additions for the new wires and 211 in all, and verify kept every timing figure equal. But the judged cut is only 23.03% (func) and 22.93% (loopback), against 25%, and the plan had no legal candidate left, so rounds 2 and 3 were skipped. The cause is the ECO's start, not the replay: a plan from scratch on the same start also stops at 23.6%. The change's 214 cells, 141 diodes and 563 rerouted nets take the room near the core clock's root buffers at the lower left, where the old list crowded and where the worst instance (`clkbuf_4_0_0_core_clk`) lies, refused for keep-out. One attempt was made; no change to the engine was tried on it. The clean-checkout ECO run was not made.
 20. **Review rows T1 to T5.** Each row names its tests and its full-size run: T1 and T5 in the ECO run and the encryption engine's run, T2 in both full blocks' runs, T3 in the encryption engine's revision, T4 in the ECO run. T4's clean-checkout run was not made.
 21. **Path window.** Export lists every path of an endpoint within its budget of its worst, every decisive path to 10 ps behind its endpoint's worst, and a row of the whole fan-in cone for each endpoint cut short by the cone room or the count. On the full link controller the table has 106,728 rows (100 MB), and export takes 202 s and 1.85 GB, against 119,502 rows, 173 s and 1.39 GB before ([runs/path_table_size.md](runs/path_table_size.md)). With it the link controller's round 1 passed verify and was judged at 29.65% and 29.38% ([runs/linkctl_augment_r2.md](runs/linkctl_augment_r2.md)), with the reach charge of commit e1d506f. The table's size on the encryption engine has not been measured, since its second revision has no start yet. A cone row charges the sum over its whole cone, so it can refuse candidates that the endpoint's paths alone would take, most of all for an endpoint cut at the count. Each net pays from its own slack down to the guard only, not to the floor of the path that sets that slack, and every charge keeps the coupling budget's linear stage-delay model.
-22. **ECO route.** The route stage marks every other net's wire fixed for the router and gives each back after checking its geometry. It also gives back the wires that the antenna repair's incremental global route takes from nets near its diodes (375 on the link controller). On the link controller 10 router violations of the change remain after 24 passes in three sessions, all Metal2 shorts or spacing between a new net and a kept wire at a new cell's or diode's pin. The router could reach them only by moving a kept wire. The place stage still left 10 of the 185 new cells with a signal pin under a kept wire after its five passes. On `linkctl_mini` the router finds 48 violations on the stock block itself when it reads it in a fresh session.
+22. **ECO route.** The route stage marks every other net's wire fixed for the router and gives each back after checking its geometry. It also gives back the wires that the antenna repair's incremental global route takes from nets near its diodes (375 on the link controller). On the link controller 10 router violations of the change remain after 24 passes in three sessions, all Metal2 shorts or spacing between a new net and a kept wire at a new cell's or diode's pin. The router could reach them only by moving a kept wire. Signoff reads them in the ECO's start as 1 DRC error (M2.b) and 5 LVS shorts, so the ECO's start, and the augmented block with it, is not DRC or LVS clean. The place stage still left 10 of the 185 new cells with a signal pin under a kept wire after its five passes. On `linkctl_mini` the router finds 48 violations on the stock block itself when it reads it in a fresh session.
 23. **ECO stages.** The repair stage times the change with placement parasitics and does not repeat the stock flow's repair after global routing. OpenROAD's incremental global route gave no guide to a net in a fresh session, so the route stage routes the whole block globally and keeps the changed nets' guides. The ECO stages read the stock flow's written constraints, which do not name the revision's dont-touch nets; the plan and the judge read the revision's constraints, which do. The DRC and LVS decks judged the ECO's start only as the plan's unedited rerun (the full-size ECO run record).
