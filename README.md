@@ -76,7 +76,7 @@ The following is on main and tested (`make test`: 227 pass at commit 6d9455e, no
 | Item | State |
 |---|---|
 | CI fails on a missed bar | `ci-blocks` runs with `AUGMENT_MISSED=fail`. A planted keep-out 40 um wider than the extractor's reach left `linkctl_mini` at 23.79% and 23.93% and `make ci` exited 1 ([runs/ci_missed_bar.md](runs/ci_missed_bar.md)) |
-| Reach charge | every budgeted net is charged from the extractor's rules on its pixel grid. The calibration on the full link controller charges none of the 7,914 changed nets zero (1,140 with the coupling table) and gives extracted over charged of 0.92, 1.00 and 1.01 at the 10th, 50th and 90th percentile ([runs/reach_calibration.md](runs/reach_calibration.md), tables committed) |
+| Reach charge | every budgeted net is charged from the extractor's rules on its pixel grid. The calibration on the full link controller charges none of the 7,914 changed nets zero (1,140 with the coupling table) and gives extracted over charged of 0.92, 1.00 and 1.01 at the 10th, 50th and 90th percentile. On the encryption engine's start it charges none of 6,420 zero, at 0.90, 0.99 and 1.02 ([runs/reach_calibration.md](runs/reach_calibration.md), tables committed) |
 | Path window | every path of an endpoint within its budget of its worst is listed and charged, with a fan-in cone row for an endpoint cut short. On the full link controller the table has 106,728 rows, 100 MB, and export takes 202 s and 1.85 GB ([runs/path_table_size.md](runs/path_table_size.md)) |
 | Link controller with both | `make augment BLOCK=linkctl` at commit e1d506f: round 1 passes verify, judged 29.65% (func) and 29.38% (loopback), every timing figure at slow and fast equal to the unedited rerun, current density at most 0.268 of its limit, frozen, supply shapes, DRC and LVS pass ([runs/linkctl_augment_r2.md](runs/linkctl_augment_r2.md)). Release 1.0's first round missed bar 3 by 0.12 ps on this block |
 | Rounds and protections | a round short of the drop raises the next target by the shortfall and protects nothing, a plan with no legal candidate left skips the rest (`rounds_case`); a list carries its protected nets and reading it protects them again (`engine_protect_list`); `-release` gives back old additions with reasons (`release_case`) |
@@ -103,7 +103,7 @@ The encryption engine was frozen after its stock flow, its start recorded ([runs
 
 Each item below is unmet, failing or not built, with its reason.
 
-1. **Coupling charge of budgeted nets.** The engine keeps guarded nets (clock, dont-touch, decisive paths and their side inputs, nets near a limit) out of the extractor's reach, and the guard checks them exactly. Every other net is charged from the reach table's rules for the change that the extractor makes where an added wire becomes its nearest neighbour or its nearest layer above or below. On the full-size start this charge, which follows the extractor's pixel grid, is zero on none of the 7,914 nets that probe straps changed, where the coupling table's charge was zero on 1,140, and the extracted change is 1.00 times the charge at the median and 1.01 times at the 90th percentile (the reach calibration record). Some nets still gain more than they were charged, 45 of them by more than 30% and one (a Metal5 net 1.04 um from a Metal5 strap) by 0.29 fF, and verify holds their paths. The link controller's run at commit e1d506f used the charge as it stood before it followed the pixel grid, and its round 1 passed verify with every timing figure equal to the unedited rerun ([runs/linkctl_augment_r2.md](runs/linkctl_augment_r2.md)). The charge that follows the pixel grid has been planned on the full start (29.6% func, 29.4% loopback, as before) but not applied and verified there.
+1. **Coupling charge of budgeted nets.** The engine keeps guarded nets (clock, dont-touch, decisive paths and their side inputs, nets near a limit) out of the extractor's reach, and the guard checks them exactly. Every other net is charged from the reach table's rules for the change that the extractor makes where an added wire becomes its nearest neighbour or its nearest layer above or below. On the full-size start this charge, which follows the extractor's pixel grid, is zero on none of the 7,914 nets that probe straps changed, where the coupling table's charge was zero on 1,140, and the extracted change is 1.00 times the charge at the median and 1.01 times at the 90th percentile (the reach calibration record). On the encryption engine's start it is zero on none of the 6,420 changed nets, at 0.90, 0.99 and 1.02 times the charge at the 10th percentile, the median and the 90th (tables committed). Some nets still gain more than they were charged, 45 of them by more than 30% and one (a Metal5 net 1.04 um from a Metal5 strap) by 0.29 fF, and verify holds their paths. The link controller's run at commit e1d506f used the charge as it stood before it followed the pixel grid, and its round 1 passed verify with every timing figure equal to the unedited rerun ([runs/linkctl_augment_r2.md](runs/linkctl_augment_r2.md)). The charge that follows the pixel grid has been planned on the full start (29.6% func, 29.4% loopback, as before) but not applied and verified there.
 2. **Extractor model.** The engine follows OpenRCX's first flow as the installed `openroad` runs it: via metal is not read, and only the lines along a wire's lower (or left) edge and its partners' take part. A full-geometry extractor would see the landing pads of the added stacks and their crossing arrays. `tcl/extract.tcl` takes the extractor settings (`-cc_model 10 -context_depth 5`) from the reach table, but signoff's own extraction, which judges bar 3, is not checked against them. The spacing-dependent resistance of the first flow is not compared by the guard (C11), the read line that moves when a candidate falls between a wire and its partner is not charged (C6), and the keep-out also blocks free space between read lines of non-partner shapes, which costs drop (C9).
 3. **Guard scope.** The guard compares the slow corner's extraction, since the fast one is the same extraction scaled, and capacitance only. In the final run one clock net changed by 0.0004 fF in the first pass despite the model (a case that the read-line model misses), and the guard withdrew five additions for it.
 4. **Side-input cones.** Kept-clear nets keep the inputs of their drivers clear three cells back, and protected nets eight. Slew can move a path from further back: on the full block three cells still left 14 negative endpoints 3 to 4 fs worse. Twelve cells from the protected paths kept 6,106 nets clear and planned only 13.4%.
@@ -120,9 +120,9 @@ Each item below is unmet, failing or not built, with its reason.
 15. **Density rule.** The technology LEF's density window (60% in 200 um) is stricter than the kit's DRC deck, which does not check density on these blocks. The engine follows the LEF, as the specification says.
 16. **Flow cores.** The flow gives each of the four signoff power runs `max(2, cores / 4)` cores side by side, so `-cores 4` uses eight.
 17. **Keep-out reason.** The `keep-out` reason in the report does not say which keep-out refused a candidate.
-18. **Hot region of the encryption engine: bar 1 missed.** The second revision `aead_r2` shows the hot region: at its start the rounds' 124 tiles, 48.4% of the core, draw 1.92 times the rest's power density (1.91 in decrypt), and all 20 worst instances of the drop lie in them (the power-density map, runs/aead_r2_augment.md). On that start the tool met bars 2, 3 and 4, and DRC and LVS pass, but it missed bar 1 at 18.63% (encrypt) and 18.64% (decrypt). Its plan ran out of legal candidates in round 1, so rounds 2 and 3 were skipped. The cause is the start's timing: stock flow run 8 misses the specification's 13 ns clock by 21 ns at the slow corner, with 403 failing endpoints and 229 pins over their slew limit. So nearly every net of the rounds lies on a failing path, and bar 3 allows it no coupling. 6,039 candidates fell in a guarded net's keep-out and 3,549 beside a critical neighbour, and the additions are TopMetal1 crossing arrays over the whole core and via stacks at its right edge. The region holds the rounds at 68%, and at 13 ns the timing-driven repair's buffers make global routing overflow and the routed wires nearly twice as long as at 16 ns. Three ways out were tried. Run 7, at 16 ns, routed clean with 1.42 m of wire but breaks the specification's period, so it is not the start. Run 9 put the repair at global routing back and reached only -12.5 ns before it was stopped. Runs 2 to 6, with the region at 68% and the first revision's repair, did not finish routing. A start near its clock would need a less crowded region, which lowers the density ratio, or a deeper pipeline. The reach calibration was not rerun on this start.
+18. **Hot region of the encryption engine: bar 1 missed.** The second revision `aead_r2` shows the hot region: at its start the rounds' 124 tiles, 48.4% of the core, draw 1.92 times the rest's power density (1.91 in decrypt), and all 20 worst instances of the drop lie in them (the power-density map, runs/aead_r2_augment.md). On that start the tool met bars 2, 3 and 4, and DRC and LVS pass, but it missed bar 1 at 18.63% (encrypt) and 18.64% (decrypt). Its plan ran out of legal candidates in round 1, so rounds 2 and 3 were skipped. The cause is the start's timing: stock flow run 8 misses the specification's 13 ns clock by 21 ns at the slow corner, with 403 failing endpoints and 229 pins over their slew limit. So nearly every net of the rounds lies on a failing path, and bar 3 allows it no coupling. 6,039 candidates fell in a guarded net's keep-out and 3,549 beside a critical neighbour, and the additions are TopMetal1 crossing arrays over the whole core and via stacks at its right edge. The region holds the rounds at 68%, and at 13 ns the timing-driven repair's buffers make global routing overflow and the routed wires nearly twice as long as at 16 ns. Three ways out were tried. Run 7, at 16 ns, routed clean with 1.42 m of wire but breaks the specification's period, so it is not the start. Run 9 put the repair at global routing back and reached only -12.5 ns before it was stopped. Runs 2 to 6, with the region at 68% and the first revision's repair, did not finish routing. A start near its clock would need a less crowded region, which lowers the density ratio, or a deeper pipeline. 
 19. **Link controller after its netlist drop: bar 1 missed.** `make eco BLOCK=linkctl_r2` ran at full size (runs/linkctl_r2_eco.md). It routed the change on the bare block and kept all 30,911 unchanged nets exactly. The plan from that start gave back 112 old additions for the new wires and 211 in all, and verify kept every timing figure equal. But the judged cut is only 23.03% (func) and 22.93% (loopback), against 25%, and the plan had no legal candidate left, so rounds 2 and 3 were skipped. The cause is the ECO's start, not the replay: a plan from scratch on the same start also stops at 23.6%. The change's 214 cells, 141 diodes and 563 rerouted nets take the room near the core clock's root buffers at the lower left, where the old list crowded and where the worst instance (`clkbuf_4_0_0_core_clk`) lies, refused for keep-out. One attempt was made; no change to the engine was tried on it. The clean-checkout ECO run was not made.
 20. **Review rows T1 to T5.** Each row names its tests and its full-size run: T1 and T5 in the ECO run and the encryption engine's run, T2 in both full blocks' runs, T3 in the encryption engine's revision, T4 in the ECO run. T4's clean-checkout run was not made.
-21. **Path window.** Export lists every path of an endpoint within its budget of its worst, every decisive path to 10 ps behind its endpoint's worst, and a row of the whole fan-in cone for each endpoint cut short by the cone room or the count. On the full link controller the table has 106,728 rows (100 MB), and export takes 202 s and 1.85 GB, against 119,502 rows, 173 s and 1.39 GB before ([runs/path_table_size.md](runs/path_table_size.md)). With it the link controller's round 1 passed verify and was judged at 29.65% and 29.38% ([runs/linkctl_augment_r2.md](runs/linkctl_augment_r2.md)), with the reach charge of commit e1d506f. The table's size on the encryption engine has not been measured, since its second revision has no start yet. A cone row charges the sum over its whole cone, so it can refuse candidates that the endpoint's paths alone would take, most of all for an endpoint cut at the count. Each net pays from its own slack down to the guard only, not to the floor of the path that sets that slack, and every charge keeps the coupling budget's linear stage-delay model.
+21. **Path window.** Export lists every path of an endpoint within its budget of its worst, every decisive path to 10 ps behind its endpoint's worst, and a row of the whole fan-in cone for each endpoint cut short by the cone room or the count. On the full link controller the table has 106,728 rows (100 MB), and export takes 202 s and 1.85 GB, against 119,502 rows, 173 s and 1.39 GB before ([runs/path_table_size.md](runs/path_table_size.md)). With it the link controller's round 1 passed verify and was judged at 29.65% and 29.38% ([runs/linkctl_augment_r2.md](runs/linkctl_augment_r2.md)), with the reach charge of commit e1d506f. On the encryption engine's second revision the table has 49,840 rows (127.6 MB), and export took 209 s within its tool run on a loaded machine; its peak memory was not measured there (runs/aead_r2_augment.md). A cone row charges the sum over its whole cone, so it can refuse candidates that the endpoint's paths alone would take, most of all for an endpoint cut at the count. Each net pays from its own slack down to the guard only, not to the floor of the path that sets that slack, and every charge keeps the coupling budget's linear stage-delay model.
 22. **ECO route.** The route stage marks every other net's wire fixed for the router and gives each back after checking its geometry. It also gives back the wires that the antenna repair's incremental global route takes from nets near its diodes (375 on the link controller). On the link controller 10 router violations of the change remain after 24 passes in three sessions, all Metal2 shorts or spacing between a new net and a kept wire at a new cell's or diode's pin. The router could reach them only by moving a kept wire. Signoff reads them in the ECO's start as 1 DRC error (M2.b) and 5 LVS shorts, so the ECO's start, and the augmented block with it, is not DRC or LVS clean. The place stage still left 10 of the 185 new cells with a signal pin under a kept wire after its five passes. On `linkctl_mini` the router finds 48 violations on the stock block itself when it reads it in a fresh session.
 23. **ECO stages.** The repair stage times the change with placement parasitics and does not repeat the stock flow's repair after global routing. OpenROAD's incremental global route gave no guide to a net in a fresh session, so the route stage routes the whole block globally and keeps the changed nets' guides. The ECO stages read the stock flow's written constraints, which do not name the revision's dont-touch nets; the plan and the judge read the revision's constraints, which do. The DRC and LVS decks judged the ECO's start only as the plan's unedited rerun (the full-size ECO run record).

@@ -78,4 +78,4 @@ Peak memory was not measured in this run.
 
 ## Not run
 
-The reach calibration was not rerun on this start. Rounds 2 and 3 did not run, since round 1's plan had no legal candidate left.
+The reach calibration was run on this start after the tool's run (the reach calibration record): it charges none of the 6,420 changed nets zero. Rounds 2 and 3 did not run, since round 1's plan had no legal candidate left.

@@ -52,3 +52,7 @@ With that fix, the 0.25 ns width still took 497 s and 17.0 GB (commit 237bf4a). 
 ## Not run
 
 Plan, verify and the judging were not run with the new table, since this start has no signoff power tables or drop yet. So the table's effect on the planned and judged cut, and on the number of candidates that cone rows refuse, is not measured. The encryption engine has no export with the new table either.
+
+## Encryption engine
+
+On the start of the encryption engine's second revision (stock flow run 8), the export of its tool run (`make augment BLOCK=aead_r2`, runs/aead_r2_augment.md) wrote a path table of 49,840 rows and 127,632,429 bytes, with 21,378 rows of endpoints cut short in `path_cuts.tsv` (over both modes, both corners and both checks), in 209 s. The machine was running the link controller's ECO at the time, and the export's peak memory was not measured. Why so many endpoints are cut short was not examined; the start misses its clock by 21 ns at the slow corner.

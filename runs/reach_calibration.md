@@ -172,3 +172,15 @@ Neither plan was applied, guarded or verified. The run's tables are again [reach
 - The plans made with the reach charge were not applied, so its effect on the judged cut and on timing after verify is not known.
 - The pixel grid was not run on `linkctl_mini`, whose figures above are those of commit 4283d5b.
 - The patch rule rests on the extractor's trace of one net, the reduced case of `reach_pixel_case` and the calibration's two nets. Whether a patch is drawn on the layer maps was not tested apart from whether it is paired.
+
+## Encryption engine's start
+
+The same run on the start of the encryption engine's second revision (stock flow run 8), with the engine of commit 5cbf9fa:
+
+    pdnaug tools/reach_calibration.tcl -odb block.odb -def block.def -lef sg13g2_tech.lef -lef sg13g2_stdcell.lef \
+        -coupling kit/sg13g2_coupling.tsv -reach kit/sg13g2_reach.tsv -out build/reach_aead_r2 -threads 4 -window 10 -batches 24
+
+    reach_calibration: extracted over charged on 6420 changed rows: 0.90 at the 10th percentile, 0.99 at the median, 1.02 at the 90th
+    reach_calibration: of 7058 rows 6420 changed: 0 with no predicted capacitance, 3 outside today's keep-out, 0 outside the reach table; 99 predicted but unchanged
+
+`block.odb` and `block.def` are the export of the tool's run on that start (`build/augment_aead_r2/export`). None of the 6,420 nets that the probes changed is charged zero, and extracted over charged is 0.90, 0.99 and 1.02 at the 10th percentile, the median and the 90th. Each of the 25 extractions took 11.5 to 14.7 s, beside a CI run. The tables are `runs/reach_charge_aead_r2.tsv` and `runs/reach_charge_aead_r2_summary.tsv`, written by `tools/reach_calibration.tcl`.
