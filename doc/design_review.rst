@@ -49,7 +49,7 @@ First review
      - Spacing was checked only against other nets. A Metal5 strap 0.1 um short of a stack's pad, a stack 0.15 um beside a stock one on the same rail, or a parallel relief piece all break Mn.b, Mn.e or TM1.b.
      - medium
      - Own-net shapes are obstacles unless overlapped or abutted, and space and notch are checked on merged polygons.
-     - Engine test ``engine_same_net`` and unit test ``unit_rules``, each rejecting the three shapes (pass). The kit's DRC deck on the augmented link controller: not run yet.
+     - Engine test ``engine_same_net`` and unit test ``unit_rules``, each rejecting the three shapes (pass). The kit's DRC deck (862 rules) passed on the augmented link controller in its augmentation record.
    * - R8
      - signoff's frozen check reads special nets with signal nets, so it reports VDD and VSS as rerouted on every correct run, and with them excepted a deleted stock strap passes.
      - medium
