@@ -90,7 +90,7 @@ The plan kept 1,312 old additions under their old numbers and added 56 new ones,
 | with the old list released (the flow's round 1) | 53 s | 1.90 GB | 1,368 | 23.0%, 22.9% |
 | from scratch, the same command without `-release` | 87 s | 1.82 GB | 1,510 | 23.6%, 23.5% |
 
-Both were timed with `/usr/bin/time -v` by hand on the flow's own inputs. The released plan wrote the same list as the flow's round 1, byte for byte. A plan from scratch also stops near 23.6%, so it is the ECO's start, not the replay, that limits the cut. The change's 214 new cells, 141 diodes and 563 rerouted nets take the room near the core clock's root buffers at the lower left, where the old list had crowded and where the worst instance is.
+Both were timed with `/usr/bin/time -v` by hand on the flow's own inputs. The released plan wrote the same list as the flow's round 1, byte for byte. A plan from scratch also stops near 23.6%, so it is the ECO's start, not the replay, that limits the cut. The change's 214 new cells, 141 diodes and 563 rerouted nets take the room near the core clock's root buffers at the lower left, where the old list had crowded and where the worst instance is. The change also made its own paths fail: the ECO's worst path at slow runs from a replay SRAM's output (`u_tx.u_replay_buffer...u_macro/A_DOUT[28]`) through a new hold mux to `u_tx.lane_data[23]`, at -1.882 ns, and 38 of 4,541 endpoints miss. The nets of failing paths get no coupling budget, and their reach is kept clear, so these paths take room from the plan too. Which keep-outs refused the candidates near the worst instance was not traced, since the report does not name the keep-out (known issue 17). The ECO's repair timed the change on placement parasitics only (known issue 23). A repair of the change after routing, as the stock flow does after global routing, could give the plan back some of that room. It was not tried.
 
 ## Cross-check with the old list in place
 
