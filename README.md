@@ -71,20 +71,20 @@ This is release 1.0 of `pdnaug` for the link controller, with the misses listed 
 
 ### Work since release 1.0
 
-The following is on main and tested (`make test`: 227 pass at commit 6d9455e, no listed miss). The release 1.0 figures above are unchanged by it. Release 2.0 is not declared: bar 1 is missed on both of its new full-size cases (known issues 18 and 19), and its clean-checkout runs were not made.
+The following is on main and tested (`make test`: 227 pass at commit 5cbf9fa, no listed miss). The release 1.0 figures above are unchanged by it. Release 2.0 is not declared: bar 1 is missed on both of its new full-size cases (known issues 18 and 19), and its clean-checkout runs were not made.
 
 | Item | State |
 |---|---|
 | CI fails on a missed bar | `ci-blocks` runs with `AUGMENT_MISSED=fail`. A planted keep-out 40 um wider than the extractor's reach left `linkctl_mini` at 23.79% and 23.93% and `make ci` exited 1 ([runs/ci_missed_bar.md](runs/ci_missed_bar.md)) |
 | Reach charge | every budgeted net is charged from the extractor's rules on its pixel grid. The calibration on the full link controller charges none of the 7,914 changed nets zero (1,140 with the coupling table) and gives extracted over charged of 0.92, 1.00 and 1.01 at the 10th, 50th and 90th percentile. On the encryption engine's start it charges none of 6,420 zero, at 0.90, 0.99 and 1.02 ([runs/reach_calibration.md](runs/reach_calibration.md), tables committed) |
-| Path window | every path of an endpoint within its budget of its worst is listed and charged, with a fan-in cone row for an endpoint cut short. On the full link controller the table has 106,728 rows, 100 MB, and export takes 202 s and 1.85 GB ([runs/path_table_size.md](runs/path_table_size.md)) |
+| Path window | every path of an endpoint within its budget of its worst is listed and charged, with a fan-in cone row for an endpoint cut short. On the full link controller the table has 106,728 rows, 100 MB, and export takes 202 s and 1.85 GB. On the encryption engine's start it has 49,840 rows, 127.6 MB, in 209 s ([runs/path_table_size.md](runs/path_table_size.md)) |
 | Link controller with both | `make augment BLOCK=linkctl` at commit e1d506f: round 1 passes verify, judged 29.65% (func) and 29.38% (loopback), every timing figure at slow and fast equal to the unedited rerun, current density at most 0.268 of its limit, frozen, supply shapes, DRC and LVS pass ([runs/linkctl_augment_r2.md](runs/linkctl_augment_r2.md)). Release 1.0's first round missed bar 3 by 0.12 ps on this block |
 | Rounds and protections | a round short of the drop raises the next target by the shortfall and protects nothing, a plan with no legal candidate left skips the rest (`rounds_case`); a list carries its protected nets and reading it protects them again (`engine_protect_list`); `-release` gives back old additions with reasons (`release_case`) |
 | Candidate kinds | Metal4 vertical straps, strap pieces and further side stacks, under the reach keep-out (`engine_kinds_reach`), and two rule checks made independent of the order of shapes ([runs/linkctl_mini_target10.md](runs/linkctl_mini_target10.md)) |
 | Link controller netlist drop | revision `linkctl_r2`, frozen with its own manifest: 185 cells added, 174 reconnected, none removed, 118 of 359 changed cells within 100 um of the core clock's lower-left buffers, proved equivalent, the proof fails on a swapped-bit patch, 72 dont-touch synchronizer nets ([runs/linkctl_r2_patch.md](runs/linkctl_r2_patch.md)) |
 | ECO flow | `make eco BLOCK=NAME` runs end to end on `linkctl_mini` ([runs/linkctl_mini_eco.md](runs/linkctl_mini_eco.md)) and on the link controller after its netlist drop ([runs/linkctl_r2_eco.md](runs/linkctl_r2_eco.md)). At full size the route kept all 30,911 unchanged nets exactly and left 10 router violations of the change. The plan gave back 112 old additions for the new wires and 211 in all, and kept every timing figure equal. Bars 2, 3 and 4 are met against the ECO's start: worst element 0.286 of its limit, every timing figure equal, frozen and supply shapes pass. The judged cut was 23.03% (func) and 22.93% (loopback), so bar 1 is missed (known issue 19). The ECO's start itself has 10 router violations, 1 DRC error and 5 LVS shorts, which the augmented block has alike (known issue 22). With the old list in place the same change detoured 4 nets and left 6 in violation, and the two additions in their way are among those given back |
 | Encryption engine, second revision | `aead_r2` is frozen and routed, and its power-density map shows the hot region: 124 tiles, 48.4% of the core, at 1.92 times the rest's density, with the 20 worst instances of the drop inside. The tool met bars 2 to 4, DRC and LVS on it, and missed bar 1 at 18.63% and 18.64%, because the start is 21 ns short of its clock (known issue 18; [runs/aead_r2_flow.md](runs/aead_r2_flow.md), [runs/aead_r2_augment.md](runs/aead_r2_augment.md)) |
-| CI | `.ci/run` in a clean clone of commit 1551998 passed in 851 s on 15 cores: 227 tests, every bar of `linkctl_mini` met (31.46% and 32.51%), 6 of 6 planted faults caught |
+| CI | `.ci/run` in a clean clone of commit 5cbf9fa passed in 754 s on 15 cores, with the stock flow of `linkctl_mini` in 454 s: 227 tests, every bar of `linkctl_mini` met (31.46% and 32.51%), 6 of 6 planted faults caught, the four manifests checked. The commits after it change only run records, documents and the README. A run of commit 6d9455e passed in 1,109 s beside the full-size runs |
 | Review table | rows T1 to T5 of the second release's plan, each with its tests and its full-size run |
 
 ### Encryption engine
