@@ -21,6 +21,7 @@ test: engine
 -include blocks/linkctl/linkctl.mk
 -include blocks/aead/aead.mk
 -include blocks/aead_r2/aead_r2.mk
+-include blocks/aead_r3/aead_r3.mk
 -include blocks/linkctl_r2/linkctl_r2.mk
 -include flows/augment.mk
 -include tests/faults/faults.mk
@@ -31,6 +32,7 @@ manifest:
 	scripts/manifest.sh check aead
 	scripts/manifest.sh check linkctl_r2
 	scripts/manifest.sh check aead_r2
+	scripts/manifest.sh check aead_r3
 
 # Run what CI runs. The unit tests run beside the smallest block's stock flow, and the planted
 # faults beside the tool's run, whose plan, withdrawal and calibration leave all but one core
