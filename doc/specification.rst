@@ -296,7 +296,7 @@ File                Columns
                     read with ``-release`` that were given back (see ECO)
 =================== ===========================================================================================
 
-Every instance over its target and every element over its limit has a reason: ``occupied track``, ``blocked stack layer``, ``critical neighbour``, ``keep-out``, ``density``, ``spacing``, ``current density``, ``no candidate`` or ``unfixable`` (for a listed element, with the candidates that were tried).
+Every instance over its target and every element over its limit has a reason: ``occupied track``, ``blocked stack layer``, ``critical neighbour``, ``keep-out``, ``density``, ``spacing``, ``current density``, ``no candidate`` or ``unfixable`` (for a listed element, with the candidates that were tried). A keep-out names its kind and what it keeps clear, for example ``keep-out: critical path reach of net4122`` or ``keep-out: pin corridor of _35089_/A``, so that a block owner can see which net or object holds a hot spot.
 
 Netlist patch
 ~~~~~~~~~~~~~

@@ -174,7 +174,7 @@ struct Builder {
   bool legal(const Addition& addition, bool stack, std::string& reason, int& layer) {
     RuleResult result = check_addition(session, addition, session.changes);
     if (result.legal()) return true;
-    reason = rejection_reason(result.rule, stack);
+    reason = rejection_reason(result, stack);
     layer = result.layer;
     return false;
   }
@@ -1350,8 +1350,13 @@ struct Builder {
 
 }  // namespace
 
-std::string rejection_reason(const std::string& rule, bool stack_layer) {
-  if (rule == rule::keepout) return "keep-out";
+std::string rejection_reason(const RuleResult& result, bool stack_layer) {
+  const std::string& rule = result.rule;
+  // A keep-out is named by its kind and what it keeps clear, the checker's detail up to " at "
+  if (rule == rule::keepout) {
+    std::string::size_type at = result.detail.rfind(" at ");
+    return at == std::string::npos || at == 0 ? std::string("keep-out") : "keep-out: " + result.detail.substr(0, at);
+  }
   if (rule == rule::density) return "density";
   if (stack_layer) return "blocked stack layer";
   if (rule == rule::short_circuit) return "occupied track";
@@ -1431,7 +1436,7 @@ void relief_candidates(Session& session, const GridAnalysis& analysis, const std
       std::string reason;
       RuleResult result = check_addition(session, candidate.addition, session.changes);
       if (!result.legal()) {
-        reason = rejection_reason(result.rule, false);
+        reason = rejection_reason(result, false);
         reasons.push_back(reason);
         rejected.push_back({candidate.kind, candidate.layer, candidate.box, reason});
         return;

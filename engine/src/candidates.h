@@ -8,6 +8,7 @@
 #include "changes.h"
 #include "coupling.h"
 #include "em.h"
+#include "rules.h"
 
 namespace pdnaug {
 
@@ -51,8 +52,8 @@ struct CandidateRejection {
 NetCapacitance neighbour_capacitance(Session& session, const CouplingTable& table, int net, int layer, const Rect& box);
 NetCapacitance reach_capacitance(Session& session, const CouplingTable& table, int net, int layer, const Rect& box);
 
-// Reason in the report's words for a broken rule on a layer
-std::string rejection_reason(const std::string& rule, bool stack_layer);
+// Reason in the report's words for a broken rule on a layer; a keep-out names its kind and its source
+std::string rejection_reason(const RuleResult& result, bool stack_layer);
 
 // Extra cuts beside a via, or a parallel piece beside a wire, for each element over its limit.
 // An element whose every relief was refused gets its reasons in `refused`, keyed by element name.

@@ -401,7 +401,7 @@ bool plan_grid(Session& session, const PlanOptions& options, std::string& summar
       }
       RuleResult rules = check_addition(session, addition, session.changes);
       if (!rules.legal()) {
-        std::string reason = rejection_reason(rules.rule, false);
+        std::string reason = rejection_reason(rules, false);
         plan.rejections.push_back({"", addition.kind, layer, box, reason});
         addition.reason = (rules.rule == rule::keepout ? std::string("keep-out") : "rule " + rules.rule) +
                           (rules.detail.empty() ? "" : ": " + rules.detail);
@@ -595,7 +595,7 @@ bool plan_grid(Session& session, const PlanOptions& options, std::string& summar
       if (!guard.fits(shapes, reason)) continue;
       RuleResult rules = check_addition(session, candidate.addition, session.changes);
       if (!rules.legal()) {
-        plan.rejections.push_back({"", candidate.kind, candidate.layer, candidate.box, rejection_reason(rules.rule, false)});
+        plan.rejections.push_back({"", candidate.kind, candidate.layer, candidate.box, rejection_reason(rules, false)});
         continue;
       }
 

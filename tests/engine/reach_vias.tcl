@@ -64,6 +64,19 @@ proc plan_session {reach} {
         }
         expect_equal "additions of the list that break the reach keep-out of ck" [lsort $reach_breaks] {pdnaug_2 pdnaug_3}
         expect_equal "findings on the list" [llength $found] 2
+
+        # The report names the kind of each keep-out that refused a candidate and what it keeps
+        # clear. A plan for a cut that no block can reach leaves every hot spot with its refusals.
+        show "plan_grid -target_pct 1" [plan_grid -target_pct 1]
+        write_report [work_file report]
+        set kinds {}
+        foreach row [read_table [work_file report/rejected.tsv]] {
+            set reason [dict get $row reason]
+            if {[string match keep-out* $reason]} { dict incr kinds $reason }
+        }
+        show "keep-out reasons of the rejections" $kinds
+        expect_true "candidates refused for the reach of ck name it" {[dict exists $kinds "keep-out: critical path reach of ck"]} $kinds
+        expect_true "no keep-out reason leaves out its kind" {![dict exists $kinds keep-out]} $kinds
     }]]
     expect_session "plan session" $script
 }

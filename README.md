@@ -119,7 +119,7 @@ Each item below is unmet, failing or not built, with its reason.
 14. **Current density judging.** `em_check.tcl` accounts for every row of signoff's current files. A via row that vias with equally few cuts can take is charged to each of them rather than failed, which can only overstate a via's current, and rows inside cell or macro pins are counted per master but not judged (the largest seen carried 0.102 mA on Metal1).
 15. **Density rule.** The technology LEF's density window (60% in 200 um) is stricter than the kit's DRC deck, which does not check density on these blocks. The engine follows the LEF, as the specification says.
 16. **Flow cores.** The flow gives each of the four signoff power runs `max(2, cores / 4)` cores side by side, so `-cores 4` uses eight.
-17. **Keep-out reason.** The `keep-out` reason in the report does not say which keep-out refused a candidate.
+17. **Keep-out reason.** A refusal for a keep-out names its kind and what it keeps clear, for example `keep-out: critical path reach of eco_lane_hold_30` (engine test `engine_reach_vias`, seen to fail on the engine before the change). A hot spot's reason in `hotspots.tsv` is that of the refusal nearest to it, one of many, so the counts by source in `rejected.tsv` say more than the reason of one hot spot.
 18. **Hot region of the encryption engine: bar 1 missed.** The second revision `aead_r2` shows the hot region: at its start the rounds' 124 tiles, 48.4% of the core, draw 1.92 times the rest's power density (1.91 in decrypt), and all 20 worst instances of the drop lie in them (the power-density map, runs/aead_r2_augment.md). On that start the tool met bars 2, 3 and 4, and DRC and LVS pass, but it missed bar 1 at 18.63% (encrypt) and 18.64% (decrypt). Its plan ran out of legal candidates in round 1, so rounds 2 and 3 were skipped. The cause is the start's timing: stock flow run 8 misses the specification's 13 ns clock by 21 ns at the slow corner, with 403 failing endpoints and 229 pins over their slew limit. So nearly every net of the rounds lies on a failing path, and bar 3 allows it no coupling. 6,039 candidates fell in a guarded net's keep-out and 3,549 beside a critical neighbour, and the additions are TopMetal1 crossing arrays over the whole core and via stacks at its right edge. The region holds the rounds at 68%, and at 13 ns the timing-driven repair's buffers make global routing overflow and the routed wires nearly twice as long as at 16 ns. Three ways out were tried. Run 7, at 16 ns, routed clean with 1.42 m of wire but breaks the specification's period, so it is not the start. Run 9 put the repair at global routing back and reached only -12.5 ns before it was stopped. Runs 2 to 6, with the region at 68% and the first revision's repair, did not finish routing. A start near its clock would need a less crowded region, which lowers the density ratio, or a deeper pipeline. 
 19. **Link controller after its netlist drop: bar 1 missed.** `make eco BLOCK=linkctl_r2` ran at full size (runs/linkctl_r2_eco.md). It routed the change on the bare block and kept all 30,911 unchanged nets exactly. The plan from that start gave back 112 old additions for the new wires and 211 in all, and verify kept every timing figure equal. But the judged cut is only 23.03% (func) and 22.93% (loopback), against 25%, and the plan had no legal candidate left, so rounds 2 and 3 were skipped. The cause is the ECO's start, not the replay: a plan from scratch on the same start also stops at 23.6%. The change's 214 cells, 141 diodes and 563 rerouted nets take the room near the core clock's root buffers at the lower left, where the old list crowded and where the worst instance (`clkbuf_4_0_0_core_clk`) lies, refused for keep-out. The change also made its own paths fail: a replay SRAM's output through a new hold mux to the lane register misses by 1.882 ns at slow, where the stock start's worst was 1.120 ns. The nets of failing paths get no budget and their reach is kept clear. The ECO's repair timed the change on placement parasitics only (issue 23). A repair after routing was not tried. One attempt was made; no change to the engine was tried on it. The clean-checkout ECO run was not made.
 20. **Review rows T1 to T5.** Each row names its tests and its full-size run: T1 and T5 in the ECO run and the encryption engine's run, T2 in both full blocks' runs, T3 in the encryption engine's revision, T4 in the ECO run. T4's clean-checkout run was not made.
