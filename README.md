@@ -121,7 +121,7 @@ Each item below is unmet, failing or not built, with its reason.
 16. **Flow cores.** The flow gives each of the four signoff power runs `max(2, cores / 4)` cores side by side, so `-cores 4` uses eight.
 17. **Keep-out reason.** A refusal for a keep-out names its kind and what it keeps clear, for example `keep-out: critical path reach of eco_lane_hold_30` (engine test `engine_reach_vias`, seen to fail on the engine before the change). A hot spot's reason in `hotspots.tsv` is that of the refusal nearest to it, one of many, so the counts by source in `rejected.tsv` say more than the reason of one hot spot.
 18. **Hot region of the encryption engine: bar 1 missed.** The second revision `aead_r2` shows the hot region: at its start the rounds' 124 tiles, 48.4% of the core, draw 1.92 times the rest's power density (1.91 in decrypt), and all 20 worst instances of the drop lie in them (the power-density map, runs/aead_r2_augment.md). On that start the tool met bars 2, 3 and 4, and DRC and LVS pass, but it missed bar 1 at 18.63% (encrypt) and 18.64% (decrypt). Its plan ran out of legal candidates in round 1, so rounds 2 and 3 were skipped. The cause is the start's timing: stock flow run 8 misses the specification's 13 ns clock by 21 ns at the slow corner, with 403 failing endpoints and 229 pins over their slew limit. So nearly every net of the rounds lies on a failing path, and bar 3 allows it no coupling. 6,039 candidates fell in a guarded net's keep-out and 3,549 beside a critical neighbour, and the additions are TopMetal1 crossing arrays over the whole core and via stacks at its right edge. The region holds the rounds at 68%, and at 13 ns the timing-driven repair's buffers make global routing overflow and the routed wires nearly twice as long as at 16 ns. Three ways out were tried. Run 7, at 16 ns, routed clean with 1.42 m of wire but breaks the specification's period, so it is not the start. Run 9 put the repair at global routing back and reached only -12.5 ns before it was stopped. Runs 2 to 6, with the region at 68% and the first revision's repair, did not finish routing. A start near its clock would need a less crowded region, which lowers the density ratio, or a deeper pipeline. 
-19. **Link controller after its netlist drop: bar 1 missed.** `make eco BLOCK=linkctl_r2` ran at full size (runs/linkctl_r2_eco.md). It routed the change on the bare block and kept all 30,911 unchanged nets exactly. The plan from that start gave back 112 old additions for the new wires and 211 in all, and verify kept every timing figure equal. But the judged cut is only 23.03% (func) and 22.93% (loopback), against 25%, and the plan had no legal candidate left, so rounds 2 and 3 were skipped. The cause is the ECO's start, not the replay: a plan from scratch on the same start also stops at 23.6%. The change's 214 cells, 141 diodes and 563 rerouted nets take the room near the core clock's root buffers at the lower left, where the old list crowded and where the worst instance (`clkbuf_4_0_0_core_clk`) lies, refused for keep-out. The change also made its own paths fail: a replay SRAM's output through a new hold mux to the lane register misses by 1.882 ns at slow, where the stock start's worst was 1.120 ns. The nets of failing paths get no budget and their reach is kept clear. The ECO's repair timed the change on placement parasitics only (issue 23). A repair after routing was not tried. One attempt was made; no change to the engine was tried on it. The clean-checkout ECO run was not made.
+19. **Link controller after its netlist drop: bar 1 missed.** `make eco BLOCK=linkctl_r2` ran at full size (runs/linkctl_r2_eco.md). It routed the change on the bare block and kept all 30,911 unchanged nets exactly. The plan from that start gave back 112 old additions for the new wires and 211 in all, and verify kept every timing figure equal. But the judged cut is only 23.03% (func) and 22.93% (loopback), against 25%, and the plan had no legal candidate left, so rounds 2 and 3 were skipped. A plan from scratch on the same start also stops at 23.6% by the engine's figures. The cause is the change's own timing. It puts a hold mux into each path from the replay SRAMs to the transmit lane register, which missed by 0.64 to 0.75 ns at the stock start and misses by 1.0 to 1.88 ns after the change, and its new nets run where the old list's VSS relief stood, left of the worst instance (`clkbuf_4_0_0_core_clk`): 78 of the given-back additions are VSS additions there. Nets of failing paths get no budget and their reach is kept clear. A probe that gave the change's 64 failing endpoints +0.2 ns of slack in a copy of the export reached 28.2% and 28.0% with the same plan. A repair after routing cannot give those endpoints a positive slack, since they failed before the change, so it was not run. Two attempts were made, the plan with the old list released and the plan from scratch; no engine change was tried on this start. The ECO's repair still times the change on placement parasitics (issue 23).
 20. **Review rows T1 to T5.** Each row names its tests and its full-size run: T1 and T5 in the ECO run and the encryption engine's run, T2 in both full blocks' runs, T3 in the encryption engine's revision, T4 in the ECO run. T4's clean-checkout run was not made.
 21. **Path window.** Export lists every path of an endpoint within its budget of its worst, every decisive path to 10 ps behind its endpoint's worst, and a row of the whole fan-in cone for each endpoint cut short by the cone room or the count. On the full link controller the table has 106,728 rows (100 MB), and export takes 202 s and 1.85 GB, against 119,502 rows, 173 s and 1.39 GB before ([runs/path_table_size.md](runs/path_table_size.md)). With it the link controller's round 1 passed verify and was judged at 29.65% and 29.38% ([runs/linkctl_augment_r2.md](runs/linkctl_augment_r2.md)), with the reach charge of commit e1d506f. On the encryption engine's second revision the table has 49,840 rows (127.6 MB), and export took 209 s within its tool run on a loaded machine; its peak memory was not measured there (runs/aead_r2_augment.md). A cone row charges the sum over its whole cone, so it can refuse candidates that the endpoint's paths alone would take, most of all for an endpoint cut at the count. Each net pays from its own slack down to the guard only, not to the floor of the path that sets that slack, and every charge keeps the coupling budget's linear stage-delay model.
 22. **ECO route.** The route stage marks every other net's wire fixed for the router and gives each back after checking its geometry. It also gives back the wires that the antenna repair's incremental global route takes from nets near its diodes (375 on the link controller). On the link controller 10 router violations of the change remain after 24 passes in three sessions, all Metal2 shorts or spacing between a new net and a kept wire at a new cell's or diode's pin. The router could reach them only by moving a kept wire. Signoff reads them in the ECO's start as 1 DRC error (M2.b) and 5 LVS shorts, so the ECO's start, and the augmented block with it, is not DRC or LVS clean. The place stage still left 10 of the 185 new cells with a signal pin under a kept wire after its five passes. On `linkctl_mini` the router finds 48 violations on the stock block itself when it reads it in a fresh session.

@@ -90,7 +90,31 @@ The plan kept 1,312 old additions under their old numbers and added 56 new ones,
 | with the old list released (the flow's round 1) | 53 s | 1.90 GB | 1,368 | 23.0%, 22.9% |
 | from scratch, the same command without `-release` | 87 s | 1.82 GB | 1,510 | 23.6%, 23.5% |
 
-Both were timed with `/usr/bin/time -v` by hand on the flow's own inputs. The released plan wrote the same list as the flow's round 1, byte for byte. A plan from scratch also stops near 23.6%, so it is the ECO's start, not the replay, that limits the cut. The change's 214 new cells, 141 diodes and 563 rerouted nets take the room near the core clock's root buffers at the lower left, where the old list had crowded and where the worst instance is. The change also made its own paths fail: the ECO's worst path at slow runs from a replay SRAM's output (`u_tx.u_replay_buffer...u_macro/A_DOUT[28]`) through a new hold mux to `u_tx.lane_data[23]`, at -1.882 ns, and 38 of 4,541 endpoints miss. The nets of failing paths get no coupling budget, and their reach is kept clear, so these paths take room from the plan too. Which keep-outs refused the candidates near the worst instance was not traced, since the report does not name the keep-out (known issue 17). The ECO's repair timed the change on placement parasitics only (known issue 23). A repair of the change after routing, as the stock flow does after global routing, could give the plan back some of that room. It was not tried.
+Both were timed with `/usr/bin/time -v` by hand on the flow's own inputs. The released plan wrote the same list as the flow's round 1, byte for byte. A plan from scratch also stops near 23.6%, so it is the ECO's start, not the replay, that limits the cut. The change's 214 new cells, 141 diodes and 563 rerouted nets take the room near the core clock's root buffers at the lower left, where the old list had crowded and where the worst instance is. The change also made its own paths fail: the ECO's worst path at slow runs from a replay SRAM's output (`u_tx.u_replay_buffer...u_macro/A_DOUT[28]`) through a new hold mux to `u_tx.lane_data[23]`, at -1.882 ns, and 38 of 4,541 endpoints miss. The nets of failing paths get no coupling budget, and their reach is kept clear, so these paths take room from the plan too. Which keep-outs refused the candidates is traced in the next section.
+
+## Which keep-outs hold the cut
+
+Once the report named each keep-out's kind and source (commit 90996a8), the flow's round-1 plan was run again by hand on the same export, with the same arguments and `-release` of the old list (`build/engine/pdnaug tcl/plan.tcl ... -target_pct 67`, 50 s). It wrote the same 1,368 additions and stopped at the same 23.0% (func) and 22.9% (loopback). Its 36,642 refusals near the hot spots were:
+
+| Reason | Refusals |
+|---|---|
+| blocked stack layer | 16,851 |
+| keep-out: critical path reach (501 distinct nets) | 13,710 |
+| critical neighbour | 4,198 |
+| occupied track | 826 |
+| spacing | 770 |
+| no candidate | 266 |
+| keep-out: pin corridor | 21 |
+
+Of the 13,710 reach refusals, 1,393 are for the 563 nets that the change routed. Within about 40 um of the worst instance (`clkbuf_4_0_0_core_clk` at 691.7, 238.1 um) the keep-outs are those of the core clock's tree (`clknet_5_3_0_core_clk`, `clknet_leaf_0_core_clk` and its neighbours, `clknet_4_0_0_core_clk`), of the receive clock's tree, and of guarded signal nets such as `_05953_`. Clock nets are held clear on any start, so near the root buffer the reach keep-out is not new.
+
+The difference from the stock start lies to the left of the worst instance. In the final list of the stock start, that buffer ended at 1.521 mV of VDD drop and 1.423 mV of VSS bounce; after the ECO's plan it ends at 1.563 and 1.632 mV, so most of the loss is on VSS. Of the 211 old additions given back, 78 are VSS additions between x 400 and 600 um and y 200 and 400 um, where the change's hold muxes and their nets run; among them a Metal5 VSS strap and two VSS stacks on the row at y 238 um, on the track of the new net `eco_lane_hold_30`.
+
+The change's own failing paths were then taken out of the guard in a probe, to measure what they hold. In copies of the export's `paths.tsv` and `nets.tsv`, every setup path row that runs through a changed net with a slack below +0.2 ns (78 rows, 64 endpoints of the transmit lane register) and every such changed net (64) were given a slack of +0.2 ns; nothing else changed. The same plan then guarded 4,512 nets instead of 4,703 and reached 28.2% (func) and 28.0% (loopback) by its own figures. So the change's failing paths alone hold about five points of the cut.
+
+Those paths cannot be given a budget by a repair. The same lane register's endpoints miss by 0.64 to 0.75 ns on the stock start already (`u_tx.lane_data[13]`, `[11]`, `[23]`), and by 1.0 to 1.88 ns after the change, which puts a hold mux into each of them. A repair after routing could take back some of the 1.1 ns that the change added, but not bring the endpoints to a positive slack, and bar 3 allows no failing path to get worse, so their nets would still be guarded and their reach kept clear. A repair after routing was therefore not run. Known issue 23 keeps the repair stage's use of placement parasitics as a difference from the stock flow.
+
+The probe's tables were written by hand and are not kept. Its figures are the engine's own, not judged by signoff.
 
 ## Cross-check with the old list in place
 
