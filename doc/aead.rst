@@ -527,12 +527,24 @@ they also clear on a handshake.
 
 The physical flow places the two rounds and the key expansion in one region
 at the centre of the core. The group is seeded by the registers
-``u_aes.result*``, ``u_aes.round_key*`` and ``u_aes.rcon*`` and takes in
-every cell of their input cones back to other registers and ports. A
-``PRE_GLOBAL_PLACE_TCL`` hook creates the region with OpenROAD's own region
-and group objects, sized for 75% of the group's synthesized cell area and
-shaped like the core, and global placement keeps the group inside and every
+``u_aes.result*``, ``u_aes.round_key*``, ``u_aes.rcon*`` and the round
+counter ``u_aes.step*``, and takes in every cell of their input cones back
+to other registers and ports. A ``PRE_GLOBAL_PLACE_TCL`` hook creates the
+region with OpenROAD's own region and group objects, sized so that the
+group's synthesized cell area fills ``HOT_REGION_UTILIZATION`` of it (60%)
+and shaped like the core, and global placement keeps the group inside and every
 other cell outside. A ``POST_GLOBAL_PLACE_TCL`` hook drops the region
 again, so that resizing, the clock tree and timing repair place their
 buffers where their nets need them. The die, the core, the clock period of
 13.0 ns and every other setting are the first revision's.
+
+Third revision
+--------------
+
+The third revision (``aead_r3``) has the second revision's RTL, region
+hooks and settings, with two changes to the physical flow. The region is
+sized for a fill of 50%, which makes it 564 by 563 um, 45.5% of the core.
+At 60% the second revision's region overflowed global routing at the
+13.0 ns clock, and its routed start missed the clock by 21 ns. With no
+overflow left, the stock flow's repair at global routing and its antenna
+repair before detailed routing run again, as in the first revision.

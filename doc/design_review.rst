@@ -254,12 +254,12 @@ The plan of the second release (the ECO after a netlist drop, the encryption eng
      - The path table kept three paths per endpoint. A fourth path 2 ps behind the worst leaves through four other nets, a Metal4 strap adds 2.5 fF to each at 2 kohm, and the endpoint drops below the guard.
      - high
      - Every path of an endpoint whose slack lies within its budget of the worst is listed and charged, with a fan-in cone row for an endpoint cut short, and every net also pays from its own slack.
-     - Tcl tests ``window_case`` and ``path_window_case`` (both fail with three paths per endpoint), engine test ``engine_window_short`` and the unit cases of endpoint windows. The link controller's run with the path window (its round 1 passes verify with every timing figure equal). The encryption engine's run on its second revision (its path table has 49,840 rows, 127.6 MB, in a 209 s export; round 1 kept every timing figure equal), see T3.
+     - Tcl tests ``window_case`` and ``path_window_case`` (both fail with three paths per endpoint), engine test ``engine_window_short`` and the unit cases of endpoint windows. The link controller's run with the path window (its round 1 passes verify with every timing figure equal). The encryption engine's runs on its second revision (its path table has 49,840 rows, 127.6 MB, in a 209 s export; round 1 kept every timing figure equal) and on its third (53,086 rows, 161.1 MB, in a 248 s export; round 1 passed verify with every timing figure equal), see T3.
    * - T3
      - The first revision of the encryption engine shows no hot region, so bars met on it say nothing about a concentrated load.
      - high
      - The bars of the second release are met on a revision whose power map shows the hot region, in both workload modes. The first revision's run stays as a record.
-     - The second revision's stock flow records (runs 1 to 9), its power-density map (the rounds' 124 tiles, 48.4% of the core, at 1.92 times the rest's density, with the 20 worst instances of the drop inside) and the tool's run on it in both modes (bars 2 to 4, DRC and LVS met; bar 1 missed at 18.63% and 18.64%, see the known issues).
+     - The second revision's stock flow records (runs 1 to 9), its power-density map (the rounds' 124 tiles, 48.4% of the core, at 1.92 times the rest's density, with the 20 worst instances of the drop inside) and the tool's run on it in both modes (bars 2 to 4, DRC and LVS met; bar 1 missed at 18.63% and 18.64%, see the known issues). The third revision's stock flow record (the region at 50%, 1.70 ns short of the clock, its power-density map at a ratio of 1.35, short of the hot region's 1.5) and the tool's run on it in both modes (every bar met, 28.31% and 28.07%). No start of the block shows the hot region and has every bar met; the known issues give the cause.
    * - T4
      - The ECO's old list is layout and not committed. A clean checkout remakes it with the newer engine, whose coupling charge differs, and can lose every conflict with the new wires without notice.
      - high
