@@ -77,7 +77,7 @@ The following is on main and tested (`make test`: 227 pass at commit 5cbf9fa, no
 | Item | State |
 |---|---|
 | CI fails on a missed bar | `ci-blocks` runs with `AUGMENT_MISSED=fail`. A planted keep-out 40 um wider than the extractor's reach left `linkctl_mini` at 23.79% and 23.93% and `make ci` exited 1 ([runs/ci_missed_bar.md](runs/ci_missed_bar.md)) |
-| Reach charge | every budgeted net is charged from the extractor's rules on its pixel grid. The calibration on the full link controller charges none of the 7,914 changed nets zero (1,140 with the coupling table) and gives extracted over charged of 0.92, 1.00 and 1.01 at the 10th, 50th and 90th percentile. On the encryption engine's start it charges none of 6,420 zero, at 0.90, 0.99 and 1.02 ([runs/reach_calibration.md](runs/reach_calibration.md), tables committed) |
+| Reach charge | every budgeted net is charged from the extractor's rules on its pixel grid. The calibration on the full link controller charges none of the 7,914 changed nets zero (1,140 with the coupling table) and gives extracted over charged of 0.92, 1.00 and 1.01 at the 10th, 50th and 90th percentile. On the encryption engine's second revision's start it charges none of 6,420 zero, at 0.90, 0.99 and 1.02, and on the third's none of 7,657, at 0.93, 1.00 and 1.01 ([runs/reach_calibration.md](runs/reach_calibration.md), tables committed) |
 | Path window | every path of an endpoint within its budget of its worst is listed and charged, with a fan-in cone row for an endpoint cut short. On the full link controller the table has 106,728 rows, 100 MB, and export takes 202 s and 1.85 GB. On the encryption engine's start it has 49,840 rows, 127.6 MB, in 209 s ([runs/path_table_size.md](runs/path_table_size.md)) |
 | Link controller with both | `make augment BLOCK=linkctl` at commit e1d506f: round 1 passes verify, judged 29.65% (func) and 29.38% (loopback), every timing figure at slow and fast equal to the unedited rerun, current density at most 0.268 of its limit, frozen, supply shapes, DRC and LVS pass ([runs/linkctl_augment_r2.md](runs/linkctl_augment_r2.md)). Release 1.0's first round missed bar 3 by 0.12 ps on this block |
 | Rounds and protections | a round short of the drop raises the next target by the shortfall and protects nothing, a plan with no legal candidate left skips the rest (`rounds_case`); a list carries its protected nets and reading it protects them again (`engine_protect_list`); `-release` gives back old additions with reasons (`release_case`) |

@@ -184,3 +184,15 @@ The same run on the start of the encryption engine's second revision (stock flow
     reach_calibration: of 7058 rows 6420 changed: 0 with no predicted capacitance, 3 outside today's keep-out, 0 outside the reach table; 99 predicted but unchanged
 
 `block.odb` and `block.def` are the export of the tool's run on that start (`build/augment_aead_r2/export`). None of the 6,420 nets that the probes changed is charged zero, and extracted over charged is 0.90, 0.99 and 1.02 at the 10th percentile, the median and the 90th. Each of the 25 extractions took 11.5 to 14.7 s, beside a CI run. The tables are `runs/reach_charge_aead_r2.tsv` and `runs/reach_charge_aead_r2_summary.tsv`, written by `tools/reach_calibration.tcl`.
+
+## Encryption engine's third revision
+
+The same run on the start of the third revision (its stock flow run 1), with the engine of commit d156371, on the export of the tool's run on that start (`build/augment_aead_r3/export`):
+
+    pdnaug tools/reach_calibration.tcl -odb block.odb -def block.def -lef sg13g2_tech.lef -lef sg13g2_stdcell.lef \
+        -coupling kit/sg13g2_coupling.tsv -reach kit/sg13g2_reach.tsv -out build/reach_aead_r3 -threads 4 -window 10 -batches 24
+
+    reach_calibration: extracted over charged on 7657 changed rows: 0.93 at the 10th percentile, 1.00 at the median, 1.01 at the 90th
+    reach_calibration: of 8521 rows 7657 changed: 0 with no predicted capacitance, 10 outside today's keep-out, 0 outside the reach table; 62 predicted but unchanged
+
+None of the 7,657 nets that the probes changed is charged zero. The 25 extractions took 8.9 to 14.8 s each, beside other runs. The tables are `runs/reach_charge_aead_r3.tsv` and `runs/reach_charge_aead_r3_summary.tsv`, written by `tools/reach_calibration.tcl`.
