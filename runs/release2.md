@@ -1,0 +1,27 @@
+# Release 2.0: runs from a clean checkout
+
+Each run below was made in a fresh clone of main at commit cc07fa6, with `build/` a link to an empty folder under `/var/cache`, by the commands that the README and the user guide give, and compared with the kept runs that the README quotes. The commits after cc07fa6 change only the README, documents and run records.
+
+## Link controller and its ECO
+
+    make linkctl LINKCTL_CORES=8        # 1,392 s
+    make eco BLOCK=linkctl_r2           # 5,866 s, exit 2 on bar 1
+
+`make eco` made the old list on the frozen link controller's start (`make augment BLOCK=linkctl_r2` into `augment_linkctl_r2_old`: round 1 failed verify, round 2 protected 196 nets and was made final, judged 28.90% and 28.89%), applied the patch, placed, repaired and routed the change (route 1,453 s), and ran `make augment` on the ECO's start. That run ended, as the kept one did, with bar 1 missed at 23.03% (func) and 22.93% (loopback), so `make` stopped with exit 2 before the target's last step, the check that some old addition was given back for a new wire. That step was then run by hand in the clone:
+
+    tclsh flows/eco.tcl -given_back build/eco_linkctl_r2/augment
+    eco: PASS: 112 old additions given back for a conflict or spacing with a new wire
+
+Against the kept runs (`build/linkctl`, `build/augment_linkctl_r2_old`, `build/eco_linkctl_r2` of the main checkout; runs/linkctl_r2_eco.md):
+
+| File | Clean checkout against kept run |
+|---|---|
+| the start's final DEF (`6_final.def`) | the same, byte for byte |
+| the old list (`eco_linkctl_r2/old/changes.def`) | the same, sha256 0b1dec01c028... |
+| the old list's augmented DEF, bars and report summary | the same |
+| the ECO's start (`eco_linkctl_r2/dump/6_final.def`) and its export | the same |
+| the ECO's final list, augmented DEF, report summary, given-back table and bars | the same |
+
+Every item of signoff's judge and start record is the same, in verdict and text, on both blocks (185 and 170 items on the old list's run, 187 and 172 on the ECO's), except the folder names in the text of two routing items and one DRC item of each report. So the ECO's start has the same 10 router violations, 1 DRC error (M2.b at 2513.76, 394.62 um) and LVS shorts as the kept run, and the augmented block the same.
+
+The target's exit on a missed bar is by design (`AUGMENT_MISSED=fail`); the README's known issues give the cause of the miss.
