@@ -264,7 +264,7 @@ The plan of the second release (the ECO after a netlist drop, the encryption eng
      - The ECO's old list is layout and not committed. A clean checkout remakes it with the newer engine, whose coupling charge differs, and can lose every conflict with the new wires without notice.
      - high
      - The ECO target makes its old list with the current engine from the frozen start, records the list's hash, and fails when no old addition is given back for a conflict with a new wire.
-     - The full-size ECO run record: the target made its old list from the frozen start with the current engine (sha256 0b1dec01...), and 112 old additions were given back for conflicts and spacing with 74 changed nets. The ECO run from a clean checkout: not run.
+     - The full-size ECO run record: the target made its old list from the frozen start with the current engine (sha256 0b1dec01...), and 112 old additions were given back for conflicts and spacing with 74 changed nets. The ECO run from a clean checkout at commit cc07fa6 (the release record): the same old list by hash, the same ECO start and final list, and the same 112 additions given back; the target stopped on the missed bar 1 before its given-back check, which was run by hand and passed.
    * - T5
      - The first release's list passed verify only after verify protected 14 transmit paths. Those protections lived only in the session, so an ECO plan that reads the list restores relief in the same region and round 1 fails timing again.
      - medium

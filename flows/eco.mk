@@ -16,7 +16,8 @@ ECO_AUGMENT_SDC ?= $(AUGMENT_SDC)
 # Make the old list from the frozen block's start with the current engine,
 # apply the netlist change to the bare block and route it, plan again from
 # that start with the old list offered first, and fail unless some old
-# addition was given back for a conflict with a new wire
+# addition was given back for a conflict with a new wire. That check runs
+# also when the augment run misses a bar, whose failure the target then keeps.
 eco: $(ECO_PREREQUISITES)
 	@test -n "$(ECO_PATCH)" -a -n "$(ECO_CONFIG)" -a -n "$(ECO_DIR)" \
 	  || { echo "eco: flows/$(BLOCK).mk gives no ECO_PATCH, ECO_CONFIG or ECO_DIR"; exit 1; }
@@ -28,7 +29,13 @@ eco: $(ECO_PREREQUISITES)
 	  -route_passes $(ECO_ROUTE_PASSES) \
 	  -old_report $(AUGMENT_DIR)/final/report/additions.tsv
 	tclsh scripts/eco_outputs.tcl $(ECO_DIR)
+	@status=0; \
 	$(MAKE) augment BLOCK=$(BLOCK) AUGMENT_START=$(ECO_DIR)/dump AUGMENT_DIR=$(ECO_DIR)/augment \
 	  AUGMENT_RELEASE=$(ECO_DIR)/old/changes.def AUGMENT_SIGNOFF=$(ECO_AUGMENT_SIGNOFF) \
-	  AUGMENT_SDC=$(ECO_AUGMENT_SDC)
-	tclsh flows/eco.tcl -given_back $(ECO_DIR)/augment
+	  AUGMENT_SDC=$(ECO_AUGMENT_SDC) || status=$$?; \
+	if [ -f $(ECO_DIR)/augment/final/report/given_back.tsv ]; then \
+	  tclsh flows/eco.tcl -given_back $(ECO_DIR)/augment || exit 1; \
+	else \
+	  echo "eco: the plan from the ECO's start wrote no report, so what was given back cannot be checked"; exit 1; \
+	fi; \
+	exit $$status

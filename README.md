@@ -50,7 +50,22 @@ The [user guide](doc/user_guide.rst) takes you through a run on a block of your 
 
 ## Status
 
-This is release 1.0 of `pdnaug` for the link controller, with the misses listed below. The full block's figures come from its final run (run D) with the engine and flow of commit 44e719a, the reduced block's from its seventh run with those of commit 753acca. A clean clone with an empty build folder rebuilt the full block and ran `make augment BLOCK=linkctl` at commit 44e719a to the same change list and the same signoff figures ([runs/linkctl_release.md](runs/linkctl_release.md)). Since that commit the engine, the judging scripts and the signoff configurations are unchanged, and the Tcl layer has changed in two places that the flow's runs do not feel: `tcl/extract.tcl` passes the extractor settings that the reach table names, which are the extractor's defaults, and its extraction of the full-size start is byte for byte the same ([runs/linkctl_release.md](runs/linkctl_release.md)); and `tcl/plan.tcl` withdraws by default within the reach table's largest reach, which the flow always gives explicitly. The run records in `runs/` give the reports behind them. Every bar is judged by signoff in fresh processes.
+### Release 2.0
+
+This is release 2.0 of `pdnaug`, with the misses listed below and in the known issues. Its figures come from the engine and flow of commit cc07fa6, from runs made in a clean clone of that commit with an empty build folder and compared with the kept runs ([runs/release2.md](runs/release2.md)); later commits change only documents, run records and this README, and `flows/eco.mk`, whose given-back check now runs also when the augment run misses a bar. Every bar is judged by signoff in fresh processes, in both modes of each block.
+
+| Case and run | Bar 1, judged cut (25% needed, verify asks 27%) | Bar 2, worst element | Bar 3, timing, DRC, LVS | Bar 4, frozen, supply shapes | List made final |
+|---|---|---|---|---|---|
+| Link controller, `make augment BLOCK=linkctl` (as the ECO target's first step, clean checkout; [runs/release2.md](runs/release2.md)) | met: 28.90% (func), 28.89% (loopback) | met: 0.266 of its limit (0.323 at the start) | met: every timing figure at slow and fast equal to the unedited rerun; routing, DRC, LVS pass | met | round 2, after verify protected 196 nets |
+| Encryption engine, third revision, `make aead-r3` and `make augment BLOCK=aead_r3` ([runs/aead_r3_augment.md](runs/aead_r3_augment.md)) | met: 28.31% (encrypt), 28.07% (decrypt) | met: 0.121 of its limit (0.123 at the start) | met: every timing figure equal; routing, DRC, LVS pass | met | round 1 |
+| Encryption engine, second revision, the one whose map shows the hot region ([runs/aead_r2_augment.md](runs/aead_r2_augment.md), run at commit b4d5d44) | missed: 18.63%, 18.64% (known issue 18) | met: 0.147 of its limit (0.163 at the start) | met: every timing figure equal; DRC, LVS pass | met | round 1, no legal candidate left |
+| Link controller after its netlist drop, `make eco BLOCK=linkctl_r2` (clean checkout; [runs/linkctl_r2_eco.md](runs/linkctl_r2_eco.md), [runs/release2.md](runs/release2.md)) | missed: 23.03%, 22.93% (known issue 19) | met: 0.286 of its limit | met on timing, every figure equal to the ECO's unedited rerun; the ECO's start and the augmented block have alike 10 router violations, 1 DRC error and 5 LVS shorts of the change's routing (known issue 22) | met | round 1, no legal candidate left; 112 old additions given back for the new wires, 211 in all |
+
+Of the second release's aims, two are open: no start of the encryption engine both shows the hot region and has every bar met (the third revision meets the bars at a power-density ratio of 1.35, the second shows the region at 1.92 and misses bar 1), and bar 1 is missed after the link controller's netlist drop. Both causes were measured and are in the known issues; neither was closed by a change to the engine.
+
+### Release 1.0
+
+This was release 1.0 of `pdnaug` for the link controller, with the misses listed below. The full block's figures come from its final run (run D) with the engine and flow of commit 44e719a, the reduced block's from its seventh run with those of commit 753acca. A clean clone with an empty build folder rebuilt the full block and ran `make augment BLOCK=linkctl` at commit 44e719a to the same change list and the same signoff figures ([runs/linkctl_release.md](runs/linkctl_release.md)). Since that commit the engine, the judging scripts and the signoff configurations are unchanged, and the Tcl layer has changed in two places that the flow's runs do not feel: `tcl/extract.tcl` passes the extractor settings that the reach table names, which are the extractor's defaults, and its extraction of the full-size start is byte for byte the same ([runs/linkctl_release.md](runs/linkctl_release.md)); and `tcl/plan.tcl` withdraws by default within the reach table's largest reach, which the flow always gives explicitly. The run records in `runs/` give the reports behind them. Every bar is judged by signoff in fresh processes.
 
 | Item | Full block (`linkctl`) | Reduced block (`linkctl_lite`) |
 |---|---|---|
@@ -70,9 +85,9 @@ This is release 1.0 of `pdnaug` for the link controller, with the misses listed 
 | Protocol models (`make model`) | pass: 3 runs and 11 variants that must fail (not run again for this release) | |
 | CI time | 1,238 s (21 minutes) for `.ci/run` in a clean clone of commit 51ba8ec on 15 cores with nothing else running: stock flow of `linkctl_mini` 683 s with the tests beside it, then the tool's run with the planted faults beside it, every bar of the block met (31.32% and 32.40%), 154 tests pass, 6 of 6 faults caught. Four such runs in this release took 1,030 to 1,287 s ([runs/ci_time.md](runs/ci_time.md)) | |
 
-### Work since release 1.0
+### Items of release 2.0
 
-The following is on main and tested (`make test`: 227 pass at commit 5cbf9fa, no listed miss). The release 1.0 figures above are unchanged by it. Release 2.0 is not declared: bar 1 is missed on both of its new full-size cases (known issues 18 and 19), and its clean-checkout runs were not made.
+The following is on main and tested (`make test`: 227 pass at commit cc07fa6, no listed miss).
 
 | Item | State |
 |---|---|
@@ -124,7 +139,7 @@ Each item below is unmet, failing or not built, with its reason.
 17. **Keep-out reason.** A refusal for a keep-out names its kind and what it keeps clear, for example `keep-out: critical path reach of eco_lane_hold_30` (engine test `engine_reach_vias`, seen to fail on the engine before the change). A hot spot's reason in `hotspots.tsv` is that of the refusal nearest to it, one of many, so the counts by source in `rejected.tsv` say more than the reason of one hot spot.
 18. **Hot region of the encryption engine and bar 1 not met together.** The second revision `aead_r2` shows the hot region: at its start the rounds' 124 tiles, 48.4% of the core, draw 1.92 times the rest's power density, and all 20 worst instances of the drop lie in them. On it the tool met bars 2, 3 and 4, DRC and LVS, but missed bar 1 at 18.63% (encrypt) and 18.64% (decrypt), with no legal candidate left in round 1, because the start misses the 13 ns clock by 21 ns at slow: its region at 68% overflowed global routing and the routed wires came out nearly twice as long, so nearly every net of the rounds lies on a failing path and gets no coupling (runs/aead_r2_augment.md). The third revision `aead_r3` sizes the region for 50% and routes with no overflow, 1.70 ns short of its clock. On it every bar is met, 28.31% and 28.07% (runs/aead_r3_augment.md), but its map gives the rounds' tiles 51.2% of the core at 1.35 times the rest's density (1.42 over the tiles wholly inside the region's box), short of 1.5. Routed without detours, the rounds draw the same power per um2 of cells as the rest (ratio 1.00, against 1.33 on the detoured second revision), so a ratio of 1.5 needs a region about 1.5 times as full as the rest; at 68% (the second revision) and at 55% (a probe of the third, runs/aead_r3_flow.md) the region overflowed global routing at 13 ns. Three block revisions and two tool runs did not give both on one start, and the tool was not changed for either.
 19. **Link controller after its netlist drop: bar 1 missed.** `make eco BLOCK=linkctl_r2` ran at full size (runs/linkctl_r2_eco.md). It routed the change on the bare block and kept all 30,911 unchanged nets exactly. The plan from that start gave back 112 old additions for the new wires and 211 in all, and verify kept every timing figure equal. But the judged cut is only 23.03% (func) and 22.93% (loopback), against 25%, and the plan had no legal candidate left, so rounds 2 and 3 were skipped. A plan from scratch on the same start also stops at 23.6% by the engine's figures. The cause is the change's own timing. It puts a hold mux into each path from the replay SRAMs to the transmit lane register, which missed by 0.64 to 0.75 ns at the stock start and misses by 1.0 to 1.88 ns after the change, and its new nets run where the old list's VSS relief stood, left of the worst instance (`clkbuf_4_0_0_core_clk`): 78 of the given-back additions are VSS additions there. Nets of failing paths get no budget and their reach is kept clear. A probe that gave the change's 64 failing endpoints +0.2 ns of slack in a copy of the export reached 28.2% and 28.0% with the same plan. A repair after routing cannot give those endpoints a positive slack, since they failed before the change, so it was not run. Two attempts were made, the plan with the old list released and the plan from scratch; no engine change was tried on this start. The ECO's repair still times the change on placement parasitics (issue 23).
-20. **Review rows T1 to T5.** Each row names its tests and its full-size run: T1 and T5 in the ECO run and the encryption engine's run, T2 in both full blocks' runs, T3 in the encryption engine's revision, T4 in the ECO run. T4's clean-checkout run was not made.
+20. **Review rows T1 to T5.** Each row names its tests and its full-size run: T1 and T5 in the ECO run and the encryption engine's run, T2 in both full blocks' runs, T3 in the encryption engine's revision, T4 in the ECO run and its run from a clean checkout, which made the same old list (sha256 0b1dec01...) and gave back the same 112 additions for the new wires. In that run `make eco` stopped on the missed bar 1 before its own given-back check, which was run by hand and passed (runs/release2.md). The target now runs the check also when the augment run misses a bar and then keeps that failure; rerun on the kept ECO in the main checkout, it printed the check's PASS and exited 2 on bar 1.
 21. **Path window.** Export lists every path of an endpoint within its budget of its worst, every decisive path to 10 ps behind its endpoint's worst, and a row of the whole fan-in cone for each endpoint cut short by the cone room or the count. On the full link controller the table has 106,728 rows (100 MB), and export takes 202 s and 1.85 GB, against 119,502 rows, 173 s and 1.39 GB before ([runs/path_table_size.md](runs/path_table_size.md)). With it the link controller's round 1 passed verify and was judged at 29.65% and 29.38% ([runs/linkctl_augment_r2.md](runs/linkctl_augment_r2.md)), with the reach charge of commit e1d506f. On the encryption engine's second revision the table has 49,840 rows (127.6 MB), and export took 209 s within its tool run on a loaded machine; its peak memory was not measured there (runs/aead_r2_augment.md). A cone row charges the sum over its whole cone, so it can refuse candidates that the endpoint's paths alone would take, most of all for an endpoint cut at the count. Each net pays from its own slack down to the guard only, not to the floor of the path that sets that slack, and every charge keeps the coupling budget's linear stage-delay model.
 22. **ECO route.** The route stage marks every other net's wire fixed for the router and gives each back after checking its geometry. It also gives back the wires that the antenna repair's incremental global route takes from nets near its diodes (375 on the link controller). On the link controller 10 router violations of the change remain after 24 passes in three sessions, all Metal2 shorts or spacing between a new net and a kept wire at a new cell's or diode's pin. The router could reach them only by moving a kept wire. Signoff reads them in the ECO's start as 1 DRC error (M2.b) and 5 LVS shorts, so the ECO's start, and the augmented block with it, is not DRC or LVS clean. The place stage still left 10 of the 185 new cells with a signal pin under a kept wire after its five passes. On `linkctl_mini` the router finds 48 violations on the stock block itself when it reads it in a fresh session.
 23. **ECO stages.** The repair stage times the change with placement parasitics and does not repeat the stock flow's repair after global routing. OpenROAD's incremental global route gave no guide to a net in a fresh session, so the route stage routes the whole block globally and keeps the changed nets' guides. The ECO stages read the stock flow's written constraints, which do not name the revision's dont-touch nets; the plan and the judge read the revision's constraints, which do. The DRC and LVS decks judged the ECO's start only as the plan's unedited rerun (the full-size ECO run record).

@@ -1,6 +1,6 @@
 # Release 2.0: runs from a clean checkout
 
-Each run below was made in a fresh clone of main at commit cc07fa6, with `build/` a link to an empty folder under `/var/cache`, by the commands that the README and the user guide give, and compared with the kept runs that the README quotes. The commits after cc07fa6 change only the README, documents and run records.
+Each run below was made in a fresh clone of main at commit cc07fa6, with `build/` a link to an empty folder under `/var/cache`, by the commands that the README and the user guide give, and compared with the kept runs that the README quotes. The commits after cc07fa6 change only the README, documents and run records, and `flows/eco.mk` so that its given-back check runs also when the augment run misses a bar (see below).
 
 ## Link controller and its ECO
 
@@ -24,4 +24,4 @@ Against the kept runs (`build/linkctl`, `build/augment_linkctl_r2_old`, `build/e
 
 Every item of signoff's judge and start record is the same, in verdict and text, on both blocks (185 and 170 items on the old list's run, 187 and 172 on the ECO's), except the folder names in the text of two routing items and one DRC item of each report. So the ECO's start has the same 10 router violations, 1 DRC error (M2.b at 2513.76, 394.62 um) and LVS shorts as the kept run, and the augmented block the same.
 
-The target's exit on a missed bar is by design (`AUGMENT_MISSED=fail`); the README's known issues give the cause of the miss.
+The target's exit on a missed bar is by design (`AUGMENT_MISSED=fail`); the README's known issues give the cause of the miss. That the exit skipped the given-back check was a fault of the target: it now runs the check whether or not the augment run met its bars, and keeps the augment run's failure. Rerun in the main checkout on the kept ECO, `make eco BLOCK=linkctl_r2` printed `eco: PASS: 112 old additions given back for a conflict or spacing with a new wire` and exited 2 on bar 1.
