@@ -775,8 +775,8 @@ A hot spot or an over-limit element takes the reason of the nearest rejected can
    * - ``critical neighbour``
      - the shape would add capacitance that a coupling budget refuses, or it was withdrawn next to a worsened path
      - see the refusal counts below. An addition taken out by withdrawal is listed under its own ``pdnaug_N`` name
-   * - ``keep-out``
-     - the shape lies in a keep-out: a macro obstruction, a signal pin's corridor, a routing blockage, tracks next to a dont-touch net, the extractor's reach around a guarded net, or a box of ``set_keepout``
+   * - ``keep-out: KIND of SOURCE``
+     - the shape lies in a keep-out, named by its kind and what it keeps clear: ``macro obstruction`` of an SRAM, ``pin corridor`` of a signal pin, ``routing blockage``, ``dont-touch track`` of a dont-touch net, ``critical path reach`` of a guarded net (the extractor's reach around it), or ``given box`` of ``set_keepout``. Count the sources in ``rejected.tsv`` to see which nets hold a hot spot
      - check your own keep-outs. The reach table sets the reach around guarded nets, and ``-reach_margin`` widens it
    * - ``density``
      - a density window of the layer would pass the technology LEF's maximum
@@ -897,7 +897,7 @@ The target runs five things in turn:
 2. ``flows/eco.tcl``, which copies the old list to ``ECO_DIR/old/changes.def`` with its SHA-256 in ``changes.sha256`` and builds the ECO's start in the stages of the table below. Each stage keeps its database in its own folder and runs again only when its inputs change.
 3. ``scripts/eco_outputs.tcl``, which checks that every stage left its results and that they agree: the old list's hash, every new cell placed, every changed net with two pins or more routed, the filler cells back, the route's count of violations and the wire check's verdict.
 4. ``make augment`` again, with ``AUGMENT_START`` set to the ECO's ``dump`` folder, ``AUGMENT_DIR`` to ``ECO_DIR/augment`` and ``AUGMENT_RELEASE`` to the old list.
-5. ``flows/eco.tcl -given_back``, which fails unless the final list gave back at least one old addition for a conflict or spacing with a new wire.
+5. ``flows/eco.tcl -given_back``, which fails unless the final list gave back at least one old addition for a conflict or spacing with a new wire. It runs also when step 4 missed a bar, and the target then exits with step 4's failure.
 
 .. list-table::
    :header-rows: 1
