@@ -17,6 +17,8 @@ You need the installed OpenROAD, Yosys, OpenROAD-flow-scripts (`$FLOW_HOME`) and
 | `make linkctl` | the full-size link controller through the stock flow into `build/linkctl/` (outside CI) |
 | `make linkctl-lite`, `make linkctl-mini` | the reduced and the smallest configuration through the stock flow |
 | `make aead` | the encryption engine through the stock flow into `build/aead/` (outside CI) |
+| `make aead-r2`, `make aead-r3` | the encryption engine's second and third revisions through the stock flow into `build/aead_r2/` and `build/aead_r3/` (outside CI) |
+| `make eco BLOCK=linkctl_r2` | the link controller's netlist drop end to end: the old list on the frozen start, the ECO's place, repair and route on the bare block, the plan with the old list released and its judging (outside CI; `make linkctl` first) |
 | `make linkctl-r2-proof` | the link controller's second revision: writes the netlist patch from the routed start, applies it and proves the result equal to the revision's synthesized RTL (outside CI). `linkctl-r2-bench`, `linkctl-r2-wrong-patch`, `linkctl-r2-judge`, `linkctl-r2-region` and `linkctl-r2-dont-touch` run its bench, the proof on a wrong patch, signoff's equivalence checks, the count of changed cells near the core clock's buffers and the dont-touch check |
 | `make augment BLOCK=linkctl` | the tool end to end on the full-size block, with its judging (outside CI); `BLOCK=linkctl_lite` or `linkctl_mini` for the smaller ones, `BLOCK=aead` for the encryption engine; `AUGMENT_ROUNDS=1` goes from a failed first round straight to the withdrawal and the judging |
 
@@ -46,7 +48,7 @@ The [user guide](doc/user_guide.rst) takes you through a run on a block of your 
 | `linkctl_r2` | second revision of `linkctl`: an idle lane word repeats the last frame with its valid bit low ([doc/linkctl.rst](doc/linkctl.rst), [runs/linkctl_r2_patch.md](runs/linkctl_r2_patch.md)) | a netlist patch of the routed `linkctl`: 185 cells added, 174 reconnected | bench passes; patch proved; placed and routed by the ECO flow; tool run and judged once ([runs/linkctl_r2_eco.md](runs/linkctl_r2_eco.md)) |
 | `aead` | AES-128-GCM engine: two AES rounds a clock, digit-serial GHASH of 32 bits a clock, one clock at 13.0 ns ([doc/aead.rst](doc/aead.rst), [runs/aead_flow.md](runs/aead_flow.md)) | 38,947 standard cells routed (29,929 logic cells after synthesis), no SRAM, die 0.786 mm2 | frozen; start recorded; tool run and judged once |
 | `aead_r2` | second revision of `aead`: seven wide registers clock-gated, and the rounds with their key expansion and round counter placed in one region at the core's centre, at the same 13.0 ns clock ([runs/aead_r2_flow.md](runs/aead_r2_flow.md)) | 440,593 um2 of cells, 63% of the same core | frozen; routed with no violation but 21 ns short of its clock; hot region shown; tool run and judged once ([runs/aead_r2_augment.md](runs/aead_r2_augment.md)) |
-| `aead_r3` | third revision of `aead`: the second revision's RTL and region with the region sized for a 50% fill, and the stock repairs at global routing back on ([runs/aead_r3_flow.md](runs/aead_r3_flow.md)) | 37,200 instances routed, 450,898 um2 of cells in the same core | frozen; routed with no violation, 1.70 ns short of its clock in signoff; power-density ratio 1.35, short of the hot region's 1.5; tool run and judged once, every bar met ([runs/aead_r3_augment.md](runs/aead_r3_augment.md)) |
+| `aead_r3` | third revision of `aead`: the second revision's RTL and region with the region sized for a 50% fill, and the stock repairs at global routing back on ([runs/aead_r3_flow.md](runs/aead_r3_flow.md)) | 37,200 instances routed, 450,898 um2 of cells in the same core | frozen; routed with no violation, 1.70 ns short of its clock in signoff; power-density ratio 1.35, short of the hot region's 1.5; tool run and judged, every bar met ([runs/aead_r3_augment.md](runs/aead_r3_augment.md)); start and tool run rebuilt from a clean checkout with the same results ([runs/release2.md](runs/release2.md)) |
 
 ## Status
 
@@ -57,7 +59,7 @@ This is release 2.0 of `pdnaug`, with the misses listed below and in the known i
 | Case and run | Bar 1, judged cut (25% needed, verify asks 27%) | Bar 2, worst element | Bar 3, timing, DRC, LVS | Bar 4, frozen, supply shapes | List made final |
 |---|---|---|---|---|---|
 | Link controller, `make augment BLOCK=linkctl` (as the ECO target's first step, clean checkout; [runs/release2.md](runs/release2.md)) | met: 28.90% (func), 28.89% (loopback) | met: 0.266 of its limit (0.323 at the start) | met: every timing figure at slow and fast equal to the unedited rerun; routing, DRC, LVS pass | met | round 2, after verify protected 196 nets |
-| Encryption engine, third revision, `make aead-r3` and `make augment BLOCK=aead_r3` ([runs/aead_r3_augment.md](runs/aead_r3_augment.md)) | met: 28.31% (encrypt), 28.07% (decrypt) | met: 0.121 of its limit (0.123 at the start) | met: every timing figure equal; routing, DRC, LVS pass | met | round 1 |
+| Encryption engine, third revision, `make aead-r3` and `make augment BLOCK=aead_r3` (clean checkout; [runs/aead_r3_augment.md](runs/aead_r3_augment.md), [runs/release2.md](runs/release2.md)) | met: 28.31% (encrypt), 28.07% (decrypt) | met: 0.121 of its limit (0.123 at the start) | met: every timing figure equal; routing, DRC, LVS pass | met | round 1 |
 | Encryption engine, second revision, the one whose map shows the hot region ([runs/aead_r2_augment.md](runs/aead_r2_augment.md), run at commit b4d5d44) | missed: 18.63%, 18.64% (known issue 18) | met: 0.147 of its limit (0.163 at the start) | met: every timing figure equal; DRC, LVS pass | met | round 1, no legal candidate left |
 | Link controller after its netlist drop, `make eco BLOCK=linkctl_r2` (clean checkout; [runs/linkctl_r2_eco.md](runs/linkctl_r2_eco.md), [runs/release2.md](runs/release2.md)) | missed: 23.03%, 22.93% (known issue 19) | met: 0.286 of its limit | met on timing, every figure equal to the ECO's unedited rerun; the ECO's start and the augmented block have alike 10 router violations, 1 DRC error and 5 LVS shorts of the change's routing (known issue 22) | met | round 1, no legal candidate left; 112 old additions given back for the new wires, 211 in all |
 
@@ -101,7 +103,7 @@ The following is on main and tested (`make test`: 227 pass at commit cc07fa6, no
 | ECO flow | `make eco BLOCK=NAME` runs end to end on `linkctl_mini` ([runs/linkctl_mini_eco.md](runs/linkctl_mini_eco.md)) and on the link controller after its netlist drop ([runs/linkctl_r2_eco.md](runs/linkctl_r2_eco.md)). At full size the route kept all 30,911 unchanged nets exactly and left 10 router violations of the change. The plan gave back 112 old additions for the new wires and 211 in all, and kept every timing figure equal. Bars 2, 3 and 4 are met against the ECO's start: worst element 0.286 of its limit, every timing figure equal, frozen and supply shapes pass. The judged cut was 23.03% (func) and 22.93% (loopback), so bar 1 is missed (known issue 19). The ECO's start itself has 10 router violations, 1 DRC error and 5 LVS shorts, which the augmented block has alike (known issue 22). With the old list in place the same change detoured 4 nets and left 6 in violation, and the two additions in their way are among those given back |
 | Encryption engine, second revision | `aead_r2` is frozen and routed, and its power-density map shows the hot region: 124 tiles, 48.4% of the core, at 1.92 times the rest's density, with the 20 worst instances of the drop inside. The tool met bars 2 to 4, DRC and LVS on it, and missed bar 1 at 18.63% and 18.64%, because the start is 21 ns short of its clock (known issue 18; [runs/aead_r2_flow.md](runs/aead_r2_flow.md), [runs/aead_r2_augment.md](runs/aead_r2_augment.md)) |
 | Encryption engine, third revision | `aead_r3` routes with no violation and is 1.70 ns short of its clock at slow in signoff (229 of 1,499 endpoints). `make augment BLOCK=aead_r3` at commit d156371: round 1 passed verify and was made final, judged 28.31% (encrypt) and 28.07% (decrypt); worst element 0.121 of its limit; every timing figure at slow and fast equal to the unedited rerun; frozen, supply shapes, DRC and LVS pass. Its power-density map gives the rounds' tiles 51.2% of the core at 1.35 times the rest's density, so it does not show the hot region (known issue 18; [runs/aead_r3_flow.md](runs/aead_r3_flow.md), [runs/aead_r3_augment.md](runs/aead_r3_augment.md)) |
-| CI | `.ci/run` in a clean clone of commit 5cbf9fa passed in 754 s on 15 cores, with the stock flow of `linkctl_mini` in 454 s: 227 tests, every bar of `linkctl_mini` met (31.46% and 32.51%), 6 of 6 planted faults caught, the four manifests checked. The commits after it change only run records, documents and the README. A run of commit 6d9455e passed in 1,109 s beside the full-size runs |
+| CI | `.ci/run` in a clean clone of commit 0db911e with an empty HOME passed in 807 s on 15 cores, beside a full-size run: 227 tests, every bar of `linkctl_mini` met (31.46% and 32.51%), 6 of 6 planted faults caught, the five manifests checked ([runs/release2.md](runs/release2.md)). Earlier runs in this release took 754 to 1,109 s |
 | Review table | rows T1 to T5 of the second release's plan, each with its tests and its full-size run |
 
 ### Encryption engine
@@ -143,3 +145,4 @@ Each item below is unmet, failing or not built, with its reason.
 21. **Path window.** Export lists every path of an endpoint within its budget of its worst, every decisive path to 10 ps behind its endpoint's worst, and a row of the whole fan-in cone for each endpoint cut short by the cone room or the count. On the full link controller the table has 106,728 rows (100 MB), and export takes 202 s and 1.85 GB, against 119,502 rows, 173 s and 1.39 GB before ([runs/path_table_size.md](runs/path_table_size.md)). With it the link controller's round 1 passed verify and was judged at 29.65% and 29.38% ([runs/linkctl_augment_r2.md](runs/linkctl_augment_r2.md)), with the reach charge of commit e1d506f. On the encryption engine's second revision the table has 49,840 rows (127.6 MB), and export took 209 s within its tool run on a loaded machine; its peak memory was not measured there (runs/aead_r2_augment.md). A cone row charges the sum over its whole cone, so it can refuse candidates that the endpoint's paths alone would take, most of all for an endpoint cut at the count. Each net pays from its own slack down to the guard only, not to the floor of the path that sets that slack, and every charge keeps the coupling budget's linear stage-delay model.
 22. **ECO route.** The route stage marks every other net's wire fixed for the router and gives each back after checking its geometry. It also gives back the wires that the antenna repair's incremental global route takes from nets near its diodes (375 on the link controller). On the link controller 10 router violations of the change remain after 24 passes in three sessions, all Metal2 shorts or spacing between a new net and a kept wire at a new cell's or diode's pin. The router could reach them only by moving a kept wire. Signoff reads them in the ECO's start as 1 DRC error (M2.b) and 5 LVS shorts, so the ECO's start, and the augmented block with it, is not DRC or LVS clean. The place stage still left 10 of the 185 new cells with a signal pin under a kept wire after its five passes. On `linkctl_mini` the router finds 48 violations on the stock block itself when it reads it in a fresh session.
 23. **ECO stages.** The repair stage times the change with placement parasitics and does not repeat the stock flow's repair after global routing. OpenROAD's incremental global route gave no guide to a net in a fresh session, so the route stage routes the whole block globally and keeps the changed nets' guides. The ECO stages read the stock flow's written constraints, which do not name the revision's dont-touch nets; the plan and the judge read the revision's constraints, which do. The DRC and LVS decks judged the ECO's start only as the plan's unedited rerun (the full-size ECO run record).
+24. **Path table order.** The export's path table lists rows whose slack ties in an order that differs from run to run. In the encryption engine's clean-checkout run two rows of one endpoint stood ten lines from where the kept run had them; the additions, the augmented block and every figure were the same, but the change list's header, which records the hash of the path table, differs (runs/release2.md). So two runs of the same start may write lists that differ in that line.

@@ -25,3 +25,25 @@ Against the kept runs (`build/linkctl`, `build/augment_linkctl_r2_old`, `build/e
 Every item of signoff's judge and start record is the same, in verdict and text, on both blocks (185 and 170 items on the old list's run, 187 and 172 on the ECO's), except the folder names in the text of two routing items and one DRC item of each report. So the ECO's start has the same 10 router violations, 1 DRC error (M2.b at 2513.76, 394.62 um) and LVS shorts as the kept run, and the augmented block the same.
 
 The target's exit on a missed bar is by design (`AUGMENT_MISSED=fail`); the README's known issues give the cause of the miss. That the exit skipped the given-back check was a fault of the target: it now runs the check whether or not the augment run met its bars, and keeps the augment run's failure. Rerun in the main checkout on the kept ECO, `make eco BLOCK=linkctl_r2` printed `eco: PASS: 112 old additions given back for a conflict or spacing with a new wire` and exited 2 on bar 1.
+
+## Encryption engine, third revision
+
+In a second fresh clone of cc07fa6 (so that two runs did not share one engine build folder):
+
+    make aead-r3                  # 2,452 s
+    make augment BLOCK=aead_r3    # 1,245 s, exit 0
+
+| File | Clean checkout against kept run (runs/aead_r3_flow.md, runs/aead_r3_augment.md) |
+|---|---|
+| the start's final DEF and netlist, and the flow's input hash | the same |
+| the flow's final report at each corner | the same: slow setup -1.162 ns, TNS -85.597 ns, hold +0.126 ns; fast setup +4.805 ns, hold +0.081 ns |
+| the export's block DEF, net table and power tables | the same |
+| the export's path table | the same rows, in another order: two rows of one endpoint whose hold slack ties with its neighbours' stand ten lines apart. The SPEF differs in its date line only |
+| the final list | the same additions; its header's hash of the path table differs with the row order |
+| the augmented DEF, verify's table, the report's summary and hot spots, and the bars | the same |
+
+Every item of signoff's judge (171) and start record (156) is the same in verdict and text, except the folder name in the text of one DRC item. Round 1 was made final at 28.31% (encrypt) and 28.07% (decrypt), as in the kept run.
+
+## CI
+
+`.ci/run` in a clean clone of commit 0db911e with an empty HOME passed in 807 s (13.5 minutes), beside the encryption engine's clean-checkout run: 227 tests, every bar of `linkctl_mini` met (31.46% and 32.51%), 6 of 6 planted faults caught, the five manifests checked.
