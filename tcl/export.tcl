@@ -142,8 +142,8 @@ pdnaug::say export "wrote nets.tsv ([dict size $nets] nets)"
 
 # Gather the paths of both checks at both corners in every mode, since bar 3
 # compares the worst setup and hold slack of each
-set stream [open [file join $out paths.tsv] w]
-puts $stream "endpoint\tmode\tcorner\tcheck\tslack_ns\tnets\twindow_ns"
+set unsorted [file join $out paths.unsorted.tsv]
+set stream [open $unsorted w]
 set count 0
 dict for {mode -} $modes {
     foreach corner {slow fast} {
@@ -161,7 +161,16 @@ dict for {mode -} $modes {
     }
 }
 close $stream
-pdnaug::say export "wrote paths.tsv ($count paths)"
+
+# Sort the rows by endpoint, mode, corner, check, slack and nets, so that two runs of one
+# start write the same table: the timer returns paths of equal slack in no fixed order.
+# The byte order of the C locale is used, and sort(1) works outside Tcl's memory.
+set stream [open [file join $out paths.tsv] w]
+puts $stream "endpoint\tmode\tcorner\tcheck\tslack_ns\tnets\twindow_ns"
+close $stream
+exec env LC_ALL=C sort -t "\t" -k1,1 -k2,2 -k3,3 -k4,4 -k5,5g -k6 $unsorted >> [file join $out paths.tsv]
+file delete $unsorted
+pdnaug::say export "wrote paths.tsv ($count paths, sorted by endpoint)"
 
 # Report every endpoint whose paths were cut short of its window
 set stream [open [file join $out path_cuts.tsv] w]

@@ -123,9 +123,16 @@ read_def $cases/window_case.def
 write_db $work/start.odb
 puts "wrote start.odb"
 EOF
+# The rows of a path table after its header, in the export's order: endpoint, mode,
+# corner, check, slack and nets
+sorted_by_endpoint() {
+    tail -n +2 "$1" | LC_ALL=C sort -c -t "$(printf '\t')" -k1,1 -k2,2 -k3,3 -k4,4 -k5,5g -k6
+}
+
 check window_case_block 0 openroad -no_splash -no_init -exit "$work/block.tcl"
 check window_case_export 0 env PDNAUG_ODB="$work/start.odb" PDNAUG_OUT="$work/export" PDNAUG_MODES="$modes" \
     PDNAUG_POWER="func slow $power func fast $power" openroad -no_splash -no_init -exit tcl/export.tcl
+check window_case_paths_sorted 0 sorted_by_endpoint "$work/export/paths.tsv"
 check window_case_p3_behind_three 0 behind "$work/export/nets.tsv"
 
 # Expect the path from p3 in the path table

@@ -54,7 +54,7 @@ The [user guide](doc/user_guide.rst) takes you through a run on a block of your 
 
 ### Release 2.0
 
-This is release 2.0 of `pdnaug`, with the misses listed below and in the known issues. Its figures come from the engine and flow of commit cc07fa6, from runs made in a clean clone of that commit with an empty build folder and compared with the kept runs ([runs/release2.md](runs/release2.md)); later commits change only documents, run records and this README, and `flows/eco.mk`, whose given-back check now runs also when the augment run misses a bar. Every bar is judged by signoff in fresh processes, in both modes of each block.
+This is release 2.0 of `pdnaug`, with the misses listed below and in the known issues. Its figures come from the engine and flow of commit cc07fa6, from runs made in a clean clone of that commit with an empty build folder and compared with the kept runs ([runs/release2.md](runs/release2.md)); later commits change only documents, run records and this README, `flows/eco.mk`, whose given-back check now runs also when the augment run misses a bar, and `tcl/export.tcl`, which now sorts the path table (known issue 24). Every bar is judged by signoff in fresh processes, in both modes of each block.
 
 | Case and run | Bar 1, judged cut (25% needed, verify asks 27%) | Bar 2, worst element | Bar 3, timing, DRC, LVS | Bar 4, frozen, supply shapes | List made final |
 |---|---|---|---|---|---|
@@ -145,4 +145,4 @@ Each item below is unmet, failing or not built, with its reason.
 21. **Path window.** Export lists every path of an endpoint within its budget of its worst, every decisive path to 10 ps behind its endpoint's worst, and a row of the whole fan-in cone for each endpoint cut short by the cone room or the count. On the full link controller the table has 106,728 rows (100 MB), and export takes 202 s and 1.85 GB, against 119,502 rows, 173 s and 1.39 GB before ([runs/path_table_size.md](runs/path_table_size.md)). With it the link controller's round 1 passed verify and was judged at 29.65% and 29.38% ([runs/linkctl_augment_r2.md](runs/linkctl_augment_r2.md)), with the reach charge of commit e1d506f. On the encryption engine's second revision the table has 49,840 rows (127.6 MB), and export took 209 s within its tool run on a loaded machine; its peak memory was not measured there (runs/aead_r2_augment.md). A cone row charges the sum over its whole cone, so it can refuse candidates that the endpoint's paths alone would take, most of all for an endpoint cut at the count. Each net pays from its own slack down to the guard only, not to the floor of the path that sets that slack, and every charge keeps the coupling budget's linear stage-delay model.
 22. **ECO route.** The route stage marks every other net's wire fixed for the router and gives each back after checking its geometry. It also gives back the wires that the antenna repair's incremental global route takes from nets near its diodes (375 on the link controller). On the link controller 10 router violations of the change remain after 24 passes in three sessions, all Metal2 shorts or spacing between a new net and a kept wire at a new cell's or diode's pin. The router could reach them only by moving a kept wire. Signoff reads them in the ECO's start as 1 DRC error (M2.b) and 5 LVS shorts, so the ECO's start, and the augmented block with it, is not DRC or LVS clean. The place stage still left 10 of the 185 new cells with a signal pin under a kept wire after its five passes. On `linkctl_mini` the router finds 48 violations on the stock block itself when it reads it in a fresh session.
 23. **ECO stages.** The repair stage times the change with placement parasitics and does not repeat the stock flow's repair after global routing. OpenROAD's incremental global route gave no guide to a net in a fresh session, so the route stage routes the whole block globally and keeps the changed nets' guides. The ECO stages read the stock flow's written constraints, which do not name the revision's dont-touch nets; the plan and the judge read the revision's constraints, which do. The DRC and LVS decks judged the ECO's start only as the plan's unedited rerun (the full-size ECO run record).
-24. **Path table order.** The export's path table lists rows whose slack ties in an order that differs from run to run. In the encryption engine's clean-checkout run two rows of one endpoint stood ten lines from where the kept run had them; the additions, the augmented block and every figure were the same, but the change list's header, which records the hash of the path table, differs (runs/release2.md). So two runs of the same start may write lists that differ in that line.
+24. **Path table order.** The timer returns paths of equal slack in no fixed order, so the export's path table listed tied rows in an order that differed between runs: in the encryption engine's clean-checkout run at cc07fa6 two rows of one endpoint stood ten lines from where the kept run had them, and the change list's header, which records the table's hash, differed, though the additions and every figure were the same (runs/release2.md). The export now sorts the table by endpoint, mode, corner, check, slack and nets (Tcl test `window_case_paths_sorted`, which fails on the export before the change). The same plan on the encryption engine's table sorted that way wrote the same additions as on the unsorted one. The full-size flows were not run again with the sorted export.
