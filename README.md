@@ -103,7 +103,7 @@ The following is on main and tested (`make test`: 227 pass at commit cc07fa6, no
 | ECO flow | `make eco BLOCK=NAME` runs end to end on `linkctl_mini` ([runs/linkctl_mini_eco.md](runs/linkctl_mini_eco.md)) and on the link controller after its netlist drop ([runs/linkctl_r2_eco.md](runs/linkctl_r2_eco.md)). At full size the route kept all 30,911 unchanged nets exactly and left 10 router violations of the change. The plan gave back 112 old additions for the new wires and 211 in all, and kept every timing figure equal. Bars 2, 3 and 4 are met against the ECO's start: worst element 0.286 of its limit, every timing figure equal, frozen and supply shapes pass. The judged cut was 23.03% (func) and 22.93% (loopback), so bar 1 is missed (known issue 19). The ECO's start itself has 10 router violations, 1 DRC error and 5 LVS shorts, which the augmented block has alike (known issue 22). With the old list in place the same change detoured 4 nets and left 6 in violation, and the two additions in their way are among those given back |
 | Encryption engine, second revision | `aead_r2` is frozen and routed, and its power-density map shows the hot region: 124 tiles, 48.4% of the core, at 1.92 times the rest's density, with the 20 worst instances of the drop inside. The tool met bars 2 to 4, DRC and LVS on it, and missed bar 1 at 18.63% and 18.64%, because the start is 21 ns short of its clock (known issue 18; [runs/aead_r2_flow.md](runs/aead_r2_flow.md), [runs/aead_r2_augment.md](runs/aead_r2_augment.md)) |
 | Encryption engine, third revision | `aead_r3` routes with no violation and is 1.70 ns short of its clock at slow in signoff (229 of 1,499 endpoints). `make augment BLOCK=aead_r3` at commit d156371: round 1 passed verify and was made final, judged 28.31% (encrypt) and 28.07% (decrypt); worst element 0.121 of its limit; every timing figure at slow and fast equal to the unedited rerun; frozen, supply shapes, DRC and LVS pass. Its power-density map gives the rounds' tiles 51.2% of the core at 1.35 times the rest's density, so it does not show the hot region (known issue 18; [runs/aead_r3_flow.md](runs/aead_r3_flow.md), [runs/aead_r3_augment.md](runs/aead_r3_augment.md)) |
-| CI | `.ci/run` in a clean clone of commit 0db911e with an empty HOME passed in 807 s on 15 cores, beside a full-size run: 227 tests, every bar of `linkctl_mini` met (31.46% and 32.51%), 6 of 6 planted faults caught, the five manifests checked ([runs/release2.md](runs/release2.md)). Earlier runs in this release took 754 to 1,109 s |
+| CI | `.ci/run` in a clean clone of commit e548d73 with an empty HOME passed in 959 s on 15 cores, beside a full-size run, and one of 0db911e in 807 s: 227 tests, every bar of `linkctl_mini` met (31.46% and 32.51%), 6 of 6 planted faults caught, the five manifests checked ([runs/release2.md](runs/release2.md)). Earlier runs in this release took 754 to 1,109 s |
 | Review table | rows T1 to T5 of the second release's plan, each with its tests and its full-size run |
 
 ### Encryption engine
@@ -145,4 +145,4 @@ Each item below is unmet, failing or not built, with its reason.
 21. **Path window.** Export lists every path of an endpoint within its budget of its worst, every decisive path to 10 ps behind its endpoint's worst, and a row of the whole fan-in cone for each endpoint cut short by the cone room or the count. On the full link controller the table has 106,728 rows (100 MB), and export takes 202 s and 1.85 GB, against 119,502 rows, 173 s and 1.39 GB before ([runs/path_table_size.md](runs/path_table_size.md)). With it the link controller's round 1 passed verify and was judged at 29.65% and 29.38% ([runs/linkctl_augment_r2.md](runs/linkctl_augment_r2.md)), with the reach charge of commit e1d506f. On the encryption engine's second revision the table has 49,840 rows (127.6 MB), and export took 209 s within its tool run on a loaded machine; its peak memory was not measured there (runs/aead_r2_augment.md). A cone row charges the sum over its whole cone, so it can refuse candidates that the endpoint's paths alone would take, most of all for an endpoint cut at the count. Each net pays from its own slack down to the guard only, not to the floor of the path that sets that slack, and every charge keeps the coupling budget's linear stage-delay model.
 22. **ECO route.** The route stage marks every other net's wire fixed for the router and gives each back after checking its geometry. It also gives back the wires that the antenna repair's incremental global route takes from nets near its diodes (375 on the link controller). On the link controller 10 router violations of the change remain after 24 passes in three sessions, all Metal2 shorts or spacing between a new net and a kept wire at a new cell's or diode's pin. The router could reach them only by moving a kept wire. Signoff reads them in the ECO's start as 1 DRC error (M2.b) and 5 LVS shorts, so the ECO's start, and the augmented block with it, is not DRC or LVS clean. The place stage still left 10 of the 185 new cells with a signal pin under a kept wire after its five passes. On `linkctl_mini` the router finds 48 violations on the stock block itself when it reads it in a fresh session.
 23. **ECO stages.** The repair stage times the change with placement parasitics and does not repeat the stock flow's repair after global routing. OpenROAD's incremental global route gave no guide to a net in a fresh session, so the route stage routes the whole block globally and keeps the changed nets' guides. The ECO stages read the stock flow's written constraints, which do not name the revision's dont-touch nets; the plan and the judge read the revision's constraints, which do. The DRC and LVS decks judged the ECO's start only as the plan's unedited rerun (the full-size ECO run record).
-24. **Path table order.** The timer returns paths of equal slack in no fixed order, so the export's path table listed tied rows in an order that differed between runs: in the encryption engine's clean-checkout run at cc07fa6 two rows of one endpoint stood ten lines from where the kept run had them, and the change list's header, which records the table's hash, differed, though the additions and every figure were the same (runs/release2.md). The export now sorts the table by endpoint, mode, corner, check, slack and nets (Tcl test `window_case_paths_sorted`, which fails on the export before the change). The same plan on the encryption engine's table sorted that way wrote the same additions as on the unsorted one. The full-size flows were not run again with the sorted export.
+24. **Path table order.** The timer returns paths of equal slack in no fixed order, so the export's path table listed tied rows in an order that differed between runs: in the encryption engine's clean-checkout run at cc07fa6 two rows of one endpoint stood ten lines from where the kept run had them, and the change list's header, which records the table's hash, differed, though the additions and every figure were the same (runs/release2.md). The export now sorts the table by endpoint, mode, corner, check, slack and nets (Tcl test `window_case_paths_sorted`, which fails on the export before the change). `make augment BLOCK=aead_r3` run again with the sorted export at commit e548d73 wrote the same additions, the same augmented DEF and the same bars as before; the link controller's runs were not made again with it.

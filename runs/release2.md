@@ -47,3 +47,5 @@ Every item of signoff's judge (171) and start record (156) is the same in verdic
 ## CI
 
 `.ci/run` in a clean clone of commit 0db911e with an empty HOME passed in 807 s (13.5 minutes), beside the encryption engine's clean-checkout run: 227 tests, every bar of `linkctl_mini` met (31.46% and 32.51%), 6 of 6 planted faults caught, the five manifests checked.
+
+A clean clone of commit e548d73, which sorts the path table, passed `.ci/run` in 959 s beside `make augment BLOCK=aead_r3` in the main checkout. That run, with the sorted export, wrote the same additions (its list differs only in the header line that records the path table's hash), the same augmented DEF and the same bars as the kept run, in 953 s.
