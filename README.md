@@ -20,7 +20,7 @@ You need the installed OpenROAD, Yosys, OpenROAD-flow-scripts (`$FLOW_HOME`) and
 | `make aead-r2`, `make aead-r3` | the encryption engine's second and third revisions through the stock flow into `build/aead_r2/` and `build/aead_r3/` (outside CI) |
 | `make eco BLOCK=linkctl_r2` | the link controller's netlist drop end to end: the old list on the frozen start, the ECO's place, repair and route on the bare block, the plan with the old list released and its judging (outside CI; `make linkctl` first) |
 | `make linkctl-r2-proof` | the link controller's second revision: writes the netlist patch from the routed start, applies it and proves the result equal to the revision's synthesized RTL (outside CI). `linkctl-r2-bench`, `linkctl-r2-wrong-patch`, `linkctl-r2-judge`, `linkctl-r2-region` and `linkctl-r2-dont-touch` run its bench, the proof on a wrong patch, signoff's equivalence checks, the count of changed cells near the core clock's buffers and the dont-touch check |
-| `make augment BLOCK=linkctl` | the tool end to end on the full-size block, with its judging (outside CI); `BLOCK=linkctl_lite` or `linkctl_mini` for the smaller ones, `BLOCK=aead` for the encryption engine; `AUGMENT_ROUNDS=1` goes from a failed first round straight to the withdrawal and the judging |
+| `make augment BLOCK=linkctl` | the tool end to end on the full-size block, with its judging (outside CI); `BLOCK=linkctl_lite` or `linkctl_mini` for the smaller ones, `BLOCK=aead`, `aead_r2` or `aead_r3` for the encryption engine and its revisions; `AUGMENT_ROUNDS=1` goes from a failed first round straight to the withdrawal and the judging |
 
 `build/` may be a link to a folder elsewhere. Each flow stage keeps its database there, and a stage is redone only when the hash of its inputs changes.
 
