@@ -23,6 +23,7 @@ test: engine
 -include blocks/aead_r2/aead_r2.mk
 -include blocks/aead_r3/aead_r3.mk
 -include blocks/linkctl_r2/linkctl_r2.mk
+-include blocks/linkctl_r3/linkctl_r3.mk
 -include flows/augment.mk
 -include tests/faults/faults.mk
 
@@ -31,6 +32,7 @@ manifest:
 	scripts/manifest.sh check linkctl
 	scripts/manifest.sh check aead
 	scripts/manifest.sh check linkctl_r2
+	scripts/manifest.sh check linkctl_r3
 	scripts/manifest.sh check aead_r2
 	scripts/manifest.sh check aead_r3
 

@@ -644,3 +644,142 @@ two logic clouds at all 12,269 outputs.
 
 The targets read the routed start from ``LINKCTL_START``, which defaults to
 the stock flow's result in the build folder.
+
+Third revision
+--------------
+
+The third revision (``linkctl_r3``) makes the seven receive counters
+saturate. In the first revision every counter wraps at
+``2**COUNTER_BITS``, so if you read a receive counter after a long error
+burst, a count that has gone past the top reads as a small one and a
+failing link can look quiet. In the third revision each receive counter
+stops at ``2**32 - 1`` (all ones) and holds that value until the next link
+reset. This replaces the wrapping that *Registers* gives for the counters
+at addresses 6 to 12. The five transmit counters still wrap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Receive counter
+     - First revision
+     - Third revision
+   * - an event below ``2**32 - 1``
+     - counts up by one
+     - counts up by one
+   * - an event at ``2**32 - 1``
+     - wraps to zero
+     - stays at ``2**32 - 1``
+   * - link reset
+     - zero
+     - zero
+
+The revision is based on the first revision, not on the second, so its idle
+lane words are zero as in the first. The RTL differs from the first
+revision's in ``linkctl_rx.sv`` alone, which ``blocks/linkctl_r3/rtl``
+holds, and the block takes its other sources from ``blocks/linkctl/rtl``.
+Its constraints (``blocks/linkctl_r3/linkctl_r3.sdc``) are those of the
+second revision, which keep the synchronizer nets dont-touch.
+
+Netlist change
+~~~~~~~~~~~~~~
+
+Like the second revision, this one is not synthesized and routed again. Its
+change is dropped into the routed first revision as a netlist patch, and an
+ECO places and routes the new cells. Each of the 224 counter bits in
+``u_rx`` (seven counters of 32 bits) gets an ``sg13g2_or2_1`` in front of
+its D pin. The OR gate takes the start's D net and the counter's all-ones
+signal, so every bit of a full counter loads a one again instead of the
+wrapped zero. The all-ones signal of each counter is made by a tree of
+``sg13g2_and4_1`` cells over the counter's 32 register outputs and drives
+the OR gates through one ``sg13g2_buf_2`` for every 16, taken in order
+along the die. The patch (``blocks/linkctl_r3/flow/saturate_patch.tcl``)
+adds 315 cells and reconnects 224 registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells added per counter
+     - Master
+   * - 32
+     - ``sg13g2_or2_1``
+   * - 10
+     - ``sg13g2_and4_1``
+   * - 1
+     - ``sg13g2_and2_1``
+   * - 2
+     - ``sg13g2_buf_2``
+
+Unlike the second revision's change, this one lies on paths with slack.
+The counters run on the receive clock, and at the first revision's start
+their D pins have 6.6 ns or more of setup slack at the slow corner, where
+the lane register that the second revision changes misses its clock.
+
+Verification
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it shows
+   * - ``make linkctl-r3-bench``
+     - the eleven runs of the first revision's testbench and the saturation
+       test (``+test=saturate +seed=10``) pass, and the same testbench fails
+       the saturation test alone on the first revision's receiver
+   * - ``make linkctl-r3-proof``
+     - the patched netlist is equivalent to the revision's RTL synthesized
+       with the first revision's settings
+   * - ``make linkctl-r3-wrong-patch``
+     - the proof fails on a patch that swaps the D nets of bits 3 and 4 of
+       ``bad_frames``, and names exactly those two registers
+   * - ``make linkctl-r3-region``
+     - the changed cells and nets near the core clock's buffers at the lower
+       left
+   * - ``make linkctl-r3-dont-touch``
+     - none of the 72 dont-touch synchronizer nets is changed
+
+The saturation test loads every receive counter with ``2**32 - 5`` from
+the testbench, then runs 6,000 ``tx_clk`` cycles of traffic with 2% of the
+frames corrupted and 1% lost, and drains. The testbench counts the
+receiver's events of each kind from the first clock edge after the load.
+Each counter must then read its loaded value plus its events, capped at
+all ones, and ``BAD_FRAMES`` must have seen exactly the frames that the
+channel corrupted. Note that the other runs leave every counter far below
+the top, so they check the counters as the first revision's testbench
+does. The run gives these values on both receivers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Counter
+     - Events
+     - Third revision
+     - First revision
+   * - ``ACCEPTED_FRAMES``
+     - 3067
+     - ``ffffffff``
+     - ``00000bf6``
+   * - ``BAD_FRAMES``
+     - 118
+     - ``ffffffff``
+     - ``00000071``
+   * - ``AHEAD_FRAMES``
+     - 2418
+     - ``ffffffff``
+     - ``0000096d``
+   * - ``DUPLICATE_FRAMES``
+     - 58
+     - ``ffffffff``
+     - ``00000035``
+   * - ``NAK_REQUESTS``
+     - 84
+     - ``ffffffff``
+     - ``0000004f``
+   * - ``EVENT_DROPS``
+     - 3
+     - ``fffffffe``
+     - ``fffffffe``
+   * - ``OVERFLOWS``
+     - 0
+     - ``fffffffb``
+     - ``fffffffb``

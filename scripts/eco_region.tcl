@@ -49,45 +49,69 @@ foreach {name at} $references { puts "eco_region: reference $name at ([join $at 
 
 # Place every changed cell
 # A cell that the ECO added is still unplaced, so it is taken at the median place of the placed
-# cells on its nets. Nets of more than 50 pins are left out, since they span the die.
+# cells on its nets, or of added cells placed so in an earlier pass, as a gate of a tree can
+# have only added cells around it. Nets of more than 50 pins are left out, since they span the die.
 set handle [open $::env(REGION_CELLS)]
 set names [lsearch -all -inline -not [split [read $handle] \n] {}]
 close $handle
 if {![llength $names]} { fail "$::env(REGION_CELLS) lists no cell" }
 set places {}
-set near 0
-set added_near 0
+set waiting {}
 set added 0
 foreach name $names {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} { fail "changed cell $name is not in $::env(REGION_ODB)" }
   if {[placed $inst]} {
-    lassign [centre $inst] x y
+    dict set places $name [centre $inst]
   } else {
     incr added
+    lappend waiting $inst
+  }
+}
+
+while {[llength $waiting]} {
+  set found {}
+  set left {}
+  foreach inst $waiting {
     set xs {}
     set ys {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] > 50} continue
       foreach other [$net getITerms] {
-        if {[placed [$other getInst]]} {
-          lassign [centre [$other getInst]] other_x other_y
-          lappend xs $other_x
-          lappend ys $other_y
+        set other_inst [$other getInst]
+        if {[placed $other_inst]} {
+          lassign [centre $other_inst] other_x other_y
+        } elseif {[dict exists $places [$other_inst getName]]} {
+          lassign [dict get $places [$other_inst getName]] other_x other_y
+        } else {
+          continue
         }
+        lappend xs $other_x
+        lappend ys $other_y
       }
     }
-    if {![llength $xs]} { fail "added cell $name has no placed neighbour to be placed by" }
-    set x [median $xs]
-    set y [median $ys]
+    if {[llength $xs]} {
+      dict set found [$inst getName] [list [median $xs] [median $ys]]
+    } else {
+      lappend left $inst
+    }
   }
-  dict set places $name [list $x $y]
+  if {![dict size $found]} { fail "added cell [[lindex $left 0] getName] has no placed neighbour to be placed by" }
+  set places [dict merge $places $found]
+  set waiting $left
+}
+
+# Count the changed cells near the references
+set near 0
+set added_near 0
+foreach name $names {
+  lassign [dict get $places $name] x y
   foreach {reference at} $references {
     lassign $at reference_x reference_y
     if {hypot($x - $reference_x, $y - $reference_y) <= $radius} {
       incr near
-      if {![placed $inst]} { incr added_near }
+      if {![placed [$block findInst $name]]} { incr added_near }
       break
     }
   }

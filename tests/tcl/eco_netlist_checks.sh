@@ -54,3 +54,11 @@ region() {
 check_says eco_region_near_u2 0 "2 of 2 changed cells lie within 1 um of the references (1 of the 1 added cells" region u2
 check_says eco_region_near_u1 0 "1 of 2 changed nets span a box that reaches within 1 um" region u1
 check_says eco_region_no_reference 1 "no instance matches nosuch" region nosuch
+
+# Place a buffer whose nets hold only added cells by the buffers placed before it
+check_says eco_insert_chain 0 "applied 3 add_cell, 3 add_net, 7 connect, 1 disconnect" \
+    env ECO_IN="$work/patch_block.odb" ECO_PATCH="$eco_cases/insert_chain.patch" ECO_OUT="$eco_work/insert_chain" \
+    openroad -no_splash -no_init -exit flows/eco_netlist.tcl
+check_says eco_region_chain 0 "of the 3 added cells, placed by their neighbours)" \
+    env REGION_ODB="$eco_work/insert_chain/netlist.odb" REGION_CELLS="$eco_work/insert_chain/changed_cells.txt" \
+    REGION_NEAR=u2 REGION_RADIUS=1 openroad -no_splash -no_init -exit scripts/eco_region.tcl
