@@ -319,8 +319,9 @@ proc eco::blocked_cells {cells kept} {
 
 # Legalize the named cells with every other cell locked, padded as the stock
 # flow pads them. A cell that lands with a signal pin under a kept wire gets a
-# blockage over that place and is legalized again from where it started, five
-# times at most. Returns the cells still blocked.
+# blockage over that place and is legalized again from where it started, 20
+# times at most, since each pass can land a few cells on another kept wire.
+# Returns the cells still blocked.
 proc eco::legalize_clear {stage cells kept} {
     set block [ord::get_db_block]
     set locked [eco::lock_all_but $cells]
@@ -330,11 +331,12 @@ proc eco::legalize_clear {stage cells kept} {
     foreach name $cells { dict set start $name [[$block findInst $name] getLocation] }
     set blockages {}
     set blocked {}
-    for {set attempt 1} {$attempt <= 5} {incr attempt} {
+    set attempts 20
+    for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
         log_cmd detailed_placement
         set blocked [eco::blocked_cells $cells $kept]
         eco::say $stage "legalizing pass $attempt: [llength $blocked] of [llength $cells] cells with a pin under a kept wire"
-        if {![llength $blocked] || $attempt == 5} break
+        if {![llength $blocked] || $attempt == $attempts} break
         foreach name $blocked {
             set inst [$block findInst $name]
             set box [$inst getBBox]

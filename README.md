@@ -139,10 +139,10 @@ Each item below is unmet, failing or not built, with its reason.
 15. **Density rule.** The technology LEF's density window (60% in 200 um) is stricter than the kit's DRC deck, which does not check density on these blocks. The engine follows the LEF, as the specification says.
 16. **Flow cores.** The flow gives each of the four signoff power runs `max(2, cores / 4)` cores side by side, so `-cores 4` uses eight.
 17. **Keep-out reason.** A refusal for a keep-out names its kind and what it keeps clear, for example `keep-out: critical path reach of eco_lane_hold_30` (engine test `engine_reach_vias`, seen to fail on the engine before the change). A hot spot's reason in `hotspots.tsv` is that of the refusal nearest to it, one of many, so the counts by source in `rejected.tsv` say more than the reason of one hot spot.
-18. **Hot region of the encryption engine and bar 1 not met together.** The second revision `aead_r2` shows the hot region: at its start the rounds' 124 tiles, 48.4% of the core, draw 1.92 times the rest's power density, and all 20 worst instances of the drop lie in them. On it the tool met bars 2, 3 and 4, DRC and LVS, but missed bar 1 at 18.63% (encrypt) and 18.64% (decrypt), with no legal candidate left in round 1, because the start misses the 13 ns clock by 21 ns at slow: its region at 68% overflowed global routing and the routed wires came out nearly twice as long, so nearly every net of the rounds lies on a failing path and gets no coupling (runs/aead_r2_augment.md). The third revision `aead_r3` sizes the region for 50% and routes with no overflow, 1.70 ns short of its clock. On it every bar is met, 28.31% and 28.07% (runs/aead_r3_augment.md), but its map gives the rounds' tiles 51.2% of the core at 1.35 times the rest's density (1.42 over the tiles wholly inside the region's box), short of 1.5. Routed without detours, the rounds draw the same power per um2 of cells as the rest (ratio 1.00, against 1.33 on the detoured second revision), so a ratio of 1.5 needs a region about 1.5 times as full as the rest; at 68% (the second revision) and at 55% (a probe of the third, runs/aead_r3_flow.md) the region overflowed global routing at 13 ns. Three block revisions and two tool runs did not give both on one start, and the tool was not changed for either.
+18. **Hot region of the encryption engine and bar 1 not met together.** The second revision `aead_r2` shows the hot region: at its start the rounds' 124 tiles, 48.4% of the core, draw 1.92 times the rest's power density, and all 20 worst instances of the drop lie in them. On it the tool met bars 2, 3 and 4, DRC and LVS, but missed bar 1 at 18.63% (encrypt) and 18.64% (decrypt), with no legal candidate left in round 1, because the start misses the 13 ns clock by 21 ns at slow: its region at 68% overflowed global routing and the routed wires came out nearly twice as long, so nearly every net of the rounds lies on a failing path and gets no coupling (runs/aead_r2_augment.md). The third revision `aead_r3` sizes the region for 50% and routes with no overflow, 1.70 ns short of its clock. On it every bar is met, 28.31% and 28.07% (runs/aead_r3_augment.md), but its map gives the rounds' tiles 51.2% of the core at 1.35 times the rest's density (1.42 over the tiles wholly inside the region's box), short of 1.5. Routed without detours, the rounds draw the same power per um2 of cells as the rest (ratio 1.00, against 1.33 on the detoured second revision), so a ratio of 1.5 needs a region about 1.5 times as full as the rest; at 68% (the second revision) and at 55% (a probe of the third, runs/aead_r3_flow.md) the region overflowed global routing at 13 ns. So three different attempts at one start with both were made, and each missed: the region at 60% (the second revision, whose start shows the region and misses bar 1 and its clock), the region at 55% (a probe from the second revision's floorplan, which overflowed global routing and gave no start), and the region at 50% (the third revision, which meets every bar at a ratio of 1.35). The best figures are 18.63% for bar 1 on the start that shows the region, and a ratio of 1.35 (1.42 inside the region's box) on the start that meets the bars. A fourth would need the rounds to draw more power per um2 of cells than the rest, which the block's own workload does not give, or a deeper pipeline, which would change the function's timing. The tool was not changed for either start.
 19. **Link controller after its netlist drop: bar 1 missed.** `make eco BLOCK=linkctl_r2` ran at full size (runs/linkctl_r2_eco.md). It routed the change on the bare block and kept all 30,911 unchanged nets exactly. The plan from that start gave back 112 old additions for the new wires and 211 in all, and verify kept every timing figure equal. But the judged cut is only 23.03% (func) and 22.93% (loopback), against 25%, and the plan had no legal candidate left, so rounds 2 and 3 were skipped. A plan from scratch on the same start also stops at 23.6% by the engine's figures. The cause is the change's own timing. It puts a hold mux into each path from the replay SRAMs to the transmit lane register, which missed by 0.64 to 0.75 ns at the stock start and misses by 1.0 to 1.88 ns after the change, and its new nets run where the old list's VSS relief stood, left of the worst instance (`clkbuf_4_0_0_core_clk`): 78 of the given-back additions are VSS additions there. Nets of failing paths get no budget and their reach is kept clear. A probe that gave the change's 64 failing endpoints +0.2 ns of slack in a copy of the export reached 28.2% and 28.0% with the same plan. A repair after routing cannot give those endpoints a positive slack, since they failed before the change, so it was not run. Two attempts were made, the plan with the old list released and the plan from scratch; no engine change was tried on this start. The ECO's repair still times the change on placement parasitics (issue 23).
 20. **Review rows T1 to T5.** Each row names its tests and its full-size run: T1 and T5 in the ECO run and the encryption engine's run, T2 in both full blocks' runs, T3 in the encryption engine's revision, T4 in the ECO run and its run from a clean checkout, which made the same old list (sha256 0b1dec01...) and gave back the same 112 additions for the new wires. In that run `make eco` stopped on the missed bar 1 before its own given-back check, which was run by hand and passed (runs/release2.md). The target now runs the check also when the augment run misses a bar and then keeps that failure; rerun on the kept ECO in the main checkout, it printed the check's PASS and exited 2 on bar 1.
 21. **Path window.** Export lists every path of an endpoint within its budget of its worst, every decisive path to 10 ps behind its endpoint's worst, and a row of the whole fan-in cone for each endpoint cut short by the cone room or the count. On the full link controller the table has 106,728 rows (100 MB), and export takes 202 s and 1.85 GB, against 119,502 rows, 173 s and 1.39 GB before ([runs/path_table_size.md](runs/path_table_size.md)). With it the link controller's round 1 passed verify and was judged at 29.65% and 29.38% ([runs/linkctl_augment_r2.md](runs/linkctl_augment_r2.md)), with the reach charge of commit e1d506f. On the encryption engine's second revision the table has 49,840 rows (127.6 MB), and export took 209 s within its tool run on a loaded machine; its peak memory was not measured there (runs/aead_r2_augment.md). A cone row charges the sum over its whole cone, so it can refuse candidates that the endpoint's paths alone would take, most of all for an endpoint cut at the count. Each net pays from its own slack down to the guard only, not to the floor of the path that sets that slack, and every charge keeps the coupling budget's linear stage-delay model.
 22. **ECO route.** The route stage marks every other net's wire fixed for the router and gives each back after checking its geometry. It also gives back the wires that the antenna repair's incremental global route takes from nets near its diodes (375 on the link controller). On the link controller 10 router violations of the change remain after 24 passes in three sessions, all Metal2 shorts or spacing between a new net and a kept wire at a new cell's or diode's pin. The router could reach them only by moving a kept wire. Signoff reads them in the ECO's start as 1 DRC error (M2.b) and 5 LVS shorts, so the ECO's start, and the augmented block with it, is not DRC or LVS clean. The place stage still left 10 of the 185 new cells with a signal pin under a kept wire after its five passes. On `linkctl_mini` the router finds 48 violations on the stock block itself when it reads it in a fresh session.
 23. **ECO stages.** The repair stage times the change with placement parasitics and does not repeat the stock flow's repair after global routing. OpenROAD's incremental global route gave no guide to a net in a fresh session, so the route stage routes the whole block globally and keeps the changed nets' guides. The ECO stages read the stock flow's written constraints, which do not name the revision's dont-touch nets; the plan and the judge read the revision's constraints, which do. The DRC and LVS decks judged the ECO's start only as the plan's unedited rerun (the full-size ECO run record).
-24. **Path table order.** The timer returns paths of equal slack in no fixed order, so the export's path table listed tied rows in an order that differed between runs: in the encryption engine's clean-checkout run at cc07fa6 two rows of one endpoint stood ten lines from where the kept run had them, and the change list's header, which records the table's hash, differed, though the additions and every figure were the same (runs/release2.md). The export now sorts the table by endpoint, mode, corner, check, slack and nets (Tcl test `window_case_paths_sorted`, which fails on the export before the change). `make augment BLOCK=aead_r3` run again with the sorted export at commit e548d73 wrote the same additions, the same augmented DEF and the same bars as before; the link controller's runs were not made again with it.
+24. **Path table order.** The timer returns paths of equal slack in no fixed order, so the export's path table listed tied rows in an order that differed between runs: in the encryption engine's clean-checkout run at cc07fa6 two rows of one endpoint stood ten lines from where the kept run had them, and the change list's header, which records the table's hash, differed, though the additions and every figure were the same (runs/release2.md). The export now sorts the table by endpoint, mode, corner, check, slack and nets (Tcl test `window_case_paths_sorted`, which fails on the export before the change). `make augment BLOCK=aead_r3` run again with the sorted export at commit e548d73 wrote the same additions, the same augmented DEF and the same bars as before. On the link controller, `make augment BLOCK=linkctl_r3` at commit c09ab85, which makes the old list of the third revision's ECO from the frozen start, wrote the same 1,523 additions as the release run and the same bars (28.90% and 28.89%, worst element 0.266 of its limit); only the change list's header, with the path table's hash, differs, so the old list's sha256 is now 2bd4e36c... instead of 0b1dec01... (runs/linkctl_r3_eco.md).
