@@ -25,6 +25,9 @@ module linkctl_r3_tb;
   );
 
   // Receive counters
+  // The saturation test reaches into the receiver's registers, which a netlist has flattened.
+  // Netlist simulations define UNIT_DELAY for the kit's cell models, so the test is left out of them.
+`ifndef UNIT_DELAY
   localparam int          RX_COUNTERS = 7;
   localparam logic [31:0] ALL_ONES    = '1;
   // Start each counter a few counts below the top, so that a counter with fewer events than that
@@ -130,5 +133,6 @@ module linkctl_r3_tb;
     if ($value$plusargs("test=%s", name) && name == "saturate")
       run_saturate();
   end
+`endif
 
 endmodule
