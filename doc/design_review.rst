@@ -259,7 +259,7 @@ The plan of the second release (the ECO after a netlist drop, the encryption eng
      - The first revision of the encryption engine shows no hot region, so bars met on it say nothing about a concentrated load.
      - high
      - The bars of the second release are met on a revision whose power map shows the hot region, in both workload modes. The first revision's run stays as a record.
-     - The second revision's stock flow records (runs 1 to 9), its power-density map (the rounds' 124 tiles, 48.4% of the core, at 1.92 times the rest's density, with the 20 worst instances of the drop inside) and the tool's run on it in both modes (bars 2 to 4, DRC and LVS met; bar 1 missed at 18.63% and 18.64%, see the known issues). The third revision's stock flow record (the region at 50%, 1.70 ns short of the clock, its power-density map at a ratio of 1.35, short of the hot region's 1.5) and the tool's run on it in both modes (every bar met, 28.31% and 28.07%). No start of the block shows the hot region and has every bar met; the known issues give the cause.
+     - The second revision's stock flow records (runs 1 to 9), its power-density map (the rounds' 124 tiles, 48.4% of the core, at 1.92 times the rest's density, with the 20 worst instances of the drop inside) and the tool's run on it in both modes (bars 2 to 4, DRC and LVS met; bar 1 missed at 18.63% and 18.64%, see the known issues). The third revision's stock flow record (the region at 50%, 1.70 ns short of the clock, its power-density map at a ratio of 1.35, short of the hot region's 1.5) and the tool's run on it in both modes (every bar met, 28.31% and 28.07%). The probe of a region at 55% from the second revision's floorplan, which overflowed global routing. These are three attempts at a start with both, and no start of the block shows the hot region and has every bar met; the known issues give the cause and the best figures.
    * - T4
      - The ECO's old list is layout and not committed. A clean checkout remakes it with the newer engine, whose coupling charge differs, and can lose every conflict with the new wires without notice.
      - high
