@@ -913,7 +913,7 @@ The target runs five things in turn:
      - applies the patch; new cells stay unplaced and nothing else moves
      - ``netlist.odb``, ``netlist.v``, ``changed_nets.txt``, ``changed_cells.txt``
    * - ``place``
-     - takes the filler cells out and legalizes the new cells with every other cell locked, moving a cell again while a signal pin lies under a kept Metal1 or Metal2 wire (five passes at most)
+     - takes the filler cells out and legalizes the new cells with every other cell locked, moving a cell again while a signal pin lies under a kept Metal1 or Metal2 wire (20 passes at most)
      - ``placed.odb``
    * - ``repair``
      - runs the stock flow's ``repair_design`` and ``repair_timing`` with its own margins on the changed part, every other cell and net held by ``dont_touch``
