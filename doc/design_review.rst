@@ -39,7 +39,7 @@ First review
      - After a netlist drop the incremental router bends the changed nets around the tool's straps. No guide overlaps a strap, so nothing is given back and bars 3 and 4 are judged against the wrong start.
      - high
      - The ECO is routed with every added shape removed, which also gives the unedited rerun. The old list is replayed without conflicting shapes, and plan runs again.
-     - ``make eco`` builds that start in stages and plans it with the old list released (user guide, ECO after a netlist drop). Its run on ``linkctl_mini`` with a parity-register patch is in the smallest block's ECO run record. On the link controller after its netlist drop (the full-size ECO run record) the change was routed on the bare block with 30,911 unchanged nets kept exactly, and the plan from that start gave back 112 old additions for the new wires before planning and 211 in all.
+     - ``make eco`` builds that start in stages and plans it with the old list released (user guide, ECO after a netlist drop). Its run on ``linkctl_mini`` with a parity-register patch is in the smallest block's ECO run record. On the link controller after its netlist drop (the full-size ECO run record) the change was routed on the bare block with 30,911 unchanged nets kept exactly, and the plan from that start gave back 112 old additions for the new wires before planning and 211 in all. After the third revision's drop (the third revision's ECO run record) 30,812 unchanged nets were kept exactly, the route left no violation of the change, 38 old additions were given back for the new wires and 85 in all, and every bar was met.
    * - R6
      - Verify zeroed any worsened endpoint although the budget allowed the loss, top straps ignored budgets, and after three rounds the failing list was still written.
      - medium
@@ -104,7 +104,7 @@ A second reading of the plan against the requirements gave five more cases. Noth
      - After an ECO, an old strap that does not conflict with a new wire beside a newly critical net is replayed, its coupling worsens WNS, and plan only adds elsewhere, so the final withdrawal loses the drop it relieved.
      - medium
      - The ECO plans from the bare rerouted block, with its own drop and budgets as the start, and old shapes are preferred candidates that pass every current check.
-     - The smallest block's ECO run record, where the plan from the ECO's start holds every old addition to the current checks. The full-size ECO run record on the link controller, where 63 old additions were given back for the reach of a newly decisive path and 36 for coupling budgets, and verify kept every timing figure equal to the ECO's start.
+     - The smallest block's ECO run record, where the plan from the ECO's start holds every old addition to the current checks. The full-size ECO run record on the link controller, where 63 old additions were given back for the reach of a newly decisive path and 36 for coupling budgets, and verify kept every timing figure equal to the ECO's start. The third revision's ECO run record, where 40 old additions were given back for the reach of decisive paths and 7 for coupling budgets, two of them for dont-touch synchronizer nets, and round 1 kept every timing figure equal.
    * - S5
      - Only the worst paths of each endpoint were exported. A net on the eleventh path of an XOR tree had no delay budget, and a strap of 10 fF at 2 kohm moved that endpoint by 40 ps.
      - medium
@@ -249,7 +249,7 @@ The plan of the second release (the ECO after a netlist drop, the encryption eng
      - The full block's plan ran out of candidates at 28.5% against its 33% target. After an ECO gives shapes back, a plan can land under 27% while timing holds. Verify then protects nets, which only removes candidates, so later rounds repeat or weaken the list.
      - high
      - When verify fails on the drop alone, the next round raises the engine's target by the judged shortfall and protects nothing. A plan with no legal candidate left skips the remaining rounds and says so. The candidate kinds built apart (Metal4 vertical straps, strap pieces, further side stacks) are merged under the reach model.
-     - Tcl test ``rounds_case`` (a round short of the drop raises the next target and protects nothing, and a plan with no candidate left skips the rest). Engine tests ``engine_vertical_straps``, ``engine_strap_pieces``, ``engine_far_side_stacks`` and ``engine_kinds_reach``. The full-size ECO run record: round 1 kept timing but was judged at 22.93% with no legal candidate left, and the flow skipped rounds 2 and 3 and said so. The encryption engine's run did the same at 18.63%.
+     - Tcl test ``rounds_case`` (a round short of the drop raises the next target and protects nothing, and a plan with no candidate left skips the rest). Engine tests ``engine_vertical_straps``, ``engine_strap_pieces``, ``engine_far_side_stacks`` and ``engine_kinds_reach``. The full-size ECO run record: round 1 kept timing but was judged at 22.93% with no legal candidate left, and the flow skipped rounds 2 and 3 and said so. The encryption engine's run did the same at 18.63%. The third revision's ECO run record: round 1, planned until no legal candidate was left, passed verify at 28.90% and 28.91%.
    * - T2
      - The path table kept three paths per endpoint. A fourth path 2 ps behind the worst leaves through four other nets, a Metal4 strap adds 2.5 fF to each at 2 kohm, and the endpoint drops below the guard.
      - high
@@ -264,9 +264,9 @@ The plan of the second release (the ECO after a netlist drop, the encryption eng
      - The ECO's old list is layout and not committed. A clean checkout remakes it with the newer engine, whose coupling charge differs, and can lose every conflict with the new wires without notice.
      - high
      - The ECO target makes its old list with the current engine from the frozen start, records the list's hash, and fails when no old addition is given back for a conflict with a new wire.
-     - The full-size ECO run record: the target made its old list from the frozen start with the current engine (sha256 0b1dec01...), and 112 old additions were given back for conflicts and spacing with 74 changed nets. The ECO run from a clean checkout at commit cc07fa6 (the release record): the same old list by hash, the same ECO start and final list, and the same 112 additions given back; the target stopped on the missed bar 1 before its given-back check, which was run by hand and passed.
+     - The full-size ECO run record: the target made its old list from the frozen start with the current engine (sha256 0b1dec01...), and 112 old additions were given back for conflicts and spacing with 74 changed nets. The ECO run from a clean checkout at commit cc07fa6 (the release record): the same old list by hash, the same ECO start and final list, and the same 112 additions given back; the target stopped on the missed bar 1 before its given-back check, which was run by hand and passed. The third revision's ECO run record: the target made the same 1,523 additions with the sorted path table (sha256 2bd4e36c..., only the header differs), 38 old additions were given back for new wires, and the target's own check passed.
    * - T5
      - The first release's list passed verify only after verify protected 14 transmit paths. Those protections lived only in the session, so an ECO plan that reads the list restores relief in the same region and round 1 fails timing again.
      - medium
      - The list is written with the nets that verify protected, and reading it for an ECO protects those that still exist before planning.
-     - Engine test ``engine_protect_list`` (protections survive a write and a read). The full-size ECO run record: the old list carried the 196 nets that verify protected in its round 1, all 196 were protected again before the ECO's plan, and its round 1 kept every timing figure equal.
+     - Engine test ``engine_protect_list`` (protections survive a write and a read). The full-size ECO run record: the old list carried the 196 nets that verify protected in its round 1, all 196 were protected again before the ECO's plan, and its round 1 kept every timing figure equal. The same held in the third revision's ECO run record, whose round 1 was made final.

@@ -18,8 +18,9 @@ You need the installed OpenROAD, Yosys, OpenROAD-flow-scripts (`$FLOW_HOME`) and
 | `make linkctl-lite`, `make linkctl-mini` | the reduced and the smallest configuration through the stock flow |
 | `make aead` | the encryption engine through the stock flow into `build/aead/` (outside CI) |
 | `make aead-r2`, `make aead-r3` | the encryption engine's second and third revisions through the stock flow into `build/aead_r2/` and `build/aead_r3/` (outside CI) |
-| `make eco BLOCK=linkctl_r2` | the link controller's netlist drop end to end: the old list on the frozen start, the ECO's place, repair and route on the bare block, the plan with the old list released and its judging (outside CI; `make linkctl` first) |
+| `make eco BLOCK=linkctl_r2`, `make eco BLOCK=linkctl_r3` | the link controller's netlist drop of its second or third revision end to end: the old list on the frozen start, the ECO's place, repair and route on the bare block, the plan with the old list released and its judging (outside CI; `make linkctl` first) |
 | `make linkctl-r2-proof` | the link controller's second revision: writes the netlist patch from the routed start, applies it and proves the result equal to the revision's synthesized RTL (outside CI). `linkctl-r2-bench`, `linkctl-r2-wrong-patch`, `linkctl-r2-judge`, `linkctl-r2-region` and `linkctl-r2-dont-touch` run its bench, the proof on a wrong patch, signoff's equivalence checks, the count of changed cells near the core clock's buffers and the dont-touch check |
+| `make linkctl-r3-proof` | the same for the third revision, with `linkctl-r3-bench`, `linkctl-r3-wrong-patch`, `linkctl-r3-judge`, `linkctl-r3-region` and `linkctl-r3-dont-touch` (outside CI) |
 | `make augment BLOCK=linkctl` | the tool end to end on the full-size block, with its judging (outside CI); `BLOCK=linkctl_lite` or `linkctl_mini` for the smaller ones, `BLOCK=aead`, `aead_r2` or `aead_r3` for the encryption engine and its revisions; `AUGMENT_ROUNDS=1` goes from a failed first round straight to the withdrawal and the judging |
 
 `build/` may be a link to a folder elsewhere. Each flow stage keeps its database there, and a stage is redone only when the hash of its inputs changes.
@@ -46,6 +47,7 @@ The [user guide](doc/user_guide.rst) takes you through a run on a block of your 
 | `linkctl_lite` | reduced configuration of `linkctl` | 12,899 cells, two SRAMs, die 0.426 mm2 | frozen; tool run and judged by hand (outside CI) |
 | `linkctl_mini` | smallest configuration, for CI ([runs/linkctl_mini_start.md](runs/linkctl_mini_start.md)) | 10,957 cells, two SRAMs, die 0.399 mm2 | frozen; start recorded; routed and tool end to end in CI |
 | `linkctl_r2` | second revision of `linkctl`: an idle lane word repeats the last frame with its valid bit low ([doc/linkctl.rst](doc/linkctl.rst), [runs/linkctl_r2_patch.md](runs/linkctl_r2_patch.md)) | a netlist patch of the routed `linkctl`: 185 cells added, 174 reconnected | bench passes; patch proved; placed and routed by the ECO flow; tool run and judged once ([runs/linkctl_r2_eco.md](runs/linkctl_r2_eco.md)) |
+| `linkctl_r3` | third revision of `linkctl`: the seven receive counters saturate instead of wrapping ([doc/linkctl.rst](doc/linkctl.rst), [runs/linkctl_r3_patch.md](runs/linkctl_r3_patch.md)) | a netlist patch of the routed `linkctl`: 315 cells added, 224 reconnected | bench passes; patch proved; placed and routed by the ECO flow with no router violation; tool run and judged once, every bar met ([runs/linkctl_r3_eco.md](runs/linkctl_r3_eco.md)) |
 | `aead` | AES-128-GCM engine: two AES rounds a clock, digit-serial GHASH of 32 bits a clock, one clock at 13.0 ns ([doc/aead.rst](doc/aead.rst), [runs/aead_flow.md](runs/aead_flow.md)) | 38,947 standard cells routed (29,929 logic cells after synthesis), no SRAM, die 0.786 mm2 | frozen; start recorded; tool run and judged once |
 | `aead_r2` | second revision of `aead`: seven wide registers clock-gated, and the rounds with their key expansion and round counter placed in one region at the core's centre, at the same 13.0 ns clock ([runs/aead_r2_flow.md](runs/aead_r2_flow.md)) | 440,593 um2 of cells, 63% of the same core | frozen; routed with no violation but 21 ns short of its clock; hot region shown; tool run and judged once ([runs/aead_r2_augment.md](runs/aead_r2_augment.md)) |
 | `aead_r3` | third revision of `aead`: the second revision's RTL and region with the region sized for a 50% fill, and the stock repairs at global routing back on ([runs/aead_r3_flow.md](runs/aead_r3_flow.md)) | 37,200 instances routed, 450,898 um2 of cells in the same core | frozen; routed with no violation, 1.70 ns short of its clock in signoff; power-density ratio 1.35, short of the hot region's 1.5; tool run and judged, every bar met ([runs/aead_r3_augment.md](runs/aead_r3_augment.md)); start and tool run rebuilt from a clean checkout with the same results ([runs/release2.md](runs/release2.md)) |
@@ -61,9 +63,10 @@ This is release 2.0 of `pdnaug`, with the misses listed below and in the known i
 | Link controller, `make augment BLOCK=linkctl` (as the ECO target's first step, clean checkout; [runs/release2.md](runs/release2.md)) | met: 28.90% (func), 28.89% (loopback) | met: 0.266 of its limit (0.323 at the start) | met: every timing figure at slow and fast equal to the unedited rerun; routing, DRC, LVS pass | met | round 2, after verify protected 196 nets |
 | Encryption engine, third revision, `make aead-r3` and `make augment BLOCK=aead_r3` (clean checkout; [runs/aead_r3_augment.md](runs/aead_r3_augment.md), [runs/release2.md](runs/release2.md)) | met: 28.31% (encrypt), 28.07% (decrypt) | met: 0.121 of its limit (0.123 at the start) | met: every timing figure equal; routing, DRC, LVS pass | met | round 1 |
 | Encryption engine, second revision, the one whose map shows the hot region ([runs/aead_r2_augment.md](runs/aead_r2_augment.md), run at commit b4d5d44) | missed: 18.63%, 18.64% (known issue 18) | met: 0.147 of its limit (0.163 at the start) | met: every timing figure equal; DRC, LVS pass | met | round 1, no legal candidate left |
-| Link controller after its netlist drop, `make eco BLOCK=linkctl_r2` (clean checkout; [runs/linkctl_r2_eco.md](runs/linkctl_r2_eco.md), [runs/release2.md](runs/release2.md)) | missed: 23.03%, 22.93% (known issue 19) | met: 0.286 of its limit | met on timing, every figure equal to the ECO's unedited rerun; the ECO's start and the augmented block have alike 10 router violations, 1 DRC error and 5 LVS shorts of the change's routing (known issue 22) | met | round 1, no legal candidate left; 112 old additions given back for the new wires, 211 in all |
+| Link controller after its third revision's netlist drop, `make eco BLOCK=linkctl_r3` (main checkout at commit c10bd03, engine and flow of 5ec429c; [runs/linkctl_r3_eco.md](runs/linkctl_r3_eco.md)) | met: 28.90% (func), 28.91% (loopback) | met: 0.266 of its limit (0.323 at the ECO's start) | met: every timing figure at slow and fast equal to the ECO's unedited rerun; routing, DRC, LVS pass on the ECO's start and the augmented block | met | round 1; 85 old additions given back, 38 of them for the new wires |
+| Link controller after its second revision's netlist drop, `make eco BLOCK=linkctl_r2` (clean checkout; [runs/linkctl_r2_eco.md](runs/linkctl_r2_eco.md), [runs/release2.md](runs/release2.md)) | missed: 23.03%, 22.93% (known issue 19) | met: 0.286 of its limit | met on timing, every figure equal to the ECO's unedited rerun; the ECO's start and the augmented block have alike 10 router violations, 1 DRC error and 5 LVS shorts of the change's routing (known issue 22) | met | round 1, no legal candidate left; 112 old additions given back for the new wires, 211 in all |
 
-Of the second release's aims, two are open: no start of the encryption engine both shows the hot region and has every bar met (the third revision meets the bars at a power-density ratio of 1.35, the second shows the region at 1.92 and misses bar 1), and bar 1 is missed after the link controller's netlist drop. Both causes were measured and are in the known issues; neither was closed by a change to the engine.
+Of the second release's aims, one is open: no start of the encryption engine both shows the hot region and has every bar met (the third revision meets the bars at a power-density ratio of 1.35, the second shows the region at 1.92 and misses bar 1), after three attempts (known issue 18). After a netlist drop every bar is met on the link controller's third revision, whose change lies on paths with slack, and missed at bar 1 on its second, whose change lies on failing paths at the old list's most crowded place (known issue 19). The third revision's change crosses the old list only to the right of that place.
 
 ### Release 1.0
 
@@ -99,8 +102,8 @@ The following is on main and tested (`make test`: 227 pass at commit cc07fa6, no
 | Link controller with both | `make augment BLOCK=linkctl` at commit e1d506f: round 1 passes verify, judged 29.65% (func) and 29.38% (loopback), every timing figure at slow and fast equal to the unedited rerun, current density at most 0.268 of its limit, frozen, supply shapes, DRC and LVS pass ([runs/linkctl_augment_r2.md](runs/linkctl_augment_r2.md)). Release 1.0's first round missed bar 3 by 0.12 ps on this block |
 | Rounds and protections | a round short of the drop raises the next target by the shortfall and protects nothing, a plan with no legal candidate left skips the rest (`rounds_case`); a list carries its protected nets and reading it protects them again (`engine_protect_list`); `-release` gives back old additions with reasons (`release_case`) |
 | Candidate kinds | Metal4 vertical straps, strap pieces and further side stacks, under the reach keep-out (`engine_kinds_reach`), and two rule checks made independent of the order of shapes ([runs/linkctl_mini_target10.md](runs/linkctl_mini_target10.md)) |
-| Link controller netlist drop | revision `linkctl_r2`, frozen with its own manifest: 185 cells added, 174 reconnected, none removed, 118 of 359 changed cells within 100 um of the core clock's lower-left buffers, proved equivalent, the proof fails on a swapped-bit patch, 72 dont-touch synchronizer nets ([runs/linkctl_r2_patch.md](runs/linkctl_r2_patch.md)) |
-| ECO flow | `make eco BLOCK=NAME` runs end to end on `linkctl_mini` ([runs/linkctl_mini_eco.md](runs/linkctl_mini_eco.md)) and on the link controller after its netlist drop ([runs/linkctl_r2_eco.md](runs/linkctl_r2_eco.md)). At full size the route kept all 30,911 unchanged nets exactly and left 10 router violations of the change. The plan gave back 112 old additions for the new wires and 211 in all, and kept every timing figure equal. Bars 2, 3 and 4 are met against the ECO's start: worst element 0.286 of its limit, every timing figure equal, frozen and supply shapes pass. The judged cut was 23.03% (func) and 22.93% (loopback), so bar 1 is missed (known issue 19). The ECO's start itself has 10 router violations, 1 DRC error and 5 LVS shorts, which the augmented block has alike (known issue 22). With the old list in place the same change detoured 4 nets and left 6 in violation, and the two additions in their way are among those given back |
+| Link controller netlist drop | revision `linkctl_r2`, frozen with its own manifest: 185 cells added, 174 reconnected, none removed, 118 of 359 changed cells within 100 um of the core clock's lower-left buffers, proved equivalent, the proof fails on a swapped-bit patch, 72 dont-touch synchronizer nets ([runs/linkctl_r2_patch.md](runs/linkctl_r2_patch.md)). Revision `linkctl_r3`, frozen likewise: the receive counters saturate, 315 cells added, 224 reconnected, on paths with 6.6 ns of slack or more, proved equivalent, the proof fails on a swapped-bit patch, bench passes and fails the first revision's receiver ([runs/linkctl_r3_patch.md](runs/linkctl_r3_patch.md)) |
+| ECO flow | `make eco BLOCK=NAME` runs end to end on `linkctl_mini` ([runs/linkctl_mini_eco.md](runs/linkctl_mini_eco.md)) and on the link controller after its netlist drop ([runs/linkctl_r2_eco.md](runs/linkctl_r2_eco.md)). At full size the route kept all 30,911 unchanged nets exactly and left 10 router violations of the change. The plan gave back 112 old additions for the new wires and 211 in all, and kept every timing figure equal. Bars 2, 3 and 4 are met against the ECO's start: worst element 0.286 of its limit, every timing figure equal, frozen and supply shapes pass. The judged cut was 23.03% (func) and 22.93% (loopback), so bar 1 is missed (known issue 19). The ECO's start itself has 10 router violations, 1 DRC error and 5 LVS shorts, which the augmented block has alike (known issue 22). With the old list in place the same change detoured 4 nets and left 6 in violation, and the two additions in their way are among those given back. On the third revision's drop (commit 5ec429c, with 20 legalizing passes) the route left no violation of the change, the plan gave back 85 old additions, 38 for the new wires, and every bar is met: 28.90% and 28.91% judged, timing equal, DRC and LVS pass on the ECO's start and the augmented block; with the old list in place the change detoured 22 nets, and the two additions named in their way are among those given back ([runs/linkctl_r3_eco.md](runs/linkctl_r3_eco.md)) |
 | Encryption engine, second revision | `aead_r2` is frozen and routed, and its power-density map shows the hot region: 124 tiles, 48.4% of the core, at 1.92 times the rest's density, with the 20 worst instances of the drop inside. The tool met bars 2 to 4, DRC and LVS on it, and missed bar 1 at 18.63% and 18.64%, because the start is 21 ns short of its clock (known issue 18; [runs/aead_r2_flow.md](runs/aead_r2_flow.md), [runs/aead_r2_augment.md](runs/aead_r2_augment.md)) |
 | Encryption engine, third revision | `aead_r3` routes with no violation and is 1.70 ns short of its clock at slow in signoff (229 of 1,499 endpoints). `make augment BLOCK=aead_r3` at commit d156371: round 1 passed verify and was made final, judged 28.31% (encrypt) and 28.07% (decrypt); worst element 0.121 of its limit; every timing figure at slow and fast equal to the unedited rerun; frozen, supply shapes, DRC and LVS pass. Its power-density map gives the rounds' tiles 51.2% of the core at 1.35 times the rest's density, so it does not show the hot region (known issue 18; [runs/aead_r3_flow.md](runs/aead_r3_flow.md), [runs/aead_r3_augment.md](runs/aead_r3_augment.md)) |
 | CI | `.ci/run` in a clean clone of commit e548d73 with an empty HOME passed in 959 s on 15 cores, beside a full-size run, and one of 0db911e in 807 s: 227 tests, every bar of `linkctl_mini` met (31.46% and 32.51%), 6 of 6 planted faults caught, the five manifests checked ([runs/release2.md](runs/release2.md)). Earlier runs in this release took 754 to 1,109 s |
@@ -140,9 +143,12 @@ Each item below is unmet, failing or not built, with its reason.
 16. **Flow cores.** The flow gives each of the four signoff power runs `max(2, cores / 4)` cores side by side, so `-cores 4` uses eight.
 17. **Keep-out reason.** A refusal for a keep-out names its kind and what it keeps clear, for example `keep-out: critical path reach of eco_lane_hold_30` (engine test `engine_reach_vias`, seen to fail on the engine before the change). A hot spot's reason in `hotspots.tsv` is that of the refusal nearest to it, one of many, so the counts by source in `rejected.tsv` say more than the reason of one hot spot.
 18. **Hot region of the encryption engine and bar 1 not met together.** The second revision `aead_r2` shows the hot region: at its start the rounds' 124 tiles, 48.4% of the core, draw 1.92 times the rest's power density, and all 20 worst instances of the drop lie in them. On it the tool met bars 2, 3 and 4, DRC and LVS, but missed bar 1 at 18.63% (encrypt) and 18.64% (decrypt), with no legal candidate left in round 1, because the start misses the 13 ns clock by 21 ns at slow: its region at 68% overflowed global routing and the routed wires came out nearly twice as long, so nearly every net of the rounds lies on a failing path and gets no coupling (runs/aead_r2_augment.md). The third revision `aead_r3` sizes the region for 50% and routes with no overflow, 1.70 ns short of its clock. On it every bar is met, 28.31% and 28.07% (runs/aead_r3_augment.md), but its map gives the rounds' tiles 51.2% of the core at 1.35 times the rest's density (1.42 over the tiles wholly inside the region's box), short of 1.5. Routed without detours, the rounds draw the same power per um2 of cells as the rest (ratio 1.00, against 1.33 on the detoured second revision), so a ratio of 1.5 needs a region about 1.5 times as full as the rest; at 68% (the second revision) and at 55% (a probe of the third, runs/aead_r3_flow.md) the region overflowed global routing at 13 ns. So three different attempts at one start with both were made, and each missed: the region at 60% (the second revision, whose start shows the region and misses bar 1 and its clock), the region at 55% (a probe from the second revision's floorplan, which overflowed global routing and gave no start), and the region at 50% (the third revision, which meets every bar at a ratio of 1.35). The best figures are 18.63% for bar 1 on the start that shows the region, and a ratio of 1.35 (1.42 inside the region's box) on the start that meets the bars. A fourth would need the rounds to draw more power per um2 of cells than the rest, which the block's own workload does not give, or a deeper pipeline, which would change the function's timing. The tool was not changed for either start.
-19. **Link controller after its netlist drop: bar 1 missed.** `make eco BLOCK=linkctl_r2` ran at full size (runs/linkctl_r2_eco.md). It routed the change on the bare block and kept all 30,911 unchanged nets exactly. The plan from that start gave back 112 old additions for the new wires and 211 in all, and verify kept every timing figure equal. But the judged cut is only 23.03% (func) and 22.93% (loopback), against 25%, and the plan had no legal candidate left, so rounds 2 and 3 were skipped. A plan from scratch on the same start also stops at 23.6% by the engine's figures. The cause is the change's own timing. It puts a hold mux into each path from the replay SRAMs to the transmit lane register, which missed by 0.64 to 0.75 ns at the stock start and misses by 1.0 to 1.88 ns after the change, and its new nets run where the old list's VSS relief stood, left of the worst instance (`clkbuf_4_0_0_core_clk`): 78 of the given-back additions are VSS additions there. Nets of failing paths get no budget and their reach is kept clear. A probe that gave the change's 64 failing endpoints +0.2 ns of slack in a copy of the export reached 28.2% and 28.0% with the same plan. A repair after routing cannot give those endpoints a positive slack, since they failed before the change, so it was not run. Two attempts were made, the plan with the old list released and the plan from scratch; no engine change was tried on this start. The ECO's repair still times the change on placement parasitics (issue 23).
+19. **Link controller after its second revision's netlist drop: bar 1 missed.** The third revision's drop meets every bar (runs/linkctl_r3_eco.md, and item 25). `make eco BLOCK=linkctl_r2` ran at full size (runs/linkctl_r2_eco.md). It routed the change on the bare block and kept all 30,911 unchanged nets exactly. The plan from that start gave back 112 old additions for the new wires and 211 in all, and verify kept every timing figure equal. But the judged cut is only 23.03% (func) and 22.93% (loopback), against 25%, and the plan had no legal candidate left, so rounds 2 and 3 were skipped. A plan from scratch on the same start also stops at 23.6% by the engine's figures. The cause is the change's own timing. It puts a hold mux into each path from the replay SRAMs to the transmit lane register, which missed by 0.64 to 0.75 ns at the stock start and misses by 1.0 to 1.88 ns after the change, and its new nets run where the old list's VSS relief stood, left of the worst instance (`clkbuf_4_0_0_core_clk`): 78 of the given-back additions are VSS additions there. Nets of failing paths get no budget and their reach is kept clear. A probe that gave the change's 64 failing endpoints +0.2 ns of slack in a copy of the export reached 28.2% and 28.0% with the same plan. A repair after routing cannot give those endpoints a positive slack, since they failed before the change, so it was not run. Two attempts were made, the plan with the old list released and the plan from scratch; no engine change was tried on this start. The ECO's repair still times the change on placement parasitics (issue 23).
 20. **Review rows T1 to T5.** Each row names its tests and its full-size run: T1 and T5 in the ECO run and the encryption engine's run, T2 in both full blocks' runs, T3 in the encryption engine's revision, T4 in the ECO run and its run from a clean checkout, which made the same old list (sha256 0b1dec01...) and gave back the same 112 additions for the new wires. In that run `make eco` stopped on the missed bar 1 before its own given-back check, which was run by hand and passed (runs/release2.md). The target now runs the check also when the augment run misses a bar and then keeps that failure; rerun on the kept ECO in the main checkout, it printed the check's PASS and exited 2 on bar 1.
 21. **Path window.** Export lists every path of an endpoint within its budget of its worst, every decisive path to 10 ps behind its endpoint's worst, and a row of the whole fan-in cone for each endpoint cut short by the cone room or the count. On the full link controller the table has 106,728 rows (100 MB), and export takes 202 s and 1.85 GB, against 119,502 rows, 173 s and 1.39 GB before ([runs/path_table_size.md](runs/path_table_size.md)). With it the link controller's round 1 passed verify and was judged at 29.65% and 29.38% ([runs/linkctl_augment_r2.md](runs/linkctl_augment_r2.md)), with the reach charge of commit e1d506f. On the encryption engine's second revision the table has 49,840 rows (127.6 MB), and export took 209 s within its tool run on a loaded machine; its peak memory was not measured there (runs/aead_r2_augment.md). A cone row charges the sum over its whole cone, so it can refuse candidates that the endpoint's paths alone would take, most of all for an endpoint cut at the count. Each net pays from its own slack down to the guard only, not to the floor of the path that sets that slack, and every charge keeps the coupling budget's linear stage-delay model.
-22. **ECO route.** The route stage marks every other net's wire fixed for the router and gives each back after checking its geometry. It also gives back the wires that the antenna repair's incremental global route takes from nets near its diodes (375 on the link controller). On the link controller 10 router violations of the change remain after 24 passes in three sessions, all Metal2 shorts or spacing between a new net and a kept wire at a new cell's or diode's pin. The router could reach them only by moving a kept wire. Signoff reads them in the ECO's start as 1 DRC error (M2.b) and 5 LVS shorts, so the ECO's start, and the augmented block with it, is not DRC or LVS clean. The place stage still left 10 of the 185 new cells with a signal pin under a kept wire after its five passes. On `linkctl_mini` the router finds 48 violations on the stock block itself when it reads it in a fresh session.
+22. **ECO route.** The route stage marks every other net's wire fixed for the router and gives each back after checking its geometry. It also gives back the wires that the antenna repair's incremental global route takes from nets near its diodes (375 on the link controller). On the link controller 10 router violations of the change remain after 24 passes in three sessions, all Metal2 shorts or spacing between a new net and a kept wire at a new cell's or diode's pin. The router could reach them only by moving a kept wire. Signoff reads them in the ECO's start as 1 DRC error (M2.b) and 5 LVS shorts, so the ECO's start, and the augmented block with it, is not DRC or LVS clean. The place stage still left 10 of the 185 new cells with a signal pin under a kept wire after its five passes. The legalizing loop now runs up to 20 passes. On the third revision's drop it cleared every new cell in eight passes and every repair buffer in six, and the route left no violation of the change, so that ECO's start and augmented block pass routing, DRC and LVS (runs/linkctl_r3_eco.md). The second revision's ECO was not run again with it. The router still counts 190 violations in untouched wiring after its first session on the third revision's drop, between kept clock, delay and supply wires, which signoff's routing, DRC and LVS checks do not find. On `linkctl_mini` the router finds 48 violations on the stock block itself when it reads it in a fresh session.
 23. **ECO stages.** The repair stage times the change with placement parasitics and does not repeat the stock flow's repair after global routing. OpenROAD's incremental global route gave no guide to a net in a fresh session, so the route stage routes the whole block globally and keeps the changed nets' guides. The ECO stages read the stock flow's written constraints, which do not name the revision's dont-touch nets; the plan and the judge read the revision's constraints, which do. The DRC and LVS decks judged the ECO's start only as the plan's unedited rerun (the full-size ECO run record).
 24. **Path table order.** The timer returns paths of equal slack in no fixed order, so the export's path table listed tied rows in an order that differed between runs: in the encryption engine's clean-checkout run at cc07fa6 two rows of one endpoint stood ten lines from where the kept run had them, and the change list's header, which records the table's hash, differed, though the additions and every figure were the same (runs/release2.md). The export now sorts the table by endpoint, mode, corner, check, slack and nets (Tcl test `window_case_paths_sorted`, which fails on the export before the change). `make augment BLOCK=aead_r3` run again with the sorted export at commit e548d73 wrote the same additions, the same augmented DEF and the same bars as before. On the link controller, `make augment BLOCK=linkctl_r3` at commit c09ab85, which makes the old list of the third revision's ECO from the frozen start, wrote the same 1,523 additions as the release run and the same bars (28.90% and 28.89%, worst element 0.266 of its limit); only the change list's header, with the path table's hash, differs, so the old list's sha256 is now 2bd4e36c... instead of 0b1dec01... (runs/linkctl_r3_eco.md).
+25. **Where the third revision's drop meets the old list.** Its 38 additions given back for new wires all lie at x = 800 um or more, around the receive counters. The old list is densest at x = 400 to 800 um, near the core clock's root buffers, and the change crosses none of its additions there (23 of its 539 changed cells lie within 100 um of those buffers, against 118 of 359 for the second revision). So the case with every bar met shows the give-back and the replan on the full block, but not at the old list's most crowded place, which the second revision's drop crosses and where it misses bar 1 (item 19).
+26. **Benches of the link controller's revisions.** The third revision's saturation test presets the receiver's counters from the testbench, so it runs on the RTL only, and netlist simulations (signoff's power runs) leave it out. `linkctl-r2-bench` resolves the build folder's link when it names the first revision's copy, so with `build/` a link its output lands outside `build/`; the second revision is frozen, so its target was left as it is, and `linkctl-r3-bench` keeps the link.
+27. **ECO stage keys.** The ECO stages are keyed on their inputs and settings, the core count included, so running `flows/eco.tcl` into a folder with another core count than the one it was made with starts its stages again and deletes their folders. Run a second ECO command, such as the crosscheck, into a folder of its own or with the same core count.
