@@ -56,14 +56,14 @@ The [user guide](doc/user_guide.rst) takes you through a run on a block of your 
 
 ### Release 2.0
 
-This is release 2.0 of `pdnaug`, with the misses listed below and in the known issues. Its figures come from the engine and flow of commit cc07fa6, from runs made in a clean clone of that commit with an empty build folder and compared with the kept runs ([runs/release2.md](runs/release2.md)); later commits change only documents, run records and this README, `flows/eco.mk`, whose given-back check now runs also when the augment run misses a bar, and `tcl/export.tcl`, which now sorts the path table (known issue 24). Every bar is judged by signoff in fresh processes, in both modes of each block.
+This is release 2.0 of `pdnaug`, with the misses listed below and in the known issues. The case of the link controller's third revision comes from the engine and flow of commit 5ec429c, which legalizes the ECO's new cells in up to 20 passes and is otherwise that of cc07fa6, from the kept run and a clean checkout with the same results (the release record). The other cases' figures come from the engine and flow of commit cc07fa6, from runs made in a clean clone of that commit with an empty build folder and compared with the kept runs ([runs/release2.md](runs/release2.md)); later commits change only documents, run records and this README, `flows/eco.mk`, whose given-back check now runs also when the augment run misses a bar, and `tcl/export.tcl`, which now sorts the path table (known issue 24). Every bar is judged by signoff in fresh processes, in both modes of each block.
 
 | Case and run | Bar 1, judged cut (25% needed, verify asks 27%) | Bar 2, worst element | Bar 3, timing, DRC, LVS | Bar 4, frozen, supply shapes | List made final |
 |---|---|---|---|---|---|
 | Link controller, `make augment BLOCK=linkctl` (as the ECO target's first step, clean checkout; [runs/release2.md](runs/release2.md)) | met: 28.90% (func), 28.89% (loopback) | met: 0.266 of its limit (0.323 at the start) | met: every timing figure at slow and fast equal to the unedited rerun; routing, DRC, LVS pass | met | round 2, after verify protected 196 nets |
 | Encryption engine, third revision, `make aead-r3` and `make augment BLOCK=aead_r3` (clean checkout; [runs/aead_r3_augment.md](runs/aead_r3_augment.md), [runs/release2.md](runs/release2.md)) | met: 28.31% (encrypt), 28.07% (decrypt) | met: 0.121 of its limit (0.123 at the start) | met: every timing figure equal; routing, DRC, LVS pass | met | round 1 |
 | Encryption engine, second revision, the one whose map shows the hot region ([runs/aead_r2_augment.md](runs/aead_r2_augment.md), run at commit b4d5d44) | missed: 18.63%, 18.64% (known issue 18) | met: 0.147 of its limit (0.163 at the start) | met: every timing figure equal; DRC, LVS pass | met | round 1, no legal candidate left |
-| Link controller after its third revision's netlist drop, `make eco BLOCK=linkctl_r3` (main checkout at commit c10bd03, engine and flow of 5ec429c; [runs/linkctl_r3_eco.md](runs/linkctl_r3_eco.md)) | met: 28.90% (func), 28.91% (loopback) | met: 0.266 of its limit (0.323 at the ECO's start) | met: every timing figure at slow and fast equal to the ECO's unedited rerun; routing, DRC, LVS pass on the ECO's start and the augmented block | met | round 1; 85 old additions given back, 38 of them for the new wires |
+| Link controller after its third revision's netlist drop, `make eco BLOCK=linkctl_r3` (engine and flow of commit 5ec429c, bench of c10bd03; kept run and a clean checkout with byte-identical results; [runs/linkctl_r3_eco.md](runs/linkctl_r3_eco.md), [runs/release2.md](runs/release2.md)) | met: 28.90% (func), 28.91% (loopback) | met: 0.266 of its limit (0.323 at the ECO's start) | met: every timing figure at slow and fast equal to the ECO's unedited rerun; routing, DRC, LVS pass on the ECO's start and the augmented block | met | round 1; 85 old additions given back, 38 of them for the new wires |
 | Link controller after its second revision's netlist drop, `make eco BLOCK=linkctl_r2` (clean checkout; [runs/linkctl_r2_eco.md](runs/linkctl_r2_eco.md), [runs/release2.md](runs/release2.md)) | missed: 23.03%, 22.93% (known issue 19) | met: 0.286 of its limit | met on timing, every figure equal to the ECO's unedited rerun; the ECO's start and the augmented block have alike 10 router violations, 1 DRC error and 5 LVS shorts of the change's routing (known issue 22) | met | round 1, no legal candidate left; 112 old additions given back for the new wires, 211 in all |
 
 Of the second release's aims, one is open: no start of the encryption engine both shows the hot region and has every bar met (the third revision meets the bars at a power-density ratio of 1.35, the second shows the region at 1.92 and misses bar 1), after three attempts (known issue 18). After a netlist drop every bar is met on the link controller's third revision, whose change lies on paths with slack, and missed at bar 1 on its second, whose change lies on failing paths at the old list's most crowded place (known issue 19). The third revision's change crosses the old list only to the right of that place.

@@ -26,6 +26,20 @@ Every item of signoff's judge and start record is the same, in verdict and text,
 
 The target's exit on a missed bar is by design (`AUGMENT_MISSED=fail`); the README's known issues give the cause of the miss. That the exit skipped the given-back check was a fault of the target: it now runs the check whether or not the augment run met its bars, and keeps the augment run's failure. Rerun in the main checkout on the kept ECO, `make eco BLOCK=linkctl_r2` printed `eco: PASS: 112 old additions given back for a conflict or spacing with a new wire` and exited 2 on bar 1.
 
+## Link controller and its third revision's ECO
+
+A fresh clone of main at commit 5ec429c, with `build/` a link to an empty folder under `/var/cache`, ran
+
+    make linkctl LINKCTL_CORES=8        # 1,354 s
+    make eco BLOCK=linkctl_r3           # 5,622 s, exit 0
+
+While the old list was being made, the clone was brought to commit 3874d4c, whose only change to what runs is the bench fix of c10bd03 (the saturation test left out of netlist simulations), so that the ECO's plan ran with the same bench as the kept run. The engine, the flow and the Tcl layer are those of 5ec429c in both.
+
+Against the kept run in the main checkout (runs/linkctl_r3_eco.md), these are byte for byte the same: the stock start's DEF, the old list (sha256 2bd4e36c...), the ECO's dumped start DEF, the final change list, the augmented DEF, the bars table, `additions.tsv` and `given_back.tsv`. All 98 lines of the plan's judging that carry a figure or a verdict (slack at every corner and mode, the signoff checks of the record and the judge, the bars) are equal. The target ended with
+
+    augment: round: round1	67	1463	no legal candidate left	kept	func 28.90, loopback 28.91	verify passed
+    eco: PASS: 38 old additions given back for a conflict or spacing with a new wire
+
 ## Encryption engine, third revision
 
 In a second fresh clone of cc07fa6 (so that two runs did not share one engine build folder):
