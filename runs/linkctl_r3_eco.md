@@ -106,4 +106,4 @@ No net failed or ended in a violation. 22 of the 797 nets detoured by more than 
 
 - The ECO's start was judged by signoff only as the plan's unedited rerun (its record), not by a full `signoff run` of the revision.
 - The repair stage times the change with placement parasitics (README known issue 23).
-- The second revision's ECO was not run again with the 20 legalizing passes.
+- The second revision's ECO, run again with the 20 legalizing passes outside its record, is summarized in the README's known issue 22 only.

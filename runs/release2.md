@@ -63,3 +63,9 @@ Every item of signoff's judge (171) and start record (156) is the same in verdic
 `.ci/run` in a clean clone of commit 0db911e with an empty HOME passed in 807 s (13.5 minutes), beside the encryption engine's clean-checkout run: 227 tests, every bar of `linkctl_mini` met (31.46% and 32.51%), 6 of 6 planted faults caught, the five manifests checked.
 
 A clean clone of commit e548d73, which sorts the path table, passed `.ci/run` in 959 s beside `make augment BLOCK=aead_r3` in the main checkout. That run, with the sorted export, wrote the same additions (its list differs only in the header line that records the path table's hash), the same augmented DEF and the same bars as the kept run, in 953 s.
+
+A clean clone of commit d134a5c, which adds the link controller's third revision and its manifest, passed `.ci/run` in 850 s beside the second revision's ECO run again with 20 legalizing passes: 229 tests, every bar of `linkctl_mini` met (31.46% and 32.51%), 6 of 6 planted faults caught, the six manifests checked.
+
+    ci: tests ended with status 0 at 490 s
+    ci: tool run on linkctl_mini ended with status 0 at 848 s
+    CI time: 850 s on 15 cores
