@@ -946,6 +946,10 @@ An old addition is given back when the ECO's start no longer allows it: a wire o
 - ``report/additions.tsv`` lists what the final list holds, the kept old additions under their old numbers.
 - The plan's log says ``offered K of N additions of ... old/changes.def, M given back for the block's wires`` and ``gave back G additions ... in all``.
 
+Note that a change on paths that already miss their clock limits what the plan can give back. Nets of a failing path get no coupling budget and their reach is kept clear, so the relief that stood beside the change's new nets is lost and cannot be placed there again. On the link controller a drop that put a mux into the failing paths of the transmit lane register, beside the worst instance, left the plan at 23% against the 27% that verify asks for. A drop of the same size on paths with slack (the saturating receive counters of its third revision) kept 1,438 of the 1,523 old additions and met every bar at 28.9% (the run records of both ECOs). If your drop lies on failing paths, close their timing first or expect a smaller cut there.
+
+Do not run a second ECO command into the same ``ECO_DIR`` with another core count. The stages are keyed on their settings, the core count among them, so the second command starts them again and deletes their folders. Give it a folder of its own.
+
 With ``ECO_CROSSCHECK=1`` the flow also routes the change on the augmented block with the old list in place, and ``ECO_DIR/crosscheck/compare/crosscheck.tsv`` lists each changed net as ``same``, ``detour``, ``violation`` or ``failed`` there, with the additions in its way. Each addition named there should stand in ``given_back.tsv``.
 
 Netlist edits of an ECO
