@@ -287,6 +287,11 @@ eco_region_near_u2                  ``eco_region.tcl`` counts u2 and the added b
 eco_region_near_u1                  it counts one of the two changed nets as reaching within 1   Netlist patch           passes
                                     um of u1
 eco_region_no_reference             it stops when no instance matches the reference              Netlist patch           passes
+eco_insert_chain                    ``eco_netlist.tcl`` puts three buffers in a row in front of  Netlist patch           passes
+                                    u2
+eco_region_chain                    ``eco_region.tcl`` places the middle buffer, whose nets hold Netlist patch           passes
+                                    only added cells, by the buffers placed before it (fails on
+                                    the script that placed in one pass)
 equiv_hold_mux                      ``netlist_equiv.tcl`` proves a register behind a hold mux,   Netlist patch           passes
                                     with a buffered clock, equal to an enable flip-flop of
                                     another name suffix
