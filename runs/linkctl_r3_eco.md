@@ -23,7 +23,7 @@ Verify's timing of the ECO's start and of the augmented block (equal to the last
 | loopback, slow | -0.741537 | -16.859493 | 0.126716 | 0 | 29, 36 |
 | loopback, fast | 0 (worst +2.018142) | 0 | 0.022954 | 0 | 0, 1 |
 
-Signoff's record of the ECO's start and its judge of the augmented block give the same setup and hold slack at every corner in both modes. The ECO's start is 0.141 ns worse than the stock start at slow in func (-1.120 ns), on the receiver's frame check (`u_rx.r2_good`), which is not a path of the change, and 44 endpoints miss in func against 40. None of that path's nets is a changed one, but in the slow extraction of the ECO's start several of them carry more capacitance than at the stock start, up to 6.0 fF more on `_10688_` and 5.6 fF on the receive clock net `clknet_1_0_2_rx_domain_clk_regs`, from new wires routed beside them (compared by hand on the two exports' SPEF). The tool keeps that start's timing, as it must.
+Signoff's record of the ECO's start and its judge of the augmented block give the same setup and hold slack at every corner in both modes. The ECO's start is 0.141 ns worse than the stock start at slow in func (-1.120 ns), on the receiver's frame check (`u_rx.r2_good`), which is not a path of the change, and 44 endpoints miss in func against 40. None of that path's nets is a changed one, but in the slow extraction of the ECO's start several of them carry more capacitance than at the stock start, up to 6.7 fF more on `_10688_` and 6.2 fF on the receive clock net `clknet_1_0_2_rx_domain_clk_regs`, from new wires routed beside them (compared by hand on the two exports' SPEF). The tool keeps that start's timing, as it must.
 
 ## Old list
 
