@@ -4,12 +4,18 @@
 #            -judge {MODE NET VOLTAGE_FILE} ... ?-protect nets.txt ...?
 #            ?-changes list.def ?-withdraw nets.txt | -withdraw_boxes boxes.tsv ?-withdraw_reach um??? ?-release old.def?
 #            ?-reach reach.tsv? ?-target_pct 67? ?-guard_ns 0.05? ?-reach_tracks 10? ?-reach_margin 0? ?-side_depth 3? ?-protect_depth 8?
+#            ?-lift {REFUSAL|SOURCE ...} ?-lift_nets nets.txt??
 # Without -changes the step plans afresh and writes the nets that no addition may change to guarded_nets.txt.
 # With -changes it reads that list and either withdraws the additions next to the -withdraw nets or within
 # -withdraw_reach um of the -withdraw_boxes, or calibrates the block with the list against the -judge voltages.
 # A written list names every protected net in its header, those of a list read with -changes included.
 # -release offers the additions of an earlier list to a fresh plan of a rerouted block (ECO), and
 # report/given_back.tsv gives the reason for each one that is given back.
+# -lift plans without the named refusals (blocked_stack_layer, occupied_track, critical_neighbour) or
+# with the nets of the named sources of kept-clear nets (protected, decisive, near_limit, clock,
+# dont_touch, and change with the nets of -lift_nets) neither kept clear nor charged, to measure
+# what they hold. Its list is written as whatif_changes.def, which read_changes refuses, and its
+# rule violations are counted, not fatal.
 
 proc say {text} {
     puts "plan: $text"
@@ -19,10 +25,10 @@ proc say {text} {
 # Take the options
 set repeated {-lef -power -judge -protect}
 set single {-out -def -nets -paths -coupling -reach -rules -changes -withdraw -withdraw_boxes -withdraw_reach -target_pct
-            -guard_ns -reach_tracks -reach_margin -side_depth -protect_depth -tolerance -release}
+            -guard_ns -reach_tracks -reach_margin -side_depth -protect_depth -tolerance -release -lift -lift_nets}
 array set option {-lef {} -power {} -judge {} -protect {} -reach "" -changes "" -withdraw "" -withdraw_boxes "" -release ""
                   -withdraw_reach "" -target_pct 67 -guard_ns 0.05 -reach_tracks 10 -reach_margin 0 -side_depth 3
-                  -protect_depth 8 -tolerance 5}
+                  -protect_depth 8 -tolerance 5 -lift "" -lift_nets ""}
 foreach {name value} $argv {
     if {$name in $repeated} {
         lappend option($name) $value
@@ -45,6 +51,7 @@ if {($option(-withdraw) ne "" || $option(-withdraw_boxes) ne "") && $option(-cha
 if {$option(-withdraw) ne "" && $option(-withdraw_boxes) ne ""} { error "give -withdraw or -withdraw_boxes, not both" }
 if {$option(-release) ne "" && $option(-changes) ne ""} { error "-release offers an earlier list to a fresh plan, so give it without -changes" }
 if {$option(-release) ne "" && ![file readable $option(-release)]} { error "$option(-release) cannot be read" }
+if {$option(-lift) ne "" && $option(-changes) ne ""} { error "-lift measures a fresh plan, so give it without -changes" }
 set withdrawing [expr {$option(-withdraw) ne "" || $option(-withdraw_boxes) ne ""}]
 
 # Read the nets of a list file, one a line. A name with bare bus brackets
@@ -199,7 +206,8 @@ if {$option(-changes) eq ""} {
     }
     set result [plan_grid -target_pct $option(-target_pct) -guard_ns $option(-guard_ns) -reach_tracks $option(-reach_tracks) \
                     -reach_margin $option(-reach_margin) -side_depth $option(-side_depth) \
-                    -protect_depth $option(-protect_depth)]
+                    -protect_depth $option(-protect_depth) -lift $option(-lift) \
+                    -lift_nets [expr {$option(-lift_nets) eq "" ? "" : [read_nets $option(-lift_nets)]}]]
     foreach line [split $result \n] { say $line }
     if {$option(-release) ne ""} {
         say "gave back [llength [list_additions -given_back]] additions of $option(-release) in all, see [file join $option(-out) report given_back.tsv]"
@@ -216,10 +224,16 @@ set violations [check_changes]
 foreach violation [lrange $violations 0 19] { say "violation: $violation" }
 
 file mkdir $option(-out)
-if {$option(-changes) eq "" || $withdrawing} {
+if {$option(-lift) ne ""} {
+    write_changes [file join $option(-out) whatif_changes.def]
+} elseif {$option(-changes) eq "" || $withdrawing} {
     write_changes [file join $option(-out) changes.def]
 }
 write_report [file join $option(-out) report]
 foreach line [analyze_grid] { say "end: $line" }
-if {[llength $violations]} { error "check_changes found [llength $violations] violations" }
+if {$option(-lift) ne ""} {
+    say "what-if plan with $option(-lift) lifted: [llength $violations] rule violations, as lifted, and no list to apply"
+} elseif {[llength $violations]} {
+    error "check_changes found [llength $violations] violations"
+}
 say "done"

@@ -175,6 +175,13 @@ struct Builder {
     RuleResult result = check_addition(session, addition, session.changes);
     if (result.legal()) return true;
     reason = rejection_reason(result, stack);
+
+    // Check again without the start's signal wires when a what-if plan lifts this refusal
+    if (result.rule == rule::short_circuit && session.lifted.count(reason)) {
+      result = check_addition(session, addition, session.changes, true);
+      if (result.legal()) return true;
+      reason = rejection_reason(result, stack);
+    }
     layer = result.layer;
     return false;
   }
@@ -191,6 +198,7 @@ struct Builder {
   // True when the shapes on their own keep within every coupling budget. A column beside a clock
   // or critical wire is passed over here, as it would otherwise sink the whole candidate.
   bool affordable(const Net& net, int net_index, const std::vector<AddedVia>& vias, const std::vector<AddedWire>& wires) {
+    if (session.lifted.count("critical neighbour")) return true;
     const PlanState& plan = *session.plan;
     Addition trial;
     trial.net = net.name;
@@ -202,6 +210,7 @@ struct Builder {
       for (const auto& [name, ff] : neighbour_capacitance(session, plan.coupling, net_index, shape.layer, shape.rect))
         added[name] += ff;
     }
+    for (const std::string& name : session.lifted_nets) added.erase(name);
     return plan.ledger.check(plan.budgets, plan.protected_nets, session.dont_touch_nets, plan.guard_ns, added).ok();
   }
 
@@ -287,9 +296,13 @@ struct Builder {
     }
     Occupancy& occupancy = session.occupancy();
     Coord widest = info.required_spacing(1 << 30, 1 << 30);
+    bool lift_signals = session.lifted.count("occupied track") > 0;
     for (int id : occupancy.query(layer, line.bloated(widest))) {
       const ShapeInfo& shape = occupancy.shape(id);
       if (shape.net == net_index) continue;
+      if (lift_signals && shape.net >= 0 && !session.design.nets[shape.net].is_supply() &&
+          (shape.kind == ShapeKind::Wire || shape.kind == ShapeKind::Via || shape.kind == ShapeKind::Patch))
+        continue;
       Coord run = vertical ? shape.box.height() : shape.box.width();
       Coord need = info.required_spacing(std::max(width, shape.box.min_side()), run);
       Coord gap = vertical ? gap_x(line, shape.box) : gap_y(line, shape.box);

@@ -68,7 +68,8 @@ std::string base_name(const std::string& path) {
 }
 
 void write_change_list(const std::string& path, const ChangeSet& changes, const std::vector<InputFile>& inputs,
-                       const Tech& tech, const std::vector<std::string>& protected_nets) {
+                       const Tech& tech, const std::vector<std::string>& protected_nets,
+                       const std::set<std::string>& lifted) {
   for (const auto& net : protected_nets) {
     if (net.empty() || net.find_first_of(" \t\r\n") != std::string::npos)
       throw ParseError(path + ": protected net '" + net + "' cannot be written as a header line");
@@ -78,6 +79,7 @@ void write_change_list(const std::string& path, const ChangeSet& changes, const 
   out << "# version " << version << "\n";
   for (const auto& input : inputs) out << "# input " << base_name(input.path) << " sha256 " << input.sha256 << "\n";
   for (const auto& net : protected_nets) out << "# protect " << net << "\n";
+  for (const auto& name : lifted) out << "# lifted " << name << "\n";
   out << "VERSION 5.8 ;\n";
   out << "DIVIDERCHAR \"/\" ;\n";
   out << "BUSBITCHARS \"[]\" ;\n";
@@ -315,6 +317,10 @@ ChangeSet ChangeListReader::run(ChangeListHeader& header) {
         if (keyword == "protect") {
           if (!(fields >> name) || (fields >> rest)) fail("expected '# protect NET'");
           header.protected_nets.push_back(name);
+        } else if (keyword == "lifted") {
+          std::string lifted;
+          std::getline(fields >> std::ws, lifted);
+          fail("written by a what-if plan with '" + lifted + "' lifted, so it is not a legal list");
         } else if (words.size() == 2 && words[0] == "version") {
           header.version = words[1];
         } else if (words.size() == 4 && words[0] == "input" && words[2] == "sha256") {

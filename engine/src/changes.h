@@ -1,6 +1,7 @@
 // Change set of added supply metal
 #pragma once
 
+#include <set>
 #include <string>
 #include <vector>
 
@@ -82,7 +83,8 @@ struct ChangeListHeader {
 
 // Write a DEF fragment with a header of input hashes and protected nets, and the pdnaug_* vias in VIAS
 void write_change_list(const std::string& path, const ChangeSet& changes, const std::vector<InputFile>& inputs,
-                       const Tech& tech, const std::vector<std::string>& protected_nets = {});
+                       const Tech& tech, const std::vector<std::string>& protected_nets = {},
+                       const std::set<std::string>& lifted = {});
 
 // Read a change list into a fresh set, or throw ParseError with file and line
 ChangeSet read_change_list(const std::string& path, const Tech& tech, ChangeListHeader& header);

@@ -440,7 +440,7 @@ void write_changes_command(Tcl_Interp*, Session& session, int objc, Tcl_Obj* con
   need_design(session, "write_changes");
   std::vector<std::string> protected_nets;
   if (session.plan) protected_nets.assign(session.plan->protected_nets.begin(), session.plan->protected_nets.end());
-  write_change_list(arguments.positional[0], session.changes, session.inputs, session.tech, protected_nets);
+  write_change_list(arguments.positional[0], session.changes, session.inputs, session.tech, protected_nets, session.lifted);
   say("write_changes: " + arguments.positional[0] + ": " + std::to_string(session.changes.additions.size()) +
       " additions, " + std::to_string(protected_nets.size()) + " protected nets");
 }

@@ -499,13 +499,14 @@ int plan_grid_command(Session& session, Tcl_Interp* interp, int objc, Tcl_Obj* c
   Arguments arguments;
   if (!parse_arguments(interp, objc, objv,
                        {"-target_pct", "-layers", "-guard_ns", "-rounds", "-reach_tracks", "-reach_layers", "-decisive_ns",
-                        "-reach_margin", "-side_depth", "-protect_depth"},
+                        "-reach_margin", "-side_depth", "-protect_depth", "-lift", "-lift_nets"},
                        {}, arguments))
     return TCL_ERROR;
   if (!arguments.words.empty())
     return fail(interp,
                 "usage: plan_grid ?-target_pct 67? ?-layers LIST? ?-guard_ns 0.05? ?-reach_tracks 10? ?-reach_layers 5? "
-                "?-decisive_ns 0.01? ?-reach_margin 0? ?-side_depth 3? ?-protect_depth 8?");
+                "?-decisive_ns 0.01? ?-reach_margin 0? ?-side_depth 3? ?-protect_depth 8? "
+                "?-lift {REFUSAL|SOURCE ...}? ?-lift_nets LIST?");
   std::string error;
   if (!design_ready(session, error)) return fail(interp, error);
   PlanOptions options;
@@ -548,6 +549,38 @@ int plan_grid_command(Session& session, Tcl_Interp* interp, int objc, Tcl_Obj* c
       options.layers.push_back(layer);
     }
   }
+  // A what-if plan leaves some refusals out, and its list can be written but never read back
+  std::set<std::string> lifted;
+  if (arguments.values.count("-lift")) {
+    const std::map<std::string, std::string> names{{"blocked_stack_layer", "blocked stack layer"},
+                                                   {"occupied_track", "occupied track"},
+                                                   {"critical_neighbour", "critical neighbour"}};
+    const std::set<std::string> sources{"protected", "decisive", "near_limit", "clock", "dont_touch", "change"};
+    std::istringstream stream(arguments.values["-lift"]);
+    std::string name;
+    while (stream >> name) {
+      auto found = names.find(name);
+      if (found != names.end()) {
+        lifted.insert(found->second);
+      } else if (sources.count(name)) {
+        options.lift_sources.insert(name);
+        lifted.insert("kept-clear " + name);
+      } else {
+        return fail(interp, "-lift: unknown refusal or source '" + name +
+                                "' (blocked_stack_layer, occupied_track, critical_neighbour, protected, decisive, "
+                                "near_limit, clock, dont_touch, change)");
+      }
+    }
+  }
+  if (arguments.values.count("-lift_nets")) {
+    std::istringstream stream(arguments.values["-lift_nets"]);
+    std::string name;
+    while (stream >> name) options.lift_nets.insert(name);
+  }
+  if (options.lift_sources.count("change") && options.lift_nets.empty())
+    return fail(interp, "-lift change needs the change's nets in -lift_nets");
+  session.lifted = lifted;
+
   PlanState& plan = plan_of(session);
   if (!plan.coupling.loaded()) return fail(interp, "no coupling table is loaded; use read_coupling");
   if (!plan.budgets.loaded()) return fail(interp, "no budgets are loaded; use read_budgets");
@@ -619,6 +652,7 @@ int guarded_nets_command(Session& session, Tcl_Interp* interp, int objc, Tcl_Obj
   for (const auto& [name, budget] : plan.budgets.nets) {
     if (budget.clock) nets.insert(name);
   }
+  for (const std::string& name : session.lifted_nets) nets.erase(name);
   Tcl_Obj* result = Tcl_NewListObj(0, nullptr);
   for (const std::string& name : nets) Tcl_ListObjAppendElement(interp, result, Tcl_NewStringObj(name.c_str(), -1));
   Tcl_SetObjResult(interp, result);

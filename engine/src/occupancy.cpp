@@ -326,6 +326,7 @@ KeepoutIndex::KeepoutIndex(Session& session) : index_(std::make_unique<Index>())
 
   // Tracks next to dont-touch nets
   for (const std::string& name : session.dont_touch_nets) {
+    if (session.lifted_nets.count(name)) continue;
     int n = design.find_net(name);
     if (n < 0) continue;
     const Net& net = design.nets[n];

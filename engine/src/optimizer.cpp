@@ -276,18 +276,33 @@ bool plan_grid(Session& session, const PlanOptions& options, std::string& summar
 
   // Keep clear of the nets that decide a timing figure, and of the protected ones
   plan.budgets.decisive_ns = options.decisive_ns;
-  session.reach_nets = plan.protected_nets;
+  std::map<std::string, std::set<std::string>> sources;
+  sources["protected"] = plan.protected_nets;
   for (const PathBudget& path : plan.budgets.paths) {
-    if (plan.budgets.decisive(path)) session.reach_nets.insert(path.nets.begin(), path.nets.end());
+    if (plan.budgets.decisive(path)) sources["decisive"].insert(path.nets.begin(), path.nets.end());
   }
 
   // Nets at or near a capacitance or slew limit decide the violation counts, and clock nets
   // the clock arrivals that port delays may count from. Dont-touch nets take no change at all.
   for (const auto& [name, budget] : plan.budgets.nets) {
-    if (budget.cap_margin_ff < 1.0 || budget.slew_margin_ns < 0.005 || budget.clock || budget.dont_touch)
-      session.reach_nets.insert(name);
+    if (budget.cap_margin_ff < 1.0 || budget.slew_margin_ns < 0.005) sources["near_limit"].insert(name);
+    if (budget.clock) sources["clock"].insert(name);
+    if (budget.dont_touch) sources["dont_touch"].insert(name);
   }
-  session.reach_nets.insert(session.dont_touch_nets.begin(), session.dont_touch_nets.end());
+  sources["dont_touch"].insert(session.dont_touch_nets.begin(), session.dont_touch_nets.end());
+
+  // A what-if plan frees the nets of the lifted sources, which are then neither kept clear nor charged
+  session.lifted_nets.clear();
+  for (const std::string& source : options.lift_sources) {
+    if (source == "change") session.lifted_nets.insert(options.lift_nets.begin(), options.lift_nets.end());
+    else if (sources.count(source)) session.lifted_nets.insert(sources[source].begin(), sources[source].end());
+  }
+  session.reach_nets.clear();
+  for (const auto& [source, nets] : sources) {
+    for (const std::string& name : nets) {
+      if (!session.lifted_nets.count(name)) session.reach_nets.insert(name);
+    }
+  }
 
   // Add the other inputs of each standard cell that drives one of them, since the
   // timer keeps the worst slew over a cell's inputs at its output
@@ -329,8 +344,13 @@ bool plan_grid(Session& session, const PlanOptions& options, std::string& summar
     }
   };
   std::set<std::string> kept = session.reach_nets;
-  follow_cones(plan.protected_nets, options.protect_depth);
+  std::set<std::string> protected_kept;
+  for (const std::string& name : plan.protected_nets) {
+    if (!session.lifted_nets.count(name)) protected_kept.insert(name);
+  }
+  follow_cones(protected_kept, options.protect_depth);
   follow_cones(kept, options.side_depth);
+  for (const std::string& name : session.lifted_nets) session.reach_nets.erase(name);
   session.reach_tracks = options.reach_tracks;
   session.reach_layers = options.reach_layers;
   session.reach_margin = options.reach_margin;
@@ -391,9 +411,10 @@ bool plan_grid(Session& session, const PlanOptions& options, std::string& summar
         for (const auto& [name, ff] : neighbour_capacitance(session, plan.coupling, net, shape.layer, shape.rect))
           neighbours[name] += ff;
       }
+      for (const std::string& name : session.lifted_nets) neighbours.erase(name);
       CouplingVerdict verdict =
           plan.ledger.check(plan.budgets, plan.protected_nets, session.dont_touch_nets, plan.guard_ns, neighbours);
-      if (!verdict.ok()) {
+      if (!verdict.ok() && !session.lifted.count("critical neighbour")) {
         plan.rejections.push_back({"", addition.kind, layer, box, "critical neighbour"});
         addition.reason = "coupling budget: " + verdict.verdict + " " + plain_name(verdict.net);
         session.changes.given_back.push_back(addition);
@@ -581,9 +602,11 @@ bool plan_grid(Session& session, const PlanOptions& options, std::string& summar
         if (member->kind == candidate.kind && member->net == candidate.net && same(member->box)) duplicate = true;
       }
       if (duplicate) continue;
+      NetCapacitance charged = candidate.neighbours;
+      for (const std::string& name : session.lifted_nets) charged.erase(name);
       CouplingVerdict verdict =
-          plan.ledger.check(plan.budgets, plan.protected_nets, session.dont_touch_nets, plan.guard_ns, candidate.neighbours);
-      if (!verdict.ok()) {
+          plan.ledger.check(plan.budgets, plan.protected_nets, session.dont_touch_nets, plan.guard_ns, charged);
+      if (!verdict.ok() && !session.lifted.count("critical neighbour")) {
         plan.rejections.push_back({"", candidate.kind, candidate.layer, candidate.box, "critical neighbour"});
         ++refusals[verdict.verdict];
         continue;

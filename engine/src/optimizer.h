@@ -27,6 +27,10 @@ struct PlanOptions {
   // The same from the nets that verify protected
   int protect_depth = 8;
   double decisive_ns = 0.010;
+  // What-if plan: sources of kept-clear nets left out (protected, decisive, near_limit, clock,
+  // dont_touch, change), with the nets of the change named
+  std::set<std::string> lift_sources;
+  std::set<std::string> lift_nets;
 };
 
 bool plan_grid(Session& session, const PlanOptions& options, std::string& summary, std::string& error);

@@ -136,6 +136,8 @@ struct Candidate {
   int net = no_net;
   std::vector<Piece> pieces;
   std::vector<ViaPlacement> vias;
+  // What-if plan: a short with a signal wire of the start does not count
+  bool lift_signal_shorts = false;
 
   void add_via(const ViaDef& def, Point at) {
     int index = static_cast<int>(vias.size());
@@ -177,6 +179,12 @@ class Checker {
   Coord merged_width(int net, int layer, const Rect& box, const Rect& other, bool with_candidate = true) const;
 
   std::string describe(const ShapeInfo& shape) const;
+
+  bool lifted_short(const ShapeInfo& shape) const {
+    if (!candidate_.lift_signal_shorts || shape.net < 0) return false;
+    if (shape.kind != ShapeKind::Wire && shape.kind != ShapeKind::Via && shape.kind != ShapeKind::Patch) return false;
+    return !session_.design.nets[shape.net].is_supply();
+  }
 
   // Spacing of own-net shapes that the candidate makes wider
   RuleResult widened(const Piece& piece, const std::vector<ShapeInfo>& neighbours) const;
@@ -385,7 +393,7 @@ RuleResult Checker::metal(const Piece& piece) const {
   for (const ShapeInfo& other : neighbours) {
     bool same_net = other.net == candidate_.net && candidate_.net != no_net;
     if (other.box.touches(box)) {
-      if (same_net) continue;
+      if (same_net || lifted_short(other)) continue;
       return fail(rule::short_circuit, layer_index, describe(other));
     }
 
@@ -453,6 +461,7 @@ RuleResult Checker::cut(const Piece& piece) const {
 
   for (const ShapeInfo& other : near) {
     if (other.box.touches(box)) {
+      if (lifted_short(other)) continue;
       if (other.net != candidate_.net || other.net == no_net) {
         return fail(rule::short_circuit, layer_index, describe(other));
       }
@@ -667,8 +676,9 @@ RuleResult check_via(Session& session, int net, const ViaDef& via, Point at) {
   return Checker(session, candidate).run();
 }
 
-RuleResult check_addition(Session& session, const Addition& addition, const ChangeSet& changes) {
+RuleResult check_addition(Session& session, const Addition& addition, const ChangeSet& changes, bool lift_signal_shorts) {
   Candidate candidate;
+  candidate.lift_signal_shorts = lift_signal_shorts;
   candidate.net = session.design.find_net(addition.net);
   if (candidate.net < 0) {
     RuleResult result;

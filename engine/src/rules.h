@@ -43,7 +43,9 @@ RuleResult check_wire(Session& session, int net, int layer, const Rect& box);
 RuleResult check_via(Session& session, int net, const ViaDef& via, Point at);
 
 // Check all shapes of an addition at once. The addition itself must not be in the occupancy.
-RuleResult check_addition(Session& session, const Addition& addition, const ChangeSet& changes);
+// A what-if plan may lift shorts with the start's signal wires.
+RuleResult check_addition(Session& session, const Addition& addition, const ChangeSet& changes,
+                          bool lift_signal_shorts = false);
 
 struct RuleViolation {
   int addition = 0;

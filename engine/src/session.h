@@ -54,6 +54,10 @@ struct Session {
   std::set<std::string> dont_touch_nets;
   // Nets whose wires keep additions beyond the extractor's reach, in tracks aside and routing layers apart
   std::set<std::string> reach_nets;
+  // Refusals that a what-if plan does not apply (plan_grid -lift), to measure what they hold
+  std::set<std::string> lifted;
+  // Nets that a what-if plan neither keeps clear nor charges
+  std::set<std::string> lifted_nets;
   int reach_tracks = 10;
   int reach_layers = 5;
   // Extractor's reach per (added layer, wire layer) in database units, from read_reach; when it is
