@@ -1,7 +1,8 @@
 #!/usr/bin/env tclsh
 # Worst static drop of a block
-# Usage: tclsh scripts/worst_drop.tcl ?-supply VOLTS? ?-bar PCT? ?-power NET? ?-ground NET? RUN ?AUGMENTED_RUN?
-# RUN is the output folder of a signoff run that holds ir/ and placement/survey.tsv.
+# Usage: tclsh scripts/worst_drop.tcl ?-supply VOLTS? ?-bar PCT? ?-power NET? ?-ground NET? ?-list COUNT? RUN ?AUGMENTED_RUN?
+# RUN is the output folder of a signoff run that holds ir/ and placement/survey.tsv. -list prints the
+# COUNT worst loads of the last run, each with its drop and bounce in every run given.
 
 proc fail {message} {
     puts "worst_drop: FAIL: $message"
@@ -13,11 +14,12 @@ set supply 1.08
 set bar 25.0
 set power VDD
 set ground VSS
+set list 0
 set runs {}
 for {set at 0} {$at < $argc} {incr at} {
     set word [lindex $argv $at]
     switch -- $word {
-        -supply - -bar - -power - -ground {
+        -supply - -bar - -power - -ground - -list {
             if {$at + 1 >= $argc} { fail "$word needs a value" }
             set [string range $word 1 end] [lindex $argv [incr at]]
         }
@@ -31,6 +33,7 @@ if {[llength $runs] < 1 || [llength $runs] > 2} { fail "give one run folder, or 
 foreach value [list $supply $bar] name {-supply -bar} {
     if {![string is double -strict $value] || $value <= 0} { fail "$name must be a number above zero" }
 }
+if {![string is integer -strict $list] || $list < 0} { fail "-list must be a whole number" }
 
 # Find the loads as signoff does: cells in rows and macros, with signal pins
 proc loads {run} {
@@ -108,6 +111,7 @@ proc worst_of {run} {
         }
         incr counted
         set sum [expr {[dict get $vdd $name] + [dict get $vss $name]}]
+        dict set ::sums($run) $name [list $sum [dict get $vdd $name] [dict get $vss $name]]
         if {$sum > [lindex $best 1]} { set best [list $name $sum [dict get $vdd $name] [dict get $vss $name]] }
     }
     lassign $best name sum drop bounce
@@ -116,14 +120,36 @@ proc worst_of {run} {
     return $sum
 }
 
+# Print the worst loads of the last run with their share in each run
+proc list_worst {count} {
+    global runs power ground
+    if {!$count} return
+    set last [lindex $runs end]
+    set order [lsort -real -decreasing -index 1 [lmap {name figures} $::sums($last) {list $name [lindex $figures 0]}]]
+    set header "worst_drop: load"
+    foreach run $runs { append header [format "  %s: sum, %s, %s (mV)" [file join [file tail [file dirname $run]] [file tail $run]] $power $ground] }
+    puts $header
+    foreach item [lrange $order 0 [expr {$count - 1}]] {
+        set name [lindex $item 0]
+        set line "worst_drop: $name"
+        foreach run $runs {
+            lassign [dict get $::sums($run) $name] sum drop bounce
+            append line [format "  %.3f %.3f %.3f" [expr {1e3 * $sum}] [expr {1e3 * $drop}] [expr {1e3 * $bounce}]]
+        }
+        puts $line
+    }
+}
+
 set start [worst_of [lindex $runs 0]]
 if {[llength $runs] == 1} {
+    list_worst $list
     puts [format "worst_drop: PASS: worst sum %.3f mV" [expr {1e3 * $start}]]
     exit 0
 }
 
 # Compare with the start
 set augmented [worst_of [lindex $runs 1]]
+list_worst $list
 if {$start <= 0} { fail "the start has no drop to cut" }
 set cut [expr {100.0 * (1 - $augmented / $start)}]
 set text [format "worst sum %.3f mV against %.3f mV at the start, a cut of %.2f%% (bar %g%%)" \

@@ -177,7 +177,7 @@ struct Builder {
     reason = rejection_reason(result, stack);
 
     // Check again without the start's signal wires when a what-if plan lifts this refusal
-    if (result.rule == rule::short_circuit && session.lifted.count(reason)) {
+    if (result.rule != rule::keepout && result.rule != rule::density && session.lifted.count(reason)) {
       result = check_addition(session, addition, session.changes, true);
       if (result.legal()) return true;
       reason = rejection_reason(result, stack);

@@ -136,7 +136,7 @@ struct Candidate {
   int net = no_net;
   std::vector<Piece> pieces;
   std::vector<ViaPlacement> vias;
-  // What-if plan: a short with a signal wire of the start does not count
+  // What-if plan: signal wires of the start are not there for shorts and spacing
   bool lift_signal_shorts = false;
 
   void add_via(const ViaDef& def, Point at) {
@@ -180,7 +180,7 @@ class Checker {
 
   std::string describe(const ShapeInfo& shape) const;
 
-  bool lifted_short(const ShapeInfo& shape) const {
+  bool lifted_signal_wire(const ShapeInfo& shape) const {
     if (!candidate_.lift_signal_shorts || shape.net < 0) return false;
     if (shape.kind != ShapeKind::Wire && shape.kind != ShapeKind::Via && shape.kind != ShapeKind::Patch) return false;
     return !session_.design.nets[shape.net].is_supply();
@@ -391,9 +391,10 @@ RuleResult Checker::metal(const Piece& piece) const {
 
   const Coord any_width = std::numeric_limits<Coord>::max() / 4;
   for (const ShapeInfo& other : neighbours) {
+    if (lifted_signal_wire(other)) continue;
     bool same_net = other.net == candidate_.net && candidate_.net != no_net;
     if (other.box.touches(box)) {
-      if (same_net || lifted_short(other)) continue;
+      if (same_net) continue;
       return fail(rule::short_circuit, layer_index, describe(other));
     }
 
@@ -460,8 +461,8 @@ RuleResult Checker::cut(const Piece& piece) const {
   }
 
   for (const ShapeInfo& other : near) {
+    if (lifted_signal_wire(other)) continue;
     if (other.box.touches(box)) {
-      if (lifted_short(other)) continue;
       if (other.net != candidate_.net || other.net == no_net) {
         return fail(rule::short_circuit, layer_index, describe(other));
       }

@@ -43,7 +43,7 @@ RuleResult check_wire(Session& session, int net, int layer, const Rect& box);
 RuleResult check_via(Session& session, int net, const ViaDef& via, Point at);
 
 // Check all shapes of an addition at once. The addition itself must not be in the occupancy.
-// A what-if plan may lift shorts with the start's signal wires.
+// A what-if plan may leave the start's signal wires out of the short and spacing checks.
 RuleResult check_addition(Session& session, const Addition& addition, const ChangeSet& changes,
                           bool lift_signal_shorts = false);
 
