@@ -282,8 +282,17 @@ struct Builder {
                          : Rect{from, across - width / 2, to, across + width / 2};
     std::vector<std::pair<Coord, Coord>> blocked;
     for (const KeepoutShape* keepout : session.keepout_index().query(layer, line)) {
-      blocked.push_back(vertical ? std::make_pair(keepout->box.ylo, keepout->box.yhi)
-                                 : std::make_pair(keepout->box.xlo, keepout->box.xhi));
+      Coord low = vertical ? keepout->box.ylo : keepout->box.xlo;
+      Coord high = vertical ? keepout->box.yhi : keepout->box.xhi;
+
+      // Run on through the reach of a kept-clear net where the piece inside it changes that net
+      // by zero, so that the rule check of the whole strap decides
+      if (keepout->reason == KeepoutReason::PathReach) {
+        Coord inside_lo = std::max(from, low), inside_hi = std::min(to, high);
+        Rect inside = vertical ? Rect{line.xlo, inside_lo, line.xhi, inside_hi} : Rect{inside_lo, line.ylo, inside_hi, line.yhi};
+        if (inside_hi > inside_lo && reach_admits(session, net_index, layer, inside, keepout->source)) continue;
+      }
+      blocked.push_back({low, high});
     }
     Occupancy& occupancy = session.occupancy();
     Coord widest = info.required_spacing(1 << 30, 1 << 30);

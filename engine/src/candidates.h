@@ -50,7 +50,9 @@ struct CandidateRejection {
 // Signal nets whose extracted capacitance a wire changes, with the capacitance charged to each:
 // from the extractor's reach and its rules when a reach table is read, else from the coupling table
 NetCapacitance neighbour_capacitance(Session& session, const CouplingTable& table, int net, int layer, const Rect& box);
-NetCapacitance reach_capacitance(Session& session, const CouplingTable& table, int net, int layer, const Rect& box);
+// With start_only every addition in place is left out
+NetCapacitance reach_capacitance(Session& session, const CouplingTable& table, int net, int layer, const Rect& box,
+                                 bool start_only = false);
 
 // Reason in the report's words for a broken rule on a layer; a keep-out names its kind and its source
 std::string rejection_reason(const RuleResult& result, bool stack_layer);

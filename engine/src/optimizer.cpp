@@ -655,9 +655,21 @@ bool plan_grid(Session& session, const PlanOptions& options, std::string& summar
   }
   int over = 0;
   for (const ElementCurrent& element : plan.analysis.elements) over += element.ratio() > 1.0;
+
+  // Count the additions with a wire in the reach of a kept-clear net, each admitted at zero charge
+  int in_reach = 0;
+  const KeepoutIndex& keepouts = session.keepout_index();
+  for (const Addition& addition : session.changes.additions) {
+    bool inside = false;
+    for (const LayerRect& shape : session.changes.wire_shapes(addition)) {
+      for (const KeepoutShape* keepout : keepouts.query(shape.layer, shape.rect))
+        inside = inside || keepout->reason == KeepoutReason::PathReach;
+    }
+    in_reach += inside;
+  }
   double seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - started).count();
   text << "additions " << session.changes.additions.size() << " added " << added_total << " withdrawn " << withdrawn_total
-       << " rounds " << rounds << " elements_over_limit " << over << " stop {" << stop << "} seconds "
+       << " zero_charge_in_reach " << in_reach << " rounds " << rounds << " elements_over_limit " << over << " stop {" << stop << "} seconds "
        << fixed(seconds, 1);
 
   // Additions of this plan by the builder that made them

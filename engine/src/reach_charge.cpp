@@ -5,6 +5,7 @@
 
 #include "candidates.h"
 #include "occupancy.h"
+#include "plan_state.h"
 #include "session.h"
 
 namespace pdnaug {
@@ -73,9 +74,9 @@ struct ContextPiece {
 
 class ReachCharge {
  public:
-  ReachCharge(Session& session, const CouplingTable& table, int net, int layer, const Rect& box)
+  ReachCharge(Session& session, const CouplingTable& table, int net, int layer, const Rect& box, bool start_only = false)
       : session_(session), tech_(session.tech), design_(session.design), occupancy_(session.occupancy()),
-        table_(table), net_(net), layer_(layer), box_(box) {}
+        table_(table), net_(net), layer_(layer), box_(box), start_only_(start_only) {}
 
   NetCapacitance run() {
     own_layer();
@@ -87,6 +88,8 @@ class ReachCharge {
     return result_;
   }
 
+  const std::map<int, int>& changed() const { return changed_; }
+
  private:
   Session& session_;
   const Tech& tech_;
@@ -96,7 +99,17 @@ class ReachCharge {
   int net_;
   int layer_;
   Rect box_;
+  // With start_only_ every addition in place is left out, as if the wire were the only one
+  bool start_only_;
   NetCapacitance result_;
+  // Nets whose pairing or context the wire changes, by how (reach_nearest, reach_read_line)
+  std::map<int, int> changed_;
+
+  bool absent(const ShapeInfo& shape) const { return start_only_ && shape.kind == ShapeKind::Added; }
+
+  void mark(int net, int how) {
+    if (net >= 0) changed_[net] |= how;
+  }
 
   bool layer_horizontal(int layer) const { return tech_.layers[layer].direction != Direction::Vertical; }
 
@@ -206,7 +219,8 @@ class ReachCharge {
     for (int id : occupancy_.query(layer, window)) {
       if (id == own_id) continue;
       const ShapeInfo& shape = occupancy_.shape(id);
-      if (!wire_metal(shape) || itself(shape) || runs_horizontal(shape.box, layer) != frame.horizontal) continue;
+      if (absent(shape) || !wire_metal(shape) || itself(shape) || runs_horizontal(shape.box, layer) != frame.horizontal)
+        continue;
       consider(shape.box, id);
     }
 
@@ -253,7 +267,7 @@ class ReachCharge {
       Coord across = resolution(other, true, frame), along = resolution(other, false, frame);
       for (int id : occupancy_.query(other, frame.box(lo - along, hi + along, line - across, line + across))) {
         const ShapeInfo& shape = occupancy_.shape(id);
-        if (!wire_metal(shape) || itself(shape)) continue;
+        if (absent(shape) || !wire_metal(shape) || itself(shape)) continue;
         if (!supply(shape) && runs_horizontal(shape.box, other) == frame.horizontal) continue;
         if (!marks_line(other, shape.box, frame, line)) continue;
         Coord from, to;
@@ -346,10 +360,14 @@ class ReachCharge {
     for (int id : occupancy_.query(layer_, window)) {
       const ShapeInfo& shape = occupancy_.shape(id);
       int net = charged_net(shape);
-      if (net < 0 || !wire_metal(shape) || runs_horizontal(shape.box, layer_) != frame.horizontal) continue;
+      if (net < 0 || absent(shape) || !wire_metal(shape) || runs_horizontal(shape.box, layer_) != frame.horizontal) continue;
       bool added_above = frame.across_lo(box_) >= frame.across_hi(shape.box);
       bool added_below = frame.across_hi(box_) <= frame.across_lo(shape.box);
-      if (!added_above && !added_below) continue;
+      if (!added_above && !added_below) {
+        // A box that a margin widened over the wire counts as its nearest neighbour
+        if (std::min(hi, frame.along_hi(shape.box)) > std::max(lo, frame.along_lo(shape.box))) mark(net, reach_nearest);
+        continue;
+      }
       Coord gap = added_above ? frame.across_lo(box_) - frame.across_hi(shape.box)
                               : frame.across_lo(shape.box) - frame.across_hi(box_);
       if (gap <= 0 || gap >= reach) continue;
@@ -359,6 +377,7 @@ class ReachCharge {
       double change = 0.0;
       for (const Piece& piece : partners(layer_, frame, shape.box, id, added_above, from, to)) {
         if (piece.partner >= 0 && piece.gap <= gap) continue;
+        mark(net, reach_nearest);
 
         // Read the pair at the lower edge of its lower wire, or at the wire's own when alone
         Coord old_line = frame.across_lo(shape.box);
@@ -382,7 +401,7 @@ class ReachCharge {
 
     for (int id : occupancy_.query(layer, frame.box(lo, hi, band_lo, band_hi))) {
       const ShapeInfo& shape = occupancy_.shape(id);
-      if (!wire_metal(shape) || runs_horizontal(shape.box, layer) != frame.horizontal) continue;
+      if (absent(shape) || !wire_metal(shape) || runs_horizontal(shape.box, layer) != frame.horizontal) continue;
       Coord line = frame.across_lo(shape.box);
       if (line < band_lo || line > band_hi) continue;
       Coord from = std::max(lo, frame.along_lo(shape.box)), to = std::min(hi, frame.along_hi(shape.box));
@@ -408,6 +427,10 @@ class ReachCharge {
           at = piece_hi;
           Coord common = std::min(piece_hi, upper.hi) - std::max(piece_lo, upper.lo);
           if (common <= 0) continue;
+          if (piece.below != piece.below_after || piece.above != piece.above_after) {
+            mark(own, reach_read_line);
+            if (upper.partner >= 0) mark(charged_net(occupancy_.shape(upper.partner)), reach_read_line);
+          }
           change += um(common) * context_change(layer, piece, spacing, shape.box);
           for (const Piece& lower : below) {
             if (lower.partner >= 0) continue;
@@ -424,8 +447,22 @@ class ReachCharge {
 
 }  // namespace
 
-NetCapacitance reach_capacitance(Session& session, const CouplingTable& table, int net, int layer, const Rect& box) {
-  return ReachCharge(session, table, net, layer, box).run();
+NetCapacitance reach_capacitance(Session& session, const CouplingTable& table, int net, int layer, const Rect& box,
+                                 bool start_only) {
+  return ReachCharge(session, table, net, layer, box, start_only).run();
+}
+
+const std::map<int, int>& start_reach_changes(Session& session, int net, int layer, const Rect& box) {
+  auto key = std::make_tuple(net, layer, box.xlo, box.ylo, box.xhi, box.yhi);
+  auto found = session.start_changes.find(key);
+  if (found != session.start_changes.end()) return found->second;
+
+  // The structure of the change is what counts here, so an empty table does for the values
+  static const CouplingTable no_table;
+  const CouplingTable& table = session.plan ? session.plan->coupling : no_table;
+  ReachCharge charge(session, table, net, layer, box, true);
+  charge.run();
+  return session.start_changes.emplace(key, charge.changed()).first->second;
 }
 
 }  // namespace pdnaug

@@ -82,11 +82,13 @@ Coord bloat_gap(const Rect& a, const Rect& b) {
   return std::max(dx, dy);
 }
 
-// predict_coupling -net N -layer L -box {XLO YLO XHI YHI}
+// predict_coupling -net N -layer L -box {XLO YLO XHI YHI} ?-on all|start?
 int predict_coupling_command(Session& session, Tcl_Interp* interp, int objc, Tcl_Obj* const objv[]) {
   std::map<std::string, std::string> values;
-  if (!read_options(interp, objc, objv, {"-net", "-layer", "-box"}, values)) return TCL_ERROR;
-  if (values.size() != 3) return reach_fail(interp, "usage: predict_coupling -net N -layer L -box {XLO YLO XHI YHI}");
+  if (!read_options(interp, objc, objv, {"-net", "-layer", "-box", "-on"}, values)) return TCL_ERROR;
+  std::string on = values.count("-on") ? values["-on"] : "all";
+  if (values.size() != 3 + values.count("-on") || (on != "all" && on != "start"))
+    return reach_fail(interp, "usage: predict_coupling -net N -layer L -box {XLO YLO XHI YHI} ?-on all|start?");
   if (!session.tech.loaded() || !session.design.loaded()) return reach_fail(interp, "read the LEFs and the DEF first");
   if (!session.plan || !session.plan->coupling.loaded())
     return reach_fail(interp, "no coupling table is loaded; use read_coupling");
@@ -99,7 +101,18 @@ int predict_coupling_command(Session& session, Tcl_Interp* interp, int objc, Tcl
   if (!routing_layer(session, values["-layer"], layer, error) || !read_box(session, values["-box"], box, error))
     return reach_fail(interp, error);
 
-  NetCapacitance added = neighbour_capacitance(session, session.plan->coupling, net, layer, box);
+  NetCapacitance added;
+  if (on == "start") {
+    // Every net that the wire changes on the block as read, with its charge there, zero included
+    if (session.reach_table.empty()) return reach_fail(interp, "predict_coupling -on start needs a reach table; use read_reach");
+    NetCapacitance charged = reach_capacitance(session, session.plan->coupling, net, layer, box, true);
+    for (const auto& [changed, how] : start_reach_changes(session, net, layer, box)) {
+      const std::string& name = session.design.nets[changed].name;
+      added[name] = charged.count(name) ? charged[name] : 0.0;
+    }
+  } else {
+    added = neighbour_capacitance(session, session.plan->coupling, net, layer, box);
+  }
   Tcl_Obj* result = Tcl_NewListObj(0, nullptr);
   for (const auto& [name, ff] : added) {
     Tcl_ListObjAppendElement(interp, result, Tcl_NewStringObj(name.c_str(), -1));

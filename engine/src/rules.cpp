@@ -5,6 +5,7 @@
 #include <cmath>
 #include <functional>
 #include <limits>
+#include <set>
 #include <unordered_set>
 
 #include "occupancy.h"
@@ -195,6 +196,8 @@ class Checker {
   Occupancy& occupancy_;
   const KeepoutIndex& keepouts_;
   const Candidate& candidate_;
+  // Kept-clear nets in whose reach a wire was admitted at zero charge
+  mutable std::set<std::string> admitted_;
 };
 
 std::vector<Rect> Checker::metal_of(int net, int layer, const Rect& region, bool with_candidate) const {
@@ -354,10 +357,26 @@ RuleResult Checker::common(const Piece& piece) const {
   }
 
   // The extractor reads no via metal, so a via is held to every keep-out but the reach
+  std::vector<const KeepoutShape*> reach;
   for (const KeepoutShape* keepout : keepouts_.query(layer, box)) {
-    if (piece.via >= 0 && keepout->reason == KeepoutReason::PathReach) continue;
+    if (keepout->reason != KeepoutReason::PathReach)
+      return fail(rule::keepout, layer,
+                  std::string(keepout_reason_name(keepout->reason)) + " of " + keepout->source + " at " + where(keepout->box));
+    if (piece.via < 0) reach.push_back(keepout);
+  }
+
+  // Admit a wire in the reach of a kept-clear net only where it leaves that net exactly as extracted
+  std::set<std::string> judged;
+  for (const KeepoutShape* keepout : reach) {
+    if (!judged.insert(keepout->source).second) continue;
+    if (reach_admits(session_, candidate_.net, layer, box, keepout->source)) {
+      admitted_.insert(keepout->source);
+      continue;
+    }
+    std::string how = session_.reach_table.empty() ? "" : " (charged)";
     return fail(rule::keepout, layer,
-                std::string(keepout_reason_name(keepout->reason)) + " of " + keepout->source + " at " + where(keepout->box));
+                std::string(keepout_reason_name(keepout->reason)) + " of " + keepout->source + how + " at " +
+                    where(keepout->box));
   }
   return fail(rule::legal, layer, "");
 }
@@ -648,10 +667,21 @@ RuleResult Checker::run() {
     RuleResult result = density(layer);
     if (!result.legal()) return result;
   }
-  return RuleResult{};
+  RuleResult result;
+  for (const std::string& net : admitted_) result.detail += (result.detail.empty() ? "zero charge in critical path reach of " : " ") + net;
+  return result;
 }
 
 }  // namespace
+
+bool reach_admits(Session& session, int net, int layer, const Rect& box, const std::string& kept) {
+  // Without the reach table there is no model to judge by, and a supply net is never charged
+  if (session.reach_table.empty()) return false;
+  int kept_net = session.design.find_net(kept);
+  if (kept_net < 0 || session.design.nets[kept_net].is_supply()) return false;
+  Rect widened = box.bloated(session.reach_margin);
+  return !start_reach_changes(session, net, layer, widened).count(kept_net);
+}
 
 RuleResult check_wire(Session& session, int net, int layer, const Rect& box) {
   Candidate candidate;

@@ -1,6 +1,7 @@
 // Rule checks of added shapes
 #pragma once
 
+#include <map>
 #include <string>
 #include <vector>
 
@@ -37,6 +38,20 @@ struct RuleResult {
 
   bool legal() const { return rule == rule::legal; }
 };
+
+// Ways in which a wire changes a net's extracted capacitance: it becomes the net's nearest
+// neighbour on its layer, or it changes the layers read along one of the net's read lines
+constexpr int reach_nearest = 1;
+constexpr int reach_read_line = 2;
+
+// Nets whose extracted capacitance a wire of the net would change, by the bits above, judged on
+// the block as read with every addition left out. Kept per session until the design or the reach
+// table changes.
+const std::map<int, int>& start_reach_changes(Session& session, int net, int layer, const Rect& box);
+
+// True when a wire of the net inside the reach of the kept-clear net changes it by exactly zero,
+// judged as above on the wire widened by the reach margin
+bool reach_admits(Session& session, int net, int layer, const Rect& box, const std::string& kept);
 
 // One wire or one via of a net, checked against the design and every addition in the change set
 RuleResult check_wire(Session& session, int net, int layer, const Rect& box);

@@ -30,9 +30,15 @@ const KeepoutIndex& Session::keepout_index() {
   return *keepouts_;
 }
 
-void Session::invalidate_occupancy() { occupancy_.reset(); }
+void Session::invalidate_occupancy() {
+  occupancy_.reset();
+  start_changes.clear();
+}
 
-void Session::invalidate_keepouts() { keepouts_.reset(); }
+void Session::invalidate_keepouts() {
+  keepouts_.reset();
+  start_changes.clear();
+}
 
 void Session::record_input(const std::string& path, const std::string& sha256) {
   for (auto& input : inputs) {

@@ -67,6 +67,9 @@ struct Session {
   std::string reach_path;
   Coord reach_margin = 0;
 
+  // Nets that a wire changes on the block as read, keyed by net, layer and box (start_reach_changes)
+  std::map<std::tuple<int, int, Coord, Coord, Coord, Coord>, std::map<int, int>> start_changes;
+
   // Every file read, in order, for the change list header
   std::vector<InputFile> inputs;
 

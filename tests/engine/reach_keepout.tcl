@@ -49,7 +49,7 @@ run_test {
         # The strip runs one Metal3 pitch (0.42 um) past each end of sn, which ends at y 60.1 um,
         # because a crossing Metal3 wire covers whole rows of that pitch along the line
         set run 0.42
-        expect_reach_refused "Metal3 wire across the left edge of sn 0.005 um inside the strip past its end" Metal3 \
+        expect_in_reach "Metal3 wire across the left edge of sn 0.005 um inside the strip past its end" Metal3 \
             [probe_beside Metal3 above 60.1 [expr {$run - 0.005}] 58.0] sn
         expect_legal "Metal3 wire across the left edge of sn 0.005 um beyond the strip past its end" \
             [list check_shape -net VDD -layer Metal3 -box [probe_beside Metal3 above 60.1 [expr {$run + 0.005}] 58.0]]
@@ -90,7 +90,7 @@ run_test {
     step "Draw a strip about the lower edge of a patch of sn"
     keepout_session patch reach_decisive $kit {} [list reach "\n      NEW Metal4 ( 60000 45000 ) RECT ( 0 -100 800 100 )"] {
         set pixel [table_pixel $rows {Metal3 Metal4}]
-        expect_reach_refused "Metal3 wire 0.005 um inside the strip below the patch" Metal3 \
+        expect_in_reach "Metal3 wire 0.005 um inside the strip below the patch" Metal3 \
             [probe_beside Metal3 below 44.9 [expr {$pixel - 0.005}] 60.2] sn
         expect_legal "Metal3 wire 0.005 um beyond the strip below the patch" \
             [list check_shape -net VDD -layer Metal3 -box [probe_beside Metal3 below 44.9 [expr {$pixel + 0.005}] 60.2]]
@@ -104,7 +104,7 @@ run_test {
         foreach layer {Metal2 TopMetal1} {
             set pixel [table_pixel $rows [list $layer Metal3]]
             foreach side {below above} {
-                expect_reach_refused "$layer wire 0.005 um inside the strip $side the lower edge of the Metal3 wire" $layer \
+                expect_in_reach "$layer wire 0.005 um inside the strip $side the lower edge of the Metal3 wire" $layer \
                     [probe_beside $layer $side 49.9 [expr {$pixel - 0.005}]] sn
                 expect_legal "$layer wire 0.005 um beyond the strip $side the lower edge of the Metal3 wire" \
                     [list check_shape -net VDD -layer $layer -box [probe_beside $layer $side 49.9 [expr {$pixel + 0.005}]]]
@@ -122,12 +122,12 @@ run_test {
     step "Draw a strip about the left edge of a shape left of sn, over their common length"
     keepout_session partner reach_decisive $kit {} partner {
         set pixel [table_pixel $rows {Metal3 Metal4}]
-        expect_reach_refused "Metal3 wire 0.005 um inside the strip left of sp" Metal3 \
+        expect_in_reach "Metal3 wire 0.005 um inside the strip left of sp" Metal3 \
             [probe_beside Metal3 left 57.5 [expr {$pixel - 0.005}] 55.0] sn
         expect_legal "Metal3 wire 0.005 um beyond the strip left of sp" \
             [list check_shape -net VDD -layer Metal3 -box [probe_beside Metal3 left 57.5 [expr {$pixel + 0.005}] 55.0]]
         set pixel [table_pixel $rows {Metal2 Metal4}]
-        expect_reach_refused "Metal2 wire 0.005 um inside the strip right of the left edge of sp" Metal2 \
+        expect_in_reach "Metal2 wire 0.005 um inside the strip right of the left edge of sp" Metal2 \
             [probe_beside Metal2 right 57.5 [expr {$pixel - 0.005}] 55.0] sn
         expect_legal "Metal2 wire 0.005 um beyond the strip right of the left edge of sp" \
             [list check_shape -net VDD -layer Metal2 -box [probe_beside Metal2 right 57.5 [expr {$pixel + 0.005}] 55.0]]
@@ -135,7 +135,7 @@ run_test {
         # The common length ends with sn at y 60.1 um, although sp runs on, and the strip runs one
         # Metal3 pitch (0.42 um) past it
         set run 0.42
-        expect_reach_refused "Metal3 wire across the left edge of sp 0.005 um inside the strip past the end of sn" Metal3 \
+        expect_in_reach "Metal3 wire across the left edge of sp 0.005 um inside the strip past the end of sn" Metal3 \
             [probe_beside Metal3 above 60.1 [expr {$run - 0.005}] 56.0] sn
         expect_legal "Metal3 wire across the left edge of sp 0.005 um beyond the strip past the end of sn" \
             [list check_shape -net VDD -layer Metal3 -box [probe_beside Metal3 above 60.1 [expr {$run + 0.005}] 56.0]]
@@ -152,7 +152,7 @@ run_test {
     step "Draw the keep-out around sn as a clock net far from any limit"
     keepout_session clock reach_clock $kit {} reach {
         lassign [dict get $rows {Metal3 Metal4}] reach pixel
-        expect_reach_refused "Metal3 wire 0.005 um inside the strip left of the clock net" Metal3 \
+        expect_in_reach "Metal3 wire 0.005 um inside the strip left of the clock net" Metal3 \
             [probe_beside Metal3 left 59.9 [expr {$pixel - 0.005}]] sn
         expect_legal "Metal3 wire 0.005 um beyond the strip" \
             [list check_shape -net VDD -layer Metal3 -box [probe_beside Metal3 left 59.9 [expr {$pixel + 0.005}]]]

@@ -22,7 +22,7 @@ run_test {
     dict for {pair values} [read_reach_table $table] {
         set layer [lindex $pair 0]
         set pixel [lindex $values 1]
-        expect_reach_refused "$layer wire 0.005 um inside its strip of $pixel um left of the left edge of sn" $layer \
+        expect_in_reach "$layer wire 0.005 um inside its strip of $pixel um left of the left edge of sn" $layer \
             [probe_beside $layer left 59.9 [expr {$pixel - 0.005}]] sn
         expect_legal "$layer wire 0.005 um beyond its strip left of the left edge of sn" \
             [list check_shape -net VDD -layer $layer -box [probe_beside $layer left 59.9 [expr {$pixel + 0.005}]]]

@@ -307,6 +307,38 @@ proc expect_reach_refused {label layer box net} {
         "$layer {$box}: $rule, $detail"
 }
 
+# Expect a VDD wire to lie in the reach keep-out of a net: refused for it, or
+# admitted because the block as read leaves the net unchanged by it. Whether a
+# probe at the edge of a strip marks the read line depends on where the
+# extractor's pixels fall, which the strip does not follow.
+proc expect_in_reach {label layer box net} {
+    lassign [check_shape -net VDD -layer $layer -box $box -detail] rule detail
+    set refused [expr {$rule eq "keep-out" && [string match "*critical path reach of $net *" $detail]}]
+    set admitted [expr {$rule eq "legal" && [string match "zero charge in critical path reach of*" $detail] &&
+                        $net in [lrange $detail 6 end]}]
+    if {$admitted} {
+        set admitted [expr {![dict exists [predict_coupling -net VDD -layer $layer -box $box -on start] $net]}]
+    }
+    expect_true $label {$refused || $admitted} "$layer {$box}: $rule, $detail"
+}
+
+# Expect every added wire in the keep-out of a net to leave it unchanged, on
+# the block as read and with every addition in place
+proc expect_zero_charge_in_keepout {shapes net wire table} {
+    set near [shapes_of_kind [shapes_in_keepout $shapes $wire $table] wire]
+    set charged {}
+    foreach shape $near {
+        lassign $shape addition layer xlo ylo xhi yhi
+        set box [list $xlo $ylo $xhi $yhi]
+        if {[dict exists [predict_coupling -net VDD -layer $layer -box $box -on start] $net] ||
+            [dict exists [predict_coupling -net VDD -layer $layer -box $box] $net]} {
+            lappend charged $shape
+        }
+    }
+    puts "  [llength $near] added wires within the keep-out of $net"
+    expect_equal "added wires within the keep-out of $net that change it" $charged {}
+}
+
 # Probe every layer with a row over Metal4 beside sn of the reach block, whose
 # wire spans x 59.9 to 60.1 um: the whole reach plus the margin on Metal4
 # itself, and on every other layer a strip of its pixel plus the margin about
@@ -328,7 +360,7 @@ proc probe_beside_sn {rows margin} {
         }
         set strip [expr {$pixel + $margin}]
         foreach side {left right} {
-            expect_reach_refused "$layer wire 0.005 um inside the strip of $strip um $side of the left edge of sn" $layer \
+            expect_in_reach "$layer wire 0.005 um inside the strip of $strip um $side of the left edge of sn" $layer \
                 [probe_beside $layer $side 59.9 [expr {$strip - 0.005}]] sn
             expect_legal "$layer wire 0.005 um beyond the strip $side of the left edge of sn" \
                 [list check_shape -net VDD -layer $layer -box [probe_beside $layer $side 59.9 [expr {$strip + 0.005}]]]

@@ -75,7 +75,8 @@ proc plan_session {reach} {
             if {[string match keep-out* $reason]} { dict incr kinds $reason }
         }
         show "keep-out reasons of the rejections" $kinds
-        expect_true "candidates refused for the reach of ck name it" {[dict exists $kinds "keep-out: critical path reach of ck"]} $kinds
+        expect_true "candidates refused for the reach of ck name it and its charge" \
+            {[dict exists $kinds "keep-out: critical path reach of ck (charged)"]} $kinds
         expect_true "no keep-out reason leaves out its kind" {![dict exists $kinds keep-out]} $kinds
     }]]
     expect_session "plan session" $script

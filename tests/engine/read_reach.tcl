@@ -8,7 +8,7 @@ source [case_file reach_block.tcl]
 # 60.1 um: a Metal3 strip of 0.2 um about its left edge, the rest of the
 # Metal3 reach of 2.5 um free, and a Metal4 reach of 2 um
 proc expect_keepout {label} {
-    expect_reach_refused "$label: a Metal3 wire 0.195 um left of the left edge of sn" Metal3 \
+    expect_in_reach "$label: a Metal3 wire 0.195 um left of the left edge of sn" Metal3 \
         [probe_beside Metal3 left 59.9 0.195] sn
     expect_legal "$label: a Metal3 wire 0.205 um left of the left edge of sn" \
         [list check_shape -net VDD -layer Metal3 -box [probe_beside Metal3 left 59.9 0.205]]
@@ -77,7 +77,7 @@ run_test {
 
     step "Read a table whose pixels lie at the ends of their range"
     expect_equal "read_reach of reach_pixel_bounds.tsv" [read_reach [case_file reach_pixel_bounds.tsv]] "2 layer pairs"
-    expect_reach_refused "a Metal3 wire 2.495 um left of the left edge of sn, inside a pixel of 2.5 um" Metal3 \
+    expect_in_reach "a Metal3 wire 2.495 um left of the left edge of sn, inside a pixel of 2.5 um" Metal3 \
         [probe_beside Metal3 left 59.9 2.495] sn
     expect_legal "a Metal3 wire 2.505 um left of the left edge of sn" \
         [list check_shape -net VDD -layer Metal3 -box [probe_beside Metal3 left 59.9 2.505]]

@@ -26,7 +26,7 @@ run_test {
     # over Metal4 a reach of 2 um; sn spans x 59.9 to 60.1 um
     step "Plan the idle block and probe the keep-out of sn"
     show "plan_grid" [plan_grid]
-    expect_reach_refused "a Metal3 wire 0.195 um left of the left edge of sn" Metal3 [probe_beside Metal3 left 59.9 0.195] sn
+    expect_in_reach "a Metal3 wire 0.195 um left of the left edge of sn" Metal3 [probe_beside Metal3 left 59.9 0.195] sn
     expect_legal "a Metal3 wire 0.205 um left of the left edge of sn" \
         [list check_shape -net VDD -layer Metal3 -box [probe_beside Metal3 left 59.9 0.205]]
     expect_legal "a Metal3 wire 2.495 um right of sn, within its reach" \
