@@ -13,7 +13,8 @@ set(engine_tests
   bad_lef bad_def bad_power bad_budgets bad_coupling bad_changes
   patch_spacing far_side_stacks strap_pieces vertical_straps kinds_reach
   reach_charge reach_charge_rules reach_charge_pixels reach_charge_marks reach_charge_patches
-  stack_enclosure minimum_cut_group window_short)
+  stack_enclosure minimum_cut_group window_short
+  shadow_margin shadow_count)
 
 foreach(name IN LISTS engine_tests)
   add_test(NAME engine_${name}
