@@ -116,6 +116,40 @@ Those paths cannot be given a budget by a repair. The same lane register's endpo
 
 The probe's tables were written by hand and are not kept. Its figures are the engine's own, not judged by signoff.
 
+## What holds the cut, one source at a time
+
+The refusal counts above do not say which refusals hold the cut, since the ones that held about five points were 4% of them. So the flow's round-1 plan was run again on the same export with one refusal source lifted at a time (`tools/lift_sources.tcl`, commit 0ee6b02, engine of that commit, four plans side by side). A lifted source of kept-clear nets leaves its nets neither kept clear nor charged (`plan_grid -lift`). The change's nets are the 563 that the netlist and repair stages changed. The side-input cones were lifted with `-side_depth 0 -protect_depth 0`. A lifted stack or track refusal leaves the start's signal wires out of the short and spacing checks of stacks or straps. Each of these plans is a what-if, and its list (`whatif_changes.def`) cannot be read back. The table is `runs/linkctl_r2_lift_sources.tsv`.
+
+    lift_sources: none: 23.0% and 22.9%, 1368 additions, 4703 guarded nets
+    lift_sources: side_cones: 31.5% and 31.5%, 1545 additions, 1516 guarded nets
+
+| Source lifted | Engine's cut, func and loopback | Additions | Guarded nets | Worst instance at func, VDD and VSS (mV) |
+|---|---|---|---|---|
+| none (the flow's round 1) | 23.0%, 22.9% | 1,368 | 4,703 | `clkbuf_4_0_0_core_clk`, 1.563, 1.632 |
+| side-input cones | 31.5%, 31.5% | 1,545 | 1,516 | a receive mailbox register, 1.462, 1.380 |
+| clock nets | 30.1%, 29.7% | 1,573 | 3,750 | `clkbuf_4_0_0_core_clk`, 1.512, 1.392 |
+| nets of decisive paths | 28.2%, 28.0% | 1,647 | 1,453 | the same, 1.561, 1.420 |
+| the change's nets | 28.2%, 28.0% | 1,432 | 4,575 | the same, 1.562, 1.420 |
+| protected nets (196) | 23.1%, 23.0% | 1,488 | 2,645 | the same, 1.563, 1.632 |
+| nets near a capacitance or slew limit | 23.0%, 23.0% | 1,540 | 4,543 | the same, 1.563, 1.632 |
+| dont-touch nets | 23.0%, 22.9% | 1,386 | 4,484 | the same, 1.563, 1.632 |
+| coupling budgets (critical neighbour) | 23.0%, 22.9% | 1,397 | 4,703 | the same, 1.563, 1.632 |
+| signal wires at stack layers | 23.0%, 22.9% | 1,364 | 4,703 | the same, 1.563, 1.632 |
+| signal wires at strap tracks | 23.0%, 22.9% | 1,368 | 4,703 | the same, 1.563, 1.632 |
+
+The cut is held by the reach keep-outs of kept-clear nets and by nothing else: the side-input cones, the clock nets and the change's nets on its failing paths. The change's nets hold the whole of what the decisive paths hold, and lifting them takes the worst instance's VSS bounce from 1.632 to 1.420 mV, the figure of the old list on the stock start (1.423 mV), while its VDD drop stays. Coupling budgets, blocked stacks and occupied tracks hold nothing here, although they gave 21,875 of the 36,642 refusals counted near the hot spots. Lifting signal wires at stack layers still left 13,322 stack refusals, against cell pins, the other supply net's metal and places where no stack fits.
+
+The worst loads as signoff judged them, at the ECO's start and after the flow's round 1 (`worst_drop.tcl -list`), in func:
+
+| Load | Start: sum, VDD, VSS (mV) | Round 1: sum, VDD, VSS (mV) |
+|---|---|---|
+| `clkbuf_4_0_0_core_clk` | 4.151, 2.063, 2.088 | 3.195, 1.563, 1.632 |
+| `_35089_` | 4.148, 2.059, 2.089 | 3.191, 1.555, 1.636 |
+| `u_payload_fifo.storage[2][21]$_DFFE_PP_` | 4.130, 2.041, 2.089 | 3.179, 1.522, 1.657 |
+| `_32508_` | 4.130, 2.040, 2.090 | 3.176, 1.521, 1.655 |
+
+In loopback the same loads lead, `clkbuf_4_0_0_core_clk` at 4.069 (2.029, 2.040) and 3.136 mV (1.541, 1.595). The plan takes about as much off VDD (0.50 mV) as off VSS (0.46 mV) at the worst load, and VSS is left the larger part.
+
 ## Cross-check with the old list in place
 
 The same change was routed once more on the augmented block with the old list in place (`build/eco_linkctl_r2/crosscheck`), through the same netlist, place, repair and route stages. Of the 563 nets, 553 took the same length as on the bare block, 4 detoured (`net4122` 768.96 against 614.46 um, `net4200` 746.64 against 665.82, `eco_lane_hold_40` and `_59`), and 6 ended in a violation. The route again left 10 violations, all of the change. The two additions that lay where the bare block's route put a changed net's wires are both given back:
