@@ -402,6 +402,22 @@ pace. A 32-bit digit takes four (128 / 32), one clock under the cipher. A
 take two and double the AND and XOR array for no gain in the TEXT rate.
 32 is therefore the narrowest digit that keeps pace.
 
+Hot region
+----------
+
+The two rounds and their key expansion switch harder than the rest of the
+block, and the floorplan places them together in one region of the core, so
+that the drop map has one clear hot spot for the grid to relieve. The
+figures of that region are this specification's own: the region takes at
+most about half of the core, and its power density, over the tiles where the
+rounds draw at least half of the power, is at least 1.5 times that of the
+rest of the core in both modes. A region of half the core at 1.5 times the
+rest's density draws 60% of the block's power on half its area, which is a
+load that a uniform grid does not relieve evenly. A larger region would
+spread the rounds towards the rest, and a lower ratio would leave the worst
+drop where a uniform block has it. The power-density map of a start
+(``tools/power_map.tcl``) judges both figures.
+
 Size and timing
 ---------------
 

@@ -21,7 +21,7 @@
 | worst drop | 3.366 mV at `place9276` | 3.343 mV at `place9276` |
 | of the 20 worst instances of the drop | 20 in the region | 20 in the region |
 
-So the revision shows the hot region that the requirements describe: the rounds and their key expansion in one region of under half of the core, at 1.9 times the rest's power density, with every one of the worst instances of the drop inside it. The densest tiles lie along the region's top and bottom edges.
+So the revision shows the hot region that the block's specification defines (*AES-128-GCM engine*, section Hot region): the rounds and their key expansion in one region of under half of the core, at 1.9 times the rest's power density, with every one of the worst instances of the drop inside it. The densest tiles lie along the region's top and bottom edges.
 
 ## Bars
 

@@ -4,7 +4,7 @@
 
     augment: round: round1	67	1351	no legal candidate left	kept	encrypt 28.31, decrypt 28.07	verify passed
 
-This start does not show the hot region that the requirements define: its rounds' tiles are 51.2% of the core at 1.35 times the rest's power density (runs/aead_r3_flow.md). So this run does not count as the bars met on a hot region; the second revision, which shows it, is the one where bar 1 is missed (runs/aead_r2_augment.md).
+This start does not show the hot region that the block's specification defines (*AES-128-GCM engine*, section Hot region): its rounds' tiles are 51.2% of the core at 1.35 times the rest's power density (runs/aead_r3_flow.md). So this run does not count as the bars met on a hot region; the second revision, which shows it, is the one where bar 1 is missed (runs/aead_r2_augment.md).
 
 ## Bars
 

@@ -16,7 +16,7 @@ Two probes resumed from the second revision's floorplan (its synthesis and `2_fl
 
 The repair after the tree ends far apart at 55% and 50%, so the fill does not act smoothly: at 55% the placement already left the rounds' paths 3 ns short, the repair's buffers then crowded the region, and global routing overflowed as at 60%. At 50% the repair nearly closed the clock and global routing had room to spare. On the 50% probe's global route, with the repair at global routing still skipped as in the second revision, OpenSTA's estimate gave -2.333 ns at slow (TNS -367.1 ns) and +4.500 ns at fast, with hold +0.176 and +0.091 ns. The closing notes of signoff's help say that setup reads about 0.6 ns worse at global routing than once extracted.
 
-So the third revision takes the 50% region, which is 45.5% of the core and within the half that the requirements allow. Since global routing no longer overflows, the reason for skipping the stock flow's repair at global routing and its antenna repair before detailed routing (incremental routes that ran for 40 minutes and more on the overflow, runs 4 and 6 of the second revision) is gone, and both run again as in the first revision.
+So the third revision takes the 50% region, which is 45.5% of the core and within the half that the block's specification allows (*AES-128-GCM engine*, section Hot region). Since global routing no longer overflows, the reason for skipping the stock flow's repair at global routing and its antenna repair before detailed routing (incremental routes that ran for 40 minutes and more on the overflow, runs 4 and 6 of the second revision) is gone, and both run again as in the first revision.
 
 ## Run 1
 
@@ -56,6 +56,6 @@ The placement picture is `runs/aead_r3_placement.png`, the flow's own `final_pla
 | worst drop | 2.151 mV at `_45958_` | 2.177 mV at `_45958_` |
 | of the 20 worst instances of the drop | 17 in the region, 3 in a tile next to it | 18 in the region, 2 next to it |
 
-So this start does not show the hot region that the requirements define. The rounds are placed together and the worst instances of the drop lie in or next to them, but the region is 51.2% of the core rather than at most about half, and its power density is 1.35 times the rest's, not 1.5. Counting only the 100 tiles that lie wholly inside the box of the placement region (39.1% of the core), the ratio is 1.42.
+So this start does not show the hot region that the block's specification defines (*AES-128-GCM engine*, section Hot region). The rounds are placed together and the worst instances of the drop lie in or next to them, but the region is 51.2% of the core rather than at most about half, and its power density is 1.35 times the rest's, not 1.5. Counting only the 100 tiles that lie wholly inside the box of the placement region (39.1% of the core), the ratio is 1.42.
 
 The cause is that, routed without detours, the group draws no more power per um2 of cells than the rest of the block (ratio 1.00). On the second revision's start the same ratio was 1.33, and its region's density 1.92 times the rest's, but that start's nets in the region were up to twice as long as placement wanted, after detailed routing had resolved the overflow of global routing, and their switching power counts to the cells that drive them. With equal power per cell area, the ratio of 1.5 must come from the fill alone: with the group about half of the cell area and the core at 65%, a region of 40% of the core would hold about 81% and the rest about 54%. The second revision's region held 68% and overflowed global routing at the 13 ns clock, and the probe at 55% (41.3% of the core) overflowed too. So on this block, with the stock placer and router, a region at 1.5 times the rest's density and a start near the 13 ns clock were not found together: the second revision has the first, the third the second.
