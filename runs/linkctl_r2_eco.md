@@ -150,6 +150,30 @@ The worst loads as signoff judged them, at the ECO's start and after the flow's 
 
 In loopback the same loads lead, `clkbuf_4_0_0_core_clk` at 4.069 (2.029, 2.040) and 3.136 mV (1.541, 1.595). The plan takes about as much off VDD (0.50 mV) as off VSS (0.46 mV) at the worst load, and VSS is left the larger part.
 
+## Zero-charge admission on the same start
+
+Inside the reach of a kept-clear net, the engine now admits a wire where the extractor's model, on its pixel grid and with every addition left out, changes that net by exactly zero, because a signal wire or stock grid shape of the block stands nearer or the wire is neither the net's nearest neighbour nor its nearest layer above or below (commit 3327738, merged at 10bbde0). This is the first attempt at what the table above measured, run on the same ECO start with the same old list and the same command as the flow's round 1 (`make augment BLOCK=linkctl_r2` with the ECO's dump as start, into `build/eco_linkctl_r2_u1/augment`, engine of commit 25fafdb). The zero-charge calibration on this start had not finished when the run started, so the guard's exact comparison and verify were the only checks of the rule in this run.
+
+    augment: round 1: additions 1661 added 1661 withdrawn 0 zero_charge_in_reach 297 rounds 10 elements_over_limit 0 stop {no legal candidate left} seconds 140.4
+    augment: round1, guard pass 1: PASS: the extracted capacitance of all 4703 guarded nets is unchanged
+    verify: PASS: no mode or corner is worse than the unedited rerun
+    augment: round: round1	67	1661	no legal candidate left	kept	func 32.86, loopback 32.74	verify passed
+
+| Figure | Before (the flow's round 1) | With the zero-charge admission |
+|---|---|---|
+| engine's cut, func and loopback | 23.0%, 22.9% | 32.9%, 32.7% |
+| judged cut (bar 1), func and loopback | 23.03%, 22.93% | 32.86%, 32.74% |
+| worst load at func, judged (sum, VDD, VSS) | `clkbuf_4_0_0_core_clk` 3.195, 1.563, 1.632 mV | 2.787 mV |
+| worst load at loopback, judged | `clkbuf_4_0_0_core_clk` 3.136 mV | `clkbuf_5_13_0_core_clk` 2.737, 1.513, 1.224 mV |
+| additions, of them admitted by the rule | 1,368 | 1,661, 297 |
+| old additions kept, given back | 1,312, 211 | 1,356, 167 |
+| plan time, peak memory | 40.7 s, 1.81 GB | 140.4 s (124 s wall by hand), 2.47 GB |
+| worst element against its limit (bar 2) | 0.286 | 0.261 (fast, loopback) |
+
+Every timing figure at slow and fast in both modes is equal to the ECO's start, frozen and the supply shapes pass, and the augmented block has the same routing violations, DRC error (M2.b at 2513.76, 394.62) and 5 LVS shorts as the ECO's start, which are those of its route (known issue of the ECO route). So on this start bar 1 is met, by a list that verify made final in round 1, with bars 2 to 4 met against the ECO's start. The old list here is the one made before the rule; the run of the ECO target with the rule in both plans is recorded below.
+
+Of the 167 additions given back, 91 conflict with a new wire, 21 are too close to one, 36 are over a coupling budget and 19 lie in a keep-out that the rule does not lift. The final list (sha256 93c33c2e...) has 1,070 via stacks, 402 crossing upgrades, 167 signal straps, 13 top straps and 9 macro straps.
+
 ## Cross-check with the old list in place
 
 The same change was routed once more on the augmented block with the old list in place (`build/eco_linkctl_r2/crosscheck`), through the same netlist, place, repair and route stages. Of the 563 nets, 553 took the same length as on the bare block, 4 detoured (`net4122` 768.96 against 614.46 um, `net4200` 746.64 against 665.82, `eco_lane_hold_40` and `_59`), and 6 ended in a violation. The route again left 10 violations, all of the change. The two additions that lay where the bare block's route put a changed net's wires are both given back:
