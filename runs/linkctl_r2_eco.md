@@ -174,6 +174,8 @@ Every timing figure at slow and fast in both modes is equal to the ECO's start, 
 
 Of the 167 additions given back, 91 conflict with a new wire, 21 are too close to one, 36 are over a coupling budget and 19 lie in a keep-out that the rule does not lift. The final list (sha256 93c33c2e...) has 1,070 via stacks, 402 crossing upgrades, 167 signal straps, 13 top straps and 9 macro straps.
 
+With the rule in place, the side-input cones still hold about two points (a what-if with `-side_depth 0 -protect_depth 0` planned 34.8% and 34.6%). A second rule was built outside the project and measured on the same start: it kept a side input clear only where its arc's output slew, read from the timer's delay calculation at every mode, corner and transition, comes within the slew change that the net's budget allows (times the steepest output-to-input slew slope of the kit's Liberty tables, 0.589) of the slew that the timer keeps at the cell's output. It kept 3,572 nets clear instead of 4,703 and planned the same 32.9% and 32.7%, because the input that blocks relief at the new worst load (`net14499`, input A of a `sg13g2_nand2_1`) sets that cell's falling output slew itself. It was not merged, since it gained nothing here and its export adds about 28 s to every timing session.
+
 ## Cross-check with the old list in place
 
 The same change was routed once more on the augmented block with the old list in place (`build/eco_linkctl_r2/crosscheck`), through the same netlist, place, repair and route stages. Of the 563 nets, 553 took the same length as on the bare block, 4 detoured (`net4122` 768.96 against 614.46 um, `net4200` 746.64 against 665.82, `eco_lane_hold_40` and `_59`), and 6 ended in a violation. The route again left 10 violations, all of the change. The two additions that lay where the bare block's route put a changed net's wires are both given back:
