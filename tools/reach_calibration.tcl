@@ -2,12 +2,15 @@
 #
 # Usage: pdnaug tools/reach_calibration.tcl -odb block.odb -def block.def -lef tech.lef ?-lef cells.lef ...?
 #            -coupling table.tsv -out DIR ?-table FILE? ?-batches 12? ?-threads 4? ?-window 15? ?-spacing 40?
-#            ?-single probes.txt? ?-reach reach.tsv?
+#            ?-single probes.txt? ?-reach reach.tsv? ?-threshold FF?
+#            ?-nets nets.tsv -paths paths.tsv -power {MODE CORNER FILE} ...?
 # Places probe shapes of every kind the tool adds beside long signal wires of Metal1 to Metal5, extracts the
 # block with and without them as verify does, and writes one row per probe and net to compare the extracted
 # change of capacitance with what the engine charges that net. With -single it extracts each probe of the
 # file alone instead. With -reach the engine charges from the table's reach and rules, and each row also
-# says whether the net lies within the reach that the table gives for the layer pair.
+# says whether the net lies within the reach that the table gives for the layer pair. With -nets, -paths and
+# -power it probes the nets that a plan keeps clear instead: wires that the engine admits in their reach at zero
+# charge, and pairs in which one probe shadows the other, with changes counted above -threshold (0 by default).
 
 source [file join [file dirname [file normalize [info script]]] .. tcl session.tcl]
 
@@ -17,12 +20,13 @@ proc say {text} {
 }
 
 # Take the options
-set single {-odb -def -coupling -out -table -batches -threads -window -spacing -single -reach}
-array set option {-lef {} -table "" -batches 12 -threads 4 -window 15 -spacing 40 -single "" -reach ""}
+set single {-odb -def -coupling -out -table -batches -threads -window -spacing -single -reach -nets -paths -threshold}
+array set option {-lef {} -power {} -table "" -batches 12 -threads 4 -window 15 -spacing 40 -single "" -reach ""
+                  -nets "" -paths "" -threshold ""}
 if {[llength $argv] % 2} { error "option [lindex $argv end] has no value" }
 foreach {name value} $argv {
-    if {$name eq "-lef"} {
-        lappend option(-lef) $value
+    if {$name in {-lef -power}} {
+        lappend option($name) $value
     } elseif {$name in $single} {
         set option($name) $value
     } else {
@@ -39,9 +43,23 @@ foreach name {-batches -threads} {
 foreach name {-window -spacing} {
     if {![string is double -strict $option($name)] || $option($name) <= 0} { error "$name must be a length in um" }
 }
+set zero [expr {$option(-nets) ne ""}]
+if {$zero && ($option(-paths) eq "" || ![llength $option(-power)] || $option(-reach) eq "" || $option(-single) ne "")} {
+    error "-nets needs -paths, -power and -reach, and cannot go with -single"
+}
+if {!$zero && ($option(-paths) ne "" || [llength $option(-power)])} { error "-paths and -power go with -nets" }
+foreach entry $option(-power) {
+    if {[llength $entry] != 3} { error "-power takes {MODE CORNER FILE}, not '$entry'" }
+}
+if {$option(-threshold) eq ""} { set option(-threshold) [expr {$zero ? 0.0 : 0.0005}] }
+if {![string is double -strict $option(-threshold)] || $option(-threshold) < 0} { error "-threshold must be a capacitance in fF" }
+
+# The SPEF prints six digits, so a change under 1e-9 fF is a difference of summing order only
+set threshold [expr {max($option(-threshold), 1e-9)}]
 set out [file normalize $option(-out)]
 file mkdir $out
-set table_path [expr {$option(-table) ne "" ? [file normalize $option(-table)] : [file join $out reach_calibration.tsv]}]
+set table_path [expr {$option(-table) ne "" ? [file normalize $option(-table)] :
+                      [file join $out [expr {$zero ? "reach_calibration_zero.tsv" : "reach_calibration.tsv"}]]}]
 set ::env(PDNAUG_THREADS) $option(-threads)
 
 # Read the routing layers of the technology LEF: order, direction, pitch
@@ -106,6 +124,37 @@ say "read [llength $option(-lef)] LEF files, the block and [file tail $option(-c
 
 # With a reach table the engine charges from the extractor's reach, else from the coupling table
 if {$option(-reach) ne ""} { say "reach table: [read_reach $option(-reach)]" }
+
+# The plan's kept-clear nets follow from the budgets, and plan_grid needs the power to start. A total a
+# few pW below zero, as signoff gives antenna diodes, counts as zero, as plan.tcl counts it.
+if {$zero} {
+    foreach entry $option(-power) {
+        lassign $entry mode corner path
+        set stream [open $path r]
+        set lines [split [string trimright [read $stream] \n] \n]
+        close $stream
+        set column [lsearch -exact [split [lindex $lines 0] \t] total_w]
+        set mended 0
+        set lines [lmap line $lines {
+            set fields [split $line \t]
+            set value [lindex $fields $column]
+            if {$column >= 0 && [string is double -strict $value] && $value < 0 && abs($value) < 1e-9} {
+                lset fields $column 0.0
+                incr mended
+            }
+            join $fields \t
+        }]
+        if {$mended} {
+            set path [file join $out power_${mode}_$corner.tsv]
+            set stream [open $path w]
+            puts $stream [join $lines \n]
+            close $stream
+            say "counted $mended negative totals of mode $mode at $corner as zero"
+        }
+        say "power of mode $mode at $corner: [read_power -mode $mode -corner $corner $path]"
+    }
+    say "budgets: [read_budgets -nets $option(-nets) -paths $option(-paths)]"
+}
 
 # Probe kinds as the tool draws them: straps of its widths in their layer's direction, a via
 # stack from Metal1 to TopMetal1, and the TopVia2 pad pair of a crossing upgrade
@@ -283,7 +332,9 @@ proc read_single {path} {
     return $probes
 }
 
-if {$option(-single) eq ""} {
+if {$zero} {
+    source [file join [file dirname [file normalize [info script]]] reach_calibration_zero.tcl]
+} elseif {$option(-single) eq ""} {
     # List the probes to place: every distance, kind, victim layer and side, interleaved so that
     # any probe that finds no place is as likely in one group as in another
     set specs {}
@@ -487,6 +538,8 @@ proc read_spef {path} {
     return $result
 }
 
+if {$zero} { check_pairs }
+
 # Extract as verify does
 set corners [pdnaug::corners [file join $out liberty]]
 set rules [dict get $corners slow rules]
@@ -515,7 +568,8 @@ proc replay {odb changes folder log} {
 proc batch_members {probes batch} {
     set members {}
     foreach probe $probes {
-        if {[dict get $probe batch] == $batch} { lappend members $probe }
+        set batches [expr {[dict exists $probe batches] ? [dict get $probe batches] : [list [dict get $probe batch]]}]
+        if {$batch in $batches} { lappend members $probe }
     }
     return $members
 }
@@ -549,7 +603,8 @@ set base [read_spef [file join $out base.spef]]
 say "[dict size $base] nets without probes"
 
 set changed_by_batch {}
-for {set batch 0} {$batch < $option(-batches)} {incr batch} {
+if {!$zero} { set batch_count $option(-batches) }
+for {set batch 0} {$batch < $batch_count} {incr batch} {
     set members [batch_members $probes $batch]
     if {![llength $members]} continue
     set folder [file join $out batch_$batch]
@@ -582,7 +637,7 @@ for {set batch 0} {$batch < $option(-batches)} {incr batch} {
         lassign $values total2 coupling2
         set delta [expr {$total2 - $total}]
         set delta_coupling [expr {$coupling2 - $coupling}]
-        if {abs($delta) > 0.0005 || abs($delta_coupling) > 0.0005} { dict set changed $net [list $delta $delta_coupling] }
+        if {abs($delta) > $threshold || abs($delta_coupling) > $threshold} { dict set changed $net [list $delta $delta_coupling] }
     }
     if {[dict size $with] != [dict size $base]} { error "batch $batch: [dict size $with] nets against [dict size $base]" }
     dict set changed_by_batch $batch $changed
@@ -629,6 +684,12 @@ proc net_gaps {probe} {
         }
     }
     return [list $result $keep]
+}
+
+if {$zero} {
+    set passed [zero_tables $table_path $changed_by_batch]
+    if {[llength $times]} { say "extraction times: [join $times { }] s" }
+    exit [expr {$passed ? 0 : 1}]
 }
 
 # Attribute each changed net to the probe of its batch that it lies near, and write the table
@@ -693,7 +754,7 @@ file rename -force $table_path.tmp $table_path
 say "wrote $rows rows to $table_path ($unattributed changed nets near no probe, $shared near two probes and left out)"
 if {[llength $times]} { say "extraction times: [join $times { }] s" }
 
-# Sum up per probe kind and layer of the net: a change counts above 0.0005 fF
+# Sum up per probe kind and layer of the net: a change counts above the threshold
 proc bump {groupsVar key field} {
     upvar 1 $groupsVar groups
     dict set groups $key $field [expr {[dict get $groups $key $field] + 1}]
@@ -709,7 +770,7 @@ foreach row $summary_rows {
     if {![dict exists $groups $key farthest]} { dict set groups $key farthest - }
     if {![dict exists $groups $key ratios]} { dict set groups $key ratios {} }
     bump groups $key rows
-    set moved [expr {abs($delta) > 0.0005}]
+    set moved [expr {abs($delta) > $threshold}]
     if {$moved} {
         bump groups $key changed
         if {$ff <= 0.0} { bump groups $key unpredicted }
@@ -718,13 +779,13 @@ foreach row $summary_rows {
         set farthest [dict get $groups $key farthest]
         if {$gap ne "-" && ($farthest eq "-" || $gap > $farthest)} { dict set groups $key farthest $gap }
         if {$ff > 0.0} { dict set groups $key ratios [concat [dict get $groups $key ratios] [expr {$delta / $ff}]] }
-    } elseif {$ff > 0.0005} {
+    } elseif {$ff > $threshold} {
         bump groups $key predicted_unchanged
     }
 }
 set summary_path [file rootname $table_path]_summary.tsv
 set stream [open $summary_path.tmp w]
-puts $stream "# Generated by tools/reach_calibration.tcl from [file tail $table_path]; a net counts as changed above 0.0005 fF"
+puts $stream "# Generated by tools/reach_calibration.tcl from [file tail $table_path]; a net counts as changed above $option(-threshold) fF"
 puts $stream [join {kind net_layer rows changed changed_unpredicted changed_outside_keepout changed_outside_reach farthest_change_um predicted_unchanged median_ratio} \t]
 set totals [dict create rows 0 changed 0 unpredicted 0 outside_keepout 0 outside_reach 0 predicted_unchanged 0]
 foreach key [lsort [dict keys $groups]] {
