@@ -74,9 +74,10 @@ struct ContextPiece {
 
 class ReachCharge {
  public:
-  ReachCharge(Session& session, const CouplingTable& table, int net, int layer, const Rect& box, bool start_only = false)
+  ReachCharge(Session& session, const CouplingTable& table, int net, int layer, const Rect& box, bool start_only = false,
+              bool values = true)
       : session_(session), tech_(session.tech), design_(session.design), occupancy_(session.occupancy()),
-        table_(table), net_(net), layer_(layer), box_(box), start_only_(start_only) {}
+        table_(table), net_(net), layer_(layer), box_(box), start_only_(start_only), values_(values) {}
 
   NetCapacitance run() {
     own_layer();
@@ -101,6 +102,8 @@ class ReachCharge {
   Rect box_;
   // With start_only_ every addition in place is left out, as if the wire were the only one
   bool start_only_;
+  // Without values_ only the nets that change are found, and no charge is worked out
+  bool values_;
   NetCapacitance result_;
   // Nets whose pairing or context the wire changes, by how (reach_nearest, reach_read_line)
   std::map<int, int> changed_;
@@ -378,6 +381,7 @@ class ReachCharge {
       for (const Piece& piece : partners(layer_, frame, shape.box, id, added_above, from, to)) {
         if (piece.partner >= 0 && piece.gap <= gap) continue;
         mark(net, reach_nearest);
+        if (!values_) break;
 
         // Read the pair at the lower edge of its lower wire, or at the wire's own when alone
         Coord old_line = frame.across_lo(shape.box);
@@ -416,7 +420,8 @@ class ReachCharge {
       // The pair of the wire and its upper partner is read along this line, and so is the wire's
       // lower side where it has no partner below
       int own = charged_net(shape);
-      std::vector<Piece> below = own >= 0 ? partners(layer, frame, shape.box, id, false, from, to) : std::vector<Piece>{};
+      std::vector<Piece> below =
+          own >= 0 && values_ ? partners(layer, frame, shape.box, id, false, from, to) : std::vector<Piece>{};
       for (const Piece& upper : partners(layer, frame, shape.box, id, true, from, to)) {
         double spacing = upper.partner >= 0 ? um(upper.gap) : session_.reach_rules.far_um(layer);
         double change = 0.0;
@@ -431,6 +436,7 @@ class ReachCharge {
             mark(own, reach_read_line);
             if (upper.partner >= 0) mark(charged_net(occupancy_.shape(upper.partner)), reach_read_line);
           }
+          if (!values_) continue;
           change += um(common) * context_change(layer, piece, spacing, shape.box);
           for (const Piece& lower : below) {
             if (lower.partner >= 0) continue;
@@ -460,7 +466,7 @@ const std::map<int, int>& start_reach_changes(Session& session, int net, int lay
   // The structure of the change is what counts here, so an empty table does for the values
   static const CouplingTable no_table;
   const CouplingTable& table = session.plan ? session.plan->coupling : no_table;
-  ReachCharge charge(session, table, net, layer, box, true);
+  ReachCharge charge(session, table, net, layer, box, true, false);
   charge.run();
   return session.start_changes.emplace(key, charge.changed()).first->second;
 }
