@@ -356,7 +356,13 @@ Command                                                             Returns
 ``instance_drop INSTANCE ?-mode M? ?-corner C?``                    ``{vdd_mv V vss_mv V sum_mv V}`` from the last solve
 ``element_currents ?-net N? ?-layer L? ?-over_limit?``              a list of ``{element layer xlo ylo xhi yhi current_ma
                                                                     limit_ma ratio}``, worst over modes and corners, in um
-``check_shape -net N -layer L -box {XLO YLO XHI YHI}``              ``legal`` or the rule that the wire would break
+``check_shape -net N -layer L -box {XLO YLO XHI YHI}``              ``legal`` or the rule that the wire would break; with
+                                                                    ``-detail`` also the reason, or for a legal wire the nets in
+                                                                    whose reach it was admitted at zero charge
+``predict_coupling -net N -layer L -box {XLO YLO XHI YHI}``         ``{NET FF ...}``, the nets whose extracted capacitance the wire
+                                                                    changes and the charge to each; with ``-on start`` judged on
+                                                                    the block as read with every addition left out, a net that
+                                                                    changes at no charge listed with 0
 ``check_via -net N -via NAME -at {X Y}``                            ``legal`` or the rule that the via would break
 ``check_coupling -net N -layer L -box {XLO YLO XHI YHI}``           ``{verdict V names N added_ff {NET FF ...}}``, where the verdict
                                                                     is ``ok`` or the budget that the wire would break, and N the
@@ -382,7 +388,7 @@ Free space and rules
 
 Occupancy is kept per layer in an R-tree in database units. It holds every shape: routed wires, patches and vias of all nets, the grid, block pins, pins and obstructions of every placed cell and macro, and blockages.
 
-Nothing is added in a keep-out: macro obstructions, a corridor in front of each macro signal pin on its layer and the layer above, routing blockages, the tracks next to dont-touch nets, the reach of the extractor around the nets of decisive and protected paths (see Coupling budget), and boxes given by ``set_keepout``.
+Nothing is added in a keep-out: macro obstructions, a corridor in front of each macro signal pin on its layer and the layer above, routing blockages, the tracks next to dont-touch nets, the reach of the extractor around the nets of decisive and protected paths (see Coupling budget), and boxes given by ``set_keepout``. The one exception is a wire in the reach that the extractor's model shows to leave the net exactly as it was (Zero charge in the reach, under Extractor reach).
 
 An added shape is legal when:
 
@@ -428,7 +434,7 @@ side stack         Metal1 to Metal5 beside a stock stack, joined   through its p
                                                                                             written as a via stack
 ================== =============================================== ======================== ===============================================
 
-A partial strap is allowed as long as it reaches a source-side shape of its net. When a whole top strap or Metal5 strap breaks a rule, the engine looks along its track for the stretches that no keep-out overlaps and that no wire of another net comes within spacing of. Each stretch that reaches a TopMetal2 row (a top strap) or a stock column (a Metal5 strap) is offered as a candidate of its own with the stacks that fit under it, so a strap that meets a keep-out is cut short of it, or split into one piece on each side. A Metal5 piece needs at least one stack to its rail. A vertical strap is made of such stretches from the start. At each tile the engine tries the Metal4 tracks within twelve pitches of the net's place between the upper columns (as for top straps), at both widths, and keeps the track and width whose stretches reach the most rails. Every stretch that reaches a rail and a shape of its net above is a candidate.
+A partial strap is allowed as long as it reaches a source-side shape of its net. When a whole top strap or Metal5 strap breaks a rule, the engine looks along its track for the stretches that no keep-out overlaps and that no wire of another net comes within spacing of. The reach keep-out of a net counts there only where the part of the strap inside it would change that net (Zero charge in the reach). Each stretch that reaches a TopMetal2 row (a top strap) or a stock column (a Metal5 strap) is offered as a candidate of its own with the stacks that fit under it, so a strap that meets a keep-out is cut short of it, or split into one piece on each side. A Metal5 piece needs at least one stack to its rail. A vertical strap is made of such stretches from the start. At each tile the engine tries the Metal4 tracks within twelve pitches of the net's place between the upper columns (as for top straps), at both widths, and keeps the track and width whose stretches reach the most rails. Every stretch that reaches a rail and a shape of its net above is a candidate.
 
 Side stacks are searched along the rail from the edge of the stock column over eight Metal2 pitches. After a stack is found, the search for the next one starts beyond it by the widest spacing of the stack layers (0.6 um on SG13G2), so the second and third stacks on a side stand further out, up to about 15 um from the column's centre. Each position is a site of its own.
 
@@ -516,7 +522,7 @@ Block            Charge          Changed nets charged zero Largest of them (fF) 
 
 The engine keeps to the reach as follows. The reach table is read with ``read_reach`` (plan.tcl's ``-reach``).
 
-- Keep-out. Around every wire and patch of a net listed in Coupling budget (decisive and protected paths, their reference clock nets, the side inputs of their drivers, nets near their capacitance or slew limit), of every clock net and of every dont-touch net, no wire is added on the wire's own layer within its own-layer reach (10 pitches), so that no added shape becomes its nearest neighbour. On every other layer A with a ``reach`` row for the wire's layer, no wire is added within the pixel P of A of a line, its edge included, or within one pitch of A past either end of the line, along which the extractor reads the layers above and below the wire (rule 3): the wire's own lower edge (left edge for a vertical wire), and the lower edge of every shape below it within the own-layer reach, over their common length, since any of them may be its partner. Shapes of any net count as possible partners, and via metal does not. ``-reach_margin UM`` (0 by default) widens every band and strip. A layer with no ``reach`` row for the wire's layer lies beyond the extractor's reach and is free. Without a reach table the engine falls back to ``-reach_tracks`` pitches of the wire's layer on the ``-reach_layers`` layers around it.
+- Keep-out. Around every wire and patch of a net listed in Coupling budget (decisive and protected paths, their reference clock nets, the side inputs of their drivers, nets near their capacitance or slew limit), of every clock net and of every dont-touch net, no wire is added on the wire's own layer within its own-layer reach (10 pitches), so that no added shape becomes its nearest neighbour. On every other layer A with a ``reach`` row for the wire's layer, no wire is added within the pixel P of A of a line, its edge included, or within one pitch of A past either end of the line, along which the extractor reads the layers above and below the wire (rule 3): the wire's own lower edge (left edge for a vertical wire), and the lower edge of every shape below it within the own-layer reach, over their common length, since any of them may be its partner. Shapes of any net count as possible partners, and via metal does not. ``-reach_margin UM`` (0 by default) widens every band and strip. A layer with no ``reach`` row for the wire's layer lies beyond the extractor's reach and is free. Without a reach table the engine falls back to ``-reach_tracks`` pitches of the wire's layer on the ``-reach_layers`` layers around it. A wire that leaves the net exactly as it was is admitted all the same (Zero charge in the reach).
 - Vias. No via is held to this keep-out or charged any capacitance, since the extractor reads no via metal. A landing pad that is stretched to its minimum area is written as a wire and counts as one.
 - Added capacitance. Each wire of a candidate is charged for the change that the extractor will make, as Charge below describes, and the coupling budgets are held to that charge. A clock net gets none in any case, and the guard after apply compares every guarded net with an extraction, so a change beyond the charge on a guarded net is found and withdrawn rather than judged.
 
@@ -534,6 +540,40 @@ Each wire is charged from the rules of the context that every pair it touches ac
 Without a reach table the engine has no model of the extractor. Each wire is then charged from the coupling table alone, at the ``lateral`` value for same-layer neighbours within three pitches and the ``overlap`` value for wires that it crosses. This serves only hand-written test cases, because it charges nothing for most of the changes that the extractor makes (the table above).
 
 On the small block of the ``reach_charge_rules`` engine test every charge is checked against values worked out from the kit's ``rule`` rows. Three engine tests on another small block check the pixel grid in the same way: a Metal4 strap whose column covers the last 0.1 um of a Metal3 wire beyond the strap's own edge, and Metal4 straps that end on and just below the row of a wire's lower edge (``reach_charge_pixels``), a Metal2 wire that ends 0.1 um short of a read line but in its row (``reach_charge_marks``), and a wire paired across a patch (``reach_charge_patches``). ``reach_pixel_case`` extracts that block with each of their straps and finds every charge within 0.0001 fF of the extracted change. ``reach_charge`` checks that a Metal5 strap within its pixel below a Metal3 wire is charged, and charged less where Metal4 already covers that edge. Extracted, the same block changes the wire by 0.249 fF (``reach_charge_case``), and the engine charges 0.248 fF.
+
+Zero charge in the reach
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+A wire inside the reach keep-out of a kept-clear net X is admitted when the charge above, worked out on the block as it was read, changes X by exactly zero. Every addition of the change set is left out of that judgement, so only the start's signal wires and stock grid count. X is then unchanged for one of two reasons:
+
+- a shape of the start stands nearer to X on the extractor's pixel grid. On X's own layer a partner of X lies between the wire and X (rule 2), or on another layer a nearer layer already marks every pixel of X's read line that the wire covers (rule 3);
+- the wire is neither X's nearest neighbour on its layer nor its nearest layer above or below along any of its read lines. This holds where a strip of the keep-out is wider than the pixels that it stands for, or where the wire covers the lower edge of a shape below X that is not X's partner.
+
+The judgement is made on the structure of the change, not on its value. A wire that changes X's partner, or the context of one of X's read lines over any stretch, is refused even where the rules give the same value before and after.
+
+A shadow cast by another addition never counts. That addition can be withdrawn by a later round, by the guard's withdrawal or by relief of current density, or given back in an ECO, and the wire that it shadowed would then change X with nothing to refuse it. Judged on the start alone, an admitted wire leaves X unchanged whichever of the other additions stay. Another addition cannot make it change X either, because any addition that became X's partner, or moved one of X's read lines, would itself change X and be refused.
+
+With ``-reach_margin`` the wire is judged widened by the margin on every side. Without a reach table the engine has no model to judge by, and every wire in the keep-out is refused, as is every wire in the keep-out of a supply net. The other keep-outs (dont-touch tracks, macro obstructions, pin corridors, routing blockages and given boxes) admit nothing.
+
+A wire refused for a change of X is reported as ``keep-out: critical path reach of X (charged)``, and one refused without a reach table as ``keep-out: critical path reach of X``. When the search along a strap's track (Candidates) meets the reach keep-out of a net, it judges the part of the strap inside that keep-out in the same way and runs on through it where that part changes the net by zero, and the rule check of the whole strap then decides. The summary of ``plan_grid`` counts the additions with a wire in the reach of a kept-clear net as ``zero_charge_in_reach``. The guard's comparison after apply and verify remain the backstop.
+
+The reach calibration probed this rule on the ECO start of the link controller's second revision (``runs/reach_calibration.md``), with every change of a net's capacitance counted, however small.
+
+======================================== ============================== ==========================================
+Probes                                   Count                          Result
+======================================== ============================== ==========================================
+straps admitted at zero charge           222, beside 1,164 kept-clear   no kept-clear net changed; all 2,407 nets
+                                         nets                           that changed were charged
+pairs on the wire's own layer            34                             shadowed probe refused in every pair; the
+                                                                        net unchanged by it with the shadow in
+                                                                        place
+pairs across a Metal3 wire               6                              shadow over part of the probe's pixels;
+                                                                        shadowed probe refused in every pair, and
+                                                                        charged within 0.0013 fF of the extracted
+                                                                        change in five
+======================================== ============================== ==========================================
+
+The plan of that start with its old list released, which stopped at 23.0% and 22.9% with the change's failing paths kept clear, reaches 32.9% and 32.7% with the rule, and 297 of its 1,661 additions stand in the reach of a guarded net. The guard's extraction of that list finds all 4,703 guarded nets unchanged. The list was not verified.
 
 The reach and the keep-out rest on the extractor settings named in the reach table. If ``tcl/extract.tcl`` or the platform's rules change, regenerate both tables with ``tools/coupling_table.tcl`` and rerun the reach calibration.
 

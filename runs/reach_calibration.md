@@ -196,3 +196,69 @@ The same run on the start of the third revision (its stock flow run 1), with the
     reach_calibration: of 8521 rows 7657 changed: 0 with no predicted capacitance, 10 outside today's keep-out, 0 outside the reach table; 62 predicted but unchanged
 
 None of the 7,657 nets that the probes changed is charged zero. The 25 extractions took 8.9 to 14.8 s each, beside other runs. The tables are `runs/reach_charge_aead_r3.tsv` and `runs/reach_charge_aead_r3_summary.tsv`, written by `tools/reach_calibration.tcl`.
+
+## Zero charge in the reach of kept-clear nets
+
+The engine now admits a wire inside the reach of a kept-clear net when the block as read, with every addition left out, leaves that net exactly as it was (the specification's Zero charge in the reach). This run checks the rule against the extractor, with every change of a net's capacitance counted however small. It probes the ECO start of the link controller's second revision, whose plan stops at 23.0% with the reach of the change's failing paths kept clear (`build/eco_linkctl_r2/augment/export`, its `block.odb`, `block.def`, `nets.tsv`, `paths.tsv` and power tables).
+
+    pdnaug tools/reach_calibration.tcl -odb block.odb -def block.def -lef sg13g2_tech.lef -lef sg13g2_stdcell.lef \
+        -lef RM_IHPSG13_1P_512x32_c2_bm_bist.lef -lef RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
+        -coupling kit/sg13g2_coupling.tsv -reach kit/sg13g2_reach.tsv -nets nets.tsv -paths paths.tsv \
+        -power "func slow power_func_slow.tsv" -power "loopback slow power_loopback_slow.tsv" \
+        -out build/reach_zero -threads 4 -window 10 -batches 16
+
+With `-nets` the tool draws the plan's keep-outs with `plan_grid -rounds 0`, which keeps 3,161 nets clear here (the ECO plan keeps 4,703, because it also protects the 196 nets that the old list names, with their cones). It then walks the long wires of the 1,375 clock nets and nets of failing paths and tries VSS straps of the tool's widths beside, over and across each of them (the distances of the first run, 0.3 to 6 um), and keeps a strap only where `check_shape` finds it legal and names the wire's net among those it was admitted beside at zero charge. Of 259,408 straps tried, 222 were admitted, in 16 batches. A change counts above 0 fF (`-threshold`, 1e-9 fF in effect, below the SPEF's six digits).
+
+Pairs are placed before the keep-outs are drawn, so that both probes are judged by the rules alone. The shadow lies beside the wire on its own layer, 0.3 or 0.5 um away with the shadowed probe 0.3 um behind it, or across a Metal3 wire on Metal4 under a TopMetal1 probe. The shadowed probe alone must change the net on the block as read. Each group of pairs is extracted twice, with the shadows alone and with both probes, and the shadows are then read into the engine as additions, where the shadowed probes are checked again. Pairs over a Metal2 wire and pairs with a 5 um Metal4 shadow found no legal place on this block.
+
+    reach_calibration: placed 222 probes admitted at zero charge after 259408 checks, and 40 pairs
+    reach_calibration: wrote 3619 rows to .../reach_calibration_zero.tsv (0 changed nets near no probe, 0 near two probes and left out)
+    reach_calibration: admitted probes: 3579 rows, 1164 kept-clear nets admitted at zero charge, 0 of them changed; 2407 nets changed, 0 of them charged zero (largest 0.000000 fF)
+    reach_calibration: pairs: 40, the shadowed probe refused with its shadow in place in 40 and charged zero there by the model in 34; the shadow held in 34 and broke in 6
+    reach_calibration: PASS: every net that the admitted probes changed was charged
+
+| Probe | Probes | Kept-clear nets admitted | Of them changed | Nets changed | Charged zero |
+|---|---|---|---|---|---|
+| Metal3 strap | 41 | 90 | 0 | 482 | 0 |
+| Metal4 strap | 14 | 26 | 0 | 326 | 0 |
+| Metal5 strap | 112 | 306 | 0 | 1,308 | 0 |
+| TopMetal1 strap | 55 | 742 | 0 | 291 | 0 |
+| all | 222 | 1,164 (706 nets) | 0 | 2,407 | 0 |
+
+Every one of the 1,164 kept-clear nets beside an admitted probe kept its extracted capacitance to the last digit. 162 of them were admitted on their own layer, behind a nearer wire of the start, and 1,002 on another layer. Every net that a probe changed was charged, and extracted over charged is 0.90, 1.00 and 1.01 at the 10th percentile, the median and the 90th. No changed net lay away from every probe, so the threshold of zero found no change that the window misses.
+
+| Pair | Pairs | Shadowed probe alone (fF) | Refused with its shadow in place | Charged with its shadow (fF) | Extracted with its shadow (fF) |
+|---|---|---|---|---|---|
+| on Metal3 | 17 | 0.122 to 0.314 | 17 | 0 | 0 |
+| on Metal4 | 15 | 0.142 to 0.277 | 15 | 0 | 0 |
+| on Metal5 | 2 | 0.214 to 0.304 | 2 | 0 | 0 |
+| across Metal3 | 6 | 0.0029 to 0.0148 | 6 | 0.0026 to 0.0106 | -0.0004 to 0.0112 |
+
+On the wire's own layer the shadow held in all 34 pairs. The net changed by exactly nothing between the shadow alone and both probes, as the charge with the shadow in place says, and still the engine refused every shadowed probe, since that shadow was an addition. Across a Metal3 wire the 0.44 um Metal4 shadow covers only part of the TopMetal1 probe's 2.28 um pixel columns, so the shadow is partial by design. The charge with it in place is within 0.0013 fF of the extraction in five pairs. In the sixth (clknet_6_27_0_rx_domain_clk_regs) the charge is 0.0026 fF and the extracted change -0.00045 fF, with -0.009 fF of coupling. That pair was not traced. No pair tested a full shadow on another layer.
+
+Since no net that an admitted probe changed was charged zero, the rule was not narrowed. A first run with 23 pairs (before the pairs across Metal3 and at 0.5 um were added) gave the same result, with one pair over a Metal2 wire whose Metal4 shadow was partial (charged 0.0159 fF with the shadow in place, extracted 0.0156 fF). The 22 extractions took 6.8 to 8.7 s each and the run 7 minutes 44 s on four threads. The tables were then written again with the committed tool of commit 5a063dc, which placed the same probes, wrote the same change lists and reused those extractions: [reach_calibration_zero.tsv](reach_calibration_zero.tsv), one row per admitted probe and net and one per pair, and [reach_calibration_zero_summary.tsv](reach_calibration_zero_summary.tsv).
+
+### The plan with the rule
+
+The plan of the same ECO start with the old list released (`tcl/plan.tcl` with the flow's arguments, `-target_pct 67 -release old/changes.def`), before and after the rule:
+
+| Engine | Cut func / loopback | Additions | Old additions given back | Admitted in a reach | Plan time (engine / wall) | Memory |
+|---|---|---|---|---|---|---|
+| 4b922e9 | 23.0% / 22.9% | 1,368 | 211 | | 34.6 s / 42 s | 1.88 GB |
+| 5a063dc | 32.9% / 32.7% | 1,661 | 167 | 297 | 95.8 s / 104 s | 2.41 GB |
+
+Both stopped with no legal candidate left, and both were run once on a machine shared with other runs (`/usr/bin/time -v`). The engine of commit 3327738, before the judgement skipped the charge's values, gave the same list in 116.3 s. The longer plan comes from the charge worked out on the block as read for every wire and strap piece in a reach (12.3 million look-ups in one instrumented run, 1.17 million of them computed), and from the candidates that the rule lets through (1,353 in the first round against 644). The second list was then applied to the export's `block.odb` with `tcl/apply.tcl`, extracted with `tcl/extract.tcl` at the slow corner with node coordinates as the flow's guard extracts, and compared with the flow's own guard extraction of the start (`build/eco_linkctl_r2/augment/guard_start/slow.spef`):
+
+    guard: 4703 of 4703 guarded nets are extracted in the start (0 have no parasitics there)
+    guard: PASS: the extracted capacitance of all 4703 guarded nets is unchanged
+
+So none of the 297 additions admitted in a reach, nor any other addition, changed a guarded net. The list was not verified, so its timing and judged cut are not known.
+
+### Not checked
+
+- The kept-clear nets came from the budgets alone. The ECO plan also protects the nets that its old list names, which this run does not read.
+- The threshold of zero is bounded by the SPEF, which prints six digits of each total (0.0001 fF on a net of 20 fF).
+- Only the slow corner was extracted, and the probes were legal only by the engine's own rules. The DRC deck was not run on them.
+- The probes are straps of the tool's widths that the search found admitted, not the plan's own candidates.
+- No pair tested a shadow that covers a probe on another layer completely.
+- The plan with the rule was guarded but not verified or judged.
