@@ -32,125 +32,139 @@ Engine tests
 
 ctest names each of them ``engine_`` followed by the name below.
 
-==================== ======================================================================= =========================== ==================
-Test                 What it shows                                                           Covers                      Status
-==================== ======================================================================= =========================== ==================
-rail                 one Metal1 rail fed at one end: drop is I R at slow, scales by 1.08 /   Grid model, Power           passes
-                     1.32 at fast for the same power, rail current, limit and ratio
-ladder               two VDD and three VSS rails on Metal2 straps with one- and two-cut via  Grid model                  passes
-                     arrays and eight loads: every drop, via current and via limit
-mesh                 mirror-symmetric mesh in five modes: mirrored cells read alike,         Grid model, Modes           passes
-                     superposition of two loads, reciprocity of transfer resistance
-macro_pins           SRAM with unequal VDD! and VDDARRAY! areas: each pin takes half of the  Grid model, R2              passes
-                     VDD current, the drop is read at the pin node
-em_redirect          a hand-made strap joins an idle branch and pushes a distant 0.2 um      Grid model, Optimizer       passes
-                     Metal3 piece to 1.24 of its limit, which is listed with a reason
-em_redirect_plan     planning on the same stock case leaves no unreported over-limit element Optimizer, Report           passes
-                     and lists the hot spot with its reason
-em_stack             the same strap pushes a one-cut Via4 to 1.36 of its limit, which is     Grid model, Optimizer       passes
-                     listed with a reason
-em_stack_plan        planning on that stock case, as em_redirect_plan                        Optimizer, Report           passes
-em_fast_corner       a one-cut Via1 at 90% at 1.08 V carries 110% at 1.32 V and is judged    Power, Report               passes
-                     and reported at the fast corner, then planned
-em_stock_via         a stock one-cut Via1 at 1.25 beside cells under their target must get   Optimizer 2 and 5           passes
-                     relief, or ``unfixable`` only after candidates beside it were rejected
-rules                a legal and an illegal case of every rule, including keep-outs          Free space and rules        passes
-same_net             the three same-net shapes of R7 and their legal counterparts            Free space and rules, R7    passes
-coupling             ten-net path over its endpoint budget, a net on no path, clock,         Coupling budget, R3         passes
-                     dont-touch, guard, cap and slew margins, interpolation, overlap
-clock_budget         a Metal4 strap beside a clock net is refused, whether no path lists the Coupling budget, F4         passes
-                     net or paths that it launches or captures have slack to pay for it
-clock_budget_floor   a path 5 ps above its group's worst is decisive, and a path far above   Coupling budget, F3         passes
-                     it keeps 10 ps above the worst
-reach                nothing within ten own-layer tracks of a net on the worst path of its   Coupling budget, Extractor  passes
-                     group, or of a protected net, while the same net far above the worst    reach, F3
-                     gets neighbours; ``-reach_tracks 20`` widens the keep-out; with the
-                     kit's reach table a decisive net and a clock net keep their keep-out
-                     while wires are placed within their reach outside it
-reach_queries        ``predict_coupling`` charges a Metal4 strap 0.28 um beside q (11.4 fF   Extractor reach, Commands   passes
-                     over 100 um) and a TopMetal1 box over o, ``nets_near`` gives the gap on
-                     each layer and no supply net, ``list_wires`` and ``via_boxes`` answer,
-                     bad requests are refused
-read_reach           ``read_reach`` needs the technology LEF, reads the kit's table and a    Extractor reach, Inputs     passes
-                     hand-written one whose keep-out of sn is probed 5 nm inside and outside
-                     each edge, refuses each broken table with its file and line and keeps
-                     the last good keep-out, and accepts pixels at the ends of their range
-read_reach_fields    a reach row whose pixel does not parse and a context row whose value    Extractor reach, Inputs     passes
-                     does not parse are refused, naming the file and line 4
-read_reach_input     the change list header names the reach table and the coupling table,    Change list, Extractor      passes
-                     each with its SHA-256                                                   reach
-read_reach_columns   a reach table with its columns in another order loads and gives sn the  Extractor reach, Inputs     passes
-                     same keep-out as the kit's order
-reach_keepout        the read-line keep-out of sn probed with ``check_shape`` for every      Extractor reach             passes
-                     layer pair of the kit's table: the own-layer reach, a strip of one
-                     pixel about the lower or left edge that runs a pixel past the wire's
-                     end, strips along patches, horizontal wires and a Metal4 shape left of
-                     sn, none from shapes beyond reach or via pads, layers without a row
-                     free, ``-reach_margin`` widening every strip, vias legal in the strips,
-                     a clock net kept alike
-reach_vias           beside the clock net ck a via stack is charged nothing, while a Metal2  Extractor reach, Coupling   passes
-                     strap and a stretched pad written as a wire, each 0.5 um away, are      budget
-                     charged and break the keep-out; a plan with the kit's reach table puts
-                     no wire in the keep-out of ck, via metal in it, and wires within its
-                     reach outside it
-reach_no_own_row     with a reach table that has no row for the wire's own layer, every      Extractor reach             passes
-                     layer with a row still keeps its strip of one pixel about the left edge
-                     of sn
-change_list          refusal of a list for another DEF, write and read back identical (hand  Change list, Commands       passes
-                     list and planned list), header hashes, via names, ``-release``
-withdraw             withdraw near a net, then ``check_changes`` leaves no element over its  Commands, Flow of one run,  passes
-                     limit that additions created, on a forced case and a planned block (4   R6
-                     of 69 planned additions withdrawn in this run)
-withdraw_boxes       ``withdraw -near_boxes`` refuses bad arguments with the change set      Commands, Flow of one run   passes
-                     unchanged byte for byte, withdraws nothing at reach 0 with a box 10 nm
-                     from a stretched pad or touching a stack's pads, counts a stretched pad
-                     as a wire (kept at reach 0.04 um, withdrawn at 0.05 um), keeps a strap
-                     0.9 um away at reach 0.8 and withdraws it at 1, keeps stacks without
-                     wires, and leaves a clean set
-withdraw_boxes_range a box coordinate that is not a number is refused, and a box without     Commands                    passes
-                     bounds, a box far beyond the die or a reach far beyond it withdraws
-                     every addition or is refused, never fewer
-guarded_nets         ``guarded_nets`` is refused before budgets or with an argument, and     Flow of one run, Coupling   passes
-                     after a plan holds exactly the clock nets, the nets of decisive setup   budget
-                     and hold paths, nets near their capacitance or slew limit, both inputs
-                     of a decisive net's driver and a protected net
-side_depth           on the cone block, ``-side_depth`` 0, 1, 2, 3, 5 and 64 keep the cones  Coupling budget             passes
-                     of the decisive nets d0 and q2 exactly that many cells deep, 3 by
-                     default; a negative, fractional, word, empty or too large depth is
-                     refused and leaves the guarded list and the additions as they were
-protect_depth        ``-protect_depth`` 0 to 256 with ``-side_depth 0`` keeps the cone of    Coupling budget             passes
-                     the protected net p0 exactly that deep and through q2, which is kept
-                     already; the defaults keep all of it; a second protected net adds its
-                     own cone; bad depths are refused as above
-cone_overlap         a side cone must go on past a net that a protected net's cone reached   Coupling budget             fails, listed miss
-                     first, with ``-protect_depth 1 -side_depth 3`` and at the default
-                     depths
-bad_lef              truncated LEF, bad number, unknown layer, kit rule for an unknown       Commands, Inputs            passes
-                     layer: file and line named, nothing of the file loaded
-bad_def              unknown statement, unknown master, unknown via, truncated file, second  Block DEF, Commands         passes
-                     DEF: file and line named, the later good DEF reads as in a clean
-                     session
-bad_power            missing column, unknown column, bad number, short row, a refused new    Inputs, Power               passes
-                     mode: file and line named, drops unchanged
-bad_budgets          bad number, missing column, short path row: file and line named,        Inputs, Budgets             passes
-                     ``check_coupling`` answers as before
-bad_coupling         short row, bad spacing, unknown kind: file and line named,              Inputs, Coupling table      passes
-                     ``check_coupling`` answers as before
-bad_changes          a cut-off statement and an undefined via in a change list: file and     Change list                 passes
-                     line named, no addition loaded, currents unchanged
-patch_spacing        a strap at LEF spacing from a wire end but 0.11 um from its router      Free space and rules, R9    passes
-                     patch is refused, and legal with the patch taken out of the DEF
-stack_enclosure      a 1 by 5 stack and a Metal4 strap over its pads 0.03 um from its first  Free space and rules        passes at 39a96ec
-                     cut are legal in either order and together, and pads cut 0.02 um
-                     short of that cut are refused
-minimum_cut_group    two single cuts 0.41 um apart under a 1.46 um Metal5 wire pass the wire Free space and rules        passes at 39a96ec
-                     check and ``check_changes`` alike, and one cut alone fails both
-window_short         a path table that lists a negative endpoint 5 ps behind its worst is    Budgets, Coupling budget    passes
-                     refused by ``plan_grid`` with nothing added, and planned once it
-                     lists 10 ps
-==================== ======================================================================= =========================== ==================
+============================ ======================================================================= =========================== ==================
+Test                         What it shows                                                           Covers                      Status
+============================ ======================================================================= =========================== ==================
+rail                         one Metal1 rail fed at one end: drop is I R at slow, scales by 1.08 /   Grid model, Power           passes
+                             1.32 at fast for the same power, rail current, limit and ratio
+ladder                       two VDD and three VSS rails on Metal2 straps with one- and two-cut via  Grid model                  passes
+                             arrays and eight loads: every drop, via current and via limit
+mesh                         mirror-symmetric mesh in five modes: mirrored cells read alike,         Grid model, Modes           passes
+                             superposition of two loads, reciprocity of transfer resistance
+macro_pins                   SRAM with unequal VDD! and VDDARRAY! areas: each pin takes half of the  Grid model, R2              passes
+                             VDD current, the drop is read at the pin node
+em_redirect                  a hand-made strap joins an idle branch and pushes a distant 0.2 um      Grid model, Optimizer       passes
+                             Metal3 piece to 1.24 of its limit, which is listed with a reason
+em_redirect_plan             planning on the same stock case leaves no unreported over-limit element Optimizer, Report           passes
+                             and lists the hot spot with its reason
+em_stack                     the same strap pushes a one-cut Via4 to 1.36 of its limit, which is     Grid model, Optimizer       passes
+                             listed with a reason
+em_stack_plan                planning on that stock case, as em_redirect_plan                        Optimizer, Report           passes
+em_fast_corner               a one-cut Via1 at 90% at 1.08 V carries 110% at 1.32 V and is judged    Power, Report               passes
+                             and reported at the fast corner, then planned
+em_stock_via                 a stock one-cut Via1 at 1.25 beside cells under their target must get   Optimizer 2 and 5           passes
+                             relief, or ``unfixable`` only after candidates beside it were rejected
+rules                        a legal and an illegal case of every rule, including keep-outs          Free space and rules        passes
+same_net                     the three same-net shapes of R7 and their legal counterparts            Free space and rules, R7    passes
+coupling                     ten-net path over its endpoint budget, a net on no path, clock,         Coupling budget, R3         passes
+                             dont-touch, guard, cap and slew margins, interpolation, overlap
+clock_budget                 a Metal4 strap beside a clock net is refused, whether no path lists the Coupling budget, F4         passes
+                             net or paths that it launches or captures have slack to pay for it
+clock_budget_floor           a path 5 ps above its group's worst is decisive, and a path far above   Coupling budget, F3         passes
+                             it keeps 10 ps above the worst
+reach                        nothing within ten own-layer tracks of a net on the worst path of its   Coupling budget, Extractor  passes
+                             group, or of a protected net, while the same net far above the worst    reach, F3
+                             gets neighbours; ``-reach_tracks 20`` widens the keep-out; with the
+                             kit's reach table a decisive net and a clock net keep their keep-out
+                             while wires are placed within their reach outside it
+reach_queries                ``predict_coupling`` charges a Metal4 strap 0.28 um beside q (11.4 fF   Extractor reach, Commands   passes
+                             over 100 um) and a TopMetal1 box over o, ``nets_near`` gives the gap on
+                             each layer and no supply net, ``list_wires`` and ``via_boxes`` answer,
+                             bad requests are refused
+read_reach                   ``read_reach`` needs the technology LEF, reads the kit's table and a    Extractor reach, Inputs     passes
+                             hand-written one whose keep-out of sn is probed 5 nm inside and outside
+                             each edge, refuses each broken table with its file and line and keeps
+                             the last good keep-out, and accepts pixels at the ends of their range
+read_reach_fields            a reach row whose pixel does not parse and a context row whose value    Extractor reach, Inputs     passes
+                             does not parse are refused, naming the file and line 4
+read_reach_input             the change list header names the reach table and the coupling table,    Change list, Extractor      passes
+                             each with its SHA-256                                                   reach
+read_reach_columns           a reach table with its columns in another order loads and gives sn the  Extractor reach, Inputs     passes
+                             same keep-out as the kit's order
+reach_keepout                the read-line keep-out of sn probed with ``check_shape`` for every      Extractor reach             passes
+                             layer pair of the kit's table: the own-layer reach, a strip of one
+                             pixel about the lower or left edge that runs a pixel past the wire's
+                             end, strips along patches, horizontal wires and a Metal4 shape left of
+                             sn, none from shapes beyond reach or via pads, layers without a row
+                             free, ``-reach_margin`` widening every strip, vias legal in the strips,
+                             a clock net kept alike
+reach_vias                   beside the clock net ck a via stack is charged nothing, while a Metal2  Extractor reach, Coupling   passes
+                             strap and a stretched pad written as a wire, each 0.5 um away, are      budget
+                             charged and break the keep-out; a plan with the kit's reach table puts
+                             no wire in the keep-out of ck, via metal in it, and wires within its
+                             reach outside it
+reach_no_own_row             with a reach table that has no row for the wire's own layer, every      Extractor reach             passes
+                             layer with a row still keeps its strip of one pixel about the left edge
+                             of sn
+zero_charge_start_shadow     a VDD Metal4 strap behind the signal wire shield, 1.72 um from the      Extractor reach, U1         passes at 3327738
+                             decisive net sn, and a Metal5 strap under the lower edge of the
+                             decisive net w where a VSS stripe of the start covers it lie in the
+                             keep-out, are charged nothing on the net and pass ``check_changes`` and
+                             ``check_shape``
+zero_charge_nearest          the Metal4 strap moved between sn and shield or past the end of shield, Extractor reach, U1         passes
+                             and the Metal5 strap moved to the bare part of the edge of w or across
+                             the end of the cover, are charged and refused for the reach of the net
+zero_charge_addition_shadow  the same straps with a VDD addition in the place of shield or a VSS     Extractor reach, U1         passes
+                             addition over w are refused for the reach of the net, in one change
+                             list with that addition and after it is loaded, although the charge
+                             with it in place is zero
+change_list                  refusal of a list for another DEF, write and read back identical (hand  Change list, Commands       passes
+                             list and planned list), header hashes, via names, ``-release``
+withdraw                     withdraw near a net, then ``check_changes`` leaves no element over its  Commands, Flow of one run,  passes
+                             limit that additions created, on a forced case and a planned block (4   R6
+                             of 69 planned additions withdrawn in this run)
+withdraw_boxes               ``withdraw -near_boxes`` refuses bad arguments with the change set      Commands, Flow of one run   passes
+                             unchanged byte for byte, withdraws nothing at reach 0 with a box 10 nm
+                             from a stretched pad or touching a stack's pads, counts a stretched pad
+                             as a wire (kept at reach 0.04 um, withdrawn at 0.05 um), keeps a strap
+                             0.9 um away at reach 0.8 and withdraws it at 1, keeps stacks without
+                             wires, and leaves a clean set
+withdraw_boxes_range         a box coordinate that is not a number is refused, and a box without     Commands                    passes
+                             bounds, a box far beyond the die or a reach far beyond it withdraws
+                             every addition or is refused, never fewer
+guarded_nets                 ``guarded_nets`` is refused before budgets or with an argument, and     Flow of one run, Coupling   passes
+                             after a plan holds exactly the clock nets, the nets of decisive setup   budget
+                             and hold paths, nets near their capacitance or slew limit, both inputs
+                             of a decisive net's driver and a protected net
+side_depth                   on the cone block, ``-side_depth`` 0, 1, 2, 3, 5 and 64 keep the cones  Coupling budget             passes
+                             of the decisive nets d0 and q2 exactly that many cells deep, 3 by
+                             default; a negative, fractional, word, empty or too large depth is
+                             refused and leaves the guarded list and the additions as they were
+protect_depth                ``-protect_depth`` 0 to 256 with ``-side_depth 0`` keeps the cone of    Coupling budget             passes
+                             the protected net p0 exactly that deep and through q2, which is kept
+                             already; the defaults keep all of it; a second protected net adds its
+                             own cone; bad depths are refused as above
+cone_overlap                 a side cone must go on past a net that a protected net's cone reached   Coupling budget             fails, listed miss
+                             first, with ``-protect_depth 1 -side_depth 3`` and at the default
+                             depths
+bad_lef                      truncated LEF, bad number, unknown layer, kit rule for an unknown       Commands, Inputs            passes
+                             layer: file and line named, nothing of the file loaded
+bad_def                      unknown statement, unknown master, unknown via, truncated file, second  Block DEF, Commands         passes
+                             DEF: file and line named, the later good DEF reads as in a clean
+                             session
+bad_power                    missing column, unknown column, bad number, short row, a refused new    Inputs, Power               passes
+                             mode: file and line named, drops unchanged
+bad_budgets                  bad number, missing column, short path row: file and line named,        Inputs, Budgets             passes
+                             ``check_coupling`` answers as before
+bad_coupling                 short row, bad spacing, unknown kind: file and line named,              Inputs, Coupling table      passes
+                             ``check_coupling`` answers as before
+bad_changes                  a cut-off statement and an undefined via in a change list: file and     Change list                 passes
+                             line named, no addition loaded, currents unchanged
+patch_spacing                a strap at LEF spacing from a wire end but 0.11 um from its router      Free space and rules, R9    passes
+                             patch is refused, and legal with the patch taken out of the DEF
+stack_enclosure              a 1 by 5 stack and a Metal4 strap over its pads 0.03 um from its first  Free space and rules        passes at 39a96ec
+                             cut are legal in either order and together, and pads cut 0.02 um
+                             short of that cut are refused
+minimum_cut_group            two single cuts 0.41 um apart under a 1.46 um Metal5 wire pass the wire Free space and rules        passes at 39a96ec
+                             check and ``check_changes`` alike, and one cut alone fails both
+window_short                 a path table that lists a negative endpoint 5 ps behind its worst is    Budgets, Coupling budget    passes
+                             refused by ``plan_grid`` with nothing added, and planned once it
+                             lists 10 ps
+============================ ======================================================================= =========================== ==================
 
 ``cone_overlap`` fails on the engine as it stands. A kept net's side cone stops at a net that a protected net's cone reached first, although every net up to ``-side_depth`` cells behind a kept net must be kept. With ``-protect_depth 1 -side_depth 3`` the net f2, two cells behind the protected net p0, is not guarded, and at the default depths s2, e2, s3 and e3, two and three cells behind the decisive net d0, are not either, because r0's protected cone of twelve cells ends at s1. A copy of the engine that follows every net of each cone, whether or not it was kept already, passed this test together with ``side_depth``, ``protect_depth`` and ``guarded_nets``.
+
+Each of the three ``zero_charge`` tests was seen to fail once. The engine of ``4b922e9``, which refuses every wire inside the reach of a kept-clear net, fails ``zero_charge_start_shadow`` on both of its straps and passes the other two. With the zero-charge admission of ``3327738`` all three pass. A copy of that engine that admits every wire inside the reach fails ``zero_charge_nearest``, and a copy that judges the charge with the other additions in place fails ``zero_charge_addition_shadow``.
 
 Unit tests
 ~~~~~~~~~~
@@ -306,6 +320,55 @@ touch_first_end                     it fails with the net behind the delay cell 
 touch_into_logic                    it fails on a marked net that feeds logic                    Netlist patch           passes
 touch_none                          it fails when no net is marked                               Netlist patch           passes
 touch_changed_by_eco                it fails when the ECO's changed nets include a marked one    Netlist patch           passes
+eco_wires_unreleased_move           ``wire_check.tcl`` fails the patch block with out's Metal3   ECO                     passes
+                                    wire moved 0.14 um when the released list names only n1, and
+                                    names out
+eco_wires_released_move             it passes the same DEF when the released list names out, and ECO                     fails at bf2abe0
+                                    prints out with its reason
+eco_wires_released_unparsable       it stops with exit 2 on a released list whose row has no     ECO                     fails at bf2abe0
+                                    reason, naming the file
+eco_wires_released_unreadable       and on a released list that does not exist                   ECO                     passes
+eco_route_block                     ``openroad`` routes the ECO route block, whose clk and d     set-up                  passes
+                                    drop on Metal2 from the top edge
+eco_route_block_stubs               a Metal4 stub is written into q and one into rst_n before    set-up                  passes
+                                    each net's first via, so that they short far from the change
+eco_route_block_shorted             ``openroad`` reads the shorted block into the database of    set-up                  passes
+                                    the checks below
+eco_route_clock_change              a buffer on n1 in front of u1 is placed in row 1 with its    set-up                  passes
+                                    input pin under clk's Metal2 wire
+eco_route_clock_move                the ECO route stage routes n1 and eco_n1 in the stock flow's ECO, U2                 passes
+                                    environment for the block
+eco_route_clock_clear               no violation in the router's report names n1 or eco_n1 or    ECO, U2                 fails at bf2abe0
+                                    lies within 1 um of the buffer, the short of q to rst_n is
+                                    reported in untouched wiring, and no net is left open
+eco_route_clock_moved               ``route/moved_cells.tsv`` lists the buffer from 18.72 7.56   ECO, U2                 fails at bf2abe0
+                                    um to a free site of a row, with a reason, and the routed
+                                    block has it there
+eco_route_clock_not_released        ``route/released_nets.tsv`` does not list clk                ECO, U2                 passes
+eco_route_clock_wires               the wire check without a released list passes, so clk, q and ECO, U2                 passes
+                                    rst_n keep their wires
+eco_route_release_change            the buffer is placed with its input pin under d's Metal2     set-up                  passes
+                                    wire
+eco_route_release_signal            the route stage routes the change                            ECO, U2                 passes
+eco_route_release_clear             no violation of the change is left, with d counted as a      ECO, U2                 fails at bf2abe0
+                                    changed net, the short of q to rst_n is reported, and no net
+                                    is left open
+eco_route_release_listed            ``route/released_nets.tsv`` lists d alone, with a reason     ECO, U2                 fails at bf2abe0
+eco_route_release_not_moved         ``route/moved_cells.tsv`` does not list the buffer           ECO, U2                 passes
+eco_route_release_rerouted          the wire check without the released list fails on d, whose   ECO, U2                 fails at bf2abe0
+                                    wires the route replaced
+eco_route_release_wires             the wire check with the released list passes and prints d    ECO, U2                 fails at bf2abe0
+                                    with its reason
+eco_route_dont_touch_change         the same change as for d                                     set-up                  passes
+eco_route_dont_touch_move           the route stage routes it with the revision's constraints,   ECO, U2                 passes
+                                    which mark d dont-touch
+eco_route_dont_touch_clear          no violation of the change is left, and the short of q to    ECO, U2                 fails at bf2abe0
+                                    rst_n is reported
+eco_route_dont_touch_moved          ``route/moved_cells.tsv`` lists the buffer as moved, as for  ECO, U2                 fails at bf2abe0
+                                    clk
+eco_route_dont_touch_not_released   ``route/released_nets.tsv`` does not list d                  ECO, U2                 passes
+eco_route_dont_touch_wires          the wire check without a released list passes, so d, q and   ECO, U2                 passes
+                                    rst_n keep their wires
 guard_same                          ``guard.tcl`` passes the start's parasitics written again    Flow of one run         passes
 guard_same_rows                     and lists no node                                            Flow of one run         passes
 guard_reordered                     it passes the same parasitics with two coupling lines in     Flow of one run         passes
@@ -391,6 +454,10 @@ path_window_case                    13 checks: out's four setup paths at slow li
                                     of two cuts the setup paths, both reported, and the strap is
                                     still refused through the fan-in cone row
 =================================== ============================================================ ======================= ==================
+
+The ECO route checks run the flow's own route stage (``route_stages`` in ``flows/eco.tcl``, whose procedures the test takes without the flow's top-level steps) on the ECO route block of ``tests/cases/eco/``. The block is 40.32 by 18.9 um with three rows, two flip-flops and a buffer, and ``openroad`` routes it in the test. Its nets clk and d drop on Metal2 from pins on the top edge, and overlapping Metal4 stubs of q and rst_n at x 37.44 um short the two nets far from the change. The change puts a buffer on n1 in the empty row 1 with its input pin under the clk or d wire, so the router's first session ends with two shorts between that wire and n1 and one in untouched wiring. ``route_block_dont_touch.sdc`` is given as the revision's constraints in the dont-touch case.
+
+At commit bf2abe0 the flow has no ``route_stages``, so the checks were also run there with a copy that calls its ``route_sessions``. Both shorts at the buffer were left after 16 passes, no list of released nets or moved cells was written, and the checks marked ``fails at bf2abe0`` failed. The wire check of that commit reads a released list as a list of names, so it failed out with the released list and passed the row without a reason. Note that the report of its second session, which only repairs, no longer held the short of q to rst_n, although both wires were unchanged.
 
 Earlier failures
 ----------------
@@ -481,6 +548,19 @@ summary_case       ``verify.tcl`` that also protects endpoints that   2 endpoint
 ================== ================================================== ==================================================
 
 The report checks (``expect_reported``, ``expect_all_inside``) were also fed a made-up ``em.tsv`` without reasons and an element outside its box, and failed. The per-pin current checks of macro_pins have not been seen to fail, because no change to a case can make the engine share a macro's current by pin area. The checks of rules, coupling, change_list, withdraw and em_stock_via failed against the first engine, as listed above.
+
+The ECO route checks were also run against changed copies of the route stage's scripts outside the repository, each change alone, and failed as they should. The checks of a moved cell's row, of the released list and of the router's report were also fed wrong inputs (a move to a wrong, occupied or off-site place, a listed clock net, a second released net, a row without its reason, a missing report) and failed.
+
+============================== ================================================== ==========================================
+Test                           Changed copy                                       Result
+============================== ================================================== ==========================================
+eco_route_clock_*              ``eco_session.tcl`` taking clock nets for signal   clk released and rerouted and the buffer
+                               nets                                               left in place, 3 checks FAIL
+eco_route_*                    ``eco_clear.tcl`` clearing every violation, not    q and rst_n released for their short, 6
+                               only the change's                                  checks FAIL
+eco_route_dont_touch_*         ``eco_session.tcl`` not reading the revision's     d released and the buffer left in place, 3
+                               constraints                                        checks FAIL
+============================== ================================================== ==========================================
 
 Readings of the specification
 -----------------------------

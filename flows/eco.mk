@@ -11,7 +11,8 @@ ECO_AUGMENT_SDC ?= $(AUGMENT_SDC)
 
 # A block's own makefile may name targets that the ECO needs first (ECO_PREREQUISITES), and
 # the design description and constraints of the changed block (ECO_AUGMENT_SIGNOFF and
-# ECO_AUGMENT_SDC), which default to the old list's.
+# ECO_AUGMENT_SDC), which default to the old list's. Every ECO stage reads those constraints
+# after the start's, so that the changed block's dont-touch nets hold there too.
 #
 # Make the old list from the frozen block's start with the current engine,
 # apply the netlist change to the bare block and route it, plan again from
@@ -24,7 +25,7 @@ eco: $(ECO_PREREQUISITES)
 	$(MAKE) augment BLOCK=$(BLOCK)
 	tclsh flows/eco.tcl -block $(BLOCK) -dir $(ECO_DIR) -old_list $(AUGMENT_DIR)/final/changes.def \
 	  -old_odb $(AUGMENT_DIR)/final/augmented.odb -start_def $(AUGMENT_DIR)/export/block.def \
-	  -sdc $(AUGMENT_START)/6_final.sdc -patch $(ECO_PATCH) -config $(abspath $(ECO_CONFIG)) \
+	  -sdc $(AUGMENT_START)/6_final.sdc -eco_sdc $(ECO_AUGMENT_SDC) -patch $(ECO_PATCH) -config $(abspath $(ECO_CONFIG)) \
 	  -netlist $(ECO_NETLIST) -cores $(AUGMENT_CORES) -crosscheck $(ECO_CROSSCHECK) \
 	  -route_passes $(ECO_ROUTE_PASSES) \
 	  -old_report $(AUGMENT_DIR)/final/report/additions.tsv

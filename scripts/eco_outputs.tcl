@@ -60,6 +60,34 @@ if {[llength $failures]} {
     exit 1
 }
 
+# Read the route's tables of released nets and moved cells
+proc table {name header} {
+    global dir
+    set path [file join $dir $name]
+    if {![file readable $path]} {
+        fail "$name is missing"
+        return {}
+    }
+    set lines [split [string trimright [read_text $path] \n] \n]
+    if {[lindex $lines 0] ne [join $header \t]} {
+        fail "$name does not start with its columns"
+        return {}
+    }
+    set rows {}
+    foreach line [lrange $lines 1 end] {
+        set fields [split $line \t]
+        if {[llength $fields] != [llength $header]} {
+            fail "$name: line '$line' does not have [llength $header] columns"
+            continue
+        }
+        lappend rows $fields
+    }
+    return $rows
+}
+set released [table route/released_nets.tsv {net reason}]
+set moved [table route/moved_cells.tsv {cell from_x_um from_y_um to_x_um to_y_um reason}]
+say "[llength $released] nets released to the router, [llength $moved] cells moved"
+
 # Check the old list against its kept hash
 set kept [lindex [read_text [file join $dir old/changes.sha256]] 0]
 set now [lindex [exec sha256sum [file join $dir old/changes.def]] 0]
@@ -78,6 +106,19 @@ foreach cell $cells {
 }
 say "$placed of [llength $cells] changed and added cells placed"
 
+# Check that each moved cell stands where the route moved it
+set units 1000
+regexp {\nUNITS DISTANCE MICRONS (\d+) ;} $def -> units
+foreach row $moved {
+    lassign $row cell - - x y
+    set pattern "\n    - [string map {\\ \\\\ \[ \\\[ \] \\\] . \\. \$ \\\$} $cell] \\S+ (?:\\+ SOURCE \\S+ )?\\+ (?:PLACED|FIXED) \\( (-?\\d+) (-?\\d+) \\)"
+    if {![regexp $pattern $def -> at_x at_y]} {
+        fail "moved cell $cell is not placed in dump/6_final.def"
+    } elseif {abs($at_x - $x * $units) > 1 || abs($at_y - $y * $units) > 1} {
+        fail "moved cell $cell stands at [expr {$at_x / double($units)}] [expr {$at_y / double($units)}] um, not at $x $y"
+    }
+}
+
 # Check that the filler cells are back
 set fillers [regexp -all {\n    - \S+ sg13g2_fill_\d+ } $def]
 if {!$fillers} { fail "dump/6_final.def holds no filler cell" }
@@ -88,7 +129,8 @@ set start [string first "\nNETS " $def]
 set end [string first "\nEND NETS" $def]
 set nets [string range $def $start $end]
 set routed 0
-set listed [lsort -unique [concat [names [file join $dir netlist/changed_nets.txt]] [names [file join $dir repair/repaired_nets.txt]]]]
+set listed [lsort -unique [concat [names [file join $dir netlist/changed_nets.txt]] [names [file join $dir repair/repaired_nets.txt]] \
+                               [lmap row $released { lindex $row 0 }]]]
 foreach net $listed {
     set at [string first "\n    - $net " $nets]
     if {$at < 0} {
@@ -103,7 +145,22 @@ foreach net $listed {
         fail "changed net $net has $pins pins and no wires"
     }
 }
-say "$routed of [llength $listed] changed nets routed or with a single pin"
+say "$routed of [llength $listed] changed and released nets routed or with a single pin"
+
+# Check that no clock or supply net was released
+foreach row $released {
+    set net [lindex $row 0]
+    set at [string first "\n    - $net " $nets]
+    if {$at < 0} continue
+    set statement [string range $nets $at [string first ";" $nets $at]]
+    if {[regexp {\+ USE (CLOCK|POWER|GROUND)} $statement -> use]} { fail "released net $net is a [string tolower $use] net" }
+}
+if {[regexp {\nSPECIALNETS } $def]} {
+    set special [string range $def [string first "\nSPECIALNETS " $def] [string first "\nEND SPECIALNETS" $def]]
+    foreach row $released {
+        if {[string first "\n    - [lindex $row 0] " $special] >= 0} { fail "released net [lindex $row 0] is a special net" }
+    }
+}
 
 # Check the route's count of its last session and the wire check's verdict
 set counts [regexp -all -inline -line {^eco route: after (\d+) passes, (\d+) violations of the change and (\d+) in untouched wiring} \
@@ -115,6 +172,7 @@ if {![llength $counts]} {
     set rows [expr {[llength [split [string trim [read_text [file join $dir violations/violations.tsv]]] \n]] - 1}]
     if {$rows != $change + $untouched} { fail "violations.tsv has $rows rows, the route counted [expr {$change + $untouched}]" }
     say "route: $passes passes, $change violations of the change, $untouched in untouched wiring"
+    if {$change} { fail "the route left $change violations of the change" }
 }
 set verdict [lindex [split [string trim [read_text [file join $dir wire_check.log]]] \n] end]
 if {![string match "wire_check: PASS:*" $verdict]} { fail "the wire check did not pass: $verdict" }

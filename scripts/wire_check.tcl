@@ -1,11 +1,13 @@
 #!/usr/bin/env tclsh
 # Signal wires of unchanged nets
-# Usage: tclsh scripts/wire_check.tcl BEFORE.def AFTER.def ?CHANGED_NETS.txt ...?
+# Usage: tclsh scripts/wire_check.tcl BEFORE.def AFTER.def ?CHANGED_NETS.txt ...? ?RELEASED.tsv?
 #
 # Every net of BEFORE that no list names must stand in AFTER with the same
 # connections and exactly the same wires, patches and vias. A net of AFTER
-# that BEFORE lacks must be listed too. Exit 0 is a pass, 1 a failed check and
-# 2 a check that could not run.
+# that BEFORE lacks must be listed too. A table (.tsv, columns net and reason)
+# names the nets released to the router, which may differ and are printed
+# with their reasons. Exit 0 is a pass, 1 a failed check and 2 a check that
+# could not run.
 
 proc say {text} {
     puts "wire_check: $text"
@@ -64,14 +66,34 @@ proc parts {statement} {
     return [list [string range $statement 0 [expr {$first - 1}]] [string range $statement $first end]]
 }
 
+# Read a table of released nets, whose first line may be the header
+proc read_released {path} {
+    if {[catch {open $path r} stream]} { stop "released nets $path cannot be read" }
+    set lines [split [read $stream] \n]
+    close $stream
+    if {[lindex $lines 0] eq "net\treason"} { set lines [lrange $lines 1 end] }
+    set released [dict create]
+    foreach line $lines {
+        if {[string trim $line] eq ""} continue
+        set fields [split $line \t]
+        if {[llength $fields] != 2 || [string trim [lindex $fields 0]] eq "" || [string trim [lindex $fields 1]] eq ""} {
+            stop "$path: line '$line' is not a net and a reason separated by one tab"
+        }
+        dict set released [string trim [lindex $fields 0]] [string trim [lindex $fields 1]]
+    }
+    return $released
+}
+
 if {[llength $argv] < 2} { stop "give the DEF before, the DEF after and the lists of changed nets" }
 lassign $argv before_path after_path
-set before [read_nets $before_path]
-set after [read_nets $after_path]
-say "[dict size $before] nets before, [dict size $after] after"
 
 set listed [dict create]
+set released [dict create]
 foreach path [lrange $argv 2 end] {
+    if {[file extension $path] eq ".tsv"} {
+        set released [dict merge $released [read_released $path]]
+        continue
+    }
     if {[catch {open $path r} stream]} { stop "list $path cannot be read" }
     foreach line [split [read $stream] \n] {
         set line [string trim $line]
@@ -79,7 +101,15 @@ foreach path [lrange $argv 2 end] {
     }
     close $stream
 }
-say "[dict size $listed] nets listed as changed"
+
+set before [read_nets $before_path]
+set after [read_nets $after_path]
+say "[dict size $before] nets before, [dict size $after] after"
+say "[dict size $listed] nets listed as changed, [dict size $released] released to the router"
+dict for {name reason} $released {
+    say "released: $name: $reason"
+    dict set listed $name 1
+}
 
 # Compare every unlisted net
 set failures {}

@@ -1,12 +1,17 @@
 # Cross-check of an ECO route with the old additions in place
-# Usage: ECO_STEP=wires ECO_IN=clean/routed.odb ECO_NETS="changed_nets.txt ..." ECO_OUT=folder
+# Usage: ECO_STEP=replay ECO_IN=repair/repaired.odb ECO_CHANGES=old/changes.def ECO_MOVED=route/moved_cells.tsv
+#            ECO_OUT=folder openroad -exit -no_init tcl/eco_crosscheck.tcl
+#        ECO_STEP=wires ECO_IN=clean/routed.odb ECO_NETS="changed_nets.txt ... released_nets.tsv" ECO_OUT=folder
 #            openroad -exit -no_init tcl/eco_crosscheck.tcl
 #        ECO_STEP=compare ECO_IN=old/routed.odb ECO_DRC=old/route_drc.rpt ECO_ADDITIONS=additions.tsv
 #            ECO_NETS="..." ECO_OUT=folder openroad -exit -no_init tcl/eco_crosscheck.tcl
 #
 # The same change is routed twice, on the bare block (clean) and with the old
-# list still in place (old). Each listed net is compared, and every addition
-# with metal where the clean route put a wire of the net is named.
+# list still in place (old). Both routes start from the bare route's repaired
+# netlist, with the cells that the bare route moved in their new places, and
+# the old route gets the old list's shapes back first (replay). Each listed
+# net is compared, and every addition with metal where the clean route put a
+# wire of the net is named.
 
 proc say {text} {
     puts "eco crosscheck: $text"
@@ -14,8 +19,9 @@ proc say {text} {
 }
 
 set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : ""}]
-if {$step ni {wires compare}} { error "ECO_STEP takes wires or compare" }
-set needed [expr {$step eq "wires" ? {ECO_IN ECO_NETS ECO_OUT} : {ECO_IN ECO_DRC ECO_ADDITIONS ECO_NETS ECO_OUT}}]
+if {$step ni {replay wires compare}} { error "ECO_STEP takes replay, wires or compare" }
+set needed [dict get {replay {ECO_IN ECO_CHANGES ECO_MOVED ECO_OUT} wires {ECO_IN ECO_NETS ECO_OUT}
+    compare {ECO_IN ECO_DRC ECO_ADDITIONS ECO_NETS ECO_OUT}} $step]
 foreach name $needed {
     if {![info exists ::env($name)] || $::env($name) eq ""} { error "$name is not set" }
 }
@@ -31,9 +37,90 @@ proc read_lines {path} {
     return $lines
 }
 
+# Put the old list's shapes back on the bare route's repaired block, and the
+# cells that the bare route moved where it moved them
+if {$step eq "replay"} {
+    source [file join [file dirname [info script]] special_def.tcl]
+    set changes [specialdef::read $::env(ECO_CHANGES)]
+    read_db $::env(ECO_IN)
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set units [$block getDbUnitsPerMicron]
+
+    # Move the cells, each in the orientation of the row that it lands on
+    set lines [read_lines $::env(ECO_MOVED)]
+    if {[lindex $lines 0] ne "cell\tfrom_x_um\tfrom_y_um\tto_x_um\tto_y_um\treason"} {
+        error "$::env(ECO_MOVED) does not start with the moved cells' columns"
+    }
+    set moved 0
+    foreach line [lrange $lines 1 end] {
+        lassign [split $line \t] cell - - x y
+        set inst [$block findInst $cell]
+        if {$inst eq "NULL"} { error "$::env(ECO_MOVED): no cell $cell in the repaired block" }
+        set x [expr {round($x * $units)}]
+        set y [expr {round($y * $units)}]
+        set orient ""
+        foreach row [$block getRows] {
+            set box [$row getBBox]
+            if {[$box yMin] == $y && [$box xMin] <= $x && [$box xMax] > $x} { set orient [$row getOrient] }
+        }
+        if {$orient eq ""} { error "$::env(ECO_MOVED): $cell lands on no row at $x $y" }
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        incr moved
+    }
+    say "moved $moved cells as the bare route did"
+
+    # Create the generated vias that the block lacks, and check the others
+    dict for {name via} [dict get $changes vias] {
+        set old [$block findVia $name]
+        if {$old eq "NULL"} {
+            set old [odb::dbVia_create $block $name]
+            foreach box [dict get $via boxes] { odb::dbBox_create $old [$tech findLayer [lindex $box 0]] {*}[lrange $box 1 4] }
+            continue
+        }
+        set boxes [lsort [lmap box [$old getBoxes] {
+            list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        }]]
+        if {$boxes ne [lsort [dict get $via boxes]]} { error "via $name of the old list differs from the block's via of that name" }
+    }
+
+    # Add each net's shapes as one wire of the tool's, marked on the net
+    set count 0
+    dict for {name shapes} [dict get $changes nets] {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getSigType] ni {POWER GROUND}} { error "the old list's net $name is no supply net of the block" }
+        if {[odb::dbStringProperty_find $net pdnaug] ne "NULL"} { error "net $name carries additions already" }
+        set wire [odb::dbSWire_create $net ROUTED]
+        foreach shape $shapes {
+            if {[lindex $shape 0] eq "wire"} {
+                lassign $shape - layer x1 y1 x2 y2 kind
+                set direction [expr {$x2 - $x1 >= $y2 - $y1 ? $::odb::dbSBox_HORIZONTAL : $::odb::dbSBox_VERTICAL}]
+                odb::dbSBox_create $wire [$tech findLayer $layer] $x1 $y1 $x2 $y2 [expr {$kind eq "" ? "NONE" : $kind}] $direction
+            } else {
+                lassign $shape - via x y kind
+                set master [$block findVia $via]
+                if {$master eq "NULL"} { set master [$tech findVia $via] }
+                if {$master eq "NULL"} { error "the old list uses via $via, which the block and technology lack" }
+                odb::dbSBox_create $wire $master $x $y [expr {$kind eq "" ? "NONE" : $kind}]
+            }
+            incr count
+        }
+        odb::dbStringProperty_create $net pdnaug "swire [$wire getId]"
+    }
+    say "replayed $count shapes of the old list on [dict size [dict get $changes nets]] nets"
+    file mkdir $out
+    write_db [file join $out replayed.odb]
+    say "wrote replayed.odb"
+    exit 0
+}
+
+# Read the listed nets, one a line, or the first column of a table under its header
 set listed {}
 foreach path $::env(ECO_NETS) {
-    foreach line [read_lines $path] {
+    set lines [read_lines $path]
+    if {[file extension $path] eq ".tsv"} { set lines [lmap line [lrange $lines 1 end] { lindex [split $line \t] 0 }] }
+    foreach line $lines {
         if {[string trim $line] ne ""} { lappend listed [string trim $line] }
     }
 }

@@ -1,14 +1,16 @@
 # ECO routing of the changed nets
-# Usage (inside the stock flow's make run): ECO_IN=repaired.odb ECO_SDC=block.sdc
-#            ECO_NETS="changed_nets.txt repaired_nets.txt" ECO_CELLS="changed_cells.txt repaired_cells.txt"
-#            ECO_PASSES=8 ?ECO_AGAIN=1? ECO_OUT=folder
+# Usage (inside the stock flow's make run): ECO_IN=repaired.odb ECO_SDC=block.sdc ?ECO_REVISION_SDC=revision.sdc?
+#            ECO_NETS="changed_nets.txt repaired_nets.txt released_nets.tsv"
+#            ECO_CELLS="new_cells.txt repaired_cells.txt added_cells.txt" ECO_PASSES=8 ?ECO_AGAIN=1? ECO_OUT=folder
 #
 # Only the listed nets are routed. The detailed router leaves the wires of a
 # net that it reads as routed to its first, incremental passes, and its later
 # repair passes rip up only nets that have guides. So the listed nets lose
 # their wires and get guides, and every other net keeps its wires and loses
 # its guides. With ECO_AGAIN the database is one that this script routed
-# already, and only its repair passes run again on the listed nets.
+# already, and only its repair passes run again on the listed nets, after a
+# new global route if a listed net has lost its wires since (a net released
+# to the router, or a net of a moved cell).
 
 source [file join [file dirname [info script]] eco_session.tcl]
 
@@ -28,6 +30,8 @@ file mkdir $out
 
 set dirty_names [dict create]
 foreach net $dirty { dict set dirty_names [$net getName] 1 }
+set starting [dict create]
+foreach inst [$block getInsts] { dict set starting [$inst getName] 1 }
 set again [expr {[info exists ::env(ECO_AGAIN)] && $::env(ECO_AGAIN) eq "1"}]
 if {!$again} {
     # Take away the wires of the nets to route
@@ -40,6 +44,13 @@ if {!$again} {
         }
     }
     eco::say route "removed the wires of $unrouted nets"
+}
+set bare 0
+foreach net $dirty {
+    if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} { incr bare }
+}
+if {$bare} {
+    eco::say route "$bare nets to route have no wires"
 
     # Route globally as the stock flow does. Its incremental mode reroutes only
     # the nets changed within one session after a full run, and in a fresh session
@@ -184,10 +195,23 @@ if {![design_is_routed]} {
     error "the design has unrouted nets after the ECO route (the block is kept as unrouted.odb)"
 }
 
-# Report the router's violations
-set cells {}
-foreach name [eco::names [eco::setting CELLS] cell] { lappend cells [$block findInst $name] }
-lassign [eco::violations [file join $out route_drc.rpt] $dirty $cells] change untouched
+# List the cells that this session added, such as antenna diodes
+set added {}
+foreach inst [$block getInsts] {
+    if {![dict exists $starting [$inst getName]]} { lappend added [$inst getName] }
+}
+eco::write_names [file join $out added_cells.txt] [lsort $added]
+eco::say route "[llength $added] cells added by the route"
+
+# Report the router's violations. A missing report stands for none only
+# when the router counts none.
+set report [file join $out route_drc.rpt]
+if {![file exists $report]} {
+    if {[drt::detailed_route_num_drvs]} { error "the router counts [drt::detailed_route_num_drvs] violations but wrote no report" }
+    close [open $report w]
+}
+set cells [concat [eco::names [eco::setting CELLS] cell] $added]
+lassign [eco::violations $report [dict keys $dirty_names] $cells] change untouched
 eco::say route "[expr {$change + $untouched}] violations after detailed routing, $change of the change and $untouched in untouched wiring"
 write_db [file join $out routed.odb]
 eco::say route "wrote routed.odb"

@@ -29,6 +29,7 @@ proc eco::load {odb sdc} {
     source $::env(SCRIPTS_DIR)/read_liberty.tcl
     log_cmd read_db {*}[hier_options] $odb
     log_cmd read_sdc $sdc
+    eco::read_revision_sdc $sdc
     if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} { log_cmd source $::env(PLATFORM_DIR)/derate.tcl }
     if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
         log_cmd source $::env(LAYER_PARASITICS_FILE)
@@ -38,13 +39,39 @@ proc eco::load {odb sdc} {
     set_thread_count $::env(NUM_CORES)
 }
 
-# Read names from list files, one a line, skipping those the block lacks
+# Read the changed block's constraints after the start's, on the built tree,
+# so that its dont-touch nets are known. Its clocks and delays replace the
+# start's of the same names. The start's clocks are not deleted first: with
+# them deleted, the timer crashed (signal 11) while seeding the start's input
+# delays that have a reference pin.
+proc eco::read_revision_sdc {start} {
+    if {![info exists ::env(ECO_REVISION_SDC)] || $::env(ECO_REVISION_SDC) eq ""} return
+    set path [file normalize $::env(ECO_REVISION_SDC)]
+    if {![file readable $path]} { error "ECO_REVISION_SDC: $path cannot be read" }
+    if {$path ne [file normalize $start]} {
+        set ::clock_tree_built 1
+        log_cmd read_sdc $path
+    }
+    set held 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isDoNotTouch]} { incr held }
+    }
+    puts "eco constraints: [file tail $path], $held dont-touch nets"
+    flush stdout
+}
+
+# Read names from list files, one a line, skipping those the block lacks. A
+# table (.tsv) gives the name in its first column under a header line.
 proc eco::names {paths kind} {
     set block [ord::get_db_block]
     set names {}
     foreach path $paths {
         set stream [open $path r]
-        foreach line [split [read $stream] \n] {
+        set lines [split [read $stream] \n]
+        if {[file extension $path] eq ".tsv"} {
+            set lines [lmap line [lrange $lines 1 end] { lindex [split $line \t] 0 }]
+        }
+        foreach line $lines {
             set line [string trim $line]
             if {$line eq "" || [string index $line 0] eq "#"} continue
             set object [expr {$kind eq "net" ? [$block findNet $line] : [$block findInst $line]}]
@@ -100,39 +127,90 @@ proc eco::changed_nets {before after} {
 }
 
 
-# Count the router's violations in REPORT that name a listed net or lie
-# within 1 um of one of CELLS, and those that do neither
-proc eco::violations {report nets cells} {
-    set block [ord::get_db_block]
-    set units [expr {double([$block getDbUnitsPerMicron])}]
-    set listed [dict create]
-    foreach net $nets { dict set listed [$net getName] 1 }
-    set boxes {}
-    foreach inst $cells {
-        set box [$inst getBBox]
-        lappend boxes [list [expr {[$box xMin] / $units - 1}] [expr {[$box yMin] / $units - 1}] \
-                           [expr {[$box xMax] / $units + 1}] [expr {[$box yMax] / $units + 1}]]
-    }
-    set change 0
-    set untouched 0
-    if {![file exists $report]} { return [list 0 0] }
+# The router's markers in REPORT, each {type sources layer xlo ylo xhi yhi} in um
+proc eco::markers {report} {
+    if {![file readable $report]} { error "$report cannot be read" }
     set stream [open $report r]
+    set markers {}
+    set type ""
     set sources ""
     foreach line [split [read $stream] \n] {
+        if {[regexp {^violation type: (.*)$} $line -> type]} continue
         if {[regexp {^\s*srcs: (.*)$} $line -> sources]} continue
-        if {![regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} continue
-        set ours 0
-        foreach source [regexp -all -inline {net:\S+} $sources] {
-            if {[dict exists $listed [string range $source 4 end]]} { set ours 1 }
+        if {[regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> x1 y1 x2 y2 layer]} {
+            lappend markers [list $type [lmap source [regexp -all -inline {net:\S+} $sources] { string range $source 4 end }] \
+                                 $layer $x1 $y1 $x2 $y2]
         }
-        foreach box $boxes {
-            lassign $box bx1 by1 bx2 by2
-            if {$x1 <= $bx2 && $x2 >= $bx1 && $y1 <= $by2 && $y2 >= $by1} { set ours 1 }
-        }
-        if {$ours} { incr change } else { incr untouched }
     }
     close $stream
+    return $markers
+}
+
+# Boxes in um of the named cells, each {name xlo ylo xhi yhi}
+proc eco::cell_boxes {names} {
+    set block [ord::get_db_block]
+    set units [expr {double([$block getDbUnitsPerMicron])}]
+    set boxes {}
+    foreach name $names {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
+        set box [$inst getBBox]
+        lappend boxes [list $name [expr {[$box xMin] / $units}] [expr {[$box yMin] / $units}] \
+                           [expr {[$box xMax] / $units}] [expr {[$box yMax] / $units}]]
+    }
+    return $boxes
+}
+
+# What ties a marker to the change: the listed nets that it names and the
+# cells of the change whose boxes it touches. It is the change's when either
+# is not empty.
+proc eco::marker_ties {marker listed boxes} {
+    lassign $marker type sources layer x1 y1 x2 y2
+    set nets {}
+    foreach source $sources {
+        if {[dict exists $listed $source]} { lappend nets $source }
+    }
+    set cells {}
+    foreach box $boxes {
+        lassign $box name bx1 by1 bx2 by2
+        if {$x1 <= $bx2 && $x2 >= $bx1 && $y1 <= $by2 && $y2 >= $by1} { lappend cells $name }
+    }
+    return [list $nets $cells]
+}
+
+# Count the router's violations in REPORT that are the change's, and those
+# in wiring that the change left alone
+proc eco::violations {report nets cells} {
+    set listed [dict create]
+    foreach net $nets { dict set listed $net 1 }
+    set boxes [eco::cell_boxes $cells]
+    set change 0
+    set untouched 0
+    foreach marker [eco::markers $report] {
+        lassign [eco::marker_ties $marker $listed $boxes] named touched
+        if {[llength $named] || [llength $touched]} { incr change } else { incr untouched }
+    }
     return [list $change $untouched]
+}
+
+# The kind of a net for the route's clearing: supply, clock, dont-touch or signal
+proc eco::net_kind {net} {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} { return supply }
+    if {[$net getSigType] eq "CLOCK" || [dict exists [eco::clock_nets] [$net getName]]} { return clock }
+    if {[$net isDoNotTouch]} { return dont-touch }
+    return signal
+}
+
+# Nets of the clock network as the timer propagates it, found once a session
+proc eco::clock_nets {} {
+    if {[info exists ::eco::clock_net_names]} { return $::eco::clock_net_names }
+    set ::eco::clock_net_names [dict create]
+    foreach pin [get_pins -hierarchical *] {
+        if {![sta::is_clock $pin] || [$pin net] eq "NULL"} continue
+        set net [sta::sta_to_db_net [$pin net]]
+        if {$net ne "NULL"} { dict set ::eco::clock_net_names [$net getName] 1 }
+    }
+    return $::eco::clock_net_names
 }
 
 # Record a net's wire as the decoder gives it, one list a step

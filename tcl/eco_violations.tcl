@@ -1,10 +1,11 @@
 # Router violations of an ECO route by cause
-# Usage: ECO_IN=routed.odb ECO_DRC=route_drc.rpt ECO_NETS="changed_nets.txt ..." ECO_CELLS="changed_cells.txt ..."
-#            ECO_OUT=violations.tsv openroad -exit -no_init tcl/eco_violations.tcl
+# Usage: ECO_IN=routed.odb ECO_DRC=route_drc.rpt ECO_NETS="changed_nets.txt repaired_nets.txt released_nets.tsv"
+#            ECO_CELLS="new_cells.txt repaired_cells.txt added_cells.txt" ECO_OUT=violations.tsv
+#            openroad -exit -no_init tcl/eco_violations.tcl
 #
-# A violation is the change's when it names a listed net or lies within 1 um
-# of a new cell. Any other lies in wiring and cells that the change left as
-# they were.
+# A violation is the change's when it names a listed net or its box touches
+# the box of a listed cell. Any other lies in wiring and cells that the change
+# left as they were.
 
 foreach name {ECO_IN ECO_DRC ECO_NETS ECO_CELLS ECO_OUT} {
     if {![info exists ::env($name)] || $::env($name) eq ""} { error "$name is not set" }
@@ -13,11 +14,19 @@ foreach path [concat $::env(ECO_IN) $::env(ECO_DRC) $::env(ECO_NETS) $::env(ECO_
     if {![file readable $path]} { error "$path cannot be read" }
 }
 
-proc read_lines {path} {
+# Read a list, one name a line, or the first column of a table under its header
+proc read_names {path} {
     set stream [open $path r]
     set lines [split [string trimright [read $stream] \n] \n]
     close $stream
-    return $lines
+    if {[file extension $path] eq ".tsv"} {
+        set lines [lmap line [lrange $lines 1 end] { lindex [split $line \t] 0 }]
+    }
+    set names {}
+    foreach line $lines {
+        if {[string trim $line] ne ""} { lappend names [string trim $line] }
+    }
+    return $names
 }
 
 read_db $::env(ECO_IN)
@@ -26,16 +35,16 @@ set units [$block getDbUnitsPerMicron]
 
 set listed [dict create]
 foreach path $::env(ECO_NETS) {
-    foreach line [read_lines $path] { if {[string trim $line] ne ""} { dict set listed [string trim $line] 1 } }
+    foreach name [read_names $path] { dict set listed $name 1 }
 }
 set boxes {}
 foreach path $::env(ECO_CELLS) {
-    foreach line [read_lines $path] {
-        set inst [$block findInst [string trim $line]]
+    foreach name [read_names $path] {
+        set inst [$block findInst $name]
         if {$inst eq "NULL"} continue
         set box [$inst getBBox]
-        lappend boxes [list [expr {[$box xMin] / double($units) - 1}] [expr {[$box yMin] / double($units) - 1}] \
-                           [expr {[$box xMax] / double($units) + 1}] [expr {[$box yMax] / double($units) + 1}]]
+        lappend boxes [list [expr {[$box xMin] / double($units)}] [expr {[$box yMin] / double($units)}] \
+                           [expr {[$box xMax] / double($units)}] [expr {[$box yMax] / double($units)}]]
     }
 }
 
@@ -43,13 +52,15 @@ foreach path $::env(ECO_CELLS) {
 set markers {}
 set type ""
 set sources ""
-foreach line [read_lines $::env(ECO_DRC)] {
+set stream [open $::env(ECO_DRC) r]
+foreach line [split [read $stream] \n] {
     if {[regexp {^violation type: (.*)$} $line -> type]} continue
     if {[regexp {^\s*srcs: (.*)$} $line -> sources]} continue
     if {[regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> x1 y1 x2 y2 layer]} {
         lappend markers [list $type $sources $x1 $y1 $x2 $y2 $layer]
     }
 }
+close $stream
 
 set stream [open $::env(ECO_OUT) w]
 puts $stream "type\tlayer\txlo_um\tylo_um\txhi_um\tyhi_um\tsources\tcause"

@@ -319,6 +319,9 @@ check_says touch_changed_by_eco 1 "the ECO changes 1 dont-touch nets, such as st
 # Check the ECO flow's wire check and netlist patcher
 . "$root/tests/tcl/eco_checks.sh"
 
+# Clear the ECO route's violations by releasing a net or moving a new cell
+. "$root/tests/tcl/eco_route_checks.sh"
+
 # Compare guarded nets' extraction and withdraw near their changed wires
 . "$root/tests/tcl/guard_checks.sh"
 

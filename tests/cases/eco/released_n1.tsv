@@ -1,0 +1,2 @@
+net	reason
+n1	short with eco_n1 on Metal3

@@ -1,0 +1,2 @@
+net	reason
+out	short with eco_n1 on Metal3

@@ -1,0 +1,2 @@
+net	reason
+out

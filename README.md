@@ -146,8 +146,8 @@ Each item below is unmet, failing or not built, with its reason.
 19. **Link controller after its second revision's netlist drop: bar 1 missed.** The third revision's drop meets every bar (runs/linkctl_r3_eco.md, and item 25). `make eco BLOCK=linkctl_r2` ran at full size (runs/linkctl_r2_eco.md). It routed the change on the bare block and kept all 30,911 unchanged nets exactly. The plan from that start gave back 112 old additions for the new wires and 211 in all, and verify kept every timing figure equal. But the judged cut is only 23.03% (func) and 22.93% (loopback), against 25%, and the plan had no legal candidate left, so rounds 2 and 3 were skipped. A plan from scratch on the same start also stops at 23.6% by the engine's figures. The cause is the change's own timing. It puts a hold mux into each path from the replay SRAMs to the transmit lane register, which missed by 0.64 to 0.75 ns at the stock start and misses by 1.0 to 1.88 ns after the change, and its new nets run where the old list's VSS relief stood, left of the worst instance (`clkbuf_4_0_0_core_clk`): 78 of the given-back additions are VSS additions there. Nets of failing paths get no budget and their reach is kept clear. A probe that gave the change's 64 failing endpoints +0.2 ns of slack in a copy of the export reached 28.2% and 28.0% with the same plan. A repair after routing cannot give those endpoints a positive slack, since they failed before the change, so it was not run. Two attempts were made, the plan with the old list released and the plan from scratch; no engine change was tried on this start. The ECO's repair still times the change on placement parasitics (issue 23).
 20. **Review rows T1 to T5.** Each row names its tests and its full-size run: T1 and T5 in the ECO run and the encryption engine's run, T2 in both full blocks' runs, T3 in the encryption engine's revision, T4 in the ECO run and its run from a clean checkout, which made the same old list (sha256 0b1dec01...) and gave back the same 112 additions for the new wires. In that run `make eco` stopped on the missed bar 1 before its own given-back check, which was run by hand and passed (runs/release2.md). The target now runs the check also when the augment run misses a bar and then keeps that failure; rerun on the kept ECO in the main checkout, it printed the check's PASS and exited 2 on bar 1.
 21. **Path window.** Export lists every path of an endpoint within its budget of its worst, every decisive path to 10 ps behind its endpoint's worst, and a row of the whole fan-in cone for each endpoint cut short by the cone room or the count. On the full link controller the table has 106,728 rows (100 MB), and export takes 202 s and 1.85 GB, against 119,502 rows, 173 s and 1.39 GB before ([runs/path_table_size.md](runs/path_table_size.md)). With it the link controller's round 1 passed verify and was judged at 29.65% and 29.38% ([runs/linkctl_augment_r2.md](runs/linkctl_augment_r2.md)), with the reach charge of commit e1d506f. On the encryption engine's second revision the table has 49,840 rows (127.6 MB), and export took 209 s within its tool run on a loaded machine; its peak memory was not measured there (runs/aead_r2_augment.md). A cone row charges the sum over its whole cone, so it can refuse candidates that the endpoint's paths alone would take, most of all for an endpoint cut at the count. Each net pays from its own slack down to the guard only, not to the floor of the path that sets that slack, and every charge keeps the coupling budget's linear stage-delay model.
-22. **ECO route.** The route stage marks every other net's wire fixed for the router and gives each back after checking its geometry. It also gives back the wires that the antenna repair's incremental global route takes from nets near its diodes (375 on the link controller). On the link controller 10 router violations of the change remain after 24 passes in three sessions, all Metal2 shorts or spacing between a new net and a kept wire at a new cell's or diode's pin. The router could reach them only by moving a kept wire. Signoff reads them in the ECO's start as 1 DRC error (M2.b) and 5 LVS shorts, so the ECO's start, and the augmented block with it, is not DRC or LVS clean. The place stage still left 10 of the 185 new cells with a signal pin under a kept wire after its five passes. The legalizing loop now runs up to 20 passes. On the third revision's drop it cleared every new cell in eight passes and every repair buffer in six, and the route left no violation of the change, so that ECO's start and augmented block pass routing, DRC and LVS (runs/linkctl_r3_eco.md). Run again with it in a folder of its own (`build/eco_linkctl_r2_pass20`, the old list made by the third revision's target, which has the same additions), the second revision's ECO cleared its new cells in nine passes and its repair buffers in three, and its route left 4 violations of the change instead of 10, which signoff reads as 2 DRC errors (M2.b) and 1 LVS short instead of 1 and 5; its plan from that start gave back 206 old additions and was judged at 23.05% and 22.95%, as before. The kept records of that revision are those of the five-pass run. The router still counts 190 violations in untouched wiring after its first session on the third revision's drop, between kept clock, delay and supply wires, which signoff's routing, DRC and LVS checks do not find. On `linkctl_mini` the router finds 48 violations on the stock block itself when it reads it in a fresh session.
-23. **ECO stages.** The repair stage times the change with placement parasitics and does not repeat the stock flow's repair after global routing. OpenROAD's incremental global route gave no guide to a net in a fresh session, so the route stage routes the whole block globally and keeps the changed nets' guides. The ECO stages read the stock flow's written constraints, which do not name the revision's dont-touch nets; the plan and the judge read the revision's constraints, which do. The DRC and LVS decks judged the ECO's start only as the plan's unedited rerun (the full-size ECO run record).
+22. **ECO route.** The route stage marks every other net's wire fixed for the router and gives each back after checking its geometry. It also gives back the wires that the antenna repair's incremental global route takes from nets near its diodes (375 on the link controller). On the link controller 10 router violations of the change remain after 24 passes in three sessions, all Metal2 shorts or spacing between a new net and a kept wire at a new cell's or diode's pin. The router could reach them only by moving a kept wire, which that route never did. The route now clears such a violation between sessions: a kept signal net is released to the router and routed again with the changed nets, and where the kept wire is a clock, supply or dont-touch net the new cell moves instead. Only violations of the change hold the route. On `linkctl_mini` the first session left no violation of the change, so nothing was released or moved there, and the route case of the Tcl tests shows a release and both kinds of move on a small block. The second revision's ECO has not been run with this. Signoff reads them in the ECO's start as 1 DRC error (M2.b) and 5 LVS shorts, so the ECO's start, and the augmented block with it, is not DRC or LVS clean. The place stage still left 10 of the 185 new cells with a signal pin under a kept wire after its five passes. The legalizing loop now runs up to 20 passes. On the third revision's drop it cleared every new cell in eight passes and every repair buffer in six, and the route left no violation of the change, so that ECO's start and augmented block pass routing, DRC and LVS (runs/linkctl_r3_eco.md). Run again with it in a folder of its own (`build/eco_linkctl_r2_pass20`, the old list made by the third revision's target, which has the same additions), the second revision's ECO cleared its new cells in nine passes and its repair buffers in three, and its route left 4 violations of the change instead of 10, which signoff reads as 2 DRC errors (M2.b) and 1 LVS short instead of 1 and 5; its plan from that start gave back 206 old additions and was judged at 23.05% and 22.95%, as before. The kept records of that revision are those of the five-pass run. The router still counts 190 violations in untouched wiring after its first session on the third revision's drop, between kept clock, delay and supply wires, which signoff's routing, DRC and LVS checks do not find. On `linkctl_mini` the router finds 48 violations on the stock block itself when it reads it in a fresh session.
+23. **ECO stages.** The repair stage now runs the stock flow's repair after global routing on the change, with global-route parasitics, after its repair on placement parasitics, and every ECO stage reads the changed block's constraints (`ECO_AUGMENT_SDC`) after the start's. Of the stock global route, only the block's hooks are not run, since they are not limited to the change. Both were run on `linkctl_mini` only, whose constraints name no dont-touch net, and the route case of the Tcl tests reads a dont-touch net from its own constraints. The full-size ECO records were made before either. OpenROAD's global route takes a net's wires as its route and routes only the nets without wires, and its incremental mode gave no guide to a net in a fresh session, so the repair stage takes up the changed nets' wires before its global route, and the route stage routes the whole block globally and keeps the guides of the nets it routes. The DRC and LVS decks judged the ECO's start only as the plan's unedited rerun (the full-size ECO run record).
 24. **Path table order.** The timer returns paths of equal slack in no fixed order, so the export's path table listed tied rows in an order that differed between runs: in the encryption engine's clean-checkout run at cc07fa6 two rows of one endpoint stood ten lines from where the kept run had them, and the change list's header, which records the table's hash, differed, though the additions and every figure were the same (runs/release2.md). The export now sorts the table by endpoint, mode, corner, check, slack and nets (Tcl test `window_case_paths_sorted`, which fails on the export before the change). `make augment BLOCK=aead_r3` run again with the sorted export at commit e548d73 wrote the same additions, the same augmented DEF and the same bars as before. On the link controller, `make augment BLOCK=linkctl_r3` at commit c09ab85, which makes the old list of the third revision's ECO from the frozen start, wrote the same 1,523 additions as the release run and the same bars (28.90% and 28.89%, worst element 0.266 of its limit); only the change list's header, with the path table's hash, differs, so the old list's sha256 is now 2bd4e36c... instead of 0b1dec01... (runs/linkctl_r3_eco.md).
 25. **Where the third revision's drop meets the old list.** Its 38 additions given back for new wires all lie at x = 800 um or more, around the receive counters. The old list is densest at x = 400 to 800 um, near the core clock's root buffers, and the change crosses none of its additions there (23 of its 539 changed cells lie within 100 um of those buffers, against 118 of 359 for the second revision). So the case with every bar met shows the give-back and the replan on the full block, but not at the old list's most crowded place, which the second revision's drop crosses and where it misses bar 1 (item 19).
 26. **Benches of the link controller's revisions.** The third revision's saturation test presets the receiver's counters from the testbench, so it runs on the RTL only, and netlist simulations (signoff's power runs) leave it out. `linkctl-r2-bench` resolves the build folder's link when it names the first revision's copy, so with `build/` a link its output lands outside `build/`; the second revision is frozen, so its target was left as it is, and `linkctl-r3-bench` keeps the link.
