@@ -270,3 +270,43 @@ The plan of the second release (the ECO after a netlist drop, the encryption eng
      - medium
      - The list is written with the nets that verify protected, and reading it for an ECO protects those that still exist before planning.
      - Engine test ``engine_protect_list`` (protections survive a write and a read). The full-size ECO run record: the old list carried the 196 nets that verify protected in its round 1, all 196 were protected again before the ECO's plan, and its round 1 kept every timing figure equal. The same held in the third revision's ECO run record, whose round 1 was made final.
+
+Third release plan
+------------------
+
+The plan of the third release (the drop at the old list's most crowded place, and a block that the tool was never tuned on) was read by a reader who had no part in it and had the requirements, the plan, the earlier findings and the records of the second release. Each case below was worked through by reading only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - U1
+     - A Metal4 addition covers the read line of a Metal3 net on a failing path, so a Metal5 strap over that net is charged exactly zero and admitted. A later round, the guard's withdrawal or the current-density relief removes the Metal4 addition and keeps the strap, which then changes the net, and the last verify fails. One probe a net and a threshold of 0.0005 fF cannot show it.
+     - high
+     - A zero charge inside a kept-clear net's reach counts only when it holds on the block as read, with every addition left out, so that a shadow by another addition never admits a wire. The calibration for the rule runs at a threshold of zero with pairs of probes, one shadowing the other.
+     - Engine tests ``engine_zero_charge_start_shadow`` (fails on the engine before the rule), ``engine_zero_charge_nearest`` and ``engine_zero_charge_addition_shadow`` (each fails on a copy of the engine that admits too much), ``engine_shadow_margin`` and ``engine_shadow_count``. The zero-charge calibration on the link controller's second-revision ECO start (the reach calibration record): 222 admitted probes beside 1,164 kept-clear nets, none of them changed at 0 fF, and all 40 shadowed probes of the pairs refused with their shadow read in as an addition. The second revision's ECO run record: with the rule, round 1 passed the guard on all 4,703 guarded nets and verify, and was judged at 32.86% and 32.74%.
+   * - U2
+     - The router counts violations in untouched wiring (190 on the third revision's ECO, 48 on the stock ``linkctl_mini``) that signoff's routing, DRC and LVS do not find. A route that must end with none would release stock clock nets, cannot release supply wires, and runs to its pass limit. At new cells the kept wire is often a clock net, and the ECO stages did not read the revision's dont-touch nets.
+     - high
+     - Only violations that name a changed or released net or touch a new cell hold the route, and signoff's routing, DRC and LVS must pass. A kept signal net may be released and becomes a changed net, listed with its reason; against a clock, supply or dont-touch wire the new cell moves instead. The ECO stages read the changed block's constraints. The cross-check reuses the bare route's repaired netlist and released nets and only routes.
+     - Tcl tests in ``tests/tcl/eco_route_checks.sh``: a violation at a new cell against a clock wire cleared by moving the cell, one against a signal wire cleared by releasing the net, one against a dont-touch net read from the changed block's constraints cleared by a move, and the wire check failing on an unchanged net that moved without being released (all fail on the flow before the change). ``make eco BLOCK=linkctl_mini`` with the new stages. The second revision's full-size ECO run with the new stages (the ECO run record).
+   * - U3
+     - The plans of the second revision's ECO start with the old list released and from scratch used one method, and the stock repair after global routing cannot bring its failing endpoints to a positive slack. Listing bar 1 as missed after the zero-charge rule alone would close the case after one attempt at its cause, whose gain nothing had measured.
+     - medium
+     - The earlier plans count as one attempt. Further, different attempts at the measured cause follow on the same ECO start, each with its figure, until three have been made or the margin is kept.
+     - The second revision's ECO run record: the first attempt at the measured cause, the zero-charge rule, kept the margin on the same start (judged 32.86% and 32.74%, verify passed in round 1), so no third attempt was needed. A slew-based pruning of the side-input cones, measured on the same start with the rule in place, planned the same 32.9% and was not merged.
+   * - U4
+     - Of 36,642 refusals near the hot spots, 16,851 were blocked stack layers and 13,710 reach keep-outs, but the change's failing paths, about 4% of them, held the whole shortfall. Counts before and after a new start and a new rule would mix two changes.
+     - medium
+     - On one start, lift one refusal source at a time in what-if plans and record the engine's cut for each, before the new rule and the new ECO start replace it.
+     - Engine test ``engine_lift``. The table of lifted sources in the second revision's ECO run record (``runs/linkctl_r2_lift_sources.tsv``, written by ``tools/lift_sources.tcl``): side-input cones 31.5%, clock nets 30.1%, the change's nets 28.2%, nothing else above 23.1%, against 23.0% with nothing lifted.
+   * - U5
+     - With a TopMetal1 and TopMetal2 mesh at twice the platform's pitch, each TopVia2 crossing feeds four times the area and dominates the worst cell's resistance. Crossing upgrades, which are via metal that the extractor never reads, could then meet bar 1 with no wire beside a signal, and the run on a new block would prove nothing about track choice. A grid weaker than the platform's is also a thinned start.
+     - high
+     - The owner's grid of the third block is sized so that its judged start drop in each mode is no higher than the platform grid's on the same netlist and floorplan, both recorded, and each candidate kind's share of the judged cut is reported on it.
+     - The third block's start record with both grids' drops, and its run record with each kind's share (the third block's records).
