@@ -449,20 +449,6 @@ Every candidate lists the signal nets whose extracted capacitance its wires chan
 Coupling budget
 ---------------
 
-Case                                           Rule
-============================================== ======================================================================
-dont-touch net or clock net                    no added capacitance
-net whose ``setup_slack_ns`` or                no added capacitance, negative slack included, because WNS and TNS
-``hold_slack_ns`` is below the guard           may not grow
-endpoint with a listed path                    the sum of ``2 * drive_kohm * added_ff`` over the nets of each of its
-                                               paths stays below its slack less its floor
-net on no listed path                          the same sum, charged against its own ``setup_slack_ns`` less the guard
-every net                                      added capacitance within ``cap_margin_ff`` and within
-                                               ``slew_margin_ns / (2.2 * drive_kohm)``
-============================================== ======================================================================
-
-The guard is 50 ps unless ``-guard_ns`` says otherwise. The factor 2 allows for the slew passed on to the next stage. A path's floor is the guard, or the worst slack of its mode, corner and check plus 10 ps (``-decisive_ns``) when that is higher, so that no path can overtake the worst one and change a summary figure. A clock net gets nothing, even where its paths' slack would pay for it. Its delay moves each register under it and the mean clock arrival of its clock, and a port delay that counts from the register nearest that mean then counts from another register. On the full-size link controller a list that charged clock nets to their paths added 10.7 fF to 200 of 953 clock nets, moved the mean arrival at the fast corner by 0.097 ps, and changed the reference register of every clock in every mode.
-=======
 The added capacitance of a candidate on each net is the charge of Extractor reach below, taken from the reach table's ``rule`` rows. Slack belongs to a path, so the budget is kept per endpoint, and every listed path of an endpoint holds on its own.
 
 ============================================ ===============================================================
