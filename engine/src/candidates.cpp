@@ -22,27 +22,6 @@ namespace bgi = boost::geometry::index;
 using TreePoint = bg::model::point<long long, 2, bg::cs::cartesian>;
 using TreeValue = std::pair<TreePoint, int>;
 
-// Routing layers by role, bottom to top
-struct Roles {
-  std::vector<int> routing;
-  int rail = -1;
-  int upper = -1;
-  int top = -1;
-};
-
-Roles roles_of(const Tech& tech) {
-  Roles roles;
-  for (const Layer& layer : tech.layers) {
-    if (layer.is_routing()) roles.routing.push_back(layer.index);
-  }
-  if (roles.routing.size() >= 3) {
-    roles.rail = roles.routing.front();
-    roles.top = roles.routing.back();
-    roles.upper = roles.routing[roles.routing.size() - 2];
-  }
-  return roles;
-}
-
 // Nearest node of one net's grid on a layer
 class NodeFinder {
  public:
@@ -147,7 +126,7 @@ struct Builder {
   Session& session;
   const Tech& tech;
   const GridAnalysis& analysis;
-  const Roles roles;
+  const GridRoles& roles;
   const NearMap& near;
   std::vector<Candidate>& candidates;
   std::vector<CandidateRejection>& rejected;
@@ -498,8 +477,8 @@ struct Builder {
   // Second row of top cuts beside a stock stack's TopVia1 array, along the strap, with its
   // Metal5 pad grown to meet the stock one
   void top_cut_rows(int solution, const Net& net, int net_index, const NodeFinder& finder) {
-    if (roles.routing.size() < 3) return;
-    int pad_layer = roles.routing[roles.routing.size() - 3];
+    if (roles.below_upper < 0) return;
+    int pad_layer = roles.below_upper;
     int cut = tech.cut_between(pad_layer, roles.upper);
     if (cut < 0) return;
     const Coord grid = std::max<Coord>(1, tech.manufacturing_grid);
@@ -695,8 +674,8 @@ struct Builder {
 
     // Stacks down to each rail under the strap: a top cut array over the rail, and the lower
     // cuts at a clear column beside it, joined on the layer below the strap
-    int top_cut = tech.cut_between(roles.routing[roles.routing.size() - 3], roles.upper);
-    int jog_layer = roles.routing[roles.routing.size() - 3];
+    int top_cut = tech.cut_between(roles.below_upper, roles.upper);
+    int jog_layer = roles.below_upper;
     int stacks = 0;
     for (const Stripe& rail : rails) {
       if (rail.centre <= low.box.yhi || rail.centre >= high.box.ylo || rail.box.xlo > x || rail.box.xhi < x)
@@ -759,8 +738,8 @@ struct Builder {
   void side_stacks(int solution, const Net& net, int net_index, const NodeFinder& finder) {
     std::vector<Stripe> columns = stripes(net, roles.upper, true);
     std::vector<Stripe> rails = stripes(net, roles.rail, false);
-    if (roles.routing.size() < 4 || columns.empty()) return;
-    int jog_layer = roles.routing[roles.routing.size() - 3];
+    if (roles.upper_position < 2 || columns.empty()) return;
+    int jog_layer = roles.below_upper;
     const Layer& jog = tech.layers[jog_layer];
 
     // Columns along one rail keep apart by the widest rule of the stack layers
@@ -1205,7 +1184,7 @@ struct Builder {
   // nanometres wide and tens of ohms in series with the rail.
   void rail_bypasses(int solution, const Net& net, int net_index, const NetGrid& grid) {
     std::vector<int> layers;
-    for (std::size_t i = 1; i + 2 < roles.routing.size(); ++i) {
+    for (int i = 1; i < roles.upper_position; ++i) {
       if (tech.layers[roles.routing[i]].direction == Direction::Horizontal) layers.push_back(roles.routing[i]);
     }
     if (layers.empty()) return;
@@ -1550,11 +1529,58 @@ void relief_candidates(Session& session, const GridAnalysis& analysis, const std
   }
 }
 
-void generate_candidates(Session& session, const GridAnalysis& analysis, const std::vector<int>& signal_layers,
-                         const std::vector<Rect>& near_boxes, std::vector<Candidate>& candidates,
-                         std::vector<CandidateRejection>& rejected) {
+bool grid_roles(const Session& session, GridRoles& roles, std::string& error) {
   const Tech& tech = session.tech;
-  Roles roles = roles_of(tech);
+  const Design& design = session.design;
+  roles = GridRoles();
+  for (const Layer& layer : tech.layers) {
+    if (layer.is_routing()) roles.routing.push_back(layer.index);
+  }
+  std::vector<int> supplies = design.supply_nets();
+  if (roles.routing.size() < 3 || supplies.empty()) {
+    error = "the block has no supply net or fewer than three routing layers, so it has no grid to add to";
+    return false;
+  }
+  roles.rail = roles.routing.front();
+
+  // A mesh layer gives every supply net at least two stripes across one direction
+  auto mesh = [&](int layer, bool vertical) {
+    for (int index : supplies) {
+      std::set<Coord> centres;
+      for (const Stripe& stripe : stripes(design.nets[index], layer, vertical)) centres.insert(stripe.centre);
+      if (centres.size() < 2) return false;
+    }
+    return true;
+  };
+  auto name = [&](int layer) { return tech.layers[layer].name; };
+
+  // Straps go on the highest mesh layer above the rails, horizontal, over a vertical mesh right under it
+  int position = static_cast<int>(roles.routing.size()) - 1;
+  while (position > 0 && !mesh(roles.routing[position], false) && !mesh(roles.routing[position], true)) --position;
+  if (position >= 2 && mesh(roles.routing[position], false) && mesh(roles.routing[position - 1], true)) {
+    roles.top = roles.routing[position];
+    roles.mesh = true;
+  } else if (position >= 2 && mesh(roles.routing[position], true) && mesh(roles.routing[position - 1], false)) {
+    error = "the grid's highest mesh runs vertically on " + name(roles.routing[position]) + " over horizontal stripes on " +
+            name(roles.routing[position - 1]) + ", and straps are only added to horizontal ones over vertical ones";
+    return false;
+  } else {
+    // Without a mesh no strap has two layers to join, so the highest two stand in as they are
+    position = static_cast<int>(roles.routing.size()) - 1;
+    roles.top = roles.routing[position];
+  }
+  roles.upper_position = position - 1;
+  roles.upper = roles.routing[roles.upper_position];
+  roles.below_upper = roles.routing[roles.upper_position - 1];
+  for (int below = roles.upper_position - 1; below > 0 && roles.signal.size() < 2; --below)
+    roles.signal.push_back(roles.routing[below]);
+  return true;
+}
+
+void generate_candidates(Session& session, const GridAnalysis& analysis, const GridRoles& roles,
+                         const std::vector<int>& signal_layers, const std::vector<Rect>& near_boxes,
+                         std::vector<Candidate>& candidates, std::vector<CandidateRejection>& rejected) {
+  const Tech& tech = session.tech;
   if (roles.top < 0) return;
 
   // Two tiles of the stock grid reach about as far as a strap helps

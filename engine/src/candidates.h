@@ -14,6 +14,28 @@ namespace pdnaug {
 
 struct Session;
 
+// Routing layers by their role in the block's own grid, read from the supply nets' special wires
+struct GridRoles {
+  std::vector<int> routing;
+  int rail = -1;
+  // Vertical straps, on the routing layer right under the top one
+  int upper = -1;
+  // Horizontal straps, on the highest layer that carries supply stripes
+  int top = -1;
+  // Routing layer under `upper`, where stacks take their top cut
+  int below_upper = -1;
+  // Position of `upper` in `routing`
+  int upper_position = -1;
+  // Default layers of signal-layer straps, the two routing layers under `upper`
+  std::vector<int> signal;
+  // False when the grid has no mesh, and the highest two routing layers stand in for one
+  bool mesh = false;
+};
+
+// Roles of the block's grid, read from its highest mesh of horizontal straps over vertical ones on the
+// routing layer right under them. False with the reason when that mesh runs the other way round.
+bool grid_roles(const Session& session, GridRoles& roles, std::string& error);
+
 // A conductance the addition puts between two grid nodes of its net; node -1 is the
 // addition's own metal, taken as one node (a hub) because it is far less resistive than its vias
 struct Tie {
@@ -65,7 +87,8 @@ void relief_candidates(Session& session, const GridAnalysis& analysis, const std
 
 // Legal candidates of every kind for every supply net, near the given boxes (um boxes of the
 // target set); rejected ones are returned with their reason
-void generate_candidates(Session& session, const GridAnalysis& analysis, const std::vector<int>& signal_layers,
+void generate_candidates(Session& session, const GridAnalysis& analysis, const GridRoles& roles,
+                         const std::vector<int>& signal_layers,
                          const std::vector<Rect>& near, std::vector<Candidate>& candidates,
                          std::vector<CandidateRejection>& rejected);
 

@@ -313,6 +313,73 @@ int protect_nets_command(Session& session, Tcl_Interp* interp, int objc, Tcl_Obj
   return done(interp, std::to_string(plan.protected_nets.size()));
 }
 
+// grid_roles
+int grid_roles_command(Session& session, Tcl_Interp* interp, int objc, Tcl_Obj* const objv[]) {
+  if (objc != 1) return fail(interp, std::string("usage: ") + Tcl_GetString(objv[0]));
+  std::string error;
+  if (!design_ready(session, error)) return fail(interp, error);
+  GridRoles roles;
+  if (!grid_roles(session, roles, error)) return fail(interp, "grid_roles: " + error);
+  const Tech& tech = session.tech;
+
+  // Long supply wires of each layer by direction, then the nodes and elements of the last solve
+  std::map<int, std::map<std::string, long>> counts;
+  for (int net : session.design.supply_nets()) {
+    for (const Wire& wire : session.design.nets[net].special_wires) {
+      if (wire.layer < 0 || wire.shape == WireShape::Ring) continue;
+      if (wire.box.width() > 4 * wire.box.height()) ++counts[wire.layer]["horizontal"];
+      if (wire.box.height() > 4 * wire.box.width()) ++counts[wire.layer]["vertical"];
+    }
+  }
+  const GridAnalysis& analysis = plan_of(session).analysis;
+  for (const NetSolution& solution : analysis.nets) {
+    for (const GridNode& node : solution.grid.nodes) {
+      if (node.layer >= 0) ++counts[node.layer]["nodes"];
+    }
+    for (const GridElement& element : solution.grid.elements) {
+      if (element.layer >= 0) ++counts[element.layer]["elements"];
+    }
+  }
+
+  Tcl_Obj* result = Tcl_NewListObj(0, nullptr);
+  auto add = [&](const std::string& key, Tcl_Obj* value) {
+    Tcl_ListObjAppendElement(interp, result, Tcl_NewStringObj(key.c_str(), -1));
+    Tcl_ListObjAppendElement(interp, result, value);
+  };
+  auto name = [&](int layer) { return Tcl_NewStringObj(tech.layers[layer].name.c_str(), -1); };
+  add("rail", name(roles.rail));
+  add("upper", name(roles.upper));
+  add("top", name(roles.top));
+  add("below_upper", name(roles.below_upper));
+  Tcl_Obj* signal = Tcl_NewListObj(0, nullptr);
+  for (int layer : roles.signal) Tcl_ListObjAppendElement(interp, signal, name(layer));
+  add("signal", signal);
+  Tcl_Obj* layers = Tcl_NewListObj(0, nullptr);
+  for (const auto& [layer, entries] : counts) {
+    Tcl_Obj* entry = Tcl_NewListObj(0, nullptr);
+    for (const char* key : {"horizontal", "vertical", "nodes", "elements"}) {
+      auto found = entries.find(key);
+      Tcl_ListObjAppendElement(interp, entry, Tcl_NewStringObj(key, -1));
+      Tcl_ListObjAppendElement(interp, entry, Tcl_NewLongObj(found == entries.end() ? 0 : found->second));
+    }
+    Tcl_ListObjAppendElement(interp, layers, name(layer));
+    Tcl_ListObjAppendElement(interp, layers, entry);
+  }
+  add("layers", layers);
+  Tcl_Obj* sources = Tcl_NewListObj(0, nullptr);
+  for (const NetSolution& solution : analysis.nets) {
+    if (solution.grid.source_layer < 0) continue;
+    Tcl_Obj* entry = Tcl_NewListObj(0, nullptr);
+    Tcl_ListObjAppendElement(interp, entry, name(solution.grid.source_layer));
+    Tcl_ListObjAppendElement(interp, entry, Tcl_NewIntObj(solution.grid.source_nodes));
+    Tcl_ListObjAppendElement(interp, sources, Tcl_NewStringObj(solution.grid.name.c_str(), -1));
+    Tcl_ListObjAppendElement(interp, sources, entry);
+  }
+  add("sources", sources);
+  Tcl_SetObjResult(interp, result);
+  return TCL_OK;
+}
+
 // analyze_grid ?-mode M? ?-corner C?
 int analyze_grid_command(Session& session, Tcl_Interp* interp, int objc, Tcl_Obj* const objv[]) {
   Arguments arguments;
@@ -716,6 +783,7 @@ void register_grid_commands(Tcl_Interp* interp, Session& session) {
   add_command(interp, session, "set_sources", set_sources_command);
   add_command(interp, session, "protect_nets", protect_nets_command);
   add_command(interp, session, "analyze_grid", analyze_grid_command);
+  add_command(interp, session, "grid_roles", grid_roles_command);
   add_command(interp, session, "instance_drop", instance_drop_command);
   add_command(interp, session, "element_currents", element_currents_command);
   add_command(interp, session, "drop_breakdown", drop_breakdown_command);

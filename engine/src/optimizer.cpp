@@ -271,6 +271,21 @@ bool plan_grid(Session& session, const PlanOptions& options, std::string& summar
             "'); export again with PDNAUG_DECISIVE_NS no smaller than -decisive_ns";
     return false;
   }
+
+  // Layer roles from the block's own grid, and by default straps on the two layers under the upper straps
+  GridRoles roles;
+  if (!grid_roles(session, roles, error)) {
+    error = "plan_grid: " + error;
+    return false;
+  }
+  std::vector<int> signal_layers = options.layers.empty() ? roles.signal : options.layers;
+  std::string signal_names;
+  for (int layer : signal_layers) signal_names += " " + tech.layers[layer].name;
+  std::fprintf(stderr, "plan_grid: %s straps over %s ones, rails on %s, signal layers%s%s\n",
+               tech.layers[roles.top].name.c_str(), tech.layers[roles.upper].name.c_str(),
+               tech.layers[roles.rail].name.c_str(), signal_names.empty() ? " none" : signal_names.c_str(),
+               roles.mesh ? "" : "; the grid has no mesh, so the highest two layers stand in");
+
   plan.guard_ns = options.guard_ns;
   plan.target_pct = options.target_pct;
 
@@ -379,15 +394,6 @@ bool plan_grid(Session& session, const PlanOptions& options, std::string& summar
     return false;
   }
 
-  // Signal layers: the two routing layers under the upper strap layer
-  std::vector<int> routing;
-  for (const Layer& layer : tech.layers) {
-    if (layer.is_routing()) routing.push_back(layer.index);
-  }
-  std::vector<int> signal_layers = options.layers;
-  if (signal_layers.empty() && routing.size() >= 4) {
-    signal_layers = {routing[routing.size() - 3], routing[routing.size() - 4]};
-  }
 
   std::set<std::string> used_sites;
   std::map<ElementKey, std::string> refused_keys;
@@ -510,7 +516,7 @@ bool plan_grid(Session& session, const PlanOptions& options, std::string& summar
     // Candidates and their first-order gain
     std::vector<Candidate> candidates;
     std::vector<CandidateRejection> rejected;
-    if (!over.empty()) generate_candidates(session, analysis, signal_layers, near, candidates, rejected);
+    if (!over.empty()) generate_candidates(session, analysis, roles, signal_layers, near, candidates, rejected);
 
     // Relief for every element over its limit, stock ones too
     std::vector<const ElementCurrent*> hot;

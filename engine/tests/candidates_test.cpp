@@ -8,6 +8,7 @@
 #include <map>
 #include <set>
 #include <sstream>
+#include <stdexcept>
 #include <string>
 #include <vector>
 
@@ -164,7 +165,10 @@ std::vector<Candidate> generate(Session& session) {
   std::vector<int> layers{session.tech.find_layer("Metal5")};
   std::vector<Candidate> candidates;
   std::vector<CandidateRejection> rejected;
-  generate_candidates(session, session.plan->analysis, layers, {die}, candidates, rejected);
+  GridRoles roles;
+  std::string error;
+  if (!grid_roles(session, roles, error)) throw std::runtime_error(error);
+  generate_candidates(session, session.plan->analysis, roles, layers, {die}, candidates, rejected);
   return candidates;
 }
 
