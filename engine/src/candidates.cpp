@@ -759,6 +759,16 @@ struct Builder {
         int top_node = finder.nearest(jog_layer, Point{column.centre, rail.centre}, minimum_node_pitch(tech, jog_layer));
         if (top_node < 0) continue;
 
+        // Take only a column whose own metal on the jog layer covers the rail, as a stock stack's pad
+        // does. A node of a stripe a few um off the rail is found as well, but the jog never reaches it.
+        bool covered = false;
+        Point end{column.centre, rail.centre};
+        for (int id : session.occupancy().query(jog_layer, Rect{end.x, end.y, end.x, end.y})) {
+          const ShapeInfo& shape = session.occupancy().shape(id);
+          covered = covered || (shape.net == net_index && shape.box.contains(end));
+        }
+        if (!covered) continue;
+
         // Candidates on each side, the nearest column first and then further along the rail, so
         // that later rounds can add more
         bool placed = false;
