@@ -362,6 +362,9 @@ Command                                                             Returns
                                                                     is ``ok`` or the budget that the wire would break, and N the
                                                                     net or, for ``path slack``, the endpoint that breaks it
 ``list_additions``                                                  a list of ``{addition kind net}``
+``grid_roles``                                                      the layer of each role in the block's grid (see Layer roles),
+                                                                    and per layer the supply stripes by direction and the nodes
+                                                                    and elements of the last solve
 =================================================================== =============================================================
 
 Elements are named ``NET/LAYER/N`` for a wire piece and ``NET/LAYER/N`` of the cut layer for a via array, in the order of the engine's solve, and carry their box so that a script can match them with another tool's.
@@ -439,6 +442,30 @@ The wires of every kind, joining pieces and stretches included, are held to the 
 The change list names only the kinds above, so a piece cannot be told from a whole strap there. ``plan_grid`` therefore ends its summary with a line ``families`` that counts the plan's additions by the builder that made them, for example ``{far side stack} 273 {signal strap piece} 97``.
 
 Every candidate lists the signal nets whose extracted capacitance its wires change, with the capacitance charged to each.
+
+Layer roles
+~~~~~~~~~~~
+
+The kinds above are described on the platform's grid. The engine takes the layers, widths, pitches and vias of every kind from the block's own special nets and the LEF, so the same kinds are built on a block owner's grid. Roles are read from the supply nets' long special wires (rings left out) when ``plan_grid`` starts.
+
+=============== ================================================================ ======================
+Role            Taken as                                                         Platform's grid
+=============== ================================================================ ======================
+rail            the lowest routing layer, where the followpin rails lie          Metal1
+top             the highest layer on which every supply net has at least two     TopMetal2
+                horizontal stripes, with a vertical mesh right under it
+upper           the routing layer right under the top one                        TopMetal1
+stack top       the routing layer under the upper one, where stacks take their   Metal5
+                top cut and side stacks are joined
+signal layers   the two routing layers under the upper one, above the rail       Metal5 and Metal4
+                (``-layers`` overrides them)
+=============== ================================================================ ======================
+
+A grid whose highest mesh runs the other way round (vertical stripes over horizontal ones) is refused by ``plan_grid`` with an error that names both layers, and nothing is added. A block without any mesh, such as a test block with a few stripes, keeps the two highest routing layers as upper and top, and ``plan_grid`` says so in its first line. A top strap takes the width of the stock straps on its layer. Tiles and strap places come from each net's stock columns and rows, track positions from the DEF's ``TRACKS``, and via arrays are generated from the LEF's cut rules, so no stock via name and no strap pitch is assumed. A side stack is only offered where the net's own metal on the stack-top layer covers the rail at the column, as a stock stack's pad does.
+
+You can check what the engine takes from a block before planning. ``grid_roles`` returns the roles and, after ``analyze_grid``, the node and element count of every layer and the layer and node count of each net's sources. On an owner's grid with Metal4 and Metal5 stripes under a TopMetal1 and TopMetal2 mesh, it gives the same roles as the platform's grid, and the Metal4 and Metal5 stripes carry their share of nodes and elements.
+
+Two figures still come from the platform's grid. Candidates are sought within 150 um of the target set (two 75.6 um tiles), which covers about two and a half tiles of a 60.48 um mesh. Rail bypasses are placed on the horizontal layers between the rail and the upper layer.
 
 Coupling budget
 ---------------
