@@ -104,10 +104,25 @@ Start from the block exactly as your flow delivers it after routing, with the fl
 
 Do not use a DEF that your flow wrote after extraction (``6_final.def`` in OpenROAD-flow-scripts). Extraction drops the router's patches, and the rule checks would then miss them. Export writes the block DEF and a copy of the database before any extraction, and every later step uses those.
 
+Your own grid
+~~~~~~~~~~~~~
+
+The tool takes the grid as your flow built it. The engine reads every special wire, special via and block pin of VDD and VSS as the grid, whatever its layers, widths and pitches, and feeds each net at its block pins on their highest layer, as signoff's ``ir`` check does. So put the supply pins on the highest layer of the grid. The PINS section of your routed DEF shows where they are:
+
+.. code-block:: text
+
+   - VDD + NET VDD + SPECIAL + DIRECTION INOUT + USE POWER
+     + PORT
+       + LAYER TopMetal2 ( -561780 -1500 ) ( 561780 1500 )
+
+A grid fed elsewhere needs ``set_sources`` in a rules file of your own (see Step 2) and ``power.sources`` in the signoff configuration, so run its steps by hand, because the flow has neither.
+
+Stripes of your own on the signal layers, such as Metal4 or Metal5 stripes a few tens of um apart, are part of the grid. They also occupy their tracks like any other shape, so nothing is added where they run. The candidate kinds (specification, section Candidates) are described for the platform's grid, which has Metal1 rails, TopMetal1 and TopMetal2 straps at 75.6 um and Metal5 over the SRAMs, and every block run so far has that grid. On a grid of your own, read the plan's ``families`` line and ``summary.txt`` after the first round to see which kinds found room.
+
 Modes
 ~~~~~
 
-A mode is one way the block runs, with its own clocks and case analysis in the SDC and its own workload, so its own power. The drop target and the current-density check apply in every mode, and the timing budgets take the worst slack over all modes and both corners. Give each mode a plain name (letters, digits, ``.``, ``_`` and ``-``) and the list of SDC files that constrain it.
+A mode is one way the block runs, with its own clocks and case analysis in the SDC and its own workload, so its own power. The drop target and the current-density check apply in every mode, and the timing budgets take the worst slack over all modes and both corners. Give each mode a plain name (letters, digits, ``.``, ``_`` and ``-``) and the list of SDC files that constrain it. Use the names of the ``[[mode]]`` entries of your signoff configuration, because signoff selects a mode by its name (``-D mode=func``).
 
 Export and verify time every mode from one process environment. So if your SDC picks its mode from an environment variable, write a small SDC file for each mode that sets the variable and then sources your SDC:
 
@@ -137,15 +152,64 @@ The drop depends on what the block does, so power is computed from a simulation 
 
 The instance names are those of the database with escapes removed. A total a few picowatts below zero, which some antenna cells get from their Liberty internal power, is counted as zero by plan. You need one table for each mode at the slow corner and one at the fast corner, because current density is judged with the largest current over every mode and both corners.
 
-The tested way to make the tables is signoff's ``power`` check. It simulates your testbench with the workload's plusargs, annotates the toggle rate and duty of every pin, and computes each instance's power at the corner you name. Your block needs a signoff configuration that takes the mode, workload and corner as variables, and ``odb`` and ``gds`` for the layout to judge. ``signoff/augmented_linkctl_lite.toml`` is one to copy. Run it once for each mode and corner, each into its own folder:
+The tested way to make the tables is signoff's ``power`` check. It simulates your testbench with the workload's plusargs, annotates the toggle rate and duty of every pin, and computes each instance's power at the corner you name. Your block needs a signoff configuration that takes the mode, workload, corner and layout as variables (see Signoff configuration below). Run it once for each mode and corner, each into its own folder:
 
 .. code-block:: text
 
-   signoff run signoff/myblock.toml --only power,ir -j 2 --out $WORK/start/func_slow \
+   signoff run signoff/augmented_myblock.toml --only power,ir -j 2 --out $WORK/start/func_slow \
        -D mode=func -D workload=test=workload -D corner=slow_1p08V_125C \
        -D odb=$START/6_final.odb -D gds=$START/6_final.gds
 
-Name the layout on the command line, as here, rather than relying on the defaults of the configuration, so that the start and the augmented block are judged by the same configuration. Signoff names the corners ``slow_1p08V_125C`` and ``fast_1p32V_m40C``, and the tool calls them ``slow`` and ``fast``. The power table is then ``$WORK/start/func_slow/power/instances.tsv``. Signoff's ``power`` check refuses a workload that runs a clock at another period than the mode signs off, so the testbench and the SDC must agree.
+Name the layout on the command line, as here, rather than relying on the defaults of the configuration, so that the start and the augmented block are judged by the same configuration. Signoff names the corners ``slow_1p08V_125C`` and ``fast_1p32V_m40C``, and the tool calls them ``slow`` and ``fast``. The power table is then ``$WORK/start/func_slow/power/instances.tsv``. Signoff's ``power`` check refuses a workload unless it runs the clock with the most registers at the mode's SDC period, within 1%, and every other clock no faster than its SDC period. Signoff adds ``+period_ns`` of the first clock of your design description to every run of the bench, so make that ``period_ns`` the SDC's period of the mode that runs on that clock. The bench sets any other clock itself.
+
+Signoff configuration
+~~~~~~~~~~~~~~~~~~~~~
+
+The start and the augmented block are judged by one signoff configuration, so it takes the layout from variables. Your block's own configuration, whose ``[files]`` name the stock flow's results, cannot serve, because signoff would then judge the start in place of the augmented block. Write a second one, for example ``signoff/augmented_myblock.toml``:
+
+.. code-block:: text
+
+   include = "signoff/myblock.limits.toml"
+   name = "augment-myblock-$mode-$corner"
+   design = "blocks/myblock/myblock.json"
+
+   # The flow sets odb, gds and start for each run
+   [vars]
+   mode = "func"
+   workload = "test=workload"
+   corner = "slow_1p08V_125C"
+   odb = "build/myblock/results/ihp-sg13g2/myblock/base/6_final.odb"
+   gds = "build/myblock/results/ihp-sg13g2/myblock/base/6_final.gds"
+   start = "build/myblock/results/ihp-sg13g2/myblock/base/6_final.odb"
+
+   [files]
+   synth = "build/myblock/results/ihp-sg13g2/myblock/base/1_2_yosys.v"
+   odb = "$odb"
+   gds = "$gds"
+
+   [[mode]]
+   name = "func"
+   sdc = ["blocks/myblock/flow/myblock.sdc"]
+   vars = { MYBLOCK_MODE = "func" }
+
+   [[macro]]
+   name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+   [power]
+   mode = "$mode"
+   corner = "$corner"
+   workload = "$workload"
+
+   [frozen]
+   start = "$start"
+   keep = ["ports", "netlist", "placement", "pins", "pin_order", "outline"]
+   layers = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+   except = ["VDD", "VSS"]
+   reason = "the tool adds supply metal only, and supply_diff.tcl holds VDD and VSS to the start plus the change list"
+
+Give one ``[[mode]]`` for each mode, with the variables that select it in your SDC, and one ``[[macro]]`` for each SRAM. The ``[frozen]`` section judges bar 4 against ``start``. It must except VDD and VSS, because the check reads special nets together with signal nets and would count every added strap as a rerouted supply wire, and ``supply_diff.tcl`` judges the supply shapes instead. The workload is what signoff's ``[power] workload`` takes: a run of your bench by its name, its plusargs, or both.
+
+Check the file before any run with ``signoff validate``, which reads it and runs nothing. A key that signoff does not know stops it with ``SIGNOFF ERROR: unknown setting ...`` and exit status 2.
 
 Any other power tool can make the tables if it writes them in this form, with activity from your own workload simulation (for example ``read_vcd`` or ``read_saif`` in OpenSTA, then the power of each instance). That route has not been tried with this tool.
 
@@ -387,7 +451,7 @@ The log shows the calibration of each mode and net, two lines for each batch rou
 
 The additions line of a plan made since the zero-charge rule also gives ``zero_charge_in_reach N`` after ``withdrawn``, the additions that stand in the reach of a guarded net because they leave it unchanged. With ``-reach`` the log also reads ``plan: reach table: 46 layer pairs, rules of 80 contexts`` after the coupling table, and after the plan it counts the guarded nets (``plan: guarded 686 nets against any change of their extracted capacitance`` in the guard run, see Run times). The second line of a round counts the candidates and what was added. When candidates are refused for their coupling as the batch is put together, it also counts them by the budget that refused them, as in ``clock net 931, slack below guard 215`` from the reduced block's run record (see Reading the report). The optimizer stops at ``target met``, ``no legal candidate left`` or ``rounds exhausted`` (twelve batch rounds).
 
-Plan takes one core for most of its time, and most of its time is spent in ``plan_grid`` (954 s of the 20 minutes given under Run times). On a 33,000-cell block ``plan_grid`` took 2,024 s with 1.4 GB resident (the full-size run record).
+Plan takes one core for most of its time, and most of its time is spent in ``plan_grid`` (954 s of the 20 minutes given under Run times). On the full link controller (33,037 cells) the plan step takes 170 s and 1.59 GB at most (the plan time record).
 
 The rules file is the place for settings of your own block. Plan sources it after the DEF is read, so you can write a rules file of your own that sources the kit's and adds engine commands, and give it with ``-rules``:
 
@@ -401,7 +465,7 @@ The rules file is the place for settings of your own block. Plan sources it afte
    # Give these nets no added capacitance and no neighbour
    set_dont_touch_nets {pll_ref_clk adc_in}
 
-Boxes are in um, and ``-layers`` limits a box to the layers you name. The engine's commands are listed in the specification (section Commands). Nets marked dont-touch in the database are kept clear without this, through the ``dont_touch`` column of ``nets.tsv``.
+Boxes are in um, and ``-layers`` limits a box to the layers you name. The engine's commands are listed in the specification (section Commands). Nets marked dont-touch in the database are kept clear without this, through the ``dont_touch`` column of ``nets.tsv``. The flow always gives plan the kit's rules file, so run the steps by hand when you need a rules file of your own.
 
 Step 3: apply
 -------------
@@ -585,7 +649,7 @@ Run signoff's ``power`` and ``ir`` checks on the augmented layout in every mode 
 
 .. code-block:: text
 
-   signoff run signoff/myblock.toml --only power,ir -j 2 --out $WORK/round1/func_slow \
+   signoff run signoff/augmented_myblock.toml --only power,ir -j 2 --out $WORK/round1/func_slow \
        -D mode=func -D workload=test=workload -D corner=slow_1p08V_125C \
        -D odb=$WORK/round1/guard1/apply/augmented.odb -D gds=$WORK/round1/guard1/apply/augmented.gds
 
@@ -613,7 +677,21 @@ To check that the engine still agrees with the judge on the augmented block, run
 Running the whole flow
 ----------------------
 
-``flows/augment.tcl`` runs everything above from a start database and a signoff configuration. ``make augment BLOCK=NAME`` calls it with the settings of ``flows/NAME.mk``, so for your block you write such a file on the model of ``flows/linkctl_lite.mk`` and run:
+``flows/augment.tcl`` runs everything above from a start database and a signoff configuration. ``make augment BLOCK=NAME`` calls it with the settings of ``flows/NAME.mk``, so for your block you write such a file:
+
+.. code-block:: text
+
+   # My block
+   AUGMENT_DIR = $(BUILD)/augment_myblock
+   AUGMENT_START = $(BUILD)/myblock/results/ihp-sg13g2/myblock/base
+   AUGMENT_SIGNOFF = signoff/augmented_myblock.toml
+   AUGMENT_MODES = func {MYBLOCK_MODE func} test=workload test {MYBLOCK_MODE test} test=workload_test
+   AUGMENT_SDC = blocks/myblock/flow/myblock.sdc
+   AUGMENT_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist
+   AUGMENT_DECKS = drc lvs
+   AUGMENT_MISSED ?= report
+
+Then run:
 
 .. code-block:: text
 
@@ -624,7 +702,7 @@ You can also call the flow directly:
 .. code-block:: text
 
    tclsh flows/augment.tcl -block myblock -dir $WORK/augment \
-       -start_odb $START/6_final.odb -start_gds $START/6_final.gds -signoff signoff/myblock.toml \
+       -start_odb $START/6_final.odb -start_gds $START/6_final.gds -signoff signoff/augmented_myblock.toml \
        -modes {func {LINK_MODE func} test=workload loopback {LINK_MODE loopback} test=workload_loopback} \
        -sdc blocks/myblock/myblock.sdc -macros RM_IHPSG13_1P_256x16_c2_bm_bist -cores 4
 
@@ -680,6 +758,8 @@ You can also call the flow directly:
 
 ``flows/NAME.mk`` sets ``AUGMENT_DIR``, ``AUGMENT_START`` (the folder that holds ``6_final.odb`` and ``6_final.gds``), ``AUGMENT_SIGNOFF``, ``AUGMENT_MODES``, ``AUGMENT_SDC`` and ``AUGMENT_MACROS``, and may set ``AUGMENT_DECKS``, ``AUGMENT_MISSED`` and ``AUGMENT_CORES``. You can override any of them, and ``AUGMENT_ROUNDS`` (3), ``AUGMENT_TARGET`` (67, the flow's ``-target_pct``), ``AUGMENT_RELEASE`` (none, the flow's ``-release``) and ``AUGMENT_ENGINE`` (``build/engine``), on the command line of ``make augment``. CI's ``make ci-blocks`` runs the flow on ``linkctl_mini`` with ``AUGMENT_MISSED=fail``, so a missed bar fails CI.
 
+``AUGMENT_MODES`` is the flow's ``-modes``, a Tcl list of triples. Its mode names and variables must be those of the ``[[mode]]`` entries of the signoff configuration. Give ``AUGMENT_DECKS = drc lvs`` for a full run, because bar 3 asks for no new DRC or LVS error and the flow runs no deck without it. The flow plans with the kit's rules file ``kit/sg13g2_rules.tcl`` and has no option for one of your own, so a keep-out or feed point of your own (see Step 2) needs the steps by hand.
+
 The flow writes a small SDC for each mode that sets the mode's variables and sources your SDC files, as described under Modes. It judges the start's drop and current density in every mode at both corners, exports with signoff's power tables, and extracts the start once for the guard. Each round then plans, applies and guards the list, withdrawing near the changed wires and guarding again for four passes at most as described under Step 4, and verifies the timing of the block of the last pass. When timing is worse, the next round plans again from the start with every earlier round's ``protect_nets.txt`` given as ``-protect``. When timing holds, the flow judges the round's drop with signoff in every mode at the slow corner and ``worst_drop.tcl -bar 27``. A round whose cut reaches 27% in every mode passes verify and ends the rounds. Otherwise the next round protects nothing new and plans to a target lowered by the shortfall of the worst mode in points, so a judged cut of 26.1% at ``-target_pct 67`` sends the next round to 66.1%. When the plan of that round stopped with ``no legal candidate left``, a lower target cannot add anything, so the flow skips the rounds left and says so. When a round gives the same list as the one before, or the last round fails timing, the flow withdraws the additions next to the last verified round's protected nets, guards that list in the same way and verifies once more. The list made final is the one that passed verify, or else the last one that kept timing. The flow then judges it with signoff and the judging scripts, calibrates the engine on the augmented block, and compares signoff's records of both blocks.
 
 The signoff runs of a block's modes and corners run side by side, each on an equal share of ``-cores`` but on two cores at least, so with two modes and ``-cores 4`` they ask for eight. Each step keeps a hash of its inputs in its folder and is skipped when they have not changed, so a second run only redoes what changed.
@@ -730,6 +810,25 @@ The signoff runs of a block's modes and corners run side by side, each on an equ
 A round's list is that of its last guard pass. It is ``roundN/plan/changes.def`` when the first pass finds no change, and otherwise the ``changes.def`` of the last ``guardK/withdrawn``. Its block is that pass's ``apply`` folder. Verify times this block, signoff judges it, and ``final/`` receives this list and block.
 
 The flow prints each guard pass (``round1, guard pass 1: PASS: the extracted capacitance of all 686 guarded nets is unchanged``), and after a withdrawal the count with its reach (``round1, guard pass 1: withdrawn ... within 8.4 um``). It prints each round's decision as it is taken, and at the end each line of ``rounds.tsv`` as a ``round:`` line, each bar as a ``bar:`` line and each miss as a ``MISSED:`` line. A list that did not keep timing is judged for the record in its own folder and is not copied to ``final/``. A step that cannot run stops the flow with ``FAIL`` and the log to read, and a guard that could not compare stops it with ``the guard did not finish``.
+
+Setting up a new block
+~~~~~~~~~~~~~~~~~~~~~~
+
+A new block needs its routed start, the settings file ``flows/NAME.mk`` and the signoff configuration (see Signoff configuration). Check both without running anything:
+
+.. code-block:: text
+
+   signoff validate signoff/augmented_myblock.toml
+   make -n augment BLOCK=myblock
+
+The second command prints the flow's command line with every setting, as ``tclsh flows/augment.tcl -block myblock ...``, after the commands that build the engine. These are the faults that a new block meets first:
+
+- ``make: *** No rule to make target 'flows/myblock.mk'.  Stop.`` The settings file is missing, or its name is not the block's.
+- ``SIGNOFF ERROR`` and exit status 2 from a signoff run. The configuration cannot be read, and ``signoff validate`` names the key.
+- Signoff's ``power`` check refuses the workload. The bench runs a clock at another period than the SDC (see Workload activity and power).
+- Export stops on a power table that names an instance the database lacks, or misses one that it has. The table was made on another layout than the one you export.
+- The judged cut is 0.00% in every mode although plan reports a cut. The configuration's ``[files]`` name a fixed database in place of ``$odb`` and ``$gds``, so signoff judged the start again.
+- Calibration fails on the start. Check first that the supply pins are on the grid's highest layer (see Your own grid).
 
 Reading the report
 ------------------
@@ -888,6 +987,8 @@ When your block has been augmented and then gets a netlist drop, the old additio
      - the netlist patch, one command a line: ``add_cell INST MASTER``, ``add_net NET``, ``connect INST PIN NET``, ``disconnect INST PIN``, ``remove_cell INST``, ``remove_net NET``
    * - ``ECO_NETLIST``
      - the script that applies the patch (``flows/eco_netlist.tcl``); the tests use the stand-in ``tests/tcl/eco_netlist_standin.tcl``, which has the same interface
+   * - ``ECO_AUGMENT_SDC``
+     - the changed block's constraints (``AUGMENT_SDC``), which name its dont-touch nets. Every ECO stage reads them after the start's SDC, and the plan from the ECO's start reads them alone
    * - ``ECO_CROSSCHECK``
      - ``1`` to route the change a second time with the old list still in place (0)
    * - ``ECO_ROUTE_PASSES``
@@ -897,7 +998,7 @@ The target runs five things in turn:
 
 1. ``make augment BLOCK=myblock``, which makes the old list from the frozen block's start with the current engine, or finds it made already.
 2. ``flows/eco.tcl``, which copies the old list to ``ECO_DIR/old/changes.def`` with its SHA-256 in ``changes.sha256`` and builds the ECO's start in the stages of the table below. Each stage keeps its database in its own folder and runs again only when its inputs change.
-3. ``scripts/eco_outputs.tcl``, which checks that every stage left its results and that they agree: the old list's hash, every new cell placed, every changed net with two pins or more routed, the filler cells back, the route's count of violations and the wire check's verdict.
+3. ``scripts/eco_outputs.tcl``, which checks that every stage left its results and that they agree: the old list's hash, every new cell placed and every moved cell where the route moved it, every changed or released net with two pins or more routed, no clock or supply net released, the filler cells back, no violation of the change left by the route, and the wire check's verdict.
 4. ``make augment`` again, with ``AUGMENT_START`` set to the ECO's ``dump`` folder, ``AUGMENT_DIR`` to ``ECO_DIR/augment`` and ``AUGMENT_RELEASE`` to the old list.
 5. ``flows/eco.tcl -given_back``, which fails unless the final list gave back at least one old addition for a conflict or spacing with a new wire. It runs also when step 4 missed a bar, and the target then exits with step 4's failure.
 
@@ -918,11 +1019,11 @@ The target runs five things in turn:
      - takes the filler cells out and legalizes the new cells with every other cell locked, moving a cell again while a signal pin lies under a kept Metal1 or Metal2 wire (20 passes at most)
      - ``placed.odb``
    * - ``repair``
-     - runs the stock flow's ``repair_design`` and ``repair_timing`` with its own margins on the changed part, every other cell and net held by ``dont_touch``
+     - runs the stock flow's ``repair_design`` and ``repair_timing`` with its own margins on the changed part, first with placement parasitics and then, after a global route, with global-route parasitics as the stock flow does after global routing. Every other cell and net is held by ``dont_touch``
      - ``repaired.odb``, ``repaired_nets.txt``, ``repaired_cells.txt``
    * - ``route``
-     - routes the changed nets and those the repair touched, and nothing else
-     - ``routed.odb``, ``route_drc.rpt``
+     - routes the changed nets, those the repair touched and those released to the router, and nothing else
+     - ``routed.odb``, ``route_drc.rpt``, ``released_nets.tsv``, ``moved_cells.tsv``, ``added_cells.txt``
    * - ``fill``
      - puts the filler cells back
      - ``filled.odb``
@@ -930,14 +1031,31 @@ The target runs five things in turn:
      - writes the block as the stock flow's final stage does
      - ``6_final.odb``, ``.def``, ``.v``, ``.sdc``, ``.gds``
 
-The place, repair, route, fill and dump stages run inside the stock flow's own environment (its ``make run`` target with ``ECO_CONFIG``), so they use the block's Liberty, layer RC, router settings and margins. After the dump, ``scripts/wire_check.tcl`` compares the NETS section of the dumped DEF with the removed block's. Every net that neither list names must keep its connections and its wires, vias and patches exactly, and a net that the lists do not name must not be new. The flow fails otherwise and names the nets. On ``linkctl_mini`` it passed on 10,704 unchanged nets (the smallest block's ECO run record). You can run the check on any two DEFs:
+The place, repair, route, fill and dump stages run inside the stock flow's own environment (its ``make run`` target with ``ECO_CONFIG``), so they use the block's Liberty, layer RC, router settings and margins. Each of them reads the start's SDC and then ``ECO_AUGMENT_SDC`` (the ``-eco_sdc`` option of ``flows/eco.tcl``) on the built tree, so the changed block's clocks and dont-touch nets apply. The stage log counts the dont-touch nets (``eco constraints: linkctl_mini.sdc, 0 dont-touch nets`` on the smallest block, whose constraints name none).
+
+After the dump, ``scripts/wire_check.tcl`` compares the NETS section of the dumped DEF with the removed block's. Every net that no list names must keep its connections and its wires, vias and patches exactly, and a net that the lists do not name must not be new. A table with the ``.tsv`` extension lists the nets released to the router (columns ``net`` and ``reason``, under that header). Those nets may differ, and the check prints each as ``wire_check: released: NET: REASON``. A table that cannot be read, or a line of it that is not a net and a reason separated by one tab, stops the check with exit 2. The flow fails when any other net differs and names the nets. On ``linkctl_mini`` it passed on 10,704 unchanged nets. You can run the check on any two DEFs:
 
 .. code-block:: text
 
    tclsh scripts/wire_check.tcl $ECO/remove/removed.def $ECO/dump/6_final.def \
-       $ECO/netlist/changed_nets.txt $ECO/repair/repaired_nets.txt
+       $ECO/netlist/changed_nets.txt $ECO/repair/repaired_nets.txt $ECO/route/released_nets.tsv
 
-The route stage routes the listed nets only. OpenROAD's detailed router leaves a net that has wires when it starts to its first, incremental passes, and rips up in its later passes only nets with route guides. So the listed nets lose their wires and get guides from a global route, and every other net keeps its wires and loses its guides. The router may still find violations in wiring that the change leaves alone (on ``linkctl_mini`` it finds 48 on the stock block itself, see the smallest block's ECO run record), and it cannot repair them without moving kept wires. The stage therefore routes in sessions of eight passes, each reading the last one's database, and stops once no violation is the change's, when a session ends with no fewer of them than the one before, or after ``ECO_ROUTE_PASSES`` passes in all (64, the stock flow's count). ``violations/violations.tsv`` gives every violation of the last session with its cause: ``change`` when it names a listed net or lies within 1 um of a new cell, ``untouched`` otherwise. Before the router runs, the stage records the wire of every other net and writes it back as fixed, which the router never rips up. After the router it checks that each such net's geometry is unchanged and writes its own wire and encoding back. On the full link controller this kept all 30,911 unchanged nets; without it, the nets near the change lost their wires. The stock flow's antenna repair after detailed routing runs too, with every cell locked while the diodes are placed. Its incremental global route takes the wires of nets near the diodes (375 on the link controller), and the stage gives those back, fixed, before the router runs again. The repair stage leaves the cells on a changed net free, since the resizer stops when it would buffer a changed net before a held load. Any cell of the start that the repair resizes gets its own master back, and the stage fails if the repair removed one.
+The repair stage repairs the change as the stock flow does. It first runs ``repair_design`` and ``repair_timing`` with placement parasitics, as the stock flow does after placement and after the tree. It then routes the whole block globally, estimates global-route parasitics and runs ``repair_design`` and ``repair_timing`` again and then the power recovery, each followed by legalizing and an incremental global route, as ``global_route.tcl`` of the stock flow does. The global router takes a net's wires as its route, so the changed nets lose their old wires first. The antenna repair after global routing runs as well, with every cell locked while the diodes are placed, and the stage gives back the kept wires that its incremental global route takes. Only the block's ``PRE_GLOBAL_ROUTE_TCL`` and ``POST_GLOBAL_ROUTE_TCL`` hooks are left out, because they are not limited to the change, and the log names them. The log gives the worst setup slack at the slow corner of the endpoints in the fan-out of the changed cells, before and after the repair with global-route parasitics. On ``linkctl_mini``, whose change ends at one flip-flop, it reads:
+
+.. code-block:: text
+
+   eco repair: change endpoints worst setup slack before global-route repair 3.683 ns, after 3.683 ns
+
+The route stage routes the listed nets only. OpenROAD's detailed router leaves a net that has wires when it starts to its first, incremental passes, and rips up in its later passes only nets with route guides. So the listed nets lose their wires and get guides from a global route, and every other net keeps its wires and loses its guides. The stage routes in sessions of eight passes, each reading the last one's database.
+
+A router violation is the change's when it names a changed or released net, or when its box touches the box of a new cell, of a cell that the repair added or of a diode that the route added. The route is done when no violation is the change's. The router may also find violations in wiring that the change leaves alone (on ``linkctl_mini`` it finds 48 on the stock block itself, see the smallest block's ECO run record), which it cannot repair without moving kept wires. Those do not hold the route.
+
+Between sessions the stage clears the violations of the change that a kept net takes part in:
+
+- A kept signal net is released to the router. It becomes a changed net of the ECO, loses its wires and is routed again with the changed nets. ``route/released_nets.tsv`` names it with the violation, for example ``d<TAB>Short on Metal2 at 1.435 8.720 um, with changed net n1`` from the route case of the Tcl tests.
+- A clock, supply or dont-touch net is never released. The new cell at the violation moves instead, to the nearest legal site clear of kept wires as in the place stage, and its nets lose their wires and are routed again. ``route/moved_cells.tsv`` gives the cell, its old and new lower left corners in um and the violation.
+
+The sessions stop once no violation is the change's, when a session that followed no clearing ends with no fewer of them than the one before, or after ``ECO_ROUTE_PASSES`` passes in all (64, the stock flow's count). ``route/route.log`` counts each session and each clearing, and ``violations/violations.tsv`` gives every violation of the last session with its cause (``change`` or ``untouched``). Every later step counts the released nets as changed nets: the wire check, the cross-check and ``scripts/eco_outputs.tcl``, which fails when a violation of the change is left. Before the router runs, the stage records the wire of every other net and writes it back as fixed, which the router never rips up. After the router it checks that each such net's geometry is unchanged and writes its own wire and encoding back. On the full link controller this kept all 30,911 unchanged nets; without it, the nets near the change lost their wires. The stock flow's antenna repair after detailed routing runs too, with every cell locked while the diodes are placed. Its incremental global route takes the wires of nets near the diodes (375 on the link controller), and the stage gives those back, fixed, before the router runs again. The repair stage leaves the cells on a changed net free, since the resizer stops when it would buffer a changed net before a held load. Any cell of the start that the repair resizes gets its own master back, and the stage fails if the repair removed one.
 
 What given back means
 ~~~~~~~~~~~~~~~~~~~~~
@@ -952,7 +1070,7 @@ Note that a change on paths that already miss their clock limits what the plan c
 
 Do not run a second ECO command into the same ``ECO_DIR`` with another core count. The stages are keyed on their settings, the core count among them, so the second command starts them again and deletes their folders. Give it a folder of its own.
 
-With ``ECO_CROSSCHECK=1`` the flow also routes the change on the augmented block with the old list in place, and ``ECO_DIR/crosscheck/compare/crosscheck.tsv`` lists each changed net as ``same``, ``detour``, ``violation`` or ``failed`` there, with the additions in its way. Each addition named there should stand in ``given_back.tsv``.
+With ``ECO_CROSSCHECK=1`` the flow also routes the change once with the old list in place. It takes the bare route's ``repair/repaired.odb`` with the cells that the route moved in their new places, puts the old list's shapes back on it (``crosscheck/replay``) and routes the same changed, repaired and released nets in the same sessions, without clearing, so both routes carry one netlist. ``ECO_DIR/crosscheck/compare/crosscheck.tsv`` lists each net as ``same``, ``detour``, ``violation`` or ``failed`` there, with the additions in its way. Each addition named there should stand in ``given_back.tsv``.
 
 Netlist edits of an ECO
 -----------------------
@@ -1095,14 +1213,10 @@ Limits
 The README's known issues list everything that is unmet, with its reason. These are the ones that bear on your use of the tool.
 
 - Only IHP SG13G2 is supported. The corners are fixed at the kit's slow (1.08 V, 125 C) and fast (1.32 V, -40 C) standard-cell Liberty, and the flow takes macros only from the kit's SRAM library.
-- Metal4 vertical straps are not generated, and a strap that would come near a decisive net is refused whole rather than cut short of it.
+- Every block that the tool has run on has the platform's grid. A grid of your own has not been run (see Your own grid).
 - The engine's charge is a model of the extractor. On the full-size test block the extracted change is 1.00 times the charge at the median and 1.01 times at the 90th percentile, and no changed net of 7,914 is charged nothing, but 45 nets change by more than 1.3 times their charge, one by 0.29 fF more (the reach calibration record). The reach keep-out and the guard hold the guarded nets exact, but a net that is not guarded can gain more than the engine charged, and verify is the backstop for it.
 - The guard compares the slow corner only, since both corners come from one extraction, and it never withdraws a via.
-- The full-size test block was last judged before the reach table and the guard. There a Metal5 strap 4.4 um beside a Metal3 clock wire, just beyond the keep-out of ten tracks that the engine had then, moved one port path's worst setup slack at the fast corner by 0.12 ps, so verify failed and no list was made final (the full-size run record).
-- On the reduced test block the judged cut in one mode is 24.89%, short of the bar, because the keep-out around the clock path of each port delay's reference register covers the hottest cells (the reduced block's run record).
 - The engine checks space, notch and width pairwise on rectangles, not on merged polygons, and groups cuts for ``MINIMUMCUT`` by distance. The kit's DRC deck is the backstop, so run ``drc`` on the augmented block.
 - Density follows the technology LEF's window (60% in 200 um), which is stricter than the kit's DRC deck.
-- The keep-out covers the other inputs of each cell that drives a decisive net, one level deep only.
-- The reach table's rules are the kit's extraction rules as they are, but which lines the extractor reads is modelled. The origin of its pixel grid is not, so the engine charges some straps near a read line that the extractor leaves unchanged.
+- The keep-out follows the other inputs of the cells that drive a kept-clear net three cells back (``-side_depth``), and eight from a protected net. Slew can still move a path from further back, which verify catches.
 - ``em_check.tcl`` leaves out the rows of signoff's current file that a cell's or macro's pin metal completes, and counts them for each master, because the library's own limits cover that metal.
-- The ECO of the second release (rerouting after a netlist change and replaying the old list) is not built.
