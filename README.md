@@ -18,10 +18,11 @@ You need the installed OpenROAD, Yosys, OpenROAD-flow-scripts (`$FLOW_HOME`) and
 | `make linkctl-lite`, `make linkctl-mini` | the reduced and the smallest configuration through the stock flow |
 | `make aead` | the encryption engine through the stock flow into `build/aead/` (outside CI) |
 | `make aead-r2`, `make aead-r3` | the encryption engine's second and third revisions through the stock flow into `build/aead_r2/` and `build/aead_r3/` (outside CI) |
+| `make firbank`, `make firbank-platform-grid`, `make firbank-bench` | the FIR filter bank through the stock flow with its owner's grid into `build/firbank/`, the same netlist and floorplan with the platform's grid into `build/firbank_platform_grid/`, and its bench (outside CI) |
 | `make eco BLOCK=linkctl_r2`, `make eco BLOCK=linkctl_r3` | the link controller's netlist drop of its second or third revision end to end: the old list on the frozen start, the ECO's place, repair and route on the bare block, the plan with the old list released and its judging (outside CI; `make linkctl` first) |
 | `make linkctl-r2-proof` | the link controller's second revision: writes the netlist patch from the routed start, applies it and proves the result equal to the revision's synthesized RTL (outside CI). `linkctl-r2-bench`, `linkctl-r2-wrong-patch`, `linkctl-r2-judge`, `linkctl-r2-region` and `linkctl-r2-dont-touch` run its bench, the proof on a wrong patch, signoff's equivalence checks, the count of changed cells near the core clock's buffers and the dont-touch check |
 | `make linkctl-r3-proof` | the same for the third revision, with `linkctl-r3-bench`, `linkctl-r3-wrong-patch`, `linkctl-r3-judge`, `linkctl-r3-region` and `linkctl-r3-dont-touch` (outside CI) |
-| `make augment BLOCK=linkctl` | the tool end to end on the full-size block, with its judging (outside CI); `BLOCK=linkctl_lite` or `linkctl_mini` for the smaller ones, `BLOCK=aead`, `aead_r2` or `aead_r3` for the encryption engine and its revisions; `AUGMENT_ROUNDS=1` goes from a failed first round straight to the withdrawal and the judging |
+| `make augment BLOCK=linkctl` | the tool end to end on the full-size block, with its judging (outside CI); `BLOCK=linkctl_lite` or `linkctl_mini` for the smaller ones, `BLOCK=aead`, `aead_r2` or `aead_r3` for the encryption engine and its revisions, `BLOCK=firbank` for the filter bank; `AUGMENT_ROUNDS=1` goes from a failed first round straight to the withdrawal and the judging |
 
 `build/` may be a link to a folder elsewhere. Each flow stage keeps its database there, and a stage is redone only when the hash of its inputs changes.
 
@@ -35,7 +36,7 @@ A run has five steps, each a script:
 4. The guard extracts the augmented block as verify does (`tcl/extract.tcl` with node coordinates) and `tcl/guard.tcl` compares every guarded net with the start, node by node. The engine withdraws what lies near a changed wire, and the flow applies and guards again.
 5. `tcl/verify.tcl` (openroad) times the augmented block against the unedited rerun, and the flow (`flows/augment.tcl`) judges the drop and current density with signoff in fresh processes.
 
-The judging scripts are `scripts/worst_drop.tcl`, `scripts/em_check.tcl` and `scripts/supply_diff.tcl`. `tools/coupling_table.tcl` generates both kit tables, `tools/reach_calibration.tcl` compares the engine's coupling with extraction on probe shapes, and `tools/additions_picture.tcl` draws the additions over the placement.
+The judging scripts are `scripts/worst_drop.tcl`, `scripts/em_check.tcl` and `scripts/supply_diff.tcl`. `tools/lift_sources.tcl` plans one start once for each refusal source lifted alone (`plan_grid -lift`), to measure what holds the cut. `tools/coupling_table.tcl` generates both kit tables, `tools/reach_calibration.tcl` compares the engine's coupling with extraction on probe shapes, and `tools/additions_picture.tcl` draws the additions over the placement.
 
 The [user guide](doc/user_guide.rst) takes you through a run on a block of your own: preparing the inputs, each step and its options, reading the report, and what to do when verify fails or a bar is missed.
 

@@ -176,6 +176,53 @@ Of the 167 additions given back, 91 conflict with a new wire, 21 are too close t
 
 With the rule in place, the side-input cones still hold about two points (a what-if with `-side_depth 0 -protect_depth 0` planned 34.8% and 34.6%). A second rule was built outside the project and measured on the same start: it kept a side input clear only where its arc's output slew, read from the timer's delay calculation at every mode, corner and transition, comes within the slew change that the net's budget allows (times the steepest output-to-input slew slope of the kit's Liberty tables, 0.589) of the slew that the timer keeps at the cell's output. It kept 3,572 nets clear instead of 4,703 and planned the same 32.9% and 32.7%, because the input that blocks relief at the new worst load (`net14499`, input A of a `sg13g2_nand2_1`) sets that cell's falling output slew itself. It was not merged, since it gained nothing here and its export adds about 28 s to every timing session.
 
+## The ECO target with the rule and the new ECO stages
+
+`make eco BLOCK=linkctl_r2 ECO_DIR=build/eco_r2_v21 AUGMENT_DIR=build/augment_r2_old_v21 ECO_CROSSCHECK=1` then ran end to end with the engine and flow of commit 70b4073: the zero-charge rule in both plans, and the ECO stages with the stock repair after global routing, the revision's constraints read in every stage, and the route that clears the change's violations. Every bar is met, and the ECO's start and the augmented block pass signoff's routing, DRC and LVS. This run replaces the ECO start of the sections above as the case's record (the release 2.1 runs record the other cases of the README).
+
+| Figure | Release 2.0 target (the sections above) | This run |
+|---|---|---|
+| old list | 1,523 additions (sha256 0b1dec01...) | 1,638 additions (sha256 0a46b9cd...), round 2 of the frozen start, 609 at zero charge |
+| router violations of the change after the route | 10 | 0, after 16 passes, with 5 kept signal nets released |
+| routing, DRC, LVS on the ECO's start | 10 violations, 1 DRC error, 5 LVS shorts | pass |
+| ECO's start, worst setup slack at slow (signoff) | -1.881691 ns | -2.219313 ns |
+| old additions given back, for new wires | 211, 112 | 193, 116 |
+| judged cut after replay alone, by the engine | | 33.1%, 32.9% (1,445 additions) |
+| bar 1, judged cut, func and loopback | 23.03%, 22.93% | 33.10%, 32.98% |
+| bar 2, worst element, start and augmented | 0.316 to 0.286 | 0.327 to 0.297 (loopback, fast) |
+| bar 3, against the ECO's start | every timing figure equal | every timing figure equal |
+| routing, DRC, LVS on the augmented block | as the start's | pass |
+| bar 4 | met | met |
+| list made final | round 1, 1,368 additions | round 1, 1,568 additions, 581 at zero charge, 123 new |
+
+    eco: route: after 8 passes, 20 violations of the change and 285 in untouched wiring
+    eco: route: clearing after 8 passes: 5 nets released, 0 cells moved, 0 violations left to the router
+    eco: route: after 16 passes, 0 violations of the change and 95 in untouched wiring
+    eco: wires: wire_check: PASS: 30906 unchanged nets (30906 routed) keep their connections and wires exactly
+    augment: round: round1	67	1568	no legal candidate left	kept	func 33.10, loopback 32.98	verify passed
+    eco: PASS: 116 old additions given back for a conflict or spacing with a new wire
+
+| Stage | Time (s) | Result |
+|---|---|---|
+| old list (`make augment` on the frozen start) | 2,416 | round 1 worse by 50 fs of setup TNS, as in release 2.0; round 2 kept timing, judged 34.10% and 34.00% |
+| remove, netlist, place | 20 | 185 cells added, 174 reconnected, 534 nets changed |
+| repair | 103 | 177 cells added and 92 nets changed by the placement repair and the repair after global routing (antenna diodes included); 36 of 362 added cells still had a pin under a kept wire after 20 legalizing passes |
+| route | 1,060 | two sessions of 8 passes, 5 nets released, none of them clock, supply or dont-touch |
+| cross-check route | 991 and 324 | with the old list replayed: no violation of the change, 565 nets the same, 2 detours |
+| augment from the ECO's start | 2,312 | as above |
+
+The released nets, each named with its violation in `route/released_nets.tsv` and in the wire check's output, are `_13645_`, `_12352_`, `_14668_`, `net16030` and `lane_rx_data[143]`, each in a Metal2 short or spacing with a changed net. The cross-check's two detours (`_00095_`, 57.42 against 49.86 um, and `eco_lane_hold_40`, 200.64 against 159.66 um) name no addition in their way, as the bare route's wires of those nets cross no old shape.
+
+Plans on the same export, by hand with `/usr/bin/time -v`: with the old list released 63 s and 2.01 GB (the flow's round 1, byte for byte the same figures), from scratch 156 s and 2.79 GB, 33.3% and 33.1% with 1,599 additions, and the replay alone 16 s, 33.1% and 32.9%. With the rule the replayed list alone keeps the margin, where before it lost ten points at the crowded place.
+
+The worst loads at func before and after the plan, judged (`worst_drop.tcl -list`): the worst load moves from `clkbuf_4_0_0_core_clk` (4.154 mV; VDD 2.064, VSS 2.090) to `clkbuf_5_13_0_core_clk`, which goes from 3.629 mV (1.920, 1.709) to 2.779 mV (1.499, 1.280). VSS is now the smaller part at the worst load.
+
+Two findings stand. The ECO's start is 0.34 ns worse at slow than the earlier start on the change's own path (`u_tx.u_replay_buffer...u_macro/A_DOUT[28]` to `u_tx.lane_data[23]`), 37 endpoints miss, and the repair after global routing did not recover it. Its own line says
+
+    eco repair: change endpoints worst setup slack before global-route repair 6.016 ns, after 6.016 ns
+
+which disagrees with signoff's -2.219 ns on an endpoint of the change's fan-out, so that measure of the repair stage does not time these paths as signoff does; this was not traced. Since bar 3 compares with the ECO's start, it does not fail a bar, and the tool kept every figure of this start. The picture `runs/linkctl_r2_eco_additions_v21.png` (`tools/additions_picture.tcl` with `PDNAUG_BOXES` from the final report's tables, halved with `convert -resize 50% -colors 64`) draws the 1,445 old additions kept in cyan (TopMetal1), the 193 given back in yellow-green (Metal4) and the 123 new ones in red (Metal2) over the ECO's placement.
+
 ## Cross-check with the old list in place
 
 The same change was routed once more on the augmented block with the old list in place (`build/eco_linkctl_r2/crosscheck`), through the same netlist, place, repair and route stages. Of the 563 nets, 553 took the same length as on the bare block, 4 detoured (`net4122` 768.96 against 614.46 um, `net4200` 746.64 against 665.82, `eco_lane_hold_40` and `_59`), and 6 ended in a violation. The route again left 10 violations, all of the change. The two additions that lay where the bare block's route put a changed net's wires are both given back:
