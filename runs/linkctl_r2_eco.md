@@ -213,7 +213,7 @@ With the rule in place, the side-input cones still hold about two points (a what
 
 The released nets, each named with its violation in `route/released_nets.tsv` and in the wire check's output, are `_13645_`, `_12352_`, `_14668_`, `net16030` and `lane_rx_data[143]`, each in a Metal2 short or spacing with a changed net. The cross-check's two detours (`_00095_`, 57.42 against 49.86 um, and `eco_lane_hold_40`, 200.64 against 159.66 um) name no addition in their way, as the bare route's wires of those nets cross no old shape.
 
-Plans on the same export, by hand with `/usr/bin/time -v`: with the old list released 63 s and 2.01 GB (the flow's round 1, byte for byte the same figures), from scratch 156 s and 2.79 GB, 33.3% and 33.1% with 1,599 additions, and the replay alone 16 s, 33.1% and 32.9%. With the rule the replayed list alone keeps the margin, where before it lost ten points at the crowded place.
+Plans on the same export, by hand with `/usr/bin/time -v`: with the old list released 63 s and 2.01 GB (the same list as the flow's round 1, byte for byte), from scratch 156 s and 2.79 GB, 33.3% and 33.1% with 1,599 additions, and the replay alone 16 s, 33.1% and 32.9%. With the rule the replayed list alone keeps the margin, where before it lost ten points at the crowded place.
 
 The worst loads at func before and after the plan, judged (`worst_drop.tcl -list`): the worst load moves from `clkbuf_4_0_0_core_clk` (4.154 mV; VDD 2.064, VSS 2.090) to `clkbuf_5_13_0_core_clk`, which goes from 3.629 mV (1.920, 1.709) to 2.779 mV (1.499, 1.280). VSS is now the smaller part at the worst load.
 
