@@ -24,6 +24,7 @@ test: engine
 -include blocks/aead_r3/aead_r3.mk
 -include blocks/linkctl_r2/linkctl_r2.mk
 -include blocks/linkctl_r3/linkctl_r3.mk
+-include blocks/firbank/firbank.mk
 -include flows/augment.mk
 -include tests/faults/faults.mk
 
@@ -35,6 +36,7 @@ manifest:
 	scripts/manifest.sh check linkctl_r3
 	scripts/manifest.sh check aead_r2
 	scripts/manifest.sh check aead_r3
+	scripts/manifest.sh check firbank
 
 # Run what CI runs. The unit tests run beside the smallest block's stock flow, and the planted
 # faults beside the tool's run, whose plan, withdrawal and calibration leave all but one core

@@ -1,0 +1,34 @@
+# FIR filter bank sign-off
+
+include = "signoff/firbank.limits.toml"
+name = "firbank-$mode-$corner"
+design = "blocks/firbank/firbank.json"
+
+# Drop and current density, once per mode and corner
+[vars]
+mode = "filter"
+workload = "test=workload_filter"
+corner = "slow_1p08V_125C"
+
+[files]
+synth = "build/firbank/results/ihp-sg13g2/firbank/base/1_2_yosys.v"
+odb = "build/firbank/results/ihp-sg13g2/firbank/base/6_final.odb"
+gds = "build/firbank/results/ihp-sg13g2/firbank/base/6_final.gds"
+
+[[mode]]
+name = "filter"
+sdc = ["blocks/firbank/flow/firbank.sdc"]
+vars = { FIRBANK_MODE = "filter" }
+
+[[mode]]
+name = "test"
+sdc = ["blocks/firbank/flow/firbank.sdc"]
+vars = { FIRBANK_MODE = "test" }
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[power]
+mode = "$mode"
+corner = "$corner"
+workload = "$workload"
