@@ -207,7 +207,7 @@ The start and the augmented block are judged by one signoff configuration, so it
    except = ["VDD", "VSS"]
    reason = "the tool adds supply metal only, and supply_diff.tcl holds VDD and VSS to the start plus the change list"
 
-Give one ``[[mode]]`` for each mode, with the variables that select it in your SDC, and one ``[[macro]]`` for each SRAM. The ``[frozen]`` section judges bar 4 against ``start``. It must except VDD and VSS, because the check reads special nets together with signal nets and would count every added strap as a rerouted supply wire, and ``supply_diff.tcl`` judges the supply shapes instead. The workload is what signoff's ``[power] workload`` takes: a run of your bench by its name, its plusargs, or both.
+Give one ``[[mode]]`` for each mode, with the variables that select it in your SDC, and one ``[[macro]]`` for each SRAM. The ``[frozen]`` section judges bar 4 against ``start``. It must except VDD and VSS, because the check reads special nets together with signal nets and would count every added strap as a rerouted supply wire, and ``supply_diff.tcl`` judges the supply shapes instead. The workload is what signoff's ``[power] workload`` takes: a run of your bench exactly as your design description lists it, plusargs included and separated by commas (a bench run ``+test=workload_filter +seed=1`` is ``test=workload_filter,seed=1``), or plusargs of your own. A run named without its seed is refused before any check runs.
 
 Check the file before any run with ``signoff validate``, which reads it and runs nothing. A key that signoff does not know stops it with ``SIGNOFF ERROR: unknown setting ...`` and exit status 2.
 
@@ -826,6 +826,7 @@ The second command prints the flow's command line with every setting, as ``tclsh
 - ``make: *** No rule to make target 'flows/myblock.mk'.  Stop.`` The settings file is missing, or its name is not the block's.
 - ``SIGNOFF ERROR`` and exit status 2 from a signoff run. The configuration cannot be read, and ``signoff validate`` names the key.
 - Signoff's ``power`` check refuses the workload. The bench runs a clock at another period than the SDC (see Workload activity and power).
+- Signoff cannot run ``power`` because the workload is neither plusargs nor one of the bench's runs: name the run with every plusarg that the design description gives it (see Signoff configuration).
 - Export stops on a power table that names an instance the database lacks, or misses one that it has. The table was made on another layout than the one you export.
 - The judged cut is 0.00% in every mode although plan reports a cut. The configuration's ``[files]`` name a fixed database in place of ``$odb`` and ``$gds``, so signoff judged the start again.
 - Calibration fails on the start. Check first that the supply pins are on the grid's highest layer (see Your own grid).

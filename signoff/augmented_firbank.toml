@@ -7,7 +7,7 @@ design = "blocks/firbank/firbank.json"
 # The flow sets odb, gds and start for each run
 [vars]
 mode = "filter"
-workload = "test=workload_filter"
+workload = "test=workload_filter,seed=1"
 corner = "slow_1p08V_125C"
 odb = "build/firbank/results/ihp-sg13g2/firbank/base/6_final.odb"
 gds = "build/firbank/results/ihp-sg13g2/firbank/base/6_final.gds"

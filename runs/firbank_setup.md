@@ -65,6 +65,7 @@ The platform's grid has Metal1 rails and TopMetal1 and TopMetal2 straps at 75.6 
 | 11 | Limits | Wrong: "The keep-out covers the other inputs of each cell that drives a decisive net, one level deep only". Plan's own table gives `-side_depth` 3 and `-protect_depth` 8 | the guide's Step 2 | bullet corrected |
 | 12 | Limits | Wrong: the origin of the extractor's pixel grid "is not" modelled. The guide's own section Coupling and reach tables and the specification (section Extractor reach) say that the charge follows that grid from the die's lower left corner | the guide and the specification | bullet removed |
 | 13 | Step 2 | "On a 33,000-cell block `plan_grid` took 2,024 s with 1.4 GB", where the README's known issue 5 and the plan time record give 170 s and 1.59 GB for the plan step | the README | figure replaced |
+| 14 | Signoff configuration, Running the whole flow | The workload was named `test=workload_filter`, as the guide's examples name theirs. The design description lists that run as `+test=workload_filter +seed=1`, and signoff refused it before the tool started: `power.workload is plusargs, or one of the bench's runs: test=workload_filter,seed=1, ...`. Found by the first `make augment BLOCK=firbank`, which stopped in the start's power runs, before the tool planned | the signoff message | the rule and the fault stated; `flows/firbank.mk` and `signoff/augmented_firbank.toml` name `test=workload_filter,seed=1` |
 
 Outside the guide, the specification's section Coupling budget holds a leftover merge marker (a line of `=======`) between an older table, which has lost its top border, and the current one. The specification is not among the files of this set-up, so it was left as it is.
 
