@@ -47,17 +47,35 @@ The [user guide](doc/user_guide.rst) takes you through a run on a block of your 
 | `linkctl` | link controller: framing, CRC-32, sequence numbers, ACK/NAK, replay with timer, credits, loopback mode ([doc/linkctl.rst](doc/linkctl.rst), [doc/link_protocol.rst](doc/link_protocol.rst)) | 33,037 standard cells, twelve SRAMs (0.715 mm2), die 1.757 mm2 | frozen; routed; start recorded; tool run and judged |
 | `linkctl_lite` | reduced configuration of `linkctl` | 12,899 cells, two SRAMs, die 0.426 mm2 | frozen; tool run and judged by hand (outside CI) |
 | `linkctl_mini` | smallest configuration, for CI ([runs/linkctl_mini_start.md](runs/linkctl_mini_start.md)) | 10,957 cells, two SRAMs, die 0.399 mm2 | frozen; start recorded; routed and tool end to end in CI |
-| `linkctl_r2` | second revision of `linkctl`: an idle lane word repeats the last frame with its valid bit low ([doc/linkctl.rst](doc/linkctl.rst), [runs/linkctl_r2_patch.md](runs/linkctl_r2_patch.md)) | a netlist patch of the routed `linkctl`: 185 cells added, 174 reconnected | bench passes; patch proved; placed and routed by the ECO flow; tool run and judged once ([runs/linkctl_r2_eco.md](runs/linkctl_r2_eco.md)) |
+| `linkctl_r2` | second revision of `linkctl`: an idle lane word repeats the last frame with its valid bit low ([doc/linkctl.rst](doc/linkctl.rst), [runs/linkctl_r2_patch.md](runs/linkctl_r2_patch.md)) | a netlist patch of the routed `linkctl`: 185 cells added, 174 reconnected | bench passes; patch proved; placed and routed by the ECO flow with no violation of the change; tool run and judged, every bar met at release 2.1 ([runs/linkctl_r2_eco.md](runs/linkctl_r2_eco.md)) |
 | `linkctl_r3` | third revision of `linkctl`: the seven receive counters saturate instead of wrapping ([doc/linkctl.rst](doc/linkctl.rst), [runs/linkctl_r3_patch.md](runs/linkctl_r3_patch.md)) | a netlist patch of the routed `linkctl`: 315 cells added, 224 reconnected | bench passes; patch proved; placed and routed by the ECO flow with no router violation; tool run and judged once, every bar met ([runs/linkctl_r3_eco.md](runs/linkctl_r3_eco.md)) |
+| `firbank` | FIR filter bank: 16 channels of 256 taps, 8 multiply-accumulates a clock, a test mode on its own clock through a clock mux ([doc/firbank.rst](doc/firbank.rst), [runs/firbank_flow.md](runs/firbank_flow.md)) | 18,414 cells from synthesis, four 512x64 SRAMs, its owner's own grid | frozen; routed with no violation, about 2.1 ns short of its 10.5 ns clock in signoff; tool's first run in known issue 29 |
 | `aead` | AES-128-GCM engine: two AES rounds a clock, digit-serial GHASH of 32 bits a clock, one clock at 13.0 ns ([doc/aead.rst](doc/aead.rst), [runs/aead_flow.md](runs/aead_flow.md)) | 38,947 standard cells routed (29,929 logic cells after synthesis), no SRAM, die 0.786 mm2 | frozen; start recorded; tool run and judged once |
 | `aead_r2` | second revision of `aead`: seven wide registers clock-gated, and the rounds with their key expansion and round counter placed in one region at the core's centre, at the same 13.0 ns clock ([runs/aead_r2_flow.md](runs/aead_r2_flow.md)) | 440,593 um2 of cells, 63% of the same core | frozen; routed with no violation but 21 ns short of its clock; hot region shown; tool run and judged once ([runs/aead_r2_augment.md](runs/aead_r2_augment.md)) |
 | `aead_r3` | third revision of `aead`: the second revision's RTL and region with the region sized for a 50% fill, and the stock repairs at global routing back on ([runs/aead_r3_flow.md](runs/aead_r3_flow.md)) | 37,200 instances routed, 450,898 um2 of cells in the same core | frozen; routed with no violation, 1.70 ns short of its clock in signoff; power-density ratio 1.35, short of the hot region's 1.5; tool run and judged, every bar met ([runs/aead_r3_augment.md](runs/aead_r3_augment.md)); start and tool run rebuilt from a clean checkout with the same results ([runs/release2.md](runs/release2.md)) |
 
 ## Status
 
+### Release 2.1
+
+This is release 2.1 of `pdnaug`. Every case of the link controller and the encryption engine's third revision below comes from the engine and flow of commit 70b4073, judged by signoff in fresh processes in both modes of each block, from runs in the main checkout ([runs/release21.md](runs/release21.md), [runs/linkctl_r2_eco.md](runs/linkctl_r2_eco.md)). Later commits add the third block, its settings and records, and documents. These runs were not repeated from a clean checkout.
+
+| Case and run | Bar 1, judged cut (25% needed, verify asks 27%) | Bar 2, worst element | Bar 3, timing, DRC, LVS | Bar 4 | List made final |
+|---|---|---|---|---|---|
+| Link controller, `make augment BLOCK=linkctl` | met: 34.10% (func), 34.00% (loopback); 28.90% and 28.89% at release 2.0 | met: 0.293 of its limit (0.323 at the start) | met: every timing figure equal; routing, DRC, LVS pass | met | round 2, 1,638 additions, 609 admitted at zero charge |
+| Link controller after its second revision's netlist drop, `make eco BLOCK=linkctl_r2` | met: 33.10%, 32.98%; 23.03% and 22.93% at release 2.0 | met: 0.297 (0.327 at the ECO's start) | met against the ECO's start; routing, DRC, LVS pass on the ECO's start and the augmented block, with 5 signal nets released by the route | met | round 1; 193 old additions given back, 116 for the new wires |
+| Link controller after its third revision's drop, `make eco BLOCK=linkctl_r3` | met: 33.97%, 33.86%; 28.90% and 28.91% at release 2.0 | met: 0.293 (0.323 at the ECO's start) | met; routing, DRC, LVS pass on both | met | round 1; 144 given back, 79 for the new wires |
+| Encryption engine, third revision, `make augment BLOCK=aead_r3` | met: 28.08% (encrypt), 27.79% (decrypt); 28.31% and 28.07% at release 2.0, so 0.23 and 0.28 points worse (known issue 28) | met: 0.119 (0.123 at the start) | met; routing, DRC, LVS pass | met | round 1, no legal candidate left |
+| Encryption engine, second revision | not run again; 18.63% and 18.64% at release 2.0 (known issue 18) | | | | |
+| Filter bank, `make augment BLOCK=firbank`, the run that the tool was never tuned on | see known issue 29 | | | | |
+
+The gain comes from the zero-charge admission: inside the reach of a kept-clear net, a wire is admitted where the extractor's model, with every addition left out, changes that net by exactly zero. On the second revision's ECO start, what-if plans that lift one refusal source at a time showed that the reach keep-outs of the side-input cones, the clock nets and the change's failing paths held the cut, and nothing else did; the rule took that start from 23.0% to 32.9% by the engine's figures, and its calibration at a threshold of zero, with pairs of probes, found no net changed that it charged zero. The ECO's start is now made with the stock repair after global routing on the change and a route that releases kept signal nets or moves new cells to clear the change's violations. The design review's rows U1 to U5 name the tests and runs of each.
+
+Of the aims of this release, the following are open: the third block's clock is not near its limit as signoff reads it, and the run that the tool was never tuned on is in known issue 29; the encryption engine's hot region and every bar on one start (known issue 18) stay as in release 2.0.
+
 ### Release 2.0
 
-This is release 2.0 of `pdnaug`, with the misses listed below and in the known issues. The case of the link controller's third revision comes from the engine and flow of commit 5ec429c, which legalizes the ECO's new cells in up to 20 passes and is otherwise that of cc07fa6, from the kept run and a clean checkout with the same results (the release record). The other cases' figures come from the engine and flow of commit cc07fa6, from runs made in a clean clone of that commit with an empty build folder and compared with the kept runs ([runs/release2.md](runs/release2.md)); later commits change only documents, run records and this README, `flows/eco.mk`, whose given-back check now runs also when the augment run misses a bar, and `tcl/export.tcl`, which now sorts the path table (known issue 24). Every bar is judged by signoff in fresh processes, in both modes of each block.
+This was release 2.0 of `pdnaug`, with the misses listed below and in the known issues. The case of the link controller's third revision comes from the engine and flow of commit 5ec429c, which legalizes the ECO's new cells in up to 20 passes and is otherwise that of cc07fa6, from the kept run and a clean checkout with the same results (the release record). The other cases' figures come from the engine and flow of commit cc07fa6, from runs made in a clean clone of that commit with an empty build folder and compared with the kept runs ([runs/release2.md](runs/release2.md)); later commits change only documents, run records and this README, `flows/eco.mk`, whose given-back check now runs also when the augment run misses a bar, and `tcl/export.tcl`, which now sorts the path table (known issue 24). Every bar is judged by signoff in fresh processes, in both modes of each block.
 
 | Case and run | Bar 1, judged cut (25% needed, verify asks 27%) | Bar 2, worst element | Bar 3, timing, DRC, LVS | Bar 4, frozen, supply shapes | List made final |
 |---|---|---|---|---|---|
@@ -126,11 +144,11 @@ The encryption engine was frozen after its stock flow, its start recorded ([runs
 
 Each item below is unmet, failing or not built, with its reason.
 
-1. **Coupling charge of budgeted nets.** The engine keeps guarded nets (clock, dont-touch, decisive paths and their side inputs, nets near a limit) out of the extractor's reach, and the guard checks them exactly. Every other net is charged from the reach table's rules for the change that the extractor makes where an added wire becomes its nearest neighbour or its nearest layer above or below. On the full-size start this charge, which follows the extractor's pixel grid, is zero on none of the 7,914 nets that probe straps changed, where the coupling table's charge was zero on 1,140, and the extracted change is 1.00 times the charge at the median and 1.01 times at the 90th percentile (the reach calibration record). On the encryption engine's start it is zero on none of the 6,420 changed nets, at 0.90, 0.99 and 1.02 times the charge at the 10th percentile, the median and the 90th (tables committed). Some nets still gain more than they were charged, 45 of them by more than 30% and one (a Metal5 net 1.04 um from a Metal5 strap) by 0.29 fF, and verify holds their paths. The link controller's run at commit e1d506f used the charge as it stood before it followed the pixel grid, and its round 1 passed verify with every timing figure equal to the unedited rerun ([runs/linkctl_augment_r2.md](runs/linkctl_augment_r2.md)). The charge that follows the pixel grid has been planned on the full start (29.6% func, 29.4% loopback, as before) but not applied and verified there.
+1. **Coupling charge of budgeted nets.** The engine keeps guarded nets (clock, dont-touch, decisive paths and their side inputs, nets near a limit) out of the extractor's reach, and the guard checks them exactly. Every other net is charged from the reach table's rules for the change that the extractor makes where an added wire becomes its nearest neighbour or its nearest layer above or below. On the full-size start this charge, which follows the extractor's pixel grid, is zero on none of the 7,914 nets that probe straps changed, where the coupling table's charge was zero on 1,140, and the extracted change is 1.00 times the charge at the median and 1.01 times at the 90th percentile (the reach calibration record). On the encryption engine's start it is zero on none of the 6,420 changed nets, at 0.90, 0.99 and 1.02 times the charge at the 10th percentile, the median and the 90th (tables committed). Some nets still gain more than they were charged, 45 of them by more than 30% and one (a Metal5 net 1.04 um from a Metal5 strap) by 0.29 fF, and verify holds their paths. The link controller's run at commit e1d506f used the charge as it stood before it followed the pixel grid, and its round 1 passed verify with every timing figure equal to the unedited rerun ([runs/linkctl_augment_r2.md](runs/linkctl_augment_r2.md)). The charge that follows the pixel grid has been planned on the full start (29.6% func, 29.4% loopback, as before) but not applied and verified there. Inside the reach of a kept-clear net the engine now admits a wire where the extractor's model, with every addition left out, changes that net by exactly zero (item 31 and the design review's U1); such a wire is still refused as `critical path reach of NET (charged)` where it would change the net.
 2. **Extractor model.** The engine follows OpenRCX's first flow as the installed `openroad` runs it: via metal is not read, and only the lines along a wire's lower (or left) edge and its partners' take part. A full-geometry extractor would see the landing pads of the added stacks and their crossing arrays. `tcl/extract.tcl` takes the extractor settings (`-cc_model 10 -context_depth 5`) from the reach table, but signoff's own extraction, which judges bar 3, is not checked against them. The spacing-dependent resistance of the first flow is not compared by the guard (C11), the read line that moves when a candidate falls between a wire and its partner is not charged (C6), and the keep-out also blocks free space between read lines of non-partner shapes, which costs drop (C9).
 3. **Guard scope.** The guard compares the slow corner's extraction, since the fast one is the same extraction scaled, and capacitance only. In the final run one clock net changed by 0.0004 fF in the first pass despite the model (a case that the read-line model misses), and the guard withdrew five additions for it.
-4. **Side-input cones.** Kept-clear nets keep the inputs of their drivers clear three cells back, and protected nets eight. Slew can move a path from further back: on the full block three cells still left 14 negative endpoints 3 to 4 fs worse. Twelve cells from the protected paths kept 6,106 nets clear and planned only 13.4%.
-5. **Plan time.** The plan step takes 170 s and 1.59 GB on the full block (plan time record). Each round still generates every candidate afresh, about 17 s a round.
+4. **Side-input cones.** Kept-clear nets keep the inputs of their drivers clear three cells back, and protected nets eight. Slew can move a path from further back: on the full block three cells still left 14 negative endpoints 3 to 4 fs worse. Twelve cells from the protected paths kept 6,106 nets clear and planned only 13.4%. On the second revision's ECO start, with the zero-charge rule, the cones still hold about two points (a what-if plan without them reached 34.8% against 32.9%).
+5. **Plan time.** The plan step takes 170 s and 1.59 GB on the full block (plan time record). Each round still generates every candidate afresh, about 17 s a round. With the zero-charge rule the plan step takes longer: 279 s of engine time for the link controller's second round and 264 s for the encryption engine's round 1 in this release's runs on a loaded machine, and 2.0 to 2.8 GB on the second revision's ECO start, within the 15 minutes and 8 GB of the budget.
 6. **Clock periods of `linkctl`.** Its link clocks run at 28 ns (transmit) and 22 ns (receive), not 8 ns as in the reduced configuration, because each CRC-32 synthesizes as a chain of about 80 cells in a single-cycle path after an SRAM read. A balanced CRC and a register after the SRAM would fix it. Not done, since the block is frozen and the tool needs only a routed block near its own limit.
 7. **Size of `linkctl`.** Synthesis gives about 15,800 cells and the routed block 33,037 standard cells with buffers, antenna cells and the tree, against an estimate of about 32,000. The twelve SRAMs take 0.715 mm2 against about 1 mm2, because 32-bit-wide macros fit a 128-bit flit and no metadata SRAM is needed. Neither was padded.
 8. **CI time.** CI runs the smallest configuration, `linkctl_mini` (10,957 cells), which the reduced one replaced in CI. On an idle machine clean-clone runs took 17 to 21 minutes (1,030 to 1,287 s), up to a minute over the twenty aimed at, of which the stock flow took 10 to 12.5 minutes and the tool's run 7 to 9 (the CI time record). DRC and LVS are left out of CI, as before, and CI runs one tool round (`AUGMENT_ROUNDS=1`), so protection rounds run only by hand or in the full-size run. `linkctl_mini` has its own copy of the link controller's SDC with its own periods, since the frozen `linkctl.sdc` looks periods up by design name, so the two must be kept alike by hand. The constraint faults f001 and f004 stay on `linkctl_lite`'s synthesized netlist and do not test the CI block's SDC.
@@ -144,12 +162,16 @@ Each item below is unmet, failing or not built, with its reason.
 16. **Flow cores.** The flow gives each of the four signoff power runs `max(2, cores / 4)` cores side by side, so `-cores 4` uses eight.
 17. **Keep-out reason.** A refusal for a keep-out names its kind and what it keeps clear, for example `keep-out: critical path reach of eco_lane_hold_30` (engine test `engine_reach_vias`, seen to fail on the engine before the change). A hot spot's reason in `hotspots.tsv` is that of the refusal nearest to it, one of many, so the counts by source in `rejected.tsv` say more than the reason of one hot spot.
 18. **Hot region of the encryption engine and bar 1 not met together.** The second revision `aead_r2` shows the hot region: at its start the rounds' 124 tiles, 48.4% of the core, draw 1.92 times the rest's power density, and all 20 worst instances of the drop lie in them. On it the tool met bars 2, 3 and 4, DRC and LVS, but missed bar 1 at 18.63% (encrypt) and 18.64% (decrypt), with no legal candidate left in round 1, because the start misses the 13 ns clock by 21 ns at slow: its region at 68% overflowed global routing and the routed wires came out nearly twice as long, so nearly every net of the rounds lies on a failing path and gets no coupling (runs/aead_r2_augment.md). The third revision `aead_r3` sizes the region for 50% and routes with no overflow, 1.70 ns short of its clock. On it every bar is met, 28.31% and 28.07% (runs/aead_r3_augment.md), but its map gives the rounds' tiles 51.2% of the core at 1.35 times the rest's density (1.42 over the tiles wholly inside the region's box), short of 1.5. Routed without detours, the rounds draw the same power per um2 of cells as the rest (ratio 1.00, against 1.33 on the detoured second revision), so a ratio of 1.5 needs a region about 1.5 times as full as the rest; at 68% (the second revision) and at 55% (a probe of the third, runs/aead_r3_flow.md) the region overflowed global routing at 13 ns. So three different attempts at one start with both were made, and each missed: the region at 60% (the second revision, whose start shows the region and misses bar 1 and its clock), the region at 55% (a probe from the second revision's floorplan, which overflowed global routing and gave no start), and the region at 50% (the third revision, which meets every bar at a ratio of 1.35). The best figures are 18.63% for bar 1 on the start that shows the region, and a ratio of 1.35 (1.42 inside the region's box) on the start that meets the bars. A fourth would need the rounds to draw more power per um2 of cells than the rest, which the block's own workload does not give, or a deeper pipeline, which would change the function's timing. The tool was not changed for either start.
-19. **Link controller after its second revision's netlist drop: bar 1 missed.** The third revision's drop meets every bar (runs/linkctl_r3_eco.md, and item 25). `make eco BLOCK=linkctl_r2` ran at full size (runs/linkctl_r2_eco.md). It routed the change on the bare block and kept all 30,911 unchanged nets exactly. The plan from that start gave back 112 old additions for the new wires and 211 in all, and verify kept every timing figure equal. But the judged cut is only 23.03% (func) and 22.93% (loopback), against 25%, and the plan had no legal candidate left, so rounds 2 and 3 were skipped. A plan from scratch on the same start also stops at 23.6% by the engine's figures. The cause is the change's own timing. It puts a hold mux into each path from the replay SRAMs to the transmit lane register, which missed by 0.64 to 0.75 ns at the stock start and misses by 1.0 to 1.88 ns after the change, and its new nets run where the old list's VSS relief stood, left of the worst instance (`clkbuf_4_0_0_core_clk`): 78 of the given-back additions are VSS additions there. Nets of failing paths get no budget and their reach is kept clear. A probe that gave the change's 64 failing endpoints +0.2 ns of slack in a copy of the export reached 28.2% and 28.0% with the same plan. A repair after routing cannot give those endpoints a positive slack, since they failed before the change, so it was not run. Two attempts were made, the plan with the old list released and the plan from scratch; no engine change was tried on this start. The ECO's repair still times the change on placement parasitics (issue 23).
+19. **Link controller after its second revision's netlist drop.** At release 2.0 bar 1 was missed there at 23.03% and 22.93%, because the reach keep-outs of kept-clear nets held the cut where the change crosses the old list's most crowded place. What-if plans that lift one refusal source at a time on that ECO start (`runs/linkctl_r2_lift_sources.tsv`) gave 31.5% with the side-input cones lifted, 30.1% with the clock nets, 28.2% with the change's nets, and at most 23.1% for every other source. The zero-charge admission was the first attempt at that cause: on the same start it was judged at 32.86% and 32.74% with verify passing in round 1, and the ECO target with it and the new ECO stages was judged at 33.10% and 32.98% (runs/linkctl_r2_eco.md). A second rule, which kept a side input clear only where its slew can reach its cell's output, was measured on the same start with the first in place and gained nothing, so it was not merged. With the rule, the side-input cones still hold about two points there.
 20. **Review rows T1 to T5.** Each row names its tests and its full-size run: T1 and T5 in the ECO run and the encryption engine's run, T2 in both full blocks' runs, T3 in the encryption engine's revision, T4 in the ECO run and its run from a clean checkout, which made the same old list (sha256 0b1dec01...) and gave back the same 112 additions for the new wires. In that run `make eco` stopped on the missed bar 1 before its own given-back check, which was run by hand and passed (runs/release2.md). The target now runs the check also when the augment run misses a bar and then keeps that failure; rerun on the kept ECO in the main checkout, it printed the check's PASS and exited 2 on bar 1.
 21. **Path window.** Export lists every path of an endpoint within its budget of its worst, every decisive path to 10 ps behind its endpoint's worst, and a row of the whole fan-in cone for each endpoint cut short by the cone room or the count. On the full link controller the table has 106,728 rows (100 MB), and export takes 202 s and 1.85 GB, against 119,502 rows, 173 s and 1.39 GB before ([runs/path_table_size.md](runs/path_table_size.md)). With it the link controller's round 1 passed verify and was judged at 29.65% and 29.38% ([runs/linkctl_augment_r2.md](runs/linkctl_augment_r2.md)), with the reach charge of commit e1d506f. On the encryption engine's second revision the table has 49,840 rows (127.6 MB), and export took 209 s within its tool run on a loaded machine; its peak memory was not measured there (runs/aead_r2_augment.md). A cone row charges the sum over its whole cone, so it can refuse candidates that the endpoint's paths alone would take, most of all for an endpoint cut at the count. Each net pays from its own slack down to the guard only, not to the floor of the path that sets that slack, and every charge keeps the coupling budget's linear stage-delay model.
-22. **ECO route.** The route stage marks every other net's wire fixed for the router and gives each back after checking its geometry. It also gives back the wires that the antenna repair's incremental global route takes from nets near its diodes (375 on the link controller). On the link controller 10 router violations of the change remain after 24 passes in three sessions, all Metal2 shorts or spacing between a new net and a kept wire at a new cell's or diode's pin. The router could reach them only by moving a kept wire, which that route never did. The route now clears such a violation between sessions: a kept signal net is released to the router and routed again with the changed nets, and where the kept wire is a clock, supply or dont-touch net the new cell moves instead. Only violations of the change hold the route. On `linkctl_mini` the first session left no violation of the change, so nothing was released or moved there, and the route case of the Tcl tests shows a release and both kinds of move on a small block. The second revision's ECO has not been run with this. Signoff reads them in the ECO's start as 1 DRC error (M2.b) and 5 LVS shorts, so the ECO's start, and the augmented block with it, is not DRC or LVS clean. The place stage still left 10 of the 185 new cells with a signal pin under a kept wire after its five passes. The legalizing loop now runs up to 20 passes. On the third revision's drop it cleared every new cell in eight passes and every repair buffer in six, and the route left no violation of the change, so that ECO's start and augmented block pass routing, DRC and LVS (runs/linkctl_r3_eco.md). Run again with it in a folder of its own (`build/eco_linkctl_r2_pass20`, the old list made by the third revision's target, which has the same additions), the second revision's ECO cleared its new cells in nine passes and its repair buffers in three, and its route left 4 violations of the change instead of 10, which signoff reads as 2 DRC errors (M2.b) and 1 LVS short instead of 1 and 5; its plan from that start gave back 206 old additions and was judged at 23.05% and 22.95%, as before. The kept records of that revision are those of the five-pass run. The router still counts 190 violations in untouched wiring after its first session on the third revision's drop, between kept clock, delay and supply wires, which signoff's routing, DRC and LVS checks do not find. On `linkctl_mini` the router finds 48 violations on the stock block itself when it reads it in a fresh session.
-23. **ECO stages.** The repair stage now runs the stock flow's repair after global routing on the change, with global-route parasitics, after its repair on placement parasitics, and every ECO stage reads the changed block's constraints (`ECO_AUGMENT_SDC`) after the start's. Of the stock global route, only the block's hooks are not run, since they are not limited to the change. Both were run on `linkctl_mini` only, whose constraints name no dont-touch net, and the route case of the Tcl tests reads a dont-touch net from its own constraints. The full-size ECO records were made before either. OpenROAD's global route takes a net's wires as its route and routes only the nets without wires, and its incremental mode gave no guide to a net in a fresh session, so the repair stage takes up the changed nets' wires before its global route, and the route stage routes the whole block globally and keeps the guides of the nets it routes. The DRC and LVS decks judged the ECO's start only as the plan's unedited rerun (the full-size ECO run record).
+22. **ECO route.** The route marks every other net's wire fixed for the router and gives each back after checking its geometry, and gives back the wires that the antenna repair's incremental global route takes. Only violations that name a changed or released net or touch a new cell hold it. Between sessions a kept signal net in such a violation is released to the router, listed with its reason, and the new cell moves instead where the kept wire is a clock, supply or dont-touch net. On the second revision's drop the first session left 20 violations of the change, the clearing released 5 signal nets, and the second left none; signoff's routing, DRC and LVS pass on that ECO's start (runs/linkctl_r2_eco.md). No cell has been moved at full size; the move is covered by the Tcl route tests on a small block only. The repair's legalizing still left 36 of 362 added cells with a pin under a kept wire after 20 passes there, which the route then cleared. The router counts 95 to 285 violations in untouched wiring on the link controller's ECOs (190 on the third revision's), between kept clock, delay and supply wires, which signoff's routing, DRC and LVS checks do not find. A release can cascade, bounded only by the route's pass count.
+23. **ECO stages.** The repair stage runs the stock flow's repair after global routing on the change, with global-route parasitics, after its repair on placement parasitics, and every ECO stage reads the changed block's constraints after the start's. Of the stock global route only the block's own hooks are left out, since they are not limited to the change. The repair's line that gives the change's endpoints' worst setup slack disagrees with signoff: on the second revision's drop it printed 6.016 ns before and after, where signoff reads the ECO's start at -2.219 ns on a path through a new cell, 0.34 ns worse than the start of release 2.0 (-1.882 ns); neither was traced. Bar 3 compares with the ECO's start, so no bar fails on it. OpenROAD's incremental global route gave no guide to a net in a fresh session, so the repair stage takes up the changed nets' wires before its global route, and the route stage routes the whole block globally and keeps the guides of the nets that it routes.
 24. **Path table order.** The timer returns paths of equal slack in no fixed order, so the export's path table listed tied rows in an order that differed between runs: in the encryption engine's clean-checkout run at cc07fa6 two rows of one endpoint stood ten lines from where the kept run had them, and the change list's header, which records the table's hash, differed, though the additions and every figure were the same (runs/release2.md). The export now sorts the table by endpoint, mode, corner, check, slack and nets (Tcl test `window_case_paths_sorted`, which fails on the export before the change). `make augment BLOCK=aead_r3` run again with the sorted export at commit e548d73 wrote the same additions, the same augmented DEF and the same bars as before. On the link controller, `make augment BLOCK=linkctl_r3` at commit c09ab85, which makes the old list of the third revision's ECO from the frozen start, wrote the same 1,523 additions as the release run and the same bars (28.90% and 28.89%, worst element 0.266 of its limit); only the change list's header, with the path table's hash, differs, so the old list's sha256 is now 2bd4e36c... instead of 0b1dec01... (runs/linkctl_r3_eco.md).
 25. **Where the third revision's drop meets the old list.** Its 38 additions given back for new wires all lie at x = 800 um or more, around the receive counters. The old list is densest at x = 400 to 800 um, near the core clock's root buffers, and the change crosses none of its additions there (23 of its 539 changed cells lie within 100 um of those buffers, against 118 of 359 for the second revision). So the case with every bar met shows the give-back and the replan on the full block, but not at the old list's most crowded place, which the second revision's drop crosses and where it misses bar 1 (item 19).
 26. **Benches of the link controller's revisions.** The third revision's saturation test presets the receiver's counters from the testbench, so it runs on the RTL only, and netlist simulations (signoff's power runs) leave it out. `linkctl-r2-bench` resolves the build folder's link when it names the first revision's copy, so with `build/` a link its output lands outside `build/`; the second revision is frozen, so its target was left as it is, and `linkctl-r3-bench` keeps the link.
 27. **ECO stage keys.** The ECO stages are keyed on their inputs and settings, the core count included, so running `flows/eco.tcl` into a folder with another core count than the one it was made with starts its stages again and deletes their folders. Run a second ECO command, such as the crosscheck, into a folder of its own or with the same core count.
+28. **Encryption engine's third revision with the zero-charge rule.** Its judged cut fell from 28.31% and 28.07% (release 2.0) to 28.08% and 27.79%, still above 27%. Planned by hand on the same export, the engine before the rule gives 28.3% and 28.1% with 1,351 additions, and the engine with the rule 28.1% and 27.8% with 1,612, 354 of them admitted at zero charge, both with no legal candidate left; the grid roles change nothing there (runs/release21.md). The rounds take candidates greedily, so an admitted wire taken early can stand where a better one would later break a spacing rule. That is the likely cause; it was not traced further.
+29. **Filter bank, the block that the tool was never tuned on.** The block, its bench, its own grid and the tool's settings are on main, frozen before the tool ran (`blocks/firbank/manifest.sha256`), and the settings were written from the user guide alone (runs/firbank_setup.md). Its mission clock is not near its limit as signoff reads it: at 8.5 ns and at 10.5 ns signoff reads the routed block about 2.1 ns short, 20% of the period, because its two stacked SRAM pairs make detailed routing detour around them after the last repair; a corner cluster of the SRAMs overflowed global routing twice, and a floorplan with the datapath in one band was not tried (runs/firbank_flow.md). Signoff's electrical check fails on its start for the same detoured nets. The tool's run on it, `make augment BLOCK=firbank` with the engine of commit 70b4073, was started once the block was frozen and is recorded in runs/firbank_augment.md as far as it had come. The first attempt stopped in the start's power runs, before the tool planned, on a workload named without its seed, which the user guide now covers.
+30. **Grid roles.** The engine takes the layers of rails, upper straps and top straps from the block's own mesh, and refuses a mesh with vertical top straps over horizontal ones with an error. A grid whose layers change from region to region is not considered, and candidates are still sought within 150 um of the target cells, two of the platform's tiles. On the link controller's ECO start the change list and every report table are byte for byte those of the engine before the change.
+31. **Zero-charge calibration.** The calibration placed 222 admitted probes beside 1,164 kept-clear nets on the second revision's ECO start and found none of those nets changed at a threshold of 0 fF, but only the slow corner was extracted, no pair tested a full shadow on another layer, and in one of six pairs across a Metal3 wire the charge (0.0026 fF) and the extraction (-0.00045 fF) differ; that row was not traced. The threshold is bounded by the six digits that the SPEF prints. The guard's exact comparison and verify remain the backstop, and passed on every run of this release.
