@@ -108,6 +108,10 @@ zero_charge_addition_shadow  the same straps with a VDD addition in the place of
                              addition over w are refused for the reach of the net, in one change
                              list with that addition and after it is loaded, although the charge
                              with it in place is zero
+lift                         ``plan_grid -lift`` refuses an unknown source and the change without    Commands, U4                passes
+                             its nets, leaves the lifted clock nets unguarded, and writes a list
+                             whose ``lifted`` header ``read_changes`` refuses (fails on an engine
+                             without the option)
 change_list                  refusal of a list for another DEF, write and read back identical (hand  Change list, Commands       passes
                              list and planned list), header hashes, via names, ``-release``
 withdraw                     withdraw near a net, then ``check_changes`` leaves no element over its  Commands, Flow of one run,  passes
