@@ -7,7 +7,7 @@ design = "blocks/firbank/firbank.json"
 # Drop and current density, once per mode and corner
 [vars]
 mode = "filter"
-workload = "test=workload_filter"
+workload = "test=workload_filter,seed=1"
 corner = "slow_1p08V_125C"
 
 [files]

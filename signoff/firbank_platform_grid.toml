@@ -7,7 +7,7 @@ design = "blocks/firbank/firbank.json"
 # The same netlist and floorplan as the block, with the platform's grid in place of its own
 [vars]
 mode = "filter"
-workload = "test=workload_filter"
+workload = "test=workload_filter,seed=1"
 corner = "slow_1p08V_125C"
 
 [files]
