@@ -49,7 +49,7 @@ The [user guide](doc/user_guide.rst) takes you through a run on a block of your 
 | `linkctl_mini` | smallest configuration, for CI ([runs/linkctl_mini_start.md](runs/linkctl_mini_start.md)) | 10,957 cells, two SRAMs, die 0.399 mm2 | frozen; start recorded; routed and tool end to end in CI |
 | `linkctl_r2` | second revision of `linkctl`: an idle lane word repeats the last frame with its valid bit low ([doc/linkctl.rst](doc/linkctl.rst), [runs/linkctl_r2_patch.md](runs/linkctl_r2_patch.md)) | a netlist patch of the routed `linkctl`: 185 cells added, 174 reconnected | bench passes; patch proved; placed and routed by the ECO flow with no violation of the change; tool run and judged, every bar met at release 2.1 ([runs/linkctl_r2_eco.md](runs/linkctl_r2_eco.md)) |
 | `linkctl_r3` | third revision of `linkctl`: the seven receive counters saturate instead of wrapping ([doc/linkctl.rst](doc/linkctl.rst), [runs/linkctl_r3_patch.md](runs/linkctl_r3_patch.md)) | a netlist patch of the routed `linkctl`: 315 cells added, 224 reconnected | bench passes; patch proved; placed and routed by the ECO flow with no router violation; tool run and judged once, every bar met ([runs/linkctl_r3_eco.md](runs/linkctl_r3_eco.md)) |
-| `firbank` | FIR filter bank: 16 channels of 256 taps, 8 multiply-accumulates a clock, a test mode on its own clock through a clock mux ([doc/firbank.rst](doc/firbank.rst), [runs/firbank_flow.md](runs/firbank_flow.md)) | 18,414 cells from synthesis, four 512x64 SRAMs, its owner's own grid | frozen; routed with no violation, about 2.1 ns short of its 10.5 ns clock in signoff; tool's first run in known issue 29 |
+| `firbank` | FIR filter bank: 16 channels of 256 taps, 8 multiply-accumulates a clock, a test mode on its own clock through a clock mux ([doc/firbank.rst](doc/firbank.rst), [runs/firbank_flow.md](runs/firbank_flow.md)) | 18,414 cells from synthesis, four 512x64 SRAMs, its owner's own grid | frozen; routed with no violation, about 2.1 ns short of its 10.5 ns clock in signoff; start recorded ([runs/firbank_start.md](runs/firbank_start.md)); tool's first run misses bars 1 and 3 (known issue 29, [runs/firbank_augment.md](runs/firbank_augment.md)) |
 | `aead` | AES-128-GCM engine: two AES rounds a clock, digit-serial GHASH of 32 bits a clock, one clock at 13.0 ns ([doc/aead.rst](doc/aead.rst), [runs/aead_flow.md](runs/aead_flow.md)) | 38,947 standard cells routed (29,929 logic cells after synthesis), no SRAM, die 0.786 mm2 | frozen; start recorded; tool run and judged once |
 | `aead_r2` | second revision of `aead`: seven wide registers clock-gated, and the rounds with their key expansion and round counter placed in one region at the core's centre, at the same 13.0 ns clock ([runs/aead_r2_flow.md](runs/aead_r2_flow.md)) | 440,593 um2 of cells, 63% of the same core | frozen; routed with no violation but 21 ns short of its clock; hot region shown; tool run and judged once ([runs/aead_r2_augment.md](runs/aead_r2_augment.md)) |
 | `aead_r3` | third revision of `aead`: the second revision's RTL and region with the region sized for a 50% fill, and the stock repairs at global routing back on ([runs/aead_r3_flow.md](runs/aead_r3_flow.md)) | 37,200 instances routed, 450,898 um2 of cells in the same core | frozen; routed with no violation, 1.70 ns short of its clock in signoff; power-density ratio 1.35, short of the hot region's 1.5; tool run and judged, every bar met ([runs/aead_r3_augment.md](runs/aead_r3_augment.md)); start and tool run rebuilt from a clean checkout with the same results ([runs/release2.md](runs/release2.md)) |
@@ -172,6 +172,7 @@ Each item below is unmet, failing or not built, with its reason.
 26. **Benches of the link controller's revisions.** The third revision's saturation test presets the receiver's counters from the testbench, so it runs on the RTL only, and netlist simulations (signoff's power runs) leave it out. `linkctl-r2-bench` resolves the build folder's link when it names the first revision's copy, so with `build/` a link its output lands outside `build/`; the second revision is frozen, so its target was left as it is, and `linkctl-r3-bench` keeps the link.
 27. **ECO stage keys.** The ECO stages are keyed on their inputs and settings, the core count included, so running `flows/eco.tcl` into a folder with another core count than the one it was made with starts its stages again and deletes their folders. Run a second ECO command, such as the crosscheck, into a folder of its own or with the same core count.
 28. **Encryption engine's third revision with the zero-charge rule.** Its judged cut fell from 28.31% and 28.07% (release 2.0) to 28.08% and 27.79%, still above 27%. Planned by hand on the same export, the engine before the rule gives 28.3% and 28.1% with 1,351 additions, and the engine with the rule 28.1% and 27.8% with 1,612, 354 of them admitted at zero charge, both with no legal candidate left; the grid roles change nothing there (runs/release21.md). The rounds take candidates greedily, so an admitted wire taken early can stand where a better one would later break a spacing rule. That is the likely cause; it was not traced further.
-29. **Filter bank, the block that the tool was never tuned on.** The block, its bench, its own grid and the tool's settings are on main, frozen before the tool ran (`blocks/firbank/manifest.sha256`), and the settings were written from the user guide alone (runs/firbank_setup.md). Its mission clock is not near its limit as signoff reads it: at 8.5 ns and at 10.5 ns signoff reads the routed block about 2.1 ns short, 20% of the period, because its two stacked SRAM pairs make detailed routing detour around them after the last repair; a corner cluster of the SRAMs overflowed global routing twice, and a floorplan with the datapath in one band was not tried (runs/firbank_flow.md). Signoff's electrical check fails on its start for the same detoured nets. The tool's run on it, `make augment BLOCK=firbank` with the engine of commit 70b4073, was started once the block was frozen and is recorded in runs/firbank_augment.md as far as it had come. The first attempt stopped in the start's power runs, before the tool planned, on a workload named without its seed, which the user guide now covers.
+29. **Filter bank, the block that the tool was never tuned on.** The block, its bench, its own grid and the tool's settings are on main, frozen before the tool ran (`blocks/firbank/manifest.sha256`), and the settings were written from the user guide alone (runs/firbank_setup.md). Its mission clock is not near its limit as signoff reads it: at 8.5 ns and at 10.5 ns signoff reads the routed block about 2.1 ns short, 20% of the period, because its two stacked SRAM pairs make detailed routing detour around them after the last repair; a corner cluster of the SRAMs overflowed global routing twice, and a floorplan with the datapath in one band was not tried (runs/firbank_flow.md). Signoff's electrical check fails on its start for the same detoured nets. The tool's run on it, `make augment BLOCK=firbank` with the engine of commit 70b4073 and the block's settings as the user guide has them, missed bars 1 and 3 (runs/firbank_augment.md): the plan stopped at its 12 rounds at 21.6% and 21.4% by the engine's figures, and 16 guarded nets, the mission clock and three of its tree nets among them, changed in the augmented block's extraction however many additions near them the guard withdrew, so the reference pins of 208 port delays moved and verify failed. Its start's own grid drops 2.912 and 2.037 mV against 3.221 and 2.263 mV on the platform's grid (runs/firbank_start.md), so the grid is not the weaker one. The cause of the guarded nets' change was not found, no fix was made or rerun, and each candidate kind's share of the cut was not measured. A clean-checkout rebuild of this block was not run. The first attempt stopped in the start's power runs, before the tool planned, on a workload named without its seed, which the user guide now covers.
 30. **Grid roles.** The engine takes the layers of rails, upper straps and top straps from the block's own mesh, and refuses a mesh with vertical top straps over horizontal ones with an error. A grid whose layers change from region to region is not considered, and candidates are still sought within 150 um of the target cells, two of the platform's tiles. On the link controller's ECO start the change list and every report table are byte for byte those of the engine before the change.
 31. **Zero-charge calibration.** The calibration placed 222 admitted probes beside 1,164 kept-clear nets on the second revision's ECO start and found none of those nets changed at a threshold of 0 fF, but only the slow corner was extracted, no pair tested a full shadow on another layer, and in one of six pairs across a Metal3 wire the charge (0.0026 fF) and the extraction (-0.00045 fF) differ; that row was not traced. The threshold is bounded by the six digits that the SPEF prints. The guard's exact comparison and verify remain the backstop, and passed on every run of this release.
+32. **Resuming an augment run.** A signoff run that ends without its report, as when a run is stopped, leaves an empty `report.json`, and the next `make augment` in that folder stops on it with a JSON parse error instead of running that signoff again. Remove the folder of that run first.
