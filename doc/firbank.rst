@@ -11,7 +11,7 @@ Each channel's last 256 samples are kept in a delay-line memory, and its
 256 coefficients in a coefficient memory. Both memories are words of eight
 16-bit lanes, so eight multiply-accumulates are done every clock. A sample
 takes 34 clocks, so the block filters up to one sample every 34 clocks,
-shared by all channels as you choose to send them. At 10 ns that is 2.94
+shared by all channels as you choose to send them. At 10.5 ns that is 2.80
 million samples a second in all.
 
 A test mode runs the same datapath on a second clock, with samples and
@@ -325,9 +325,68 @@ with ``LANES``.
 
 OpenSTA on that netlist at the slow corner, after ``repair_design`` had
 buffered high fanout but with no placement and no wires, gives a worst
-path of 7.82 ns, through the 40-bit accumulator's carry chain. The mission
-clock is set at 10 ns and the test clock at 15 ns in the design
-description. The final period comes from the block's own flow.
+path of 7.82 ns, through the 40-bit accumulator's carry chain. The block's
+own flow sets the mission clock at 10.5 ns and the test clock at 15 ns.
+Signoff reads the routed block 2.06 ns short of 10.5 ns at the slow corner,
+because the stacked SRAM pairs make detailed routing detour after the last
+repair (the flow's run record).
+
+Power grid
+----------
+
+The block's grid is its owner's own, not the platform's. Its supply pins
+are the TopMetal2 straps and ring, and each net's stripe lies half a pitch
+from the other net's. Over the SRAMs the core stripes stop, and a macro grid
+crosses the SRAMs' Metal4 pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) with
+Metal5 stripes tied up to TopMetal1. The share of a layer's tracks is the
+part that a minimum-width wire cannot use beside a supply wire, where the
+stripes run and, measured on the routed block, over the whole core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch per net (um)
+     - Share where the stripes run
+     - Share over the core
+   * - Metal1
+     - rails
+     - 0.44
+     - 7.56
+     - 33%
+     - 15.8%
+   * - Metal4
+     - vertical
+     - 1.2
+     - 30.24
+     - 12.7%
+     - 5.9%
+   * - Metal5
+     - horizontal
+     - 1.2
+     - 30.24 (15.12 over the SRAMs)
+     - 13.9% (about 26% over the SRAMs)
+     - 19.0%
+   * - TopMetal1
+     - vertical
+     - 3.0
+     - 60.48
+     - 26%
+     - 25.9%
+   * - TopMetal2
+     - horizontal
+     - 3.0
+     - 60.48
+     - 30%
+     - 29.0%
+
+A ring 5 um wide runs on both top layers. The grid must not be weaker than
+the platform's on the same netlist and floorplan, so that a tool run on it
+cannot meet its drop bar with crossing upgrades alone. Judged by signoff at
+the start, it drops 2.912 mV (filter) and 2.037 mV (test) against 3.221 and
+2.263 mV with the platform's grid (the start's record).
 
 Verification
 ------------
