@@ -67,7 +67,7 @@ This is release 2.1 of `pdnaug`. Every case of the link controller and the encry
 | Link controller after its third revision's drop, `make eco BLOCK=linkctl_r3` | met: 33.97%, 33.86%; 28.90% and 28.91% at release 2.0 | met: 0.293 (0.323 at the ECO's start) | met; routing, DRC, LVS pass on both | met | round 1; 144 given back, 79 for the new wires |
 | Encryption engine, third revision, `make augment BLOCK=aead_r3` | met: 28.08% (encrypt), 27.79% (decrypt); 28.31% and 28.07% at release 2.0, so 0.23 and 0.28 points worse (known issue 28) | met: 0.119 (0.123 at the start) | met; routing, DRC, LVS pass | met | round 1, no legal candidate left |
 | Encryption engine, second revision | not run again; 18.63% and 18.64% at release 2.0 (known issue 18) | | | | |
-| Filter bank, `make augment BLOCK=firbank`, the run that the tool was never tuned on | see known issue 29 | | | | |
+| Filter bank, `make augment BLOCK=firbank`, the run that the tool was never tuned on (engine of 70b4073, settings of 2ce5a5f) | missed: 18.65% (filter), 18.80% (test) | met: 0.158 (0.157 at the start) | missed: the reference pins of 208 port delays moved, every other figure equal; routing, DRC, LVS pass | met | none kept timing; round 1 judged for the record (known issue 29) |
 
 The gain comes from the zero-charge admission: inside the reach of a kept-clear net, a wire is admitted where the extractor's model, with every addition left out, changes that net by exactly zero. On the second revision's ECO start, what-if plans that lift one refusal source at a time showed that the reach keep-outs of the side-input cones, the clock nets and the change's failing paths held the cut, and nothing else did; the rule took that start from 23.0% to 32.9% by the engine's figures, and its calibration at a threshold of zero, with pairs of probes, found no net changed that it charged zero. The ECO's start is now made with the stock repair after global routing on the change and a route that releases kept signal nets or moves new cells to clear the change's violations. The design review's rows U1 to U5 name the tests and runs of each.
 
@@ -172,7 +172,7 @@ Each item below is unmet, failing or not built, with its reason.
 26. **Benches of the link controller's revisions.** The third revision's saturation test presets the receiver's counters from the testbench, so it runs on the RTL only, and netlist simulations (signoff's power runs) leave it out. `linkctl-r2-bench` resolves the build folder's link when it names the first revision's copy, so with `build/` a link its output lands outside `build/`; the second revision is frozen, so its target was left as it is, and `linkctl-r3-bench` keeps the link.
 27. **ECO stage keys.** The ECO stages are keyed on their inputs and settings, the core count included, so running `flows/eco.tcl` into a folder with another core count than the one it was made with starts its stages again and deletes their folders. Run a second ECO command, such as the crosscheck, into a folder of its own or with the same core count.
 28. **Encryption engine's third revision with the zero-charge rule.** Its judged cut fell from 28.31% and 28.07% (release 2.0) to 28.08% and 27.79%, still above 27%. Planned by hand on the same export, the engine before the rule gives 28.3% and 28.1% with 1,351 additions, and the engine with the rule 28.1% and 27.8% with 1,612, 354 of them admitted at zero charge, both with no legal candidate left; the grid roles change nothing there (runs/release21.md). The rounds take candidates greedily, so an admitted wire taken early can stand where a better one would later break a spacing rule. That is the likely cause; it was not traced further.
-29. **Filter bank, the block that the tool was never tuned on.** The block, its bench, its own grid and the tool's settings are on main, frozen before the tool ran (`blocks/firbank/manifest.sha256`), and the settings were written from the user guide alone (runs/firbank_setup.md). Its mission clock is not near its limit as signoff reads it: at 8.5 ns and at 10.5 ns signoff reads the routed block about 2.1 ns short, 20% of the period, because its two stacked SRAM pairs make detailed routing detour around them after the last repair; a corner cluster of the SRAMs overflowed global routing twice, and a floorplan with the datapath in one band was not tried (runs/firbank_flow.md). Signoff's electrical check fails on its start for the same detoured nets. The tool's run on it, `make augment BLOCK=firbank` with the engine of commit 70b4073 and the block's settings as the user guide has them, missed bars 1 and 3 (runs/firbank_augment.md): the plan stopped at its 12 rounds at 21.6% and 21.4% by the engine's figures, and 16 guarded nets, the mission clock and three of its tree nets among them, changed in the augmented block's extraction however many additions near them the guard withdrew, so the reference pins of 208 port delays moved and verify failed. Its start's own grid drops 2.912 and 2.037 mV against 3.221 and 2.263 mV on the platform's grid (runs/firbank_start.md), so the grid is not the weaker one. The cause of the guarded nets' change was not found, no fix was made or rerun, and each candidate kind's share of the cut was not measured. A clean-checkout rebuild of this block was not run. The first attempt stopped in the start's power runs, before the tool planned, on a workload named without its seed, which the user guide now covers.
+29. **Filter bank, the block that the tool was never tuned on.** The block, its bench, its own grid and the tool's settings are on main, frozen before the tool ran (`blocks/firbank/manifest.sha256`), and the settings were written from the user guide alone (runs/firbank_setup.md). Its mission clock is not near its limit as signoff reads it: at 8.5 ns and at 10.5 ns signoff reads the routed block about 2.1 ns short, 20% of the period, because its two stacked SRAM pairs make detailed routing detour around them after the last repair; a corner cluster of the SRAMs overflowed global routing twice, and a floorplan with the datapath in one band was not tried (runs/firbank_flow.md). Signoff's electrical check fails on its start for the same detoured nets. The tool's run on it, `make augment BLOCK=firbank` with the engine of commit 70b4073 and the block's settings as the user guide has them, missed bars 1 and 3 (runs/firbank_augment.md): judged at 18.65% (filter) and 18.80% (test), with bars 2 and 4, routing, DRC and LVS met. The plan stopped at its 12 rounds at 21.6% and 21.4% by the engine's figures, and 16 guarded nets, the mission clock and three of its tree nets among them, changed in the augmented block's extraction however many additions near them the guard withdrew, so the reference pins of 208 port delays moved and verify failed. Its start's own grid drops 2.912 and 2.037 mV against 3.221 and 2.263 mV on the platform's grid (runs/firbank_start.md), so the grid is not the weaker one. The cause of the guarded nets' change was not found, no fix was made or rerun, and each candidate kind's share of the cut was not measured. A clean-checkout rebuild of this block was not run. The first attempt stopped in the start's power runs, before the tool planned, on a workload named without its seed, which the user guide now covers.
 30. **Grid roles.** The engine takes the layers of rails, upper straps and top straps from the block's own mesh, and refuses a mesh with vertical top straps over horizontal ones with an error. A grid whose layers change from region to region is not considered, and candidates are still sought within 150 um of the target cells, two of the platform's tiles. On the link controller's ECO start the change list and every report table are byte for byte those of the engine before the change.
 31. **Zero-charge calibration.** The calibration placed 222 admitted probes beside 1,164 kept-clear nets on the second revision's ECO start and found none of those nets changed at a threshold of 0 fF, but only the slow corner was extracted, no pair tested a full shadow on another layer, and in one of six pairs across a Metal3 wire the charge (0.0026 fF) and the extraction (-0.00045 fF) differ; that row was not traced. The threshold is bounded by the six digits that the SPEF prints. The guard's exact comparison and verify remain the backstop, and passed on every run of this release.
 32. **Resuming an augment run.** A signoff run that ends without its report, as when a run is stopped, leaves an empty `report.json`, and the next `make augment` in that folder stops on it with a JSON parse error instead of running that signoff again. Remove the folder of that run first.

@@ -6,7 +6,10 @@ The run was made in three parts. The first stopped in the start's power runs bef
 
 ## Outcome
 
-No change list kept timing, so the flow judged round 1 for the record only. Bar 1 and bar 3 are missed.
+No change list kept timing, so the flow judged round 1 for the record only. Bar 1 and bar 3 are missed; bars 2 and 4, routing, DRC and LVS are met.
+
+    augment: bar: drop	filter	slow	augmented	MISSED	worst_drop: FAIL: worst sum 2.369 mV against 2.912 mV at the start, a cut of 18.65% (bar 25%)
+    augment: bar: drop	test	slow	augmented	MISSED	worst_drop: FAIL: worst sum 1.654 mV against 2.037 mV at the start, a cut of 18.80% (bar 25%)
 
     augment: round 1: mode filter start_mv 2.912 target_mv 1.951 end_mv 2.282 cut_pct 21.6
     augment: round 1: mode test start_mv 2.037 target_mv 1.365 end_mv 1.601 cut_pct 21.4
@@ -20,7 +23,10 @@ No change list kept timing, so the flow judged round 1 for the record only. Bar 
 | Figure | Start | Round 1 (judged for the record) |
 |---|---|---|
 | engine's cut, filter and test | | 21.6%, 21.4% (target 33%, stopped at its 12 rounds) |
-| judged drop, filter and test (bar 1) | 2.912, 2.037 mV | JUDGED |
+| judged drop, filter and test (bar 1) | 2.912, 2.037 mV | 2.369, 1.654 mV, a cut of 18.65% and 18.80%: missed |
+| worst element against its limit (bar 2) | 0.157 | 0.158 (filter, fast): met |
+| signoff's worst setup and hold slack | -2.062489, 0.024271 ns | -2.062489, 0.024306 ns |
+| routing, DRC, LVS, frozen, supply shapes | pass | pass |
 | guard | 2,761 guarded nets | 16 still changed after 4 passes and 395 withdrawals, among them `clk` and three clock tree nets |
 | verify (bar 3) | | every slack, TNS, slew and capacitance figure equal; the reference pins of 208 port delays changed in both modes at slow |
 | final list | | round 1 after the guard's withdrawals, 1,703 additions |
