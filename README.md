@@ -71,6 +71,8 @@ This is release 2.1 of `pdnaug`. Every case of the link controller and the encry
 
 The gain comes from the zero-charge admission: inside the reach of a kept-clear net, a wire is admitted where the extractor's model, with every addition left out, changes that net by exactly zero. On the second revision's ECO start, what-if plans that lift one refusal source at a time showed that the reach keep-outs of the side-input cones, the clock nets and the change's failing paths held the cut, and nothing else did; the rule took that start from 23.0% to 32.9% by the engine's figures, and its calibration at a threshold of zero, with pairs of probes, found no net changed that it charged zero. The ECO's start is now made with the stock repair after global routing on the change and a route that releases kept signal nets or moves new cells to clear the change's violations. The design review's rows U1 to U5 name the tests and runs of each.
 
+CI: `.ci/run` in a clean clone of commit 2ce5a5f with an empty HOME passed in 1,065 s on 15 cores, beside the filter bank's run: 264 tests, every bar of `linkctl_mini` met (33.15% and 34.18% with the zero-charge rule, 31.46% and 32.51% before), 6 of 6 planted faults caught, seven manifests checked. Later commits change records, documents, the filter bank's judging defaults and its manifest.
+
 Of the aims of this release, the following are open: the third block's clock is not near its limit as signoff reads it, and the run that the tool was never tuned on is in known issue 29; the encryption engine's hot region and every bar on one start (known issue 18) stay as in release 2.0.
 
 ### Release 2.0
