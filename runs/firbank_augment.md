@@ -41,4 +41,6 @@ The plan's calibration against the start's judged voltages agreed within 0.06% o
 
 ## Not done
 
-The cause of the guarded nets' change was not found, and the engine and flow were not changed for it, so the block was not run again, and the link controller and the encryption engine were not rerun for a fix. Each candidate kind's share of the judged cut was not measured. The picture of the additions was not drawn.
+The cause of the guarded nets' change was not found, and the engine and flow were not changed for it, so the block was not run again, and the link controller and the encryption engine were not rerun for a fix. Each candidate kind's share of the judged cut was not measured.
+
+The picture `runs/firbank_additions.png` (`tools/additions_picture.tcl` on round 1's block after the guard's last withdrawal, `build/augment_firbank/round1/guard4/apply/augmented.odb`, halved with `convert -resize 50% -colors 64`) draws the 1,703 additions over the placement, each at least 10 um wide: via stacks as Metal2 squares (red), crossing arrays as TopMetal1 squares (cyan), straps on their own layers. The two stacked SRAM pairs and the bands of logic above, between and below them show as the placement.
