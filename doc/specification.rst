@@ -509,6 +509,10 @@ Verify extracts with OpenRCX inside the installed ``openroad`` (26Q2), giving it
 4. Diagonal coupling to wires that run the same way on the layers above comes from the rules' DIAGUNDER tables (``extMeasure::computeDiagOU``), and these are zero in the SG13G2 rules.
 5. The SG13G2 rules give coupling only below their second spacing row (0.42 um on Metal2 to Metal5), that is between wires on neighbouring tracks. At every larger spacing a neighbour or a covering layer changes the fringe, which is stored as ground capacitance on both wires of the pair, and coupling to a supply shape is stored as ground capacitance of the signal. The coupling threshold is applied only to diagonal and area capacitance (``extMeasure::makeCcap``), which is zero here. Lateral coupling is kept whatever its size, and the start's SPEF holds 279,132 coupling capacitors of 0 fF and many below 0.001 fF. So most changes are changes of ground capacitance, and a net's total moves even where no coupling capacitor changes.
 
+6. A wire that overlaps another wire of its layer in part shortens one of them. The extractor keeps the wires of each track in a list without overlaps (``Track::place``, ``Track::linkWire``), and where an added wire overlaps a longer one in part, the longer one can be cut short at the added wire's start, so that its neighbours lose it from there to its far end. On the filter bank's start, a Metal5 landing pad 2.3 um long at x = 529 um that overlapped a 1.2 um VSS stripe and reached 0.24 um past its upper edge took away 16 fF from a signal wire 0.56 um above the stripe between x = 624 and 1,018 um, and the same pad at x = 800 um took away 55% of that, the share of the wire right of it. The same pad inside the stripe, past its lower edge, or abutting its upper edge changed that wire by nothing (probes of that start, extracted as verify does; the filter bank's run record). A wire inside another is left out of the list and changes nothing.
+
+So apply draws every added wire clear of the start's wires (vias aside) of its net on its layer (``specialdef::clear_of`` in ``tcl/special_def.tcl``): a wire that overlaps none of them, or lies inside one of them, is drawn as it is, and a wire that overlaps one in part is drawn as its parts outside them, rectangles that abut those wires. The merged metal, and so the design rules, connectivity and resistance, are the same. The engine plans and models the change list's wires as they are, since the parts outside a stripe show the extractor the same edges as the whole wire. ``supply_diff.tcl`` expects each change-list wire as apply draws it.
+
 The reach R of a shape on layer A to a wire on layer V follows from rules 2 and 3. On the wire's own layer it is 10 pitches of V. On another layer it is 10 pitches of V for the gap to the lower wire of the pair, plus the width of V for that wire, plus the pixel P of A across V. Layers more than four levels above V are out of reach. A lower neighbour wider than the LEF width, such as a supply stripe, lengthens the reach by its extra width. For the layers that carry signals and the layers the tool draws wires on, the reach table gives R in um:
 
 ============= ======== ======== ======== ======== ========

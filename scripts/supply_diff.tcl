@@ -43,11 +43,23 @@ proc tally {content net} {
 }
 
 set faults {}
+set start_wires [specialdef::wire_index [dict get $start nets]]
 foreach net $nets {
     if {![dict exists $start nets $net]} { fail "the start has no special net $net" }
     if {![dict exists $final nets $net]} { fail "the final DEF has no special net $net" }
     set expected [tally $start $net]
-    dict for {shape count} [tally $changes $net] { dict incr expected $shape $count }
+    # Apply draws each added wire clear of the start's wires of its net on its layer
+    dict for {shape count} [tally $changes $net] {
+        if {[lindex $shape 0] eq "wire"} {
+            lassign $shape - layer x1 y1 x2 y2 kind
+            set beside [expr {[dict exists $start_wires [list $net $layer]] ? [dict get $start_wires [list $net $layer]] : {}}]
+            foreach piece [specialdef::clear_of [list $x1 $y1 $x2 $y2] $beside] {
+                dict incr expected [list wire $layer {*}$piece $kind] $count
+            }
+        } else {
+            dict incr expected $shape $count
+        }
+    }
     set found [tally $final $net]
 
     # Compare as multisets
@@ -87,4 +99,4 @@ foreach net $nets {
 set faults [lsort -unique $faults]
 
 if {[llength $faults]} { fail "[join [lrange $faults 0 4] {; }][expr {[llength $faults] > 5 ? " and more" : ""}]" }
-puts "supply_diff: PASS: the shapes of [join $nets { and }] are exactly the start's plus the change list's"
+puts "supply_diff: PASS: the shapes of [join $nets { and }] are exactly the start's plus the change list's, each added wire drawn clear of the start's wires"

@@ -85,16 +85,35 @@ dict for {name boxes} $new_vias {
     }
 }
 
+# The start's supply wires by net and layer, vias left out, for drawing each added
+# wire clear of them (specialdef::clear_of gives the reason)
+set start_wires {}
+dict for {name shapes} $shapes_by_net {
+    foreach swire [[$block findNet $name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} continue
+            dict lappend start_wires [list $name [[$box getTechLayer] getName]] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+}
+
 # Add each net's shapes as one wire of the tool's, named on the net
 set count 0
+set split 0
 dict for {name shapes} $shapes_by_net {
     set net [$block findNet $name]
     set wire [odb::dbSWire_create $net ROUTED]
     foreach shape $shapes {
         if {[lindex $shape 0] eq "wire"} {
             lassign $shape - layer x1 y1 x2 y2 kind
-            set direction [expr {$x2 - $x1 >= $y2 - $y1 ? $::odb::dbSBox_HORIZONTAL : $::odb::dbSBox_VERTICAL}]
-            odb::dbSBox_create $wire [$tech findLayer $layer] $x1 $y1 $x2 $y2 [expr {$kind eq "" ? "NONE" : $kind}] $direction
+            set beside [expr {[dict exists $start_wires [list $name $layer]] ? [dict get $start_wires [list $name $layer]] : {}}]
+            set pieces [specialdef::clear_of [list $x1 $y1 $x2 $y2] $beside]
+            if {$pieces ne [list [list $x1 $y1 $x2 $y2]]} { incr split }
+            foreach piece $pieces {
+                lassign $piece x1 y1 x2 y2
+                set direction [expr {$x2 - $x1 >= $y2 - $y1 ? $::odb::dbSBox_HORIZONTAL : $::odb::dbSBox_VERTICAL}]
+                odb::dbSBox_create $wire [$tech findLayer $layer] $x1 $y1 $x2 $y2 [expr {$kind eq "" ? "NONE" : $kind}] $direction
+            }
         } else {
             lassign $shape - via x y kind
             set master [$block findVia $via]
@@ -105,7 +124,7 @@ dict for {name shapes} $shapes_by_net {
     }
     odb::dbStringProperty_create $net pdnaug "swire [$wire getId]"
 }
-pdnaug::say apply "added $count shapes on [dict size $shapes_by_net] nets, [dict size $new_vias] new vias"
+pdnaug::say apply "added $count shapes on [dict size $shapes_by_net] nets, [dict size $new_vias] new vias; $split wires drawn clear of the start's wires that they overlap in part"
 
 write_db [file join $out augmented.odb]
 write_def [file join $out augmented.def]

@@ -298,3 +298,57 @@ proc specialdef::segment {path net layer width shape from to} {
     return [list wire $layer [expr {$x1 - $half}] [expr {min($y1, $y2)}] \
                 [expr {$x1 - $half + $width}] [expr {max($y1, $y2)}] $shape]
 }
+
+# Wires of the start, indexed for clear_of: a dict of {NET LAYER} to a list of
+# {XLO YLO XHI YHI} rectangles. Shapes are as read returns them; vias are left out,
+# since the extractor reads no via metal.
+proc specialdef::wire_index {nets_dict} {
+    set index {}
+    dict for {net shapes} $nets_dict {
+        foreach shape $shapes {
+            if {[lindex $shape 0] ne "wire"} continue
+            dict lappend index [list $net [lindex $shape 1]] [lrange $shape 2 5]
+        }
+    }
+    return $index
+}
+
+# An added wire as it is drawn beside the start's wires of its net on its layer:
+# the wire itself where it overlaps none of them or lies inside one of them, and
+# otherwise the parts of it outside them, as rectangles that abut those wires.
+# OpenRCX keeps the wires of a track in lists that do not overlap, and a wire that
+# overlaps a longer one in part cuts that one short from its own start to the
+# longer wire's far end (Track::place, linkWire), so that the stripe's neighbours
+# lose it over that length. A wire inside another is dropped from the list and
+# changes nothing.
+proc specialdef::clear_of {rect start_rects} {
+    lassign $rect x1 y1 x2 y2
+    set overlapping {}
+    foreach other $start_rects {
+        lassign $other a1 b1 a2 b2
+        if {$a2 <= $x1 || $a1 >= $x2 || $b2 <= $y1 || $b1 >= $y2} continue
+        if {$x1 >= $a1 && $x2 <= $a2 && $y1 >= $b1 && $y2 <= $b2} { return [list $rect] }
+        lappend overlapping $other
+    }
+    set pieces [list $rect]
+    foreach other $overlapping {
+        lassign $other a1 b1 a2 b2
+        set next {}
+        foreach piece $pieces {
+            lassign $piece x1 y1 x2 y2
+            if {$a2 <= $x1 || $a1 >= $x2 || $b2 <= $y1 || $b1 >= $y2} {
+                lappend next $piece
+                continue
+            }
+            # Below and above the other over the piece's whole width, then left and right of it
+            set low [expr {max($y1, $b1)}]
+            set high [expr {min($y2, $b2)}]
+            if {$b1 > $y1} { lappend next [list $x1 $y1 $x2 $b1] }
+            if {$b2 < $y2} { lappend next [list $x1 $b2 $x2 $y2] }
+            if {$a1 > $x1} { lappend next [list $x1 $low $a1 $high] }
+            if {$a2 < $x2} { lappend next [list $a2 $low $x2 $high] }
+        }
+        set pieces $next
+    }
+    return $pieces
+}
