@@ -457,6 +457,19 @@ path_window_case                    13 checks: out's four setup paths at slow li
                                     out's hold paths are cut at the window's width and a count
                                     of two cuts the setup paths, both reported, and the strap is
                                     still refused through the fan-in cone row
+overlap_case                        31 checks: apply draws a Metal5 VSS pad that reaches 0.24 um Extractor reach, R8     passes
+                                    past the upper edge of a 1.2 um VSS stripe as its part above
+                                    the stripe, and net s, 0.56 um above the stripe, keeps its
+                                    extraction exactly. The same pad drawn whole takes 3.998 fF
+                                    off s, and the guard and ``supply_diff.tcl`` fail on it. A
+                                    pad inside the stripe and one abutting its lower edge are
+                                    drawn as listed. A pad that reaches 0.245 um past the edge
+                                    keeps its part above the stripe, 245 units high, in the DEF
+                                    and the database, and a pad over the stripe's left end is
+                                    drawn as its parts beyond the end, below and above the
+                                    stripe, with s unchanged. Made one unit longer, the 0.245 um
+                                    pad has a part that is odd both ways, and apply refuses it
+                                    and writes nothing
 =================================== ============================================================ ======================= ==================
 
 The ECO route checks run the flow's own route stage (``route_stages`` in ``flows/eco.tcl``, whose procedures the test takes without the flow's top-level steps) on the ECO route block of ``tests/cases/eco/``. The block is 40.32 by 18.9 um with three rows, two flip-flops and a buffer, and ``openroad`` routes it in the test. Its nets clk and d drop on Metal2 from pins on the top edge, and overlapping Metal4 stubs of q and rst_n at x 37.44 um short the two nets far from the change. The change puts a buffer on n1 in the empty row 1 with its input pin under the clk or d wire, so the router's first session ends with two shorts between that wire and n1 and one in untouched wiring. ``route_block_dont_touch.sdc`` is given as the revision's constraints in the dont-touch case.

@@ -111,8 +111,17 @@ dict for {name shapes} $shapes_by_net {
             if {$pieces ne [list [list $x1 $y1 $x2 $y2]]} { incr split }
             foreach piece $pieces {
                 lassign $piece x1 y1 x2 y2
-                set direction [expr {$x2 - $x1 >= $y2 - $y1 ? $::odb::dbSBox_HORIZONTAL : $::odb::dbSBox_VERTICAL}]
-                odb::dbSBox_create $wire [$tech findLayer $layer] $x1 $y1 $x2 $y2 [expr {$kind eq "" ? "NONE" : $kind}] $direction
+
+                # Run the wire along a side whose width across it is even, since a DEF path of
+                # odd width has no centre line and OpenDB refuses it
+                set horizontal [expr {$x2 - $x1 >= $y2 - $y1}]
+                if {$horizontal && ($y2 - $y1) % 2 && ($x2 - $x1) % 2 == 0} { set horizontal 0 }
+                if {!$horizontal && ($x2 - $x1) % 2 && ($y2 - $y1) % 2 == 0} { set horizontal 1 }
+                set direction [expr {$horizontal ? $::odb::dbSBox_HORIZONTAL : $::odb::dbSBox_VERTICAL}]
+                set box [odb::dbSBox_create $wire [$tech findLayer $layer] $x1 $y1 $x2 $y2 [expr {$kind eq "" ? "NONE" : $kind}] $direction]
+                if {$box eq "NULL"} {
+                    error "$list_name: $name: the wire on $layer from ( $x1 $y1 ) to ( $x2 $y2 ) is an odd number of units wide both ways, which DEF cannot write"
+                }
             }
         } else {
             lassign $shape - via x y kind

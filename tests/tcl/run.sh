@@ -350,5 +350,8 @@ check window_case 0 tests/tcl/window_case.sh "$work/window_case"
 check reach_charge_case 0 tests/tcl/reach_charge_case.sh "$work/reach_charge_case"
 check reach_pixel_case 0 tests/tcl/reach_pixel_case.sh "$work/reach_pixel_case"
 
+# Draw a pad over a stripe's edge clear of the stripe, and expect the whole pad to change the wire beside it
+check overlap_case 0 tests/tcl/overlap_case.sh "$work/overlap_case"
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
