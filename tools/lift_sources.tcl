@@ -1,7 +1,7 @@
 #!/usr/bin/env tclsh
 # What holds the cut
 # Usage: tclsh tools/lift_sources.tcl -args plan_args.txt -out DIR ?-release old.def? ?-lift_nets nets.txt?
-#            ?-pdnaug build/engine/pdnaug? ?-jobs 4? ?-target_pct 67? ?-sources {none change clock ...}?
+#            ?-pdnaug build/engine/pdnaug? ?-jobs 4? ?-target_pct 67? ?-sources {none change clock ...}? ?-collect 1?
 # Plans the same start once for each refusal source lifted alone, with the plan step's own arguments
 # (plan_args.txt holds them as tcl/plan.tcl takes them, without -out and -target_pct), and writes
 # lift_sources.tsv with the engine's cut per mode for each. Every plan but the first is a what-if:
@@ -23,7 +23,7 @@ proc read_text {path} {
     return $text
 }
 
-array set option {-release "" -lift_nets "" -pdnaug build/engine/pdnaug -jobs 4 -target_pct 67
+array set option {-release "" -lift_nets "" -pdnaug build/engine/pdnaug -jobs 4 -target_pct 67 -collect 0
     -sources {none change decisive clock near_limit dont_touch protected side_cones
               blocked_stack_layer occupied_track critical_neighbour}}
 foreach {name value} $argv {
@@ -57,8 +57,8 @@ proc source_args {source} {
     }
 }
 
-# Start the plans a few at a time
-set pending $option(-sources)
+# Start the plans a few at a time, or with -collect 1 only read the logs of an earlier run
+set pending [expr {$option(-collect) ? {} : $option(-sources)}]
 set running [dict create]
 set started [dict create]
 proc launch {source} {
@@ -91,10 +91,17 @@ while {[llength $pending] || [dict size $running]} {
     }
 }
 
+# Take the modes from the first plan's log, in its order
+set modes {}
+set first [file join $out [lindex $option(-sources) 0].log]
+foreach {- mode} [regexp -all -inline -line {^plan: mode (\S+) start_mv} [read_text $first]] { lappend modes $mode }
+if {![llength $modes]} { fail "$first names no mode" }
+set worst_mode [lindex $modes 0]
+
 # Read each plan's figures from its log
 set table [open [file join $out lift_sources.tsv] w]
 puts $table "# written by tools/lift_sources.tcl; the engine's figures of one plan per source lifted alone"
-puts $table "source\tadditions\tguarded_nets\tfunc_cut_pct\tloopback_cut_pct\tworst_func\tworst_vdd_mv\tworst_vss_mv\tstop\tseconds\tpeak_gb"
+puts $table "source\tadditions\tguarded_nets\t[join [lmap mode $modes {string cat $mode _cut_pct}] \t]\tworst_$worst_mode\tworst_vdd_mv\tworst_vss_mv\tstop\tseconds\tpeak_gb"
 set failed 0
 foreach source $option(-sources) {
     set log [file join $out $source.log]
@@ -105,7 +112,7 @@ foreach source $option(-sources) {
         continue
     }
     set cuts {}
-    foreach mode {func loopback} {
+    foreach mode $modes {
         if {![regexp -line "^plan: mode $mode start_mv \\S+ target_mv \\S+ end_mv \\S+ cut_pct (\\S+)" $text -> cut]} {
             fail "$log gives no cut for mode $mode"
         }
@@ -115,8 +122,8 @@ foreach source $option(-sources) {
         fail "$log gives no additions line"
     }
     if {![regexp -line {^plan: guarded (\d+) nets} $text -> guarded]} { fail "$log gives no guarded count" }
-    if {![regexp -line {^plan: end: func slow worst (\S+) vdd_mv (\S+) vss_mv (\S+)} $text -> worst vdd vss]} {
-        fail "$log gives no worst instance at func slow"
+    if {![regexp -line "^plan: end: $worst_mode slow worst (\\S+) vdd_mv (\\S+) vss_mv (\\S+)" $text -> worst vdd vss]} {
+        fail "$log gives no worst instance at $worst_mode slow"
     }
     if {![regexp -line {Maximum resident set size \(kbytes\): (\d+)} $text -> kbytes]} { fail "$log gives no peak memory" }
     puts $table [join [list $source $additions $guarded {*}$cuts $worst $vdd $vss $stop $seconds \
