@@ -127,6 +127,7 @@ foreach {name keep} $cases {
     lappend pending $name $folder
 }
 set running {}
+set broken {}
 while {[llength $pending] || [llength $running]} {
     while {[llength $pending] && [llength $running] < $option(-jobs)} {
         set pending [lassign $pending name folder]
@@ -146,8 +147,15 @@ while {[llength $pending] || [llength $running]} {
             lappend still $name $folder
             continue
         }
-        if {[string trim [read_text $folder/rc]] ne "0"} { fail "the analysis of $name failed, see $folder/plan.log" }
+        # A cut-down list can break a rule that another kind's metal met, which the analysis
+        # before the check does not depend on
         set log [read_text $folder/plan.log]
+        set violations 0
+        if {[string trim [read_text $folder/rc]] ne "0" &&
+            ![regexp -line {^check_changes found (\d+) violations} $log -> violations]} {
+            fail "the analysis of $name failed, see $folder/plan.log"
+        }
+        dict set broken $name $violations
         set drops {}
         foreach line [split $log \n] {
             if {[regexp {^plan: (start|end): (\S+) slow worst \S+ .* sum_mv (\S+)$} $line -> when mode mv]} {
@@ -166,9 +174,10 @@ set start [dict get $results whole start]
 set whole [dict get $results whole end]
 set table [open $out/kind_shares.tsv w]
 puts $table "# Written by tools/kind_shares.tcl from [file tail $option(-changes)]"
-puts $table "case\tadditions\t[join [lmap mode [dict keys $start] {format "%s_mv\t%s_cut_pct\t%s_lost_mv" $mode $mode $mode}] \t]"
+puts $table "case\tadditions\trule_violations\t[join [lmap mode [dict keys $start] {format "%s_mv\t%s_cut_pct\t%s_lost_mv" $mode $mode $mode}] \t]"
 foreach {name keep} [concat {start -} $cases] {
-    set row [list $name [expr {$name eq "start" ? 0 : [dict get $sizes $name]}]]
+    set row [list $name [expr {$name eq "start" ? 0 : [dict get $sizes $name]}] \
+                 [expr {[dict exists $broken $name] ? [dict get $broken $name] : 0}]]
     dict for {mode start_mv} $start {
         if {$name eq "start"} {
             set mv $start_mv

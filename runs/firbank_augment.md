@@ -44,3 +44,87 @@ The plan's calibration against the start's judged voltages agreed within 0.06% o
 The cause of the guarded nets' change was not found, and the engine and flow were not changed for it, so the block was not run again, and the link controller and the encryption engine were not rerun for a fix. Each candidate kind's share of the judged cut was not measured.
 
 The picture `runs/firbank_additions.png` (`tools/additions_picture.tcl` on round 1's block after the guard's last withdrawal, `build/augment_firbank/round1/guard4/apply/augmented.odb`, halved with `convert -resize 50% -colors 64`) draws the 1,703 additions over the placement, each at least 10 um wide: via stacks as Metal2 squares (red), crossing arrays as TopMetal1 squares (cyan), straps on their own layers. The two stacked SRAM pairs and the bands of logic above, between and below them show as the placement.
+
+## Cause of the guarded nets' change
+
+The 16 guarded nets changed because of how OpenRCX files wires. It keeps the wires of each track in lists without overlaps, and a wire that overlaps a longer one in part can cut that one short from its own start to the longer wire's far end. Many of the run's Metal5 landing pads overlapped a 1.2 um Metal5 stripe of the block's grid and reached past its edge. Each such pad took the stripe away from its neighbours over the rest of the stripe's length, up to 400 um from the pad, which no keep-out or withdrawal near the changed nodes could reach.
+
+Probes on the first run's blocks, each extracted as the guard extracts and compared with the start's extraction (`tcl/guard.tcl`), found it:
+
+| Probe | Guarded nets changed |
+|---|---|
+| round 1 after the guard's last withdrawal (1,703 additions), as applied | 16 (-102.9 fF) |
+| the same without every added wire below TopMetal1 | 0 |
+| the same without the added Metal5 wires only | 0 |
+| the same without the 710 added Metal5 wires that overlap a stripe in part | 0 |
+| the same without the 227 added wires inside a stripe | 16 |
+| the start with one pad 2.3 um long over the VSS stripe at y = 638.82 um, 0.24 um past its upper edge, at x = 529 um | `_14098_` -15.96 fF |
+| the same pad at x = 800 um | `_14098_` -8.73 fF |
+| the same pad past the stripe's lower edge, inside it, or abutting its upper edge | `_14098_` unchanged |
+| round 1's list with each overlapping wire drawn as its parts outside the stripe | 0 |
+
+`_14098_` runs on Metal5 0.56 um above that stripe from x = 624 to 1,018 um, so the pad at x = 800 um took 55% of the change, the part of the wire right of it. The other blocks' grids carry Metal5 only over their SRAMs and have no signal wire along a Metal5 stripe, which is why the first two blocks never showed it.
+
+Apply now draws each added wire clear of the start's supply wires of its net on its layer: a wire that overlaps one in part is drawn as its parts outside it, which abut it, and `supply_diff.tcl` expects the wires so drawn (commit a809e09, the specification's Extractor reach, rule 6). The merged metal is the same, so the rules, connectivity and resistance are too. A piece that is an odd number of units wide across its run is turned to run along its even side, and a piece that is odd both ways stops apply before it writes anything (commit c10f0b4; none of the recorded lists of the three blocks makes one). Script test `overlap_case` extracts a small block of its own with such pads and fails on both earlier applies.
+
+## Second run, with the fix
+
+`make augment BLOCK=firbank AUGMENT_CORES=8 AUGMENT_DIR=build/augment_firbank_v3` on the same frozen start, with the engine and flow of commit a809e09, beside the encryption engine's rerun:
+
+    augment: round1, guard pass 1: PASS: the extracted capacitance of all 2761 guarded nets is unchanged
+    verify: mode filter at slow keeps the reference pins of all 208 port delays
+    verify: PASS: no mode or corner is worse than the unedited rerun
+    augment: round 1 keeps timing, but the judged cut in mode test is 21.35%, 5.65 points short of 27%, so round 2 plans to a target of 61.35% and protects nothing new
+    augment: round 2 keeps timing, but the judged cut in mode test is 21.45%, 5.55 points short of 27%, and its plan ran out of legal candidates, so round 3 is skipped
+    augment: bar: drop	filter	slow	augmented	MISSED	worst_drop: FAIL: worst sum 2.281 mV against 2.912 mV at the start, a cut of 21.67% (bar 25%)
+    augment: bar: drop	test	slow	augmented	MISSED	worst_drop: FAIL: worst sum 1.600 mV against 2.037 mV at the start, a cut of 21.45% (bar 25%)
+
+| Figure | First run | Second run |
+|---|---|---|
+| guard | 16 guarded nets changed after 4 passes and 395 withdrawals | every guarded net unchanged in pass 1 of both rounds |
+| verify (bar 3) | 208 port delays' reference pins changed | every slack, TNS, slew and capacitance figure equal, every reference pin kept |
+| final list | round 1 after withdrawals, 1,703 additions, judged for the record | round 2, 2,609 additions, kept timing |
+| judged drop, filter and test (bar 1) | 2.369, 1.654 mV (18.65%, 18.80%) | 2.281, 1.600 mV (21.67%, 21.45%): missed |
+| engine against the judge | | within 0.10% on the worst 1% of cells in both modes |
+| worst element against its limit (bar 2) | 0.158 | 0.200 (VSS Metal1, filter, fast): met |
+| signoff's setup and hold slack, slow and fast, both modes | equal to the start | equal to the start (-2.062489 ns setup at slow in filter) |
+| routing, DRC, LVS, frozen, supply shapes | pass | pass |
+| time | | 1,753 s on 8 cores; plans 212 s and 233 s |
+
+Bar 1 is still missed, now with a list that verify made final, and no kind of refusal holds it.
+
+### What holds the cut
+
+`tools/lift_sources.tcl` planned the same export once for each refusal source lifted alone (`runs/firbank_lift_sources.tsv`, a what-if for each, no list applied). No source moves the engine's cut by more than 0.8 points: the decisive paths 22.4% and 22.2%, nets near a limit 22.1% and 21.8%, the side-input cones 22.0% and 21.8%, and clock nets, dont-touch nets, protected paths, blocked stack layers, occupied tracks and critical neighbours 21.5% to 21.6%. The worst instance stays a tie cell at the delay memory's lower left corner (`u_delay_ram.g_column[1].g_512x64.u_macro_436`, x = 170 um, y = 646 um) in every plan.
+
+The engine's breakdown of that instance's drop over the grid (`drop_breakdown`, filter, slow) shows where it sits:
+
+| Net | Whole drop | Metal1 rail | Via1, Via2, Via3 stack | Via4 | TopVia1 | TopVia2 | Rest |
+|---|---|---|---|---|---|---|---|
+| VSS at the start | 1.592 mV | 0.339 | 0.598 | 0.229 | 0.079 | 0.224 | 0.123 |
+| VSS after round 1's plan | 1.305 mV | 0.325 | 0.611 | 0.194 | 0.055 | 0.036 | 0.084 |
+| VDD at the start | 1.263 mV | 0.144 | 0.391 | 0.232 | 0.097 | 0.274 | 0.125 |
+| VDD after round 1's plan | 0.977 mV | 0.132 | 0.392 | 0.236 | 0.097 | 0.045 | 0.075 |
+
+The crossing arrays took the TopVia2 share away, and what is left, 87% of the VSS drop, is the Metal1 rail and the block grid's one stack of 1 by 3 cuts per rail where it crosses a Metal4 stripe, then Via4. Only more stacks from those rails to new Metal4 wires would lower it. The rails end 1 um short of the SRAM, so the cells there are fed from one side, by the stripes at x = 152.5 um (VSS) and 167.6 um (VDD). Near the worst instances the final plan refused 17,240 candidates for a blocked stack layer, 12,606 for a keep-out, 7,108 for a critical neighbour and 6,409 for an occupied track. Since lifting any one of these frees nothing that helps, the candidates there are held by more than one of them at once.
+
+### Additions by kind and each kind's share
+
+The engine analyzed the final list whole, each kind alone and the list without each kind (`tools/kind_shares.tcl`, `runs/firbank_kind_shares.tsv`); the engine is within 0.10% of the judge on this list. Subsets that break a rule that another kind's metal met are analyzed all the same and counted.
+
+| Kind | Additions | That kind alone, filter and test | Lost without it, filter and test |
+|---|---|---|---|
+| crossing upgrade (TopVia2 arrays) | 915 | 17.10%, 17.28% | 0.489 mV, 0.343 mV |
+| via stack | 1,492 | 4.64%, 4.32% | 0.075 mV, 0.052 mV |
+| strap in a free signal track | 181 | 2.40%, 2.06% | 0.005 mV, 0.003 mV |
+| TopMetal1 strap | 13 | 0.38%, 0.34% | 0.001 mV, none |
+| Metal5 strap over SRAM pins | 8 | none | none |
+| whole list | 2,609 | 21.67%, 21.40% | |
+
+On this grid the crossing arrays, via metal that the extractor never reads, do four fifths of the cut, as the design review's U5 feared of a mesh at twice the platform's pitch. They do not meet bar 1 on their own, and the straps beside signal wires add little, since the remaining drop is in the rails' stacks.
+
+## Not done
+
+- Bar 1 is missed on both runs, and a third attempt was not made. No change of the engine's settings would reach it, since lifting any one refusal gains under a point; it needs new wire on Metal2 to Metal4 at the SRAM corner, which the block's signal routing and kept-clear nets fill there.
+- The clock is still not near its limit (the flow record).
+- The picture of the first run's additions was not remade for the second.
