@@ -117,7 +117,11 @@ The tool takes the grid as your flow built it. The engine reads every special wi
 
 A grid fed elsewhere needs ``set_sources`` in a rules file of your own (see Step 2) and ``power.sources`` in the signoff configuration, so run its steps by hand, because the flow has neither.
 
-Stripes of your own on the signal layers, such as Metal4 or Metal5 stripes a few tens of um apart, are part of the grid. They also occupy their tracks like any other shape, so nothing is added where they run. The candidate kinds (specification, section Candidates) are described for the platform's grid, which has Metal1 rails, TopMetal1 and TopMetal2 straps at 75.6 um and Metal5 over the SRAMs, and every block run so far has that grid. On a grid of your own, read the plan's ``families`` line and ``summary.txt`` after the first round to see which kinds found room.
+Stripes of your own on the signal layers, such as Metal4 or Metal5 stripes a few tens of um apart, are part of the grid. They also occupy their tracks like any other shape, so nothing is added where they run. The engine takes the layers of the rails, the upper straps and the top straps from your mesh, so no setting names them. On a grid of your own, read the plan's ``families`` line and ``summary.txt`` after the first round to see which kinds found room, and measure each kind's share of the cut with ``tools/kind_shares.tcl`` (Reading the report).
+
+A grid of your own decides where the tool can help. The filter bank's grid (Metal4 and Metal5 stripes every 30.24 um under a TopMetal1 and TopMetal2 mesh every 60.48 um, one 1 by 3 via stack where each rail crosses a Metal4 stripe) lost most of its drop in its TopVia2 crossings and in the rails' stacks. The tool's crossing arrays took the TopVia2 share away, and they gave four fifths of its cut. What was left was the rails and their stacks at an SRAM corner, which only new wire on Metal2 to Metal4 could lower, and signal routing filled those layers there (the filter bank's run record). So give the rails more than one stack per crossing where the cells draw most, or stripes close enough that a rail is fed from both sides next to an SRAM, before you count on the tool for the rest.
+
+Landing pads that the tool adds on your stripes are drawn clear of them. A wire that overlaps a stripe in part and reaches past its edge made the extractor drop the stripe from the pad to the stripe's far end, so signal wires along a Metal5 stripe changed hundreds of um away (specification, Extractor reach, rule 6). Apply writes such a wire as its parts outside the stripe, and ``supply_diff.tcl`` expects them so. You need to do nothing about it, but do not compare an augmented DEF with the change list by hand, shape for shape, without taking this into account.
 
 Modes
 ~~~~~
@@ -925,6 +929,16 @@ Candidates refused for their coupling while they are formed are only named ``cri
 
 The rules behind each are in the specification (section Coupling budget). Many ``clock net`` or ``slack below guard`` refusals near a hot spot mean that the drop is held by timing, not by space.
 
+Two tools measure what the report's counts cannot. ``tools/lift_sources.tcl`` plans the same export once for each refusal source lifted alone, and gives each plan's cut, so you see which source holds the drop. ``tools/kind_shares.tcl`` analyzes a list whole, each kind alone and without each kind, and gives the worst drop per mode for each. Both take the plan's arguments in a file, as ``tcl/plan.tcl`` takes them without ``-out``:
+
+.. code-block:: text
+
+   tclsh tools/lift_sources.tcl -args plan_args.txt -out $WORK/lift -jobs 2 \
+       -sources "none decisive clock near_limit side_cones blocked_stack_layer occupied_track critical_neighbour"
+   tclsh tools/kind_shares.tcl -args plan_args.txt -changes $WORK/final/changes.def -out $WORK/kinds -jobs 2
+
+Their plans are what-ifs, and no list they write is for use. On the filter bank no source lifted alone moved the cut by more than 0.8 points, and the crossing arrays gave 17.1 of its 21.7 points (the filter bank's run record).
+
 When verify fails or a target is missed
 ---------------------------------------
 
@@ -953,7 +967,7 @@ Do not make a list final that failed verify. The flow judges such a list for the
 **The guard keeps failing.** After four passes the flow prints ``guarded nets still change after 4 passes; timing decides`` and verifies the block of the last pass as it is. A changed guarded net is not a failure of bar 3 by itself, but it is a change that the engine did not plan for. Read the last pass's ``changed.tsv`` beside the ``additions.tsv`` of the list that the pass applied:
 
 - When the changed nodes lie within the reach table's reach of added wires, the additions came too near. Plan the round again with a ``-reach_margin`` of a few um, or with ``set_keepout`` boxes over the changed nodes' boxes in your rules file.
-- When no added wire lies within reach of a changed node, the extractor sees something that the reach table does not cover. Check that both SPEFs come from the same rules, scale and settings, and that ``guarded_nets.txt`` belongs to the round's plan. If they do, keep both SPEFs and the list, because the reach table then needs a new calibration.
+- When no added wire lies within reach of a changed node, the extractor sees something that the reach table does not cover. Check that both SPEFs come from the same rules, scale and settings, and that ``guarded_nets.txt`` belongs to the round's plan. If they do, keep both SPEFs and the list, because the reach table then needs a new calibration. Find the layer first: apply copies of the list without the wires of one layer at a time, extract them and compare again. On the filter bank, changes that stayed however many additions were withdrawn came from pads overlapping long Metal5 stripes, which apply now draws clear of them.
 
 A guard line that does not count changed nets is an error of the comparison (see Step 4), and the flow stops on it.
 
