@@ -309,4 +309,4 @@ The plan of the third release (the drop at the old list's most crowded place, an
      - With a TopMetal1 and TopMetal2 mesh at twice the platform's pitch, each TopVia2 crossing feeds four times the area and dominates the worst cell's resistance. Crossing upgrades, which are via metal that the extractor never reads, could then meet bar 1 with no wire beside a signal, and the run on a new block would prove nothing about track choice. A grid weaker than the platform's is also a thinned start.
      - high
      - The owner's grid of the third block is sized so that its judged start drop in each mode is no higher than the platform grid's on the same netlist and floorplan, both recorded, and each candidate kind's share of the judged cut is reported on it.
-     - The third block's start record with both grids' drops, and its run record with each kind's share (the third block's records).
+     - The filter bank's start record: its own grid drops 2.912 and 2.037 mV against 3.221 and 2.263 mV on the platform's grid. Its run record with each kind's share of the second run's final list (``runs/firbank_kind_shares.tsv``, written by ``tools/kind_shares.tcl``, the engine's analysis within 0.10% of the judge): the crossing arrays alone 17.10% and 17.28% of the 21.67% and 21.40%, via stacks alone 4.64%, straps in signal tracks 2.40%, and the cut 4.88% without the crossing arrays. The fear holds in part: the crossing arrays do most of the cut, but bar 1 is not met by them or by the whole list.
