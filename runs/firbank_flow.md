@@ -91,5 +91,6 @@ The block's grid run took 14 minutes on 6 cores: synthesis 21 s, floorplan 3 s, 
 
 - The clock is not near its limit as signoff reads it. At 8.5 ns and at 10.5 ns signoff reads about 2.1 ns of setup slack short, 20% to 25% of the period, against the aim of a few percent, because the stacked floorplan makes detailed routing detour around the SRAM pairs. A floorplan that keeps the datapath in one band (for example a placement region for `u_mac` in the channel, or the SRAM pairs side by side in a wider core) was not tried.
 - Signoff's electrical check fails on the start with slew and capacitance violations on the detoured nets, which the flow's repair does not see.
+- Signoff's worst path in the augmented block's judge (`returned[7]` to `u_mac.sample[1][48]`, 12.0 ns of data path at 10.5 ns) passes through five wires of 170 to 338 fF, each driven by a `sg13g2_buf_1` placement buffer or a single gate, with slews of 1.2 to 2.4 ns. The flow's own repair ended 1.0 ns short at 10.5 ns and 1.3 ns short at 8.5 ns in its own view, so the period does not set the miss by itself: a longer clock lets the placer and the repair do less. Making the period track signoff would need a repair that sees the routed wires (for example a repair after detailed routing), which the stock flow does not run, or a floorplan without the detours. Neither was tried.
 - The corner cluster of runs 3 and 4 did not route. Only two channel heights were tried.
 - The figures of run 1 and run 2 come from their logs and from signoff's copies of their final databases in `build/signoff_firbank_timing85/layout` and `build/signoff_firbank_timing105/layout`. Their result folders were replaced by later runs.
