@@ -36,7 +36,7 @@ A run has five steps, each a script:
 4. The guard extracts the augmented block as verify does (`tcl/extract.tcl` with node coordinates) and `tcl/guard.tcl` compares every guarded net with the start, node by node. The engine withdraws what lies near a changed wire, and the flow applies and guards again.
 5. `tcl/verify.tcl` (openroad) times the augmented block against the unedited rerun, and the flow (`flows/augment.tcl`) judges the drop and current density with signoff in fresh processes.
 
-The judging scripts are `scripts/worst_drop.tcl`, `scripts/em_check.tcl` and `scripts/supply_diff.tcl`. `tools/lift_sources.tcl` plans one start once for each refusal source lifted alone (`plan_grid -lift`), to measure what holds the cut. `tools/coupling_table.tcl` generates both kit tables, `tools/reach_calibration.tcl` compares the engine's coupling with extraction on probe shapes, and `tools/additions_picture.tcl` draws the additions over the placement.
+The judging scripts are `scripts/worst_drop.tcl`, `scripts/em_check.tcl` and `scripts/supply_diff.tcl`. `tools/lift_sources.tcl` plans one start once for each refusal source lifted alone (`plan_grid -lift`), to measure what holds the cut. `tools/kind_shares.tcl` analyzes a change list whole, each kind alone and without each kind, to measure each kind's share of the cut. `tools/coupling_table.tcl` generates both kit tables, `tools/reach_calibration.tcl` compares the engine's coupling with extraction on probe shapes, and `tools/additions_picture.tcl` draws the additions over the placement.
 
 The [user guide](doc/user_guide.rst) takes you through a run on a block of your own: preparing the inputs, each step and its options, reading the report, and what to do when verify fails or a bar is missed.
 
@@ -49,16 +49,35 @@ The [user guide](doc/user_guide.rst) takes you through a run on a block of your 
 | `linkctl_mini` | smallest configuration, for CI ([runs/linkctl_mini_start.md](runs/linkctl_mini_start.md)) | 10,957 cells, two SRAMs, die 0.399 mm2 | frozen; start recorded; routed and tool end to end in CI |
 | `linkctl_r2` | second revision of `linkctl`: an idle lane word repeats the last frame with its valid bit low ([doc/linkctl.rst](doc/linkctl.rst), [runs/linkctl_r2_patch.md](runs/linkctl_r2_patch.md)) | a netlist patch of the routed `linkctl`: 185 cells added, 174 reconnected | bench passes; patch proved; placed and routed by the ECO flow with no violation of the change; tool run and judged, every bar met at release 2.1 ([runs/linkctl_r2_eco.md](runs/linkctl_r2_eco.md)) |
 | `linkctl_r3` | third revision of `linkctl`: the seven receive counters saturate instead of wrapping ([doc/linkctl.rst](doc/linkctl.rst), [runs/linkctl_r3_patch.md](runs/linkctl_r3_patch.md)) | a netlist patch of the routed `linkctl`: 315 cells added, 224 reconnected | bench passes; patch proved; placed and routed by the ECO flow with no router violation; tool run and judged once, every bar met ([runs/linkctl_r3_eco.md](runs/linkctl_r3_eco.md)) |
-| `firbank` | FIR filter bank: 16 channels of 256 taps, 8 multiply-accumulates a clock, a test mode on its own clock through a clock mux ([doc/firbank.rst](doc/firbank.rst), [runs/firbank_flow.md](runs/firbank_flow.md)) | 18,414 cells from synthesis, four 512x64 SRAMs, its owner's own grid | frozen; routed with no violation, about 2.1 ns short of its 10.5 ns clock in signoff; start recorded ([runs/firbank_start.md](runs/firbank_start.md)); tool's first run misses bars 1 and 3 (known issue 29, [runs/firbank_augment.md](runs/firbank_augment.md)) |
+| `firbank` | FIR filter bank: 16 channels of 256 taps, 8 multiply-accumulates a clock, a test mode on its own clock through a clock mux ([doc/firbank.rst](doc/firbank.rst), [runs/firbank_flow.md](runs/firbank_flow.md)) | 18,414 cells from synthesis, four 512x64 SRAMs, its owner's own grid | frozen; routed with no violation, about 2.1 ns short of its 10.5 ns clock in signoff; start recorded ([runs/firbank_start.md](runs/firbank_start.md)); the tool's first run missed bars 1 and 3, the second meets bars 2 to 4 and misses bar 1 at 21.67% and 21.45% (known issue 29, [runs/firbank_augment.md](runs/firbank_augment.md)) |
 | `aead` | AES-128-GCM engine: two AES rounds a clock, digit-serial GHASH of 32 bits a clock, one clock at 13.0 ns ([doc/aead.rst](doc/aead.rst), [runs/aead_flow.md](runs/aead_flow.md)) | 38,947 standard cells routed (29,929 logic cells after synthesis), no SRAM, die 0.786 mm2 | frozen; start recorded; tool run and judged once |
 | `aead_r2` | second revision of `aead`: seven wide registers clock-gated, and the rounds with their key expansion and round counter placed in one region at the core's centre, at the same 13.0 ns clock ([runs/aead_r2_flow.md](runs/aead_r2_flow.md)) | 440,593 um2 of cells, 63% of the same core | frozen; routed with no violation but 21 ns short of its clock; hot region shown; tool run and judged once ([runs/aead_r2_augment.md](runs/aead_r2_augment.md)) |
 | `aead_r3` | third revision of `aead`: the second revision's RTL and region with the region sized for a 50% fill, and the stock repairs at global routing back on ([runs/aead_r3_flow.md](runs/aead_r3_flow.md)) | 37,200 instances routed, 450,898 um2 of cells in the same core | frozen; routed with no violation, 1.70 ns short of its clock in signoff; power-density ratio 1.35, short of the hot region's 1.5; tool run and judged, every bar met ([runs/aead_r3_augment.md](runs/aead_r3_augment.md)); start and tool run rebuilt from a clean checkout with the same results ([runs/release2.md](runs/release2.md)) |
 
 ## Status
 
+### Release 3.0
+
+This is release 3.0 of `pdnaug`. It adds a third block, the FIR filter bank, with a grid of its owner's own, frozen and recorded before the tool ran on it, and the tool's first run on it, set up from the user guide alone. That run found that the extractor drops a stripe that an added pad overlaps in part, and apply now draws such pads clear of the start's wires. The engine is that of release 2.1. Every figure below comes from runs with the apply of commit a809e09 (the filter bank and the encryption engine) or eee98e6 (the link controller and the clean checkout), judged by signoff in fresh processes in both modes of each block ([runs/release3.md](runs/release3.md)).
+
+| Case and run | Bar 1, judged cut (25% needed, verify asks 27%) | Bar 2, worst element | Bar 3, timing, DRC, LVS | Bar 4 | List made final |
+|---|---|---|---|---|---|
+| Filter bank, `make augment BLOCK=firbank`, second run (main checkout, and a clean checkout of eee98e6 from an empty build folder with byte-identical lists, DEFs and bars) | missed: 21.67% (filter), 21.45% (test); known issue 29 | met: 0.200 of its limit (0.157 at the start) | met: every timing figure equal, every guarded net unchanged; routing, DRC, LVS pass | met | round 2, 2,609 additions, no legal candidate left |
+| Filter bank, the run that the tool was never tuned on (engine of 70b4073, settings of 2ce5a5f) | missed: 18.65%, 18.80% | met: 0.158 | missed: 16 guarded nets changed, the reference pins of 208 port delays moved; DRC, LVS pass | met | none kept timing; round 1 judged for the record |
+| Link controller, `make augment BLOCK=linkctl` | met: 34.10% (func), 34.00% (loopback), as at release 2.1 | met: 0.293 | met: every timing figure equal; routing, DRC, LVS pass | met | round 2, the release 2.1 list byte for byte |
+| Encryption engine, third revision, `make augment BLOCK=aead_r3` | met: 28.08% (encrypt), 27.79% (decrypt), as at release 2.1 | met: 0.119 | met: every timing figure equal; routing, DRC, LVS pass | met | round 1, the release 2.1 list byte for byte |
+| Link controller after its second and third revisions' drops, `make eco` | not run again: 33.10% and 32.98%, 33.97% and 33.86% at release 2.1 | | | | |
+| Encryption engine, second revision | not run again; 18.63% and 18.64% at release 2.0 (known issue 18) | | | | |
+
+The filter bank's drop at its worst corner sits in its grid's Metal1 rails and their one stack per crossing, which no candidate kind that fits there can lower: no refusal source lifted alone moves the engine's cut by more than 0.8 points, and all of them lifted together reach only 25.0%. On its grid the crossing arrays, via metal that the extractor does not read, give 17.1 of the 21.7 points (design review U5, `runs/firbank_kind_shares.tsv`). Its own grid drops less than the platform's on the same netlist and floorplan (2.912 and 2.037 mV against 3.221 and 2.263 mV).
+
+CI: see the Release 3.0 CI line below.
+
+Of the aims of this release, the following are open: bar 1 on the filter bank after two attempts, and its clock, which signoff reads about 2.1 ns short of 10.5 ns instead of near its limit (known issue 29). The encryption engine's hot region and every bar on one start (known issue 18) stay as in release 2.0.
+
 ### Release 2.1
 
-This is release 2.1 of `pdnaug`. Every case of the link controller and the encryption engine's third revision below comes from the engine and flow of commit 70b4073, judged by signoff in fresh processes in both modes of each block, from runs in the main checkout ([runs/release21.md](runs/release21.md), [runs/linkctl_r2_eco.md](runs/linkctl_r2_eco.md)). Later commits add the third block, its settings and records, and documents. These runs were not repeated from a clean checkout.
+This was release 2.1 of `pdnaug`. Every case of the link controller and the encryption engine's third revision below comes from the engine and flow of commit 70b4073, judged by signoff in fresh processes in both modes of each block, from runs in the main checkout ([runs/release21.md](runs/release21.md), [runs/linkctl_r2_eco.md](runs/linkctl_r2_eco.md)). Later commits add the third block, its settings and records, and documents. These runs were not repeated from a clean checkout.
 
 | Case and run | Bar 1, judged cut (25% needed, verify asks 27%) | Bar 2, worst element | Bar 3, timing, DRC, LVS | Bar 4 | List made final |
 |---|---|---|---|---|---|
@@ -147,7 +166,7 @@ The encryption engine was frozen after its stock flow, its start recorded ([runs
 Each item below is unmet, failing or not built, with its reason.
 
 1. **Coupling charge of budgeted nets.** The engine keeps guarded nets (clock, dont-touch, decisive paths and their side inputs, nets near a limit) out of the extractor's reach, and the guard checks them exactly. Every other net is charged from the reach table's rules for the change that the extractor makes where an added wire becomes its nearest neighbour or its nearest layer above or below. On the full-size start this charge, which follows the extractor's pixel grid, is zero on none of the 7,914 nets that probe straps changed, where the coupling table's charge was zero on 1,140, and the extracted change is 1.00 times the charge at the median and 1.01 times at the 90th percentile (the reach calibration record). On the encryption engine's start it is zero on none of the 6,420 changed nets, at 0.90, 0.99 and 1.02 times the charge at the 10th percentile, the median and the 90th (tables committed). Some nets still gain more than they were charged, 45 of them by more than 30% and one (a Metal5 net 1.04 um from a Metal5 strap) by 0.29 fF, and verify holds their paths. The link controller's run at commit e1d506f used the charge as it stood before it followed the pixel grid, and its round 1 passed verify with every timing figure equal to the unedited rerun ([runs/linkctl_augment_r2.md](runs/linkctl_augment_r2.md)). The charge that follows the pixel grid has been planned on the full start (29.6% func, 29.4% loopback, as before) but not applied and verified there. Inside the reach of a kept-clear net the engine now admits a wire where the extractor's model, with every addition left out, changes that net by exactly zero (item 31 and the design review's U1); such a wire is still refused as `critical path reach of NET (charged)` where it would change the net.
-2. **Extractor model.** The engine follows OpenRCX's first flow as the installed `openroad` runs it: via metal is not read, and only the lines along a wire's lower (or left) edge and its partners' take part. A full-geometry extractor would see the landing pads of the added stacks and their crossing arrays. `tcl/extract.tcl` takes the extractor settings (`-cc_model 10 -context_depth 5`) from the reach table, but signoff's own extraction, which judges bar 3, is not checked against them. The spacing-dependent resistance of the first flow is not compared by the guard (C11), the read line that moves when a candidate falls between a wire and its partner is not charged (C6), and the keep-out also blocks free space between read lines of non-partner shapes, which costs drop (C9).
+2. **Extractor model.** The engine follows OpenRCX's first flow as the installed `openroad` runs it: via metal is not read, and only the lines along a wire's lower (or left) edge and its partners' take part. A full-geometry extractor would see the landing pads of the added stacks and their crossing arrays. `tcl/extract.tcl` takes the extractor settings (`-cc_model 10 -context_depth 5`) from the reach table, but signoff's own extraction, which judges bar 3, is not checked against them. The spacing-dependent resistance of the first flow is not compared by the guard (C11), the read line that moves when a candidate falls between a wire and its partner is not charged (C6), and the keep-out also blocks free space between read lines of non-partner shapes, which costs drop (C9). Where an added wire overlaps a longer supply wire of its layer in part, the extractor's track lists cut the longer one short, which the engine does not model; apply draws such wires clear of the start's supply wires instead (item 33). Overlaps of added wires with each other are left, since they can only hide added metal from the extractor.
 3. **Guard scope.** The guard compares the slow corner's extraction, since the fast one is the same extraction scaled, and capacitance only. In the final run one clock net changed by 0.0004 fF in the first pass despite the model (a case that the read-line model misses), and the guard withdrew five additions for it.
 4. **Side-input cones.** Kept-clear nets keep the inputs of their drivers clear three cells back, and protected nets eight. Slew can move a path from further back: on the full block three cells still left 14 negative endpoints 3 to 4 fs worse. Twelve cells from the protected paths kept 6,106 nets clear and planned only 13.4%. On the second revision's ECO start, with the zero-charge rule, the cones still hold about two points (a what-if plan without them reached 34.8% against 32.9%).
 5. **Plan time.** The plan step takes 170 s and 1.59 GB on the full block (plan time record). Each round still generates every candidate afresh, about 17 s a round. With the zero-charge rule the plan step takes longer: 279 s of engine time for the link controller's second round and 264 s for the encryption engine's round 1 in this release's runs on a loaded machine, and 2.0 to 2.8 GB on the second revision's ECO start, within the 15 minutes and 8 GB of the budget.
@@ -174,7 +193,8 @@ Each item below is unmet, failing or not built, with its reason.
 26. **Benches of the link controller's revisions.** The third revision's saturation test presets the receiver's counters from the testbench, so it runs on the RTL only, and netlist simulations (signoff's power runs) leave it out. `linkctl-r2-bench` resolves the build folder's link when it names the first revision's copy, so with `build/` a link its output lands outside `build/`; the second revision is frozen, so its target was left as it is, and `linkctl-r3-bench` keeps the link.
 27. **ECO stage keys.** The ECO stages are keyed on their inputs and settings, the core count included, so running `flows/eco.tcl` into a folder with another core count than the one it was made with starts its stages again and deletes their folders. Run a second ECO command, such as the crosscheck, into a folder of its own or with the same core count.
 28. **Encryption engine's third revision with the zero-charge rule.** Its judged cut fell from 28.31% and 28.07% (release 2.0) to 28.08% and 27.79%, still above 27%. Planned by hand on the same export, the engine before the rule gives 28.3% and 28.1% with 1,351 additions, and the engine with the rule 28.1% and 27.8% with 1,612, 354 of them admitted at zero charge, both with no legal candidate left; the grid roles change nothing there (runs/release21.md). The rounds take candidates greedily, so an admitted wire taken early can stand where a better one would later break a spacing rule. That is the likely cause; it was not traced further.
-29. **Filter bank, the block that the tool was never tuned on.** The block, its bench, its own grid and the tool's settings are on main, frozen before the tool ran (`blocks/firbank/manifest.sha256`), and the settings were written from the user guide alone (runs/firbank_setup.md). Its mission clock is not near its limit as signoff reads it: at 8.5 ns and at 10.5 ns signoff reads the routed block about 2.1 ns short, 20% of the period, because its two stacked SRAM pairs make detailed routing detour around them after the last repair; a corner cluster of the SRAMs overflowed global routing twice, and a floorplan with the datapath in one band was not tried (runs/firbank_flow.md). Signoff's electrical check fails on its start for the same detoured nets. The tool's run on it, `make augment BLOCK=firbank` with the engine of commit 70b4073 and the block's settings as the user guide has them, missed bars 1 and 3 (runs/firbank_augment.md): judged at 18.65% (filter) and 18.80% (test), with bars 2 and 4, routing, DRC and LVS met. The plan stopped at its 12 rounds at 21.6% and 21.4% by the engine's figures, and 16 guarded nets, the mission clock and three of its tree nets among them, changed in the augmented block's extraction however many additions near them the guard withdrew, so the reference pins of 208 port delays moved and verify failed. Its start's own grid drops 2.912 and 2.037 mV against 3.221 and 2.263 mV on the platform's grid (runs/firbank_start.md), so the grid is not the weaker one. The cause of the guarded nets' change was not found, no fix was made or rerun, and each candidate kind's share of the cut was not measured. A clean-checkout rebuild of this block was not run. The first attempt stopped in the start's power runs, before the tool planned, on a workload named without its seed, which the user guide now covers.
+29. **Filter bank, the block that the tool was never tuned on.** The block, its bench, its own grid and the tool's settings are on main, frozen before the tool ran (`blocks/firbank/manifest.sha256`), and the settings were written from the user guide alone (runs/firbank_setup.md). Its own grid drops 2.912 and 2.037 mV at the start against 3.221 and 2.263 mV on the platform's grid (runs/firbank_start.md). Bar 1 is missed after two attempts, at best 21.67% (filter) and 21.45% (test) with a list that verify made final (runs/firbank_augment.md). The first run, never tuned, was judged at 18.65% and 18.80% and also missed bar 3, because pads overlapping Metal5 stripes made the extractor drop the stripes and 16 guarded nets changed; apply now draws such wires clear of the stripes (item 33), and the second run kept every guarded net and every timing figure. What holds bar 1 is the grid at one SRAM corner: 87% of the worst instance's VSS drop is its Metal1 rail, the grid's single 1 by 3 stack per rail crossing and Via4, no refusal source lifted alone moves the engine's cut by more than 0.8 points, and all of them lifted together reach only 25.0% and 24.8% by the engine. A third attempt, which would need new candidate wires on Metal2 to Metal4 there, was not made. The crossing arrays give 17.1 of the 21.7 points (design review U5). Its mission clock is not near its limit as signoff reads it: signoff reads the routed block about 2.1 ns short at 8.5 and at 10.5 ns, because the stacked SRAM pairs make detailed routing detour and the flow's own repair ends 1.0 to 1.3 ns short in its own view, so no period alone closes the gap; a corner cluster of the SRAMs overflowed global routing twice, and a floorplan without the detours or a repair after detailed routing was not tried (runs/firbank_flow.md). Signoff's electrical check fails on its start for the same detoured nets.
 30. **Grid roles.** The engine takes the layers of rails, upper straps and top straps from the block's own mesh, and refuses a mesh with vertical top straps over horizontal ones with an error. A grid whose layers change from region to region is not considered, and candidates are still sought within 150 um of the target cells, two of the platform's tiles. On the link controller's ECO start the change list and every report table are byte for byte those of the engine before the change.
 31. **Zero-charge calibration.** The calibration placed 222 admitted probes beside 1,164 kept-clear nets on the second revision's ECO start and found none of those nets changed at a threshold of 0 fF, but only the slow corner was extracted, no pair tested a full shadow on another layer, and in one of six pairs across a Metal3 wire the charge (0.0026 fF) and the extraction (-0.00045 fF) differ; that row was not traced. The threshold is bounded by the six digits that the SPEF prints. The guard's exact comparison and verify remain the backstop, and passed on every run of this release.
 32. **Resuming an augment run.** A signoff run that ends without its report, as when a run is stopped, leaves an empty `report.json`, and the next `make augment` in that folder stops on it with a JSON parse error instead of running that signoff again. Remove the folder of that run first.
+33. **Added wires over the start's stripes.** A landing pad or strap piece that overlapped a stripe of its own net in part and reached past its edge made OpenRCX drop that stripe from the pad to the stripe's far end, so signal wires along it lost their coupling to it hundreds of um away. On the filter bank this changed 16 guarded nets, the mission clock among them. Apply now draws each added wire as its parts outside the start's wires of its net and layer (commits a809e09 and c10f0b4; specification, Extractor reach, rule 6; script test `overlap_case`), and `supply_diff.tcl` expects the wires so drawn. The change lists are unchanged, and the rerun link controller and encryption engine were judged as before. The rule was found by probes on one block and one stripe geometry; the test's small block reproduces it, but the extractor's exact condition (which track lists two wires share) was not derived from its source, so drawing clear is applied to every partial overlap.
