@@ -93,6 +93,8 @@ Apply now draws each added wire clear of the start's supply wires of its net on 
 
 Bar 1 is still missed, now with a list that verify made final, and no kind of refusal holds it.
 
+The picture `runs/firbank_additions_v3.png` draws the second run's final block as the first run's picture does (`tools/additions_picture.tcl` on `build/augment_firbank_v3/final/augmented.odb`, halved with `convert -resize 50% -colors 64`). The Metal5 pieces drawn clear of the stripes show as red bands along the stripes over the SRAMs, since every shape is marked at least 10 um wide.
+
 ### What holds the cut
 
 `tools/lift_sources.tcl` planned the same export once for each refusal source lifted alone (`runs/firbank_lift_sources.tsv`, a what-if for each, no list applied). No source moves the engine's cut by more than 0.8 points: the decisive paths 22.4% and 22.2%, nets near a limit 22.1% and 21.8%, the side-input cones 22.0% and 21.8%, and clock nets, dont-touch nets, protected paths, blocked stack layers, occupied tracks and critical neighbours 21.5% to 21.6%. The worst instance stays a tie cell at the delay memory's lower left corner (`u_delay_ram.g_column[1].g_512x64.u_macro_436`, x = 170 um, y = 646 um) in every plan. One more what-if lifted every one of those sources together, with the side-input cones and protection depth at zero: it planned 2,065 additions to 25.0% and 24.8% by the engine, at the bar and short of verify's 27%, and the worst instance's VSS bounce fell only from 1.305 to 1.290 mV. Its refusals near the worst instances were still 14,582 blocked stack layers (stacks that the lift does not free, such as those blocked by other supply metal), 10,650 spacing, 5,761 occupied tracks and 3,129 places with no candidate.
@@ -127,4 +129,3 @@ On this grid the crossing arrays, via metal that the extractor never reads, do f
 
 - Bar 1 is missed on both runs, and a third attempt was not made. No change of the engine's settings would reach it: lifting any one refusal gains under a point, and lifting all of them together only reaches the bar by the engine's own figure. It needs new wire on Metal2 to Metal4 at the SRAM corner, which the block's signal routing fills there, or a grid with more than one stack per rail crossing.
 - The clock is still not near its limit (the flow record).
-- The picture of the first run's additions was not remade for the second.
