@@ -93,7 +93,7 @@ Apply now draws each added wire clear of the start's supply wires of its net on 
 
 Bar 1 is still missed, now with a list that verify made final, and no kind of refusal holds it.
 
-The picture `runs/firbank_additions_v3.png` draws the second run's final block as the first run's picture does (`tools/additions_picture.tcl` on `build/augment_firbank_v3/final/augmented.odb`, halved with `convert -resize 50% -colors 64`). The Metal5 pieces drawn clear of the stripes show as red bands along the stripes over the SRAMs, since every shape is marked at least 10 um wide.
+The picture `runs/firbank_additions_v3.png` draws the second run's final block as the first run's picture does (`tools/additions_picture.tcl` on `build/augment_firbank_v3/final/augmented.odb`, halved with `convert -resize 50% -colors 64`). It marks every added shape at least 10 um wide, so the Metal5 pads and pieces along the stripes over the SRAMs run together into red bands, as in the first picture.
 
 ### What holds the cut
 
