@@ -71,7 +71,7 @@ This is release 3.0 of `pdnaug`. It adds a third block, the FIR filter bank, wit
 
 The filter bank's drop at its worst corner sits in its grid's Metal1 rails and their one stack per crossing, which no candidate kind that fits there can lower: no refusal source lifted alone moves the engine's cut by more than 0.8 points, and all of them lifted together reach only 25.0%. On its grid the crossing arrays, via metal that the extractor does not read, give 17.1 of the 21.7 points (design review U5, `runs/firbank_kind_shares.tsv`). Its own grid drops less than the platform's on the same netlist and floorplan (2.912 and 2.037 mV against 3.221 and 2.263 mV).
 
-CI: see the Release 3.0 CI line below.
+CI: `.ci/run` in a clean clone of commit d979ac3 with an empty HOME passed in 908 s on 15 cores, beside the clean-checkout run: 265 tests, every bar of `linkctl_mini` met (33.15% and 34.18%), 6 of 6 planted faults caught, seven manifests checked. Later commits change only records and documents.
 
 Of the aims of this release, the following are open: bar 1 on the filter bank after two attempts, and its clock, which signoff reads about 2.1 ns short of 10.5 ns instead of near its limit (known issue 29). The encryption engine's hot region and every bar on one start (known issue 18) stay as in release 2.0.
 
