@@ -193,7 +193,7 @@ Each item below is unmet, failing or not built, with its reason.
 26. **Benches of the link controller's revisions.** The third revision's saturation test presets the receiver's counters from the testbench, so it runs on the RTL only, and netlist simulations (signoff's power runs) leave it out. `linkctl-r2-bench` resolves the build folder's link when it names the first revision's copy, so with `build/` a link its output lands outside `build/`; the second revision is frozen, so its target was left as it is, and `linkctl-r3-bench` keeps the link.
 27. **ECO stage keys.** The ECO stages are keyed on their inputs and settings, the core count included, so running `flows/eco.tcl` into a folder with another core count than the one it was made with starts its stages again and deletes their folders. Run a second ECO command, such as the crosscheck, into a folder of its own or with the same core count.
 28. **Encryption engine's third revision with the zero-charge rule.** Its judged cut fell from 28.31% and 28.07% (release 2.0) to 28.08% and 27.79%, still above 27%. Planned by hand on the same export, the engine before the rule gives 28.3% and 28.1% with 1,351 additions, and the engine with the rule 28.1% and 27.8% with 1,612, 354 of them admitted at zero charge, both with no legal candidate left; the grid roles change nothing there (runs/release21.md). The rounds take candidates greedily, so an admitted wire taken early can stand where a better one would later break a spacing rule. That is the likely cause; it was not traced further.
-29. **Filter bank, the block that the tool was never tuned on.** The block, its bench, its own grid and the tool's settings are on main, frozen before the tool ran (`blocks/firbank/manifest.sha256`), and the settings were written from the user guide alone (runs/firbank_setup.md). Its own grid drops 2.912 and 2.037 mV at the start against 3.221 and 2.263 mV on the platform's grid (runs/firbank_start.md). Bar 1 is missed after two attempts, at best 21.67% (filter) and 21.45% (test) with a list that verify made final (runs/firbank_augment.md). The first run, never tuned, was judged at 18.65% and 18.80% and also missed bar 3, because pads overlapping Metal5 stripes made the extractor drop the stripes and 16 guarded nets changed; apply now draws such wires clear of the stripes (item 33), and the second run kept every guarded net and every timing figure. What holds bar 1 is the grid at one SRAM corner: 87% of the worst instance's VSS drop is its Metal1 rail, the grid's single 1 by 3 stack per rail crossing and Via4, no refusal source lifted alone moves the engine's cut by more than 0.8 points, and all of them lifted together reach only 25.0% and 24.8% by the engine. A third attempt, which would need new candidate wires on Metal2 to Metal4 there, was not made. The crossing arrays give 17.1 of the 21.7 points (design review U5). Its mission clock is not near its limit as signoff reads it: signoff reads the routed block about 2.1 ns short at 8.5 and at 10.5 ns, because the stacked SRAM pairs make detailed routing detour and the flow's own repair ends 1.0 to 1.3 ns short in its own view, so no period alone closes the gap; a corner cluster of the SRAMs overflowed global routing twice, and a floorplan without the detours or a repair after detailed routing was not tried (runs/firbank_flow.md). Signoff's electrical check fails on its start for the same detoured nets.
+29. **Filter bank, the block that the tool was never tuned on.** The block, its bench, its own grid and the tool's settings are on main, frozen before the tool ran (`blocks/firbank/manifest.sha256`), and the settings were written from the user guide alone (runs/firbank_setup.md). Its own grid drops 2.912 and 2.037 mV at the start against 3.221 and 2.263 mV on the platform's grid (runs/firbank_start.md). Bar 1 is missed after two attempts, at best 21.67% (filter) and 21.45% (test) with a list that verify made final (runs/firbank_augment.md). The first run, never tuned, was judged at 18.65% and 18.80% and also missed bar 3, because pads overlapping Metal5 stripes made the extractor drop the stripes and 16 guarded nets changed; apply now draws such wires clear of the stripes (item 33), and the second run kept every guarded net and every timing figure. What holds bar 1 is the grid at one SRAM corner: 87% of the worst instance's VSS drop is its Metal1 rail, the grid's single 1 by 3 stack per rail crossing and Via4, no refusal source lifted alone moves the engine's cut by more than 0.8 points, and all of them lifted together reach only 25.0% and 24.8% by the engine. A third attempt, which would need new candidate wires on Metal2 to Metal4 there, was not made. The crossing arrays give 17.1 of the 21.7 points (design review U5). Its mission clock is not near its limit as signoff reads it: signoff reads the routed block about 2.1 ns short at 8.5 and at 10.5 ns, because the stacked SRAM pairs make detailed routing detour and the flow's own repair ends 1.0 to 1.3 ns short in its own view, so no period alone closes the gap; a corner cluster of the SRAMs overflowed global routing twice, and a floorplan without the detours or a repair after detailed routing was not tried. Probes after the tool's runs gave the stock repair a setup margin of 2 ns: signoff then read 1.09 ns short at 10.5 ns and 0.63 ns short (5.4%, one endpoint) at 11.5 ns, where one hold path missed by 56 ps, and 1.43 ns short at 12.0 ns, so the block was not revised (runs/firbank_flow.md). Signoff's electrical check fails on its start for the same detoured nets.
 30. **Grid roles.** The engine takes the layers of rails, upper straps and top straps from the block's own mesh, and refuses a mesh with vertical top straps over horizontal ones with an error. A grid whose layers change from region to region is not considered, and candidates are still sought within 150 um of the target cells, two of the platform's tiles. On the link controller's ECO start the change list and every report table are byte for byte those of the engine before the change.
 31. **Zero-charge calibration.** The calibration placed 222 admitted probes beside 1,164 kept-clear nets on the second revision's ECO start and found none of those nets changed at a threshold of 0 fF, but only the slow corner was extracted, no pair tested a full shadow on another layer, and in one of six pairs across a Metal3 wire the charge (0.0026 fF) and the extraction (-0.00045 fF) differ; that row was not traced. The threshold is bounded by the six digits that the SPEF prints. The guard's exact comparison and verify remain the backstop, and passed on every run of this release.
 32. **Resuming an augment run.** A signoff run that ends without its report, as when a run is stopped, leaves an empty `report.json`, and the next `make augment` in that folder stops on it with a JSON parse error instead of running that signoff again. Remove the folder of that run first.

@@ -91,6 +91,22 @@ The block's grid run took 14 minutes on 6 cores: synthesis 21 s, floorplan 3 s, 
 
 - The clock is not near its limit as signoff reads it. At 8.5 ns and at 10.5 ns signoff reads about 2.1 ns of setup slack short, 20% to 25% of the period, against the aim of a few percent, because the stacked floorplan makes detailed routing detour around the SRAM pairs. A floorplan that keeps the datapath in one band (for example a placement region for `u_mac` in the channel, or the SRAM pairs side by side in a wider core) was not tried.
 - Signoff's electrical check fails on the start with slew and capacitance violations on the detoured nets, which the flow's repair does not see.
-- Signoff's worst path in the augmented block's judge (`returned[7]` to `u_mac.sample[1][48]`, 12.0 ns of data path at 10.5 ns) passes through five wires of 170 to 338 fF, each driven by a `sg13g2_buf_1` placement buffer or a single gate, with slews of 1.2 to 2.4 ns. The flow's own repair ended 1.0 ns short at 10.5 ns and 1.3 ns short at 8.5 ns in its own view, so the period does not set the miss by itself: a longer clock lets the placer and the repair do less. Making the period track signoff would need a repair that sees the routed wires (for example a repair after detailed routing), which the stock flow does not run, or a floorplan without the detours. Neither was tried.
+- Signoff's worst path in the augmented block's judge (`returned[7]` to `u_mac.sample[1][48]`, 12.0 ns of data path at 10.5 ns) passes through five wires of 170 to 338 fF, each driven by a `sg13g2_buf_1` placement buffer or a single gate, with slews of 1.2 to 2.4 ns. The flow's own repair ended 1.0 ns short at 10.5 ns and 1.3 ns short at 8.5 ns in its own view, so the period does not set the miss by itself: a longer clock lets the placer and the repair do less. Making the period track signoff would need a repair that sees the routed wires (for example a repair after detailed routing), which the stock flow does not run, or a floorplan without the detours. Neither was tried; the probes below tried a setup margin for the stock repair.
 - The corner cluster of runs 3 and 4 did not route. Only two channel heights were tried.
 - The figures of run 1 and run 2 come from their logs and from signoff's copies of their final databases in `build/signoff_firbank_timing85/layout` and `build/signoff_firbank_timing105/layout`. Their result folders were replaced by later runs.
+
+## Probes with a setup margin, after the tool's runs
+
+Since the stock repairs found no setup violation at global routing and the routed block then ended about 1 ns short in the flow's own view and 2 ns short in signoff's, four probes gave the stock repair a setup margin (`SETUP_SLACK_MARGIN`), so that it works on paths that the routed wires will make late. Each ran the stock flow on a copy of the block's settings outside the repository (`/var/cache`, 6 or 7 cores, two side by side), and signoff timed it with a copy of `signoff/firbank.toml` pointing at it (`signoff run ... --only timing`). Nothing of the frozen block changed, and no probe is a start of the tool.
+
+| probe | clk (ns) | margin (ns) | flow's slack at the end, slow (ns) | signoff's setup slack, slow (ns) | endpoints missing | signoff's hold slack, fast (ns) |
+|---|---|---|---|---|---|---|
+| run 5, the frozen start | 10.5 | none | -1.017 | -2.0625 | 43 | +0.024 |
+| margin 2.0 | 10.5 | 2.0 | -0.153 | -1.090 | 33 | +0.057 |
+| margin 2.5 | 10.5 | 2.5 | -0.224 | -1.199 | 22 | +0.034 |
+| margin 2.0 at 11.5 ns | 11.5 | 2.0 | +0.381 | -0.625 | 1 | -0.056 |
+| margin 2.0 at 12.0 ns | 12.0 | 2.0 | -0.326 | -1.432 | 9 | +0.060 |
+
+Every probe routed with no violation. The margin takes about a nanosecond off signoff's miss, and a larger one does no better. The periods do not order the results, since each run's detours around the SRAM pairs differ: at 11.5 ns signoff reads the routed block 0.63 ns short, 5.4% of the period, on one endpoint, but one hold path into an SRAM's data input then misses by 56 ps at the fast corner, while at 12.0 ns it reads 1.43 ns short on nine. The worst path is the same kind in every probe, from `returned` to `u_mac.sample[1]`. Slew and capacitance still fail signoff's electrical check on 108 to 144 pins at slow.
+
+So the margin brings the start close to a clock near its limit, at about 11.5 ns with a margin of 2 ns, but no probe meets it with hold clean, and the block was not revised: a revision would be frozen anew, its start and the platform grid's recorded again, and the tool run on it.
