@@ -25,6 +25,7 @@ test: engine
 -include blocks/linkctl_r2/linkctl_r2.mk
 -include blocks/linkctl_r3/linkctl_r3.mk
 -include blocks/firbank/firbank.mk
+-include blocks/firbank_r2/firbank_r2.mk
 -include flows/augment.mk
 -include tests/faults/faults.mk
 
@@ -37,6 +38,7 @@ manifest:
 	scripts/manifest.sh check aead_r2
 	scripts/manifest.sh check aead_r3
 	scripts/manifest.sh check firbank
+	scripts/manifest.sh check firbank_r2
 
 # Run what CI runs. The unit tests run beside the smallest block's stock flow, and the planted
 # faults beside the tool's run, whose plan, withdrawal and calibration leave all but one core

@@ -20,7 +20,7 @@ files() {
     for other in blocks/"$block"_*/; do
         [ -d "$other" ] || continue
         other=$(basename "$other")
-        listed=$(echo "$listed" | grep -v "^signoff/$other[.]" || true)
+        listed=$(echo "$listed" | grep -v "^signoff/$other[._]" || true)
     done
     echo "$listed" | sort
 }
