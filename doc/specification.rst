@@ -435,9 +435,16 @@ via stack          Metal1 to TopMetal1 under a strap               through its l
 side stack         Metal1 to Metal5 beside a stock stack, joined   through its pads and the pads of five, three or two pitches along the
                    to its Metal5 pad                               joining piece            rail, widest first, up to three on each side,
                                                                                             written as a via stack
+mesh side stack    on a grid with a vertical mesh between the      through its pads and the as a side stack, on the mesh and the layer
+                   rails and the upper layer (a block owner's      joining piece            under it in place of the upper layer and
+                   Metal4 stripes, say): Metal1 to the layer under                          Metal5; written as a via stack
+                   that mesh beside a stock stack from the rail to
+                   the mesh, joined to that stack's pad there
 ================== =============================================== ======================== ===============================================
 
 A partial strap is allowed as long as it reaches a source-side shape of its net. When a whole top strap or Metal5 strap breaks a rule, the engine looks along its track for the stretches that no keep-out overlaps and that no wire of another net comes within spacing of. The reach keep-out of a net counts there only where the part of the strap inside it would change that net (Zero charge in the reach). Each stretch that reaches a TopMetal2 row (a top strap) or a stock column (a Metal5 strap) is offered as a candidate of its own with the stacks that fit under it, so a strap that meets a keep-out is cut short of it, or split into one piece on each side. A Metal5 piece needs at least one stack to its rail. A vertical strap is made of such stretches from the start. At each tile the engine tries the Metal4 tracks within twelve pitches of the net's place between the upper columns (as for top straps), at both widths, and keeps the track and width whose stretches reach the most rails. Every stretch that reaches a rail and a shape of its net above is a candidate.
+
+A block owner's grid may have stripes of a vertical mesh between the rails and the upper layer, such as Metal4 stripes with a stack of 1 by 3 cuts from each rail they cross. On such a grid the rail, that single stack and the cut above it carry the current of the cells between two stripes, and the side stacks of the upper layer's columns do not reach them. So every routing layer between the rail and the upper layer that runs vertically, on which the net has stripes at two places or more, and whose layer below runs horizontally and lies above the rail, gets mesh side stacks: the same search as for side stacks, with that layer's stripes as the columns and the layer under it as the stack top and joining layer. A mesh side stack goes from the rail to the joining layer beside the stock stack and joins that stack's pad on the joining layer (Metal3 under Metal4 stripes), so the two share the stock cuts up to the mesh. It is only offered where the start's metal of the net on the joining layer covers the rail at the stripe and holds the grid node that the stack is tied to, because a rail bypass of an earlier round also lies on that layer over a rail and joins no stock pad. Those further along the rail are counted as ``far mesh side stack``. The platform's grid has no such layer, so its plans are unchanged.
 
 Side stacks are searched along the rail from the edge of the stock column over eight Metal2 pitches. After a stack is found, the search for the next one starts beyond it by the widest spacing of the stack layers (0.6 um on SG13G2), so the second and third stacks on a side stand further out, up to about 15 um from the column's centre. Each position is a site of its own.
 

@@ -734,12 +734,36 @@ struct Builder {
   }
 
   // Second stack beside a stock stack, from the rail to the layer under the upper straps, joined
-  // to the stock stack's pad there by a short jog, so that the two share the stock top cut
+  // to the stock stack's pad there by a short jog, so that the two share the stock top cut. A grid
+  // with a vertical mesh between the rails and the upper straps (a block owner's Metal4 stripes,
+  // say) has stock stacks from the rails to that mesh as well, and gets side stacks beside them,
+  // joined on the horizontal layer under the mesh.
   void side_stacks(int solution, const Net& net, int net_index, const NodeFinder& finder) {
-    std::vector<Stripe> columns = stripes(net, roles.upper, true);
+    if (roles.upper_position < 2) return;
+    stacks_beside(solution, net, net_index, finder, roles.upper, roles.below_upper, false, "stack", "side stack",
+                  "far side stack");
+    for (int position = 2; position < roles.upper_position; ++position) {
+      int column_layer = roles.routing[position];
+      int jog_layer = roles.routing[position - 1];
+      if (tech.layers[column_layer].direction != Direction::Vertical ||
+          tech.layers[jog_layer].direction != Direction::Horizontal)
+        continue;
+      std::set<Coord> centres;
+      for (const Stripe& stripe : stripes(net, column_layer, true)) centres.insert(stripe.centre);
+      if (centres.size() < 2) continue;
+      stacks_beside(solution, net, net_index, finder, column_layer, jog_layer, true, "mesh stack", "mesh side stack",
+                    "far mesh side stack");
+    }
+  }
+
+  // Side stacks beside each crossing of a rail with a vertical stripe of `column_layer`, joined on
+  // `jog_layer` to the stripe's own metal over the rail
+  void stacks_beside(int solution, const Net& net, int net_index, const NodeFinder& finder, int column_layer,
+                     int jog_layer, bool stock_pad, const std::string& prefix, const std::string& near_family,
+                     const std::string& far_family) {
+    std::vector<Stripe> columns = stripes(net, column_layer, true);
     std::vector<Stripe> rails = stripes(net, roles.rail, false);
-    if (roles.upper_position < 2 || columns.empty()) return;
-    int jog_layer = roles.below_upper;
+    if (columns.empty()) return;
     const Layer& jog = tech.layers[jog_layer];
 
     // Columns along one rail keep apart by the widest rule of the stack layers
@@ -761,11 +785,18 @@ struct Builder {
 
         // Take only a column whose own metal on the jog layer covers the rail, as a stock stack's pad
         // does. A node of a stripe a few um off the rail is found as well, but the jog never reaches it.
+        // Under a mesh the metal must be the start's and hold the node, since a rail bypass of an
+        // earlier round also lies on the joining layer over the rail and joins no stock pad.
         bool covered = false;
         Point end{column.centre, rail.centre};
+        const Point& node_at = analysis.nets[solution].grid.nodes[top_node].at;
         for (int id : session.occupancy().query(jog_layer, Rect{end.x, end.y, end.x, end.y})) {
           const ShapeInfo& shape = session.occupancy().shape(id);
-          covered = covered || (shape.net == net_index && shape.box.contains(end));
+          if (shape.net != net_index || !shape.box.contains(end)) continue;
+          if (stock_pad && ((shape.kind != ShapeKind::SpecialWire && shape.kind != ShapeKind::SpecialVia) ||
+                            !shape.box.contains(node_at)))
+            continue;
+          covered = true;
         }
         if (!covered) continue;
 
@@ -791,7 +822,7 @@ struct Builder {
 
             Candidate candidate;
             candidate.kind = "via_stack";
-            candidate.family = position == 0 ? "side stack" : "far side stack";
+            candidate.family = position == 0 ? near_family : far_family;
             candidate.net = net.name;
             candidate.solution = solution;
             candidate.addition.kind = candidate.kind;
@@ -800,7 +831,7 @@ struct Builder {
             candidate.addition.vias = vias;
             candidate.layer = roles.rail;
             candidate.box = placed_column;
-            candidate.site = "stack " + std::to_string(column.centre) + " " + std::to_string(rail.centre) + " " +
+            candidate.site = prefix + " " + std::to_string(column.centre) + " " + std::to_string(rail.centre) + " " +
                              std::to_string(side);
             if (position > 0) candidate.site += " " + std::to_string(position);
             candidate.ties.push_back({node, top_node, 1.0 / ohms});

@@ -1,6 +1,7 @@
 # Owner's grid with a TopMetal mesh at 60.48 um
 
 source [file join [file dirname [info script]] checks.tcl]
+source [file join [file dirname [info script]] reach_shapes.tcl]
 source [case_file owner_grid_block.tcl]
 
 # Centres (um) of a net's Metal5 stripes in the owner's block
@@ -10,6 +11,59 @@ proc metal5_stripes {net} {
         lappend centres $y
     }
     return $centres
+}
+
+# Kind of side stack that a Metal1 via stack is, from the metal it joins over
+# its rail: "upper" when its Metal5 lies on the rail under a Metal5 stripe of
+# its net, "mesh" when its Metal3 on the rail reaches the stock Metal3 pad of
+# its net at a Metal4 stripe, and empty when it joins neither
+proc side_stack_join {shapes net rail} {
+    set layers [lmap shape $shapes { if {[lindex $shape 6] ne "via"} continue; lindex $shape 1 }]
+    set on_rail {}
+    foreach shape $shapes {
+        lassign $shape addition layer xlo ylo xhi yhi
+        if {$ylo <= $rail + 1e-3 && $yhi >= $rail - 1e-3} { lappend on_rail $shape }
+    }
+    set own_rail 0
+    foreach y [owner_grid_rails $net] {
+        if {abs($y - $rail) < 1e-3} { set own_rail 1 }
+    }
+    if {!$own_rail} { return "" }
+
+    if {"Metal5" in $layers} {
+        set under 0
+        foreach y [metal5_stripes $net] {
+            if {abs($y - $rail) <= 0.6} { set under 1 }
+        }
+        if {!$under} { return "" }
+        foreach shape $on_rail {
+            if {[lindex $shape 1] eq "Metal5"} { return upper }
+        }
+        return ""
+    }
+
+    if {"Metal3" in $layers && "Metal4" ni $layers} {
+        foreach pad [owner_grid_metal3_pads $net] {
+            lassign $pad column pad_rail pxlo pylo pxhi pyhi
+            if {abs($pad_rail - $rail) > 1e-3} continue
+            foreach shape $on_rail {
+                lassign $shape addition layer xlo ylo xhi yhi
+                if {$layer eq "Metal3" && $xlo <= $pxhi + 1e-3 && $xhi >= $pxlo - 1e-3 &&
+                        $ylo <= $pyhi + 1e-3 && $yhi >= $pylo - 1e-3} {
+                    return mesh
+                }
+            }
+        }
+    }
+    return ""
+}
+
+# Move shapes by dx and dy (um)
+proc moved_shapes {shapes dx dy} {
+    return [lmap shape $shapes {
+        lassign $shape addition layer xlo ylo xhi yhi kind
+        list $addition $layer [expr {$xlo + $dx}] [expr {$ylo + $dy}] [expr {$xhi + $dx}] [expr {$yhi + $dy}] $kind
+    }]
 }
 
 run_test {
@@ -51,18 +105,45 @@ run_test {
 
     step "Join each side stack to a stock pad of its net over the rail"
     write_report [work_file report]
-    set stacks 0
+    set shapes {}
+    foreach shape [change_list_shapes [work_file plan.chg]] {
+        dict lappend shapes [lindex $shape 0] $shape
+    }
+    set joined {upper {} mesh {}}
     set loose {}
     foreach row [read_table [file join [work_file report] additions.tsv]] {
         if {[dict get $row kind] ne "via_stack" || [dict get $row layer] ne "Metal1"} continue
-        incr stacks
+        set addition [dict get $row addition]
+        set net [dict get $row net]
         set rail [expr {([dict get $row ylo_um] + [dict get $row yhi_um]) / 2.0}]
-        set under 0
-        foreach y [metal5_stripes [dict get $row net]] {
-            if {abs($y - $rail) <= 0.6} { set under 1 }
+        set own [expr {[dict exists $shapes $addition] ? [dict get $shapes $addition] : {}}]
+        set kind [side_stack_join $own $net $rail]
+        if {$kind eq ""} {
+            lappend loose "$addition ($net rail at $rail um)"
+        } else {
+            dict lappend joined $kind [list $addition $net $rail]
         }
-        if {!$under} { lappend loose "[dict get $row addition] ([dict get $row net] rail at $rail um)" }
     }
-    puts "  $stacks side stacks"
+    puts "  [llength [dict get $joined upper]] side stacks joined on Metal5,\
+        [llength [dict get $joined mesh]] on Metal3 at a Metal4 stripe, [llength $loose] loose"
     expect_true "no side stack jogs to a stripe off its rail" {[llength $loose] == 0} [lrange $loose 0 4]
+
+    # Plant a mesh side stack half a stripe pitch along its rail and a side
+    # stack of the upper layer onto the next rail of its net, where neither
+    # joins anything, so that the check above is seen to refuse them
+    step "Refuse side stacks planted where they join nothing over their rail"
+    set planted {}
+    foreach {kind dx dy} {mesh 15.12 0.0 upper 0.0 7.56} {
+        set stack [lindex [dict get $joined $kind] 0]
+        if {$stack eq ""} {
+            lappend planted "no $kind side stack to plant"
+            continue
+        }
+        lassign $stack addition net rail
+        set moved [moved_shapes [dict get $shapes $addition] $dx $dy]
+        set verdict [side_stack_join $moved $net [expr {$rail + $dy}]]
+        puts "  $addition moved by ($dx $dy) um: '$verdict'"
+        if {$verdict ne ""} { lappend planted "$addition moved by ($dx $dy) um taken as $verdict" }
+    }
+    expect_true "planted stacks are taken as loose" {[llength $planted] == 0} $planted
 }

@@ -4,7 +4,9 @@
 # Metal4 and Metal5 stripes 30.24 um apart, and 3 um TopMetal1 and TopMetal2
 # straps at 60.48 um, with the rails stacked to Metal4 only. The style picks
 # the mesh: "owner" as above, "low" with the grid ending at Metal5 and the
-# pins there, "swapped" with horizontal TopMetal1 and vertical TopMetal2.
+# pins there, "swapped" with horizontal TopMetal1 and vertical TopMetal2,
+# "short" as "owner" with the stacks of two stripes changed (see
+# owner_grid_short_stripes).
 proc write_owner_grid_block {path {style owner}} {
     set rail_count 32
     set rail_pitch 3780
@@ -75,7 +77,7 @@ proc write_owner_grid_block {path {style owner}} {
     foreach {net use} {VDD POWER VSS GROUND} {
         lassign [dict get $places $net] thin_x thin_y thick thick_y
         switch $style {
-            owner { set shapes [lmap y $thick_y { list TopMetal2 -92000 -1500 92000 1500 95000 $y }] }
+            owner - short { set shapes [lmap y $thick_y { list TopMetal2 -92000 -1500 92000 1500 95000 $y }] }
             low { set shapes [lmap y $thin_y { list Metal5 -92000 -600 92000 600 95000 $y }] }
             swapped { set shapes [lmap x $thick { list TopMetal2 -1500 -62000 1500 62000 $x 65000 }] }
         }
@@ -102,7 +104,7 @@ proc write_owner_grid_block {path {style owner}} {
                 lappend lines "Metal4 0 + SHAPE STRIPE ( $x $y ) via4_5_1200_1200_2_2_410_410"
             }
         }
-        if {$style eq "owner"} {
+        if {$style in {owner short}} {
             foreach x $thick {
                 lappend lines "TopMetal1 3000 + SHAPE STRIPE ( $x 3000 ) ( $x 127000 )"
                 foreach y $thin_y {
@@ -137,6 +139,19 @@ proc write_owner_grid_block {path {style owner}} {
             set y [expr {$rail_base + $rail * $rail_pitch}]
             lappend lines "Metal1 440 + SHAPE FOLLOWPIN ( 5000 $y ) ( 185000 $y )"
             foreach x $thin_x {
+                set change [expr {$style eq "short" && $x == [dict get [owner_grid_short_stripes] $net]}]
+                if {$change && $net eq "VDD"} {
+                    lappend lines "Metal1 0 + SHAPE STRIPE ( $x $y ) via1_2_1200_440_1_3_410_410"
+                    continue
+                }
+                if {$change} {
+                    set raised [expr {$y + 1200}]
+                    lappend lines "Metal3 0 + SHAPE STRIPE ( $x $raised ) via3_4_1200_440_1_3_410_410"
+                    lappend lines "Metal2 0 + SHAPE STRIPE ( $x $raised ) via2_3_1200_440_1_3_410_410"
+                    lappend lines "Metal2 1020 + SHAPE STRIPE ( $x $y ) ( $x $raised )"
+                    lappend lines "Metal1 0 + SHAPE STRIPE ( $x $y ) via1_2_1200_440_1_3_410_410"
+                    continue
+                }
                 foreach {layer via} {Metal3 via3_4 Metal2 via2_3 Metal1 via1_2} {
                     lappend lines "$layer 0 + SHAPE STRIPE ( $x $y ) ${via}_1200_440_1_3_410_410"
                 }
@@ -179,4 +194,46 @@ proc owner_grid_block_loads {} {
         lappend loads "l_$row" sg13g2_inv_1 0.005
     }
     return $loads
+}
+
+# Metal4 stripes (nm) whose stacks the short style changes: under the VDD
+# stripe they stop at Metal2, and under the VSS stripe Via2 and Via3 stand
+# 1.2 um above the rail on a Metal2 piece, so no Metal3 covers the rail there
+proc owner_grid_short_stripes {} {
+    return {VDD 103280 VSS 118400}
+}
+
+# Centres (um) of a net's Metal4 stripes and of its rails
+proc owner_grid_columns {net} {
+    set centres {}
+    for {set x [expr {$net eq "VDD" ? 12560 : 27680}]} {$x < 182000} {incr x 30240} {
+        lappend centres [expr {$x / 1000.0}]
+    }
+    return $centres
+}
+
+proc owner_grid_rails {net} {
+    set centres {}
+    for {set rail [expr {$net eq "VDD" ? 1 : 0}]} {$rail < 32} {incr rail 2} {
+        lappend centres [expr {(5000 + $rail * 3780) / 1000.0}]
+    }
+    return $centres
+}
+
+# Metal3 pads of a net's stock stacks as {column rail xlo ylo xhi yhi} in um
+proc owner_grid_metal3_pads {net {style owner}} {
+    set short [expr {[dict get [owner_grid_short_stripes] $net] / 1000.0}]
+    set pads {}
+    foreach x [owner_grid_columns $net] {
+        set y_offset 0.0
+        if {$style eq "short" && abs($x - $short) < 1e-3} {
+            if {$net eq "VDD"} continue
+            set y_offset 1.2
+        }
+        foreach rail [owner_grid_rails $net] {
+            set y [expr {$rail + $y_offset}]
+            lappend pads [list $x $rail [expr {$x - 0.555}] [expr {$y - 0.1}] [expr {$x + 0.555}] [expr {$y + 0.1}]]
+        }
+    }
+    return $pads
 }
