@@ -331,6 +331,20 @@ Signoff reads the routed block 2.06 ns short of 10.5 ns at the slow corner,
 because the stacked SRAM pairs make detailed routing detour after the last
 repair (the flow's run record).
 
+Second revision
+~~~~~~~~~~~~~~~
+
+``firbank_r2`` has the same RTL, floorplan and grid, and its own flow
+settings and constraints. Its mission clock is 11.5 ns (2.56 million samples
+a second), and the test clock stays at 15 ns. The flow's repairs estimate
+wires with signoff's capacitance at each corner (the platform's layer values
+scaled by 1.12 at slow and 0.88 at fast) and work to a setup margin of 2 ns
+and a hold margin of 0.2 ns, which cover the detours after the last repair.
+Signoff reads its routed block 0.42 ns short of 11.5 ns at the slow corner
+on one endpoint, 3.7% of the period, with hold clean at every corner (the
+revision's flow record). The port budgets stay at 40% of the mission clock's
+period, 4.6 ns.
+
 Power grid
 ----------
 

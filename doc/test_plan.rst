@@ -167,9 +167,10 @@ window_short                 a path table that lists a negative endpoint 5 ps be
 mesh_side_stacks             on the owner's block a plan adds mesh side stacks that pass             Candidates, Layer roles     passes
                              ``check_changes``, each with Via1 and Via2 alone and a Metal3 joining
                              piece on its rail that reaches the stock pad at a Metal4 stripe of its
-                             net. One round puts none at a VDD stripe whose stacks stop at Metal2 or
-                             at a VSS stripe whose Metal3 pads stand 1.2 um off the rail, and the
-                             platform's grid gets none (fails on an engine without the kind)
+                             net. A plan of every round puts none at a VDD stripe whose stacks stop
+                             at Metal2 or at a VSS stripe whose Metal3 pads stand 1.2 um off the
+                             rail, and the platform's grid gets none (fails on an engine without the
+                             kind, and on one that takes a rail bypass for a stock pad)
 ============================ ======================================================================= =========================== ==================
 
 ``cone_overlap`` fails on the engine as it stands. A kept net's side cone stops at a net that a protected net's cone reached first, although every net up to ``-side_depth`` cells behind a kept net must be kept. With ``-protect_depth 1 -side_depth 3`` the net f2, two cells behind the protected net p0, is not guarded, and at the default depths s2, e2, s3 and e3, two and three cells behind the decisive net d0, are not either, because r0's protected cone of twelve cells ends at s1. A copy of the engine that follows every net of each cone, whether or not it was kept already, passed this test together with ``side_depth``, ``protect_depth`` and ``guarded_nets``.
