@@ -125,7 +125,45 @@ The engine analyzed the final list whole, each kind alone and the list without e
 
 On this grid the crossing arrays, via metal that the extractor never reads, do four fifths of the cut, as the design review's U5 feared of a mesh at twice the platform's pitch. They do not meet bar 1 on their own, and the straps beside signal wires add little, since the remaining drop is in the rails' stacks.
 
+## Third run, with mesh side stacks
+
+The second run's breakdown put 87% of the worst instance's VSS drop in the Metal1 rail, the grid's single 1 by 3 stack from each rail to a Metal4 stripe, and Via4, and no candidate kind relieved that stack: the side stacks stood only beside the TopMetal1 columns. The engine of commit 38d193c adds mesh side stacks. Every vertical mesh layer between the rails and the upper layer (Metal4 here) gets side stacks from the rail to the layer under it, joined to the stock stack's Metal3 pad, where the start's metal covers the rail (specification, Candidates; engine test `mesh_side_stacks`). A what-if plan of that engine on the second run's export reached 23.7% and 23.4% against 21.6% and 21.4%. The platform's grid has no such layer, so the other blocks' lists are unchanged (below).
+
+`make augment BLOCK=firbank AUGMENT_CORES=8 AUGMENT_DIR=build/augment_firbank_v4`, the same frozen start, engine and flow of 38d193c:
+
+    augment: round 3 keeps timing, but the judged cut in mode test is 23.51%, 3.49 points short of 27% after the last round, whose plan stopped at rounds exhausted
+    augment: bar: drop	filter	slow	augmented	MISSED	worst_drop: FAIL: worst sum 2.220 mV against 2.912 mV at the start, a cut of 23.76% (bar 25%)
+    augment: bar: drop	test	slow	augmented	MISSED	worst_drop: FAIL: worst sum 1.558 mV against 2.037 mV at the start, a cut of 23.51% (bar 25%)
+
+| Figure | Second run | Third run |
+|---|---|---|
+| rounds, judged cut filter and test | 1: 21.63, 21.35; 2: 21.67, 21.45 | 1: 23.59, 23.37; 2: 23.70, 23.42; 3: 23.76, 23.51 |
+| judged drop, filter and test (bar 1) | 2.281, 1.600 mV: missed | 2.220, 1.558 mV (23.76%, 23.51%): missed |
+| worst element against its limit (bar 2) | 0.200 | 0.199 (VSS Metal1, filter, fast): met |
+| signoff's setup and hold slack | equal to the start | equal to the start (-2.062489 and +0.024271 ns) |
+| guard, verify (bar 3) | every guarded net unchanged in pass 1 | in each round one guarded net changed by 0.139 fF at two nodes, 14 additions were withdrawn and pass 2 found every net unchanged; every timing figure and reference pin kept |
+| routing, DRC, LVS, frozen, supply shapes | pass | pass |
+| final list | round 2, 2,609 additions | round 3, 3,886 additions (1,038 mesh side stacks and 233 further along the rail) |
+| time | 1,753 s | 2,750 s on 8 cores beside three other runs; plans 267, 292 and 290 s |
+
+The engine agreed with the judge within 0.1 point in every round. Each kind's share (`tools/kind_shares.tcl`, the engine on the final list, `runs/firbank_v4_kind_shares.tsv`):
+
+| Kind | Additions | That kind alone, filter and test | Lost without it, filter and test |
+|---|---|---|---|
+| crossing upgrade | 927 | 17.10%, 17.28% | 0.485 mV, 0.342 mV |
+| via stack, mesh side stacks included | 2,771 | 6.83%, 6.48% | 0.134 mV, 0.095 mV |
+| strap in a free signal track | 167 | 2.40%, 2.06% | 0.004 mV, 0.004 mV |
+| TopMetal1 strap | 13 | 0.38%, 0.34% | none |
+| Metal5 strap over SRAM pins | 8 | none | none |
+| whole list | 3,886 | 23.73%, 23.51% | |
+
+### What holds the cut now
+
+The worst instances are the same as before, four clock buffers and a placement buffer on the row at y = 642.6 um just left of the delay memory's lower left corner (x = 144 to 170 um). Their VSS bounce fell only from 1.592 to 1.306 mV, and the engine's breakdown at `place5915` after round 1 still gives 0.20 mV to each of Via1, Via2 and Via3, as at the start: no mesh side stack was placed at that rail's crossings. Every hot spot of round 3's plan but 58 of 1,085 names `keep-out: critical path reach` of a net as its reason, and near the corner (x = 100 to 220 um, y = 600 to 690 um) the plan refused 1,393 candidates for such keep-outs, 539 for a blocked stack layer and 383 for a critical neighbour. The nets are on paths that miss the 10.5 ns clock by up to 2 ns (`_13542_`, `returned[9]`, `u_mac.sample[0][17]`), which get no coupling budget, so the extractor's reach around them is kept clear and a stack there would change them. So the third attempt relieved the stack elsewhere but not at the one corner that sets the worst drop.
+
+The second revision of the block (`firbank_r2`, a clock that signoff reads 3.7% short instead of 20%) met every bar in round 1 with the same engine (runs/firbank_r2_augment.md). Its start has no such hot spot at that corner (2.09 mV there at most, against 2.86 mV on this start), so its run does not show whether a start with fewer failing paths frees that corner.
+
 ## Not done
 
-- Bar 1 is missed on both runs, and a third attempt was not made. No change of the engine's settings would reach it: lifting any one refusal gains under a point, and lifting all of them together only reaches the bar by the engine's own figure. It needs new wire on Metal2 to Metal4 at the SRAM corner, which the block's signal routing fills there, or a grid with more than one stack per rail crossing.
-- The clock is still not near its limit (the flow record).
+- Bar 1 is missed after three attempts: the first run (18.65%, 18.80%), the second with apply drawing added wires clear of the stripes (21.67%, 21.45%), and the third with mesh side stacks (23.76%, 23.51%, the best). The cause is the hot spot at the delay memory's lower left corner, where the rails end at the SRAM and are fed from one side, and where the reach keep-outs of nets on failing paths hold the candidates that would relieve the rails' stacks.
+- The second run's clock was not revised on this block. The revision is a block of its own, frozen before the tool ran on it.
