@@ -309,4 +309,32 @@ The plan of the third release (the drop at the old list's most crowded place, an
      - With a TopMetal1 and TopMetal2 mesh at twice the platform's pitch, each TopVia2 crossing feeds four times the area and dominates the worst cell's resistance. Crossing upgrades, which are via metal that the extractor never reads, could then meet bar 1 with no wire beside a signal, and the run on a new block would prove nothing about track choice. A grid weaker than the platform's is also a thinned start.
      - high
      - The owner's grid of the third block is sized so that its judged start drop in each mode is no higher than the platform grid's on the same netlist and floorplan, both recorded, and each candidate kind's share of the judged cut is reported on it.
-     - The filter bank's start record: its own grid drops 2.912 and 2.037 mV against 3.221 and 2.263 mV on the platform's grid. Its run record with each kind's share of the second run's final list (``runs/firbank_kind_shares.tsv``, written by ``tools/kind_shares.tcl``, the engine's analysis within 0.10% of the judge): the crossing arrays alone 17.10% and 17.28% of the 21.67% and 21.40%, via stacks alone 4.64%, straps in signal tracks 2.40%, and the cut 4.88% without the crossing arrays. The fear holds in part: the crossing arrays do most of the cut, but bar 1 is not met by them or by the whole list.
+     - The filter bank's start record: its own grid drops 2.912 and 2.037 mV against 3.221 and 2.263 mV on the platform's grid. Its run record with each kind's share of the second run's final list (``runs/firbank_kind_shares.tsv``, written by ``tools/kind_shares.tcl``, the engine's analysis within 0.10% of the judge): the crossing arrays alone 17.10% and 17.28% of the 21.67% and 21.40%, via stacks alone 4.64%, straps in signal tracks 2.40%, and the cut 4.88% without the crossing arrays. The fear holds in part: the crossing arrays do most of the cut, but bar 1 is not met by them or by the whole list. The third run of the first revision (mesh side stacks, ``runs/firbank_v4_kind_shares.tsv``): crossing arrays alone 17.10% of 23.73%, via stacks alone 6.83%. The second revision's start record: its own grid drops 2.521 and 1.935 mV against 3.163 and 2.429 mV on the platform's grid; its run record (``runs/firbank_r2_kind_shares.tsv``): crossing arrays alone 17.77% and 17.79% of 27.77% and 28.13%, via stacks alone 9.28% and 9.46%, straps in signal tracks 4.17%, and the list without the via stacks 22.53%, below the bar, so there the stacks beside signal wires decide bar 1.
+
+Items of the third release
+--------------------------
+
+Each item of the third release's plan for the block that the tool was never tuned on, with the test or run that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50
+
+   * - Item
+     - Test or run
+   * - The third block: RTL, bench, specification, own grid, frozen and recorded before the tool ran
+     - ``make firbank-bench`` (10 runs, and every run fails on a planted rounding fault). The filter bank's specification (Power grid, Size and timing). The manifests ``blocks/firbank/manifest.sha256`` and ``blocks/firbank_r2/manifest.sha256``, checked by ``make manifest`` in CI. The start records of both revisions, with signoff's whole run, the drop of each mode on both grids, current density with every row accounted for, the power-density and drop maps and the placement pictures.
+   * - A clock near its limit as signoff reads it
+     - The second revision's flow record: three runs, of which the start reads 0.42 ns short of 11.5 ns (3.7%) on one endpoint with hold clean. The first revision's flow record gives the runs and probes that did not reach it.
+   * - Set up from the user guide alone, with the engine's assumptions of the platform's grid read from the block
+     - The setup record (14 findings, each fixed in the guide). Engine tests ``owner_grid``, ``owner_grid_low``, ``owner_grid_swapped`` and ``mesh_side_stacks``.
+   * - The run that was never tuned on
+     - The filter bank's run record, first run (engine of 70b4073): 18.65% and 18.80%, bar 3 missed.
+   * - A missed bar traced to its cause and fixed for every block, with the other blocks rerun
+     - The filter bank's run record: the extractor's stripe cut (script test ``overlap_case``) and the rails' stacks (engine test ``mesh_side_stacks``), three attempts at bar 1 with the best at 23.76% and 23.51%. The reruns of the link controller and the encryption engine's third revision with each engine (the release record), and the second revision's run record, where every bar is met.
+   * - Release from a clean checkout
+     - The release record: ``make firbank`` and ``make augment BLOCK=firbank`` from a clean checkout of eee98e6, and ``make firbank-r2`` and ``make augment BLOCK=firbank_r2`` from one of 5bbeb19.
+   * - The hot region's figures stated with their reason in the encryption engine's specification
+     - The encryption engine's specification, section Hot region, which the second and third revisions' records cite.
+   * - The README states the release, every bar of each case with its run, and the known issues; CI stays near twenty minutes and runs ``linkctl_mini`` end to end
+     - The README's release 3.0 section and known issues. ``.ci/run`` in a clean clone (the CI line of the README).
