@@ -65,4 +65,5 @@ The picture `runs/firbank_r2_additions.png` (`tools/additions_picture.tcl` on `b
 
 ## Not done
 
-- The run was made once, beside the first revision's third run and the reruns of the other blocks; it was not repeated from a clean checkout.
+- The run was made once in the main checkout, beside the first revision's third run and the reruns of the other blocks. A clean checkout of 5bbeb19 repeated the revision's flow and this run with byte-identical results (runs/release3.md).
+- The export's peak memory was not measured, and the run's time was taken on a loaded machine.

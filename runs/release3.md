@@ -1,6 +1,6 @@
 # Release 3.0 runs
 
-Release 3.0 changes how apply draws an added wire that overlaps a stripe of the start in part (commits a809e09 and c10f0b4; the filter bank's run record traces why). The engine is that of release 2.1. Every block that the tool runs on at full size was run again with this apply, each into a folder of its own in the main checkout, side by side on 15 cores, and judged by signoff in fresh processes in both modes:
+Release 3.0 changes how apply draws an added wire that overlaps a stripe of the start in part (commits a809e09 and c10f0b4; the filter bank's run record traces why). The engine is that of release 2.1 in the first sections; the last two give the runs with the engine of 38d193c and a clean checkout of 5bbeb19. Every block that the tool runs on at full size was run again with this apply, each into a folder of its own in the main checkout, side by side on 15 cores, and judged by signoff in fresh processes in both modes:
 
     make augment BLOCK=firbank AUGMENT_CORES=8 AUGMENT_DIR=build/augment_firbank_v3
     make augment BLOCK=aead_r3 AUGMENT_CORES=6 AUGMENT_DIR=build/augment_aead_r3_v3
@@ -61,3 +61,39 @@ A clone of commit eee98e6 in its own folder, with an empty build folder, ran the
 ## Not run again
 
 The two ECO cases of the link controller (`make eco BLOCK=linkctl_r2` and `linkctl_r3`) and the encryption engine's second revision were not run with this apply. Their release 2.1 figures stand in the README.
+
+## Engine of 38d193c: mesh side stacks
+
+The engine of commit 38d193c adds mesh side stacks (specification, Candidates). Every block was run again with it, each into a folder of its own, beside one another and the second revision's run:
+
+    make augment BLOCK=firbank AUGMENT_CORES=8 AUGMENT_DIR=build/augment_firbank_v4     2,750 s
+    make augment BLOCK=firbank_r2 AUGMENT_CORES=7                                        1,513 s
+    make augment BLOCK=aead_r3 AUGMENT_DIR=build/augment_aead_r3_v4                       1,765 s
+    make augment BLOCK=linkctl AUGMENT_DIR=build/augment_linkctl_v4                       2,701 s
+
+| Case | Bar 1, judged cut | Bar 2 | Bars 3 and 4, DRC, LVS | List made final |
+|---|---|---|---|---|
+| link controller | 34.10% (func), 34.00% (loopback) | 0.293 | met | round 2, byte for byte the release 2.1 list (round 1 also byte for byte that of the earlier run) |
+| encryption engine, third revision | 28.08% (encrypt), 27.79% (decrypt) | 0.119 | met | round 1, byte for byte the release 2.1 list |
+| filter bank | 23.76% (filter), 23.51% (test): missed | 0.199 | met | round 3, 3,886 additions (runs/firbank_augment.md, third run) |
+| filter bank, second revision | 27.77% (filter), 28.11% (test) | 0.141 | met | round 1, 3,728 additions (runs/firbank_r2_augment.md) |
+
+The platform's grid has no vertical mesh layer between the rails and the upper straps, so the link controller's and the encryption engine's plans do not change, as the two lists show.
+
+## Clean checkout of 5bbeb19
+
+A clone of commit 5bbeb19 in its own folder, with an empty build folder, ran the second revision's stock flow and the tool on it as the README documents them, beside the main checkout's runs:
+
+    make firbank-r2 FIRBANK_R2_CORES=6                       1,023 s
+    make augment BLOCK=firbank_r2 AUGMENT_CORES=7            1,485 s
+
+| Output | Against the kept runs |
+|---|---|
+| flow's input hash (`build/firbank_r2/flow.sha256`) | equal |
+| `6_final.def`, `6_final.v`, `6_final.odb` | byte for byte equal to the kept start's |
+| `6_final.gds` | another file hash (the stream's dates) |
+| `1_2_yosys.v` | equal but for the source paths in its attributes |
+| flow's final slack | the same: slow +0.543 ns setup, fast +0.078 ns hold |
+| export DEF, final change list, augmented DEF and database, `bars.tsv`, `rounds.tsv` | byte for byte equal to the kept run's (`build/augment_firbank_r2`) |
+| augmented GDS | the same layout by KLayout's layout comparison |
+| bars | every bar met, 27.77% and 28.11%, round 1 made final, as in the kept run |
