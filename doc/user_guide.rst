@@ -102,7 +102,7 @@ Routed database
 
 Start from the block exactly as your flow delivers it after routing, with the flow's own repair steps on. The supply nets must be special nets of power or ground use, fed at block pins whose highest layer is the one the judge feeds them on (TopMetal2 with the platform's grid). A hierarchical database is flattened by export as signoff flattens it, and names that hold an unescaped slash are renamed to plain slashes, so that every name agrees with the judge's.
 
-Close the block as near its clock as signoff reads it before you run the tool. Nets on paths that already miss get no coupling budget, so the extractor's reach around them is kept clear, and where they run past the hottest cells nothing can be added there. The filter bank's first revision, 2.06 ns short of 10.5 ns in signoff, missed bar 1 at 23.8% for that reason, and its second revision, 0.42 ns short of 11.5 ns, met every bar with the same engine. Signoff scales the slow corner's capacitance by 1.12 and the fast corner's by 0.88 on SG13G2, so a flow that repairs on the platform's nominal layer values ends about 1 ns optimistic on long wires driven by small gates. Give the repairs the same scales, for example with a ``LAYER_PARASITICS_FILE`` in OpenROAD-flow-scripts that sources the platform's ``setRC.tcl`` and then sets each corner's capacitance with ``set_layer_rc -corner`` and ``set_wire_rc -corner``, as ``blocks/firbank_r2/flow/layer_rc.tcl`` does.
+Close the block as near its clock as signoff reads it before you run the tool. Nets on paths that already miss get no coupling budget, so the extractor's reach around them is kept clear, and where they run past the hottest cells nothing can be added there. On the filter bank's first revision, 2.06 ns short of 10.5 ns in signoff, the keep-outs of its decisive paths alone held two points at the worst place (a what-if plan with them lifted), and its second revision, 0.42 ns short of 11.5 ns, met every bar with the same engine. Signoff scales the slow corner's capacitance by 1.12 and the fast corner's by 0.88 on SG13G2, so a flow that repairs on the platform's nominal layer values ends about 1 ns optimistic on long wires driven by small gates. Give the repairs the same scales, for example with a ``LAYER_PARASITICS_FILE`` in OpenROAD-flow-scripts that sources the platform's ``setRC.tcl`` and then sets each corner's capacitance with ``set_layer_rc -corner`` and ``set_wire_rc -corner``, as ``blocks/firbank_r2/flow/layer_rc.tcl`` does.
 
 Do not use a DEF that your flow wrote after extraction (``6_final.def`` in OpenROAD-flow-scripts). Extraction drops the router's patches, and the rule checks would then miss them. Export writes the block DEF and a copy of the database before any extraction, and every later step uses those.
 
@@ -121,7 +121,7 @@ A grid fed elsewhere needs ``set_sources`` in a rules file of your own (see Step
 
 Stripes of your own on the signal layers, such as Metal4 or Metal5 stripes a few tens of um apart, are part of the grid. They also occupy their tracks like any other shape, so nothing is added where they run. The engine takes the layers of the rails, the upper straps and the top straps from your mesh, so no setting names them. On a grid of your own, read the plan's ``families`` line and ``summary.txt`` after the first round to see which kinds found room, and measure each kind's share of the cut with ``tools/kind_shares.tcl`` (Reading the report).
 
-A grid of your own decides where the tool can help. The filter bank's grid (Metal4 and Metal5 stripes every 30.24 um under a TopMetal1 and TopMetal2 mesh every 60.48 um, one 1 by 3 via stack where each rail crosses a Metal4 stripe) lost most of its drop in its TopVia2 crossings and in the rails' stacks. The tool's crossing arrays take the TopVia2 share away and give about two thirds of its cut. Where your mesh has vertical stripes between the rails and the upper straps, as the Metal4 stripes there, the engine adds mesh side stacks beside the rails' stacks to them, joined on the layer under the stripes (``mesh side stack`` in the plan's ``families`` line). On the filter bank's second revision they and the other stacks gave the five points that took it past the bar. On its first revision the worst place was the end of a row of rails at an SRAM corner, fed from one side, with clock buffers on it and nets of failing paths beside it, and no stack could go there (the filter bank's run record). So give the rails more than one stack per crossing where the cells draw most, or stripes close enough that a rail is fed from both sides next to an SRAM, before you count on the tool for the rest.
+A grid of your own decides where the tool can help. The filter bank's grid (Metal4 and Metal5 stripes every 30.24 um under a TopMetal1 and TopMetal2 mesh every 60.48 um, one 1 by 3 via stack where each rail crosses a Metal4 stripe) lost most of its drop in its TopVia2 crossings and in the rails' stacks. The tool's crossing arrays take the TopVia2 share away and give about two thirds of its cut. Where your mesh has vertical stripes between the rails and the upper straps, as the Metal4 stripes there, the engine adds mesh side stacks beside the rails' stacks to them, joined on the layer under the stripes (``mesh side stack`` in the plan's ``families`` line). On the filter bank's second revision they and the other stacks gave the five points that took it past the bar. On its first revision the worst place was the end of a row of rails at an SRAM corner, fed from one side, with clock buffers on it, and signal wiring on Metal2 and Metal3 left no room for a stack there (the filter bank's run record). So give the rails more than one stack per crossing where the cells draw most, or stripes close enough that a rail is fed from both sides next to an SRAM, before you count on the tool for the rest.
 
 Landing pads that the tool adds on your stripes are drawn clear of them. A wire that overlaps a stripe in part and reaches past its edge made the extractor drop the stripe from the pad to the stripe's far end, so signal wires along a Metal5 stripe changed hundreds of um away (specification, Extractor reach, rule 6). Apply writes such a wire as its parts outside the stripe, and ``supply_diff.tcl`` expects them so. You need to do nothing about it, but do not compare an augmented DEF with the change list by hand, shape for shape, without taking this into account.
 
@@ -836,7 +836,7 @@ The second command prints the flow's command line with every setting, as ``tclsh
 - Export stops on a power table that names an instance the database lacks, or misses one that it has. The table was made on another layout than the one you export.
 - The judged cut is 0.00% in every mode although plan reports a cut. The configuration's ``[files]`` name a fixed database in place of ``$odb`` and ``$gds``, so signoff judged the start again.
 - Calibration fails on the start. Check first that the supply pins are on the grid's highest layer (see Your own grid).
-- The judged cut stops a few points short of the bar with ``keep-out: critical path reach`` as the reason of nearly every hot spot in ``hotspots.tsv``. The start's failing paths run past the hottest cells (see Routed database).
+- The judged cut stops a few points short of the bar with ``keep-out: critical path reach`` as the reason of nearly every hot spot in ``hotspots.tsv``. The start's failing paths run past the hottest cells (see Routed database). The reason names only the first refusal, so measure what the keep-outs hold with ``tools/lift_sources.tcl`` before you rework the start's timing.
 
 Reading the report
 ------------------

@@ -19,10 +19,11 @@ You need the installed OpenROAD, Yosys, OpenROAD-flow-scripts (`$FLOW_HOME`) and
 | `make aead` | the encryption engine through the stock flow into `build/aead/` (outside CI) |
 | `make aead-r2`, `make aead-r3` | the encryption engine's second and third revisions through the stock flow into `build/aead_r2/` and `build/aead_r3/` (outside CI) |
 | `make firbank`, `make firbank-platform-grid`, `make firbank-bench` | the FIR filter bank through the stock flow with its owner's grid into `build/firbank/`, the same netlist and floorplan with the platform's grid into `build/firbank_platform_grid/`, and its bench (outside CI) |
+| `make firbank-r2`, `make firbank-r2-platform-grid` | the filter bank's second revision (longer clock, signoff's capacitance in the repairs) into `build/firbank_r2/` and `build/firbank_r2_platform_grid/` (outside CI) |
 | `make eco BLOCK=linkctl_r2`, `make eco BLOCK=linkctl_r3` | the link controller's netlist drop of its second or third revision end to end: the old list on the frozen start, the ECO's place, repair and route on the bare block, the plan with the old list released and its judging (outside CI; `make linkctl` first) |
 | `make linkctl-r2-proof` | the link controller's second revision: writes the netlist patch from the routed start, applies it and proves the result equal to the revision's synthesized RTL (outside CI). `linkctl-r2-bench`, `linkctl-r2-wrong-patch`, `linkctl-r2-judge`, `linkctl-r2-region` and `linkctl-r2-dont-touch` run its bench, the proof on a wrong patch, signoff's equivalence checks, the count of changed cells near the core clock's buffers and the dont-touch check |
 | `make linkctl-r3-proof` | the same for the third revision, with `linkctl-r3-bench`, `linkctl-r3-wrong-patch`, `linkctl-r3-judge`, `linkctl-r3-region` and `linkctl-r3-dont-touch` (outside CI) |
-| `make augment BLOCK=linkctl` | the tool end to end on the full-size block, with its judging (outside CI); `BLOCK=linkctl_lite` or `linkctl_mini` for the smaller ones, `BLOCK=aead`, `aead_r2` or `aead_r3` for the encryption engine and its revisions, `BLOCK=firbank` for the filter bank; `AUGMENT_ROUNDS=1` goes from a failed first round straight to the withdrawal and the judging |
+| `make augment BLOCK=linkctl` | the tool end to end on the full-size block, with its judging (outside CI); `BLOCK=linkctl_lite` or `linkctl_mini` for the smaller ones, `BLOCK=aead`, `aead_r2` or `aead_r3` for the encryption engine and its revisions, `BLOCK=firbank` or `firbank_r2` for the filter bank and its second revision; `AUGMENT_ROUNDS=1` goes from a failed first round straight to the withdrawal and the judging |
 
 `build/` may be a link to a folder elsewhere. Each flow stage keeps its database there, and a stage is redone only when the hash of its inputs changes.
 
@@ -49,7 +50,8 @@ The [user guide](doc/user_guide.rst) takes you through a run on a block of your 
 | `linkctl_mini` | smallest configuration, for CI ([runs/linkctl_mini_start.md](runs/linkctl_mini_start.md)) | 10,957 cells, two SRAMs, die 0.399 mm2 | frozen; start recorded; routed and tool end to end in CI |
 | `linkctl_r2` | second revision of `linkctl`: an idle lane word repeats the last frame with its valid bit low ([doc/linkctl.rst](doc/linkctl.rst), [runs/linkctl_r2_patch.md](runs/linkctl_r2_patch.md)) | a netlist patch of the routed `linkctl`: 185 cells added, 174 reconnected | bench passes; patch proved; placed and routed by the ECO flow with no violation of the change; tool run and judged, every bar met at release 2.1 ([runs/linkctl_r2_eco.md](runs/linkctl_r2_eco.md)) |
 | `linkctl_r3` | third revision of `linkctl`: the seven receive counters saturate instead of wrapping ([doc/linkctl.rst](doc/linkctl.rst), [runs/linkctl_r3_patch.md](runs/linkctl_r3_patch.md)) | a netlist patch of the routed `linkctl`: 315 cells added, 224 reconnected | bench passes; patch proved; placed and routed by the ECO flow with no router violation; tool run and judged once, every bar met ([runs/linkctl_r3_eco.md](runs/linkctl_r3_eco.md)) |
-| `firbank` | FIR filter bank: 16 channels of 256 taps, 8 multiply-accumulates a clock, a test mode on its own clock through a clock mux ([doc/firbank.rst](doc/firbank.rst), [runs/firbank_flow.md](runs/firbank_flow.md)) | 18,414 cells from synthesis, four 512x64 SRAMs, its owner's own grid | frozen; routed with no violation, about 2.1 ns short of its 10.5 ns clock in signoff; start recorded ([runs/firbank_start.md](runs/firbank_start.md)); the tool's first run missed bars 1 and 3, the second meets bars 2 to 4 and misses bar 1 at 21.67% and 21.45% (known issue 29, [runs/firbank_augment.md](runs/firbank_augment.md)) |
+| `firbank` | FIR filter bank: 16 channels of 256 taps, 8 multiply-accumulates a clock, a test mode on its own clock through a clock mux ([doc/firbank.rst](doc/firbank.rst), [runs/firbank_flow.md](runs/firbank_flow.md)) | 18,414 cells from synthesis, 27,910 routed, four 512x64 SRAMs, its owner's own grid | frozen; routed with no violation, about 2.1 ns short of its 10.5 ns clock in signoff; start recorded ([runs/firbank_start.md](runs/firbank_start.md)); bar 1 missed after three runs, at best 23.76% and 23.51% with bars 2 to 4 met (known issue 29, [runs/firbank_augment.md](runs/firbank_augment.md)) |
+| `firbank_r2` | second revision of `firbank`: the same RTL, floorplan and grid, signoff's capacitance in the repairs' estimates, and an 11.5 ns clock ([runs/firbank_r2_flow.md](runs/firbank_r2_flow.md)) | 29,175 standard cells routed | frozen; routed with no violation, 0.42 ns (3.7%) short of its clock in signoff; start recorded ([runs/firbank_r2_start.md](runs/firbank_r2_start.md)); tool run and judged once, every bar met ([runs/firbank_r2_augment.md](runs/firbank_r2_augment.md)) |
 | `aead` | AES-128-GCM engine: two AES rounds a clock, digit-serial GHASH of 32 bits a clock, one clock at 13.0 ns ([doc/aead.rst](doc/aead.rst), [runs/aead_flow.md](runs/aead_flow.md)) | 38,947 standard cells routed (29,929 logic cells after synthesis), no SRAM, die 0.786 mm2 | frozen; start recorded; tool run and judged once |
 | `aead_r2` | second revision of `aead`: seven wide registers clock-gated, and the rounds with their key expansion and round counter placed in one region at the core's centre, at the same 13.0 ns clock ([runs/aead_r2_flow.md](runs/aead_r2_flow.md)) | 440,593 um2 of cells, 63% of the same core | frozen; routed with no violation but 21 ns short of its clock; hot region shown; tool run and judged once ([runs/aead_r2_augment.md](runs/aead_r2_augment.md)) |
 | `aead_r3` | third revision of `aead`: the second revision's RTL and region with the region sized for a 50% fill, and the stock repairs at global routing back on ([runs/aead_r3_flow.md](runs/aead_r3_flow.md)) | 37,200 instances routed, 450,898 um2 of cells in the same core | frozen; routed with no violation, 1.70 ns short of its clock in signoff; power-density ratio 1.35, short of the hot region's 1.5; tool run and judged, every bar met ([runs/aead_r3_augment.md](runs/aead_r3_augment.md)); start and tool run rebuilt from a clean checkout with the same results ([runs/release2.md](runs/release2.md)) |
@@ -58,22 +60,24 @@ The [user guide](doc/user_guide.rst) takes you through a run on a block of your 
 
 ### Release 3.0
 
-This is release 3.0 of `pdnaug`. It adds a third block, the FIR filter bank, with a grid of its owner's own, frozen and recorded before the tool ran on it, and the tool's first run on it, set up from the user guide alone. That run found that the extractor drops a stripe that an added pad overlaps in part, and apply now draws such pads clear of the start's wires. The engine is that of release 2.1. Every figure below comes from runs with the apply of commit a809e09 (the filter bank and the encryption engine) or eee98e6 (the link controller and the clean checkout), judged by signoff in fresh processes in both modes of each block ([runs/release3.md](runs/release3.md)).
+This is release 3.0 of `pdnaug`. It adds a third block, the FIR filter bank, with a grid of its owner's own, frozen and recorded before the tool ran on it, and the tool's first run on it, set up from the user guide alone. That run found that the extractor drops a stripe that an added pad overlaps in part, and apply now draws such pads clear of the start's wires (commit a809e09). Its second and third runs found that the rails' single stack to the owner's Metal4 stripes held the drop, and the engine now adds mesh side stacks beside those stacks (commit 38d193c). A second revision of the block, whose clock signoff reads within 3.7% of its limit, meets every bar. The figures below come from the engine and flow of commit 38d193c, judged by signoff in fresh processes in both modes of each block, except where a row names another commit ([runs/release3.md](runs/release3.md)).
 
 | Case and run | Bar 1, judged cut (25% needed, verify asks 27%) | Bar 2, worst element | Bar 3, timing, DRC, LVS | Bar 4 | List made final |
 |---|---|---|---|---|---|
-| Filter bank, `make augment BLOCK=firbank`, second run (main checkout, and a clean checkout of eee98e6 from an empty build folder with byte-identical lists, DEFs and bars) | missed: 21.67% (filter), 21.45% (test); known issue 29 | met: 0.200 of its limit (0.157 at the start) | met: every timing figure equal, every guarded net unchanged; routing, DRC, LVS pass | met | round 2, 2,609 additions, no legal candidate left |
+| Filter bank, second revision, `make augment BLOCK=firbank_r2` | met: 27.77% (filter), 28.11% (test) | met: 0.141 of its limit (0.141 at the start) | met: every timing figure equal, all 208 port delays keep their reference pins; routing, DRC, LVS pass | met | round 1, 3,728 additions |
+| Filter bank, `make augment BLOCK=firbank`, third run, with mesh side stacks | missed: 23.76%, 23.51% (known issue 29) | met: 0.199 | met: every timing figure equal; routing, DRC, LVS pass | met | round 3, 3,886 additions, kept timing |
+| Filter bank, second run (apply of a809e09, engine of release 2.1; and a clean checkout of eee98e6 with byte-identical lists, DEFs and bars) | missed: 21.67%, 21.45% | met: 0.200 | met | met | round 2, 2,609 additions |
 | Filter bank, the run that the tool was never tuned on (engine of 70b4073, settings of 2ce5a5f) | missed: 18.65%, 18.80% | met: 0.158 | missed: 16 guarded nets changed, the reference pins of 208 port delays moved; DRC, LVS pass | met | none kept timing; round 1 judged for the record |
 | Link controller, `make augment BLOCK=linkctl` | met: 34.10% (func), 34.00% (loopback), as at release 2.1 | met: 0.293 | met: every timing figure equal; routing, DRC, LVS pass | met | round 2, the release 2.1 list byte for byte |
 | Encryption engine, third revision, `make augment BLOCK=aead_r3` | met: 28.08% (encrypt), 27.79% (decrypt), as at release 2.1 | met: 0.119 | met: every timing figure equal; routing, DRC, LVS pass | met | round 1, the release 2.1 list byte for byte |
 | Link controller after its second and third revisions' drops, `make eco` | not run again: 33.10% and 32.98%, 33.97% and 33.86% at release 2.1 | | | | |
 | Encryption engine, second revision | not run again; 18.63% and 18.64% at release 2.0 (known issue 18) | | | | |
 
-The filter bank's drop at its worst corner sits in its grid's Metal1 rails and their one stack per crossing, which no candidate kind that fits there can lower: no refusal source lifted alone moves the engine's cut by more than 0.8 points, and all of them lifted together reach only 25.0%. On its grid the crossing arrays, via metal that the extractor does not read, give 17.1 of the 21.7 points (design review U5, `runs/firbank_kind_shares.tsv`). Its own grid drops less than the platform's on the same netlist and floorplan (2.912 and 2.037 mV against 3.221 and 2.263 mV).
+On both revisions of the filter bank its own grid drops less than the platform's on the same netlist and floorplan: 2.912 and 2.037 mV against 3.221 and 2.263 mV on the first, 2.521 and 1.935 mV against 3.163 and 2.429 mV on the second. The crossing arrays, via metal that the extractor does not read, give about 17 points of each list's cut (design review U5). On the second revision the list without its via stacks would reach only 22.5%, so stacks beside signal wires decide bar 1 there. On the first revision the worst place is a row of rails ending at an SRAM corner, fed from one side, where the signal wiring leaves no room for stacks on the VSS rails and the reach keep-outs of nets on failing paths hold about two points more (known issue 29).
 
-CI: `.ci/run` in a clean clone of commit d979ac3 with an empty HOME passed in 908 s on 15 cores, beside the clean-checkout run: 265 tests, every bar of `linkctl_mini` met (33.15% and 34.18%), 6 of 6 planted faults caught, seven manifests checked. Later commits change only records and documents.
+CI: `.ci/run` in a clean clone of commit 4db6004 with an empty HOME passed in 898 s on 15 cores, beside the clean-checkout run: 266 tests, every bar of `linkctl_mini` met (33.15% and 34.18%), 6 of 6 planted faults caught, eight manifests checked. Later commits change only records and documents.
 
-Of the aims of this release, the following are open: bar 1 on the filter bank after two attempts, and its clock, which signoff reads about 2.1 ns short of 10.5 ns instead of near its limit (known issue 29). The encryption engine's hot region and every bar on one start (known issue 18) stay as in release 2.0.
+Of the aims of this release, the following are open: bar 1 on the first revision of the filter bank after three attempts (known issue 29). The encryption engine's hot region and every bar on one start (known issue 18) stay as in release 2.0.
 
 ### Release 2.1
 
@@ -193,8 +197,10 @@ Each item below is unmet, failing or not built, with its reason.
 26. **Benches of the link controller's revisions.** The third revision's saturation test presets the receiver's counters from the testbench, so it runs on the RTL only, and netlist simulations (signoff's power runs) leave it out. `linkctl-r2-bench` resolves the build folder's link when it names the first revision's copy, so with `build/` a link its output lands outside `build/`; the second revision is frozen, so its target was left as it is, and `linkctl-r3-bench` keeps the link.
 27. **ECO stage keys.** The ECO stages are keyed on their inputs and settings, the core count included, so running `flows/eco.tcl` into a folder with another core count than the one it was made with starts its stages again and deletes their folders. Run a second ECO command, such as the crosscheck, into a folder of its own or with the same core count.
 28. **Encryption engine's third revision with the zero-charge rule.** Its judged cut fell from 28.31% and 28.07% (release 2.0) to 28.08% and 27.79%, still above 27%. Planned by hand on the same export, the engine before the rule gives 28.3% and 28.1% with 1,351 additions, and the engine with the rule 28.1% and 27.8% with 1,612, 354 of them admitted at zero charge, both with no legal candidate left; the grid roles change nothing there (runs/release21.md). The rounds take candidates greedily, so an admitted wire taken early can stand where a better one would later break a spacing rule. That is the likely cause; it was not traced further.
-29. **Filter bank, the block that the tool was never tuned on.** The block, its bench, its own grid and the tool's settings are on main, frozen before the tool ran (`blocks/firbank/manifest.sha256`), and the settings were written from the user guide alone (runs/firbank_setup.md). Its own grid drops 2.912 and 2.037 mV at the start against 3.221 and 2.263 mV on the platform's grid (runs/firbank_start.md). Bar 1 is missed after two attempts, at best 21.67% (filter) and 21.45% (test) with a list that verify made final (runs/firbank_augment.md). The first run, never tuned, was judged at 18.65% and 18.80% and also missed bar 3, because pads overlapping Metal5 stripes made the extractor drop the stripes and 16 guarded nets changed; apply now draws such wires clear of the stripes (item 33), and the second run kept every guarded net and every timing figure. What holds bar 1 is the grid at one SRAM corner: 87% of the worst instance's VSS drop is its Metal1 rail, the grid's single 1 by 3 stack per rail crossing and Via4, no refusal source lifted alone moves the engine's cut by more than 0.8 points, and all of them lifted together reach only 25.0% and 24.8% by the engine. A third attempt, which would need new candidate wires on Metal2 to Metal4 there, was not made. The crossing arrays give 17.1 of the 21.7 points (design review U5). Its mission clock is not near its limit as signoff reads it: signoff reads the routed block about 2.1 ns short at 8.5 and at 10.5 ns, because the stacked SRAM pairs make detailed routing detour and the flow's own repair ends 1.0 to 1.3 ns short in its own view, so no period alone closes the gap; a corner cluster of the SRAMs overflowed global routing twice, and a floorplan without the detours or a repair after detailed routing was not tried. Probes after the tool's runs gave the stock repair a setup margin of 2 ns: signoff then read 1.09 ns short at 10.5 ns and 0.63 ns short (5.4%, one endpoint) at 11.5 ns, where one hold path missed by 56 ps, and 1.43 ns short at 12.0 ns, so the block was not revised (runs/firbank_flow.md). Signoff's electrical check fails on its start for the same detoured nets.
+29. **Filter bank, the block that the tool was never tuned on.** The block, its bench, its own grid and the tool's settings are on main, frozen before the tool ran (`blocks/firbank/manifest.sha256`), and the settings were written from the user guide alone (runs/firbank_setup.md). Its own grid drops 2.912 and 2.037 mV at the start against 3.221 and 2.263 mV on the platform's grid (runs/firbank_start.md). Bar 1 is missed after three attempts, at best 23.76% (filter) and 23.51% (test) with a list that kept timing (runs/firbank_augment.md). The first run, never tuned, was judged at 18.65% and 18.80% and also missed bar 3, because pads overlapping Metal5 stripes made the extractor drop the stripes (item 33). The second, with apply drawing added wires clear of the stripes, kept every guarded net and timing figure and reached 21.67% and 21.45%. The third, with mesh side stacks beside the rails' stacks to the Metal4 stripes (commit 38d193c), reached 23.76% and 23.51%. What holds it is one place: the row of rails at y = 642.6 um that ends at the delay memory's lower left corner, fed from one side, with four clock buffers on it. There the rails' 1 by 3 stacks still carry 0.6 mV of the worst instance's 1.3 mV of VSS bounce. The plan names the reach keep-outs of nets on paths that miss the 10.5 ns clock by up to 2 ns as the reason, but what-if plans on the third run's export (`runs/firbank_v4_lift_sources.tsv`) show that they hold only its VDD side: lifting the decisive paths alone gives 25.5% and 25.3% by the engine, every source lifted together 30.3% and 30.1%, and in none of them does that instance's VSS bounce fall below 1.27 mV, because the stacks there are then refused for spacing and blocked stack layers by the signal wiring on Metal2 and Metal3. The clock is not near its limit on this revision: signoff reads it about 2.1 ns short at 8.5 and 10.5 ns (runs/firbank_flow.md). Its second revision (item 34) has the same RTL, floorplan and grid with a clock near its limit, and meets every bar; its start has no such hot spot at that corner, so it does not show whether closing the clock alone frees it.
 30. **Grid roles.** The engine takes the layers of rails, upper straps and top straps from the block's own mesh, and refuses a mesh with vertical top straps over horizontal ones with an error. A grid whose layers change from region to region is not considered, and candidates are still sought within 150 um of the target cells, two of the platform's tiles. On the link controller's ECO start the change list and every report table are byte for byte those of the engine before the change.
 31. **Zero-charge calibration.** The calibration placed 222 admitted probes beside 1,164 kept-clear nets on the second revision's ECO start and found none of those nets changed at a threshold of 0 fF, but only the slow corner was extracted, no pair tested a full shadow on another layer, and in one of six pairs across a Metal3 wire the charge (0.0026 fF) and the extraction (-0.00045 fF) differ; that row was not traced. The threshold is bounded by the six digits that the SPEF prints. The guard's exact comparison and verify remain the backstop, and passed on every run of this release.
 32. **Resuming an augment run.** A signoff run that ends without its report, as when a run is stopped, leaves an empty `report.json`, and the next `make augment` in that folder stops on it with a JSON parse error instead of running that signoff again. Remove the folder of that run first.
 33. **Added wires over the start's stripes.** A landing pad or strap piece that overlapped a stripe of its own net in part and reached past its edge made OpenRCX drop that stripe from the pad to the stripe's far end, so signal wires along it lost their coupling to it hundreds of um away. On the filter bank this changed 16 guarded nets, the mission clock among them. Apply now draws each added wire as its parts outside the start's wires of its net and layer (commits a809e09 and c10f0b4; specification, Extractor reach, rule 6; script test `overlap_case`), and `supply_diff.tcl` expects the wires so drawn. The change lists are unchanged, and the rerun link controller and encryption engine were judged as before. The rule was found by probes on one block and one stripe geometry; the test's small block reproduces it, but the extractor's exact condition (which track lists two wires share) was not derived from its source, so drawing clear is applied to every partial overlap.
+34. **Filter bank, second revision.** Its clock is near its limit: signoff reads the routed start 0.42 ns short of 11.5 ns (3.7% of the period) on one endpoint of 2,464, hold clean, after the flow's repairs were given signoff's capacitance scales at each corner (1.12 at slow, 0.88 at fast) and setup and hold margins of 2.0 and 0.2 ns (runs/firbank_r2_flow.md). Three settings were run; the start is the first. Signoff's slew, capacitance and clock-slew checks still fail on 109, 119 and 4 pins at their worst corner, as on the first revision, because detailed routing detours around the SRAM pairs after the last repair. The tool's run on it met every bar in round 1 (27.77% and 28.11%, runs/firbank_r2_augment.md), but the engine's mesh side stacks were written for the first revision's grid, which it shares, so that run is not a never-tuned figure. The revision's start and run were repeated from a clean checkout (runs/release3.md).
+35. **Mesh side stacks.** They are offered at every crossing of a rail with a vertical stripe between the rails and the upper straps, where the start's metal on the layer under the stripe covers the rail and holds the tied node (specification, Candidates; engine test `mesh_side_stacks`). They join the stock stack's pad and share its top cut (Via3 under Metal4), so they halve at most the lower cuts of the stack. A grid whose stripe layer has no horizontal layer under it above the rail gets none. Platform grids have no such layer, and the link controller's and the encryption engine's lists are unchanged by them.

@@ -159,11 +159,11 @@ The engine agreed with the judge within 0.1 point in every round. Each kind's sh
 
 ### What holds the cut now
 
-The worst instances are the same as before, four clock buffers and a placement buffer on the row at y = 642.6 um just left of the delay memory's lower left corner (x = 144 to 170 um). Their VSS bounce fell only from 1.592 to 1.306 mV, and the engine's breakdown at `place5915` after round 1 still gives 0.20 mV to each of Via1, Via2 and Via3, as at the start: no mesh side stack was placed at that rail's crossings. Every hot spot of round 3's plan but 58 of 1,085 names `keep-out: critical path reach` of a net as its reason, and near the corner (x = 100 to 220 um, y = 600 to 690 um) the plan refused 1,393 candidates for such keep-outs, 539 for a blocked stack layer and 383 for a critical neighbour. The nets are on paths that miss the 10.5 ns clock by up to 2 ns (`_13542_`, `returned[9]`, `u_mac.sample[0][17]`), which get no coupling budget, so the extractor's reach around them is kept clear and a stack there would change them. So the third attempt relieved the stack elsewhere but not at the one corner that sets the worst drop.
+The worst instances are the same as before, four clock buffers and a placement buffer on the row at y = 642.6 um just left of the delay memory's lower left corner (x = 144 to 170 um). Their VSS bounce fell only from 1.592 to 1.306 mV, and the engine's breakdown at `place5915` after round 1 still gives 0.20 mV to each of Via1, Via2 and Via3, as at the start: no mesh side stack was placed at that rail's crossings. Every hot spot of round 3's plan but 58 of 1,085 names `keep-out: critical path reach` of a net as its reason, and near the corner (x = 100 to 220 um, y = 600 to 690 um) the plan refused 1,393 candidates for such keep-outs, 539 for a blocked stack layer and 383 for a critical neighbour. The nets are on paths that miss the 10.5 ns clock by up to 2 ns (`_13542_`, `returned[9]`, `u_mac.sample[0][17]`), which get no coupling budget, so the extractor's reach around them is kept clear and a stack there would change them. The reason column names only the first refusal, so `tools/lift_sources.tcl` planned the third run's export once for each source lifted alone (`runs/firbank_v4_lift_sources.tsv`). No lift moves `place5915`'s VSS bounce from 1.30 to 1.31 mV. Lifting the decisive paths gives 25.5% and 25.3% by the engine, lowering its VDD drop from 0.92 to 0.87 mV, and every other source gives 24.7% at most. With every source lifted together, the side-input cones and protection depth at zero, the engine reaches 30.3% and 30.1%, yet the VSS bounce there falls only to 1.27 mV, and the stacks on the VSS rails within 20 um of that corner are then refused for spacing (123) and blocked stack layers (87), which the lift does not free where other nets' wires or other supply metal stand. So the VSS side of the worst place is held by space on Metal2 and Metal3, which no setting frees, and the reach keep-outs of nets on failing paths hold about two points on its VDD side. The third attempt relieved the stacks elsewhere but not at the one corner that sets the worst drop.
 
 The second revision of the block (`firbank_r2`, a clock that signoff reads 3.7% short instead of 20%) met every bar in round 1 with the same engine (runs/firbank_r2_augment.md). Its start has no such hot spot at that corner (2.09 mV there at most, against 2.86 mV on this start), so its run does not show whether a start with fewer failing paths frees that corner.
 
 ## Not done
 
-- Bar 1 is missed after three attempts: the first run (18.65%, 18.80%), the second with apply drawing added wires clear of the stripes (21.67%, 21.45%), and the third with mesh side stacks (23.76%, 23.51%, the best). The cause is the hot spot at the delay memory's lower left corner, where the rails end at the SRAM and are fed from one side, and where the reach keep-outs of nets on failing paths hold the candidates that would relieve the rails' stacks.
+- Bar 1 is missed after three attempts: the first run (18.65%, 18.80%), the second with apply drawing added wires clear of the stripes (21.67%, 21.45%), and the third with mesh side stacks (23.76%, 23.51%, the best). The cause is the hot spot at the delay memory's lower left corner, where the rails end at the SRAM and are fed from one side. There the signal wiring on Metal2 and Metal3 leaves no room for the stacks that would relieve the VSS rails' stacks, and the reach keep-outs of nets on paths that miss the clock by up to 2 ns hold about two more points on the VDD side.
 - The second run's clock was not revised on this block. The revision is a block of its own, frozen before the tool ran on it.
