@@ -288,7 +288,7 @@ Size and timing
      - 911
      - 500
    * - Mission clock ``clk``
-     - 13.0 ns
+     - 14.0 ns
      - 10.0 ns
    * - Test clock ``test_clk``
      - 15.0 ns

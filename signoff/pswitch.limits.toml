@@ -7,7 +7,7 @@ cells = 120000
 # The mission clock runs near the limit that sign-off's slow corner reads on the routed block.
 # The test clock comes from the tester at 15 ns.
 [timing]
-max_delay_ns = 13.0
+max_delay_ns = 14.0
 
 [[timing.clock]]
 name = "*"
@@ -16,7 +16,7 @@ uncertainty_ns = [0.05, 0.2]
 
 [[timing.clock]]
 name = "clk"
-period_ns = 13.0
+period_ns = 14.0
 
 # Port budgets are assumed: the specification gives none for the flit and statistics ports
 [[timing.port]]

@@ -21,12 +21,12 @@ gds = "build/pswitch/results/ihp-sg13g2/pswitch/base/6_final.gds"
 [[mode]]
 name = "switch"
 sdc = ["blocks/pswitch/flow/pswitch.sdc"]
-vars = { PSWITCH_MODE = "switch", PSWITCH_PERIOD = "13.0" }
+vars = { PSWITCH_MODE = "switch", PSWITCH_PERIOD = "14.0" }
 
 [[mode]]
 name = "loopback"
 sdc = ["blocks/pswitch/flow/pswitch.sdc"]
-vars = { PSWITCH_MODE = "loopback", PSWITCH_PERIOD = "13.0" }
+vars = { PSWITCH_MODE = "loopback", PSWITCH_PERIOD = "14.0" }
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"

@@ -72,7 +72,12 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_b
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PSWITCH_FLOW)/post_cts.tcl
 export SETUP_SLACK_MARGIN = 2.0
-export HOLD_SLACK_MARGIN = 0.2
+# Registers take the 0.1 ns hold margin of the other blocks. The SRAM inputs keep 0.2 ns, the
+# filter bank's second revision's margin for their loss from global to detailed routing, by a
+# hold uncertainty on the SRAMs' clock pins that post_cts.tcl adds. With 0.2 ns on every
+# endpoint the quarter size had 8,731 endpoints to repair after the tree, with 0.1 ns 799.
+export HOLD_SLACK_MARGIN = 0.1
+export PSWITCH_SRAM_HOLD_EXTRA = 0.1
 
 # Repair only the worst 5% of the endpoints under the margin. With all of them, the first run's
 # repair after the tree tried each of about 2,000 endpoints on the quarter size for 40 minutes

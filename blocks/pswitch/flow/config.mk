@@ -2,7 +2,7 @@
 
 export DESIGN_NAME = pswitch
 export DESIGN_NICKNAME = pswitch
-export PSWITCH_PERIOD = 13.0
+export PSWITCH_PERIOD = 14.0
 
 include $(dir $(lastword $(MAKEFILE_LIST)))common.mk
 

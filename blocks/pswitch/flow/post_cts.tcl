@@ -6,6 +6,22 @@
 delete_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc $::env(PSWITCH_SDC)
+
+# The SRAM inputs' extra hold margin: the clock pins' hold uncertainty replaces the clocks' own,
+# so it is the constraints' value plus the extra. It stays in the constraints written after
+# this stage, which the repair after global routing reads.
+set sram_clock_pins [get_pins -hierarchical *u_macro/A_CLK]
+if {[llength $sram_clock_pins] == 0} {
+  error "post_cts.tcl: no SRAM clock pins found"
+}
+if {![info exists ::pswitch_hold_uncertainty]} {
+  error "post_cts.tcl: the constraints did not set ::pswitch_hold_uncertainty"
+}
+set clock_hold_uncertainty $::pswitch_hold_uncertainty
+set_clock_uncertainty -hold [expr {$clock_hold_uncertainty + $::env(PSWITCH_SRAM_HOLD_EXTRA)}] \
+  $sram_clock_pins
+puts "post_cts.tcl: hold uncertainty [expr {$clock_hold_uncertainty + $::env(PSWITCH_SRAM_HOLD_EXTRA)}]\
+ ns on [llength $sram_clock_pins] SRAM clock pins"
 estimate_parasitics -placement
 
 # Repair setup and hold

@@ -58,7 +58,9 @@ if {$mode eq "switch"} {
 
 # Margins and derates
 set_clock_uncertainty -setup 0.2 [all_clocks]
-set_clock_uncertainty -hold 0.05 [all_clocks]
+# The flow's tree hook reads the hold uncertainty back from this variable
+set ::pswitch_hold_uncertainty 0.05
+set_clock_uncertainty -hold $::pswitch_hold_uncertainty [all_clocks]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 

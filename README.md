@@ -46,7 +46,7 @@ A run has five steps, each a script in `tcl/` (export, plan, apply, guard and ve
 
 ### Release 4.0 (in progress)
 
-The fourth release adds the packet switch at full size (`pswitch`, 16 ports, 137,498 logic cells after synthesis, sixteen SRAMs, core 2480.16 x 2479.68 um, 13.0 ns) and at a third of that (`pswitch_quarter`, 8 ports, 48,658 cells, eight SRAMs, 10.0 ns), each with a grid of its own whose TopMetal1 pitch is 60.48 um over the crossbar band and 120.96 um over the SRAM columns ([specification](doc/pswitch.rst), [flow record](runs/pswitch_flow.md)). Their RTL, bench (eleven runs each, and every run fails on a planted fault, `make pswitch-bench`) and signoff configurations are in; signoff's design, bench, coverage and mutants checks pass on the quarter size at commit 8b0a56a. Neither configuration is routed yet: in both, the stock flow's tree step ran for over 80 minutes, and the hold repair on the SRAM inputs is the main cost (known issue 36). The tool's run on both was set up from the user guide, this README and the specification, and the guide was corrected for each finding ([setup record](runs/pswitch_setup.md)). The tool has not run on either configuration, and neither is frozen.
+The fourth release adds the packet switch at full size (`pswitch`, 16 ports, 137,498 logic cells after synthesis, sixteen SRAMs, core 2480.16 x 2479.68 um, 14.0 ns) and at a third of that (`pswitch_quarter`, 8 ports, 48,658 cells, eight SRAMs, 10.0 ns), each with a grid of its own whose TopMetal1 pitch is 60.48 um over the crossbar band and 120.96 um over the SRAM columns ([specification](doc/pswitch.rst), [flow record](runs/pswitch_flow.md)). Their RTL, bench (eleven runs each, and every run fails on a planted fault, `make pswitch-bench`) and signoff configurations are in; signoff's design, bench, coverage and mutants checks pass on the quarter size at commit 8b0a56a. Neither configuration is routed yet: in both, the stock flow's tree step ran for over 80 minutes, and the hold repair on the SRAM inputs is the main cost (known issue 36). The tool's run on both was set up from the user guide, this README and the specification, and the guide was corrected for each finding ([setup record](runs/pswitch_setup.md)). The tool has not run on either configuration, and neither is frozen.
 
 For the tool's capacity at this size, every run of the flow now writes `capacity.tsv` with each stage's wall time, user time, peak memory and driver counts, and the plan prints each phase's time (commit db71a0e). The design review's fourth release plan (V1 to V3) names what is covered so far.
 
