@@ -15,7 +15,8 @@ This record covers the first session of both configurations of the packet switch
 | 7 | full, 10.0 ns | The repair after the tree started at -3.884 ns, with 8,586 endpoints under the margin. The worst were the queue counts and the SRAM addresses behind the allocator, whose request and grant wires cross the wider die both ways. | Mission clock 13.0 ns, run again from synthesis. |
 | 8 | quarter | In the bench, the fourth injected flit of the quarter size entered a clock late, because a port matched while it injects holds its buffer. | RTL: an injecting port is kept unmatched. Both runs started again from synthesis. |
 | 9 | both, and the quarter's platform grid | Placement finished. The tree step ran for over 80 minutes in each and was stopped in its hold repair (see below). | The SRAMs hang on the registers' tree (`CTS_ARGS` with `-no_insertion_delay`, commit d38b227). |
-| 10 | both, and the quarter's platform grid | Resumed at the tree from run 9's kept placement. Running at the end of this session, and stopped with it. | |
+| 10 | both, and the quarter's platform grid | Resumed at the tree from run 9's kept placement. The quarter's hold repair reached -0.078 ns at 10.1% more cell area after 7,750 passes, the full size's setup repair held at -0.441 ns at 13.0 ns. Stopped at the end of the session. | A hold margin of 0.1 ns on registers and 0.2 ns on the SRAM inputs; full size at 14.0 ns (commit a996b1c). |
+| 11 | both, and the quarter's platform grid | The quarter's runs resumed at the tree from their kept placement, the full size from synthesis. | |
 
 Runs 6, 7 and 9 were killed by hand. Run 9's logs of the tree step are kept as `4_1_cts.log` beside run 10's; runs 6 and 7's were lost when the next run emptied the folder, so their figures above are as read from the logs during the runs.
 
@@ -68,6 +69,22 @@ With the SRAMs on the registers' tree:
 | full size, setup during the tree's repair, 13.0 ns | -0.481 ns after 1,450 passes | -0.441 ns after 1,462 passes, 3,861 endpoints under the margin |
 
 The hold repair started from about 8,700 endpoints under its 0.2 ns margin on the quarter size, and had held its worst at -0.078 ns for over 1,000 passes when the session ended, with 10.1% more cell area. The next run should read what those buffers sit on before it lets the repair run to its end, since the area it adds takes the utilization past the 65% the floorplan was sized for.
+
+## Run 11: the hold margin by endpoint
+
+Run 10's hold repair spent its time on registers, not SRAMs. A probe on the quarter's placed database built the tree with the flow's options, read the constraints on the built tree and counted, at the fast corner, the endpoints under each hold margin:
+
+| Hold margin (ns) | Endpoints under it | SRAM inputs among them (of 1,112) |
+|---|---|---|
+| 0.0 | 495 | 472 |
+| 0.1 | 799 | 535 |
+| 0.2 | 8,731 | 556 |
+
+The registers' paths lie mostly between 0.1 and 0.2 ns of hold slack, so the 0.2 ns margin taken from the filter bank's second revision turned 8,000 register endpoints into repair work. That margin was set for the SRAM inputs, whose hold slack fell by about 0.14 ns from global to detailed routing there. Run 11 gives registers the 0.1 ns of the other blocks and keeps 0.2 ns on the SRAM inputs: the tree hook sets a hold uncertainty of the constraints' 0.05 ns plus 0.1 ns on the SRAMs' clock pins (`PSWITCH_SRAM_HOLD_EXTRA`), which the written constraints carry to the repair after global routing. In the probe, that pin uncertainty moved the worst SRAM input from -0.48 to -0.58 ns and left the other endpoints as they were. Signoff reads the block's own constraints, without it.
+
+The full size's repair after the tree held at -0.441 ns at 13.0 ns on placement parasitics in run 10. On the filter bank's second revision, signoff read about 1 ns less than the flow's last figure, so run 11 takes the full size to 14.0 ns, from synthesis. The quarter's repair after the tree reached +1.435 ns at 10.0 ns in run 10, and its clock is kept until its routed start is judged.
+
+The SDC now sets its hold uncertainty through a variable that the tree hook reads. Its constraints are the same, so the quarter's runs were resumed from their kept placement by hand, with the new hash of their inputs written as the started one.
 
 ## Not done
 
