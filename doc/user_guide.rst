@@ -705,6 +705,8 @@ Then run:
 
    make augment BLOCK=myblock AUGMENT_CORES=4
 
+To record the start when you freeze the block, run ``make augment-start`` with the same settings first. It judges the start's drop and current density in every mode at both corners and its routing, timing and decks, in ``AUGMENT_DIR/start``, and stops before the export. The later ``make augment`` takes those five kinds of runs again by their keys, as long as the start, the signoff configuration and the command lines are unchanged, so that a large block's decks run once. Keep ``AUGMENT_CORES`` the same in both, since the key holds the core count.
+
 You can also call the flow directly:
 
 .. code-block:: text
@@ -763,6 +765,9 @@ You can also call the flow directly:
    * - ``-release``
      - the change list of the block before its ECO, which each round's plan is given as ``-release``
      - none
+   * - ``-start_only``
+     - 1 judges the start alone and stops before the export (``make augment-start``)
+     - 0
 
 ``flows/NAME.mk`` sets ``AUGMENT_DIR``, ``AUGMENT_START`` (the folder that holds ``6_final.odb`` and ``6_final.gds``, ``results/ihp-sg13g2/NICKNAME/base`` in the flow's work folder, where NICKNAME is the flow's ``DESIGN_NICKNAME``), ``AUGMENT_SIGNOFF``, ``AUGMENT_MODES``, ``AUGMENT_SDC`` and ``AUGMENT_MACROS``, and may set ``AUGMENT_DECKS``, ``AUGMENT_MISSED`` and ``AUGMENT_CORES``. You can override any of them, and ``AUGMENT_ROUNDS`` (3), ``AUGMENT_TARGET`` (67, the flow's ``-target_pct``), ``AUGMENT_RELEASE`` (none, the flow's ``-release``) and ``AUGMENT_ENGINE`` (``build/engine``), on the command line of ``make augment``. ``flows/augment.mk`` gives ``AUGMENT_CORES`` its default of 4 before it reads your file, so set it there with ``=``, because ``?=`` leaves it at 4. CI's ``make ci-blocks`` runs the flow on ``linkctl_mini`` with ``AUGMENT_MISSED=fail``, so a missed bar fails CI.
 

@@ -6,11 +6,12 @@ AUGMENT_ENGINE ?= $(BUILD)/engine
 AUGMENT_ROUNDS ?= 3
 AUGMENT_TARGET ?= 67
 AUGMENT_RELEASE ?=
+AUGMENT_START_ONLY ?= 0
 
 include flows/$(BLOCK).mk
 include flows/eco.mk
 
-.PHONY: augment ci-blocks
+.PHONY: augment augment-start ci-blocks
 
 # Run the whole flow on BLOCK, skipping each step whose inputs are unchanged
 augment:
@@ -21,7 +22,11 @@ augment:
 	  -signoff $(AUGMENT_SIGNOFF) -modes '$(AUGMENT_MODES)' -sdc '$(AUGMENT_SDC)' \
 	  -macros '$(AUGMENT_MACROS)' -decks '$(AUGMENT_DECKS)' -missed $(AUGMENT_MISSED) \
 	  -cores $(AUGMENT_CORES) -rounds $(AUGMENT_ROUNDS) -target_pct $(AUGMENT_TARGET) -pdnaug $(AUGMENT_ENGINE)/pdnaug \
-	  $(if $(AUGMENT_RELEASE),-release $(AUGMENT_RELEASE))
+	  $(if $(AUGMENT_RELEASE),-release $(AUGMENT_RELEASE)) -start_only $(AUGMENT_START_ONLY)
+
+# Judge the start alone into the run's folder, where make augment later takes its runs by their keys
+augment-start:
+	$(MAKE) augment AUGMENT_START_ONLY=1
 
 # Take the smallest block through the flow, building it first unless its results match their
 # inputs. A missed bar fails the target as a step that cannot run does, so that a change that
@@ -31,9 +36,14 @@ augment:
 # it runs one round, so that a first list that fails verify goes straight to the withdrawal
 # instead of a second plan of about 20 minutes. The full-size run keeps both, and so does
 # make augment by hand.
+# The start is judged by augment-start first, as when a block is frozen, and the tool's run must
+# then take all five of the start's signoff runs by their keys.
 ci-blocks:
 	@start=$$(date +%s); \
 	$(MAKE) linkctl-mini LINKCTL_CORES=$(NPROC) \
+	&& $(MAKE) augment-start BLOCK=linkctl_mini AUGMENT_CORES=$(NPROC) AUGMENT_DECKS= \
 	&& $(MAKE) augment BLOCK=linkctl_mini AUGMENT_MISSED=fail AUGMENT_CORES=$(NPROC) AUGMENT_DECKS= \
-	  AUGMENT_ROUNDS=1; \
-	status=$$?; echo "ci-blocks: $$(( $$(date +%s) - start )) s"; exit $$status
+	  AUGMENT_ROUNDS=1 > $(BUILD)/augment_mini.log 2>&1; \
+	status=$$?; cat $(BUILD)/augment_mini.log; \
+	[ $$status -ne 0 ] || scripts/start_reused.sh 5 $(BUILD)/augment_mini.log || status=1; \
+	echo "ci-blocks: $$(( $$(date +%s) - start )) s"; exit $$status

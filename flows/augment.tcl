@@ -3,6 +3,7 @@
 # Usage: tclsh flows/augment.tcl -block NAME -dir FOLDER -start_odb ODB -start_gds GDS -signoff TOML
 #            -modes {MODE {VAR VALUE ...} WORKLOAD ...} -sdc FILES ?-macros NAMES? ?-decks {drc lvs}?
 #            ?-cores 4? ?-pdnaug BINARY? ?-missed report|fail? ?-rounds 3? ?-target_pct 67? ?-release OLD_LIST?
+#            ?-start_only 0|1?
 
 package require json
 
@@ -66,7 +67,7 @@ proc fail {text} {
 }
 
 # Take the options
-array set option {-macros {} -decks {} -cores 4 -pdnaug build/engine/pdnaug -missed report -rounds 3 -target_pct 67 -release {}}
+array set option {-macros {} -decks {} -cores 4 -pdnaug build/engine/pdnaug -missed report -rounds 3 -target_pct 67 -release {} -start_only 0}
 foreach {name value} $argv {
     if {![info exists option($name)] && $name ni {-block -dir -start_odb -start_gds -signoff -modes -sdc}} {
         fail "unknown option $name"
@@ -85,6 +86,7 @@ if {![string is double -strict $option(-target_pct)] || $option(-target_pct) <= 
     fail "-target_pct takes a percentage above 0 and below 100"
 }
 if {$option(-release) ne "" && ![file readable $option(-release)]} { fail "-release: $option(-release) cannot be read" }
+if {$option(-start_only) ni {0 1}} { fail "-start_only takes 0 or 1" }
 set pdnaug [file normalize $option(-pdnaug)]
 file mkdir $dir
 set flow_started [clock seconds]
@@ -349,6 +351,25 @@ dict for {mode by_corner} [start_power_runs $dir/start $option(-start_odb) $opti
 set start_checks [join [concat routing timing $option(-decks)] ,]
 set start_record_run [signoff_start $dir/start/record $start_checks $cores \
                           -D odb=$option(-start_odb) -D gds=$option(-start_gds) -D start=$option(-start_odb)]
+
+# Record the start alone, so that a block's start can be judged when it is
+# frozen and the tool's run later takes the same runs by their keys
+if {$option(-start_only)} {
+    set record [signoff_finish $start_record_run]
+    dict for {check values} [dict get $record checks] {
+        say "start record: $check [dict get $values status]"
+    }
+    dict for {mode by_corner} $start_runs {
+        dict for {corner out} $by_corner {
+            set result [judge_finish em_check.tcl {over their limit} [dict get $start_em $mode $corner] $out/em.log \
+                            "em_check ${mode}_$corner" start]
+            say "start current density in mode $mode at $corner: [lindex $result 0]"
+        }
+    }
+    catch {exec kill $watcher}
+    say "start recorded in $dir/start in [expr {[clock seconds] - $flow_started}] s"
+    exit 0
+}
 
 # Export the block with signoff's power tables
 set power {}

@@ -10,7 +10,9 @@ PSWITCH_FLOW_FILES = blocks/pswitch/flow/common.mk blocks/pswitch/flow/pswitch.s
   blocks/linkctl/flow/sram_place.tcl blocks/linkctl/flow/tracks.tcl blocks/linkctl/flow/fastroute.tcl \
   blocks/linkctl/flow/antennas.tcl blocks/linkctl/flow/corner_slack.tcl
 
-.PHONY: pswitch pswitch-platform-grid pswitch-quarter pswitch-quarter-platform-grid
+.PHONY: pswitch pswitch-platform-grid pswitch-quarter pswitch-quarter-platform-grid pswitch-start pswitch-quarter-start
+
+PSWITCH_START_CORES ?= 8
 
 # The block's own grid
 pswitch:
@@ -56,4 +58,25 @@ define pswitch_flow
 	  PSWITCH_GRID=$(3) NUM_CORES=$(5) \
 	  run RUN_SCRIPT=$(abspath blocks/linkctl/flow/corner_slack.tcl) RUN_LOG_NAME_STEM=7_corner_slack \
 	&& echo $$hash > $(BUILD)/$(1)/flow.sha256
+endef
+
+# Record a routed start: signoff's whole run in the switching mode, the drop, current density,
+# timing and decks in both modes as the tool's run judges them (augment-start, whose runs that
+# run takes again by their keys), the platform grid's drop in both modes, and both grids' drop
+# region by region
+pswitch-start:
+	$(call pswitch_start,pswitch)
+
+pswitch-quarter-start:
+	$(call pswitch_start,pswitch_quarter)
+
+define pswitch_start
+	signoff run signoff/$(1).toml -j $(PSWITCH_START_CORES) --out $(BUILD)/signoff_$(1)_start; \
+	  echo "$(1): whole signoff run ended with status $$?"
+	$(MAKE) augment-start BLOCK=$(1) AUGMENT_CORES=$(PSWITCH_START_CORES)
+	signoff run signoff/$(1)_platform_grid.toml -j $(PSWITCH_START_CORES) --only power,ir \
+	  --out $(BUILD)/signoff_$(1)_platform_grid_switch -D mode=switch -D workload=test=workload_switch,seed=1
+	signoff run signoff/$(1)_platform_grid.toml -j $(PSWITCH_START_CORES) --only power,ir \
+	  --out $(BUILD)/signoff_$(1)_platform_grid_loopback -D mode=loopback -D workload=test=workload_loopback,seed=2
+	blocks/pswitch/region_drops.sh $(1) $(BUILD)
 endef
