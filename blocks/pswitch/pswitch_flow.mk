@@ -73,7 +73,7 @@ pswitch-quarter-start:
 define pswitch_start
 	signoff run signoff/$(1).toml -j $(PSWITCH_START_CORES) --out $(BUILD)/signoff_$(1)_start; \
 	  echo "$(1): whole signoff run ended with status $$?"
-	$(MAKE) augment-start BLOCK=$(1) AUGMENT_CORES=$(PSWITCH_START_CORES)
+	$(MAKE) augment-start BLOCK=$(1)
 	signoff run signoff/$(1)_platform_grid.toml -j $(PSWITCH_START_CORES) --only power,ir \
 	  --out $(BUILD)/signoff_$(1)_platform_grid_switch -D mode=switch -D workload=test=workload_switch,seed=1
 	signoff run signoff/$(1)_platform_grid.toml -j $(PSWITCH_START_CORES) --only power,ir \
