@@ -280,13 +280,13 @@ Size and timing
      - 8
    * - Die (um)
      - 2528.16 x 2532.60
-     - 2117.28 x 1145.34
+     - 2419.68 x 1145.34
    * - Core (um)
      - 2480.16 x 2479.68
-     - 2069.28 x 1092.42
+     - 2371.68 x 1092.42
    * - Crossbar band between the SRAM columns (um)
      - 911
-     - 500
+     - 802
    * - Mission clock ``clk``
      - 14.0 ns
      - 10.0 ns
@@ -297,10 +297,13 @@ Size and timing
 The crossbar and the allocator grow with the square of the ports, and the
 queues, counters and SRAM ports with the ports, so the quarter size keeps
 about a third of the full size's cells. Each configuration's core holds its
-cells after the tree and repairs at about 65% of the area that the SRAMs and
-their halos leave. The SRAMs stand in two columns along the core's left and
+cells after the tree and repairs at about 60 to 65% of the area that the SRAMs
+and their halos leave. The SRAMs stand in two columns along the core's left and
 right edges, in back-to-back pairs whose pin edges face channels of logic,
-and the ports' pins lie on the top and bottom edges.
+and the ports' pins lie on the top and bottom edges. The SRAMs block every
+vertical routing layer (Metal2 and Metal4), so each route from one channel to
+another runs through the crossbar band, whose width is set by that traffic
+rather than by the crossbar's cells.
 
 The mission clock of each configuration is set from its own stock flow, so
 that signoff's slow corner reads the routed block near zero setup slack. The
