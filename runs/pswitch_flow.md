@@ -16,7 +16,8 @@ This record covers the first session of both configurations of the packet switch
 | 8 | quarter | In the bench, the fourth injected flit of the quarter size entered a clock late, because a port matched while it injects holds its buffer. | RTL: an injecting port is kept unmatched. Both runs started again from synthesis. |
 | 9 | both, and the quarter's platform grid | Placement finished. The tree step ran for over 80 minutes in each and was stopped in its hold repair (see below). | The SRAMs hang on the registers' tree (`CTS_ARGS` with `-no_insertion_delay`, commit d38b227). |
 | 10 | both, and the quarter's platform grid | Resumed at the tree from run 9's kept placement. The quarter's hold repair reached -0.078 ns at 10.1% more cell area after 7,750 passes, the full size's setup repair held at -0.441 ns at 13.0 ns. Stopped at the end of the session. | A hold margin of 0.1 ns on registers and 0.2 ns on the SRAM inputs; full size at 14.0 ns (commit a996b1c). |
-| 11 | both, and the quarter's platform grid | The quarter's runs resumed at the tree from their kept placement, the full size from synthesis. | |
+| 11 | both, and the quarter's platform grid | The quarter's runs resumed at the tree from their kept placement, the full size from synthesis. The quarter's hold repair now ended clean after 1,050 passes at 1.9% more area. Global routing of both quarter runs then overflowed in the crossbar band and across the SRAM pairs, and was still removing overflow after 90 extra iterations when it was stopped. | Quarter size's crossbar band from 500 to 802 um (commit 0447cb7). |
+| 12 | quarter size, and its platform grid | From synthesis with the wider band. | |
 
 Runs 6, 7 and 9 were killed by hand. Run 9's logs of the tree step are kept as `4_1_cts.log` beside run 10's; runs 6 and 7's were lost when the next run emptied the folder, so their figures above are as read from the logs during the runs.
 
@@ -85,6 +86,14 @@ The registers' paths lie mostly between 0.1 and 0.2 ns of hold slack, so the 0.2
 The full size's repair after the tree held at -0.441 ns at 13.0 ns on placement parasitics in run 10. On the filter bank's second revision, signoff read about 1 ns less than the flow's last figure, so run 11 takes the full size to 14.0 ns, from synthesis. The quarter's repair after the tree reached +1.435 ns at 10.0 ns in run 10, and its clock is kept until its routed start is judged.
 
 The SDC now sets its hold uncertainty through a variable that the tree hook reads. Its constraints are the same, so the quarter's runs were resumed from their kept placement by hand, with the new hash of their inputs written as the started one.
+
+### What run 11 showed
+
+On the quarter size, the tree step took 51 minutes (`4_1_cts`, 2.0 GB), of which the repair took 3,020 s. The setup repair reached +1.435 ns by its 570th pass and held it to its 1,321st, so most of the step was spent on passes that gained nothing. The hold repair started from 823 endpoints under the margins (worst -0.584 ns at an SRAM data input, total -102.6 ns) and ended at the margin with 2,078 hold buffers and 1.9% more area, against 8,728 endpoints and 10.1% in run 10.
+
+Global routing then ran extra iterations to remove overflow, 30 at a time, and each time disabled one clock net's routing rule and began again. Its fifth congestion report (`congestion-5.rpt`) lists 9,750 overflowed gcells, of which 7,643 have no capacity at all. Those lie over the SRAM pairs, whose obstructions cover Metal1 to Metal4, so that no vertical layer crosses them: each of them is a vertical route forced across an SRAM. Most of the other 2,107 lie in the crossbar band between the lower SRAM pairs. In 100 um tiles of the placed cells, the channels between the pairs held 85 to 95% and the band 60 to 85%. Global placement had raised its target density to 0.86 for routability and ended with a weighted congestion of 1.38, and the standard cells filled 0.639 of the area that the SRAMs leave after placement and 0.720 after the tree.
+
+Every route between two channels has to pass through the band, so the band's width sets the vertical capacity between channels. Run 12 widens the quarter's band from 500 to 802 um, which also brings the cells to about 0.52 of the free area at placement. The full size's global placement ended with a weighted congestion of 1.56 and 35% routability inflation, with the band's centre at 20 to 30% and the channels at 75 to 88%. Its run 11 continues to global routing, whose congestion decides its floorplan.
 
 ## Not done
 
