@@ -279,14 +279,14 @@ Size and timing
      - 16
      - 8
    * - Die (um)
-     - 2528.16 x 2532.60
+     - 2830.56 x 2532.60
      - 2419.68 x 1145.34
    * - Core (um)
-     - 2480.16 x 2479.68
+     - 2782.56 x 2479.68
      - 2371.68 x 1092.42
    * - Crossbar band between the SRAM columns (um)
-     - 911
-     - 802
+     - 1214
+     - 803
    * - Mission clock ``clk``
      - 14.0 ns
      - 10.0 ns
@@ -299,11 +299,13 @@ queues, counters and SRAM ports with the ports, so the quarter size keeps
 about a third of the full size's cells. Each configuration's core holds its
 cells after the tree and repairs at about 60 to 65% of the area that the SRAMs
 and their halos leave. The SRAMs stand in two columns along the core's left and
-right edges, in back-to-back pairs whose pin edges face channels of logic,
-and the ports' pins lie on the top and bottom edges. The SRAMs block every
-vertical routing layer (Metal2 and Metal4), so each route from one channel to
-another runs through the crossbar band, whose width is set by that traffic
-rather than by the crossbar's cells.
+right edges, in back-to-back pairs whose pin edges face channels of logic.
+The SRAMs block every vertical routing layer (Metal2 and Metal4), so each
+route from one channel to another runs through the crossbar band, whose width
+is set by that traffic rather than by the crossbar's cells. To keep the ports'
+own routes out of the band, each port's pins stand on the side edge beside the
+channel that its SRAM faces, and the clocks, resets, test mode and statistics
+port on the bottom edge under the band.
 
 The mission clock of each configuration is set from its own stock flow, so
 that signoff's slow corner reads the routed block near zero setup slack. The

@@ -41,9 +41,11 @@ export MAKE_TRACKS = $(LINKCTL_FLOW)/tracks.tcl
 export FASTROUTE_TCL = $(LINKCTL_FLOW)/fastroute.tcl
 export MACRO_PLACEMENT_TCL = $(PSWITCH_FLOW)/macros.tcl
 
-# The SRAM columns stand flush with the core's left and right edges, so the ports' pins go on
-# the top and bottom edges, where the crossbar band and the channels open
-export PLACE_PINS_ARGS = -exclude left:* -exclude right:*
+# Each port's pins stand on the side edge beside its SRAM's channel, and the shared pins on the
+# bottom edge under the crossbar band (pins.tcl). Two ports share a middle channel, whose
+# edge holds their 270 pins only at one track apart.
+export PRE_IO_PLACEMENT_TCL = $(PSWITCH_FLOW)/pins.tcl
+export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 
 # The macro placer runs after our own placement and must find the fixed SRAMs and their
 # halos inside the core

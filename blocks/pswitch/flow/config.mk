@@ -7,8 +7,9 @@ export PSWITCH_PERIOD = 14.0
 include $(dir $(lastword $(MAKEFILE_LIST)))common.mk
 
 # Floorplan
-# Sixteen SRAMs with their halos take 1.76 mm2. The rest of the core holds about 2.8 mm2 of
-# cells after the tree and repairs at about 65%, with the SRAM columns 784 um wide on either
-# side of a crossbar band of 911 um.
-export DIE_AREA = 0 0 2528.16 2532.6
-export CORE_AREA = 24.0 26.46 2504.16 2506.14
+# Sixteen SRAMs with their halos take 1.76 mm2, and the rest of the core holds about 3.0 mm2
+# of cells after the tree and repairs. Every route between two channels runs through the
+# crossbar band, since the SRAM pairs block both vertical layers. With a band of 911 um,
+# global routing overflowed in the band and across the pairs, so the band is 1,214 um wide.
+export DIE_AREA = 0 0 2830.56 2532.6
+export CORE_AREA = 24.0 26.46 2806.56 2506.14
