@@ -17,7 +17,8 @@ This record covers the first session of both configurations of the packet switch
 | 9 | both, and the quarter's platform grid | Placement finished. The tree step ran for over 80 minutes in each and was stopped in its hold repair (see below). | The SRAMs hang on the registers' tree (`CTS_ARGS` with `-no_insertion_delay`, commit d38b227). |
 | 10 | both, and the quarter's platform grid | Resumed at the tree from run 9's kept placement. The quarter's hold repair reached -0.078 ns at 10.1% more cell area after 7,750 passes, the full size's setup repair held at -0.441 ns at 13.0 ns. Stopped at the end of the session. | A hold margin of 0.1 ns on registers and 0.2 ns on the SRAM inputs; full size at 14.0 ns (commit a996b1c). |
 | 11 | both, and the quarter's platform grid | The quarter's runs resumed at the tree from their kept placement, the full size from synthesis. The quarter's hold repair now ended clean after 1,050 passes at 1.9% more area. Global routing of both quarter runs then overflowed in the crossbar band and across the SRAM pairs, and was still removing overflow after 90 extra iterations when it was stopped. | Quarter size's crossbar band from 500 to 802 um (commit 0447cb7). |
-| 12 | quarter size, and its platform grid | From synthesis with the wider band. | |
+| 12 | quarter size, and its platform grid | From synthesis with the wider band. Stopped in placement, once a global-routing probe of the full size showed the same overflow and the ports' pins were moved for both sizes. | Each port's pins beside its channel on the side edge, the shared pins under the band (`pins.tcl`), and the full size's band from 911 to 1,214 um (commit 0bcab84). |
+| 13 | both, and the quarter's platform grid | From synthesis with the new pins, both sizes with the wider bands. | |
 
 Runs 6, 7 and 9 were killed by hand. Run 9's logs of the tree step are kept as `4_1_cts.log` beside run 10's; runs 6 and 7's were lost when the next run emptied the folder, so their figures above are as read from the logs during the runs.
 
@@ -94,6 +95,14 @@ On the quarter size, the tree step took 51 minutes (`4_1_cts`, 2.0 GB), of which
 Global routing then ran extra iterations to remove overflow, 30 at a time, and each time disabled one clock net's routing rule and began again. Its fifth congestion report (`congestion-5.rpt`) lists 9,750 overflowed gcells, of which 7,643 have no capacity at all. Those lie over the SRAM pairs, whose obstructions cover Metal1 to Metal4, so that no vertical layer crosses them: each of them is a vertical route forced across an SRAM. Most of the other 2,107 lie in the crossbar band between the lower SRAM pairs. In 100 um tiles of the placed cells, the channels between the pairs held 85 to 95% and the band 60 to 85%. Global placement had raised its target density to 0.86 for routability and ended with a weighted congestion of 1.38, and the standard cells filled 0.639 of the area that the SRAMs leave after placement and 0.720 after the tree.
 
 Every route between two channels has to pass through the band, so the band's width sets the vertical capacity between channels. Run 12 widens the quarter's band from 500 to 802 um, which also brings the cells to about 0.52 of the free area at placement. The full size's global placement ended with a weighted congestion of 1.56 and 35% routability inflation, with the band's centre at 20 to 30% and the channels at 75 to 88%. Its run 11 continues to global routing, whose congestion decides its floorplan.
+
+### Runs 12 and 13: the pins and the full size's band
+
+A probe routed the full size's run 11 placement globally, clock nets aside, with five extra iterations and congestion allowed. It ended with 286,563 overflowed gcell edges, 161,814 of them on Metal4 and 58,746 on Metal2, the two vertical layers, at 80% and 90% usage. In the first placement of both sizes, the ports' pins stood on the top and bottom edges, so every port whose SRAM faces an inner channel sent its 134 or 136 pin routes through the band. `pins.tcl`, sourced before pin placement, now puts each port's pins on the side edge beside the channel that its SRAM's pins face (two ports share each inner channel), and the clocks, resets, test mode and statistics port on the bottom edge under the band. Two ports' 270 pins fit the quarter size's inner channels of 181 um only at one Metal3 track apart, so `place_pins` takes `-min_distance 1 -min_distance_in_tracks`.
+
+The full size's band grows from 911 to 1,214 um, by the same 302 um as the quarter's, so that both sizes keep a band of about a third of the core's width.
+
+With the new pins and band, the quarter size's placement ended with the standard cells at 0.518 of the area that the SRAMs leave (0.639 before), the channels and the band at about 60 to 68% in 100 um tiles, and a weighted congestion of 1.34 in global placement's estimate (1.38 before).
 
 ## Not done
 
