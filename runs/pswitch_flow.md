@@ -100,6 +100,8 @@ Every route between two channels has to pass through the band, so the band's wid
 
 A probe routed the full size's run 11 placement globally, clock nets aside, with five extra iterations and congestion allowed. It ended with 286,563 overflowed gcell edges, 161,814 of them on Metal4 and 58,746 on Metal2, the two vertical layers, at 80% and 90% usage. In the first placement of both sizes, the ports' pins stood on the top and bottom edges, so every port whose SRAM faces an inner channel sent its 134 or 136 pin routes through the band. `pins.tcl`, sourced before pin placement, now puts each port's pins on the side edge beside the channel that its SRAM's pins face (two ports share each inner channel), and the clocks, resets, test mode and statistics port on the bottom edge under the band. Two ports' 270 pins fit the quarter size's inner channels of 181 um only at one Metal3 track apart, so `place_pins` takes `-min_distance 1 -min_distance_in_tracks`.
 
+Before it was stopped, the full size's run 11 at 14.0 ns had found 3,795 endpoints under the setup margin after the tree, the worst at -1.655 ns, and its repair had reached -0.696 ns after 2,200 passes, still on the statistics read port's register (`u_stats.data`) and the input queues' counts. Its logs were lost when run 13 emptied the folder, so these figures are as read from the log during the run.
+
 The full size's band grows from 911 to 1,214 um, by the same 302 um as the quarter's, so that both sizes keep a band of about a third of the core's width.
 
 With the new pins and band, the quarter size's placement ended with the standard cells at 0.518 of the area that the SRAMs leave (0.639 before), the channels and the band at about 60 to 68% in 100 um tiles, and a weighted congestion of 1.34 in global placement's estimate (1.38 before).
