@@ -92,4 +92,10 @@ export SKIP_REPORT_METRICS = 1
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(LINKCTL_FLOW)/antennas.tcl
+
+# Leave the last few overflows to detailed routing. On the quarter size, global routing came
+# down to 9 overflowed gcell edges in 20 passes, at the SRAMs' corners by the band and beside
+# the densest pin stretch, and then would start its 30 passes again for each clock net whose
+# routing rule it dropped.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
