@@ -5,7 +5,7 @@ PSWITCH_RTL ?= $(abspath blocks/pswitch/rtl)
 PSWITCH_CORES ?= 10
 PSWITCH_QUARTER_CORES ?= 5
 PSWITCH_FLOW_FILES = blocks/pswitch/flow/common.mk blocks/pswitch/flow/pswitch.sdc \
-  blocks/pswitch/flow/macros.tcl blocks/pswitch/flow/pins.tcl blocks/pswitch/flow/post_cts.tcl \
+  blocks/pswitch/flow/macros.tcl blocks/pswitch/flow/pins.tcl blocks/pswitch/flow/post_cts.tcl blocks/pswitch/flow/global_route.tcl \
   blocks/firbank/flow/tapcell.tcl blocks/firbank_r2/flow/layer_rc.tcl \
   blocks/linkctl/flow/sram_place.tcl blocks/linkctl/flow/tracks.tcl blocks/linkctl/flow/fastroute.tcl \
   blocks/linkctl/flow/antennas.tcl blocks/linkctl/flow/corner_slack.tcl

@@ -91,7 +91,7 @@ export TNS_END_PERCENT = 5
 export SKIP_REPORT_METRICS = 1
 
 # Routing
-export PRE_GLOBAL_ROUTE_TCL = $(LINKCTL_FLOW)/antennas.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PSWITCH_FLOW)/global_route.tcl
 
 # Leave the last few overflows to detailed routing. On the quarter size, global routing came
 # down to 9 overflowed gcell edges in 20 passes, at the SRAMs' corners by the band and beside
