@@ -437,8 +437,9 @@ struct Builder {
                                   tech.manufacturing_grid);
       std::string reason = "no candidate";
       bool placed = false;
-      for (Point offset : {Point{0, step}, Point{0, -step}, Point{step, 0}, Point{-step, 0}, Point{step, step},
-                           Point{-step, -step}, Point{step, -step}, Point{-step, step}}) {
+      const std::vector<Point> offsets{Point{0, step},    Point{0, -step},    Point{step, 0},     Point{-step, 0},
+                                       Point{step, step}, Point{-step, -step}, Point{step, -step}, Point{-step, step}};
+      for (Point offset : offsets) {
         Candidate candidate;
         candidate.kind = "crossing_upgrade";
         candidate.family = "crossing upgrade";
@@ -466,6 +467,15 @@ struct Builder {
         }
         candidate.ties.push_back({lower, upper, siemens});
         candidate.site = "crossing " + std::to_string(stock.at.x) + " " + std::to_string(stock.at.y);
+
+        // Hold the other sides for the arrays of later rounds
+        for (Point other : offsets) {
+          if (other.x == offset.x && other.y == offset.y) continue;
+          for (int layer_index : {roles.upper, roles.top}) {
+            Rect pad = array.layer_box(layer_index).moved(stock.at.x + other.x, stock.at.y + other.y);
+            candidate.held.push_back({layer_index, pad});
+          }
+        }
         couple(candidate, net_index);
         candidates.push_back(std::move(candidate));
         placed = true;

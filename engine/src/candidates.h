@@ -58,6 +58,8 @@ struct Candidate {
   std::string site;
   std::vector<Tie> ties;
   NetCapacitance neighbours;
+  // Places of the same site's later additions, which the other members of its round keep clear of
+  std::vector<LayerRect> held;
   double gain = 0.0;
   double gain_mv = 0.0;
 };

@@ -195,6 +195,15 @@ class BatchGuard {
     return true;
   }
 
+  // Keep the other members clear of places that a member's site needs in later rounds, without
+  // counting them as metal
+  void hold(const std::vector<LayerRect>& shapes) {
+    for (const LayerRect& shape : shapes) {
+      if (shape.layer < 0) continue;
+      for (const auto& bin : bins(shape.rect)) members_[{shape.layer, bin.first, bin.second}].push_back(shape.rect);
+    }
+  }
+
   void take(const std::vector<LayerRect>& shapes) {
     for (const LayerRect& shape : shapes) {
       if (shape.layer < 0) continue;
@@ -601,7 +610,7 @@ bool plan_grid(Session& session, const PlanOptions& options, std::string& summar
               [](const Candidate& a, const Candidate& b) { return a.gain > b.gain; });
 
     // Batch: one addition a site, within the coupling budget, legal beside the design and the
-    // additions so far, and apart from the other members
+    // additions so far, and apart from the other members and the places that their sites hold
     std::map<ElementKey, double> before = violations;
     BatchGuard guard(session);
     std::vector<Candidate*> members;
@@ -653,6 +662,7 @@ bool plan_grid(Session& session, const PlanOptions& options, std::string& summar
       }
 
       guard.take(shapes);
+      guard.hold(candidate.held);
       plan.ledger.grant(candidate.neighbours);
       members.push_back(&candidate);
       used_sites.insert(site);

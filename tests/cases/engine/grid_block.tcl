@@ -3,15 +3,16 @@
 # Write a DEF of a reduced block with the platform's grid structure: Metal1
 # rails, TopMetal1 and TopMetal2 straps, a four-cut stack at every rail and
 # strap crossing of a net, one TopVia2 cut at each strap crossing, a hot
-# cluster of cells and a few signal wires over and beside it
-proc write_grid_block {path} {
+# cluster of cells and a few signal wires over and beside it. VSS_TOP places the
+# VSS TopMetal2 strap, and TOP_CUTS gives the stacks one TopVia1 cut or two in a
+# row, as the full-size blocks have under their 2.2 um TopMetal1 straps.
+proc write_grid_block {path {vss_top 60000} {top_cuts 1}} {
     set rail_count 22
     set rail_pitch 3780
     set rail_base 5000
     set vdd_straps {13600 89200}
     set vss_straps {51400 127000}
     set vdd_top 20000
-    set vss_top 60000
 
     set def {}
     lappend def "VERSION 5.8 ;" "DIVIDERCHAR \"/\" ;" "BUSBITCHARS \"\[\]\" ;" "DESIGN grid_block ;"
@@ -34,7 +35,9 @@ proc write_grid_block {path} {
     lappend def "    - via2_3_2200_440_1_4_410_410 + VIARULE via2Array + CUTSIZE 190 190  + LAYERS Metal2 Via2 Metal3  + CUTSPACING 220 220  + ENCLOSURE 5 50 50 5  + ROWCOL 1 4  ;"
     lappend def "    - via3_4_2200_440_1_4_410_410 + VIARULE via3Array + CUTSIZE 190 190  + LAYERS Metal3 Via3 Metal4  + CUTSPACING 220 220  + ENCLOSURE 50 5 5 50  + ROWCOL 1 4  ;"
     lappend def "    - via4_5_2200_440_1_4_410_410 + VIARULE via4Array + CUTSIZE 190 190  + LAYERS Metal4 Via4 Metal5  + CUTSPACING 220 220  + ENCLOSURE 5 50 50 5  + ROWCOL 1 4  ;"
-    lappend def "    - via5_6_2200_440_1_1_840_840 + VIARULE viagen56 + CUTSIZE 420 420  + LAYERS Metal5 TopVia1 TopMetal1  + CUTSPACING 420 420  + ENCLOSURE 100 100 890 630  + ROWCOL 1 1  ;"
+    set top_via via5_6_2200_440_1_${top_cuts}_840_840
+    set top_enclosure [expr {$top_cuts == 1 ? "890 630" : "470 420"}]
+    lappend def "    - $top_via + VIARULE viagen56 + CUTSIZE 420 420  + LAYERS Metal5 TopVia1 TopMetal1  + CUTSPACING 420 420  + ENCLOSURE 100 100 $top_enclosure  + ROWCOL 1 $top_cuts  ;"
     lappend def "    - via6_7_2200_2200_1_1_1960_1960 + VIARULE viagen67 + CUTSIZE 900 900  + LAYERS TopMetal1 TopVia2 TopMetal2  + CUTSPACING 1060 1060  + ENCLOSURE 650 650 650 650  + ROWCOL 1 1  ;"
     lappend def "END VIAS"
 
@@ -77,7 +80,7 @@ proc write_grid_block {path} {
             set y [expr {$rail_base + $rail * $rail_pitch}]
             lappend lines "Metal1 440 + SHAPE FOLLOWPIN ( 5000 $y ) ( 165000 $y )"
             foreach x $straps {
-                lappend lines "Metal5 0 + SHAPE STRIPE ( $x $y ) via5_6_2200_440_1_1_840_840"
+                lappend lines "Metal5 0 + SHAPE STRIPE ( $x $y ) $top_via"
                 foreach {layer via} {Metal4 via4_5 Metal3 via3_4 Metal2 via2_3 Metal1 via1_2} {
                     lappend lines "$layer 0 + SHAPE STRIPE ( $x $y ) ${via}_2200_440_1_4_410_410"
                 }
