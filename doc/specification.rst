@@ -638,8 +638,10 @@ Optimizer
 1. Solve every mode. Set the target in each mode at 67% of the engine's own start figure for the worst-instance sum. With up to 5% between engine and judge at both ends, 0.75 x 0.95 / 1.05 = 0.679 is the most that still gives a judged cut of 25%.
 2. Form the target set: every instance over its target in any mode, and every segment or via over its current-density limit in any mode and corner, stock or added.
 3. Collect the legal candidates that serve the target set and rank them by the adjoint sensitivity of the whole set.
-4. Add a batch, at most one addition for each rail span or crossing in a round. Solve again with a fresh factorization and check the current density of every segment and via, old and new, in every mode and corner. A new violation gets relief (more cuts, a parallel piece) or its cause is withdrawn.
+4. Add a batch, at most one addition for each rail span or crossing in a round. Solve again with a fresh factorization and check the current density of every segment and via, old and new, in every mode and corner. A new violation gets relief (more cuts, a parallel piece) or its cause is withdrawn. A crossing that gets an array in a round holds the places of its other free sides for that round, so a candidate of the same batch within spacing of them waits for the next round, where it is ranked against the crossing's next array on a fresh solve.
 5. Repeat until the target holds in every mode with no violation, or no legal candidate is left. A rejected candidate near a remaining hot spot or violation keeps its reason for the report. An element is listed as unfixable only after every candidate that would reduce its current was rejected with a reason.
+
+The held places matter because a batch is ranked on one solve. A candidate of small gain taken beside a crossing in the first round can keep out the crossing's second array, which is offered only in the second round, when that candidate's own gain has often gone to zero. On the third revision of the encryption engine, five second top-cut rows admitted at zero charge in the first round stood within the TopMetal1 notch of the places of five VSS crossings' second arrays, and the plan ended at 28.1% and 27.8% by the engine's figures. With the places held, it ends at 28.5% and 28.3% (``crossing_sides`` is the engine test of a single such crossing).
 
 Modes
 -----
