@@ -18,7 +18,7 @@ This record covers the first session of both configurations of the packet switch
 | 10 | both, and the quarter's platform grid | Resumed at the tree from run 9's kept placement. The quarter's hold repair reached -0.078 ns at 10.1% more cell area after 7,750 passes, the full size's setup repair held at -0.441 ns at 13.0 ns. Stopped at the end of the session. | A hold margin of 0.1 ns on registers and 0.2 ns on the SRAM inputs; full size at 14.0 ns (commit a996b1c). |
 | 11 | both, and the quarter's platform grid | The quarter's runs resumed at the tree from their kept placement, the full size from synthesis. The quarter's hold repair now ended clean after 1,050 passes at 1.9% more area. Global routing of both quarter runs then overflowed in the crossbar band and across the SRAM pairs, and was still removing overflow after 90 extra iterations when it was stopped. | Quarter size's crossbar band from 500 to 802 um (commit 0447cb7). |
 | 12 | quarter size, and its platform grid | From synthesis with the wider band. Stopped in placement, once a global-routing probe of the full size showed the same overflow and the ports' pins were moved for both sizes. | Each port's pins beside its channel on the side edge, the shared pins under the band (`pins.tcl`), and the full size's band from 911 to 1,214 um (commit 0bcab84). |
-| 13 | both, and the quarter's platform grid | From synthesis with the new pins, both sizes with the wider bands. | |
+| 13 | both, and the quarter's platform grid | From synthesis with the new pins, both sizes with the wider bands. Global routing of the quarter came down to 9 overflowed gcell edges and would have started again for each clock net; its platform-grid run then stopped in the incremental route after the repairs on 13 overflows (GRT-0232). | Global routing and its incremental routes leave their last overflows to detailed routing (commits 47883a4 and 393596a); the quarter's runs resumed at global routing, the full size at the end of its tree step. |
 
 Runs 6, 7 and 9 were killed by hand. Run 9's logs of the tree step are kept as `4_1_cts.log` beside run 10's; runs 6 and 7's were lost when the next run emptied the folder, so their figures above are as read from the logs during the runs.
 
@@ -105,6 +105,29 @@ Before it was stopped, the full size's run 11 at 14.0 ns had found 3,795 endpoin
 The full size's band grows from 911 to 1,214 um, by the same 302 um as the quarter's, so that both sizes keep a band of about a third of the core's width.
 
 With the new pins and band, the quarter size's placement ended with the standard cells at 0.518 of the area that the SRAMs leave (0.639 before), the channels and the band at about 60 to 68% in 100 um tiles, and a weighted congestion of 1.34 in global placement's estimate (1.38 before).
+
+### Run 13: the quarter size routed
+
+| Stage | Wall (user) | Peak memory |
+|---|---|---|
+| synthesis (`1_2_yosys`) | 0:50 (54 s) | 0.41 GB |
+| floorplan, macros, taps, grid | 0:17 | 0.65 GB |
+| placement (`3_1` to `3_5`) | 6:01 | 1.06 GB |
+| tree and its repair (`4_1_cts`) | 38:14 (4,429 s) | 1.83 GB |
+| global routing and its repairs (`5_1_grt`) | 40:48 (7,252 s) | 2.81 GB |
+| detailed routing (`5_2_route`) | 39:04 (11,951 s) | 4.30 GB |
+| fill, merge and final report | 2:56 | 2.58 GB |
+
+The times come from the flow's logs, on 5 or 6 cores of a machine that ran the full size's flow, the platform-grid run, two other blocks' flows, CI and the tool's runs on other blocks beside it, so they are longer than the quarter alone would take. The tree's repair ended with 946 endpoints under the hold margins repaired by 2,365 buffers (2.2% more area). Global routing ended with 2 overflowed gcell edges and 44% of its resources used. Detailed routing ended with no violation after its first passes found 3,275, and the antenna check found none. The standard cells (fill aside, 71,738) cover 0.599 of the area that the SRAMs leave.
+
+The flow's own final timing (`7_corner_slack`, global-route parasitics scaled as signoff scales them):
+
+    corner slow setup 0.720 tns 0.000 hold 0.145
+    corner fast setup 6.232 tns 0.000 hold -0.054
+
+The fast corner's hold figure counts the SRAM inputs' extra 0.1 ns of uncertainty that the flow's constraints carry, which signoff's do not. Signoff's reading of the start is in the start record.
+
+The placement pictures `runs/pswitch_placement.png` and `runs/pswitch_quarter_placement.png` are drawn from run 13's placed databases with `tools/placement_picture.tcl` and reduced to 64 colours. Each port's logic gathers in the channel that its SRAM faces, and the crossbar band holds the crossbar and allocator with a sparser core at its centre.
 
 ## Not done
 
