@@ -329,17 +329,49 @@ The plan of the fourth release (a packet switch four times the mission's size, r
      - Three rounds at four times the filter bank's second revision need about 3.4 h of export, plan, apply, guard, verify and judging, against a 3 h budget, and the link controller's DRC rate gives 87 to 120 min for a 4 mm2 die, near signoff's 180-minute DRC time-out. With the flow (2.2 to 2.4 h), one clean-checkout session of six hours cannot hold both.
      - high
      - A verify round has its own budget (30 min), the three-round tool run is budgeted at 5 h reusing the start record made at freezing, signoff's ``patience`` is set for the large die, and the clean-checkout release run puts the flow in one session and the tool in the next, resuming from the kept stages.
-     - The packet switch's signoff configurations set ``patience = 3``. Its flow targets keep each stage and resume after the last finished one when the inputs' hash matches (``blocks/pswitch/pswitch_flow.mk``). The flow record gives each stage's time and peak memory up to the tree step (``runs/pswitch_flow.md``). The flow writes ``capacity.tsv`` with every stage's wall time, user time and peak memory, and the memory of all its processes together (script tests ``capacity_table``, ``capacity_missing_time``, ``capacity_missing_count`` and ``capacity_missing_watch``; CI's run on ``linkctl_mini`` measured every stage). Not yet run: the tool on the packet switch against these budgets, and the clean-checkout release run.
+     - The packet switch's signoff configurations set ``patience = 3``. Its flow targets keep each stage and resume after the last finished one when the inputs' hash matches (``blocks/pswitch/pswitch_flow.mk``). The flow record gives each stage's time and peak memory up to the tree step (``runs/pswitch_flow.md``), through routing for the quarter size. The flow writes ``capacity.tsv`` with every stage's wall time, user time and peak memory, and the memory of all its processes together (script tests ``capacity_table``, ``capacity_missing_time``, ``capacity_missing_count`` and ``capacity_missing_watch``; CI's run on ``linkctl_mini`` measured every stage). ``make augment-start`` judges a start alone when it is frozen, and the tool's run takes those runs again by their keys: CI judges ``linkctl_mini``'s start that way and ``scripts/start_reused.sh`` fails unless all five runs were taken again. Not yet run: the tool on the packet switch against these budgets, and the clean-checkout release run.
    * - V2
      - Comparing only the die's worst instance lets a grid at twice the platform's pitch over the queues pass beside a denser mesh over the crossbar, and crossing upgrades alone would then cut about 34% and meet bar 1 with no wire beside a signal.
      - high
      - Both grids are compared region by region, the worst instance inside each region of one pitch in each mode, and each candidate kind's share of the cut, with the cut without any kind drawn beside signal wires, is reported on every run.
-     - ``scripts/worst_drop.tcl -region`` (script tests ``drop_region``, ``drop_region_empty`` and ``drop_region_bad``). The packet switch's start record, with both grids' drops region by region, once each configuration's platform-grid run is judged. Not yet run: the kind shares of the packet switch's runs.
+     - ``scripts/worst_drop.tcl -region`` (script tests ``drop_region``, ``drop_region_empty`` and ``drop_region_bad``), and ``blocks/pswitch/region_drops.sh``, which ``make pswitch-quarter-start`` and ``make pswitch-start`` run on both grids in both modes and which fails when a region is worse on the owner's grid. The packet switch's start record, once each configuration's platform-grid run is judged. Not yet run: the kind shares of the packet switch's runs.
    * - V3
      - In a packet switch the crossbar grows with width times ports squared, the allocator with ports squared, and the queues, counters and SRAMs with ports, so two configurations differ in mix as well as size, and load alone moved one DRC time by 40%. A fitted exponent from two points can be off by 0.5.
      - medium
      - Each stage's growth is read against its own driver, counted in both runs; both runs are timed alone on the machine with user time and peak memory; the configurations keep each region's pitch and the clock's relative slack alike.
      - The plan prints the wall and user time of candidate generation, solves, selection and reach charge with the grid nodes and elements, candidates, additions and path rows that drive them (engine test ``engine_plan_phases``), and the flow's ``capacity.tsv`` gives every stage's own driver counts. Not yet run: the capacity table of the packet switch's two configurations. The two configurations share one grid script, whose pitches do not depend on the size (the packet switch's specification, section Power grid).
+
+Items of the fourth release
+---------------------------
+
+Each item of the fourth release's plan, with the test or run that shows it so far.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50
+
+   * - Item
+     - Test or run
+   * - The packet switch: RTL, bench, specification, signoff configuration
+     - ``make pswitch-bench`` (eleven runs for each size, each failing on a planted fault). Signoff's design, bench, coverage, structure and size checks on the quarter size's start. The packet switch's specification.
+   * - Both sizes routed through the stock flow, with each stage's time and memory
+     - The flow record, runs 1 to 13: the quarter size routed with no violation in run 13. Not yet done: the full size.
+   * - The owner's grid no weaker than the platform's in any region and mode
+     - ``blocks/pswitch/region_drops.sh`` in the start target, once the platform-grid runs are judged.
+   * - A clock near its limit as signoff reads it
+     - The start record of each size. Not yet done.
+   * - Frozen, with the start recorded before the tool runs
+     - Not yet done.
+   * - The never-tuned runs, with kind shares and the capacity table
+     - Not yet run.
+   * - The encryption engine's third revision's loss to the zero-charge rule traced and fixed
+     - The zero-charge record of the third revision: the loss traced to first-round rows beside crossings whose second arrays they blocked, the fix judged at 28.54% and 28.25%. Engine test ``crossing_sides`` (fails on the engine before the fix).
+   * - Each stage of the tool grown no faster than its driver
+     - The plan's phase line (engine test ``engine_plan_phases``). On the encryption engine's third revision, the reach phase takes 324 s of the plan's first round, 288 s of it in the zero-charge judgement of the stretches of free track. Not yet measured on the packet switch.
+   * - Every block rerun with one engine
+     - Not yet run. The stock starts of ``linkctl``, ``aead_r3``, ``firbank`` and ``firbank_r2`` were rebuilt on this machine for it.
+   * - The README brief, the earlier releases in the release notes
+     - The README and the release notes.
 
 Items of the third release
 --------------------------
