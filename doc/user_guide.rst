@@ -1244,7 +1244,7 @@ In the guard run (see Run times), remove took the 1,612 shapes of the first roun
 Run times
 ---------
 
-These times are from a run of this guide's steps on the reduced test block (12,899 cells and two SRAMs), run by hand on 4 cores of a machine shared with other runs, with the engine and scripts of commit 713b6f4. The largest blocks run so far have about 39,000 cells, and no time or memory figure here holds for a block several times larger, such as the full-size packet switch (about 150,000 cells at placement). Measure the steps on its smallest configuration before you plan the run of the full one.
+These times are from a run of this guide's steps on the reduced test block (12,899 cells and two SRAMs), run by hand on 4 cores of a machine shared with other runs, with the engine and scripts of commit 713b6f4. The largest blocks that the tool has run on have about 39,000 cells, and no time or memory figure here holds for a block several times larger. See Large blocks for the packet switch's flow and judging, and measure the tool's steps on a block's smallest configuration before you plan the run of the full one.
 
 .. list-table::
    :header-rows: 1
@@ -1287,6 +1287,46 @@ The guard run timed the steps that the guard added. It planned the first round a
      - 8 s
    * - remove
      - 2 s
+
+Large blocks
+------------
+
+The packet switch's quarter size (71,738 standard cells and eight SRAMs on 2.77 mm2) is the largest block that the flow has routed and signoff has judged. Its figures below come from its run 13 (the packet switch's flow record and the quarter size's start record), on 5 to 7 cores of a 15-core machine with 47 GB that ran other flows beside it, so a block alone runs faster. The tool has not yet run at this size, so no figure for export, plan, apply, guard or verify is given here. The full size (about three times the cells) has been placed but not routed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Stage
+     - Wall time
+     - Peak memory
+   * - synthesis, floorplan and placement
+     - 7 min
+     - 1.1 GB
+   * - tree and its repair
+     - 38 min
+     - 1.8 GB
+   * - global routing and its repairs
+     - 41 min
+     - 2.8 GB
+   * - detailed routing
+     - 39 min
+     - 4.3 GB
+   * - signoff's whole run, 6 cores
+     - over 24 min (DRC longest)
+     - not measured
+   * - ``make augment-start``: ``power,ir`` in each of two modes at two corners, 2 cores each, side by side
+     - 7.8 min each
+     - 1.1 GB each
+   * - ``em_check.tcl`` on one mode and corner
+     - 2.3 min
+     - not measured
+
+The flow keeps about 1.4 GB in its work folder, and ``augment-start`` writes 3.0 GB into the tool's run folder. Signoff's whole run writes 1.3 GB.
+
+Record the start with ``make augment-start`` when you freeze the block (see Running the whole flow). The tool's run then takes those runs again, which saves the DRC and LVS of the start, the longest part of a large block's judging. Give signoff's configuration ``patience = 3`` on a die of several square millimetres, so that DRC is not stopped by its time-out, and leave every check in.
+
+Two flows of the quarter size's kind, four ``power,ir`` runs and a signoff whole run fitted side by side in 47 GB. Detailed routing is the largest process of the flow, at 4.3 GB for the quarter size, so the full size's is expected at three times that. Keep each run's ``-cores`` within the machine's count, because the signoff runs of the tool's modes and corners run side by side on shares of it.
 
 Limits
 ------
