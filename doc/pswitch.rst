@@ -87,7 +87,7 @@ written P below. A per-port bus holds port k's field in bits
    * - ``stat_data``
      - out
      - 32
-     - the register that ``stat_address`` named one clock earlier
+     - the register that ``stat_address`` named two clocks earlier
 
 Every register of the block is clocked by the selected clock, so the block
 has one clock domain behind its clock mux.
@@ -190,10 +190,11 @@ Statistics
 ----------
 
 Every counter is 32 bits and wraps. Each event is registered at the edge
-where it happens and counted at the next edge. ``stat_data`` gives the
-register that ``stat_address`` named at the previous rising edge, as it
-stood before that edge, so a read that names a counter in the clock after
-an event's edge does not yet show it.
+where it happens and counted at the next edge. The read port registers
+``stat_address`` at a rising edge and selects the register it names at the
+next edge, so ``stat_data`` gives the register that ``stat_address`` named two
+rising edges earlier, as it stood before the later of those edges, so a
+read that names a counter in the clock after an event's edge shows it.
 
 .. list-table::
    :header-rows: 1
@@ -312,7 +313,10 @@ that signoff's slow corner reads the routed block near zero setup slack. The
 longest paths run from the queue counts through the allocator to the SRAM
 addresses and the queue pointers, and from the SRAMs' read data through the
 crossbar, both of which cross the die at full size. Flit and statistics
-ports have 40% of the period outside the block on either side.
+ports have 40% of the period outside the block on either side. The
+statistics read port registers its address first, because a selection across
+every counter behind the input budget missed the quarter size's 10.0 ns by
+0.955 ns in signoff while every other path met it.
 
 Power grid
 ----------

@@ -72,12 +72,23 @@ module pswitch_stats #(
   end
 
   // Read port
+  // The address is registered before the selection, so that neither the port's budget nor the
+  // selection across every counter of the die limits the clock.
+  logic [15:0] address_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      address_q <= '0;
+    else
+      address_q <= address;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       data <= '0;
-    else if (address < 16'(REGISTERS - 1))
-      data <= counter[INDEX_BITS'(address)];
-    else if (address == 16'(REGISTERS - 1))
+    else if (address_q < 16'(REGISTERS - 1))
+      data <= counter[INDEX_BITS'(address_q)];
+    else if (address_q == 16'(REGISTERS - 1))
       data <= signature_all;
     else
       data <= '0;

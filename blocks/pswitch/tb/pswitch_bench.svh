@@ -114,10 +114,18 @@
   logic [31:0] event_term [PORTS];
   longint      last_uncounted = 0, first_active_cycle = 0;
 
-  bit          expect_valid = 1'b0;
+  // Resets whose first clock a read was named in
+  localparam int AFTER_NONE = 0, AFTER_SWITCH_RESET = 1, AFTER_STATS_RESET = 2;
+
+  // The read port's address register, and the read selected from it at the coming edge
+  logic [15:0] read_address = '0;
+  bit          read_fresh = 1'b0;
+  int          read_first = AFTER_NONE;
+  bit          expect_valid = 1'b0, expect_fresh = 1'b0;
+  int          expect_first = AFTER_NONE;
   logic [15:0] expect_address = '0;
   logic [31:0] expect_low = '0, expect_high = '0;
-  longint      stat_checks = 0, pair_checks = 0;
+  longint      stat_checks = 0, pair_checks = 0, fresh_checks = 0;
 
   // Output holds, fairness and starvation bookkeeping
   bit               held [PORTS];
@@ -141,6 +149,7 @@
   bit cover_out_full [PORTS];
   bit cover_reset_traffic = 1'b0, cover_reset_first = 1'b0;
   bit cover_stats_traffic = 1'b0, cover_stats_first = 1'b0;
+  bit cover_reset_read = 1'b0, cover_stats_read = 1'b0;
   bit reset_in_traffic = 1'b0, stats_in_traffic = 1'b0;
 
   function automatic int held_by_input(int i);
@@ -414,21 +423,52 @@
     if (stats_edges < 3 && stats_rst_n)
       stats_edges++;
 
-    // Statistics read of the previous edge
+    // Clear the address register with stat_data, which loses the read that it held
+    if (skip_read) begin
+      read_address = '0;
+      read_fresh   = 1'b0;
+      read_first   = AFTER_NONE;
+    end
+
+    // Statistics read selected at the previous edge
     if (expect_valid && !skip_read && cycle > 6) begin
       stat_checks++;
       if (expect_low != expect_high)
         pair_checks++;
+      if (expect_fresh)
+        fresh_checks++;
+      if (expect_first == AFTER_SWITCH_RESET)
+        cover_reset_read = 1'b1;
+      if (expect_first == AFTER_STATS_RESET)
+        cover_stats_read = 1'b1;
       if (stat_data < expect_low || stat_data > expect_high)
         fail($sformatf("stat_data %0d at address %0d (%s), expected %0d%s", stat_data, expect_address,
                        counter_name(expect_address), expect_low,
                        expect_low == expect_high ? "" : $sformatf(" to %0d", expect_high)));
     end
+
+    // Select at the coming edge the register that the address register names
     expect_valid   = 1'b1;
-    expect_address = stat_address;
-    expected_counter(stat_address, expect_low, expect_high);
-    if (counting)
+    expect_address = read_address;
+    expect_fresh   = read_fresh;
+    expect_first   = read_first;
+    expected_counter(read_address, expect_low, expect_high);
+
+    // Register stat_address at the coming edge, and count the events of the last one
+    read_address = counting ? stat_address : '0;
+    read_fresh   = 1'b0;
+    read_first   = AFTER_NONE;
+    if (counting) begin
+      logic [31:0] before_low, after_low, unused_high;
+      if (first_active && reset_in_traffic)
+        read_first = AFTER_SWITCH_RESET;
+      else if (first_counted && stats_in_traffic)
+        read_first = AFTER_STATS_RESET;
+      expected_counter(stat_address, before_low, unused_high);
       count_events();
+      expected_counter(stat_address, after_low, unused_high);
+      read_fresh = after_low != before_low;
+    end
 
     // Ports closed in reset, once the reset has had an edge to act
     if (!active) begin
@@ -807,8 +847,9 @@
       stat_address = 16'((1 << k) | step_range(SIGNATURE_ADDRESS));
       next_edge();
     end
+    // Hold an unused address until stat_data has given the last named register, two clocks on
     stat_address = 16'hffff;
-    wait_cycles(2);
+    wait_cycles(3);
     random_reads = 1'b1;
   endtask
 
@@ -867,13 +908,16 @@
     $display("coverage: round-robin passes checked            %0d at outputs, %0d at inputs", fair_checks, input_fair_checks);
     $display("coverage: counter reads checked                 %0d, %0d of them pair counters in flight",
              stat_checks, pair_checks);
+    $display("coverage: reads showing the last clock's count  %0d", fresh_checks);
+    $display("coverage: read in the first clock after resets  %0d after rst_n, %0d after stats_rst_n",
+             cover_reset_read, cover_stats_read);
     if (need_contended && (count_contended() != PORTS || fair_checks == 0 || input_fair_checks == 0))
       fail("not every output was contended by every input");
     if (need_full && (count_voq_full() != PORTS * PORTS || count_out_full() != PORTS))
       fail("not every virtual output queue and output queue was filled");
-    if (need_reset && !(cover_reset_traffic && cover_reset_first))
+    if (need_reset && !(cover_reset_traffic && cover_reset_first && cover_reset_read))
       fail("no switch reset in traffic with an access in the first clock after it");
-    if (need_stats && !(cover_stats_traffic && cover_stats_first))
+    if (need_stats && !(cover_stats_traffic && cover_stats_first && cover_stats_read))
       fail("no statistics reset in traffic with an access in the first clock after it");
   endfunction
 

@@ -15,9 +15,10 @@ You need the installed OpenROAD, Yosys, OpenROAD-flow-scripts (`$FLOW_HOME`) and
 | `make ci` | `make test`, the planted faults, the manifests, `linkctl_mini` through the stock flow from an empty build folder, and the tool end to end on it with its judging scripts and signoff checks |
 | `make model` | the Murphi models of the link protocol |
 | `make linkctl`, `linkctl-lite`, `linkctl-mini`, `aead`, `aead-r2`, `aead-r3`, `firbank`, `firbank-r2`, `pswitch`, `pswitch-quarter` | the block through the stock flow into `build/` under its block name (`build/linkctl_lite/`) |
+| `make pswitch-start`, `pswitch-quarter-start` | records the packet switch's routed start: signoff's whole run, `make augment-start`, the platform grid's drop in both modes and both grids' drop region by region |
 | `make firbank-platform-grid`, `firbank-r2-platform-grid`, `pswitch-platform-grid`, `pswitch-quarter-platform-grid` | the same netlist and floorplan on the platform's grid, into the block's folder name with `_platform_grid` appended |
 | `make firbank-bench`, `make pswitch-bench` | the block's bench, then a copy of its RTL with one planted fault, which every run must report |
-| `make augment BLOCK=NAME` | the tool end to end with its judging on `linkctl`, `linkctl_lite`, `linkctl_mini`, `aead`, `aead_r2`, `aead_r3`, `firbank` or `firbank_r2`. `AUGMENT_ROUNDS=1` goes from a failed first round straight to the withdrawal and the judging |
+| `make augment BLOCK=NAME` | the tool end to end with its judging on `linkctl`, `linkctl_lite`, `linkctl_mini`, `aead`, `aead_r2`, `aead_r3`, `firbank`, `firbank_r2`, `pswitch` or `pswitch_quarter`. `AUGMENT_ROUNDS=1` goes from a failed first round straight to the withdrawal and the judging. `make augment-start BLOCK=NAME` judges the start alone, and a later `make augment` takes those runs by their keys |
 | `make eco BLOCK=linkctl_r2`, `BLOCK=linkctl_r3` | the revision's netlist drop end to end: the old list on the frozen start, the ECO's place, repair and route on the bare block, the plan with the old list released, and its judging (`make linkctl` first) |
 | `make linkctl-r2-proof`, `linkctl-r3-proof` | writes the revision's netlist patch from the routed start, applies it and proves the result equal to its synthesized RTL. `-bench`, `-wrong-patch`, `-judge`, `-region` and `-dont-touch` in place of `-proof` run its bench, the proof on a wrong patch, signoff's equivalence checks, the changed cells near the core clock's buffers and the dont-touch check |
 
@@ -39,16 +40,20 @@ A run has five steps, each a script in `tcl/` (export, plan, apply, guard and ve
 | `aead` | AES-128-GCM engine, two AES rounds and 32 bits of GHASH a clock at 13.0 ns ([specification](doc/aead.rst), [flow](runs/aead_flow.md)) | 38,947 cells routed (29,929 after synthesis), no SRAM, die 0.786 mm2 | frozen, start recorded, tool run and judged once |
 | `aead_r2` | seven wide registers clock-gated, the rounds placed in one region at the core's centre, the same 13.0 ns clock ([flow](runs/aead_r2_flow.md)) | 440,593 um2 of cells, 63% of the same core | frozen, routed with no violation but 21 ns short of its clock, hot region shown |
 | `aead_r3` | the region sized for a 50% fill, the stock repairs at global routing back on ([flow](runs/aead_r3_flow.md)) | 37,200 instances, 450,898 um2 of cells | frozen, routed with no violation, 1.70 ns short of its clock in signoff, density ratio 1.35 against the hot region's 1.5 |
-| `pswitch` | packet switch, 16 ports, a queue per output in one SRAM per input, crossbar, loopback test mode ([specification](doc/pswitch.rst), [flow](runs/pswitch_flow.md)) | 137,498 logic cells after synthesis, sixteen SRAMs, die 6.40 mm2, its own grid | being brought up: not yet routed or frozen; the tool has not run on it (known issue 36) |
-| `pswitch_quarter` | the packet switch with 8 ports | 48,658 logic cells after synthesis, eight SRAMs, die 2.43 mm2, its own grid | being brought up: bench, coverage and mutants pass in signoff; not yet routed or frozen; the tool has not run on it (known issue 36) |
+| `pswitch` | packet switch, 16 ports, a queue per output in one SRAM per input, crossbar, loopback test mode ([specification](doc/pswitch.rst), [flow](runs/pswitch_flow.md)) | 137,498 logic cells after synthesis, sixteen SRAMs, die 7.17 mm2, its own grid | being brought up: placed and through its tree step at 14.0 ns, not yet routed or frozen; the tool has not run on it (known issue 36) |
+| `pswitch_quarter` | the packet switch with 8 ports | 48,658 logic cells after synthesis (71,738 routed, fill aside), eight SRAMs, die 2.77 mm2, its own grid | routed with no violation at 10.0 ns, start being recorded; not yet frozen, and the tool has not run on it (known issue 36) |
 
 ## Status
 
 ### Release 4.0 (in progress)
 
-The fourth release adds the packet switch at full size (`pswitch`, 16 ports, 137,498 logic cells after synthesis, sixteen SRAMs, core 2480.16 x 2479.68 um, 14.0 ns) and at a third of that (`pswitch_quarter`, 8 ports, 48,658 cells, eight SRAMs, 10.0 ns), each with a grid of its own whose TopMetal1 pitch is 60.48 um over the crossbar band and 120.96 um over the SRAM columns ([specification](doc/pswitch.rst), [flow record](runs/pswitch_flow.md)). Their RTL, bench (eleven runs each, and every run fails on a planted fault, `make pswitch-bench`) and signoff configurations are in; signoff's design, bench, coverage and mutants checks pass on the quarter size at commit 8b0a56a. Neither configuration is routed yet: in both, the stock flow's tree step ran for over 80 minutes, and the hold repair on the SRAM inputs is the main cost (known issue 36). The tool's run on both was set up from the user guide, this README and the specification, and the guide was corrected for each finding ([setup record](runs/pswitch_setup.md)). The tool has not run on either configuration, and neither is frozen.
+The fourth release adds the packet switch at full size (`pswitch`, 16 ports, 137,498 logic cells after synthesis, sixteen SRAMs, die 2830.56 x 2532.60 um, 14.0 ns) and at a third of that (`pswitch_quarter`, 8 ports, 48,658 cells, eight SRAMs, die 2419.68 x 1145.34 um, 10.0 ns), each with a grid of its own whose TopMetal1 pitch is 60.48 um over the crossbar band and 120.96 um over the SRAM columns ([specification](doc/pswitch.rst), [flow record](runs/pswitch_flow.md)). Their RTL, bench (eleven runs each, every run failing on a planted fault, `make pswitch-bench`) and signoff configurations are in.
 
-For the tool's capacity at this size, every run of the flow now writes `capacity.tsv` with each stage's wall time, user time, peak memory and driver counts, and the plan prints each phase's time (commit db71a0e). The design review's fourth release plan (V1 to V3) names what is covered so far.
+The quarter size was routed with no violation in run 13 at commit 47883a4, after three floorplan findings: the hold margin is 0.1 ns on registers and 0.2 ns on the SRAM inputs (8,731 endpoints to repair became 946), each port's pins stand beside its SRAM's channel and the crossbar band is wider (the SRAM pairs block both vertical routing layers, and global routing overflowed across them), and global routing leaves its last few overflows to detailed routing. Signoff on that start (commit 24aef5b, [start record](runs/pswitch_quarter_start.md)) passes LVS, routing, equivalence, crossings and structure, and reads a drop of 5.159 mV (switch) and 3.138 mV (loopback), no element over its current-density limit, and hold clean; but the statistics read port misses the 10.0 ns clock by 0.955 ns while every other path meets it with 0.015 ns to spare. The read port now registers its address first, so both sizes run their flows again and neither is frozen yet. The full size's run 13 reached its tree step at 14.0 ns. The tool has not run on either size.
+
+The encryption engine's third revision's loss to the zero-charge rule (known issue 28) is traced and fixed: rows admitted in the first round beside crossings blocked the crossings' second arrays, and an upgraded crossing now holds its other sides for its round (commit 0ff3e64). With that engine, `make augment BLOCK=aead_r3` was judged at 28.54% and 28.25% ([record](runs/aead_r3_zero_charge.md)). The other blocks have not been rerun with it; their stock starts were rebuilt on this machine and reproduce their recorded final slack.
+
+For capacity, every run of the flow writes `capacity.tsv`, the plan prints each phase's time, and `make augment-start` judges a start alone so that the tool's run takes those runs again (CI checks that all five are taken). On the encryption engine's third revision the plan's first round spends 288 of about 365 s judging zero charge along stretches of free track (known issue 38). The design review's fourth-release rows V1 to V3 and its table of the release's items name what covers each so far.
 
 ### Release 3.0
 
@@ -100,7 +105,7 @@ Each item is unmet, failing, not built or a limit of the method. The release not
 25. **Where the third revision's drop meets the old list.** Closed at release 2.1 by item 19.
 26. **Benches of the link controller's revisions.** The third revision's saturation test runs on the RTL only, and `linkctl-r2-bench` writes outside `build/` when `build/` is a link.
 27. **ECO stage keys.** Stages are keyed on the core count too, so another core count in the same folder starts them again. Give a second ECO command its own folder.
-28. **Encryption engine's third revision with the zero-charge rule.** 28.08% and 27.79% against 28.31% and 28.07% before the rule, likely because the rounds take candidates greedily ([release 2.1 record](runs/release21.md)).
+28. **Encryption engine's third revision with the zero-charge rule.** Traced and fixed: first-round rows beside crossings kept out their second arrays. With the fix (commit 0ff3e64) the run was judged at 28.54% and 28.25%, against 28.08% and 27.79% with the rule and 28.31% and 28.07% before it. It stays open until every block is rerun with this engine ([record](runs/aead_r3_zero_charge.md)).
 29. **Filter bank, the block that the tool was never tuned on.** Bar 1 is missed after three attempts, at best 23.76% and 23.51%. It is held by one row of rails at the delay memory's corner, where Metal2 and Metal3 wiring leaves no room for stacks ([run record](runs/firbank_augment.md)).
 30. **Grid roles.** A grid whose layers change from region to region is not considered, and candidates are sought within 150 um of the target cells.
 31. **Zero-charge calibration.** 222 probes beside 1,164 kept-clear nets changed none at 0 fF, but only the slow corner was extracted, and one pair of six across a Metal3 wire disagrees, untraced ([reach calibration](runs/reach_calibration.md)).
@@ -108,5 +113,7 @@ Each item is unmet, failing, not built or a limit of the method. The release not
 33. **Added wires over the start's stripes.** A pad overlapping a stripe in part made the extractor drop the stripe, which changed 16 guarded nets of the filter bank. Apply draws every partial overlap clear (specification, Extractor reach, rule 6), since the extractor's exact condition was not derived.
 34. **Filter bank, second revision.** Signoff's slew, capacitance and clock-slew checks fail on 109, 119 and 4 pins, and its run used side stacks written for the first revision's grid ([flow](runs/firbank_r2_flow.md)).
 35. **Mesh side stacks.** They share the stock stack's top cut, so they halve at most its lower cuts, and platform grids get none (specification, Candidates).
-36. **Packet switch not yet routed.** Neither configuration has a routed start, so its clock, grid comparison, start record and the tool's never-tuned runs are open. The stock flow's tree step ran for over 80 minutes in both, and on the quarter size the hold repair on the SRAM inputs went from -1.016 to -0.611 ns at 11.1% more cell area. A probe showed the SRAMs clocked 16 delay buffers behind their input registers, with a hold time of 0.431 ns against a 0.185 ns data path. The flow now hangs them on the registers' tree, which halved the worst miss in a probe; its full run has not finished ([flow record](runs/pswitch_flow.md)). The full size's flow will exceed the 2.5 hours that the specification allows.
+36. **Packet switch not yet frozen.** The quarter size routed with no violation in run 13, but signoff read its statistics read port 0.955 ns short of 10.0 ns (every other path within 0.015 ns), and 55 slew and 69 capacitance pins over their limits at the slow corner, 59 of them SRAM data outputs, whose wires came out longer than global routing estimated. The read port now registers its address, and both sizes run again. The full size's flow takes longer than the 2.5 hours that the specification allows: on a shared machine the quarter's stock flow alone took about 2.1 hours (run 13), two thirds of it in the tree step's and global routing's repairs, most of whose passes gain nothing once the worst slack stops moving under the 2 ns setup margin ([flow record](runs/pswitch_flow.md), [quarter start](runs/pswitch_quarter_start.md)).
 37. **Packet switch sizes.** The quarter configuration has about a third of the full size's cells (48,658 against 137,498), not a quarter, because the queues, counters and SRAM ports grow with the ports and only the crossbar and the allocator with their square (specification, Size and timing).
+38. **Plan time at size.** On the encryption engine's third revision the plan's first round takes about 365 s, 288 s of it judging zero charge for 3.14 million stretches of free track, and later rounds take seconds. Reusing candidates and charges across the plan's rounds saved 11 to 15% there and nothing on `linkctl_mini`, and changed one engine test's list through the order of the shape index, so it was not merged. Not yet measured on the packet switch.
+39. **Flow against signoff on long wires.** On the packet switch's quarter size the flow's final setup slack was +0.720 ns where signoff read -0.955 ns on the statistics path, and signoff's slew and capacitance failures lie on wires that the repairs after global routing saw shorter. Not traced to the router's detours.
