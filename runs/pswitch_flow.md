@@ -19,6 +19,7 @@ This record covers the first session of both configurations of the packet switch
 | 11 | both, and the quarter's platform grid | The quarter's runs resumed at the tree from their kept placement, the full size from synthesis. The quarter's hold repair now ended clean after 1,050 passes at 1.9% more area. Global routing of both quarter runs then overflowed in the crossbar band and across the SRAM pairs, and was still removing overflow after 90 extra iterations when it was stopped. | Quarter size's crossbar band from 500 to 802 um (commit 0447cb7). |
 | 12 | quarter size, and its platform grid | From synthesis with the wider band. Stopped in placement, once a global-routing probe of the full size showed the same overflow and the ports' pins were moved for both sizes. | Each port's pins beside its channel on the side edge, the shared pins under the band (`pins.tcl`), and the full size's band from 911 to 1,214 um (commit 0bcab84). |
 | 13 | both, and the quarter's platform grid | From synthesis with the new pins, both sizes with the wider bands. Global routing of the quarter came down to 9 overflowed gcell edges and would have started again for each clock net; its platform-grid run then stopped in the incremental route after the repairs on 13 overflows (GRT-0232). | Global routing and its incremental routes leave their last overflows to detailed routing (commits 47883a4 and 393596a); the quarter's runs resumed at global routing, the full size at the end of its tree step. |
+| 14 | both, and the quarter's platform grid | From synthesis with the statistics read port's address registered. | |
 
 Runs 6, 7 and 9 were killed by hand. Run 9's logs of the tree step are kept as `4_1_cts.log` beside run 10's; runs 6 and 7's were lost when the next run emptied the folder, so their figures above are as read from the logs during the runs.
 
@@ -128,6 +129,12 @@ The flow's own final timing (`7_corner_slack`, global-route parasitics scaled as
 The fast corner's hold figure counts the SRAM inputs' extra 0.1 ns of uncertainty that the flow's constraints carry, which signoff's do not. Signoff's reading of the start is in the start record.
 
 The placement pictures `runs/pswitch_placement.png` and `runs/pswitch_quarter_placement.png` are drawn from run 13's placed databases with `tools/placement_picture.tcl` and reduced to 64 colours. Each port's logic gathers in the channel that its SRAM faces, and the crossbar band holds the crossbar and allocator with a sparser core at its centre.
+
+### Run 14: the statistics read port
+
+Signoff read run 13's quarter size 0.955 ns short of 10.0 ns on the 32 endpoints of the statistics read port's register, and every other endpoint within +0.015 ns of the clock (the quarter size's start record). The read port now registers its address before selecting one of the counters (commit 3834850), so run 14 takes both sizes from synthesis again with the clocks unchanged. The quarter's runs go into a folder of their own until run 13's start record is complete.
+
+The full size's run 13 was stopped in its tree step to make room: its setup repair after the tree had started from -1.283 ns at 14.0 ns (3,577 endpoints under the margin, the worst on the statistics read port's register) and reached -0.019 ns after about 1,450 passes, on the queue-selection registers (`selected`). Its logs were lost when run 14 emptied the folder, so these figures are as read during the run.
 
 ## Not done
 
