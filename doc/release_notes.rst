@@ -80,6 +80,11 @@ Each item below was unmet, failing or not built at release 3.0, with its reason.
 34. **Filter bank, second revision.** Its clock is near its limit: signoff reads the routed start 0.42 ns short of 11.5 ns (3.7% of the period) on one endpoint of 2,464, hold clean, after the flow's repairs were given signoff's capacitance scales at each corner (1.12 at slow, 0.88 at fast) and setup and hold margins of 2.0 and 0.2 ns (the second revision's flow record). Three settings were run; the start is the first. Signoff's slew, capacitance and clock-slew checks still fail on 109, 119 and 4 pins at their worst corner, as on the first revision, because detailed routing detours around the SRAM pairs after the last repair. The tool's run on it met every bar in round 1 (27.77% and 28.11%, the second revision's run record), but the engine's mesh side stacks were written for the first revision's grid, which it shares, so that run is not a never-tuned figure. The revision's start and run were repeated from a clean checkout (the release 3.0 run record).
 35. **Mesh side stacks.** They are offered at every crossing of a rail with a vertical stripe between the rails and the upper straps, where the start's metal on the layer under the stripe covers the rail and holds the tied node (specification, Candidates; engine test ``mesh_side_stacks``). They join the stock stack's pad and share its top cut (Via3 under Metal4), so they halve at most the lower cuts of the stack. A grid whose stripe layer has no horizontal layer under it above the rail gets none. Platform grids have no such layer, and the link controller's and the encryption engine's lists are unchanged by them.
 
+CI at release 3.0 and after it
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+CI: ``.ci/run`` in a clean clone of commit 4db6004 with an empty HOME passed in 898 s on 15 cores, beside the clean-checkout run: 266 tests, every bar of ``linkctl_mini`` met (33.15% and 34.18%), 6 of 6 planted faults caught, eight manifests checked. ``.ci/run`` in a clean clone of commit db71a0e with an empty HOME then passed in 1,198 s on 15 cores, beside three stock flows of the packet switch: 274 tests, ``linkctl_mini`` at 33.15% and 34.18%, its capacity table with every stage measured, 6 of 6 planted faults, eight manifests. A second clean clone, of b2db3e1, passed in 1,113 s with the same figures. Later commits change only records, documents and the packet switch's flow settings.
+
 Release 2.1
 -----------
 
