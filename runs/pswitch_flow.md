@@ -138,8 +138,7 @@ The full size's run 13 was stopped in its tree step to make room: its setup repa
 
 ## Not done
 
-- Neither configuration has been routed, so no final slack, signoff figure, drop or grid comparison exists. The quarter size's mission clock of 10.0 ns and the full size's 13.0 ns are not yet set from routed starts.
-- The full-size flow will take longer than the 2.5 hours that the specification allows. The tree step alone has run past 80 minutes.
-- The quarter's platform-grid run was started beside the others on 3 cores and is in its tree step as well.
-- Neither configuration is frozen, and no start is recorded.
-- Run 9 is stopped at the end of this session, in its tree step. Its placed databases are kept and the flow resumes from them when its inputs are unchanged, but a fix of the SRAMs' clock changes the tree step's inputs.
+- Neither size is frozen. Run 14 takes both from synthesis with the statistics read port's address registered; the quarter's start is to be judged again on it, and the full size has not been routed on any floorplan.
+- The quarter's mission clock of 10.0 ns is near its limit for every path but the old read port (+0.015 ns in signoff). The full size's 14.0 ns is set from its tree repair, not from a routed start.
+- The full-size flow will take longer than the 2.5 hours that the specification allows: the quarter's took about 2.1 hours on a shared machine, and the tree's and global routing's repairs spend most of their passes at a worst slack that no longer moves under the 2.0 ns setup margin.
+- Run 13's quarter start was judged on the platform's grid only as far as the record says; the comparison that counts is the one on the frozen start.
