@@ -1313,7 +1313,7 @@ The packet switch's quarter size (71,738 standard cells and eight SRAMs on 2.77 
      - 39 min
      - 4.3 GB
    * - signoff's whole run, 6 cores
-     - over 24 min (DRC longest)
+     - 52 min, DRC 47 of them
      - not measured
    * - ``make augment-start``: ``power,ir`` in each of two modes at two corners, 2 cores each, side by side
      - 7.8 min each
