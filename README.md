@@ -49,7 +49,7 @@ A run has five steps, each a script in `tcl/` (export, plan, apply, guard and ve
 
 The fourth release adds the packet switch at full size (`pswitch`, 16 ports, 137,498 logic cells after synthesis, sixteen SRAMs, die 2830.56 x 2532.60 um, 14.0 ns) and at a third of that (`pswitch_quarter`, 8 ports, 48,658 cells, eight SRAMs, die 2419.68 x 1145.34 um, 10.0 ns), each with a grid of its own whose TopMetal1 pitch is 60.48 um over the crossbar band and 120.96 um over the SRAM columns ([specification](doc/pswitch.rst), [flow record](runs/pswitch_flow.md)). Their RTL, bench (eleven runs each, every run failing on a planted fault, `make pswitch-bench`) and signoff configurations are in.
 
-The quarter size was routed with no violation in run 13 at commit 47883a4, after three floorplan findings: the hold margin is 0.1 ns on registers and 0.2 ns on the SRAM inputs (8,731 endpoints to repair became 946), each port's pins stand beside its SRAM's channel and the crossbar band is wider (the SRAM pairs block both vertical routing layers, and global routing overflowed across them), and global routing leaves its last few overflows to detailed routing. Signoff on that start (commit 24aef5b, [start record](runs/pswitch_quarter_start.md)) passes LVS, routing, equivalence, crossings and structure, and reads a drop of 5.159 mV (switch) and 3.138 mV (loopback), no element over its current-density limit, and hold clean; but the statistics read port misses the 10.0 ns clock by 0.955 ns while every other path meets it with 0.015 ns to spare. The read port now registers its address first, so both sizes run their flows again and neither is frozen yet. The full size's run 13 reached its tree step at 14.0 ns. The tool has not run on either size.
+The quarter size was routed with no violation in run 13 at commit 47883a4, after three floorplan findings: the hold margin is 0.1 ns on registers and 0.2 ns on the SRAM inputs (8,731 endpoints to repair became 946), each port's pins stand beside its SRAM's channel and the crossbar band is wider (the SRAM pairs block both vertical routing layers, and global routing overflowed across them), and global routing leaves its last few overflows to detailed routing. Signoff on that start (commit 24aef5b, [start record](runs/pswitch_quarter_start.md)) passes DRC, LVS, routing, equivalence, crossings and structure, and reads a drop of 5.159 mV (switch) and 3.138 mV (loopback), no element over its current-density limit, and hold clean; but the statistics read port misses the 10.0 ns clock by 0.955 ns while every other path meets it with 0.015 ns to spare. The read port now registers its address first, so both sizes run their flows again and neither is frozen yet. The full size's run 13 reached its tree step at 14.0 ns. The tool has not run on either size.
 
 The encryption engine's third revision's loss to the zero-charge rule (known issue 28) is traced and fixed: rows admitted in the first round beside crossings blocked the crossings' second arrays, and an upgraded crossing now holds its other sides for its round (commit 0ff3e64). With that engine, `make augment BLOCK=aead_r3` was judged at 28.54% and 28.25% ([record](runs/aead_r3_zero_charge.md)). The other blocks have not been rerun with it; their stock starts were rebuilt on this machine and reproduce their recorded final slack.
 

@@ -119,7 +119,7 @@ With the new pins and band, the quarter size's placement ended with the standard
 | detailed routing (`5_2_route`) | 39:04 (11,951 s) | 4.30 GB |
 | fill, merge and final report | 2:56 | 2.58 GB |
 
-The times come from the flow's logs, on 5 or 6 cores of a machine that ran the full size's flow, the platform-grid run, two other blocks' flows, CI and the tool's runs on other blocks beside it, so they are longer than the quarter alone would take. The tree's repair ended with 946 endpoints under the hold margins repaired by 2,365 buffers (2.2% more area). Global routing ended with 2 overflowed gcell edges and 44% of its resources used. Detailed routing ended with no violation after its first passes found 3,275, and the antenna check found none. The standard cells (fill aside, 71,738) cover 0.599 of the area that the SRAMs leave.
+The owner's grid's global routing ran with the settings of commit 47883a4, before the incremental routes were given the same allowance (393596a), which only turns into a warning an error that this run never met, so the committed settings give the same block. The times come from the flow's logs, on 5 or 6 cores of a machine that ran the full size's flow, the platform-grid run, two other blocks' flows, CI and the tool's runs on other blocks beside it, so they are longer than the quarter alone would take. The tree's repair ended with 946 endpoints under the hold margins repaired by 2,365 buffers (2.2% more area). Global routing ended with 2 overflowed gcell edges and 44% of its resources used. Detailed routing ended with no violation after its first passes found 3,275, and the antenna check found none. The standard cells (fill aside, 71,738) cover 0.599 of the area that the SRAMs leave.
 
 The flow's own final timing (`7_corner_slack`, global-route parasitics scaled as signoff scales them):
 
