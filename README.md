@@ -113,7 +113,7 @@ Each item is unmet, failing, not built or a limit of the method. The release not
 33. **Added wires over the start's stripes.** A pad overlapping a stripe in part made the extractor drop the stripe, which changed 16 guarded nets of the filter bank. Apply draws every partial overlap clear (specification, Extractor reach, rule 6), since the extractor's exact condition was not derived.
 34. **Filter bank, second revision.** Signoff's slew, capacitance and clock-slew checks fail on 109, 119 and 4 pins, and its run used side stacks written for the first revision's grid ([flow](runs/firbank_r2_flow.md)).
 35. **Mesh side stacks.** They share the stock stack's top cut, so they halve at most its lower cuts, and platform grids get none (specification, Candidates).
-36. **Packet switch not yet frozen.** The quarter size routed with no violation in run 13, but signoff read its statistics read port 0.955 ns short of 10.0 ns (every other path within 0.015 ns), and 55 slew and 69 capacitance pins over their limits at the slow corner, 59 of them SRAM data outputs, whose wires came out longer than global routing estimated. The read port now registers its address, and both sizes run again. The full size's flow takes longer than the 2.5 hours that the specification allows: on a shared machine the quarter's stock flow alone took about 2.1 hours (run 13), two thirds of it in the tree step's and global routing's repairs, most of whose passes gain nothing once the worst slack stops moving under the 2 ns setup margin ([flow record](runs/pswitch_flow.md), [quarter start](runs/pswitch_quarter_start.md)).
+36. **Packet switch not yet frozen.** The quarter size routed with no violation in run 13, but signoff read its statistics read port 0.955 ns short of 10.0 ns (every other path within 0.015 ns), and 55 slew and 69 capacitance pins over their limits at the slow corner, 59 of them SRAM data outputs, whose wires came out longer than global routing estimated. The read port now registers its address, and both sizes run again. The platform-grid run of the quarter stopped in global routing's antenna repair on 13 overflows, so no region of the owner's grid has been compared with the platform's yet. The full size's flow takes longer than the 2.5 hours that the specification allows: on a shared machine the quarter's stock flow alone took about 2.1 hours (run 13), two thirds of it in the tree step's and global routing's repairs, most of whose passes gain nothing once the worst slack stops moving under the 2 ns setup margin ([flow record](runs/pswitch_flow.md), [quarter start](runs/pswitch_quarter_start.md)).
 37. **Packet switch sizes.** The quarter configuration has about a third of the full size's cells (48,658 against 137,498), not a quarter, because the queues, counters and SRAM ports grow with the ports and only the crossbar and the allocator with their square (specification, Size and timing).
 38. **Plan time at size.** On the encryption engine's third revision the plan's first round takes about 365 s, 288 s of it judging zero charge for 3.14 million stretches of free track, and later rounds take seconds. Reusing candidates and charges across the plan's rounds saved 11 to 15% there and nothing on `linkctl_mini`, and changed one engine test's list through the order of the shape index, so it was not merged. Not yet measured on the packet switch.
 39. **Flow against signoff on long wires.** On the packet switch's quarter size the flow's final setup slack was +0.720 ns where signoff read -0.955 ns on the statistics path, and signoff's slew and capacitance failures lie on wires that the repairs after global routing saw shorter. Not traced to the router's detours.

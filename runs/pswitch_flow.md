@@ -136,9 +136,11 @@ Signoff read run 13's quarter size 0.955 ns short of 10.0 ns on the 32 endpoints
 
 The full size's run 13 was stopped in its tree step to make room: its setup repair after the tree had started from -1.283 ns at 14.0 ns (3,577 endpoints under the margin, the worst on the statistics read port's register) and reached -0.019 ns after about 1,450 passes, on the queue-selection registers (`selected`). Its logs were lost when run 14 emptied the folder, so these figures are as read during the run.
 
+The quarter's platform-grid run 13 then stopped again in global routing, after 79 minutes: every incremental route passed with the allowance, but the antenna repair that follows (`repair_antennas`) routes incrementally on its own and stopped on the remaining overflows (GRT-0232). Its global routing had ended with 13 overflowed gcell edges against the owner grid's 2. The antenna repair needs the same allowance, or its diodes must come after detailed routing, before the platform-grid runs of run 14 can finish; that change was not made in this session.
+
 ## Not done
 
 - Neither size is frozen. Run 14 takes both from synthesis with the statistics read port's address registered; the quarter's start is to be judged again on it, and the full size has not been routed on any floorplan.
 - The quarter's mission clock of 10.0 ns is near its limit for every path but the old read port (+0.015 ns in signoff). The full size's 14.0 ns is set from its tree repair, not from a routed start.
 - The full-size flow will take longer than the 2.5 hours that the specification allows: the quarter's took about 2.1 hours on a shared machine, and the tree's and global routing's repairs spend most of their passes at a worst slack that no longer moves under the 2.0 ns setup margin.
-- Run 13's quarter start was judged on the platform's grid only as far as the record says; the comparison that counts is the one on the frozen start.
+- No platform-grid run has been routed, so no region of the owner's grid has been compared with the platform's. The platform-grid flow stops in the antenna repair at global routing (above).

@@ -29,7 +29,7 @@ Worst-instance sum of VDD drop and VSS bounce from the augment-start runs' per-i
 | switch | 128.5 | 5.159 mV at `clkbuf_8_243_0_u_switch.core_clk` | 4.765 mV | 3.566 mV | 5.159 mV |
 | loopback | 74.0 | 3.138 mV at `clkbuf_8_243_0_u_switch.core_clk` | 3.055 mV | 2.259 mV | 3.138 mV |
 
-The worst instances lie in the channels beside the SRAM columns, where the TopMetal1 pitch is twice the band's. The platform grid's run of the same netlist and floorplan had not finished when this record was written, so the region-by-region comparison is not made.
+The worst instances lie in the channels beside the SRAM columns, where the TopMetal1 pitch is twice the band's. The platform grid's run of the same netlist and floorplan stopped in global routing (the flow record, run 13), so the region-by-region comparison is not made.
 
 ## Current density
 
@@ -53,5 +53,4 @@ The whole run took 52 minutes on 6 cores beside other runs, DRC 47 of them (2,81
 
 - The clock is not near its limit as signoff reads it (-9.5% of the period on the statistics read port), which is why this start is not the tool's.
 - The slew and capacitance failures' causes are named by kind, not pin by pin.
-- The platform grid's run of this netlist and floorplan was in detailed routing at the end of the session, so no region comparison was made on this start. The comparison that counts is the one on the frozen start.
-- The augment-start run's own routing, timing, DRC and LVS record was still running at the end of the session.
+- The platform grid's run of this netlist and floorplan stopped in global routing's antenna repair (the flow record, run 13), so no region comparison was made on this start. The comparison that counts is the one on the frozen start.
