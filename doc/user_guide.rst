@@ -1318,6 +1318,9 @@ The packet switch's quarter size (71,738 standard cells and eight SRAMs on 2.77 
    * - ``make augment-start``: ``power,ir`` in each of two modes at two corners, 2 cores each, side by side
      - 7.8 min each
      - 1.1 GB each
+   * - ``make augment-start``: routing, timing, DRC and LVS of the start, 7 cores
+     - 43 min
+     - 6.3 GB
    * - ``em_check.tcl`` on one mode and corner
      - 2.3 min
      - not measured

@@ -49,6 +49,8 @@ The whole run took 52 minutes on 6 cores beside other runs, DRC 47 of them (2,81
 - Record: the run has no row in `runs/signoff.csv`, which only a release run writes.
 - Gatesim passed 22 of 22 items, but the bench was being changed for the new read port while it compiled, so its result is not counted.
 
+`make augment-start` took 3,081 s in all: the four `power,ir` runs side by side (466 to 472 s each, 1.1 GB each), the current density checks, and the record of routing, timing, DRC and LVS on 7 cores (2,608 s, 6.3 GB peak), in which routing, drc, lvs, corners, parasitics, sdc, constrained and exceptions pass and slack, clocks and electrical fail as in the whole run.
+
 ## Not done or not met
 
 - The clock is not near its limit as signoff reads it (-9.5% of the period on the statistics read port), which is why this start is not the tool's.
