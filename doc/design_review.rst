@@ -357,9 +357,9 @@ Each item of the fourth release's plan, with the test or run that shows it so fa
    * - Both sizes routed through the stock flow, with each stage's time and memory
      - The flow record, runs 1 to 13: the quarter size routed with no violation in run 13. Not yet done: the full size.
    * - The owner's grid no weaker than the platform's in any region and mode
-     - ``blocks/pswitch/region_drops.sh`` in the start target, once the platform-grid runs are judged.
+     - ``blocks/pswitch/region_drops.sh`` in the start target (seen failing on a missing grid log), once the platform-grid runs are judged. The quarter's platform-grid run stopped in global routing's antenna repair, so no comparison is made yet.
    * - A clock near its limit as signoff reads it
-     - The start record of each size. Not yet done.
+     - The quarter size's first start record: every path but the statistics read port within +0.015 ns of 10.0 ns in signoff, the read port 0.955 ns short, and its address registered since. Not yet met on a start that is kept.
    * - Frozen, with the start recorded before the tool runs
      - Not yet done.
    * - The never-tuned runs, with kind shares and the capacity table
