@@ -40,8 +40,8 @@ A run has five steps, each a script in `tcl/` (export, plan, apply, guard and ve
 | `aead` | AES-128-GCM engine, two AES rounds and 32 bits of GHASH a clock at 13.0 ns ([specification](doc/aead.rst), [flow](runs/aead_flow.md)) | 38,947 cells routed (29,929 after synthesis), no SRAM, die 0.786 mm2 | frozen, start recorded, tool run and judged once |
 | `aead_r2` | seven wide registers clock-gated, the rounds placed in one region at the core's centre, the same 13.0 ns clock ([flow](runs/aead_r2_flow.md)) | 440,593 um2 of cells, 63% of the same core | frozen, routed with no violation but 21 ns short of its clock, hot region shown |
 | `aead_r3` | the region sized for a 50% fill, the stock repairs at global routing back on ([flow](runs/aead_r3_flow.md)) | 37,200 instances, 450,898 um2 of cells | frozen, routed with no violation, 1.70 ns short of its clock in signoff, density ratio 1.35 against the hot region's 1.5 |
-| `pswitch` | packet switch, 16 ports, a queue per output in one SRAM per input, crossbar, loopback test mode ([specification](doc/pswitch.rst), [flow](runs/pswitch_flow.md)) | 137,498 logic cells after synthesis, sixteen SRAMs, die 7.17 mm2, its own grid | being brought up: placed and through its tree step at 14.0 ns, not yet routed or frozen; the tool has not run on it (known issue 36) |
-| `pswitch_quarter` | the packet switch with 8 ports | 48,658 logic cells after synthesis (71,738 routed, fill aside), eight SRAMs, die 2.77 mm2, its own grid | routed with no violation at 10.0 ns, start being recorded; not yet frozen, and the tool has not run on it (known issue 36) |
+| `pswitch` | packet switch, 16 ports, a queue per output in one SRAM per input, crossbar, loopback test mode ([specification](doc/pswitch.rst), [flow](runs/pswitch_flow.md)) | 137,498 logic cells after synthesis, sixteen SRAMs, die 7.17 mm2, its own grid | being brought up: placed at 14.0 ns with the changed statistics read port, not yet routed or frozen; the tool has not run on it (known issue 36) |
+| `pswitch_quarter` | the packet switch with 8 ports | 48,658 logic cells after synthesis (71,738 routed, fill aside), eight SRAMs, die 2.77 mm2, its own grid | first start routed with no violation at 10.0 ns and judged ([start](runs/pswitch_quarter_start.md)), set aside for its statistics read port; run again with the port changed, not yet frozen, and the tool has not run on it (known issue 36) |
 
 ## Status
 
