@@ -2,13 +2,17 @@
 
 source [file join [file dirname [info script]] ../../linkctl/flow/antennas.tcl]
 
-# Let the incremental routes after each repair keep the few overflows that the first route
-# leaves to detailed routing (GLOBAL_ROUTE_ARGS). The stock script passes them no such
-# option, and on the platform's grid the first incremental route stopped on 13 overflows.
-rename global_route pswitch_global_route
-proc global_route {args} {
-  if {"-allow_congestion" ni $args} {
-    lappend args -allow_congestion
-  }
-  uplevel 1 [list pswitch_global_route {*}$args]
+# Let the incremental routes after each repair, and the reroute inside the antenna repair,
+# keep the few overflows that the first route leaves to detailed routing (GLOBAL_ROUTE_ARGS).
+# The stock script passes them no such option. On the platform's grid the first incremental
+# route stopped on 13 overflows, and once that was allowed, the antenna repair's own reroute
+# stopped on them (GRT-0232), since repair_antennas sets the allowance from its own flag.
+foreach pswitch_cmd {global_route repair_antennas} {
+  rename $pswitch_cmd pswitch_$pswitch_cmd
+  proc $pswitch_cmd {args} [string map [list CMD $pswitch_cmd] {
+    if {"-allow_congestion" ni $args} {
+      lappend args -allow_congestion
+    }
+    uplevel 1 [list pswitch_CMD {*}$args]
+  }]
 }
