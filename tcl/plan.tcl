@@ -4,7 +4,7 @@
 #            -judge {MODE NET VOLTAGE_FILE} ... ?-protect nets.txt ...?
 #            ?-changes list.def ?-withdraw nets.txt | -withdraw_boxes boxes.tsv ?-withdraw_reach um??? ?-release old.def?
 #            ?-reach reach.tsv? ?-target_pct 67? ?-guard_ns 0.05? ?-reach_tracks 10? ?-reach_margin 0? ?-side_depth 3? ?-protect_depth 8?
-#            ?-lift {REFUSAL|SOURCE ...} ?-lift_nets nets.txt??
+#            ?-lift {REFUSAL|SOURCE ...} ?-lift_nets nets.txt?? ?-zero_charge fast|exact?
 # Without -changes the step plans afresh and writes the nets that no addition may change to guarded_nets.txt.
 # With -changes it reads that list and either withdraws the additions next to the -withdraw nets or within
 # -withdraw_reach um of the -withdraw_boxes, or calibrates the block with the list against the -judge voltages.
@@ -16,6 +16,8 @@
 # dont_touch, and change with the nets of -lift_nets) neither kept clear nor charged, to measure
 # what they hold. Its list is written as whatif_changes.def, which read_changes refuses, and its
 # rule violations are counted, not fatal.
+# -zero_charge exact judges each wire in the reach of a kept-clear net with the whole model, for every
+# net at once, to compare a plan with the quicker judgement of that net alone; both give the same plan.
 
 proc say {text} {
     puts "plan: $text"
@@ -25,10 +27,11 @@ proc say {text} {
 # Take the options
 set repeated {-lef -power -judge -protect}
 set single {-out -def -nets -paths -coupling -reach -rules -changes -withdraw -withdraw_boxes -withdraw_reach -target_pct
-            -guard_ns -reach_tracks -reach_margin -side_depth -protect_depth -tolerance -release -lift -lift_nets}
+            -guard_ns -reach_tracks -reach_margin -side_depth -protect_depth -tolerance -release -lift -lift_nets
+            -zero_charge}
 array set option {-lef {} -power {} -judge {} -protect {} -reach "" -changes "" -withdraw "" -withdraw_boxes "" -release ""
                   -withdraw_reach "" -target_pct 67 -guard_ns 0.05 -reach_tracks 10 -reach_margin 0 -side_depth 3
-                  -protect_depth 8 -tolerance 5 -lift "" -lift_nets ""}
+                  -protect_depth 8 -tolerance 5 -lift "" -lift_nets "" -zero_charge fast}
 foreach {name value} $argv {
     if {$name in $repeated} {
         lappend option($name) $value
@@ -206,7 +209,7 @@ if {$option(-changes) eq ""} {
     }
     set result [plan_grid -target_pct $option(-target_pct) -guard_ns $option(-guard_ns) -reach_tracks $option(-reach_tracks) \
                     -reach_margin $option(-reach_margin) -side_depth $option(-side_depth) \
-                    -protect_depth $option(-protect_depth) -lift $option(-lift) \
+                    -protect_depth $option(-protect_depth) -lift $option(-lift) -zero_charge $option(-zero_charge) \
                     -lift_nets [expr {$option(-lift_nets) eq "" ? "" : [read_nets $option(-lift_nets)]}]]
     foreach line [split $result \n] { say $line }
     if {$option(-release) ne ""} {

@@ -566,14 +566,14 @@ int plan_grid_command(Session& session, Tcl_Interp* interp, int objc, Tcl_Obj* c
   Arguments arguments;
   if (!parse_arguments(interp, objc, objv,
                        {"-target_pct", "-layers", "-guard_ns", "-rounds", "-reach_tracks", "-reach_layers", "-decisive_ns",
-                        "-reach_margin", "-side_depth", "-protect_depth", "-lift", "-lift_nets"},
+                        "-reach_margin", "-side_depth", "-protect_depth", "-lift", "-lift_nets", "-zero_charge"},
                        {}, arguments))
     return TCL_ERROR;
   if (!arguments.words.empty())
     return fail(interp,
                 "usage: plan_grid ?-target_pct 67? ?-layers LIST? ?-guard_ns 0.05? ?-reach_tracks 10? ?-reach_layers 5? "
                 "?-decisive_ns 0.01? ?-reach_margin 0? ?-side_depth 3? ?-protect_depth 8? "
-                "?-lift {REFUSAL|SOURCE ...}? ?-lift_nets LIST?");
+                "?-lift {REFUSAL|SOURCE ...}? ?-lift_nets LIST? ?-zero_charge fast|exact?");
   std::string error;
   if (!design_ready(session, error)) return fail(interp, error);
   PlanOptions options;
@@ -646,6 +646,11 @@ int plan_grid_command(Session& session, Tcl_Interp* interp, int objc, Tcl_Obj* c
   }
   if (options.lift_sources.count("change") && options.lift_nets.empty())
     return fail(interp, "-lift change needs the change's nets in -lift_nets");
+
+  // Judge every zero charge with the whole model, to compare with the judgement of one net alone
+  std::string zero_charge = arguments.values.count("-zero_charge") ? arguments.values["-zero_charge"] : "fast";
+  if (zero_charge != "fast" && zero_charge != "exact") return fail(interp, "-zero_charge takes fast or exact");
+  options.exact_zero_charge = zero_charge == "exact";
   session.lifted = lifted;
 
   PlanState& plan = plan_of(session);

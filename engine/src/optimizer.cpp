@@ -392,6 +392,8 @@ bool plan_grid(Session& session, const PlanOptions& options, std::string& summar
   session.reach_tracks = options.reach_tracks;
   session.reach_layers = options.reach_layers;
   session.reach_margin = options.reach_margin;
+  session.exact_zero_charge = options.exact_zero_charge;
+  session.zero_charge_counts = ZeroChargeCounts();
   session.invalidate_keepouts();
 
   // Start figures from the bare block
@@ -759,6 +761,10 @@ bool plan_grid(Session& session, const PlanOptions& options, std::string& summar
   figures.legal = legal;
   figures.added = added_total;
   figures.path_rows = static_cast<long>(plan.budgets.paths.size());
+  figures.exact_zero_charge = session.exact_zero_charge;
+  figures.zero_charge_judged = session.zero_charge_counts.judged;
+  figures.zero_charge_cached = session.zero_charge_counts.cached;
+  figures.zero_charge_single_net = session.zero_charge_counts.single_net;
   text << "\n" << figures.line();
   summary = text.str();
   return true;

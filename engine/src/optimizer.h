@@ -31,6 +31,8 @@ struct PlanOptions {
   // dont_touch, change), with the nets of the change named
   std::set<std::string> lift_sources;
   std::set<std::string> lift_nets;
+  // Judge zero charge in the reach for every net at once, as a check of the judgement of one net
+  bool exact_zero_charge = false;
 };
 
 bool plan_grid(Session& session, const PlanOptions& options, std::string& summary, std::string& error);

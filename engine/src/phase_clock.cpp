@@ -63,7 +63,7 @@ void PhaseClock::leave() {
 
 std::string PlanFigures::line() const {
   std::string text = "phases";
-  char value[96];
+  char value[160];
   for (int index = 0; index < phase_count; ++index) {
     const char* name = phase_name(static_cast<Phase>(index));
     std::snprintf(value, sizeof value, " %s_s %.3f %s_user_s %.3f", name, phases[index].wall_s, name,
@@ -76,6 +76,9 @@ std::string PlanFigures::line() const {
                 grid_elements, candidates, legal);
   text += value;
   std::snprintf(value, sizeof value, " added %ld path_rows %ld", added, path_rows);
+  text += value;
+  std::snprintf(value, sizeof value, " zero_charge_judged %ld zero_charge_cached %ld zero_charge_single_net %ld",
+                zero_charge_judged, zero_charge_cached, zero_charge_single_net);
   text += value;
   return text;
 }

@@ -74,6 +74,11 @@ struct PlanFigures {
   long legal = 0;
   long added = 0;
   long path_rows = 0;
+  // Zero-charge judgements asked for, answered from the cache, and decided for one net alone
+  bool exact_zero_charge = false;
+  long zero_charge_judged = 0;
+  long zero_charge_cached = 0;
+  long zero_charge_single_net = 0;
 
   // One line of name and value pairs, beginning "phases"
   std::string line() const;

@@ -1,6 +1,8 @@
 // Capacitance charged from the extractor's reach
 #include <algorithm>
 #include <cmath>
+#include <cstdint>
+#include <initializer_list>
 #include <limits>
 
 #include "candidates.h"
@@ -76,15 +78,17 @@ struct ContextPiece {
 class ReachCharge {
  public:
   ReachCharge(Session& session, const CouplingTable& table, int net, int layer, const Rect& box, bool start_only = false,
-              bool values = true)
+              bool values = true, int target = -1)
       : session_(session), tech_(session.tech), design_(session.design), occupancy_(session.occupancy()),
-        table_(table), net_(net), layer_(layer), box_(box), start_only_(start_only), values_(values) {}
+        table_(table), net_(net), layer_(layer), box_(box), start_only_(start_only), values_(values), target_(target) {}
 
   NetCapacitance run() {
     own_layer();
     for (const auto& [pair, reach] : session_.reach_table) {
       if (pair.first != layer_ || pair.second == layer_) continue;
+      if (settled()) break;
       other_layer(pair.second, Frame{layer_horizontal(pair.second)});
+      if (settled()) break;
       other_layer(pair.second, Frame{!layer_horizontal(pair.second)});
     }
     return result_;
@@ -106,8 +110,91 @@ class ReachCharge {
   // Without values_ only the nets that change are found, and no charge is worked out
   bool values_;
   NetCapacitance result_;
+  // With a target net only that net is judged: the search passes over shapes that can change no
+  // other net's mark, and stops at the target's first mark. It serves the start alone without values.
+  int target_;
   // Nets whose pairing or context the wire changes, by how (reach_nearest, reach_read_line)
   std::map<int, int> changed_;
+
+  bool settled() const { return target_ >= 0 && changed_.count(target_); }
+
+  // Shapes of the target net on a layer that touch a box. A net with many shapes on the layer,
+  // such as a clock net, is looked up in the layer's index instead.
+  std::vector<int> target_shapes(int layer, const Rect& box) const {
+    std::vector<int> found;
+    auto [first, last] = target_layer(layer);
+    if (last - first > listed_limit) {
+      for (int id : occupancy_.query(layer, box)) {
+        const ShapeInfo& shape = occupancy_.shape(id);
+        if (shape.net == target_ && shape.kind != ShapeKind::Added) found.push_back(id);
+      }
+      return found;
+    }
+    for (auto at = first; at != last; ++at) {
+      if (occupancy_.shape(*at).box.touches(box)) found.push_back(*at);
+    }
+    return found;
+  }
+
+  static constexpr std::ptrdiff_t listed_limit = 64;
+
+  std::pair<std::vector<int>::const_iterator, std::vector<int>::const_iterator> target_layer(int layer) const {
+    const std::vector<int>& ids = session_.start_net_shapes[target_];
+    auto first = std::lower_bound(ids.begin(), ids.end(), layer,
+                                  [&](int id, int value) { return occupancy_.shape(id).layer < value; });
+    auto last = std::upper_bound(first, ids.end(), layer,
+                                 [&](int value, int id) { return value < occupancy_.shape(id).layer; });
+    return {first, last};
+  }
+
+  // For a target net, false when the line of a wire cannot mark that net. Only the span that the
+  // added wire's pixels cover can change context, so a wire of another net counts only where the
+  // target is its upper partner over that span, and a wire of the target only where its context
+  // there changes.
+  bool target_read(int layer, const Frame& frame, int id, Coord line, Coord from, Coord to, bool listed,
+                   const std::vector<int>& listed_shapes) {
+    if (!marks_line(layer_, box_, frame, line)) return false;
+    Coord added_from, added_to;
+    marked_span(layer_, box_, frame, added_from, added_to);
+    added_from = std::max(from, added_from);
+    added_to = std::min(to, added_to);
+    if (added_to <= added_from) return false;
+
+    const ShapeInfo& shape = occupancy_.shape(id);
+    if (charged_net(shape) == target_) {
+      for (const ContextPiece& piece : contexts(layer, frame, line, added_from, added_to)) {
+        if (piece.below != piece.below_after || piece.above != piece.above_after) {
+          mark(target_, reach_read_line);
+          break;
+        }
+      }
+      return false;
+    }
+
+    if (!target_may_partner(layer, frame, shape.box, from, to, listed, listed_shapes)) return false;
+    for (const Piece& upper : partners(layer, frame, shape.box, id, true, from, to)) {
+      if (upper.partner < 0 || charged_net(occupancy_.shape(upper.partner)) != target_) continue;
+      if (std::min(upper.hi, added_to) > std::max(upper.lo, added_from)) return true;
+    }
+    return false;
+  }
+
+  // True when a shape of the target net may be the upper partner of the wire somewhere in
+  // [from, to], as partners() would find it
+  bool target_may_partner(int layer, const Frame& frame, const Rect& wire, Coord from, Coord to, bool listed,
+                          const std::vector<int>& listed_shapes) const {
+    Coord reach = own_reach(layer);
+    Coord edge = frame.across_hi(wire);
+    std::vector<int> found = listed ? listed_shapes : target_shapes(layer, frame.box(from, to, edge, edge + reach));
+    for (int id : found) {
+      const ShapeInfo& shape = occupancy_.shape(id);
+      if (absent(shape) || !wire_metal(shape) || runs_horizontal(shape.box, layer) != frame.horizontal) continue;
+      Coord gap = frame.across_lo(shape.box) - edge;
+      if (gap <= 0 || gap >= reach) continue;
+      if (std::min(to, frame.along_hi(shape.box)) > std::max(from, frame.along_lo(shape.box))) return true;
+    }
+    return false;
+  }
 
   bool absent(const ShapeInfo& shape) const { return start_only_ && shape.kind == ShapeKind::Added; }
 
@@ -361,7 +448,8 @@ class ReachCharge {
     Coord reach = own_reach(layer_);
     Coord lo = frame.along_lo(box_), hi = frame.along_hi(box_);
     Rect window = frame.box(lo, hi, frame.across_lo(box_) - reach, frame.across_hi(box_) + reach);
-    for (int id : occupancy_.query(layer_, window)) {
+    for (int id : target_ >= 0 ? target_shapes(layer_, window) : occupancy_.query(layer_, window)) {
+      if (settled()) return;
       const ShapeInfo& shape = occupancy_.shape(id);
       int net = charged_net(shape);
       if (net < 0 || absent(shape) || !wire_metal(shape) || runs_horizontal(shape.box, layer_) != frame.horizontal) continue;
@@ -404,13 +492,33 @@ class ReachCharge {
     Coord lo = frame.along_lo(box_) - along, hi = frame.along_hi(box_) + along;
     Coord band_lo = frame.across_lo(box_) - across, band_hi = frame.across_hi(box_) + across;
 
+    // The target net is marked only through a shape of its own read along a line in the band, or
+    // one above such a line that may be its upper partner. Either lies on or above the band and
+    // runs along [lo, hi], so a layer without one is passed over.
+    bool listed = false;
+    std::vector<int> targets;
+    if (target_ >= 0) {
+      auto [first, last] = target_layer(layer);
+      listed = last - first <= listed_limit;
+      for (auto at = first; listed && at != last; ++at) {
+        const ShapeInfo& shape = occupancy_.shape(*at);
+        if (absent(shape) || !wire_metal(shape) || runs_horizontal(shape.box, layer) != frame.horizontal) continue;
+        if (frame.across_lo(shape.box) < band_lo) continue;
+        if (std::min(hi, frame.along_hi(shape.box)) <= std::max(lo, frame.along_lo(shape.box))) continue;
+        targets.push_back(*at);
+      }
+      if (listed && targets.empty()) return;
+    }
+
     for (int id : occupancy_.query(layer, frame.box(lo, hi, band_lo, band_hi))) {
+      if (settled()) return;
       const ShapeInfo& shape = occupancy_.shape(id);
       if (absent(shape) || !wire_metal(shape) || runs_horizontal(shape.box, layer) != frame.horizontal) continue;
       Coord line = frame.across_lo(shape.box);
       if (line < band_lo || line > band_hi) continue;
       Coord from = std::max(lo, frame.along_lo(shape.box)), to = std::min(hi, frame.along_hi(shape.box));
       if (to <= from) continue;
+      if (target_ >= 0 && !target_read(layer, frame, id, line, from, to, listed, targets)) continue;
 
       std::vector<ContextPiece> pieces = contexts(layer, frame, line, from, to);
       bool changed = false;
@@ -454,6 +562,28 @@ class ReachCharge {
 
 }  // namespace
 
+namespace {
+
+// Mix the fields of a key in turn (the 64-bit finalizer of MurmurHash3)
+std::size_t mixed_hash(std::initializer_list<std::int64_t> fields) {
+  std::uint64_t hash = 0;
+  for (std::int64_t field : fields) {
+    hash ^= static_cast<std::uint64_t>(field);
+    hash ^= hash >> 33;
+    hash *= 0xff51afd7ed558ccdULL;
+    hash ^= hash >> 33;
+    hash *= 0xc4ceb9fe1a85ec53ULL;
+    hash ^= hash >> 33;
+  }
+  return static_cast<std::size_t>(hash);
+}
+
+}  // namespace
+
+std::size_t ZeroChargeKeyHash::operator()(const ZeroChargeKey& key) const {
+  return mixed_hash({key.net, key.layer, key.kept, key.box.xlo, key.box.ylo, key.box.xhi, key.box.yhi});
+}
+
 NetCapacitance reach_capacitance(Session& session, const CouplingTable& table, int net, int layer, const Rect& box,
                                  bool start_only) {
   return ReachCharge(session, table, net, layer, box, start_only).run();
@@ -462,7 +592,10 @@ NetCapacitance reach_capacitance(Session& session, const CouplingTable& table, i
 const std::map<int, int>& start_reach_changes(Session& session, int net, int layer, const Rect& box) {
   auto key = std::make_tuple(net, layer, box.xlo, box.ylo, box.xhi, box.yhi);
   auto found = session.start_changes.find(key);
-  if (found != session.start_changes.end()) return found->second;
+  if (found != session.start_changes.end()) {
+    ++session.zero_charge_counts.cached;
+    return found->second;
+  }
   PhaseScope phase(session.phase_clock, Phase::Reach);
 
   // The structure of the change is what counts here, so an empty table does for the values
@@ -471,6 +604,41 @@ const std::map<int, int>& start_reach_changes(Session& session, int net, int lay
   ReachCharge charge(session, table, net, layer, box, true, false);
   charge.run();
   return session.start_changes.emplace(key, charge.changed()).first->second;
+}
+
+bool start_reach_changes_net(Session& session, int net, int layer, const Rect& box, int kept) {
+  ZeroChargeKey key{net, layer, kept, box};
+  auto found = session.start_net_changes.find(key);
+  if (found != session.start_net_changes.end()) {
+    ++session.zero_charge_counts.cached;
+    return found->second;
+  }
+  PhaseScope phase(session.phase_clock, Phase::Reach);
+
+  // Index the block's shapes by net and layer once
+  if (session.start_net_shapes.size() != session.design.nets.size()) {
+    Occupancy& occupancy = session.occupancy();
+    session.start_net_shapes.assign(session.design.nets.size(), {});
+    for (std::size_t id = 0; id < occupancy.size(); ++id) {
+      const ShapeInfo& shape = occupancy.shape(static_cast<int>(id));
+      if (shape.net < 0 || shape.net >= static_cast<int>(session.design.nets.size()) || shape.kind == ShapeKind::Added)
+        continue;
+      session.start_net_shapes[shape.net].push_back(static_cast<int>(id));
+    }
+    for (auto& ids : session.start_net_shapes) {
+      std::stable_sort(ids.begin(), ids.end(),
+                       [&](int a, int b) { return occupancy.shape(a).layer < occupancy.shape(b).layer; });
+    }
+  }
+
+  static const CouplingTable no_table;
+  const CouplingTable& table = session.plan ? session.plan->coupling : no_table;
+  ReachCharge charge(session, table, net, layer, box, true, false, kept);
+  charge.run();
+  ++session.zero_charge_counts.single_net;
+  bool changes = charge.changed().count(kept) > 0;
+  session.start_net_changes.emplace(key, changes);
+  return changes;
 }
 
 }  // namespace pdnaug

@@ -379,6 +379,10 @@ bool write_report(Session& session, const std::string& folder, std::string& erro
     summary << "candidates after legality\t" << figures.legal << "\n";
     summary << "additions made\t" << figures.added << "\n";
     summary << "path rows read\t" << figures.path_rows << "\n";
+    summary << "zero-charge judgements\t" << figures.zero_charge_judged << "\n";
+    summary << "  from the cache\t" << figures.zero_charge_cached << "\n";
+    summary << "  for one net alone\t" << figures.zero_charge_single_net << "\n";
+    if (figures.exact_zero_charge) summary << "zero charge judged\tfor every net at once (-zero_charge exact)\n";
   }
   return true;
 }

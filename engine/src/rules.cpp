@@ -690,7 +690,9 @@ bool reach_admits(Session& session, int net, int layer, const Rect& box, const s
   int kept_net = session.design.find_net(kept);
   if (kept_net < 0 || session.design.nets[kept_net].is_supply()) return false;
   Rect widened = box.bloated(session.reach_margin);
-  return !start_reach_changes(session, net, layer, widened).count(kept_net);
+  ++session.zero_charge_counts.judged;
+  if (session.exact_zero_charge) return !start_reach_changes(session, net, layer, widened).count(kept_net);
+  return !start_reach_changes_net(session, net, layer, widened, kept_net);
 }
 
 RuleResult check_wire(Session& session, int net, int layer, const Rect& box) {

@@ -49,6 +49,9 @@ constexpr int reach_read_line = 2;
 // table changes.
 const std::map<int, int>& start_reach_changes(Session& session, int net, int layer, const Rect& box);
 
+// The same for one kept-clear net alone, which is far quicker and gives the same answer
+bool start_reach_changes_net(Session& session, int net, int layer, const Rect& box, int kept);
+
 // True when a wire of the net inside the reach of the kept-clear net changes it by exactly zero,
 // judged as above on the wire widened by the reach margin
 bool reach_admits(Session& session, int net, int layer, const Rect& box, const std::string& kept);

@@ -33,11 +33,14 @@ const KeepoutIndex& Session::keepout_index() {
 void Session::invalidate_occupancy() {
   occupancy_.reset();
   start_changes.clear();
+  start_net_changes.clear();
+  start_net_shapes.clear();
 }
 
 void Session::invalidate_keepouts() {
   keepouts_.reset();
   start_changes.clear();
+  start_net_changes.clear();
 }
 
 void Session::record_input(const std::string& path, const std::string& sha256) {

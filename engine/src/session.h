@@ -7,6 +7,7 @@
 #include <set>
 #include <string>
 #include <tuple>
+#include <unordered_map>
 #include <vector>
 
 #include "changes.h"
@@ -32,6 +33,30 @@ struct ContextRules {
   // Largest spacing that the rules give a wire layer, where a wire alone is measured
   double far_um(int wire) const;
   bool covers(int wire) const;
+};
+
+// Zero-charge judgements asked for, those answered from the cache, and those decided for the
+// kept-clear net alone
+struct ZeroChargeCounts {
+  long judged = 0;
+  long cached = 0;
+  long single_net = 0;
+};
+
+// Wire of a net on a layer, judged for one kept-clear net
+struct ZeroChargeKey {
+  int net = -1;
+  int layer = -1;
+  int kept = -1;
+  Rect box;
+
+  bool operator==(const ZeroChargeKey& other) const {
+    return net == other.net && layer == other.layer && kept == other.kept && box == other.box;
+  }
+};
+
+struct ZeroChargeKeyHash {
+  std::size_t operator()(const ZeroChargeKey& key) const;
 };
 
 // Box from set_keepout, on every layer when none are given
@@ -74,6 +99,13 @@ struct Session {
 
   // Nets that a wire changes on the block as read, keyed by net, layer and box (start_reach_changes)
   std::map<std::tuple<int, int, Coord, Coord, Coord, Coord>, std::map<int, int>> start_changes;
+  // Whether a wire changes one kept-clear net (start_reach_changes_net)
+  std::unordered_map<ZeroChargeKey, bool, ZeroChargeKeyHash> start_net_changes;
+  // Shapes of the block as read, by net and then by layer
+  std::vector<std::vector<int>> start_net_shapes;
+  // Judge each zero charge with the whole model, for every net at once (plan_grid -zero_charge exact)
+  bool exact_zero_charge = false;
+  ZeroChargeCounts zero_charge_counts;
 
   // Every file read, in order, for the change list header
   std::vector<InputFile> inputs;

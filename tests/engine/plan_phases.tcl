@@ -4,7 +4,8 @@ source [file join [file dirname [info script]] checks.tcl]
 source [case_file grid_block.tcl]
 
 set ::phase_names {generate solve select reach}
-set ::phase_counts {grid_nodes grid_elements candidates legal added path_rows}
+set ::phase_counts {grid_nodes grid_elements candidates legal added path_rows zero_charge_judged zero_charge_cached
+    zero_charge_single_net}
 
 # Read a phase line into a dict, or fail with the reason. Each phase's wall
 # time is printed to 1 ms and the plan's total to 0.1 s, so the phases may sum
@@ -37,6 +38,8 @@ proc report_figures {path} {
     set names {
         {grid nodes} grid_nodes {grid elements} grid_elements {candidates generated} candidates
         {candidates after legality} legal {additions made} added {path rows read} path_rows peak_rss_mb peak_rss_mb
+        {zero-charge judgements} zero_charge_judged {  from the cache} zero_charge_cached
+        {  for one net alone} zero_charge_single_net
     }
     set figures {}
     set inside 0
@@ -99,6 +102,10 @@ run_test {
     expect_true "the grid was solved and the neighbours charged in measurable time" \
         {[dict get $figures solve_s] > 0 && [dict get $figures reach_s] > 0}
     expect_true "the peak resident set is given" {[dict get $figures peak_rss_mb] > 0}
+    expect_true "no more zero-charge judgements came from the cache or were made for one net than were asked for" \
+        {[dict get $figures zero_charge_cached] + [dict get $figures zero_charge_single_net] <= [dict get $figures zero_charge_judged]} \
+        "[dict get $figures zero_charge_judged] asked for, [dict get $figures zero_charge_cached] from the cache,\
+         [dict get $figures zero_charge_single_net] for one net"
 
     step "Refuse phase lines that the check must not pass"
     set good [lindex $phases 0]
