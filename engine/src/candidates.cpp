@@ -262,15 +262,30 @@ struct Builder {
     return !vias.empty();
   }
 
-  // Stretches of [from, to] along a straight wire of the given width on a layer, centred at
-  // `across`, that no keep-out overlaps and no shape of another net comes within its spacing of
-  std::vector<std::pair<Coord, Coord>> free_stretches(int layer, int net_index, bool vertical, Coord across,
-                                                      Coord width, Coord from, Coord to) {
-    const Layer& info = tech.layers[layer];
-    Rect line = vertical ? Rect{across - width / 2, from, across + width / 2, to}
-                         : Rect{from, across - width / 2, to, across + width / 2};
+  // Spans along a straight wire that its keep-outs block. Each round asks again for the lines of
+  // the rounds before, so the spans are kept in the session, except where every zero charge is
+  // judged with the whole model.
+  std::vector<std::pair<Coord, Coord>> keepout_blocked(int layer, int net_index, bool vertical, const Rect& line,
+                                                       Coord from, Coord to) {
+    KeepoutLineKey key{layer, net_index, vertical, line};
+    bool kept = !session.exact_zero_charge;
+    if (kept) {
+      auto found = session.keepout_lines.find(key);
+      if (found != session.keepout_lines.end()) {
+        session.zero_charge_counts.judged += found->second.judged;
+        session.zero_charge_counts.cached += found->second.judged;
+        return found->second.blocked;
+      }
+    }
+
+    // Time the judgements of the line together
+    std::vector<const KeepoutShape*> keepouts = session.keepout_index().query(layer, line);
+    bool reach = std::any_of(keepouts.begin(), keepouts.end(),
+                             [](const KeepoutShape* keepout) { return keepout->reason == KeepoutReason::PathReach; });
+    PhaseScope reach_phase(reach ? session.phase_clock : nullptr, Phase::Reach);
+    long judged_before = session.zero_charge_counts.judged;
     std::vector<std::pair<Coord, Coord>> blocked;
-    for (const KeepoutShape* keepout : session.keepout_index().query(layer, line)) {
+    for (const KeepoutShape* keepout : keepouts) {
       Coord low = vertical ? keepout->box.ylo : keepout->box.xlo;
       Coord high = vertical ? keepout->box.yhi : keepout->box.xhi;
 
@@ -283,6 +298,18 @@ struct Builder {
       }
       blocked.push_back({low, high});
     }
+    if (kept) session.keepout_lines.emplace(key, KeepoutLine{blocked, session.zero_charge_counts.judged - judged_before});
+    return blocked;
+  }
+
+  // Stretches of [from, to] along a straight wire of the given width on a layer, centred at
+  // `across`, that no keep-out overlaps and no shape of another net comes within its spacing of
+  std::vector<std::pair<Coord, Coord>> free_stretches(int layer, int net_index, bool vertical, Coord across,
+                                                      Coord width, Coord from, Coord to) {
+    const Layer& info = tech.layers[layer];
+    Rect line = vertical ? Rect{across - width / 2, from, across + width / 2, to}
+                         : Rect{from, across - width / 2, to, across + width / 2};
+    std::vector<std::pair<Coord, Coord>> blocked = keepout_blocked(layer, net_index, vertical, line, from, to);
     Occupancy& occupancy = session.occupancy();
     Coord widest = info.required_spacing(1 << 30, 1 << 30);
     bool lift_signals = session.lifted.count("occupied track") > 0;

@@ -41,14 +41,24 @@ void PhaseClock::charge(const Open& open, std::chrono::steady_clock::time_point 
 }
 
 void PhaseClock::enter(Phase phase) {
+  // Reading the clocks costs about a microsecond, too much for a judgement that takes a few, so a
+  // phase entered inside itself only counts the depth
+  if (!open_.empty() && open_.back().phase == phase) {
+    ++open_.back().repeats;
+    return;
+  }
   auto wall = std::chrono::steady_clock::now();
   double user = user_seconds();
   if (!open_.empty()) charge(open_.back(), wall, user);
-  open_.push_back({phase, wall, user});
+  open_.push_back({phase, wall, user, 0});
 }
 
 void PhaseClock::leave() {
   if (open_.empty()) return;
+  if (open_.back().repeats > 0) {
+    --open_.back().repeats;
+    return;
+  }
   auto wall = std::chrono::steady_clock::now();
   double user = user_seconds();
   charge(open_.back(), wall, user);

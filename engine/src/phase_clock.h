@@ -32,6 +32,8 @@ class PhaseClock {
     Phase phase;
     std::chrono::steady_clock::time_point wall;
     double user;
+    // Scopes of the same phase opened inside this one
+    int repeats = 0;
   };
 
   void charge(const Open& open, std::chrono::steady_clock::time_point wall, double user);

@@ -584,6 +584,10 @@ std::size_t ZeroChargeKeyHash::operator()(const ZeroChargeKey& key) const {
   return mixed_hash({key.net, key.layer, key.kept, key.box.xlo, key.box.ylo, key.box.xhi, key.box.yhi});
 }
 
+std::size_t KeepoutLineKeyHash::operator()(const KeepoutLineKey& key) const {
+  return mixed_hash({key.net, key.layer, key.vertical, key.line.xlo, key.line.ylo, key.line.xhi, key.line.yhi});
+}
+
 NetCapacitance reach_capacitance(Session& session, const CouplingTable& table, int net, int layer, const Rect& box,
                                  bool start_only) {
   return ReachCharge(session, table, net, layer, box, start_only).run();

@@ -35,12 +35,14 @@ void Session::invalidate_occupancy() {
   start_changes.clear();
   start_net_changes.clear();
   start_net_shapes.clear();
+  keepout_lines.clear();
 }
 
 void Session::invalidate_keepouts() {
   keepouts_.reset();
   start_changes.clear();
   start_net_changes.clear();
+  keepout_lines.clear();
 }
 
 void Session::record_input(const std::string& path, const std::string& sha256) {

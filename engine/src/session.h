@@ -59,6 +59,28 @@ struct ZeroChargeKeyHash {
   std::size_t operator()(const ZeroChargeKey& key) const;
 };
 
+// Straight wire of a net searched for free stretches, and what its keep-outs block
+struct KeepoutLineKey {
+  int layer = -1;
+  int net = -1;
+  bool vertical = false;
+  Rect line;
+
+  bool operator==(const KeepoutLineKey& other) const {
+    return layer == other.layer && net == other.net && vertical == other.vertical && line == other.line;
+  }
+};
+
+struct KeepoutLineKeyHash {
+  std::size_t operator()(const KeepoutLineKey& key) const;
+};
+
+struct KeepoutLine {
+  std::vector<std::pair<Coord, Coord>> blocked;
+  // Zero-charge judgements that the search asked for
+  long judged = 0;
+};
+
 // Box from set_keepout, on every layer when none are given
 struct Keepout {
   Rect box;
@@ -101,6 +123,9 @@ struct Session {
   std::map<std::tuple<int, int, Coord, Coord, Coord, Coord>, std::map<int, int>> start_changes;
   // Whether a wire changes one kept-clear net (start_reach_changes_net)
   std::unordered_map<ZeroChargeKey, bool, ZeroChargeKeyHash> start_net_changes;
+  // Spans of each searched line that its keep-outs block (free_stretches), kept unless every
+  // zero charge is judged with the whole model
+  std::unordered_map<KeepoutLineKey, KeepoutLine, KeepoutLineKeyHash> keepout_lines;
   // Shapes of the block as read, by net and then by layer
   std::vector<std::vector<int>> start_net_shapes;
   // Judge each zero charge with the whole model, for every net at once (plan_grid -zero_charge exact)
