@@ -15,7 +15,7 @@ set(engine_tests
   reach_charge reach_charge_rules reach_charge_pixels reach_charge_marks reach_charge_patches
   stack_enclosure minimum_cut_group window_short lift
   shadow_margin shadow_count zero_charge_start_shadow zero_charge_nearest zero_charge_addition_shadow
-  owner_grid owner_grid_low owner_grid_swapped mesh_side_stacks plan_phases crossing_sides)
+  owner_grid owner_grid_low owner_grid_swapped mesh_side_stacks plan_phases crossing_sides zero_charge_single_net)
 
 foreach(name IN LISTS engine_tests)
   add_test(NAME engine_${name}

@@ -122,6 +122,47 @@ int predict_coupling_command(Session& session, Tcl_Interp* interp, int objc, Tcl
   return TCL_OK;
 }
 
+// compare_zero_charge -net N -layer L -box {XLO YLO XHI YHI}
+int compare_zero_charge_command(Session& session, Tcl_Interp* interp, int objc, Tcl_Obj* const objv[]) {
+  std::map<std::string, std::string> values;
+  if (!read_options(interp, objc, objv, {"-net", "-layer", "-box"}, values)) return TCL_ERROR;
+  if (values.size() != 3) return reach_fail(interp, "usage: compare_zero_charge -net N -layer L -box {XLO YLO XHI YHI}");
+  if (!session.tech.loaded() || !session.design.loaded()) return reach_fail(interp, "read the LEFs and the DEF first");
+  if (session.reach_table.empty()) return reach_fail(interp, "compare_zero_charge needs a reach table; use read_reach");
+
+  std::string error;
+  int net = session.design.find_net(values["-net"]);
+  if (net < 0) return reach_fail(interp, "no net " + values["-net"]);
+  int layer = -1;
+  Rect box;
+  if (!routing_layer(session, values["-layer"], layer, error) || !read_box(session, values["-box"], box, error))
+    return reach_fail(interp, error);
+
+  // Judge every signal net of the block both ways
+  std::map<int, int> exact = start_reach_changes(session, net, layer, box);
+  long judged = 0;
+  long changed = 0;
+  Tcl_Obj* differ = Tcl_NewListObj(0, nullptr);
+  for (int other = 0; other < static_cast<int>(session.design.nets.size()); ++other) {
+    const Net& info = session.design.nets[other];
+    if (other == net || info.is_supply()) continue;
+    ++judged;
+    bool whole = exact.count(other) > 0;
+    changed += whole;
+    if (start_reach_changes_net(session, net, layer, box, other) != whole)
+      Tcl_ListObjAppendElement(interp, differ, Tcl_NewStringObj(info.name.c_str(), -1));
+  }
+  Tcl_Obj* result = Tcl_NewListObj(0, nullptr);
+  Tcl_ListObjAppendElement(interp, result, Tcl_NewStringObj("judged", -1));
+  Tcl_ListObjAppendElement(interp, result, Tcl_NewWideIntObj(judged));
+  Tcl_ListObjAppendElement(interp, result, Tcl_NewStringObj("changed", -1));
+  Tcl_ListObjAppendElement(interp, result, Tcl_NewWideIntObj(changed));
+  Tcl_ListObjAppendElement(interp, result, Tcl_NewStringObj("differ", -1));
+  Tcl_ListObjAppendElement(interp, result, differ);
+  Tcl_SetObjResult(interp, result);
+  return TCL_OK;
+}
+
 // nets_near -box {XLO YLO XHI YHI} -distance UM
 int nets_near_command(Session& session, Tcl_Interp* interp, int objc, Tcl_Obj* const objv[]) {
   std::map<std::string, std::string> values;
@@ -372,6 +413,7 @@ int read_reach_command(Session& session, Tcl_Interp* interp, int objc, Tcl_Obj* 
 
 void register_reach_commands(Tcl_Interp* interp, Session& session) {
   Tcl_CreateObjCommand(interp, "predict_coupling", call, new Bound{&session, predict_coupling_command}, release);
+  Tcl_CreateObjCommand(interp, "compare_zero_charge", call, new Bound{&session, compare_zero_charge_command}, release);
   Tcl_CreateObjCommand(interp, "nets_near", call, new Bound{&session, nets_near_command}, release);
   Tcl_CreateObjCommand(interp, "via_boxes", call, new Bound{&session, via_boxes_command}, release);
   Tcl_CreateObjCommand(interp, "list_wires", call, new Bound{&session, list_wires_command}, release);
