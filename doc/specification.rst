@@ -302,30 +302,33 @@ Every instance over its target and every element over its limit has a reason: ``
 
 .. code-block:: text
 
-   phases generate_s 0.086 generate_user_s 0.083 solve_s 0.010 solve_user_s 0.010 select_s 0.011 select_user_s 0.011
-       reach_s 0.024 reach_user_s 0.024 peak_rss_mb 11.3 grid_nodes 1046 grid_elements 1293 candidates 3205 legal 844
-       added 77 path_rows 6
+   phases generate_s 0.064 generate_user_s 0.051 solve_s 0.007 solve_user_s 0.011 select_s 0.008 select_user_s 0.008
+       reach_s 0.017 reach_user_s 0.013 peak_rss_mb 11.5 grid_nodes 1046 grid_elements 1293 candidates 3205 legal 844
+       added 77 path_rows 6 zero_charge_judged 1147 zero_charge_cached 608 zero_charge_single_net 539
 
 Each phase has its wall time (a steady clock) and its user time (``getrusage`` of the whole process), summed over the plan. A phase entered inside another is charged to itself alone while the outer one waits, so the phases never overlap, and their wall times add up to no more than the plan's ``seconds`` beyond rounding (1 ms each, 0.1 s for the total). The rest of the plan, such as following the cones of kept-clear nets and withdrawing for current density, is in no phase. The user time of ``solve`` can exceed its wall time, because the supply nets are solved on two threads.
 
-=================== ===========================================================================================
-Phase or count      Holds
-=================== ===========================================================================================
-``generate``        building the candidates of every kind and the relief of elements over their limit, with
-                    the rule checks that the builders make
-``solve``           every grid solve: the start, the fresh factorization and solve after each batch, and the
-                    adjoint solves of each round
-``select``          gains, ranking and the checks of the batch, and the additions of a ``-release`` list
-``reach``           the charge of every wire to its neighbour nets and the zero-charge judgement of the reach
-                    keep-out, wherever either is asked for
-``peak_rss_mb``     largest resident set of the engine's process so far
-``grid_nodes``      nodes of every supply net's network after the plan
-``grid_elements``   its wire pieces, via arrays and pin ties
-``candidates``      candidates built over all rounds, refused ones included
-``legal``           those that passed the builders' checks
-``added``           additions of this plan, before any withdrawal
-``path_rows``       rows of the path table read
-=================== ===========================================================================================
+========================== ===========================================================================================
+Phase or count             Holds
+========================== ===========================================================================================
+``generate``               building the candidates of every kind and the relief of elements over their limit, with
+                           the rule checks that the builders make
+``solve``                  every grid solve: the start, the fresh factorization and solve after each batch, and the
+                           adjoint solves of each round
+``select``                 gains, ranking and the checks of the batch, and the additions of a ``-release`` list
+``reach``                  the charge of every wire to its neighbour nets and the zero-charge judgement of the reach
+                           keep-out, wherever either is asked for
+``peak_rss_mb``            largest resident set of the engine's process so far
+``grid_nodes``             nodes of every supply net's network after the plan
+``grid_elements``          its wire pieces, via arrays and pin ties
+``candidates``             candidates built over all rounds, refused ones included
+``legal``                  those that passed the builders' checks
+``added``                  additions of this plan, before any withdrawal
+``path_rows``              rows of the path table read
+``zero_charge_judged``     zero-charge judgements that the plan asked for (Zero charge in the reach)
+``zero_charge_cached``     those answered from the session's keep
+``zero_charge_single_net`` those made for the kept-clear net alone, none with ``-zero_charge exact``
+========================== ===========================================================================================
 
 ``write_report`` gives the same figures at the end of ``summary.txt``, under ``plan phase``, when the session has made a plan. The flow collects the phase line of each round with the time and memory of every other stage in its capacity table (user guide, Running the whole flow).
 
@@ -361,8 +364,9 @@ Command                                                             Effect
                                                                     macros apart, worst 1% of each
 ``plan_grid ?-target_pct 67? ?-layers LIST? ?-guard_ns 0.05?``      choose additions; also ``?-decisive_ns 0.01?``,
                                                                     ``?-reach_margin 0?``, ``?-side_depth 3?``,
-                                                                    ``?-protect_depth 8?``, and without a reach table
-                                                                    ``?-reach_tracks 10?`` and ``?-reach_layers 5?``
+                                                                    ``?-protect_depth 8?``, ``?-zero_charge fast|exact?``, and
+                                                                    without a reach table ``?-reach_tracks 10?`` and
+                                                                    ``?-reach_layers 5?``
 ``check_changes ?FILE?``                                            rerun every rule and current-density check on the change set;
                                                                     returns a list of ``{addition check detail}``, empty when
                                                                     clean
@@ -394,6 +398,10 @@ Command                                                             Returns
                                                                     changes and the charge to each; with ``-on start`` judged on
                                                                     the block as read with every addition left out, a net that
                                                                     changes at no charge listed with 0
+``compare_zero_charge -net N -layer L -box {XLO YLO XHI YHI}``      ``{judged J changed C differ {NET ...}}``: the wire judged on
+                                                                    the block as read for each of the J signal nets, C of them
+                                                                    changed by the whole model, and the nets for which the
+                                                                    judgement of one net alone answers otherwise
 ``check_via -net N -via NAME -at {X Y}``                            ``legal`` or the rule that the via would break
 ``check_coupling -net N -layer L -box {XLO YLO XHI YHI}``           ``{verdict V names N added_ff {NET FF ...}}``, where the verdict
                                                                     is ``ok`` or the budget that the wire would break, and N the
@@ -609,6 +617,10 @@ The judgement is made on the structure of the change, not on its value. A wire t
 A shadow cast by another addition never counts. That addition can be withdrawn by a later round, by the guard's withdrawal or by relief of current density, or given back in an ECO, and the wire that it shadowed would then change X with nothing to refuse it. Judged on the start alone, an admitted wire leaves X unchanged whichever of the other additions stay. Another addition cannot make it change X either, because any addition that became X's partner, or moved one of X's read lines, would itself change X and be refused.
 
 With ``-reach_margin`` the wire is judged widened by the margin on every side. Without a reach table the engine has no model to judge by, and every wire in the keep-out is refused, as is every wire in the keep-out of a supply net. The other keep-outs (dont-touch tracks, macro obstructions, pin corridors, routing blockages and given boxes) admit nothing.
+
+The judgement asks only whether X changes, so it is made for X alone. The model above marks X through X's own wires and through the wires of other nets whose upper partner is X, and the added wire changes a read line only over the columns that its pixels cover. The search for X therefore passes over every layer on which X has no wire on or above the band of read lines that the added wire can reach, over every wire of another net that has no wire of X as a possible upper partner within that span, and over the rest of the block once X is marked. Each step leaves out only shapes that cannot mark X, so the answer is that of the whole model. Each answer is kept for the session, by the wire, its net and X, and the search along a strap's track (Candidates) keeps the spans that each of its lines leaves blocked, because every round searches the same lines again. Both are dropped when the block, the change set, the keep-outs or the reach table change.
+
+``plan_grid -zero_charge exact`` (``tcl/plan.tcl -zero_charge exact``) makes every judgement with the whole model for every net at once and keeps no spans of a line. It serves to compare the two, and gives the same plan. Its report says so under ``plan phase``. ``compare_zero_charge`` judges one wire both ways, and the ``zero_charge_single_net`` engine test sweeps about 9,900 wires on four layers through a weave of signal wires with it and plans two blocks both ways.
 
 A wire refused for a change of X is reported as ``keep-out: critical path reach of X (charged)``, and one refused without a reach table as ``keep-out: critical path reach of X``. When the search along a strap's track (Candidates) meets the reach keep-out of a net, it judges the part of the strap inside that keep-out in the same way and runs on through it where that part changes the net by zero, and the rule check of the whole strap then decides. The summary of ``plan_grid`` counts the additions with a wire in the reach of a kept-clear net as ``zero_charge_in_reach``. The guard's comparison after apply and verify remain the backstop.
 

@@ -178,11 +178,20 @@ plan_phases                  a plan of the small grid block with the kit's reach
                              repeats. A line that sums above the total, lacks a count or gives a
                              fraction for a count is refused (fails on an engine that prints a
                              phase's wall and user time added together)
+zero_charge_single_net       about 9,900 VDD wires on Metal3, Metal4, Metal5 and TopMetal1 through a Zero charge in the reach,   passes at 943ac4e
+                             weave of signal wires give 546,205 judgements, 49,853 of them a         Report
+                             change, and the judgement of one net alone answers as the whole model
+                             in each. The grid and kinds blocks planned with ``-zero_charge fast``
+                             and ``exact`` give the same change list, result and report apart from
+                             times, the same count of judgements asked for, and none made for one
+                             net alone by the exact plan
 ============================ ======================================================================= =========================== ==================
 
 ``cone_overlap`` fails on the engine as it stands. A kept net's side cone stops at a net that a protected net's cone reached first, although every net up to ``-side_depth`` cells behind a kept net must be kept. With ``-protect_depth 1 -side_depth 3`` the net f2, two cells behind the protected net p0, is not guarded, and at the default depths s2, e2, s3 and e3, two and three cells behind the decisive net d0, are not either, because r0's protected cone of twelve cells ends at s1. A copy of the engine that follows every net of each cone, whether or not it was kept already, passed this test together with ``side_depth``, ``protect_depth`` and ``guarded_nets``.
 
 Each of the three ``zero_charge`` tests was seen to fail once. The engine of ``4b922e9``, which refuses every wire inside the reach of a kept-clear net, fails ``zero_charge_start_shadow`` on both of its straps and passes the other two. With the zero-charge admission of ``3327738`` all three pass. A copy of that engine that admits every wire inside the reach fails ``zero_charge_nearest``, and a copy that judges the charge with the other additions in place fails ``zero_charge_addition_shadow``.
+
+``zero_charge_single_net`` was seen to fail on four copies of the engine of ``943ac4e``: one whose judgement of one net never follows the wires of other nets whose upper partner it is, one that takes the added wire's span without its pixels, one that looks for the net's wires only inside the band of read lines, and one that keeps a line's blocked spans without the line's ends. The first three fail the sweeps on all four layers, and the last fails both plan comparisons.
 
 Unit tests
 ~~~~~~~~~~

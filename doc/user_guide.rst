@@ -859,7 +859,7 @@ Every stage that the flow starts runs under GNU time (``/usr/bin/time``), which 
    * - export
      - ``path_rows``, ``nets``, ``instances`` and ``die_mm2``, from its log and ``block.def``
    * - plan
-     - its phase line (specification, Report), with the phases' times, the grid's nodes and elements, the candidates, the additions and the path rows
+     - its phase line (specification, Report), with the phases' times, the grid's nodes and elements, the candidates, the additions, the path rows and the zero-charge judgements
    * - apply
      - ``shapes`` and ``supply_nets`` added
    * - guard extract
