@@ -41,14 +41,24 @@ void PhaseClock::charge(const Open& open, std::chrono::steady_clock::time_point 
 }
 
 void PhaseClock::enter(Phase phase) {
+  // Reading the clocks costs about a microsecond, too much for a judgement that takes a few, so a
+  // phase entered inside itself only counts the depth
+  if (!open_.empty() && open_.back().phase == phase) {
+    ++open_.back().repeats;
+    return;
+  }
   auto wall = std::chrono::steady_clock::now();
   double user = user_seconds();
   if (!open_.empty()) charge(open_.back(), wall, user);
-  open_.push_back({phase, wall, user});
+  open_.push_back({phase, wall, user, 0});
 }
 
 void PhaseClock::leave() {
   if (open_.empty()) return;
+  if (open_.back().repeats > 0) {
+    --open_.back().repeats;
+    return;
+  }
   auto wall = std::chrono::steady_clock::now();
   double user = user_seconds();
   charge(open_.back(), wall, user);
@@ -63,7 +73,7 @@ void PhaseClock::leave() {
 
 std::string PlanFigures::line() const {
   std::string text = "phases";
-  char value[96];
+  char value[160];
   for (int index = 0; index < phase_count; ++index) {
     const char* name = phase_name(static_cast<Phase>(index));
     std::snprintf(value, sizeof value, " %s_s %.3f %s_user_s %.3f", name, phases[index].wall_s, name,
@@ -76,6 +86,9 @@ std::string PlanFigures::line() const {
                 grid_elements, candidates, legal);
   text += value;
   std::snprintf(value, sizeof value, " added %ld path_rows %ld", added, path_rows);
+  text += value;
+  std::snprintf(value, sizeof value, " zero_charge_judged %ld zero_charge_cached %ld zero_charge_single_net %ld",
+                zero_charge_judged, zero_charge_cached, zero_charge_single_net);
   text += value;
   return text;
 }

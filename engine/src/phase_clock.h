@@ -32,6 +32,8 @@ class PhaseClock {
     Phase phase;
     std::chrono::steady_clock::time_point wall;
     double user;
+    // Scopes of the same phase opened inside this one
+    int repeats = 0;
   };
 
   void charge(const Open& open, std::chrono::steady_clock::time_point wall, double user);
@@ -74,6 +76,11 @@ struct PlanFigures {
   long legal = 0;
   long added = 0;
   long path_rows = 0;
+  // Zero-charge judgements asked for, answered from the cache, and decided for one net alone
+  bool exact_zero_charge = false;
+  long zero_charge_judged = 0;
+  long zero_charge_cached = 0;
+  long zero_charge_single_net = 0;
 
   // One line of name and value pairs, beginning "phases"
   std::string line() const;

@@ -7,6 +7,7 @@
 #include <set>
 #include <string>
 #include <tuple>
+#include <unordered_map>
 #include <vector>
 
 #include "changes.h"
@@ -32,6 +33,52 @@ struct ContextRules {
   // Largest spacing that the rules give a wire layer, where a wire alone is measured
   double far_um(int wire) const;
   bool covers(int wire) const;
+};
+
+// Zero-charge judgements asked for, those answered from the cache, and those decided for the
+// kept-clear net alone
+struct ZeroChargeCounts {
+  long judged = 0;
+  long cached = 0;
+  long single_net = 0;
+};
+
+// Wire of a net on a layer, judged for one kept-clear net
+struct ZeroChargeKey {
+  int net = -1;
+  int layer = -1;
+  int kept = -1;
+  Rect box;
+
+  bool operator==(const ZeroChargeKey& other) const {
+    return net == other.net && layer == other.layer && kept == other.kept && box == other.box;
+  }
+};
+
+struct ZeroChargeKeyHash {
+  std::size_t operator()(const ZeroChargeKey& key) const;
+};
+
+// Straight wire of a net searched for free stretches, and what its keep-outs block
+struct KeepoutLineKey {
+  int layer = -1;
+  int net = -1;
+  bool vertical = false;
+  Rect line;
+
+  bool operator==(const KeepoutLineKey& other) const {
+    return layer == other.layer && net == other.net && vertical == other.vertical && line == other.line;
+  }
+};
+
+struct KeepoutLineKeyHash {
+  std::size_t operator()(const KeepoutLineKey& key) const;
+};
+
+struct KeepoutLine {
+  std::vector<std::pair<Coord, Coord>> blocked;
+  // Zero-charge judgements that the search asked for
+  long judged = 0;
 };
 
 // Box from set_keepout, on every layer when none are given
@@ -74,6 +121,16 @@ struct Session {
 
   // Nets that a wire changes on the block as read, keyed by net, layer and box (start_reach_changes)
   std::map<std::tuple<int, int, Coord, Coord, Coord, Coord>, std::map<int, int>> start_changes;
+  // Whether a wire changes one kept-clear net (start_reach_changes_net)
+  std::unordered_map<ZeroChargeKey, bool, ZeroChargeKeyHash> start_net_changes;
+  // Spans of each searched line that its keep-outs block (free_stretches), kept unless every
+  // zero charge is judged with the whole model
+  std::unordered_map<KeepoutLineKey, KeepoutLine, KeepoutLineKeyHash> keepout_lines;
+  // Shapes of the block as read, by net and then by layer
+  std::vector<std::vector<int>> start_net_shapes;
+  // Judge each zero charge with the whole model, for every net at once (plan_grid -zero_charge exact)
+  bool exact_zero_charge = false;
+  ZeroChargeCounts zero_charge_counts;
 
   // Every file read, in order, for the change list header
   std::vector<InputFile> inputs;
