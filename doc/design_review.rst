@@ -355,11 +355,11 @@ Each item of the fourth release's plan, with the test or run that shows it so fa
    * - The packet switch: RTL, bench, specification, signoff configuration
      - ``make pswitch-bench`` (eleven runs for each size, each failing on a planted fault). Signoff's design, bench, coverage, structure and size checks on the quarter size's start. The packet switch's specification.
    * - Both sizes routed through the stock flow, with each stage's time and memory
-     - The flow record, runs 1 to 13: the quarter size routed with no violation in run 13. Not yet done: the full size.
+     - The flow record, runs 1 to 14: the quarter size routed with no violation in runs 13 and 14 on the owner's grid and in run 14 on the platform's, with each stage's time and memory. Not yet done: the full size, which run 14 took through its tree step.
    * - The owner's grid no weaker than the platform's in any region and mode
-     - ``blocks/pswitch/region_drops.sh`` in the start target (seen failing on a missing grid log), once the platform-grid runs are judged. The quarter's platform-grid run stopped in global routing's antenna repair, so no comparison is made yet.
+     - ``blocks/pswitch/region_drops.sh`` in the start target (seen failing on a missing grid log). The quarter size's start record: no region worse on the owner's grid in either mode (switch 4.154, 3.377 and 4.284 mV against 5.663, 3.565 and 6.171 mV on the platform's). Not yet done: the full size.
    * - A clock near its limit as signoff reads it
-     - The quarter size's first start record: every path but the statistics read port within +0.015 ns of 10.0 ns in signoff, the read port 0.955 ns short, and its address registered since. Not yet met on a start that is kept.
+     - The quarter size's start record: run 14 is 0.465 ns (4.6%) short of 10.0 ns in signoff with hold clean, and each failing slew and capacitance pin has its cause (``tools/electrical_causes.py``). Not yet done: the full size.
    * - Frozen, with the start recorded before the tool runs
      - Not yet done.
    * - The never-tuned runs, with kind shares and the capacity table
@@ -367,7 +367,7 @@ Each item of the fourth release's plan, with the test or run that shows it so fa
    * - The encryption engine's third revision's loss to the zero-charge rule traced and fixed
      - The zero-charge record of the third revision: the loss traced to first-round rows beside crossings whose second arrays they blocked, the fix judged at 28.54% and 28.25%. Engine test ``crossing_sides`` (fails on the engine before the fix).
    * - Each stage of the tool grown no faster than its driver
-     - The plan's phase line (engine test ``engine_plan_phases``). On the encryption engine's third revision, the reach phase takes 324 s of the plan's first round, 288 s of it in the zero-charge judgement of the stretches of free track. Not yet measured on the packet switch.
+     - The plan's phase line (engine test ``engine_plan_phases``). On the encryption engine's third revision, the reach phase took 324 s of the plan's first round, 288 s of it in the zero-charge judgement of the stretches of free track. The single-net judgement cut the round to 95 s with the same change list (engine test ``engine_zero_charge_single_net``, which fails on four wrong versions of the fast path). Not yet measured on the packet switch.
    * - Every block rerun with one engine
      - Not yet run. The stock starts of ``linkctl``, ``aead_r3``, ``firbank`` and ``firbank_r2`` were rebuilt on this machine for it.
    * - The README brief, the earlier releases in the release notes

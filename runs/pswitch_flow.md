@@ -138,9 +138,42 @@ The full size's run 13 was stopped in its tree step to make room: its setup repa
 
 The quarter's platform-grid run 13 then stopped again in global routing, after 79 minutes: every incremental route passed with the allowance, but the antenna repair that follows (`repair_antennas`) routes incrementally on its own and stopped on the remaining overflows (GRT-0232). Its global routing had ended with 13 overflowed gcell edges against the owner grid's 2. The antenna repair needs the same allowance, or its diodes must come after detailed routing, before the platform-grid runs of run 14 can finish; that change was not made in this session.
 
+### Run 14 routed: the quarter size on both grids, the full size to its tree
+
+The platform grid's antenna repair now gets the same allowance as the incremental routes: `repair_antennas` sets the router's congestion allowance from a flag of its own, so `global_route.tcl` adds `-allow_congestion` to it as it does to `global_route` (commit 155e0c0). The three runs then resumed from their kept trees or placements, with the inputs' hash written again for the changed hook, which no earlier stage reads.
+
+Both quarter-size runs routed with no violation and no antenna violation. Owner's grid, on 5 cores beside three other flows:
+
+| Stage | Wall (user) | Peak memory |
+|---|---|---|
+| synthesis (`1_2_yosys`) | 0:51 (53 s) | 0.40 GB |
+| floorplan, macros, taps, grid | 0:19 | 0.63 GB |
+| placement (`3_1` to `3_5`) | 5:58 | 1.05 GB |
+| tree and its repair (`4_1_cts`) | 13:54 (2,452 s) | 1.66 GB |
+| global routing and its repairs (`5_1_grt`) | 42:39 (6,730 s) | 2.75 GB |
+| detailed routing (`5_2_route`) | 32:41 (7,470 s) | 3.82 GB |
+| fill, merge and final report | 2:54 | 2.40 GB |
+
+That is 1 h 39 min in all. The tree's setup repair stopped at +1.455 ns under the 2.0 ns margin after about 330 passes, and its hold repair added 2,251 buffers (2.1% more area). Global routing's hold repair left -0.281 ns on port 7's SRAM address pins, which detailed routing's parasitics cleared. The flow's final figures:
+
+    corner slow setup 0.402 tns 0.000 hold 0.177
+    corner fast setup 6.030 tns 0.000 hold -0.099
+
+The platform grid's run took 32:50 for the tree and 33:59 and 40:59 for the two routing steps. Its global routing's hold repair found port 7's SRAM address pins at -2.52 ns, and the run ended at -1.29 ns hold at both corners, untraced. Signoff's reading of both is in the quarter size's start record.
+
+The full size, owner's and platform grid side by side on 10 cores each:
+
+| Stage | Owner's grid: wall, peak memory | Platform grid: wall, peak memory |
+|---|---|---|
+| synthesis | 3:30, 1.02 GB | 3:58, 1.01 GB |
+| floorplan, macros, taps, grid | 0:41, 1.69 GB | 0:38, 1.69 GB |
+| placement | 16:16, 2.51 GB | 16:54, 2.48 GB |
+| tree and its repair | 2:05:42 (24,163 s user), 7.60 GB | 2:01:55, 8.10 GB |
+
+The tree's repair took 7,377 s: its setup passes took about 16 s each, against under 0.6 s for each pass of the quarter size's whole repair (782 s for about 1,400 setup and hold passes), with 3,027 endpoints under the margin, and stopped at +1.531 ns (owner) and +1.415 ns (platform) under the 2.0 ns margin, then added 4,908 and 1,966 hold buffers. Both runs were stopped in global routing by the end of the session, with placement and the tree kept. The full size's flow has thus already taken 2 h 26 min to the end of the tree, over the 2.5 hours the specification allows for the whole flow (known issue 36).
+
 ## Not done
 
-- Neither size is frozen. Run 14 takes both from synthesis with the statistics read port's address registered; the quarter's start is to be judged again on it, and the full size has not been routed on any floorplan.
-- The quarter's mission clock of 10.0 ns is near its limit for every path but the old read port (+0.015 ns in signoff). The full size's 14.0 ns is set from its tree repair, not from a routed start.
-- The full-size flow will take longer than the 2.5 hours that the specification allows: the quarter's took about 2.1 hours on a shared machine, and the tree's and global routing's repairs spend most of their passes at a worst slack that no longer moves under the 2.0 ns setup margin.
-- No platform-grid run has been routed, so no region of the owner's grid has been compared with the platform's. The platform-grid flow stops in the antenna repair at global routing (above).
+- The quarter size is routed and judged (its start record), but not frozen. The full size has not been routed: both of its runs stopped in global routing with their trees kept.
+- The full size's 14.0 ns is set from its tree repair, not from a routed start.
+- The full-size flow takes longer than the 2.5 hours that the specification allows. The repairs after the tree and after global routing spend most of their passes at a worst slack that no longer moves under the 2.0 ns setup margin, and each setup pass on the full size takes about thirty times as long as on the quarter size. Not profiled.
