@@ -170,7 +170,7 @@ The full size, owner's and platform grid side by side on 10 cores each:
 | placement | 16:16, 2.51 GB | 16:54, 2.48 GB |
 | tree and its repair | 2:05:42 (24,163 s user), 7.60 GB | 2:01:55, 8.10 GB |
 
-The tree's repair took 7,377 s: its setup passes took about 16 s each, against under 0.6 s for each pass of the quarter size's whole repair (782 s for about 1,400 setup and hold passes), with 3,027 endpoints under the margin, and stopped at +1.531 ns (owner) and +1.415 ns (platform) under the 2.0 ns margin, then added 4,908 and 1,966 hold buffers. Both runs were stopped in global routing by the end of the session, with placement and the tree kept. The full size's flow has thus already taken 2 h 26 min to the end of the tree, over the 2.5 hours the specification allows for the whole flow (known issue 36).
+The tree's repair took 7,377 s: its setup passes took about 16 s each, against under 0.6 s for each pass of the quarter size's whole repair (782 s for about 1,400 setup and hold passes), with 3,027 endpoints under the margin, and stopped at +1.531 ns (owner) and +1.415 ns (platform) under the 2.0 ns margin, then added 4,908 and 1,966 hold buffers. Both runs were stopped in global routing by the end of the session, with placement and the tree kept. The placement pictures `runs/pswitch_placement.png` and `runs/pswitch_quarter_placement.png` are now drawn from run 14's placed databases, with the same tool and 64 colours. The full size's flow has thus already taken 2 h 26 min to the end of the tree, over the 2.5 hours the specification allows for the whole flow (known issue 36).
 
 ## Not done
 
