@@ -72,7 +72,7 @@ Where bar 3 reads only "met", every timing figure at slow and fast is equal to t
 
 Every bar is met on the link controller before and after both netlist drops, on the encryption engine's third revision and on the filter bank's second revision. Two aims are open: bar 1 on the filter bank's first revision after three attempts (known issue 29), and a start of the encryption engine that both shows the hot region and meets every bar (known issue 18).
 
-CI: `.ci/run` in a clean clone of commit 94955e6 with an empty HOME passed in 1,097 s on 15 cores, beside the packet switch's flows: 275 tests, `linkctl_mini` at 33.52% and 34.54% with its start runs taken again, 6 of 6 planted faults, eight manifests. A clean clone of f7ce1ec (the held crossing sides merged) passed in 1,719 s beside the packet switch's flows and signoff runs: 275 tests, every bar of `linkctl_mini` met (33.52% and 34.54% with 1,601 additions, 33.15% and 34.18% before the held crossing sides), its start judged by `make augment-start` and all five start runs taken again by the tool's run, its capacity table with every stage measured, 6 of 6 planted faults caught, eight manifests checked. A clean clone of d06f727, before that engine change, passed in 1,987 s with 33.15% and 34.18%. Later commits change only documents. Release 3.0's CI runs are in the release notes.
+CI: `.ci/run` in a clean clone of commit 8294fc7 (the single-net zero-charge judgement merged) with an empty HOME passed in 825 s on 15 cores: 74 engine tests and every Tcl check, `linkctl_mini` at 33.52% and 34.54% as before the merge, with all five start runs taken again, 6 of 6 planted faults, eight manifests. A clean clone of 94955e6 passed in 1,097 s beside the packet switch's flows with the same figures. Later commits change only documents, records, pictures and a reporting tool that no test runs. Release 3.0's CI runs are in the release notes.
 
 ## Known issues
 
