@@ -72,7 +72,7 @@ Where bar 3 reads only "met", every timing figure at slow and fast is equal to t
 
 Every bar is met on the link controller before and after both netlist drops, on the encryption engine's third revision and on the filter bank's second revision. Two aims are open: bar 1 on the filter bank's first revision after three attempts (known issue 29), and a start of the encryption engine that both shows the hot region and meets every bar (known issue 18).
 
-CI: `.ci/run` in a clean clone of commit 8294fc7 (the single-net zero-charge judgement merged) with an empty HOME passed in 825 s on 15 cores: 74 engine tests and every Tcl check, `linkctl_mini` at 33.52% and 34.54% as before the merge, with all five start runs taken again, 6 of 6 planted faults, eight manifests. A clean clone of 94955e6 passed in 1,097 s beside the packet switch's flows with the same figures. Later commits change only documents, records, pictures and a reporting tool that no test runs. Release 3.0's CI runs are in the release notes.
+CI: `.ci/run` in a clean clone of commit 8294fc7 (the single-net zero-charge judgement merged) with an empty HOME passed in 825 s on 15 cores: 74 engine tests and every Tcl check, `linkctl_mini` at 33.52% and 34.54% as before the merge, with all five start runs taken again, 6 of 6 planted faults, eight manifests. A clean clone of 94955e6 passed in 1,097 s beside the packet switch's flows with the same figures. Later commits change only documents, records and pictures. Release 3.0's CI runs are in the release notes.
 
 ## Known issues
 
