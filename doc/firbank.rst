@@ -40,12 +40,12 @@ Ports
      - in
      - 1
      - selects the test clock and the test workload; static, changed only
-       while ``rst_n`` is asserted
+       while the block is in reset
    * - ``rst_n``
      - in
      - 1
-     - reset, active low, asserted asynchronously and released through a
-       two-flop synchronizer on the selected clock
+     - reset, active low, sampled by a two-flop synchronizer on the
+       selected clock
    * - ``in_valid``, ``in_ready``
      - in, out
      - 1
@@ -190,9 +190,12 @@ anything. Test mode overwrites all of them.
 Reset
 -----
 
-``rst_n`` clears every control register at once. Its release reaches the
-logic through the synchronizer, two rising edges of the selected clock
-later. From then on:
+``rst_n`` is sampled by a two-flop synchronizer on the selected clock, and
+the block's registers are cleared synchronously, so that nothing that
+drives the coefficient memory changes between clock edges. The block
+enters reset at the third rising edge after ``rst_n`` falls (the fourth
+where the synchronizer resolves late), and runs on until then. Its release
+reaches the logic two rising edges after ``rst_n`` rises. From then on:
 
 * a coefficient write is taken from the third rising edge after ``rst_n``
   rises, and a write at the second is ignored,
@@ -204,8 +207,9 @@ later. From then on:
 
 A reset in mid-traffic drops every sample that was taken but not yet put
 out, clears the signature to 0 and empties the delay lines, so the filters
-start again from silence. A coefficient write that was taken at an edge
-takes effect only if ``rst_n`` is still high at the next edge.
+start again from silence. A coefficient write taken before the block
+enters reset takes effect at the next edge, and no other coefficient
+changes.
 
 Test mode
 ---------

@@ -290,8 +290,8 @@ Clock crossings
 ---------------
 
 Every crossing is a FIFO with Gray-coded pointers and two-flop
-synchronizers, a toggle handshake that carries a held word, or a reset
-synchronizer. The data words of the FIFOs and handshakes are read only
+synchronizers, a toggle handshake that carries a held word, or a
+synchronizer of a reset. The data words of the FIFOs and handshakes are read only
 after the synchronized pointer or toggle says that they are stable.
 
 .. list-table::
@@ -340,7 +340,7 @@ after the synchronized pointer or toggle says that they are stable.
    * - ``u_core_reset``
      - ``core_rst_n``
      - ``core_clk``
-     - reset synchronizer
+     - two-flop synchronizer, both edges
      - user port hold-off and registers
    * - ``u_core_link_reset``, ``u_tx_link_reset``, ``u_rx_link_reset``
      - ``tx_rst_n`` and ``rx_rst_n``
@@ -360,8 +360,13 @@ pointer in ``u_rd_gray_sync``. Each handshake synchronizes its toggles in
 Resets
 ------
 
-Every reset is asserted asynchronously and released synchronously in each
-domain that it reaches.
+``tx_rst_n`` and ``rx_rst_n`` are asserted asynchronously and released
+synchronously in each domain that they reach. ``core_rst_n`` is sampled by
+a two-flop synchronizer on both edges, because it gates the FIFO
+handshakes of state that it does not clear, and a flit must be taken whole
+or not at all. It takes effect at the second rising edge of ``core_clk``
+after it falls, the third where the synchronizer resolves late, and a
+transfer at an earlier edge completes.
 
 .. list-table::
    :header-rows: 1
@@ -371,19 +376,21 @@ domain that it reaches.
    * - ``core_rst_n``
      - Drops ``tx_ready`` and ``rx_valid`` and ignores ``tx_valid`` and
        ``rx_ready`` until it ends. Sets the control register to its reset
-       value. The link, both FIFOs and both buffers keep their contents, so
-       no flit is lost.
+       value and ``csr_rdata`` to 0. The link, both FIFOs and both buffers
+       keep their contents, so no flit is lost.
    * - ``tx_rst_n`` or ``rx_rst_n``
      - Resets the link state in all three domains, as the *Link protocol*
        document requires, and empties the payload, event, request and
        receive FIFOs, the replay buffer and the receive buffer. Flits that
        you handed over before the reset and that had not reached
-       ``rx_data`` are lost. Counters restart from zero. The control
-       register keeps its value.
+       ``rx_data`` are lost. Counters restart from zero, and ``csr_rdata``
+       is cleared at once, since it samples them. The control register
+       keeps its value.
 
-While any reset is asserted, ``tx_ready`` and ``rx_valid`` are low. A
-transfer offered in the first cycle after the reset ends is taken as soon
-as ``tx_ready`` rises, two or three ``core_clk`` cycles later. You must
+While a link reset is asserted, and from the second ``core_clk`` edge of a
+core reset, ``tx_ready`` and ``rx_valid`` are low. A transfer offered in
+the first cycle after the reset ends is taken as soon as ``tx_ready``
+rises, two or three ``core_clk`` cycles later. You must
 reset the far end together with ``tx_rst_n`` or ``rx_rst_n``, and you
 must discard frames that were on the lane when the reset began.
 

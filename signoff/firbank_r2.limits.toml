@@ -28,11 +28,11 @@ driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["rst_n"]
-reason = "asynchronous reset, released through a two-flop reset synchronizer"
+reason = "reset, sampled by a two-flop synchronizer on the selected clock on assertion and release alike and applied synchronously, so that nothing that drives the coefficient memory, which the reset keeps, changes between clock edges"
 
 [[crossing]]
 scheme = "static"
 from = ["test_mode"]
-reason = "mode select, changed only while rst_n is asserted"
+reason = "mode select, changed only while the block is in reset"

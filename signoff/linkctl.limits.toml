@@ -5,9 +5,10 @@ kit = "ihp-sg13g2"
 cells = 32000
 
 # The link clocks of linkctl run at the limit that its flow closes (28 ns and 22 ns);
-# linkctl_lite runs them at 8 ns, within these bounds
+# linkctl_lite runs them at 8 ns, within these bounds. Each crossing is bounded to the shorter
+# of its two periods, so the longest bound is the link clocks' 22 ns.
 [timing]
-max_delay_ns = 28.0
+max_delay_ns = 22.0
 
 [[timing.clock]]
 name = "*"
@@ -31,9 +32,14 @@ driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n"]
+reason = "core reset, sampled by a two-flop synchronizer on assertion and release alike, so that it gates the FIFO handshakes and clears the register port only at core_clk edges"
+
+[[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "tx_rst_n", "rx_rst_n"]
-reason = "asynchronous resets, each released through a reset synchronizer in every domain it clears"
+from = ["tx_rst_n", "rx_rst_n"]
+reason = "link resets, asserted asynchronously and released through a reset synchronizer in each domain. On assertion they clear every register that samples what they clear (the register read data included), and what they leave uncleared (FIFO words, buffer SRAMs, datapath registers) is read only under pointers and valid bits that they clear"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -47,6 +47,8 @@ module firbank #(
     .clk(clk), .test_clk(test_clk), .select(test_mode), .core_clk(core_clk)
   );
 
+  // Sample the reset on both edges and clear synchronously. Reset keeps the coefficient memory,
+  // so nothing that drives it may change between clock edges.
   firbank_reset_sync u_reset_sync (
     .clk(core_clk), .async_rst_n(rst_n), .rst_n(core_rst_n)
   );
@@ -55,7 +57,7 @@ module firbank #(
   logic                    clearing;
   logic [ADDRESS_BITS-1:0] clear_address;
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       clearing      <= 1'b1;
       clear_address <= '0;
@@ -70,7 +72,7 @@ module firbank #(
   logic [31:0] pattern;
   logic        start;
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  always_ff @(posedge core_clk) begin
     if (!core_rst_n)
       pattern <= TEST_SEED;
     else if (test_mode && (clearing || start))
@@ -89,7 +91,7 @@ module firbank #(
   logic [CHANNEL_BITS+TAP_BITS-1:0] pending_address;
   logic [15:0]                      pending_data;
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  always_ff @(posedge core_clk) begin
     if (!core_rst_n)
       coef_pending <= 1'b0;
     else
@@ -117,7 +119,7 @@ module firbank #(
   assign source_sample  = test_mode ? pattern[31:16] : in_sample;
   assign start          = accept && source_valid;
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  always_ff @(posedge core_clk) begin
     if (!core_rst_n)
       test_channel <= '0;
     else if (test_mode && start)
@@ -127,7 +129,7 @@ module firbank #(
   // Write positions of the delay lines
   logic [TAP_BITS-1:0] position [CHANNELS];
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       for (int c = 0; c < CHANNELS; c++)
         position[c] <= '0;
@@ -146,7 +148,7 @@ module firbank #(
 
   assign advance = busy && !coef_pending;
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       busy      <= 1'b0;
       step      <= '0;
@@ -245,7 +247,7 @@ module firbank #(
   issue_t           issued, returned;
   logic [WIDTH-1:0] samples_word, coefs_word;
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       issued   <= '0;
       returned <= '0;
@@ -275,7 +277,7 @@ module firbank #(
   );
 
   // Signature of every output
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  always_ff @(posedge core_clk) begin
     if (!core_rst_n)
       signature <= '0;
     else if (out_valid)

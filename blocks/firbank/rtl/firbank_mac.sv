@@ -44,7 +44,7 @@ module firbank_mac #(
   tag_t tag [STAGES];
 
   // Tags of the stages below
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int s = 0; s < STAGES; s++)
         tag[s] <= '0;
@@ -145,7 +145,7 @@ module firbank_mac #(
   assign biased  = sum + HALF;
   assign rounded = (SUM_BITS-FRACTION_BITS+1)'(biased >>> FRACTION_BITS);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid   <= 1'b0;
       out_channel <= '0;

@@ -8,14 +8,9 @@ module firbank_reset_sync (
 
   logic stage;
 
-  always_ff @(posedge clk or negedge async_rst_n) begin
-    if (!async_rst_n) begin
-      stage <= 1'b0;
-      rst_n <= 1'b0;
-    end else begin
-      stage <= 1'b1;
-      rst_n <= stage;
-    end
+  always_ff @(posedge clk) begin
+    stage <= async_rst_n;
+    rst_n <= stage;
   end
 
 endmodule

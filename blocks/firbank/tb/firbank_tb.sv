@@ -120,69 +120,77 @@ module firbank_tb;
     end
   endtask
 
-  always @(negedge rst_n) begin
-    expected.delete();
-    clear_history();
-    model_signature = 0;
-    checked_ready = 0;
-  end
+  // Reset as the core sees it: rst_n sampled two edges earlier by the block's synchronizer
+  logic rst_stage = 1'b0, core_rst_n = 1'b0;
 
   always @(posedge core_clk) begin
     cycle++;
     edges = rst_n ? edges + 1 : 0;
 
-    if (rst_n && in_ready && (test_mode || edges < READY_EDGE))
-      fail($sformatf("in_ready high at edge %0d after reset in mode %0d", edges, test_mode));
-    if (rst_n && !test_mode && edges == READY_EDGE && !checked_ready) begin
-      checked_ready = 1;
-      if (!in_ready)
-        fail("in_ready low after the delay lines were cleared");
-    end
-    if (signature !== model_signature)
-      fail($sformatf("signature %h, expected %h", signature, model_signature));
-
-    if (coef_write && !test_mode && edges >= 3) begin
-      if (outstanding[coef_address[11:8]] != 0)
-        fail("bench wrote the coefficients of a channel in flight");
-      coefs[coef_address[11:8]][coef_address[7:0]] = coef_data;
-    end
-
-    if (in_valid && in_ready) begin
-      result_t item;
-      item.channel  = int'(in_channel);
-      item.sample   = filter(int'(in_channel), in_sample);
-      item.accepted = cycle;
-      outstanding[in_channel]++;
-      expected.push_back(item);
-    end
-
-    if (out_valid) begin
-      result_t item;
-      if (test_mode) begin
-        item.channel  = model_channel;
-        item.sample   = filter(model_channel, shortint'(model_pattern[31:16]));
-        model_pattern = lfsr_step(model_pattern);
-        model_channel = (model_channel + 1) % CHANNELS;
-      end else if (expected.size() == 0) begin
-        fail("output with no sample in flight");
-        item.channel = -1;
-      end else begin
-        item = expected.pop_front();
-        outstanding[item.channel]--;
+    // Flops are unknown at power-up until the block takes its first reset, at the third edge
+    if (cycle > 3) begin
+      if (rst_n && in_ready && (test_mode || edges < READY_EDGE))
+        fail($sformatf("in_ready high at edge %0d after reset in mode %0d", edges, test_mode));
+      if (rst_n && !test_mode && edges == READY_EDGE && !checked_ready) begin
+        checked_ready = 1;
+        if (!in_ready)
+          fail("in_ready low after the delay lines were cleared");
       end
-      if (int'(out_channel) !== item.channel || out_sample !== item.sample)
-        fail($sformatf("output channel %0d sample %0d, expected channel %0d sample %0d",
-                       out_channel, out_sample, item.channel, item.sample));
-      if (check_interval && !test_mode && cycle - item.accepted != LATENCY)
-        fail($sformatf("output %0d cycles after its sample, expected %0d", cycle - item.accepted, LATENCY));
-      if (check_interval && outputs > 0 && cycle - last_output != SLOT)
-        fail($sformatf("outputs %0d cycles apart, expected %0d", cycle - last_output, SLOT));
-      if (check_interval && outputs > 0)
-        interval_checks++;
-      model_signature = lfsr_step(model_signature) ^ 32'({out_channel, out_sample});
-      last_output = cycle;
-      outputs++;
+      if (signature !== model_signature)
+        fail($sformatf("signature %h, expected %h", signature, model_signature));
+
+      if (coef_write && !test_mode && core_rst_n) begin
+        if (outstanding[coef_address[11:8]] != 0)
+          fail("bench wrote the coefficients of a channel in flight");
+        coefs[coef_address[11:8]][coef_address[7:0]] = coef_data;
+      end
+
+      if (in_valid && in_ready) begin
+        result_t item;
+        item.channel  = int'(in_channel);
+        item.sample   = filter(int'(in_channel), in_sample);
+        item.accepted = cycle;
+        outstanding[in_channel]++;
+        expected.push_back(item);
+      end
+
+      if (out_valid) begin
+        result_t item;
+        if (test_mode) begin
+          item.channel  = model_channel;
+          item.sample   = filter(model_channel, shortint'(model_pattern[31:16]));
+          model_pattern = lfsr_step(model_pattern);
+          model_channel = (model_channel + 1) % CHANNELS;
+        end else if (expected.size() == 0) begin
+          fail("output with no sample in flight");
+          item.channel = -1;
+        end else begin
+          item = expected.pop_front();
+          outstanding[item.channel]--;
+        end
+        if (int'(out_channel) !== item.channel || out_sample !== item.sample)
+          fail($sformatf("output channel %0d sample %0d, expected channel %0d sample %0d",
+                         out_channel, out_sample, item.channel, item.sample));
+        if (check_interval && !test_mode && cycle - item.accepted != LATENCY)
+          fail($sformatf("output %0d cycles after its sample, expected %0d", cycle - item.accepted, LATENCY));
+        if (check_interval && outputs > 0 && cycle - last_output != SLOT)
+          fail($sformatf("outputs %0d cycles apart, expected %0d", cycle - last_output, SLOT));
+        if (check_interval && outputs > 0)
+          interval_checks++;
+        model_signature = lfsr_step(model_signature) ^ 32'({out_channel, out_sample});
+        last_output = cycle;
+        outputs++;
+      end
     end
+
+    if (!core_rst_n) begin
+      expected.delete();
+      clear_history();
+      model_signature = 0;
+      checked_ready = 0;
+    end
+    core_rst_n = rst_stage;
+    rst_stage  = rst_n;
   end
 
   // Stimulus
@@ -403,7 +411,8 @@ module firbank_tb;
           join_any
           disable fork;
           in_valid = 1'b0;
-          wait_cycles(2);
+          // The block enters reset at the third edge after rst_n falls
+          wait_cycles(3);
           if (in_ready || out_valid || signature != 0)
             fail("outputs active in reset");
           // Write at the second and third edge after release, of which only the third counts

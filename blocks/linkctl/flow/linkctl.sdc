@@ -85,10 +85,11 @@ set_input_delay {*}$outside -min 0.1 [get_ports {lane_rx_data[*]}]
 
 # Clock domain crossings
 # Every crossing passes a synchronizer, a Gray pointer or a held word that is read only after
-# its pointer or toggle is synchronized, so its delay is bounded to one period of the clock that
-# receives it and its hold check is dropped.
+# its pointer or toggle is synchronized. A Gray pointer can step once a period of the clock that
+# writes it, so the skew between its bits must stay under that period. Each crossing is therefore
+# bounded to the shorter of the two periods, and its hold check is dropped.
 proc bound_crossing {from to} {
-  set bound [get_property [get_clocks $to] period]
+  set bound [expr {min([get_property [get_clocks $from] period], [get_property [get_clocks $to] period])}]
   set_max_delay -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to] $bound
   set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
 }

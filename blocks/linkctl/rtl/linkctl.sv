@@ -61,11 +61,14 @@ module linkctl import linkctl_pkg::*; #(
 
   // Resets: a tx or rx reset clears the link in every domain, a core reset only holds off the user ports
   logic link_rst_n;
-  logic core_rst_sync_n, core_link_rst_n, tx_link_rst_n, rx_link_rst_n;
+  logic core_run, core_link_rst_n, tx_link_rst_n, rx_link_rst_n;
 
   assign link_rst_n = tx_rst_n & rx_rst_n;
 
-  linkctl_reset_sync u_core_reset      (.clk(core_clk),      .async_rst_n(core_rst_n), .rst_n(core_rst_sync_n));
+  // Sample the core reset on both edges. It gates the FIFO handshakes of state that it does not
+  // clear, so it must change only at core_clk edges.
+  linkctl_sync u_core_reset (.clk(core_clk), .rst_n(1'b1), .async_in(core_rst_n), .sync_out(core_run));
+
   linkctl_reset_sync u_core_link_reset (.clk(core_clk),      .async_rst_n(link_rst_n), .rst_n(core_link_rst_n));
   linkctl_reset_sync u_tx_link_reset   (.clk(tx_clk),        .async_rst_n(link_rst_n), .rst_n(tx_link_rst_n));
   linkctl_reset_sync u_rx_link_reset   (.clk(rx_domain_clk), .async_rst_n(link_rst_n), .rst_n(rx_link_rst_n));
@@ -73,8 +76,8 @@ module linkctl import linkctl_pkg::*; #(
   // User ports
   logic payload_ready, receive_valid;
 
-  assign tx_ready = core_rst_sync_n && payload_ready;
-  assign rx_valid = core_rst_sync_n && receive_valid;
+  assign tx_ready = core_run && payload_ready;
+  assign rx_valid = core_run && receive_valid;
 
   // Payload FIFO
   logic                 payload_valid, payload_pop;
@@ -82,7 +85,7 @@ module linkctl import linkctl_pkg::*; #(
 
   linkctl_async_fifo #(.WIDTH(FLIT_BITS), .DEPTH(PAYLOAD_FIFO_DEPTH)) u_payload_fifo (
     .wr_clk(core_clk), .wr_rst_n(core_link_rst_n),
-    .wr_valid(tx_valid && core_rst_sync_n), .wr_ready(payload_ready), .wr_data(tx_data),
+    .wr_valid(tx_valid && core_run), .wr_ready(payload_ready), .wr_data(tx_data),
     .rd_clk(tx_clk), .rd_rst_n(tx_link_rst_n),
     .rd_valid(payload_valid), .rd_pop(payload_pop), .rd_data(payload_data), .rd_count()
   );
@@ -115,7 +118,7 @@ module linkctl import linkctl_pkg::*; #(
     .wr_clk(rx_domain_clk), .wr_rst_n(rx_link_rst_n),
     .wr_valid(deliver_valid), .wr_ready(deliver_ready), .wr_data(deliver_data),
     .rd_clk(core_clk), .rd_rst_n(core_link_rst_n),
-    .rd_valid(receive_valid), .rd_pop(rx_ready && core_rst_sync_n), .rd_data(rx_data), .rd_count()
+    .rd_valid(receive_valid), .rd_pop(rx_ready && core_run), .rd_data(rx_data), .rd_count()
   );
 
   // Configuration into the transmit domain
@@ -190,8 +193,8 @@ module linkctl import linkctl_pkg::*; #(
   );
 
   // Registers
-  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
-    if (!core_rst_sync_n)
+  always_ff @(posedge core_clk) begin
+    if (!core_run)
       replay_timeout <= 16'(REPLAY_TIMEOUT);
     else if (csr_write && csr_addr == 4'd0)
       replay_timeout <= csr_wdata;
@@ -208,8 +211,11 @@ module linkctl import linkctl_pkg::*; #(
     assign counters[TX_COUNTERS + i] = rx_status_core[i*COUNTER_BITS +: COUNTER_BITS];
   end
 
-  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
-    if (!core_rst_sync_n)
+  // Clear the read data with the link reset too, since that reset clears the counters it samples
+  always_ff @(posedge core_clk or negedge core_link_rst_n) begin
+    if (!core_link_rst_n)
+      csr_rdata <= '0;
+    else if (!core_run)
       csr_rdata <= '0;
     else if (csr_addr == 4'd0)
       csr_rdata <= {16'h0, replay_timeout};

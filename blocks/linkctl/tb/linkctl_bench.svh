@@ -128,9 +128,13 @@
     rx_ready <= $urandom_range(99) < take_percent;
   end
 
-  // Assert closed user ports during any reset
+  // Assert closed user ports during a link reset, and from the third core_clk edge of a core
+  // reset, which is sampled by a two-flop synchronizer
+  int core_reset_edges = 0;
+
   always @(posedge core_clk) begin
-    if (!core_rst_n || !tx_rst_n || !rx_rst_n)
+    core_reset_edges = core_rst_n ? 0 : core_reset_edges + 1;
+    if (!tx_rst_n || !rx_rst_n || core_reset_edges > 2)
       assert (!tx_ready && !rx_valid)
         else $error("bench: tx_ready %b and rx_valid %b while a reset is asserted", tx_ready, rx_valid);
   end
