@@ -81,7 +81,7 @@ Ports
      - out
      - 1
      - with the tag word of a decrypt, high when the computed tag differs
-       from the TAG word
+       from the TAG word, and low with every other output word
    * - ``busy``
      - out
      - 1
@@ -203,7 +203,8 @@ output register.
 
 Blocks outside these rules are processed as given, and the tag then does
 not follow the standard: an ``in_bytes`` above 16 counts as 16, a block of
-0 bytes without ``in_last`` adds nothing, and a short block without
+0 bytes without ``in_last`` adds nothing to the hash, the lengths or the
+output, but uses up a key stream block, and a short block without
 ``in_last`` is hashed as its own padded block.
 
 Reset

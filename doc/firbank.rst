@@ -159,7 +159,9 @@ come many times in a row.
 sample and stays high for one clock, and outputs come in the order that the samples were taken.
 ``out_channel`` and ``out_sample`` hold their values until the next output.
 There is no output handshake, so you must take every output when it comes.
-Each coefficient write on the way adds one clock to the latency.
+A coefficient write taken at the edge that takes the sample, or while the
+sample's 34-clock sequence runs, adds one clock to its latency. Writes
+between the end of the sequence and ``out_valid`` do not.
 
 Coefficients
 ------------
@@ -221,9 +223,10 @@ coefficient ports are ignored. After reset the block
    (a from 0 to 511) gets in lane i the field P[3i+9:3i] of the current
    pattern P, sign-extended from 10 bits, and the pattern steps once a
    word,
-2. then filters one sample every 34 clocks without a pause. Sample m goes
-   to channel m mod 16 and is P[31:16], and the pattern steps once a
-   sample.
+2. then filters one sample every 34 clocks without a pause, the first
+   taken at the 515th rising edge after ``rst_n`` rises, as the first
+   mission sample can be. Sample m goes to channel m mod 16 and is
+   P[31:16], and the pattern steps once a sample.
 
 The pattern starts at ``TEST_SEED`` and steps as a Galois LFSR with the
 polynomial x\ :sup:`32` + x\ :sup:`22` + x\ :sup:`2` + x + 1: it shifts

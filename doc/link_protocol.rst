@@ -61,10 +61,12 @@ from all ones and is inverted at the end.
      - 32
      - CRC-32 of the fields above
 
-The ACK and NAK frame is padded with zeros to the width of a data frame
-before its CRC is computed, so ``FLIT_BITS`` must be at least
-``CREDIT_BITS``. Kind ``2'b00`` is reserved. A frame of that
-kind is dropped and counted as a bad frame.
+An ACK or NAK frame has the width of a data frame. ``credit_limit`` fills
+the top ``CREDIT_BITS`` bits of the payload field, just below ``seq``, and
+the bits below it are zeros, so ``FLIT_BITS`` must be at least
+``CREDIT_BITS``. The receiver reads ``credit_limit`` from the same bits.
+Kind ``2'b00`` is reserved. A frame of that kind is handled as a frame
+with a bad CRC.
 
 Parameters
 ----------
@@ -297,9 +299,13 @@ progress.
 * It holds its value during a replay, so it cannot expire in the middle of
   one.
 * It stops when ``outstanding`` becomes zero.
-* When it reaches ``REPLAY_TIMEOUT``, a replay starts from
-  ``acked_seq + 1``. If an ACK or NAK with progress arrives in the same
-  cycle, that frame is handled and the timer restarts instead.
+* It is 0 in the cycle after it starts or restarts, counts once a cycle
+  outside a replay, and expires when it has reached ``REPLAY_TIMEOUT``.
+  T1 then issues the first replayed frame, ``acked_seq + 1``, in the next
+  cycle, ``REPLAY_TIMEOUT + 2`` cycles after the one in which the timer
+  started, unless an ACK or NAK request takes T1 first. If an ACK or NAK
+  with progress arrives in the cycle in which the timer expires, that frame
+  is handled and the timer restarts instead.
 
 Transmit pipeline
 -----------------

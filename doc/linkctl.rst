@@ -175,10 +175,21 @@ its own periods.
 Registers
 ---------
 
-You write the control register with ``csr_write`` high for one cycle. Every
-counter counts from the last link reset and wraps at ``2**COUNTER_BITS``.
-The counters reach the ``core_clk`` domain as a snapshot that is refreshed
-every few cycles.
+You write the control register with ``csr_write`` high for one cycle. A
+read of ``CONTROL`` whose address is given in the cycle of a write returns
+the old value, and the next read the new one. Like ``tx_ready``, the
+register port is held in reset for two or three ``core_clk`` cycles after
+``core_rst_n`` rises: a write in those cycles is ignored and a read returns
+0. A read also returns 0 while a link reset lasts and for two or three
+``core_clk`` cycles after it.
+
+Every counter counts from the last link reset and wraps at
+``2**COUNTER_BITS``. The counters reach the ``core_clk`` domain through the
+status mailboxes, each of which captures a new snapshot as soon as the
+last one has been taken, and each of whose toggles passes a two-flop
+synchronizer. A read therefore shows a count that is at most three cycles
+of the counter's own clock and six ``core_clk`` cycles old, one more of
+each where a synchronizer resolves late.
 
 .. list-table::
    :header-rows: 1
@@ -390,9 +401,13 @@ transfer at an earlier edge completes.
 While a link reset is asserted, and from the second ``core_clk`` edge of a
 core reset, ``tx_ready`` and ``rx_valid`` are low. A transfer offered in
 the first cycle after the reset ends is taken as soon as ``tx_ready``
-rises, two or three ``core_clk`` cycles later. You must
-reset the far end together with ``tx_rst_n`` or ``rx_rst_n``, and you
-must discard frames that were on the lane when the reset began.
+rises, two or three ``core_clk`` cycles later, or once the payload FIFO has
+room. The receiver samples the lane from the third rising edge of the
+receive domain's clock after both ``tx_rst_n`` and ``rx_rst_n`` are high
+(the fourth where the release falls close to an edge), and ignores earlier
+words, which the protocol recovers. You must reset the far end together
+with ``tx_rst_n`` or ``rx_rst_n``, and you must discard frames that were on
+the lane when the reset began.
 
 Memories
 --------
@@ -457,16 +472,33 @@ analysis of each mode.
      - mission
      - You offer a flit in every ``core_clk`` cycle and take every flit at
        once. Payloads are random. The lane corrupts one frame in 1,000 and
-       loses none. About 0.79 data frames go out per ``tx_clk`` cycle,
-       the rest being ACKs and idle cycles.
+       loses none.
    * - ``+test=workload_loopback``
      - loopback
      - The same traffic looped back inside the block, with no errors.
-       About 0.80 data frames go out per ``tx_clk`` cycle.
 
 Each run lasts 20,000 ``tx_clk`` cycles of traffic and then drains. The
-rate is set by the four-entry payload FIFO, whose pointers take about six
-cycles to go round the two clock domains.
+data frames sent per ``tx_clk`` cycle in those cycles are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration and clocks
+     - Mission
+     - Loopback
+     - Set by
+   * - ``linkctl``, ``tx_clk`` 28 ns, receive 21.98 ns
+     - 0.94
+     - 0.94
+     - the block's own ACK frames, one per ``ACK_BATCH`` data frames
+       (16/17)
+   * - ``linkctl_lite`` and ``linkctl_mini``, 8 ns and 7.96 ns
+     - 0.68
+     - 0.80
+     - in mission mode the 32-frame replay window, whose ACKs come back
+       through the testbench channel's six-cycle delay in each direction,
+       and in loopback the four-entry payload FIFO, whose pointers take
+       about six cycles to go round the two clock domains
 
 Testbench
 ---------

@@ -8,8 +8,9 @@ it goes to, and it leaves that output port on another valid/ready port,
 tagged with the input port it came from.
 
 Each input port keeps its flits in one single-port SRAM, split into one
-queue per output port (virtual output queues), so that a flit waiting for a
-busy output never holds back a flit for another one. A separable
+queue per output port (virtual output queues), so that a flit for a busy
+output holds back flits for other outputs only once that output's queue is
+full. A separable
 round-robin allocator matches inputs to outputs every clock, and a crossbar
 carries the matched flits from the input SRAMs to small output queues.
 Statistics counters count flits, stalls and the traffic between each pair
@@ -177,14 +178,20 @@ with ``out_src[j]`` equal to i and the data as taken. Flits from one input
 to one output leave in the order they were taken. Flits from different
 inputs, or to different outputs, have no order between them. A flit taken
 in the clock after the synchronized reset ends is delivered like any
-other. The shortest time from taking a flit to its ``out_valid`` is five
-clocks: into the input buffer, into the SRAM, matched and read, across the
-crossbar, into the output queue.
+other. At the earliest, ``out_valid`` rises at the fourth rising edge after
+the edge that takes a flit into the input buffer, so the flit can leave at
+the fifth. At those edges it is written into the SRAM, matched and read,
+carried across the crossbar and written into the output queue.
 
-No flit waits for ever: with ``out_ready`` held high, round-robin on both
-sides means a flit at the head of its queue is granted within ``PORTS``
-matches of its output, and a flit in the input buffer enters its queue
-within the queue's length in clocks.
+No flit waits for ever. With ``out_ready`` held high, an input that asks
+an output keeps asking it and is granted within ``PORTS`` clocks, because
+the output's round robin passes every other input at most once. Between
+two grants of one output, an input takes at most one grant from each other
+output, so a flit at the head of its queue is granted within
+``PORTS * PORTS`` clocks. A flit in the input buffer enters its queue in
+the first clock in which the port is not matched and its queue has room,
+which can take as long as the port's other flits take to be read, up to
+``QUEUE_WORDS`` clocks.
 
 Statistics
 ----------
@@ -226,7 +233,7 @@ The pair counters count a flit when it is matched, which is two clocks
 before it can reach its output queue, so they equal the delivered flits of
 each pair once the switch is idle.
 
-``rst_n`` clears every counter as well as the queues. ``stats_rst_n``
+``rst_n`` clears every counter, ``stat_data`` and the queues. ``stats_rst_n``
 clears only the counters, the signature and ``stat_data``: flits keep
 flowing, and an event while the statistics reset is held is not counted.
 Both resets are released through their synchronizers, so the switch takes
@@ -248,8 +255,8 @@ data stepped. A step shifts every 64-bit lane left by one bit and feeds
 back bit 63 XOR bit 62 XOR bit 60 XOR bit 59, the 64-bit maximal-length
 LFSR with taps 64, 63, 61 and 60.
 
-A looped flit enters input j's buffer in the clock after it leaves output
-j, and an output queue hands over its flit only when that buffer has room.
+A looped flit is written into input j's buffer, and counted as entering
+it, at the edge at which it leaves output j, and an output queue hands over its flit only when that buffer has room.
 ``INJECT * PORTS`` flits circulate for ever, at most as many as one virtual
 output queue holds, so a queue never fills and the loop never stalls for
 room.
