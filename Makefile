@@ -4,7 +4,7 @@ BUILD ?= build
 NPROC ?= $(shell nproc)
 JOBS ?= $(NPROC)
 
-.PHONY: all engine test model manifest ci
+.PHONY: all engine test model manifest reset-crossings ci
 
 all: engine
 
@@ -42,6 +42,25 @@ manifest:
 	scripts/manifest.sh check firbank
 	scripts/manifest.sh check firbank_r2
 	scripts/manifest.sh check pswitch
+
+# Check every test block for resets that reach, through logic, state that they do not clear
+reset-crossings:
+	@status=0; \
+	for block in linkctl/linkctl linkctl/linkctl_lite linkctl/linkctl_mini linkctl_r2/linkctl_r2 linkctl_r3/linkctl_r3 \
+	  firbank/firbank firbank_r2/firbank_r2 aead/aead aead_r2/aead_r2 aead_r3/aead_r3 pswitch/pswitch pswitch/pswitch_quarter; do \
+	  name=$$(basename $$block); waivers=; \
+	  case $$name in \
+	    linkctl*) waivers=blocks/linkctl/reset_crossings.tsv ;; \
+	    pswitch*) waivers=blocks/pswitch/reset_crossings.tsv ;; \
+	    aead_r2|aead_r3) waivers=blocks/$$name/reset_crossings.tsv ;; \
+	  esac; \
+	  echo "reset-crossings: $$name"; \
+	  mkdir -p $(BUILD)/reset_crossings; \
+	  scripts/reset_crossings.sh blocks/$$block.json $(BUILD)/reset_crossings/$$name $$waivers \
+	    > $(BUILD)/reset_crossings/$$name.log 2>&1 || status=1; \
+	  tail -n 2 $(BUILD)/reset_crossings/$$name.log; \
+	done; \
+	exit $$status
 
 # Run what CI runs. The unit tests run beside the smallest block's stock flow, and the planted
 # faults beside the tool's run, whose plan, withdrawal and calibration leave all but one core

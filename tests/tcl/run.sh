@@ -386,5 +386,131 @@ check sessions_step_case 0 tests/tcl/sessions_step_case.sh "$work/sessions_step_
 # Keep the start's timing between rounds of verify while its key matches
 check start_timing_case 0 tests/tcl/start_timing_case.sh "$work/start_timing_case"
 
+# Check reset crossings
+crossings=tests/cases/reset_crossings
+stdcell=${PDK_ROOT:-/missing}/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+check_says reset_crossings_same_reset 0 "reset_crossings: 0 groups, 0 waived, 0 unwaived, 0 stale waivers" \
+    scripts/reset_crossings.sh "$crossings/same_reset.json" "$work/reset_crossings_same_reset"
+check_says reset_crossings_sync_enable 1 "finding rst_n hold <- rst_sync_n (" \
+    scripts/reset_crossings.sh "$crossings/sync_enable.json" "$work/reset_crossings_sync_enable"
+check_says reset_crossings_sync_enable_other 1 "finding rst_n kept <- rst_sync_n (" \
+    scripts/reset_crossings.sh "$crossings/sync_enable.json" "$work/reset_crossings_sync_enable_other"
+check reset_crossings_sync_enable_netlist 0 test -s "$work/reset_crossings_sync_enable/netlist.json"
+check_says reset_crossings_inherited_reset 1 "finding rst_n copy <- count (" \
+    scripts/reset_crossings.sh "$crossings/inherited_reset.json" "$work/reset_crossings_inherited_reset"
+check_says reset_crossings_inherited_reset_alone 1 "reset_crossings: 1 groups, 0 waived, 1 unwaived, 0 stale waivers" \
+    scripts/reset_crossings.sh "$crossings/inherited_reset.json" "$work/reset_crossings_inherited_reset_alone"
+check_says reset_crossings_sram_address 1 "finding rst_n u_ram <- address (" \
+    scripts/reset_crossings.sh "$crossings/sram_address.json" "$work/reset_crossings_sram_address"
+check_says reset_crossings_sync_reset 0 "reset_crossings: 0 groups, 0 waived, 0 unwaived, 0 stale waivers" \
+    scripts/reset_crossings.sh "$crossings/sync_reset.json" "$work/reset_crossings_sync_reset"
+check_says reset_crossings_sync_reset_mixed 0 "synchronizer rst_n meta_n <- rst_n (" \
+    scripts/reset_crossings.sh "$crossings/sync_reset_mixed.json" "$work/reset_crossings_sync_reset_mixed"
+check_says reset_crossings_cross_reset 1 "finding rst_b_n a_copy <- b_count (" \
+    scripts/reset_crossings.sh "$crossings/cross_reset.json" "$work/reset_crossings_cross_reset"
+check_says reset_crossings_combined_reset 0 "reset_crossings: 0 groups, 0 waived, 0 unwaived, 0 stale waivers" \
+    scripts/reset_crossings.sh "$crossings/combined_reset.json" "$work/reset_crossings_combined_reset"
+check_says reset_crossings_port_in_data 1 "finding rst_n gated <- rst_n (" \
+    scripts/reset_crossings.sh "$crossings/port_in_data.json" "$work/reset_crossings_port_in_data"
+check_says reset_crossings_liberty_flop 1 "finding rst_b_n q <- b_state (" \
+    scripts/reset_crossings.sh "$crossings/liberty_flop.json" "$work/reset_crossings_liberty_flop"
+check_says reset_crossings_liberty_flop_alone 1 "reset_crossings: 1 groups, 0 waived, 1 unwaived, 0 stale waivers" \
+    scripts/reset_crossings.sh "$crossings/liberty_flop.json" "$work/reset_crossings_liberty_flop_alone"
+
+# Waive the synchronizer's loads, and refuse stale and unreadable waivers
+check_says reset_crossings_waived 0 "reset_crossings: 2 groups, 2 waived, 0 unwaived, 0 stale waivers" \
+    scripts/reset_crossings.sh "$crossings/sync_enable.json" "$work/reset_crossings_waived" "$crossings/sync_enable_waived.tsv"
+check_says reset_crossings_waiver_stale 1 "reset_crossings: 2 groups, 2 waived, 0 unwaived, 1 stale waivers" \
+    scripts/reset_crossings.sh "$crossings/sync_enable.json" "$work/reset_crossings_waiver_stale" "$crossings/sync_enable_stale.tsv"
+check_says reset_crossings_waiver_empty_reason 2 "sync_enable_empty_reason.tsv:1" \
+    scripts/reset_crossings.sh "$crossings/sync_enable.json" "$work/reset_crossings_waiver_empty_reason" "$crossings/sync_enable_empty_reason.tsv"
+check_says reset_crossings_waiver_two_fields 2 "sync_enable_two_fields.tsv:1" \
+    scripts/reset_crossings.sh "$crossings/sync_enable.json" "$work/reset_crossings_waiver_two_fields" "$crossings/sync_enable_two_fields.tsv"
+
+# Refuse a missing description or source
+check_says reset_crossings_missing_description 2 "absent.json" \
+    scripts/reset_crossings.sh "$crossings/absent.json" "$work/reset_crossings_missing_description"
+check_says reset_crossings_missing_file 2 "absent.sv" \
+    scripts/reset_crossings.sh "$crossings/missing_file.json" "$work/reset_crossings_missing_file"
+
+# Judge a netlist written by hand
+check_says reset_crossings_hand_netlist 1 "finding rst_n held <- state (" \
+    python3 tools/reset_crossings.py --netlist "$crossings/hand_netlist.json" --top hand --liberty "$stdcell" \
+    --report "$work/reset_crossings_hand_netlist.tsv"
+check_says reset_crossings_report 0 "$(printf 'rst_n\theld\tstate\t1')" cat "$work/reset_crossings_hand_netlist.tsv"
+check_says reset_crossings_hand_enable 1 "finding rst_n sampled <- rst_n (" \
+    python3 tools/reset_crossings.py --netlist "$crossings/hand_netlist.json" --top hand --liberty "$stdcell"
+check_says reset_crossings_hand_synchronizer 1 "synchronizer rst_n first <- rst_n (" \
+    python3 tools/reset_crossings.py --netlist "$crossings/hand_netlist.json" --top hand --liberty "$stdcell"
+
+# Refuse a netlist or library that cannot be read
+check_says reset_crossings_missing_netlist 2 "absent_netlist.json" \
+    python3 tools/reset_crossings.py --netlist "$crossings/absent_netlist.json" --top hand --liberty "$stdcell"
+check_says reset_crossings_missing_liberty 2 "absent.lib" \
+    python3 tools/reset_crossings.py --netlist "$crossings/hand_netlist.json" --top hand --liberty "$crossings/absent.lib"
+check_says reset_crossings_no_top 2 "no_such_top" \
+    python3 tools/reset_crossings.py --netlist "$crossings/hand_netlist.json" --top no_such_top --liberty "$stdcell"
+sed 's/"\$_NOT_"/"$_FROB_"/' "$crossings/hand_netlist.json" > "$work/reset_crossings_unknown_cell.json"
+check_says reset_crossings_unknown_cell 2 '$_FROB_' \
+    python3 tools/reset_crossings.py --netlist "$work/reset_crossings_unknown_cell.json" --top hand --liberty "$stdcell"
+
+# Reset crossings of every test block, with each block's waivers
+for block in linkctl/linkctl linkctl/linkctl_lite linkctl/linkctl_mini linkctl_r2/linkctl_r2 linkctl_r3/linkctl_r3 \
+        firbank/firbank firbank_r2/firbank_r2 aead/aead aead_r2/aead_r2 aead_r3/aead_r3 \
+        pswitch/pswitch pswitch/pswitch_quarter; do
+    name=$(basename "$block")
+    case $name in
+        linkctl*) waivers=(blocks/linkctl/reset_crossings.tsv) ;;
+        pswitch*) waivers=(blocks/pswitch/reset_crossings.tsv) ;;
+        aead_r2|aead_r3) waivers=(blocks/$name/reset_crossings.tsv) ;;
+        *) waivers=() ;;
+    esac
+    check_says "reset_crossings_block_$name" 0 "reset_crossings: PASS" \
+        scripts/reset_crossings.sh "blocks/$block.json" "$work/reset_crossings_block_$name" "${waivers[@]}"
+done
+
+# The same check on the RTL before the reset mends must name each hazard
+check_says reset_crossings_linkctl_before 0 "naming all 7 expected findings" \
+    tests/tcl/reset_before.sh blocks/linkctl/linkctl.json "$crossings/linkctl_before.patch" \
+    blocks/linkctl/reset_crossings.tsv "$work/reset_crossings_linkctl_before" \
+    "finding core_rst_n u_payload_fifo.wr_ptr <- u_core_reset.rst_n" \
+    "finding core_rst_n u_payload_fifo.wr_gray <- u_core_reset.rst_n" \
+    "finding core_rst_n u_payload_fifo.storage <- u_core_reset.rst_n" \
+    "finding core_rst_n u_receive_fifo.rd_ptr <- u_core_reset.rst_n" \
+    "finding core_rst_n u_receive_fifo.rd_gray <- u_core_reset.rst_n" \
+    "finding core_rst_n u_config_mailbox.held <- replay_timeout" \
+    "finding tx_rst_n csr_rdata <- u_tx_status_mailbox.dst_data"
+check_says reset_crossings_firbank_before 0 "naming all 4 expected findings" \
+    tests/tcl/reset_before.sh blocks/firbank/firbank.json "$crossings/firbank_before.patch" - \
+    "$work/reset_crossings_firbank_before" \
+    "finding rst_n u_coef_ram.g_column[0].g_512x64.u_macro <- coef_pending" \
+    "finding rst_n u_coef_ram.g_column[0].g_512x64.u_macro <- channel" \
+    "finding rst_n u_coef_ram.g_column[0].g_512x64.u_macro <- coef_word" \
+    "finding rst_n u_coef_ram.g_column[1].g_512x64.u_macro <- busy"
+
+# Crossing bounds of the link controller's constraints in every mode
+for mode in func loopback flow; do
+    check_says "crossing_bounds_linkctl_$mode" 0 "crossing_bounds: PASS" \
+        tclsh scripts/crossing_bounds.tcl -sdc blocks/linkctl/flow/linkctl.sdc -design linkctl -mode $mode
+    check_says "crossing_bounds_linkctl_lite_$mode" 0 "crossing_bounds: PASS" \
+        tclsh scripts/crossing_bounds.tcl -sdc blocks/linkctl/flow/linkctl.sdc -design linkctl_lite -mode $mode
+    check_says "crossing_bounds_linkctl_mini_$mode" 0 "crossing_bounds: PASS" \
+        tclsh scripts/crossing_bounds.tcl -sdc blocks/linkctl/flow/linkctl_mini.sdc -design linkctl_mini -mode $mode
+done
+check_says crossing_bounds_linkctl_tree 0 "crossing_bounds: PASS: 8 crossing" \
+    tclsh scripts/crossing_bounds.tcl -sdc blocks/linkctl/flow/linkctl.sdc -design linkctl -tree_built 1
+for revision in linkctl_r2 linkctl_r3; do
+    check_says "crossing_bounds_$revision" 0 "crossing_bounds: PASS" \
+        tclsh scripts/crossing_bounds.tcl -sdc "blocks/$revision/$revision.sdc" -design linkctl -mode func
+done
+
+# The bound to the receiving clock's period, as it stood before, must fail
+sed 's/set bound \[expr {min(\[get_property \[get_clocks $from\] period\], \[get_property \[get_clocks $to\] period\])}\]/set bound [get_property [get_clocks $to] period]/' \
+    blocks/linkctl/flow/linkctl.sdc > "$work/crossing_bounds_receiving.sdc"
+check_says crossing_bounds_receiving_period 1 "core_clk -> tx_clk bounded to 28.0 ns: over the shorter period 6.0 ns" \
+    tclsh scripts/crossing_bounds.tcl -sdc "$work/crossing_bounds_receiving.sdc" -design linkctl -mode func
+check_says crossing_bounds_unknown_command 2 "command not read by the stand-in timer: set_frobnicate" \
+    tclsh scripts/crossing_bounds.tcl -sdc "$crossings/unknown_command.sdc" -design linkctl
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
