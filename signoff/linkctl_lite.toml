@@ -32,3 +32,15 @@ name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 mode = "$mode"
 corner = "$corner"
 workload = "$workload"
+
+# The counters are 16 bits in this configuration, so the register read data's top half is 0
+[[allow]]
+what = "constant_output"
+names = ["csr_rdata[16]", "csr_rdata[17]", "csr_rdata[18]", "csr_rdata[19]", "csr_rdata[20]", "csr_rdata[21]", "csr_rdata[22]", "csr_rdata[23]", "csr_rdata[24]", "csr_rdata[25]", "csr_rdata[26]", "csr_rdata[27]", "csr_rdata[28]", "csr_rdata[29]", "csr_rdata[30]", "csr_rdata[31]"]
+reason = "the counters of this configuration are 16 bits wide"
+
+# A Gray pointer's top bit equals the binary pointer's, and synthesis keeps one register for both
+[[crossing]]
+scheme = "synchroniser"
+from = ["*_fifo.wr_ptr"]
+reason = "top bit of a Gray-coded FIFO write pointer, held in the binary pointer's register, which has the same value"
