@@ -24,4 +24,4 @@ load_ff = 10
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-reason = "asynchronous reset, released through a two-flop reset synchronizer"
+reason = "asynchronous reset, released through a two-flop reset synchronizer. On assertion it clears every register at once, so no register that it leaves samples one that it clears, and the clock gates of the later revisions drive only registers that it clears"

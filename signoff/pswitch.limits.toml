@@ -29,7 +29,7 @@ load_ff = 10
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "stats_rst_n"]
-reason = "asynchronous resets, each released through a two-flop reset synchronizer"
+reason = "asynchronous resets, each released through a two-flop reset synchronizer. On assertion rst_n clears every control register, and the words that it leaves (input buffers, SRAMs, crossbar and output queues, signature terms) are read only under counts, pointers and valid bits that it clears. No register that stats_rst_n leaves samples one that it clears"
 
 [[crossing]]
 scheme = "static"
