@@ -17,6 +17,7 @@ You need the installed OpenROAD, Yosys, OpenROAD-flow-scripts (`$FLOW_HOME`) and
 | `make linkctl`, `linkctl-lite`, `linkctl-mini`, `aead`, `aead-r2`, `aead-r3`, `firbank`, `firbank-r2`, `pswitch`, `pswitch-quarter` | the block through the stock flow into `build/` under its block name (`build/linkctl_lite/`) |
 | `make pswitch-start`, `pswitch-quarter-start` | records the packet switch's routed start: signoff's whole run, `make augment-start`, the platform grid's drop in both modes and both grids' drop region by region |
 | `make firbank-platform-grid`, `firbank-r2-platform-grid`, `pswitch-platform-grid`, `pswitch-quarter-platform-grid` | the same netlist and floorplan on the platform's grid, into the block's folder name with `_platform_grid` appended |
+| `make reset-crossings` | each block's RTL checked for a reset that reaches, through logic, state that it does not clear, with the block's waivers (`make test` runs it too) |
 | `make firbank-bench`, `make pswitch-bench` | the block's bench, then a copy of its RTL with one planted fault, which every run must report |
 | `make augment BLOCK=NAME` | the tool end to end with its judging on `linkctl`, `linkctl_lite`, `linkctl_mini`, `aead`, `aead_r2`, `aead_r3`, `firbank`, `firbank_r2`, `pswitch` or `pswitch_quarter`. `AUGMENT_ROUNDS=1` goes from a failed first round straight to the withdrawal and the judging. `make augment-start BLOCK=NAME` judges the start alone, and a later `make augment` takes those runs by their keys |
 | `make eco BLOCK=linkctl_r2`, `BLOCK=linkctl_r3` | the revision's netlist drop end to end: the old list on the frozen start, the ECO's place, repair and route on the bare block, the plan with the old list released, and its judging (`make linkctl` first) |
@@ -30,13 +31,13 @@ A run has five steps, each a script in `tcl/` (export, plan, apply, guard and ve
 
 | Block | Function | Size | Status |
 |---|---|---|---|
-| `linkctl` | link controller with CRC-32, ACK/NAK, replay, credits and a loopback mode ([specification](doc/linkctl.rst), [protocol](doc/link_protocol.rst)) | 33,037 standard cells, twelve SRAMs (0.715 mm2), die 1.757 mm2 | frozen, start recorded, tool run and judged |
-| `linkctl_lite` | reduced configuration | 12,899 cells, two SRAMs, die 0.426 mm2 | frozen, tool run and judged by hand |
-| `linkctl_mini` | smallest configuration, for CI ([start](runs/linkctl_mini_start.md)) | 10,957 cells, two SRAMs, die 0.399 mm2 | frozen, start recorded, flow and tool run in CI |
+| `linkctl` | link controller with CRC-32, ACK/NAK, replay, credits and a loopback mode ([specification](doc/linkctl.rst), [protocol](doc/link_protocol.rst)) | 33,297 standard cells, twelve SRAMs (0.715 mm2), die 1.757 mm2 | frozen again with its reset mend and laid out again ([reset mend](runs/reset_mend.md)); signoff passes all but slack (1.81 ns short at slow in mission mode, 0.24 ns in loopback) and electrical; tool run and judged |
+| `linkctl_lite` | reduced configuration | 12,924 cells, two SRAMs, die 0.426 mm2 | laid out again with the reset mend, signed off (every check passes) |
+| `linkctl_mini` | smallest configuration, for CI ([start](runs/linkctl_mini_start.md)) | 10,972 cells, two SRAMs, die 0.399 mm2 | laid out again with the reset mend, signed off (every check passes), flow and tool run in CI |
 | `linkctl_r2` | an idle lane word repeats the last frame with its valid bit low ([patch](runs/linkctl_r2_patch.md)) | netlist patch, 185 cells added, 174 reconnected | bench passes, patch proved, ECO routed with no violation of the change, every bar met ([ECO](runs/linkctl_r2_eco.md)) |
 | `linkctl_r3` | the seven receive counters saturate instead of wrapping ([patch](runs/linkctl_r3_patch.md)) | netlist patch, 315 cells added, 224 reconnected | bench passes, patch proved, ECO routed with no router violation, every bar met ([ECO](runs/linkctl_r3_eco.md)) |
-| `firbank` | FIR filter bank, 16 channels of 256 taps, a test mode on its own clock ([specification](doc/firbank.rst), [flow](runs/firbank_flow.md)) | 27,910 cells routed (18,414 from synthesis), four 512x64 SRAMs, its owner's grid | frozen, routed with no violation, about 2.1 ns short of its 10.5 ns clock in signoff ([start](runs/firbank_start.md)) |
-| `firbank_r2` | the same with signoff's capacitance in the repairs and an 11.5 ns clock ([flow](runs/firbank_r2_flow.md)) | 29,175 standard cells routed | frozen, routed with no violation, 0.42 ns (3.7%) short of its clock in signoff ([start](runs/firbank_r2_start.md)) |
+| `firbank` | FIR filter bank, 16 channels of 256 taps, a test mode on its own clock ([specification](doc/firbank.rst), [flow](runs/firbank_flow.md)) | 28,507 cells routed, four 512x64 SRAMs, its owner's grid | frozen again with its reset mend and laid out again with no violation ([reset mend](runs/reset_mend.md)); 2.35 ns short of its 10.5 ns clock in signoff, which fails slack and electrical alone |
+| `firbank_r2` | the same with signoff's capacitance in the repairs and an 11.5 ns clock ([flow](runs/firbank_r2_flow.md)) | 29,657 standard cells routed | laid out again with the first revision's reset mend, no violation, +0.25 ns of setup slack at 11.5 ns; signoff fails electrical and the port-register skew alone ([reset mend](runs/reset_mend.md)) |
 | `aead` | AES-128-GCM engine, two AES rounds and 32 bits of GHASH a clock at 13.0 ns ([specification](doc/aead.rst), [flow](runs/aead_flow.md)) | 38,947 cells routed (29,929 after synthesis), no SRAM, die 0.786 mm2 | frozen, start recorded, tool run and judged once |
 | `aead_r2` | seven wide registers clock-gated, the rounds placed in one region at the core's centre, the same 13.0 ns clock ([flow](runs/aead_r2_flow.md)) | 440,593 um2 of cells, 63% of the same core | frozen, routed with no violation but 21 ns short of its clock, hot region shown |
 | `aead_r3` | the region sized for a 50% fill, the stock repairs at global routing back on ([flow](runs/aead_r3_flow.md)) | 37,200 instances, 450,898 um2 of cells | frozen, routed with no violation, 1.70 ns short of its clock in signoff, density ratio 1.35 against the hot region's 1.5 |
@@ -49,20 +50,22 @@ A run has five steps, each a script in `tcl/` (export, plan, apply, guard and ve
 
 The fourth release adds the packet switch at full size (`pswitch`, 16 ports, 137,498 logic cells after synthesis, sixteen SRAMs, die 3400.32 x 2101.68 um since run 16, 14.0 ns) and at a third of that (`pswitch_quarter`, 8 ports, 48,658 cells, eight SRAMs, die 2419.68 x 1145.34 um, 10.0 ns), each with a grid of its own whose TopMetal1 pitch is 60.48 um over the crossbar band and 120.96 um over the SRAM columns ([specification](doc/pswitch.rst), [flow record](runs/pswitch_flow.md)). Both sizes were frozen at commit c60c382, after the quarter size's start was recorded and before the tool ran on either.
 
-Every figure is judged by signoff in fresh processes in both modes of its block. The reruns of the earlier blocks use the engine and flow of commit 0f91659 (the encryption engine's of 12ea086, whose flow differs only in reading a stopped run's report) ([release 4.0 runs](runs/release4.md)); the packet switch's figure is its never-tuned run at c60c382.
+Every figure is judged by signoff in fresh processes in both modes of its block. The link controller and the filter bank were laid out again after their reset mend (below), and their rows are runs on those layouts at commit 4101d6c, whose engine is that of 39af9fe. The encryption engine's rows use the engine and flow of commit 12ea086 ([release 4.0 runs](runs/release4.md)), and the packet switch's figure is its never-tuned run at c60c382.
 
 | Case and run | Bar 1, judged cut (25% needed, verify asks 27%) | Bar 2, worst element against its limit | Bar 3, timing, DRC, LVS | Bar 4 | List made final | Release 3.0 |
 |---|---|---|---|---|---|---|
 | Packet switch, quarter size, never tuned on, `make augment BLOCK=pswitch_quarter` ([run](runs/pswitch_quarter_augment.md)) | met: 32.45% (switch), 28.48% (loopback) | met: 0.223 | met | met | round 1, 6,576 additions | new |
 | Encryption engine, third revision, `make augment BLOCK=aead_r3` | met: 28.54% (encrypt), 28.25% (decrypt) | met: 0.119 | met | met | round 1, 1,557 additions | 28.08%, 27.79%, 1,612 additions |
-| Filter bank, second revision, `make augment BLOCK=firbank_r2` | met: 27.77% (filter), 28.11% (test) | met: 0.141 | met, all 208 port delays on their reference pins | met | round 1, 3,677 additions | the same cut, 3,728 additions |
-| Filter bank, `make augment BLOCK=firbank` | missed: 23.76%, 23.51% (known issue 29) | met: 0.199 | met | met | round 3, 3,822 additions | the same cut, 3,886 additions |
-| Link controller, `make augment BLOCK=linkctl` | met: 34.10% (func), 34.00% (loopback) | met: 0.293 | met | met | round 2, 1,615 additions | the same cut, 1,638 additions |
+| Filter bank, second revision, `make augment BLOCK=firbank_r2` | met: 27.47% (filter), 26.91% (test) | met: 0.165 | met | met | round 1, 2,667 additions | layout before the mend: 27.77%, 28.11%, 3,677 additions (0f91659) |
+| Filter bank, `make augment BLOCK=firbank` | missed: 21.82%, 22.00% (known issue 29) | met: 0.166 | met | met | round 1, no legal candidate left, 3,373 additions | layout before the mend: 23.76%, 23.51%, 3,822 additions (0f91659) |
+| Link controller, `make augment BLOCK=linkctl` | missed: 23.21% (func), 22.63% (loopback) (known issue 42) | met: 0.273 | met | met | round 2, no legal candidate left, 2,445 additions | layout before the mend: 34.10%, 34.00%, 1,615 additions (0f91659) |
 | Link controller after its second and third revisions' drops, `make eco` | met: 33.10%, 32.98% and 33.97%, 33.86% | met: 0.297 and 0.293 | met | met | round 1 | release 2.1 (70b4073), not run again |
 | Encryption engine, second revision | missed: 18.63%, 18.64% (known issue 18) | met: 0.147 | met | met | round 1, no legal candidate left | release 2.0 (b4d5d44), not run again |
 | Packet switch, full size | not yet routed (known issue 36) | | | | | new |
 
-Where bar 3 reads "met", every timing figure at slow and fast is equal to the unedited rerun (for `make eco`, to the ECO's start), and routing, DRC and LVS pass. No rerun case got worse than at release 3.0.
+Where bar 3 reads "met", every timing figure at slow and fast is equal to the unedited rerun (for `make eco`, to the ECO's start), and routing, DRC and LVS pass. On the layouts made after the reset mend the link controller misses bar 1 where its earlier layout met it, and the filter bank misses it by more (known issues 42 and 29).
+
+**Reset mend.** The link controller's core reset and the filter bank's reset reached, through logic, state that they do not clear (the FIFO pointers and storage, the configuration mailbox and the read data, and the coefficient memory), and the link controller's crossings were bounded to the receiving clock's period. The core reset and the filter bank's reset are now sampled by two-flop synchronizers and act at clock edges, the read data is cleared by the link reset too, and each crossing is bounded to the shorter of its periods again (22.0 ns at most). `make reset-crossings` and the script tests check every block's RTL for such paths and fail on the two blocks' RTL before the mend, and a constraints check fails on the eased bound. Every configuration of both blocks was laid out again: `linkctl_lite` and `linkctl_mini` are signed off, `linkctl`, `firbank` and `firbank_r2` fail only the slack, electrical or port-skew checks that their earlier layouts failed, and every crossing bound is met on signoff's extraction with at least 1.01 ns to spare ([reset mend](runs/reset_mend.md)).
 
 **Packet switch.** The quarter size's start ([start record](runs/pswitch_quarter_start.md)) is 0.465 ns (4.6%) short of 10.0 ns in signoff with hold clean, passes DRC, LVS and every functional check, and drops 4.284 mV (switch) and 2.644 mV (loopback) against 6.171 and 3.814 mV on the platform's grid, with no region worse on the owner's grid. Its slew, capacitance and clock-slew failures each have their cause in the record. In the never-tuned run the crossing arrays alone give 26.84% and 22.69%, which would meet bar 1 in the switching mode with no metal beside a signal wire (known issue 40). The full size is not routed: its global routing did not converge, first with the floorplan's layer adjustment and then, with the platform's, at about 4,000 overflows after 30 iterations, where the router began its iterations again for a clock net's routing rule (known issue 36, [flow record](runs/pswitch_flow.md), runs 14 and 15).
 
@@ -102,12 +105,12 @@ Each item is unmet, failing, not built or a limit of the method. The release not
 26. **Benches of the link controller's revisions.** The third revision's saturation test runs on the RTL only, and `linkctl-r2-bench` writes outside `build/` when `build/` is a link.
 27. **ECO stage keys.** Stages are keyed on the core count too, so another core count in the same folder starts them again. Give a second ECO command its own folder.
 28. **Encryption engine's third revision with the zero-charge rule.** Traced and fixed: first-round rows beside crossings kept out their second arrays. With the fix (commit 0ff3e64) the run was judged at 28.54% and 28.25%, against 28.08% and 27.79% with the rule and 28.31% and 28.07% before it. It stays open until every block is rerun with this engine ([record](runs/aead_r3_zero_charge.md)).
-29. **Filter bank, the block that the tool was never tuned on.** Bar 1 is missed after three attempts, at best 23.76% and 23.51%. It is held by one row of rails at the delay memory's corner, where Metal2 and Metal3 wiring leaves no room for stacks ([run record](runs/firbank_augment.md)).
+29. **Filter bank, the block that the tool was never tuned on.** Bar 1 is missed after three attempts, at best 23.76% and 23.51% on the layout before the reset mend. It was held by one row of rails at the delay memory's corner, where Metal2 and Metal3 wiring leaves no room for stacks ([run record](runs/firbank_augment.md)). On the layout made after the mend the first round reaches 21.82% and 22.00% and finds no legal candidate left, so no later round runs; its hot spots were not traced.
 30. **Grid roles.** A grid whose layers change from region to region is not considered, and candidates are sought within 150 um of the target cells.
 31. **Zero-charge calibration.** 222 probes beside 1,164 kept-clear nets changed none at 0 fF, but only the slow corner was extracted, and one pair of six across a Metal3 wire disagrees, untraced ([reach calibration](runs/reach_calibration.md)).
 32. **Resuming an augment run.** Closed: a stopped signoff run left an empty `report.json` on which the next run stopped. The flow now counts an empty or cut report as none and makes that run again, which CI checks on `linkctl_mini` (`scripts/stopped_signoff.sh`, `scripts/resumed.sh`, the latter seen failing on the flow before the fix).
 33. **Added wires over the start's stripes.** A pad overlapping a stripe in part made the extractor drop the stripe, which changed 16 guarded nets of the filter bank. Apply draws every partial overlap clear (specification, Extractor reach, rule 6), since the extractor's exact condition was not derived.
-34. **Filter bank, second revision.** Signoff's slew, capacitance and clock-slew checks fail on 109, 119 and 4 pins, and its run used side stacks written for the first revision's grid ([flow](runs/firbank_r2_flow.md)).
+34. **Filter bank, second revision.** On the layout made after the reset mend, signoff's slew and capacitance checks fail on 171 and 129 pins at the slow corner, and 12 port registers' clocks arrive up to 0.571 ns from the mean, over the 0.5 ns allowed (the earlier layout failed on 109, 119 and 4 clock-slew pins). Its run uses side stacks written for the first revision's grid ([flow](runs/firbank_r2_flow.md), [reset mend](runs/reset_mend.md)).
 35. **Mesh side stacks.** They share the stock stack's top cut, so they halve at most its lower cuts, and platform grids get none (specification, Candidates).
 36. **Packet switch, full size, not yet routed.** Both sizes are frozen and the quarter's start is recorded. The full size's flow took 2 h 26 min to the end of its tree, over the 2.5 hours allowed for the whole flow: each setup-repair pass retimes the whole block (about 16 s, against under 0.6 s on the quarter size), and the tree's repair gained 0.03 ns in its last 265 of 447 passes. Its global routing did not converge with the floorplan's layer adjustment (166,975 overflows in a probe), nor with the platform's (run 15 held at about 4,000 overflows through 30 iterations and then began again for a clock net's routing rule), so its floorplan must give the crossbar band more room, and its routing, start record and the tool's run on it are still to come. A wider, lower core of the same area routed globally with no overflow in a probe, and run 16 on it was in its tree step at the end of the session, with its repairs capped at 200 setup passes. Its placement picture could not be drawn from run 16 (the picture tool drew no standard cell), so the committed one is run 14's. The platform grid's quarter-size run, used only for its drop, ends with a hold miss of -1.29 ns on port 7's SRAM address pins, because a tree buffer below that SRAM pair feeds its clock pin on the pair's far edge over 2,431 um of wire, which slows the clock slew and raises the SRAM's hold time to 1.18 ns ([flow record](runs/pswitch_flow.md), [quarter start](runs/pswitch_quarter_start.md)).
 37. **Packet switch sizes.** The quarter configuration has about a third of the full size's cells (48,658 against 137,498), not a quarter, because the queues, counters and SRAM ports grow with the ports and only the crossbar and the allocator with their square (specification, Size and timing).
@@ -115,3 +118,5 @@ Each item is unmet, failing, not built or a limit of the method. The release not
 39. **Flow against signoff on long wires.** On the packet switch's quarter size the flow's final setup slack was +0.720 ns where signoff read -0.955 ns on the statistics path, and signoff's slew and capacitance failures lie on wires that the repairs after global routing saw shorter. Not traced to the router's detours.
 40. **Crossing arrays alone on the packet switch.** On the quarter size's never-tuned list the crossing arrays, which have no shape on a signal layer, give 26.84% in the switching mode, enough for bar 1 there, and 22.69% in loopback, where the via stacks beside the signal wiring are needed ([run record](runs/pswitch_quarter_augment.md)). Bar 1 is therefore met on that mode by via metal that the extractor does not read (item 2).
 41. **Packet switch grid script at some core widths.** `blocks/pswitch/flow/pdn.tcl` steps its TopMetal1 pairs while the next lattice point fits, so a core width that leaves less than a sparse pair's 63.48 um after the last point stops the grid with PDN-0185 (seen on a probe core 3652.32 um wide). Both sizes' cores are clear of it, and the script is frozen, so it is not changed.
+42. **Link controller after the reset mend.** On the layout made after the reset mend the tool misses bar 1 at 23.21% (func) and 22.63% (loopback), where it met 34.10% and 34.00% on the earlier layout. Both rounds stop with no legal candidate left, and 88 instances stay over the target. The worst are the core clock's leaf buffers beside the payload FIFO, where the critical-path reach of the core clock's tree nets (`clknet_5_1_0_core_clk`, `clknet_5_2_0_core_clk`) refuses the nearby candidates. The start's core-clock paths are near their limit (the read data's path, through its synchronous clear, is 0.24 ns short in loopback), and the earlier layout's core-clock slack was not compared. Not traced further, and the tool was not changed for it ([reset mend](runs/reset_mend.md)).
+43. **Reset-crossing check.** It reads the RTL synthesized to generic cells, not the flow's netlist, and does not read clock domains, so it also lists crossings between domains. Its waivers rest on the reasons they give, which the benches test but no proof covers.
