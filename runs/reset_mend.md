@@ -77,3 +77,23 @@ The worst loopback path of `linkctl` is new. The read data's register is now cle
 The bound is met in every configuration. The fast corner was not run, since the bound is a setup limit.
 
 The placement pictures of `linkctl`, `firbank` and `firbank_r2` in `runs/` are drawn from these layouts (`tools/placement_picture.tcl`, reduced to 16 colours).
+
+## The tool on the new layouts
+
+`make augment` ran on each new start with the engine of commit 39af9fe (run at commit 4101d6c), each judged by signoff in fresh processes in both modes, on a machine shared with the other runs:
+
+| Block | Judged cut | Worst element | Timing, DRC, LVS | Rounds | Additions | Earlier layout |
+|---|---|---|---|---|---|---|
+| `linkctl` | missed: 23.21% (func), 22.63% (loopback) | 0.273 of its limit | every slow and fast figure equal to the start's, DRC and LVS pass | round 1 failed verify (timing worse) and round 2 stopped with no legal candidate left | 2,445 | 34.10%, 34.00%, 1,615 additions |
+| `firbank` | missed: 21.82% (filter), 22.00% (test) | 0.166 | equal, DRC and LVS pass | round 1, no legal candidate left, so no later round | 3,373 | 23.76%, 23.51% |
+| `firbank_r2` | met: 27.47% (filter), 26.91% (test) | 0.165 | equal, DRC and LVS pass | round 1 | 2,667 | 27.77%, 28.11% |
+| `linkctl_mini`, as CI runs it (one round, no decks) | met: 36.40% (func), 36.45% (loopback) | | equal | round 1 | 1,548 | 33.52%, 34.54% |
+
+On `linkctl` the worst 88 instances stay over the target, nearly all refused by the critical-path reach of the core clock's tree nets:
+
+    instance                 mode  vdd_drop_mv  vss_bounce_mv  sum_mv  target_mv  reason
+    clkbuf_leaf_9_core_clk   func  1.7710       1.2692         3.0402  2.6528     keep-out: critical path reach of net12570 (charged)
+    _24297_                  func  1.7699       1.2621         3.0321  2.6528     keep-out: critical path reach of clknet_5_1_0_core_clk (charged)
+    clkbuf_leaf_10_core_clk  func  1.7575       1.2689         3.0264  2.6528     keep-out: critical path reach of clknet_5_1_0_core_clk (charged)
+
+Of those 88, 29 name `clknet_5_1_0_core_clk`, 20 `clknet_5_2_0_core_clk`, 13 `net14854`, 6 a transmit clock net and 6 a blocked stack layer. The hot region is the core clock's leaf buffers beside the payload FIFO, and the earlier layout's worst instance was in the same region at 4.155 mV. Why the keep-outs hold more of it now was not traced; the tool was not changed.
