@@ -127,3 +127,10 @@ linkctl-r2-dont-touch: linkctl-r2-netlist
 	  echo "linkctl-r2-dont-touch: the check fails on the first revision's constraints, as it must:"; \
 	  grep "FAIL" $(LINKCTL_R2)/dont_touch_first.log; \
 	fi
+
+# Lay the revision out from its RTL with the first revision's flow and constraints, into
+# $(BUILD)/linkctl_r2_layout, for a start of its own
+.PHONY: linkctl-r2-layout
+linkctl-r2-layout: LINKCTL_RTL = $(abspath $(LINKCTL_R2)/rtl)
+linkctl-r2-layout: linkctl-r2-synth
+	$(call linkctl_flow,linkctl_r2_layout,config.mk,$(LINKCTL_SHARED) linkctl_macros.tcl)

@@ -20,6 +20,7 @@ You need the installed OpenROAD, Yosys, OpenROAD-flow-scripts (`$FLOW_HOME`) and
 | `make reset-crossings` | each block's RTL checked for a reset that reaches, through logic, state that it does not clear, with the block's waivers (`make test` runs it too) |
 | `make firbank-bench`, `make pswitch-bench` | the block's bench, then a copy of its RTL with one planted fault, which every run must report |
 | `make augment BLOCK=NAME` | the tool end to end with its judging on `linkctl`, `linkctl_lite`, `linkctl_mini`, `aead`, `aead_r2`, `aead_r3`, `firbank`, `firbank_r2`, `pswitch` or `pswitch_quarter`. `AUGMENT_ROUNDS=1` goes from a failed first round straight to the withdrawal and the judging. `make augment-start BLOCK=NAME` judges the start alone, and a later `make augment` takes those runs by their keys |
+| `make linkctl-r2-layout` | the second revision through the stock flow from its RTL with the first revision's settings, into `build/linkctl_r2_layout/` |
 | `make eco BLOCK=linkctl_r2`, `BLOCK=linkctl_r3` | the revision's netlist drop end to end: the old list on the frozen start, the ECO's place, repair and route on the bare block, the plan with the old list released, and its judging (`make linkctl` first) |
 | `make linkctl-r2-proof`, `linkctl-r3-proof` | writes the revision's netlist patch from the routed start, applies it and proves the result equal to its synthesized RTL. `-bench`, `-wrong-patch`, `-judge`, `-region` and `-dont-touch` in place of `-proof` run its bench, the proof on a wrong patch, signoff's equivalence checks, the changed cells near the core clock's buffers and the dont-touch check |
 
@@ -98,7 +99,7 @@ Each item is unmet, failing, not built or a limit of the method. The release not
 19. **Link controller after its second revision's netlist drop.** Closed at release 2.1, met at 33.10% and 32.98% ([ECO record](runs/linkctl_r2_eco.md)).
 20. **Review rows T1 to T5.** Closed at release 2.0: each row names its tests and its full-size run.
 21. **Path window.** A cone row charges its whole cone and can refuse candidates that the endpoint's paths alone would take. The table has 106,728 rows (100 MB) on the full link controller, exported in 202 s ([path table size](runs/path_table_size.md)).
-22. **ECO route.** At release 2.0 the second revision's ECO start kept 10 router violations, 1 DRC error and 5 LVS shorts of the change. Since release 2.1 the route clears them by releasing kept signal nets (5 there), or by moving a new cell where the kept wire is a clock, supply or dont-touch net, which has not happened at full size. After 20 legalizing passes 36 of 362 added cells still had a pin under a kept wire, which the route cleared. The router counts 95 to 285 violations in untouched wiring that signoff does not find ([ECO record](runs/linkctl_r2_eco.md)).
+22. **ECO route.** At release 2.0 the second revision's ECO start kept 10 router violations, 1 DRC error and 5 LVS shorts of the change. Since release 2.1 the route clears them by releasing kept signal nets (5 there), or by moving a new cell where the kept wire is a clock, supply or dont-touch net. After 20 legalizing passes 36 of 362 added cells still had a pin under a kept wire, which the route cleared. On the link controller's layout made after the reset mend, the second revision's ECO stops in its route: it released 5 nets, 2 added cells had a pin under a kept wire, one still had after 20 legalizing passes, and the placement check then failed on an antenna cell out of its row (DPL-0033). Not fixed, so that revision is also laid out from its RTL; `make eco BLOCK=linkctl_r2` runs through at commit 70b4073, on the layout before the mend. The router counts 95 to 285 violations in untouched wiring that signoff does not find ([ECO record](runs/linkctl_r2_eco.md), [reset mend](runs/reset_mend.md)).
 23. **ECO stages.** The repair stage repairs on placement parasitics and then on global-route parasitics. It printed 6.016 ns of setup slack where signoff reads the ECO's start at -2.219 ns, untraced. Bar 3 compares with the ECO's start, so no bar fails on it ([ECO record](runs/linkctl_r2_eco.md)).
 24. **Path table order.** Closed at release 2.0: the export sorts the path table (commit e548d73).
 25. **Where the third revision's drop meets the old list.** Closed at release 2.1 by item 19.

@@ -76,6 +76,17 @@ The worst loopback path of `linkctl` is new. The read data's register is now cle
 
 The bound is met in every configuration. The fast corner was not run, since the bound is a setup limit.
 
+The platform-grid variants of both filter banks were laid out again too (`make firbank-platform-grid`, `firbank-r2-platform-grid`) and their drop taken with `signoff run ... --only power,ir` in each mode. The block's own grid drops less in every case:
+
+| Block | Mode | Own grid | Platform grid |
+|---|---|---|---|
+| `firbank` | filter | 2.740 mV | 3.241 mV |
+| `firbank` | test | 1.923 mV | 2.277 mV |
+| `firbank_r2` | filter | 2.621 mV | 3.786 mV |
+| `firbank_r2` | test | 1.999 mV | 2.913 mV |
+
+The test-mode figures of the own grid come from the start runs of `make augment` (`build/augment_firbank*/start/test_slow`).
+
 The placement pictures of `linkctl`, `firbank` and `firbank_r2` in `runs/` are drawn from these layouts (`tools/placement_picture.tcl`, reduced to 16 colours).
 
 ## The tool on the new layouts
