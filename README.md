@@ -35,8 +35,8 @@ A run has five steps, each a script in `tcl/` (export, plan, apply, guard and ve
 | `linkctl` | link controller with CRC-32, ACK/NAK, replay, credits and a loopback mode ([specification](doc/linkctl.rst), [protocol](doc/link_protocol.rst)) | 33,297 standard cells, twelve SRAMs (0.715 mm2), die 1.757 mm2 | frozen again with its reset mend and laid out again ([reset mend](runs/reset_mend.md)); signoff passes all but slack (1.81 ns short at slow in mission mode, 0.24 ns in loopback) and electrical; tool run and judged |
 | `linkctl_lite` | reduced configuration | 12,924 cells, two SRAMs, die 0.426 mm2 | laid out again with the reset mend, signed off (every check passes) |
 | `linkctl_mini` | smallest configuration, for CI ([start](runs/linkctl_mini_start.md)) | 10,972 cells, two SRAMs, die 0.399 mm2 | laid out again with the reset mend, signed off (every check passes), flow and tool run in CI |
-| `linkctl_r2` | an idle lane word repeats the last frame with its valid bit low ([patch](runs/linkctl_r2_patch.md)) | netlist patch, 185 cells added, 174 reconnected | bench passes, patch proved, ECO routed with no violation of the change, every bar met ([ECO](runs/linkctl_r2_eco.md)) |
-| `linkctl_r3` | the seven receive counters saturate instead of wrapping ([patch](runs/linkctl_r3_patch.md)) | netlist patch, 315 cells added, 224 reconnected | bench passes, patch proved, ECO routed with no router violation, every bar met ([ECO](runs/linkctl_r3_eco.md)) |
+| `linkctl_r2` | an idle lane word repeats the last frame with its valid bit low ([patch](runs/linkctl_r2_patch.md)) | netlist patch, 185 cells added, 174 reconnected | bench passes, and the patch applies to the link controller's new start and is proved; the ECO stops in its route there (known issue 22), so the revision is laid out from its RTL (`make linkctl-r2-layout`, 34,428 cells), where signoff fails slack (1.03 ns short at slow, hold 0.065 ns short at fast on 7 SRAM data inputs) and electrical ([reset mend](runs/reset_mend.md)) |
+| `linkctl_r3` | the seven receive counters saturate instead of wrapping ([patch](runs/linkctl_r3_patch.md)) | netlist patch, 315 cells added, 224 reconnected | bench passes, and on the link controller's new start the patch is proved and the ECO routed, its start judged by signoff (routing, DRC, LVS pass; slack and electrical fail as the start's do) ([reset mend](runs/reset_mend.md)) |
 | `firbank` | FIR filter bank, 16 channels of 256 taps, a test mode on its own clock ([specification](doc/firbank.rst), [flow](runs/firbank_flow.md)) | 28,507 cells routed, four 512x64 SRAMs, its owner's grid | frozen again with its reset mend and laid out again with no violation ([reset mend](runs/reset_mend.md)); 2.35 ns short of its 10.5 ns clock in signoff, which fails slack and electrical alone |
 | `firbank_r2` | the same with signoff's capacitance in the repairs and an 11.5 ns clock ([flow](runs/firbank_r2_flow.md)) | 29,657 standard cells routed | laid out again with the first revision's reset mend, no violation, +0.25 ns of setup slack at 11.5 ns; signoff fails electrical and the port-register skew alone ([reset mend](runs/reset_mend.md)) |
 | `aead` | AES-128-GCM engine, two AES rounds and 32 bits of GHASH a clock at 13.0 ns ([specification](doc/aead.rst), [flow](runs/aead_flow.md)) | 38,947 cells routed (29,929 after synthesis), no SRAM, die 0.786 mm2 | frozen, start recorded, tool run and judged once |
@@ -60,11 +60,12 @@ Every figure is judged by signoff in fresh processes in both modes of its block.
 | Filter bank, second revision, `make augment BLOCK=firbank_r2` | met: 27.47% (filter), 26.91% (test) | met: 0.165 | met | met | round 1, 2,667 additions | layout before the mend: 27.77%, 28.11%, 3,677 additions (0f91659) |
 | Filter bank, `make augment BLOCK=firbank` | missed: 21.82%, 22.00% (known issue 29) | met: 0.166 | met | met | round 1, no legal candidate left, 3,373 additions | layout before the mend: 23.76%, 23.51%, 3,822 additions (0f91659) |
 | Link controller, `make augment BLOCK=linkctl` | missed: 23.21% (func), 22.63% (loopback) (known issue 42) | met: 0.273 | met | met | round 2, no legal candidate left, 2,445 additions | layout before the mend: 34.10%, 34.00%, 1,615 additions (0f91659) |
-| Link controller after its second and third revisions' drops, `make eco` | met: 33.10%, 32.98% and 33.97%, 33.86% | met: 0.297 and 0.293 | met | met | round 1 | release 2.1 (70b4073), not run again |
+| Link controller after its third revision's drop, `make eco BLOCK=linkctl_r3` | missed: 22.37%, 22.20% (known issue 42) | met: 0.273 | met | met | round 1, no legal candidate left, 2,326 additions, 175 old ones given back | layout before the mend: 33.97%, 33.86% (70b4073) |
+| Link controller after its second revision's drop, `make eco BLOCK=linkctl_r2` | the ECO stops in its route on the new start (known issue 22) | | | | | layout before the mend: 33.10%, 32.98% (70b4073) |
 | Encryption engine, second revision | missed: 18.63%, 18.64% (known issue 18) | met: 0.147 | met | met | round 1, no legal candidate left | release 2.0 (b4d5d44), not run again |
 | Packet switch, full size | not yet routed (known issue 36) | | | | | new |
 
-Where bar 3 reads "met", every timing figure at slow and fast is equal to the unedited rerun (for `make eco`, to the ECO's start), and routing, DRC and LVS pass. On the layouts made after the reset mend the link controller misses bar 1 where its earlier layout met it, and the filter bank misses it by more (known issues 42 and 29).
+Where bar 3 reads "met", every timing figure at slow and fast is equal to the unedited rerun (for `make eco`, to the ECO's start), and routing, DRC and LVS pass. On the layouts made after the reset mend the link controller and its third revision's ECO miss bar 1 where the earlier layout met it, and the filter bank misses it by more (known issues 42 and 29).
 
 **Reset mend.** The link controller's core reset and the filter bank's reset reached, through logic, state that they do not clear (the FIFO pointers and storage, the configuration mailbox and the read data, and the coefficient memory), and the link controller's crossings were bounded to the receiving clock's period. The core reset and the filter bank's reset are now sampled by two-flop synchronizers and act at clock edges, the read data is cleared by the link reset too, and each crossing is bounded to the shorter of its periods again (22.0 ns at most). `make reset-crossings` and the script tests check every block's RTL for such paths and fail on the two blocks' RTL before the mend, and a constraints check fails on the eased bound. Every configuration of both blocks was laid out again: `linkctl_lite` and `linkctl_mini` are signed off, `linkctl`, `firbank` and `firbank_r2` fail only the slack, electrical or port-skew checks that their earlier layouts failed, and every crossing bound is met on signoff's extraction with at least 1.01 ns to spare ([reset mend](runs/reset_mend.md)).
 
@@ -119,5 +120,5 @@ Each item is unmet, failing, not built or a limit of the method. The release not
 39. **Flow against signoff on long wires.** On the packet switch's quarter size the flow's final setup slack was +0.720 ns where signoff read -0.955 ns on the statistics path, and signoff's slew and capacitance failures lie on wires that the repairs after global routing saw shorter. Not traced to the router's detours.
 40. **Crossing arrays alone on the packet switch.** On the quarter size's never-tuned list the crossing arrays, which have no shape on a signal layer, give 26.84% in the switching mode, enough for bar 1 there, and 22.69% in loopback, where the via stacks beside the signal wiring are needed ([run record](runs/pswitch_quarter_augment.md)). Bar 1 is therefore met on that mode by via metal that the extractor does not read (item 2).
 41. **Packet switch grid script at some core widths.** `blocks/pswitch/flow/pdn.tcl` steps its TopMetal1 pairs while the next lattice point fits, so a core width that leaves less than a sparse pair's 63.48 um after the last point stops the grid with PDN-0185 (seen on a probe core 3652.32 um wide). Both sizes' cores are clear of it, and the script is frozen, so it is not changed.
-42. **Link controller after the reset mend.** On the layout made after the reset mend the tool misses bar 1 at 23.21% (func) and 22.63% (loopback), where it met 34.10% and 34.00% on the earlier layout. Both rounds stop with no legal candidate left, and 88 instances stay over the target. The worst are the core clock's leaf buffers beside the payload FIFO, where the critical-path reach of the core clock's tree nets (`clknet_5_1_0_core_clk`, `clknet_5_2_0_core_clk`) refuses the nearby candidates. The start's core-clock paths are near their limit (the read data's path, through its synchronous clear, is 0.24 ns short in loopback), and the earlier layout's core-clock slack was not compared. Not traced further, and the tool was not changed for it ([reset mend](runs/reset_mend.md)).
+42. **Link controller after the reset mend.** On the layout made after the reset mend the tool misses bar 1 at 23.21% (func) and 22.63% (loopback), where it met 34.10% and 34.00% on the earlier layout. Both rounds stop with no legal candidate left, and 88 instances stay over the target. The worst are the core clock's leaf buffers beside the payload FIFO, where the critical-path reach of the core clock's tree nets (`clknet_5_1_0_core_clk`, `clknet_5_2_0_core_clk`) refuses the nearby candidates. The start's core-clock paths are near their limit (the read data's path, through its synchronous clear, is 0.24 ns short in loopback), and the earlier layout's core-clock slack was not compared. The third revision's ECO on the same start reaches 22.37% and 22.20%, with 123 instances over the target held mostly by the same keep-outs. Not traced further, and the tool was not changed for it ([reset mend](runs/reset_mend.md)).
 43. **Reset-crossing check.** It reads the RTL synthesized to generic cells, not the flow's netlist, and does not read clock domains, so it also lists crossings between domains. Its waivers rest on the reasons they give, which the benches test but no proof covers.

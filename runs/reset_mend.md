@@ -42,6 +42,7 @@ Every configuration of both blocks went through its stock flow again from synthe
 | `linkctl_lite` | 12,924 | 15 min, 9 cores | PASS, 27 checks | +0.478 ns | +0.040 ns | 3.927 mV | 12,899 cells, no whole signoff run |
 | `linkctl_mini` | 10,972 | 15 min, 9 cores | PASS, 27 checks | +0.409 ns | +0.088 ns | 3.500 mV | 10,957 cells, 3.547 mV |
 | `firbank` | 28,507 | 16 min, 5 cores | fails slack and electrical (147 slew and 100 capacitance pins at slow) | -2.345 ns (filter, 51 endpoints) | +0.032 ns | 2.740 mV (filter), 1.923 mV (test) | 27,910 cells, -2.063 ns, 2.912 and 2.037 mV |
+| `linkctl_r2`, own layout | 34,428 | 23 min, 5 cores | fails slack and electrical (17 slew and 36 capacitance pins at slow) | -1.025 ns (func, `u_rx.r1_frame` to `u_rx.r2_good`, 15 endpoints), -0.146 ns at `rx_data[26]` | -0.065 ns at fast, on 7 receive-buffer SRAM data inputs | 3.399 mV (func) | its ECO on the earlier start |
 | `firbank_r2` | 29,657 | 41 min, 5 cores | fails electrical (171 slew and 129 capacitance pins at slow) and clocks (12 port registers up to 0.571 ns from the mean, 0.5 allowed) | +0.247 ns | +0.116 ns | 2.621 mV (filter), 1.999 mV (test) | 29,175 cells, -0.42 ns, 2.521 and 1.935 mV |
 
     SIGNOFF PASS linkctl_lite-func-slow_1p08V_125C: 27 passed; not applicable: lock, frozen, rebuilt, levels, goals, faults, record
@@ -66,6 +67,8 @@ The worst loopback path of `linkctl` is new. The read data's register is now cle
 | `linkctl_lite` | loopback | +2.496 ns | `tx_clk` to `core_clk`, port `rx_data[5]` |
 | `linkctl_mini` | func | +1.012 ns | `rx_clk` to `tx_clk`, `u_tx.replay_active` |
 | `linkctl_mini` | loopback | +2.475 ns | `tx_clk` to `core_clk`, port `rx_data[11]` |
+| `linkctl_r2`, own layout | func | +1.416 ns | `rx_clk` to `core_clk`, port `rx_data[31]` |
+| `linkctl_r3`, ECO start | func | +1.323 ns | `rx_clk` to `core_clk`, port `rx_data[47]` |
 
     crossing_slack: core_clk -> tx_clk bounded, worst slack 3.438 ns at u_tx.t2_body[101]$_SDFFE_PP0P_/D
     crossing_slack: core_clk -> rx_clk bounded, worst slack 5.207 ns at u_receive_fifo.u_rd_gray_sync.stage[3]$_DFF_PN0_/D
@@ -108,3 +111,19 @@ On `linkctl` the worst 88 instances stay over the target, nearly all refused by 
     clkbuf_leaf_10_core_clk  func  1.7575       1.2689         3.0264  2.6528     keep-out: critical path reach of clknet_5_1_0_core_clk (charged)
 
 Of those 88, 29 name `clknet_5_1_0_core_clk`, 20 `clknet_5_2_0_core_clk`, 13 `net14854`, 6 a transmit clock net and 6 a blocked stack layer. The hot region is the core clock's leaf buffers beside the payload FIFO, and the earlier layout's worst instance was in the same region at 4.155 mV. Why the keep-outs hold more of it now was not traced; the tool was not changed.
+
+## The revisions' netlist drops
+
+Both patches apply to the new start and are proved equal to the revision's synthesized RTL (`make linkctl-r2-proof`, `linkctl-r3-proof`: 185 cells added and 174 reconnected, 315 added and 224 reconnected, "netlist_equiv: PASS: the netlists are equivalent at 12269 outputs over 4741 inputs" for each). Each `make eco` took the link controller's final list above as its old list.
+
+The third revision's ECO routed in 1,127 s, releasing 3 kept nets to the router, and its wire check passed (31,060 unchanged nets keep their wires exactly). Signoff's record of the ECO start passed routing, DRC and LVS and failed slack (-1.946 ns) and electrical, as the start does. The tool's run on it reached 22.37% (func) and 22.20% (loopback) in round 1 with no legal candidate left, 2,326 additions, 175 old additions given back, every timing figure equal to the ECO start's, DRC and LVS passing and the worst element at 0.273 of its limit. 123 instances stay over the target, mostly behind the same core-clock keep-outs as on `linkctl`.
+
+The second revision's ECO stopped in its route. The clear step released 5 kept nets, found 2 added cells with a pin under a kept wire, and after 20 legalizing passes one still had one:
+
+    eco clear: 264 violations, 561 nets and 392 cells of the change
+    eco clear: legalizing pass 20: 1 of 2 cells with a pin under a kept wire
+    [WARNING DPL-0004] Placed in rows check failed (1).
+     ANTENNA_326
+    [ERROR DPL-0033] detailed placement checks failed.
+
+The ECO flow was not changed. The revision was laid out instead from its RTL with the first revision's flow and constraints (`make linkctl-r2-layout`, 23 minutes on 5 cores) and judged by `signoff/linkctl_r2_layout.toml`.
