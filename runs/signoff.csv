@@ -1,4 +1,18 @@
 name,figure,value
+firbank-filter-slow_1p08V_125C,bench_cycles,208627
+firbank-filter-slow_1p08V_125C,cell_area_um2,354851
+firbank-filter-slow_1p08V_125C,core_area_um2,1.17486e+06
+firbank-filter-slow_1p08V_125C,die_area_um2,1.28682e+06
+firbank-filter-slow_1p08V_125C,excepted_endpoints,4
+firbank-filter-slow_1p08V_125C,exceptions,4
+firbank-filter-slow_1p08V_125C,hold_slack_ns,0.031941
+firbank-filter-slow_1p08V_125C,max_delays_ns,10.5
+firbank-filter-slow_1p08V_125C,period_ns,10.5
+firbank-filter-slow_1p08V_125C,power_mw,44.8111
+firbank-filter-slow_1p08V_125C,setup_slack_ns,-2.34504
+firbank-filter-slow_1p08V_125C,synth_cells,22948
+firbank-filter-slow_1p08V_125C,timed_endpoints,5042
+firbank-filter-slow_1p08V_125C,wire_length_um,1.3937e+06
 firbank_r2-filter-slow_1p08V_125C,bench_cycles,208627
 firbank_r2-filter-slow_1p08V_125C,cell_area_um2,373257
 firbank_r2-filter-slow_1p08V_125C,core_area_um2,1.17486e+06
@@ -41,3 +55,17 @@ linkctl_mini-func-slow_1p08V_125C,setup_slack_ns,0.409039
 linkctl_mini-func-slow_1p08V_125C,synth_cells,8635
 linkctl_mini-func-slow_1p08V_125C,timed_endpoints,5324
 linkctl_mini-func-slow_1p08V_125C,wire_length_um,314337
+linkctl_r2_layout-func-slow_1p08V_125C,bench_cycles,20000
+linkctl_r2_layout-func-slow_1p08V_125C,cell_area_um2,513081
+linkctl_r2_layout-func-slow_1p08V_125C,core_area_um2,1.5844e+06
+linkctl_r2_layout-func-slow_1p08V_125C,die_area_um2,1.75671e+06
+linkctl_r2_layout-func-slow_1p08V_125C,excepted_endpoints,3134
+linkctl_r2_layout-func-slow_1p08V_125C,exceptions,8
+linkctl_r2_layout-func-slow_1p08V_125C,hold_slack_ns,-0.065474
+linkctl_r2_layout-func-slow_1p08V_125C,max_delays_ns,28
+linkctl_r2_layout-func-slow_1p08V_125C,period_ns,6
+linkctl_r2_layout-func-slow_1p08V_125C,power_mw,39.4102
+linkctl_r2_layout-func-slow_1p08V_125C,setup_slack_ns,-1.02462
+linkctl_r2_layout-func-slow_1p08V_125C,synth_cells,23529
+linkctl_r2_layout-func-slow_1p08V_125C,timed_endpoints,13098
+linkctl_r2_layout-func-slow_1p08V_125C,wire_length_um,2.02335e+06

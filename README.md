@@ -35,7 +35,7 @@ A run has five steps, each a script in `tcl/` (export, plan, apply, guard and ve
 | `linkctl` | link controller with CRC-32, ACK/NAK, replay, credits and a loopback mode ([specification](doc/linkctl.rst), [protocol](doc/link_protocol.rst)) | 33,297 standard cells, twelve SRAMs (0.715 mm2), die 1.757 mm2 | frozen again with its reset mend and laid out again ([reset mend](runs/reset_mend.md)); signoff passes all but slack (1.81 ns short at slow in mission mode, 0.24 ns in loopback) and electrical; tool run and judged |
 | `linkctl_lite` | reduced configuration | 12,924 cells, two SRAMs, die 0.426 mm2 | laid out again with the reset mend, signed off (every check passes) |
 | `linkctl_mini` | smallest configuration, for CI ([start](runs/linkctl_mini_start.md)) | 10,972 cells, two SRAMs, die 0.399 mm2 | laid out again with the reset mend, signed off (every check passes), flow and tool run in CI |
-| `linkctl_r2` | an idle lane word repeats the last frame with its valid bit low ([patch](runs/linkctl_r2_patch.md)) | netlist patch, 185 cells added, 174 reconnected | bench passes, and the patch applies to the link controller's new start and is proved; the ECO stops in its route there (known issue 22), so the revision is laid out from its RTL (`make linkctl-r2-layout`, 34,428 cells), where signoff fails slack (1.03 ns short at slow, hold 0.065 ns short at fast on 7 SRAM data inputs) and electrical ([reset mend](runs/reset_mend.md)) |
+| `linkctl_r2` | an idle lane word repeats the last frame with its valid bit low ([patch](runs/linkctl_r2_patch.md)) | netlist patch, 185 cells added, 174 reconnected | bench passes, and the patch applies to the link controller's new start and is proved; the ECO stops in its route there (known issue 22), so the revision is laid out from its RTL (`make linkctl-r2-layout`, 34,428 cells), where signoff fails slack and electrical ([reset mend](runs/reset_mend.md)) |
 | `linkctl_r3` | the seven receive counters saturate instead of wrapping ([patch](runs/linkctl_r3_patch.md)) | netlist patch, 315 cells added, 224 reconnected | bench passes, and on the link controller's new start the patch is proved and the ECO routed, its start judged by signoff (routing, DRC, LVS pass; slack and electrical fail as the start's do) ([reset mend](runs/reset_mend.md)) |
 | `firbank` | FIR filter bank, 16 channels of 256 taps, a test mode on its own clock ([specification](doc/firbank.rst), [flow](runs/firbank_flow.md)) | 28,507 cells routed, four 512x64 SRAMs, its owner's grid | frozen again with its reset mend and laid out again with no violation ([reset mend](runs/reset_mend.md)); 2.35 ns short of its 10.5 ns clock in signoff, which fails slack and electrical alone |
 | `firbank_r2` | the same with signoff's capacitance in the repairs and an 11.5 ns clock ([flow](runs/firbank_r2_flow.md)) | 29,657 standard cells routed | laid out again with the first revision's reset mend, no violation, +0.25 ns of setup slack at 11.5 ns; signoff fails electrical and the port-register skew alone ([reset mend](runs/reset_mend.md)) |
@@ -67,7 +67,7 @@ Every figure is judged by signoff in fresh processes in both modes of its block.
 
 Where bar 3 reads "met", every timing figure at slow and fast is equal to the unedited rerun (for `make eco`, to the ECO's start), and routing, DRC and LVS pass. On the layouts made after the reset mend the link controller and its third revision's ECO miss bar 1 where the earlier layout met it, and the filter bank misses it by more (known issues 42 and 29).
 
-**Reset mend.** The link controller's core reset and the filter bank's reset reached, through logic, state that they do not clear (the FIFO pointers and storage, the configuration mailbox and the read data, and the coefficient memory), and the link controller's crossings were bounded to the receiving clock's period. The core reset and the filter bank's reset are now sampled by two-flop synchronizers and act at clock edges, the read data is cleared by the link reset too, and each crossing is bounded to the shorter of its periods again (22.0 ns at most). `make reset-crossings` and the script tests check every block's RTL for such paths and fail on the two blocks' RTL before the mend, and a constraints check fails on the eased bound. Every configuration of both blocks was laid out again: `linkctl_lite` and `linkctl_mini` are signed off, `linkctl`, `firbank` and `firbank_r2` fail only the slack, electrical or port-skew checks that their earlier layouts failed, and every crossing bound is met on signoff's extraction with at least 1.01 ns to spare ([reset mend](runs/reset_mend.md)).
+**Reset mend.** The link controller's core reset and the filter bank's reset reached, through logic, state that they do not clear (the FIFO pointers and storage, the configuration mailbox and the read data, and the coefficient memory), and the link controller's crossings were bounded to the receiving clock's period. The core reset and the filter bank's reset are now sampled by two-flop synchronizers and act at clock edges, the read data is cleared by the link reset too, and each crossing is bounded to the shorter of its periods again (22.0 ns at most). `make reset-crossings` and the script tests check every block's RTL for such paths and fail on the two blocks' RTL before the mend, and a constraints check fails on the eased bound. Every configuration of both blocks was laid out again and judged by signoff's whole run: `linkctl_lite` and `linkctl_mini` are signed off, and `linkctl`, `firbank` and `firbank_r2` fail only the slack, electrical or port-skew checks that their earlier layouts failed. The third revision's drop was routed by ECO on the new start. The second revision's ECO stops in its route there, so that revision was laid out from its RTL, where signoff fails slack (setup 1.03 ns short, and hold 0.065 ns short at fast on 7 SRAM data inputs) and electrical. Every crossing bound is met on signoff's extraction with at least 1.01 ns to spare ([reset mend](runs/reset_mend.md)).
 
 **Packet switch.** The quarter size's start ([start record](runs/pswitch_quarter_start.md)) is 0.465 ns (4.6%) short of 10.0 ns in signoff with hold clean, passes DRC, LVS and every functional check, and drops 4.284 mV (switch) and 2.644 mV (loopback) against 6.171 and 3.814 mV on the platform's grid, with no region worse on the owner's grid. Its slew, capacitance and clock-slew failures each have their cause in the record. In the never-tuned run the crossing arrays alone give 26.84% and 22.69%, which would meet bar 1 in the switching mode with no metal beside a signal wire (known issue 40). The full size is not routed: its global routing did not converge, first with the floorplan's layer adjustment and then, with the platform's, at about 4,000 overflows after 30 iterations, where the router began its iterations again for a clock net's routing rule (known issue 36, [flow record](runs/pswitch_flow.md), runs 14 and 15).
 
