@@ -27,6 +27,20 @@ firbank_r2-filter-slow_1p08V_125C,setup_slack_ns,0.246761
 firbank_r2-filter-slow_1p08V_125C,synth_cells,22948
 firbank_r2-filter-slow_1p08V_125C,timed_endpoints,5042
 firbank_r2-filter-slow_1p08V_125C,wire_length_um,1.51615e+06
+linkctl-func-slow_1p08V_125C,bench_cycles,20000
+linkctl-func-slow_1p08V_125C,cell_area_um2,505363
+linkctl-func-slow_1p08V_125C,core_area_um2,1.5844e+06
+linkctl-func-slow_1p08V_125C,die_area_um2,1.75671e+06
+linkctl-func-slow_1p08V_125C,excepted_endpoints,3134
+linkctl-func-slow_1p08V_125C,exceptions,8
+linkctl-func-slow_1p08V_125C,hold_slack_ns,0.041431
+linkctl-func-slow_1p08V_125C,max_delays_ns,28
+linkctl-func-slow_1p08V_125C,period_ns,6
+linkctl-func-slow_1p08V_125C,power_mw,39.4801
+linkctl-func-slow_1p08V_125C,setup_slack_ns,-1.80867
+linkctl-func-slow_1p08V_125C,synth_cells,22590
+linkctl-func-slow_1p08V_125C,timed_endpoints,13098
+linkctl-func-slow_1p08V_125C,wire_length_um,2.07519e+06
 linkctl_lite-func-slow_1p08V_125C,bench_cycles,20000
 linkctl_lite-func-slow_1p08V_125C,cell_area_um2,217920
 linkctl_lite-func-slow_1p08V_125C,core_area_um2,362880

@@ -51,7 +51,7 @@ Every configuration of both blocks went through its stock flow again from synthe
     fail setup/loopback/slow_1p08V_125C: -0.23824 ns (at least 0), csr_addr[1] to csr_rdata[18]$_DFF_PN0_/D; 23 of 4542 endpoints miss, by 2.449 ns in all
     fail setup/filter/slow_1p08V_125C: -2.345 ns (at least 0), returned[0]$_SDFF_PN0_/Q to u_mac.sample[1][61]$_DFFE_PP_/D; 51 of 2468 endpoints miss, by 49.21 ns in all
 
-The first whole runs of `linkctl_lite` and `linkctl_mini` failed structure and crossings. The top half of `csr_rdata` is constant in both, since no register there is wider than 16 bits, and synthesis keeps each FIFO's Gray write pointer's top bit in the binary pointer's register, which has the same value, so the crossing starts at `wr_ptr`. Both are listed in the configurations' signoff files (commit f6bd5bb), and the second whole runs above passed. The whole runs of `linkctl` and `firbank` also failed the record check, because they were run without `--record`. `runs/signoff.csv` is written by `signoff run --record`.
+The first whole runs of `linkctl_lite` and `linkctl_mini` failed structure and crossings. The top half of `csr_rdata` is constant in both, since no register there is wider than 16 bits, and synthesis keeps each FIFO's Gray write pointer's top bit in the binary pointer's register, which has the same value, so the crossing starts at `wr_ptr`. Both are listed in the configurations' signoff files (commit f6bd5bb), and the second whole runs above passed. The first whole runs of `linkctl` and `firbank` also failed the record check, because they were run without `--record`. Run again with it (`build/starts/*_whole2`), each failed slack and electrical alone, with the same figures. `runs/signoff.csv` is written by `signoff run --record`.
 
 The worst loopback path of `linkctl` is new. The read data's register is now cleared synchronously by the core reset, and the path from `csr_addr` through the counter select and that clear misses 6.0 ns by 0.238 ns, where the earlier layout's worst loopback path was the replay SRAM's read at -0.748 ns. Every failing check is one that the earlier layouts failed too.
 
