@@ -73,7 +73,7 @@ Where bar 3 reads "met", every timing figure at slow and fast is equal to the un
 
 **Capacity.** Export and verify run their extraction and timing sessions side by side (`PDNAUG_SESSIONS`), and verify times the unedited start once per run (commit 97777be): on the filter bank's second revision export went from 225 to 76 s and verify from 161 to 55 s, and its plan from 299 to 164 s with the single-net zero-charge judgement (commit 8294fc7). The plan reads the path table a row at a time and keeps each path's nets once (commit 39af9fe), with the same change lists: its peak on the packet switch's quarter size fell from 4.8 to 3.3 GB. A signoff run stopped part way is made again by the next `make augment` (known issue 32). The capacity table of the quarter size's never-tuned run is in its record; none has been taken alone on the machine or on the full size (known issue 38).
 
-CI: `.ci/run` in a clean clone of commit 56e868d with an empty HOME passed in 998 s on 15 cores: 74 engine tests and 209 Tcl checks (283 tests), `linkctl_mini` at 33.52% and 34.54% with all five start runs taken again and a stopped signoff run made again alone on resuming, 6 of 6 planted faults, nine manifests. Later commits change the full-size packet switch's floorplan settings and its manifest, documents and records.
+CI: `.ci/run` in a clean clone of commit 26ad5b4 with an empty HOME passed in 1,135 s on 15 cores, beside one signoff run: 74 engine tests and 265 Tcl checks (339 tests, the reset-crossing and crossing-bound checks among them), `linkctl_mini` on its new layout at 36.40% and 36.45% with all five start runs taken again and a stopped signoff run made again alone on resuming, 6 of 6 planted faults, nine manifests. Later commits change only records and documents.
 
 ## Known issues
 
@@ -85,7 +85,7 @@ Each item is unmet, failing, not built or a limit of the method. The release not
 4. **Side-input cones.** Drivers' inputs are kept clear three cells back (eight for protected nets), but slew can move a path from further back. The cones still hold about two points on the second revision's ECO start.
 5. **Plan time.** 170 s and 1.59 GB on the full block ([plan time](runs/linkctl_plan_time.md)), and with the zero-charge rule 279 s for the link controller's second round and 2.0 to 2.8 GB on an ECO start, within the budget of 15 minutes and 8 GB.
 6. **Clock periods of `linkctl`.** 28 ns (transmit) and 22 ns (receive), not 8 ns, because each CRC-32 is a chain of about 80 cells after an SRAM read. Not fixed, since the block is frozen and the tool needs only a block near its own limit.
-7. **Size of `linkctl`.** 33,037 routed cells with buffers, antenna cells and the tree, and 0.715 mm2 of SRAM, against estimates of about 32,000 cells and 1 mm2, because 32-bit macros fit a 128-bit flit with no metadata SRAM. Neither was padded.
+7. **Size of `linkctl`.** 33,297 routed cells with buffers, antenna cells and the tree, and 0.715 mm2 of SRAM, against estimates of about 32,000 cells and 1 mm2, because 32-bit macros fit a 128-bit flit with no metadata SRAM. Neither was padded.
 8. **CI time.** 17 to 21 minutes on an idle machine (1,030 to 1,287 s), up to a minute over the twenty aimed at ([CI time](runs/ci_time.md)). CI leaves out DRC, LVS and the protection rounds, and the constraint faults f001 and f004 do not test the CI block's SDC.
 9. **Bar 3 comparisons.** Signoff's signed worst slack at slow and fast is compared, which is stricter than WNS. The typical corner is printed, not counted.
 10. **Rule approximations.** Space, notch and width are checked pairwise on rectangles, and MINIMUMCUT groups cuts by distance. The kit's DRC deck is the backstop.
