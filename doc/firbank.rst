@@ -197,7 +197,9 @@ the block's registers are cleared synchronously, so that nothing that
 drives the coefficient memory changes between clock edges. The block
 enters reset at the third rising edge after ``rst_n`` falls (the fourth
 where the synchronizer resolves late), and runs on until then. Its release
-reaches the logic two rising edges after ``rst_n`` rises. From then on:
+reaches the logic two rising edges after ``rst_n`` rises. Hold ``rst_n``
+low for at least two rising edges of the selected clock; a shorter pulse
+may have no effect. From then on:
 
 * a coefficient write is taken from the third rising edge after ``rst_n``
   rises, and a write at the second is ignored,

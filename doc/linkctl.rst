@@ -377,7 +377,9 @@ a two-flop synchronizer on both edges, because it gates the FIFO
 handshakes of state that it does not clear, and a flit must be taken whole
 or not at all. It takes effect at the second rising edge of ``core_clk``
 after it falls, the third where the synchronizer resolves late, and a
-transfer at an earlier edge completes.
+transfer at that edge or an earlier one completes. Hold ``core_rst_n`` low
+for at least two rising edges of ``core_clk``; a shorter pulse may have no
+effect.
 
 .. list-table::
    :header-rows: 1
@@ -511,8 +513,8 @@ period (7.96 ns on ``linkctl_lite`` and ``linkctl_mini``, 21.98 ns on ``linkctl`
 clock runs faster than the constraints give it. Its reference model is the list of flits that you handed over,
 which must come back in order, each exactly once. Only flits handed over
 before a ``tx_rst_n`` or ``rx_rst_n`` reset may be missing. The testbench
-also checks that the user ports stay closed during every reset, and reads
-the counters through the registers.
+also reads the control register and the counters through the register
+port.
 
 .. list-table::
    :header-rows: 1
@@ -553,8 +555,9 @@ the testbench with Verilator and prints one line per run. The eleven runs of
 A lane monitor in the testbench checks that every replayed frame carries the
 payload first sent with its sequence number and lies within the window, and
 that no new frame raises the outstanding count above ``REPLAY_DEPTH``. A bench
-assertion fails if ``tx_ready`` or ``rx_valid`` is high while any reset is
-asserted.
+assertion fails if ``tx_ready`` or ``rx_valid`` is high while a link reset
+is asserted, or from the third ``core_clk`` edge of a core reset until it
+ends.
 
 In signoff's coverage check the runs reach 100% of lines and 98.1% of
 branches in both configurations. The two branches left are saturation arms of
