@@ -180,8 +180,9 @@ read of ``CONTROL`` whose address is given in the cycle of a write returns
 the old value, and the next read the new one. Like ``tx_ready``, the
 register port is held in reset for two or three ``core_clk`` cycles after
 ``core_rst_n`` rises: a write in those cycles is ignored and a read returns
-0. A read also returns 0 while a link reset lasts and for two or three
-``core_clk`` cycles after it.
+0. A counter reads 0 while a link reset lasts, since it restarts from
+zero, and its read data falls to 0 as the reset is asserted, not at a
+``core_clk`` edge. A link reset does not affect a read of ``CONTROL``.
 
 Every counter counts from the last link reset and wraps at
 ``2**COUNTER_BITS``. The counters reach the ``core_clk`` domain through the
@@ -396,9 +397,8 @@ effect.
        document requires, and empties the payload, event, request and
        receive FIFOs, the replay buffer and the receive buffer. Flits that
        you handed over before the reset and that had not reached
-       ``rx_data`` are lost. Counters restart from zero, and ``csr_rdata``
-       is cleared at once, since it samples them. The control register
-       keeps its value.
+       ``rx_data`` are lost. Counters restart from zero. The control
+       register keeps its value.
 
 While a link reset is asserted, and from the second ``core_clk`` edge of a
 core reset, ``tx_ready`` and ``rx_valid`` are low. A transfer offered in
@@ -534,9 +534,13 @@ port.
    * - ``+test=reset_core +seed=4``
      - three core resets in mid-traffic, no flit lost
    * - ``+test=reset_tx +seed=5``
-     - three transmit resets in mid-traffic
+     - three transmit resets in mid-traffic, and three more of 10, 25 and 40
+       ``core_clk`` cycles with ``CONTROL`` read at every edge of each and
+       of the 12 cycles after it
    * - ``+test=reset_rx +seed=6``
-     - three receive resets in mid-traffic
+     - three receive resets in mid-traffic, and three more of 10, 25 and 40
+       ``core_clk`` cycles with ``CONTROL`` read at every edge of each and
+       of the 12 cycles after it
    * - ``+test=protocol +seed=7``
      - all ACKs lost (timer replays, duplicates), and credit updates lost
        while the sender waits for credit (credit refresh)

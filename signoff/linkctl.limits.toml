@@ -39,7 +39,7 @@ reason = "core reset, sampled by a two-flop synchronizer on assertion and releas
 [[crossing]]
 scheme = "reset"
 from = ["tx_rst_n", "rx_rst_n"]
-reason = "link resets, asserted asynchronously and released through a reset synchronizer in each domain. On assertion they clear every register that samples what they clear (the register read data included), and what they leave uncleared (FIFO words, buffer SRAMs, datapath registers) is read only under pointers and valid bits that they clear"
+reason = "link resets, asserted asynchronously and released through a reset synchronizer in each domain. On assertion they clear every register that samples what they clear (the counters' read register included), and what they leave uncleared (FIFO words, buffer SRAMs, datapath registers) is read only under pointers and valid bits that they clear"
 
 [[crossing]]
 scheme = "synchroniser"

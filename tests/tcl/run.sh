@@ -480,6 +480,23 @@ check_says reset_crossings_linkctl_before 0 "naming all 7 expected findings" \
     "finding core_rst_n u_receive_fifo.rd_gray <- u_core_reset.rst_n" \
     "finding core_rst_n u_config_mailbox.held <- replay_timeout" \
     "finding tx_rst_n csr_rdata <- u_tx_status_mailbox.dst_data"
+
+# A read register that samples the counters without the link reset's clear must be named
+check_says reset_crossings_linkctl_single_read 0 "naming all 2 expected findings" \
+    tests/tcl/reset_before.sh blocks/linkctl/linkctl.json "$crossings/linkctl_single_read.patch" \
+    blocks/linkctl/reset_crossings.tsv "$work/reset_crossings_linkctl_single_read" \
+    "finding tx_rst_n csr_rdata <- u_tx_status_mailbox.dst_data" \
+    "finding rx_rst_n csr_rdata <- u_rx_status_mailbox.dst_data"
+
+# The link controller bench reads CONTROL through every link reset, and fails on the read data
+# that a link reset cleared
+check_says linkctl_mini_bench 0 "run_bench: test=reset_rx,seed=6 pass" \
+    blocks/linkctl/tb/run_bench.sh linkctl_mini
+check_says linkctl_bench_control_read_before 0 "fails on the RTL before the mend in exactly 2 runs" \
+    tests/tcl/bench_before.sh linkctl_mini tests/cases/linkctl_bench/control_read_before.patch \
+    "$work/linkctl_bench_control_read_before" test=reset_tx,seed=5 test=reset_rx,seed=6 \
+    -- "control register reads 0 at core_clk edge 1"
+
 check_says reset_crossings_firbank_before 0 "naming all 4 expected findings" \
     tests/tcl/reset_before.sh blocks/firbank/firbank.json "$crossings/firbank_before.patch" - \
     "$work/reset_crossings_firbank_before" \

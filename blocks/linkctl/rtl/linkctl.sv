@@ -211,18 +211,30 @@ module linkctl import linkctl_pkg::*; #(
     assign counters[TX_COUNTERS + i] = rx_status_core[i*COUNTER_BITS +: COUNTER_BITS];
   end
 
-  // Clear the read data with the link reset too, since that reset clears the counters it samples
+  // Read the control register apart from the counters. A link reset clears the counters'
+  // mailboxes at any time, so only the counter read register may sample them, and it is
+  // cleared by that reset too.
+  logic [15:0] control_rdata;
+  logic [31:0] counter_rdata;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_run || csr_addr != 4'd0)
+      control_rdata <= '0;
+    else
+      control_rdata <= replay_timeout;
+  end
+
   always_ff @(posedge core_clk or negedge core_link_rst_n) begin
     if (!core_link_rst_n)
-      csr_rdata <= '0;
+      counter_rdata <= '0;
     else if (!core_run)
-      csr_rdata <= '0;
-    else if (csr_addr == 4'd0)
-      csr_rdata <= {16'h0, replay_timeout};
-    else if (csr_addr <= 4'(TX_COUNTERS + RX_COUNTERS))
-      csr_rdata <= 32'(counters[csr_addr - 1'b1]);
+      counter_rdata <= '0;
+    else if (csr_addr != 4'd0 && csr_addr <= 4'(TX_COUNTERS + RX_COUNTERS))
+      counter_rdata <= 32'(counters[csr_addr - 1'b1]);
     else
-      csr_rdata <= '0;
+      counter_rdata <= '0;
   end
+
+  assign csr_rdata = counter_rdata | {16'h0, control_rdata};
 
 endmodule

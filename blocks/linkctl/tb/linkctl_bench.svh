@@ -451,6 +451,51 @@
       fail($sformatf("control register reads %0d after the reset", value));
   endtask
 
+  // Hold a link reset with CONTROL on the read port, whose data no link reset may touch
+  task automatic check_control_through_reset(input int which, input int hold_cycles);
+    localparam logic [15:0] CONTROL_VALUE = 16'd47884;
+    localparam int AFTER_CYCLES = 12;
+    logic [31:0] saved, value;
+    string name;
+    name = which == 1 ? "tx" : "rx";
+
+    // Write a value unlike the reset value and leave the address on CONTROL
+    csr_read(CSR_CONTROL, saved);
+    csr_write_word(CSR_CONTROL, CONTROL_VALUE);
+    repeat (2) @(posedge core_clk);
+
+    // Assert between two core_clk edges
+    @(negedge core_clk);
+    reset_epoch++;
+    if (which == 1)
+      tx_rst_n = 0;
+    else
+      rx_rst_n = 0;
+    flight.delete();
+
+    // Check the read data on the falling edge after every rising edge, and release after hold_cycles
+    for (int edge_count = 1; edge_count <= hold_cycles + AFTER_CYCLES; edge_count++) begin
+      @(negedge core_clk);
+      value = csr_rdata;
+      if (value !== 32'(CONTROL_VALUE))
+        fail($sformatf("control register reads %0d at core_clk edge %0d of a %0d-cycle %s reset, %0d expected",
+                       value, edge_count, hold_cycles, name, CONTROL_VALUE));
+      if (edge_count == hold_cycles) begin
+        monitor_next  = 0;
+        monitor_acked = SEQ_SPACE - 1;
+        if (which == 1)
+          tx_rst_n = 1;
+        else
+          rx_rst_n = 1;
+      end
+    end
+    $display("bench: control register read at %0d core_clk edges, %0d in the %s reset and %0d after it",
+             hold_cycles + AFTER_CYCLES, hold_cycles, name, AFTER_CYCLES);
+
+    // Restore the value the traffic ran with
+    csr_write_word(CSR_CONTROL, saved[15:0]);
+  endtask
+
   // Wait until every flit taken since the last reset has arrived
   task automatic drain(input int limit_cycles);
     int waited;
@@ -1281,7 +1326,13 @@
         corrupt_per_mille = 2;
         take_percent = 80;
         for (int round = 0; round < 3; round++) begin
-          run_traffic(1500 + 300 * round);
+          run_traffic(750 + 150 * round);
+
+          // Read CONTROL through a link reset of 10, 25 and 40 cycles
+          if (which != 0)
+            check_control_through_reset(which, 10 + 15 * round);
+
+          run_traffic(750 + 150 * round);
           csr_write_word(CSR_CONTROL, 16'(300 + round));
           pulse_reset(which, 5 + round * 7, 16'(400 + round));
         end
