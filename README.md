@@ -32,11 +32,11 @@ A run has five steps, each a script in `tcl/` (export, plan, apply, guard and ve
 
 | Block | Function | Size | Status |
 |---|---|---|---|
-| `linkctl` | link controller with CRC-32, ACK/NAK, replay, credits and a loopback mode ([specification](doc/linkctl.rst), [protocol](doc/link_protocol.rst)) | 33,297 standard cells, twelve SRAMs (0.715 mm2), die 1.757 mm2 | frozen again with its reset mend and laid out again ([reset mend](runs/reset_mend.md)); signoff passes all but slack (1.81 ns short at slow in mission mode, 0.24 ns in loopback) and electrical; tool run and judged |
-| `linkctl_lite` | reduced configuration | 12,924 cells, two SRAMs, die 0.426 mm2 | laid out again with the reset mend, signed off (every check passes) |
-| `linkctl_mini` | smallest configuration, for CI ([start](runs/linkctl_mini_start.md)) | 10,972 cells, two SRAMs, die 0.399 mm2 | laid out again with the reset mend, signed off (every check passes), flow and tool run in CI |
-| `linkctl_r2` | an idle lane word repeats the last frame with its valid bit low ([patch](runs/linkctl_r2_patch.md)) | netlist patch, 185 cells added, 174 reconnected | bench passes, and the patch applies to the link controller's new start and is proved; the ECO stops in its route there (known issue 22), so the revision is laid out from its RTL (`make linkctl-r2-layout`, 34,428 cells), where signoff fails slack and electrical ([reset mend](runs/reset_mend.md)) |
-| `linkctl_r3` | the seven receive counters saturate instead of wrapping ([patch](runs/linkctl_r3_patch.md)) | netlist patch, 315 cells added, 224 reconnected | bench passes, and on the link controller's new start the patch is proved and the ECO routed, its start judged by signoff (routing, DRC, LVS pass; slack and electrical fail as the start's do) ([reset mend](runs/reset_mend.md)) |
+| `linkctl` | link controller with CRC-32, ACK/NAK, replay, credits and a loopback mode ([specification](doc/linkctl.rst), [protocol](doc/link_protocol.rst)) | 33,361 standard cells, twelve SRAMs (0.715 mm2), die 1.757 mm2 | frozen again with its reset mend and its control-register read fix, and laid out again ([control read](runs/control_read.md)); signoff passes all but slack (0.96 ns short at slow in mission mode, 0.47 ns in loopback, hold 0.017 ns short at fast on 3 SRAM data inputs) and electrical; tool run and judged |
+| `linkctl_lite` | reduced configuration | 13,026 cells, two SRAMs, die 0.426 mm2 | laid out again with the control-register read fix, signed off (every check passes) |
+| `linkctl_mini` | smallest configuration, for CI ([start](runs/linkctl_mini_start.md)) | 11,001 cells, two SRAMs, die 0.399 mm2 | laid out again with the control-register read fix, signed off (every check passes), flow and tool run in CI |
+| `linkctl_r2` | an idle lane word repeats the last frame with its valid bit low ([patch](runs/linkctl_r2_patch.md)) | netlist patch, 185 cells added, 174 reconnected | bench passes, and the patch applies to the link controller's current start and is proved; the ECO routes there with no violation, but its output check stops the run (known issues 22 and 44), so the revision is laid out from its RTL (`make linkctl-r2-layout`, 33,896 cells), where signoff fails slack and electrical ([control read](runs/control_read.md)) |
+| `linkctl_r3` | the seven receive counters saturate instead of wrapping ([patch](runs/linkctl_r3_patch.md)) | netlist patch, 315 cells added, 224 reconnected | bench passes, and on the link controller's current start the patch is proved and the ECO routed, its start judged by signoff (routing, DRC, LVS pass; slack and electrical fail as the start's do) ([control read](runs/control_read.md)) |
 | `firbank` | FIR filter bank, 16 channels of 256 taps, a test mode on its own clock ([specification](doc/firbank.rst), [flow](runs/firbank_flow.md)) | 28,507 cells routed, four 512x64 SRAMs, its owner's grid | frozen again with its reset mend and laid out again with no violation ([reset mend](runs/reset_mend.md)); 2.35 ns short of its 10.5 ns clock in signoff, which fails slack and electrical alone |
 | `firbank_r2` | the same with signoff's capacitance in the repairs and an 11.5 ns clock ([flow](runs/firbank_r2_flow.md)) | 29,657 standard cells routed | laid out again with the first revision's reset mend, no violation, +0.25 ns of setup slack at 11.5 ns; signoff fails electrical and the port-register skew alone ([reset mend](runs/reset_mend.md)) |
 | `aead` | AES-128-GCM engine, two AES rounds and 32 bits of GHASH a clock at 13.0 ns ([specification](doc/aead.rst), [flow](runs/aead_flow.md)) | 38,947 cells routed (29,929 after synthesis), no SRAM, die 0.786 mm2 | frozen, start recorded, tool run and judged once |
@@ -51,7 +51,7 @@ A run has five steps, each a script in `tcl/` (export, plan, apply, guard and ve
 
 The fourth release adds the packet switch at full size (`pswitch`, 16 ports, 137,498 logic cells after synthesis, sixteen SRAMs, die 3400.32 x 2101.68 um since run 16, 14.0 ns) and at a third of that (`pswitch_quarter`, 8 ports, 48,658 cells, eight SRAMs, die 2419.68 x 1145.34 um, 10.0 ns), each with a grid of its own whose TopMetal1 pitch is 60.48 um over the crossbar band and 120.96 um over the SRAM columns ([specification](doc/pswitch.rst), [flow record](runs/pswitch_flow.md)). Both sizes were frozen at commit c60c382, after the quarter size's start was recorded and before the tool ran on either.
 
-Every figure is judged by signoff in fresh processes in both modes of its block. The link controller and the filter bank were laid out again after their reset mend (below), and their rows are runs on those layouts at commit 4101d6c, whose engine is that of 39af9fe. The encryption engine's rows use the engine and flow of commit 12ea086 ([release 4.0 runs](runs/release4.md)), and the packet switch's figure is its never-tuned run at c60c382.
+Every figure is judged by signoff in fresh processes in both modes of its block. The filter bank's rows are runs on its layouts made after the reset mend, at commit 4101d6c, and the link controller's on its layout made after the control-register read fix (below), at commit ace7789. Both use the engine of commit 39af9fe. The encryption engine's rows use the engine and flow of commit 12ea086 ([release 4.0 runs](runs/release4.md)), and the packet switch's figure is its never-tuned run at c60c382.
 
 | Case and run | Bar 1, judged cut (25% needed, verify asks 27%) | Bar 2, worst element against its limit | Bar 3, timing, DRC, LVS | Bar 4 | List made final | Release 3.0 |
 |---|---|---|---|---|---|---|
@@ -59,21 +59,23 @@ Every figure is judged by signoff in fresh processes in both modes of its block.
 | Encryption engine, third revision, `make augment BLOCK=aead_r3` | met: 28.54% (encrypt), 28.25% (decrypt) | met: 0.119 | met | met | round 1, 1,557 additions | 28.08%, 27.79%, 1,612 additions |
 | Filter bank, second revision, `make augment BLOCK=firbank_r2` | met: 27.47% (filter), 26.91% (test) | met: 0.165 | met | met | round 1, 2,667 additions | layout before the mend: 27.77%, 28.11%, 3,677 additions (0f91659) |
 | Filter bank, `make augment BLOCK=firbank` | missed: 21.82%, 22.00% (known issue 29) | met: 0.166 | met | met | round 1, no legal candidate left, 3,373 additions | layout before the mend: 23.76%, 23.51%, 3,822 additions (0f91659) |
-| Link controller, `make augment BLOCK=linkctl` | missed: 23.21% (func), 22.63% (loopback) (known issue 42) | met: 0.273 | met | met | round 2, no legal candidate left, 2,445 additions | layout before the mend: 34.10%, 34.00%, 1,615 additions (0f91659) |
-| Link controller after its third revision's drop, `make eco BLOCK=linkctl_r3` | missed: 22.37%, 22.20% (known issue 42) | met: 0.273 | met | met | round 1, no legal candidate left, 2,326 additions, 175 old ones given back | layout before the mend: 33.97%, 33.86% (70b4073) |
-| Link controller after its second revision's drop, `make eco BLOCK=linkctl_r2` | the ECO stops in its route on the new start (known issue 22) | | | | | layout before the mend: 33.10%, 32.98% (70b4073) |
+| Link controller, `make augment BLOCK=linkctl` ([run](runs/control_read.md)) | missed: 26.27% (func), 24.55% (loopback) (known issue 42) | met: 0.273 | met | met | round 1, no legal candidate left, 1,897 additions | layout before the reset mend: 34.10%, 34.00%, 1,615 additions (0f91659) |
+| Link controller after its third revision's drop, `make eco BLOCK=linkctl_r3` ([run](runs/control_read.md)) | missed: 26.29% (func), 24.55% (loopback) (known issue 42) | met: 0.275 | met | met | round 1, no legal candidate left, 1,653 additions, 253 old ones given back | layout before the reset mend: 33.97%, 33.86% (70b4073) |
+| Link controller after its second revision's drop, `make eco BLOCK=linkctl_r2` | the ECO routes with no violation on the current start, and its output check then stops the run on the route's empty DRC report (known issues 22 and 44) | | | | | layout before the reset mend: 33.10%, 32.98% (70b4073) |
 | Encryption engine, second revision | missed: 18.63%, 18.64% (known issue 18) | met: 0.147 | met | met | round 1, no legal candidate left | release 2.0 (b4d5d44), not run again |
 | Packet switch, full size | not yet routed (known issue 36) | | | | | new |
 
-Where bar 3 reads "met", every timing figure at slow and fast is equal to the unedited rerun (for `make eco`, to the ECO's start), and routing, DRC and LVS pass. On the layouts made after the reset mend the link controller and its third revision's ECO miss bar 1 where the earlier layout met it, and the filter bank misses it by more (known issues 42 and 29).
+Where bar 3 reads "met", every timing figure at slow and fast is equal to the unedited rerun (for `make eco`, to the ECO's start), and routing, DRC and LVS pass. On the current layouts the link controller and its third revision's ECO meet bar 1 in mission mode and miss it in loopback, where the layouts before the reset mend met it in both, and the filter bank misses it by more than before (known issues 42 and 29).
 
-**Reset mend.** The link controller's core reset and the filter bank's reset reached, through logic, state that they do not clear (the FIFO pointers and storage, the configuration mailbox and the read data, and the coefficient memory), and the link controller's crossings were bounded to the receiving clock's period. The core reset and the filter bank's reset are now sampled by two-flop synchronizers and act at clock edges, the read data is cleared by the link reset too, and each crossing is bounded to the shorter of its periods again (22.0 ns at most). `make reset-crossings` and the script tests check every block's RTL for such paths and fail on the two blocks' RTL before the mend, and a constraints check fails on the eased bound. Every configuration of both blocks was laid out again and judged by signoff's whole run: `linkctl_lite` and `linkctl_mini` are signed off, and `linkctl`, `firbank` and `firbank_r2` fail only the slack, electrical or port-skew checks that their earlier layouts failed. The third revision's drop was routed by ECO on the new start. The second revision's ECO stops in its route there, so that revision was laid out from its RTL, where signoff fails slack (setup 1.03 ns short, and hold 0.065 ns short at fast on 7 SRAM data inputs) and electrical. Every crossing bound is met on signoff's extraction with at least 1.01 ns to spare ([reset mend](runs/reset_mend.md)).
+**Reset mend.** The link controller's core reset and the filter bank's reset reached, through logic, state that they do not clear (the FIFO pointers and storage, the configuration mailbox and the read data, and the coefficient memory), and the link controller's crossings were bounded to the receiving clock's period. The core reset and the filter bank's reset are now sampled by two-flop synchronizers and act at clock edges, the counters' read register is cleared by the link reset too, and each crossing is bounded to the shorter of its periods again (22.0 ns at most). `make reset-crossings` and the script tests check every block's RTL for such paths and fail on the two blocks' RTL before the mend, and a constraints check fails on the eased bound. Both filter banks were laid out again and judged by signoff's whole run, and fail only the slack, electrical or port-skew checks that their earlier layouts failed ([reset mend](runs/reset_mend.md)).
+
+**Control register read.** The mend's read-data register, which the link reset clears, also carried the read of `CONTROL`, so `CONTROL` read 0 for as long as a link reset lasted and for two edges after it. `CONTROL` now has a read register of its own that only the core reset clears, and `csr_rdata` is the OR of it and the counters' read register. The bench reads `CONTROL` at every `core_clk` edge of transmit and receive resets and fails on the RTL before the fix, and the reset-crossing check names a read register that samples the counters without the link reset's clear. Every link controller configuration was laid out again from this RTL and judged by signoff's whole run: `linkctl_lite` and `linkctl_mini` are signed off, and `linkctl` and the second revision's own layout fail only slack and electrical, as their earlier layouts did. The third revision's drop was routed by ECO on the new start. Every crossing bound is met on signoff's extraction with at least 0.68 ns to spare ([control read](runs/control_read.md)).
 
 **Packet switch.** The quarter size's start ([start record](runs/pswitch_quarter_start.md)) is 0.465 ns (4.6%) short of 10.0 ns in signoff with hold clean, passes DRC, LVS and every functional check, and drops 4.284 mV (switch) and 2.644 mV (loopback) against 6.171 and 3.814 mV on the platform's grid, with no region worse on the owner's grid. Its slew, capacitance and clock-slew failures each have their cause in the record. In the never-tuned run the crossing arrays alone give 26.84% and 22.69%, which would meet bar 1 in the switching mode with no metal beside a signal wire (known issue 40). The full size is not routed: its global routing did not converge, first with the floorplan's layer adjustment and then, with the platform's, at about 4,000 overflows after 30 iterations, where the router began its iterations again for a clock net's routing rule (known issue 36, [flow record](runs/pswitch_flow.md), runs 14 and 15).
 
 **Capacity.** Export and verify run their extraction and timing sessions side by side (`PDNAUG_SESSIONS`), and verify times the unedited start once per run (commit 97777be): on the filter bank's second revision export went from 225 to 76 s and verify from 161 to 55 s, and its plan from 299 to 164 s with the single-net zero-charge judgement (commit 8294fc7). The plan reads the path table a row at a time and keeps each path's nets once (commit 39af9fe), with the same change lists: its peak on the packet switch's quarter size fell from 4.8 to 3.3 GB. A signoff run stopped part way is made again by the next `make augment` (known issue 32). The capacity table of the quarter size's never-tuned run is in its record; none has been taken alone on the machine or on the full size (known issue 38).
 
-CI: `.ci/run` in a clean clone of commit 26ad5b4 with an empty HOME passed in 1,135 s on 15 cores, beside one signoff run: 74 engine tests and 265 Tcl checks (339 tests, the reset-crossing and crossing-bound checks among them), `linkctl_mini` on its new layout at 36.40% and 36.45% with all five start runs taken again and a stopped signoff run made again alone on resuming, 6 of 6 planted faults, nine manifests. Later commits change only records and documents.
+CI: `.ci/run` in a clean clone of commit ace7789 with an empty HOME passed in 1,305 s on 15 cores, beside the link controller's signoff and tool runs: 74 engine tests and 268 Tcl checks (342 tests, the reset-crossing, crossing-bound and link controller bench checks among them), `linkctl_mini` on its new layout at 38.70% and 38.24% with all five start runs taken again and a stopped signoff run made again alone on resuming, 6 of 6 planted faults, nine manifests. Later commits change only records and documents.
 
 ## Known issues
 
@@ -85,7 +87,7 @@ Each item is unmet, failing, not built or a limit of the method. The release not
 4. **Side-input cones.** Drivers' inputs are kept clear three cells back (eight for protected nets), but slew can move a path from further back. The cones still hold about two points on the second revision's ECO start.
 5. **Plan time.** 170 s and 1.59 GB on the full block ([plan time](runs/linkctl_plan_time.md)), and with the zero-charge rule 279 s for the link controller's second round and 2.0 to 2.8 GB on an ECO start, within the budget of 15 minutes and 8 GB.
 6. **Clock periods of `linkctl`.** 28 ns (transmit) and 22 ns (receive), not 8 ns, because each CRC-32 is a chain of about 80 cells after an SRAM read. Not fixed, since the block is frozen and the tool needs only a block near its own limit.
-7. **Size of `linkctl`.** 33,297 routed cells with buffers, antenna cells and the tree, and 0.715 mm2 of SRAM, against estimates of about 32,000 cells and 1 mm2, because 32-bit macros fit a 128-bit flit with no metadata SRAM. Neither was padded.
+7. **Size of `linkctl`.** 33,361 routed cells with buffers, antenna cells and the tree, and 0.715 mm2 of SRAM, against estimates of about 32,000 cells and 1 mm2, because 32-bit macros fit a 128-bit flit with no metadata SRAM. Neither was padded.
 8. **CI time.** 17 to 21 minutes on an idle machine (1,030 to 1,287 s), up to a minute over the twenty aimed at ([CI time](runs/ci_time.md)). CI leaves out DRC, LVS and the protection rounds, and the constraint faults f001 and f004 do not test the CI block's SDC.
 9. **Bar 3 comparisons.** Signoff's signed worst slack at slow and fast is compared, which is stricter than WNS. The typical corner is printed, not counted.
 10. **Rule approximations.** Space, notch and width are checked pairwise on rectangles, and MINIMUMCUT groups cuts by distance. The kit's DRC deck is the backstop.
@@ -100,7 +102,7 @@ Each item is unmet, failing, not built or a limit of the method. The release not
 19. **Link controller after its second revision's netlist drop.** Closed at release 2.1, met at 33.10% and 32.98% ([ECO record](runs/linkctl_r2_eco.md)).
 20. **Review rows T1 to T5.** Closed at release 2.0: each row names its tests and its full-size run.
 21. **Path window.** A cone row charges its whole cone and can refuse candidates that the endpoint's paths alone would take. The table has 106,728 rows (100 MB) on the full link controller, exported in 202 s ([path table size](runs/path_table_size.md)).
-22. **ECO route.** At release 2.0 the second revision's ECO start kept 10 router violations, 1 DRC error and 5 LVS shorts of the change. Since release 2.1 the route clears them by releasing kept signal nets (5 there), or by moving a new cell where the kept wire is a clock, supply or dont-touch net. After 20 legalizing passes 36 of 362 added cells still had a pin under a kept wire, which the route cleared. On the link controller's layout made after the reset mend, the second revision's ECO stops in its route: it released 5 nets, 2 added cells had a pin under a kept wire, one still had after 20 legalizing passes, and the placement check then failed on an antenna cell out of its row (DPL-0033). Not fixed, so that revision is also laid out from its RTL; `make eco BLOCK=linkctl_r2` runs through at commit 70b4073, on the layout before the mend. The router counts 95 to 285 violations in untouched wiring that signoff does not find ([ECO record](runs/linkctl_r2_eco.md), [reset mend](runs/reset_mend.md)).
+22. **ECO route.** At release 2.0 the second revision's ECO start kept 10 router violations, 1 DRC error and 5 LVS shorts of the change. Since release 2.1 the route clears them by releasing kept signal nets (5 there), or by moving a new cell where the kept wire is a clock, supply or dont-touch net. After 20 legalizing passes 36 of 362 added cells still had a pin under a kept wire, which the route cleared. On the link controller's layout made just after the reset mend, the second revision's ECO stopped in its route: it released 5 nets, 2 added cells had a pin under a kept wire, one still had after 20 legalizing passes, and the placement check then failed on an antenna cell out of its row (DPL-0033). On the current layout, made after the control-register read fix, the route released 5 nets, moved 1 cell and ended with no violation after 24 passes, and the run then stopped in its output check (item 44). So that revision is also laid out from its RTL, and `make eco BLOCK=linkctl_r2` runs through at commit 70b4073, on the layout before the reset mend. The router counts 95 to 285 violations in untouched wiring that signoff does not find ([ECO record](runs/linkctl_r2_eco.md), [reset mend](runs/reset_mend.md), [control read](runs/control_read.md)).
 23. **ECO stages.** The repair stage repairs on placement parasitics and then on global-route parasitics. It printed 6.016 ns of setup slack where signoff reads the ECO's start at -2.219 ns, untraced. Bar 3 compares with the ECO's start, so no bar fails on it ([ECO record](runs/linkctl_r2_eco.md)).
 24. **Path table order.** Closed at release 2.0: the export sorts the path table (commit e548d73).
 25. **Where the third revision's drop meets the old list.** Closed at release 2.1 by item 19.
@@ -120,5 +122,6 @@ Each item is unmet, failing, not built or a limit of the method. The release not
 39. **Flow against signoff on long wires.** On the packet switch's quarter size the flow's final setup slack was +0.720 ns where signoff read -0.955 ns on the statistics path, and signoff's slew and capacitance failures lie on wires that the repairs after global routing saw shorter. Not traced to the router's detours.
 40. **Crossing arrays alone on the packet switch.** On the quarter size's never-tuned list the crossing arrays, which have no shape on a signal layer, give 26.84% in the switching mode, enough for bar 1 there, and 22.69% in loopback, where the via stacks beside the signal wiring are needed ([run record](runs/pswitch_quarter_augment.md)). Bar 1 is therefore met on that mode by via metal that the extractor does not read (item 2).
 41. **Packet switch grid script at some core widths.** `blocks/pswitch/flow/pdn.tcl` steps its TopMetal1 pairs while the next lattice point fits, so a core width that leaves less than a sparse pair's 63.48 um after the last point stops the grid with PDN-0185 (seen on a probe core 3652.32 um wide). Both sizes' cores are clear of it, and the script is frozen, so it is not changed.
-42. **Link controller after the reset mend.** On the layout made after the reset mend the tool misses bar 1 at 23.21% (func) and 22.63% (loopback), where it met 34.10% and 34.00% on the earlier layout. Both rounds stop with no legal candidate left, and 88 instances stay over the target. The worst are the core clock's leaf buffers beside the payload FIFO, where the critical-path reach of the core clock's tree nets (`clknet_5_1_0_core_clk`, `clknet_5_2_0_core_clk`) refuses the nearby candidates. The start's core-clock paths are near their limit (the read data's path, through its synchronous clear, is 0.24 ns short in loopback), and the earlier layout's core-clock slack was not compared. The third revision's ECO on the same start reaches 22.37% and 22.20%, with 123 instances over the target held mostly by the same keep-outs. Not traced further, and the tool was not changed for it ([reset mend](runs/reset_mend.md)).
+42. **Link controller after the reset mend.** On the layout made after the control-register read fix the tool meets bar 1 in mission mode at 26.27% and misses it in loopback at 24.55%, where it met 34.10% and 34.00% on the layout before the reset mend (and reached 23.21% and 22.63% on the layout made just after it). Round 1 keeps timing and stops with no legal candidate left, so no later round runs, and 44 instances stay over the target. 24 of them are refused by the critical-path reach of one logic net (`_05900_`) and 10 by that of a core clock leaf net, at the core's right edge. The third revision's ECO on the same start reaches 26.29% and 24.55%, with 52 instances over the target at the same spot, held mostly by the reach of a buffer net there (`net12813`, 29) and of a core clock net (15). Not traced further, and the tool was not changed for it ([control read](runs/control_read.md), [reset mend](runs/reset_mend.md)).
 43. **Reset-crossing check.** It reads the RTL synthesized to generic cells, not the flow's netlist, and does not read clock domains, so it also lists crossings between domains. Its waivers rest on the reasons they give, which the benches test but no proof covers.
+44. **ECO output check on a clean route.** `scripts/eco_outputs.tcl` requires a non-empty `route/route_drc.rpt`, but the router leaves that report empty when no violation is left, as in the second revision's ECO on the current link controller layout (24 passes, no violation). The check takes the empty report for a missing one and fails the ECO before its plan and judging. It should accept an empty report where the route log's last pass counts no violation. Not fixed, since the change that found it was limited to the control-register read ([control read](runs/control_read.md)).

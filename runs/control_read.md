@@ -72,3 +72,23 @@ The placement picture of `linkctl` in `runs/` is drawn from this layout (`tools/
     augment: bar: drop	loopback	slow	augmented	MISSED	worst_drop: FAIL: worst sum 2.969 mV against 3.935 mV at the start, a cut of 24.55% (bar 25%)
 
 On `linkctl` 44 instances stay over the target (20 in func, 24 in loopback). 24 of them are refused by the critical-path reach of one logic net (`_05900_`, an `a21oi` output with four loads) and 10 by that of the core clock's leaf net `clknet_leaf_114_core_clk`; the worst, `_32916_`, lies at the core's right edge beside the input buffers. These keep-outs were not traced further, and the tool was not changed. The `linkctl_mini` figures are those of `.ci/run` on a clean clone of ace7789.
+
+## The revisions
+
+Both patches apply to the new start and are proved equal to the revision's synthesized RTL (`make linkctl-r2-proof`, `linkctl-r3-proof`: 185 cells added and 174 reconnected, 315 added and 224 reconnected, "netlist_equiv: PASS: the netlists are equivalent at 12317 outputs over 4757 inputs" for each). Each `make eco` was run with `AUGMENT_DIR=build/augment AUGMENT_MISSED=report`, so that it took the link controller's run above as its old list and went on past that run's missed bar. Two earlier starts of `make eco BLOCK=linkctl_r3` did not reach the ECO: the first, with the target's own old-list folder, was stopped by hand in its first signoff runs, and the second, without `AUGMENT_MISSED=report`, made the old-list run again in `build/augment` (the same 1,897 additions and figures) and stopped on its missed bar, as the target's default requires.
+
+The third revision's ECO routed in 1,182 s. Its route released 2 kept nets and ended after 16 passes with no violation of the change and 108 in untouched wiring, which signoff does not find (known issue 22). Its wire check passed (31,115 unchanged nets keep their wires exactly), and signoff's record of the ECO start passed routing, DRC and LVS and failed slack (setup -1.199 ns, hold -0.018 ns) and electrical, as the start does. The tool's run on it:
+
+| Block | Judged cut | Worst element | Timing, DRC, LVS | Rounds | Additions | Layout of the reset mend |
+|---|---|---|---|---|---|---|
+| `linkctl_r3` ECO | func met: 26.29%, loopback missed: 24.55% | 0.275 of its limit | every slow and fast figure equal to the ECO start's, DRC and LVS pass | round 1, no legal candidate left, rounds 2 and 3 skipped | 1,653, with 253 old additions given back (124 for a conflict or spacing with a new wire) | 22.37%, 22.20%, 2,326 additions |
+
+52 instances stay over the target, at the same spot as on `linkctl`: 29 are refused by the critical-path reach of a placement buffer net (`net12813`), 15 by that of `clknet_5_29_0_core_clk` and 8 by that of a replay SRAM address net.
+
+The second revision's ECO routed too, in 1,369 s: its route released 5 nets, moved 1 added cell off a clock wire and ended after 24 passes with no violation at all, and its wire check passed (31,211 unchanged nets). The run then stopped in `scripts/eco_outputs.tcl`:
+
+    eco route: after 24 passes, 0 violations of the change and 0 in untouched wiring
+    eco_outputs: FAIL: route/route_drc.rpt is empty
+    eco_outputs: FAIL: 1 checks failed
+
+The router leaves its DRC report empty when no violation is left, and the output check takes an empty report for a missing one. The check was not changed, so no plan or judging ran on that ECO, and the revision's current layout is its own (above). `make eco BLOCK=linkctl_r2` runs through at commit 70b4073, on the layout before the reset mend.
