@@ -75,7 +75,7 @@ Where bar 3 reads "met", every timing figure at slow and fast is equal to the un
 
 **Capacity.** Export and verify run their extraction and timing sessions side by side (`PDNAUG_SESSIONS`), and verify times the unedited start once per run (commit 97777be): on the filter bank's second revision export went from 225 to 76 s and verify from 161 to 55 s, and its plan from 299 to 164 s with the single-net zero-charge judgement (commit 8294fc7). The plan reads the path table a row at a time and keeps each path's nets once (commit 39af9fe), with the same change lists: its peak on the packet switch's quarter size fell from 4.8 to 3.3 GB. A signoff run stopped part way is made again by the next `make augment` (known issue 32). The capacity table of the quarter size's never-tuned run is in its record; none has been taken alone on the machine or on the full size (known issue 38).
 
-CI: `.ci/run` in a clean clone of commit ace7789 with an empty HOME passed in 1,305 s on 15 cores, beside the link controller's signoff and tool runs: 74 engine tests and 268 Tcl checks (342 tests, the reset-crossing, crossing-bound and link controller bench checks among them), `linkctl_mini` on its new layout at 38.70% and 38.24% with all five start runs taken again and a stopped signoff run made again alone on resuming, 6 of 6 planted faults, nine manifests. Later commits change only records and documents.
+CI: `.ci/run` in a clean clone of commit 90c2bfc with an empty HOME passed in 1,102 s on 15 cores, with nothing else running: 74 engine tests and 268 Tcl checks (342 tests, the reset-crossing, crossing-bound and link controller bench checks among them), `linkctl_mini` on its new layout at 38.70% and 38.24% with all five start runs taken again and a stopped signoff run made again alone on resuming, 6 of 6 planted faults, nine manifests. Later commits change only records and documents.
 
 ## Known issues
 
